@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, test and sign-off targets of medora-pbm
+# ----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+JOBS         ?= 8
+
+.PHONY: help ci lock sim signoff-fast signoff signoff-slice signoff-top model clean
+
+help:
+	@echo "ci             checks run on every landing (lock, design, bench, mutants, slice placement, early sign-off)"
+	@echo "sim            testbench runs on the RTL through signoff"
+	@echo "model          Murphi models of the queue protocol (needs rumur)"
+	@echo "signoff        every level rebuilt to GDS and signed off"
+
+include $(sort $(wildcard mk/*.mk))
+
+lock:
+	signoff lock
+
+sim:
+	signoff run signoff/medora_pbm.toml --only design,bench -j $(JOBS) --out build/signoff/sim_top
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/*
