@@ -1,25 +1,18 @@
 // ----------------------------------------------------------------------------
-// iso_and.sv     AND clamp on an output of the switched region
+// iso_and.sv  AND clamp on an output of the switched region
 // ----------------------------------------------------------------------------
 
-// Output is 0 while iso is asserted. A kit cell keeps synthesis from merging
-// the clamp into the logic it protects.
+// Output is 0 while pass is low. A kit cell keeps synthesis from merging the
+// clamp into the logic it protects.
 module iso_and (
   input  logic data_in,
-  input  logic iso,
+  input  logic pass,
   output logic data_out
 );
 
-  logic iso_n;
-
-  INVx1_ASAP7_75t_R u_inv (
-    .A (iso),
-    .Y (iso_n)
-  );
-
   AND2x2_ASAP7_75t_R u_clamp (
     .A (data_in),
-    .B (iso_n),
+    .B (pass),
     .Y (data_out)
   );
 

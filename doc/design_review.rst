@@ -1,0 +1,219 @@
+=====================================================
+medora-pbm Design Review
+=====================================================
+
+1. Scope
+========
+
+The plan of medora-pbm was checked before design work began, against the
+requirements alone, by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across the boundaries and corners, the
+clock and power plans, and the design's own hazards. Only faults shown by a
+failing case were kept. The plan was then fixed, and the revised plan was
+checked again in the same way. Each fault below names the test or run that
+covers it. Bench runs are runs of the top testbench, and the Murphi models are
+run by ``make model``.
+
+Severity is serious where data is lost, the block stops, or a target of the
+specification is missed, and moderate where a margin is at risk.
+
+2. Findings on the First Plan
+=============================
+
+The findings on the first plan are grouped by ordinary operation (O), limits,
+errors and mode changes (L) and budgets (B).
+
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| ID  | Failing case                    | Severity | Fix, or reason for none             | Covered by              |
++=====+=================================+==========+=====================================+=========================+
+| O1  | One-beat cells of many queues   | serious  | A queue's beats continue the bank   | ``+test=banks``         |
+|     | sit in one bank, and a          |          | rotation across its cells, which    |                         |
+|     | round-robin dequeue reads that  |          | bounds a same-bank read run by      |                         |
+|     | bank for up to QUEUES cycles. A |          | QUEUES. The holding buffer is sized |                         |
+|     | four-beat holding buffer        |          | to that bound (see A1).             |                         |
+|     | overflowed after 19 beats of a  |          |                                     |                         |
+|     | 64-beat enqueue, and enqueue    |          |                                     |                         |
+|     | ready fell.                     |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| O2  | Four single-port 64-bit macros  | serious  | Eviction beats go from the eviction | ``+test=workload``      |
+|     | give one 256-bit access per     |          | bus to the W register directly, and | (evict_rate_pct,        |
+|     | cycle, and a beat written and   |          | the staging buffer holds beats only | restore_rate_pct)       |
+|     | read again costs two. Passing   |          | while W is stalled, the slice's     |                         |
+|     | all evicted and restored beats  |          | eviction read pausing while it      |                         |
+|     | through the buffers capped each |          | drains. Restored beats are buffered |                         |
+|     | stream at 109 Gb/s.             |          | only while ahead of the egress,     |                         |
+|     |                                 |          | which drains the buffer at one beat |                         |
+|     |                                 |          | per cycle while R is held, and R    |                         |
+|     |                                 |          | passes straight through once it is  |                         |
+|     |                                 |          | empty.                              |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| O3  | Evicting the segment behind the | serious  | The data is copied first, and the   | ``+test=evict_race``,   |
+|     | head takes 17 cycles or more,   |          | queue-state update commits on the   | Murphi pipeline model   |
+|     | and the dequeue reached it      |          | write response only if the segment  |                         |
+|     | first, and the later commit     |          | is still at least two places behind |                         |
+|     | freed or sent again unread      |          | the head and its block has no       |                         |
+|     | beats. A segment added to a     |          | restore issued. Otherwise the       |                         |
+|     | block whose restore was already |          | eviction is abandoned and the       |                         |
+|     | issued was skipped.             |          | segment stays on chip. Blocks are   |                         |
+|     |                                 |          | only appended to.                   |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| O4  | A growing queue in a slice      | serious  | A queue whose ring holds 8 or more  | ``+test=paused_port``   |
+|     | above its low-water mark got no |          | descriptors asks for eviction       |                         |
+|     | eviction and stopped at 16      |          | itself. Eviction takes the oldest   |                         |
+|     | on-chip segments, and           |          | on-chip segment behind the last     |                         |
+|     | newest-first eviction opened    |          | external block, or with none the    |                         |
+|     | one block per segment.          |          | oldest at least two places behind   |                         |
+|     |                                 |          | the head, appends it to that block  |                         |
+|     |                                 |          | and compacts the ring.              |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| O5  | With four-cell segments, 32     | serious  | Segments are two cells, 128 per     | ``+test=short_packets`` |
+|     | queues of five one-cell packets |          | slice, and an open tail segment is  |                         |
+|     | held all 64 segments of a slice |          | freed when its queue empties.       |                         |
+|     | for 10 KB of data, with nothing |          |                                     |                         |
+|     | to evict.                       |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| L1  | The clamp enable came from      | serious  | The enable also takes the inverted  | four-state clamp        |
+|     | flip-flops alone. An            |          | raw ``evt_pwr_good`` pin, and in    | simulation, scan flush  |
+|     | unannounced drop passed the     |          | test mode follows that pin alone.   | with the rail on,       |
+|     | dying region's outputs for the  |          | Software sets CTRL.EVT_ISO and sees | ``+test=rail``          |
+|     | synchronizer's latency, and in  |          | the engine idle before the rail may |                         |
+|     | scan, shifted values could open |          | go off.                             |                         |
+|     | the clamps onto an unpowered    |          |                                     |                         |
+|     | region.                         |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| L2  | After a rail cycle a queue      | serious  | The free list is rebuilt after each | ``+test=rail``,         |
+|     | holding a block waited forever  |          | region reset, core reset included.  | ``+test=resets``        |
+|     | for its restore, and the        |          | When the rail goes off, announced   |                         |
+|     | rebuilt free list could hand    |          | or not, each slice drops the        |                         |
+|     | the block to another queue. A   |          | packets that touch an external      |                         |
+|     | core reset cleared the maps but |          | descriptor and counts them, and a   |                         |
+|     | not the free list, cut AXI4     |          | packet in progress is ended with    |                         |
+|     | bursts and lost the scheduler's |          | the error flag. The controller's    |                         |
+|     | credits.                        |          | AXI4 port and the scheduler's       |                         |
+|     |                                 |          | credit counter are reset with       |                         |
+|     |                                 |          | ``core_rst_n``, as the integration  |                         |
+|     |                                 |          | notes state.                        |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| L3  | Sixty-four one-beat packets to  | serious  | A packet is admitted on its start   | ``+test=limits``        |
+|     | a paused queue filled its ring, |          | beat only with 8 free segments in   |                         |
+|     | and the next packet held        |          | the slice and 8 free descriptors in |                         |
+|     | enqueue ready low for all       |          | the ring. Otherwise it is accepted, |                         |
+|     | queues. A packet with no end    |          | discarded whole and counted. A      |                         |
+|     | could not be dropped.           |          | packet is cut at beat 64 and        |                         |
+|     |                                 |          | flagged. Enqueue ready is low only  |                         |
+|     |                                 |          | in reset.                           |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| L4  | The only class-0 queue held one | serious  | Tail drop takes only complete       | ``+test=tail_drop``     |
+|     | packet that was being sent, and |          | packets that start after the one    |                         |
+|     | the selector dropped it as the  |          | requested or being sent, and a      |                         |
+|     | tail.                           |          | queue without one is not a victim   |                         |
+|     |                                 |          | for drop. A request to an empty     |                         |
+|     |                                 |          | queue is answered with no beat, its |                         |
+|     |                                 |          | credit returned and counted.        |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| L5  | The only decoder was on the     | serious  | ``pbm_evict_src`` decodes and       | ``+test=ecc``           |
+|     | dequeue path, so single errors  |          | corrects, one uncorrectable flag    |                         |
+|     | were evicted uncorrected and    |          | per beat is kept in the block       |                         |
+|     | double errors left without a    |          | header, and a flagged restored beat |                         |
+|     | flag.                           |          | raises ``egrN_error``. The staging, |                         |
+|     |                                 |          | restore and external copies are     |                         |
+|     |                                 |          | otherwise unprotected, as the       |                         |
+|     |                                 |          | specification states.               |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| B1  | The port rate of the staging    | serious  | The fix of O2.                      | ``+test=workload``      |
+|     | and restore buffers, the        |          |                                     |                         |
+|     | bandwidth side of O2.           |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| B2  | One metadata beat per 16 data   | moderate | The cell fields and error flags of  | ``+test=workload``      |
+|     | beats left 205 Gb/s of payload. |          | a block's segments go in a header   |                         |
+|     |                                 |          | of 8 beats, each written once. A    |                         |
+|     |                                 |          | full block is then 98.4% payload.   |                         |
+|     |                                 |          | ``evict_rate_pct`` counts W beats,  |                         |
+|     |                                 |          | and the specification states the    |                         |
+|     |                                 |          | payload share.                      |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| B3  | The top's 2.0% share of IR drop | serious  | M8 and M9 meshes at least twice as  | floorplan IR run, both  |
+|     | may not close. SRAM power alone |          | dense as the platform default, fed  | levels                  |
+|     | is about 2 W/mm2 in a slice and |          | across each bump's footprint. The   |                         |
+|     | each rail has one bump per      |          | split between the levels is         |                         |
+|     | 5,000 um2, which scales to      |          | confirmed or moved by an IR run at  |                         |
+|     | about 3.3% at peak.             |          | the floorplan stage with the real   |                         |
+|     |                                 |          | bumps as sources and the macro      |                         |
+|     |                                 |          | power entered.                      |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| B4  | The region strip is narrower    | moderate | The strip is 50 um wide and centred | floorplan IR run,       |
+|     | than the bump pitch and could   |          | on a bump column with at least      | VDD_EVT figure          |
+|     | have no VDD_EVT bump, feeding   |          | three VDD_EVT sites over it. The    |                         |
+|     | the free-list macro from about  |          | always-on corridor and the clamps   |                         |
+|     | 175 um away, about 3.6% drop.   |          | lie beside it.                      |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+
+3. Findings on the Revised Plan
+===============================
+
+The revised plan showed the following faults, each fixed before the RTL was
+written.
+
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| ID  | Failing case                    | Severity | Fix, or reason for none             | Covered by              |
++=====+=================================+==========+=====================================+=========================+
+| A1  | 32 one-beat packets of 32       | serious  | The holding buffer has QUEUES + 2   | ``+test=banks``         |
+|     | queues whose next cells all     |          | entries, and eviction reads yield   |                         |
+|     | start in bank 0 are written     |          | to held writes while more than      |                         |
+|     | while 32 round-robin dequeues   |          | QUEUES/2 beats are held.            |                         |
+|     | read bank 0. 32 beats wait,     |          |                                     |                         |
+|     | which overflows a holding       |          |                                     |                         |
+|     | buffer of QUEUES/4 + 2.         |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| A2  | With the region off, a 64-beat  | serious  | The ring mark orders eviction only. | ``+test=tail_drop``     |
+|     | packet was tail-dropped from an |          | Tail drop is ordered only for a     |                         |
+|     | almost empty slice, because the |          | slice below its low-water mark.     |                         |
+|     | ring mark made its queue a      |          |                                     |                         |
+|     | victim.                         |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| A3  | Prefetched data of one queue    | serious  | Each slice has a 64-beat partition  | ``+test=workload``,     |
+|     | filled the restore buffer while |          | of the restore buffer, and reads    | Murphi message model    |
+|     | another queue's restore waited  |          | are issued only into reserved space |                         |
+|     | for space, and the slice hung.  |          | of it, so R never blocks. A slice   |                         |
+|     |                                 |          | restores one queue at a time, and a |                         |
+|     |                                 |          | block is freed only after its data  |                         |
+|     |                                 |          | has been sent.                      |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| A4  | The headers of the open blocks  | serious  | Only the current header beat of     | ``+test=paused_port``,  |
+|     | did not fit the staging buffer, |          | each open block is staged, one row  | ``+test=workload``      |
+|     | and a full header of 60 entries |          | per queue. Eight header beats are   |                         |
+|     | does not fit four beats.        |          | reserved at the start of each       |                         |
+|     |                                 |          | block, and slots are 256-byte       |                         |
+|     |                                 |          | aligned.                            |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| A5  | An abandoned eviction followed  | serious  | At most one eviction is in flight   | ``+test=evict_race``,   |
+|     | by a committed one of the same  |          | per slice, so evictions of one      | Murphi message model    |
+|     | queue restored the wrong        |          | queue never overlap. The Murphi     |                         |
+|     | segment.                        |          | message model covers commit and     |                         |
+|     |                                 |          | abandon.                            |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| A6  | After an unannounced rail drop  | serious  | The new always-on output            | ``+test=rail``,         |
+|     | the memory controller was left  |          | ``m_axi_aresetn`` resets the        | four-state clamp        |
+|     | in the middle of a burst.       |          | controller's AXI4 port on each      | simulation              |
+|     |                                 |          | region reset and for 16 cycles      |                         |
+|     |                                 |          | after, and the engine waits 16      |                         |
+|     |                                 |          | cycles more before its first        |                         |
+|     |                                 |          | transfer.                           |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+
+4. Checked and Found Sound
+==========================
+
+The following were recomputed and need no change: the count of 97 macros,
+ceil(QUEUES/16) map macros, 32-bit descriptors, the 870 Gb/s and 218 Gb/s
+arithmetic, the divider bypass in shift, the pin counts on all edges, a
+dequeue latency of 7 to 8 cycles at the slow corner, the scaling of 3% at
+1.25 times peak to 2.4% at peak, and the cell ceilings with the macros' hold
+buffers included.
+
+Note that A1 enlarges the holding buffer from 10 to 34 entries, about 10,000
+flip-flops per slice, and one eviction in flight per slice (A5) makes the
+218 Gb/s eviction rate depend on the memory controller's write response
+latency. Both are stated in the specification, section 9, and are open
+against the slice's cell estimate and the ``evict_rate_pct`` goal until the
+first synthesis and the workload run measure them.

@@ -1,0 +1,770 @@
+=====================================================
+medora-pbm Packet Buffer Manager Specification
+=====================================================
+
+1. Design
+=========
+
+medora-pbm is the packet buffer manager of one ingress pipeline of a
+deep-buffer router. It stores packets in on-chip SRAM and, when on-chip cells
+run short, moves whole segments of the longest low-priority queues to an
+external memory controller and brings them back for dequeue. The router holds
+sixteen of these blocks.
+
+The block is built in ASAP7 at 850 MHz as two hardened levels. The slice
+``pbm_slice`` is placed four times (``u_slice0`` to ``u_slice3``). The top
+``medora_pbm`` contains the slices, the victim selector, the egress stage, the
+configuration block and the eviction engine. The eviction engine with its
+nine SRAMs and the AXI4 master is the instance ``u_evt``, which is the
+switched power domain VDD_EVT. Everything else is on the always-on supply VDD.
+
+The main figures of the design are listed below.
+
+=============================  ==========================================
+Figure                         Value
+=============================  ==========================================
+Core clock                     850 MHz (1.176 ns)
+Queues per slice               32 (parameter ``QUEUES``, 24 to 48 accepted)
+Classes                        4 (class 0 is the lowest priority)
+Beat                           256 bits on all data ports
+Rate per slice                 one enqueue and one dequeue beat per cycle
+Rate of the block              870 Gb/s each way
+Eviction rate                  218 Gb/s on the AXI4 write channel
+On-chip capacity per slice     128 segments of 256 B (32 KB)
+External capacity              2048 blocks of 16 KB (32 MB)
+SRAM macros                    97 (22 per slice, 9 at the top)
+Planned size                   24,000 cells per slice, 16,000 at the top
+=============================  ==========================================
+
+A slice accepts packets on its enqueue port and returns them on its egress
+port against credited dequeue requests from a scheduler, for 32 queues (eight
+ports by four classes). Packets of one queue leave in the order they arrived.
+
+2. Data Units and Memories
+==========================
+
+2.1 Units
+---------
+
+Storage is organized in the units below.
+
+=========  ===========  =========================================================
+Unit       Size         Use
+=========  ===========  =========================================================
+Beat       32 B         one transfer on a data port
+Cell       4 beats      row r of the four banks (r = 0 to 255)
+Segment    2 cells      rows 2g and 2g+1 (g = 0 to 127), allocated and evicted whole
+Block      16 KB        8 header beats and 60 segment slots in external memory
+=========  ===========  =========================================================
+
+A packet is 1 to 64 beats long and starts in a new cell. Short packets
+therefore cost storage but not rate. A segment can hold the end of one packet
+and the start of the next.
+
+2.2 Macros
+----------
+
+Each macro is reached through a wrapper module. The macros are these.
+
+=================================  ====================  =========  =====  ==================
+Use                                Kit macro             Per slice  Top    Wrapper
+=================================  ====================  =========  =====  ==================
+Bank data, four banks of four      fakeram_256x64        16                ``sram_256x64``
+Bank check bits                    fakeram7_256x32       4                 ``sram_256x32``
+Location map, 1R1W                 fakeregfile_128x64    2                 ``sram_128x64_1r1w``
+Staging and restore buffers        fakeram_256x64                   8      ``sram_256x64``
+Free list of external blocks       fakeram7_2048x39                 1      ``sram_2048x39``
+=================================  ====================  =========  =====  ==================
+
+The total is 4 x 22 + 9 = 97 macros. The map needs ceil(QUEUES/16) macros,
+so three at 48 queues. The fakeregfile is the only 1R1W macro of the kit, and
+its shipped simulation model does not match its ports. The project keeps its
+own model in ``rtl/models/``. The fakeram and fakeregfile timing views are
+typical only, and figures in this document that rest on an SRAM access time
+or SRAM power are estimates.
+
+3. Slice
+========
+
+3.1 Units
+---------
+
+The slice units are listed in data-flow order.
+
+==================  ==============================================================
+Unit                Function
+==================  ==============================================================
+``pbm_enq``         enqueue port, admission, cell open, SEC-DED encode
+``pbm_bank_sched``  bank arbitration, write holding buffer with read bypass
+``pbm_bank`` x4     four 256x64 data macros and one 256x32 check macro
+``pbm_qstate``      per-queue head, tail, counts and class, one-cycle update
+``pbm_map``         location map macros, ring reads and rewrites
+``pbm_seg_free``    128-segment free bitmap with find-first
+``pbm_deq``         request FIFO, credit return, head fetch, read issue
+``pbm_egress``      SEC-DED correct, egress register
+``pbm_evict_src``   eviction read through a four-beat window, correct, eviction bus, tail drop
+``pbm_occupancy``   fullest victim per class and free-segment count for the selector
+``pbm_slice_regs``  thresholds and counters on the core_clk register bus
+==================  ==============================================================
+
+3.2 Pipeline
+------------
+
+The dequeue path is the latency-critical one. Its stages, counted from the
+request at the top's north pins, are shown below.
+
+=====  ==========================================
+Cycle  Stage
+=====  ==========================================
+1      top request register under the north edge
+2      slice request register
+3      head lookup and bank address register
+4      SRAM read
+5      SEC-DED correct
+6      slice egress register
+7      top egress register at the east edge
+=====  ==========================================
+
+The first beat therefore reaches the east pins 7 cycles after the request is
+sampled at the north pins, 3 cycles inside the limit of 10. The figure holds
+for an on-chip head with the slice idle. It rests on a one-cycle SRAM read
+taken from a typical-only view.
+
+The enqueue path registers the beat at the west pins, decides admission and
+opens cells from the queue state, encodes each 64-bit lane and hands the
+beat to the bank scheduler. The enqueue port does not stall.
+
+3.3 Bank Scheme and Holding Buffer
+----------------------------------
+
+Beat k of a cell with start bank s lies in bank (s + k) mod 4 at the cell's
+row. The next cell of the same queue starts in bank (s + n) mod 4, where n is
+the beat count of the previous cell. A queue's beats therefore rotate through
+the banks across cell and packet boundaries. In each bank, lane j of a beat
+(data bits 64j+63 to 64j) is held in data macro j and its check byte in bits
+8j+7 to 8j of the check macro.
+
+Each bank performs one access per cycle. Access is granted in fixed priority:
+
+1. The dequeue read takes its bank.
+2. The eviction read takes one of the next four beats of its segment. These
+   lie in four different banks, so one of them is always free. It prefers a
+   bank that no held write needs, and yields to held writes while the holding
+   buffer holds more than QUEUES/2 beats.
+3. Held and arriving writes whose banks are free are written, one per bank.
+
+A read of a beat that is still held is served from the holding buffer. Reads
+are not stalled, and the dequeue and the eviction read each run at one beat
+per cycle.
+
+The holding buffer has QUEUES + 2 entries (34 at 32 queues). Each entry holds
+the encoded beat (256 data and 32 check bits) and its row. The bound follows
+from three observations:
+
+* Because each queue's beats rotate, a round-robin dequeue can read one bank
+  for at most QUEUES consecutive cycles, one beat of each queue.
+* The count of held beats grows only in a cycle in which all held beats
+  wait for banks that are read. Above QUEUES/2 the eviction read yields, and
+  growth then needs all held beats to wait for the one bank the dequeue reads.
+* Held beats of an earlier run drain at one per cycle once their bank is
+  free, which matches the arrival rate. The count is therefore at most the
+  length of the current run.
+
+The worst case is 32 one-beat packets of 32 queues whose next cells all start
+in bank 0, written while 32 round-robin dequeues read bank 0. It leaves 32
+beats held. One entry more covers the beat that arrives in the cycle the run
+ends, and one more covers the eviction read that takes a contested bank in
+the cycle the count crosses QUEUES/2, since the threshold is compared on the
+registered count.
+
+3.4 Queue State
+---------------
+
+Each queue has a register record with its ring head and tail, descriptor
+count, on-chip segment count, class, open tail segment and cell, and counts
+of complete and requested packets. One update per cycle resolves an enqueue
+event, a dequeue event and an eviction or tail-drop event on the same queue,
+and writes the result in that cycle. A later event on the queue always sees
+the state left by an earlier one. The class of a queue is taken from
+``enq_class`` on the start beat of each admitted packet.
+
+The update applies the dequeue first, then the eviction commit or tail drop,
+then the enqueue. An eviction commit is thus checked against the head after
+the same cycle's head advance, and a tail drop cannot take a packet requested
+in that cycle.
+
+This loop and the dequeue path set the slice's critical paths.
+
+3.5 Location Map and Ring
+-------------------------
+
+Each queue's location map is a ring of 16 segment descriptors of 32 bits,
+two to a 64-bit map word (descriptor 2w in bits 31:0 of word w), eight words
+per queue. Queue q uses map macro q/16, rows 8(q mod 16) to 8(q mod 16)+7.
+The map macros have one read and one write port with a one-cycle read, so
+descriptors are rewritten while dequeues on the same queue go on.
+
+The on-chip descriptor is laid out as follows.
+
+=======  ==================================================
+Bits     Field
+=======  ==================================================
+31       0 (on chip)
+30:24    segment index
+23:19    cell 1 fields
+18:14    cell 0 fields
+13       cell 1 used
+12:0     0
+=======  ==================================================
+
+The cell fields are, from bit 4 down, the end-of-packet flag, the beat count
+minus one (2 bits) and the start bank (2 bits).
+
+The external descriptor is laid out as follows.
+
+=======  ==========================================================
+Bits     Field
+=======  ==========================================================
+31       1 (external)
+30:20    block index
+19:14    segments of this queue in the block (1 to 60)
+13:7     packet ends in those segments
+6        first cell continues a packet
+5        last cell ends a packet
+4:0      0
+=======  ==========================================================
+
+3.6 Admission and Truncation
+----------------------------
+
+A packet is admitted on its start beat only when the slice has at least 8 free
+segments and the queue's ring has at least 8 free descriptors, which is what a
+64-beat packet can need. A packet that fails either test is accepted beat by
+beat, discarded whole and counted. A packet longer than 64 beats is cut at
+beat 64, which is stored with the end-of-packet and error flags, and its
+further beats up to the real end are discarded. A start beat inside an open
+packet ends that packet at its last stored beat with the error flag, and
+starts a new packet. Enqueue ready is low only in reset. The open tail segment
+of a queue is freed when the queue empties.
+
+4. Top and External Memory
+==========================
+
+4.1 Units
+---------
+
+The top units and their supplies are listed below.
+
+=======================================  =========  ============================================
+Unit                                     Supply     Function
+=======================================  =========  ============================================
+``pbm_victim_select``                    VDD        victim choice and orders to the slices
+``pbm_evict_mux``                        VDD        four eviction buses joined into one
+``pbm_egress_stage``                     VDD        east-edge egress registers, restore merge
+``pbm_axil_slave``, ``pbm_cfg_regs``     VDD        AXI4-Lite slave and registers on cfg_clk
+``pbm_cfg_div``                          VDD        cfg_clk divider
+``pbm_pwr_ctrl``                         VDD        power-good synchronizer, isolation, region reset
+``pbm_evt_iso``                          VDD        clamps on the outputs of ``u_evt``
+``pbm_evt`` (``u_evt``)                  VDD_EVT    eviction engine, buffers, free list, AXI4 master
+=======================================  =========  ============================================
+
+4.2 Victim Selection
+--------------------
+
+A slice is low while its free segments are fewer than LOW_WATER (16 by
+default). A queue is at its ring mark while its ring holds 8 or more
+descriptors. The ring mark orders eviction only. Tail drop is ordered only in
+a low slice.
+
+Among the low slices, the selector picks the fullest valid victim (most
+on-chip segments) of the lowest class. Ties go to the lowest slice, and
+within a slice to the lowest queue. While no slice is low and eviction is
+possible, a queue at its ring mark gets an eviction-only order, lowest slice
+first. Each slice holds one order at a time and answers each order.
+
+An order carries the queue and two permissions. Drop is allowed when the slice
+is low. Eviction is allowed when the region is powered and not isolated,
+CTRL.EVT_ISO is clear, CTRL.EVICT_EN is set, the free list is ready and holds
+at least four blocks. Four blocks cover a new block for each slice's eviction
+in flight. On an order the slice evicts one segment if eviction is allowed and
+the queue has an eligible segment. Otherwise it drops one packet if drop is
+allowed and the queue has a droppable packet. Otherwise it does nothing.
+
+A queue is a valid victim when it has an eligible segment or a droppable
+packet. While the region is off, only a droppable packet makes a valid
+victim, to avoid orders that can do nothing.
+
+4.3 Eviction
+------------
+
+The eligible segment is the oldest on-chip segment behind the queue's last
+external descriptor or, with none, the oldest on-chip segment at least two
+ring places behind the head. The open tail segment is not eligible.
+
+Each slice has at most one eviction in flight. The slice reads the segment's
+8 beats through a four-beat window, corrects them, and sends them on the
+eviction bus with the queue, the cell fields and a per-beat uncorrectable
+flag. The top appends the segment to the queue's open block, or opens a new
+block from the free list, and writes it as one 8-beat AXI4 burst. Blocks are
+only appended to.
+
+4.4 Commit and Abandon
+----------------------
+
+On the AXI4 write response the top reports the block, the slot and whether
+the write may be committed (OKAY response and no restore issued for the
+block). The slice commits only if that is so and the segment is still at
+least two places behind the head and not dropped. It then merges the segment
+into the queue's last external descriptor, or replaces the segment's
+descriptor with a new external one when the block is new, compacts the ring
+behind the merged slot, frees the segment and answers commit. Otherwise it
+answers abandon, the segment stays on chip and the top rewinds the block's
+append point to its committed count. A single eviction in flight per slice
+means two uncommitted evictions of one queue never overlap.
+
+4.5 Tail Drop
+-------------
+
+A tail drop removes exactly one packet, the queue's last complete packet,
+and only if that packet starts after the packet requested or being sent. A
+queue with no such packet has nothing to drop and is not a victim for drop.
+
+4.6 Restore
+-----------
+
+A slice restores one queue at a time. When its dequeue takes a request for a
+queue whose head descriptor is external, it asks the top for the next packet
+of that block, giving the queue, the block, its segment count and the slot
+and cell where the packet starts. The slice's own dequeue of the next request
+waits until the top answers.
+
+The restore buffer is split into four partitions of 64 beats, one per slice.
+Reads are issued only into reserved free space of the slice's partition. R is
+therefore not back-pressured, and a prefetch of one queue cannot block the
+restore of another. The top reads the block's header, then the packet's data,
+and prefetches following packets of the same block into the partition. The
+egress stage sends the packet on the slice's egress stream at one beat per
+cycle, drains the partition while R is held, and passes R straight through
+once the partition is empty. The top answers done with the position after
+the packet, with block end when the block has no more packets, or with abort
+when the rail went off first. A block returns to the free list only after
+its data has been sent. A restored beat whose stored uncorrectable flag is
+set is sent with ``egrN_error``.
+
+AXI4 gives no order between a write and a later read of the same address.
+The header beat written when a block closes must therefore be read back only
+after its write response, or taken from the staged copy.
+
+4.7 Block Layout and Header
+---------------------------
+
+A block starts at EVT_BASE + 16384 x block. It holds 8 header beats at byte
+offsets 0 to 224 and 60 segment slots of 8 beats, slot j at byte offset
+256 + 256j. An 8-beat burst is thus 256-byte aligned and cannot cross a 4 KB
+boundary. The last 768 bytes of a block are unused.
+
+Header beat h holds the 32-bit entries of slots 8h to 8h+7, the entry of slot
+j in bits 32(j mod 8)+31 to 32(j mod 8). The entry is laid out as follows.
+
+=======  =======================================================
+Bits     Field
+=======  =======================================================
+31:26    0
+25:18    uncorrectable flag of beats 7 to 0 of the slot
+17       cell 1 used
+16:12    cell 1 fields
+11:7     cell 0 fields
+6:0      0
+=======  =======================================================
+
+Only the current header beat of each open block is kept on chip. It is
+written to the block when its 8 slots are filled or when the block closes,
+which happens when it is full or its restore is issued. A block open when the
+region is isolated is discarded with the rest of the external data, and its
+header is left incomplete.
+
+The staging buffer holds the current header beats in its lowest 4 x QUEUES
+rows, row QUEUES x N + q for queue q of slice N, which is 128 rows at 32
+queues and 192 at 48. Higher rows hold eviction beats that meet a stalled AXI4
+write channel, and the eviction bus is held until they drain. Eviction beats
+otherwise pass from the eviction bus to the W register directly.
+
+5. Error Correction
+===================
+
+Each 64-bit lane of a stored beat carries 8 check bits of a Hsiao (72,64)
+SEC-DED code. The dequeue path and the eviction read both decode and
+correct. A corrected single error is counted in ECC_CORR. A double error is
+counted in ECC_UNCORR, and the beat is sent with ``egr_error`` on the
+dequeue path or with its uncorrectable flag on the eviction bus. The flag is
+stored in the block header, so a restored beat keeps it. The free-list
+entries carry 7 check bits of a (39,32) SEC-DED code and are corrected on
+read. An entry with a double error is dropped, and its block is lost until
+the next rebuild.
+
+The staging buffer, the restore buffer, the external copy and the location
+map are not protected. ERR_INJECT inverts data bits after encoding, on the
+next beat stored for the chosen queue. A single error then exercises the
+correction and a double error the flag.
+
+6. Power Domains and Isolation
+==============================
+
+The block has two supplies at the same voltage and a shared ground, which
+the UPF ``upf/medora_pbm.upf`` describes. They are listed below.
+
+=========  ================================================  ====================
+Supply     Contents                                          Switched
+=========  ================================================  ====================
+VDD        slices, top logic, clamps, power control          no
+VDD_EVT    ``u_evt`` with its nine SRAMs and AXI4 master     by the board regulator
+VSS        shared ground                                     no
+=========  ================================================  ====================
+
+Each output of ``u_evt`` passes an AND or OR clamp in ``pbm_evt_iso`` on the
+always-on side, chosen so that the always-on logic sees an idle, absent engine
+(valids and readies 0, counters 0, engine idle 1). The clamp enable is the raw
+``evt_pwr_good`` pin inverted, ORed with an isolation register. The register
+is set by the synchronized power good going low, or by CTRL.EVT_ISO once the
+engine reports idle. A software request thus cannot cut an AXI4 burst, while
+an unannounced drop closes the clamps at once. In test mode the enable follows
+the inverted pin alone, so shifted values cannot open the clamps onto an
+unpowered region.
+
+While the region is isolated or in reset, ``evt_off`` is high at the four
+slices. On its rising edge each slice drops the packets that touch an external
+descriptor, counts them in RAIL_DROPS and abandons its eviction and restore in
+flight. The egress stage ends a restored packet already begun with one extra
+beat carrying end of packet, error and zero data. While the region is off,
+victims are tail-dropped.
+
+No always-on net or clock branch passes through a buffer inside the region,
+always-on cells are kept out of it and region cells kept inside it. Scan
+chains stay within one supply.
+
+7. Clocks, Resets and Modes
+===========================
+
+7.1 Clocks
+----------
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps on all clocks. The
+clocks are listed below.
+
+============  ==============================================  ==========  =================================
+Clock         Source                                          Period      Domain
+============  ==============================================  ==========  =================================
+core_clk      input port                                      1.176 ns    slices, top, region
+cfg_clk       core_clk divided by 2 (``u_cfg_div/u_gate``)    2.352 ns    AXI4-Lite slave, global registers
+scan shift    core_clk port, test_mode bypasses the divider   10.0 ns     all registers
+============  ==============================================  ==========  =================================
+
+cfg_clk is synchronous to core_clk and generated on the output of the
+divider's clock gate. Its phase is exported as ``s_axil_phase``, a cfg_clk
+register that toggles on each cfg_clk edge, and the AXI4-Lite ports are
+timed against cfg_clk.
+
+7.2 Resets
+----------
+
+``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
+through a two-stage synchronizer in their own domain. Registers use
+synchronous resets from those synchronizers, because the ASAP7 scan
+flip-flops have no asynchronous clear. The cfg_clk divider is cleared only
+while both resets are asserted, so cfg_clk runs through either reset alone.
+No port accepts a transfer while the logic behind it is in reset.
+
+The effect of each reset alone is given below.
+
+==============  ============================================  ===================================================
+Reset           Resets                                        Keeps
+==============  ============================================  ===================================================
+core_rst_n      core_clk registers of the slices (queues      CTRL and EVT_BASE, the AXI4-Lite slave
+                emptied, slice registers and counters to
+                their reset values), the selector, the
+                egress stage and the region
+cfg_rst_n       AXI4-Lite slave, CTRL and EVT_BASE            core_clk registers, queues and traffic
+region reset    ``u_evt`` with its engine, buffers, free      slices and top logic, on-chip traffic
+                list and counters
+==============  ============================================  ===================================================
+
+The region is in reset during a core reset, while the synchronized power good
+is low, and while it is isolated. ``m_axi_aresetn`` is low while the region is
+in reset and for at least 16 cycles after, and the engine issues nothing until
+it has been high for 16 more cycles. The free list is rebuilt after each
+region reset in 2048 cycles, and no eviction is allowed before it is ready.
+
+After ``cfg_rst_n`` alone, CTRL returns to EVT_ISO clear and EVICT_EN set,
+and EVT_BASE to 0. The engine keeps a copy of EVT_BASE, which follows the
+register only while no block is in use. A configuration reset therefore
+leaves external data in place.
+
+7.3 Modes
+---------
+
+The timing modes are listed below.
+
+=============  ==========================================  ==============
+Mode           Condition                                   Levels
+=============  ==========================================  ==============
+func           VDD_EVT on, the main mode                   slice and top
+func_evt_off   isolation enable held active                top
+shift          scan_en and test_mode at 1, 100 MHz         slice and top
+=============  ==========================================  ==============
+
+With the region off, eviction is not allowed and victims in a low slice are
+tail-dropped. A queue at its ring mark in a slice that is not low is
+left alone, since admission protects its ring.
+
+8. Floorplan
+============
+
+8.1 Slice
+---------
+
+Inside a slice the data flows west to east. The enqueue logic lies along the
+west edge. The bank macros stand in two rows, north and south of a central
+datapath channel, in back-to-back pairs whose pin edges face a shared
+channel. The two map macros and the queue-state logic lie along the north
+edge. ``enq_`` pins are on the west edge and the other signal pins on the
+east edge.
+
+The outline is set from 54% utilization, counting cells, taps and macros over
+the core. The derivation is shown below.
+
+=====================================  ============================  ================
+Quantity                               Derivation                    Value
+=====================================  ============================  ================
+Bank data macros                       16 x 16.72 x 42.0 um          11,236 um2
+Bank check macros                      4 x 8.36 x 42.0 um            1,404 um2
+Map macros                             2 x 8.36 x 33.6 um            562 um2
+Macro area                             sum                           13,202 um2
+Cell area (estimate)                   about 24,000 cells            4,400 um2
+Core area                              (13,202 + 4,400) / 0.54       32,600 um2
+Core width                             10 macros per row, 5 pin      210.2 um
+                                       channels, enqueue strip
+Core height                            32,600 / 210.2, 574 rows      155.0 um
+Outline                                core and a 1.08 um ring       212.3 x 157.1 um
+=====================================  ============================  ================
+
+A row holds the eight data macros and two check macros of two banks, 150.5 um
+of macros, which with five pin channels and the enqueue strip sets the width.
+The height then leaves about 30 um for the datapath channel between the two
+rows of 42 um and the 33.6 um map macros. The outline is fixed at RTL freeze.
+The slice routes on M1 to M6 and is fed through its M6 supply pins.
+
+8.2 Top
+-------
+
+The top outline is an L, a rectangle of width W and height H with its
+southeast quarter (W/2 by H/2) notched out for the external memory
+controller. The four slices are stacked in the west column, slice 0 at the
+south, so that the enqueue ports face the west edge. The outline is derived
+below.
+
+=====================================  ==============================  ============
+Quantity                               Derivation                      Value
+=====================================  ==============================  ============
+Channel between slices                 at most 12 um                   10 um
+Slice column                           4 x 157.1 + 3 x 10              658.6 um
+Height H                               column, 10.7 um margins         680 um
+West margin                            enqueue pin access              10 um
+Always-on corridor                     at least 15 um                  17.7 um
+Region strip                           free-list macro 20.3 um,        50 um
+                                       4 um always-on edge
+Half width W/2                         10 + 212.3 + 17.7 + 50          290 um
+Width W                                                                580 um
+Notch                                  W/2 by H/2                      290 x 340 um
+Area                                   3/4 x 580 x 680                 295,800 um2
+=====================================  ==============================  ============
+
+Slices 0 and 1 lie beside the notch, the top of slice 1 at 335 um, and slices
+2 and 3 above it, from 345 um. The top routes signals on M1 to M7, and over a
+slice only on M7, which is vertical. M8 and M9 carry the VDD, VDD_EVT and VSS
+meshes.
+
+8.3 Region
+----------
+
+The region is an exclusive fence in the shape of an L around the inner corner
+of the notch. A strip 50 um wide along the notch's west-facing edge holds the
+166.6 um free-list macro beside the eviction and restore pins of slices 0
+and 1. A band 50 um high along the notch's north-facing edge holds the eight
+staging and restore macros in four back-to-back pairs with 6 um pin channels,
+staging next to the strip where W leaves and restore towards the R pins and
+the egress stage. A 4 um always-on edge between the region and the notch
+holds the AXI4 port buffers and their clamps. The AXI4 write channels have
+their pins on the west-facing notch edge and the read channels on the
+north-facing one.
+
+The always-on corridor between the slice column and the strip holds the
+clamps of the slice-facing region outputs and carries the egress buses of
+slices 0 and 1, about 530 always-on bits, northwards. They reach the east
+edge on M7 over the slices and through the corridor, never through a buffer
+inside the region. The northeast quadrant holds the egress stage along the
+east edge, the selector, the configuration block and the dequeue request
+registers under the north edge.
+
+8.4 Bumps
+---------
+
+Bumps lie on a 50 um grid over the whole outline, alternating VDD and VSS, and
+the sites over the region carry VDD_EVT. Each rail thus has one bump per 5,000
+um2. The grid starts 15 um in from the southwest corner. Columns lie at x = 15
++ 50i um and rows at y = 15 + 50j um, which gives 126 sites over the L. The
+strip is centred on the column at x = 265 um, which has eight sites inside the
+region, at least three of them VDD_EVT, and the band is crossed by the row at
+y = 365 um. The bumps are the IR sources at the top.
+
+9. Budgets
+==========
+
+9.1 Throughput
+--------------
+
+One beat of 256 bits per cycle at 850 MHz is 217.6 Gb/s. Four slices give
+870 Gb/s each way, and the AXI4 write channel at one beat per cycle gives the
+engine's 218 Gb/s. A full block carries 480 data beats for 488 written beats,
+so the payload is 98.4% of the write rate. A segment whose second cell is
+unused still costs 8 beats.
+
+With one eviction in flight per slice, the write channel stays busy only
+while the four slices evict together and each turns a segment round within
+32 cycles. That is 8 beats, the write response, the commit, the next order
+and the eviction read, which leaves about 15 cycles for the memory
+controller's write response after the last W beat. A slower response lowers
+the eviction rate in proportion. A restored queue dequeues at one beat per
+cycle while the controller's read latency is at most 56 cycles, the 64-beat
+partition less one 8-beat burst. Both figures are estimates.
+
+9.2 Dequeue Latency
+-------------------
+
+The dequeue latency budget is 7 cycles against the limit of 10, as given in
+section 3.2.
+
+9.3 Static IR Drop
+------------------
+
+The limit is 3% static drop on VDD, VDD_EVT and VSS at 1.25 times peak power.
+Drop scales with current, so the limit at the measured peak is 3% / 1.25 =
+2.4%. The drops of the two levels add along the path from bump to cell, so
+the limit is shared as follows.
+
+=========  =========  ===============  ==============================================
+Level      Share      At 0.7 V         Grid
+=========  =========  ===============  ==============================================
+Slice      0.4%       2.8 mV           M1 to M6 from the slice's M6 supply pins
+Top        2.0%       14.0 mV          M8 and M9 meshes from the bumps to the slice pins
+=========  =========  ===============  ==============================================
+
+Peak power is the workload with all slices at full rate while eviction and
+restore both stream. SRAM power is taken as 3 mW for each 256x64, 256x32 and
+128x64 macro and 5 mW for the 2048x39, which gives 66 mW of macro power per
+slice, about 2 W/mm2 over its core, and 29 mW on VDD_EVT. With one bump per
+5,000 um2 per rail, the top needs M8 and M9 meshes at least twice as dense as
+the platform's default grid, fed across each bump's footprint. The split is
+confirmed by the IR run at the floorplan stage with the real bumps as
+sources. The macro powers are estimates.
+
+9.4 Slice Port Budgets
+----------------------
+
+The slice's port budgets follow from the top floorplan. They are counted
+from the mean clock arrival at the slice's registers, with a BUFx4_ASAP7_75t_R
+driver and a 4 fF load. Buffered M7 costs about 55 ps per 100 um at the slow
+corner and a top register about 70 ps from clock to output and 40 ps of
+setup. These figures are estimates from the kit's slow-corner Liberty. The
+budgets are listed below.
+
++--------------------------------+------------------------------------------------+--------+--------+
+| Ports                          | Far end and derivation                         | Input  | Output |
++================================+================================================+========+========+
+| ``enq_``                       | top west pins with the top's 470 ps, a port    | 500 ps | 500 ps |
+|                                | buffer and under 20 um of wire                 |        |        |
++--------------------------------+------------------------------------------------+--------+--------+
+| ``deq_valid``, ``deq_queue``,  | top registers, the farthest a request register | 480 ps |        |
+| ``cfg_`` inputs,               | under the north edge about 750 um of M7 from   |        |        |
+| ``evict_order_`` inputs,       | slice 0 (410 ps of route and 70 ps from clock  |        |        |
+| ``evict_ready``,               | to output)                                     |        |        |
+| ``evict_resp_``,               |                                                |        |        |
+| ``restore_ready``,             |                                                |        |        |
+| ``restore_done*``,             |                                                |        |        |
+| ``evt_off``, ``core_rst_n``    |                                                |        |        |
++--------------------------------+------------------------------------------------+--------+--------+
+| ``deq_credit``,                | top registers, the farthest again 750 um away  |        | 450 ps |
+| ``deq_nonempty``, ``egr_``,    | (410 ps of route and 40 ps of setup). The      |        |        |
+| ``cfg_ack``, ``cfg_rdata``,    | egress register at the east edge is about 600  |        |        |
+| ``occ_``,                      | um away.                                       |        |        |
+| ``evict_order_ready``,         |                                                |        |        |
+| ``evict_`` outputs,            |                                                |        |        |
+| ``restore_`` outputs           |                                                |        |        |
++--------------------------------+------------------------------------------------+--------+--------+
+| ``scan_in``, ``scan_en``,      | neighbouring chains, kept at the budgets of    | 480 ps | 450 ps |
+| ``test_mode``, ``scan_out``    | the other top interfaces in the functional     |        |        |
+|                                | mode                                           |        |        |
++--------------------------------+------------------------------------------------+--------+--------+
+
+The top's own budgets are 470 ps for ``enqN_`` at the west edge, 640 ps for
+``deqN_`` at the north edge, 530 ps for ``egrN_`` outputs at the east edge,
+420 ps for ``m_axi_`` at the notch edges and 1,175 ps for ``s_axil_`` against
+cfg_clk. Scan ports have 2.0 ns in shift. Asynchronous inputs are bounded to
+one core_clk period.
+
+9.5 Cells and Threshold Voltage
+-------------------------------
+
+SLVT cells are at most 25% of the cells of each level. The cell ceiling of
+each level is twice its estimate, 48,000 in the slice and 32,000 at the top.
+The holding buffer alone is about 10,000 flip-flops at 32 queues, which is
+the main risk to the slice estimate.
+
+10. Verification
+================
+
+The self-checking top-level testbench checks all four slices against the
+reference model ``model/pbm_model.py``. The slice is tested where it stands,
+through the top's testbench. Errors are injected through ERR_INJECT, because
+the testbench does not reach inside the design. Its runs are listed below.
+
+========================  =============================================================
+Run                       Checks
+========================  =============================================================
+``+test=workload``        all slices at full rate while eviction and restore stream
+``+test=latency``         request-to-beat delay of on-chip heads found idle
+``+test=resets``          each reset alone in mid-traffic, an access in the first cycle after
+``+test=rail``            rail dropped announced and unannounced with external data held
+``+test=ecc``             single and double errors, on chip and after a restore
+``+test=banks``           round-robin one-beat dequeues against enqueue on one bank
+``+test=evict_race``      the dequeue reaching the segment under eviction
+``+test=paused_port``     a paused port receiving 64-beat packets at full rate
+``+test=short_packets``   five one-beat packets on each queue
+``+test=limits``          a full ring, an empty free list, a 70-beat packet
+``+test=tail_drop``       requested packets kept by tail drop, region-off rule
+========================  =============================================================
+
+The workload run also gives the activity for power. It prints the figures
+``beat_rate_pct``, the lowest of the eight enqueue and dequeue rates in beats
+per cycle times 100, ``evict_rate_pct``, AXI4 W beats per cycle times 100
+while eviction streams (header beats included), and ``restore_rate_pct``,
+restored beats sent per cycle times 100. The latency run prints
+``deq_latency_max``, the largest delay in cycles from the request at the
+north pins to the first beat at the east pins. The targets are 100 for
+``beat_rate_pct`` and ``evict_rate_pct`` and at most 10 for
+``deq_latency_max``.
+
+Queue order through eviction, compaction and restore, and the one-cycle
+queue-state update beside the map rewrite, are model-checked in Murphi at two
+queues and the smallest ring at which requests collide. The models, their
+limits and their findings are described in ``doc/model_check.rst``.
+
+The project's own scripts cover a scan flush through each chain, the
+four-state clamp simulation with the region's outputs unknown while off,
+flat timing across the levels, the SLVT share, utilization, the floorplan and
+scan rules, and IR drop per rail.
+
+11. References
+==============
+
+* AMBA AXI and ACE Protocol Specification, section A3.1.2 (Reset) and
+  section A3.4.1 (Address structure).
