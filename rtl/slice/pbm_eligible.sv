@@ -1,0 +1,32 @@
+// ----------------------------------------------------------------------------
+// pbm_eligible.sv  Eligible segment and droppable packet of a queue
+// ----------------------------------------------------------------------------
+
+// The eligible segment is the first behind the last external descriptor, or
+// with none the segment two places behind the head. It is never the tail.
+// Without an external descriptor the segment must start a packet unless the
+// queue has no request waiting, because a restore carries whole packets and
+// a packet split between the head segments and a block would leave a gap.
+module pbm_eligible (
+  input  logic [4:0] count,
+  input  logic [3:0] head,
+  input  logic       tail_external,
+  input  logic       has_packets,
+  input  logic       has_externals,
+  input  logic [3:0] external_last,
+  input  logic       front_ends,
+  input  logic       quiet,
+  input  logic       blocked,
+  output logic       evictable,
+  output logic [3:0] victim_slot,
+  output logic       droppable
+);
+
+  logic [3:0] offset;
+
+  assign offset      = has_externals ? external_last + 4'd1 - head : 4'd2;
+  assign victim_slot = head + offset;
+  assign evictable   = (offset >= 4'd2) && ({1'b0, offset} + 5'd2 <= count) && (has_externals || front_ends || quiet);
+  assign droppable   = has_packets && (count != 5'd0) && !tail_external && !blocked;
+
+endmodule

@@ -1,0 +1,260 @@
+// ----------------------------------------------------------------------------
+// pbm_enq.sv  Enqueue port, admission, cell open and ECC encode
+// ----------------------------------------------------------------------------
+
+module pbm_enq #(
+  parameter int QUEUES = 32,
+  parameter int QW     = $clog2(QUEUES)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_mode,
+
+  // enqueue port
+  input  logic                 enq_valid,
+  output logic                 enq_ready,
+  input  logic [255:0]         enq_data,
+  input  logic [QW-1:0]        enq_queue,
+  input  logic [1:0]           enq_class,
+  input  logic                 enq_sop,
+  input  logic                 enq_eop,
+
+  // queue state and free segments
+  input  logic [QUEUES*5-1:0]  queue_count,
+  input  logic [QUEUES*32-1:0] queue_tail,
+  input  logic [QUEUES*2-1:0]  queue_bank,
+  input  logic [7:0]           free_count,
+  input  logic                 alloc_valid,
+  input  logic [6:0]           alloc_segment,
+  output logic                 alloc_take,
+
+  // error injection
+  input  logic [1:0]           inject_mode,
+  input  logic [QW-1:0]        inject_queue,
+  output logic                 inject_done,
+
+  // queue-state events
+  output logic                 event_valid,
+  output logic [QW-1:0]        event_queue,
+  output logic                 event_new_cell,
+  output logic                 event_new_segment,
+  output logic [6:0]           event_segment,
+  output logic                 event_sop,
+  output logic [1:0]           event_class,
+  output logic                 event_eop,
+  output logic                 event_error,
+  output logic                 cut_valid,
+  output logic [QW-1:0]        cut_queue,
+
+  // packet being stored
+  output logic                 open_valid,
+  output logic [QW-1:0]        open_queue,
+
+  // beat to the bank scheduler
+  output logic                 write_valid,
+  output logic [1:0]           write_bank,
+  output logic [7:0]           write_row,
+  output logic [287:0]         write_data,
+
+  // counter events
+  output logic                 count_admit,
+  output logic                 count_admit_drop,
+  output logic                 count_truncate
+);
+
+  // ---------------------------------------------------------------------------
+  // Input register
+  // ---------------------------------------------------------------------------
+
+  logic          in_valid;
+  logic [255:0]  in_data;
+  logic [QW-1:0] in_queue;
+  logic [1:0]    in_class;
+  logic          in_sop;
+  logic          in_eop;
+  logic          in_gclk;
+  logic          in_load;
+
+  assign in_load = enq_valid && enq_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enq_ready <= 1'b0;
+      in_valid  <= 1'b0;
+    end else begin
+      enq_ready <= 1'b1;
+      in_valid  <= in_load;
+    end
+  end
+
+  clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (in_load),
+    .test_enable (test_mode),
+    .gclk        (in_gclk)
+  );
+
+  always_ff @(posedge in_gclk) begin
+    in_data  <= enq_data;
+    in_queue <= enq_queue;
+    in_class <= enq_class;
+    in_sop   <= enq_sop;
+    in_eop   <= enq_eop;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Admission and cell placement
+  // ---------------------------------------------------------------------------
+
+  logic          packet_open;
+  logic          packet_store;
+  logic [QW-1:0] packet_queue;
+  logic [5:0]    packet_beats;
+  logic [1:0]    cell_beat;
+
+  logic          start;
+  logic [QW-1:0] queue;
+  logic [4:0]    count;
+  logic [31:0]   tail;
+  logic [1:0]    bank;
+  logic          admit;
+  logic          store;
+  logic          last_allowed;
+  logic          eop;
+  logic          error;
+  logic          new_cell;
+  logic          tail_open;
+  logic          new_segment;
+  logic [7:0]    row;
+
+  assign start        = in_valid && in_sop;
+  assign queue        = start ? in_queue : packet_queue;
+  assign count        = queue_count[5*queue +: 5];
+  assign tail         = queue_tail[32*queue +: 32];
+  assign bank         = queue_bank[2*queue +: 2];
+
+  // A packet needs at most 8 segments and 8 ring slots.
+  assign admit        = (32'(in_queue) < QUEUES) && (free_count >= 8'd8) && (count <= 5'd8);
+  assign store        = in_valid && (start ? admit : (packet_open && packet_store));
+  assign last_allowed = !start && (packet_beats == 6'd63);
+  assign eop          = in_eop || last_allowed;
+  assign error        = last_allowed && !in_eop;
+  assign new_cell     = start || (cell_beat == 2'd3);
+  assign tail_open    = (count != 5'd0) && !tail[31] && !tail[13];
+  assign new_segment  = new_cell && !tail_open;
+
+  always_comb begin
+    if (new_segment) begin
+      row = {alloc_segment, 1'b0};
+    end else if (new_cell) begin
+      row = {tail[30:24], 1'b1};
+    end else begin
+      row = {tail[30:24], tail[13]};
+    end
+  end
+
+  assign alloc_take = store && new_segment;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_open  <= 1'b0;
+      packet_store <= 1'b0;
+    end else if (start) begin
+      packet_open  <= !in_eop;
+      packet_store <= admit;
+    end else if (in_valid && packet_open) begin
+      packet_open  <= !in_eop;
+      packet_store <= packet_store && !last_allowed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      packet_queue <= in_queue;
+      packet_beats <= 6'd1;
+      cell_beat    <= 2'd0;
+    end else if (store) begin
+      packet_beats <= packet_beats + 6'd1;
+      cell_beat    <= cell_beat + 2'd1;
+    end
+  end
+
+  // queue-state events
+  assign event_valid       = store;
+  assign event_queue       = queue;
+  assign event_new_cell    = new_cell;
+  assign event_new_segment = new_segment;
+  assign event_segment     = alloc_segment;
+  assign event_sop         = start;
+  assign event_class       = in_class;
+  assign event_eop         = eop;
+  assign event_error       = error;
+
+  // A start beat inside a stored packet cuts that packet at its last beat.
+  assign cut_valid  = start && packet_open && packet_store;
+  assign cut_queue  = packet_queue;
+  assign open_valid = packet_open && packet_store;
+  assign open_queue = packet_queue;
+
+  assign count_admit      = start && admit;
+  assign count_admit_drop = (start && !admit) || (in_valid && !in_sop && !packet_open);
+  assign count_truncate   = store && error;
+
+  // ---------------------------------------------------------------------------
+  // ECC encode and error injection
+  // ---------------------------------------------------------------------------
+
+  logic [31:0]  check;
+  logic [255:0] stored_data;
+  logic         inject;
+  logic         write_gclk;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_encode
+    pbm_secded_enc u_enc (
+      .data  (in_data[64*lane +: 64]),
+      .check (check[8*lane +: 8])
+    );
+  end
+
+  assign inject      = store && (inject_mode != 2'd0) && (queue == inject_queue);
+  assign inject_done = inject;
+
+  always_comb begin
+    stored_data    = in_data;
+    stored_data[0] = in_data[0] ^ inject;
+    stored_data[1] = in_data[1] ^ (inject && inject_mode[1]);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write register
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= store;
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (store),
+    .test_enable (test_mode),
+    .gclk        (write_gclk)
+  );
+
+  always_ff @(posedge write_gclk) begin
+    write_bank <= bank;
+    write_row  <= row;
+    write_data <= {check, stored_data};
+  end
+
+  // invariants
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(store && new_segment && !alloc_valid)) else $error("no spare segment for an admitted packet");
+    end
+  end
+
+endmodule

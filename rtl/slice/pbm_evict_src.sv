@@ -1,0 +1,795 @@
+// ----------------------------------------------------------------------------
+// pbm_evict_src.sv  Eviction and tail-drop orders of the victim selector
+// ----------------------------------------------------------------------------
+
+module pbm_evict_src #(
+  parameter int QUEUES = 32,
+  parameter int QW     = $clog2(QUEUES)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_mode,
+  input  logic                 evt_off,
+
+  // orders
+  input  logic                 evict_order_valid,
+  output logic                 evict_order_ready,
+  input  logic [QW-1:0]        evict_order_queue,
+  input  logic                 evict_order_drop_ok,
+  input  logic                 evict_order_evict_ok,
+
+  // queue state
+  output logic [QUEUES-1:0]    drop_blocked,
+  input  logic [QUEUES*5-1:0]  queue_count,
+  input  logic [QUEUES*4-1:0]  queue_head,
+  input  logic [QUEUES-1:0]    queue_head_cell,
+  input  logic [QUEUES*32-1:0] queue_tail,
+  input  logic [QUEUES*32-1:0] queue_first,
+  input  logic [QUEUES*32-1:0] queue_second,
+  input  logic [QUEUES-1:0]    queue_front_ends,
+  input  logic [QUEUES-1:0]    queue_quiet,
+  input  logic [QUEUES*12-1:0] queue_packets,
+  input  logic [QUEUES*5-1:0]  queue_externals,
+  input  logic [QUEUES*4-1:0]  queue_external_last,
+
+  // activity on the queues
+  input  logic                 enq_event_valid,
+  input  logic [QW-1:0]        enq_event_queue,
+  input  logic                 open_valid,
+  input  logic [QW-1:0]        open_queue,
+  input  logic                 take_valid,
+  input  logic [QW-1:0]        take_queue,
+  input  logic                 head_valid,
+  input  logic [QW-1:0]        head_queue,
+  input  logic                 head_advance,
+  input  logic                 close_write,
+  input  logic [QW-1:0]        close_queue,
+  input  logic [2:0]           close_word,
+  input  logic [63:0]          close_data,
+
+  // map
+  input  logic                 refill_read,
+  output logic                 map_read,
+  output logic [QW-1:0]        map_read_queue,
+  output logic [2:0]           map_read_word,
+  input  logic [63:0]          map_read_data,
+  input  logic                 map_post_empty,
+  output logic [1:0]           map_write,
+  output logic [QW-1:0]        map_write_queue,
+  output logic [5:0]           map_write_word,
+  output logic [127:0]         map_write_data,
+
+  // banks
+  output logic                 bank_read,
+  output logic [1:0]           bank_read_bank,
+  output logic [7:0]           bank_read_row,
+  input  logic                 bank_read_grant,
+  input  logic [1151:0]        bank_rdata,
+  output logic [6:0]           check_segment,
+  input  logic                 check_busy,
+
+  // eviction bus and response
+  output logic                 evict_valid,
+  input  logic                 evict_ready,
+  output logic [255:0]         evict_data,
+  output logic                 evict_first,
+  output logic                 evict_last,
+  output logic                 evict_error,
+  output logic [QW-1:0]        evict_queue,
+  output logic [10:0]          evict_cells,
+  input  logic                 evict_resp_valid,
+  input  logic                 evict_resp_ok,
+  input  logic [10:0]          evict_resp_block,
+  input  logic [5:0]           evict_resp_slot,
+  output logic                 evict_commit_valid,
+  output logic                 evict_commit_ok,
+
+  // queue-state commits
+  output logic                 drop_valid,
+  output logic [QW-1:0]        drop_queue,
+  output logic                 drop_empty,
+  output logic [3:0]           drop_tail_slot,
+  output logic [31:0]          drop_tail,
+  output logic [31:0]          drop_previous,
+  output logic [1:0]           drop_bank,
+  output logic [4:0]           drop_segments,
+  output logic [11:0]          drop_packets,
+  output logic                 commit_valid,
+  output logic [QW-1:0]        commit_queue,
+  output logic [3:0]           commit_slot,
+  output logic [31:0]          commit_descriptor,
+  output logic                 commit_hole,
+  output logic [3:0]           commit_hole_slot,
+  output logic                 commit_shift,
+  output logic                 free_valid,
+  output logic [6:0]           free_segment,
+
+  // counter events
+  output logic                 count_tail_drop,
+  output logic                 count_evicted,
+  output logic                 count_abandoned,
+  output logic                 count_corrected,
+  output logic                 count_uncorrectable
+);
+
+  localparam logic [31:0] HOLE = 32'h8000_0000;
+
+  typedef enum logic [4:0] {
+    IDLE,
+    DECIDE,
+    EVICT_READ,
+    EVICT_VICTIM,
+    EVICT_PRIOR_READ,
+    EVICT_PRIOR,
+    EVICT_COPY,
+    EVICT_RESPONSE,
+    EVICT_COMMIT,
+    EVICT_COMMIT_MERGE,
+    DROP_STEP,
+    DROP_DATA,
+    DROP_PREVIOUS_READ,
+    DROP_PREVIOUS,
+    DROP_COMMIT,
+    DROP_FREE
+  } state_t;
+
+  state_t state;
+
+  // order
+  logic          order_drop_ok;
+  logic          order_evict_ok;
+  logic [QW-1:0] queue;
+  logic [4:0]    count;
+  logic [3:0]    head;
+  logic          head_cell;
+  logic [31:0]   tail;
+  logic          queue_advance;
+  logic          queue_enqueue;
+  logic          choose_evict;
+  logic          choose_drop;
+  logic          evictable;
+  logic          droppable;
+  logic [3:0]    victim_slot;
+
+  // map reads
+  logic [3:0]    read_slot;
+  logic [31:0]   map_read_half;
+  logic          read_slot_odd;
+  logic          read_granted;
+
+  // eviction
+  logic [3:0]    victim;
+  logic [3:0]    victim_offset;
+  logic [31:0]   victim_descriptor;
+  logic [31:0]   victim_partner;
+  logic [31:0]   prior;
+  logic [31:0]   prior_partner;
+  logic          response_ok;
+  logic [10:0]   response_block;
+  logic [5:0]    response_slot;
+  logic [1:0]    victim_eops;
+  logic          victim_last_ends;
+  logic          prior_last_ends;
+  logic [31:0]   new_descriptor;
+  logic [31:0]   merged_descriptor;
+  logic          merge;
+  logic          fresh;
+  logic          commit_allowed;
+  logic          abandon;
+  logic          shift;
+  logic          shift_near;
+  logic [3:0]    shift_head;
+  logic [3:0]    shift_base;
+  logic [1:0]    shift_moved;
+  logic [31:0]   moved_first;
+  logic [31:0]   moved_second;
+  logic [31:0]   window [4];
+  logic [3:0]    window_needed;
+
+  // copy
+  logic [3:0]    issued;
+  logic [2:0]    in_flight;
+  logic [2:0]    buffered;
+  logic [2:0]    beat;
+  logic [4:0]    beat_fields;
+  logic          beat_used;
+  logic          beat_flag;
+  logic          read_now;
+  logic          stage_valid;
+  logic [1:0]    stage_bank;
+  logic [2:0]    stage_beat;
+  logic          stage_used;
+  logic          stage_flag;
+  logic          raw_valid;
+  logic [287:0]  raw_data;
+  logic [2:0]    raw_beat;
+  logic          raw_used;
+  logic          raw_flag;
+  logic          raw_gclk;
+  logic [255:0]  corrected_data;
+  logic [3:0]    lane_corrected;
+  logic [3:0]    lane_uncorrectable;
+  logic [255:0]  buffer_data [4];
+  logic [3:0]    buffer_error;
+  logic [2:0]    buffer_beat [4];
+  logic [1:0]    buffer_write;
+  logic [1:0]    buffer_read;
+  logic          pop;
+
+  // tail drop
+  logic [3:0]    scan_slot;
+  logic          scan_cell;
+  logic [31:0]   scan_descriptor;
+  logic [6:0]    freed [9];
+  logic [3:0]    freed_count;
+  logic [3:0]    free_index;
+  logic          scan_found;
+  logic          found_empty;
+  logic          found_start;
+  logic [3:0]    new_tail_slot;
+  logic [31:0]   new_tail;
+  logic [31:0]   new_previous;
+  logic [1:0]    start_bank;
+  logic          touched;
+  logic          previous_eop;
+  logic          drop_now;
+  logic          drop_abort;
+
+  // ---------------------------------------------------------------------------
+  // Order
+  // ---------------------------------------------------------------------------
+
+  pbm_eligible u_eligible (
+    .count         (count),
+    .head          (head),
+    .tail_external (tail[31]),
+    .has_packets   (queue_packets[12*queue +: 12] != 12'd0),
+    .has_externals (queue_externals[5*queue +: 5] != 5'd0),
+    .external_last (queue_external_last[4*queue +: 4]),
+    .front_ends    (queue_front_ends[queue]),
+    .quiet         (queue_quiet[queue]),
+    .blocked       (drop_blocked[queue] || (open_valid && (open_queue == queue))),
+    .evictable     (evictable),
+    .victim_slot   (victim_slot),
+    .droppable     (droppable)
+  );
+
+  assign evict_order_ready = state == IDLE;
+  assign choose_evict      = order_evict_ok && evictable && !evt_off;
+  assign choose_drop       = !choose_evict && order_drop_ok && droppable;
+  assign count             = queue_count[5*queue +: 5];
+  assign head              = queue_head[4*queue +: 4];
+  assign head_cell         = queue_head_cell[queue];
+  assign tail              = queue_tail[32*queue +: 32];
+  assign queue_advance     = head_valid && (head_queue == queue) && head_advance;
+  assign queue_enqueue     = enq_event_valid && (enq_event_queue == queue);
+
+  always_ff @(posedge clk) begin
+    if (evict_order_valid && evict_order_ready) begin
+      queue          <= evict_order_queue;
+      order_drop_ok  <= evict_order_drop_ok;
+      order_evict_ok <= evict_order_evict_ok;
+    end
+  end
+
+  // a failed drop is not tried again on that queue until it stores a beat
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (!rst_n) begin
+        drop_blocked[q] <= 1'b0;
+      end else if (enq_event_valid && (enq_event_queue == QW'(q))) begin
+        drop_blocked[q] <= 1'b0;
+      end else if ((state == DROP_DATA) && (queue == QW'(q)) && map_read_half[31]) begin
+        drop_blocked[q] <= 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Map reads
+  // ---------------------------------------------------------------------------
+
+  assign map_read       = (state == EVICT_READ) || (state == EVICT_PRIOR_READ)
+                       || ((state == DROP_STEP) && !scan_cell && (scan_slot != head))
+                       || (state == DROP_PREVIOUS_READ);
+  assign map_read_queue = queue;
+  assign map_read_word  = read_slot[3:1];
+  assign read_granted   = map_read && !refill_read;
+
+  always_comb begin
+    case (state)
+      EVICT_READ:         read_slot = victim;
+      EVICT_PRIOR_READ:   read_slot = victim - 4'd1;
+      DROP_PREVIOUS_READ: read_slot = new_tail_slot - 4'd1;
+      default:            read_slot = scan_slot - 4'd1;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_granted) begin
+      read_slot_odd <= read_slot[0];
+    end
+  end
+
+  assign map_read_half = read_slot_odd ? map_read_data[63:32] : map_read_data[31:0];
+
+  // ---------------------------------------------------------------------------
+  // Eviction
+  // ---------------------------------------------------------------------------
+
+  assign victim_eops      = 2'(victim_descriptor[18]) + 2'(victim_descriptor[13] && victim_descriptor[23]);
+  assign victim_last_ends = victim_descriptor[13] ? victim_descriptor[23] : victim_descriptor[18];
+  assign prior_last_ends  = prior[31] ? prior[5] : (prior[13] ? prior[23] : prior[18]);
+
+  assign new_descriptor    = {1'b1, response_block, 6'd1, 5'd0, victim_eops, !prior_last_ends, victim_last_ends, 5'd0};
+  assign merged_descriptor = {1'b1, prior[30:20], prior[19:14] + 6'd1, prior[13:7] + 7'(victim_eops),
+                              prior[6], victim_last_ends, 5'd0};
+
+  // The victim is merged when it follows the block that the response names
+  // and lands in that block's next slot. A response for slot 0 opens a block.
+  assign merge          = (queue_externals[5*queue +: 5] != 5'd0) && prior[31] && (prior[19:14] != 6'd0)
+                       && (prior[30:20] == response_block) && (prior[19:14] == response_slot);
+  assign fresh          = response_slot == 6'd0;
+  assign commit_allowed = response_ok && !evt_off && (merge || fresh);
+
+  // victim offset follows head advances so that a victim reached by the
+  // dequeue is never committed
+  always_ff @(posedge clk) begin
+    if ((state == DECIDE) && choose_evict) begin
+      victim        <= victim_slot;
+      victim_offset <= victim_slot - head - 4'(queue_advance);
+    end else if (queue_advance && (victim_offset != 4'd0)) begin
+      victim_offset <= victim_offset - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == EVICT_VICTIM) begin
+      victim_descriptor <= victim[0] ? map_read_data[63:32] : map_read_data[31:0];
+      victim_partner    <= victim[0] ? map_read_data[31:0] : map_read_data[63:32];
+      if (victim[0]) begin
+        prior <= map_read_data[31:0];
+      end
+    end else if ((state == EVICT_PRIOR) && !victim[0]) begin
+      prior         <= map_read_data[63:32];
+      prior_partner <= map_read_data[31:0];
+    end
+    // a tail that closes next to an even victim is newer than the read
+    if (close_write && (close_queue == queue) && (close_word == victim[3:1]) && !victim[0]) begin
+      victim_partner <= close_data[63:32];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evict_resp_valid) begin
+      response_ok    <= evict_resp_ok;
+      response_block <= evict_resp_block;
+      response_slot  <= evict_resp_slot;
+    end
+  end
+
+  // copy: eight bank reads in order, SEC-DED correct, four-beat buffer
+
+  assign beat        = issued[2:0];
+  assign beat_fields = beat[2] ? victim_descriptor[23:19] : victim_descriptor[18:14];
+  assign beat_used   = (beat[1:0] <= beat_fields[3:2]) && (!beat[2] || victim_descriptor[13]);
+  assign beat_flag   = (beat[1:0] == beat_fields[3:2]) && (beat[2] ? victim_descriptor[12] : victim_descriptor[11]);
+  assign read_now    = (state == EVICT_COPY) && !issued[3] && (3'(in_flight) + buffered < 3'd4);
+
+  assign bank_read      = read_now;
+  assign bank_read_bank = beat_fields[1:0] + beat[1:0];
+  assign bank_read_row  = {victim_descriptor[30:24], beat[2]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      raw_valid   <= 1'b0;
+    end else begin
+      stage_valid <= read_now && bank_read_grant;
+      raw_valid   <= stage_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_now && bank_read_grant) begin
+      stage_bank <= bank_read_bank;
+      stage_beat <= beat;
+      stage_used <= beat_used;
+      stage_flag <= beat_flag;
+    end
+  end
+
+  clock_gate u_raw_gate (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .test_enable (test_mode),
+    .gclk        (raw_gclk)
+  );
+
+  always_ff @(posedge raw_gclk) begin
+    raw_data <= bank_rdata[288*stage_bank +: 288];
+    raw_beat <= stage_beat;
+    raw_used <= stage_used;
+    raw_flag <= stage_flag;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_decode
+    pbm_secded_dec u_dec (
+      .data_in       (raw_data[64*lane +: 64]),
+      .check_in      (raw_data[256 + 8*lane +: 8]),
+      .data_out      (corrected_data[64*lane +: 64]),
+      .corrected     (lane_corrected[lane]),
+      .uncorrectable (lane_uncorrectable[lane])
+    );
+  end
+
+  assign count_corrected     = raw_valid && raw_used && (|lane_corrected) && !(|lane_uncorrectable);
+  assign count_uncorrectable = raw_valid && raw_used && (|lane_uncorrectable);
+
+  // output buffer
+
+  assign pop         = evict_valid && evict_ready;
+  assign evict_valid = buffered != 3'd0;
+  assign evict_data  = buffer_data[buffer_read];
+  assign evict_error = buffer_error[buffer_read];
+  assign evict_first = evict_valid && (buffer_beat[buffer_read] == 3'd0);
+  assign evict_last  = evict_valid && (buffer_beat[buffer_read] == 3'd7);
+  assign evict_queue = queue;
+  assign evict_cells = {victim_descriptor[13], victim_descriptor[23:19], victim_descriptor[18:14]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued       <= '0;
+      in_flight    <= '0;
+      buffered     <= '0;
+      buffer_write <= '0;
+      buffer_read  <= '0;
+    end else begin
+      if (state == EVICT_READ) begin
+        issued <= '0;
+      end else if (read_now && bank_read_grant) begin
+        issued <= issued + 4'd1;
+      end
+      in_flight    <= in_flight + 3'(read_now && bank_read_grant) - 3'(raw_valid);
+      buffered     <= buffered + 3'(raw_valid) - 3'(pop);
+      buffer_write <= buffer_write + 2'(raw_valid);
+      buffer_read  <= buffer_read + 2'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (raw_valid) begin
+      buffer_data[buffer_write]  <= corrected_data;
+      buffer_error[buffer_write] <= raw_used && ((|lane_uncorrectable) || raw_flag);
+      buffer_beat[buffer_write]  <= raw_beat;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tail drop: walk back from the tail to the start of the last packet
+  // ---------------------------------------------------------------------------
+
+  // last used cell of the descriptor before the scan position
+  assign previous_eop = map_read_half[13] ? map_read_half[23] : map_read_half[18];
+
+  // start found at (scan_slot, scan_cell)
+  always_comb begin
+    scan_found  = 1'b0;
+    found_empty = 1'b0;
+    if (state == DROP_STEP) begin
+      if (scan_cell) begin
+        scan_found  = ((scan_slot == head) && head_cell) || scan_descriptor[18];
+        found_empty = (scan_slot == head) && head_cell;
+      end else begin
+        scan_found  = scan_slot == head;
+        found_empty = scan_slot == head;
+      end
+    end else if (state == DROP_DATA) begin
+      scan_found = !map_read_half[31] && previous_eop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == DECIDE) && choose_drop) begin
+      scan_slot       <= head + count[3:0] - 4'd1;
+      scan_cell       <= tail[13];
+      scan_descriptor <= tail;
+      freed_count     <= '0;
+      touched         <= queue_enqueue;
+    end else begin
+      if (queue_enqueue) begin
+        touched <= 1'b1;
+      end
+      if (scan_found) begin
+        start_bank <= scan_cell ? scan_descriptor[20:19] : scan_descriptor[15:14];
+        if (found_empty) begin
+          found_start        <= 1'b1;
+          new_tail_slot      <= scan_slot;
+          new_tail           <= scan_descriptor;
+          freed[freed_count] <= scan_descriptor[30:24];
+          freed_count        <= freed_count + 4'd1;
+        end else if (scan_cell) begin
+          found_start   <= 1'b0;
+          new_tail_slot <= scan_slot;
+          new_tail      <= {scan_descriptor[31:24], 5'd0, scan_descriptor[18:14], 1'b0, 1'b0, scan_descriptor[11:0]};
+        end else begin
+          found_start        <= 1'b0;
+          new_tail_slot      <= scan_slot - 4'd1;
+          new_tail           <= map_read_half;
+          freed[freed_count] <= scan_descriptor[30:24];
+          freed_count        <= freed_count + 4'd1;
+        end
+      end else if (state == DROP_STEP) begin
+        // cell 0 of the same segment
+        if (scan_cell) begin
+          scan_cell <= 1'b0;
+        end
+      end else if ((state == DROP_DATA) && !map_read_half[31]) begin
+        freed[freed_count] <= scan_descriptor[30:24];
+        freed_count        <= freed_count + 4'd1;
+        scan_slot          <= scan_slot - 4'd1;
+        scan_cell          <= map_read_half[13];
+        scan_descriptor    <= map_read_half;
+      end
+      if (state == DROP_PREVIOUS) begin
+        new_previous <= map_read_half;
+      end
+    end
+  end
+
+  assign drop_queue     = queue;
+  assign drop_tail_slot = new_tail_slot;
+  assign drop_tail      = new_tail;
+  assign drop_previous  = new_previous;
+  assign drop_bank      = start_bank;
+  assign drop_segments  = {1'b0, freed_count};
+  assign drop_packets   = 12'd1;
+
+  // The scan stops when the packet is requested or the queue receives a beat.
+  // The dequeue may have consumed up to the new tail while the scan ran.
+
+  assign drop_abort = touched || (open_valid && (open_queue == queue)) || queue_enqueue
+                   || (queue_packets[12*queue +: 12] == 12'd0);
+  assign drop_now   = (state == DROP_COMMIT) && !drop_abort && !(head_valid && (head_queue == queue))
+                   && !(take_valid && (take_queue == queue));
+  assign drop_valid = drop_now;
+
+  assign drop_empty = found_start || (new_tail_slot + 4'd1 == head);
+
+  assign check_segment = freed[free_index];
+
+  // ---------------------------------------------------------------------------
+  // Commits and frees
+  // ---------------------------------------------------------------------------
+
+  // A merge with the block at most two places behind the head is committed
+  // by moving the entries in front of the block up one slot, so the ring
+  // shrinks. Those entries are the first and second registers, and the four
+  // slots from the new head take at most two words. The move waits for a
+  // cycle without a head advance on the queue, so the refill never races it.
+  assign shift_head   = head + 4'd1;
+  assign shift_moved  = 2'(victim - shift_head);
+  assign moved_first  = queue_first[32*queue +: 32];
+  assign moved_second = queue_second[32*queue +: 32];
+  assign shift_base   = {shift_head[3:1], 1'b0};
+  assign shift_near   = merge && ((victim_offset == 4'd2) || (victim_offset == 4'd3));
+  assign shift        = shift_near && !queue_advance;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      automatic logic [3:0] slot;
+      slot                 = shift_base + 4'(index);
+      window[index]        = 32'd0;
+      window_needed[index] = 1'b0;
+      if (slot == victim) begin
+        window[index]        = merged_descriptor;
+        window_needed[index] = 1'b1;
+      end else if (slot == victim + 4'd1) begin
+        window[index] = victim_partner;
+      end else if (slot == shift_head) begin
+        window[index]        = moved_first;
+        window_needed[index] = 1'b1;
+      end else if (slot == shift_head + 4'd1) begin
+        window[index]        = moved_second;
+        window_needed[index] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    map_write         = 2'b00;
+    map_write_queue   = queue;
+    map_write_word    = {3'd0, victim[3:1]};
+    map_write_data    = '0;
+    commit_valid      = 1'b0;
+    commit_queue      = queue;
+    commit_slot       = victim;
+    commit_descriptor = merge ? merged_descriptor : new_descriptor;
+    commit_hole       = merge && !shift;
+    commit_hole_slot  = victim - 4'd1;
+    commit_shift      = shift;
+    free_valid        = 1'b0;
+    free_segment      = victim_descriptor[30:24];
+    if ((state == EVICT_COMMIT) && commit_allowed && map_post_empty) begin
+      if (shift) begin
+        map_write      = {window_needed[3] || window_needed[2], window_needed[1] || window_needed[0]};
+        map_write_word = {shift_base[3:1] + 3'd1, shift_base[3:1]};
+        map_write_data = {window[3], window[2], window[1], window[0]};
+        commit_valid   = 1'b1;
+        free_valid     = 1'b1;
+      end else if (merge && !victim[0] && (victim_offset >= 4'd4)) begin
+        // hole first: no tail can close into its word
+        map_write      = 2'b01;
+        map_write_word = {3'd0, commit_hole_slot[3:1]};
+        map_write_data = {64'd0, HOLE, prior_partner};
+      end else if (merge && victim[0] && (victim_offset >= 4'd4)) begin
+        map_write      = 2'b01;
+        map_write_data = {64'd0, merged_descriptor, HOLE};
+        commit_valid   = 1'b1;
+        free_valid     = 1'b1;
+      end else if (!merge && (victim_offset >= 4'd2)) begin
+        map_write      = 2'b01;
+        map_write_data = victim[0] ? {64'd0, new_descriptor, prior} : {64'd0, victim_partner, new_descriptor};
+        commit_valid   = 1'b1;
+        free_valid     = 1'b1;
+      end
+    end else if (state == EVICT_COMMIT_MERGE) begin
+      map_write      = 2'b01;
+      map_write_data = {64'd0, victim_partner, merged_descriptor};
+      commit_valid   = 1'b1;
+      free_valid     = 1'b1;
+    end else if ((state == DROP_FREE) && (free_index != freed_count)) begin
+      free_valid     = !check_busy;
+      free_segment   = freed[free_index];
+    end
+  end
+
+  assign abandon = (state == EVICT_COMMIT) && !commit_valid && (map_write == 2'b00)
+                && (!commit_allowed || (victim_offset < 4'd2) || (merge && !shift_near && (victim_offset < 4'd4)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evict_commit_valid <= 1'b0;
+      evict_commit_ok    <= 1'b0;
+      count_evicted      <= 1'b0;
+      count_abandoned    <= 1'b0;
+      count_tail_drop    <= 1'b0;
+    end else begin
+      evict_commit_valid <= commit_valid || abandon;
+      evict_commit_ok    <= commit_valid;
+      count_evicted      <= commit_valid;
+      count_abandoned    <= abandon;
+      count_tail_drop    <= drop_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_index <= '0;
+    end else if (state == DECIDE) begin
+      free_index <= '0;
+    end else if ((state == DROP_FREE) && free_valid) begin
+      free_index <= free_index + 4'd1;
+    end
+  end
+
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (evict_order_valid) begin
+            state <= DECIDE;
+          end
+        end
+        DECIDE: begin
+          if (choose_evict) begin
+            state <= EVICT_READ;
+          end else if (choose_drop) begin
+            state <= DROP_STEP;
+          end else begin
+            state <= IDLE;
+          end
+        end
+        EVICT_READ: begin
+          if (read_granted) begin
+            state <= EVICT_VICTIM;
+          end
+        end
+        EVICT_VICTIM: begin
+          state <= victim[0] ? EVICT_COPY : EVICT_PRIOR_READ;
+        end
+        EVICT_PRIOR_READ: begin
+          if (read_granted) begin
+            state <= EVICT_PRIOR;
+          end
+        end
+        EVICT_PRIOR: begin
+          state <= EVICT_COPY;
+        end
+        EVICT_COPY: begin
+          if (pop && evict_last) begin
+            state <= EVICT_RESPONSE;
+          end
+        end
+        EVICT_RESPONSE: begin
+          if (evict_resp_valid) begin
+            state <= EVICT_COMMIT;
+          end
+        end
+        EVICT_COMMIT: begin
+          if (abandon || commit_valid) begin
+            state <= IDLE;
+          end else if (map_write != 2'b00) begin
+            state <= EVICT_COMMIT_MERGE;
+          end
+        end
+        EVICT_COMMIT_MERGE: begin
+          state <= IDLE;
+        end
+        DROP_STEP: begin
+          if (drop_abort) begin
+            state <= IDLE;
+          end else if (scan_found) begin
+            state <= found_empty ? DROP_COMMIT : DROP_PREVIOUS_READ;
+          end else if (!scan_cell && read_granted) begin
+            state <= DROP_DATA;
+          end
+        end
+        DROP_DATA: begin
+          if (map_read_half[31] || drop_abort) begin
+            state <= IDLE;
+          end else if (scan_found) begin
+            state <= DROP_PREVIOUS_READ;
+          end else if (freed_count == 4'd8) begin
+            state <= IDLE;
+          end else begin
+            state <= DROP_STEP;
+          end
+        end
+        DROP_PREVIOUS_READ: begin
+          if (drop_abort) begin
+            state <= IDLE;
+          end else if (new_tail_slot == head) begin
+            state <= DROP_COMMIT;
+          end else if (read_granted) begin
+            state <= DROP_PREVIOUS;
+          end
+        end
+        DROP_PREVIOUS: begin
+          state <= DROP_COMMIT;
+        end
+        DROP_COMMIT: begin
+          if (drop_now) begin
+            state <= DROP_FREE;
+          end else if (drop_abort) begin
+            state <= IDLE;
+          end
+        end
+        DROP_FREE: begin
+          if (free_index == freed_count) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // invariants
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(state == EVICT_COPY && victim_descriptor[31])) else $error("eviction of an external descriptor");
+      assert (freed_count <= 4'd9) else $error("tail drop freed more than nine segments");
+    end
+  end
+
+endmodule

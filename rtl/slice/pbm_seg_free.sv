@@ -1,0 +1,116 @@
+// ----------------------------------------------------------------------------
+// pbm_seg_free.sv  Free-segment bitmap with find-first allocation
+// ----------------------------------------------------------------------------
+
+// Two segments are kept taken from the bitmap ahead of use, so the enqueue
+// can open a segment every cycle while the find-first has a full cycle.
+module pbm_seg_free (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  output logic       alloc_valid,
+  output logic [6:0] alloc_segment,
+  input  logic       alloc_take,
+
+  input  logic       free0_valid,
+  input  logic [6:0] free0_segment,
+  input  logic       free1_valid,
+  input  logic [6:0] free1_segment,
+
+  output logic [7:0] free_count
+);
+
+  logic [127:0] bitmap;
+  logic [6:0]   spare [2];
+  logic [1:0]   spare_count;
+
+  // find-first, lowest index
+  logic [7:0]   group_first [16];
+  logic [15:0]  group_any;
+  logic [15:0]  group_onehot;
+  logic [127:0] first_onehot;
+  logic [6:0]   first_index;
+  logic         found;
+  logic         refill;
+
+  always_comb begin
+    for (int group = 0; group < 16; group++) begin
+      group_any[group]   = |bitmap[8*group +: 8];
+      group_first[group] = bitmap[8*group +: 8] & ~(bitmap[8*group +: 8] - 8'd1);
+    end
+  end
+
+  assign group_onehot = group_any & ~(group_any - 16'd1);
+  assign found        = |group_any;
+
+  always_comb begin
+    first_index = '0;
+    for (int group = 0; group < 16; group++) begin
+      first_onehot[8*group +: 8] = group_onehot[group] ? group_first[group] : 8'd0;
+    end
+    for (int index = 0; index < 128; index++) begin
+      if (first_onehot[index]) begin
+        first_index = first_index | 7'(index);
+      end
+    end
+  end
+
+  // spare segments
+  assign refill        = found && ((spare_count < 2'd2) || alloc_take);
+  assign alloc_valid   = spare_count != 2'd0;
+  assign alloc_segment = spare[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_count <= 2'd0;
+    end else begin
+      spare_count <= spare_count + 2'(refill) - 2'(alloc_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_take) begin
+      spare[0] <= (spare_count == 2'd2) ? spare[1] : first_index;
+    end else if (refill && (spare_count == 2'd0)) begin
+      spare[0] <= first_index;
+    end
+    if (refill && (spare_count - 2'(alloc_take) == 2'd1)) begin
+      spare[1] <= first_index;
+    end
+  end
+
+  // bitmap
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bitmap <= '1;
+    end else begin
+      for (int index = 0; index < 128; index++) begin
+        if ((free0_valid && (free0_segment == 7'(index))) || (free1_valid && (free1_segment == 7'(index)))) begin
+          bitmap[index] <= 1'b1;
+        end else if (refill && first_onehot[index]) begin
+          bitmap[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= 8'd128;
+    end else begin
+      free_count <= free_count + 8'(free0_valid) + 8'(free1_valid) - 8'(alloc_take);
+    end
+  end
+
+  // invariants
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!alloc_take || alloc_valid) else $error("segment taken with none spare");
+      assert (!free0_valid || !bitmap[free0_segment]) else $error("segment %0d freed twice", free0_segment);
+      assert (!free1_valid || !bitmap[free1_segment]) else $error("segment %0d freed twice", free1_segment);
+      assert (!(free0_valid && free1_valid) || (free0_segment != free1_segment)) else $error("one segment freed on both ports");
+      assert (free_count <= 8'd128) else $error("free-segment count above 128");
+    end
+  end
+
+endmodule
