@@ -29,10 +29,10 @@ errors and mode changes (L) and budgets (B).
 | O1  | One-beat cells of many queues   | serious  | A queue's beats continue the bank   | ``+test=banks``         |
 |     | sit in one bank, and a          |          | rotation across its cells, which    |                         |
 |     | round-robin dequeue reads that  |          | bounds a same-bank read run by      |                         |
-|     | bank for up to QUEUES cycles. A |          | QUEUES. The holding buffer is sized |                         |
-|     | four-beat holding buffer        |          | to that bound (see A1).             |                         |
-|     | overflowed after 19 beats of a  |          |                                     |                         |
-|     | 64-beat enqueue, and enqueue    |          |                                     |                         |
+|     | bank for up to QUEUES cycles. A |          | QUEUES. A packet may start one bank |                         |
+|     | four-beat holding buffer        |          | later to avoid the read bank, and   |                         |
+|     | overflowed after 19 beats of a  |          | the holding buffer is sized to the  |                         |
+|     | 64-beat enqueue, and enqueue    |          | remaining bound (see A1).           |                         |
 |     | ready fell.                     |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 | O2  | Four single-port 64-bit macros  | serious  | Eviction beats go from the eviction | ``+test=workload``      |
@@ -157,13 +157,17 @@ written.
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 | ID  | Failing case                    | Severity | Fix, or reason for none             | Covered by              |
 +=====+=================================+==========+=====================================+=========================+
-| A1  | 32 one-beat packets of 32       | serious  | The holding buffer has QUEUES + 2   | ``+test=banks``         |
-|     | queues whose next cells all     |          | entries, and eviction reads yield   |                         |
-|     | start in bank 0 are written     |          | to held writes while more than      |                         |
-|     | while 32 round-robin dequeues   |          | QUEUES/2 beats are held.            |                         |
-|     | read bank 0. 32 beats wait,     |          |                                     |                         |
-|     | which overflows a holding       |          |                                     |                         |
-|     | buffer of QUEUES/4 + 2.         |          |                                     |                         |
+| A1  | 32 one-beat packets of 32       | serious  | A packet's first cell starts one    | ``+test=banks``         |
+|     | queues whose next cells all     |          | bank later when the natural bank    |                         |
+|     | start in bank 0 are written     |          | carries more held beats or the      |                         |
+|     | while 32 round-robin dequeues   |          | dequeue read, so aligned one-beat   |                         |
+|     | read bank 0. 32 beats wait,     |          | writes move to the next bank.       |                         |
+|     | which overflows a holding       |          | Two-beat packets can still put      |                         |
+|     | buffer of QUEUES/4 + 2.         |          | every second beat on the read bank, |                         |
+|     |                                 |          | so the holding buffer has           |                         |
+|     |                                 |          | QUEUES/2 + 2 entries. Eviction      |                         |
+|     |                                 |          | reads yield while more than half of |                         |
+|     |                                 |          | them are in use.                    |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 | A2  | With the region off, a 64-beat  | serious  | The ring mark orders eviction only. | ``+test=tail_drop``     |
 |     | packet was tail-dropped from an |          | Tail drop is ordered only for a     |                         |
@@ -211,7 +215,7 @@ dequeue latency of 7 to 8 cycles at the slow corner, the scaling of 3% at
 1.25 times peak to 2.4% at peak, and the cell ceilings with the macros' hold
 buffers included.
 
-Note that A1 enlarges the holding buffer from 10 to 34 entries, about 10,000
+Note that A1 enlarges the holding buffer from 10 to 18 entries, about 2,300
 flip-flops per slice, and one eviction in flight per slice (A5) makes the
 218 Gb/s eviction rate depend on the memory controller's write response
 latency. Both are stated in the specification, section 9, and are open

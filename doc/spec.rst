@@ -144,38 +144,46 @@ the banks across cell and packet boundaries. In each bank, lane j of a beat
 (data bits 64j+63 to 64j) is held in data macro j and its check byte in bits
 8j+7 to 8j of the check macro.
 
+The first cell of a packet may start one bank later than the rotation gives.
+The later bank is chosen when the natural bank carries the higher load, where
+the load of a bank is its count of held beats plus one while the dequeue reads
+it. The start bank is recorded in the cell fields, and the queue's rotation
+continues from it. Later cells of a packet keep the strict rotation. A queue's
+consecutive beats still never share a bank.
+
 Each bank performs one access per cycle. Access is granted in fixed priority:
 
 1. The dequeue read takes its bank.
 2. The eviction read takes one of the next four beats of its segment. These
    lie in four different banks, so one of them is always free. It prefers a
-   bank that no held write needs, and yields to held writes while the holding
-   buffer holds more than QUEUES/2 beats.
+   bank that no held write needs, and yields to held writes while more than
+   half the holding buffer entries are in use.
 3. Held and arriving writes whose banks are free are written, one per bank.
 
 A read of a beat that is still held is served from the holding buffer. Reads
 are not stalled, and the dequeue and the eviction read each run at one beat
 per cycle.
 
-The holding buffer has QUEUES + 2 entries (34 at 32 queues). Each entry holds
-the encoded beat (256 data and 32 check bits) and its row. The bound follows
-from three observations:
+The holding buffer has QUEUES/2 + 2 entries (18 at 32 queues). Each entry
+holds the encoded beat (256 data and 32 check bits) and its row. The size is
+derived as follows:
 
-* Because each queue's beats rotate, a round-robin dequeue can read one bank
-  for at most QUEUES consecutive cycles, one beat of each queue.
-* The count of held beats grows only in a cycle in which all held beats
-  wait for banks that are read. Above QUEUES/2 the eviction read yields, and
-  growth then needs all held beats to wait for the one bank the dequeue reads.
-* Held beats of an earlier run drain at one per cycle once their bank is
-  free, which matches the arrival rate. The count is therefore at most the
-  length of the current run.
+* Because a queue's consecutive beats never share a bank, a round-robin
+  dequeue reads one bank for at most QUEUES consecutive cycles, one beat of
+  each queue, and only writes to that bank are held during the run.
+* A packet start avoids the bank under the read. The first beat that can
+  meet it is the second of a packet that starts in the bank before, so at
+  most every second arriving beat is held. A run of QUEUES reads holds at
+  most QUEUES/2 beats.
+* Two entries more cover the beats already in the enqueue pipeline when the
+  load was sampled.
 
-The worst case is 32 one-beat packets of 32 queues whose next cells all start
-in bank 0, written while 32 round-robin dequeues read bank 0. It leaves 32
-beats held. One entry more covers the beat that arrives in the cycle the run
-ends, and one more covers the eviction read that takes a contested bank in
-the cycle the count crosses QUEUES/2, since the threshold is compared on the
-registered count.
+Packets of two beats from queues whose rotation ends one bank before the
+read bank reach that bound. Longer packets hold one beat in four, and
+one-beat packets aligned on one bank are all moved to the next bank, so they
+hold none. A buffer of QUEUES/4 + 2 entries is not enough, because no choice
+of start bank keeps the second beat of a two-beat packet off the read bank.
+The overflow is checked by an assertion in ``pbm_bank_sched``.
 
 3.4 Queue State
 ---------------

@@ -9,7 +9,8 @@
 // segment is freed only once none of its beats is held.
 module pbm_bank_sched #(
   parameter int QUEUES = 32,
-  parameter int SLOTS  = QUEUES + 2
+  parameter int SLOTS  = QUEUES / 2 + 2,
+  parameter int HW     = $clog2(SLOTS + 5)
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -33,6 +34,10 @@ module pbm_bank_sched #(
   input  logic [1:0]   evict_bank,
   input  logic [7:0]   evict_row,
   output logic         evict_grant,
+
+  // held beats per bank and the bank under a dequeue read, for start-bank choice
+  output logic [4*HW-1:0] held_by_bank,
+  output logic [3:0]   bank_reading,
 
   // segment still held, for drops
   input  logic [6:0]   check_segment,
@@ -84,6 +89,7 @@ module pbm_bank_sched #(
   logic [3:0]       stage_load;
   logic [2:0]       written;
   logic [7:0]       held_count;
+  logic [HW-1:0]    held_per_bank [4];
 
   // ---------------------------------------------------------------------------
   // Bank arbitration
@@ -108,7 +114,7 @@ module pbm_bank_sched #(
 
   // Eviction reads yield to held writes while more than half the slots are full.
   assign evict_grant = evict_valid && !read_onehot[evict_bank] && !evict_held
-                    && (held_count <= 8'(QUEUES / 2));
+                    && (held_count <= 8'(SLOTS / 2));
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
@@ -281,6 +287,30 @@ module pbm_bank_sched #(
     end
   end
 
+  // held beats per bank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        held_per_bank[bank] <= '0;
+      end
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        held_per_bank[bank] <= held_per_bank[bank]
+                             + HW'(insert && (write_bank == 2'(bank)))
+                             - HW'(stage_write[bank])
+                             - HW'((slot_hit || stage_hit) && (read_bank == 2'(bank)));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      held_by_bank[HW*bank +: HW] = held_per_bank[bank];
+    end
+  end
+
+  assign bank_reading = read_onehot;
+
   // drop check
   always_comb begin
     check_busy = write_valid && (write_row[7:1] == check_segment);
@@ -300,6 +330,14 @@ module pbm_bank_sched #(
       assert (!(read_valid && write_valid && (read_bank == write_bank) && (read_row == write_row)))
         else $error("dequeue read of a beat not yet written");
       assert (held_count == 8'($countones(slot_live) + $countones(stage_valid))) else $error("held-beat count mismatch");
+      for (int bank = 0; bank < 4; bank++) begin
+        int held_here;
+        held_here = int'(stage_valid[bank]);
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          held_here += int'(slot_live[slot] && (slot_bank[slot] == 2'(bank)));
+        end
+        assert (int'(held_per_bank[bank]) == held_here) else $error("bank %0d held-beat count mismatch", bank);
+      end
     end
   end
 

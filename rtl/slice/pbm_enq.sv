@@ -4,7 +4,8 @@
 
 module pbm_enq #(
   parameter int QUEUES = 32,
-  parameter int QW     = $clog2(QUEUES)
+  parameter int QW     = $clog2(QUEUES),
+  parameter int HW     = 4
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -28,6 +29,10 @@ module pbm_enq #(
   input  logic [6:0]           alloc_segment,
   output logic                 alloc_take,
 
+  // bank load from the scheduler
+  input  logic [4*HW-1:0]      held_by_bank,
+  input  logic [3:0]           bank_reading,
+
   // error injection
   input  logic [1:0]           inject_mode,
   input  logic [QW-1:0]        inject_queue,
@@ -40,6 +45,7 @@ module pbm_enq #(
   output logic                 event_new_segment,
   output logic [6:0]           event_segment,
   output logic                 event_sop,
+  output logic                 event_skip,
   output logic [1:0]           event_class,
   output logic                 event_eop,
   output logic                 event_error,
@@ -117,6 +123,8 @@ module pbm_enq #(
   logic [4:0]    count;
   logic [31:0]   tail;
   logic [1:0]    bank;
+  logic          skip;
+  logic [1:0]    write_bank_next;
   logic          admit;
   logic          store;
   logic          last_allowed;
@@ -155,6 +163,24 @@ module pbm_enq #(
 
   assign alloc_take = store && new_segment;
 
+  // start-bank choice
+  logic [HW:0] bank_load    [4];
+  logic [3:0]  prefer_later;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      bank_load[index] = {1'b0, held_by_bank[HW*index +: HW]} + (HW+1)'(bank_reading[index]);
+    end
+    for (int index = 0; index < 4; index++) begin
+      prefer_later[index] = bank_load[index] > bank_load[(index + 1) % 4];
+    end
+  end
+
+  // A packet may start one bank past the rotation when that bank is less
+  // loaded. The queue's next beat still never shares a bank with its last one.
+  assign skip            = start && prefer_later[bank];
+  assign write_bank_next = bank + 2'(skip);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_open  <= 1'b0;
@@ -186,6 +212,7 @@ module pbm_enq #(
   assign event_new_segment = new_segment;
   assign event_segment     = alloc_segment;
   assign event_sop         = start;
+  assign event_skip        = skip;
   assign event_class       = in_class;
   assign event_eop         = eop;
   assign event_error       = error;
@@ -245,7 +272,7 @@ module pbm_enq #(
   );
 
   always_ff @(posedge write_gclk) begin
-    write_bank <= bank;
+    write_bank <= write_bank_next;
     write_row  <= row;
     write_data <= {check, stored_data};
   end

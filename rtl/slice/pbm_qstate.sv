@@ -21,6 +21,7 @@ module pbm_qstate #(
   input  logic                 enq_new_segment,
   input  logic [6:0]           enq_segment,
   input  logic                 enq_sop,
+  input  logic                 enq_skip,
   input  logic [1:0]           enq_class,
   input  logic                 enq_eop,
   input  logic                 enq_error,
@@ -214,6 +215,7 @@ module pbm_qstate #(
       automatic logic       new_segment;
       automatic logic       close;
       automatic logic       into_cell1;
+      automatic logic [1:0] start_bank;
       automatic logic [4:0] fields;
       automatic logic [31:0] second_now;
 
@@ -250,7 +252,8 @@ module pbm_qstate #(
       end
 
       // tail
-      fields       = {enq_eop, 2'b00, bank[q]};
+      start_bank   = bank[q] + 2'(enq_skip);
+      fields       = {enq_eop, 2'b00, start_bank};
       tail_next[q] = tail_cut[q];
       if (drop_here) begin
         tail_next[q] = drop_tail;
@@ -328,7 +331,7 @@ module pbm_qstate #(
       end
 
       // counts and class
-      bank_next[q]      = drop_here ? drop_bank : (enq_here ? bank[q] + 2'd1 : bank[q]);
+      bank_next[q]      = drop_here ? drop_bank : (enq_here ? start_bank + 2'd1 : bank[q]);
       class_next[q]     = (enq_here && enq_sop) ? enq_class : class_of[q];
       packets_next[q]   = packets[q] + 12'(enq_here && enq_eop) + 12'(cut_here) - 12'(take_here)
                         - (drop_here ? drop_packets : 12'd0);

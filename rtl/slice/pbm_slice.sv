@@ -124,6 +124,7 @@ module pbm_slice #(
   logic          enq_event_new_segment;
   logic [6:0]    enq_event_segment;
   logic          enq_event_sop;
+  logic          enq_event_skip;
   logic [1:0]    enq_event_class;
   logic          enq_event_eop;
   logic          enq_event_error;
@@ -197,6 +198,9 @@ module pbm_slice #(
   logic [63:0]   map_read_data;
 
   // banks
+  localparam int HOLD_SLOTS = QUEUES / 2 + 2;
+  localparam int HOLD_WIDTH = $clog2(HOLD_SLOTS + 5);
+
   logic          write_valid;
   logic [1:0]    write_bank;
   logic [7:0]    write_row;
@@ -218,6 +222,8 @@ module pbm_slice #(
   logic          source_grant;
   logic [6:0]    check_segment;
   logic          check_busy;
+  logic [4*HOLD_WIDTH-1:0] held_by_bank;
+  logic [3:0]    bank_reading;
   logic [3:0]    bank_ce;
   logic [3:0]    bank_we;
   logic [31:0]   bank_addr;
@@ -257,7 +263,8 @@ module pbm_slice #(
 
   pbm_enq #(
     .QUEUES (QUEUES),
-    .QW     (QW)
+    .QW     (QW),
+    .HW     (HOLD_WIDTH)
   ) u_enq (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
@@ -276,6 +283,8 @@ module pbm_slice #(
     .alloc_valid       (alloc_valid),
     .alloc_segment     (alloc_segment),
     .alloc_take        (alloc_take),
+    .held_by_bank      (held_by_bank),
+    .bank_reading      (bank_reading),
     .inject_mode       (inject_mode),
     .inject_queue      (inject_queue),
     .inject_done       (inject_done),
@@ -285,6 +294,7 @@ module pbm_slice #(
     .event_new_segment (enq_event_new_segment),
     .event_segment     (enq_event_segment),
     .event_sop         (enq_event_sop),
+    .event_skip        (enq_event_skip),
     .event_class       (enq_event_class),
     .event_eop         (enq_event_eop),
     .event_error       (enq_event_error),
@@ -317,6 +327,7 @@ module pbm_slice #(
     .enq_new_segment     (enq_event_new_segment),
     .enq_segment         (enq_event_segment),
     .enq_sop             (enq_event_sop),
+    .enq_skip            (enq_event_skip),
     .enq_class           (enq_event_class),
     .enq_eop             (enq_event_eop),
     .enq_error           (enq_event_error),
@@ -428,7 +439,9 @@ module pbm_slice #(
   assign bank_read = read_valid && !read_dummy;
 
   pbm_bank_sched #(
-    .QUEUES (QUEUES)
+    .QUEUES (QUEUES),
+    .SLOTS  (HOLD_SLOTS),
+    .HW     (HOLD_WIDTH)
   ) u_bank_sched (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
@@ -446,6 +459,8 @@ module pbm_slice #(
     .evict_bank    (source_bank),
     .evict_row     (source_row),
     .evict_grant   (source_grant),
+    .held_by_bank  (held_by_bank),
+    .bank_reading  (bank_reading),
     .check_segment (check_segment),
     .check_busy    (check_busy),
     .bank_ce       (bank_ce),
