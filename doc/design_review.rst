@@ -165,7 +165,8 @@ written.
 |     | which overflows a holding       |          | Two-beat packets can still put      |                         |
 |     | buffer of QUEUES/4 + 2.         |          | every second beat on the read bank, |                         |
 |     |                                 |          | so the holding buffer has           |                         |
-|     |                                 |          | QUEUES/2 + 2 entries. Eviction      |                         |
+|     |                                 |          | QUEUES/2 + 2 entries (14 at 24      |                         |
+|     |                                 |          | queues). Eviction                   |                         |
 |     |                                 |          | reads yield while more than half of |                         |
 |     |                                 |          | them are in use.                    |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
@@ -175,7 +176,7 @@ written.
 |     | ring mark made its queue a      |          |                                     |                         |
 |     | victim.                         |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
-| A3  | Prefetched data of one queue    | serious  | Each slice has a 64-beat partition  | ``+test=workload``,     |
+| A3  | Prefetched data of one queue    | serious  | Each slice has a 64-row partition   | ``+test=workload``,     |
 |     | filled the restore buffer while |          | of the restore buffer, and reads    | Murphi message model    |
 |     | another queue's restore waited  |          | are issued only into reserved space |                         |
 |     | for space, and the slice hung.  |          | of it, so R never blocks. A slice   |                         |
@@ -215,9 +216,88 @@ dequeue latency of 7 to 8 cycles at the slow corner, the scaling of 3% at
 1.25 times peak to 2.4% at peak, and the cell ceilings with the macros' hold
 buffers included.
 
-Note that A1 enlarges the holding buffer from 10 to 18 entries, about 2,300
-flip-flops per slice, and one eviction in flight per slice (A5) makes the
-218 Gb/s eviction rate depend on the memory controller's write response
-latency. Both are stated in the specification, section 9, and are open
-against the slice's cell estimate and the ``evict_rate_pct`` goal until the
-first synthesis and the workload run measure them.
+Note that A1 enlarges the holding buffer from 8 to 14 entries at 24 queues,
+about 1,800 flip-flops per slice, and one eviction in flight per slice (A5)
+makes the 218 Gb/s eviction rate depend on the memory controller's write
+response latency. Both are stated in the specification, section 9. The cell
+count is open as F5 below, and the eviction rate stays open until the
+workload run measures ``evict_rate_pct``.
+
+5. Open Faults and Weaknesses
+=============================
+
+The RTL as it stands has the faults below (F), and does not carry every rule
+of the Murphi models (W). The rules and how the RTL carries them are listed
+in the specification, section 4.8.
+
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| ID  | Failing case                    | Severity | Fix, or reason for none             | Covered by              |
++=====+=================================+==========+=====================================+=========================+
+| F1  | A packet whose first segments   | serious  | None yet. Prefetch ahead of the     | ``+test=paused_port``,  |
+|     | stay on chip while a later      |          | head for such a continuation is not | which fails on the gap  |
+|     | segment lies in an external     |          | built.                              |                         |
+|     | block pauses at the boundary    |          |                                     |                         |
+|     | for the external read latency.  |          |                                     |                         |
+|     | Dequeue falls below one beat    |          |                                     |                         |
+|     | per cycle whenever such packets |          |                                     |                         |
+|     | are restored, with a gap inside |          |                                     |                         |
+|     | the packet.                     |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| F2  | A restored packet is followed   | moderate | None yet. The restore rate stays    | ``+test=workload``      |
+|     | by 4 idle cycles on its egress. |          | below one beat per cycle.           | (restore_rate_pct)      |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| F3  | Crossing into a new block costs | moderate | None yet. Prefetch runs only within | ``+test=workload``      |
+|     | a cold header read of 58 to 89  |          | the block being sent.               | (restore_rate_pct)      |
+|     | cycles.                         |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| F4  | The restore buffer is split     | moderate | Accepted. The split keeps one       | ``+test=workload``      |
+|     | into four partitions of 64      |          | slice's prefetch from blocking      |                         |
+|     | rows, a 56-beat data ring and 8 |          | another (A3).                       |                         |
+|     | header rows each, so prefetch   |          |                                     |                         |
+|     | is bounded by 56 beats per      |          |                                     |                         |
+|     | slice.                          |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| F5  | Trial synthesis maps the slice  | serious  | QUEUES was set to 24. The slice is  | trial synthesis, cell   |
+|     | to 80,368 cells at 32 queues    |          | still 41% over its ceiling, and its | ceiling in the slice's  |
+|     | and 67,645 at 24, against a     |          | outline, derived from 24,000 cells, | sign-off limits         |
+|     | ceiling of 48,000 (estimates    |          | is open.                            |                         |
+|     | before placement).              |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| F6  | Above 32 queues the staging     | moderate | QUEUES is 24. The layout must       | none                    |
+|     | buffer's header rows reach the  |          | change before it is raised.         |                         |
+|     | open-block entries at row 128.  |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| W1  | Rule M1 is carried only in      | serious  | None yet. The slice needs an exit   | none                    |
+|     | part. An unannounced rail drop  |          | to abandon on the rise of           |                         |
+|     | during an eviction copy or      |          | ``evt_off``.                        |                         |
+|     | before its write response       |          |                                     |                         |
+|     | leaves the slice waiting for a  |          |                                     |                         |
+|     | response that never comes, and  |          |                                     |                         |
+|     | it takes no further eviction or |          |                                     |                         |
+|     | tail-drop order.                |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| W2  | Rule M4 is not carried. No mark | moderate | Safe while tail drop and eviction   | ``+test=evict_race``    |
+|     | is kept on the segment under    |          | share one order sequencer per       | covers the dequeue side |
+|     | eviction.                       |          | slice, and the victim offset        |                         |
+|     |                                 |          | catches a free by the dequeue.      |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| W3  | Rule M5 is not carried.         | moderate | None yet. No failing case has been  | none                    |
+|     | Eligibility does not look at    |          | run on the RTL.                     |                         |
+|     | stale external descriptors, so  |          |                                     |                         |
+|     | a queue can be evicted behind   |          |                                     |                         |
+|     | blocks lost with the rail.      |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| W4  | Rule P1 is carried for merges   | moderate | None yet. The queue-state copies    | none                    |
+|     | only. A commit that opens a     |          | are placed by the advanced head and |                         |
+|     | block is judged on the head     |          | stay right. No failing case has     |                         |
+|     | before that cycle's advance,    |          | been run on the RTL.                |                         |
+|     | and can land one place behind   |          |                                     |                         |
+|     | the head.                       |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| W5  | Rule P5 does not apply. A merge | moderate | Accepted. The hole counts against   | ``+test=paused_port``   |
+|     | four or more places behind the  |          | the 8 free places that admission    |                         |
+|     | head leaves a hole that costs a |          | needs.                              |                         |
+|     | ring place until the head       |          |                                     |                         |
+|     | passes it.                      |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+

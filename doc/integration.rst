@@ -27,7 +27,7 @@ edge. The edges are listed below with coordinates from the southwest corner.
 Edge                   Position                  Interfaces                          Pins
 =====================  ========================  ==================================  =====
 West                   x = 0                     ``enq0_`` to ``enq3_``              1068
-North                  y = 680 um                ``deq0_`` to ``deq3_``, clocks,     281
+North                  y = 680 um                ``deq0_`` to ``deq3_``, clocks,     249
                                                  resets, power good, scan,
                                                  ``s_axil_``
 East                   x = 580 um, y > 340 um    ``egr0_`` to ``egr3_``              1060
@@ -36,7 +36,7 @@ Notch, west-facing     x = 290 um, y < 340 um    ``m_axi_aresetn``, ``m_axi_aw``
 Notch, north-facing    y = 340 um, x > 290 um    ``m_axi_ar``, ``m_axi_r``           316
 =====================  ========================  ==================================  =====
 
-The total is 3,076 signal pins. Their order follows these rules:
+The total is 3,044 signal pins at 24 queues. Their order follows these rules:
 
 * Each ``enqN_`` pin lies level with the matching pin of slice N across the
   10 um west margin.
@@ -66,12 +66,12 @@ in reset. The input budget at the west edge is 470 ps.
 3.2 Scheduler
 -------------
 
-The scheduler keeps a credit counter for each slice, 8 credits after reset,
-and spends one per request. ``deqN_credit`` returns one per served request.
-The counter must be reset with ``core_rst_n``, and the scheduler must make no
-request after a core reset until ``enqN_ready`` of that slice is high. A
-request made while the slice is in reset is ignored and its credit would be
-lost. ``deqN_nonempty`` arrives one register late, and a request made on a
+The scheduler keeps a credit counter for each slice and spends one credit
+per request. The counter must be reset to 0 with ``core_rst_n``. After the
+reset the slice grants its 8 credits itself, one ``deqN_credit`` pulse per
+cycle for 8 cycles, and from then on returns one per served request. A
+scheduler that counts the pulses therefore cannot make a request while the
+slice is in reset. ``deqN_nonempty`` arrives one register late, and a request made on a
 stale value is answered empty with its credit returned. The budget at the
 north edge is 640 ps in and out.
 
@@ -95,11 +95,13 @@ transactions outstanding when its port is reset.
 
 The controller serves a single ID in order. It must reserve 32 MB at
 EVT_BASE, aligned to 16 KB, for the block's external blocks. The block keeps
-at most 8 read bursts outstanding per slice. The restore stream runs at one
-beat per cycle while the read latency is at most 56 cycles, and the eviction
-stream while the write response arrives within about 15 cycles of the last W
-beat. Both figures are estimates. The AXI4 budget at the notch edges is
-420 ps in and out.
+at most 8 read bursts outstanding per slice and 8 in all, and lowers
+``m_axi_rready`` only while both of its R input registers are full. The
+eviction stream runs at one beat per cycle while the write response arrives
+within about 15 cycles of the last W beat, which is an estimate. The restore
+stream stays below one beat per cycle, for the reasons given in the
+specification, section 9.1. The AXI4 budget at the notch edges is 420 ps in
+and out.
 
 3.5 Configuration Master
 ------------------------
@@ -127,7 +129,8 @@ The bring-up sequence is as follows:
    2048 cycles.
 3. Release ``cfg_rst_n`` together with the configuration master's reset.
 4. Write EVT_BASE_LO, EVT_BASE_HI and each slice's LOW_WATER.
-5. Start traffic once ``enqN_ready`` is high on all four slices.
+5. Start traffic once ``enqN_ready`` is high on all four slices. Dequeue
+   requests follow the credits that each slice grants after its reset.
 
 EVT_BASE must be written before enqueue traffic starts, because CTRL.EVICT_EN
 is set at reset. The engine takes the register's value only while no block is

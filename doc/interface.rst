@@ -23,11 +23,11 @@ The parameters that set port widths are these.
 ==========  =====  ===============================================
 Parameter   Value  Use
 ==========  =====  ===============================================
-QUEUES      32     queues per slice, width of ``deqN_nonempty``
+QUEUES      24     queues per slice, width of ``deqN_nonempty``
 QW          5      queue number width, $clog2(QUEUES)
 ==========  =====  ===============================================
 
-A queue number of QUEUES or more is invalid. None exists at 32 queues.
+A queue number of QUEUES or more (24 to 31) is invalid.
 
 2. Top-Level Ports
 ==================
@@ -195,18 +195,24 @@ TRUNCATED.
 
 A request (``deqN_valid`` with ``deqN_queue``) asks for one packet of that
 queue, and is served with the queue's oldest complete packet not yet
-requested. The scheduler holds 8 credits per slice after core reset and
-spends one on each request. ``deqN_credit`` pulses for one cycle for each
-request once it is served, which is when its first beat is on the egress, when
-it is answered empty, or when its packet is dropped because the rail went
-off. Credits return in request order, at most one per cycle. A request made
+requested. The scheduler's credit counter for each slice is reset to 0 with
+``core_rst_n``. Once the slice leaves reset it grants 8 credits,
+``deqN_credit`` pulsing once per cycle for 8 cycles from the first cycle
+after the slice's synchronized reset releases, one cycle later at the pins.
+The scheduler spends one credit on each request. ``deqN_credit`` then pulses
+for one cycle for each request once it is served, which is when its first
+beat is on the egress, when it is answered empty, when its packet is dropped
+because the rail went off, or, for a restored packet, when the top answers
+the restore done. At most one credit returns per cycle. A request made
 without a credit is outside the protocol, and the slice ignores requests
-beyond 8 outstanding.
+beyond 8 outstanding. ``deqN_credit`` and ``deqN_nonempty`` are registered
+once more under the north edge.
 
 Requests are served in order per slice. Packets therefore leave in request
 order, and packets of one queue in enqueue order. ``deqN_nonempty[q]`` is
 high while queue q holds at least one complete packet that is not already
-requested.
+requested. Packets behind a stale block (section 7.2) keep it high until
+they are requested and dropped.
 
 A request for an on-chip head, with the slice idle, gives its first beat at
 the east pins at most 10 cycles after the request is sampled at the north
@@ -220,8 +226,15 @@ from the edge that samples ``deqN_valid`` to the edge that samples the first
 The egress presents at most one beat per cycle and has no back-pressure. Each
 beat carries its queue, ``egrN_sop`` marks a packet's first beat and
 ``egrN_eop`` its last. The beats of an on-chip packet are sent on consecutive
-cycles. A restored packet can pause only while the memory controller holds
-back R data for it.
+cycles, and so are those of a restored packet while the partition holds them
+or R delivers them. A restored packet pauses while the memory controller
+holds back R data for it. As a known fault, a packet whose first segments are
+on chip and whose later segment lies in a block pauses at the boundary for
+the external read latency. A restored packet is followed by at least 4 idle
+cycles on its egress. The egress stage sets ``egrN_sop`` on a restored beat
+only when no packet is open on that egress, and a restore that ends at the
+end of a block sends no end of packet, the packet continuing in the next
+block.
 
 ``egrN_error`` is high on these beats:
 
@@ -258,11 +271,18 @@ Bits     Field
 6:0      0
 =======  =======================================================
 
-Reads are issued only into reserved space of the requesting slice's 64-beat
-restore partition. The block therefore does not hold R back, and at most 8
-read bursts per slice are outstanding. A write response other than OKAY makes
+Reads are issued only into reserved space of the requesting slice's restore
+partition, with at most 8 read bursts outstanding per slice and 8 in all.
+``m_axi_rready`` falls only while both R input registers are full. R beats
+with no read outstanding are ignored. The header of a block is read only
+after every header write has been answered. A segment that finds no open and
+no free block causes no AXI4 traffic. A write response other than OKAY makes
 its eviction abandoned. B and R responses other than OKAY count in
 EVT_AXI_ERR.
+
+EVT_BASE is followed while all 2048 blocks are free. From the first
+allocation until the next region reset the engine keeps the value it had, so
+a write to EVT_BASE or a configuration reset never moves blocks in use.
 
 ``m_axi_aresetn`` is low while the region is in reset and for at least 16
 cycles after, and all valid outputs are 0 while it is low. The engine issues
@@ -280,10 +300,15 @@ testbench on core_clk sees which edges are cfg_clk edges. Inputs are sampled
 on cfg_clk edges and must be driven from the core_clk edge at which
 ``s_axil_phase`` changes.
 
-One write and one read can be outstanding. AW and W may arrive in either
-order. ``s_axil_wstrb`` is honoured per byte. The response is OKAY, or SLVERR
-for an unmapped address or for an access to a slice register while that
-slice is in reset. A write to a read-only register is ignored with OKAY.
+One write and one read can be outstanding, and the slave serves them in
+turn. AW and W may arrive in either order. ``s_axil_wstrb`` is honoured per
+byte, and a slice write with partial strobes is carried out as a read, a
+merge and a full write. Address bits 1:0 are ignored. The response is OKAY,
+or SLVERR for an access to a slice register while that slice is in reset and
+for an unmapped address, which is a global offset above 0x024, a slice
+offset above 0x34, or an address of 0x500 or more. A write to a read-only
+register is ignored with OKAY. cfg_clk stops only while both resets are
+asserted, so an access during a core reset alone is still answered.
 
 4. Registers
 ============
@@ -293,7 +318,9 @@ slice is in reset. A write to a read-only register is ignored with OKAY.
 
 The global registers occupy byte addresses 0x000 to 0x0FF. CTRL and EVT_BASE
 are cfg_clk registers. The other registers are read from the core_clk and
-region logic, and the region's registers read 0 while it is isolated. The
+region logic. EVT_FREE and the four region counters belong to the switched
+region. They read 0 while the region is off, isolated or in reset, and the
+counters restart from 0 after every region reset. The
 registers are listed below.
 
 ======  =============  ======  ==========  ==============================================
@@ -307,13 +334,13 @@ Offset  Name           Access  Reset       Contents
 0x014   EVT_FREE       RO      0           free blocks in the free list
 0x018   EVT_EVICTED    RO      0           segments committed to external memory
 0x01C   EVT_ABANDONED  RO      0           evictions abandoned
-0x020   EVT_RESTORED   RO      0           packets restored
+0x020   EVT_RESTORED   RO      0           restores answered done without abort
 0x024   EVT_AXI_ERR    RO      0           B and R responses other than OKAY
 ======  =============  ======  ==========  ==============================================
 
 STATUS reads the present state. Engine idle reads 1 while the region is
-isolated. The region's counters restart from 0 after each region reset.
-Bits not listed read 0.
+isolated. Bits not listed read 0. CTRL.EVT_ISO takes effect only once the
+engine is idle, as section 7.2 describes.
 
 4.2 Slice Registers
 -------------------
@@ -326,10 +353,10 @@ The registers are listed below.
 Offset  Name          Access  Reset  Contents
 ======  ============  ======  =====  ======================================================
 0x00    LOW_WATER     RW      16     [7:0] free-segment low-water mark
-0x04    ERR_INJECT    RW      0      [1:0] 0 off, 1 single, 2 double, [12:8] queue
+0x04    ERR_INJECT    RW      0      [1:0] 0 off, 1 single, 2 or 3 double, [12:8] queue
 0x08    FREE_SEGS     RO      128    free segments
 0x0C    ENQ_PKTS      RO      0      packets admitted
-0x10    DEQ_PKTS      RO      0      packets sent whole, from chip or restored
+0x10    DEQ_PKTS      RO      0      egress ends of packet plus restores that end a packet
 0x14    ADMIT_DROPS   RO      0      packets discarded at admission (space, ring, framing)
 0x18    TAIL_DROPS    RO      0      packets removed by tail drop
 0x1C    EMPTY_REQS    RO      0      requests answered empty
@@ -341,10 +368,11 @@ Offset  Name          Access  Reset  Contents
 0x34    ABANDONED     RO      0      evictions of this slice abandoned
 ======  ============  ======  =====  ======================================================
 
-ERR_INJECT mode 1 inverts data bit 0 of lane 0, and mode 2 inverts data bits
-0 and 1 of lane 0. The inversion is applied after encoding to the next beat
-stored for the queue, and the register then clears to 0. ECC_CORR and
-ECC_UNCORR count the slice's dequeue and eviction reads. A beat read by an
+ERR_INJECT mode 1 inverts data bit 0 of lane 0, and modes 2 and 3 invert data
+bits 0 and 1 of lane 0. The inversion is applied after encoding to the next
+beat stored for the queue, and the register then clears to 0. ECC_CORR and
+ECC_UNCORR count the slice's dequeue and eviction reads. A beat with a single
+error in one lane and a double error in another counts only in ECC_UNCORR. A beat read by an
 abandoned eviction and later by the dequeue is counted twice, and a restored
 beat is not counted again.
 
@@ -415,9 +443,12 @@ The buses behave as follows.
 
 * Register bus. Writes take effect in the cycle after ``cfg_req``. The top
   merges byte strobes, and the slice sees only whole words.
-* Occupancy. The ``occ_`` outputs are registered and updated each cycle. A
-  valid victim has an eligible segment or a droppable packet, and while
-  ``evt_off`` is high only a droppable packet counts.
+* Occupancy. ``occ_low`` and ``occ_free_segs`` are registered each cycle.
+  The victim and mark outputs are refreshed once per sweep of the queues,
+  eight a cycle, which is 3 cycles at 24 queues, and every order is checked
+  again against the live queue state. A valid victim has an eligible segment
+  or a droppable packet, and while ``evt_off`` is high only a droppable
+  packet counts.
 * Orders. The slice takes one order at a time and completes it, by a commit,
   an abandon, a tail drop or nothing, before it raises ``evict_order_ready``
   again.
@@ -428,13 +459,16 @@ The buses behave as follows.
 * Commit. ``evict_resp_valid`` pulses after the AXI4 write response of the
   segment. The slice answers with ``evict_commit_valid`` and
   ``evict_commit_ok`` by the commit rules of the specification, section 4.4.
-* Restore. While a restore is taken and not yet answered, the top sends the
-  packet on the slice's egress stream and the slice keeps ``egr_valid`` low.
+* Restore. The slice asks for a restore two cycles after its last bank
+  read. Once the request is taken, the top sends the packet on the slice's
+  egress stream from the second cycle after, and the slice keeps
+  ``egr_valid`` low. ``restore_done`` leaves with the packet's last beat.
   With ``restore_done_block_end`` the slice removes the external descriptor
   and the top frees the block. A request not yet taken is withdrawn when
   ``evt_off`` rises.
-* Region state. ``evt_off`` is a glitch-free register output. Its rising edge
-  starts the purge of external packets in the slice.
+* Region state. ``evt_off`` is a register output, high while the region is
+  isolated or in reset. Its rising edge marks the slice's external
+  descriptors stale.
 
 6. Requests That Meet on One Resource
 =====================================
@@ -446,11 +480,9 @@ ports is as follows.
 | Requests that meet             | Outcome                                                        |
 +================================+================================================================+
 | Enqueue, dequeue and eviction  | All three take effect in that cycle. The dequeue is applied    |
-| on one queue in one cycle      | first, then the eviction commit or abandon, then the enqueue,  |
-|                                | so a commit is judged against the head after that cycle's      |
-|                                | advance. At the ports, packets leave in enqueue order with no  |
-|                                | beat lost or repeated, and EVICTED or ABANDONED counts the     |
-|                                | eviction.                                                      |
+| on one queue in one cycle      | first, then the eviction commit or abandon, then the enqueue.  |
+|                                | At the ports, packets leave in enqueue order with no beat lost |
+|                                | or repeated, and EVICTED or ABANDONED counts the eviction.     |
 +--------------------------------+----------------------------------------------------------------+
 | Request and tail drop on one   | The request wins. A packet requested in that cycle is never    |
 | queue in one cycle             | dropped, and the order does nothing if no other packet         |
@@ -465,18 +497,31 @@ ports is as follows.
 | cycle a request for the queue  | answered empty.                                                |
 | is sampled                     |                                                                |
 +--------------------------------+----------------------------------------------------------------+
-| Dequeue or eviction read of a  | The beat is taken from the holding buffer. Data, flags and     |
-| beat still in the holding      | latency at the ports equal those of a bank read.               |
-| buffer                         |                                                                |
+| Dequeue or eviction read of a  | A dequeue read takes the beat from the holding buffer, and an  |
+| beat still in the holding      | eviction read waits until the beat is written. Data, flags and |
+| buffer                         | latency at the egress equal those of a bank read.              |
 +--------------------------------+----------------------------------------------------------------+
 | ERR_INJECT and a held beat     | The error is applied after encoding, ahead of the holding      |
 |                                | buffer. A read of the held beat sees it as a bank read would.  |
 +--------------------------------+----------------------------------------------------------------+
-| Eviction and dequeue on one    | The dequeue does not wait. If the segment is within one ring   |
-| segment                        | place of the head, or dropped, when the write response         |
-|                                | arrives, the eviction is abandoned and the segment is dequeued |
-|                                | from chip. The top rewinds the block's append point. ABANDONED |
-|                                | and EVT_ABANDONED count it.                                    |
+| Eviction and dequeue on one    | The dequeue does not wait. If the head has come within one     |
+| segment                        | ring place of the segment when the commit is decided, the      |
+|                                | eviction is abandoned and the segment is dequeued from chip.   |
+|                                | A merge two or three places behind the head waits for a cycle  |
+|                                | without a head advance. The top rewinds the block's append     |
+|                                | point. ABANDONED and EVT_ABANDONED count it.                   |
++--------------------------------+----------------------------------------------------------------+
+| Eviction and tail drop in one  | They never overlap. The slice takes one order at a time and    |
+| slice                          | completes it before it takes the next.                         |
++--------------------------------+----------------------------------------------------------------+
+| Restore request and eviction   | A request that continues the block being sent is served at     |
+| in flight in one slice         | once. Any other request waits until the slice's commit answer  |
+|                                | is taken.                                                      |
++--------------------------------+----------------------------------------------------------------+
+| Restore request and the        | A request that continues the block where the last packet ended |
+| slice's partition              | is served from the partition. Any other request discards the   |
+|                                | partition, closes the block and reads its header again (58 to  |
+|                                | 89 cycles).                                                    |
 +--------------------------------+----------------------------------------------------------------+
 | Restore and append on one      | Once a restore of the block is accepted (``restore_valid`` and |
 | block                          | ``restore_ready``), its later write responses report not       |
@@ -484,9 +529,9 @@ ports is as follows.
 |                                | accepted in the cycle of a write response counts as issued     |
 |                                | first. The queue's next eviction opens a new block.            |
 +--------------------------------+----------------------------------------------------------------+
-| Header write and read of the   | A header beat written when the block closes is read back only  |
-| same block                     | after its write response, or taken from the staged copy. The   |
-|                                | restored packet always carries the flags that were written.    |
+| Header write and read of the   | The header is read only after every header write has been      |
+| same block                     | answered. The restored packet always carries the flags that    |
+|                                | were written.                                                  |
 +--------------------------------+----------------------------------------------------------------+
 | Request to an empty queue      | A request to a queue with no complete packet that is not       |
 |                                | already requested gets no beat. Its credit is returned in      |
@@ -509,19 +554,24 @@ ports is as follows.
 |                                | return a torn value. Counts that change during the read may or |
 |                                | may not be included.                                           |
 +--------------------------------+----------------------------------------------------------------+
-| AXI4-Lite read and write       | The order is free. The slave alternates between them when both |
-| waiting together               | wait.                                                          |
+| AXI4-Lite read and write       | The slave serves them in turn. Which goes first is free.       |
+| waiting together               |                                                                |
 +--------------------------------+----------------------------------------------------------------+
-| Rail off during an eviction    | An eviction still in flight when ``evt_off`` rises is          |
-|                                | abandoned and the segment stays on chip. ABANDONED counts it.  |
-|                                | After CTRL.EVT_ISO this cannot happen, because transfers in    |
-|                                | flight complete before the region is isolated.                 |
+| CTRL.EVT_ISO during an         | Segments that arrive while the request is pending are dropped  |
+| eviction                       | and answered abandon, so ABANDONED counts them. Evictions in   |
+|                                | flight complete and partly filled header beats are written     |
+|                                | before the engine reports idle and the clamps close.           |
 +--------------------------------+----------------------------------------------------------------+
-| Rail off during a restore      | On an unannounced drop the slice drops the packet being        |
-|                                | restored and the other packets that touch external data. A     |
-|                                | packet already begun at the egress is ended by one extra beat  |
-|                                | with ``egrN_eop``, ``egrN_error`` and zero data. The packet    |
-|                                | counts in RAIL_DROPS, not in DEQ_PKTS.                         |
+| Unannounced rail drop during   | Known fault. The slice is not told to abandon the eviction and |
+| an eviction                    | keeps waiting for its write response, so it takes no further   |
+|                                | eviction or tail-drop order. The outcome after the region      |
+|                                | returns is not specified.                                      |
++--------------------------------+----------------------------------------------------------------+
+| Rail off during a restore      | The egress stage ends a restored packet already begun with one |
+|                                | extra beat carrying ``egrN_eop``, ``egrN_error`` and zero      |
+|                                | data, after any beats of the slice still in flight for that    |
+|                                | packet. Its credit is returned and it counts in RAIL_DROPS,    |
+|                                | not in DEQ_PKTS. A restore request not yet taken is withdrawn. |
 +--------------------------------+----------------------------------------------------------------+
 
 7. Resets, Rail and the First Transfer
@@ -540,18 +590,20 @@ after it.
 |                |                    | ``core_rst_n`` rises, and a beat offered in the first cycle  |
 |                |                    | with ready high is taken.                                    |
 +----------------+--------------------+--------------------------------------------------------------+
-|                | ``deqN_``          | Requests are ignored and no credit is returned. A request is |
-|                |                    | accepted from the first cycle in which ``enqN_ready`` is     |
-|                |                    | high, and the scheduler's credit counter must make none      |
-|                |                    | before. All queues are empty, and the first request is       |
-|                |                    | answered empty and its credit returned.                      |
+|                | ``deqN_``          | No credit is returned, and the scheduler's counter is reset  |
+|                |                    | to 0. The slice then grants 8 credits, one ``deqN_credit``   |
+|                |                    | pulse per cycle from the first cycle after its synchronized  |
+|                |                    | reset releases. A request made in the first cycle that the   |
+|                |                    | scheduler holds a credit is accepted. All queues are empty,  |
+|                |                    | so it is answered empty and its credit returned.             |
 +----------------+--------------------+--------------------------------------------------------------+
 |                | ``egrN_``          | ``egrN_valid`` is low and stays low until a packet is        |
 |                |                    | dequeued.                                                    |
 +----------------+--------------------+--------------------------------------------------------------+
-|                | ``s_axil_``        | Global registers answer normally. An access that reaches a   |
-|                |                    | slice while the slice is in reset gets SLVERR. An access     |
-|                |                    | started after ``enqN_ready`` rose gets OKAY.                 |
+|                | ``s_axil_``        | Global registers answer normally, and the region counters    |
+|                |                    | and EVT_FREE read 0. An access that reaches a slice while    |
+|                |                    | the slice is in reset gets SLVERR. An access started after   |
+|                |                    | ``enqN_ready`` rose gets OKAY.                               |
 +----------------+--------------------+--------------------------------------------------------------+
 |                | ``m_axi_``         | ``m_axi_aresetn`` is low and all valid outputs are 0. It     |
 |                |                    | rises at least 16 cycles after the region leaves reset, and  |
@@ -576,31 +628,36 @@ after it.
 +----------------+--------------------+--------------------------------------------------------------+
 |                | other ports        | On-chip traffic continues. Packets that touch external data  |
 |                |                    | are dropped as described in section 7.2, and victims are     |
-|                |                    | tail-dropped until the free list is ready again.             |
+|                |                    | tail-dropped until the free list is ready again. The region  |
+|                |                    | counters read 0 and restart from 0 when it leaves reset.     |
 +----------------+--------------------+--------------------------------------------------------------+
 
 7.2 Rail Going Off and Returning
 --------------------------------
 
 An announced drop starts with CTRL.EVT_ISO set. No new eviction is ordered and
-no new restore is taken, transfers in flight complete, and the engine reports
-idle. The clamps then close and the region is held in reset, STATUS shows
-isolated and engine idle, and the rail may go off. On an unannounced drop the
-clamps close at once and the region is reset as soon as the synchronized
-power good falls.
+no new restore is taken, and segments that arrive are dropped and answered
+abandon. Transfers in flight complete, every partly filled header beat is
+written out, and the engine reports idle. The clamps then close and the
+region is held in reset, STATUS shows isolated and engine idle, and the rail
+may go off. On an unannounced drop the clamps close at once and the region is
+reset as soon as the synchronized power good falls.
 
-In both cases ``evt_off`` rises at the slices, and each slice then does the
-following:
+In both cases ``evt_off`` rises at the slices. Each slice marks the external
+descriptors of its queues stale and handles them at dequeue time:
 
-* drops the packets that touch an external descriptor, including one still
-  being enqueued, whose further beats are accepted and discarded,
-* counts each dropped packet once in RAIL_DROPS and returns the credit of
-  each dropped packet that was requested,
-* abandons its eviction and restore in flight, the egress stage ending a
-  restored packet already begun with one extra beat.
+* Each request that reaches a stale block drops one packet, counts it in
+  RAIL_DROPS and returns its credit, with no beat sent.
+* A packet that has begun at the egress and runs into a stale block, or a
+  restored packet cut by the rail, ends with one extra beat carrying
+  ``egrN_eop``, ``egrN_error`` and zero data, and counts in RAIL_DROPS.
+* A restore request not yet taken is withdrawn, and its packet dropped and
+  counted the same way.
 
-``deqN_nonempty`` falls for a queue left with no complete packet. Nothing
-held on chip alone is lost, and the egress never shows an unknown value.
+``deqN_nonempty`` stays high for a queue with packets behind a stale block
+until they have been requested. Nothing held on chip alone is lost, and the
+egress never shows an unknown value. An eviction in flight at an unannounced
+drop is not abandoned (section 6), which is a known fault.
 
 When power good returns and CTRL.EVT_ISO is clear, the region leaves reset,
 ``m_axi_aresetn`` rises at least 16 cycles later, the free list is rebuilt in

@@ -37,22 +37,22 @@ follows every packet from admission to its last cell out.
 
 The model is scaled as shown below.
 
-=====================  =============  =============
+=====================  =============  ==========================
 Figure                 Model          Design
-=====================  =============  =============
-Queues                 1              32
+=====================  =============  ==========================
+Queues                 1              24
 Ring places            4              16
 On-chip segments       4              128
 Cells per segment      2              2
 Packet length          1 or 2 cells   1 to 16 cells
 Blocks                 2              2048
 Slots per block        2              60
-Restore partition      1 segment      8 segments
+Restore partition      1 segment      7 segments (56-beat ring)
 LOW_WATER              2              16
 Ring mark              2              8
 Admission              1 and 1        8 and 8
 Packets per run        5              unbounded
-=====================  =============  =============
+=====================  =============  ==========================
 
 2.2 Pipeline Model
 ------------------
@@ -215,8 +215,9 @@ P5    The hole closes only when no closed descriptor follows it,  tail_closes_be
       when the head passes it.
 ====  ==========================================================  ==============================
 
-Both models confirm the commit rules of the specification (section 4.4,
-Commit and Abandon). A commit needs an OKAY response, no restore issued for
+The specification, section 4.8, states which of the rules M1 to M6 and P1 to
+P5 the RTL carries. Both models confirm the commit rules of the
+specification (section 4.4, Commit and Abandon). A commit needs an OKAY response, no restore issued for
 its block and a victim two places behind the head (case
 ``commit_without_head_check``), and one eviction at a time per slice keeps
 evictions of a queue from overlapping.

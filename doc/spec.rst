@@ -24,7 +24,7 @@ The main figures of the design are listed below.
 Figure                         Value
 =============================  ==========================================
 Core clock                     850 MHz (1.176 ns)
-Queues per slice               32 (parameter ``QUEUES``, 24 to 48 accepted)
+Queues per slice               24 (parameter ``QUEUES``, 24 to 48 accepted)
 Classes                        4 (class 0 is the lowest priority)
 Beat                           256 bits on all data ports
 Rate per slice                 one enqueue and one dequeue beat per cycle
@@ -33,12 +33,14 @@ Eviction rate                  218 Gb/s on the AXI4 write channel
 On-chip capacity per slice     128 segments of 256 B (32 KB)
 External capacity              2048 blocks of 16 KB (32 MB)
 SRAM macros                    97 (22 per slice, 9 at the top)
-Planned size                   24,000 cells per slice, 16,000 at the top
+Slice size (estimate)          67,645 cells, ceiling 48,000 (section 9.5)
 =============================  ==========================================
 
 A slice accepts packets on its enqueue port and returns them on its egress
-port against credited dequeue requests from a scheduler, for 32 queues (eight
+port against credited dequeue requests from a scheduler, for 24 queues (six
 ports by four classes). Packets of one queue leave in the order they arrived.
+The queue count was set to 24 from trial synthesis, as the accepted value
+nearest the planned 24,000 cells per slice.
 
 2. Data Units and Memories
 ==========================
@@ -77,7 +79,7 @@ Free list of external blocks       fakeram7_2048x39                 1      ``sra
 =================================  ====================  =========  =====  ==================
 
 The total is 4 x 22 + 9 = 97 macros. The map needs ceil(QUEUES/16) macros,
-so three at 48 queues. The fakeregfile is the only 1R1W macro of the kit, and
+which is two at 24 queues and three at 48. The fakeregfile is the only 1R1W macro of the kit, and
 its shipped simulation model does not match its ports. The project keeps its
 own model in ``rtl/models/``. The fakeram and fakeregfile timing views are
 typical only, and figures in this document that rest on an SRAM access time
@@ -158,15 +160,20 @@ Each bank performs one access per cycle. Access is granted in fixed priority:
    lie in four different banks, so one of them is always free. It prefers a
    bank that no held write needs, and yields to held writes while more than
    half the holding buffer entries are in use.
-3. Held and arriving writes whose banks are free are written, one per bank.
+3. The arriving beat and the staged beats whose banks are free are written,
+   one per bank.
 
-A read of a beat that is still held is served from the holding buffer. Reads
-are not stalled, and the dequeue and the eviction read each run at one beat
-per cycle.
+A write that finds its bank busy is held. Each bank has a staging register,
+and at most one held beat moves from the holding buffer to the staging
+register of its bank in a cycle. A dequeue read of a beat that is still held
+is served from the holding buffer, which then retires the beat. The eviction
+read never takes a held beat and waits until it is written. Dequeue reads are
+not stalled, and the dequeue and the eviction read each run at one beat per
+cycle.
 
-The holding buffer has QUEUES/2 + 2 entries (18 at 32 queues). Each entry
-holds the encoded beat (256 data and 32 check bits) and its row. The size is
-derived as follows:
+The holding buffer has QUEUES/2 + 2 entries (14 at 24 queues). Each entry
+holds the encoded beat (256 data and 32 check bits), its bank and its row.
+The size is derived as follows:
 
 * Because a queue's consecutive beats never share a bank, a round-robin
   dequeue reads one bank for at most QUEUES consecutive cycles, one beat of
@@ -197,9 +204,10 @@ the state left by an earlier one. The class of a queue is taken from
 ``enq_class`` on the start beat of each admitted packet.
 
 The update applies the dequeue first, then the eviction commit or tail drop,
-then the enqueue. An eviction commit is thus checked against the head after
-the same cycle's head advance, and a tail drop cannot take a packet requested
-in that cycle.
+then the enqueue. An eviction commit thus updates the head and next
+descriptor copies by the head after the same cycle's advance, and a tail
+drop cannot take a packet requested in that cycle. The two-place test of a
+commit is described in section 4.4.
 
 This loop and the dequeue path set the slice's critical paths.
 
@@ -222,7 +230,9 @@ Bits     Field
 23:19    cell 1 fields
 18:14    cell 0 fields
 13       cell 1 used
-12:0     0
+12       cell 1 ends a truncated packet (error)
+11       cell 0 ends a truncated packet (error)
+10:0     0
 =======  ==================================================
 
 The cell fields are, from bit 4 down, the end-of-packet flag, the beat count
@@ -241,6 +251,13 @@ Bits     Field
 5        last cell ends a packet
 4:0      0
 =======  ==========================================================
+
+An external descriptor with a segment count of 0 is a hole. It marks a ring
+place left behind by a merge (section 4.4), and the dequeue skips it.
+
+Each queue also keeps the number of its external descriptors that were in
+the ring when ``evt_off`` last rose. These stale descriptors name blocks that
+were lost with the region, and the dequeue drops their packets (section 6).
 
 3.6 Admission and Truncation
 ----------------------------
@@ -306,36 +323,67 @@ victim, to avoid orders that can do nothing.
 ------------
 
 The eligible segment is the oldest on-chip segment behind the queue's last
-external descriptor or, with none, the oldest on-chip segment at least two
-ring places behind the head. The open tail segment is not eligible.
+external descriptor or, with none, the segment two ring places behind the
+head. The open tail segment is not eligible. Without an external descriptor,
+the segment must also start a packet unless the queue has no request
+waiting. A restore carries whole packets, and a packet split between the
+head segments and a block would otherwise leave a gap at the egress.
 
-Each slice has at most one eviction in flight. The slice reads the segment's
+Each slice has at most one eviction in flight, and its order sequencer also
+performs the tail drops, one order at a time. The slice reads the segment's
 8 beats through a four-beat window, corrects them, and sends them on the
 eviction bus with the queue, the cell fields and a per-beat uncorrectable
-flag. The top appends the segment to the queue's open block, or opens a new
-block from the free list, and writes it as one 8-beat AXI4 burst. Blocks are
-only appended to.
+flag. Beat k of the segment is beat k mod 4 of cell k/4. The top takes a
+segment only while it has an open block for the queue or a free block to
+hand. It then appends the segment to the open block, or opens a new block
+from the free list, and writes it as one 8-beat AXI4 burst. Blocks are only
+appended to. A segment that finds neither block is dropped without AXI4
+traffic and answered not committable.
+
+The open block of each queue is kept in an 18-bit entry (open flag, block
+and committed slot count) in the staging buffer. The entry is read when the
+order is given, and the eviction mux starts the segment only once it is
+loaded.
 
 4.4 Commit and Abandon
 ----------------------
 
 On the AXI4 write response the top reports the block, the slot and whether
 the write may be committed (OKAY response and no restore issued for the
-block). The slice commits only if that is so and the segment is still at
-least two places behind the head and not dropped. It then merges the segment
-into the queue's last external descriptor, or replaces the segment's
-descriptor with a new external one when the block is new, compacts the ring
-behind the merged slot, frees the segment and answers commit. Otherwise it
-answers abandon, the segment stays on chip and the top rewinds the block's
-append point to its committed count. A single eviction in flight per slice
-means two uncommitted evictions of one queue never overlap.
+block). The slice commits only if that is so, ``evt_off`` is low, and the
+segment either lands in the next slot of the block named by the queue's last
+external descriptor (a merge) or the response is for slot 0 (a new block).
+The victim must still be at least two places behind the head. The victim
+offset is counted down on each head advance and stops at zero, so a victim
+that the dequeue has reached is never committed, even after the ring wraps.
+
+A commit is written as follows:
+
+* A new block replaces the victim's descriptor with a new external one.
+* A merge two or three places behind the head moves the descriptors in front
+  of the block up one place, so the ring shrinks by one. It waits for a
+  cycle without a head advance on the queue, and is abandoned if the victim
+  comes within one place of the head first.
+* A merge four or more places behind the head adds the segment to the
+  block's descriptor and leaves the victim's old place as a hole. The hole
+  costs one ring place until the head passes it.
+
+The slice then frees the segment and answers commit. Otherwise it answers
+abandon and the segment stays on chip. The top rewinds the block's append
+point to its committed count, and frees the block if the abandoned segment
+was its first.
 
 4.5 Tail Drop
 -------------
 
 A tail drop removes exactly one packet, the queue's last complete packet,
-and only if that packet starts after the packet requested or being sent. A
-queue with no such packet has nothing to drop and is not a victim for drop.
+and only if that packet starts after the packet requested or being sent. The
+slice scans back from the tail for the packet's start. It drops nothing if
+the scan meets external data, if the queue has a packet open at the enqueue,
+or if the packet is requested meanwhile, and that queue is then not tried
+again until it stores a beat. A queue with no such packet is not a victim for
+drop. Segments freed by a drop return to the free bitmap only once no held
+beat targets them.
 
 4.6 Restore
 -----------
@@ -344,24 +392,46 @@ A slice restores one queue at a time. When its dequeue takes a request for a
 queue whose head descriptor is external, it asks the top for the next packet
 of that block, giving the queue, the block, its segment count and the slot
 and cell where the packet starts. The slice's own dequeue of the next request
-waits until the top answers.
+waits until the top answers. A slice with an eviction in flight is given a
+new block context only once its commit answer is taken.
 
-The restore buffer is split into four partitions of 64 beats, one per slice.
-Reads are issued only into reserved free space of the slice's partition. R is
-therefore not back-pressured, and a prefetch of one queue cannot block the
-restore of another. The top reads the block's header, then the packet's data,
-and prefetches following packets of the same block into the partition. The
-egress stage sends the packet on the slice's egress stream at one beat per
-cycle, drains the partition while R is held, and passes R straight through
-once the partition is empty. The top answers done with the position after
-the packet, with block end when the block has no more packets, or with abort
-when the rail went off first. A block returns to the free list only after
-its data has been sent. A restored beat whose stored uncorrectable flag is
-set is sent with ``egrN_error``.
+The restore buffer is split into four partitions of 64 rows, one per slice.
+Rows 0 to 55 of a partition hold data beats as a ring, and rows 56 to 63 the
+header of the block being restored. A read is issued only for the beats the
+partition keeps and only into ring space reserved for them, with at most 8
+bursts outstanding per slice and 8 in all. The header is read only after
+every header write of the engine has been answered, because AXI4 gives no
+order between a write and a later read of the same address.
 
-AXI4 gives no order between a write and a later read of the same address.
-The header beat written when a block closes must therefore be read back only
-after its write response, or taken from the staged copy.
+The buffer has one port, which does one access per cycle in this order: a
+drain read, the write of an arriving R beat, a header entry read. R is
+registered on entry, and ``m_axi_rready`` falls only when both input
+registers are full. A slice keeps the port until its packet has no beats
+left in the partition, and R then passes straight to the egress.
+
+A request that continues the block where the last packet ended is served
+from the partition at once. Any other request discards the partition, closes
+the block and reads its header again. Reads for the packet being sent go
+ahead of prefetch, which runs up to 4 packets or 56 beats ahead in the same
+block. Sending begins in the second cycle after the request is taken, and
+the done answer leaves with the packet's last beat at the region boundary.
+A restore ends on an end-of-packet cell or at the end of the block, where no
+end of packet is sent. The top answers done with the position after the
+packet, with block end when the block has no more packets, or with abort
+when the rail went off first. A block returns to the free list after its
+last packet has been sent. A restored beat whose stored uncorrectable flag
+is set, or whose R response was not OKAY, is sent with ``egrN_error``.
+
+The restore path has three known faults, which lower the restore rate below
+one beat per cycle:
+
+* A packet whose first segments stay on chip while a later segment lies in a
+  block pauses at the boundary for the external read latency, because no
+  prefetch ahead of the head is built for such a continuation. Dequeue then
+  falls below one beat per cycle whenever such packets are restored, and
+  the egress shows a gap inside the packet.
+* A restored packet is followed by 4 idle cycles on its egress.
+* Crossing into a new block costs a cold header read of 58 to 89 cycles.
 
 4.7 Block Layout and Header
 ---------------------------
@@ -369,7 +439,9 @@ after its write response, or taken from the staged copy.
 A block starts at EVT_BASE + 16384 x block. It holds 8 header beats at byte
 offsets 0 to 224 and 60 segment slots of 8 beats, slot j at byte offset
 256 + 256j. An 8-beat burst is thus 256-byte aligned and cannot cross a 4 KB
-boundary. The last 768 bytes of a block are unused.
+boundary. The last 768 bytes of a block are unused. The engine follows
+EVT_BASE while all 2048 blocks are free, and holds its copy from the first
+allocation until the next region reset.
 
 Header beat h holds the 32-bit entries of slots 8h to 8h+7, the entry of slot
 j in bits 32(j mod 8)+31 to 32(j mod 8). The entry is laid out as follows.
@@ -387,15 +459,71 @@ Bits     Field
 
 Only the current header beat of each open block is kept on chip. It is
 written to the block when its 8 slots are filled or when the block closes,
-which happens when it is full or its restore is issued. A block open when the
-region is isolated is discarded with the rest of the external data, and its
-header is left incomplete.
+which happens when it is full or its restore is issued. On CTRL.EVT_ISO,
+once the evictions in flight have finished, every partly filled header beat
+is written out before the engine reports idle. A block open when the rail
+drops unannounced is lost with the rest of the external data.
 
-The staging buffer holds the current header beats in its lowest 4 x QUEUES
-rows, row QUEUES x N + q for queue q of slice N, which is 128 rows at 32
-queues and 192 at 48. Higher rows hold eviction beats that meet a stalled AXI4
-write channel, and the eviction bus is held until they drain. Eviction beats
-otherwise pass from the eviction bus to the W register directly.
+The staging buffer rows are used as shown below.
+
+==========================  ======================  ==========================================
+Rows                        At 24 queues            Contents
+==========================  ======================  ==========================================
+0 to 4 x QUEUES - 1         0 to 95                 current header beat, row QUEUES x N + q
+128 to 128 + QUEUES - 1     128 to 151              open-block entries, four to a row
+240 to 255                  240 to 255              eviction beats that meet a stalled W
+==========================  ======================  ==========================================
+
+Eviction beats otherwise pass from the eviction bus to the W register
+directly, and the intake is held while parked beats drain. The header rows
+reach row 128 above 32 queues, so this layout must change before QUEUES is
+raised beyond 32.
+
+4.8 Protocol Rules in the RTL
+-----------------------------
+
+The Murphi models of the queue protocol (section 10) found the rules M1 to
+M6 and P1 to P5. The RTL carries them as shown below. The rules it does not
+carry are open weaknesses.
+
+====  =====================================  ==================================================
+Rule  Subject                                In the RTL
+====  =====================================  ==================================================
+M1    order only while the region is on,     Partly. The slice decides an eviction only in a
+      abandon when isolation rises           cycle with ``evt_off`` low, and refuses a commit
+                                             while it is high. It has no exit from the copy or
+                                             from the wait for the write response, so an
+                                             eviction cut by an unannounced drop is not
+                                             abandoned and the slice takes no further order.
+M2    commit answer taken before the next    Yes. One order at a time per slice, and no new
+      eviction data and restore              block context for a slice before its commit
+                                             answer is taken.
+M3    two places behind the head when        Yes, also behind the last external descriptor.
+      chosen and at commit
+M4    segment under eviction marked, a       No mark is kept. A tail drop cannot meet the
+      drop or free forces abandon            segment because the same sequencer performs both,
+                                             and a free by the dequeue is caught by the victim
+                                             offset.
+M5    no eviction behind stale external      No. Eligibility does not look at the stale count.
+      descriptors
+M6    restore reads only into reserved       Yes.
+      space
+P1    two-place test on the head after the   For merges, which wait for a cycle without a head
+      cycle's advance                        advance. A commit that opens a block is judged on
+                                             the registered offset and can land one place
+                                             behind the head after that cycle's advance. The
+                                             queue-state copies are placed by the advanced
+                                             head and stay right.
+P2    eviction spoiled once the head         Yes, as the victim offset that stops at zero.
+      reaches the victim
+P3    merge also updates the queue-state     Yes.
+      copy
+P4    map read beside a write to the same    Yes, by forwarding in ``pbm_map``.
+      word returns the written data
+P5    compaction hole closes on the state    Not applicable. The RTL moves no hole. A merge
+      after the cycle's enqueue              near the head shifts the front descriptors, and
+                                             one further back leaves a fixed hole.
+====  =====================================  ==================================================
 
 5. Error Correction
 ===================
@@ -434,17 +562,29 @@ always-on side, chosen so that the always-on logic sees an idle, absent engine
 (valids and readies 0, counters 0, engine idle 1). The clamp enable is the raw
 ``evt_pwr_good`` pin inverted, ORed with an isolation register. The register
 is set by the synchronized power good going low, or by CTRL.EVT_ISO once the
-engine reports idle. A software request thus cannot cut an AXI4 burst, while
+engine reports idle, and the region is then held in reset. While the request
+is pending, segments that arrive are dropped and answered abandon, and no
+new restore is taken. A software request thus cannot cut an AXI4 burst, while
 an unannounced drop closes the clamps at once. In test mode the enable follows
 the inverted pin alone, so shifted values cannot open the clamps onto an
 unpowered region.
 
-While the region is isolated or in reset, ``evt_off`` is high at the four
-slices. On its rising edge each slice drops the packets that touch an external
-descriptor, counts them in RAIL_DROPS and abandons its eviction and restore in
-flight. The egress stage ends a restored packet already begun with one extra
-beat carrying end of packet, error and zero data. While the region is off,
-victims are tail-dropped.
+While the region is isolated or in reset, the registered ``evt_off`` is high
+at the four slices. On its rising edge each slice marks the external
+descriptors of its queues stale and withdraws a restore request not yet
+taken. The stale descriptors are handled at dequeue time, not by an
+immediate purge. Each request that reaches a stale block drops one packet,
+counts it in RAIL_DROPS and returns its credit, and a packet that runs into a
+stale block ends with one extra beat carrying end of packet, error and zero
+data. The egress stage ends a restored packet cut by the rail in the same
+way, after any beats of the slice's own still in flight for that packet.
+While the region is off, victims are tail-dropped.
+
+The slice does not abandon an eviction in flight when ``evt_off`` rises
+(section 4.8, rule M1). An unannounced drop during the copy or before the
+write response leaves the slice waiting for a response that the reset region
+never sends, so that slice takes no further eviction or tail-drop order. The
+outcome after the region returns has not been simulated.
 
 No always-on net or clock branch passes through a buffer inside the region,
 always-on cells are kept out of it and region cells kept inside it. Scan
@@ -496,8 +636,15 @@ region reset    ``u_evt`` with its engine, buffers, free      slices and top log
                 list and counters
 ==============  ============================================  ===================================================
 
+After the slice's synchronized reset releases, ``pbm_deq`` grants the
+scheduler its 8 credits, one ``deq_credit`` pulse per cycle for 8 cycles from
+the first cycle after the release. The scheduler's credit counter is reset
+to 0 with ``core_rst_n``, so no request can reach a slice in reset.
+
 The region is in reset during a core reset, while the synchronized power good
-is low, and while it is isolated. ``m_axi_aresetn`` is low while the region is
+is low, and while it is isolated. The region counters EVT_EVICTED,
+EVT_ABANDONED, EVT_RESTORED and EVT_AXI_ERR are part of the region. They read
+0 while it is off or in reset and restart from 0 after every region reset. ``m_axi_aresetn`` is low while the region is
 in reset and for at least 16 cycles after, and the engine issues nothing until
 it has been high for 16 more cycles. The free list is rebuilt after each
 region reset in 2048 cycles, and no eviction is allowed before it is ready.
@@ -538,7 +685,10 @@ edge. ``enq_`` pins are on the west edge and the other signal pins on the
 east edge.
 
 The outline is set from 54% utilization, counting cells, taps and macros over
-the core. The derivation is shown below.
+the core. The derivation below rests on the planned 24,000 cells. Trial
+synthesis gives 67,645 cells (section 9.5), which this outline cannot hold
+at 54%, so the slice outline and the top outline derived from it in section
+8.2 are open until the slice size is resolved.
 
 =====================================  ============================  ================
 Quantity                               Derivation                    Value
@@ -547,7 +697,7 @@ Bank data macros                       16 x 16.72 x 42.0 um          11,236 um2
 Bank check macros                      4 x 8.36 x 42.0 um            1,404 um2
 Map macros                             2 x 8.36 x 33.6 um            562 um2
 Macro area                             sum                           13,202 um2
-Cell area (estimate)                   about 24,000 cells            4,400 um2
+Cell area (planned)                    about 24,000 cells            4,400 um2
 Core area                              (13,202 + 4,400) / 0.54       32,600 um2
 Core width                             10 macros per row, 5 pin      210.2 um
                                        channels, enqueue strip
@@ -636,14 +786,22 @@ engine's 218 Gb/s. A full block carries 480 data beats for 488 written beats,
 so the payload is 98.4% of the write rate. A segment whose second cell is
 unused still costs 8 beats.
 
+Shared evenly, each of the 24 queues of a slice gets 9.07 Gb/s, and a single
+queue can take the whole 217.6 Gb/s of its slice.
+
 With one eviction in flight per slice, the write channel stays busy only
 while the four slices evict together and each turns a segment round within
 32 cycles. That is 8 beats, the write response, the commit, the next order
 and the eviction read, which leaves about 15 cycles for the memory
 controller's write response after the last W beat. A slower response lowers
-the eviction rate in proportion. A restored queue dequeues at one beat per
-cycle while the controller's read latency is at most 56 cycles, the 64-beat
-partition less one 8-beat burst. Both figures are estimates.
+the eviction rate in proportion. This figure is an estimate.
+
+Restored data does not reach one beat per cycle. Each restored packet is
+followed by 4 idle cycles on its egress, each new block costs a cold header
+read of 58 to 89 cycles, and a packet that continues from on-chip segments
+into a block pauses for the read latency (section 4.6). Prefetch within a
+block is bounded by the 56-beat data ring of the slice's partition. The
+restore rate is measured as ``restore_rate_pct`` by the workload run.
 
 9.2 Dequeue Latency
 -------------------
@@ -724,8 +882,23 @@ one core_clk period.
 
 SLVT cells are at most 25% of the cells of each level. The cell ceiling of
 each level is twice its estimate, 48,000 in the slice and 32,000 at the top.
-The holding buffer alone is about 10,000 flip-flops at 32 queues, which is
-the main risk to the slice estimate.
+
+Trial synthesis of the slice (Yosys with ABC on the ASAP7 RVT slow
+libraries, before placement) gave the counts below. They are estimates.
+
+=======  ==========  =================
+Queues   Cells       Against 48,000
+=======  ==========  =================
+32       80,368      167%
+24       67,645      141%
+=======  ==========  =================
+
+QUEUES = 24 is the accepted value nearest the planned 24,000 cells. The
+slice is still far over its ceiling of 48,000, and this is an open fault.
+At 24 queues the slice holds 13,547 flip-flops. The holding buffer takes
+about 5,400 of them (14 entries of 298 bits and four staging registers), and
+the per-queue state and the queue-indexed logic scale with QUEUES. No figure
+has been produced for the top.
 
 10. Verification
 ================
@@ -759,7 +932,10 @@ restored beats sent per cycle times 100. The latency run prints
 ``deq_latency_max``, the largest delay in cycles from the request at the
 north pins to the first beat at the east pins. The targets are 100 for
 ``beat_rate_pct`` and ``evict_rate_pct`` and at most 10 for
-``deq_latency_max``.
+``deq_latency_max``. The testbench checks that the beats of a packet leave on
+consecutive cycles, and that check fails on the first restore fault of
+section 4.6 in the runs that restore such packets. The failure is left
+visible until the fault is fixed.
 
 Queue order through eviction, compaction and restore, and the one-cycle
 queue-state update beside the map rewrite, are model-checked in Murphi at two
