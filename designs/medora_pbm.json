@@ -11,7 +11,19 @@
     "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=resets +seed=3",
+      "+test=rail +seed=4",
+      "+test=ecc +seed=5",
+      "+test=banks +seed=6",
+      "+test=evict_race +seed=7",
+      "+test=paused_port +seed=8",
+      "+test=short_packets +seed=9",
+      "+test=limits +seed=10",
+      "+test=tail_drop +seed=11"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/pbm_model.py",

@@ -376,9 +376,11 @@ module pbm_deq #(
 
   assign credit_restore = ((restore_state == RESTORE_WAIT) && restore_done && restore_first) || (withdraw_now && restore_first);
 
+  // The eight credits are granted from here after every reset, so the
+  // scheduler starts from none and no request can meet the slice in reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits    <= '0;
+      credits    <= 4'd8;
       deq_credit <= 1'b0;
     end else begin
       credits    <= credits + 4'(count_empty) + 4'(egress_first) + 4'(credit_restore) + 4'(drop_now)

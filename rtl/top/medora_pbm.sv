@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module medora_pbm #(
-  parameter int QUEUES = 32,
+  parameter int QUEUES = 24,
   parameter int QW     = $clog2(QUEUES)
 ) (
   // clocks, resets, power good

@@ -51,9 +51,21 @@ module pbm_egress_stage #(
     logic          restore_hit;
     logic          abort;
     logic          egr_valid_next;
+    logic [1:0]    age;
 
-    assign restore_hit = restore_beat_valid && restore_beat_slice == n[1:0];
-    assign abort          = evt_off && active;
+    // Beats that the slice read before asking for the restore can reach this
+    // stage up to two cycles after the hand-off, so an abort waits three
+    // cycles to keep its extra beat behind them.
+    always_ff @(posedge core_clk) begin
+      if (restore_valid[n] && restore_ready[n]) begin
+        age <= 2'd0;
+      end else if (age != 2'd3) begin
+        age <= age + 2'd1;
+      end
+    end
+
+    assign restore_hit    = restore_beat_valid && restore_beat_slice == n[1:0];
+    assign abort          = evt_off && active && age == 2'd3;
     assign egr_valid_next = restore_hit || (abort && packet_open) || slice_valid[n];
 
     // restore in progress

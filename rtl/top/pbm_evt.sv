@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module pbm_evt #(
-  parameter int QUEUES = 32,
+  parameter int QUEUES = 24,
   parameter int QW     = $clog2(QUEUES)
 ) (
   input  logic            core_clk,
@@ -99,9 +99,7 @@ module pbm_evt #(
   localparam int          AW_DEPTH    = 2;
   localparam int          B_DEPTH     = 8;
   localparam int          TASK_DEPTH  = 4;
-  localparam int          TAG_DEPTH   = 4;
   localparam logic [7:0]  FIFO_ROW    = 8'd240;
-  localparam logic [7:0]  HEADER_ROW  = 8'd64;
   localparam logic [5:0]  BLOCK_SLOTS = 6'd60;
 
   assign m_axi_awsize  = 3'd5;
@@ -142,47 +140,25 @@ module pbm_evt #(
   logic [2:0]    table_read_source;
   logic [1:0]    table_read_macro;
   logic [17:0]   table_read_entry;
+  logic          sweep_wanted;
+  logic          sweep_push;
+  logic [IW-1:0] sweep_index;
+  logic [17:0]   sweep_entry;
 
-  // restore state, declared early for the commit logic
-  typedef enum logic [3:0] {
-    RESTORE_IDLE,
-    RESTORE_ACCEPT,
-    RESTORE_CLOSE,
-    RESTORE_CLOSE_FLUSH,
-    RESTORE_WAIT,
-    RESTORE_HEADER,
-    RESTORE_HEADER_DATA,
-    RESTORE_WALK,
-    RESTORE_ENTRY,
-    RESTORE_ISSUE,
-    RESTORE_FETCH,
-    RESTORE_SEND,
-    RESTORE_DONE
-  } restore_state_t;
+  // restore hand-off, declared early for the commit logic
+  typedef enum logic [1:0] {
+    ACCEPT_IDLE,
+    ACCEPT_CLOSE,
+    ACCEPT_CLOSE_FLUSH,
+    ACCEPT_WAIT
+  } accept_state_t;
 
-  restore_state_t restore_state;
-  logic [1:0]     restore_slice;
-  logic [1:0]     restore_pick;
-  logic [QW-1:0]  request_queue;
-  logic [10:0]    request_block;
-  logic [5:0]     request_segs;
-  logic [5:0]     walk_slot;
-  logic           walk_cell;
-  logic           walk_end;
-  logic           walk_block_end;
-  logic           walk_eop;
-  logic [31:0]    walk_entry;
-  logic           cache_valid;
-  logic [10:0]    cache_block;
-  logic [6:0]     packet_beats;
-  logic [63:0]    packet_error;
-  logic [6:0]     send_index;
-  logic           send_pending;
-  logic           send_last;
-  logic [2:0]     header_beat;
-  logic [IW-1:0]  request_index;
-  logic           restore_candidates_any;
-  logic [3:0]     restore_candidates;
+  accept_state_t accept_state;
+  logic [1:0]    restore_slice;
+  logic [QW-1:0] request_queue;
+  logic [10:0]   request_block;
+  logic [IW-1:0] request_index;
+  logic          accept_start;
 
   // ==========================================================================
   // Memories
@@ -230,6 +206,7 @@ module pbm_evt #(
     .rdata (stage_rdata[255:192])
   );
 
+  logic [255:0] r_data;
   logic         restore_ce;
   logic         restore_we;
   logic [7:0]   restore_addr;
@@ -240,7 +217,7 @@ module pbm_evt #(
     .ce    (restore_ce),
     .we    (restore_we),
     .addr  (restore_addr),
-    .wdata (m_axi_rdata[63:0]),
+    .wdata (r_data[63:0]),
     .rdata (restore_rdata[63:0])
   );
 
@@ -249,7 +226,7 @@ module pbm_evt #(
     .ce    (restore_ce),
     .we    (restore_we),
     .addr  (restore_addr),
-    .wdata (m_axi_rdata[127:64]),
+    .wdata (r_data[127:64]),
     .rdata (restore_rdata[127:64])
   );
 
@@ -258,7 +235,7 @@ module pbm_evt #(
     .ce    (restore_ce),
     .we    (restore_we),
     .addr  (restore_addr),
-    .wdata (m_axi_rdata[191:128]),
+    .wdata (r_data[191:128]),
     .rdata (restore_rdata[191:128])
   );
 
@@ -267,7 +244,7 @@ module pbm_evt #(
     .ce    (restore_ce),
     .we    (restore_we),
     .addr  (restore_addr),
-    .wdata (m_axi_rdata[255:192]),
+    .wdata (r_data[255:192]),
     .rdata (restore_rdata[255:192])
   );
 
@@ -318,6 +295,18 @@ module pbm_evt #(
     .release_b_block (release_b_block),
     .release_b_busy  (release_b_busy)
   );
+
+  // block area base
+  // EVT_BASE is followed only while every block is free, and the copy is held
+  // from the first allocation until the next region reset. A cfg_clk reset
+  // alone returns the register to 0, and must not move blocks in use.
+  logic [39:14] base_hold;
+
+  always_ff @(posedge core_clk) begin
+    if (!free_ready || (free_count == 12'd2048 && !alloc_take)) begin
+      base_hold <= base;
+    end
+  end
 
   // Four free blocks cover one new block for every slice's eviction in flight.
   always_ff @(posedge core_clk) begin
@@ -640,8 +629,8 @@ module pbm_evt #(
   logic [5:0]  start_slot;
 
   assign start_slot   = prep_open[in_slice] ? prep_count[in_slice] : 6'd0;
-  assign segment_base = base + {15'b0, prep_open[in_slice] ? prep_block[in_slice] : alloc_block};
-  assign header_base  = base + {15'b0, task_block[task_head]};
+  assign segment_base = base_hold + {15'b0, prep_open[in_slice] ? prep_block[in_slice] : alloc_block};
+  assign header_base  = base_hold + {15'b0, task_block[task_head]};
 
   always_comb begin
     if (flush_issue) begin
@@ -943,9 +932,14 @@ module pbm_evt #(
         table_source = 3'd3;
       end else if (close_read_pending) begin
         table_read   = 1'b1;
+      end else if (sweep_wanted) begin
+        table_read   = 1'b1;
+        table_source = 3'd5;
       end
     end
-    if (table_source != 3'd4) begin
+    if (table_source == 3'd5) begin
+      table_index = sweep_index;
+    end else if (table_source != 3'd4) begin
       if (table_write) begin
         table_index = table_write_index[table_source[1:0]];
         table_entry = table_write_entry[table_source[1:0]];
@@ -1067,6 +1061,13 @@ module pbm_evt #(
       push_flush = 1'b1;
       push_block = close_entry[16:6];
       push_beat  = close_entry[5:3];
+    end else if (sweep_push) begin
+      task_push  = 1'b1;
+      push_row   = sweep_index;
+      push_entry = 1'b0;
+      push_flush = 1'b1;
+      push_block = sweep_entry[16:6];
+      push_beat  = sweep_entry[5:3];
     end
   end
 
@@ -1076,301 +1077,112 @@ module pbm_evt #(
   assign release_b_block = inflight_block[commit_slice];
 
   // ==========================================================================
-  // Restore
+  // Header sweep before isolation
   // ==========================================================================
 
+  // Every open-block entry whose current header beat is partly filled is
+  // marked. On an isolation request, once the evictions in flight have
+  // finished, the marked entries are read from the table and their header
+  // beats written out. Idle is withheld until the sweep is done.
+  logic [ENTRIES-1:0] header_dirty;
+  logic [IW:0]        dirty_count;
+  logic               dirty_write;
+  logic [IW-1:0]      dirty_row;
+  logic               dirty_value;
+  logic               dirty_before;
 
-  assign restore_candidates     = restore_valid & ~inflight;
-  assign restore_candidates_any = restore_candidates != 4'b0;
-  assign request_index          = IW'(restore_slice * QUEUES + request_queue);
+  assign dirty_before = header_dirty[dirty_row];
 
-  // Slices take turns, starting after the one served last.
-  logic [1:0] restore_last;
-  logic [3:0] restore_rotated;
-
-  always_comb begin
-    case (restore_last)
-      2'd0:    restore_rotated = {restore_candidates[0], restore_candidates[3:1]};
-      2'd1:    restore_rotated = {restore_candidates[1:0], restore_candidates[3:2]};
-      2'd2:    restore_rotated = {restore_candidates[2:0], restore_candidates[3]};
-      default: restore_rotated = restore_candidates;
-    endcase
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      dirty_write <= 1'b0;
+    end else begin
+      dirty_write <= task_push;
+    end
   end
 
-  always_comb begin
-    if (restore_rotated[0]) begin
-      restore_pick = restore_last + 2'd1;
-    end else if (restore_rotated[1]) begin
-      restore_pick = restore_last + 2'd2;
-    end else if (restore_rotated[2]) begin
-      restore_pick = restore_last + 2'd3;
-    end else begin
-      restore_pick = restore_last;
+  always_ff @(posedge core_clk) begin
+    if (task_push) begin
+      dirty_row   <= push_row;
+      dirty_value <= push_entry && !push_flush;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      restore_last <= 2'd3;
-    end else if (restore_state == RESTORE_IDLE && restore_candidates_any && axi_enable && !stop) begin
-      restore_last <= restore_pick;
+      header_dirty <= '0;
+      dirty_count  <= '0;
+    end else if (dirty_write) begin
+      header_dirty[dirty_row] <= dirty_value;
+      dirty_count             <= dirty_count + {IW'(0), dirty_value && !dirty_before} -
+                                 {IW'(0), dirty_before && !dirty_value};
     end
   end
 
+  typedef enum logic [2:0] {
+    SWEEP_OFF,
+    SWEEP_SCAN,
+    SWEEP_READ,
+    SWEEP_RESULT,
+    SWEEP_PUSH
+  } sweep_state_t;
 
-  // AR channel and read tags
-  logic          ar_load;
-  logic [39:0]   ar_load_addr;
-  logic [7:0]    tag_keep  [TAG_DEPTH];
-  logic [7:0]    tag_error [TAG_DEPTH];
-  logic [1:0]    tag_head;
-  logic [1:0]    tag_tail;
-  logic [2:0]    tag_count;
-  logic          tag_push;
-  logic          tag_pop;
-  logic [7:0]    walk_keep;
-  logic [7:0]    walk_error;
-  logic          r_take;
-  logic          r_header;
-  logic [2:0]    r_beat;
-  logic          r_keep;
-  logic          r_okay;
-  logic          r_write;
-  logic [6:0]    write_index;
-  logic          restore_read;
-  logic [7:0]    restore_read_row;
-  logic          ar_free;
+  sweep_state_t sweep_state;
+  logic         sweep_done;
+  logic         sweep_quiet;
+  logic         sweep_needed;
+  logic         sweep_last;
 
-  assign r_take   = m_axi_rvalid && m_axi_rready;
-  assign r_header = restore_state == RESTORE_HEADER_DATA;
-  assign r_okay   = m_axi_rresp == 2'b00;
-  assign r_keep   = tag_keep[tag_head][r_beat];
-  assign r_write  = r_take && (r_header || (r_keep && tag_count != 3'd0 && write_index[6] == 1'b0));
-  assign tag_pop  = r_take && !r_header && r_beat == 3'd7 && tag_count != 3'd0;
-  assign ar_free  = !m_axi_arvalid || m_axi_arready;
-
-  always_comb begin
-    restore_ce   = r_write || restore_read;
-    restore_we   = r_write;
-    restore_addr = restore_read_row;
-    if (r_write) begin
-      restore_addr = r_header ? HEADER_ROW + {5'b0, header_beat} : {2'b0, write_index[5:0]};
-    end
-  end
+  assign sweep_quiet  = inflight == 4'b0 && commit_pending == 4'b0 && local_resp == 4'b0 && !in_mid &&
+                        prep_pending == 4'b0 && table_write_pending == 4'b0 && !close_read_pending &&
+                        !close_write_pending && accept_state == ACCEPT_IDLE && !table_clearing && !dirty_write;
+  assign sweep_wanted = sweep_state == SWEEP_READ;
+  assign sweep_needed = sweep_entry[17] && sweep_entry[2:0] != 3'd0;
+  assign sweep_push   = sweep_state == SWEEP_PUSH && sweep_needed && task_count < 3'(TASK_DEPTH) &&
+                        !(commit_take && commit_keep) && !close_push;
+  assign sweep_last   = sweep_index == IW'(ENTRIES - 1);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      m_axi_arvalid <= 1'b0;
-      m_axi_rready  <= 1'b0;
+    if (!rst_n || !stop) begin
+      sweep_state <= SWEEP_OFF;
+      sweep_done  <= 1'b0;
+      sweep_index <= '0;
     end else begin
-      m_axi_rready <= 1'b1;
-      if (ar_load) begin
-        m_axi_arvalid <= 1'b1;
-      end else if (m_axi_arready) begin
-        m_axi_arvalid <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (ar_load) begin
-      m_axi_araddr <= ar_load_addr;
-      m_axi_arlen  <= 8'd7;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      tag_head  <= '0;
-      tag_tail  <= '0;
-      tag_count <= '0;
-      r_beat    <= '0;
-    end else begin
-      if (tag_push) begin
-        tag_tail <= tag_tail + 2'd1;
-      end
-      if (tag_pop) begin
-        tag_head <= tag_head + 2'd1;
-      end
-      tag_count <= tag_count + {2'b0, tag_push} - {2'b0, tag_pop};
-      if (r_take) begin
-        r_beat <= m_axi_rlast ? 3'd0 : r_beat + 3'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (tag_push) begin
-      tag_keep[tag_tail]  <= walk_keep;
-      tag_error[tag_tail] <= walk_error;
-    end
-  end
-
-  // walk of the block header, one slot per step
-  logic [4:0] cell0;
-  logic [4:0] cell1;
-  logic       cell1_used;
-  logic       take0;
-  logic       take1;
-  logic       end0;
-  logic       end1;
-  logic [3:0] mask0;
-  logic [3:0] mask1;
-  logic       next_cell;
-  logic [5:0] next_slot;
-  logic       packet_end;
-  logic [5:0] slot_base;
-
-  assign cell0      = walk_entry[11:7];
-  assign cell1      = walk_entry[16:12];
-  assign cell1_used = walk_entry[17];
-  assign take0      = !walk_cell;
-  assign end0       = take0 && cell0[4];
-  assign take1      = cell1_used && (walk_cell || (take0 && !cell0[4]));
-  assign end1       = take1 && cell1[4];
-  assign mask0      = take0 ? 4'((5'd2 << cell0[3:2]) - 5'd1) : 4'b0;
-  assign mask1      = take1 ? 4'((5'd2 << cell1[3:2]) - 5'd1) : 4'b0;
-  assign walk_keep  = {mask1, mask0};
-  assign walk_error = walk_entry[25:18];
-  assign next_cell  = end0 && cell1_used;
-  assign next_slot  = next_cell ? walk_slot : walk_slot + 6'd1;
-  assign packet_end = end0 || end1 || (!next_cell && next_slot >= request_segs);
-  assign slot_base  = walk_slot + 6'd1;
-
-  always_comb begin
-    ar_load      = 1'b0;
-    ar_load_addr = {base + {15'b0, request_block}, slot_base, 8'd0};
-    tag_push     = 1'b0;
-    restore_read = 1'b0;
-    restore_read_row = HEADER_ROW + {5'b0, walk_slot[5:3]};
-    case (restore_state)
-      RESTORE_HEADER: begin
-        ar_load      = ar_free;
-        ar_load_addr = {base + {15'b0, request_block}, 14'd0};
-      end
-      RESTORE_WALK: begin
-        restore_read = !r_write;
-      end
-      RESTORE_ISSUE: begin
-        ar_load  = ar_free && tag_count < 3'(TAG_DEPTH);
-        tag_push = ar_load;
-      end
-      RESTORE_SEND: begin
-        restore_read     = 1'b1;
-        restore_read_row = {1'b0, send_index};
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      restore_state  <= RESTORE_IDLE;
-      restore_ready  <= 4'b0;
-      cache_valid    <= 1'b0;
-      done_valid     <= 4'b0;
-      send_pending   <= 1'b0;
-      write_index    <= '0;
-      header_beat    <= '0;
-    end else begin
-      restore_ready <= 4'b0;
-      done_valid    <= 4'b0;
-      send_pending  <= restore_state == RESTORE_SEND;
-      if (r_take && r_header) begin
-        header_beat <= header_beat + 3'd1;
-      end
-      if (r_write && !r_header) begin
-        write_index <= write_index + 7'd1;
-      end
-      case (restore_state)
-        RESTORE_IDLE: begin
-          write_index <= '0;
-          if (restore_candidates_any && axi_enable && !stop) begin
-            restore_ready[restore_pick] <= 1'b1;
-            restore_slice               <= restore_pick;
-            restore_state               <= RESTORE_ACCEPT;
+      case (sweep_state)
+        SWEEP_OFF: begin
+          if (sweep_quiet && !sweep_done) begin
+            sweep_state <= SWEEP_SCAN;
           end
         end
-        RESTORE_ACCEPT: begin
-          walk_slot     <= restore_slot[6*restore_slice +: 6];
-          walk_cell     <= restore_cell[restore_slice];
-          restore_state <= restore_valid[restore_slice] ? RESTORE_CLOSE : RESTORE_IDLE;
-        end
-        RESTORE_CLOSE: begin
-          if (table_read_pending && table_read_source == 3'd4) begin
-            if (table_read_entry[17] && table_read_entry[16:6] == request_block) begin
-              restore_state <= RESTORE_CLOSE_FLUSH;
-            end else begin
-              restore_state <= RESTORE_WAIT;
-            end
+        SWEEP_SCAN: begin
+          if (dirty_count == '0) begin
+            sweep_state <= SWEEP_OFF;
+            sweep_done  <= 1'b1;
+          end else if (header_dirty[sweep_index]) begin
+            sweep_state <= SWEEP_READ;
+          end else if (sweep_last) begin
+            sweep_state <= SWEEP_OFF;
+            sweep_done  <= 1'b1;
+          end else begin
+            sweep_index <= sweep_index + 1'b1;
           end
         end
-        RESTORE_CLOSE_FLUSH: begin
-          if (!close_write_pending && (close_push || close_entry[2:0] == 3'd0)) begin
-            restore_state <= RESTORE_WAIT;
+        SWEEP_READ: begin
+          if (table_read && table_source == 3'd5) begin
+            sweep_state <= SWEEP_RESULT;
           end
         end
-        RESTORE_WAIT: begin
-          if (cache_valid && cache_block == request_block) begin
-            restore_state <= RESTORE_WALK;
-          end else if (task_count == 3'd0 && header_state == HEADER_IDLE && header_writes == 4'd0) begin
-            cache_valid   <= 1'b0;
-            restore_state <= RESTORE_HEADER;
-          end
-        end
-        RESTORE_HEADER: begin
-          header_beat <= '0;
-          if (ar_load) begin
-            restore_state <= RESTORE_HEADER_DATA;
-          end
-        end
-        RESTORE_HEADER_DATA: begin
-          if (r_take && m_axi_rlast) begin
-            cache_valid   <= 1'b1;
-            cache_block   <= request_block;
-            restore_state <= RESTORE_WALK;
-          end
-        end
-        RESTORE_WALK: begin
-          if (restore_read) begin
-            restore_state <= RESTORE_ENTRY;
-          end
-        end
-        RESTORE_ENTRY: begin
-          restore_state <= RESTORE_ISSUE;
-        end
-        RESTORE_ISSUE: begin
-          if (ar_load) begin
-            walk_slot <= next_slot;
-            walk_cell <= next_cell;
-            if (packet_end) begin
-              walk_eop       <= end0 || end1;
-              walk_block_end <= !next_cell && next_slot >= request_segs;
-              restore_state  <= RESTORE_FETCH;
-            end else begin
-              restore_state  <= RESTORE_WALK;
-            end
-          end
-        end
-        RESTORE_FETCH: begin
-          send_index <= '0;
-          if (tag_count == 3'd0 && !m_axi_arvalid) begin
-            restore_state <= write_index == 7'd0 ? RESTORE_DONE : RESTORE_SEND;
-          end
-        end
-        RESTORE_SEND: begin
-          send_index <= send_index + 7'd1;
-          if (send_index + 7'd1 >= write_index || send_index == 7'd63) begin
-            restore_state <= RESTORE_DONE;
-          end
+        SWEEP_RESULT: begin
+          sweep_state <= SWEEP_PUSH;
         end
         default: begin
-          if (!send_pending) begin
-            done_valid[restore_slice] <= 1'b1;
-            restore_state             <= RESTORE_IDLE;
-            if (walk_block_end) begin
-              cache_valid <= 1'b0;
+          if (sweep_push || !sweep_needed) begin
+            sweep_index <= sweep_index + 1'b1;
+            if (sweep_last) begin
+              sweep_state <= SWEEP_OFF;
+              sweep_done  <= 1'b1;
+            end else begin
+              sweep_state <= SWEEP_SCAN;
             end
           end
         end
@@ -1378,10 +1190,186 @@ module pbm_evt #(
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    if (sweep_state == SWEEP_RESULT) begin
+      sweep_entry <= table_read_entry;
+    end
+  end
+
+  // ==========================================================================
+  // Restore
+  // ==========================================================================
+
+  // Each slice owns 64 rows of the restore buffer. Rows 0 to 55 of the
+  // partition hold data beats as a ring, rows 56 to 63 the header of the
+  // block being restored.
+  localparam logic [5:0] DATA_ROWS    = 6'd56;
+  localparam logic [5:0] LAST_ROW     = 6'd55;
+  localparam int         TAG_DEPTH    = 8;
+  localparam logic [3:0] SLICE_BURSTS = 4'd8;
+  localparam int         RECORDS      = 4;
+
+  // A record marks where a packet, or the part of it held in this block, ends.
+  typedef struct packed {
+    logic [6:0] beats;
+    logic       eop;
+    logic       block_end;
+    logic [5:0] next_slot;
+    logic       next_cell;
+  } record_t;
+
+  typedef enum logic [2:0] {
+    WALK_IDLE,
+    WALK_HOLD,
+    WALK_HEADER,
+    WALK_HEADER_DATA,
+    WALK_READ,
+    WALK_ENTRY,
+    WALK_CHECK,
+    WALK_ISSUE
+  } walk_state_t;
+
+  function automatic logic [1:0] round_robin(input logic [3:0] request, input logic [1:0] last);
+    logic [1:0] first;
+    logic [1:0] second;
+    logic [1:0] third;
+    first       = last + 2'd1;
+    second      = last + 2'd2;
+    third       = last + 2'd3;
+    round_robin = last;
+    if (request[third]) begin
+      round_robin = third;
+    end
+    if (request[second]) begin
+      round_robin = second;
+    end
+    if (request[first]) begin
+      round_robin = first;
+    end
+  endfunction
+
+  // per-slice state
+  walk_state_t   walk_state      [4];
+  logic [3:0]    active;
+  logic [3:0]    settled;
+  logic [3:0]    context_valid;
+  logic [QW-1:0] context_queue   [4];
+  logic [10:0]   context_block   [4];
+  logic [5:0]    context_segs    [4];
+  logic [5:0]    context_slot    [4];
+  logic          context_cell    [4];
+  logic [5:0]    walk_slot       [4];
+  logic [5:0]    write_row       [4];
+  logic [5:0]    read_row        [4];
+  logic [5:0]    held            [4];
+  logic [6:0]    sent            [4];
+  logic [3:0]    stale           [4];
+  logic [2:0]    record_count    [4];
+  record_t       record_first    [4];
+  logic [55:0]   beat_error      [4];
+
+  // per-slice requests
+  logic [3:0]    hit;
+  logic [3:0]    miss;
+  logic [3:0]    ar_request;
+  logic [3:0]    ar_grant;
+  logic [3:0]    ar_header;
+  logic [3:0]    ar_urgent;
+  logic [39:0]   ar_address      [4];
+  logic [7:0]    step_keep       [4];
+  logic [7:0]    step_error      [4];
+  logic [3:0]    read_request;
+  logic [3:0]    read_grant;
+  logic [3:0]    drain_able;
+  logic [3:0]    next_last;
+  logic [3:0]    zero_finish;
+
+  // --------------------------------------------------------------------------
+  // Request hand-off
+  // --------------------------------------------------------------------------
+
+  // A request that continues the slice's block where the last packet ended is
+  // served from the partition at once. Any other request discards the
+  // partition and starts a new block context, which first closes the block.
+  // Only such a new context waits for the slice's eviction in flight,
+  // because only it can meet an append to the same block.
+  logic [3:0] take_candidates;
+  logic       take;
+  logic       take_miss;
+  logic [1:0] restore_pick;
+  logic [1:0] restore_last;
+
+  for (genvar s = 0; s < 4; s++) begin : g_request
+    assign hit[s]  = restore_valid[s] && !active[s] && context_valid[s] &&
+                     restore_block[11*s +: 11] == context_block[s] &&
+                     restore_slot[6*s +: 6] == context_slot[s] &&
+                     restore_cell[s] == context_cell[s];
+    assign miss[s] = restore_valid[s] && !active[s] && !hit[s] && !inflight[s] && accept_state == ACCEPT_IDLE;
+  end
+
+  assign take_candidates = (axi_enable && !stop) ? (hit | miss) : 4'b0;
+  assign restore_pick    = round_robin(take_candidates, restore_last);
+  assign take            = take_candidates != 4'b0;
+  assign take_miss       = !hit[restore_pick];
+  assign request_index   = IW'(restore_slice * QUEUES + request_queue);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      restore_last  <= 2'd3;
+      restore_ready <= 4'b0;
+      accept_state  <= ACCEPT_IDLE;
+    end else begin
+      restore_ready <= 4'b0;
+      if (take) begin
+        restore_last                <= restore_pick;
+        restore_ready[restore_pick] <= 1'b1;
+      end
+      case (accept_state)
+        ACCEPT_IDLE: begin
+          if (take && take_miss) begin
+            accept_state <= ACCEPT_CLOSE;
+          end
+        end
+        ACCEPT_CLOSE: begin
+          if (table_read_pending && table_read_source == 3'd4) begin
+            if (table_read_entry[17] && table_read_entry[16:6] == request_block) begin
+              accept_state <= ACCEPT_CLOSE_FLUSH;
+            end else begin
+              accept_state <= ACCEPT_WAIT;
+            end
+          end
+        end
+        ACCEPT_CLOSE_FLUSH: begin
+          if (!close_write_pending && (close_push || close_entry[2:0] == 3'd0)) begin
+            accept_state <= ACCEPT_WAIT;
+          end
+        end
+        default: begin
+          if (accept_start) begin
+            accept_state <= ACCEPT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The header is read only once every header write has been answered,
+  // because AXI4 gives no order between a write and a later read.
+  assign accept_start = accept_state == ACCEPT_WAIT && task_count == 3'd0 && header_state == HEADER_IDLE &&
+                        header_writes == 4'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (take && take_miss) begin
+      restore_slice <= restore_pick;
+      request_queue <= restore_queue[QW*restore_pick +: QW];
+      request_block <= restore_block[11*restore_pick +: 11];
+    end
+  end
+
   // closing of the block to be restored
   // The block takes no more segments once a restore is issued, and its
   // partly filled header beat is written out before the header is read.
-  assign close_push = restore_state == RESTORE_CLOSE_FLUSH && !close_write_pending &&
+  assign close_push = accept_state == ACCEPT_CLOSE_FLUSH && !close_write_pending &&
                       close_entry[2:0] != 3'd0 && task_count < 3'(TASK_DEPTH);
 
   always_ff @(posedge core_clk) begin
@@ -1389,12 +1377,12 @@ module pbm_evt #(
       close_read_pending  <= 1'b0;
       close_write_pending <= 1'b0;
     end else begin
-      if (restore_state == RESTORE_ACCEPT && restore_valid[restore_slice]) begin
+      if (accept_state == ACCEPT_IDLE && take && take_miss) begin
         close_read_pending <= 1'b1;
       end else if (table_read && table_source == 3'd4) begin
         close_read_pending <= 1'b0;
       end
-      if (restore_state == RESTORE_CLOSE && table_read_pending && table_read_source == 3'd4 &&
+      if (accept_state == ACCEPT_CLOSE && table_read_pending && table_read_source == 3'd4 &&
           table_read_entry[17] && table_read_entry[16:6] == request_block) begin
         close_write_pending <= 1'b1;
       end else if (close_now) begin
@@ -1404,55 +1392,612 @@ module pbm_evt #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (restore_state == RESTORE_CLOSE && table_read_pending && table_read_source == 3'd4) begin
+    if (accept_state == ACCEPT_CLOSE && table_read_pending && table_read_source == 3'd4) begin
       close_entry <= table_read_entry[16:0];
     end
   end
 
-  // The done pulse comes a cycle after the last beat has left, so the slice's
-  // own egress can never meet a restored beat.
-  assign release_a_valid = restore_state == RESTORE_DONE && !send_pending && walk_block_end;
-  assign release_a_block = request_block;
+  // --------------------------------------------------------------------------
+  // Read channel intake
+  // --------------------------------------------------------------------------
+
+  // R is registered on entry. The head beat waits in every drain cycle, and
+  // a second register takes the beat already on its way, so m_axi_rready
+  // can come from a register and falls only when both are full.
+  logic         r_valid;
+  logic         r_take;
+  logic         drain_go;
+  logic [1:0]   r_resp;
+  logic         r_spare_valid;
+  logic [255:0] r_spare_data;
+  logic [1:0]   r_spare_resp;
+  logic         r_in;
+  logic         r_valid_next;
+  logic         r_spare_next;
+
+  assign r_in         = m_axi_rvalid && m_axi_rready;
+  assign r_valid_next = r_spare_valid || r_in || (r_valid && !r_take);
+  assign r_spare_next = (r_spare_valid && !r_take) || (r_valid && !r_take && r_in) || (r_spare_valid && r_in);
 
   always_ff @(posedge core_clk) begin
-    if (restore_state == RESTORE_ACCEPT) begin
-      request_queue <= restore_queue[QW*restore_slice +: QW];
-      request_block <= restore_block[11*restore_slice +: 11];
-      request_segs  <= restore_segs[6*restore_slice +: 6];
-    end
-    if (restore_state == RESTORE_ENTRY) begin
-      walk_entry <= restore_rdata[32*walk_slot[2:0] +: 32];
-    end
-    if (r_write && !r_header) begin
-      packet_error[write_index[5:0]] <= tag_error[tag_head][r_beat] || !r_okay;
+    if (!rst_n) begin
+      r_valid       <= 1'b0;
+      r_spare_valid <= 1'b0;
+      m_axi_rready  <= 1'b0;
+    end else begin
+      r_valid       <= r_valid_next;
+      r_spare_valid <= r_spare_next;
+      m_axi_rready  <= !r_spare_next;
     end
   end
 
-  logic send_sop;
-  logic send_error;
-
   always_ff @(posedge core_clk) begin
-    if (restore_state == RESTORE_SEND) begin
-      send_last  <= send_index + 7'd1 >= write_index || send_index == 7'd63;
-      send_sop   <= send_index == 7'd0;
-      send_error <= packet_error[send_index[5:0]];
+    if (!r_valid || r_take) begin
+      if (r_spare_valid) begin
+        r_data <= r_spare_data;
+        r_resp <= r_spare_resp;
+      end else begin
+        r_data <= m_axi_rdata;
+        r_resp <= m_axi_rresp;
+      end
+    end
+    if (r_in && (r_spare_valid || (r_valid && !r_take))) begin
+      r_spare_data <= m_axi_rdata;
+      r_spare_resp <= m_axi_rresp;
     end
   end
 
-  // Restored beats leave straight from the buffer macros and are registered
-  // at the east edge. A block that ends inside a packet gives no eop, and the
-  // packet goes on from the queue's next descriptor.
-  assign out_valid = send_pending;
-  assign out_data  = restore_rdata;
-  assign out_sop   = send_sop;
-  assign out_eop   = send_last && walk_eop;
-  assign out_error = send_error;
+  // Every burst has a tag, in issue order, naming its slice and which of its
+  // beats are kept. A beat is dropped, written to its partition, or passed
+  // straight to the egress when its packet is being sent and the partition
+  // holds none of that packet's beats.
+  logic [1:0]  tag_slice  [TAG_DEPTH];
+  logic        tag_header [TAG_DEPTH];
+  logic [7:0]  tag_keep   [TAG_DEPTH];
+  logic [7:0]  tag_error  [TAG_DEPTH];
+  logic [2:0]  tag_head;
+  logic [2:0]  tag_tail;
+  logic [3:0]  tag_count;
+  logic        tag_push;
+  logic        tag_pop;
+  logic [2:0]  r_beat;
+  logic [1:0]  r_slice;
+  logic        r_header;
+  logic        r_stale;
+  logic        r_kept;
+  logic        r_okay;
+  logic        r_error;
+  logic        r_cut;
+  logic        r_write;
+  logic [5:0]  r_row;
+  logic [1:0]  drain_slice;
 
-  assign out_slice      = restore_slice;
-  assign out_queue      = request_queue;
-  assign done_block_end = walk_block_end;
-  assign done_slot      = walk_slot;
-  assign done_cell      = walk_cell;
+  assign r_take   = r_valid && !drain_go;
+  assign r_slice  = tag_slice[tag_head];
+  assign r_header = tag_header[tag_head];
+  assign r_stale  = stale[r_slice] != 4'd0;
+  assign r_kept   = r_header || tag_keep[tag_head][r_beat];
+  assign r_okay   = r_resp == 2'b00;
+  assign r_error  = tag_error[tag_head][r_beat] || !r_okay;
+  assign r_cut    = r_take && !r_stale && !r_header && r_kept && settled[r_slice] && held[r_slice] == 6'd0;
+  assign r_write  = r_take && !r_stale && r_kept && !r_cut;
+  assign r_row    = r_header ? {3'b111, r_beat} : write_row[r_slice];
+  assign tag_pop  = r_take && r_beat == 3'd7;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      tag_head  <= '0;
+      tag_tail  <= '0;
+      tag_count <= '0;
+      r_beat    <= '0;
+    end else begin
+      if (tag_push) begin
+        tag_tail <= tag_tail + 3'd1;
+      end
+      if (tag_pop) begin
+        tag_head <= tag_head + 3'd1;
+      end
+      tag_count <= tag_count + {3'b0, tag_push} - {3'b0, tag_pop};
+      if (r_take) begin
+        r_beat <= r_beat + 3'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Restore buffer port
+  // --------------------------------------------------------------------------
+
+  // One access per cycle, in this order: a drain read, the write of an
+  // arriving beat, a header entry read for a walk. The R head waits in every
+  // drain cycle, so a write never meets a drain.
+  logic       read_any;
+  logic [1:0] read_pick;
+  logic [5:0] drain_row;
+
+  assign drain_row = read_row[drain_slice];
+  assign read_any  = read_request != 4'b0 && !drain_go && !r_write;
+
+  always_comb begin
+    read_pick = 2'd3;
+    if (read_request[2]) begin
+      read_pick = 2'd2;
+    end
+    if (read_request[1]) begin
+      read_pick = 2'd1;
+    end
+    if (read_request[0]) begin
+      read_pick = 2'd0;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_read_grant
+    assign read_grant[s] = read_any && read_pick == 2'(s);
+  end
+
+  always_comb begin
+    restore_ce   = drain_go || r_write || read_any;
+    restore_we   = !drain_go && r_write;
+    restore_addr = {read_pick, 3'b111, walk_slot[read_pick][5:3]};
+    if (drain_go) begin
+      restore_addr = {drain_slice, drain_row};
+    end else if (r_write) begin
+      restore_addr = {r_slice, r_row};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sending
+  // --------------------------------------------------------------------------
+
+  // At most one restored beat leaves per cycle, read from a partition or cut
+  // through from R, and reaches the output a cycle later in both cases. The
+  // done answer leaves together with the packet's last beat.
+  logic       send;
+  logic [1:0] send_slice;
+  logic       send_last;
+  record_t    send_record;
+  logic       zero_any;
+  logic [1:0] zero_pick;
+  logic       finish;
+  logic [1:0] finish_slice;
+  record_t    finish_record;
+
+  assign send          = drain_go || r_cut;
+  assign send_slice    = drain_go ? drain_slice : r_slice;
+  assign send_record   = record_first[send_slice];
+  assign send_last     = next_last[send_slice];
+  assign zero_any      = zero_finish != 4'b0;
+  assign zero_pick     = zero_finish[0] ? 2'd0 : zero_finish[1] ? 2'd1 : zero_finish[2] ? 2'd2 : 2'd3;
+  assign finish        = send ? send_last : zero_any;
+  assign finish_slice  = send ? send_slice : zero_pick;
+  assign finish_record = record_first[finish_slice];
+
+  logic         out_from_buffer;
+  logic [255:0] cut_data;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      out_valid       <= 1'b0;
+      done_valid      <= 4'b0;
+      release_a_valid <= 1'b0;
+    end else begin
+      out_valid       <= send;
+      done_valid      <= 4'b0;
+      release_a_valid <= finish && finish_record.block_end;
+      if (finish) begin
+        done_valid[finish_slice] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (send) begin
+      out_slice       <= send_slice;
+      out_queue       <= context_queue[send_slice];
+      out_sop         <= sent[send_slice] == 7'd0;
+      out_eop         <= send_last && send_record.eop;
+      out_error       <= drain_go ? beat_error[drain_slice][drain_row] : r_error;
+      out_from_buffer <= drain_go;
+    end
+    if (r_take) begin
+      cut_data <= r_data;
+    end
+    if (finish) begin
+      done_block_end  <= finish_record.block_end;
+      done_slot       <= finish_record.next_slot;
+      done_cell       <= finish_record.next_cell;
+      release_a_block <= context_block[finish_slice];
+    end
+  end
+
+  assign out_data = out_from_buffer ? restore_rdata : cut_data;
+
+  // drain owner
+  // A slice keeps the port until its packet has no beat left in the
+  // partition, so a drained packet leaves without a gap.
+  logic [1:0] drain_owner;
+
+  assign drain_go    = drain_able != 4'b0;
+  assign drain_slice = drain_able[drain_owner] ? drain_owner : round_robin(drain_able, drain_owner);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      drain_owner <= 2'd0;
+    end else begin
+      drain_owner <= drain_slice;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // AR channel
+  // --------------------------------------------------------------------------
+
+  // Reads for a packet being sent go ahead of prefetch reads. An address is
+  // loaded only into an empty register, which keeps m_axi_arready out of the
+  // arbitration and still allows four times the rate of 8-beat bursts.
+  logic       ar_free;
+  logic       ar_load;
+  logic [3:0] ar_wanted;
+  logic [1:0] ar_pick;
+  logic [1:0] ar_last;
+
+  assign ar_free   = !m_axi_arvalid;
+  assign ar_load   = ar_request != 4'b0 && ar_free && tag_count < 4'(TAG_DEPTH);
+  assign ar_wanted = (ar_request & ar_urgent) != 4'b0 ? ar_request & ar_urgent : ar_request;
+  assign ar_pick   = round_robin(ar_wanted, ar_last);
+
+  for (genvar s = 0; s < 4; s++) begin : g_ar_grant
+    assign ar_grant[s] = ar_load && ar_pick == 2'(s);
+  end
+
+  assign tag_push = ar_load;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      m_axi_arvalid <= 1'b0;
+      ar_last       <= 2'd3;
+    end else begin
+      if (ar_load) begin
+        m_axi_arvalid <= 1'b1;
+        ar_last       <= ar_pick;
+      end else if (m_axi_arready) begin
+        m_axi_arvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (ar_load) begin
+      m_axi_araddr <= ar_address[ar_pick];
+      m_axi_arlen  <= 8'd7;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (tag_push) begin
+      tag_slice[tag_tail]  <= ar_pick;
+      tag_header[tag_tail] <= ar_header[ar_pick];
+      tag_keep[tag_tail]   <= step_keep[ar_pick];
+      tag_error[tag_tail]  <= step_error[ar_pick];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Partitions
+  // --------------------------------------------------------------------------
+
+  for (genvar s = 0; s < 4; s++) begin : g_partition
+
+    logic          discard;
+    logic          hit_take;
+    logic          send_here;
+    logic          finish_here;
+    logic          drain_here;
+    logic          cut_here;
+    logic          write_here;
+    logic          burst_end;
+    logic          active_next;
+    logic [5:0]    held_next;
+    logic [5:0]    reserved;
+    logic [3:0]    pending;
+    logic          walk_cell;
+    logic [6:0]    walk_beats;
+    logic [18:0]   walk_entry;
+    record_t       records [RECORDS];
+    logic [1:0]    record_head;
+    logic [1:0]    record_tail;
+
+    assign discard     = take && take_miss && restore_pick == 2'(s);
+    assign hit_take    = take && !take_miss && restore_pick == 2'(s);
+    assign send_here   = send && send_slice == 2'(s);
+    assign finish_here = send ? send_here && next_last[s] : (zero_any && zero_pick == 2'(s));
+    assign drain_here  = drain_go && drain_slice == 2'(s);
+    assign cut_here    = r_cut && r_slice == 2'(s);
+    assign write_here  = r_write && !r_header && r_slice == 2'(s);
+    assign burst_end   = tag_pop && r_slice == 2'(s);
+
+    // walk step over one slot of the header
+    logic [4:0] cell0;
+    logic [4:0] cell1;
+    logic       take0;
+    logic       take1;
+    logic       end0;
+    logic       end1;
+    logic [2:0] beats0;
+    logic [2:0] beats1;
+    logic [3:0] step_beats;
+    logic       last_slot;
+    logic [6:0] ends0_beats;
+    logic [6:0] carry0;
+    logic [6:0] ends1_beats;
+    logic       push_a;
+    logic       push_b;
+    logic       push_z;
+    record_t    record_a;
+    record_t    record_b;
+    record_t    record_z;
+    logic       step_allowed;
+    logic       step_advance;
+
+    assign cell0       = walk_entry[4:0];
+    assign cell1       = walk_entry[9:5];
+    assign take0       = !walk_cell;
+    assign take1       = walk_entry[10];
+    assign end0        = take0 && cell0[4];
+    assign end1        = take1 && cell1[4];
+    assign beats0      = {1'b0, cell0[3:2]} + 3'd1;
+    assign beats1      = {1'b0, cell1[3:2]} + 3'd1;
+    assign step_beats  = (take0 ? {1'b0, beats0} : 4'd0) + (take1 ? {1'b0, beats1} : 4'd0);
+    assign last_slot   = walk_slot[s] + 6'd1 >= context_segs[s];
+    assign ends0_beats = walk_beats + {4'b0, beats0};
+    assign carry0      = take0 ? (end0 ? 7'd0 : ends0_beats) : walk_beats;
+    assign ends1_beats = carry0 + (take1 ? {4'b0, beats1} : 7'd0);
+
+    assign step_keep[s][3:0]  = take0 ? 4'((5'd2 << cell0[3:2]) - 5'd1) : 4'b0;
+    assign step_keep[s][7:4]  = take1 ? 4'((5'd2 << cell1[3:2]) - 5'd1) : 4'b0;
+    assign step_error[s]      = ar_header[s] ? 8'b0 : walk_entry[18:11];
+
+    assign push_a = walk_state[s] == WALK_ISSUE && take0 && (end0 || (!take1 && last_slot));
+    assign push_b = walk_state[s] == WALK_ISSUE && ((take1 && (end1 || last_slot)) || (!take0 && !take1 && last_slot));
+    assign push_z = walk_state[s] == WALK_READ && walk_slot[s] >= context_segs[s];
+
+    assign record_a = '{beats: ends0_beats, eop: end0, block_end: !take1 && last_slot,
+                        next_slot: take1 ? walk_slot[s] : walk_slot[s] + 6'd1, next_cell: take1};
+    assign record_b = '{beats: ends1_beats, eop: end1, block_end: last_slot,
+                        next_slot: walk_slot[s] + 6'd1, next_cell: 1'b0};
+    assign record_z = '{beats: walk_beats, eop: 1'b0, block_end: 1'b1,
+                        next_slot: walk_slot[s], next_cell: walk_cell};
+
+    // Under an isolation request only the packet being sent is still read.
+    // Room is taken from the cycle before, which is safe because only this
+    // walk's own step adds reserved rows or records.
+    logic step_fits;
+    logic step_room;
+
+    assign step_allowed = axi_enable && (!stop || (active[s] && record_count[s] == 3'd0));
+    assign step_fits    = record_count[s] <= 3'(RECORDS - 2) && {1'b0, reserved} + {3'b0, step_beats} <= 7'(DATA_ROWS);
+
+    always_ff @(posedge core_clk) begin
+      step_room <= step_fits;
+    end
+    assign ar_header[s] = walk_state[s] == WALK_HEADER;
+    assign ar_urgent[s] = active[s] && record_count[s] == 3'd0;
+
+    logic [25:0] block_base;
+
+    assign block_base    = base_hold + {15'b0, context_block[s]};
+    assign ar_address[s] = ar_header[s] ? {block_base, 14'd0} : {block_base, walk_slot[s] + 6'd1, 8'd0};
+    assign ar_request[s] = step_allowed && pending < SLICE_BURSTS &&
+                           (ar_header[s] || (walk_state[s] == WALK_ISSUE && step_room && step_beats != 4'd0));
+    assign step_advance  = walk_state[s] == WALK_ISSUE && step_allowed && step_room && !discard &&
+                           (step_beats == 4'd0 || ar_grant[s]);
+    assign read_request[s] = walk_state[s] == WALK_READ && !push_z;
+
+    // walk
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        walk_state[s] <= WALK_IDLE;
+      end else if (discard) begin
+        walk_state[s] <= WALK_HOLD;
+      end else begin
+        case (walk_state[s])
+          WALK_HOLD: begin
+            if (accept_start && restore_slice == 2'(s)) begin
+              walk_state[s] <= WALK_HEADER;
+            end
+          end
+          WALK_HEADER: begin
+            if (ar_grant[s]) begin
+              walk_state[s] <= WALK_HEADER_DATA;
+            end
+          end
+          WALK_HEADER_DATA: begin
+            if (burst_end && r_header && !r_stale) begin
+              walk_state[s] <= WALK_READ;
+            end
+          end
+          WALK_READ: begin
+            if (push_z) begin
+              walk_state[s] <= WALK_IDLE;
+            end else if (read_grant[s]) begin
+              walk_state[s] <= WALK_ENTRY;
+            end
+          end
+          WALK_ENTRY: begin
+            walk_state[s] <= WALK_CHECK;
+          end
+          WALK_CHECK: begin
+            walk_state[s] <= WALK_ISSUE;
+          end
+          WALK_ISSUE: begin
+            if (step_advance) begin
+              walk_state[s] <= last_slot ? WALK_IDLE : WALK_READ;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (discard) begin
+        walk_slot[s] <= restore_slot[6*s +: 6];
+        walk_cell    <= restore_cell[s];
+        walk_beats   <= '0;
+      end else if (step_advance) begin
+        walk_slot[s] <= walk_slot[s] + 6'd1;
+        walk_cell    <= 1'b0;
+        walk_beats   <= take1 ? (end1 ? 7'd0 : ends1_beats) : carry0;
+      end
+      if (walk_state[s] == WALK_ENTRY) begin
+        walk_entry <= restore_rdata[32*walk_slot[s][2:0] + 7 +: 19];
+      end
+    end
+
+    // block context and packet in progress
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        active[s]        <= 1'b0;
+        settled[s]       <= 1'b0;
+        context_valid[s] <= 1'b0;
+      end else begin
+        settled[s] <= active_next && active[s];
+        if (discard || hit_take) begin
+          active[s] <= 1'b1;
+        end else if (finish_here) begin
+          active[s] <= 1'b0;
+        end
+        if (discard) begin
+          context_valid[s] <= 1'b1;
+        end else if (finish_here && finish_record.block_end) begin
+          context_valid[s] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (discard || hit_take) begin
+        context_queue[s] <= restore_queue[QW*s +: QW];
+      end
+      if (discard) begin
+        context_block[s] <= restore_block[11*s +: 11];
+        context_segs[s]  <= restore_segs[6*s +: 6];
+        context_slot[s]  <= restore_slot[6*s +: 6];
+        context_cell[s]  <= restore_cell[s];
+      end else if (finish_here) begin
+        context_slot[s]  <= finish_record.next_slot;
+        context_cell[s]  <= finish_record.next_cell;
+      end
+    end
+
+    // ring of data beats
+    // A packet is sent from the second cycle after it is taken. The slice
+    // asks for a restore two cycles after its last bank read, whose beat
+    // leaves the slice four cycles after that read, and the extra cycle
+    // keeps the first restored beat behind it.
+    assign active_next    = (discard || hit_take) ? 1'b1 : (finish_here ? 1'b0 : active[s]);
+    assign held_next      = discard ? 6'd0 : held[s] + {5'b0, write_here} - {5'b0, drain_here};
+    assign drain_able[s]  = settled[s] && held[s] != 6'd0;
+    assign next_last[s]   = record_count[s] != 3'd0 && sent[s] + 7'd1 == record_first[s].beats;
+    assign zero_finish[s] = active[s] && record_count[s] != 3'd0 && record_first[s].beats == 7'd0;
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n || discard) begin
+        held[s]      <= '0;
+        reserved     <= '0;
+        write_row[s] <= '0;
+        read_row[s]  <= '0;
+        sent[s]      <= '0;
+      end else begin
+        held[s]  <= held_next;
+        reserved <= reserved + (step_advance ? {2'b0, step_beats} : 6'd0) - {5'b0, send_here};
+        if (write_here || cut_here) begin
+          write_row[s] <= write_row[s] == LAST_ROW ? 6'd0 : write_row[s] + 6'd1;
+        end
+        if (drain_here || cut_here) begin
+          read_row[s] <= read_row[s] == LAST_ROW ? 6'd0 : read_row[s] + 6'd1;
+        end
+        if (hit_take || finish_here) begin
+          sent[s] <= '0;
+        end else if (send_here) begin
+          sent[s] <= sent[s] + 7'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (write_here) begin
+        beat_error[s][write_row[s]] <= r_error;
+      end
+    end
+
+    // bursts in flight
+    // Bursts still in flight when the partition is discarded are counted as
+    // stale, and their beats are dropped as they arrive.
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        pending  <= '0;
+        stale[s] <= '0;
+      end else begin
+        pending <= pending + {3'b0, ar_grant[s]} - {3'b0, burst_end};
+        if (discard) begin
+          stale[s] <= pending + {3'b0, ar_grant[s]} - {3'b0, burst_end};
+        end else if (burst_end && stale[s] != 4'd0) begin
+          stale[s] <= stale[s] - 4'd1;
+        end
+      end
+    end
+
+    // packet records
+    logic [1:0] record_second;
+
+    assign record_second   = record_tail + 2'd1;
+    assign record_first[s] = records[record_head];
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n || discard) begin
+        record_head     <= '0;
+        record_tail     <= '0;
+        record_count[s] <= '0;
+      end else begin
+        if (finish_here) begin
+          record_head <= record_head + 2'd1;
+        end
+        if (push_z) begin
+          record_tail <= record_tail + 2'd1;
+        end else if (step_advance) begin
+          record_tail <= record_tail + {1'b0, push_a} + {1'b0, push_b};
+        end
+        record_count[s] <= record_count[s] + (push_z ? 3'd1 : 3'd0) +
+                           (step_advance ? {2'b0, push_a} + {2'b0, push_b} : 3'd0) - {2'b0, finish_here};
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (push_z) begin
+        records[record_tail] <= record_z;
+      end else if (step_advance && push_a) begin
+        records[record_tail] <= record_a;
+        if (push_b) begin
+          records[record_second] <= record_b;
+        end
+      end else if (step_advance && push_b) begin
+        records[record_tail] <= record_b;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (rst_n) begin
+        assert (!(write_here && held[s] == DATA_ROWS))
+          else $error("restore partition %0d overflow", s);
+        assert (!(send_here && !active[s]))
+          else $error("restored beat sent on slice %0d with no packet taken", s);
+      end
+    end
+
+  end
 
   // ==========================================================================
   // Checks
@@ -1464,7 +2009,7 @@ module pbm_evt #(
         else $error("staging FIFO overflow");
       assert (!(task_push && task_count == 3'(TASK_DEPTH) && !task_pop))
         else $error("header task FIFO overflow");
-      assert (!(tag_push && tag_count == 3'(TAG_DEPTH)))
+      assert (!(tag_push && tag_count == 4'(TAG_DEPTH)))
         else $error("read tag FIFO overflow");
       assert (!(accept_first && inflight[in_slice]))
         else $error("second eviction in flight from slice %0d", in_slice);
@@ -1475,13 +2020,15 @@ module pbm_evt #(
   // Counters and idle
   // ==========================================================================
 
+  logic idle_state;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       count_evicted   <= '0;
       count_abandoned <= '0;
       count_restored  <= '0;
       count_axi_error <= '0;
-      idle            <= 1'b1;
+      idle_state      <= 1'b1;
     end else begin
       if (commit_take && commit_keep) begin
         count_evicted <= count_evicted + 32'd1;
@@ -1489,16 +2036,21 @@ module pbm_evt #(
       if (commit_take && !commit_keep) begin
         count_abandoned <= count_abandoned + 32'd1;
       end
-      if (restore_state == RESTORE_DONE && !send_pending) begin
+      if (done_valid != 4'b0) begin
         count_restored <= count_restored + 32'd1;
       end
       count_axi_error <= count_axi_error + {31'b0, (b_pop && !b_okay) || (r_take && !r_okay)};
-      idle <= inflight == 4'b0 && commit_pending == 4'b0 && local_resp == 4'b0 && !in_mid &&
-              restore_state == RESTORE_IDLE && task_count == 3'd0 && header_state == HEADER_IDLE &&
-              stage_count == 5'd0 && !read_pending && !m_axi_wvalid && aw_count == 2'd0 &&
-              b_count == 4'd0 && !m_axi_arvalid && tag_count == 3'd0 && prep_pending == 4'b0 &&
-              table_write_pending == 4'b0 && !close_read_pending && !close_write_pending && !table_read_pending;
+      idle_state <= inflight == 4'b0 && commit_pending == 4'b0 && local_resp == 4'b0 && !in_mid &&
+                    task_count == 3'd0 && header_state == HEADER_IDLE && stage_count == 5'd0 && !read_pending &&
+                    !m_axi_wvalid && aw_count == 2'd0 && b_count == 4'd0 && prep_pending == 4'b0 &&
+                    table_write_pending == 4'b0 && !close_read_pending && !close_write_pending &&
+                    !table_read_pending && accept_state == ACCEPT_IDLE && active == 4'b0 &&
+                    !m_axi_arvalid && tag_count == 4'd0 && !out_valid && done_valid == 4'b0 && !release_a_valid;
     end
   end
+
+  // Idle falls in the first cycle of an isolation request, before the
+  // registered state could report it, and stays low until the sweep is done.
+  assign idle = idle_state && (!stop || sweep_done);
 
 endmodule

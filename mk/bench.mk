@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------------
+# bench.mk  Top-level testbench runs and reference-model check
+# ----------------------------------------------------------------------------
+
+BENCH_DIR     ?= build/bench
+BENCH_BIN     := $(BENCH_DIR)/obj/medora_pbm_tb
+BENCH_THREADS ?= 2
+BENCH_PERIOD  := 1.176
+BENCH_PYTHON  ?= python3
+
+BENCH_RTL     := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
+                 $(sort $(wildcard rtl/top/*.sv)) rtl/models/fakeregfile_128x64.sv
+BENCH_TB      := $(sort $(wildcard tb/*.sv))
+BENCH_INC     := $(sort $(wildcard tb/*.svh))
+
+# The kit's single-port macro models OR each write into the old word, so the
+# quick build uses copies under build/ with plain writes.
+BENCH_KIT     := $(FLOW_HOME)/platforms/asap7/verilog
+BENCH_MACROS  := fakeram_256x64 fakeram7_256x32 fakeram7_2048x39
+BENCH_MACRO_FILES := $(patsubst %,$(BENCH_DIR)/models/%.v,$(BENCH_MACROS))
+
+# kit cells that the RTL instantiates (clock gates, clamps)
+BENCH_CELLS   := $(addprefix $(BENCH_KIT)/stdcell/asap7sc7p5t_, \
+                   SEQ_RVT_TT_220101.v INVBUF_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v)
+
+# the runs listed for sign-off in designs/medora_pbm.json
+BENCH_RUNS    := $(shell $(BENCH_PYTHON) -c 'import json; \
+                   print(" ".join(r.replace(" ", ",") for r in json.load(open("designs/medora_pbm.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench bench-build check-model
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_DIR)/models/%.v: $(BENCH_KIT)/%.v
+	mkdir -p $(BENCH_DIR)/models
+	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $< > $@
+	grep -q 'mem\[addr_in\] <= wd_in;' $@
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_INC) $(BENCH_MACRO_FILES)
+	@mkdir -p $(BENCH_DIR)
+	@echo "verilator build of medora_pbm_tb, log in $(BENCH_DIR)/build.log"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	  --top-module medora_pbm_tb -Itb --Mdir $(BENCH_DIR)/obj -o medora_pbm_tb \
+	  $(BENCH_CELLS) $(BENCH_MACRO_FILES) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+
+# A run passes when its last line is BENCH PASS and no line reports a
+# failure. An empty run list is a failure too.
+bench: $(BENCH_BIN)
+	@test -n "$(BENCH_RUNS)" || { echo "FAIL no runs listed in designs/medora_pbm.json"; exit 1; }
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=$(BENCH_DIR)/run.$$(echo $$run | sed 's/^+//; s/,+/,/g').log; \
+	  timeout 120 $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
+	     ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    echo "PASS $$args"; \
+	  else \
+	    echo "FAIL $$args ($$log)"; status=1; \
+	  fi; \
+	  grep '^FIGURE' $$log || true; \
+	done; \
+	exit $$status
+
+# The transcript of every run is replayed through the reference model, and
+# the model's own cases must be judged as their names say.
+check-model: $(BENCH_BIN)
+	@$(MAKE) --no-print-directory bench || echo "some bench runs failed, their transcripts are checked as they stand"
+	@status=0; \
+	ls $(BENCH_DIR)/run.test=*.log > /dev/null 2>&1 || { echo "FAIL no transcripts"; exit 1; }; \
+	ls tests/cases/*.trace > /dev/null 2>&1 || { echo "FAIL no model cases"; exit 1; }; \
+	for log in $(BENCH_DIR)/run.test=*.log; do \
+	  $(BENCH_PYTHON) model/check_trace.py $$log || status=1; \
+	done; \
+	for case in tests/cases/*.trace; do \
+	  if $(BENCH_PYTHON) model/check_trace.py $$case > $(BENCH_DIR)/case.out 2>&1; then result=pass; else result=fail; fi; \
+	  case $$(basename $$case) in \
+	    bad_*) expected=fail ;; \
+	    *)     expected=pass ;; \
+	  esac; \
+	  if [ $$result = $$expected ]; then \
+	    echo "CASE $$(basename $$case) $$result as expected"; \
+	  else \
+	    echo "CASE $$(basename $$case) $$result, expected $$expected"; cat $(BENCH_DIR)/case.out; status=1; \
+	  fi; \
+	done; \
+	exit $$status

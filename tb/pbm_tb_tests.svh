@@ -1,0 +1,746 @@
+// ----------------------------------------------------------------------------
+// pbm_tb_tests.svh  Test sequences of the top-level testbench
+// ----------------------------------------------------------------------------
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  // Each slice grants its eight credits itself, one per cycle, once it
+  // leaves reset.
+  task automatic wait_credits(int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit && (credits[0] + credits[1] + credits[2] + credits[3] < SLICES * CREDITS)) begin
+      tick(1);
+      waited++;
+    end
+    for (int s = 0; s < SLICES; s++)
+      if (credits[s] != CREDITS)
+        fail($sformatf("slice %0d granted %0d of %0d credits in %0d cycles after core reset", s, credits[s],
+                       CREDITS, limit));
+  endtask
+
+  task automatic start_up(bit region_on);
+    evt_pwr_good = region_on;
+    tick(12);
+    core_rst_n <= 1'b1;
+    cfg_rst_n  <= 1'b1;
+    wait_credits(24);
+    tick(16);
+    if (region_on)
+      wait_free_list();
+    else
+      trace("P rail_off");
+  endtask
+
+  task automatic set_base(logic [39:0] base);
+    reg_write(REG_EVT_BASE_LO, {base[31:14], 14'h0});
+    reg_write(REG_EVT_BASE_HI, {24'h0, base[39:32]});
+    evt_base = longint'({base[39:14], 14'h0});
+  endtask
+
+  task automatic pause_queue(int s, int q);
+    deq_mask[s][q] = 1'b0;
+  endtask
+
+  task automatic keep_enqueue(int s, int depth, int q_low, int q_high, int len_low, int len_high);
+    while (enq_jobs[s].size() < depth) begin
+      int q;
+      q = q_low + rnd(q_high - q_low + 1);
+      send(s, q, q % 4, len_low + rnd(len_high - len_low + 1));
+    end
+  endtask
+
+  task automatic wait_writes(int s, int count, int limit);
+    int waited;
+    waited = 0;
+    while (seg_writes[s] < count && waited < limit) begin
+      tick(1);
+      waited++;
+    end
+  endtask
+
+  task automatic expect_reg(logic [11:0] addr, logic [31:0] value, string name);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value)
+      fail($sformatf("%s reads %h, expected %h", name, data, value));
+  endtask
+
+  task automatic rail_down(string how);
+    trace($sformatf("P rail_off %s", how));
+    evt_pwr_good <= 1'b0;
+  endtask
+
+  task automatic rail_up();
+    trace("P rail_on");
+    evt_pwr_good <= 1'b1;
+  endtask
+
+  // ==========================================================================
+  // workload: every slice at full rate both ways, eviction and restore
+  // ==========================================================================
+
+  task automatic test_workload();
+    real beat_rate;
+    real enq_rate;
+    real deq_rate;
+    int  steady;
+    watchdog_cycles = 40000;
+    drop_policy     = DROP_ANY;
+    exp_tail_drops  = -1;
+    exp_admit_drops = -1;
+    req_spacing     = 6;
+    axi_latency     = 12;
+    axi_stall_pct   = 3;
+    start_up(1'b1);
+    set_base(40'h12_3400_0000);
+
+    // queue 0 of every slice fills while paused, so eviction starts
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mask[s] = '1;
+      pause_queue(s, 0);
+      deq_mode[s] = DEQ_AUTO;
+      repeat (20)
+        send(s, 0, 0, 64);
+    end
+    tick(1000);
+
+    // Steady traffic on all queues, queue 0 requested again. Packets are 2
+    // to 64 beats (64 to 2048 bytes), so eight credits cover the request
+    // round trip.
+    for (int s = 0; s < SLICES; s++)
+      deq_mask[s] = '1;
+    steady = 17000;
+    for (int t = 0; t < steady; t += 50) begin
+      for (int s = 0; s < SLICES; s++)
+        keep_enqueue(s, 16, 0, QUEUES - 1, 2, 64);
+      if (t == 1000)
+        window_on = 1'b1;
+      tick(50);
+    end
+    window_on = 1'b0;
+    for (int s = 0; s < SLICES; s++)
+      enq_jobs[s].delete();
+    wait_enqueue_idle(200);
+    drain(12000);
+
+    beat_rate = 100.0;
+    for (int s = 0; s < SLICES; s++) begin
+      enq_rate = 100.0 * real'(window_enq[s]) / real'(window_cycles);
+      deq_rate = 100.0 * real'(window_egr[s]) / real'(window_cycles);
+      $display("INFO slice %0d enqueue %0.1f%% dequeue %0.1f%%", s, enq_rate, deq_rate);
+      if (enq_rate < beat_rate)
+        beat_rate = enq_rate;
+      if (deq_rate < beat_rate)
+        beat_rate = deq_rate;
+    end
+    $display("FIGURE beat_rate_pct %0.1f", beat_rate);
+    $display("FIGURE evict_rate_pct %0.1f", window_w_ready == 0 ? 0.0 : 100.0 * real'(window_w) / real'(window_w_ready));
+    $display("FIGURE restore_rate_pct %0.1f", 100.0 * real'(window_restored) / real'(window_cycles));
+    $display("INFO window %0d cycles, %0d W beats, %0d restored beats", window_cycles, window_w, window_restored);
+    if (window_w == 0)
+      fail("eviction did not stream in the measured window");
+    if (window_restored == 0)
+      fail("restore did not stream in the measured window");
+  endtask
+
+  // ==========================================================================
+  // latency: request to first beat for idle on-chip heads, and registers
+  // ==========================================================================
+
+  task automatic test_latency();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    watchdog_cycles = 30000;
+    start_up(1'b1);
+
+    // registers
+    expect_reg(REG_ID, 32'h50424D01, "ID");
+    expect_reg(REG_CTRL, 32'h00000002, "CTRL");
+    expect_reg(slice_reg(2, SREG_LOW_WATER), 32'd16, "LOW_WATER");
+    expect_reg(slice_reg(1, SREG_FREE_SEGS), 32'd128, "FREE_SEGS");
+    reg_write(slice_reg(3, SREG_LOW_WATER), 32'd20);
+    expect_reg(slice_reg(3, SREG_LOW_WATER), 32'd20, "LOW_WATER after write");
+    reg_access(1'b1, REG_EVT_BASE_LO, 32'hFFFF_FFFF, 4'b0100, data, resp);
+    if (resp != 2'b00)
+      fail("partial write answered an error");
+    expect_reg(REG_EVT_BASE_LO, 32'h00FF_0000, "EVT_BASE_LO after a one-byte write");
+    reg_write(REG_EVT_BASE_LO, 32'h0);
+    reg_write(REG_ID, 32'h0);
+    expect_reg(REG_ID, 32'h50424D01, "ID after a write");
+    reg_access(1'b0, 12'h0F0, '0, 4'h0, data, resp);
+    if (resp != 2'b10)
+      fail($sformatf("read of unmapped 0x0F0 answered %0d", resp));
+    reg_access(1'b1, 12'h0F0, 32'h1, 4'hF, data, resp);
+    if (resp != 2'b10)
+      fail($sformatf("write of unmapped 0x0F0 answered %0d", resp));
+    reg_write(slice_reg(3, SREG_LOW_WATER), 32'd16);
+
+    // one request at a time into an idle slice
+    latency_on = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      // Short packets on distinct queues stay under the ring mark, so every
+      // head is on chip.
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < 8; k++)
+          send(s, (round * 8 + k + s) % QUEUES, rnd(4), 1 + rnd(24));
+      wait_enqueue_idle(3000);
+      tick(20);
+      for (int s = 0; s < SLICES; s++)
+        deq_mode[s] = DEQ_DIRECTED;
+      for (int k = 0; k < 8; k++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          for (int q = 0; q < QUEUES; q++)
+            if (deq_list[s].size() == 0 && unrequested(s, (q + k * 5 + s) % QUEUES) > 0)
+              deq_list[s].push_back((q + k * 5 + s) % QUEUES);
+        end
+        tick(90);
+      end
+    end
+    latency_on = 1'b0;
+    drain(3000);
+    $display("INFO %0d latencies measured", latency_count);
+    $display("FIGURE deq_latency_max %0d", latency_max);
+    if (latency_count < 40)
+      fail($sformatf("only %0d latencies measured", latency_count));
+    if (latency_max > 10)
+      fail($sformatf("dequeue latency %0d cycles, limit 10", latency_max));
+  endtask
+
+  // ==========================================================================
+  // resets: cfg_rst_n, evt_pwr_good and core_rst_n, each alone in traffic
+  // ==========================================================================
+
+  task automatic traffic(int cycles, int paused_queue);
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mask[s] = '1;
+      if (paused_queue >= 0)
+        pause_queue(s, paused_queue);
+      deq_mode[s] = DEQ_AUTO;
+    end
+    for (int t = 0; t < cycles; t += 20) begin
+      for (int s = 0; s < SLICES; s++) begin
+        keep_enqueue(s, 4, 1, QUEUES - 2, 1, 32);
+        if (paused_queue >= 0 && rnd(12) == 0)
+          send(s, paused_queue, 0, 64, 0);
+      end
+      tick(20);
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    int          writes_before;
+    watchdog_cycles  = 45000;
+    drop_policy      = DROP_EXTERNAL;
+    rail_run         = 1'b1;
+    exp_tail_drops   = -1;
+
+    // Queue 0 takes 64-beat packets while paused, so its ring may refuse one.
+    drop_queues[0]   = 1'b1;
+    exp_admit_drops  = -1;
+    check_evict_count = 1'b0;
+    start_up(1'b1);
+
+    // cfg_rst_n alone: traffic and eviction go on, cfg registers reset
+    reg_write(REG_CTRL, 32'h2);
+    reg_write(slice_reg(0, SREG_LOW_WATER), 32'd24);
+    traffic(1500 + rnd(200), 0);
+    trace("P cfg_reset");
+    cfg_rst_n <= 1'b0;
+    tick(6 + rnd(4));
+    cfg_rst_n <= 1'b1;
+    reg_access(1'b0, REG_CTRL, '0, 4'h0, data, resp);
+    if (resp != 2'b00 || data != 32'h2)
+      fail($sformatf("first CTRL read after cfg reset gave %h, response %0d", data, resp));
+    expect_reg(slice_reg(0, SREG_LOW_WATER), 32'd24, "slice LOW_WATER after cfg reset");
+    traffic(800, 0);
+
+    // evt_pwr_good alone: external data is lost, the rest goes on
+    writes_before = seg_writes[0] + seg_writes[1] + seg_writes[2] + seg_writes[3];
+    if (writes_before == 0)
+      fail("no eviction before the power-good drop");
+    rail_down("unannounced");
+    traffic(300 + rnd(100), 0);
+    rail_up();
+    reg_access(1'b0, REG_STATUS, '0, 4'h0, data, resp);
+    if (resp != 2'b00)
+      fail($sformatf("first STATUS read after power good answered %0d", resp));
+    wait_free_list();
+    writes_before = seg_writes[0] + seg_writes[1] + seg_writes[2] + seg_writes[3];
+    traffic(1500, 0);
+    if (seg_writes[0] + seg_writes[1] + seg_writes[2] + seg_writes[3] == writes_before)
+      fail("eviction did not resume after power good returned");
+
+    // core_rst_n alone: queues are lost, cfg registers keep their values
+    traffic(400 + rnd(300), 0);
+    core_reset_pulse(2);
+    reg_write(REG_EVT_BASE_LO, 32'h0040_0000);
+    evt_base = 64'h40_0000;
+    tick(10);
+
+    // A request is made in the first cycle that the scheduler holds a
+    // credit, to a queue that cannot hold a packet yet.
+    send(1, 4, 1, 6);
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mode[s] = DEQ_DIRECTED;
+      deq_list[s].push_back(s == 1 ? 4 : QUEUES - 1 - s);
+    end
+    trace("P core_release");
+    core_rst_n <= 1'b1;
+    reg_access(1'b0, slice_reg(3, SREG_LOW_WATER), '0, 4'h0, data, resp);
+    if (!(resp == 2'b00 && data == 32'd16) && resp != 2'b10)
+      fail($sformatf("first slice read after core reset gave %h, response %0d", data, resp));
+    expect_reg(slice_reg(3, SREG_LOW_WATER), 32'd16, "LOW_WATER after core reset");
+    expect_reg(REG_EVT_BASE_LO, 32'h0040_0000, "EVT_BASE_LO after core reset");
+    expect_reg(REG_CTRL, 32'h2, "CTRL after core reset");
+    for (int s = 0; s < SLICES; s++) begin
+      if (requests[s] != 1)
+        fail($sformatf("slice %0d: %0d requests made in the first cycles after core reset", s, requests[s]));
+      if (credits[s] != CREDITS)
+        fail($sformatf("slice %0d: the first request after core reset was not answered, %0d credits held",
+                       s, credits[s]));
+      expect_reg(slice_reg(s, SREG_EMPTY_REQS), 32'd1, "EMPTY_REQS after the first request");
+      deq_mode[s] = DEQ_OFF;
+    end
+    wait_free_list();
+    traffic(2500, 0);
+    for (int s = 0; s < SLICES; s++)
+      enq_jobs[s].delete();
+    wait_enqueue_idle(200);
+    drain(8000);
+  endtask
+
+  // ==========================================================================
+  // rail: announced and unannounced drops with external data held
+  // ==========================================================================
+
+  task automatic fill_external(int q, int packets);
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mask[s] = '1;
+      pause_queue(s, q);
+      deq_mode[s] = DEQ_AUTO;
+      for (int k = 0; k < packets; k++)
+        send(s, q, 0, 32, k == 0 ? 0 : 250);
+    end
+  endtask
+
+  task automatic light_traffic(int cycles);
+    for (int t = 0; t < cycles; t += 40) begin
+      for (int s = 0; s < SLICES; s++)
+        if (enq_jobs[s].size() < 2)
+          send(s, 8 + rnd(QUEUES - 8), 1 + rnd(3), 1 + rnd(16), rnd(8));
+      tick(40);
+    end
+  endtask
+
+  task automatic test_rail();
+    logic [31:0] status;
+    int          tries;
+    logic [31:0] data;
+    watchdog_cycles  = 40000;
+    drop_policy      = DROP_EXTERNAL;
+    rail_run         = 1'b1;
+    exp_admit_drops  = 0;
+    exp_tail_drops   = 0;
+    check_evict_count = 1'b0;
+    start_up(1'b1);
+
+    // announced: isolate, see the engine idle, then drop the rail
+    fill_external(0, 6);
+    light_traffic(2200);
+    for (int s = 0; s < SLICES; s++)
+      wait_writes(s, 4, 2000);
+    // Queue 0 is requested once the region takes no new restore, so a
+    // restore request waits when the clamps close and must be withdrawn.
+    trace("P iso_on");
+    reg_write(REG_CTRL, 32'h3);
+    for (int s = 0; s < SLICES; s++)
+      deq_mask[s][0] = 1'b1;
+    tries = 0;
+    status = '0;
+    while (!(status[2] === 1'b1 && status[1] === 1'b1) && tries < 100) begin
+      light_traffic(40);
+      reg_read(REG_STATUS, status);
+      tries++;
+    end
+    if (!(status[2] === 1'b1 && status[1] === 1'b1))
+      fail($sformatf("engine never idle and isolated after EVT_ISO, STATUS %h", status));
+    rail_down("announced");
+    light_traffic(800);
+    for (int s = 0; s < SLICES; s++)
+      deq_mode[s] = DEQ_OFF;
+    tick(300);
+    for (int s = 0; s < SLICES; s++) begin
+      if (credits[s] != CREDITS)
+        fail($sformatf("slice %0d holds %0d of %0d credits 300 cycles after requests stopped with the rail off",
+                       s, credits[s], CREDITS));
+      if (eg_in[s])
+        fail($sformatf("slice %0d packet %0d of queue %0d left open at the egress with the rail off", s,
+                       eg_pkt[s].id, eg_q[s]));
+      deq_mode[s] = DEQ_AUTO;
+    end
+    expect_reg(REG_EVT_FREE, 32'h0, "EVT_FREE with the region off");
+    rail_up();
+    reg_write(REG_CTRL, 32'h2);
+    trace("P iso_off");
+    wait_free_list();
+    light_traffic(400);
+
+    // unannounced: the rail falls while eviction and restore run
+    fill_external(1, 6);
+    light_traffic(2200);
+    for (int s = 0; s < SLICES; s++)
+      deq_mask[s][1] = 1'b1;
+    light_traffic(40 + rnd(60));
+    rail_down("unannounced");
+    light_traffic(800);
+    for (int s = 0; s < SLICES; s++)
+      deq_mode[s] = DEQ_OFF;
+    tick(300);
+    for (int s = 0; s < SLICES; s++) begin
+      if (credits[s] != CREDITS)
+        fail($sformatf("slice %0d holds %0d of %0d credits 300 cycles after requests stopped with the rail off",
+                       s, credits[s], CREDITS));
+      if (eg_in[s])
+        fail($sformatf("slice %0d packet %0d of queue %0d left open at the egress with the rail off", s,
+                       eg_pkt[s].id, eg_q[s]));
+      deq_mode[s] = DEQ_AUTO;
+    end
+    rail_up();
+    wait_free_list();
+    light_traffic(400);
+    for (int s = 0; s < SLICES; s++)
+      enq_jobs[s].delete();
+    wait_enqueue_idle(200);
+    drain(6000);
+    expect_external_drops = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // ecc: single and double errors, on chip and after a restore
+  // ==========================================================================
+
+  task automatic test_ecc();
+    watchdog_cycles   = 30000;
+    exp_ecc_corr_min   = 2;
+    exp_ecc_uncorr_min = 2;
+    start_up(1'b1);
+
+    // on chip
+    for (int s = 0; s < SLICES; s++) begin
+      inject(s, 5, 1);
+      tick(10);
+      send(s, 5, 1, 16);
+      wait_enqueue_idle(200);
+      inject(s, 6, 2);
+      tick(10);
+      send(s, 6, 1, 16);
+      wait_enqueue_idle(200);
+    end
+
+    // queue 0 paused past its ring mark, with the errors in evicted segments
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mask[s] = '1;
+      pause_queue(s, 0);
+      deq_mode[s] = DEQ_AUTO;
+      send(s, 0, 0, 64);
+    end
+    wait_enqueue_idle(400);
+    for (int s = 0; s < SLICES; s++) begin
+      inject(s, 0, 1);
+      tick(10);
+      send(s, 0, 0, 64);
+      wait_enqueue_idle(400);
+      tick(300);
+      inject(s, 0, 2);
+      tick(10);
+      send(s, 0, 0, 64);
+      wait_enqueue_idle(400);
+      tick(300);
+      send(s, 0, 0, 64);
+    end
+    wait_enqueue_idle(600);
+    tick(2500);
+    for (int s = 0; s < SLICES; s++)
+      deq_mask[s] = '1;
+    drain(6000);
+    for (int s = 0; s < SLICES; s++)
+      if (restored_pkts[s] < 2)
+        fail($sformatf("slice %0d restored %0d packets, the errors after a restore were not reached",
+                       s, restored_pkts[s]));
+  endtask
+
+  // ==========================================================================
+  // banks: round-robin one-beat reads against writes on the same bank
+  // ==========================================================================
+
+  task automatic test_banks();
+    watchdog_cycles = 30000;
+    start_up(1'b1);
+
+    // A 64-beat packet fills a ring to its mark, so eviction is switched off
+    // to keep every read on chip.
+    reg_write(REG_CTRL, 32'h0);
+
+    // four one-beat packets per queue leave every queue's next write on bank 0
+    for (int round = 0; round < 4; round++)
+      for (int q = 0; q < QUEUES; q++)
+        for (int s = 0; s < SLICES; s++)
+          send(s, q, q % 4, 1);
+    wait_enqueue_idle(2000);
+    tick(20);
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mode[s] = DEQ_DIRECTED;
+      for (int q = 0; q < QUEUES; q++) begin
+        deq_list[s].push_back(q);
+        send(s, q, q % 4, 1);
+      end
+    end
+    wait_enqueue_idle(2000);
+    tick(200);
+    drain(4000);
+
+    // in-phase one-beat heads read round robin against 64-beat writes
+    for (int round = 0; round < 4; round++)
+      for (int q = 0; q < QUEUES; q++)
+        for (int s = 0; s < SLICES; s++)
+          send(s, q, q % 4, 1);
+    wait_enqueue_idle(2000);
+    tick(20);
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mode[s] = DEQ_DIRECTED;
+      for (int round = 0; round < 4; round++)
+        for (int q = 0; q < QUEUES; q++)
+          deq_list[s].push_back(q);
+      for (int k = 0; k < 8; k++)
+        send(s, rnd(QUEUES), 3, 64);
+    end
+    wait_enqueue_idle(3000);
+    tick(300);
+    drain(4000);
+  endtask
+
+  // ==========================================================================
+  // evict_race: the dequeue reaches the segment under eviction
+  // ==========================================================================
+
+  task automatic test_evict_race();
+    logic [31:0] abandoned;
+    int          writes_at_start [SLICES];
+    watchdog_cycles = 30000;
+    axi_latency     = 150;
+    start_up(1'b1);
+
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int q;
+      q = attempt + 1;
+      for (int s = 0; s < SLICES; s++) begin
+        deq_mode[s] = DEQ_DIRECTED;
+        writes_at_start[s]   = seg_writes[s];
+        for (int k = 0; k < 9; k++)
+          send(s, q, 0, 8);
+      end
+      wait_enqueue_idle(400);
+      for (int s = 0; s < SLICES; s++)
+        wait_writes(s, writes_at_start[s] + 1, 600);
+      tick(rnd(12));
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < 9; k++)
+          deq_list[s].push_back(q);
+      tick(400);
+    end
+    drain(4000);
+    reg_read(REG_EVT_ABANDONED, abandoned);
+    if (abandoned == 0)
+      fail("no eviction was abandoned, so the race was not reached");
+  endtask
+
+  // ==========================================================================
+  // paused_port: a paused queue takes 64-beat packets at full rate
+  // ==========================================================================
+
+  task automatic test_paused_port();
+    watchdog_cycles = 40000;
+    drop_policy     = DROP_ANY;
+    exp_admit_drops = -1;
+    exp_tail_drops  = -1;
+    start_up(1'b1);
+
+    // one port of slice 0 alone, so it has the whole eviction engine
+    deq_mode[0] = DEQ_OFF;
+    for (int k = 0; k < 32; k++)
+      send(0, 3, 0, 64);
+    wait_enqueue_idle(3000);
+    tick(2000);
+    $display("INFO slice 0 paused queue: %0d segments written out", seg_writes[0]);
+    drain(15000);
+    $display("INFO slice 0 kept %0d of %0d packets, highest block slot %0d", delivered[0], offered[0], max_slot);
+    if (delivered[0] < 3)
+      fail($sformatf("slice 0 kept %0d packets, so the ring held no more than 16 on-chip segments", delivered[0]));
+    if (max_slot < 8)
+      fail($sformatf("no block took more than %0d segments", max_slot + 1));
+  endtask
+
+  // ==========================================================================
+  // short_packets: five one-beat packets on every queue
+  // ==========================================================================
+
+  task automatic test_short_packets();
+    watchdog_cycles = 20000;
+    start_up(1'b1);
+    for (int round = 0; round < 5; round++)
+      for (int q = 0; q < QUEUES; q++)
+        for (int s = 0; s < SLICES; s++)
+          send(s, q, q % 4, 1);
+    wait_enqueue_idle(2000);
+    tick(100);
+    for (int s = 0; s < SLICES; s++)
+      expect_reg(slice_reg(s, SREG_FREE_SEGS), 32'(SEGMENTS - 3 * QUEUES),
+                 "FREE_SEGS with five one-beat packets per queue");
+    drain(4000);
+  endtask
+
+  // ==========================================================================
+  // limits: a 70-beat packet, a full ring and an empty free list
+  // ==========================================================================
+
+  task automatic test_limits();
+    watchdog_cycles = 30000;
+    exp_admit_drops = 47 + 4 + 1;
+    start_up(1'b0);
+    drop_policy = DROP_ANY;
+
+    // truncation
+    for (int s = 0; s < SLICES; s++) begin
+      send(s, 1, 1, 70);
+      send(s, 1, 1, 5);
+    end
+    wait_enqueue_idle(400);
+    drain(2000);
+
+    // full ring, region off: 17 one-beat packets fit in 16 descriptors
+    for (int s = 0; s < SLICES; s++)
+      deq_mode[s] = DEQ_OFF;
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 64; k++)
+        send(s, 2, 2, 1);
+    wait_enqueue_idle(400);
+    tick(50);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_reg(slice_reg(s, SREG_ENQ_PKTS), 32'd19, "ENQ_PKTS after the full ring");
+      expect_reg(slice_reg(s, SREG_FREE_SEGS), 32'd119, "FREE_SEGS after the full ring");
+    end
+    drain(2000);
+
+    // empty free list, with the low-water mark at 0 so nothing is tail-dropped
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mode[s] = DEQ_OFF;
+      set_low_water(s, 0);
+    end
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 20; k++)
+        send(s, 4 + k, 1, 64);
+    wait_enqueue_idle(2000);
+    tick(50);
+    for (int s = 0; s < SLICES; s++)
+      send(s, 3, 2, 1);
+    wait_enqueue_idle(100);
+    tick(50);
+    for (int s = 0; s < SLICES; s++)
+      expect_reg(slice_reg(s, SREG_FREE_SEGS), 32'd0, "FREE_SEGS with the free list empty");
+    drain(4000);
+    for (int s = 0; s < SLICES; s++)
+      set_low_water(s, 16);
+  endtask
+
+  // ==========================================================================
+  // tail_drop: region off, requested packets are never dropped
+  // ==========================================================================
+
+  task automatic test_tail_drop();
+    logic [31:0] tail;
+    watchdog_cycles = 30000;
+    exp_tail_drops  = -1;
+    exp_admit_drops = -1;
+    drop_policy     = DROP_ANY;
+    start_up(1'b0);
+
+    // one 64-beat packet in an empty slice is kept
+    for (int s = 0; s < SLICES; s++)
+      send(s, 0, 0, 64);
+    wait_enqueue_idle(400);
+    tick(2000);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_reg(slice_reg(s, SREG_FREE_SEGS), 32'd120, "FREE_SEGS with one 64-beat packet");
+      expect_reg(slice_reg(s, SREG_TAIL_DROPS), 32'd0, "TAIL_DROPS with one 64-beat packet");
+    end
+    drain(1000);
+
+    // class 0 head requested behind long class 3 packets while the slice runs low
+    strict_requested = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      send(s, 0, 0, 64);
+      send(s, 0, 0, 64);
+      for (int k = 0; k < 6; k++)
+        send(s, 1, 3, 64);
+    end
+    wait_enqueue_idle(1000);
+    tick(20);
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mode[s] = DEQ_DIRECTED;
+      for (int k = 0; k < 6; k++)
+        deq_list[s].push_back(1);
+      deq_list[s].push_back(0);
+    end
+    tick(12);
+    for (int k = 0; k < 600; k++)
+      for (int s = 0; s < SLICES; s++)
+        send(s, 8 + (k % (QUEUES - 8)), 1, 1);
+    wait_enqueue_idle(1500);
+    tick(600);
+    for (int s = 0; s < SLICES; s++) begin
+      reg_read(slice_reg(s, SREG_TAIL_DROPS), tail);
+      if (tail == 0)
+        fail($sformatf("slice %0d made no tail drop while running low", s));
+    end
+
+    // Requests made while draining may land on packets already dropped, so
+    // the requested-packet rule is judged on the directed requests only.
+    strict_requested = 1'b0;
+    drain(4000);
+    for (int s = 0; s < SLICES; s++) begin
+      bit kept;
+      kept = 1'b1;
+      for (int i = 0; i < pend[s][0].size(); i++)
+        if (pend[s][0][i].id == 2)
+          kept = 1'b0;
+      if (kept)
+        fail($sformatf("slice %0d kept the unrequested class 0 packet while running low", s));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  task automatic run_test();
+    $display("INFO test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload":      test_workload();
+      "latency":       test_latency();
+      "resets":        test_resets();
+      "rail":          test_rail();
+      "ecc":           test_ecc();
+      "banks":         test_banks();
+      "evict_race":    test_evict_race();
+      "paused_port":   test_paused_port();
+      "short_packets": test_short_packets();
+      "limits":        test_limits();
+      "tail_drop":     test_tail_drop();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
