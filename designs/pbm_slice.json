@@ -1,23 +1,69 @@
 {
   "top": "pbm_slice",
-  "files": ["rtl/common/*.sv", "rtl/slice/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/slice/*.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "medora_pbm_tb",
-    "files": ["rtl/top/*.sv", "tb/*.sv"],
-    "inc": ["tb"],
+    "files": [
+      "rtl/top/*.sv",
+      "tb/*.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "instance": "dut.u_slice0",
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=resets +seed=3",
+      "+test=rail +seed=4",
+      "+test=ecc +seed=5",
+      "+test=banks +seed=6",
+      "+test=evict_race +seed=7",
+      "+test=paused_port +seed=8",
+      "+test=short_packets +seed=9",
+      "+test=limits +seed=10",
+      "+test=tail_drop +seed=11"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/pbm_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_128x64",
+    "fakeram7_2048x39"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pbm_slice/config.mk", "sdc": ["constraints/pbm_slice_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pbm_slice/config.mk",
+    "sdc": [
+      "constraints/pbm_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -10,3 +10,7 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# only the top's testbench, which tests the slice where it stands, uses it
+[[macro]]
+name = "fakeram7_2048x39"

@@ -230,10 +230,40 @@
     end
   endtask
 
+  // The drop is placed inside a segment burst on W, so that one slice has an
+  // eviction in flight when the clamps close.
+  task automatic wait_segment_burst(int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit && !(w_beat > 0 && aw_queue.size() > 0 && aw_queue[0].len == 7)) begin
+      for (int s = 0; s < SLICES; s++)
+        keep_enqueue(s, 4, 1, QUEUES - 2, 1, 32);
+      tick(1);
+      waited++;
+    end
+    if (waited == limit)
+      fail($sformatf("no segment burst on W within %0d cycles to place the power-good drop in", limit));
+  endtask
+
+  // Every segment that reached W must have been answered by its slice as
+  // committed or abandoned once the region is off.
+  task automatic check_evictions_answered();
+    logic [31:0] evicted;
+    logic [31:0] abandoned;
+    for (int s = 0; s < SLICES; s++) begin
+      reg_read(slice_reg(s, SREG_EVICTED), evicted);
+      reg_read(slice_reg(s, SREG_ABANDONED), abandoned);
+      if (int'(evicted) + int'(abandoned) < seg_writes[s])
+        fail($sformatf("slice %0d EVICTED %0d + ABANDONED %0d for %0d segment writes with the region off",
+                       s, evicted, abandoned, seg_writes[s]));
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic [1:0]  resp;
     int          writes_before;
+    int          writes_at [SLICES];
     watchdog_cycles  = 45000;
     drop_policy      = DROP_EXTERNAL;
     rail_run         = 1'b1;
@@ -263,17 +293,21 @@
     writes_before = seg_writes[0] + seg_writes[1] + seg_writes[2] + seg_writes[3];
     if (writes_before == 0)
       fail("no eviction before the power-good drop");
+    wait_segment_burst(400);
     rail_down("unannounced");
     traffic(300 + rnd(100), 0);
+    check_evictions_answered();
     rail_up();
     reg_access(1'b0, REG_STATUS, '0, 4'h0, data, resp);
     if (resp != 2'b00)
       fail($sformatf("first STATUS read after power good answered %0d", resp));
     wait_free_list();
-    writes_before = seg_writes[0] + seg_writes[1] + seg_writes[2] + seg_writes[3];
+    for (int s = 0; s < SLICES; s++)
+      writes_at[s] = seg_writes[s];
     traffic(1500, 0);
-    if (seg_writes[0] + seg_writes[1] + seg_writes[2] + seg_writes[3] == writes_before)
-      fail("eviction did not resume after power good returned");
+    for (int s = 0; s < SLICES; s++)
+      if (seg_writes[s] == writes_at[s])
+        fail($sformatf("slice %0d wrote no segment in 1500 cycles after power good returned", s));
 
     // core_rst_n alone: queues are lost, cfg registers keep their values
     traffic(400 + rnd(300), 0);

@@ -176,6 +176,8 @@ module pbm_evict_src #(
   logic          fresh;
   logic          commit_allowed;
   logic          abandon;
+  logic          evicting;
+  logic          rail_abandon;
   logic          shift;
   logic          shift_near;
   logic [3:0]    shift_head;
@@ -360,6 +362,14 @@ module pbm_evict_src #(
     end
   end
 
+  // An eviction still in its copy or waiting for its write response when
+  // evt_off rises is abandoned at once, because the region is reset and never
+  // answers it. The segment stays on chip and the copy pipeline is emptied,
+  // so no part of the segment is offered again later.
+  assign evicting     = (state == EVICT_READ) || (state == EVICT_VICTIM) || (state == EVICT_PRIOR_READ)
+                     || (state == EVICT_PRIOR) || (state == EVICT_COPY) || (state == EVICT_RESPONSE);
+  assign rail_abandon = evicting && evt_off;
+
   always_ff @(posedge clk) begin
     if (evict_resp_valid) begin
       response_ok    <= evict_resp_ok;
@@ -381,7 +391,7 @@ module pbm_evict_src #(
   assign bank_read_row  = {victim_descriptor[30:24], beat[2]};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || rail_abandon) begin
       stage_valid <= 1'b0;
       raw_valid   <= 1'b0;
     end else begin
@@ -438,7 +448,7 @@ module pbm_evict_src #(
   assign evict_cells = {victim_descriptor[13], victim_descriptor[23:19], victim_descriptor[18:14]};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || rail_abandon) begin
       issued       <= '0;
       in_flight    <= '0;
       buffered     <= '0;
@@ -658,7 +668,7 @@ module pbm_evict_src #(
       evict_commit_valid <= commit_valid || abandon;
       evict_commit_ok    <= commit_valid;
       count_evicted      <= commit_valid;
-      count_abandoned    <= abandon;
+      count_abandoned    <= abandon || rail_abandon;
       count_tail_drop    <= drop_now;
     end
   end
@@ -679,7 +689,7 @@ module pbm_evict_src #(
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || rail_abandon) begin
       state <= IDLE;
     end else begin
       case (state)

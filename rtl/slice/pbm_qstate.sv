@@ -356,9 +356,11 @@ module pbm_qstate #(
       end
 
       // External descriptors held when the rail goes off are never restored.
+      // The count after this cycle's update is taken, so that a stale block
+      // purged in the same cycle is not counted twice.
       stale_next[q] = stale[q];
       if (evt_off && !evt_off_before) begin
-        stale_next[q] = externals[q];
+        stale_next[q] = externals_next[q];
       end else if (advance[q] && head_external && (stale[q] != 5'd0)) begin
         stale_next[q] = stale[q] - 5'd1;
       end

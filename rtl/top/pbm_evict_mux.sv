@@ -36,6 +36,7 @@ module pbm_evict_mux #(
   // A slice keeps the bus from its first beat to its last, so every segment
   // reaches the region as one burst. A segment starts only once the region
   // holds the open-block entry of its queue.
+  logic       held_valid;
   logic       locked;
   logic [1:0] locked_slice;
   logic [1:0] last_slice;
@@ -70,7 +71,7 @@ module pbm_evict_mux #(
   end
 
   assign select   = locked ? locked_slice : pick;
-  assign out_free = !beat_valid || beat_ready;
+  assign out_free = !held_valid || beat_ready;
   assign take     = !evt_off && out_free && slice_valid[select] && (locked || request != 4'b0);
 
   always_comb begin
@@ -96,11 +97,16 @@ module pbm_evict_mux #(
   // output register
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || evt_off) begin
-      beat_valid <= 1'b0;
+      held_valid <= 1'b0;
     end else if (out_free) begin
-      beat_valid <= take;
+      held_valid <= take;
     end
   end
+
+  // The region sees a beat only in the cycle that the clamped ready takes it.
+  // On an unannounced drop the clamps close some cycles before the region is
+  // reset, and a held beat would otherwise be taken again by the region.
+  assign beat_valid = held_valid && beat_ready;
 
   always_ff @(posedge core_clk) begin
     if (take) begin
