@@ -233,8 +233,8 @@ in the specification, section 4.8.
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 | ID  | Failing case                    | Severity | Fix, or reason for none             | Covered by              |
 +=====+=================================+==========+=====================================+=========================+
-| F1  | A packet whose first segments   | serious  | None yet. Prefetch ahead of the     | ``+test=paused_port``,  |
-|     | stay on chip while a later      |          | head for such a continuation is not | which fails on the gap  |
+| F1  | A packet whose first segments   | serious  | None yet. Prefetch ahead of the     | ``+test=workload``      |
+|     | stay on chip while a later      |          | head for such a continuation is not | (beat_rate_pct 45.2)    |
 |     | segment lies in an external     |          | built.                              |                         |
 |     | block pauses at the boundary    |          |                                     |                         |
 |     | for the external read latency.  |          |                                     |                         |

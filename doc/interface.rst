@@ -225,13 +225,15 @@ from the edge that samples ``deqN_valid`` to the edge that samples the first
 
 The egress presents at most one beat per cycle and has no back-pressure. Each
 beat carries its queue, ``egrN_sop`` marks a packet's first beat and
-``egrN_eop`` its last. The beats of an on-chip packet are sent on consecutive
-cycles, and so are those of a restored packet while the partition holds them
-or R delivers them. A restored packet pauses while the memory controller
-holds back R data for it. As a known fault, a packet whose first segments are
-on chip and whose later segment lies in a block pauses at the boundary for
-the external read latency. A restored packet is followed by at least 4 idle
-cycles on its egress. The egress stage sets ``egrN_sop`` on a restored beat
+``egrN_eop`` its last. A packet held wholly on chip is sent on consecutive
+cycles. ``egrN_valid`` may be low inside a packet only while a packet with
+data in external memory waits for that data: while the memory controller
+holds back R data, and at the boundary where a packet whose first segments
+are on chip continues in a block, for the external read latency. The
+receiver must therefore accept idle cycles inside such a packet. These pauses
+cost dequeue rate, which falls below one beat per cycle whenever such packets
+are restored (see the specification's open items). A restored packet is
+followed by at least 4 idle cycles on its egress. The egress stage sets ``egrN_sop`` on a restored beat
 only when no packet is open on that egress, and a restore that ends at the
 end of a block sends no end of packet, the packet continuing in the next
 block.

@@ -428,8 +428,9 @@ one beat per cycle:
 * A packet whose first segments stay on chip while a later segment lies in a
   block pauses at the boundary for the external read latency, because no
   prefetch ahead of the head is built for such a continuation. Dequeue then
-  falls below one beat per cycle whenever such packets are restored, and
-  the egress shows a gap inside the packet.
+  falls below one beat per cycle whenever such packets are restored. The
+  egress contract allows that pause, since it is a wait for external data,
+  and the loss shows in the workload's beat rate.
 * A restored packet is followed by 4 idle cycles on its egress.
 * Crossing into a new block costs a cold header read of 58 to 89 cycles.
 

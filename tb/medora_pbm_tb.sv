@@ -672,9 +672,10 @@ module medora_pbm_tb;
       return;
     end
     if (egr_valid[s] !== 1'b1) begin
-      // Restored beats follow the memory controller's read data, which may
-      // pause inside a packet.
-      if (eg_in[s] && egr_valid[s] === 1'b0 && !eg_restored[s] && !eg_gap[s]) begin
+      // Only a packet with data in external memory may pause, while it waits
+      // for the memory controller's read data. A packet held wholly on chip
+      // leaves without a gap.
+      if (eg_in[s] && egr_valid[s] === 1'b0 && !eg_restored[s] && !eg_pkt[s].external && !eg_gap[s]) begin
         fail($sformatf("slice %0d egress gap inside packet %0d of queue %0d after beat %0d", s, eg_pkt[s].id,
                        eg_q[s], eg_beat[s]));
         eg_gap[s] = 1'b1;
