@@ -14,3 +14,51 @@ name = "fakeram7_256x32"
 # only the top's testbench, which tests the slice where it stands, uses it
 [[macro]]
 name = "fakeram7_2048x39"
+
+[files]
+synth = "build/flow/pbm_slice/results/1_2_yosys.v"
+odb   = "build/flow/pbm_slice/results/6_final.odb"
+gds   = "build/flow/pbm_slice/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pbm_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pbm_slice_shift.sdc"]
+
+# port budgets derived from the top floorplan (doc/spec.rst, slice port budgets)
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = ["core_rst_n", "deq_*", "cfg_*", "occ_*", "egr_*", "evict_*", "restore_*", "evt_off", "scan_*", "test_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 0.56]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[inserted]]
+hold   = { test_mode = 0 }
+ports  = []
+stage  = "synthesis"
+reason = "synthesis adds clock gates whose test enable is test_mode"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis; the RTL ties scan_out low"

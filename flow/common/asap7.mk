@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------------
+# asap7.mk  Settings shared by both hardened levels
+# ----------------------------------------------------------------------------
+
+export PLATFORM = asap7
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# The first flavour gives the flops and the clock buffers.
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export DFF_LIB_FILE     = $(word 1,$(WC_NLDM_DFF_LIB_FILE))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND         = slang
+export SYNTH_SCRIPT               = flow/common/synth.tcl
+export SYNTH_ARGS                 = -noabc
+export ADDER_MAP_FILE             =
+export SYNTH_CLOCK_GATE           = ICGx1_ASAP7_75t_R ENA:CLK:GCLK SE
+export SYNTH_CLOCK_GATE_MIN_FLOPS = 4
+export SYNTH_TEST_MODE_PORT       = test_mode
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export POST_FLOORPLAN_TCL            = flow/common/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
+export SCAN_ENABLE_PORT              = scan_en
+
+# Synchronizer first stages stay out of the chains.
+export SCAN_EXCLUDE                  = (^|[.])meta[$$]
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Repair after global placement works on the worst endpoints only. With
+# thousands of failing endpoints a full TNS repair spends its time on paths
+# that the same cones fix anyway.
+export TNS_END_PERCENT      = 5
+export POST_RESIZE_TCL      = flow/common/place_repair.tcl
+export PLACE_REPAIR_PASSES  = 10
+
+export POST_DETAIL_PLACE_TCL = flow/common/vt_share.tcl
+export SLVT_SHARE_MAX_PCT    = 25

@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# synth.tcl  Yosys synthesis with inferred clock gates
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Coarse and fine passes
+synth -flatten -run :fine {*}[env_var_or_empty SYNTH_ARGS]
+synth -top $::env(DESIGN_NAME) -run fine: {*}[env_var_or_empty SYNTH_ARGS]
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# Clock gates
+# Inferred gates take the same test enable as the clock_gate wrapper, so that
+# scan shift reaches every register. Tying SE low would stop shift behind a
+# closed gate.
+set icg_cell [lindex $::env(SYNTH_CLOCK_GATE) 0]
+set icg_pins [lindex $::env(SYNTH_CLOCK_GATE) 1]
+set test_pin [lindex $::env(SYNTH_CLOCK_GATE) 2]
+set before [tee -q -s result.string select -list t:$icg_cell]
+clockgate -pos $icg_cell $icg_pins -min_net_size $::env(SYNTH_CLOCK_GATE_MIN_FLOPS)
+yosys cd $::env(DESIGN_NAME)
+foreach cell [tee -q -s result.string select -list t:$icg_cell] {
+  if {$cell in $before} continue
+  connect -port [lindex [split $cell /] 1] $test_pin $::env(SYNTH_TEST_MODE_PORT)
+}
+yosys cd ..
+set inferred [expr {[llength [tee -q -s result.string select -list t:$icg_cell]] - [llength $before]}]
+puts "Clock gates: [llength $before] from the RTL, $inferred inferred"
+
+# Registers and logic
+dfflibmap -liberty $::env(DFF_LIB_FILE) {*}$lib_dont_use_args
+opt
+setundef -zero
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Reports and netlist
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# config.mk  Flow settings of the pbm_slice partition
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME = pbm_slice
+include flow/common/asap7.mk
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+export SDC_FILE       = constraints/pbm_slice_func.sdc
+
+export MACRO_NAMES     = fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core of 54% utilization from the first synthesis. The 2.16 um ring puts the
+# core corner on both the row grid and the M4 track grid, so macros placed
+# flush with the core have their pins on track.
+export DIE_AREA            = 0 0 274.32 203.04
+export CORE_AREA           = 2.16 2.16 272.16 200.88
+export MACRO_PLACEMENT_TCL = flow/pbm_slice/floorplan.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export PDN_TCL             = flow/pbm_slice/pdn.tcl
+
+# Repair on the unplaced netlist stalled at -143 ps on the queue-state loop,
+# so ABC's buffer trees are stripped instead and setup repair waits for
+# placed wires.
+export REMOVE_ABC_BUFFERS = 1
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL = flow/pbm_slice/pins.tcl
+export PLACE_DENSITY        = 0.55
+export SCAN_CHAINS          = scan_in scan_out .*

@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------------
+# flow.mk  Implementation flow of the slice and its checks
+# ----------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_THREADS ?= 6
+
+# The platform sets DONT_USE_CELLS itself, so only the command line can add
+# DFFHQx4, the one flop without a scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+SLICE_BUILD = build/flow/pbm_slice
+SLICE_FLOW  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=flow/pbm_slice/config.mk \
+              WORK_HOME=$(SLICE_BUILD) \
+              RESULTS_DIR=$(SLICE_BUILD)/results \
+              LOG_DIR=$(SLICE_BUILD)/logs \
+              REPORTS_DIR=$(SLICE_BUILD)/reports \
+              OBJECTS_DIR=$(SLICE_BUILD)/objects \
+              NUM_CORES=$(FLOW_THREADS) \
+              DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: slice-synth slice-place
+
+slice-synth:
+	$(SLICE_FLOW) synth
+
+slice-place:
+	$(SLICE_FLOW) place
+
+# Any stage of the flow on its own, such as slice-step-do-3_3_place_gp to
+# rerun global placement from the database before it.
+slice-step-%:
+	$(SLICE_FLOW) $*
+
+# ----------------------------------------------------------------------------
+# CI: the slice through global placement
+# ----------------------------------------------------------------------------
+
+SLICE_CI_CHECKS = ci_floorplan ci_pbm_slice_func ci_pbm_slice_shift
+
+.PHONY: ci-flow
+ci-flow:
+	$(SLICE_FLOW) 3_3_place_gp
+	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/ci_floorplan.tcl RUN_LOG_NAME_STEM=ci_floorplan
+	CI_SDC=constraints/pbm_slice_func.sdc CI_CHECK_SETUP=1 $(SLICE_FLOW) run \
+	  RUN_SCRIPT=flow/common/ci_constraints.tcl RUN_LOG_NAME_STEM=ci_pbm_slice_func
+	CI_SDC=constraints/pbm_slice_shift.sdc CI_CHECK_SETUP=0 $(SLICE_FLOW) run \
+	  RUN_SCRIPT=flow/common/ci_constraints.tcl RUN_LOG_NAME_STEM=ci_pbm_slice_shift
+	@for check in $(SLICE_CI_CHECKS); do \
+	  verdict=$(SLICE_BUILD)/reports/$$check.txt; \
+	  if [ ! -f $$verdict ] || [ "$$(tail -n 1 $$verdict)" != PASS ]; then \
+	    echo "ci-flow: $$check failed"; cat $$verdict 2>/dev/null; exit 1; \
+	  fi; \
+	done
+	@echo "ci-flow: pass"
+
+# The bad case adds an exception on a port that the slice lacks, which the
+# constraint check must refuse.
+.PHONY: ci-flow-fails
+ci-flow-fails:
+	CI_SDC=tests/cases/ci_unmatched.sdc CI_CHECK_SETUP=1 $(SLICE_FLOW) run \
+	  RUN_SCRIPT=flow/common/ci_constraints.tcl RUN_LOG_NAME_STEM=ci_unmatched || true
+	@verdict=$(SLICE_BUILD)/reports/ci_ci_unmatched.txt; cat $$verdict; \
+	if [ "$$(tail -n 1 $$verdict)" = FAIL ] && grep -q 'enq_missing matches nothing' $$verdict; then \
+	  echo "ci-flow-fails: the bad case fails as it must"; \
+	else \
+	  echo "ci-flow-fails: the bad case was not refused"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan rules of the placed slice
+# ----------------------------------------------------------------------------
+
+CHECK_FLOORPLAN = openroad -exit -no_splash -python scripts/check_floorplan.py \
+                  --floorplan $(SLICE_BUILD)/results/2_floorplan.odb \
+                  --placed $(SLICE_BUILD)/results/3_place.odb \
+                  --config flow/pbm_slice/config.mk
+
+.PHONY: check-floorplan check-floorplan-fails
+check-floorplan:
+	$(CHECK_FLOORPLAN)
+
+# The bad case raises the top routing layer to M7, which the check must refuse.
+check-floorplan-fails:
+	@mkdir -p build/flow_checks
+	@$(CHECK_FLOORPLAN) --settings tests/cases/check_floorplan_m7.mk > build/flow_checks/check_floorplan_m7.log 2>&1; \
+	status=$$?; cat build/flow_checks/check_floorplan_m7.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL routing layers' build/flow_checks/check_floorplan_m7.log; then \
+	  echo "check-floorplan-fails: the bad case fails as it must"; \
+	else \
+	  echo "check-floorplan-fails: the bad case was not refused (exit $$status)"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Early sign-off of the placed slice
+# ----------------------------------------------------------------------------
+
+.PHONY: slice-early
+slice-early:
+	signoff run signoff/pbm_slice.toml --early $(SLICE_BUILD)/results/3_place.odb --out build/so_slice_early -j 4
