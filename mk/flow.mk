@@ -72,9 +72,11 @@ ci-flow-fails:
 # Floorplan and scan rules of the placed slice
 # ----------------------------------------------------------------------------
 
+# The placed database defaults to detailed placement; CI names the global one.
+CHECK_FLOORPLAN_PLACED ?= $(SLICE_BUILD)/results/3_place.odb
 CHECK_FLOORPLAN = openroad -exit -no_splash -python scripts/check_floorplan.py \
                   --floorplan $(SLICE_BUILD)/results/2_floorplan.odb \
-                  --placed $(SLICE_BUILD)/results/3_place.odb \
+                  --placed $(CHECK_FLOORPLAN_PLACED) \
                   --config flow/pbm_slice/config.mk
 
 .PHONY: check-floorplan check-floorplan-fails

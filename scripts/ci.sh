@@ -7,37 +7,59 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
-mkdir -p build
-passed=0
-failed=0
-failures=()
+mkdir -p build/ci
+rm -f build/ci/*.status
 
-# one step, judged by its exit code
+# One step, judged by its exit code; its log and status go to build/ci.
 step() {
   local name=$1
   shift
-  local log="build/ci/${name}.log"
-  mkdir -p build/ci
   local start=$SECONDS
-  echo "=== ${name}: $*"
-  if "$@" >"${log}" 2>&1; then
-    passed=$((passed + 1))
-    echo "--- ${name} passed in $((SECONDS - start)) s"
+  if "$@" >"build/ci/${name}.log" 2>&1; then
+    echo "pass $((SECONDS - start))" >"build/ci/${name}.status"
   else
-    failed=$((failed + 1))
-    failures+=("${name}")
-    echo "--- ${name} FAILED in $((SECONDS - start)) s"
+    echo "FAIL $((SECONDS - start))" >"build/ci/${name}.status"
   fi
-  tail -n 25 "${log}"
 }
 
-# signoff prints its verdict last; OPEN and PARTIAL exit 0
-step lock            signoff lock
-step top_function    signoff run signoff/medora_pbm.toml --only lock,design,bench -j 8 --out build/ci/so_top_function
-step slice_function  signoff run signoff/pbm_slice.toml --only lock,design,bench -j 8 --out build/ci/so_slice_function
+# Function lane: testbench and mutants through signoff. Its verdict is OPEN
+# (exit 0) when every failure stands in the pending lists.
+function_lane() {
+  step lock           signoff lock
+  step top_function   signoff run signoff/medora_pbm.toml --only lock,design,bench,mutants -j 6 --out build/ci/so_top_function
+  step slice_function signoff run signoff/pbm_slice.toml --only lock,design,bench -j 6 --out build/ci/so_slice_function
+}
 
-for entry in "${failures[@]}"; do
-  echo "failed: ${entry}"
+# Flow lane: the slice through global placement with its checks, then the
+# top's synthesis, and early sign-off of both levels.
+flow_lane() {
+  step slice_flow        make ci-flow
+  step slice_flow_bad    make ci-flow-fails
+  step slice_floorplan   make check-floorplan CHECK_FLOORPLAN_PLACED=build/flow/pbm_slice/results/3_3_place_gp.odb
+  step slice_floorplan_bad make check-floorplan-fails CHECK_FLOORPLAN_PLACED=build/flow/pbm_slice/results/3_3_place_gp.odb
+  step slice_early       signoff run signoff/pbm_slice.toml --early build/flow/pbm_slice/results/3_3_place_gp.odb -j 4 --out build/ci/so_slice_early
+  step top_synth         make top-synth
+  step top_early         signoff run signoff/medora_pbm.toml --early build/flow/medora_pbm/results/1_2_yosys.v -j 4 --out build/ci/so_top_early
+}
+
+function_lane &
+function_pid=$!
+flow_lane &
+flow_pid=$!
+wait "$function_pid" "$flow_pid"
+
+passed=0
+failed=0
+for status in build/ci/*.status; do
+  name=$(basename "$status" .status)
+  read -r verdict seconds <"$status"
+  echo "=== ${name}: ${verdict} in ${seconds} s"
+  tail -n 12 "build/ci/${name}.log"
+  if [ "$verdict" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
 done
 echo "${passed} passed, ${failed} failed"
-[ "${failed}" -eq 0 ]
+[ "$failed" -eq 0 ]
