@@ -38,7 +38,7 @@ flow_lane() {
   step slice_floorplan   make check-floorplan CHECK_FLOORPLAN_PLACED=build/flow/pbm_slice/results/3_3_place_gp.odb
   step slice_floorplan_bad make check-floorplan-fails CHECK_FLOORPLAN_PLACED=build/flow/pbm_slice/results/3_3_place_gp.odb
   step slice_early       signoff run signoff/pbm_slice.toml --early build/flow/pbm_slice/results/3_3_place_gp.odb -j 4 --out build/ci/so_slice_early
-  step top_synth         make top-synth
+  step top_synth         make top-netlist
   step top_early         signoff run signoff/medora_pbm.toml --early build/flow/medora_pbm/results/1_2_yosys.v -j 4 --out build/ci/so_top_early
 }
 

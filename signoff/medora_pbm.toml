@@ -13,3 +13,35 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram7_2048x39"
+
+[files]
+synth = "build/flow/medora_pbm/results/1_2_yosys.v"
+odb   = "build/flow/medora_pbm/results/6_final.odb"
+gds   = "build/flow/medora_pbm/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/medora_pbm_func.sdc"]
+
+[[mode]]
+name = "func_evt_off"
+sdc  = ["constraints/medora_pbm_func_evt_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/medora_pbm_shift.sdc"]
+
+# clock, reset, power-good, test and scan ports in the functional modes
+[[timing.port]]
+name      = "*"
+modes     = ["func", "func_evt_off"]
+input_ns  = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"

@@ -23,12 +23,14 @@ set icg_pins [lindex $::env(SYNTH_CLOCK_GATE) 1]
 set test_pin [lindex $::env(SYNTH_CLOCK_GATE) 2]
 set before [tee -q -s result.string select -list t:$icg_cell]
 clockgate -pos $icg_cell $icg_pins -min_net_size $::env(SYNTH_CLOCK_GATE_MIN_FLOPS)
-yosys cd $::env(DESIGN_NAME)
+# A module kept whole (the switched region) takes its own test_mode input.
 foreach cell [tee -q -s result.string select -list t:$icg_cell] {
   if {$cell in $before} continue
-  connect -port [lindex [split $cell /] 1] $test_pin $::env(SYNTH_TEST_MODE_PORT)
+  lassign [split $cell /] module instance
+  yosys cd $module
+  connect -port $instance $test_pin $::env(SYNTH_TEST_MODE_PORT)
+  yosys cd ..
 }
-yosys cd ..
 set inferred [expr {[llength [tee -q -s result.string select -list t:$icg_cell]] - [llength $before]}]
 puts "Clock gates: [llength $before] from the RTL, $inferred inferred"
 

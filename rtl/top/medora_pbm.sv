@@ -889,6 +889,7 @@ module medora_pbm #(
   ) u_evt (
     .core_clk        (core_clk),
     .rst_n           (evt_rst_n),
+    .test_mode       (test_mode),
     .axi_enable      (evt_axi_enable),
     .stop            (ctrl_evt_iso),
     .base            (evt_base),

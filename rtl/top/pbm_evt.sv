@@ -8,6 +8,7 @@ module pbm_evt #(
 ) (
   input  logic            core_clk,
   input  logic            rst_n,
+  input  logic            test_mode,
   input  logic            axi_enable,
   input  logic            stop,
   input  logic [39:14]    base,

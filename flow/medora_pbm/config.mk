@@ -1,0 +1,122 @@
+# ----------------------------------------------------------------------------
+# config.mk  Flow settings of the medora_pbm top level
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME = medora_pbm
+include flow/common/asap7.mk
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+# The slices enter as hardened blocks, known to synthesis by their Liberty
+# view alone: a parameterized RTL module would carry its parameters onto a
+# cell that has none.
+export VERILOG_FILES ?= $(sort $(wildcard rtl/common/*.sv)) \
+                        $(sort $(wildcard rtl/top/*.sv))
+export SDC_FILE       = constraints/medora_pbm_func.sdc
+export FLOW_TEST_FREE = 1
+
+# Slice views: the abstract and one Liberty file for each corner.
+export SLICE_VIEWS ?= build/flow/pbm_slice/views
+export SLICE_LEF    = $(SLICE_VIEWS)/pbm_slice.lef
+export SLICE_SLOW   = $(SLICE_VIEWS)/pbm_slice_slow.lib
+export SLICE_FAST   = $(SLICE_VIEWS)/pbm_slice_fast.lib
+
+export MACRO_NAMES     = fakeram_256x64 fakeram7_2048x39
+export MACRO_LIBS      = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef) $(SLICE_LEF)
+# Without the slice's views, synthesis keeps the slice as a black box with
+# its RTL ports, which is enough for early sign-off of the netlist.
+ifeq ($(wildcard $(SLICE_SLOW)),)
+export VERILOG_FILES   += $(sort $(wildcard rtl/slice/*.sv))
+export SYNTH_BLACKBOXES = pbm_slice
+export ADDITIONAL_LIBS  = $(MACRO_LIBS) $(foreach m,fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+else
+export ADDITIONAL_LIBS  = $(MACRO_LIBS) $(SLICE_SLOW)
+endif
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_SLOW)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_FAST)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# The region and its clamps keep their module boundary so that the
+# floorplan can find their cells by name.
+export SYNTH_KEEP_MODULES     = pbm_evt pbm_evt_iso
+export SYNTH_CANONICALIZE_TCL = flow/medora_pbm/keep.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# An L of 580 x 680 um: the rectangle less its south-east quarter. Four slices
+# of 212 x 157 um stack in the west column with 10 um channels, and the bump
+# grid of 50 um starts 15 um in from the south-west corner.
+export DIE_AREA  = 0 0 580 680
+export CORE_AREA = 1.08 1.08 578.88 678.78
+
+export MACRO_PLACEMENT_TCL = flow/medora_pbm/floorplan.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export PDN_TCL             = flow/medora_pbm/pdn.tcl
+
+export SLICE_CHANNEL   = 10
+export REGION_WIDTH    = 50
+export BUMP_PITCH      = 50
+export BUMP_ORIGIN     = 15 15
+export BUMP_SIZE       = 16
+
+# The always-on edge between the region and the notch holds the AXI4 clamps
+# and port buffers. At 8 um it takes one pair of the 5.4 um M5 straps, which
+# its short rows need: at 4 um they had none and dropped 25%.
+export REGION_EDGE = 8
+
+# M8 and M9 straps of each net repeat every 10 um, the power strap 2.5 um
+# before each bump row or column and the ground strap 2.5 um after it.
+export MESH_PITCH = 10
+export MESH_SHIFT = 2.5
+export MESH_WIDTH = 1.6
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.45
+
+# Cells average 0.13 um2 on a 390,000 um2 die, so the placer would pick its
+# finest grid of 0.6 um bins, on which it did not converge in 400 iterations.
+# Bins of about 2.3 um (eight rows) converge in about 400.
+export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 256
+
+# The congestion estimate counts every tile of the notch, which has no
+# tracks, and of the slices, which have M7 only, as overflowed wherever a
+# net's box crosses them: 44% of all tiles. Cell inflation against that
+# never settled, so placement is driven by timing alone.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# The placement optimizer after legalization takes the L-shaped region for
+# its bounding box and moved 71 region cells into the always-on rows inside
+# that box, so it is left out.
+export ENABLE_DPO = 0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 3 run through the slices. The top has one chain per rail, the
+# VDD_EVT one listed first so that its pattern claims the region flops.
+# Synchronizer first stages stay out of every chain.
+export SCAN_CHAINS                   = scan_in[5] scan_out[5] ^u_evt/ scan_in[4] scan_out[4] .*
+export SCAN_EXCLUDE                  = \.meta\$$
+export POST_FLOORPLAN_TCL             = flow/medora_pbm/post_floorplan.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+export POST_GLOBAL_PLACE_TCL         = flow/medora_pbm/scan.tcl

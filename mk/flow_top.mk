@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# flow_top.mk  Implementation flow of the top level and its IR runs
+# ----------------------------------------------------------------------------
+
+FLOW_HOME     ?= /opt/orfs/flow
+PYTHON_EXE    ?= python3
+TOP_THREADS   ?= 4
+FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TOP_BUILD = build/flow/medora_pbm
+TOP_FLOW  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=flow/medora_pbm/config.mk \
+            WORK_HOME=$(TOP_BUILD) \
+            RESULTS_DIR=$(TOP_BUILD)/results \
+            LOG_DIR=$(TOP_BUILD)/logs \
+            REPORTS_DIR=$(TOP_BUILD)/reports \
+            OBJECTS_DIR=$(TOP_BUILD)/objects \
+            NUM_CORES=$(TOP_THREADS) \
+            DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+IR_BUILD = build/ir
+BUMPS    = $(TOP_BUILD)/bumps
+
+.PHONY: top-synth top-netlist top-floorplan top-place bumps ir-floorplan
+
+# ----------------------------------------------------------------------------
+# Top level through placement
+# ----------------------------------------------------------------------------
+
+# Each stage restarts from the last database that make finds up to date.
+top-synth:
+	$(TOP_FLOW) synth
+
+# The synthesized netlist alone, which needs no slice views; CI runs early
+# sign-off on it.
+top-netlist:
+	$(TOP_FLOW) $(TOP_BUILD)/results/1_2_yosys.v
+
+top-floorplan: bumps
+	$(TOP_FLOW) floorplan
+
+top-place: bumps
+	$(TOP_FLOW) place
+
+# ----------------------------------------------------------------------------
+# Bumps and IR drop at the floorplan stage
+# ----------------------------------------------------------------------------
+
+bumps:
+	$(PYTHON_EXE) scripts/bumps.py --config flow/medora_pbm/config.mk --out $(BUMPS)
+
+# Both levels on their placed floorplan databases: the slice fed at its M6
+# supply pins, then the top fed at the bumps with each slice drawing the
+# power of the first run.
+SLICE_VIEWS  ?= build/flow/pbm_slice/views
+SLICE_IR_ODB ?= build/flow/pbm_slice/results/3_3_place_gp.odb
+TOP_IR_ODB   ?= $(TOP_BUILD)/results/3_3_place_gp.odb
+IR_RUN        = openroad -exit -no_init -threads $(TOP_THREADS)
+
+ir-floorplan: bumps
+	mkdir -p $(IR_BUILD)
+	IR_LEVEL=pbm_slice IR_ODB=$(SLICE_IR_ODB) \
+	  IR_OUT=$(IR_BUILD) $(IR_RUN) -log $(IR_BUILD)/pbm_slice.log flow/medora_pbm/ir_floorplan.tcl
+	-IR_LEVEL=medora_pbm IR_ODB=$(TOP_IR_ODB) \
+	  IR_OUT=$(IR_BUILD) IR_BUMPS=$(BUMPS) IR_SLICE_LIB=$(SLICE_VIEWS)/pbm_slice_slow.lib \
+	  IR_SLICE_MW=$$(cat $(IR_BUILD)/pbm_slice.power_mw) \
+	  $(IR_RUN) -log $(IR_BUILD)/medora_pbm.log flow/medora_pbm/ir_floorplan.tcl
+	$(PYTHON_EXE) flow/medora_pbm/ir_report.py --dir $(IR_BUILD)
