@@ -1295,6 +1295,8 @@ module medora_pbm_tb;
       fail("engine not idle after draining");
     if (axi_unwritten_reads > 0)
       fail($sformatf("%0d AXI4 reads of segment slots never written", axi_unwritten_reads));
+    $display("INFO restored beats held at most %0d %0d %0d %0d of %0d rows", restore_held_max[0], restore_held_max[1],
+             restore_held_max[2], restore_held_max[3], RESTORE_ROWS);
   endtask
 
   task automatic finish_run();

@@ -13,6 +13,7 @@
   logic [255:0] w_data      [$];
   bit           w_last      [$];
   longint       b_due       [$];
+  axi_burst_t   b_burst     [$];
   axi_burst_t   ar_queue    [$];
   int           w_beat;
   int           w_slice;
@@ -25,6 +26,30 @@
   int           max_slot;
   bit           region_in_reset;
 
+  // block layout, in bytes and slots
+  localparam longint BLOCK_BYTES  = 16384;
+  localparam longint HEADER_BYTES = 256;
+  localparam longint SLOT_BYTES   = 256;
+  localparam longint PAGE_BYTES   = 4096;
+  localparam int     SLOTS        = 60;
+  localparam int     HEADER_BEATS = 8;
+
+  // data rows of one slice's restore partition
+  localparam int     RESTORE_ROWS = 56;
+
+  // Block history since the block last took slot 0, in cycles, keyed by
+  // block * 64 + slot and block * 8 + header beat.
+  longint       slot_written     [longint];
+  longint       header_written   [longint];
+  longint       header_answered  [longint];
+  longint       header_read      [int];
+  int           block_slice      [int];
+
+  // Restored beats read and not yet sent, since their slice's last header
+  // read, keyed by the beat tag, which holds the slice.
+  bit           restore_held     [longint];
+  int           restore_held_max [SLICES];
+
   task automatic axi_init();
     axi_latency         = 12;
     axi_stall_pct       = 5;
@@ -33,6 +58,9 @@
     evt_base            = 0;
     max_slot            = -1;
     region_in_reset     = 1'b0;
+    block_history_clear();
+    for (int s = 0; s < SLICES; s++)
+      restore_held_max[s] = 0;
     region_resets       = 0;
     region_writes       = 0;
     region_restored     = 0;
@@ -52,35 +80,163 @@
   endtask
 
   function automatic longint block_offset(longint addr);
-    return (addr - evt_base) % 16384;
+    return (addr - evt_base) % BLOCK_BYTES;
   endfunction
 
+  task automatic block_history_clear();
+    slot_written.delete();
+    header_written.delete();
+    header_answered.delete();
+    header_read.delete();
+    block_slice.delete();
+    restore_held.delete();
+  endtask
+
+  // The beats no longer owed are dropped, and a new header read drops every
+  // beat of its slice, because the partition was discarded before it.
+  task automatic restore_held_update(int s, bit discard);
+    longint gone [$];
+    foreach (restore_held[key])
+      if (int'(key[31:30]) == s && (discard || !beat_owed(key)))
+        gone.push_back(key);
+    foreach (gone[i])
+      restore_held.delete(gone[i]);
+  endtask
+
+  function automatic int restore_held_count(int s);
+    int n;
+    n = 0;
+    foreach (restore_held[key])
+      if (int'(key[31:30]) == s)
+        n++;
+    return n;
+  endfunction
+
+  // Every burst is INCR of 32-byte beats. A segment slot takes 8 beats, a
+  // header beat is written alone, and the header is read as one 8-beat burst.
   task automatic axi_address_check(string channel, logic [39:0] addr, logic [7:0] len,
                                    logic [2:0] size, logic [1:0] burst);
     longint a;
     longint offset;
-    a      = longint'(addr);
-    offset = block_offset(a);
+    longint bytes;
+    bit     slot_burst;
+    bit     header_beat;
+    bit     header_burst;
+    a            = longint'(addr);
+    offset       = block_offset(a);
+    bytes        = 32 * (longint'(len) + 1);
+    slot_burst   = len == 8'd7 && offset >= HEADER_BYTES && offset % SLOT_BYTES == 0 &&
+                   (offset - HEADER_BYTES) / SLOT_BYTES < SLOTS;
+    header_beat  = len == 8'd0 && offset % 32 == 0 && offset / 32 < HEADER_BEATS;
+    header_burst = len == 8'd7 && offset == 0;
     if (size != 3'd5 || burst != 2'b01)
       fail($sformatf("%s size %0d burst %0d", channel, size, burst));
-    if (len != 8'd0 && len != 8'd7)
-      fail($sformatf("%s length %0d", channel, len));
-    if (a < evt_base || a >= evt_base + longint'(BLOCKS) * 16384)
+    if (a < evt_base || a >= evt_base + longint'(BLOCKS) * BLOCK_BYTES)
       fail($sformatf("%s address %h outside the block area", channel, addr));
-    if (a[4:0] != 5'd0)
-      fail($sformatf("%s address %h not beat aligned", channel, addr));
-    if (len == 8'd7 && a[7:0] != 8'd0)
-      fail($sformatf("%s burst at %h not 256-byte aligned", channel, addr));
-    if (len == 8'd0 && offset >= 256)
-      fail($sformatf("%s single beat at %h outside the block header", channel, addr));
+    if (a % PAGE_BYTES + bytes > PAGE_BYTES)
+      fail($sformatf("%s burst of %0d beats at %h crosses a 4 KB boundary", channel, len + 1, addr));
+    if (channel == "AW" && !slot_burst && !header_beat)
+      fail($sformatf("AW burst of %0d beats at block offset %0d is neither a segment slot nor a header beat",
+                     len + 1, offset));
+    if (channel == "AR" && !slot_burst && !header_burst)
+      fail($sformatf("AR burst of %0d beats at block offset %0d is neither a segment slot nor the header",
+                     len + 1, offset));
     if (aresetn_high <= 16)
       fail($sformatf("%s issued %0d cycles after m_axi_aresetn rose", channel, aresetn_high));
+  endtask
+
+  // A restored beat is still owed while its packet waits in the bench's
+  // lists or is being sent and has not reached that beat.
+  function automatic bit beat_owed(longint key);
+    int s;
+    int q;
+    int id;
+    int b;
+    s  = int'(key[31:30]);
+    q  = int'(key[29:24]);
+    id = int'(key[23:8]);
+    b  = int'(key[7:0]);
+    if (q >= QUEUES)
+      return 1'b0;
+    if (eg_in[s] && eg_q[s] == q && eg_pkt[s].id == id)
+      return b >= eg_beat[s];
+    for (int i = 0; i < pend[s][q].size(); i++)
+      if (pend[s][q][i].id == id)
+        return b < pend[s][q][i].len;
+    return 1'b0;
+  endfunction
+
+  // The beats of a segment read that its slice keeps are those of the used
+  // cells in the slot's header entry whose packets are still owed. They
+  // must fit the partition's data rows together with the kept beats read
+  // earlier and not yet sent.
+  task automatic restore_space_check(int block, int slot, longint addr);
+    int           s;
+    longint       header_beat;
+    logic [31:0]  entry;
+    bit           entry_known;
+    int           cell_beats [2];
+    longint       key;
+    int           held;
+    logic [255:0] data;
+
+    s           = block_slice.exists(block) ? block_slice[block] : -1;
+    header_beat = (evt_base + BLOCK_BYTES * longint'(block) + 32 * longint'(slot / 8)) >> 5;
+    entry_known = axi_mem.exists(header_beat);
+    entry       = '0;
+    if (entry_known)
+      entry = axi_mem[header_beat][32 * (slot % 8) +: 32];
+    cell_beats[0] = entry_known ? int'(entry[10:9]) + 1 : 4;
+    cell_beats[1] = !entry_known ? 4 : entry[17] ? int'(entry[15:14]) + 1 : 0;
+    if (s < 0) begin
+      fail($sformatf("AR of block %0d slot %0d, which no slice wrote", block, slot));
+      return;
+    end
+
+    for (int k = 0; k < 8; k++) begin
+      if (k % 4 < cell_beats[k / 4] && axi_mem.exists((addr + 32 * longint'(k)) >> 5)) begin
+        data = axi_mem[(addr + 32 * longint'(k)) >> 5];
+        key  = longint'(data[247:216]);
+        if (has_tag(data) && int'(data[247:246]) == s && beat_owed(key))
+          restore_held[key] = 1'b1;
+      end
+    end
+    restore_held_update(s, 1'b0);
+    held = restore_held_count(s);
+    if (held > restore_held_max[s])
+      restore_held_max[s] = held;
+    if (held > RESTORE_ROWS)
+      fail($sformatf("slice %0d has %0d restored beats read and not sent, more than its %0d partition rows",
+                     s, held, RESTORE_ROWS));
+  endtask
+
+  // A segment slot is read only after the block's header, and the header
+  // beat that holds the slot's entry was written after the segment and
+  // answered before the header was read.
+  task automatic header_order_check(int block, int slot);
+    longint slot_key;
+    longint beat_key;
+    slot_key = 64 * longint'(block) + longint'(slot);
+    beat_key = 8 * longint'(block) + longint'(slot / 8);
+    if (!slot_written.exists(slot_key)) begin
+      fail($sformatf("AR of block %0d slot %0d, not written since the block was opened", block, slot));
+      return;
+    end
+    if (!header_read.exists(block) || header_read[block] < slot_written[slot_key])
+      fail($sformatf("AR of block %0d slot %0d before the block's header was read", block, slot));
+    if (!header_written.exists(beat_key) || header_written[beat_key] < slot_written[slot_key])
+      fail($sformatf("block %0d header beat %0d not written after slot %0d", block, slot / 8, slot));
+    if (!header_answered.exists(beat_key) || !header_read.exists(block) ||
+        header_answered[beat_key] >= header_read[block])
+      fail($sformatf("block %0d header read before the write of header beat %0d was answered", block, slot / 8));
   endtask
 
   task automatic axi_step();
     logic [255:0] data;
     longint       addr;
     bit           last;
+    int           block;
+    int           slot;
 
     if (m_axi_aresetn !== 1'b1) begin
       if (core_up_cycles > 8 && (m_axi_awvalid === 1'b1 || m_axi_wvalid === 1'b1 || m_axi_arvalid === 1'b1))
@@ -89,7 +245,9 @@
       w_data.delete();
       w_last.delete();
       b_due.delete();
+      b_burst.delete();
       ar_queue.delete();
+      block_history_clear();
       w_beat       = 0;
       r_beat       = 0;
       aresetn_high = 0;
@@ -118,8 +276,6 @@
     if (m_axi_awvalid === 1'b1 && m_axi_awready === 1'b1) begin
       axi_burst_t b;
       axi_address_check("AW", m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst);
-      if (m_axi_awlen == 8'd7 && block_offset(longint'(m_axi_awaddr)) < 256)
-        fail($sformatf("AW segment burst at %h inside the block header", m_axi_awaddr));
       b.addr = longint'(m_axi_awaddr);
       b.len  = int'(m_axi_awlen);
       b.due  = 0;
@@ -141,13 +297,24 @@
         fail($sformatf("W last %0b on beat %0d of a %0d-beat burst", last, w_beat, aw_queue[0].len + 1));
       if (aw_queue[0].len == 7 && block_offset(addr) >= 256) begin
         if (w_beat == 0) begin
-          int block;
-          int slot;
-          block = int'((aw_queue[0].addr - evt_base) / 16384);
-          slot  = int'((block_offset(aw_queue[0].addr) - 256) / 256);
+          block = int'((aw_queue[0].addr - evt_base) / BLOCK_BYTES);
+          slot  = int'((block_offset(aw_queue[0].addr) - HEADER_BYTES) / SLOT_BYTES);
           if (slot > max_slot)
             max_slot = slot;
           w_slice = has_tag(data) ? int'(data[247:246]) : -1;
+
+          // slot 0 opens the block, and its history starts again
+          if (slot == 0) begin
+            for (int j = 0; j < 64; j++)
+              slot_written.delete(64 * longint'(block) + longint'(j));
+            for (int h = 0; h < HEADER_BEATS; h++) begin
+              header_written.delete(8 * longint'(block) + longint'(h));
+              header_answered.delete(8 * longint'(block) + longint'(h));
+            end
+            header_read.delete(block);
+          end
+          if (w_slice >= 0)
+            block_slice[block] = w_slice;
           trace($sformatf("S %0d %0d %0d %0d", w_slice, has_tag(data) ? int'(data[245:240]) : -1, block, slot));
           region_writes++;
           if (w_slice >= 0)
@@ -157,18 +324,30 @@
         end
         if (has_tag(data))
           mark_external(int'(data[247:246]), int'(data[245:240]), int'(data[239:224]));
+        if (w_beat == 7)
+          slot_written[64 * ((aw_queue[0].addr - evt_base) / BLOCK_BYTES) +
+                       (block_offset(aw_queue[0].addr) - HEADER_BYTES) / SLOT_BYTES] = cycle;
+      end
+      if (aw_queue[0].len == 0 && block_offset(addr) < HEADER_BYTES) begin
+        header_written[8 * ((addr - evt_base) / BLOCK_BYTES) + block_offset(addr) / 32] = cycle;
+        header_answered.delete(8 * ((addr - evt_base) / BLOCK_BYTES) + block_offset(addr) / 32);
       end
       w_beat++;
       if (w_beat > aw_queue[0].len) begin
         w_beat = 0;
-        void'(aw_queue.pop_front());
+        b_burst.push_back(aw_queue.pop_front());
         b_due.push_back(cycle + longint'(axi_latency));
       end
     end
 
     // write response
-    if (m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1)
+    if (m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1) begin
+      axi_burst_t b;
       void'(b_due.pop_front());
+      b = b_burst.pop_front();
+      if (b.len == 0)
+        header_answered[8 * ((b.addr - evt_base) / BLOCK_BYTES) + block_offset(b.addr) / 32] = cycle;
+    end
 
     // read address and data
     if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1) begin
@@ -177,6 +356,18 @@
       if (m_axi_arlen != 8'd7)
         fail($sformatf("AR length %0d", m_axi_arlen));
       b.addr = longint'(m_axi_araddr);
+      block  = int'((b.addr - evt_base) / BLOCK_BYTES);
+      if (block_offset(b.addr) == 0) begin
+        header_read[block] = cycle;
+        if (block_slice.exists(block))
+          restore_held_update(block_slice[block], 1'b1);
+        else
+          fail($sformatf("AR of the header of block %0d, which holds no segment", block));
+      end else if (block_offset(b.addr) >= HEADER_BYTES) begin
+        slot = int'((block_offset(b.addr) - HEADER_BYTES) / SLOT_BYTES);
+        header_order_check(block, slot);
+        restore_space_check(block, slot, b.addr);
+      end
       b.len  = int'(m_axi_arlen);
       b.due  = cycle + longint'(axi_latency);
       ar_queue.push_back(b);

@@ -617,6 +617,113 @@
       fail($sformatf("slice 0 kept %0d packets, so the ring held no more than 16 on-chip segments", delivered[0]));
     if (max_slot < 8)
       fail($sformatf("no block took more than %0d segments", max_slot + 1));
+    restore_switch(5, 6);
+  endtask
+
+  // ==========================================================================
+  // restore_switch: a full restore partition, then requests for two queues
+  // ==========================================================================
+
+  function automatic bit packet_sent(int s, int q, int id);
+    if (eg_in[s] && eg_q[s] == q && eg_pkt[s].id == id)
+      return 1'b0;
+    for (int i = 0; i < pend[s][q].size(); i++)
+      if (pend[s][q][i].id <= id)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Waits until packet id of queue q has left every slice.
+  task automatic wait_sent(int q, int id [SLICES], int limit, string what);
+    int  waited;
+    bit  done;
+    waited = 0;
+    done   = 1'b0;
+    while (!done && waited < limit) begin
+      tick(1);
+      waited++;
+      done = 1'b1;
+      for (int s = 0; s < SLICES; s++)
+        if (!packet_sent(s, q, id[s]))
+          done = 1'b0;
+    end
+    for (int s = 0; s < SLICES; s++)
+      if (!packet_sent(s, q, id[s]))
+        fail($sformatf("slice %0d queue %0d packet %0d (%0s) not sent within %0d cycles", s, q, id[s], what, limit));
+  endtask
+
+  // Queues a and b of every slice hold their heads in external blocks. The
+  // partition is filled by the prefetch of queue a, and b and then a are
+  // requested. Both must be served, and the memory model checks that no
+  // read outruns the partition.
+  task automatic restore_switch(int a, int b);
+    int first_a   [SLICES];
+    int first_b   [SLICES];
+    int ids       [SLICES];
+    int dropped_at[SLICES];
+    int held;
+
+    // a and b fill while paused
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mode[s] = DEQ_DIRECTED;
+      deq_list[s].delete();
+      dropped_at[s] = dropped[s];
+      first_a[s]    = next_id[s][a];
+      first_b[s]    = next_id[s][b];
+      for (int k = 0; k < 5; k++) begin
+        send(s, a, 0, 64, 400);
+        if (k < 4)
+          send(s, b, 0, 64, 400);
+      end
+    end
+    wait_enqueue_idle(8000);
+    tick(1500);
+
+    // The first packets start on chip and continue in a block, so the heads
+    // behind them are external.
+    for (int s = 0; s < SLICES; s++) begin
+      deq_list[s].push_back(b);
+      ids[s] = first_b[s];
+    end
+    wait_sent(b, ids, 2000, "first of b");
+    for (int s = 0; s < SLICES; s++) begin
+      deq_list[s].push_back(a);
+      ids[s] = first_a[s];
+    end
+    wait_sent(a, ids, 2000, "first of a");
+    for (int s = 0; s < SLICES; s++)
+      if (pend[s][a].size() < 3 || !pend[s][a][2].external || pend[s][b].size() < 2 || !pend[s][b][1].external)
+        fail($sformatf("slice %0d: the heads of queues %0d and %0d are not external", s, a, b));
+
+    // a's next packet is restored, and its prefetch fills the partition
+    for (int s = 0; s < SLICES; s++) begin
+      deq_list[s].push_back(a);
+      ids[s] = first_a[s] + 1;
+    end
+    wait_sent(a, ids, 2000, "second of a");
+    tick(400);
+    for (int s = 0; s < SLICES; s++) begin
+      held = restore_held_count(s);
+      $display("INFO slice %0d holds %0d prefetched beats of queue %0d", s, held, a);
+      if (held < RESTORE_ROWS)
+        fail($sformatf("slice %0d holds %0d prefetched beats, so its partition was not filled", s, held));
+    end
+
+    // b, then a in the next cycle
+    for (int s = 0; s < SLICES; s++) begin
+      deq_list[s].push_back(b);
+      deq_list[s].push_back(a);
+    end
+    for (int s = 0; s < SLICES; s++)
+      ids[s] = first_b[s] + 1;
+    wait_sent(b, ids, 3000, "b after the full partition");
+    for (int s = 0; s < SLICES; s++)
+      ids[s] = first_a[s] + 2;
+    wait_sent(a, ids, 3000, "a after b");
+    drain(8000);
+    for (int s = 0; s < SLICES; s++)
+      if (dropped[s] != dropped_at[s] || pend[s][a].size() != 0 || pend[s][b].size() != 0)
+        fail($sformatf("slice %0d dropped packets of queues %0d and %0d", s, a, b));
   endtask
 
   // ==========================================================================
