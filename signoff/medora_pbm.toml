@@ -45,3 +45,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# the hardened slice; its views are written by the slice's flow
+[[macro]]
+name = "pbm_slice"
+lef  = "build/flow/pbm_slice/views/pbm_slice.lef"
+gds  = "build/flow/pbm_slice/results/6_final.gds"
+lib  = { slow = "build/flow/pbm_slice/views/pbm_slice_slow.lib", fast = "build/flow/pbm_slice/views/pbm_slice_fast.lib", typical = "build/flow/pbm_slice/views/pbm_slice_typical.lib" }

@@ -44,6 +44,16 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
 
+# A hardened block kept as a black box carries its RTL parameters onto an
+# instance whose views have none, which netlist readers refuse.
+if {[info exists ::env(SYNTH_BLACKBOXES)] && [info exists ::env(SYNTH_BLACKBOX_PARAMS)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    foreach parameter $::env(SYNTH_BLACKBOX_PARAMS) {
+      setparam -unset $parameter t:$module
+    }
+  }
+}
+
 # Reports and netlist
 tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args

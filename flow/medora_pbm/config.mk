@@ -31,6 +31,7 @@ export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef
 ifeq ($(wildcard $(SLICE_SLOW)),)
 export VERILOG_FILES   += $(sort $(wildcard rtl/slice/*.sv))
 export SYNTH_BLACKBOXES = pbm_slice
+export SYNTH_BLACKBOX_PARAMS = QUEUES QW HOLD_SLOTS HOLD_WIDTH
 export ADDITIONAL_LIBS  = $(MACRO_LIBS) $(foreach m,fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 else
 export ADDITIONAL_LIBS  = $(MACRO_LIBS) $(SLICE_SLOW)
