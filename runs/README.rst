@@ -42,6 +42,33 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - slice_placement (32 queues)
+     - detailed placement
+     - pbm_slice
+     - -0.839
+     - -3,697
+     - \-
+     - 17.6% of tiles
+     - \-
+     - 27,237 incl. macros
+   * - slice_placement (24 queues, CI 1ed6162)
+     - global placement
+     - pbm_slice
+     - -0.609
+     - \-
+     - \-
+     - 12.15% of tiles
+     - \-
+     - 26,005 incl. macros
+   * - top_placement (stand-in slices)
+     - detailed placement
+     - medora_pbm
+     - -0.168
+     - -21.2
+     - +0.0004 (FF, ideal)
+     - \-
+     - \-
+     - 148,612
 
 2. Records
 ==========
@@ -50,3 +77,10 @@ The records below give cause, fix and figures for each run.
 
 - `trial_synthesis.rst`: cell counts at 32 and 24 queues, and the queue count chosen.
 - `holding_buffer.rst`: the start-bank rule and the holding-buffer size.
+- `slice_placement.rst`: the slice's first placements, its critical path and crowding.
+- `top_placement.rst`: the top's L floorplan, placement and the floorplan-stage IR runs.
+- `mutants_first.rst`: the first mutant run and what its survivors showed.
+
+The pictures ``slice_placed.png`` (CI run of 1ed6162, global placement) and
+``top_placed.png`` (top placement with stand-in slices) are drawn by
+``scripts/layout_png.py``.

@@ -1,0 +1,17 @@
+================
+First Mutant Run
+================
+
+The first mutant run of the top-level testbench (CI, commit 1ed6162) caught
+22 of 30 mutants drawn over all modules (73%, 85% required) and 15 of 20 in
+control logic (75%, 70% required). It took 1,361 s on six cores.
+
+The survivors show where the bench is blind:
+
+- A stuck data bit in a held beat is corrected by SEC-DED, and the bench
+  checked the correction counter only as a lower bound.
+- Register read-back of EVT_BASE and of written data bit 7 was not checked.
+- The victim's class and the fullest-queue choice were not checked, only that
+  drops were allowed.
+- A map word bit of a descriptor with a high segment index.
+- The isolation handshake (STATUS isolated only after idle).
