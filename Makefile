@@ -9,13 +9,16 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 JOBS         ?= 8
 
-.PHONY: help ci lock sim signoff-fast signoff signoff-slice signoff-top model clean
+.PHONY: help ci lock sim clean
 
 help:
 	@echo "ci             checks run on every landing (lock, design, bench, mutants, slice placement, early sign-off)"
 	@echo "sim            testbench runs on the RTL through signoff"
+	@echo "bench          testbench runs built directly with Verilator"
 	@echo "model          Murphi models of the queue protocol (needs rumur)"
-	@echo "signoff        every level rebuilt to GDS and signed off"
+	@echo "slice-place    slice synthesis through placement"
+	@echo "top-place      top synthesis through placement (needs the slice's views)"
+	@echo "ir-floorplan   floorplan-stage IR runs of both levels"
 
 include $(sort $(wildcard mk/*.mk))
 

@@ -34,14 +34,15 @@ slice-step-%:
 	$(SLICE_FLOW) $*
 
 # ----------------------------------------------------------------------------
-# CI: the slice through global placement
+# CI: the slice through placement; the constraint checks read the globally
+# placed database, the floorplan check the legalized one
 # ----------------------------------------------------------------------------
 
 SLICE_CI_CHECKS = ci_floorplan ci_pbm_slice_func ci_pbm_slice_shift
 
 .PHONY: ci-flow
 ci-flow:
-	$(SLICE_FLOW) 3_3_place_gp
+	$(SLICE_FLOW) place
 	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/ci_floorplan.tcl RUN_LOG_NAME_STEM=ci_floorplan
 	CI_SDC=constraints/pbm_slice_func.sdc CI_CHECK_SETUP=1 $(SLICE_FLOW) run \
 	  RUN_SCRIPT=flow/common/ci_constraints.tcl RUN_LOG_NAME_STEM=ci_pbm_slice_func

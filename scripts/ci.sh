@@ -30,14 +30,14 @@ function_lane() {
   step slice_function signoff run signoff/pbm_slice.toml --only lock,design,bench -j 6 --out build/ci/so_slice_function
 }
 
-# Flow lane: the slice through global placement with its checks, then the
+# Flow lane: the slice through placement with its checks, then the
 # top's synthesis, and early sign-off of both levels.
 flow_lane() {
   step slice_flow        make ci-flow
   step slice_flow_bad    make ci-flow-fails
-  step slice_floorplan   make check-floorplan CHECK_FLOORPLAN_PLACED=build/flow/pbm_slice/results/3_3_place_gp.odb
-  step slice_floorplan_bad make check-floorplan-fails CHECK_FLOORPLAN_PLACED=build/flow/pbm_slice/results/3_3_place_gp.odb
-  step slice_early       signoff run signoff/pbm_slice.toml --early build/flow/pbm_slice/results/3_3_place_gp.odb -j 4 --out build/ci/so_slice_early
+  step slice_floorplan   make check-floorplan
+  step slice_floorplan_bad make check-floorplan-fails
+  step slice_early       signoff run signoff/pbm_slice.toml --early build/flow/pbm_slice/results/3_place.odb -j 4 --out build/ci/so_slice_early
   step top_synth         make top-netlist
   step top_early         signoff run signoff/medora_pbm.toml --early build/flow/medora_pbm/results/1_2_yosys.v -j 4 --out build/ci/so_top_early
 }

@@ -808,6 +808,7 @@ module medora_pbm_tb;
   int          cfg_low_edges;
   bit          axil_aw_done;
   bit          axil_w_done;
+  bit          axil_w_first;
 
   task automatic axil_step();
     // The slave samples on cfg_clk edges. s_axil_phase toggles on each, so a
@@ -829,14 +830,14 @@ module medora_pbm_tb;
       0: begin
         if (axil_req && !axil_done) begin
           if (axil_write) begin
-            s_axil_awvalid <= 1'b1;
+            s_axil_awvalid <= !axil_w_first;
             s_axil_awaddr  <= axil_addr;
             s_axil_wvalid  <= 1'b1;
             s_axil_wdata   <= axil_wdata;
             s_axil_wstrb   <= axil_strb;
             axil_aw_done   = 1'b0;
             axil_w_done    = 1'b0;
-            axil_state     = 1;
+            axil_state     = axil_w_first ? 5 : 1;
           end else begin
             s_axil_arvalid <= 1'b1;
             s_axil_araddr  <= axil_addr;
@@ -877,6 +878,15 @@ module medora_pbm_tb;
           axil_done  = 1'b1;
           axil_state = 0;
         end
+      end
+      // address one cfg_clk cycle after the data
+      5: begin
+        if (s_axil_wvalid && s_axil_wready === 1'b1) begin
+          axil_w_done = 1'b1;
+          s_axil_wvalid <= 1'b0;
+        end
+        s_axil_awvalid <= 1'b1;
+        axil_state = 1;
       end
       default: axil_state = 0;
     endcase
@@ -1379,6 +1389,7 @@ module medora_pbm_tb;
     axil_resp      = '0;
     axil_aw_done   = 1'b0;
     axil_w_done    = 1'b0;
+    axil_w_first   = 1'b0;
     s_axil_awvalid = 1'b0;
     s_axil_awaddr  = '0;
     s_axil_wvalid  = 1'b0;

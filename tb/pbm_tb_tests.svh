@@ -150,6 +150,62 @@
   // latency: request to first beat for idle on-chip heads, and registers
   // ==========================================================================
 
+  // Walking ones and zeros, then byte writes that must keep the other bytes.
+  task automatic register_patterns();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [31:0] pattern;
+    for (int index = 14; index < 32; index++) begin
+      pattern = 32'h1 << index;
+      reg_write(REG_EVT_BASE_LO, pattern);
+      expect_reg(REG_EVT_BASE_LO, pattern, "EVT_BASE_LO walking one");
+      reg_write(REG_EVT_BASE_LO, ~pattern);
+      expect_reg(REG_EVT_BASE_LO, ~pattern & 32'hFFFF_C000, "EVT_BASE_LO walking zero");
+    end
+    for (int index = 0; index < 8; index++) begin
+      pattern = 32'h1 << index;
+      reg_write(REG_EVT_BASE_HI, pattern);
+      expect_reg(REG_EVT_BASE_HI, pattern, "EVT_BASE_HI walking one");
+      reg_write(REG_EVT_BASE_HI, ~pattern);
+      expect_reg(REG_EVT_BASE_HI, ~pattern & 32'h0000_00FF, "EVT_BASE_HI walking zero");
+    end
+
+    // byte strobes
+    reg_write(REG_EVT_BASE_LO, 32'hFFFF_FFFF);
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_access(1'b1, REG_EVT_BASE_LO, 32'h0, 4'(1 << lane), data, resp);
+      pattern = 32'hFFFF_C000 & ~(32'hFF << (8 * lane));
+      expect_reg(REG_EVT_BASE_LO, pattern, $sformatf("EVT_BASE_LO after clearing byte %0d", lane));
+      reg_write(REG_EVT_BASE_LO, 32'hFFFF_FFFF);
+    end
+    reg_write(REG_EVT_BASE_HI, 32'h0000_00FF);
+    reg_access(1'b1, REG_EVT_BASE_HI, 32'h0000_00A5, 4'b1110, data, resp);
+    expect_reg(REG_EVT_BASE_HI, 32'h0000_00FF, "EVT_BASE_HI after a write without byte 0");
+    reg_access(1'b1, REG_EVT_BASE_HI, 32'h0000_00A5, 4'b0001, data, resp);
+    expect_reg(REG_EVT_BASE_HI, 32'h0000_00A5, "EVT_BASE_HI after a byte 0 write");
+
+    // data ahead of the address
+    axil_w_first = 1'b1;
+    reg_write(REG_EVT_BASE_HI, 32'h0000_0080);
+    expect_reg(REG_EVT_BASE_HI, 32'h0000_0080, "EVT_BASE_HI after a write with W first");
+    reg_write(REG_EVT_BASE_HI, 32'h0000_007F);
+    expect_reg(REG_EVT_BASE_HI, 32'h0000_007F, "EVT_BASE_HI after a write with W first");
+    reg_write(slice_reg(2, SREG_LOW_WATER), 32'h0000_0085);
+    expect_reg(slice_reg(2, SREG_LOW_WATER), 32'h0000_0085, "LOW_WATER after a write with W first");
+    axil_w_first = 1'b0;
+    reg_write(slice_reg(2, SREG_LOW_WATER), 32'd16);
+    reg_write(REG_EVT_BASE_LO, 32'h0);
+    reg_write(REG_EVT_BASE_HI, 32'h0);
+
+    // Slice words are merged at the top. The mark goes back to 16 at once,
+    // because a mark above 128 makes the slice low.
+    reg_write(slice_reg(1, SREG_LOW_WATER), 32'h0000_0080);
+    expect_reg(slice_reg(1, SREG_LOW_WATER), 32'h0000_0080, "LOW_WATER after writing 0x80");
+    reg_access(1'b1, slice_reg(1, SREG_LOW_WATER), 32'h0000_5A3C, 4'b0010, data, resp);
+    expect_reg(slice_reg(1, SREG_LOW_WATER), 32'h0000_0080, "LOW_WATER after a byte 1 write");
+    reg_write(slice_reg(1, SREG_LOW_WATER), 32'd16);
+  endtask
+
   task automatic test_latency();
     logic [31:0] data;
     logic [1:0]  resp;
@@ -177,6 +233,7 @@
     if (resp != 2'b10)
       fail($sformatf("write of unmapped 0x0F0 answered %0d", resp));
     reg_write(slice_reg(3, SREG_LOW_WATER), 32'd16);
+    register_patterns();
 
     // one request at a time into an idle slice
     latency_on = 1'b1;
@@ -512,6 +569,35 @@
   // banks: round-robin one-beat reads against writes on the same bank
   // ==========================================================================
 
+  // Every queue's rotation starts at one bank. The head of each queue lies
+  // there, and queues 12 to 23 take two more one-beat packets, so their next
+  // packet starts one bank before it. Two-beat packets on those queues while
+  // the heads are read round robin hold every second arriving beat, which is
+  // the worst case of the holding buffer.
+  task automatic held_beats_round();
+    for (int q = 0; q < QUEUES; q++)
+      for (int s = 0; s < SLICES; s++)
+        send(s, q, q % 4, 1);
+    for (int k = 0; k < 2; k++)
+      for (int q = QUEUES / 2; q < QUEUES; q++)
+        for (int s = 0; s < SLICES; s++)
+          send(s, q, q % 4, 1);
+    wait_enqueue_idle(1000);
+    tick(20);
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mode[s] = DEQ_DIRECTED;
+      for (int q = 0; q < QUEUES; q++)
+        deq_list[s].push_back(q);
+    end
+    tick(4);
+    for (int q = QUEUES / 2; q < QUEUES; q++)
+      for (int s = 0; s < SLICES; s++)
+        send(s, q, q % 4, 2);
+    wait_enqueue_idle(1000);
+    tick(100);
+    drain(3000);
+  endtask
+
   task automatic test_banks();
     watchdog_cycles = 30000;
     start_up(1'b1);
@@ -519,6 +605,11 @@
     // A 64-beat packet fills a ring to its mark, so eviction is switched off
     // to keep every read on chip.
     reg_write(REG_CTRL, 32'h0);
+
+    // Each round moves every queue's rotation on by one bank, so four leave
+    // it where it started.
+    for (int round = 0; round < 4; round++)
+      held_beats_round();
 
     // four one-beat packets per queue leave every queue's next write on bank 0
     for (int round = 0; round < 4; round++)
@@ -550,8 +641,9 @@
       for (int round = 0; round < 4; round++)
         for (int q = 0; q < QUEUES; q++)
           deq_list[s].push_back(q);
+      // eight distinct queues, so no ring takes two 64-beat packets
       for (int k = 0; k < 8; k++)
-        send(s, rnd(QUEUES), 3, 64);
+        send(s, 3 * k + rnd(3), 3, 64);
     end
     wait_enqueue_idle(3000);
     tick(300);
@@ -861,6 +953,49 @@
           kept = 1'b0;
       if (kept)
         fail($sformatf("slice %0d kept the unrequested class 0 packet while running low", s));
+    end
+    victim_order();
+  endtask
+
+  // Class 1 queues 4 and 5 hold one and two 64-beat packets, class 2 queue 2
+  // holds two. A mark one above the free count makes the slice low, and one
+  // drop of 8 segments ends it, so the fullest class 1 queue loses its last
+  // packet and class 2 keeps both. A dropped packet is never requested, so
+  // it is still booked after the drain.
+  task automatic victim_order();
+    logic [31:0] free_segs;
+    int          last_id [SLICES];
+    bit          found;
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mode[s] = DEQ_OFF;
+      last_id[s]  = next_id[s][5] + 1;
+      send(s, 5, 1, 64);
+      send(s, 4, 1, 64);
+      send(s, 2, 2, 64);
+      send(s, 5, 1, 64);
+      send(s, 2, 2, 64);
+    end
+    wait_enqueue_idle(1500);
+    tick(50);
+    for (int s = 0; s < SLICES; s++) begin
+      reg_read(slice_reg(s, SREG_FREE_SEGS), free_segs);
+      if (free_segs != 32'(SEGMENTS - 40))
+        fail($sformatf("slice %0d FREE_SEGS %0d with five 64-beat packets", s, free_segs));
+      set_low_water(s, int'(free_segs) + 1);
+    end
+    tick(200);
+    for (int s = 0; s < SLICES; s++)
+      set_low_water(s, 16);
+    drain(4000);
+    for (int s = 0; s < SLICES; s++) begin
+      found = 1'b0;
+      for (int i = 0; i < pend[s][5].size(); i++)
+        if (pend[s][5][i].id == last_id[s])
+          found = 1'b1;
+      if (!found)
+        fail($sformatf("slice %0d kept the last packet of queue 5, the fullest of class 1", s));
+      if (pend[s][2].size() != 0)
+        fail($sformatf("slice %0d dropped from class 2 queue 2 while class 1 had victims", s));
     end
   endtask
 

@@ -27,11 +27,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core of 54% utilization from the first synthesis. The 2.16 um ring puts the
-# core corner on both the row grid and the M4 track grid, so macros placed
-# flush with the core have their pins on track.
-export DIE_AREA            = 0 0 274.32 203.04
-export CORE_AREA           = 2.16 2.16 272.16 200.88
+# Core of 54% utilization (cells, taps and macros) for the 24-queue netlist:
+# the 274.32 x 203.04 um die of the 32-queue netlist held it at 45.2%. Both
+# sides are multiples of 1.08 um, and the 2.16 um ring puts the core corner
+# on the row grid and the M4 track grid, so macros placed flush with the core
+# have their pins on track.
+export DIE_AREA            = 0 0 250.56 186.84
+export CORE_AREA           = 2.16 2.16 248.40 184.68
 export MACRO_PLACEMENT_TCL = flow/pbm_slice/floorplan.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 1
