@@ -267,13 +267,13 @@ in the specification, section 4.8.
 |     | buffer's header rows reach the  |          | change before it is raised.         |                         |
 |     | open-block entries at row 128.  |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
-| W1  | Rule M1 is carried only in      | serious  | None yet. The slice needs an exit   | none                    |
-|     | part. An unannounced rail drop  |          | to abandon on the rise of           |                         |
-|     | during an eviction copy or      |          | ``evt_off``.                        |                         |
-|     | before its write response       |          |                                     |                         |
-|     | leaves the slice waiting for a  |          |                                     |                         |
+| W1  | Rule M1 was carried only in     | serious  | Fixed. The slice abandons its       | ``+test=resets`` drops  |
+|     | part. An unannounced rail drop  |          | eviction when ``evt_off`` rises,    | the rail inside a W     |
+|     | during an eviction copy or      |          | and the mux hands the region a beat | burst and checks that   |
+|     | before its write response       |          | only when the clamped ready takes   | every slice evicts      |
+|     | left the slice waiting for a    |          | it.                                 | again afterwards        |
 |     | response that never comes, and  |          |                                     |                         |
-|     | it takes no further eviction or |          |                                     |                         |
+|     | it took no further eviction or  |          |                                     |                         |
 |     | tail-drop order.                |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 | W2  | Rule M4 is not carried. No mark | moderate | Safe while tail drop and eviction   | ``+test=evict_race``    |

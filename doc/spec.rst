@@ -490,12 +490,11 @@ carry are open weaknesses.
 ====  =====================================  ==================================================
 Rule  Subject                                In the RTL
 ====  =====================================  ==================================================
-M1    order only while the region is on,     Partly. The slice decides an eviction only in a
-      abandon when isolation rises           cycle with ``evt_off`` low, and refuses a commit
-                                             while it is high. It has no exit from the copy or
-                                             from the wait for the write response, so an
-                                             eviction cut by an unannounced drop is not
-                                             abandoned and the slice takes no further order.
+M1    order only while the region is on,     Yes. The slice decides an eviction only in a
+      abandon when isolation rises           cycle with ``evt_off`` low. When ``evt_off`` rises
+                                             during the copy or the wait for the write
+                                             response, it abandons the eviction at once and
+                                             sends no commit answer to the reset region.
 M2    commit answer taken before the next    Yes. One order at a time per slice, and no new
       eviction data and restore              block context for a slice before its commit
                                              answer is taken.
@@ -581,11 +580,12 @@ data. The egress stage ends a restored packet cut by the rail in the same
 way, after any beats of the slice's own still in flight for that packet.
 While the region is off, victims are tail-dropped.
 
-The slice does not abandon an eviction in flight when ``evt_off`` rises
-(section 4.8, rule M1). An unannounced drop during the copy or before the
-write response leaves the slice waiting for a response that the reset region
-never sends, so that slice takes no further eviction or tail-drop order. The
-outcome after the region returns has not been simulated.
+When ``evt_off`` rises, a slice abandons its eviction in flight at once
+(section 4.8, rule M1): its bank reads and four-beat window are emptied, the
+segment stays on chip and ABANDONED counts it. The eviction mux hands the
+region a beat only in the cycle that the clamped ready takes it, so a region
+that is still running in the cycles before its reset cannot take one beat
+twice.
 
 No always-on net or clock branch passes through a buffer inside the region,
 always-on cells are kept out of it and region cells kept inside it. Scan
