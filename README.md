@@ -34,7 +34,7 @@ No level is signed off: `signoff run` has not yet been run in full on either lev
 | Slice size | 48,000 cells (planned 24,000) | 80,303 at synthesis, 24 queues | runs/trial_synthesis.rst | open |
 | Top size | 32,000 cells (planned 16,000) | 31,156 at synthesis, slices as black boxes | CI `top_synth` | met |
 | SRAM macros | 97 | 97 in the RTL (22 per slice, 9 in the region) | RTL | met |
-| Testbench mutants | 85% of 30, 70% of 20 in control | 73% (22 of 30), 75% (15 of 20) | runs/mutants_first.rst | open |
+| Testbench mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 75% (15 of 20) | CI run of 71dc4c2, runs/mutants_first.rst | met |
 
 ## What is closed and what is open
 
@@ -42,7 +42,7 @@ Closed: the specification and interface documents, the review table with its fou
 cases, the Murphi models (`make model`), the full RTL of both levels with all 97 macros, the testbench (eleven runs,
 all passing) with its Python reference model, the constraints of every mode, the slice flow through placement with
 scan and the CI checks, the top's L floorplan with the fenced region, bumps and M8/M9 meshes, and early sign-off of the
-slice's placed database and the top's synthesized netlist.
+slice's placed database and the top's synthesized netlist, and the mutant bars (26 of 30 and 15 of 20 caught).
 
 Open, each also listed in `signoff/pending`:
 
@@ -58,7 +58,6 @@ Open, each also listed in `signoff/pending`:
   region's rails, and the slice's drop (2.97%) is far over its 0.4% share on the stock M5/M6 grid.
 - Nothing is routed, so no GDS, LEF, Liberty or SPEF exists yet, and the four-state clamp simulation, the scan flush
   and flat timing have not been run.
-- Mutants: 73% caught over all modules against 85%.
 
 ## Building and testing
 
