@@ -43,11 +43,10 @@ export SCAN_EXCLUDE                  = (^|[.])meta[$$]
 # Placement
 # ----------------------------------------------------------------------------
 
-# Repair after global placement works on the worst endpoints only. With
-# thousands of failing endpoints a full TNS repair spends its time on paths
-# that the same cones fix anyway.
+# Setup repair after global placement (flow/common/place_repair.tcl) is not
+# run: on the present RTL it gains about 1 ps an iteration from -0.81 ns, so
+# the fix lies in the RTL. Set POST_RESIZE_TCL to that script to run it.
 export TNS_END_PERCENT      = 5
-export POST_RESIZE_TCL      = flow/common/place_repair.tcl
 export PLACE_REPAIR_PASSES  = 10
 
 export POST_DETAIL_PLACE_TCL = flow/common/vt_share.tcl
