@@ -60,6 +60,15 @@ A dash means the stage did not produce the figure.
      - 12.15% of tiles
      - \-
      - 26,005 incl. macros
+   * - slice_placement (24 queues, 54%, CI 71dc4c2)
+     - global placement
+     - pbm_slice
+     - -0.837
+     - \-
+     - \-
+     - 21.82% of tiles
+     - \-
+     - 26,148 incl. macros
    * - top_placement (stand-in slices)
      - detailed placement
      - medora_pbm

@@ -26,7 +26,7 @@ No level is signed off: `signoff run` has not yet been run in full on either lev
 | Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 45.2% (lowest of eight) | bench `+test=workload` | open |
 | Eviction rate on AXI4 W | 100% (218 Gb/s) | 46.2% | bench `+test=workload` | open |
 | Restore rate | one beat per cycle (plan) | 37.8% | bench `+test=workload` | open |
-| Setup, SS 0.63 V 100 C with OCV, all modes | slack at least 0 | slice -0.609 ns at global placement (24 queues; -0.839 ns at detailed placement of the 32-queue RTL); top -0.168 ns at placement with stand-in slices | runs/slice_placement.rst, runs/top_placement.rst | open |
+| Setup, SS 0.63 V 100 C with OCV, all modes | slack at least 0 | slice -0.837 ns at global placement at 54% (24 queues, CI run of 71dc4c2; -0.839 ns at detailed placement of the 32-queue RTL); top -0.168 ns at placement with stand-in slices | runs/slice_placement.rst, runs/top_placement.rst | open |
 | Hold, SS and FF | slack at least 0 | top +0.4 ps with ideal clocks; slice not measured | runs/top_placement.rst | open |
 | SLVT share | at most 25% of cells | slice 6.5% placed, 32-queue RTL (13.3% at synthesis); top not measured | runs/slice_placement.rst | met on the slice |
 | Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice 2.97% on VDD at the floorplan, stand-in logic; top: no figure | runs/top_placement.rst | open |
@@ -51,8 +51,8 @@ Open, each also listed in `signoff/pending`:
   dequeue rate is 45.2%. Prefetch ahead of the head is not built. Eviction allows one segment in flight per slice, which
   keeps W busy only 46.2% of the time.
 - Size and timing. The slice synthesizes to 80,303 cells, far over its ceiling, mostly flip-flops of the per-queue
-  state, the holding buffer and the 256-bit pipelines. At global placement it misses setup by 0.609 ns on the dequeue
-  issue to queue-state path (about 50 gate levels), and 12% of tiles overflow. The RTL needs
+  state, the holding buffer and the 256-bit pipelines. At global placement at 54% it misses setup by 0.837 ns on the
+  dequeue issue to queue-state path (about 50 gate levels), and 21.8% of tiles overflow. The RTL needs
   pipelining and a smaller per-queue state before routing is worth starting.
 - The top has been placed only with stand-in slice views, its IR run fails the solver's connectivity check on the
   region's rails, and the slice's drop (2.97%) is far over its 0.4% share on the stock M5/M6 grid.
