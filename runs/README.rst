@@ -60,11 +60,11 @@ A dash means the stage did not produce the figure.
      - 12.15% of tiles
      - \-
      - 26,005 incl. macros
-   * - slice_placement (24 queues, 54%, CI 71dc4c2)
-     - global placement
+   * - slice_placement (24 queues, 54%, 71dc4c2 and 9f1cf70)
+     - detailed placement
      - pbm_slice
-     - -0.837
-     - \-
+     - -1.025
+     - -3,681
      - \-
      - 21.82% of tiles
      - \-
@@ -90,6 +90,6 @@ The records below give cause, fix and figures for each run.
 - `top_placement.rst`: the top's L floorplan, placement and the floorplan-stage IR runs.
 - `mutants_first.rst`: the first mutant run and what its survivors showed.
 
-The pictures ``slice_placed.png`` (CI run of 1ed6162, global placement) and
+The pictures ``slice_placed.png`` (24 queues at 54%, detailed placement) and
 ``top_placed.png`` (top placement with stand-in slices) are drawn by
 ``scripts/layout_png.py``.

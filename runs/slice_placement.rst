@@ -12,8 +12,10 @@ it stood before the queue count was set to 24 and the holding buffer was cut
 (32 queues, 34 holding entries). The CI run of commit 1ed6162 took the
 24-queue RTL through global placement on the same die, and the CI run of
 commit 71dc4c2 took it through global placement on the die resized for 54%
-(250.56 x 186.84 um). Their figures come from global placement only (the
-worst slack is the timing-driven placer's estimate).
+(250.56 x 186.84 um), and a run of commit 9f1cf70 (setup repair left out)
+continued that database through detailed placement. The 1ed6162 figures come
+from global placement only (the worst slack is the timing-driven placer's
+estimate).
 
 2. Results
 ==========
@@ -29,8 +31,8 @@ Cells at synthesis              104,126             80,303              80,303
 Flip-flops                      20,834              13,546              13,546
 Die (um)                        274.32 x 203.04     274.32 x 203.04     250.56 x 186.84
 Utilization, floorplan/placed   53.1% / 57.5%       45.2% / 48%         53% / 58%
-SLVT share, synthesis/placed    13.3% / 6.5%        not measured        not measured
-WNS / TNS at placement          -0.839 / -3,697 ns  -0.609 ns (global)  -0.837 ns (global)
+SLVT share, synthesis/placed    13.3% / 6.5%        not measured        placed 7.0%
+WNS / TNS at placement          -0.839 / -3,697 ns  -0.609 ns (global)  -1.025 / -3,681 ns
 Overflowed tiles at placement   17.6%               12.15%              21.82%
 ==============================  ==================  ==================  ==================
 

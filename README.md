@@ -10,6 +10,8 @@ them for dequeue. The design holds 97 SRAM macros: 22 in each slice and 9 in the
 
 ![Top level after placement, with stand-in slice views (runs/top_placement.rst)](runs/top_placed.png)
 
+![Slice after detailed placement at 54% (runs/slice_placement.rst)](runs/slice_placed.png)
+
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
 are in `doc/integration.rst`. The review table is `doc/design_review.rst`, and the protocol models are described in
 `doc/model_check.rst`.
@@ -26,9 +28,9 @@ No level is signed off: `signoff run` has not yet been run in full on either lev
 | Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 45.2% (lowest of eight) | bench `+test=workload` | open |
 | Eviction rate on AXI4 W | 100% (218 Gb/s) | 46.2% | bench `+test=workload` | open |
 | Restore rate | one beat per cycle (plan) | 37.8% | bench `+test=workload` | open |
-| Setup, SS 0.63 V 100 C with OCV, all modes | slack at least 0 | slice -0.837 ns at global placement at 54% (24 queues, CI run of 71dc4c2; -0.839 ns at detailed placement of the 32-queue RTL); top -0.168 ns at placement with stand-in slices | runs/slice_placement.rst, runs/top_placement.rst | open |
+| Setup, SS 0.63 V 100 C with OCV, all modes | slack at least 0 | slice -1.025 ns at detailed placement at 54% (24 queues, commit 9f1cf70); top -0.168 ns at placement with stand-in slices | runs/slice_placement.rst, runs/top_placement.rst | open |
 | Hold, SS and FF | slack at least 0 | top +0.4 ps with ideal clocks; slice not measured | runs/top_placement.rst | open |
-| SLVT share | at most 25% of cells | slice 6.5% placed, 32-queue RTL (13.3% at synthesis); top not measured | runs/slice_placement.rst | met on the slice |
+| SLVT share | at most 25% of cells | slice 7.0% placed (24 queues, commit 9f1cf70); top not measured | runs/slice_placement.rst | met on the slice |
 | Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice 2.97% on VDD at the floorplan, stand-in logic; top: no figure | runs/top_placement.rst | open |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | not run | | open |
 | Slice size | 48,000 cells (planned 24,000) | 80,303 at synthesis, 24 queues | runs/trial_synthesis.rst | open |
@@ -51,8 +53,8 @@ Open, each also listed in `signoff/pending`:
   dequeue rate is 45.2%. Prefetch ahead of the head is not built. Eviction allows one segment in flight per slice, which
   keeps W busy only 46.2% of the time.
 - Size and timing. The slice synthesizes to 80,303 cells, far over its ceiling, mostly flip-flops of the per-queue
-  state, the holding buffer and the 256-bit pipelines. At global placement at 54% it misses setup by 0.837 ns on the
-  dequeue issue to queue-state path (about 50 gate levels), and 21.8% of tiles overflow. The RTL needs
+  state, the holding buffer and the 256-bit pipelines. At detailed placement at 54% it misses setup by 1.025 ns, mostly on
+  the dequeue issue to queue-state path (about 50 gate levels), and 21.8% of tiles overflow at global placement. The RTL needs
   pipelining and a smaller per-queue state before routing is worth starting.
 - The top has been placed only with stand-in slice views, its IR run fails the solver's connectivity check on the
   region's rails, and the slice's drop (2.97%) is far over its 0.4% share on the stock M5/M6 grid.
