@@ -87,8 +87,9 @@ check-floorplan:
 # The bad case raises the top routing layer to M7, which the check must refuse.
 check-floorplan-fails:
 	@mkdir -p build/flow_checks
-	@$(CHECK_FLOORPLAN) --settings tests/cases/check_floorplan_m7.mk > build/flow_checks/check_floorplan_m7.log 2>&1; \
-	status=$$?; cat build/flow_checks/check_floorplan_m7.log; \
+	@status=0; \
+	$(CHECK_FLOORPLAN) --settings tests/cases/check_floorplan_m7.mk > build/flow_checks/check_floorplan_m7.log 2>&1 || status=$$?; \
+	cat build/flow_checks/check_floorplan_m7.log; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL routing layers' build/flow_checks/check_floorplan_m7.log; then \
 	  echo "check-floorplan-fails: the bad case fails as it must"; \
 	else \

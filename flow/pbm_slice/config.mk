@@ -31,9 +31,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 # the 274.32 x 203.04 um die of the 32-queue netlist held it at 45.2%. Both
 # sides are multiples of 1.08 um, and the 2.16 um ring puts the core corner
 # on the row grid and the M4 track grid, so macros placed flush with the core
-# have their pins on track.
-export DIE_AREA            = 0 0 250.56 186.84
-export CORE_AREA           = 2.16 2.16 248.40 184.68
+# have their pins on track. The height is an even multiple of 1.08 um, which
+# brings the map macros on the 2.16 um macro grid within 1 um of the north
+# edge (186.84 um left them 2.04 um short).
+export DIE_AREA            = 0 0 250.56 187.92
+export CORE_AREA           = 2.16 2.16 248.40 185.76
 export MACRO_PLACEMENT_TCL = flow/pbm_slice/floorplan.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 1
