@@ -209,7 +209,34 @@ descriptor copies by the head after the same cycle's advance, and a tail
 drop cannot take a packet requested in that cycle. The two-place test of a
 commit is described in section 4.4.
 
-This loop and the dequeue path set the slice's critical paths.
+The read engine's head events (next cell, end of cell, advance, and the
+restore and drop steps of an external head) are registered, and the queue
+state applies each one in the cycle after its read is issued. The eviction
+source and the occupancy logic see an event in the cycle it is applied. The
+read engine sees the queue whose event is still in the register through that
+event, so the next cell or segment of the queue issues in the following
+cycle and a packet still leaves one beat per cycle. Dequeue latency does not
+change. The issue is held for one cycle in two cases, which are listed below.
+
+* The event ends an external block. The stale count of section 6 is not
+  forwarded.
+* The event advances the head, and an advance of the same queue in the cycle
+  before is still refilling the next descriptor from the map.
+
+The end of cell 0 is resolved when the event is applied, against the tail as
+it then stands, because an enqueue or a tail drop in the cycle between may
+have opened or removed cell 1 of the tail segment. The read engine can be one
+event ahead of the head that a commit is tested against (section 4.4). A
+commit is applied in its own cycle, and the read engine takes the next
+descriptor from the queue state one cycle later, so a committed segment is
+never read from chip.
+
+Each event's effect is computed once, on the queue it addresses, and events
+that meet on one queue are merged by comparing queue numbers. The first and
+second descriptor copies, the descriptor before the tail and the tail are
+stored without their constant bits (bits 31 to 5, and bits 30 to 11 of the
+tail). Each of these registers is clocked through its own clock gate per
+queue, which opens only in a cycle that writes it.
 
 3.5 Location Map and Ring
 -------------------------

@@ -20,6 +20,7 @@ module pbm_deq #(
   input  logic [QUEUES-1:0]    queue_head_cell,
   input  logic [QUEUES*32-1:0] queue_tail,
   input  logic [QUEUES*32-1:0] queue_first,
+  input  logic [QUEUES*32-1:0] queue_second,
   input  logic [QUEUES*12-1:0] queue_packets,
   input  logic [QUEUES*7-1:0]  queue_restore,
   input  logic [QUEUES*7-1:0]  queue_block_packets,
@@ -107,9 +108,18 @@ module pbm_deq #(
     end
   end
 
+  // queues holding a complete packet not yet requested
+  logic [QUEUES-1:0] has_packets;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      has_packets[q] = queue_packets[12*q +: 12] != 12'd0;
+    end
+  end
+
   // A request beyond the eight credits finds the FIFO full and is ignored.
   assign request_ready = fifo_count != 4'd8;
-  assign available     = (32'(request_queue) < QUEUES) && (queue_packets[12*request_queue +: 12] != 12'd0);
+  assign available     = (32'(request_queue) < QUEUES) && has_packets[request_queue];
   assign fifo_push     = request_valid && request_ready && available;
   assign take_valid    = fifo_push;
   assign take_queue    = request_queue;
@@ -139,9 +149,7 @@ module pbm_deq #(
     if (!rst_n) begin
       deq_nonempty <= '0;
     end else begin
-      for (int q = 0; q < QUEUES; q++) begin
-        deq_nonempty[q] <= queue_packets[12*q +: 12] != 12'd0;
-      end
+      deq_nonempty <= has_packets;
     end
   end
 
@@ -168,6 +176,7 @@ module pbm_deq #(
   logic [4:0]    count;
   logic [31:0]   descriptor;
   logic          cell_index;
+  logic          hold;
   logic [4:0]    fields;
   logic          cell_error;
   logic          external;
@@ -181,6 +190,7 @@ module pbm_deq #(
   logic          done_ends;
   logic [6:0]    block_starts;
   logic [6:0]    block_done;
+  logic [6:0]    restore_from;
   logic          stale_now;
   logic          cut_now;
   logic          drop_now;
@@ -189,27 +199,105 @@ module pbm_deq #(
   logic          withdraw_now;
 
   assign queue      = active ? active_queue : fifo_head;
-  assign issue      = (active || (fifo_count != 4'd0)) && (restore_state == RESTORE_IDLE);
-  assign count      = queue_count[5*queue +: 5];
-  assign descriptor = (count == 5'd1) ? queue_tail[32*queue +: 32] : queue_first[32*queue +: 32];
-  assign cell_index = queue_head_cell[queue];
+  assign issue      = (active || (fifo_count != 4'd0)) && (restore_state == RESTORE_IDLE) && !hold;
   assign fields     = cell_index ? descriptor[23:19] : descriptor[18:14];
   assign cell_error = cell_index ? descriptor[12] : descriptor[11];
   assign external   = descriptor[31];
   assign hole       = external && (descriptor[19:14] == 6'd0);
-  assign stale      = queue_stale[queue];
   assign last       = beat == fields[3:2];
   assign beat_eop   = last && fields[4];
   assign onchip_now = issue && !external;
   assign read_now   = onchip_now && !discard;
   assign ask_now    = issue && external && !hole && !stale;
 
+  // ---------------------------------------------------------------------------
+  // Head of the queue in service
+  // ---------------------------------------------------------------------------
+
+  // Head events are registered and reach the queue state one cycle after the
+  // read issue. The queue whose event is still in that register is seen
+  // through the event here, so its next cell or segment issues at once.
+  logic          event_valid;
+  logic [QW-1:0] event_queue;
+  logic          event_next_cell;
+  logic          event_cell_last;
+  logic          event_advance;
+  logic          event_onchip;
+  logic          event_refill;
+  logic [QW-1:0] event_refill_queue;
+  logic [4:0]    state_count;
+  logic [31:0]   state_tail;
+  logic [31:0]   state_first;
+  logic [31:0]   state_second;
+  logic          pending;
+  logic          pending_moves;
+
+  // state of the queue in service, selected through a one-hot decode
+  logic [QUEUES-1:0] selected;
+  logic              state_cell;
+  logic              state_stale;
+  logic [6:0]        state_restore;
+  logic [6:0]        state_block_packets;
+
+  always_comb begin
+    state_count         = '0;
+    state_tail          = '0;
+    state_first         = '0;
+    state_second        = '0;
+    state_cell          = '0;
+    state_stale         = '0;
+    state_restore       = '0;
+    state_block_packets = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      selected[q]          = queue == QW'(q);
+      state_count         |= queue_count[5*q +: 5] & {5{selected[q]}};
+      state_tail          |= queue_tail[32*q +: 32] & {32{selected[q]}};
+      state_first         |= queue_first[32*q +: 32] & {32{selected[q]}};
+      state_second        |= queue_second[32*q +: 32] & {32{selected[q]}};
+      state_cell          |= queue_head_cell[q] & selected[q];
+      state_stale         |= queue_stale[q] & selected[q];
+      state_restore       |= queue_restore[7*q +: 7] & {7{selected[q]}};
+      state_block_packets |= queue_block_packets[7*q +: 7] & {7{selected[q]}};
+    end
+  end
+
+  assign stale = state_stale;
+
+  assign pending       = event_valid && (event_queue == queue);
+  assign pending_moves = event_advance
+                      || ((event_next_cell || event_cell_last) && !((state_count == 5'd1) ? state_tail[13] : event_next_cell));
+
+  // The end of an external block, or an advance whose next descriptor is
+  // still being refilled from the map, holds the issue for one cycle.
+  assign hold = pending && (head_external
+             || (pending_moves && (state_count >= 5'd3) && event_refill && (event_refill_queue == queue)));
+
+  always_comb begin
+    count          = state_count;
+    descriptor     = (state_count == 5'd1) ? state_tail : state_first;
+    cell_index     = state_cell;
+    restore_from   = state_restore;
+    block_done     = state_block_packets;
+    if (pending && pending_moves) begin
+      count        = state_count - 5'd1;
+      descriptor   = (state_count == 5'd2) ? state_tail : state_second;
+      cell_index   = 1'b0;
+      restore_from = 7'd0;
+      block_done   = 7'd0;
+    end else if (pending) begin
+      cell_index   = state_cell || event_next_cell || event_cell_last;
+      block_done   = block_done + 7'(head_count);
+      if (restore_set) begin
+        restore_from = restore_position;
+      end
+    end
+  end
+
   // A block that was external when the rail went off is dropped one packet
   // per request, and removed once every packet starting in it is gone. The
   // packets starting in a block are its packet ends, plus one when the block
   // ends mid-packet, less one when its first cell continues a packet.
   assign block_starts = descriptor[13:7] + 7'(!descriptor[5]) - 7'(descriptor[6]);
-  assign block_done   = queue_block_packets[7*queue +: 7];
   assign stale_now    = issue && external && !hole && stale;
   assign cut_now      = stale_now && active && !discard;
   assign drop_now     = stale_now && !active && (block_done < block_starts);
@@ -271,51 +359,89 @@ module pbm_deq #(
       restore_queue <= queue;
       restore_block <= descriptor[30:20];
       restore_segs  <= descriptor[19:14];
-      restore_slot  <= queue_restore[7*queue + 1 +: 6];
-      restore_cell  <= queue_restore[7*queue];
+      restore_slot  <= restore_from[6:1];
+      restore_cell  <= restore_from[0];
     end
   end
 
   assign restore_valid = restore_state == RESTORE_ASK;
 
   // queue-state events
+  logic       decided_valid;
+  logic       decided_next_cell;
+  logic       decided_cell_last;
+  logic       decided_advance;
+  logic       decided_onchip;
+  logic       decided_external;
+  logic       decided_count;
+  logic       decided_restore_set;
+
   always_comb begin
-    head_valid       = 1'b0;
-    head_queue       = queue;
-    head_next_cell   = 1'b0;
-    head_cell_last   = 1'b0;
-    head_advance     = 1'b0;
-    head_onchip      = 1'b0;
-    head_external    = 1'b0;
-    head_segment     = descriptor[30:24];
-    head_count       = 1'b0;
-    restore_set      = 1'b0;
-    restore_position = {restore_done_slot, restore_done_cell};
+    decided_valid       = 1'b0;
+    decided_next_cell   = 1'b0;
+    decided_cell_last   = 1'b0;
+    decided_advance     = 1'b0;
+    decided_onchip      = 1'b0;
+    decided_external    = 1'b0;
+    decided_count       = 1'b0;
+    decided_restore_set = 1'b0;
     if (onchip_now) begin
-      head_valid     = last;
-      head_next_cell = last && !cell_index && descriptor[13];
-      head_cell_last = last && !cell_index && !descriptor[13];
-      head_advance   = last && cell_index;
-      head_onchip    = 1'b1;
+      decided_valid       = last;
+      decided_next_cell   = last && !cell_index && descriptor[13];
+      decided_cell_last   = last && !cell_index && !descriptor[13];
+      decided_advance     = last && cell_index;
+      decided_onchip      = 1'b1;
     end else if (issue && hole) begin
-      head_valid     = 1'b1;
-      head_advance   = 1'b1;
+      decided_valid       = 1'b1;
+      decided_advance     = 1'b1;
     end else if (drop_now || purge_now) begin
-      head_valid     = 1'b1;
-      head_count     = drop_now;
-      head_advance   = purge_now;
-      head_external  = purge_now;
+      decided_valid       = 1'b1;
+      decided_count       = drop_now;
+      decided_advance     = purge_now;
+      decided_external    = purge_now;
     end else if (withdraw_now) begin
-      head_valid     = 1'b1;
-      head_count     = restore_first;
+      decided_valid       = 1'b1;
+      decided_count       = restore_first;
     end else if ((restore_state == RESTORE_WAIT) && restore_done) begin
-      head_valid     = 1'b1;
-      head_advance   = !restore_done_abort && restore_done_block_end;
-      head_external  = !restore_done_abort && restore_done_block_end;
-      head_count     = restore_first && (restore_done_abort || done_ends);
-      restore_set    = !restore_done_abort;
+      decided_valid       = 1'b1;
+      decided_advance     = !restore_done_abort && restore_done_block_end;
+      decided_external    = !restore_done_abort && restore_done_block_end;
+      decided_count       = restore_first && (restore_done_abort || done_ends);
+      decided_restore_set = !restore_done_abort;
     end
   end
+
+  // event register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_valid  <= 1'b0;
+      event_refill <= 1'b0;
+    end else begin
+      event_valid  <= decided_valid;
+      event_refill <= event_valid && (event_advance || event_cell_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_queue        <= queue;
+    event_next_cell    <= decided_next_cell;
+    event_cell_last    <= decided_cell_last;
+    event_advance      <= decided_advance;
+    event_onchip       <= decided_onchip;
+    event_refill_queue <= event_queue;
+    head_external      <= decided_external;
+    head_segment       <= descriptor[30:24];
+    head_count         <= decided_count;
+    restore_set        <= decided_restore_set;
+    restore_position   <= {restore_done_slot, restore_done_cell};
+  end
+
+  assign head_valid     = event_valid;
+  assign head_queue     = event_queue;
+  assign head_next_cell = event_next_cell;
+  assign head_cell_last = event_cell_last;
+  assign head_advance   = event_advance;
+  assign head_onchip    = event_onchip;
 
   assign count_restored  = (restore_state == RESTORE_WAIT) && restore_done && !restore_done_abort && done_ends;
   assign count_rail_drop = drop_now || cut_now || abort_now || withdraw_now;
@@ -348,21 +474,35 @@ module pbm_deq #(
   // Queues with no request waiting or in service
   // ---------------------------------------------------------------------------
 
-  logic [3:0] waiting [QUEUES];
+  logic [7:0]        fifo_used;
+  logic [QUEUES-1:0] waiting;
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < QUEUES; q++) begin
-      if (!rst_n) begin
-        waiting[q] <= '0;
-      end else begin
-        waiting[q] <= waiting[q] + 4'(fifo_push && (request_queue == QW'(q))) - 4'(fifo_pop && (fifo_head == QW'(q)));
+    if (!rst_n) begin
+      fifo_used <= '0;
+    end else begin
+      for (int entry = 0; entry < 8; entry++) begin
+        if (fifo_push && (fifo_write == 3'(entry))) begin
+          fifo_used[entry] <= 1'b1;
+        end else if (fifo_pop && (fifo_read == 3'(entry))) begin
+          fifo_used[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    waiting = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        waiting[q] = waiting[q] || (fifo_used[entry] && (fifo[entry] == QW'(q)));
       end
     end
   end
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      queue_quiet[q] = (waiting[q] == 4'd0) && !(request_valid && (request_queue == QW'(q)))
+      queue_quiet[q] = !waiting[q] && !(request_valid && (request_queue == QW'(q)))
                     && !((active || (restore_state != RESTORE_IDLE)) && (active_queue == QW'(q)));
     end
   end

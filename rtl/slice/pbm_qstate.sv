@@ -13,6 +13,7 @@ module pbm_qstate #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   // enqueue
   input  logic                 enq_valid,
@@ -99,62 +100,296 @@ module pbm_qstate #(
   localparam logic [31:0] HOLE = 32'h8000_0000;
 
   // Bits 4:0 of every descriptor and bits 10:0 of an on-chip one are zero,
-  // and the tail is always on chip, so those bits are not stored.
-  localparam logic [31:0] STORED      = 32'hFFFF_FFE0;
-  localparam logic [31:0] TAIL_STORED = 32'h7FFF_F800;
+  // and the tail is always on chip, so only bits 31:5 of a descriptor and
+  // bits 30:11 of the tail are stored. The tail's end and error bits (23,
+  // 18, 12, 11), which a cut sets, are kept apart from the other 16.
+  localparam int DW = 27;
+  localparam int TW = 16;
 
-  // state
-  logic [4:0]  count     [QUEUES];
-  logic [3:0]  head      [QUEUES];
-  logic        head_cell [QUEUES];
-  logic [31:0] tail      [QUEUES];
-  logic [31:0] first     [QUEUES];
-  logic [31:0] second    [QUEUES];
-  logic [31:0] previous  [QUEUES];
-  logic [1:0]  bank      [QUEUES];
-  logic [1:0]  class_of  [QUEUES];
-  logic [11:0] packets   [QUEUES];
-  logic [4:0]  segments  [QUEUES];
-  logic [4:0]  externals [QUEUES];
-  logic [3:0]  ext_last  [QUEUES];
-  logic [6:0]  restore   [QUEUES];
-  logic [6:0]  block_packets [QUEUES];
-  logic [4:0]  stale     [QUEUES];
+  // ---------------------------------------------------------------------------
+  // State
+  // ---------------------------------------------------------------------------
 
-  logic [4:0]  count_next     [QUEUES];
-  logic [3:0]  head_next      [QUEUES];
-  logic        head_cell_next [QUEUES];
-  logic [31:0] tail_next      [QUEUES];
-  logic [31:0] first_next     [QUEUES];
-  logic [31:0] second_next    [QUEUES];
-  logic [31:0] previous_next  [QUEUES];
-  logic [1:0]  bank_next      [QUEUES];
-  logic [1:0]  class_next     [QUEUES];
-  logic [11:0] packets_next   [QUEUES];
-  logic [4:0]  segments_next  [QUEUES];
-  logic [4:0]  externals_next [QUEUES];
-  logic [3:0]  ext_last_next  [QUEUES];
-  logic [6:0]  restore_next   [QUEUES];
-  logic [6:0]  block_packets_next [QUEUES];
-  logic [4:0]  stale_next     [QUEUES];
+  logic [4:0]    count     [QUEUES];
+  logic [3:0]    head      [QUEUES];
+  logic          head_cell [QUEUES];
+  logic [31:0]   tail      [QUEUES];
+  logic [31:0]   first     [QUEUES];
+  logic [31:0]   second    [QUEUES];
+  logic [31:0]   previous  [QUEUES];
+  logic [1:0]    bank      [QUEUES];
+  logic [1:0]    class_of  [QUEUES];
+  logic [11:0]   packets   [QUEUES];
+  logic [4:0]    segments  [QUEUES];
+  logic [4:0]    externals [QUEUES];
+  logic [3:0]    ext_last  [QUEUES];
+  logic [6:0]    restore   [QUEUES];
+  logic [6:0]    block_packets [QUEUES];
+  logic [4:0]    stale     [QUEUES];
 
-  logic [31:0] tail_cut  [QUEUES];
+  // ---------------------------------------------------------------------------
+  // Event decode
+  // ---------------------------------------------------------------------------
+
+  logic [QUEUES-1:0] enq_select;
+  logic [QUEUES-1:0] head_select;
+  logic [QUEUES-1:0] drop_select;
+  logic [QUEUES-1:0] commit_select;
+  logic [QUEUES-1:0] enq_hit;
+  logic [QUEUES-1:0] cut_hit;
+  logic [QUEUES-1:0] take_hit;
+  logic [QUEUES-1:0] head_hit;
+  logic [QUEUES-1:0] drop_hit;
+  logic [QUEUES-1:0] commit_hit;
+  logic [QUEUES-1:0] refill_hit;
+
+  logic              head_moves;
   logic [QUEUES-1:0] advance;
-  logic [QUEUES-1:0] refill_want;
 
-  logic        refill_pending;
+  logic          refill_pending;
   logic [QW-1:0] refill_pending_queue;
-  logic        refill_pending_half;
-  logic [31:0] refill_descriptor;
+  logic          refill_pending_half;
+  logic [31:0]   refill_descriptor;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      enq_select[q]    = enq_queue == QW'(q);
+      head_select[q]   = head_queue == QW'(q);
+      drop_select[q]   = drop_queue == QW'(q);
+      commit_select[q] = commit_queue == QW'(q);
+      enq_hit[q]       = enq_valid && enq_select[q];
+      cut_hit[q]       = cut_valid && (cut_queue == QW'(q));
+      take_hit[q]      = take_valid && (take_queue == QW'(q));
+      head_hit[q]      = head_valid && head_select[q];
+      drop_hit[q]      = drop_valid && drop_select[q];
+      commit_hit[q]    = commit_valid && commit_select[q];
+      refill_hit[q]    = refill_pending && (refill_pending_queue == QW'(q));
+    end
+  end
 
   assign refill_descriptor = refill_pending_half ? map_read_data[63:32] : map_read_data[31:0];
 
+  // ring slot of each queue's tail
+  logic [3:0] tail_slot [QUEUES];
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      tail_slot[q] = head[q] + count[q][3:0] - 4'd1;
+    end
+  end
+
+  // State of the queue each event addresses, read through a one-hot select.
+  // The selects leave out the valid bits, which arrive late from the
+  // eviction source and the enqueue.
+  logic [4:0]  enq_count;
+  logic [3:0]  enq_tail_slot;
+  logic [31:0] enq_tail_before;
+  logic [1:0]  enq_bank;
+  logic [31:0] enq_previous;
+  logic [4:0]  head_ring_count;
+  logic [3:0]  head_ring_head;
+  logic        head_tail_cell1;
+  logic [6:0]  head_block_packets;
+  logic [4:0]  head_stale;
+  logic [31:0] head_second;
+  logic [3:0]  commit_ring_head;
+  logic [4:0]  commit_ring_count;
+  logic [3:0]  drop_ring_head;
+  logic [11:0] drop_queue_packets;
+  logic [4:0]  drop_queue_segments;
+
+  always_comb begin
+    enq_count           = '0;
+    enq_tail_slot       = '0;
+    enq_tail_before     = '0;
+    enq_bank            = '0;
+    enq_previous        = '0;
+    head_ring_count     = '0;
+    head_ring_head      = '0;
+    head_tail_cell1     = '0;
+    head_block_packets  = '0;
+    head_stale          = '0;
+    head_second         = '0;
+    commit_ring_head    = '0;
+    commit_ring_count   = '0;
+    drop_ring_head      = '0;
+    drop_queue_packets  = '0;
+    drop_queue_segments = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      enq_count           |= count[q] & {5{enq_select[q]}};
+      enq_tail_slot       |= tail_slot[q] & {4{enq_select[q]}};
+      enq_tail_before     |= tail[q] & {32{enq_select[q]}};
+      enq_bank            |= bank[q] & {2{enq_select[q]}};
+      enq_previous        |= previous[q] & {32{enq_select[q]}};
+      head_ring_count     |= count[q] & {5{head_select[q]}};
+      head_ring_head      |= head[q] & {4{head_select[q]}};
+      head_tail_cell1     |= tail[q][13] & head_select[q];
+      head_block_packets  |= block_packets[q] & {7{head_select[q]}};
+      head_stale          |= stale[q] & {5{head_select[q]}};
+      head_second         |= second[q] & {32{head_select[q]}};
+      commit_ring_head    |= head[q] & {4{commit_select[q]}};
+      commit_ring_count   |= count[q] & {5{commit_select[q]}};
+      drop_ring_head      |= head[q] & {4{drop_select[q]}};
+      drop_queue_packets  |= packets[q] & {12{drop_select[q]}};
+      drop_queue_segments |= segments[q] & {5{drop_select[q]}};
+    end
+  end
+
   // ---------------------------------------------------------------------------
-  // Shared terms
+  // Enqueue, worked out once on its queue
   // ---------------------------------------------------------------------------
+
+  logic [31:0] enq_tail_cut;
+  logic [31:0] enq_tail;
+  logic [1:0]  enq_start_bank;
+  logic [1:0]  enq_bank_next;
+  logic [4:0]  enq_fields;
+  logic        new_segment;
+  logic        into_cell1;
+  logic        close;
+  logic        enq_advance;
+  logic        close_first;
+  logic        close_second;
+
+  assign new_segment     = enq_valid && enq_new_cell && enq_new_segment;
+  assign into_cell1      = enq_valid && enq_new_cell && !enq_new_segment;
+  assign close           = new_segment && (enq_count != 5'd0);
+  assign enq_start_bank  = enq_bank + 2'(enq_skip);
+  assign enq_bank_next   = enq_start_bank + 2'd1;
+  assign enq_fields      = {enq_eop, 2'b00, enq_start_bank};
+
+  // cut of an open packet: its current cell ends with an error
+  function automatic logic [31:0] cut_cell(input logic [31:0] descriptor);
+    cut_cell = descriptor;
+    if (descriptor[13]) begin
+      cut_cell[23] = 1'b1;
+      cut_cell[12] = 1'b1;
+    end else begin
+      cut_cell[18] = 1'b1;
+      cut_cell[11] = 1'b1;
+    end
+  endfunction
+
+  function automatic logic [15:0] tail_main(input logic [31:0] descriptor);
+    tail_main = {descriptor[30:24], descriptor[22:19], descriptor[17:13]};
+  endfunction
+
+  function automatic logic [3:0] tail_end_bits(input logic [31:0] descriptor);
+    tail_end_bits = {descriptor[23], descriptor[18], descriptor[12], descriptor[11]};
+  endfunction
+
+  assign enq_tail_cut = (cut_valid && (cut_queue == enq_queue)) ? cut_cell(enq_tail_before) : enq_tail_before;
+
+  always_comb begin
+    enq_tail = enq_tail_cut;
+    if (new_segment) begin
+      enq_tail = {1'b0, enq_segment, 5'd0, enq_fields, 1'b0, 1'b0, enq_error, 11'd0};
+    end else if (into_cell1) begin
+      enq_tail[23:19] = enq_fields;
+      enq_tail[13]    = 1'b1;
+      enq_tail[12]    = enq_error;
+    end else if (enq_tail_before[13]) begin
+      enq_tail[22:21] = enq_tail_before[22:21] + 2'd1;
+      enq_tail[23]    = enq_tail_before[23] | enq_eop;
+      enq_tail[12]    = enq_tail_before[12] | enq_error;
+    end else begin
+      enq_tail[17:16] = enq_tail_before[17:16] + 2'd1;
+      enq_tail[18]    = enq_tail_before[18] | enq_eop;
+      enq_tail[11]    = enq_tail_before[11] | enq_error;
+    end
+  end
+
+  // The closed tail becomes offset 0 or 1 when the ring was that short.
+  assign enq_advance  = head_valid && (head_queue == enq_queue) && head_moves;
+  assign close_first  = close && (enq_advance ? (enq_count == 5'd2) : (enq_count == 5'd1));
+  assign close_second = close && (enq_advance ? (enq_count == 5'd3) : (enq_count == 5'd2));
+
+  // ---------------------------------------------------------------------------
+  // Head event
+  // ---------------------------------------------------------------------------
+
+  // Head events arrive one cycle after the dequeue read them, so the end of
+  // cell 0 is resolved here against the tail as it stands now. Cell 1 of a
+  // tail segment may have been opened, or cut away by a tail drop, since.
+  logic        cell1_present;
+  logic [6:0]  block_packets_next;
+  logic [4:0]  stale_next;
+
+  assign cell1_present   = (head_ring_count == 5'd1)
+                         ? (head_tail_cell1 || (into_cell1 && (enq_queue == head_queue)))
+                         : head_next_cell;
+  assign head_moves      = head_valid && (head_advance || ((head_next_cell || head_cell_last) && !cell1_present));
+  assign advance         = head_hit & {QUEUES{head_moves}};
+
+  // descriptor that becomes offset 0 when the head advances
+  logic [DW-1:0] advance_value;
+
+  assign advance_value = (refill_pending && (refill_pending_queue == head_queue)) ? refill_descriptor[31:5] : head_second[31:5];
+
+  assign block_packets_next = head_moves ? 7'd0 : head_block_packets + 7'd1;
+  assign stale_next         = head_stale - 5'd1;
+
+  // ---------------------------------------------------------------------------
+  // Commit and drop positions
+  // ---------------------------------------------------------------------------
+
+  logic [3:0]  commit_head;
+  logic [3:0]  commit_offset;
+  logic [3:0]  hole_offset;
+  logic [3:0]  commit_tail_before;
+  logic        commit_first;
+  logic        commit_second;
+  logic        hole_first;
+  logic        hole_second;
+  logic        commit_previous;
+  logic        hole_previous;
+  logic [31:0] commit_first_value;
+  logic [31:0] commit_second_value;
+  logic [31:0] commit_previous_value;
+  logic [3:0]  drop_head;
+  logic [4:0]  drop_count;
+  logic [11:0] drop_packets_left;
+  logic [4:0]  drop_segments_left;
+
+  assign commit_head        = commit_ring_head + 4'(head_valid && (head_queue == commit_queue) && head_moves)
+                            + 4'(commit_shift);
+  assign commit_offset      = commit_slot - commit_head;
+  assign hole_offset        = commit_hole_slot - commit_head;
+  assign commit_tail_before = commit_ring_head + commit_ring_count[3:0] - 4'd2;
+  assign commit_first       = commit_offset == 4'd0;
+  assign commit_second      = commit_offset == 4'd1;
+  assign hole_first         = commit_hole && (hole_offset == 4'd0);
+  assign hole_second        = commit_hole && (hole_offset == 4'd1);
+  assign commit_previous    = commit_slot == commit_tail_before;
+  assign hole_previous      = commit_hole && (commit_hole_slot == commit_tail_before);
+
+  assign commit_first_value    = hole_first ? HOLE : commit_descriptor;
+  assign commit_second_value   = hole_second ? HOLE : commit_descriptor;
+  assign commit_previous_value = commit_previous ? commit_descriptor : HOLE;
+
+  // A drop and a commit both come from the order sequencer, which performs
+  // one at a time, so they share one value for the descriptor before the
+  // tail.
+  logic [DW-1:0] evict_previous_value;
+
+  assign evict_previous_value = drop_valid ? drop_previous[31:5] : commit_previous_value[31:5];
+
+  // Other events on the dropped queue are excluded by the eviction source,
+  // but are still counted so that the counts stay exact. A commit never
+  // meets a drop, because one order sequencer performs both.
+  assign drop_head          = drop_ring_head + 4'(head_valid && (head_queue == drop_queue) && head_moves);
+  assign drop_count         = {1'b0, drop_tail_slot - drop_head} + 5'd1;
+  assign drop_packets_left  = drop_queue_packets - drop_packets
+                            + 12'(enq_valid && enq_eop && (enq_queue == drop_queue))
+                            + 12'(cut_valid && (cut_queue == drop_queue))
+                            - 12'(take_valid && (take_queue == drop_queue));
+  assign drop_segments_left = drop_queue_segments - drop_segments
+                            + 5'(new_segment && (enq_queue == drop_queue))
+                            - 5'(head_valid && (head_queue == drop_queue) && head_moves && head_onchip);
 
   // rail-off edge
   logic evt_off_before;
+  logic evt_off_edge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,258 +399,269 @@ module pbm_qstate #(
     end
   end
 
-  // head advance, resolved against a tail cell opened in the same cycle
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      advance[q]   = head_valid && (head_queue == QW'(q))
-                  && (head_advance || (head_cell_last && !(enq_valid && (enq_queue == QW'(q)) && enq_new_cell && !enq_new_segment)));
-      // a merging commit may move the entries in front of the block up one slot
-      head_next[q] = head[q] + 4'(advance[q]) + 4'(commit_valid && commit_shift && (commit_queue == QW'(q)));
+  assign evt_off_edge = evt_off && !evt_off_before;
+
+  // ---------------------------------------------------------------------------
+  // Per-queue write-back
+  // ---------------------------------------------------------------------------
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_queue
+    logic [4:0]    count_r;
+    logic [3:0]    head_r;
+    logic          head_cell_r;
+    logic [1:0]    bank_r;
+    logic [1:0]    class_of_r;
+    logic [11:0]   packets_r;
+    logic [4:0]    segments_r;
+    logic [4:0]    externals_r;
+    logic [3:0]    ext_last_r;
+    logic [6:0]    restore_r;
+    logic [6:0]    block_packets_r;
+    logic [4:0]    stale_r;
+    logic [4:0]    count_next;
+    logic [4:0]    segments_next;
+    logic [4:0]    externals_next;
+    logic          shift_here;
+    logic          first_write;
+    logic          second_write;
+    logic          previous_write;
+    logic          tail_write;
+    logic [DW-1:0] first_next;
+    logic [DW-1:0] second_next;
+    logic [DW-1:0] previous_next;
+    logic [TW-1:0] tail_next;
+    logic [DW-1:0] first_stored;
+    logic [DW-1:0] second_stored;
+    logic [DW-1:0] previous_stored;
+    logic [TW-1:0] tail_stored;
+    logic [3:0]    tail_ends;
+    logic          first_clk;
+    logic          second_clk;
+    logic          previous_clk;
+    logic          tail_clk;
+
+    assign shift_here = commit_hit[q] && commit_shift;
+
+    // Commit and drop valids arrive late from the eviction source, so they
+    // select last. The keep attributes hold that order through synthesis.
+    (* keep *) logic [4:0] count_base;
+    (* keep *) logic [4:0] count_less;
+    (* keep *) logic [4:0] segments_base;
+    (* keep *) logic [4:0] segments_less;
+    logic [4:0] externals_base;
+    logic [3:0] head_base;
+    logic [3:0] head_next;
+
+    always_comb begin
+      count_base     = count[q] + 5'(enq_hit[q] && new_segment) - 5'(advance[q]);
+      segments_base  = segments[q] + 5'(enq_hit[q] && new_segment) - 5'(advance[q] && head_onchip);
+      externals_base = externals[q] - 5'(advance[q] && head_external);
+      head_base      = head[q] + 4'(advance[q]);
+
+      count_less    = count[q] + 5'(enq_hit[q] && new_segment) - 5'(advance[q]) - 5'd1;
+      segments_less = segments[q] + 5'(enq_hit[q] && new_segment) - 5'(advance[q] && head_onchip) - 5'd1;
+
+      count_next = shift_here ? count_less : count_base;
+      if (drop_hit[q]) begin
+        count_next = drop_empty ? 5'd0 : drop_count;
+      end
+      segments_next = commit_hit[q] ? segments_less : segments_base;
+      if (drop_hit[q]) begin
+        segments_next = drop_segments_left;
+      end
+      externals_next = (commit_hit[q] && !commit_hole && !commit_shift) ? externals_base + 5'd1 : externals_base;
+      head_next      = shift_here ? head_base + 4'd1 : head_base;
     end
-  end
 
-  // commit and drop positions, worked out once for the queue concerned
-  logic [3:0] commit_head;
-  logic [3:0] commit_offset;
-  logic [3:0] hole_offset;
-  logic [3:0] commit_tail_before;
-  logic       commit_first;
-  logic       commit_second;
-  logic       hole_first;
-  logic       hole_second;
-  logic       commit_previous;
-  logic       hole_previous;
-  logic [4:0] drop_count;
+    // control state
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_r         <= '0;
+        head_r          <= '0;
+        head_cell_r     <= '0;
+        bank_r          <= '0;
+        class_of_r      <= '0;
+        packets_r       <= '0;
+        segments_r      <= '0;
+        externals_r     <= '0;
+        ext_last_r      <= '0;
+        restore_r       <= '0;
+        block_packets_r <= '0;
+        stale_r         <= '0;
+      end else begin
+        count_r     <= count_next;
+        head_r      <= head_next;
+        segments_r  <= segments_next;
+        externals_r <= externals_next;
 
-  assign commit_head        = head_next[commit_queue];
-  assign commit_offset      = commit_slot - commit_head;
-  assign hole_offset        = commit_hole_slot - commit_head;
-  assign commit_tail_before = head[commit_queue] + count[commit_queue][3:0] - 4'd2;
-  assign commit_first       = commit_offset == 4'd0;
-  assign commit_second      = commit_offset == 4'd1;
-  assign hole_first         = commit_hole && (hole_offset == 4'd0);
-  assign hole_second        = commit_hole && (hole_offset == 4'd1);
-  assign commit_previous    = commit_slot == commit_tail_before;
-  assign hole_previous      = commit_hole && (commit_hole_slot == commit_tail_before);
-  assign drop_count         = {1'b0, drop_tail_slot - head_next[drop_queue]} + 5'd1;
+        if (advance[q] || (drop_hit[q] && drop_empty)) begin
+          head_cell_r <= 1'b0;
+        end else if (head_hit[q] && (head_next_cell || head_cell_last)) begin
+          head_cell_r <= 1'b1;
+        end
 
-  // ---------------------------------------------------------------------------
-  // Next state of every queue
-  // ---------------------------------------------------------------------------
+        if (drop_hit[q]) begin
+          bank_r <= drop_bank;
+        end else if (enq_hit[q]) begin
+          bank_r <= enq_bank_next;
+        end
 
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      automatic logic       enq_here;
-      automatic logic       cut_here;
-      automatic logic       take_here;
-      automatic logic       head_here;
-      automatic logic       drop_here;
-      automatic logic       commit_here;
-      automatic logic       refill_here;
-      automatic logic       new_segment;
-      automatic logic       close;
-      automatic logic       into_cell1;
-      automatic logic [1:0] start_bank;
-      automatic logic [4:0] fields;
-      automatic logic [31:0] second_now;
+        if (enq_hit[q] && enq_sop) begin
+          class_of_r <= enq_class;
+        end
 
-      enq_here    = enq_valid && (enq_queue == QW'(q));
-      cut_here    = cut_valid && (cut_queue == QW'(q));
-      take_here   = take_valid && (take_queue == QW'(q));
-      head_here   = head_valid && (head_queue == QW'(q));
-      drop_here   = drop_valid && (drop_queue == QW'(q));
-      commit_here = commit_valid && (commit_queue == QW'(q));
-      refill_here = refill_pending && (refill_pending_queue == QW'(q));
-      new_segment = enq_here && enq_new_cell && enq_new_segment;
-      close       = new_segment && (count[q] != 5'd0);
-      into_cell1  = enq_here && enq_new_cell && !enq_new_segment;
-      second_now  = refill_here ? refill_descriptor : second[q];
-
-      // cut of an open packet: its current cell ends with an error
-      tail_cut[q] = tail[q];
-      if (cut_here) begin
-        if (tail[q][13]) begin
-          tail_cut[q][23] = 1'b1;
-          tail_cut[q][12] = 1'b1;
+        if (drop_hit[q]) begin
+          packets_r <= drop_packets_left;
         end else begin
-          tail_cut[q][18] = 1'b1;
-          tail_cut[q][11] = 1'b1;
+          packets_r <= packets[q] + 12'(enq_hit[q] && enq_eop) + 12'(cut_hit[q]) - 12'(take_hit[q]);
         end
-      end
 
-      // head
-      head_cell_next[q] = head_cell[q];
-      if (advance[q] || (drop_here && drop_empty)) begin
-        head_cell_next[q] = 1'b0;
-      end else if (head_here && (head_next_cell || head_cell_last)) begin
-        head_cell_next[q] = 1'b1;
-      end
-
-      // tail
-      start_bank   = bank[q] + 2'(enq_skip);
-      fields       = {enq_eop, 2'b00, start_bank};
-      tail_next[q] = tail_cut[q];
-      if (drop_here) begin
-        tail_next[q] = drop_tail;
-      end else if (new_segment) begin
-        tail_next[q] = {1'b0, enq_segment, 5'd0, fields, 1'b0, 1'b0, enq_error, 11'd0};
-      end else if (into_cell1) begin
-        tail_next[q][23:19] = fields;
-        tail_next[q][13]    = 1'b1;
-        tail_next[q][12]    = enq_error;
-      end else if (enq_here && tail[q][13]) begin
-        tail_next[q][22:21] = tail[q][22:21] + 2'd1;
-        tail_next[q][23]    = tail[q][23] | enq_eop;
-        tail_next[q][12]    = tail[q][12] | enq_error;
-      end else if (enq_here) begin
-        tail_next[q][17:16] = tail[q][17:16] + 2'd1;
-        tail_next[q][18]    = tail[q][18] | enq_eop;
-        tail_next[q][11]    = tail[q][11] | enq_error;
-      end
-
-      // ring count
-      if (drop_here && drop_empty) begin
-        count_next[q] = 5'd0;
-      end else if (drop_here) begin
-        count_next[q] = drop_count;
-      end else begin
-        count_next[q] = count[q] + 5'(new_segment) - 5'(advance[q]) - 5'(commit_here && commit_shift);
-      end
-
-      // offsets 0 and 1
-      first_next[q]  = first[q];
-      second_next[q] = second_now;
-      refill_want[q] = 1'b0;
-      if (advance[q]) begin
-        if (count[q] >= 5'd3) begin
-          first_next[q] = second_now;
+        if (commit_hit[q]) begin
+          ext_last_r <= commit_slot;
         end
-        if (close && (count[q] == 5'd2)) begin
-          first_next[q] = tail_cut[q];
-        end
-        if (close && (count[q] == 5'd3)) begin
-          second_next[q] = tail_cut[q];
-        end
-        refill_want[q] = count[q] >= 5'd4;
-      end else begin
-        if (close && (count[q] == 5'd1)) begin
-          first_next[q] = tail_cut[q];
-        end
-        if (close && (count[q] == 5'd2)) begin
-          second_next[q] = tail_cut[q];
-        end
-      end
-      if (commit_here && commit_first) begin
-        first_next[q] = commit_descriptor;
-      end
-      if (commit_here && commit_second) begin
-        second_next[q] = commit_descriptor;
-      end
-      if (commit_here && hole_first) begin
-        first_next[q] = HOLE;
-      end
-      if (commit_here && hole_second) begin
-        second_next[q] = HOLE;
-      end
 
-      // descriptor before the tail, the partner of an odd tail slot
-      previous_next[q] = previous[q];
-      if (close) begin
-        previous_next[q] = tail_cut[q];
-      end else if (drop_here) begin
-        previous_next[q] = drop_previous;
-      end else if (commit_here && commit_previous) begin
-        previous_next[q] = commit_descriptor;
-      end else if (commit_here && hole_previous) begin
-        previous_next[q] = HOLE;
-      end
+        if (advance[q]) begin
+          restore_r <= 7'd0;
+        end else if (head_hit[q] && restore_set) begin
+          restore_r <= restore_position;
+        end
 
-      // counts and class
-      bank_next[q]      = drop_here ? drop_bank : (enq_here ? start_bank + 2'd1 : bank[q]);
-      class_next[q]     = (enq_here && enq_sop) ? enq_class : class_of[q];
-      packets_next[q]   = packets[q] + 12'(enq_here && enq_eop) + 12'(cut_here) - 12'(take_here)
-                        - (drop_here ? drop_packets : 12'd0);
-      segments_next[q]  = segments[q] + 5'(new_segment) - 5'(advance[q] && head_onchip)
-                        - 5'(commit_here) - (drop_here ? drop_segments : 5'd0);
-      externals_next[q] = externals[q] + 5'(commit_here && !commit_hole && !commit_shift)
-                        - 5'(advance[q] && head_external);
-      ext_last_next[q]  = commit_here ? commit_slot : ext_last[q];
-      restore_next[q]   = restore[q];
-      if (advance[q]) begin
-        restore_next[q] = 7'd0;
-      end else if (head_here && restore_set) begin
-        restore_next[q] = restore_position;
-      end
+        // packets of the head block restored or dropped so far
+        if (head_hit[q] && (head_moves || head_count)) begin
+          block_packets_r <= block_packets_next;
+        end
 
-      // packets of the head block restored or dropped so far
-      block_packets_next[q] = block_packets[q];
-      if (advance[q]) begin
-        block_packets_next[q] = 7'd0;
-      end else if (head_here && head_count) begin
-        block_packets_next[q] = block_packets[q] + 7'd1;
-      end
-
-      // External descriptors held when the rail goes off are never restored.
-      // The count after this cycle's update is taken, so that a stale block
-      // purged in the same cycle is not counted twice.
-      stale_next[q] = stale[q];
-      if (evt_off && !evt_off_before) begin
-        stale_next[q] = externals_next[q];
-      end else if (advance[q] && head_external && (stale[q] != 5'd0)) begin
-        stale_next[q] = stale[q] - 5'd1;
+        // External descriptors held when the rail goes off are never
+        // restored. The count after this cycle's update is taken, so that a
+        // stale block purged in the same cycle is not counted twice. A commit
+        // adds an external descriptor only while evt_off is low, so the count
+        // before commits is taken, which keeps the late commit valid off this
+        // path.
+        if (evt_off_edge) begin
+          stale_r <= externals_base;
+        end else if (advance[q] && head_external && (stale[q] != 5'd0)) begin
+          stale_r <= stale_next;
+        end
       end
     end
-  end
 
-  // ---------------------------------------------------------------------------
-  // Registers
-  // ---------------------------------------------------------------------------
+    // Descriptor registers are clocked only when an event writes them, and
+    // take one of the shared values below. Update order: dequeue, then
+    // commit or drop, then enqueue.
+    logic first_commit;
+    logic first_close;
+    logic first_advance;
+    logic second_commit;
+    logic second_close;
+    logic second_refill;
+    logic previous_close;
+    logic previous_evict;
+    logic tail_drop;
+    logic tail_enq;
 
-  // control state
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int q = 0; q < QUEUES; q++) begin
-        count[q]     <= '0;
-        head[q]      <= '0;
-        head_cell[q] <= '0;
-        bank[q]      <= '0;
-        class_of[q]  <= '0;
-        packets[q]   <= '0;
-        segments[q]  <= '0;
-        externals[q] <= '0;
-        ext_last[q]  <= '0;
-        restore[q]   <= '0;
-        tail[q]      <= '0;
-        block_packets[q] <= '0;
-        stale[q]     <= '0;
-      end
-    end else begin
-      for (int q = 0; q < QUEUES; q++) begin
-        count[q]     <= count_next[q];
-        head[q]      <= head_next[q];
-        head_cell[q] <= head_cell_next[q];
-        bank[q]      <= bank_next[q];
-        class_of[q]  <= class_next[q];
-        packets[q]   <= packets_next[q];
-        segments[q]  <= segments_next[q];
-        externals[q] <= externals_next[q];
-        ext_last[q]  <= ext_last_next[q];
-        restore[q]   <= restore_next[q];
-        tail[q]      <= tail_next[q] & TAIL_STORED;
-        block_packets[q] <= block_packets_next[q];
-        stale[q]     <= stale_next[q];
+    assign first_commit    = commit_hit[q] && (commit_first || hole_first);
+    assign first_close     = enq_hit[q] && close_first && !first_commit;
+    assign first_advance   = advance[q] && (head_ring_count >= 5'd3) && !first_commit && !first_close;
+    assign second_commit   = commit_hit[q] && (commit_second || hole_second);
+    assign second_close    = enq_hit[q] && close_second && !second_commit;
+    assign second_refill   = refill_hit[q] && !second_commit && !second_close;
+    assign previous_close  = enq_hit[q] && close;
+    assign previous_evict  = (drop_hit[q] || (commit_hit[q] && (commit_previous || hole_previous))) && !previous_close;
+    assign tail_drop       = drop_hit[q] && rst_n;
+    assign tail_enq        = enq_hit[q] && !drop_hit[q] && rst_n;
+
+    assign first_write    = first_commit || first_close || first_advance;
+    assign second_write   = second_commit || second_close || second_refill;
+    assign previous_write = previous_close || previous_evict;
+    assign tail_write     = tail_drop || tail_enq || !rst_n;
+
+    assign first_next    = (commit_first_value[31:5] & {DW{first_commit}})
+                         | (enq_tail_cut[31:5] & {DW{first_close}})
+                         | (advance_value & {DW{first_advance}});
+    assign second_next   = (commit_second_value[31:5] & {DW{second_commit}})
+                         | (enq_tail_cut[31:5] & {DW{second_close}})
+                         | (refill_descriptor[31:5] & {DW{second_refill}});
+    assign previous_next = (enq_tail_cut[31:5] & {DW{previous_close}})
+                         | (evict_previous_value & {DW{previous_evict}});
+    assign tail_next     = (tail_main(drop_tail) & {TW{tail_drop}})
+                         | (tail_main(enq_tail) & {TW{tail_enq}});
+
+    // end and error bits of the tail cells
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tail_ends <= '0;
+      end else if (drop_hit[q]) begin
+        tail_ends <= tail_end_bits(drop_tail);
+      end else if (enq_hit[q]) begin
+        tail_ends <= tail_end_bits(enq_tail);
+      end else if (cut_hit[q]) begin
+        tail_ends <= tail_end_bits(cut_cell(tail[q]));
       end
     end
-  end
 
-  // Descriptor mirrors are only read where the ring count says they hold an
-  // entry, so they need no reset.
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < QUEUES; q++) begin
-      first[q]    <= first_next[q] & STORED;
-      second[q]   <= second_next[q] & STORED;
-      previous[q] <= previous_next[q] & STORED;
+    clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (first_write),
+      .test_enable (test_mode),
+      .gclk        (first_clk)
+    );
+
+    clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (second_write),
+      .test_enable (test_mode),
+      .gclk        (second_clk)
+    );
+
+    clock_gate u_previous_gate (
+      .clk         (clk),
+      .enable      (previous_write),
+      .test_enable (test_mode),
+      .gclk        (previous_clk)
+    );
+
+    clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (tail_write),
+      .test_enable (test_mode),
+      .gclk        (tail_clk)
+    );
+
+    // Descriptor mirrors are only read where the ring count says they hold
+    // an entry, so they need no reset.
+    always_ff @(posedge first_clk) begin
+      first_stored <= first_next;
     end
+
+    always_ff @(posedge second_clk) begin
+      second_stored <= second_next;
+    end
+
+    always_ff @(posedge previous_clk) begin
+      previous_stored <= previous_next;
+    end
+
+    always_ff @(posedge tail_clk) begin
+      tail_stored <= tail_next;
+    end
+
+    assign count[q]         = count_r;
+    assign head[q]          = head_r;
+    assign head_cell[q]     = head_cell_r;
+    assign bank[q]          = bank_r;
+    assign class_of[q]      = class_of_r;
+    assign packets[q]       = packets_r;
+    assign segments[q]      = segments_r;
+    assign externals[q]     = externals_r;
+    assign ext_last[q]      = ext_last_r;
+    assign restore[q]       = restore_r;
+    assign block_packets[q] = block_packets_r;
+    assign stale[q]         = stale_r;
+    assign first[q]         = {first_stored, 5'd0};
+    assign second[q]        = {second_stored, 5'd0};
+    assign previous[q]      = {previous_stored, 5'd0};
+    assign tail[q]          = {1'b0, tail_stored[15:9], tail_ends[3], tail_stored[8:5], tail_ends[2],
+                               tail_stored[4:0], tail_ends[1], tail_ends[0], 11'd0};
   end
 
   // ---------------------------------------------------------------------------
@@ -424,33 +670,33 @@ module pbm_qstate #(
 
   // map write of the tail that a new segment closes
   logic [3:0]  close_slot;
-  logic [31:0] close_descriptor;
   logic [31:0] close_partner;
 
-  assign close_slot       = head[enq_queue] + count[enq_queue][3:0] - 4'd1;
-  assign close_descriptor = tail_cut[enq_queue];
-  assign map_write_enable = enq_valid && enq_new_cell && enq_new_segment && (count[enq_queue] != 5'd0);
+  assign close_slot       = enq_tail_slot;
+  assign map_write_enable = close;
   assign map_write_queue  = enq_queue;
   assign map_write_word   = close_slot[3:1];
-  assign map_write_data   = close_slot[0] ? {close_descriptor, close_partner} : {32'd0, close_descriptor};
+  assign map_write_data   = close_slot[0] ? {enq_tail_cut, close_partner} : {32'd0, enq_tail_cut};
 
-  // An eviction commit in the same cycle may rewrite the partner slot.
-  always_comb begin
-    close_partner = previous[enq_queue];
-    if (commit_valid && (commit_queue == enq_queue) && (commit_slot == close_slot - 4'd1)) begin
-      close_partner = commit_descriptor;
-    end
-    if (commit_valid && commit_hole && (commit_queue == enq_queue) && (commit_hole_slot == close_slot - 4'd1)) begin
-      close_partner = HOLE;
-    end
-  end
+  // An eviction commit in the same cycle may rewrite the partner slot. Its
+  // valid arrives late, so it selects last.
+  logic [3:0]  partner_slot;
+  logic        partner_commit;
+  logic        partner_hole;
+  logic [31:0] partner_rewrite;
+
+  assign partner_slot    = close_slot - 4'd1;
+  assign partner_hole    = commit_hole && (commit_hole_slot == partner_slot);
+  assign partner_commit  = (commit_queue == enq_queue) && (partner_hole || (commit_slot == partner_slot));
+  assign partner_rewrite = partner_hole ? HOLE : commit_descriptor;
+  assign close_partner   = (commit_valid && partner_commit) ? partner_rewrite : enq_previous;
 
   // refill of offset 1 after the head advances
   logic [3:0] refill_slot;
 
-  assign refill_enable = |refill_want;
+  assign refill_enable = head_moves && (head_ring_count >= 5'd4);
   assign refill_queue  = head_queue;
-  assign refill_slot   = head[head_queue] + 4'd2;
+  assign refill_slot   = head_ring_head + 4'd2;
   assign refill_word   = refill_slot[3:1];
 
   always_ff @(posedge clk) begin
@@ -468,7 +714,7 @@ module pbm_qstate #(
     end
   end
 
-  assign free_valid   = (|advance) && head_onchip;
+  assign free_valid   = head_moves && head_onchip;
   assign free_segment = head_segment;
 
   // ---------------------------------------------------------------------------
@@ -502,6 +748,10 @@ module pbm_qstate #(
       for (int q = 0; q < QUEUES; q++) begin
         assert (!(drop_valid && (drop_queue == QW'(q)) && enq_valid && (enq_queue == QW'(q))))
           else $error("queue %0d: drop and enqueue in one cycle", q);
+        assert (!(drop_valid && commit_valid && (drop_queue == QW'(q)) && (commit_queue == QW'(q))))
+          else $error("queue %0d: drop and commit in one cycle", q);
+        assert (!(commit_valid && !commit_hole && !commit_shift && evt_off && (commit_queue == QW'(q))))
+          else $error("queue %0d: new external descriptor while evt_off is high", q);
         assert (count[q] <= 5'd16) else $error("queue %0d: ring count above 16", q);
         assert (!(advance[q] && (count[q] == 5'd0))) else $error("queue %0d: head advanced on an empty ring", q);
         assert (!(enq_valid && enq_new_cell && enq_new_segment && (enq_queue == QW'(q)) && (count[q] == 5'd16) && !advance[q]))

@@ -321,6 +321,7 @@ module pbm_slice #(
   ) u_qstate (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
+    .test_mode           (test_mode),
     .enq_valid           (enq_event_valid),
     .enq_queue           (enq_event_queue),
     .enq_new_cell        (enq_event_new_cell),
@@ -523,6 +524,7 @@ module pbm_slice #(
     .queue_head_cell        (queue_head_cell),
     .queue_tail             (queue_tail),
     .queue_first            (queue_first),
+    .queue_second           (queue_second),
     .queue_packets          (queue_packets),
     .queue_restore          (queue_restore),
     .queue_block_packets    (queue_block_packets),
