@@ -447,10 +447,10 @@ The buses behave as follows.
   merges byte strobes, and the slice sees only whole words.
 * Occupancy. ``occ_low`` and ``occ_free_segs`` are registered each cycle.
   The victim and mark outputs are refreshed once per sweep of the queues,
-  eight a cycle, which is 3 cycles at 24 queues, and every order is checked
-  again against the live queue state. A valid victim has an eligible segment
-  or a droppable packet, and while ``evt_off`` is high only a droppable
-  packet counts.
+  four a cycle, which is 6 cycles at 24 queues. They show queue state 3 to
+  8 cycles old, and every order is checked again against the live queue
+  state. A valid victim has an eligible segment or a droppable packet, and
+  while ``evt_off`` is high only a droppable packet counts.
 * Orders. The slice takes one order at a time and completes it, by a commit,
   an abandon, a tail drop or nothing, before it raises ``evict_order_ready``
   again.

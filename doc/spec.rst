@@ -333,12 +333,17 @@ Each slice has at most one eviction in flight, and its order sequencer also
 performs the tail drops, one order at a time. The slice reads the segment's
 8 beats through a four-beat window, corrects them, and sends them on the
 eviction bus with the queue, the cell fields and a per-beat uncorrectable
-flag. Beat k of the segment is beat k mod 4 of cell k/4. The top takes a
-segment only while it has an open block for the queue or a free block to
-hand. It then appends the segment to the open block, or opens a new block
-from the free list, and writes it as one 8-beat AXI4 burst. Blocks are only
-appended to. A segment that finds neither block is dropped without AXI4
-traffic and answered not committable.
+flag. Beat k of the segment is beat k mod 4 of cell k/4. The window is the
+correction register and a three-entry output buffer. A bank read is issued
+only while fewer than four beats are read and not yet sent, so the window
+never overflows when the bus stalls, and four beats cover the read latency
+at one beat per cycle.
+
+The top takes a segment only while it has an open block for the queue or a
+free block to hand. It then appends the segment to the open block, or opens
+a new block from the free list, and writes it as one 8-beat AXI4 burst.
+Blocks are only appended to. A segment that finds neither block is dropped
+without AXI4 traffic and answered not committable.
 
 The open block of each queue is kept in an 18-bit entry (open flag, block
 and committed slot count) in the staging buffer. The entry is read when the

@@ -139,10 +139,21 @@ module pbm_evict_src #(
   logic          order_drop_ok;
   logic          order_evict_ok;
   logic [QW-1:0] queue;
+  logic [QUEUES-1:0] selected;
+  logic [QUEUES-1:0] queue_has_packets;
+  logic [QUEUES-1:0] queue_has_externals;
   logic [4:0]    count;
   logic [3:0]    head;
   logic          head_cell;
   logic [31:0]   tail;
+  logic [31:0]   first;
+  logic [31:0]   second;
+  logic [3:0]    external_last;
+  logic          has_packets;
+  logic          has_externals;
+  logic          front_ends;
+  logic          quiet;
+  logic          blocked;
   logic          queue_advance;
   logic          queue_enqueue;
   logic          choose_evict;
@@ -155,7 +166,7 @@ module pbm_evict_src #(
   logic [3:0]    read_slot;
   logic [31:0]   map_read_half;
   logic          read_slot_odd;
-  logic          read_granted;
+  logic          read_taken;
 
   // eviction
   logic [3:0]    victim;
@@ -191,31 +202,33 @@ module pbm_evict_src #(
   // copy
   logic [3:0]    issued;
   logic [2:0]    in_flight;
-  logic [2:0]    buffered;
+  logic [1:0]    buffered;
   logic [2:0]    beat;
   logic [4:0]    beat_fields;
+  logic [1:0]    beat_bank;
   logic          beat_used;
   logic          beat_flag;
   logic          read_now;
+  logic          read_issued;
   logic          stage_valid;
-  logic [1:0]    stage_bank;
-  logic [2:0]    stage_beat;
+  logic [3:0]    stage_bank;
   logic          stage_used;
   logic          stage_flag;
   logic          raw_valid;
+  logic          raw_move;
   logic [287:0]  raw_data;
-  logic [2:0]    raw_beat;
   logic          raw_used;
   logic          raw_flag;
   logic          raw_gclk;
   logic [255:0]  corrected_data;
   logic [3:0]    lane_corrected;
   logic [3:0]    lane_uncorrectable;
-  logic [255:0]  buffer_data [4];
-  logic [3:0]    buffer_error;
-  logic [2:0]    buffer_beat [4];
-  logic [1:0]    buffer_write;
-  logic [1:0]    buffer_read;
+  logic [2:0][255:0] buffer_data;
+  logic [2:0]    buffer_error;
+  logic [2:0]    buffer_gclk;
+  logic [2:0]    buffer_write;
+  logic [2:0]    buffer_read;
+  logic [2:0]    sent;
   logic          pop;
 
   // tail drop
@@ -225,6 +238,9 @@ module pbm_evict_src #(
   logic [6:0]    freed [9];
   logic [3:0]    freed_count;
   logic [3:0]    free_index;
+  logic          free_pending;
+  logic          free_step;
+  logic          check_clear;
   logic          scan_found;
   logic          found_empty;
   logic          found_start;
@@ -241,28 +257,9 @@ module pbm_evict_src #(
   // Order
   // ---------------------------------------------------------------------------
 
-  pbm_eligible u_eligible (
-    .count         (count),
-    .head          (head),
-    .tail_external (tail[31]),
-    .has_packets   (queue_packets[12*queue +: 12] != 12'd0),
-    .has_externals (queue_externals[5*queue +: 5] != 5'd0),
-    .external_last (queue_external_last[4*queue +: 4]),
-    .front_ends    (queue_front_ends[queue]),
-    .quiet         (queue_quiet[queue]),
-    .blocked       (drop_blocked[queue] || (open_valid && (open_queue == queue))),
-    .evictable     (evictable),
-    .victim_slot   (victim_slot),
-    .droppable     (droppable)
-  );
-
   assign evict_order_ready = state == IDLE;
   assign choose_evict      = order_evict_ok && evictable && !evt_off;
   assign choose_drop       = !choose_evict && order_drop_ok && droppable;
-  assign count             = queue_count[5*queue +: 5];
-  assign head              = queue_head[4*queue +: 4];
-  assign head_cell         = queue_head_cell[queue];
-  assign tail              = queue_tail[32*queue +: 32];
   assign queue_advance     = head_valid && (head_queue == queue) && head_advance;
   assign queue_enqueue     = enq_event_valid && (enq_event_queue == queue);
 
@@ -271,8 +268,64 @@ module pbm_evict_src #(
       queue          <= evict_order_queue;
       order_drop_ok  <= evict_order_drop_ok;
       order_evict_ok <= evict_order_evict_ok;
+      for (int q = 0; q < QUEUES; q++) begin
+        selected[q] <= evict_order_queue == QW'(q);
+      end
     end
   end
+
+  // live state of the order's queue
+  // The queue is held one-hot, so each field is an AND-OR across the queues.
+  // Descriptor bits that the formats keep at zero are not selected: 10:0 of
+  // the on-chip tail and 4:0 of the front descriptors.
+  for (genvar q = 0; q < QUEUES; q++) begin : g_flags
+    assign queue_has_packets[q]   = |queue_packets[12*q +: 12];
+    assign queue_has_externals[q] = |queue_externals[5*q +: 5];
+  end
+
+  always_comb begin
+    count         = '0;
+    head          = '0;
+    head_cell     = 1'b0;
+    tail          = '0;
+    first         = '0;
+    second        = '0;
+    external_last = '0;
+    has_packets   = 1'b0;
+    has_externals = 1'b0;
+    front_ends    = 1'b0;
+    quiet         = 1'b0;
+    blocked       = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      count         |= queue_count[5*q +: 5] & {5{selected[q]}};
+      head          |= queue_head[4*q +: 4] & {4{selected[q]}};
+      head_cell     |= queue_head_cell[q] & selected[q];
+      tail[31:11]   |= queue_tail[32*q+11 +: 21] & {21{selected[q]}};
+      first[31:5]   |= queue_first[32*q+5 +: 27] & {27{selected[q]}};
+      second[31:5]  |= queue_second[32*q+5 +: 27] & {27{selected[q]}};
+      external_last |= queue_external_last[4*q +: 4] & {4{selected[q]}};
+      has_packets   |= queue_has_packets[q] & selected[q];
+      has_externals |= queue_has_externals[q] & selected[q];
+      front_ends    |= queue_front_ends[q] & selected[q];
+      quiet         |= queue_quiet[q] & selected[q];
+      blocked       |= drop_blocked[q] & selected[q];
+    end
+  end
+
+  pbm_eligible u_eligible (
+    .count         (count),
+    .head          (head),
+    .tail_external (tail[31]),
+    .has_packets   (has_packets),
+    .has_externals (has_externals),
+    .external_last (external_last),
+    .front_ends    (front_ends),
+    .quiet         (quiet),
+    .blocked       (blocked || (open_valid && (open_queue == queue))),
+    .evictable     (evictable),
+    .victim_slot   (victim_slot),
+    .droppable     (droppable)
+  );
 
   // a failed drop is not tried again on that queue until it stores a beat
   always_ff @(posedge clk) begin
@@ -281,7 +334,7 @@ module pbm_evict_src #(
         drop_blocked[q] <= 1'b0;
       end else if (enq_event_valid && (enq_event_queue == QW'(q))) begin
         drop_blocked[q] <= 1'b0;
-      end else if ((state == DROP_DATA) && (queue == QW'(q)) && map_read_half[31]) begin
+      end else if ((state == DROP_DATA) && read_taken && selected[q] && map_read_half[31]) begin
         drop_blocked[q] <= 1'b1;
       end
     end
@@ -292,23 +345,37 @@ module pbm_evict_src #(
   // ---------------------------------------------------------------------------
 
   assign map_read       = (state == EVICT_READ) || (state == EVICT_PRIOR_READ)
+                       || (((state == EVICT_VICTIM) || (state == EVICT_PRIOR)) && !read_taken)
                        || ((state == DROP_STEP) && !scan_cell && (scan_slot != head))
                        || (state == DROP_PREVIOUS_READ);
   assign map_read_queue = queue;
   assign map_read_word  = read_slot[3:1];
-  assign read_granted   = map_read && !refill_read;
 
   always_comb begin
     case (state)
       EVICT_READ:         read_slot = victim;
+      EVICT_VICTIM:       read_slot = victim;
       EVICT_PRIOR_READ:   read_slot = victim - 4'd1;
+      EVICT_PRIOR:        read_slot = victim - 4'd1;
       DROP_PREVIOUS_READ: read_slot = new_tail_slot - 4'd1;
       default:            read_slot = scan_slot - 4'd1;
     endcase
   end
 
+  // A refill takes the port first and is known late in the cycle, so every
+  // read moves on to its data state, which finds out whether the read was
+  // taken. An eviction read is repeated from there, and a drop read from
+  // its scan step, which checks the head again.
   always_ff @(posedge clk) begin
-    if (read_granted) begin
+    if (!rst_n) begin
+      read_taken <= 1'b0;
+    end else begin
+      read_taken <= map_read && !refill_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (map_read) begin
       read_slot_odd <= read_slot[0];
     end
   end
@@ -329,7 +396,7 @@ module pbm_evict_src #(
 
   // The victim is merged when it follows the block that the response names
   // and lands in that block's next slot. A response for slot 0 opens a block.
-  assign merge          = (queue_externals[5*queue +: 5] != 5'd0) && prior[31] && (prior[19:14] != 6'd0)
+  assign merge          = has_externals && prior[31] && (prior[19:14] != 6'd0)
                        && (prior[30:20] == response_block) && (prior[19:14] == response_slot);
   assign fresh          = response_slot == 6'd0;
   assign commit_allowed = response_ok && !evt_off && (merge || fresh);
@@ -346,13 +413,13 @@ module pbm_evict_src #(
   end
 
   always_ff @(posedge clk) begin
-    if (state == EVICT_VICTIM) begin
+    if ((state == EVICT_VICTIM) && read_taken) begin
       victim_descriptor <= victim[0] ? map_read_data[63:32] : map_read_data[31:0];
       victim_partner    <= victim[0] ? map_read_data[31:0] : map_read_data[63:32];
       if (victim[0]) begin
         prior <= map_read_data[31:0];
       end
-    end else if ((state == EVICT_PRIOR) && !victim[0]) begin
+    end else if ((state == EVICT_PRIOR) && read_taken && !victim[0]) begin
       prior         <= map_read_data[63:32];
       prior_partner <= map_read_data[31:0];
     end
@@ -378,32 +445,50 @@ module pbm_evict_src #(
     end
   end
 
-  // copy: eight bank reads in order, SEC-DED correct, four-beat buffer
+  // copy: eight bank reads in order, SEC-DED correct, four-beat window
 
   assign beat        = issued[2:0];
   assign beat_fields = beat[2] ? victim_descriptor[23:19] : victim_descriptor[18:14];
   assign beat_used   = (beat[1:0] <= beat_fields[3:2]) && (!beat[2] || victim_descriptor[13]);
   assign beat_flag   = (beat[1:0] == beat_fields[3:2]) && (beat[2] ? victim_descriptor[12] : victim_descriptor[11]);
-  assign read_now    = (state == EVICT_COPY) && !issued[3] && (3'(in_flight) + buffered < 3'd4);
+  assign read_now    = (state == EVICT_COPY) && !issued[3] && (in_flight + 3'(buffered) < 3'd4);
+  assign read_issued = read_now && bank_read_grant;
 
   assign bank_read      = read_now;
-  assign bank_read_bank = beat_fields[1:0] + beat[1:0];
+  assign bank_read_bank = beat_bank;
   assign bank_read_row  = {victim_descriptor[30:24], beat[2]};
+
+  // The window holds four beats: the correction register and three buffer
+  // entries. A beat waits in the correction register while the buffer is
+  // full, and no read is issued then, so a new beat never meets a held one.
+  assign raw_move = raw_valid && (buffered != 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n || rail_abandon) begin
       stage_valid <= 1'b0;
       raw_valid   <= 1'b0;
     end else begin
-      stage_valid <= read_now && bank_read_grant;
-      raw_valid   <= stage_valid;
+      stage_valid <= read_issued;
+      raw_valid   <= stage_valid || (raw_valid && !raw_move);
+    end
+  end
+
+  // The bank of the next beat is kept in a register that starts at the cell's
+  // start bank and steps with each read, to keep the field select and the
+  // add out of the bank arbitration.
+  always_ff @(posedge clk) begin
+    if ((state == EVICT_VICTIM) && read_taken) begin
+      beat_bank <= victim[0] ? map_read_data[47:46] : map_read_data[15:14];
+    end else if (read_issued) begin
+      beat_bank <= (beat == 3'd3) ? victim_descriptor[20:19] : beat_bank + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_now && bank_read_grant) begin
-      stage_bank <= bank_read_bank;
-      stage_beat <= beat;
+    if (read_issued) begin
+      for (int b = 0; b < 4; b++) begin
+        stage_bank[b] <= bank_read_bank == 2'(b);
+      end
       stage_used <= beat_used;
       stage_flag <= beat_flag;
     end
@@ -417,8 +502,10 @@ module pbm_evict_src #(
   );
 
   always_ff @(posedge raw_gclk) begin
-    raw_data <= bank_rdata[288*stage_bank +: 288];
-    raw_beat <= stage_beat;
+    raw_data <= ({288{stage_bank[0]}} & bank_rdata[287:0])
+              | ({288{stage_bank[1]}} & bank_rdata[575:288])
+              | ({288{stage_bank[2]}} & bank_rdata[863:576])
+              | ({288{stage_bank[3]}} & bank_rdata[1151:864]);
     raw_used <= stage_used;
     raw_flag <= stage_flag;
   end
@@ -433,17 +520,27 @@ module pbm_evict_src #(
     );
   end
 
-  assign count_corrected     = raw_valid && raw_used && (|lane_corrected) && !(|lane_uncorrectable);
-  assign count_uncorrectable = raw_valid && raw_used && (|lane_uncorrectable);
+  // the counter events leave a cycle late, so the decoder ends in a flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_corrected     <= 1'b0;
+      count_uncorrectable <= 1'b0;
+    end else begin
+      count_corrected     <= raw_move && raw_used && (|lane_corrected) && !(|lane_uncorrectable);
+      count_uncorrectable <= raw_move && raw_used && (|lane_uncorrectable);
+    end
+  end
 
-  // output buffer
+  // output buffer, pointers one-hot
 
   assign pop         = evict_valid && evict_ready;
-  assign evict_valid = buffered != 3'd0;
-  assign evict_data  = buffer_data[buffer_read];
-  assign evict_error = buffer_error[buffer_read];
-  assign evict_first = evict_valid && (buffer_beat[buffer_read] == 3'd0);
-  assign evict_last  = evict_valid && (buffer_beat[buffer_read] == 3'd7);
+  assign evict_valid = buffered != 2'd0;
+  assign evict_data  = ({256{buffer_read[0]}} & buffer_data[0])
+                     | ({256{buffer_read[1]}} & buffer_data[1])
+                     | ({256{buffer_read[2]}} & buffer_data[2]);
+  assign evict_error = |(buffer_read & buffer_error);
+  assign evict_first = evict_valid && (sent == 3'd0);
+  assign evict_last  = evict_valid && (sent == 3'd7);
   assign evict_queue = queue;
   assign evict_cells = {victim_descriptor[13], victim_descriptor[23:19], victim_descriptor[18:14]};
 
@@ -452,26 +549,38 @@ module pbm_evict_src #(
       issued       <= '0;
       in_flight    <= '0;
       buffered     <= '0;
-      buffer_write <= '0;
-      buffer_read  <= '0;
+      sent         <= '0;
+      buffer_write <= 3'b001;
+      buffer_read  <= 3'b001;
     end else begin
       if (state == EVICT_READ) begin
         issued <= '0;
-      end else if (read_now && bank_read_grant) begin
+      end else if (read_issued) begin
         issued <= issued + 4'd1;
       end
-      in_flight    <= in_flight + 3'(read_now && bank_read_grant) - 3'(raw_valid);
-      buffered     <= buffered + 3'(raw_valid) - 3'(pop);
-      buffer_write <= buffer_write + 2'(raw_valid);
-      buffer_read  <= buffer_read + 2'(pop);
+      in_flight <= in_flight + 3'(read_issued) - 3'(raw_move);
+      buffered  <= buffered + 2'(raw_move) - 2'(pop);
+      sent      <= sent + 3'(pop);
+      if (raw_move) begin
+        buffer_write <= {buffer_write[1:0], buffer_write[2]};
+      end
+      if (pop) begin
+        buffer_read <= {buffer_read[1:0], buffer_read[2]};
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (raw_valid) begin
-      buffer_data[buffer_write]  <= corrected_data;
-      buffer_error[buffer_write] <= raw_used && ((|lane_uncorrectable) || raw_flag);
-      buffer_beat[buffer_write]  <= raw_beat;
+  for (genvar entry = 0; entry < 3; entry++) begin : g_buffer
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (raw_move && buffer_write[entry]),
+      .test_enable (test_mode),
+      .gclk        (buffer_gclk[entry])
+    );
+
+    always_ff @(posedge buffer_gclk[entry]) begin
+      buffer_data[entry]  <= corrected_data;
+      buffer_error[entry] <= raw_used && ((|lane_uncorrectable) || raw_flag);
     end
   end
 
@@ -494,7 +603,7 @@ module pbm_evict_src #(
         scan_found  = scan_slot == head;
         found_empty = scan_slot == head;
       end
-    end else if (state == DROP_DATA) begin
+    end else if ((state == DROP_DATA) && read_taken) begin
       scan_found = !map_read_half[31] && previous_eop;
     end
   end
@@ -534,14 +643,14 @@ module pbm_evict_src #(
         if (scan_cell) begin
           scan_cell <= 1'b0;
         end
-      end else if ((state == DROP_DATA) && !map_read_half[31]) begin
+      end else if ((state == DROP_DATA) && read_taken && !map_read_half[31]) begin
         freed[freed_count] <= scan_descriptor[30:24];
         freed_count        <= freed_count + 4'd1;
         scan_slot          <= scan_slot - 4'd1;
         scan_cell          <= map_read_half[13];
         scan_descriptor    <= map_read_half;
       end
-      if (state == DROP_PREVIOUS) begin
+      if ((state == DROP_PREVIOUS) && read_taken) begin
         new_previous <= map_read_half;
       end
     end
@@ -558,8 +667,7 @@ module pbm_evict_src #(
   // The scan stops when the packet is requested or the queue receives a beat.
   // The dequeue may have consumed up to the new tail while the scan ran.
 
-  assign drop_abort = touched || (open_valid && (open_queue == queue)) || queue_enqueue
-                   || (queue_packets[12*queue +: 12] == 12'd0);
+  assign drop_abort = touched || (open_valid && (open_queue == queue)) || queue_enqueue || !has_packets;
   assign drop_now   = (state == DROP_COMMIT) && !drop_abort && !(head_valid && (head_queue == queue))
                    && !(take_valid && (take_queue == queue));
   assign drop_valid = drop_now;
@@ -567,6 +675,21 @@ module pbm_evict_src #(
   assign drop_empty = found_start || (new_tail_slot + 4'd1 == head);
 
   assign check_segment = freed[free_index];
+
+  // A dropped segment takes no new writes, so once its held beats are gone
+  // it stays clear. The check is therefore registered, and each segment is
+  // freed in the cycle after it was seen clear, which keeps the holding
+  // buffer's late compare out of the free path.
+  assign free_pending = (state == DROP_FREE) && (free_index != freed_count);
+  assign free_step    = free_pending && check_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_clear <= 1'b0;
+    end else begin
+      check_clear <= free_pending && !check_busy && !free_step;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Commits and frees
@@ -579,8 +702,8 @@ module pbm_evict_src #(
   // cycle without a head advance on the queue, so the refill never races it.
   assign shift_head   = head + 4'd1;
   assign shift_moved  = 2'(victim - shift_head);
-  assign moved_first  = queue_first[32*queue +: 32];
-  assign moved_second = queue_second[32*queue +: 32];
+  assign moved_first  = first;
+  assign moved_second = second;
   assign shift_base   = {shift_head[3:1], 1'b0};
   assign shift_near   = merge && ((victim_offset == 4'd2) || (victim_offset == 4'd3));
   assign shift        = shift_near && !queue_advance;
@@ -648,8 +771,8 @@ module pbm_evict_src #(
       map_write_data = {64'd0, victim_partner, merged_descriptor};
       commit_valid   = 1'b1;
       free_valid     = 1'b1;
-    end else if ((state == DROP_FREE) && (free_index != freed_count)) begin
-      free_valid     = !check_busy;
+    end else if (free_pending) begin
+      free_valid     = check_clear;
       free_segment   = freed[free_index];
     end
   end
@@ -678,7 +801,7 @@ module pbm_evict_src #(
       free_index <= '0;
     end else if (state == DECIDE) begin
       free_index <= '0;
-    end else if ((state == DROP_FREE) && free_valid) begin
+    end else if (free_step) begin
       free_index <= free_index + 4'd1;
     end
   end
@@ -708,20 +831,20 @@ module pbm_evict_src #(
           end
         end
         EVICT_READ: begin
-          if (read_granted) begin
-            state <= EVICT_VICTIM;
-          end
+          state <= EVICT_VICTIM;
         end
         EVICT_VICTIM: begin
-          state <= victim[0] ? EVICT_COPY : EVICT_PRIOR_READ;
-        end
-        EVICT_PRIOR_READ: begin
-          if (read_granted) begin
-            state <= EVICT_PRIOR;
+          if (read_taken) begin
+            state <= victim[0] ? EVICT_COPY : EVICT_PRIOR_READ;
           end
         end
+        EVICT_PRIOR_READ: begin
+          state <= EVICT_PRIOR;
+        end
         EVICT_PRIOR: begin
-          state <= EVICT_COPY;
+          if (read_taken) begin
+            state <= EVICT_COPY;
+          end
         end
         EVICT_COPY: begin
           if (pop && evict_last) begin
@@ -748,12 +871,16 @@ module pbm_evict_src #(
             state <= IDLE;
           end else if (scan_found) begin
             state <= found_empty ? DROP_COMMIT : DROP_PREVIOUS_READ;
-          end else if (!scan_cell && read_granted) begin
+          end else if (!scan_cell) begin
             state <= DROP_DATA;
           end
         end
         DROP_DATA: begin
-          if (map_read_half[31] || drop_abort) begin
+          if (drop_abort) begin
+            state <= IDLE;
+          end else if (!read_taken) begin
+            state <= DROP_STEP;
+          end else if (map_read_half[31]) begin
             state <= IDLE;
           end else if (scan_found) begin
             state <= DROP_PREVIOUS_READ;
@@ -768,12 +895,12 @@ module pbm_evict_src #(
             state <= IDLE;
           end else if (new_tail_slot == head) begin
             state <= DROP_COMMIT;
-          end else if (read_granted) begin
+          end else begin
             state <= DROP_PREVIOUS;
           end
         end
         DROP_PREVIOUS: begin
-          state <= DROP_COMMIT;
+          state <= read_taken ? DROP_COMMIT : DROP_PREVIOUS_READ;
         end
         DROP_COMMIT: begin
           if (drop_now) begin

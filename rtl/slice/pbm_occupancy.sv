@@ -2,7 +2,7 @@
 // pbm_occupancy.sv  Fullest victim per class and free-segment status
 // ----------------------------------------------------------------------------
 
-// Eight queues are examined each cycle, so the victim outputs are refreshed
+// Four queues are examined each cycle, so the victim outputs are refreshed
 // once per sweep of all queues. The selector only needs a recent answer,
 // and every order is checked again against the live queue state.
 module pbm_occupancy #(
@@ -11,6 +11,7 @@ module pbm_occupancy #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 evt_off,
 
   input  logic [QUEUES*5-1:0]  queue_count,
   input  logic [QUEUES*4-1:0]  queue_head,
@@ -37,97 +38,229 @@ module pbm_occupancy #(
   output logic [QW-1:0]        occ_mark_queue
 );
 
-  localparam int GROUPS = (QUEUES + 7) / 8;
-  localparam int GW     = (GROUPS > 1) ? $clog2(GROUPS) : 1;
+  localparam int MEMBERS = 4;
+  localparam int MW      = $clog2(MEMBERS);
+  localparam int GROUPS  = (QUEUES + MEMBERS - 1) / MEMBERS;
+  localparam int GW      = (GROUPS > 1) ? $clog2(GROUPS) : 1;
+  localparam int SLOTS   = GROUPS * MEMBERS;
+  localparam int LEVELS  = MW + 1;
 
   // ---------------------------------------------------------------------------
-  // Group of eight queues
+  // Group of queues
   // ---------------------------------------------------------------------------
 
-  logic [GW-1:0] group;
-  logic          last_group;
-  logic [7:0]    member_valid;
-  logic [7:0]    member_victim;
-  logic [7:0]    member_mark;
-  logic [4:0]    member_segments [8];
-  logic [1:0]    member_class    [8];
-  logic [QW-1:0] member_queue    [8];
+  // The group is held both one-hot, to select the members' fields, and as a
+  // number, which with the member forms the queue.
+  logic [GROUPS-1:0] group_select;
+  logic [GW-1:0]     group;
+  logic              last_group;
 
-  assign last_group = group == GW'(GROUPS - 1);
+  assign last_group = group_select[GROUPS-1];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      group <= '0;
+    if (!rst_n || last_group) begin
+      group_select <= GROUPS'(1);
+      group        <= '0;
     end else begin
-      group <= last_group ? '0 : group + 1'b1;
+      group_select <= group_select << 1;
+      group        <= group + 1'b1;
     end
   end
 
-  for (genvar member = 0; member < 8; member++) begin : g_member
-    logic [QW:0] index;
-    logic        evictable;
-    logic        droppable;
+  // per-queue flags, padded to whole groups
+  logic [SLOTS-1:0] slot_present;
+  logic [SLOTS-1:0] slot_has_packets;
+  logic [SLOTS-1:0] slot_has_externals;
+  logic             open_group;
 
-    assign index = (QW+1)'({group, 3'(member)});
-    assign member_valid[member] = 32'(index) < QUEUES;
-    assign member_queue[member] = QW'(index);
+  for (genvar q = 0; q < SLOTS; q++) begin : g_slot
+    if (q < QUEUES) begin : g_queue
+      assign slot_present[q]       = 1'b1;
+      assign slot_has_packets[q]   = |queue_packets[12*q +: 12];
+      assign slot_has_externals[q] = |queue_externals[5*q +: 5];
+    end else begin : g_pad
+      assign slot_present[q]       = 1'b0;
+      assign slot_has_packets[q]   = 1'b0;
+      assign slot_has_externals[q] = 1'b0;
+    end
+  end
+
+  assign open_group = open_valid && ((open_queue >> MW) == QW'(group));
+
+  // member fields, AND-OR across the groups
+  logic [MEMBERS-1:0] member_present;
+  logic [MEMBERS-1:0] member_blocked;
+  logic [MEMBERS-1:0] member_has_packets;
+  logic [MEMBERS-1:0] member_has_externals;
+  logic [MEMBERS-1:0] member_front_ends;
+  logic [MEMBERS-1:0] member_quiet;
+  logic [MEMBERS-1:0] member_tail_external;
+  logic [4:0]         member_count         [MEMBERS];
+  logic [3:0]         member_head          [MEMBERS];
+  logic [3:0]         member_external_last [MEMBERS];
+  logic [4:0]         member_segments      [MEMBERS];
+  logic [1:0]         member_class         [MEMBERS];
+  logic [MEMBERS-1:0] member_victim;
+  logic [MEMBERS-1:0] member_mark;
+
+  always_comb begin
+    member_present       = '0;
+    member_blocked       = '0;
+    member_has_packets   = '0;
+    member_has_externals = '0;
+    member_front_ends    = '0;
+    member_quiet         = '0;
+    member_tail_external = '0;
+    for (int member = 0; member < MEMBERS; member++) begin
+      member_count[member]         = '0;
+      member_head[member]          = '0;
+      member_external_last[member] = '0;
+      member_segments[member]      = '0;
+      member_class[member]         = '0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int member = 0; member < MEMBERS; member++) begin
+        automatic int q = MEMBERS * g + member;
+        if (q < QUEUES) begin
+          member_blocked[member]       |= group_select[g] && drop_blocked[q];
+          member_front_ends[member]    |= group_select[g] && queue_front_ends[q];
+          member_quiet[member]         |= group_select[g] && queue_quiet[q];
+          member_tail_external[member] |= group_select[g] && queue_tail[32*q + 31];
+          member_count[member]         |= queue_count[5*q +: 5] & {5{group_select[g]}};
+          member_head[member]          |= queue_head[4*q +: 4] & {4{group_select[g]}};
+          member_external_last[member] |= queue_external_last[4*q +: 4] & {4{group_select[g]}};
+          member_segments[member]      |= queue_segments[5*q +: 5] & {5{group_select[g]}};
+          member_class[member]         |= queue_class[2*q +: 2] & {2{group_select[g]}};
+        end
+        member_present[member]       |= group_select[g] && slot_present[q];
+        member_has_packets[member]   |= group_select[g] && slot_has_packets[q];
+        member_has_externals[member] |= group_select[g] && slot_has_externals[q];
+      end
+    end
+  end
+
+  for (genvar member = 0; member < MEMBERS; member++) begin : g_member
+    logic evictable;
+    logic droppable;
 
     pbm_eligible u_eligible (
-      .count         (queue_count[5*member_queue[member] +: 5]),
-      .head          (queue_head[4*member_queue[member] +: 4]),
-      .tail_external (queue_tail[32*member_queue[member] + 31]),
-      .has_packets   (queue_packets[12*member_queue[member] +: 12] != 12'd0),
-      .has_externals (queue_externals[5*member_queue[member] +: 5] != 5'd0),
-      .external_last (queue_external_last[4*member_queue[member] +: 4]),
-      .front_ends    (queue_front_ends[member_queue[member]]),
-      .quiet         (queue_quiet[member_queue[member]]),
-      .blocked       (drop_blocked[member_queue[member]] || (open_valid && (open_queue == member_queue[member]))),
+      .count         (member_count[member]),
+      .head          (member_head[member]),
+      .tail_external (member_tail_external[member]),
+      .has_packets   (member_has_packets[member]),
+      .has_externals (member_has_externals[member]),
+      .external_last (member_external_last[member]),
+      .front_ends    (member_front_ends[member]),
+      .quiet         (member_quiet[member]),
+      .blocked       (member_blocked[member] || (open_group && (open_queue[MW-1:0] == MW'(member)))),
       .evictable     (evictable),
       .victim_slot   (),
       .droppable     (droppable)
     );
 
-    assign member_victim[member]   = member_valid[member] && (evictable || droppable);
-    assign member_mark[member]     = member_valid[member] && evictable && (queue_count[5*member_queue[member] +: 5] >= 5'd8);
-    assign member_segments[member] = queue_segments[5*member_queue[member] +: 5];
-    assign member_class[member]    = queue_class[2*member_queue[member] +: 2];
+    // with the region off only a tail drop can serve an order
+    assign member_victim[member] = member_present[member] && ((evictable && !evt_off) || droppable);
+    assign member_mark[member]   = member_present[member] && evictable && member_count[member][4:3] != 2'd0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Member register
+  // ---------------------------------------------------------------------------
+
+  // The eligibility of a group is registered before the comparison and its
+  // winners before the merge, so the sweep runs two cycles behind the group
+  // counter. Each stage then holds one compare chain.
+  logic [MEMBERS-1:0] held_victim   [4];
+  logic [MEMBERS-1:0] held_mark;
+  logic [4:0]         held_segments [MEMBERS];
+  logic [GW-1:0]      held_group;
+  logic               held_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        held_victim[c] <= '0;
+      end
+      held_mark  <= '0;
+      held_group <= '0;
+      held_last  <= 1'b0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        for (int member = 0; member < MEMBERS; member++) begin
+          held_victim[c][member] <= member_victim[member] && (member_class[member] == 2'(c));
+        end
+      end
+      held_mark  <= member_mark;
+      held_group <= group;
+      held_last  <= last_group;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_segments <= member_segments;
   end
 
   // ---------------------------------------------------------------------------
   // Fullest member per class, ties to the lower queue
   // ---------------------------------------------------------------------------
 
-  logic [5:0]    tree_key   [4][4][8];
-  logic [QW-1:0] tree_queue [4][4][8];
-  logic [5:0]    group_key   [4];
-  logic [QW-1:0] group_queue [4];
+  logic [5:0]    tree_key     [4][LEVELS][MEMBERS];
+  logic [MW-1:0] tree_member  [4][LEVELS][MEMBERS];
+  logic [5:0]    group_key    [4];
+  logic [MW-1:0] group_member [4];
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      for (int level = 0; level < 4; level++) begin
-        for (int member = 0; member < 8; member++) begin
-          tree_key[c][level][member]   = '0;
-          tree_queue[c][level][member] = '0;
+      for (int level = 0; level < LEVELS; level++) begin
+        for (int member = 0; member < MEMBERS; member++) begin
+          tree_key[c][level][member]    = '0;
+          tree_member[c][level][member] = '0;
         end
       end
-      for (int member = 0; member < 8; member++) begin
-        tree_key[c][0][member]   = {member_victim[member] && (member_class[member] == 2'(c)), member_segments[member]};
-        tree_queue[c][0][member] = member_queue[member];
+      for (int member = 0; member < MEMBERS; member++) begin
+        tree_key[c][0][member]    = {held_victim[c][member], held_segments[member]};
+        tree_member[c][0][member] = MW'(member);
       end
-      for (int level = 1; level < 4; level++) begin
-        for (int member = 0; member < (8 >> level); member++) begin
+      for (int level = 1; level < LEVELS; level++) begin
+        for (int member = 0; member < (MEMBERS >> level); member++) begin
           if (tree_key[c][level-1][2*member] >= tree_key[c][level-1][2*member+1]) begin
-            tree_key[c][level][member]   = tree_key[c][level-1][2*member];
-            tree_queue[c][level][member] = tree_queue[c][level-1][2*member];
+            tree_key[c][level][member]    = tree_key[c][level-1][2*member];
+            tree_member[c][level][member] = tree_member[c][level-1][2*member];
           end else begin
-            tree_key[c][level][member]   = tree_key[c][level-1][2*member+1];
-            tree_queue[c][level][member] = tree_queue[c][level-1][2*member+1];
+            tree_key[c][level][member]    = tree_key[c][level-1][2*member+1];
+            tree_member[c][level][member] = tree_member[c][level-1][2*member+1];
           end
         end
       end
-      group_key[c]   = tree_key[c][3][0][5] ? tree_key[c][3][0] : 6'd0;
-      group_queue[c] = tree_queue[c][3][0];
+      group_key[c]    = tree_key[c][MW][0][5] ? tree_key[c][MW][0] : 6'd0;
+      group_member[c] = tree_member[c][MW][0];
     end
+  end
+
+  logic [5:0]         winner_key    [4];
+  logic [MW-1:0]      winner_member [4];
+  logic [MEMBERS-1:0] winner_mark;
+  logic [GW-1:0]      winner_group;
+  logic               winner_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        winner_key[c] <= '0;
+      end
+      winner_mark  <= '0;
+      winner_group <= '0;
+      winner_last  <= 1'b0;
+    end else begin
+      winner_key   <= group_key;
+      winner_mark  <= held_mark;
+      winner_group <= held_group;
+      winner_last  <= held_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    winner_member <= group_member;
   end
 
   // ---------------------------------------------------------------------------
@@ -145,9 +278,9 @@ module pbm_occupancy #(
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      if (group_key[c] > best_key[c]) begin
-        merged_key[c]   = group_key[c];
-        merged_queue[c] = group_queue[c];
+      if (winner_key[c] > best_key[c]) begin
+        merged_key[c]   = winner_key[c];
+        merged_queue[c] = QW'({winner_group, winner_member[c]});
       end else begin
         merged_key[c]   = best_key[c];
         merged_queue[c] = best_queue[c];
@@ -155,16 +288,16 @@ module pbm_occupancy #(
     end
     merged_mark_found = mark_found;
     merged_mark_queue = mark_queue;
-    for (int member = 7; member >= 0; member--) begin
-      if (!mark_found && member_mark[member]) begin
+    for (int member = MEMBERS - 1; member >= 0; member--) begin
+      if (!mark_found && winner_mark[member]) begin
         merged_mark_found = 1'b1;
-        merged_mark_queue = member_queue[member];
+        merged_mark_queue = QW'({winner_group, MW'(member)});
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || last_group) begin
+    if (!rst_n || winner_last) begin
       for (int c = 0; c < 4; c++) begin
         best_key[c]   <= '0;
         best_queue[c] <= '0;
@@ -195,7 +328,7 @@ module pbm_occupancy #(
     end else begin
       occ_low       <= free_count < low_water;
       occ_free_segs <= free_count;
-      if (last_group) begin
+      if (winner_last) begin
         occ_mark_valid <= merged_mark_found;
         occ_mark_queue <= merged_mark_queue;
         for (int c = 0; c < 4; c++) begin

@@ -701,6 +701,7 @@ module pbm_slice #(
   ) u_occupancy (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
+    .evt_off             (evt_off),
     .queue_count         (queue_count),
     .queue_head          (queue_head),
     .queue_tail          (queue_tail),
