@@ -469,8 +469,8 @@ The buses behave as follows.
   and the top frees the block. A request not yet taken is withdrawn when
   ``evt_off`` rises.
 * Region state. ``evt_off`` is a register output, high while the region is
-  isolated or in reset. Its rising edge marks the slice's external
-  descriptors stale.
+  isolated or in reset. The slice registers it once more and acts on it one
+  cycle later. Its rising edge marks the slice's external descriptors stale.
 
 6. Requests That Meet on One Resource
 =====================================

@@ -602,7 +602,9 @@ the inverted pin alone, so shifted values cannot open the clamps onto an
 unpowered region.
 
 While the region is isolated or in reset, the registered ``evt_off`` is high
-at the four slices. On its rising edge each slice marks the external
+at the four slices. Each slice registers it again at its boundary, because it
+arrives late and reaches every queue, so the slice acts on it one cycle after
+the top. On its rising edge each slice marks the external
 descriptors of its queues stale and withdraws a restore request not yet
 taken. The stale descriptors are handled at dequeue time, not by an
 immediate purge. Each request that reaches a stale block drops one packet,

@@ -257,6 +257,14 @@ module pbm_slice #(
   // Scan chains are stitched after synthesis.
   assign scan_out = 1'b0;
 
+  // The rail-off flag arrives late from the top and fans out to every
+  // queue, so it is registered here, and the slice reacts one cycle later.
+  logic rail_off;
+
+  always_ff @(posedge core_clk) begin
+    rail_off <= evt_off;
+  end
+
   // ---------------------------------------------------------------------------
   // Enqueue
   // ---------------------------------------------------------------------------
@@ -347,7 +355,7 @@ module pbm_slice #(
     .head_count          (head_count),
     .restore_set         (restore_set),
     .restore_position    (restore_position),
-    .evt_off             (evt_off),
+    .evt_off             (rail_off),
     .drop_valid          (drop_valid),
     .drop_queue          (drop_queue),
     .drop_empty          (drop_empty),
@@ -563,7 +571,7 @@ module pbm_slice #(
     .restore_done_block_end (restore_done_block_end),
     .restore_done_slot      (restore_done_slot),
     .restore_done_cell      (restore_done_cell),
-    .evt_off                (evt_off),
+    .evt_off                (rail_off),
     .queue_quiet            (queue_quiet),
     .count_empty            (count_empty),
     .count_restored         (count_restored),
@@ -610,7 +618,7 @@ module pbm_slice #(
     .clk                  (core_clk),
     .rst_n                (core_rst_n),
     .test_mode            (test_mode),
-    .evt_off              (evt_off),
+    .evt_off              (rail_off),
     .evict_order_valid    (evict_order_valid),
     .evict_order_ready    (evict_order_ready),
     .evict_order_queue    (evict_order_queue),
@@ -703,7 +711,7 @@ module pbm_slice #(
   ) u_occupancy (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
-    .evt_off             (evt_off),
+    .evt_off             (rail_off),
     .queue_count         (queue_count),
     .queue_head          (queue_head),
     .queue_tail          (queue_tail),
