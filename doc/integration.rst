@@ -6,9 +6,10 @@ medora-pbm Integration Notes
 ========
 
 ``medora_pbm`` is delivered as a hardened block with an L-shaped outline of
-580 by 680 um. Its southeast quarter, 290 by 340 um, is left for the external
+680 by 798 um. Its southeast quarter, 340 by 399 um, is left for the external
 memory controller, which faces the block's AXI4 master across the two notch
-edges. The block routes signals on M1 to M7 and carries its VDD, VDD_EVT and
+edges. The outline is derived from the slice's size, so these figures move
+with the slice until the outline is frozen (specification, section 8.2). The block routes signals on M1 to M7 and carries its VDD, VDD_EVT and
 VSS meshes on M8 and M9, fed from bumps on a 50 um grid over the whole
 outline. The sites over the eviction region carry VDD_EVT. VDD and VDD_EVT are
 at the same voltage and share VSS.
@@ -27,13 +28,13 @@ edge. The edges are listed below with coordinates from the southwest corner.
 Edge                   Position                  Interfaces                          Pins
 =====================  ========================  ==================================  =====
 West                   x = 0                     ``enq0_`` to ``enq3_``              1068
-North                  y = 680 um                ``deq0_`` to ``deq3_``, clocks,     249
+North                  y = 798 um                ``deq0_`` to ``deq3_``, clocks,     249
                                                  resets, power good, scan,
                                                  ``s_axil_``
-East                   x = 580 um, y > 340 um    ``egr0_`` to ``egr3_``              1060
-Notch, west-facing     x = 290 um, y < 340 um    ``m_axi_aresetn``, ``m_axi_aw``,    351
+East                   x = 680 um, y > 399 um    ``egr0_`` to ``egr3_``              1060
+Notch, west-facing     x = 340 um, y < 399 um    ``m_axi_aresetn``, ``m_axi_aw``,    351
                                                  ``m_axi_w``, ``m_axi_b``
-Notch, north-facing    y = 340 um, x > 290 um    ``m_axi_ar``, ``m_axi_r``           316
+Notch, north-facing    y = 399 um, x > 340 um    ``m_axi_ar``, ``m_axi_r``           316
 =====================  ========================  ==================================  =====
 
 The total is 3,044 signal pins at 24 queues. Their order follows these rules:

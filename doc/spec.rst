@@ -688,8 +688,10 @@ east edge.
 The outline is set from 54% utilization, counting cells, taps and macros over
 the core. The derivation below rests on the planned 24,000 cells. Trial
 synthesis gives 67,645 cells (section 9.5), which this outline cannot hold
-at 54%, so the slice outline and the top outline derived from it in section
-8.2 are open until the slice size is resolved.
+at 54%. The flow therefore sizes the slice for the netlist it synthesizes
+(80,303 cells, 250.56 x 187.92 um at 54%). The top takes the slice's size
+and pins from its abstract, so its outline follows the slice whenever the
+slice changes.
 
 =====================================  ============================  ================
 Quantity                               Derivation                    Value
@@ -718,29 +720,41 @@ The slice routes on M1 to M6 and is fed through its M6 supply pins.
 The top outline is an L, a rectangle of width W and height H with its
 southeast quarter (W/2 by H/2) notched out for the external memory
 controller. The four slices are stacked in the west column, slice 0 at the
-south, so that the enqueue ports face the west edge. The outline is derived
-below.
+south, so that the enqueue ports face the west edge. The floorplan script
+derives W and H from the slice abstract (w by h) before the floorplan is
+made. The height holds the slice column and two margins. The half width
+holds the west margin, a slice, the always-on corridor and the region strip,
+and the strip must be centred on a bump column (x = 15 + 50i um), so W/2 is
+the smallest value of 40 + 50i um that leaves the corridor at least 15 um.
+
+The derivation for the slice abstract of the last placed slice database
+(250.56 x 186.84 um) is given below. The 187.92 um slice now configured gives
+H = 802 um and the same width.
 
 =====================================  ==============================  ============
 Quantity                               Derivation                      Value
 =====================================  ==============================  ============
 Channel between slices                 at most 12 um                   10 um
-Slice column                           4 x 157.1 + 3 x 10              658.6 um
-Height H                               column, 10.7 um margins         680 um
+Slice column                           4h + 3 x 10                     777.36 um
+Height H                               column and 10 um margins,       798 um
+                                       up to an even micron
 West margin                            enqueue pin access              10 um
-Always-on corridor                     at least 15 um                  17.7 um
 Region strip                           free-list macro 20.3 um,        50 um
-                                       4 um always-on edge
-Half width W/2                         10 + 212.3 + 17.7 + 50          290 um
-Width W                                                                580 um
-Notch                                  W/2 by H/2                      290 x 340 um
-Area                                   3/4 x 580 x 680                 295,800 um2
+                                       8 um always-on edge
+Least half width                       10 + w + 15 + 50                325.56 um
+Half width W/2                         next 40 + 50i                   340 um
+Always-on corridor                     W/2 - 50 - 10 - w               29.44 um
+Width W                                                                680 um
+Notch                                  W/2 by H/2                      340 x 399 um
+Area                                   3/4 x W x H                     406,980 um2
 =====================================  ==============================  ============
 
-Slices 0 and 1 lie beside the notch, the top of slice 1 at 335 um, and slices
-2 and 3 above it, from 345 um. The top routes signals on M1 to M7, and over a
-slice only on M7, which is vertical. M8 and M9 carry the VDD, VDD_EVT and VSS
-meshes.
+The column is centred in the height, so the channel between slices 1 and 2
+is centred on the notch edge. Slices 0 and 1 lie beside the notch, the top
+of slice 1 at 394.0 um, and slices 2 and 3 above it, from 404.0 um. The
+core keeps a 1.08 um ring and ends on the site and row grid. The top routes
+signals on M1 to M7, and over a slice only on M7, which is vertical. M8 and
+M9 carry the VDD, VDD_EVT and VSS meshes.
 
 8.3 Region
 ----------
@@ -751,8 +765,12 @@ of the notch. A strip 50 um wide along the notch's west-facing edge holds the
 and 1. A band 50 um high along the notch's north-facing edge holds the eight
 staging and restore macros in four back-to-back pairs with 6 um pin channels,
 staging next to the strip where W leaves and restore towards the R pins and
-the egress stage. A 4 um always-on edge between the region and the notch
-holds the AXI4 port buffers and their clamps. The AXI4 write channels have
+the egress stage. An 8 um always-on edge between the region and the notch
+holds the AXI4 port buffers and their clamps, and one pair of M5 straps,
+which its short rows need. The band is snapped outwards to the row grid, so
+that it always holds the 42 um macros. The row pairs that border the band
+from outside are left empty, as are the strip's top pair under the band,
+because their rails cannot take vias so close to the region's grid. The AXI4 write channels have
 their pins on the west-facing notch edge and the read channels on the
 north-facing one.
 
@@ -770,10 +788,23 @@ registers under the north edge.
 Bumps lie on a 50 um grid over the whole outline, alternating VDD and VSS, and
 the sites over the region carry VDD_EVT. Each rail thus has one bump per 5,000
 um2. The grid starts 15 um in from the southwest corner. Columns lie at x = 15
-+ 50i um and rows at y = 15 + 50j um, which gives 126 sites over the L. The
-strip is centred on the column at x = 265 um, which has eight sites inside the
-region, at least three of them VDD_EVT, and the band is crossed by the row at
-y = 365 um. The bumps are the IR sources at the top.
++ 50i um and rows at y = 15 + 50j um. A site is kept when its 16 um pad lies
+wholly on the L. The bump script takes the outline from the floorplan and
+fails when fewer than three VDD_EVT sites lie over the strip. The sites of the
+present outline are listed below.
+
+=================================  =========================================
+Sites                              Count
+=================================  =========================================
+VDD                                76
+VSS                                84
+VDD_EVT, strip (x = 315 um)        4, at y = 15, 115, 215 and 315 um
+VDD_EVT, band (y = 415 um)         4, at x = 315, 415, 515 and 615 um
+Total                              168
+=================================  =========================================
+
+The bumps are the IR sources at the top. Each feeds the crossings of its own
+M8 and M9 straps under its pad.
 
 9. Budgets
 ==========
@@ -833,6 +864,17 @@ slice, about 2 W/mm2 over its core, and 29 mW on VDD_EVT. With one bump per
 the platform's default grid, fed across each bump's footprint. The split is
 confirmed by the IR run at the floorplan stage with the real bumps as
 sources. The macro powers are estimates.
+
+The top grid is built per supply area, and three additions make it one
+grid per net. The M9 straps of the strip, the band and the always-on area
+lie on one bump lattice, and each strap that a seam cuts is continued
+across it, which joins the region's VSS to the always-on VSS and the strip's
+VDD_EVT to the band's. The always-on edge between the region and the notch
+is narrower than the mesh pitch and lies under no bump, so it is fed by VDD
+straps laid midway between the region's VDD_EVT and VSS straps, on M9 across
+the band and on M8 across the strip. The row pairs that border the band from
+outside are left empty. A connectivity check of all three nets stops the
+floorplan when any piece is left apart.
 
 9.4 Slice Port Budgets
 ----------------------

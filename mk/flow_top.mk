@@ -36,18 +36,23 @@ top-synth:
 top-netlist:
 	$(TOP_FLOW) $(TOP_BUILD)/results/1_2_yosys.v
 
-top-floorplan: bumps
+# The outline follows the slice abstract, so the bumps are laid out after
+# the floorplan has derived it.
+top-floorplan:
 	$(TOP_FLOW) floorplan
+	$(MAKE) --no-print-directory bumps
 
-top-place: bumps
+top-place:
 	$(TOP_FLOW) place
+	$(MAKE) --no-print-directory bumps
 
 # ----------------------------------------------------------------------------
 # Bumps and IR drop at the floorplan stage
 # ----------------------------------------------------------------------------
 
 bumps:
-	$(PYTHON_EXE) scripts/bumps.py --config flow/medora_pbm/config.mk --out $(BUMPS)
+	$(PYTHON_EXE) scripts/bumps.py --config flow/medora_pbm/config.mk \
+	  --config $(TOP_BUILD)/results/outline.mk --out $(BUMPS)
 
 # Both levels on their placed floorplan databases: the slice fed at its M6
 # supply pins, then the top fed at the bumps with each slice drawing the

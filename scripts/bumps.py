@@ -13,16 +13,18 @@ SETTINGS = ("DIE_AREA", "BUMP_PITCH", "BUMP_ORIGIN", "BUMP_SIZE", "REGION_WIDTH"
             "MESH_PITCH", "MESH_SHIFT", "MESH_WIDTH")
 
 
-def read_config(path):
+def read_config(paths):
+    # Later files win, so the derived outline overrides the flow settings.
     values = {}
     pattern = re.compile(r"^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$")
-    for line in pathlib.Path(path).read_text().splitlines():
-        match = pattern.match(line)
-        if match and match.group(1) in SETTINGS:
-            values[match.group(1)] = [float(word) for word in match.group(2).split()]
+    for path in paths:
+        for line in pathlib.Path(path).read_text().splitlines():
+            match = pattern.match(line)
+            if match and match.group(1) in SETTINGS:
+                values[match.group(1)] = [float(word) for word in match.group(2).split()]
     missing = [name for name in SETTINGS if name not in values]
     if missing:
-        sys.exit(f"bumps: {path} does not set {' '.join(missing)}")
+        sys.exit(f"bumps: {' '.join(paths)} do not set {' '.join(missing)}")
     return values
 
 
@@ -82,7 +84,7 @@ def feed_points(values, net, x, y):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append")
     parser.add_argument("--out", required=True)
     parser.add_argument("--volts", type=float, default=0.7)
     arguments = parser.parse_args()
@@ -119,8 +121,12 @@ def main():
 
     counts = {supply: sum(1 for bump in bumps if bump[1] == supply) for supply in ("VDD", "VDD_EVT", "VSS")}
     print(f"bumps: {len(bumps)} sites, " + ", ".join(f"{net} {count}" for net, count in counts.items()))
-    if counts["VDD_EVT"] < 3:
-        sys.exit("bumps: fewer than three VDD_EVT sites over the region")
+    _, _, width, height = values["DIE_AREA"]
+    strip = (width / 2.0 - values["REGION_WIDTH"][0], 0.0, width / 2.0, height / 2.0)
+    in_strip = sum(1 for _, net, x, y in bumps if net == "VDD_EVT" and inside(strip, x, y))
+    print(f"bumps: {in_strip} VDD_EVT sites over the strip")
+    if in_strip < 3:
+        sys.exit("bumps: fewer than three VDD_EVT sites over the region strip")
 
 
 if __name__ == "__main__":

@@ -55,19 +55,22 @@ export SYNTH_CANONICALIZE_TCL = flow/medora_pbm/keep.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# An L of 580 x 680 um: the rectangle less its south-east quarter. Four slices
-# of 212 x 157 um stack in the west column with 10 um channels, and the bump
-# grid of 50 um starts 15 um in from the south-west corner.
-export DIE_AREA  = 0 0 580 680
-export CORE_AREA = 1.08 1.08 578.88 678.78
+# The L outline is derived from the slice abstract before the floorplan is
+# made (outline.tcl): four slices in the west column, the always-on corridor
+# and the region strip fix the half width, and the column fixes the height.
+export PRE_FLOORPLAN_TCL = flow/medora_pbm/outline.tcl
+export SLICE_CHANNEL     = 10
+export SLICE_MARGIN      = 10
+export WEST_MARGIN       = 10
+export CORRIDOR_MIN      = 15
 
 export MACRO_PLACEMENT_TCL = flow/medora_pbm/floorplan.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
 export PDN_TCL             = flow/medora_pbm/pdn.tcl
+export POST_PDN_TCL        = flow/medora_pbm/pdn_join.tcl
 
-export SLICE_CHANNEL   = 10
 export REGION_WIDTH    = 50
 export BUMP_PITCH      = 50
 export BUMP_ORIGIN     = 15 15
@@ -109,6 +112,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # that box, so it is left out.
 export ENABLE_DPO = 0
 
+export PRE_DETAIL_PLACE_TCL = flow/medora_pbm/pre_detail.tcl
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -119,5 +124,6 @@ export ENABLE_DPO = 0
 export SCAN_CHAINS                   = scan_in[5] scan_out[5] ^u_evt/ scan_in[4] scan_out[4] .*
 export SCAN_EXCLUDE                  = \.meta\$$
 export POST_FLOORPLAN_TCL             = flow/medora_pbm/post_floorplan.tcl
+export PRE_GLOBAL_PLACE_TCL          = flow/medora_pbm/pre_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 export POST_GLOBAL_PLACE_TCL         = flow/medora_pbm/scan.tcl

@@ -64,7 +64,7 @@ set slice_w [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_h [expr {double([$slice_master getHeight]) / $dbu}]
 set channel $::env(SLICE_CHANNEL)
 set column_h [expr {4 * $slice_h + 3 * $channel}]
-set slice_x 10.0
+set slice_x $::env(WEST_MARGIN)
 set slice_y0 [expr {($height - $column_h) / 2.0}]
 
 if {$channel > 12.0} {
@@ -109,16 +109,25 @@ set core_y0  [expr {[$core yMin] / double($dbu)}]
 # Region edges fall on the site grid across and, along the rows, on a VSS
 # rail, so that the one rail shared with the always-on rows next to it is
 # the common ground.
-proc snap {value origin step} {
-  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+proc snap {value origin step {mode nearest}} {
+  set count [expr {($value - $origin) / $step}]
+  switch $mode {
+    down    { set count [expr {floor($count + 1e-6)}] }
+    up      { set count [expr {ceil($count - 1e-6)}] }
+    default { set count [expr {round($count)}] }
+  }
+  return [expr {$origin + $count * $step}]
 }
 set strip_x0 [snap [expr {$notch_x - $region_w}] $core_x0 0.054]
 set strip_x1 [snap [expr {$notch_x - $edge}] $core_x0 0.054]
-set band_y0  [snap [expr {$notch_y + $edge}] $core_y0 0.54]
-set band_y1  [snap [expr {$notch_y + $region_w}] $core_y0 0.54]
+
+# The band is snapped outwards, because its 42 um leave no slack around the
+# 42 um staging macros. Snapped to the nearest rows, it can lose up to 1 um.
+set band_y0  [snap [expr {$notch_y + $edge}] $core_y0 0.54 down]
+set band_y1  [snap [expr {$notch_y + $region_w}] $core_y0 0.54 up]
 set band_x1  [snap [expr {$width - 10.0}] $core_x0 0.054]
 
-if {$strip_x0 - $column_east < 15.0} {
+if {$strip_x0 - $column_east < $::env(CORRIDOR_MIN)} {
   error "floorplan: always-on corridor of [expr {$strip_x0 - $column_east}] um beside the region"
 }
 
@@ -175,6 +184,36 @@ foreach row [$block getRows] {
       incr index
     }
     break
+  }
+}
+
+# The row pairs that border the band from outside keep no rail vias, since
+# pdngen drops each via that would come too close to the band's grid, and
+# the macro halos cut them into pieces that reach no strap. They are
+# removed along the band, as the strip's top pair is.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_y0 [expr {[$box yMin] / double($dbu)}]
+  set row_y1 [expr {[$box yMax] / double($dbu)}]
+  set row_x0 [expr {[$box xMin] / double($dbu)}]
+  set row_x1 [expr {[$box xMax] / double($dbu)}]
+  set below [expr {$row_y1 <= $band_y0 + 0.001 && $row_y0 >= $band_y0 - $gap - 0.001}]
+  set above [expr {$row_y0 >= $band_y1 - 0.001 && $row_y1 <= $band_y1 + $gap + 0.001}]
+  if {!($below || $above) || $row_x1 <= $strip_x0} continue
+  set site   [$row getSite]
+  set pitch  [$row getSpacing]
+  set name   [$row getName]
+  set orient [$row getOrient]
+  set y      [lindex [$row getOrigin] 1]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece [list [list $row_x0 [expr {$strip_x0 - $gap}]] [list [expr {$band_x1 + $gap}] $row_x1]] {
+    lassign $piece from to
+    set sites [expr {int(round(($to - $from) * $dbu) / $pitch)}]
+    if {$sites >= 10} {
+      odb::dbRow_create $block "${name}_edge$index" $site [um $from] $y $orient HORIZONTAL $sites $pitch
+    }
+    incr index
   }
 }
 
@@ -244,6 +283,21 @@ foreach entry $buffers {
   $inst setOrigin [um $x] [um $macro_y]
   $inst setPlacementStatus FIRM
   incr index
+}
+
+# Every region macro must lie inside one arm, or it gets no supply grid.
+foreach entry [concat $free_list $buffers] {
+  set box [[lindex $entry 1] getBBox]
+  set held 0
+  foreach arm $arms {
+    lassign $arm x0 y0 x1 y1
+    if {[$box xMin] >= [um $x0] && [$box xMax] <= [um $x1] && [$box yMin] >= [um $y0] && [$box yMax] <= [um $y1]} {
+      set held 1
+    }
+  }
+  if {!$held} {
+    error "floorplan: [lindex $entry 0] lies outside the region arms"
+  }
 }
 
 # ----------------------------------------------------------------------------

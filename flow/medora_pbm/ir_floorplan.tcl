@@ -32,7 +32,11 @@ read_db $::env(IR_ODB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # Global placement leaves cells off their rows, where the solver finds no
-# rail, so they are legalized in this session first.
+# rail, so they are legalized in this session first, those over the notch
+# moved out as in the flow.
+if {$level eq "medora_pbm"} {
+  source flow/medora_pbm/pre_detail.tcl
+}
 detailed_placement
 
 # The platform leaves M8 and M9 without resistance, which stops the solver.

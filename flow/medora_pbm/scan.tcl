@@ -50,3 +50,6 @@ foreach entry [lsort -dictionary -index 0 $slices] {
 }
 
 source flow/common/scan_stitch.tcl
+
+# Test controls go back to repair, which buffers them after placement.
+unset_dont_touch [get_nets {scan_en test_mode}]

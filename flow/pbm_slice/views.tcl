@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# views.tcl  Abstract and timing views of the slice for the top
+# ----------------------------------------------------------------------------
+
+# One corner per session: with both loaded, the fast model took the slow
+# clock-to-output and hid hold misses at the top.
+set view $::env(VIEW)
+set out  $::env(VIEW_DIR)
+file mkdir $out
+
+# ----------------------------------------------------------------------------
+# Libraries and database
+# ----------------------------------------------------------------------------
+
+switch $view {
+  slow     { set libs $::env(SLOW_LIB_FILES) }
+  fast     { set libs $::env(FAST_LIB_FILES) }
+  typical  { set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
+  abstract { set libs {} }
+  default  { error "views: unknown view $view" }
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $::env(VIEW_ODB)
+
+if {$view eq "abstract"} {
+  # The M6 straps carry the VDD and VSS pins on which the top grid lands.
+  write_abstract_lef -bloat_occupied_layers $out/pbm_slice.lef
+  set supply_pins 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      incr supply_pins [llength [$bterm getBPins]]
+    }
+  }
+  if {$supply_pins == 0} {
+    error "views: the database has no supply pins for the abstract"
+  }
+  puts "views: abstract with $supply_pins supply pin shapes"
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Constraints without driving cells
+# ----------------------------------------------------------------------------
+
+# A driving cell on the clock port would be counted into every arc of the
+# model (about 25 ps), so the committed SDC is read without those commands.
+# The top supplies its own drivers.
+set source [open $::env(VIEW_SDC)]
+set lines [split [read $source] "\n"]
+close $source
+set kept {}
+set dropped 0
+foreach line $lines {
+  if {[regexp {^\s*set_driving_cell\s} $line]} {
+    if {[string index [string trimright $line] end] eq "\\"} {
+      error "views: set_driving_cell continues over several lines in $::env(VIEW_SDC)"
+    }
+    incr dropped
+    continue
+  }
+  lappend kept $line
+}
+set sdc $out/pbm_slice_$view.sdc
+set target [open $sdc w]
+puts $target [join $kept "\n"]
+close $target
+puts "views: $dropped set_driving_cell commands left out of $sdc"
+
+read_sdc $sdc
+source $::env(SET_RC_TCL)
+
+# Placement-stage parasitics: the clock is still ideal.
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name pbm_slice_$view $out/pbm_slice_$view.lib
+report_checks -path_delay max -format end -group_path_count 1
+report_checks -path_delay min -format end -group_path_count 1
