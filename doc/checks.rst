@@ -14,6 +14,11 @@ at 0, which leaves each interface idle, test mode off and scan disabled. The
 top also holds ``evt_pwr_good`` at 1, so the region is powered. Clocks,
 periods and reset levels are read from ``designs/NAME.json``.
 
+The specification asks that no control output be unknown after reset. Data
+registers that are loaded only with a transfer have no reset, so an output
+listed in ``scripts/xsim/payload.txt`` is judged only in cycles where its
+valid is exactly 0. The valid itself is judged like any other output.
+
 The check runs on the slice netlist and on the top netlist with the slice
 netlist linked in, which serves all four slice instances. Each unknown output
 is printed with its unknown bits and the first cycle in which it was seen. An

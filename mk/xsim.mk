@@ -18,7 +18,7 @@ XSIM_TOP_ODB       ?= build/flow/medora_pbm/results/3_place.odb
 
 XCHECK_CYCLES ?= 32
 XCHECK_WINDOW ?= 16
-XCHECK_ARGS    = --models $(XSIM_MODELS) --models $(XSIM_REGFILE) \
+XCHECK_ARGS    = --models $(XSIM_MODELS) --models $(XSIM_REGFILE) --payload scripts/xsim/payload.txt \
                  --cycles $(XCHECK_CYCLES) --window $(XCHECK_WINDOW)
 FLUSH_ARGS     = --models $(XSIM_SHIFT) --models $(XSIM_REGFILE)
 

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -70,10 +71,41 @@ def apply_case(text, top, case_path):
 
 
 # ----------------------------------------------------------------------------
+# Payload outputs and their valids
+# ----------------------------------------------------------------------------
+
+def read_payload(path, ports):
+    """{payload port: valid port} for the ports of this level."""
+    outputs = {port.name for port in ports if port.direction != "input"}
+    rules = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            words = line.split()
+            if len(words) != 2:
+                fail(f"{path}: unparsed line: {line}")
+            rules.append(words)
+    if not rules:
+        fail(f"{path} names no payload")
+
+    payload = {}
+    for pattern, valid in rules:
+        for name in sorted(outputs):
+            if name == valid or not fnmatch.fnmatchcase(name, pattern):
+                continue
+            if valid not in outputs:
+                fail(f"{path}: {valid}, the valid of {name}, is not an output")
+            payload[name] = valid
+    return payload
+
+
+# ----------------------------------------------------------------------------
 # Testbench
 # ----------------------------------------------------------------------------
 
-def bench(top, ports, clocks, resets, holds, reset_cycles, cycles, window):
+def bench(top, ports, clocks, resets, holds, payload, reset_cycles, cycles, window):
     names = {port.name for port in ports}
     for name in list(clocks) + list(resets) + list(holds):
         if name not in names:
@@ -109,7 +141,8 @@ def bench(top, ports, clocks, resets, holds, reset_cycles, cycles, window):
     lines.append("  task check_outputs;")
     lines.append("    begin")
     for index, port in enumerate(outputs):
-        lines.append(f"      if (^{port.name} === 1'bx && !reported[{index}]) begin")
+        qualified = f" && {payload[port.name]} !== 1'b0" if port.name in payload else ""
+        lines.append(f"      if (^{port.name} === 1'bx{qualified} && !reported[{index}]) begin")
         lines.append(f"        reported[{index}] = 1'b1;")
         lines.append(f"        $display(\"UNKNOWN %0d {port.name} %b\", cycle, {port.name});")
         lines.append("      end")
@@ -196,6 +229,7 @@ def main():
     parser.add_argument("--models", action="append", required=True, help="cell and macro models")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE for an input not idle at 0")
     parser.add_argument("--case", help="bad-input edit of the netlist")
+    parser.add_argument("--payload", help="outputs judged only while their valid is not 0")
     parser.add_argument("--work", required=True)
     parser.add_argument("--reset-cycles", type=int, default=16)
     parser.add_argument("--cycles", type=int, default=32, help="cycles after release before the first check")
@@ -203,7 +237,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=280)
     args = parser.parse_args()
 
-    for path in [args.netlist, args.design] + args.link + args.models + ([args.case] if args.case else []):
+    optional = [path for path in (args.case, args.payload) if path]
+    for path in [args.netlist, args.design] + args.link + args.models + optional:
         if not os.path.isfile(path):
             fail(f"missing file {path}")
     os.makedirs(args.work, exist_ok=True)
@@ -227,16 +262,20 @@ def main():
         with open(level, "w") as handle:
             handle.write(text)
 
+    payload = read_payload(args.payload, ports) if args.payload else {}
+    if payload:
+        print(f"{len(payload)} payload outputs judged only while their valid is not 0")
+
     tb_path = os.path.join(args.work, "xcheck_tb.v")
     with open(tb_path, "w") as handle:
-        handle.write(bench(args.top, ports, clocks, resets, holds,
+        handle.write(bench(args.top, ports, clocks, resets, holds, payload,
                            args.reset_cycles, args.cycles, args.window))
 
     image = compile_bench(args.work, "xcheck_tb", [tb_path, level] + args.link + args.models, args.timeout)
     output = run_bench(args.work, image, args.timeout)
 
     if judge(output, ports):
-        print(f"PASS xcheck {args.top}: every output known")
+        print(f"PASS xcheck {args.top}: every output known, payload while its valid is 0")
         return
     print(f"FAIL xcheck {args.top}")
     sys.exit(1)
