@@ -72,7 +72,7 @@ per request. The counter must be reset to 0 with ``core_rst_n``. After the
 reset the slice grants its 8 credits itself, one ``deqN_credit`` pulse per
 cycle for 8 cycles, and from then on returns one per served request. A
 scheduler that counts the pulses therefore cannot make a request while the
-slice is in reset. ``deqN_nonempty`` arrives one register late, and a request made on a
+slice is in reset. ``deqN_nonempty`` arrives two registers late, and a request made on a
 stale value is answered empty with its credit returned. The budget at the
 north edge is 640 ps in and out.
 

@@ -205,8 +205,8 @@ beat is on the egress, when it is answered empty, when its packet is dropped
 because the rail went off, or, for a restored packet, when the top answers
 the restore done. At most one credit returns per cycle. A request made
 without a credit is outside the protocol, and the slice ignores requests
-beyond 8 outstanding. ``deqN_credit`` and ``deqN_nonempty`` are registered
-once more under the north edge.
+beyond 8 outstanding. ``deqN_credit`` is registered once more under the
+north edge, and ``deqN_nonempty`` twice on its way there.
 
 Requests are served in order per slice. Packets therefore leave in request
 order, and packets of one queue in enqueue order. ``deqN_nonempty[q]`` is

@@ -308,12 +308,17 @@ module medora_pbm #(
     end
   end
 
+  // The status of slice 0 crosses the whole column to the north pins, so it
+  // takes two registers on the way.
+  logic [4*QUEUES-1:0] deq_nonempty_mid;
+
   always_ff @(posedge core_clk) begin
-    deq_queue     <= {deq3_queue, deq2_queue, deq1_queue, deq0_queue};
-    deq0_nonempty <= deq_nonempty[0*QUEUES +: QUEUES];
-    deq1_nonempty <= deq_nonempty[1*QUEUES +: QUEUES];
-    deq2_nonempty <= deq_nonempty[2*QUEUES +: QUEUES];
-    deq3_nonempty <= deq_nonempty[3*QUEUES +: QUEUES];
+    deq_queue        <= {deq3_queue, deq2_queue, deq1_queue, deq0_queue};
+    deq_nonempty_mid <= deq_nonempty;
+    deq0_nonempty    <= deq_nonempty_mid[0*QUEUES +: QUEUES];
+    deq1_nonempty    <= deq_nonempty_mid[1*QUEUES +: QUEUES];
+    deq2_nonempty    <= deq_nonempty_mid[2*QUEUES +: QUEUES];
+    deq3_nonempty    <= deq_nonempty_mid[3*QUEUES +: QUEUES];
   end
 
   // ==========================================================================
