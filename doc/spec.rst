@@ -160,19 +160,31 @@ Each bank performs one access per cycle. Access is granted in fixed priority:
    lie in four different banks, so one of them is always free. It prefers a
    bank that no held write needs, and yields to held writes while more than
    half the holding buffer entries are in use.
-3. The arriving beat and the staged beats whose banks are free are written,
-   one per bank.
+3. The arriving beat is written if its bank is free.
+4. One held beat is written if its bank is free.
 
-A write that finds its bank busy is held. Each bank has a staging register,
-and at most one held beat moves from the holding buffer to the staging
-register of its bank in a cycle. A dequeue read of a beat that is still held
-is served from the holding buffer, which then retires the beat. The eviction
-read never takes a held beat and waits until it is written. Dequeue reads are
-not stalled, and the dequeue and the eviction read each run at one beat per
-cycle.
+A write that finds its bank busy is held. The holding buffer has a single
+read port whose entry is selected one cycle ahead and registered. In each
+cycle that read either serves a dequeue read of a held beat or writes a held
+beat straight to its bank. A bypass has priority over the held write.
 
-The holding buffer has QUEUES/2 + 2 entries (14 at 24 queues). Each entry
-holds the encoded beat (256 data and 32 check bits), its bank and its row.
+Banks 0 and 2 share one write-data bus and banks 1 and 3 the other. One bus
+carries the arriving beat and the other the held beat, so a held write never
+goes to a bank of the same parity as the arriving beat of that cycle. The
+enqueue gives the bank of the next arriving beat one cycle ahead for this
+choice. The held write is also chosen among entries whose bank is not under a
+dequeue read in the cycle of the choice. If its bank is taken when the write
+is due, the entry stays held and the next choice skips it once.
+
+A dequeue read of a beat that is still held is served from the holding
+buffer, which then retires the beat. The beat reaches the egress in the same
+cycle as bank data would. The eviction read never takes a held beat and waits
+until it is written. Dequeue reads are not stalled, and the dequeue and the
+eviction read each run at one beat per cycle.
+
+The holding buffer has QUEUES/2 + 2 entries (14 at 24 queues), and every
+held beat is in one of them. Each entry holds the encoded beat (256 data and
+32 check bits), its bank and its row.
 The size is derived as follows:
 
 * Because a queue's consecutive beats never share a bank, a round-robin

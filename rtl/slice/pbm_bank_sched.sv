@@ -2,11 +2,12 @@
 // pbm_bank_sched.sv  Bank arbitration and write holding buffer
 // ----------------------------------------------------------------------------
 
-// Held beats wait in a pool of slots. One slot a cycle moves to the staging
-// register of its bank, and every staged beat whose bank is free is written.
-// The order of writes does not matter because no two held beats ever target
-// one row and bank: a dequeue read of a held beat retires it, and a dropped
-// segment is freed only once none of its beats is held.
+// Held beats wait in a pool of slots. One slot a cycle is selected, and the
+// registered selection drives a single slot read in the next cycle. That read
+// serves either the dequeue bypass or a write of the held beat straight to
+// its bank. The order of writes does not matter because no two held beats
+// ever target one row and bank: a dequeue read of a held beat retires it, and
+// a dropped segment is freed only once none of its beats is held.
 module pbm_bank_sched #(
   parameter int QUEUES = 32,
   parameter int SLOTS  = QUEUES / 2 + 2,
@@ -16,7 +17,9 @@ module pbm_bank_sched #(
   input  logic         rst_n,
   input  logic         test_mode,
 
-  // incoming beat from the enqueue
+  // incoming beat from the enqueue, and its bank one cycle ahead
+  input  logic         next_write_valid,
+  input  logic [1:0]   next_write_bank,
   input  logic         write_valid,
   input  logic [1:0]   write_bank,
   input  logic [7:0]   write_row,
@@ -57,39 +60,59 @@ module pbm_bank_sched #(
   logic [287:0]     slot_data [SLOTS];
   logic [SLOTS-1:0] slot_gclk;
 
-  // staging register per bank
-  logic [3:0]       stage_valid;
-  logic [7:0]       stage_row  [4];
-  logic [287:0]     stage_data [4];
-  logic [3:0]       stage_gclk;
-
   logic [3:0]       read_onehot;
   logic [3:0]       evict_onehot;
   logic [3:0]       busy;
   logic             direct;
   logic             insert;
-  logic [3:0]       direct_onehot;
-  logic [3:0]       stage_write;
+  logic [3:0]       arriving_onehot;
+  logic [3:0]       held_write;
+  logic             arriving_even;
+  logic             arriving_odd;
+  logic [3:0]       arriving_bus;
+  logic [287:0]     even_data;
+  logic [287:0]     odd_data;
 
   logic [SLOTS-1:0] free_slots;
   logic [SLOTS-1:0] insert_onehot;
   logic [SLOTS-1:0] read_match;
-  logic [3:0]       stage_match;
   logic [SLOTS-1:0] evict_match;
   logic [SLOTS-1:0] movable;
+  logic [SLOTS-1:0] movable_even;
+  logic [SLOTS-1:0] movable_odd;
+  logic [SLOTS-1:0] first_even;
+  logic [SLOTS-1:0] first_odd;
+  logic             take_odd;
+  logic [3:0]       even_target;
+  logic [3:0]       odd_target;
   logic [SLOTS-1:0] move_onehot;
-  logic [SLOTS-1:0] mux_onehot;
-  logic [287:0]     mux_data;
-  logic [1:0]       move_bank;
-  logic [7:0]       move_row;
-  logic             move;
+  logic [SLOTS-1:0] retire;
   logic             slot_hit;
-  logic             stage_hit;
   logic             evict_held;
-  logic [3:0]       stage_load;
-  logic [2:0]       written;
   logic [7:0]       held_count;
+  logic [7:0]       held_count_next;
+  logic             insert_quiet;
+  logic             insert_evicted;
+  logic [3:0]       evict_bank_onehot;
+  logic [3:0]       held_write_quiet;
+  logic [7:0]       held_quiet;
+  logic [7:0]       held_evicted;
+  logic             evict_room;
   logic [HW-1:0]    held_per_bank [4];
+
+  // slot read, selected a cycle ahead
+  logic [SLOTS-1:0] select_next;
+  logic [1:0]       even_bank;
+  logic [1:0]       odd_bank;
+  logic [7:0]       even_row;
+  logic [7:0]       odd_row;
+  logic [7:0]       move_row_next;
+  logic [SLOTS-1:0] select_onehot;
+  logic             move_pending;
+  logic [3:0]       move_target;
+  logic [7:0]       move_row;
+  logic [287:0]     select_data;
+  logic             move;
 
   // ---------------------------------------------------------------------------
   // Bank arbitration
@@ -109,18 +132,18 @@ module pbm_bank_sched #(
   end
 
   assign evict_held  = (|evict_match)
-                    || (stage_valid[evict_bank] && (stage_row[evict_bank] == evict_row))
                     || (write_valid && (write_bank == evict_bank) && (write_row == evict_row));
 
   // Eviction reads yield to held writes while more than half the slots are full.
-  assign evict_grant = evict_valid && !read_onehot[evict_bank] && !evict_held
-                    && (held_count <= 8'(SLOTS / 2));
+  assign evict_grant = evict_valid && !read_onehot[evict_bank] && !evict_held && evict_room;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      evict_onehot[bank] = evict_grant && (evict_bank == 2'(bank));
+      evict_bank_onehot[bank] = evict_bank == 2'(bank);
     end
   end
+
+  assign evict_onehot = evict_grant ? evict_bank_onehot : 4'd0;
 
   assign busy   = read_onehot | evict_onehot;
   assign direct = write_valid && !busy[write_bank];
@@ -128,26 +151,7 @@ module pbm_bank_sched #(
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      direct_onehot[bank] = direct && (write_bank == 2'(bank));
-      stage_write[bank]   = stage_valid[bank] && !busy[bank] && !direct_onehot[bank];
-    end
-  end
-
-  // bank pins
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_ce[bank] = busy[bank] || direct_onehot[bank] || stage_write[bank];
-      bank_we[bank] = direct_onehot[bank] || stage_write[bank];
-      if (read_onehot[bank]) begin
-        bank_addr[8*bank +: 8] = read_row;
-      end else if (evict_onehot[bank]) begin
-        bank_addr[8*bank +: 8] = evict_row;
-      end else if (direct_onehot[bank]) begin
-        bank_addr[8*bank +: 8] = write_row;
-      end else begin
-        bank_addr[8*bank +: 8] = stage_row[bank];
-      end
-      bank_wdata[288*bank +: 288] = direct_onehot[bank] ? write_data : stage_data[bank];
+      arriving_onehot[bank] = write_valid && (write_bank == 2'(bank));
     end
   end
 
@@ -160,35 +164,90 @@ module pbm_bank_sched #(
     for (int slot = 0; slot < SLOTS; slot++) begin
       read_match[slot] = read_valid && slot_live[slot] && (slot_bank[slot] == read_bank) && (slot_row[slot] == read_row);
     end
+  end
+
+  assign slot_hit = |read_match;
+
+  // Next held write. A bank under a dequeue read now is skipped because read
+  // runs last several cycles, and the slot already selected is skipped so
+  // that a write that loses its bank is retried from another slot first.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      movable[slot]      = slot_live[slot] && !read_onehot[slot_bank[slot]] && !(move_pending && select_onehot[slot]);
+      movable_even[slot] = movable[slot] && !slot_bank[slot][0];
+      movable_odd[slot]  = movable[slot] && slot_bank[slot][0];
+    end
+  end
+
+  assign first_even = movable_even & ~(movable_even - 1'b1);
+  assign first_odd  = movable_odd & ~(movable_odd - 1'b1);
+
+  always_comb begin
+    even_bank = '0;
+    odd_bank  = '0;
+    even_row  = '0;
+    odd_row   = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      even_bank = even_bank | (first_even[slot] ? slot_bank[slot] : 2'd0);
+      odd_bank  = odd_bank  | (first_odd[slot]  ? slot_bank[slot] : 2'd0);
+      even_row  = even_row  | (first_even[slot] ? slot_row[slot]  : 8'd0);
+      odd_row   = odd_row   | (first_odd[slot]  ? slot_row[slot]  : 8'd0);
+    end
+  end
+
+  // Even and odd banks each have one write-data bus, so the held write takes
+  // the parity that next cycle's arriving beat leaves free. The enqueue
+  // decides that beat late in the cycle, so both choices are made ahead and
+  // its bank only selects one.
+  always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      stage_match[bank] = read_onehot[bank] && stage_valid[bank] && (stage_row[bank] == read_row);
+      even_target[bank] = (|movable_even) && (even_bank == 2'(bank));
+      odd_target[bank]  = (|movable_odd) && (odd_bank == 2'(bank));
     end
   end
 
-  assign slot_hit  = |read_match;
-  assign stage_hit = |stage_match;
+  assign take_odd      = next_write_valid ? !next_write_bank[0] : (|movable_odd);
+  assign move_onehot   = take_odd ? first_odd : first_even;
+  assign move_row_next = take_odd ? odd_row : even_row;
+  assign select_next   = slot_hit ? read_match : move_onehot;
 
-  // slot to staging register, one a cycle, when no bypass uses the slot mux
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_onehot <= '0;
+      move_target   <= '0;
+      bypass_hit    <= 1'b0;
+    end else begin
+      select_onehot <= select_next;
+      move_target   <= slot_hit ? 4'd0 : (take_odd ? odd_target : even_target);
+      bypass_hit    <= slot_hit;
+    end
+  end
+
+  assign move_pending = |move_target;
+
+  always_ff @(posedge clk) begin
+    move_row <= move_row_next;
+  end
+
+  // one slot read serves the bypass and the held write
   always_comb begin
+    select_data = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      movable[slot] = slot_live[slot] && !stage_valid[slot_bank[slot]];
+      select_data = select_data | (select_onehot[slot] ? slot_data[slot] : 288'd0);
     end
   end
 
-  assign move_onehot = slot_hit ? '0 : (movable & ~(movable - 1'b1));
-  assign move        = |move_onehot;
-  assign mux_onehot  = slot_hit ? read_match : move_onehot;
+  assign bypass_data = select_data;
 
-  always_comb begin
-    mux_data  = '0;
-    move_bank = '0;
-    move_row  = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      mux_data  = mux_data  | (mux_onehot[slot]  ? slot_data[slot] : 288'd0);
-      move_bank = move_bank | (move_onehot[slot] ? slot_bank[slot] : 2'd0);
-      move_row  = move_row  | (move_onehot[slot] ? slot_row[slot]  : 8'd0);
-    end
-  end
+  // A held write gives way to a read of its bank and to an arriving beat on
+  // its write-data bus. The slot then stays live.
+  assign arriving_even = write_valid && !write_bank[0];
+  assign arriving_odd  = write_valid && write_bank[0];
+  assign arriving_bus  = {arriving_odd, arriving_even, arriving_odd, arriving_even};
+  assign held_write    = move_target & ~busy & ~arriving_bus;
+  assign move          = |held_write;
+
+  assign retire = read_match | (move ? select_onehot : '0);
 
   // free slot for an incoming beat that cannot be written
   assign free_slots    = ~slot_live;
@@ -199,7 +258,7 @@ module pbm_bank_sched #(
     if (!rst_n) begin
       slot_live <= '0;
     end else begin
-      slot_live <= (slot_live & ~move_onehot & ~read_match) | insert_onehot;
+      slot_live <= (slot_live & ~retire) | insert_onehot;
     end
   end
 
@@ -226,64 +285,50 @@ module pbm_bank_sched #(
     assign slot_data[slot] = data_held;
   end
 
-  // staging registers
+  // bank pins
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      stage_load[bank] = move && (move_bank == 2'(bank));
+      bank_ce[bank] = busy[bank] || arriving_onehot[bank] || move_target[bank];
+      bank_we[bank] = !busy[bank] && (arriving_onehot[bank] || (move_target[bank] && !arriving_bus[bank]));
+      if (read_onehot[bank]) begin
+        bank_addr[8*bank +: 8] = read_row;
+      end else if (evict_onehot[bank]) begin
+        bank_addr[8*bank +: 8] = evict_row;
+      end else if (arriving_onehot[bank]) begin
+        bank_addr[8*bank +: 8] = write_row;
+      end else begin
+        bank_addr[8*bank +: 8] = move_row;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid <= '0;
-    end else begin
-      stage_valid <= (stage_valid & ~stage_write & ~stage_match) | stage_load;
+  // write-data buses, even banks and odd banks
+  assign even_data = arriving_even ? write_data : select_data;
+  assign odd_data  = arriving_odd  ? write_data : select_data;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_wdata[288*bank +: 288] = bank[0] ? odd_data : even_data;
     end
   end
 
-  for (genvar bank = 0; bank < 4; bank++) begin : g_stage
-    logic [7:0]   row_staged;
-    logic [287:0] data_staged;
+  // Held beats. The eviction grant comes late, so both outcomes are counted
+  // and the grant only selects one.
+  assign insert_quiet     = write_valid && read_onehot[write_bank];
+  assign insert_evicted   = write_valid && (read_onehot[write_bank] || (evict_bank == write_bank));
+  assign held_write_quiet = move_target & ~read_onehot & ~arriving_bus;
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (stage_load[bank]),
-      .test_enable (test_mode),
-      .gclk        (stage_gclk[bank])
-    );
-
-    always_ff @(posedge stage_gclk[bank]) begin
-      row_staged  <= move_row;
-      data_staged <= mux_data;
-    end
-
-    assign stage_row[bank]  = row_staged;
-    assign stage_data[bank] = data_staged;
-  end
-
-  // bypass data to the dequeue pipeline
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bypass_hit <= 1'b0;
-    end else begin
-      bypass_hit <= slot_hit || stage_hit;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (slot_hit || stage_hit) begin
-      bypass_data <= slot_hit ? mux_data : stage_data[read_bank];
-    end
-  end
-
-  // held beats, slots and staging registers together
-  assign written = 3'(stage_write[0]) + 3'(stage_write[1]) + 3'(stage_write[2]) + 3'(stage_write[3]);
+  assign held_quiet      = held_count + 8'(insert_quiet) - 8'(|held_write_quiet) - 8'(slot_hit);
+  assign held_evicted    = held_count + 8'(insert_evicted) - 8'(|(held_write_quiet & ~evict_bank_onehot)) - 8'(slot_hit);
+  assign held_count_next = evict_grant ? held_evicted : held_quiet;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_count <= '0;
+      evict_room <= 1'b1;
     end else begin
-      held_count <= held_count + 8'(insert) - 8'(written) - 8'(slot_hit) - 8'(stage_hit);
+      held_count <= held_count_next;
+      evict_room <= evict_grant ? (held_evicted <= 8'(SLOTS / 2)) : (held_quiet <= 8'(SLOTS / 2));
     end
   end
 
@@ -297,8 +342,8 @@ module pbm_bank_sched #(
       for (int bank = 0; bank < 4; bank++) begin
         held_per_bank[bank] <= held_per_bank[bank]
                              + HW'(insert && (write_bank == 2'(bank)))
-                             - HW'(stage_write[bank])
-                             - HW'((slot_hit || stage_hit) && (read_bank == 2'(bank)));
+                             - HW'(held_write[bank])
+                             - HW'(slot_hit && (read_bank == 2'(bank)));
       end
     end
   end
@@ -317,22 +362,23 @@ module pbm_bank_sched #(
     for (int slot = 0; slot < SLOTS; slot++) begin
       check_busy = check_busy || (slot_live[slot] && (slot_row[slot][7:1] == check_segment));
     end
-    for (int bank = 0; bank < 4; bank++) begin
-      check_busy = check_busy || (stage_valid[bank] && (stage_row[bank][7:1] == check_segment));
-    end
   end
 
   // invariants
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!insert || (|free_slots)) else $error("write holding buffer overflow");
-      assert ($countones(read_match) + $countones(stage_match) <= 1) else $error("held beat matched twice");
+      assert ($countones(read_match) <= 1) else $error("held beat matched twice");
+      assert (!move_pending || ((select_onehot & slot_live) == select_onehot)) else $error("held write of a free slot");
+      assert ((move_target & arriving_bus) == 4'd0)
+        else $error("held write and arriving beat on one write-data bus");
       assert (!(read_valid && write_valid && (read_bank == write_bank) && (read_row == write_row)))
         else $error("dequeue read of a beat not yet written");
-      assert (held_count == 8'($countones(slot_live) + $countones(stage_valid))) else $error("held-beat count mismatch");
+      assert (held_count == 8'($countones(slot_live))) else $error("held-beat count mismatch");
+      assert (held_count_next == held_count + 8'(insert) - 8'(move) - 8'(slot_hit)) else $error("held-beat count step mismatch");
       for (int bank = 0; bank < 4; bank++) begin
         int held_here;
-        held_here = int'(stage_valid[bank]);
+        held_here = 0;
         for (int slot = 0; slot < SLOTS; slot++) begin
           held_here += int'(slot_live[slot] && (slot_bank[slot] == 2'(bank)));
         end

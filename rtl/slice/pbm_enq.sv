@@ -57,6 +57,8 @@ module pbm_enq #(
   output logic [QW-1:0]        open_queue,
 
   // beat to the bank scheduler
+  output logic                 next_write_valid,
+  output logic [1:0]           next_write_bank,
   output logic                 write_valid,
   output logic [1:0]           write_bank,
   output logic [7:0]           write_row,
@@ -255,6 +257,9 @@ module pbm_enq #(
   // ---------------------------------------------------------------------------
   // Write register
   // ---------------------------------------------------------------------------
+
+  assign next_write_valid = store;
+  assign next_write_bank  = write_bank_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

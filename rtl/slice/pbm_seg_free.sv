@@ -4,6 +4,8 @@
 
 // Two segments are kept taken from the bitmap ahead of use, so the enqueue
 // can open a segment every cycle while the find-first has a full cycle.
+// Freed segments are registered first and reach the bitmap and the count a
+// cycle later, which only delays their reuse.
 module pbm_seg_free (
   input  logic       clk,
   input  logic       rst_n,
@@ -21,6 +23,13 @@ module pbm_seg_free (
 );
 
   logic [127:0] bitmap;
+  logic         started;
+  logic         freed0_request;
+  logic         freed0_valid;
+  logic [6:0]   freed0_segment;
+  logic         freed1_request;
+  logic         freed1_valid;
+  logic [6:0]   freed1_segment;
   logic [6:0]   spare [2];
   logic [1:0]   spare_count;
 
@@ -79,13 +88,34 @@ module pbm_seg_free (
     end
   end
 
+  // Freed segments. The requests are captured without reset to keep the
+  // reset gate off the late free paths, and are ignored in the first cycle
+  // after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    freed0_request <= free0_valid;
+    freed0_segment <= free0_segment;
+    freed1_request <= free1_valid;
+    freed1_segment <= free1_segment;
+  end
+
+  assign freed0_valid = freed0_request && started;
+  assign freed1_valid = freed1_request && started;
+
   // bitmap
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bitmap <= '1;
     end else begin
       for (int index = 0; index < 128; index++) begin
-        if ((free0_valid && (free0_segment == 7'(index))) || (free1_valid && (free1_segment == 7'(index)))) begin
+        if ((freed0_valid && (freed0_segment == 7'(index))) || (freed1_valid && (freed1_segment == 7'(index)))) begin
           bitmap[index] <= 1'b1;
         end else if (refill && first_onehot[index]) begin
           bitmap[index] <= 1'b0;
@@ -98,7 +128,7 @@ module pbm_seg_free (
     if (!rst_n) begin
       free_count <= 8'd128;
     end else begin
-      free_count <= free_count + 8'(free0_valid) + 8'(free1_valid) - 8'(alloc_take);
+      free_count <= free_count + 8'(freed0_valid) + 8'(freed1_valid) - 8'(alloc_take);
     end
   end
 
@@ -106,9 +136,9 @@ module pbm_seg_free (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!alloc_take || alloc_valid) else $error("segment taken with none spare");
-      assert (!free0_valid || !bitmap[free0_segment]) else $error("segment %0d freed twice", free0_segment);
-      assert (!free1_valid || !bitmap[free1_segment]) else $error("segment %0d freed twice", free1_segment);
-      assert (!(free0_valid && free1_valid) || (free0_segment != free1_segment)) else $error("one segment freed on both ports");
+      assert (!freed0_valid || !bitmap[freed0_segment]) else $error("segment %0d freed twice", freed0_segment);
+      assert (!freed1_valid || !bitmap[freed1_segment]) else $error("segment %0d freed twice", freed1_segment);
+      assert (!(freed0_valid && freed1_valid) || (freed0_segment != freed1_segment)) else $error("one segment freed on both ports");
       assert (free_count <= 8'd128) else $error("free-segment count above 128");
     end
   end

@@ -201,6 +201,8 @@ module pbm_slice #(
   localparam int HOLD_SLOTS = QUEUES / 2 + 2;
   localparam int HOLD_WIDTH = $clog2(HOLD_SLOTS + 5);
 
+  logic          next_write_valid;
+  logic [1:0]    next_write_bank;
   logic          write_valid;
   logic [1:0]    write_bank;
   logic [7:0]    write_row;
@@ -302,6 +304,8 @@ module pbm_slice #(
     .cut_queue         (cut_queue),
     .open_valid        (open_valid),
     .open_queue        (open_queue),
+    .next_write_valid  (next_write_valid),
+    .next_write_bank   (next_write_bank),
     .write_valid       (write_valid),
     .write_bank        (write_bank),
     .write_row         (write_row),
@@ -446,6 +450,8 @@ module pbm_slice #(
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
+    .next_write_valid (next_write_valid),
+    .next_write_bank  (next_write_bank),
     .write_valid   (write_valid),
     .write_bank    (write_bank),
     .write_row     (write_row),

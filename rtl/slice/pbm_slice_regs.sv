@@ -128,6 +128,48 @@ module pbm_slice_regs #(
   logic [31:0] evicted;
   logic [31:0] abandoned;
 
+  // Events are registered before the adders because several arrive late
+  // from the ports (restore_done among them). A count shows one cycle later.
+  logic       seen_enq_packet;
+  logic [1:0] seen_deq_packets;
+  logic       seen_admit_drop;
+  logic       seen_tail_drop;
+  logic       seen_empty_request;
+  logic       seen_truncate;
+  logic [1:0] seen_corrected;
+  logic [1:0] seen_uncorrectable;
+  logic       seen_rail_drop;
+  logic       seen_evicted;
+  logic       seen_abandoned;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_enq_packet    <= 1'b0;
+      seen_deq_packets   <= '0;
+      seen_admit_drop    <= 1'b0;
+      seen_tail_drop     <= 1'b0;
+      seen_empty_request <= 1'b0;
+      seen_truncate      <= 1'b0;
+      seen_corrected     <= '0;
+      seen_uncorrectable <= '0;
+      seen_rail_drop     <= 1'b0;
+      seen_evicted       <= 1'b0;
+      seen_abandoned     <= 1'b0;
+    end else begin
+      seen_enq_packet    <= event_enq_packet;
+      seen_deq_packets   <= 2'(event_deq_packet) + 2'(event_restored_packet);
+      seen_admit_drop    <= event_admit_drop;
+      seen_tail_drop     <= event_tail_drop;
+      seen_empty_request <= event_empty_request;
+      seen_truncate      <= event_truncate;
+      seen_corrected     <= 2'(event_corrected) + 2'(event_evict_corrected);
+      seen_uncorrectable <= 2'(event_uncorrectable) + 2'(event_evict_uncorrectable);
+      seen_rail_drop     <= event_rail_drop;
+      seen_evicted       <= event_evicted;
+      seen_abandoned     <= event_abandoned;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enq_packets       <= '0;
@@ -142,17 +184,17 @@ module pbm_slice_regs #(
       evicted           <= '0;
       abandoned         <= '0;
     end else begin
-      enq_packets       <= enq_packets + 32'(event_enq_packet);
-      deq_packets       <= deq_packets + 32'(event_deq_packet) + 32'(event_restored_packet);
-      admit_drops       <= admit_drops + 32'(event_admit_drop);
-      tail_drops        <= tail_drops + 32'(event_tail_drop);
-      empty_requests    <= empty_requests + 32'(event_empty_request);
-      truncated         <= truncated + 32'(event_truncate);
-      ecc_corrected     <= ecc_corrected + 32'(event_corrected) + 32'(event_evict_corrected);
-      ecc_uncorrectable <= ecc_uncorrectable + 32'(event_uncorrectable) + 32'(event_evict_uncorrectable);
-      rail_drops        <= rail_drops + 32'(event_rail_drop);
-      evicted           <= evicted + 32'(event_evicted);
-      abandoned         <= abandoned + 32'(event_abandoned);
+      enq_packets       <= enq_packets + 32'(seen_enq_packet);
+      deq_packets       <= deq_packets + 32'(seen_deq_packets);
+      admit_drops       <= admit_drops + 32'(seen_admit_drop);
+      tail_drops        <= tail_drops + 32'(seen_tail_drop);
+      empty_requests    <= empty_requests + 32'(seen_empty_request);
+      truncated         <= truncated + 32'(seen_truncate);
+      ecc_corrected     <= ecc_corrected + 32'(seen_corrected);
+      ecc_uncorrectable <= ecc_uncorrectable + 32'(seen_uncorrectable);
+      rail_drops        <= rail_drops + 32'(seen_rail_drop);
+      evicted           <= evicted + 32'(seen_evicted);
+      abandoned         <= abandoned + 32'(seen_abandoned);
     end
   end
 
