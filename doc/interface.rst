@@ -273,6 +273,11 @@ Bits     Field
 6:0      0
 =======  =======================================================
 
+W beats leave from a three-entry output stage. ``m_axi_wready`` is taken only
+into registers, and W can carry one beat per cycle while it is high. A beat
+stays on ``m_axi_wdata`` and ``m_axi_wlast`` with ``m_axi_wvalid`` high until
+it is taken.
+
 Reads are issued only into reserved space of the requesting slice's restore
 partition, with at most 8 read bursts outstanding per slice and 8 in all.
 ``m_axi_rready`` falls only while both R input registers are full. R beats

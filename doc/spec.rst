@@ -441,6 +441,12 @@ registered on entry, and ``m_axi_rready`` falls only when both input
 registers are full. A slice keeps the port until its packet has no beats
 left in the partition, and R then passes straight to the egress.
 
+The header entry read is prepared a cycle ahead. The walks' requests, the
+chosen slice and its header row are registered from the walks' next state,
+so the buffer address does not wait for the walk logic. In every cycle the
+registered request is the one that the walks' present state would give, and
+a walk takes the same number of cycles per slot.
+
 A request that continues the block where the last packet ended is served
 from the partition at once. Any other request discards the partition, closes
 the block and reads its header again. Reads for the packet being sent go
@@ -504,13 +510,22 @@ Rows                        At 24 queues            Contents
 ==========================  ======================  ==========================================
 0 to 4 x QUEUES - 1         0 to 95                 current header beat, row QUEUES x N + q
 128 to 128 + QUEUES - 1     128 to 151              open-block entries, four to a row
-240 to 255                  240 to 255              eviction beats that meet a stalled W
+240 to 255                  240 to 255              eviction beats that meet a full W stage
 ==========================  ======================  ==========================================
 
-Eviction beats otherwise pass from the eviction bus to the W register
+Eviction beats otherwise pass from the eviction bus to the W output stage
 directly, and the intake is held while parked beats drain. The header rows
 reach row 128 above 32 queues, so this layout must change before QUEUES is
 raised beyond 32.
+
+Every W beat leaves from a three-entry output stage, whose head entry drives
+``m_axi_wdata`` and ``m_axi_wlast``. A beat is sent to the stage, from the
+eviction bus or by a staging read, only while fewer than three entries are
+held or on their way from staging. That count is a register, so
+``m_axi_wready`` reaches only the stage's own pointers and never the staging
+port. Two entries keep a direct stream at one beat per cycle, and the third
+covers the one-cycle staging read, so a drain also runs at one beat per
+cycle. A beat that finds the stage full is parked in staging.
 
 4.8 Protocol Rules in the RTL
 -----------------------------

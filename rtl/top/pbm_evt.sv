@@ -338,7 +338,7 @@ module pbm_evt #(
   logic          flush_issue;
   logic          read_pending;
   logic          read_flush;
-  logic          w_free;
+  logic          w_room;
   logic [1:0]    aw_count;
   logic [3:0]    b_count;
   logic          aw_push;
@@ -352,7 +352,6 @@ module pbm_evt #(
   assign accept       = in_valid && in_ready;
   assign accept_first = accept && in_first;
   assign in_index     = IW'(in_slice * QUEUES + in_queue);
-  assign w_free       = !m_axi_wvalid || m_axi_wready;
 
   // A segment is taken on only with an open block or a free one to hand.
   // Otherwise its beats are dropped and the slice is told to abandon it.
@@ -360,7 +359,7 @@ module pbm_evt #(
 
   assign prep_match = prep_ready[in_slice] && prep_queue[in_slice] == in_queue;
   assign start_ok   = axi_enable && !stop && prep_match && (prep_open[in_slice] || alloc_valid);
-  assign direct   = stage_count == 5'd0 && !read_pending && w_free;
+  assign direct     = stage_count == 5'd0 && !read_pending && w_room;
 
   // per-slice eviction in flight
   logic [3:0]    inflight;
@@ -418,8 +417,8 @@ module pbm_evt #(
   // Staging port
   // ==========================================================================
 
-  // Beats that meet a stalled W channel are parked in rows 240 to 255 and the
-  // intake is held until they drain. Rows below hold each open block's
+  // Beats that meet a full W output stage are parked in rows 240 to 255 and
+  // the intake is held until they drain. Rows below hold each open block's
   // partly filled header beat.
   typedef enum logic [2:0] {
     HEADER_IDLE,
@@ -461,9 +460,9 @@ module pbm_evt #(
   logic                  flush_wanted;
 
   assign flush_wanted = header_state == HEADER_FLUSH;
-  assign drain_issue  = !stage_write && stage_count != 5'd0 && !read_pending && w_free;
+  assign drain_issue  = !stage_write && stage_count != 5'd0 && !read_pending && w_room;
   assign flush_issue  = !stage_write && !drain_issue && flush_wanted && !in_ready && !in_mid &&
-                        stage_count == 5'd0 && !read_pending && w_free && aw_count != 2'(AW_DEPTH) &&
+                        stage_count == 5'd0 && !read_pending && w_room && aw_count != 2'(AW_DEPTH) &&
                         b_count != 4'(B_DEPTH);
   assign port_busy    = stage_write || drain_issue || flush_issue || table_clearing || table_write || table_read;
   assign header_read  = header_state == HEADER_READ && !port_busy;
@@ -617,7 +616,7 @@ module pbm_evt #(
   end
 
   // ==========================================================================
-  // AW channel and W register
+  // AW channel and W output stage
   // ==========================================================================
 
   logic [39:0] aw_addr_fifo [AW_DEPTH];
@@ -674,9 +673,37 @@ module pbm_evt #(
   assign m_axi_awaddr  = aw_addr_fifo[aw_head];
   assign m_axi_awlen   = aw_len_fifo[aw_head];
 
-  // W register
-  logic [2:0]  stage_beat;
-  logic        stage_last [16];
+  // W output stage
+  // Every beat bound for W passes through a three-entry FIFO, and a beat is
+  // sent to it only while a place is free in the registered count, which
+  // keeps m_axi_wready away from the staging macros. A place is claimed when
+  // the beat is sent, one cycle before a staging read delivers it, so the
+  // third entry keeps a drain at one beat per cycle.
+  localparam int W_DEPTH = 3;
+
+  logic         stage_last [16];
+  logic [255:0] w_data_fifo [W_DEPTH];
+  logic         w_last_fifo [W_DEPTH];
+  logic [1:0]   w_head;
+  logic [1:0]   w_tail;
+  logic [1:0]   w_count;
+  logic [1:0]   w_count_next;
+  logic [1:0]   w_claimed;
+  logic         w_direct;
+  logic         w_push;
+  logic         w_pop;
+  logic         w_claim;
+  logic [255:0] w_push_data;
+  logic         w_push_last;
+
+  assign w_direct     = accept && !beat_discard && direct;
+  assign w_push       = read_pending || w_direct;
+  assign w_pop        = m_axi_wvalid && m_axi_wready;
+  assign w_claim      = w_direct || drain_issue || flush_issue;
+  assign w_count_next = w_count + {1'b0, w_push} - {1'b0, w_pop};
+  assign w_room       = w_claimed != 2'(W_DEPTH);
+  assign w_push_data  = read_pending ? stage_rdata : in_data;
+  assign w_push_last  = read_pending ? read_flush || stage_last[stage_head - 4'd1] : in_last;
 
   always_ff @(posedge core_clk) begin
     if (stage_write) begin
@@ -686,23 +713,33 @@ module pbm_evt #(
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      w_head       <= '0;
+      w_tail       <= '0;
+      w_count      <= '0;
+      w_claimed    <= '0;
       m_axi_wvalid <= 1'b0;
-    end else if (read_pending || (accept && !beat_discard && direct)) begin
-      m_axi_wvalid <= 1'b1;
-    end else if (m_axi_wready) begin
-      m_axi_wvalid <= 1'b0;
+    end else begin
+      if (w_push) begin
+        w_tail <= w_tail == 2'(W_DEPTH - 1) ? 2'd0 : w_tail + 2'd1;
+      end
+      if (w_pop) begin
+        w_head <= w_head == 2'(W_DEPTH - 1) ? 2'd0 : w_head + 2'd1;
+      end
+      w_count      <= w_count_next;
+      w_claimed    <= w_claimed + {1'b0, w_claim} - {1'b0, w_pop};
+      m_axi_wvalid <= w_count_next != 2'd0;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (read_pending) begin
-      m_axi_wdata <= stage_rdata;
-      m_axi_wlast <= read_flush || stage_last[stage_head - 4'd1];
-    end else if (accept && !beat_discard && direct) begin
-      m_axi_wdata <= in_data;
-      m_axi_wlast <= in_last;
+    if (w_push) begin
+      w_data_fifo[w_tail] <= w_push_data;
+      w_last_fifo[w_tail] <= w_push_last;
     end
   end
+
+  assign m_axi_wdata = w_data_fifo[w_head];
+  assign m_axi_wlast = w_last_fifo[w_head];
 
   // intake ready
   // The intake stops at a segment boundary while a header beat waits, so
@@ -1280,6 +1317,8 @@ module pbm_evt #(
   logic [7:0]    step_keep       [4];
   logic [7:0]    step_error      [4];
   logic [3:0]    read_request;
+  logic [3:0]    read_request_next;
+  logic [5:0]    walk_slot_next  [4];
   logic [3:0]    read_grant;
   logic [3:0]    drain_able;
   logic [3:0]    next_last;
@@ -1514,22 +1553,43 @@ module pbm_evt #(
   // drain cycle, so a write never meets a drain.
   logic       read_any;
   logic [1:0] read_pick;
+  logic [1:0] read_pick_next;
+  logic [7:0] read_address;
   logic [5:0] drain_row;
 
   assign drain_row = read_row[drain_slice];
   assign read_any  = read_request != 4'b0 && !drain_go && !r_write;
 
+  // header entry read request
+  // The walks' requests, the lowest slice's pick and its header row are
+  // registered from the walks' next state, so the restore buffer address
+  // sees no walk logic. The request is the same, cycle for cycle, as one
+  // decoded from the walk's present state.
   always_comb begin
-    read_pick = 2'd3;
-    if (read_request[2]) begin
-      read_pick = 2'd2;
+    read_pick_next = 2'd3;
+    if (read_request_next[2]) begin
+      read_pick_next = 2'd2;
     end
-    if (read_request[1]) begin
-      read_pick = 2'd1;
+    if (read_request_next[1]) begin
+      read_pick_next = 2'd1;
     end
-    if (read_request[0]) begin
-      read_pick = 2'd0;
+    if (read_request_next[0]) begin
+      read_pick_next = 2'd0;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      read_request <= 4'b0;
+      read_pick    <= 2'd3;
+    end else begin
+      read_request <= read_request_next;
+      read_pick    <= read_pick_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    read_address <= {read_pick_next, 3'b111, walk_slot_next[read_pick_next][5:3]};
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_read_grant
@@ -1539,7 +1599,7 @@ module pbm_evt #(
   always_comb begin
     restore_ce   = drain_go || r_write || read_any;
     restore_we   = !drain_go && r_write;
-    restore_addr = {read_pick, 3'b111, walk_slot[read_pick][5:3]};
+    restore_addr = read_address;
     if (drain_go) begin
       restore_addr = {drain_slice, drain_row};
     end else if (r_write) begin
@@ -1793,7 +1853,15 @@ module pbm_evt #(
                            (ar_header[s] || (walk_state[s] == WALK_ISSUE && step_room && step_beats != 4'd0));
     assign step_advance  = walk_state[s] == WALK_ISSUE && step_allowed && step_room && !discard &&
                            (step_beats == 4'd0 || ar_grant[s]);
-    assign read_request[s] = walk_state[s] == WALK_READ && !push_z;
+
+    // The walk enters WALK_READ from WALK_ISSUE only with a slot left, so
+    // only the entry from the header needs the slot count compared.
+    assign walk_slot_next[s]    = step_advance ? walk_slot[s] + 6'd1 : walk_slot[s];
+    assign read_request_next[s] = !discard &&
+                                  ((walk_state[s] == WALK_HEADER_DATA && burst_end && r_header && !r_stale &&
+                                    walk_slot[s] < context_segs[s]) ||
+                                   (walk_state[s] == WALK_READ && !push_z && !read_grant[s]) ||
+                                   (walk_state[s] == WALK_ISSUE && step_advance && !last_slot));
 
     // walk
     always_ff @(posedge core_clk) begin
@@ -1995,6 +2063,8 @@ module pbm_evt #(
           else $error("restore partition %0d overflow", s);
         assert (!(send_here && !active[s]))
           else $error("restored beat sent on slice %0d with no packet taken", s);
+        assert (read_request[s] == (walk_state[s] == WALK_READ && !push_z))
+          else $error("header entry read request of slice %0d out of step with its walk", s);
       end
     end
 
@@ -2008,6 +2078,10 @@ module pbm_evt #(
     if (rst_n) begin
       assert (!(stage_write && stage_count == 5'd16))
         else $error("staging FIFO overflow");
+      assert (!(w_push && w_count == 2'(W_DEPTH) && !w_pop))
+        else $error("W output stage overflow");
+      assert (!(read_any && read_address != {read_pick, 3'b111, walk_slot[read_pick][5:3]}))
+        else $error("header entry read address out of step with its walk");
       assert (!(task_push && task_count == 3'(TASK_DEPTH) && !task_pop))
         else $error("header task FIFO overflow");
       assert (!(tag_push && tag_count == 4'(TAG_DEPTH)))
@@ -2043,7 +2117,7 @@ module pbm_evt #(
       count_axi_error <= count_axi_error + {31'b0, (b_pop && !b_okay) || (r_take && !r_okay)};
       idle_state <= inflight == 4'b0 && commit_pending == 4'b0 && local_resp == 4'b0 && !in_mid &&
                     task_count == 3'd0 && header_state == HEADER_IDLE && stage_count == 5'd0 && !read_pending &&
-                    !m_axi_wvalid && aw_count == 2'd0 && b_count == 4'd0 && prep_pending == 4'b0 &&
+                    w_claimed == 2'd0 && aw_count == 2'd0 && b_count == 4'd0 && prep_pending == 4'b0 &&
                     table_write_pending == 4'b0 && !close_read_pending && !close_write_pending &&
                     !table_read_pending && accept_state == ACCEPT_IDLE && active == 4'b0 &&
                     !m_axi_arvalid && tag_count == 4'd0 && !out_valid && done_valid == 4'b0 && !release_a_valid;
