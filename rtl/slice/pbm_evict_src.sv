@@ -667,7 +667,14 @@ module pbm_evict_src #(
   // The scan stops when the packet is requested or the queue receives a beat.
   // The dequeue may have consumed up to the new tail while the scan ran.
 
-  assign drop_abort = touched || (open_valid && (open_queue == queue)) || queue_enqueue || !has_packets;
+  // A head that moved into cell 1 of the new tail while the scan ran has
+  // already passed the cell kept there, so the cut would leave the head
+  // beyond the tail. The drop is given up and the next order scans again.
+  logic head_passed;
+
+  assign head_passed = !found_start && (new_tail_slot == head) && head_cell && !new_tail[13];
+  assign drop_abort  = touched || (open_valid && (open_queue == queue)) || queue_enqueue || !has_packets
+                    || ((state == DROP_COMMIT) && head_passed);
   assign drop_now   = (state == DROP_COMMIT) && !drop_abort && !(head_valid && (head_queue == queue))
                    && !(take_valid && (take_queue == queue));
   assign drop_valid = drop_now;
