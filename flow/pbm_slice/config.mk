@@ -27,15 +27,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core of 54% utilization (cells, taps and macros) for the 24-queue netlist:
-# the 274.32 x 203.04 um die of the 32-queue netlist held it at 45.2%. Both
-# sides are multiples of 1.08 um, and the 2.16 um ring puts the core corner
-# on the row grid and the M4 track grid, so macros placed flush with the core
-# have their pins on track. The height is an even multiple of 1.08 um, which
-# brings the map macros on the 2.16 um macro grid within 1 um of the north
-# edge (186.84 um left them 2.04 um short).
-export DIE_AREA            = 0 0 250.56 187.92
-export CORE_AREA           = 2.16 2.16 248.40 185.76
+# Core of 54% utilization (cells, taps and macros) for the 24-queue netlist
+# of 60,403 cells: at the 250.56 x 187.92 um die it held 47%. The width is
+# set by the bank rows, so only the height follows the netlist. Both sides are
+# multiples of 1.08 um, and the 2.16 um ring puts the core corner on the row
+# grid and the M4 track grid, so macros placed flush with the core have their
+# pins on track. The height is an even multiple of 1.08 um, which brings the
+# map macros on the 2.16 um macro grid within 1 um of the north edge.
+export DIE_AREA            = 0 0 250.56 164.16
+export CORE_AREA           = 2.16 2.16 248.40 162.00
 export MACRO_PLACEMENT_TCL = flow/pbm_slice/floorplan.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 1
@@ -57,3 +57,16 @@ export MAX_ROUTING_LAYER = M6
 export PRE_IO_PLACEMENT_TCL = flow/pbm_slice/pins.tcl
 export PLACE_DENSITY        = 0.55
 export SCAN_CHAINS          = scan_in scan_out .*
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Timing repair after the tree runs in the hook, once the port budgets have
+# been set against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/common/cts_pre.tcl
+export POST_CTS_TCL           = flow/common/cts_post.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 20
