@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# cts_pre.tcl  Clock wires and SRAM clock pins before the tree
+# ----------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um; the tree runs on M5 (19).
+set_wire_rc -clock -layer M5
+
+# The tree builder puts SRAMs on a macro tree of their own, which clocks them
+# well ahead of the flops around them. Their clock pins are moved to a
+# parking net here and joined to the register tree after it is built
+# (cts_post.tcl).
+set block [ord::get_db_block]
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fake* [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "CLOCK" && ![string match -nocase clk* [$mterm getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend ::sram_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins parked"
