@@ -26,12 +26,13 @@ step() {
 # (exit 0) when every failure stands in the pending lists.
 function_lane() {
   step lock           signoff lock
-  step top_function   signoff run signoff/medora_pbm.toml --only lock,design,bench,mutants -j 6 --out build/ci/so_top_function
-  step slice_function signoff run signoff/pbm_slice.toml --only lock,design,bench -j 6 --out build/ci/so_slice_function
+  step top_function   signoff run signoff/medora_pbm.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/so_top_function
+  step slice_function signoff run signoff/pbm_slice.toml --only lock,design,bench,coverage -j 6 --out build/ci/so_slice_function
 }
 
 # Flow lane: the slice through placement with its checks, then the
-# top's synthesis, and early sign-off of both levels.
+# top's synthesis, early sign-off of both levels, and the gate-level reset
+# check and scan flush with their bad cases.
 flow_lane() {
   step slice_flow        make ci-flow
   step slice_flow_bad    make ci-flow-fails
@@ -40,6 +41,10 @@ flow_lane() {
   step slice_early       signoff run signoff/pbm_slice.toml --early build/flow/pbm_slice/results/3_place.odb -j 4 --out build/ci/so_slice_early
   step top_synth         make top-netlist
   step top_early         signoff run signoff/medora_pbm.toml --early build/flow/medora_pbm/results/1_2_yosys.v -j 4 --out build/ci/so_top_early
+  step xcheck            make xcheck
+  step xcheck_bad        make xcheck-fails
+  step scan_flush        make scan-flush
+  step scan_flush_bad    make scan-flush-fails
 }
 
 function_lane &
