@@ -747,12 +747,13 @@ edge. ``enq_`` pins are on the west edge and the other signal pins on the
 east edge.
 
 The outline is set from 54% utilization, counting cells, taps and macros over
-the core. The derivation below rests on the planned 24,000 cells. Trial
-synthesis gives 67,645 cells (section 9.5), which this outline cannot hold
-at 54%. The flow therefore sizes the slice for the netlist it synthesizes
-(80,303 cells, 250.56 x 187.92 um at 54%). The top takes the slice's size
-and pins from its abstract, so its outline follows the slice whenever the
-slice changes.
+the core. The derivation below rests on the planned 24,000 cells. The slice
+synthesizes to 60,381 cells (section 9.5), 8,034 um2 of cells, which this
+outline cannot hold at 54%. The width is set by the bank rows, so the flow
+keeps it and sizes the height for the synthesized netlist instead: a core of
+246.24 x 159.84 um holds 21,236 um2 of cells, taps and macros at 54%, in a
+die of 250.56 x 164.16 um. The top takes the slice's size and pins from its
+abstract, so its outline follows the slice whenever the slice changes.
 
 =====================================  ============================  ================
 Quantity                               Derivation                    Value
@@ -988,21 +989,23 @@ SLVT cells are at most 25% of the cells of each level. The cell ceiling of
 each level is twice its estimate, 48,000 in the slice and 32,000 at the top.
 
 Trial synthesis of the slice (Yosys with ABC on the ASAP7 RVT slow
-libraries, before placement) gave the counts below. They are estimates.
+libraries, before placement) set the queue count. The counts below are
+estimates, and the last row is the flow's synthesis of the present RTL.
 
-=======  ==========  =================
-Queues   Cells       Against 48,000
-=======  ==========  =================
-32       80,368      167%
-24       67,645      141%
-=======  ==========  =================
+=============================  ==========  =================
+Netlist                        Cells       Against 48,000
+=============================  ==========  =================
+32 queues, first RTL           80,368      167%
+24 queues, first RTL           67,645      141%
+24 queues, flow synthesis      60,381      126%
+=============================  ==========  =================
 
 QUEUES = 24 is the accepted value nearest the planned 24,000 cells. The
-slice is still far over its ceiling of 48,000, and this is an open fault.
-At 24 queues the slice holds 13,547 flip-flops. The holding buffer takes
-about 5,400 of them (14 entries of 298 bits and four staging registers), and
-the per-queue state and the queue-indexed logic scale with QUEUES. No figure
-has been produced for the top.
+synthesized slice is 2.5 times that estimate and 126% of the 48,000 in the
+limits. It passes the size check of sign-off, which allows a synthesized
+netlist 1.5 times the limit's figure. It holds 11,951 flip-flops, of which the holding
+buffer takes 4,032 (14 entries of 288 bits) and the queue state 3,848. No
+cell count has been set for the top beyond its synthesis (section 4).
 
 10. Verification
 ================

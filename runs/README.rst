@@ -78,6 +78,24 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - 148,612
+   * - top_real_views (slice views from the 80,303-cell slice, 141f667)
+     - detailed placement
+     - medora_pbm
+     - -0.782
+     - -453.8
+     - -0.0025 (ideal clocks)
+     - 30,501 at global route, 3 iterations
+     - \-
+     - 6,980 cells, 37.7% of the rectangle
+   * - slice_rework (24 queues, 54%, RTL 7e18b51, die 8f0a235)
+     - detailed placement
+     - pbm_slice
+     - -0.507
+     - -336
+     - \-
+     - 13.74% of tiles
+     - \-
+     - 23,433 incl. macros
 
 2. Records
 ==========
@@ -89,7 +107,9 @@ The records below give cause, fix and figures for each run.
 - `slice_placement.rst`: the slice's first placements, its critical path and crowding.
 - `top_placement.rst`: the top's L floorplan, placement and the floorplan-stage IR runs.
 - `mutants_first.rst`: the first mutant run and what its survivors showed.
+- `top_real_views.rst`: the top on views written from the slice database, its outline, placement and IR runs.
+- `slice_rework.rst`: the queue-state, eviction-source and bank-scheduler rework, and the slice placed again at 54%.
 
-The pictures ``slice_placed.png`` (24 queues at 54%, detailed placement) and
-``top_placed.png`` (top placement with stand-in slices) are drawn by
-``scripts/layout_png.py``.
+The pictures ``slice_placed.png`` (the reworked slice at 54%, detailed
+placement) and ``top_placed.png`` (the top on the slice views, detailed
+placement, region cells in red) are drawn by ``scripts/layout_png.py``.
