@@ -132,42 +132,37 @@ Variable                Default
 5. Results
 ==========
 
-The results on the present netlists of the 24-queue design are listed
-below. The slice netlists are the synthesized netlist and the database after
-detailed placement at 54% utilization. The top netlist is the synthesized one,
-which holds the slices as instances.
+The results of the runs that decided the check's form are listed below. The
+first rows are from the netlists of commit 5b9f1e8, the later ones from the
+synthesized netlists of the reworked RTL (slice of commit 7e18b51, top of
+commit 055a294).
 
-=======================  ==============================================  =======
-Run                      Result                                          Verdict
-=======================  ==============================================  =======
-``xcheck-slice``         9 of 35 outputs unknown                         FAIL
-``xcheck-top``           11 of 63 outputs unknown                        FAIL
-``xcheck-fails``         ``deq_credit`` reported unknown                 pass
-``scan-flush-slice``     1 chain of 13,546 flops, not inverting,         PASS
-                         65 bits compared
-``scan-flush-fails``     open link: 65 of 65 bits unknown. Bypassed      pass
-                         flop: pattern out through 13,545 flops
-``scan-flush-top``       traced only, see below                          not run
-=======================  ==============================================  =======
+=========================  ==============================================  =======
+Run                        Result                                          Verdict
+=========================  ==============================================  =======
+``xcheck-slice``, 5b9f1e8  9 of 35 outputs unknown, all payload            FAIL
+``xcheck-top``, 5b9f1e8    11 of 63 outputs unknown, ``order_take`` to     FAIL
+                           the slices and two AXI4 valids among them
+``xcheck-slice``, rework   35 outputs known, payload while its valid is 0  PASS
+``xcheck-top``, rework     63 outputs known, payload while its valid is 0  PASS
+``xcheck-fails``           ``deq_credit`` reported unknown                 pass
+``scan-flush-slice``       1 chain of 13,546 flops, not inverting,         PASS
+                           65 bits compared (5b9f1e8)
+``scan-flush-fails``       open link: 65 of 65 bits unknown. Bypassed      pass
+                           flop: pattern out through 13,545 flops
+``scan-flush-top``         traced only, see below                          not run
+=========================  ==============================================  =======
 
-Every unknown output of the slice is the payload of an interface whose valid
-is low: ``evict_data``, ``evict_error``, ``evict_queue`` and ``evict_cells``
-on the eviction bus, and ``restore_queue``, ``restore_block``,
-``restore_segs``, ``restore_slot`` and ``restore_cell`` on the restore
-request. Their registers, the eviction buffer behind ``evict_data``
-included, have no reset and load only with a transfer. Every valid, ready,
-credit and status output of the slice is known.
-
-At the top, ``order_take`` from the victim selector to slices 0 to 2 is
-unknown from the ninth cycle after the release. Those slices then report an
-unknown ``deq_nonempty``, and the region raises an unknown ``m_axi_wvalid``
-(cycle 35) and ``m_axi_awvalid`` (cycle 40). The other unknown outputs are
-payload: ``m_axi_awaddr``, ``m_axi_awlen``, ``m_axi_wdata``, ``m_axi_wlast``,
-``m_axi_araddr`` and ``s_axil_rdata``. The unknown control outputs are faults
-of the RTL and must be fixed there. Whether payload with its valid low may
-stay unknown is a question for the specification, which asks only that no
-control output be unknown after reset. Until it is settled, the check counts
-every output.
+On the first netlists every unknown output of the slice was the payload of
+an interface whose valid was low, such as ``evict_data`` and the restore
+request's fields. Those registers have no reset and load only with a
+transfer, which led to the payload rule of section 1. At the top,
+``order_take`` to slices 0 to 2 went unknown from the ninth cycle after the
+release, and with it ``deq_nonempty`` and the region's ``m_axi_wvalid`` and
+``m_axi_awvalid``. The reworked occupancy unit resets the registers behind
+the victim report, and on its netlist no control output is unknown. The
+payload rule has no bad case of its own: a payload that is unknown while its
+valid is high is not exercised by the present bad input.
 
 6. Not Covered
 ==============

@@ -8,58 +8,66 @@ stage, the AXI4-Lite configuration slave and an eviction engine (`u_evt`) on its
 moves the segments of the fullest low-priority queues to external memory through a 256-bit AXI4 master and restores
 them for dequeue. The design holds 97 SRAM macros: 22 in each slice and 9 in the region.
 
-![Top level after placement, with stand-in slice views (runs/top_placement.rst)](runs/top_placed.png)
+![Top level after placement on the slice views, region cells in red (runs/top_real_views.rst)](runs/top_placed.png)
 
-![Slice after detailed placement at 54% (runs/slice_placement.rst)](runs/slice_placed.png)
+![Slice after detailed placement at 54% (runs/slice_rework.rst)](runs/slice_placed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
-are in `doc/integration.rst`. The review table is `doc/design_review.rst`, and the protocol models are described in
-`doc/model_check.rst`.
+are in `doc/integration.rst`. The review table is `doc/design_review.rst`, the protocol models are described in
+`doc/model_check.rst`, and the project's own gate-level checks in `doc/checks.rst`.
 
 ## Targets and results
 
 The targets of the specification are listed below with the best figure measured so far. Bench figures come from
-the testbench's runs at commit 1ed6162 (CI run of that commit); flow figures come from the runs recorded in `runs/`.
-No level is signed off: `signoff run` has not yet been run in full on either level, and neither level is routed.
+`make bench` at commit 7e0bc2f (workload seed 1, the run that sign-off reads) with the mean over workload seeds 1 to
+70 beside it, since a single seed varies by several points. Flow figures come from the runs recorded in `runs/`, each
+with its commit. No level is signed off: `signoff run` has not yet been run in full on either level, and neither
+level is routed. SRAM timing rests on typical-only views, so every slack is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Dequeue latency, on-chip head | at most 10 cycles | 8 cycles | bench `+test=latency` | met in RTL |
-| Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 45.2% (lowest of eight) | bench `+test=workload` | open |
-| Eviction rate on AXI4 W | 100% (218 Gb/s) | 46.2% | bench `+test=workload` | open |
-| Restore rate | one beat per cycle (plan) | 37.8% | bench `+test=workload` | open |
-| Setup, SS 0.63 V 100 C with OCV, all modes | slack at least 0 | slice -1.025 ns at detailed placement at 54% (24 queues, commit 9f1cf70); top -0.168 ns at placement with stand-in slices | runs/slice_placement.rst, runs/top_placement.rst | open |
-| Hold, SS and FF | slack at least 0 | top +0.4 ps with ideal clocks; slice not measured | runs/top_placement.rst | open |
-| SLVT share | at most 25% of cells | slice 7.0% placed (24 queues, commit 9f1cf70); top not measured | runs/slice_placement.rst | met on the slice |
-| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice 2.97% on VDD at the floorplan, stand-in logic; top: no figure | runs/top_placement.rst | open |
+| Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 37.4% on seed 1, mean 40.1% | bench `+test=workload` | open |
+| Eviction rate on AXI4 W | 100% (218 Gb/s) | 59.8% on seed 1, mean 56.5% | bench `+test=workload` | open |
+| Restore rate | one beat per cycle (plan) | 43.5% on seed 1, mean 43.5% | bench `+test=workload` | open |
+| Setup, SS 0.63 V 100 C with OCV, all modes | slack at least 0 | slice -0.507 ns at detailed placement at 54% (RTL 7e18b51); top -0.782 ns at placement on views of the earlier 80,303-cell slice (141f667) | runs/slice_rework.rst, runs/top_real_views.rst | open |
+| Hold, SS and FF | slack at least 0 | top -2.5 ps with ideal clocks (141f667); slice not measured | runs/top_real_views.rst | open |
+| SLVT share | at most 25% of cells | slice 8.75% placed (7e18b51); top 3.8% placed (141f667) | flow logs of those runs | met at placement |
+| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | floorplan-stage estimate at 25% activity: slice 3.56% VDD on the earlier placed slice; top VDD 41.4%, VDD_EVT 89.4%, VSS 110.6% (141f667) | runs/top_real_views.rst | open |
+| No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels | `make xcheck`, CI | met on synthesized netlists |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | not run | | open |
-| Slice size | 48,000 cells (planned 24,000) | 80,303 at synthesis, 24 queues | runs/trial_synthesis.rst | open |
-| Top size | 32,000 cells (planned 16,000) | 31,156 at synthesis, slices as black boxes | CI `top_synth` | met |
+| Scan flush through every chain | every chain shifts | one slice chain passes; the top is not stitched on the new slice | `make scan-flush`, CI | open at the top |
+| Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 60,381 at synthesis, 66,040 placed | `signoff --only size`, runs/slice_rework.rst | size check passes; over the 48,000 ceiling when placed |
+| Top size | 32,000 cells (planned 16,000) | 31,156 at synthesis before the W stage (141f667) | runs/top_real_views.rst | met before the W stage |
 | SRAM macros | 97 | 97 in the RTL (22 per slice, 9 in the region) | RTL | met |
-| Testbench mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 75% (15 of 20) | CI run of 71dc4c2, runs/mutants_first.rst | met |
+| Coverage | 90% of lines and branches | 97.3% of lines, 96.6% of branches (RTL 7e18b51) | `signoff --only coverage` | met |
+| Testbench mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), 85% (17 of 20) on RTL 7e18b51 | `signoff --only mutants` | open |
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the review table with its fourteen findings and six later
 cases, the Murphi models (`make model`), the full RTL of both levels with all 97 macros, the testbench (eleven runs,
 all passing) with its Python reference model, the constraints of every mode, the slice flow through placement with
-scan and the CI checks, the top's L floorplan with the fenced region, bumps and M8/M9 meshes, and early sign-off of the
-slice's placed database and the top's synthesized netlist, and the mutant bars (26 of 30 and 15 of 20 caught).
+scan, the clock-tree hooks, the slice's views for the top (LEF and a Liberty view per corner, each written in a run of
+its own), the top's L floorplan derived from the slice abstract with the fenced region, bumps and M8/M9 meshes, early
+sign-off of the slice's placed database and the top's synthesized netlist, the gate-level reset check and scan flush,
+and coverage in CI.
 
 Open, each also listed in `signoff/pending`:
 
 - Throughput. A packet whose first segments stay on chip while a later segment lies in an external block waits at
-  that boundary for the external read, and each restored packet is followed by 4 idle cycles, so the workload's
-  dequeue rate is 45.2%. Prefetch ahead of the head is not built. Eviction allows one segment in flight per slice, which
-  keeps W busy only 46.2% of the time.
-- Size and timing. The slice synthesizes to 80,303 cells, far over its ceiling, mostly flip-flops of the per-queue
-  state, the holding buffer and the 256-bit pipelines. At detailed placement at 54% it misses setup by 1.025 ns, mostly on
-  the dequeue issue to queue-state path (about 50 gate levels), and 21.8% of tiles overflow at global placement. The RTL needs
-  pipelining and a smaller per-queue state before routing is worth starting.
-- The top has been placed only with stand-in slice views, its IR run fails the solver's connectivity check on the
-  region's rails, and the slice's drop (2.97%) is far over its 0.4% share on the stock M5/M6 grid.
-- Nothing is routed, so no GDS, LEF, Liberty or SPEF exists yet, and the four-state clamp simulation, the scan flush
-  and flat timing have not been run.
+  that boundary for the external read. Prefetch ahead of the head is not built, so the workload's dequeue rate is
+  about 40%. Eviction allows one segment in flight per slice, which keeps W busy about 57% of the time.
+- Timing. The reworked slice meets timing with ideal wires but misses by 0.507 ns at placement, in the read engine's
+  loop and the enqueue into the queue state, and 13.7% of its tiles overflow at global placement. The top misses by
+  0.782 ns at placement on views of the earlier slice, mostly on four slice inputs that need more than the slice's
+  budget.
+- Power grid. Floorplan-stage IR estimates are far over both shares, most of all at the top, where the region's
+  packed logic and the band's missing VSS straps dominate.
+- Mutants. The reworked RTL lets 6 of 30 mutants survive, which calls for stronger checks of victim choice and map
+  data in the testbench.
+- Nothing is routed, so no GDS, LEF, Liberty or SPEF of a routed level exists yet, and the four-state clamp
+  simulation and flat timing have not been run.
 
 ## Building and testing
 
@@ -70,12 +78,14 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3. `rumur` 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design and testbench checks of both levels, the slice through global placement, early sign-off of both levels and the floorplan check. CI runs it through `.ci/run`. |
+| `make ci` | The test command: lock, design, testbench, mutant and coverage checks of both levels, the slice through detailed placement, early sign-off of both levels, the floorplan check, the reset check and the scan flush. CI runs it through `.ci/run`. |
 | `make sim` | The testbench runs on the RTL through `signoff`. |
 | `make bench` | The testbench runs built directly with Verilator, for quick iteration. |
 | `make check-model` | The testbench transcripts replayed through the Python reference model. |
 | `make model` | The two Murphi models and their wrong-rule copies (outside CI). |
 | `make slice-place`, `make top-place` | Synthesis through placement of each level; databases under `build/flow/`. |
 | `make ir-floorplan` | The floorplan-stage IR run of both levels with the bumps as sources. |
+| `make slice-views` | The slice's abstract LEF and a Liberty view per corner, for the top. |
+| `make xcheck`, `make scan-flush` | The gate-level reset check of both levels and the scan flush of the placed slice, with their bad cases (`make xcheck-fails`, `make scan-flush-fails`). |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
