@@ -159,8 +159,9 @@ request's fields. Those registers have no reset and load only with a
 transfer, which led to the payload rule of section 1. At the top,
 ``order_take`` to slices 0 to 2 went unknown from the ninth cycle after the
 release, and with it ``deq_nonempty`` and the region's ``m_axi_wvalid`` and
-``m_axi_awvalid``. The reworked occupancy unit resets the registers behind
-the victim report, and on its netlist no control output is unknown. The
+``m_axi_awvalid``. On the netlists of the reworked RTL no control output is
+unknown. The occupancy unit behind the victim report was rewritten in
+between, and the earlier cause was not traced further. The
 payload rule has no bad case of its own: a payload that is unknown while its
 valid is high is not exercised by the present bad input.
 
