@@ -36,7 +36,7 @@ errors and mode changes (L) and budgets (B).
 |     | ready fell.                     |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 | O2  | Four single-port 64-bit macros  | serious  | Eviction beats go from the eviction | ``+test=workload``      |
-|     | give one 256-bit access per     |          | bus to the W register directly, and | (evict_rate_pct,        |
+|     | give one 256-bit access per     |          | bus to the W output stage, and      | (evict_rate_pct,        |
 |     | cycle, and a beat written and   |          | the staging buffer holds beats only | restore_rate_pct)       |
 |     | read again costs two. Passing   |          | while W is stalled, the slice's     |                         |
 |     | all evicted and restored beats  |          | eviction read pausing while it      |                         |
@@ -257,15 +257,26 @@ in the specification, section 4.8.
 |     | is bounded by 56 beats per      |          |                                     |                         |
 |     | slice.                          |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
-| F5  | Trial synthesis maps the slice  | serious  | QUEUES was set to 24. The slice is  | trial synthesis, cell   |
-|     | to 80,368 cells at 32 queues    |          | still 41% over its ceiling, and its | ceiling in the slice's  |
-|     | and 67,645 at 24, against a     |          | outline, derived from 24,000 cells, | sign-off limits         |
-|     | ceiling of 48,000 (estimates    |          | is open.                            |                         |
-|     | before placement).              |          |                                     |                         |
+| F5  | Trial synthesis maps the slice  | serious  | QUEUES was set to 24, and the queue | runs/trial_synthesis.rs |
+|     | to 80,368 cells at 32 queues    |          | state, eviction source and bank     | t,                      |
+|     | and 67,645 at 24, against a     |          | scheduler were reworked. The slice  | runs/slice_rework.rst   |
+|     | ceiling of 48,000 (estimates    |          | now synthesizes to 60,381 cells,    |                         |
+|     | before placement).              |          | inside the 1.5 times that sign-off  |                         |
+|     |                                 |          | allows at synthesis but still over  |                         |
+|     |                                 |          | 48,000 when placed (66,040).        |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 | F6  | Above 32 queues the staging     | moderate | QUEUES is 24. The layout must       | none                    |
 |     | buffer's header rows reach the  |          | change before it is raised.         |                         |
 |     | open-block entries at row 128.  |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| F7  | A tail drop that cut the tail   | serious  | Fixed. The drop is given up at      | workload seeds 1 to 70, |
+|     | segment back to its cell 0      |          | commit when the head has passed the | tail_drop 1 to 20       |
+|     | could commit after the dequeue  |          | cell it keeps, and the next order   | (runs/slice_rework.rst) |
+|     | had moved the head into cell 1  |          | scans again.                        |                         |
+|     | of that segment. The head then  |          |                                     |                         |
+|     | lay beyond the tail and the     |          |                                     |                         |
+|     | segment was never freed         |          |                                     |                         |
+|     | (workload seed 50).             |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 | W1  | Rule M1 was carried only in     | serious  | Fixed. The slice abandons its       | ``+test=resets`` drops  |
 |     | part. An unannounced rail drop  |          | eviction when ``evt_off`` rises,    | the rail inside a W     |
@@ -299,5 +310,18 @@ in the specification, section 4.8.
 |     | head leaves a hole that costs a |          | needs.                              |                         |
 |     | ring place until the head       |          |                                     |                         |
 |     | passes it.                      |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| W6  | The read engine applies its     | moderate | Accepted on the argument that a     | ``+test=evict_race``,   |
+|     | head events one cycle late and  |          | commit is applied in its own cycle  | workload seed sweep     |
+|     | reads the queue whose event is  |          | and the read engine takes the next  |                         |
+|     | still in its register through   |          | descriptor a cycle later, so a      |                         |
+|     | that event, so it can be one    |          | committed segment is never read     |                         |
+|     | event ahead of the head that a  |          | from chip. Not model-checked.       |                         |
+|     | commit is tested against. The   |          |                                     |                         |
+|     | margin of the commit test is    |          |                                     |                         |
+|     | then one place, not two. The    |          |                                     |                         |
+|     | Murphi pipeline model still has |          |                                     |                         |
+|     | the one-cycle update without    |          |                                     |                         |
+|     | this register.                  |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Slice Rework for Size and the Dequeue Loop
-=========================================
+==========================================
 
 1. Cause
 ========
