@@ -899,16 +899,89 @@ the platform's default grid, fed across each bump's footprint. The split is
 confirmed by the IR run at the floorplan stage with the real bumps as
 sources. The macro powers are estimates.
 
-The top grid is built per supply area, and three additions make it one
-grid per net. The M9 straps of the strip, the band and the always-on area
-lie on one bump lattice, and each strap that a seam cuts is continued
-across it, which joins the region's VSS to the always-on VSS and the strip's
-VDD_EVT to the band's. The always-on edge between the region and the notch
-is narrower than the mesh pitch and lies under no bump, so it is fed by VDD
-straps laid midway between the region's VDD_EVT and VSS straps, on M9 across
-the band and on M8 across the strip. The row pairs that border the band from
-outside are left empty. A connectivity check of all three nets stops the
-floorplan when any piece is left apart.
+The slice grid is listed below. The M6 straps are the slice's supply pins.
+Each rail reaches M5 through a via stack of two or three cuts a level, and
+the row current through those stacks sets most of the drop, so the M5 pairs
+stand 2.7 um apart, twice the platform's density. The share of routing
+tracks is the track length that a signal wire of minimum width cannot use
+next to the straps, with the 72 nm spacing of wide wires.
+
+======  ==========  ==========  ============  ========================  ============
+Layer   Direction   Width (um)  Pitch (um)    Connection                Tracks taken
+======  ==========  ==========  ============  ========================  ============
+M1      rails       0.018       0.54          to M2 along the row
+M2      rails       0.018       0.54          stack to M5
+M5      vertical    0.12        2.7 a pair    to M6, and to the SRAMs'  17.4%
+                                              M4 bars
+M6      horizontal  0.288       5.4 a pair    block pins                15.8%
+======  ==========  ==========  ============  ========================  ============
+
+The top grid is listed below. M8 and M9 carry no signals.
+
+======  ==========  ==========  ============  ========================  ============
+Layer   Direction   Width (um)  Pitch (um)    Connection                Tracks taken
+======  ==========  ==========  ============  ========================  ============
+M1      rails       0.018       0.54          to M2 along the row
+M2      rails       0.018       0.54          stack to M5
+M5      vertical    0.12        5.4 a pair    to M6
+M6      horizontal  0.288       5.4 a pair    to M7, cut pitch 0.078
+M7      vertical    0.544       10.8 a pair   to M8, and onto the       9.9%
+                                              slices' M6 pins
+M8      horizontal  1.6         10 per net    to M9, cut pitch 0.114    54%, power
+M9      vertical    1.6         10 per net    bumps                     54%, power
+======  ==========  ==========  ============  ========================  ============
+
+The M8 and M9 straps alternate between power and ground every 5 um, with the
+power strap 2.5 um before each bump row and column, so that every 16 um pad
+covers two straps of its own net in each layer. The platform gives M8 and
+M9 no resistance, so every analysis sets the kit's extraction values
+(8.4e-3 and 8.9e-3 in the platform's units, 0.34 and 0.36 ohm a square).
+
+With 1.6 um straps every 10 um, each of M8 and M9 has a sheet resistance of
+about 2.2 ohm. Over the slice column a bump feeds about 51 mA across its
+5,000 um2, and the drop from its pad to the farthest point is about 9 mV for
+each ohm of sheet resistance, about 20 mV in all. The 2.0% share (14 mV)
+therefore needs about 1.5 times the present metal in M8 and M9, which the
+feeders of the always-on edges leave no room for at this pitch.
+
+The top grid is built per supply area, and the additions below make it one
+grid per net.
+
+* The M9 straps of the strip, the band and the always-on area lie on one
+  bump lattice, and each strap that a seam cuts is continued across it. This
+  joins the region's VSS to the always-on VSS and the strip's VDD_EVT to the
+  band's.
+* The always-on edge between the region and the notch is narrower than the
+  mesh pitch and lies under no bump. VDD feeders are laid between the
+  region's VDD_EVT and VSS straps, on M9 across the band and on M8 across the
+  strip.
+* Under the band the edge's own VSS strap of M8 is cut to a 0.2 um sliver.
+  A full VSS strap of M8 is laid along the edge, the VSS straps of M7 on both
+  sides are run onto it, and VSS feeders of M9 in the other gaps between the
+  band's straps tie it to the always-on VSS above the band.
+* Beside the strip the edge carries VSS on M7 and M9 along its length with no
+  M8 between them. VSS feeders of M8 in the other gaps between the strip's
+  straps tie both to the corridor's VSS straps of M9.
+* Every M5 strap that ends within 1 um of a rail of its own net is run onto
+  the rail with a via stack. Without it the bottom rail of the edge along
+  the notch is fed only from one end.
+* Feeders keep 1 um to their neighbours, the spacing that M8 and M9 require
+  between wires over 1 um wide. They are 1.4 um wide.
+
+The row pairs that border the band from outside are left empty. A
+connectivity check of all three nets stops the floorplan when any piece is
+left apart.
+
+The drop is analysed at the floorplan stage on the placed cells. A slice is
+fed over its M6 pins. The top is fed at the bumps, each a 16 um square
+source. Each top cell draws its share of the cell power by area, each SRAM
+its figure above, and each slice the power of its own run in equal shares
+through every via from the top's M7 onto its M6 pins. The slice's own pins
+are left out of the top run, because the solver otherwise feeds the whole
+slice at a single node. Every rail is solved a second
+time with all loads at zero. The solver leaves some nodes below the supply
+even then, and the difference between the two solutions is the load's own
+drop. The verdict is taken on the solver's figure as it stands.
 
 9.4 Slice Port Budgets
 ----------------------

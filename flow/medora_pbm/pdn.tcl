@@ -26,7 +26,7 @@ if {$region eq "NULL"} {
 }
 set region_taps 0
 foreach inst [$block getInsts] {
-  if {![string match "TAPCELL*" [[$inst getMaster] getName]]} continue
+  if {![string match "TAPCELL*" [[$inst getMaster] getName]] || [string match "EVT_*" [$inst getName]]} continue
   set box [$inst getBBox]
   foreach boundary [$region getBoundaries] {
     if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax]
@@ -70,13 +70,15 @@ foreach boundary [$region getBoundaries] {
   set region_top [expr {max($region_top, [$boundary yMax])}]
 }
 foreach boundary [$region getBoundaries] {
-  set arm [odb::dbRegion_create $block "evt_supply$index"]
   set top [$boundary yMax]
   if {$top < $region_top} {
     set top [expr {$top - $seam}]
   }
-  odb::dbBox_create $arm [$boundary xMin] [expr {[$boundary yMin] - $margin}] \
-    [$boundary xMax] [expr {$top + $margin}]
+  if {[$block findRegion "evt_supply$index"] eq "NULL"} {
+    set arm [odb::dbRegion_create $block "evt_supply$index"]
+    odb::dbBox_create $arm [$boundary xMin] [expr {[$boundary yMin] - $margin}] \
+      [$boundary xMax] [expr {$top + $margin}]
+  }
   set_voltage_domain -name "EVT$index" -region "evt_supply$index" -power VDD_EVT -ground VSS
   lappend evt_domains "EVT$index"
   incr index

@@ -102,21 +102,64 @@ lassign [lindex $arms 1] band_x0 band_y0 band_x1 band_y1
 set die [$block getDieArea]
 set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set width  [expr {round(1.6 * $dbu)}]
-set spacing [expr {round(0.6 * $dbu)}]
+set width [expr {round($::env(MESH_WIDTH) * $dbu)}]
 
-proc find_via {net bottom top dx dy} {
+# Wires of M8 and M9 over 1 um wide need 1 um to their neighbours over a
+# parallel run of 1.8 um, so a feeder takes what is left of the 1 um spacing
+# on both sides of it, in steps of 20 nm.
+set spacing [expr {round(1.0 * $dbu)}]
+set step    [expr {round(0.02 * $dbu)}]
+set gap     [expr {round(($::env(MESH_PITCH) / 2.0 - $::env(MESH_WIDTH)) * $dbu)}]
+set feeder  [expr {min($width, ($gap - 2 * $spacing) / $step * $step)}]
+if {$feeder < round(0.5 * $dbu)} {
+  utl::error FLW 969 "The mesh leaves no room for feeders between its straps"
+}
+
+# A via of the size that a crossing needs, made from the net's own via of
+# the same layers so that it keeps pdngen's cut pitch and enclosures.
+set ::sized_vias [dict create]
+proc sized_via {net bottom top dx dy} {
+  global sized_vias
+  set key [list [$net getName] $bottom $top $dx $dy]
+  if {[dict exists $sized_vias $key]} {
+    return [dict get $sized_vias $key]
+  }
+  set block [ord::get_db_block]
+  set template NULL
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
       set via [$box getBlockVia]
-      if {[[$via getBottomLayer] getName] eq $bottom && [[$via getTopLayer] getName] eq $top
-          && [$box xMax] - [$box xMin] == $dx && [$box yMax] - [$box yMin] == $dy} {
+      if {[[$via getBottomLayer] getName] ne $bottom || [[$via getTopLayer] getName] ne $top} continue
+      if {[$box getDX] == $dx && [$box getDY] == $dy} {
+        dict set sized_vias $key $via
         return $via
+      }
+      if {$template eq "NULL" && [$via hasParams]} {
+        set template $via
       }
     }
   }
-  error "pdn_join: no $bottom-$top via of $dx x $dy on [$net getName]"
+  if {$template eq "NULL"} {
+    error "pdn_join: no $bottom-$top via on [$net getName] to size from"
+  }
+  set name "join_${bottom}_${top}_${dx}_$dy"
+  set via [$block findVia $name]
+  if {$via ne "NULL"} {
+    dict set sized_vias $key $via
+    return $via
+  }
+  set params [$template getViaParams]
+  set enclosure_x [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
+  set enclosure_y [expr {max([$params getYBottomEnclosure], [$params getYTopEnclosure])}]
+  set pitch_x [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+  set pitch_y [expr {[$params getYCutSize] + [$params getYCutSpacing]}]
+  $params setNumCutCols [expr {max(1, ($dx - 2 * $enclosure_x - [$params getXCutSize]) / $pitch_x + 1)}]
+  $params setNumCutRows [expr {max(1, ($dy - 2 * $enclosure_y - [$params getYCutSize]) / $pitch_y + 1)}]
+  set via [odb::dbVia_create $block $name]
+  $via setViaParams $params
+  dict set sized_vias $key $via
+  return $via
 }
 
 proc inside {box x0 y0 x1 y1} {
@@ -131,8 +174,7 @@ set wire [lindex [$vdd getSWires] 0]
 set m7 [$tech findLayer M7]
 set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
-set via89 [find_via $vdd M8 M9 $width $width]
-set via78 [find_via $vdd M7 M8 [expr {round(0.544 * $dbu)}] $width]
+set m7_width [expr {round(0.544 * $dbu)}]
 
 set others_m8 [concat [strap_boxes $evt $m8] [strap_boxes $vss $m8]]
 set others_m9 [concat [strap_boxes $evt $m9] [strap_boxes $vss $m9]]
@@ -157,17 +199,18 @@ foreach power [strap_boxes $evt $m9] {
       set gap_x1 [lindex $ground 0]
     }
   }
-  if {$gap_x1 eq "" || $gap_x1 - [lindex $power 2] < $width + 2 * $spacing} continue
+  if {$gap_x1 eq "" || $gap_x1 - [lindex $power 2] < $feeder + 2 * $spacing} continue
   set x [expr {([lindex $power 2] + $gap_x1) / 2}]
   foreach edge $below {
     lassign $edge ex0 ey0 ex1 ey1
-    if {$x - $width / 2 < $ex0 || $x + $width / 2 > $ex1} continue
-    if {$x - $width / 2 < [lindex $above 0] || $x + $width / 2 > [lindex $above 2]} continue
-    set box [list [expr {$x - $width / 2}] $ey0 [expr {$x + $width / 2}] [lindex $above 3]]
+    if {$x - $feeder / 2 < $ex0 || $x + $feeder / 2 > $ex1} continue
+    if {$x - $feeder / 2 < [lindex $above 0] || $x + $feeder / 2 > [lindex $above 2]} continue
+    set box [list [expr {$x - $feeder / 2}] $ey0 [expr {$x + $feeder / 2}] [lindex $above 3]]
     if {[touches_other $others_m9 {*}$box]} continue
+    set via [sized_via $vdd M8 M9 $feeder $width]
     odb::dbSBox_create $wire $m9 {*}$box STRIPE
-    odb::dbSBox_create $wire $via89 $x [expr {($ey0 + $ey1) / 2}] STRIPE
-    odb::dbSBox_create $wire $via89 $x [expr {([lindex $above 1] + [lindex $above 3]) / 2}] STRIPE
+    odb::dbSBox_create $wire $via $x [expr {($ey0 + $ey1) / 2}] STRIPE
+    odb::dbSBox_create $wire $via $x [expr {([lindex $above 1] + [lindex $above 3]) / 2}] STRIPE
     incr feeders
   }
 }
@@ -196,18 +239,235 @@ if {$corridor ne "" && $edge ne ""} {
         set gap_y1 [lindex $ground 1]
       }
     }
-    if {$gap_y1 eq "" || $gap_y1 - [lindex $power 3] < $width + 2 * $spacing} continue
+    if {$gap_y1 eq "" || $gap_y1 - [lindex $power 3] < $feeder + 2 * $spacing} continue
     set y [expr {([lindex $power 3] + $gap_y1) / 2}]
     if {$y < [lindex $edge 1] || $y > [lindex $edge 3] || $y < [lindex $corridor 1] || $y > [lindex $corridor 3]} continue
-    set box [list [lindex $corridor 0] [expr {$y - $width / 2}] [lindex $edge 2] [expr {$y + $width / 2}]]
+    set box [list [lindex $corridor 0] [expr {$y - $feeder / 2}] [lindex $edge 2] [expr {$y + $feeder / 2}]]
     if {[touches_other $others_m8 {*}$box]} continue
     odb::dbSBox_create $wire $m8 {*}$box STRIPE
+    set via89 [sized_via $vdd M8 M9 $width $feeder]
+    set via78 [sized_via $vdd M7 M8 $m7_width $feeder]
     odb::dbSBox_create $wire $via89 [expr {([lindex $corridor 0] + [lindex $corridor 2]) / 2}] $y STRIPE
     odb::dbSBox_create $wire $via78 [expr {([lindex $edge 0] + [lindex $edge 2]) / 2}] $y STRIPE
     incr feeders
   }
 }
 utl::info FLW 963 "VDD feeders into the always-on edge: $feeders"
+
+# Strip: VSS feeders of M8 in the other gaps, from the corridor's last VSS
+# strap of M9 to the edge's VSS straps of M9 and M7. The edge's VSS straps
+# run along it on M7 and M9 with no M8 between them, so without these its
+# cells were fed from the band end alone, 400 um away.
+set corridor_vss {}
+foreach box [strap_boxes $vss $m9] {
+  if {[lindex $box 2] <= $strip_x0 && [lindex $box 3] - [lindex $box 1] > $widest_gap
+      && ($corridor_vss eq "" || [lindex $box 2] > [lindex $corridor_vss 2])} {
+    set corridor_vss $box
+  }
+}
+set edge_vss_m7 {}
+foreach box [strap_boxes $vss $m7] {
+  lassign $box x0 y0 x1 y1
+  if {$x0 >= $strip_x1 && $x1 <= $notch_x && $y0 < $notch_y && $y1 - $y0 > $widest_gap} { set edge_vss_m7 $box }
+}
+set edge_vss_m9 {}
+foreach box [strap_boxes $vss $m9] {
+  lassign $box x0 y0 x1 y1
+  if {$x0 >= $strip_x1 && $x1 <= $notch_x && $y0 < $notch_y && $y1 - $y0 > $widest_gap} { set edge_vss_m9 $box }
+}
+set not_vss_m8 [concat [strap_boxes $evt $m8] [strap_boxes $vdd $m8]]
+set strip_evt [lmap box [strap_boxes $evt $m8] {
+  if {[inside $box $strip_x0 $strip_y0 $strip_x1 $strip_y1]} { set box } else continue
+}]
+set strip_ground [lmap box [strap_boxes $vss $m8] {
+  if {[inside $box $strip_x0 $strip_y0 $strip_x1 $strip_y1]} { set box } else continue
+}]
+set vss_wire [lindex [$vss getSWires] 0]
+set strip_feeders 0
+if {$corridor_vss ne "" && $edge_vss_m7 ne ""} {
+  foreach ground $strip_ground {
+    set gap_y1 {}
+    foreach power $strip_evt {
+      if {[lindex $power 1] > [lindex $ground 3] && ($gap_y1 eq "" || [lindex $power 1] < $gap_y1)} {
+        set gap_y1 [lindex $power 1]
+      }
+    }
+    if {$gap_y1 eq "" || $gap_y1 - [lindex $ground 3] < $feeder + 2 * $spacing} continue
+    set y [expr {([lindex $ground 3] + $gap_y1) / 2}]
+    if {$y < [lindex $edge_vss_m7 1] || $y > [lindex $edge_vss_m7 3]
+        || $y < [lindex $corridor_vss 1] || $y > [lindex $corridor_vss 3]} continue
+    set box [list [lindex $corridor_vss 0] [expr {$y - $feeder / 2}] [lindex $edge_vss_m7 2] [expr {$y + $feeder / 2}]]
+    if {[touches_other $not_vss_m8 {*}$box]} continue
+    odb::dbSBox_create $vss_wire $m8 {*}$box STRIPE
+    set via89 [sized_via $vss M8 M9 $width $feeder]
+    odb::dbSBox_create $vss_wire $via89 [expr {([lindex $corridor_vss 0] + [lindex $corridor_vss 2]) / 2}] $y STRIPE
+    odb::dbSBox_create $vss_wire [sized_via $vss M7 M8 $m7_width $feeder] \
+      [expr {([lindex $edge_vss_m7 0] + [lindex $edge_vss_m7 2]) / 2}] $y STRIPE
+    if {$edge_vss_m9 ne "" && $y >= [lindex $edge_vss_m9 1] && $y <= [lindex $edge_vss_m9 3]} {
+      odb::dbSBox_create $vss_wire $via89 [expr {([lindex $edge_vss_m9 0] + [lindex $edge_vss_m9 2]) / 2}] $y STRIPE
+    }
+    incr strip_feeders
+  }
+}
+utl::info FLW 970 "VSS feeders across the strip: $strip_feeders"
+
+# ----------------------------------------------------------------------------
+# Always-on edge VSS
+# ----------------------------------------------------------------------------
+
+# Under the band the edge's own VSS strap of M8 is cut to a 0.2 um sliver by
+# the band's clearance, and its clamps read more than the supply of drop. A
+# full VSS strap of M8 is laid between the edge's VDD strap and the band. The
+# VSS straps of M7 on both sides are run onto it, and M9 feeders in the gaps
+# between the band's VSS and VDD_EVT straps tie it to the always-on VSS strap
+# of M8 above the band, with vias to the band's VSS straps of M8 on the way.
+set edge_vdd {}
+foreach box $below {
+  if {[lindex $box 0] >= $strip_x1 && ($edge_vdd eq "" || [lindex $box 2] - [lindex $box 0] > [lindex $edge_vdd 2] - [lindex $edge_vdd 0])} {
+    set edge_vdd $box
+  }
+}
+if {$edge_vdd eq ""} {
+  utl::error FLW 964 "No VDD strap of M8 in the always-on edge under the band"
+}
+lassign $edge_vdd ex0 ey0 ex1 ey1
+set low  [expr {$ey1 + $spacing}]
+set high [expr {$band_y0 - $spacing}]
+set edge_width [expr {min($width, ($high - $low) / $step * $step)}]
+if {$edge_width < round(0.5 * $dbu)} {
+  utl::error FLW 965 "No room for a VSS strap of M8 in the always-on edge"
+}
+set sy0 [expr {($low + $high - $edge_width) / 2}]
+set sy1 [expr {$sy0 + $edge_width}]
+set vdd_m8 [strap_boxes $vdd $m8]
+set blocked [lmap box [concat $others_m8 $vdd_m8] {
+  lassign $box bx0 by0 bx1 by1 swire
+  if {$swire ne "" && [$swire getNet] eq $vss} continue
+  list [expr {$bx0 - $spacing}] [expr {$by0 - $spacing}] [expr {$bx1 + $spacing}] [expr {$by1 + $spacing}]
+}]
+if {[touches_other $blocked $ex0 $sy0 $ex1 $sy1]} {
+  utl::error FLW 966 "The always-on edge VSS strap of M8 would touch another supply"
+}
+set vss_wire [lindex [$vss getSWires] 0]
+set vss_via78 [sized_via $vss M7 M8 $m7_width $edge_width]
+odb::dbSBox_create $vss_wire $m8 $ex0 $sy0 $ex1 $sy1 STRIPE
+set edge_straps 0
+foreach box [strap_boxes $vss $m7] {
+  lassign $box x0 y0 x1 y1
+  if {$x0 < $ex0 || $x1 > $ex1} continue
+  if {$y1 > $notch_y && $y1 < $sy1 && $y0 < $sy0} {
+    odb::dbSBox_create $vss_wire $m7 $x0 $y1 $x1 $sy1 STRIPE
+  } elseif {$y0 >= $band_y0 && $y0 > $sy1 && $y0 - $sy1 < $widest_gap} {
+    odb::dbSBox_create $vss_wire $m7 $x0 $sy0 $x1 $y0 STRIPE
+  } else {
+    continue
+  }
+  odb::dbSBox_create $vss_wire $vss_via78 [expr {($x0 + $x1) / 2}] [expr {($sy0 + $sy1) / 2}] STRIPE
+  incr edge_straps
+}
+
+set above_vss {}
+set band_vss_m8 {}
+foreach box [strap_boxes $vss $m8] {
+  lassign $box x0 y0 x1 y1
+  if {$y1 - $y0 != $width} continue
+  if {$y0 >= $band_y1 && ($above_vss eq "" || $y0 < [lindex $above_vss 1])} { set above_vss $box }
+  if {[inside $box $band_x0 $band_y0 $band_x1 $band_y1]} { lappend band_vss_m8 $box }
+}
+set others_m9 [concat [strap_boxes $evt $m9] [strap_boxes $vdd $m9]]
+set band_evt [lmap box [strap_boxes $evt $m9] {
+  if {[inside $box $band_x0 $band_y0 $band_x1 $band_y1]} { set box } else continue
+}]
+set vss_feeders 0
+foreach ground [strap_boxes $vss $m9] {
+  if {![inside $ground $band_x0 $band_y0 $band_x1 $band_y1] || $above_vss eq ""} continue
+  set gap_x1 {}
+  foreach power $band_evt {
+    if {[lindex $power 0] > [lindex $ground 2] && ($gap_x1 eq "" || [lindex $power 0] < $gap_x1)} {
+      set gap_x1 [lindex $power 0]
+    }
+  }
+  if {$gap_x1 eq "" || $gap_x1 - [lindex $ground 2] < $feeder + 2 * $spacing} continue
+  set x [expr {([lindex $ground 2] + $gap_x1) / 2}]
+  if {$x - $feeder / 2 < $ex0 || $x + $feeder / 2 > $ex1} continue
+  if {$x - $feeder / 2 < [lindex $above_vss 0] || $x + $feeder / 2 > [lindex $above_vss 2]} continue
+  set box [list [expr {$x - $feeder / 2}] $sy0 [expr {$x + $feeder / 2}] [lindex $above_vss 3]]
+  if {[touches_other $others_m9 {*}$box]} continue
+  set via [sized_via $vss M8 M9 $feeder $width]
+  odb::dbSBox_create $vss_wire $m9 {*}$box STRIPE
+  odb::dbSBox_create $vss_wire [sized_via $vss M8 M9 $feeder $edge_width] $x [expr {($sy0 + $sy1) / 2}] STRIPE
+  odb::dbSBox_create $vss_wire $via $x [expr {([lindex $above_vss 1] + [lindex $above_vss 3]) / 2}] STRIPE
+  foreach strap $band_vss_m8 {
+    lassign $strap x0 y0 x1 y1
+    if {$x - $feeder / 2 >= $x0 && $x + $feeder / 2 <= $x1} {
+      odb::dbSBox_create $vss_wire $via $x [expr {($y0 + $y1) / 2}] STRIPE
+    }
+  }
+  incr vss_feeders
+}
+utl::info FLW 967 "VSS in the always-on edge: $edge_straps M7 straps, $vss_feeders feeders"
+
+# ----------------------------------------------------------------------------
+# Rails without via stacks
+# ----------------------------------------------------------------------------
+
+# pdngen starts the M5 straps half a row above the core's lower edge along the
+# notch, so the bottom rail of the always-on edge gets no via stack under
+# them and is fed only from its far end through 350 um of M1 and M2 (92 mV on
+# the rail). Each M5 strap that ends within 1 um of a rail of its own net is
+# run onto the rail, with a via stack at the crossing.
+proc net_via {net bottom top} {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      set via [$box getBlockVia]
+      if {[[$via getBottomLayer] getName] eq $bottom && [[$via getTopLayer] getName] eq $top} {
+        return $via
+      }
+    }
+  }
+  return "NULL"
+}
+
+set m2 [$tech findLayer M2]
+set m5 [$tech findLayer M5]
+set reach [expr {round(1.0 * $dbu)}]
+set stacks 0
+foreach name $nets {
+  set net [$block findNet $name]
+  set stack [list [net_via $net M2 M3] [net_via $net M3 M4] [net_via $net M4 M5]]
+  if {"NULL" in $stack} continue
+  # Rails by the micron of their centre, so that each strap end looks at
+  # a few rails only
+  set rails [dict create]
+  foreach rail [strap_boxes $net $m2] {
+    dict lappend rails [expr {([lindex $rail 1] + [lindex $rail 3]) / 2 / $dbu}] $rail
+  }
+  foreach strap [strap_boxes $net $m5] {
+    lassign $strap sx0 sy0 sx1 sy1
+    foreach end [list $sy0 $sy1] {
+      for {set bin [expr {($end - $reach) / $dbu}]} {$bin <= ($end + $reach) / $dbu} {incr bin} {
+        if {![dict exists $rails $bin]} continue
+        foreach rail [dict get $rails $bin] {
+          lassign $rail rx0 ry0 rx1 ry1 swire
+          if {$sx0 < $rx0 || $sx1 > $rx1} continue
+          if {$end == $sy0 && $sy0 > $ry1 && $sy0 - $ry1 < $reach} {
+            odb::dbSBox_create $swire $m5 $sx0 $ry0 $sx1 $sy0 STRIPE
+          } elseif {$end == $sy1 && $sy1 < $ry0 && $ry0 - $sy1 < $reach} {
+            odb::dbSBox_create $swire $m5 $sx0 $sy1 $sx1 $ry1 STRIPE
+          } else {
+            continue
+          }
+          foreach via $stack {
+            odb::dbSBox_create $swire $via [expr {($sx0 + $sx1) / 2}] [expr {($ry0 + $ry1) / 2}] STRIPE
+          }
+          incr stacks
+        }
+      }
+    }
+  }
+}
+utl::info FLW 968 "M5 straps run onto a rail short of them: $stacks"
 
 # ----------------------------------------------------------------------------
 # Connectivity

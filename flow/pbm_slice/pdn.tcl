@@ -19,7 +19,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name slice -voltage_domains CORE -pins M6
 add_pdn_stripe  -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe  -grid slice -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M5 pairs every 2.7 um, twice the platform's density. Each rail reaches M5
+# through via stacks of two or three cuts, and the rail current through those
+# stacks set most of the drop at 5.4 um.
+add_pdn_stripe  -grid slice -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe  -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
