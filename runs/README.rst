@@ -97,6 +97,16 @@ A dash means the stage did not produce the figure.
      - \-
      - 23,433 incl. macros
 
+   * - power_grid (grids rebuilt on placed databases, 8bfee36)
+     - floorplan-stage IR
+     - both
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - slice VDD 1.79%, top VDD 17.5%, VDD_EVT 32.5%, VSS 25.3%
+
 2. Records
 ==========
 
@@ -109,6 +119,7 @@ The records below give cause, fix and figures for each run.
 - `mutants_first.rst`: the first mutant run and what its survivors showed.
 - `top_real_views.rst`: the top on views written from the slice database, its outline, placement and IR runs.
 - `slice_rework.rst`: the queue-state, eviction-source and bank-scheduler rework, and the slice placed again at 54%.
+- `power_grid.rst`: the slice's M5 pitch and the top's VSS straps and feeders against the IR shares.
 
 The pictures ``slice_placed.png`` (the reworked slice at 54%, detailed
 placement) and ``top_placed.png`` (the top on the slice views, detailed

@@ -33,7 +33,7 @@ level is routed. SRAM timing rests on typical-only views, so every slack is an e
 | Setup, SS 0.63 V 100 C with OCV, all modes | slack at least 0 | slice -0.507 ns at detailed placement at 54% (RTL 7e18b51); top -0.782 ns at placement on views of the earlier 80,303-cell slice (141f667) | runs/slice_rework.rst, runs/top_real_views.rst | open |
 | Hold, SS and FF | slack at least 0 | top -2.5 ps with ideal clocks (141f667); slice not measured | runs/top_real_views.rst | open |
 | SLVT share | at most 25% of cells | slice 8.75% placed (7e18b51); top 3.8% placed (141f667) | flow logs of those runs | met at placement |
-| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | floorplan-stage estimate at 25% activity: slice 3.56% VDD on the earlier placed slice; top VDD 41.4%, VDD_EVT 89.4%, VSS 110.6% (141f667) | runs/top_real_views.rst | open |
+| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | floorplan-stage estimate at 25% activity, grids of 8bfee36 rebuilt on earlier placed databases: slice 1.79% on VDD (the load's own drop 0.35%); top VDD 17.5%, VDD_EVT 32.5%, VSS 25.3% | runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels | `make xcheck`, CI | met on synthesized netlists |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | not run | | open |
 | Scan flush through every chain | every chain shifts | one slice chain passes; the top is not stitched on the new slice | `make scan-flush`, CI | open at the top |
@@ -62,8 +62,9 @@ Open, each also listed in `signoff/pending`:
   loop and the enqueue into the queue state, and 13.7% of its tiles overflow at global placement. The top misses by
   0.782 ns at placement on views of the earlier slice, mostly on four slice inputs that need more than the slice's
   budget.
-- Power grid. Floorplan-stage IR estimates are far over both shares, most of all at the top, where the region's
-  packed logic and the band's missing VSS straps dominate.
+- Power grid. Floorplan-stage IR estimates are over both shares. The slice's M5 straps now stand every 2.7 um,
+  which brings the load's own drop to 0.35% but takes 17.4% of M5, not yet judged at global route. At the top the
+  region's packed logic and an M8/M9 mesh about 1.5 times too thin keep every rail far over 2.0%.
 - Mutants. The reworked RTL lets 6 of 30 mutants survive, which calls for stronger checks of victim choice and map
   data in the testbench.
 - Nothing is routed, so no GDS, LEF, Liberty or SPEF of a routed level exists yet, and the four-state clamp
