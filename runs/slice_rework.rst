@@ -98,7 +98,26 @@ before the drop committed. The fix gives the drop up in that case. After it,
 workload seeds 1 to 70, tail_drop 1 to 20 and evict_race and rail 1 to 10
 all pass.
 
-5. Open
+5. Clock Tree Trial
+===================
+
+The placed database was taken through the clock-tree stage with the hooks of
+commit f77a477, to try them before the next milestone. Both ran: the 24 SRAM
+clock pins were parked and joined to leaf nets, and 158 clock nets (the core
+clock and its gates) got trees. Setup after the tree read -1.157 ns, worst at
+an SRAM address pin, and repair had reached -0.804 ns after 100 iterations
+when the run was stopped::
+
+       0* | ... | -1157.222 | ... | 5565 | u_bank3.u_data3.u_mem/addr_in[3]
+     100* | ... |  -804.167 | ... | 5565 | u_bank3.u_data3.u_mem/a...
+
+The SRAMs were joined to leaves of the ungated part of the core-clock tree,
+while most of their drivers sit behind clock gates. The likely cause is that
+the SRAMs therefore capture earlier than their data launches, but no path
+report was read to confirm it. Skew and insertion delay were not reported
+before the stop.
+
+6. Open
 =======
 
 - Setup misses by 0.507 ns at placement. The read engine's loop and the
