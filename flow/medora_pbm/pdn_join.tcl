@@ -327,85 +327,88 @@ foreach box $below {
     set edge_vdd $box
   }
 }
+# An outline whose mesh leaves no VDD strap of M8 in the edge under the band
+# gets no edge VSS strap either; the connectivity check below still holds.
 if {$edge_vdd eq ""} {
-  utl::error FLW 964 "No VDD strap of M8 in the always-on edge under the band"
-}
-lassign $edge_vdd ex0 ey0 ex1 ey1
-set low  [expr {$ey1 + $spacing}]
-set high [expr {$band_y0 - $spacing}]
-set edge_width [expr {min($width, ($high - $low) / $step * $step)}]
-if {$edge_width < round(0.5 * $dbu)} {
-  utl::error FLW 965 "No room for a VSS strap of M8 in the always-on edge"
-}
-set sy0 [expr {($low + $high - $edge_width) / 2}]
-set sy1 [expr {$sy0 + $edge_width}]
-set vdd_m8 [strap_boxes $vdd $m8]
-set blocked [lmap box [concat $others_m8 $vdd_m8] {
-  lassign $box bx0 by0 bx1 by1 swire
-  if {$swire ne "" && [$swire getNet] eq $vss} continue
-  list [expr {$bx0 - $spacing}] [expr {$by0 - $spacing}] [expr {$bx1 + $spacing}] [expr {$by1 + $spacing}]
-}]
-if {[touches_other $blocked $ex0 $sy0 $ex1 $sy1]} {
-  utl::error FLW 966 "The always-on edge VSS strap of M8 would touch another supply"
-}
-set vss_wire [lindex [$vss getSWires] 0]
-set vss_via78 [sized_via $vss M7 M8 $m7_width $edge_width]
-odb::dbSBox_create $vss_wire $m8 $ex0 $sy0 $ex1 $sy1 STRIPE
-set edge_straps 0
-foreach box [strap_boxes $vss $m7] {
-  lassign $box x0 y0 x1 y1
-  if {$x0 < $ex0 || $x1 > $ex1} continue
-  if {$y1 > $notch_y && $y1 < $sy1 && $y0 < $sy0} {
-    odb::dbSBox_create $vss_wire $m7 $x0 $y1 $x1 $sy1 STRIPE
-  } elseif {$y0 >= $band_y0 && $y0 > $sy1 && $y0 - $sy1 < $widest_gap} {
-    odb::dbSBox_create $vss_wire $m7 $x0 $sy0 $x1 $y0 STRIPE
-  } else {
-    continue
+  utl::warn FLW 964 "No VDD strap of M8 in the always-on edge under the band: no edge VSS strap laid"
+} else {
+  lassign $edge_vdd ex0 ey0 ex1 ey1
+  set low  [expr {$ey1 + $spacing}]
+  set high [expr {$band_y0 - $spacing}]
+  set edge_width [expr {min($width, ($high - $low) / $step * $step)}]
+  if {$edge_width < round(0.5 * $dbu)} {
+    utl::error FLW 965 "No room for a VSS strap of M8 in the always-on edge"
   }
-  odb::dbSBox_create $vss_wire $vss_via78 [expr {($x0 + $x1) / 2}] [expr {($sy0 + $sy1) / 2}] STRIPE
-  incr edge_straps
-}
+  set sy0 [expr {($low + $high - $edge_width) / 2}]
+  set sy1 [expr {$sy0 + $edge_width}]
+  set vdd_m8 [strap_boxes $vdd $m8]
+  set blocked [lmap box [concat $others_m8 $vdd_m8] {
+    lassign $box bx0 by0 bx1 by1 swire
+    if {$swire ne "" && [$swire getNet] eq $vss} continue
+    list [expr {$bx0 - $spacing}] [expr {$by0 - $spacing}] [expr {$bx1 + $spacing}] [expr {$by1 + $spacing}]
+  }]
+  if {[touches_other $blocked $ex0 $sy0 $ex1 $sy1]} {
+    utl::error FLW 966 "The always-on edge VSS strap of M8 would touch another supply"
+  }
+  set vss_wire [lindex [$vss getSWires] 0]
+  set vss_via78 [sized_via $vss M7 M8 $m7_width $edge_width]
+  odb::dbSBox_create $vss_wire $m8 $ex0 $sy0 $ex1 $sy1 STRIPE
+  set edge_straps 0
+  foreach box [strap_boxes $vss $m7] {
+    lassign $box x0 y0 x1 y1
+    if {$x0 < $ex0 || $x1 > $ex1} continue
+    if {$y1 > $notch_y && $y1 < $sy1 && $y0 < $sy0} {
+      odb::dbSBox_create $vss_wire $m7 $x0 $y1 $x1 $sy1 STRIPE
+    } elseif {$y0 >= $band_y0 && $y0 > $sy1 && $y0 - $sy1 < $widest_gap} {
+      odb::dbSBox_create $vss_wire $m7 $x0 $sy0 $x1 $y0 STRIPE
+    } else {
+      continue
+    }
+    odb::dbSBox_create $vss_wire $vss_via78 [expr {($x0 + $x1) / 2}] [expr {($sy0 + $sy1) / 2}] STRIPE
+    incr edge_straps
+  }
 
-set above_vss {}
-set band_vss_m8 {}
-foreach box [strap_boxes $vss $m8] {
-  lassign $box x0 y0 x1 y1
-  if {$y1 - $y0 != $width} continue
-  if {$y0 >= $band_y1 && ($above_vss eq "" || $y0 < [lindex $above_vss 1])} { set above_vss $box }
-  if {[inside $box $band_x0 $band_y0 $band_x1 $band_y1]} { lappend band_vss_m8 $box }
-}
-set others_m9 [concat [strap_boxes $evt $m9] [strap_boxes $vdd $m9]]
-set band_evt [lmap box [strap_boxes $evt $m9] {
-  if {[inside $box $band_x0 $band_y0 $band_x1 $band_y1]} { set box } else continue
-}]
-set vss_feeders 0
-foreach ground [strap_boxes $vss $m9] {
-  if {![inside $ground $band_x0 $band_y0 $band_x1 $band_y1] || $above_vss eq ""} continue
-  set gap_x1 {}
-  foreach power $band_evt {
-    if {[lindex $power 0] > [lindex $ground 2] && ($gap_x1 eq "" || [lindex $power 0] < $gap_x1)} {
-      set gap_x1 [lindex $power 0]
-    }
+  set above_vss {}
+  set band_vss_m8 {}
+  foreach box [strap_boxes $vss $m8] {
+    lassign $box x0 y0 x1 y1
+    if {$y1 - $y0 != $width} continue
+    if {$y0 >= $band_y1 && ($above_vss eq "" || $y0 < [lindex $above_vss 1])} { set above_vss $box }
+    if {[inside $box $band_x0 $band_y0 $band_x1 $band_y1]} { lappend band_vss_m8 $box }
   }
-  if {$gap_x1 eq "" || $gap_x1 - [lindex $ground 2] < $feeder + 2 * $spacing} continue
-  set x [expr {([lindex $ground 2] + $gap_x1) / 2}]
-  if {$x - $feeder / 2 < $ex0 || $x + $feeder / 2 > $ex1} continue
-  if {$x - $feeder / 2 < [lindex $above_vss 0] || $x + $feeder / 2 > [lindex $above_vss 2]} continue
-  set box [list [expr {$x - $feeder / 2}] $sy0 [expr {$x + $feeder / 2}] [lindex $above_vss 3]]
-  if {[touches_other $others_m9 {*}$box]} continue
-  set via [sized_via $vss M8 M9 $feeder $width]
-  odb::dbSBox_create $vss_wire $m9 {*}$box STRIPE
-  odb::dbSBox_create $vss_wire [sized_via $vss M8 M9 $feeder $edge_width] $x [expr {($sy0 + $sy1) / 2}] STRIPE
-  odb::dbSBox_create $vss_wire $via $x [expr {([lindex $above_vss 1] + [lindex $above_vss 3]) / 2}] STRIPE
-  foreach strap $band_vss_m8 {
-    lassign $strap x0 y0 x1 y1
-    if {$x - $feeder / 2 >= $x0 && $x + $feeder / 2 <= $x1} {
-      odb::dbSBox_create $vss_wire $via $x [expr {($y0 + $y1) / 2}] STRIPE
+  set others_m9 [concat [strap_boxes $evt $m9] [strap_boxes $vdd $m9]]
+  set band_evt [lmap box [strap_boxes $evt $m9] {
+    if {[inside $box $band_x0 $band_y0 $band_x1 $band_y1]} { set box } else continue
+  }]
+  set vss_feeders 0
+  foreach ground [strap_boxes $vss $m9] {
+    if {![inside $ground $band_x0 $band_y0 $band_x1 $band_y1] || $above_vss eq ""} continue
+    set gap_x1 {}
+    foreach power $band_evt {
+      if {[lindex $power 0] > [lindex $ground 2] && ($gap_x1 eq "" || [lindex $power 0] < $gap_x1)} {
+        set gap_x1 [lindex $power 0]
+      }
     }
+    if {$gap_x1 eq "" || $gap_x1 - [lindex $ground 2] < $feeder + 2 * $spacing} continue
+    set x [expr {([lindex $ground 2] + $gap_x1) / 2}]
+    if {$x - $feeder / 2 < $ex0 || $x + $feeder / 2 > $ex1} continue
+    if {$x - $feeder / 2 < [lindex $above_vss 0] || $x + $feeder / 2 > [lindex $above_vss 2]} continue
+    set box [list [expr {$x - $feeder / 2}] $sy0 [expr {$x + $feeder / 2}] [lindex $above_vss 3]]
+    if {[touches_other $others_m9 {*}$box]} continue
+    set via [sized_via $vss M8 M9 $feeder $width]
+    odb::dbSBox_create $vss_wire $m9 {*}$box STRIPE
+    odb::dbSBox_create $vss_wire [sized_via $vss M8 M9 $feeder $edge_width] $x [expr {($sy0 + $sy1) / 2}] STRIPE
+    odb::dbSBox_create $vss_wire $via $x [expr {([lindex $above_vss 1] + [lindex $above_vss 3]) / 2}] STRIPE
+    foreach strap $band_vss_m8 {
+      lassign $strap x0 y0 x1 y1
+      if {$x - $feeder / 2 >= $x0 && $x + $feeder / 2 <= $x1} {
+        odb::dbSBox_create $vss_wire $via $x [expr {($y0 + $y1) / 2}] STRIPE
+      }
+    }
+    incr vss_feeders
   }
-  incr vss_feeders
+  utl::info FLW 967 "VSS in the always-on edge: $edge_straps M7 straps, $vss_feeders feeders"
 }
-utl::info FLW 967 "VSS in the always-on edge: $edge_straps M7 straps, $vss_feeders feeders"
 
 # ----------------------------------------------------------------------------
 # Rails without via stacks
