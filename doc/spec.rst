@@ -1012,21 +1012,21 @@ reference model ``model/pbm_model.py``. The slice is tested where it stands,
 through the top's testbench. Errors are injected through ERR_INJECT, because
 the testbench does not reach inside the design. Its runs are listed below.
 
-========================  =============================================================
+========================  ====================================================================================
 Run                       Checks
-========================  =============================================================
+========================  ====================================================================================
 ``+test=workload``        all slices at full rate while eviction and restore stream
 ``+test=latency``         request-to-beat delay of on-chip heads found idle
 ``+test=resets``          each reset alone in mid-traffic, an access in the first cycle after
 ``+test=rail``            rail dropped announced and unannounced with external data held
 ``+test=ecc``             single and double errors, on chip and after a restore
 ``+test=banks``           round-robin one-beat dequeues against enqueue on one bank
-``+test=evict_race``      the dequeue reaching the segment under eviction
+``+test=evict_race``      the dequeue reaching the segment under eviction, a request waiting at the ring mark
 ``+test=paused_port``     a paused port receiving 64-beat packets at full rate
 ``+test=short_packets``   five one-beat packets on each queue
 ``+test=limits``          a full ring, an empty free list, a 70-beat packet
-``+test=tail_drop``       requested packets kept by tail drop, region-off rule
-========================  =============================================================
+``+test=tail_drop``       requested packets kept by tail drop, region-off rule, victim rounds
+========================  ====================================================================================
 
 The workload run also gives the activity for power. It prints the figures
 ``beat_rate_pct``, the lowest of the eight enqueue and dequeue rates in beats
@@ -1040,6 +1040,33 @@ north pins to the first beat at the east pins. The targets are 100 for
 consecutive cycles, and that check fails on the first restore fault of
 section 4.6 in the runs that restore such packets. The failure is left
 visible until the fault is fixed.
+
+The tail_drop run ends with 24 victim rounds. In each round every slice
+holds a few queues of known class and segment count, with the region off.
+Every packet is a whole number of segments, so the count of each queue is
+known without reading the design. The round places competitors one segment
+short of the victim both in its group of four queues and in another group, a
+tie at a higher queue number, and a fuller queue of a higher class. FREE_SEGS
+must match the model, and LOW_WATER is then set one above the free count. The
+slice must make exactly one tail drop, of the last packet of the fullest
+queue of the lowest class, ties going to the lowest queue, and FREE_SEGS must
+rise by that packet's segments. ``model/check_trace.py`` recomputes each
+round's victim from the transcript with ``tail_victim`` of the model and
+compares it with the drop that the testbench saw. Every victim holds at least
+two segments and its last packet at least two. A drop that frees a single
+segment, and so ends the low state exactly, was followed by a second tail
+drop in the same slice. That case is left out of the rounds and is not yet
+judged against the specification.
+
+Every segment write on AXI4 is checked against the eligibility rule of
+section 4.3. A segment that does not start a packet may be evicted from a
+queue without external data only while no request for that queue waits. The
+check allows 100 cycles from the request to the first W beat, which covers
+the time between the order and the burst. The evict_race run holds a request
+for queue 9 behind seven 56-beat packets while the queue passes its ring
+mark. A request that arrives between the occupancy sweep and the slice's own
+test of the order falls inside the allowance, so the slice's test is not
+checked in that window.
 
 Queue order through eviction, compaction and restore, and the one-cycle
 queue-state update beside the map rewrite, are model-checked in Murphi at two

@@ -24,6 +24,8 @@ class Epoch:
         self.written = set()
         self.appended = {}
         self.rail_off = False
+        self.victim_rounds = {}
+        self.finished_rounds = []
         self.region_resets = 0
         self.region_writes = 0
 
@@ -72,6 +74,9 @@ def check(path):
                          f"expected {expected_inject}")
                 if epoch.order[(s, q)] and ident <= epoch.order[(s, q)][-1]:
                     note(f"line {number}: slice {s} queue {q} packet numbers go backwards")
+                if s in epoch.victim_rounds:
+                    epoch.victim_rounds[s]["queues"].setdefault(q, (traffic_class, []))[1].append(length)
+                    epoch.victim_rounds[s]["last"][q] = ident
                 packet = model.Packet(s, q, ident, length, traffic_class, inject, cycle - length + 1, cycle)
                 epoch.packets[(s, q, ident)] = packet
                 epoch.order[(s, q)].append(ident)
@@ -116,7 +121,11 @@ def check(path):
                     note(f"line {number}: block {block} slot {slot} written past its append point")
                 epoch.appended[block] = slot
                 epoch.region_writes += 1
-            elif kind in ("X", "G"):
+            elif kind == "X":
+                s, q, ident = map(int, args[:3])
+                if s in epoch.victim_rounds:
+                    epoch.victim_rounds[s]["drops"].append((q, ident))
+            elif kind == "G":
                 pass
             elif kind == "P":
                 if args[0] == "core_reset":
@@ -124,6 +133,12 @@ def check(path):
                 elif args[0] == "region_reset":
                     epoch.region_resets += 1
                     epoch.region_writes = 0
+                elif args[0] == "victim":
+                    # a victim round of one slice runs to the next one
+                    s, q = int(args[1]), int(args[2])
+                    if s in epoch.victim_rounds:
+                        epoch.finished_rounds.append((s, epoch.victim_rounds[s]))
+                    epoch.victim_rounds[s] = {"line": number, "bench": q, "queues": {}, "last": {}, "drops": []}
                 elif args[0] in ("rail_off", "iso_on"):
                     epoch.rail_off = True
                     epoch.appended = {}
@@ -173,6 +188,23 @@ def check(path):
             if packet.error_beats != expected:
                 note(f"slice {s} queue {q} packet {ident} error beats {sorted(packet.error_beats)}, "
                      f"expected {sorted(expected)}")
+
+    # ========================================================================
+    # Victim rounds: one tail drop, of the model's victim
+    # ========================================================================
+
+    rounds = epoch.finished_rounds + sorted(epoch.victim_rounds.items())
+    for s, victim_round in rounds:
+        where = f"slice {s} victim round at line {victim_round['line']}"
+        victim = model.tail_victim(victim_round["queues"])
+        if victim is None:
+            note(f"{where}: no packet enqueued")
+            continue
+        if victim != victim_round["bench"]:
+            note(f"{where}: bench expects queue {victim_round['bench']}, model queue {victim}")
+        expected = [(victim, victim_round["last"][victim])]
+        if victim_round["drops"] != expected:
+            note(f"{where}: dropped {victim_round['drops']}, model expects the last packet of queue {victim}")
 
     # ========================================================================
     # Admission, replayed with on-chip storage only

@@ -129,6 +129,26 @@ class Counters:
     abandoned: int = 0
 
 
+def onchip_segments(lengths):
+    """Segments that a queue's packets hold on chip, packed as the slice
+    packs cells."""
+    queue = QueueCells()
+    for ident, length in enumerate(lengths):
+        queue.add(ident, cells_of(length))
+    return queue.descriptors()
+
+
+def tail_victim(queues):
+    """Queue that a tail drop takes in a low slice with the region off: the
+    fullest queue of the lowest class, ties to the lowest queue. The
+    argument maps each queue to its class and packet lengths."""
+    candidates = [(traffic_class, -onchip_segments(lengths), queue)
+                  for queue, (traffic_class, lengths) in queues.items() if lengths]
+    if not candidates:
+        return None
+    return min(candidates)[2]
+
+
 def empty_answers(requests, answers):
     """Requests are served in order per slice. Each packet sent answers the
     oldest outstanding request of its queue, and every request passed over

@@ -396,9 +396,15 @@ module medora_pbm_tb;
     end
   endtask
 
+  // queue and packet of every drop, for the victim checks
+  int     drop_queue_log [SLICES][$];
+  int     drop_id_log    [SLICES][$];
+
   // A packet that leaves the bookkeeping without reaching the egress is a drop.
   task automatic judge_drop(int s, int q, packet_t p);
     dropped[s]++;
+    drop_queue_log[s].push_back(q);
+    drop_id_log[s].push_back(p.id);
     if (p.external)
       dropped_ext[s]++;
     trace($sformatf("X %0d %0d %0d", s, q, p.id));

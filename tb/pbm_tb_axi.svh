@@ -210,6 +210,29 @@
                      s, held, RESTORE_ROWS));
   endtask
 
+  // A queue without external data that has had a request waiting for
+  // QUIET_MARGIN cycles may give up only a segment that starts a packet. The
+  // margin covers the time from the order to the first W beat.
+  localparam longint QUIET_MARGIN = 100;
+
+  task automatic eligibility_check(int s, int q, int id, int beat);
+    bit waiting;
+    bit external;
+    if (beat == 0 || q >= QUEUES)
+      return;
+    waiting = 1'b0;
+    foreach (req_fifo[s][i])
+      if (req_fifo[s][i].q == q && req_fifo[s][i].t < cycle - QUIET_MARGIN)
+        waiting = 1'b1;
+    external = eg_in[s] && eg_q[s] == q && eg_pkt[s].external;
+    foreach (pend[s][q][i])
+      if (pend[s][q][i].external)
+        external = 1'b1;
+    if (waiting && !external)
+      fail($sformatf("slice %0d queue %0d evicted a segment starting at packet %0d beat %0d while a request waited",
+                     s, q, id, beat));
+  endtask
+
   // A segment slot is read only after the block's header, and the header
   // beat that holds the slot's entry was written after the segment and
   // answered before the header was read.
@@ -316,6 +339,8 @@
           if (w_slice >= 0)
             block_slice[block] = w_slice;
           trace($sformatf("S %0d %0d %0d %0d", w_slice, has_tag(data) ? int'(data[245:240]) : -1, block, slot));
+          if (w_slice >= 0)
+            eligibility_check(w_slice, int'(data[245:240]), int'(data[239:224]), int'(data[223:216]));
           region_writes++;
           if (w_slice >= 0)
             seg_writes[w_slice]++;

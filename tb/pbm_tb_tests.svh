@@ -680,9 +680,32 @@
       tick(400);
     end
     drain(4000);
+    waiting_request_round();
     reg_read(REG_EVT_ABANDONED, abandoned);
     if (abandoned == 0)
       fail("no eviction was abandoned, so the race was not reached");
+  endtask
+
+  // Queue 9 passes its ring mark while its request waits behind seven long
+  // packets, so only a segment that starts a packet may be evicted from it.
+  task automatic waiting_request_round();
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mode[s] = DEQ_DIRECTED;
+      for (int k = 0; k < 7; k++)
+        send(s, 12 + k, 1, 56);
+      send(s, 9, 0, 32);
+    end
+    wait_enqueue_idle(1000);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 7; k++)
+        deq_list[s].push_back(12 + k);
+      deq_list[s].push_back(9);
+      send(s, 9, 0, 32, 150);
+      send(s, 9, 0, 32);
+    end
+    wait_enqueue_idle(1000);
+    tick(200);
+    drain(4000);
   endtask
 
   // ==========================================================================
@@ -896,7 +919,7 @@
 
   task automatic test_tail_drop();
     logic [31:0] tail;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 100000;
     exp_tail_drops  = -1;
     exp_admit_drops = -1;
     drop_policy     = DROP_ANY;
@@ -955,6 +978,7 @@
         fail($sformatf("slice %0d kept the unrequested class 0 packet while running low", s));
     end
     victim_order();
+    victim_rounds(24);
   endtask
 
   // Class 1 queues 4 and 5 hold one and two 64-beat packets, class 2 queue 2
@@ -996,6 +1020,142 @@
         fail($sformatf("slice %0d kept the last packet of queue 5, the fullest of class 1", s));
       if (pend[s][2].size() != 0)
         fail($sformatf("slice %0d dropped from class 2 queue 2 while class 1 had victims", s));
+    end
+  endtask
+
+  // ==========================================================================
+  // victim_rounds: every tail drop takes the fullest queue of the lowest class
+  // ==========================================================================
+
+  // Packets of 8k beats fill whole segments, so a queue's on-chip segment
+  // count is the sum of its k, and a drop of its last packet frees that k.
+  int round_segments [SLICES][QUEUES];
+  int round_class    [SLICES][QUEUES];
+  int round_last     [SLICES][QUEUES];
+
+  function automatic int round_total(int s);
+    int total;
+    total = 0;
+    for (int q = 0; q < QUEUES; q++)
+      total += round_segments[s][q];
+    return total;
+  endfunction
+
+  // lowest class, then most segments, then lowest queue
+  function automatic int expected_victim(int s);
+    int best;
+    best = -1;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (round_segments[s][q] == 0)
+        continue;
+      if (best < 0 || round_class[s][q] < round_class[s][best] ||
+          (round_class[s][q] == round_class[s][best] && round_segments[s][q] > round_segments[s][best]))
+        best = q;
+    end
+    return best;
+  endfunction
+
+  task automatic plan_queue(int s, int q, int cls, int segments);
+    if (q < 0 || q >= QUEUES || round_segments[s][q] != 0 || segments <= 0)
+      return;
+    // The last packet of a queue above one segment holds two or more. A drop
+    // that frees a single segment was followed by a second drop in the same
+    // slice, which the rounds leave out until it is judged.
+    round_segments[s][q] = segments;
+    round_class[s][q]    = cls;
+    round_last[s][q]     = segments <= 8 ? segments : segments > 10 ? segments - 8 : 2;
+    if (segments > 8)
+      send(s, q, cls, 8 * (segments - round_last[s][q]));
+    send(s, q, cls, 8 * round_last[s][q]);
+  endtask
+
+  // Competitors one segment short sit in the victim's group of four queues
+  // and in another group, so that both the compare within a group and the
+  // merge across groups decide the round.
+  task automatic plan_round(int s, int round);
+    int pattern [16] = '{4, 8, 12, 16, 6, 10, 14, 3, 5, 7, 9, 11, 13, 15, 2, 16};
+    int victim;
+    int size;
+    int cls;
+    int group;
+    victim = (round + 5 * s) % QUEUES;
+    size   = pattern[(round + s) % 16];
+    cls    = round % 3;
+    group  = victim / 4;
+    for (int q = 0; q < QUEUES; q++) begin
+      round_segments[s][q] = 0;
+      round_class[s][q]    = 0;
+      round_last[s][q]     = 0;
+    end
+    plan_queue(s, victim, cls, size);
+    if (size > 1) begin
+      plan_queue(s, (group > 0 ? group - 1 : group + 1) * 4 + rnd(4), cls, size - 1);
+      plan_queue(s, group * 4 + (victim % 4 + 1 + rnd(3)) % 4, cls, size - 1);
+    end
+    if (victim < QUEUES - 1)
+      plan_queue(s, victim + 1 + rnd(QUEUES - 1 - victim), cls, size);
+    plan_queue(s, rnd(QUEUES), cls + 1 + rnd(3 - cls), size < 16 ? size + 1 + rnd(16 - size) : 16);
+    plan_queue(s, rnd(QUEUES), cls + 1 + rnd(3 - cls), 1 + rnd(8));
+  endtask
+
+  task automatic victim_rounds(int rounds);
+    logic [31:0] free_segs;
+    logic [31:0] tail_before [SLICES];
+    logic [31:0] tail_after;
+    int          victim      [SLICES];
+    int          total;
+    for (int round = 0; round < rounds; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int q = 0; q < QUEUES; q++)
+          while (pend[s][q].size() > 0)
+            judge_drop(s, q, pend[s][q].pop_front());
+        drop_queue_log[s].delete();
+        drop_id_log[s].delete();
+        deq_mode[s] = DEQ_OFF;
+        plan_round(s, round);
+        victim[s] = expected_victim(s);
+        trace($sformatf("P victim %0d %0d", s, victim[s]));
+      end
+      wait_enqueue_idle(3000);
+      tick(50);
+
+      // occupancy against the model, then a mark one above it
+      for (int s = 0; s < SLICES; s++) begin
+        total = round_total(s);
+        reg_read(slice_reg(s, SREG_FREE_SEGS), free_segs);
+        if (free_segs != 32'(SEGMENTS - total))
+          fail($sformatf("round %0d slice %0d FREE_SEGS %0d, model %0d", round, s, free_segs, SEGMENTS - total));
+        reg_read(slice_reg(s, SREG_TAIL_DROPS), tail_before[s]);
+      end
+      for (int s = 0; s < SLICES; s++)
+        set_low_water(s, SEGMENTS - round_total(s) + 1);
+      tick(300);
+      for (int s = 0; s < SLICES; s++) begin
+        reg_read(slice_reg(s, SREG_TAIL_DROPS), tail_after);
+        if (tail_after != tail_before[s] + 1)
+          fail($sformatf("round %0d slice %0d made %0d tail drops, expected 1", round, s,
+                         tail_after - tail_before[s]));
+        reg_read(slice_reg(s, SREG_FREE_SEGS), free_segs);
+        if (victim[s] >= 0 && free_segs != 32'(SEGMENTS - round_total(s) + round_last[s][victim[s]]))
+          fail($sformatf("round %0d slice %0d FREE_SEGS %0d after the drop, model %0d", round, s, free_segs,
+                         SEGMENTS - round_total(s) + round_last[s][victim[s]]));
+      end
+      for (int s = 0; s < SLICES; s++)
+        set_low_water(s, 16);
+      drain(4000);
+
+      // the dropped packet is the only one left booked
+      for (int s = 0; s < SLICES; s++) begin
+        for (int q = 0; q < QUEUES; q++)
+          while (pend[s][q].size() > 0)
+            judge_drop(s, q, pend[s][q].pop_front());
+        if (drop_queue_log[s].size() != 1 || drop_queue_log[s][0] != victim[s] ||
+            drop_id_log[s][0] != next_id[s][victim[s]] - 1)
+          fail($sformatf("round %0d slice %0d dropped %0d packets, first from queue %0d, expected the last packet of queue %0d (class %0d, %0d segments)",
+                         round, s, drop_queue_log[s].size(),
+                         drop_queue_log[s].size() > 0 ? drop_queue_log[s][0] : -1, victim[s],
+                         round_class[s][victim[s]], round_segments[s][victim[s]]));
+      end
     end
   endtask
 
