@@ -97,6 +97,15 @@ A dash means the stage did not produce the figure.
      - \-
      - 23,433 incl. macros
 
+   * - top_real_views, second run (views of the reworked slice, 402c3ec)
+     - detailed placement
+     - medora_pbm
+     - -0.268
+     - -128.9
+     - \-
+     - \-
+     - \-
+     - 38% of the rectangle
    * - power_grid (grids rebuilt on placed databases, 8bfee36)
      - floorplan-stage IR
      - both
@@ -122,5 +131,5 @@ The records below give cause, fix and figures for each run.
 - `power_grid.rst`: the slice's M5 pitch and the top's VSS straps and feeders against the IR shares.
 
 The pictures ``slice_placed.png`` (the reworked slice at 54%, detailed
-placement) and ``top_placed.png`` (the top on the slice views, detailed
+placement) and ``top_placed.png`` (the top on the reworked slice's views, detailed
 placement, region cells in red) are drawn by ``scripts/layout_png.py``.

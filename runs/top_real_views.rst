@@ -218,7 +218,41 @@ signoff/medora_pbm.toml --early``, on one thread) gave its best verdict::
 It timed 42,629 endpoints, 5,020 of them under the 11 exceptions. The lock
 check had no locked limits to compare with.
 
-6. Not Checked
+6. Second Run on the Reworked Slice
+===================================
+
+The slice views were written again from the reworked slice placed at 54%
+(runs/slice_rework.rst, 250.56 x 164.16 um), and the top of commit 402c3ec
+(the registered W stage and restore address, and ``deqN_nonempty`` through
+two registers) was placed on them with four threads. The run was stopped
+after detailed placement, before the flow's final copy, and its figures come
+from ``3_5_place_dp.odb`` with the floorplan's constraints.
+
+========================================  ======================================
+Figure                                    Value
+========================================  ======================================
+Die                                       680 x 708 um
+Utilization (cells and macros)            38% of the rectangle
+SLVT share                                4.9% of 44,576 cells
+WNS / TNS at detailed placement           -0.268 / -128.9 ns
+========================================  ======================================
+
+The slice inputs, ``deqN_nonempty`` and the two region paths are gone from the
+violators. What is left starts at the region's power-good and reset logic::
+
+  u_pwr_ctrl -> u_evt              533 endpoints
+  evt_pwr_good -> u_evt            366
+  evt_pwr_good -> u_egress_stage   351
+  u_evt -> u_evt                   145
+
+The worst path runs from the asynchronous ``evt_pwr_good`` pin, bounded at
+1.176 ns, to a staging SRAM of the region. The region's reset and isolation
+fan out to every register and clamp, so they need a buffer tree planned
+with the always-on rules of the region, or a register stage nearer their
+loads. The top's grid went on without its edge VSS strap on this outline
+(FLW-0964 as a warning), and no IR run was made on it.
+
+7. Not Checked
 ==============
 
 - Clock tree, routing, extraction and hold with real clocks were not run.
