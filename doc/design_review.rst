@@ -324,4 +324,13 @@ in the specification, section 4.8.
 |     | the one-cycle update without    |          |                                     |                         |
 |     | this register.                  |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| W7  | A tail drop that frees exactly  | moderate | None yet. Not reproduced as a       | none                    |
+|     | the segments that end a slice's |          | failing test; the victim rounds of  |                         |
+|     | low state was followed by a     |          | tail_drop avoid the case.           |                         |
+|     | second drop in the same slice   |          |                                     |                         |
+|     | (seen in slices 2 and 3 during  |          |                                     |                         |
+|     | testbench work), which suggests |          |                                     |                         |
+|     | the next order reaches the      |          |                                     |                         |
+|     | slice before occ_low updates.   |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
 
