@@ -36,9 +36,9 @@ level is routed. SRAM timing rests on typical-only views, so every slack is an e
 | Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | floorplan-stage estimate at 25% activity, grids of 8bfee36 rebuilt on earlier placed databases: slice 1.79% on VDD (the load's own drop 0.35%); top VDD 17.5%, VDD_EVT 32.5%, VSS 25.3% | runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels | `make xcheck`, CI | met on synthesized netlists |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | not run | | open |
-| Scan flush through every chain | every chain shifts | one slice chain passes; the top is not stitched on the new slice | `make scan-flush`, CI | open at the top |
+| Scan flush through every chain | every chain shifts | the slice's one chain of 11,920 flops passes (CI dry run of 0f97c92); the top's chains not yet flushed | `make scan-flush`, CI | open at the top |
 | Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 60,381 at synthesis, 66,040 placed | `signoff --only size`, runs/slice_rework.rst | size check passes; over the 48,000 ceiling when placed |
-| Top size | 32,000 cells (planned 16,000) | 31,156 at synthesis before the W stage (141f667) | runs/top_real_views.rst | met before the W stage |
+| Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 33,109 at synthesis, slices as black boxes (CI dry run of 0f97c92) | CI `top_synth` | within the size check; over 32,000 since the W stage |
 | SRAM macros | 97 | 97 in the RTL (22 per slice, 9 in the region) | RTL | met |
 | Coverage | 90% of lines and branches | 97.3% of lines, 96.6% of branches (RTL 7e18b51) | `signoff --only coverage` | met |
 | Testbench mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), 85% (17 of 20) on RTL 7e18b51 | `signoff --only mutants` | open |
