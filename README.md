@@ -19,7 +19,7 @@ are in `doc/integration.rst`. The review table is `doc/design_review.rst`, the p
 ## Targets and results
 
 The targets of the specification are listed below with the best figure measured so far. Bench figures come from
-`make bench` at commit 7e0bc2f (workload seed 1, the run that sign-off reads) with the mean over workload seeds 1 to
+`make bench` at commit 7e0bc2f (workload seed 1, the run that sign-off reads; the CI dry run of 412da87 gave the same) with the mean over workload seeds 1 to
 70 beside it, since a single seed varies by several points. Flow figures come from the runs recorded in `runs/`, each
 with its commit. No level is signed off: `signoff run` has not yet been run in full on either level, and neither
 level is routed. SRAM timing rests on typical-only views, so every slack is an estimate.
@@ -40,8 +40,8 @@ level is routed. SRAM timing rests on typical-only views, so every slack is an e
 | Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 60,381 at synthesis, 66,040 placed | `signoff --only size`, runs/slice_rework.rst | size check passes; over the 48,000 ceiling when placed |
 | Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 33,109 at synthesis, slices as black boxes (CI dry run of 0f97c92) | CI `top_synth` | within the size check; over 32,000 since the W stage |
 | SRAM macros | 97 | 97 in the RTL (22 per slice, 9 in the region) | RTL | met |
-| Coverage | 90% of lines and branches | 97.3% of lines, 96.6% of branches (RTL 7e18b51) | `signoff --only coverage` | met |
-| Testbench mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), 85% (17 of 20) on RTL 7e18b51 | `signoff --only mutants` | open |
+| Coverage | 90% of lines and branches | top 97.4% of lines, 96.9% of branches; slice 98.0% and 97.4% (CI dry run of 412da87) | `signoff --only coverage`, CI | met |
+| Testbench mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) (CI dry run of 412da87) | `signoff --only mutants`, CI | met |
 
 ## What is closed and what is open
 
@@ -64,8 +64,9 @@ Open, each also listed in `signoff/pending`:
 - Power grid. Floorplan-stage IR estimates are over both shares. The slice's M5 straps now stand every 2.7 um,
   which brings the load's own drop to 0.35% but takes 17.4% of M5, not yet judged at global route. At the top the
   region's packed logic and an M8/M9 mesh about 1.5 times too thin keep every rail far over 2.0%.
-- Mutants. The reworked RTL lets 6 of 30 mutants survive, which calls for stronger checks of victim choice and map
-  data in the testbench.
+- Mutants. Four of 30 survive: a corrupted occupancy key in a later group than the victim, a map bit that only
+  block numbers above 1023 use, the eligibility offset test, and the isolation request's hold term, which functional
+  mode cannot observe.
 - Nothing is routed, so no GDS, LEF, Liberty or SPEF of a routed level exists yet, and the four-state clamp
   simulation and flat timing have not been run.
 
