@@ -53,7 +53,7 @@ its own), the top's L floorplan derived from the slice abstract with the fenced 
 sign-off of the slice's placed database and the top's synthesized netlist, the gate-level reset check and scan flush,
 and coverage in CI.
 
-Open, each also listed in `signoff/pending`:
+Open; every item that a sign-off check judges also stands in `signoff/pending`:
 
 - Throughput. A packet whose first segments stay on chip while a later segment lies in an external block waits at
   that boundary for the external read. Prefetch ahead of the head is not built, so the workload's dequeue rate is
