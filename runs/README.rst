@@ -97,6 +97,15 @@ A dash means the stage did not produce the figure.
      - \-
      - 23,433 incl. macros
 
+   * - slice_rework, CI dry run (412da87, M5 every 2.7 um)
+     - detailed placement
+     - pbm_slice
+     - -0.679
+     - -291
+     - \-
+     - 15.25% of tiles
+     - \-
+     - 23,447 incl. macros
    * - top_real_views, second run (views of the reworked slice, 402c3ec)
      - detailed placement
      - medora_pbm

@@ -71,6 +71,14 @@ Overflowed tiles, global placement   21.8%               13.7%
 WNS / TNS at detailed placement      -1.025 / -3,681 ns  -0.507 / -336 ns
 ===================================  ==================  ==================
 
+The CI dry run of commit 412da87, with the tail-drop fix and the slice's M5
+straps every 2.7 um instead of 5.4 um (runs/power_grid.rst), placed the same
+way gave 59,684 cells at synthesis, 15.25% of tiles overflowed at global
+placement, WNS / TNS -0.679 / -291 ns at detailed placement and 10.5% SLVT.
+The denser grid costs about 1.5 points of overflow. The worse WNS with a
+better TNS lies within the spread between runs seen so far, so the two
+grids are not yet told apart on timing; that wants a global route.
+
 ``signoff run signoff/pbm_slice.toml --only size`` passes on the new netlist
 (60,381 cells against 1.5 times the 48,000 of the limits).
 

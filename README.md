@@ -30,9 +30,9 @@ level is routed. SRAM timing rests on typical-only views, so every slack is an e
 | Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 37.4% on seed 1, mean 40.1% | bench `+test=workload` | open |
 | Eviction rate on AXI4 W | 100% (218 Gb/s) | 59.8% on seed 1, mean 56.5% | bench `+test=workload` | open |
 | Restore rate | one beat per cycle (plan) | 43.5% on seed 1, mean 43.5% | bench `+test=workload` | open |
-| Setup, SS 0.63 V 100 C with OCV, all modes | slack at least 0 | slice -0.507 ns at detailed placement at 54% (RTL 7e18b51); top -0.268 ns at detailed placement on the reworked slice's views (402c3ec) | runs/slice_rework.rst, runs/top_real_views.rst | open |
+| Setup, SS 0.63 V 100 C with OCV, all modes | slack at least 0 | slice -0.679 ns at detailed placement at 54% (CI dry run of 412da87, M5 straps every 2.7 um; -0.507 ns with 5.4 um at 7e18b51); top -0.268 ns at detailed placement on the reworked slice's views (402c3ec) | runs/slice_rework.rst, runs/top_real_views.rst | open |
 | Hold, SS and FF | slack at least 0 | top -2.5 ps with ideal clocks (141f667); slice not measured | runs/top_real_views.rst | open |
-| SLVT share | at most 25% of cells | slice 8.75% placed (7e18b51); top 4.9% placed (402c3ec) | flow logs of those runs | met at placement |
+| SLVT share | at most 25% of cells | slice 10.5% placed (412da87); top 4.9% placed (402c3ec) | flow logs of those runs | met at placement |
 | Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | floorplan-stage estimate at 25% activity, grids of 8bfee36 rebuilt on earlier placed databases: slice 1.79% on VDD (the load's own drop 0.35%); top VDD 17.5%, VDD_EVT 32.5%, VSS 25.3% | runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels | `make xcheck`, CI | met on synthesized netlists |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | not run | | open |
@@ -58,8 +58,9 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
 - Throughput. A packet whose first segments stay on chip while a later segment lies in an external block waits at
   that boundary for the external read. Prefetch ahead of the head is not built, so the workload's dequeue rate is
   about 40%. Eviction allows one segment in flight per slice, which keeps W busy about 57% of the time.
-- Timing. The reworked slice meets timing with ideal wires but misses by 0.507 ns at placement, in the read engine's
-  loop and the enqueue into the queue state, and 13.7% of its tiles overflow at global placement. The top misses by
+- Timing. The reworked slice meets timing with ideal wires but misses by 0.5 to 0.7 ns at placement, in the read
+  engine's loop and the enqueue into the queue state, and 13.7% of its tiles overflow at global placement (15.3%
+  with the denser M5 grid). The top misses by
   0.268 ns at placement on the reworked slice's views, on the region's power-good and reset fan-out.
 - Power grid. Floorplan-stage IR estimates are over both shares. The slice's M5 straps now stand every 2.7 um,
   which brings the load's own drop to 0.35% but takes 17.4% of M5, not yet judged at global route. At the top the
