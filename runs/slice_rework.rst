@@ -110,7 +110,7 @@ all pass.
 ===================
 
 The placed database was taken through the clock-tree stage with the hooks of
-commit f77a477, to try them before the next milestone. Both ran: the 24 SRAM
+commit f77a477, to try them ahead of routing. Both ran: the 24 SRAM
 clock pins were parked and joined to leaf nets, and 158 clock nets (the core
 clock and its gates) got trees. Setup after the tree read -1.157 ns, worst at
 an SRAM address pin, and repair had reached -0.804 ns after 100 iterations
