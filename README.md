@@ -10,9 +10,7 @@ them for dequeue. The design holds 97 SRAM macros: 22 in each slice and 9 in the
 
 ![Top level after placement on the reworked slice's views, region cells in red (runs/top_real_views.rst)](runs/top_placed.png)
 
-![Slice after detailed placement at 54% (runs/slice_rework.rst)](runs/slice_placed.png)
-
-The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
+The slice's placed picture is `runs/slice_placed.png`. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
 are in `doc/integration.rst`. The review table is `doc/design_review.rst`, the protocol models are described in
 `doc/model_check.rst`, and the project's own gate-level checks in `doc/checks.rst`.
 
