@@ -46,6 +46,11 @@ top-place:
 	$(TOP_FLOW) place
 	$(MAKE) --no-print-directory bumps
 
+# Any stage of the flow on its own, or a script on a saved database with
+# top-step-run RUN_SCRIPT=... RUN_LOG_NAME_STEM=...
+top-step-%:
+	$(TOP_FLOW) $*
+
 # ----------------------------------------------------------------------------
 # Bumps and IR drop at the floorplan stage
 # ----------------------------------------------------------------------------
