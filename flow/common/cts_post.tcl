@@ -8,13 +8,14 @@
 
 set block [ord::get_db_block]
 
-# net that a clock buffer's input chain starts from
+# net that a clock buffer's input chain starts from, through the tree's,
+# delay and wire buffers
 proc tree_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return [$net getName] }
     set inst [$driver getInst]
-    if {![string match clkbuf_* [$inst getName]] && ![string match clkload* [$inst getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
       return [$net getName]
     }
     set input ""

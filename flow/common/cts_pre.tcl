@@ -2,6 +2,14 @@
 # cts_pre.tcl  Clock wires and SRAM clock pins before the tree
 # ----------------------------------------------------------------------------
 
+# Scan enable and test mode go free from here on, so that the tree and the
+# repairs after it see the shift paths too. Databases placed before the
+# flow's SDC left them free still carry the case analysis.
+if {[info exists ::env(FLOW_TEST_FREE)]} {
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
+}
+
 # The platform estimates clock wires at 51 ohm/um; the tree runs on M5 (19).
 set_wire_rc -clock -layer M5
 

@@ -11,6 +11,7 @@ include flow/common/asap7.mk
 
 export VERILOG_FILES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 export SDC_FILE       = constraints/pbm_slice_func.sdc
+export FLOW_TEST_FREE = 1
 
 export MACRO_NAMES     = fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)

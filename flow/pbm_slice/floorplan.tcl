@@ -123,13 +123,15 @@ dict for {row banks} $rows {
 # Map macros
 # ----------------------------------------------------------------------------
 
-# The map pair stands back to back in the middle of the north edge, between
-# the queue-state logic of the enqueue side and that of the dequeue side.
+# The map macros stand in the northwest corner, both with their pins to the
+# east and a pin channel between them. In the middle of the north edge they
+# cut the strip above the north bank row in two, and the traffic between its
+# halves overflowed the M6 tracks over them.
 set map_west [dict get $map_macros 0]
 set map_east [dict get $map_macros 1]
-set x [snap [expr {($core_x0 + $core_x1) / 2 - [macro_width $map_west]}] $site_x]
-place_macro -macro_name [$map_west getName] -location [list $x $map_y] -orientation R0
-set x [snap [expr {$x + [macro_width $map_west]}] $site_x]
+set x [snap_up $core_x0 $site_x]
+place_macro -macro_name [$map_west getName] -location [list $x $map_y] -orientation MY
+set x [snap_up [expr {$x + [macro_width $map_west] + $channel}] $site_x]
 place_macro -macro_name [$map_east getName] -location [list $x $map_y] -orientation MY
 lappend placed $map_west $map_east
 
