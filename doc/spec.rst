@@ -742,9 +742,12 @@ left alone, since admission protects its ring.
 Inside a slice the data flows west to east. The enqueue logic lies along the
 west edge. The bank macros stand in two rows, north and south of a central
 datapath channel, in back-to-back pairs whose pin edges face a shared
-channel. The two map macros and the queue-state logic lie along the north
-edge. ``enq_`` pins are on the west edge and the other signal pins on the
-east edge.
+channel. The queue-state logic lies along the north edge, and the two map
+macros stand in its northwest corner with their pins facing east. Placed
+back to back in the middle of the north edge, they cut that strip in two and
+the traffic across them overflowed global routing (runs/slice_map_corner.rst).
+``enq_`` pins are on the west edge and the other signal pins on the east
+edge.
 
 The outline is set from 54% utilization, counting cells, taps and macros over
 the core. The derivation below rests on the planned 24,000 cells. The slice

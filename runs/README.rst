@@ -115,6 +115,15 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - 38% of the rectangle
+   * - slice_map_corner (412da87 netlist, map macros in the northwest corner)
+     - detailed placement
+     - pbm_slice
+     - -0.179
+     - -209
+     - \-
+     - 13.10% of tiles; short global route 542 gcells
+     - \-
+     - 23,279 incl. macros
    * - power_grid (grids rebuilt on placed databases, 8bfee36)
      - floorplan-stage IR
      - both
@@ -138,7 +147,8 @@ The records below give cause, fix and figures for each run.
 - `top_real_views.rst`: the top on views written from the slice database, its outline, placement and IR runs.
 - `slice_rework.rst`: the queue-state, eviction-source and bank-scheduler rework, and the slice placed again at 54%.
 - `power_grid.rst`: the slice's M5 pitch and the top's VSS straps and feeders against the IR shares.
+- `slice_map_corner.rst`: the slice's map macros moved out of the middle of the north edge, against routing overflow.
 
-The pictures ``slice_placed.png`` (the reworked slice at 54%, detailed
-placement) and ``top_placed.png`` (the top on the reworked slice's views, detailed
+The pictures ``slice_placed.png`` (the reworked slice at 54% with the map
+macros in the northwest corner, detailed placement) and ``top_placed.png`` (the top on the reworked slice's views, detailed
 placement, region cells in red) are drawn by ``scripts/layout_png.py``.

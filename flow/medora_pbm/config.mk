@@ -127,3 +127,24 @@ export POST_FLOORPLAN_TCL             = flow/medora_pbm/post_floorplan.tcl
 export PRE_GLOBAL_PLACE_TCL          = flow/medora_pbm/pre_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 export POST_GLOBAL_PLACE_TCL         = flow/medora_pbm/scan.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# As in the slice: SRAM clock pins join the register tree after it is built,
+# and timing repair waits for the port budgets against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/common/cts_pre.tcl
+export POST_CTS_TCL           = flow/common/cts_post.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 20
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis (PSM-0021).
+export PRE_FINAL_REPORT_TCL = flow/medora_pbm/final_rc.tcl
