@@ -19,6 +19,7 @@ help:
 	@echo "slice-place    slice synthesis through placement"
 	@echo "top-place      top synthesis through placement (needs the slice's views)"
 	@echo "ir-floorplan   floorplan-stage IR runs of both levels"
+	@echo "signoff        both levels to GDS from a clean checkout, signoff run on each, own checks on the final netlists"
 
 include $(sort $(wildcard mk/*.mk))
 

@@ -16,6 +16,11 @@ if {![info exists ::env(FLOW_TEST_FREE)]} {
   # Functional mode holds the test controls low.
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Scan enable reaches about 12,000 flops and changes only between shift and
+  # capture, which the shift constraints time at their own period. The flow
+  # leaves its setup out so that repair does not chase it at core_clk.
+  set_false_path -setup -from [get_ports {test_mode scan_en}]
 }
 
 # ----------------------------------------------------------------------------

@@ -16,6 +16,10 @@ export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export DFF_LIB_FILE     = $(word 1,$(WC_NLDM_DFF_LIB_FILE))
 
+# The stock metrics at the end of each stage take minutes at this size and
+# are not read; the project's own reports are.
+export SKIP_REPORT_METRICS = 1
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -25,7 +29,12 @@ export SYNTH_SCRIPT               = flow/common/synth.tcl
 export SYNTH_ARGS                 = -noabc
 export ADDER_MAP_FILE             =
 export SYNTH_CLOCK_GATE           = ICGx1_ASAP7_75t_R ENA:CLK:GCLK SE
-export SYNTH_CLOCK_GATE_MIN_FLOPS = 4
+# A gate is clocked ahead of its flops by the insertion of the tree below it,
+# about 200 ps after clock-tree synthesis, and its enable loses that time.
+# Below 32 flops the gate saves too little power to pay for it: the enables of
+# such groups are late decisions (the read engine's queue register missed by
+# 383 ps at its gate), so those flops hold through a mux instead.
+export SYNTH_CLOCK_GATE_MIN_FLOPS = 32
 export SYNTH_TEST_MODE_PORT       = test_mode
 
 # ----------------------------------------------------------------------------

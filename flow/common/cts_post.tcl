@@ -78,7 +78,18 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# A test control that the placement stages saw under case analysis reaches
+# the tree unbuffered (scan enable has about 12,000 loads), so slew and
+# load are repaired before timing.
+repair_design_helper
+
+# Setup repair gains about 1 ps in ten moves on the present RTL, so its moves
+# can be capped (CTS_REPAIR_ITERATIONS) to keep the stage short.
+set cap {}
+if {[info exists ::env(CTS_REPAIR_ITERATIONS)]} {
+  set cap [list -max_iterations $::env(CTS_REPAIR_ITERATIONS)]
+}
+repair_timing_helper {*}$cap
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 3

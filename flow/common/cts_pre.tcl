@@ -13,22 +13,22 @@ if {[info exists ::env(FLOW_TEST_FREE)]} {
 # The platform estimates clock wires at 51 ohm/um; the tree runs on M5 (19).
 set_wire_rc -clock -layer M5
 
-# The tree builder puts SRAMs on a macro tree of their own, which clocks them
-# well ahead of the flops around them. Their clock pins are moved to a
-# parking net here and joined to the register tree after it is built
-# (cts_post.tcl).
+# The tree builder puts SRAMs and hardened slices on a macro tree of their
+# own, which clocks them well ahead of the flops around them. Their clock
+# pins are taken off the clock net here and joined to the register tree after
+# it is built (cts_post.tcl). A slice's own tree is in its timing view.
 set block [ord::get_db_block]
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || ![string match fake* [$master getName]]} continue
+  if {![$master isBlock]} continue
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] ne "CLOCK" && ![string match -nocase clk* [$mterm getName]]} continue
+    if {[$mterm getSigType] ne "CLOCK" && ![string match -nocase *clk [$mterm getName]]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
     lappend ::sram_clock_pins [list $iterm [$net getName]]
     $iterm disconnect
   }
 }
-puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins parked"
+puts "cts_pre: [llength $::sram_clock_pins] macro clock pins parked"

@@ -71,9 +71,23 @@ puts "views: $dropped set_driving_cell commands left out of $sdc"
 read_sdc $sdc
 source $::env(SET_RC_TCL)
 
-# Placement-stage parasitics: the clock is still ideal.
+# Placement-stage parasitics. Before the tree the clock is ideal. Once the
+# tree is built it is propagated, so that the model carries the slice's own
+# insertion delay and a clock pin of one buffer's load: from a placed
+# database the pin showed the whole unbuffered clock net, about 6 pF, and the
+# top's tree then arrived 4.6 ns late at the slices.
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
+set tree_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    incr tree_buffers
+  }
+}
+if {$tree_buffers > 0} {
+  set_propagated_clock [all_clocks]
+}
+puts "views: $tree_buffers clock-tree buffers, clock [expr {$tree_buffers > 0 ? {propagated} : {ideal}}]"
 
 write_timing_model -library_name pbm_slice_$view $out/pbm_slice_$view.lib
 report_checks -path_delay max -format end -group_path_count 1
