@@ -68,6 +68,9 @@ puts $target [join $kept "\n"]
 close $target
 puts "views: $dropped set_driving_cell commands left out of $sdc"
 
+# The views take the functional constraints as sign-off reads them, with the
+# test controls held, not the flow's form that leaves them free.
+unset -nocomplain ::env(FLOW_TEST_FREE)
 read_sdc $sdc
 source $::env(SET_RC_TCL)
 
