@@ -1,6 +1,12 @@
 include = "signoff/medora_pbm.limits.toml"
 design  = "designs/medora_pbm.json"
 
+# flow folders of the top and the slice, and the slice views the top used
+[vars]
+flow        = "build/flow/medora_pbm"
+slice_flow  = "build/flow/pbm_slice"
+slice_views = "build/flow/pbm_slice/views"
+
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
@@ -15,9 +21,9 @@ name = "fakeram7_256x32"
 name = "fakeram7_2048x39"
 
 [files]
-synth = "build/flow/medora_pbm/results/1_2_yosys.v"
-odb   = "build/flow/medora_pbm/results/6_final.odb"
-gds   = "build/flow/medora_pbm/results/6_final.gds"
+synth = "$flow/results/1_2_yosys.v"
+odb   = "$flow/results/6_final.odb"
+gds   = "$flow/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -49,6 +55,6 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 # the hardened slice; its views are written by the slice's flow
 [[macro]]
 name = "pbm_slice"
-lef  = "build/flow/pbm_slice/views/pbm_slice.lef"
-gds  = "build/flow/pbm_slice/results/6_final.gds"
-lib  = { slow = "build/flow/pbm_slice/views/pbm_slice_slow.lib", fast = "build/flow/pbm_slice/views/pbm_slice_fast.lib", typical = "build/flow/pbm_slice/views/pbm_slice_typical.lib" }
+lef  = "$slice_views/pbm_slice.lef"
+gds  = "$slice_flow/results/6_final.gds"
+lib  = { slow = "$slice_views/pbm_slice_slow.lib", fast = "$slice_views/pbm_slice_fast.lib", typical = "$slice_views/pbm_slice_typical.lib" }

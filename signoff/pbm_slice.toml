@@ -1,6 +1,10 @@
 include = "signoff/pbm_slice.limits.toml"
 design  = "designs/pbm_slice.json"
 
+# flow folder of the slice; signoff run ... -D flow=build/... judges another run
+[vars]
+flow = "build/flow/pbm_slice"
+
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
@@ -16,9 +20,9 @@ name = "fakeram7_256x32"
 name = "fakeram7_2048x39"
 
 [files]
-synth = "build/flow/pbm_slice/results/1_2_yosys.v"
-odb   = "build/flow/pbm_slice/results/6_final.odb"
-gds   = "build/flow/pbm_slice/results/6_final.gds"
+synth = "$flow/results/1_2_yosys.v"
+odb   = "$flow/results/6_final.odb"
+gds   = "$flow/results/6_final.gds"
 
 [[mode]]
 name = "func"
