@@ -19,7 +19,7 @@ set_clock_uncertainty -hold  8  [all_clocks]
 
 # The implementation flow reads this file with FLOW_TEST_FREE set, so that
 # the scan enable net is buffered and shift paths are repaired as well.
-if {![info exists ::env(FLOW_TEST_FREE)]} {
+if {![info exists ::env(FLOW_TEST_FREE)] || $::env(FLOW_TEST_FREE) ne "1"} {
   # Functional mode holds the test controls low.
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]

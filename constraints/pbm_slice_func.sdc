@@ -10,9 +10,10 @@ create_clock -name core_clk -period 1176 [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
-# The implementation flow reads this file with FLOW_TEST_FREE set, so that
-# the scan enable net is buffered and shift paths are repaired as well.
-if {![info exists ::env(FLOW_TEST_FREE)]} {
+# The implementation flow's placement stages read this file with
+# FLOW_TEST_FREE set to 1, so that the scan enable net is buffered. From the
+# clock tree on the flow holds the test controls as sign-off does.
+if {![info exists ::env(FLOW_TEST_FREE)] || $::env(FLOW_TEST_FREE) ne "1"} {
   # Functional mode holds the test controls low.
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]

@@ -78,9 +78,9 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# A test control that the placement stages saw under case analysis reaches
-# the tree unbuffered (scan enable has about 12,000 loads), so slew and
-# load are repaired before timing.
+# Slew and load first: a net that placement saw under case analysis, such
+# as scan enable on a database placed before its flow left it free, reaches
+# the tree unbuffered.
 repair_design_helper
 
 # Setup repair gains about 1 ps in ten moves on the present RTL, so its moves

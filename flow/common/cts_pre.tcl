@@ -2,13 +2,13 @@
 # cts_pre.tcl  Clock wires and SRAM clock pins before the tree
 # ----------------------------------------------------------------------------
 
-# Scan enable and test mode go free from here on, so that the tree and the
-# repairs after it see the shift paths too. Databases placed before the
-# flow's SDC left them free still carry the case analysis.
-if {[info exists ::env(FLOW_TEST_FREE)]} {
-  unset_case_analysis [get_ports test_mode]
-  unset_case_analysis [get_ports scan_en]
-}
+# From the tree on, the functional constraints hold the test controls low.
+# With them free, hold repair of the shift paths across gated branches and
+# the divided clock added 10,836 buffers to the slice without converging, so
+# shift-mode hold is left to sign-off's shift mode.
+set ::env(FLOW_TEST_FREE) 0
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # The platform estimates clock wires at 51 ohm/um; the tree runs on M5 (19).
 set_wire_rc -clock -layer M5
