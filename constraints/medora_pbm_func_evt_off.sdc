@@ -128,3 +128,16 @@ set_max_delay 1176 -ignore_clock_latency -from $async_in
 
 # No hold relation exists between an asynchronous pin and the clock.
 set_false_path -hold -from $async_in
+
+# ----------------------------------------------------------------------------
+# Scan data inputs
+# ----------------------------------------------------------------------------
+
+# Every SE pin is driven from scan_en through buffers only, and this mode
+# holds scan_en low, so no SI pin is selected. The scan flop's Liberty checks
+# SI whatever SE holds, so those checks are removed here. Shift mode times
+# the chains. The synthesized netlist has no scan flops yet.
+set scan_data_pins [get_pins -quiet */SI]
+if {[llength $scan_data_pins] > 0} {
+  set_false_path -to $scan_data_pins
+}

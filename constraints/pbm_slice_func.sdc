@@ -99,3 +99,16 @@ set_input_delay  {*}$core -max 560 $scan_in_ports
 set_input_delay  {*}$core -min 0   $scan_in_ports
 set_output_delay {*}$core -max 530 [get_ports scan_out]
 set_output_delay {*}$core -min 0   [get_ports scan_out]
+
+# ----------------------------------------------------------------------------
+# Scan data inputs
+# ----------------------------------------------------------------------------
+
+# Every SE pin is driven from scan_en through buffers only, and this mode
+# holds scan_en low, so no SI pin is selected. The scan flop's Liberty checks
+# SI whatever SE holds, so those checks are removed here. Shift mode times
+# the chains. The synthesized netlist has no scan flops yet.
+set scan_data_pins [get_pins -quiet */SI]
+if {[llength $scan_data_pins] > 0} {
+  set_false_path -to $scan_data_pins
+}
