@@ -35,7 +35,9 @@ A queue number of QUEUES or more (24 to 31) is invalid.
 2.1 Clocks, Resets and Test
 ---------------------------
 
-The clock, reset and test ports are on the north edge.
+The clock, reset and test ports are on the north edge, except
+``evt_pwr_good``, which is at the inner corner of the notch beside the clamps
+it closes.
 
 ================  =====  =====  ========================================================
 Port              Dir    Width  Description

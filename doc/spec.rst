@@ -387,7 +387,10 @@ without AXI4 traffic and answered not committable.
 The open block of each queue is kept in an 18-bit entry (open flag, block
 and committed slot count) in the staging buffer. The entry is read when the
 order is given, and the eviction mux starts the segment only once it is
-loaded.
+loaded. The mux registers that flag and holds up to two beats, so that its
+ready to the slices depends on its own registers and the slices' valid
+alone, never on a clamped region output. A beat taken while the region
+stalls waits in the second entry.
 
 4.4 Commit and Abandon
 ----------------------
@@ -628,6 +631,32 @@ an unannounced drop closes the clamps at once. In test mode the enable follows
 the inverted pin alone, so shifted values cannot open the clamps onto an
 unpowered region.
 
+The AND clamps are grouped by interface. The groups are listed below.
+
+================  ====  ==================================================
+Group             Bits  Outputs
+================  ====  ==================================================
+evict             43    intake ready, prep ready, responses, restore ready,
+                        done
+restore           267   restored beats to the egress stage
+write             345   AXI4 AW, W and B ready
+read              55    AXI4 AR and R ready
+status            142   free-list state and region counters
+================  ====  ==================================================
+
+Each group holds its own copy of the isolation register, loaded from the
+same next state, and each run of 32 clamps has its own driver, a kit AND of
+the raw pin and that copy, which test mode holds open. The pin and the
+register therefore reach every clamp through a short tree, and the clamps of
+one interface lie together near the region edge. The idle clamp takes the
+combined enable ``iso_enable``.
+
+Power good reaches the region only through the clamps. While the pin is low
+the region is unpowered, and after it rises the region stays in reset until
+the fourth core_clk edge, so these paths are bounded to three periods. Paths
+from the pin to always-on registers and to the ``m_axi_`` outputs are bounded
+to one core_clk period.
+
 While the region is isolated or in reset, the registered ``evt_off`` is high
 at the four slices. Each slice registers it again at its boundary, because it
 arrives late and reaches every queue, so the slice acts on it one cycle after
@@ -834,15 +863,19 @@ that it always holds the 42 um macros. The row pairs that border the band
 from outside are left empty, as are the strip's top pair under the band,
 because their rails cannot take vias so close to the region's grid. The AXI4 write channels have
 their pins on the west-facing notch edge and the read channels on the
-north-facing one.
+north-facing one. ``evt_pwr_good`` has its pin at the inner corner of the
+notch, on the north-facing edge, within about 350 um of every clamp group.
+Buffers that placement and repair add on region nets join the fence before
+legalization, so that no region path runs through always-on cells.
 
 The always-on corridor between the slice column and the strip holds the
 clamps of the slice-facing region outputs and carries the egress buses of
 slices 0 and 1, about 530 always-on bits, northwards. They reach the east
 edge on M7 over the slices and through the corridor, never through a buffer
 inside the region. The northeast quadrant holds the egress stage along the
-east edge, the selector, the configuration block and the dequeue request
-registers under the north edge.
+east edge, the selector and the configuration block. The dequeue request,
+credit and status registers stand in the rows above the slice column, each
+under its pin, and are held there through global placement.
 
 8.4 Bumps
 ---------
@@ -1053,7 +1086,7 @@ The top's own budgets are 470 ps for ``enqN_`` at the west edge, 640 ps for
 ``deqN_`` at the north edge, 530 ps for ``egrN_`` outputs at the east edge,
 420 ps for ``m_axi_`` at the notch edges and 1,175 ps for ``s_axil_`` against
 cfg_clk. Scan ports have 2.0 ns in shift. Asynchronous inputs are bounded to
-one core_clk period.
+one core_clk period, except the paths into the region named in section 6.
 
 9.5 Cells and Threshold Voltage
 -------------------------------

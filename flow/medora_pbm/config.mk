@@ -47,8 +47,11 @@ export GDS_ALLOW_EMPTY = fake.*
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
 # The region and its clamps keep their module boundary so that the
-# floorplan can find their cells by name.
-export SYNTH_KEEP_MODULES     = pbm_evt pbm_evt_iso
+# floorplan can find their cells by name. Each clamp group and the egress
+# stage keep theirs too, or their register copies would be merged with the
+# isolation and evt_off registers they copy. A kept module with inferred
+# clock gates needs a test_mode port for their test enable.
+export SYNTH_KEEP_MODULES     = pbm_evt pbm_evt_iso pbm_evt_iso_group pbm_egress_stage
 export SYNTH_CANONICALIZE_TCL = flow/medora_pbm/keep.tcl
 
 # ----------------------------------------------------------------------------

@@ -364,14 +364,14 @@ for {set index 0} {$index < 4} {incr index} {
   place_row [ports_of [list "egr${index}_*"]] east M4 $from [expr {$from + $span}]
 }
 
-# North edge: dequeue requests above the slice column, then clock, resets,
-# power good and scan in the middle, then the configuration slave.
+# North edge: dequeue requests above the slice column, then clock, resets
+# and scan in the middle, then the configuration slave.
 set span [expr {($column_east - $slice_x) / 4.0}]
 for {set index 0} {$index < 4} {incr index} {
   set from [expr {$slice_x + $index * $span}]
   place_row [ports_of [list "deq${index}_*"]] north M5 $from [expr {$from + $span}]
 }
-set control [ports_of {scan_in* test_mode scan_en core_rst_n core_clk cfg_rst_n evt_pwr_good scan_out*}]
+set control [ports_of {scan_in* test_mode scan_en core_rst_n core_clk cfg_rst_n scan_out*}]
 place_row $control north M5 [expr {$column_east + 5.0}] [expr {$notch_x + 10.0}]
 place_row [ports_of {s_axil_*}] north M5 [expr {$notch_x + 20.0}] [expr {$width - 10.0}]
 
@@ -379,6 +379,13 @@ place_row [ports_of {s_axil_*}] north M5 [expr {$notch_x + 20.0}] [expr {$width 
 # north-facing one.
 place_row [ports_of {m_axi_aresetn m_axi_aw* m_axi_w* m_axi_b*}] notch_west M4 5.0 [expr {$notch_y - 5.0}]
 place_row [ports_of {m_axi_ar* m_axi_r*}] notch_north M5 [expr {$notch_x + 5.0}] [expr {$width - 5.0}]
+
+# Power good sits at the inner corner of the notch, where the clamp groups of
+# the AXI4 channels, the eviction hand-off and the restored beats all lie
+# within about 350 um. From the north edge its path to the clamps ran over
+# 700 um, and it must reach every always-on capture within one cycle.
+place_pin -pin_name evt_pwr_good -layer M5 -location [list [expr {$notch_x + 2.0}] [expr {$notch_y + 0.1}]] \
+  -pin_size {0.024 0.2}
 
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] { $pin setPlacementStatus FIRM }

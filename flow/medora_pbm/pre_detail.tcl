@@ -28,3 +28,103 @@ foreach inst [$block getInsts] {
   incr moved
 }
 utl::info FLW 971 "Cells moved out of the notch: $moved"
+
+# ----------------------------------------------------------------------------
+# Repair buffers of region nets
+# ----------------------------------------------------------------------------
+
+# Buffers that placement and repair add are in no group, so the legalizer
+# pushed those of region nets out of the fence, and a region path ran through
+# always-on buffers beside the band. A buffer or inverter whose input is
+# driven from the region joins the region's group, in passes until none is
+# left, and one placed outside the fence is moved just inside its nearest arm.
+set group  [$block findGroup evt]
+set region [$group getRegion]
+set arms   [$region getBoundaries]
+
+proc region_driven {inst group} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set source [$driver getInst]
+      if {[$source getGroup] ne "NULL" && [[$source getGroup] getName] eq [$group getName]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  return 0
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+  if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    lappend candidates $inst
+  }
+}
+
+set joined 0
+set pending $candidates
+while {1} {
+  set left {}
+  foreach inst $pending {
+    if {[region_driven $inst $group]} {
+      $group addInst $inst
+      incr joined
+    } else {
+      lappend left $inst
+    }
+  }
+  if {[llength $left] == [llength $pending]} break
+  set pending $left
+}
+
+set margin [expr {round(1.0 * $dbu)}]
+set pulled 0
+foreach inst [$group getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inside 0
+  foreach arm $arms {
+    if {$x >= [$arm xMin] && $x <= [$arm xMax] && $y >= [$arm yMin] && $y <= [$arm yMax]} {
+      set inside 1
+    }
+  }
+  if {$inside} continue
+  set best {}
+  foreach arm $arms {
+    set nx [expr {min(max($x, [$arm xMin] + $margin), [$arm xMax] - $margin)}]
+    set ny [expr {min(max($y, [$arm yMin] + $margin), [$arm yMax] - $margin)}]
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $nx $ny]
+    }
+  }
+  lassign $best distance nx ny
+  $inst setLocation [expr {$nx - [$box getDX] / 2}] [expr {$ny - [$box getDY] / 2}]
+  incr pulled
+}
+utl::info FLW 972 "Region buffers joined to the fence: $joined, moved inside it: $pulled"
+
+# ----------------------------------------------------------------------------
+# Dequeue port registers
+# ----------------------------------------------------------------------------
+
+# The dequeue port registers were held under their pins through global
+# placement (pre_place.tcl). They are freed here so that the legalizer can
+# settle them onto free sites beside the taps.
+set freed 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+  if {[regexp {^deq(_valid|_queue|\d_credit|\d_nonempty)} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+}
+utl::info FLW 973 "Dequeue port registers freed for legalization: $freed"

@@ -247,6 +247,7 @@ module medora_pbm #(
   logic [3:0]          done_abort;
 
   logic                evt_off;
+  logic                evt_off_next;
 
   // region outputs after the clamps
   logic          iso_in_ready;
@@ -620,7 +621,8 @@ module medora_pbm #(
   ) u_egress_stage (
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_sync_n),
-    .evt_off            (evt_off),
+    .test_mode          (test_mode),
+    .evt_off_next       (evt_off_next),
     .slice_valid        (slice_egr_valid),
     .slice_data         (slice_egr_data),
     .slice_queue        (slice_egr_queue),
@@ -692,6 +694,7 @@ module medora_pbm #(
   logic [39:14] evt_base;
   logic         pwr_good_sync;
   logic         iso_hold;
+  logic         release_next;
   logic         iso_enable;
   logic         evt_rst_n;
   logic         evt_axi_enable;
@@ -773,8 +776,10 @@ module medora_pbm #(
     .evt_idle       (iso_idle),
     .pwr_good_sync  (pwr_good_sync),
     .iso_hold       (iso_hold),
+    .release_next   (release_next),
     .iso_enable     (iso_enable),
     .evt_off        (evt_off),
+    .evt_off_next   (evt_off_next),
     .evt_rst_n      (evt_rst_n),
     .evt_axi_enable (evt_axi_enable),
     .m_axi_aresetn  (m_axi_aresetn)
@@ -975,34 +980,39 @@ module medora_pbm #(
 
   // Every region output reads as an idle, absent engine while isolated: valids,
   // readies and counters 0, and idle 1.
-  localparam int LOW_BITS = 847 + QW;
-
-
   pbm_evt_iso #(
-    .LOW_BITS  (LOW_BITS),
-    .HIGH_BITS (1)
+    .EVICT_BITS   (43),
+    .RESTORE_BITS (262 + QW),
+    .WRITE_BITS   (345),
+    .READ_BITS    (55),
+    .STATUS_BITS  (142)
   ) u_evt_iso (
-    .iso_enable (iso_enable),
-    .low_in     ({evt_in_ready, evt_prep_ready, evt_resp_valid, evt_resp_ok, evt_resp_block, evt_resp_slot,
-                  evt_restore_ready, evt_done_valid, evt_done_block_end, evt_done_slot, evt_done_cell,
-                  evt_out_valid, evt_out_slice, evt_out_queue, evt_out_sop, evt_out_eop, evt_out_error,
-                  evt_out_data,
-                  evt_awvalid, evt_awaddr, evt_awlen, evt_awsize, evt_awburst,
-                  evt_wvalid, evt_wdata, evt_wstrb, evt_wlast, evt_bready,
-                  evt_arvalid, evt_araddr, evt_arlen, evt_arsize, evt_arburst, evt_rready,
-                  evt_free_ready, evt_evict_ok, evt_free_count,
-                  evt_count_evicted, evt_count_abandoned, evt_count_restored, evt_count_axi_error}),
-    .low_out    ({iso_in_ready, iso_prep_ready, iso_resp_valid, iso_resp_ok, iso_resp_block, iso_resp_slot,
-                  iso_restore_ready, iso_done_valid, iso_done_block_end, iso_done_slot, iso_done_cell,
-                  iso_out_valid, iso_out_slice, iso_out_queue, iso_out_sop, iso_out_eop, iso_out_error,
-                  iso_out_data,
-                  m_axi_awvalid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst,
-                  m_axi_wvalid, m_axi_wdata, m_axi_wstrb, m_axi_wlast, m_axi_bready,
-                  m_axi_arvalid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_rready,
-                  iso_free_ready, iso_evict_ok, iso_free_count,
-                  iso_count_evicted, iso_count_abandoned, iso_count_restored, iso_count_axi_error}),
-    .high_in    (evt_idle),
-    .high_out   (iso_idle)
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_sync_n),
+    .test_mode    (test_mode),
+    .pwr_good     (evt_pwr_good),
+    .release_next (release_next),
+    .iso_enable   (iso_enable),
+    .evict_in     ({evt_in_ready, evt_prep_ready, evt_resp_valid, evt_resp_ok, evt_resp_block, evt_resp_slot,
+                    evt_restore_ready, evt_done_valid, evt_done_block_end, evt_done_slot, evt_done_cell}),
+    .evict_out    ({iso_in_ready, iso_prep_ready, iso_resp_valid, iso_resp_ok, iso_resp_block, iso_resp_slot,
+                    iso_restore_ready, iso_done_valid, iso_done_block_end, iso_done_slot, iso_done_cell}),
+    .restore_in   ({evt_out_valid, evt_out_slice, evt_out_queue, evt_out_sop, evt_out_eop, evt_out_error,
+                    evt_out_data}),
+    .restore_out  ({iso_out_valid, iso_out_slice, iso_out_queue, iso_out_sop, iso_out_eop, iso_out_error,
+                    iso_out_data}),
+    .write_in     ({evt_awvalid, evt_awaddr, evt_awlen, evt_awsize, evt_awburst,
+                    evt_wvalid, evt_wdata, evt_wstrb, evt_wlast, evt_bready}),
+    .write_out    ({m_axi_awvalid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst,
+                    m_axi_wvalid, m_axi_wdata, m_axi_wstrb, m_axi_wlast, m_axi_bready}),
+    .read_in      ({evt_arvalid, evt_araddr, evt_arlen, evt_arsize, evt_arburst, evt_rready}),
+    .read_out     ({m_axi_arvalid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_rready}),
+    .status_in    ({evt_free_ready, evt_evict_ok, evt_free_count,
+                    evt_count_evicted, evt_count_abandoned, evt_count_restored, evt_count_axi_error}),
+    .status_out   ({iso_free_ready, iso_evict_ok, iso_free_count,
+                    iso_count_evicted, iso_count_abandoned, iso_count_restored, iso_count_axi_error}),
+    .idle_in      (evt_idle),
+    .idle_out     (iso_idle)
   );
 
 endmodule

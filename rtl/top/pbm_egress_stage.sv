@@ -7,7 +7,8 @@ module pbm_egress_stage #(
 ) (
   input  logic            core_clk,
   input  logic            core_rst_n,
-  input  logic            evt_off,
+  input  logic            test_mode,
+  input  logic            evt_off_next,
 
   // slice egress
   input  logic [3:0]      slice_valid,
@@ -41,6 +42,20 @@ module pbm_egress_stage #(
   output logic [3:0]      egr_eop,
   output logic [3:0]      egr_error
 );
+
+  // rail-off indication
+  // The stage keeps its own copy of the power control's evt_off register,
+  // loaded from the same next state, because that register stands at the
+  // notch corner and the abort selects every data bit at the east edge.
+  logic evt_off;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      evt_off <= 1'b1;
+    end else begin
+      evt_off <= evt_off_next;
+    end
+  end
 
   for (genvar n = 0; n < 4; n++) begin : g_slice
 

@@ -109,6 +109,23 @@ module pbm_evt #(
   assign m_axi_arburst = 2'b01;
   assign m_axi_wstrb   = '1;
 
+  // AXI4 enable and isolation request
+  // Both arrive from the always-on side, so they are registered here and the
+  // engine reads local flops. Traffic starts one cycle later, and the power
+  // control registers the request alike, so the two still see it together.
+  logic axi_enabled;
+  logic stop_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      axi_enabled <= 1'b0;
+      stop_seen   <= 1'b0;
+    end else begin
+      axi_enabled <= axi_enable;
+      stop_seen   <= stop;
+    end
+  end
+
   // open-block entries
   // Each slice and queue owns an 18-bit entry {open, block, committed slots}
   // in staging rows 128 and up, four entries to a row, one per macro. The
@@ -314,7 +331,7 @@ module pbm_evt #(
     if (!rst_n) begin
       evict_ok <= 1'b0;
     end else begin
-      evict_ok <= free_ready && axi_enable && !stop && free_count >= 12'd4;
+      evict_ok <= free_ready && axi_enabled && !stop_seen && free_count >= 12'd4;
     end
   end
 
@@ -358,7 +375,7 @@ module pbm_evt #(
   logic prep_match;
 
   assign prep_match = prep_ready[in_slice] && prep_queue[in_slice] == in_queue;
-  assign start_ok   = axi_enable && !stop && prep_match && (prep_open[in_slice] || alloc_valid);
+  assign start_ok   = axi_enabled && !stop_seen && prep_match && (prep_open[in_slice] || alloc_valid);
   assign direct     = stage_count == 5'd0 && !read_pending && w_room;
 
   // per-slice eviction in flight
@@ -473,10 +490,9 @@ module pbm_evt #(
   assign merge_macro = task_lane[task_head][2:1];
 
   always_comb begin
-    stage_ce    = 4'b0;
-    stage_we    = 1'b0;
-    stage_addr  = 8'(task_row[task_head]);
-    stage_wdata = in_data;
+    stage_ce   = 4'b0;
+    stage_we   = 1'b0;
+    stage_addr = 8'(task_row[task_head]);
     if (stage_write) begin
       stage_ce   = 4'hF;
       stage_we   = 1'b1;
@@ -487,15 +503,13 @@ module pbm_evt #(
     end else if (flush_issue) begin
       stage_ce   = 4'hF;
     end else if (table_clearing) begin
-      stage_ce    = 4'hF;
-      stage_we    = 1'b1;
-      stage_addr  = TABLE_ROW + clear_row;
-      stage_wdata = '0;
+      stage_ce   = 4'hF;
+      stage_we   = 1'b1;
+      stage_addr = TABLE_ROW + clear_row;
     end else if (table_write) begin
       stage_ce[table_index[1:0]] = 1'b1;
       stage_we                   = 1'b1;
       stage_addr                 = TABLE_ROW + 8'(table_index[IW-1:2]);
-      stage_wdata                = {4{46'b0, table_entry}};
     end else if (table_read) begin
       stage_ce[table_index[1:0]] = 1'b1;
       stage_addr                 = TABLE_ROW + 8'(table_index[IW-1:2]);
@@ -504,14 +518,49 @@ module pbm_evt #(
     end else if (header_write) begin
       stage_we = 1'b1;
       if (task_clear[task_head]) begin
-        stage_ce    = 4'hF;
-        stage_wdata = 256'({6'b0, task_value[task_head], 7'b0}) << (32 * task_lane[task_head]);
+        stage_ce = 4'hF;
       end else begin
         stage_ce[merge_macro] = 1'b1;
-        stage_wdata           = {4{merge_word}};
       end
     end
   end
+
+  // staging write data
+  // The arriving beat is chosen at the last level, because stage_write
+  // settles late behind the intake checks. The other writes' data follow
+  // from registered state alone: with no arriving beat to write, a table
+  // clear goes first, then a pending table write, then a header write, which
+  // is the order of the port above.
+  logic [17:0]  table_write_data;
+  logic [255:0] other_wdata;
+
+  always_comb begin
+    if (table_write_pending[0]) begin
+      table_write_data = table_write_entry[0];
+    end else if (table_write_pending[1]) begin
+      table_write_data = table_write_entry[1];
+    end else if (table_write_pending[2]) begin
+      table_write_data = table_write_entry[2];
+    end else if (table_write_pending[3]) begin
+      table_write_data = table_write_entry[3];
+    end else begin
+      table_write_data = {1'b0, close_entry};
+    end
+  end
+
+  always_comb begin
+    if (table_clearing) begin
+      other_wdata = '0;
+    end else if (table_write_pending != 4'b0 || close_write_pending) begin
+      other_wdata = {4{46'b0, table_write_data}};
+    end else if (task_clear[task_head]) begin
+      other_wdata = 256'({6'b0, task_value[task_head], 7'b0}) << (32 * task_lane[task_head]);
+    end else begin
+      other_wdata = {4{merge_word}};
+    end
+  end
+
+  assign stage_wdata = stage_write ? in_data : other_wdata;
 
   // staging FIFO pointers
   always_ff @(posedge core_clk) begin
@@ -678,14 +727,15 @@ module pbm_evt #(
   // sent to it only while a place is free in the registered count, which
   // keeps m_axi_wready away from the staging macros. A place is claimed when
   // the beat is sent, one cycle before a staging read delivers it, so the
-  // third entry keeps a drain at one beat per cycle.
+  // third entry keeps a drain at one beat per cycle. Entry 0 is the head and
+  // drives W directly, so no read mux lies between it and the pins, and a
+  // pop moves the other entries up.
   localparam int W_DEPTH = 3;
 
   logic         stage_last [16];
   logic [255:0] w_data_fifo [W_DEPTH];
   logic         w_last_fifo [W_DEPTH];
-  logic [1:0]   w_head;
-  logic [1:0]   w_tail;
+  logic [1:0]   w_slot;
   logic [1:0]   w_count;
   logic [1:0]   w_count_next;
   logic [1:0]   w_claimed;
@@ -704,6 +754,7 @@ module pbm_evt #(
   assign w_room       = w_claimed != 2'(W_DEPTH);
   assign w_push_data  = read_pending ? stage_rdata : in_data;
   assign w_push_last  = read_pending ? read_flush || stage_last[stage_head - 4'd1] : in_last;
+  assign w_slot       = w_count - {1'b0, w_pop};
 
   always_ff @(posedge core_clk) begin
     if (stage_write) begin
@@ -713,18 +764,10 @@ module pbm_evt #(
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      w_head       <= '0;
-      w_tail       <= '0;
       w_count      <= '0;
       w_claimed    <= '0;
       m_axi_wvalid <= 1'b0;
     end else begin
-      if (w_push) begin
-        w_tail <= w_tail == 2'(W_DEPTH - 1) ? 2'd0 : w_tail + 2'd1;
-      end
-      if (w_pop) begin
-        w_head <= w_head == 2'(W_DEPTH - 1) ? 2'd0 : w_head + 2'd1;
-      end
       w_count      <= w_count_next;
       w_claimed    <= w_claimed + {1'b0, w_claim} - {1'b0, w_pop};
       m_axi_wvalid <= w_count_next != 2'd0;
@@ -732,14 +775,28 @@ module pbm_evt #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (w_push) begin
-      w_data_fifo[w_tail] <= w_push_data;
-      w_last_fifo[w_tail] <= w_push_last;
+    if (w_push && w_slot == 2'd0) begin
+      w_data_fifo[0] <= w_push_data;
+      w_last_fifo[0] <= w_push_last;
+    end else if (w_pop) begin
+      w_data_fifo[0] <= w_data_fifo[1];
+      w_last_fifo[0] <= w_last_fifo[1];
+    end
+    if (w_push && w_slot == 2'd1) begin
+      w_data_fifo[1] <= w_push_data;
+      w_last_fifo[1] <= w_push_last;
+    end else if (w_pop) begin
+      w_data_fifo[1] <= w_data_fifo[2];
+      w_last_fifo[1] <= w_last_fifo[2];
+    end
+    if (w_push && w_slot == 2'd2) begin
+      w_data_fifo[2] <= w_push_data;
+      w_last_fifo[2] <= w_push_last;
     end
   end
 
-  assign m_axi_wdata = w_data_fifo[w_head];
-  assign m_axi_wlast = w_last_fifo[w_head];
+  assign m_axi_wdata = w_data_fifo[0];
+  assign m_axi_wlast = w_last_fifo[0];
 
   // intake ready
   // The intake stops at a segment boundary while a header beat waits, so
@@ -1181,7 +1238,7 @@ module pbm_evt #(
   assign sweep_last   = sweep_index == IW'(ENTRIES - 1);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n || !stop) begin
+    if (!rst_n || !stop_seen) begin
       sweep_state <= SWEEP_OFF;
       sweep_done  <= 1'b0;
       sweep_index <= '0;
@@ -1347,7 +1404,7 @@ module pbm_evt #(
     assign miss[s] = restore_valid[s] && !active[s] && !hit[s] && !inflight[s] && accept_state == ACCEPT_IDLE;
   end
 
-  assign take_candidates = (axi_enable && !stop) ? (hit | miss) : 4'b0;
+  assign take_candidates = (axi_enabled && !stop_seen) ? (hit | miss) : 4'b0;
   assign restore_pick    = round_robin(take_candidates, restore_last);
   assign take            = take_candidates != 4'b0;
   assign take_miss       = !hit[restore_pick];
@@ -1836,12 +1893,23 @@ module pbm_evt #(
     logic step_fits;
     logic step_room;
 
-    assign step_allowed = axi_enable && (!stop || (active[s] && record_count[s] == 3'd0));
+    assign step_allowed = axi_enabled && (!stop_seen || (active[s] && record_count[s] == 3'd0));
     assign step_fits    = record_count[s] <= 3'(RECORDS - 2) && {1'b0, reserved} + {3'b0, step_beats} <= 7'(DATA_ROWS);
 
     always_ff @(posedge core_clk) begin
       step_room <= step_fits;
     end
+    // The step's beat count is registered in WALK_CHECK, while the entry and
+    // cell stay as they are until the step advances, so the AR request and
+    // the reserved rows see a flop instead of the entry decode.
+    logic [3:0] issue_beats;
+
+    always_ff @(posedge core_clk) begin
+      if (walk_state[s] == WALK_CHECK) begin
+        issue_beats <= step_beats;
+      end
+    end
+
     assign ar_header[s] = walk_state[s] == WALK_HEADER;
     assign ar_urgent[s] = active[s] && record_count[s] == 3'd0;
 
@@ -1850,9 +1918,9 @@ module pbm_evt #(
     assign block_base    = base_hold + {15'b0, context_block[s]};
     assign ar_address[s] = ar_header[s] ? {block_base, 14'd0} : {block_base, walk_slot[s] + 6'd1, 8'd0};
     assign ar_request[s] = step_allowed && pending < SLICE_BURSTS &&
-                           (ar_header[s] || (walk_state[s] == WALK_ISSUE && step_room && step_beats != 4'd0));
+                           (ar_header[s] || (walk_state[s] == WALK_ISSUE && step_room && issue_beats != 4'd0));
     assign step_advance  = walk_state[s] == WALK_ISSUE && step_allowed && step_room && !discard &&
-                           (step_beats == 4'd0 || ar_grant[s]);
+                           (issue_beats == 4'd0 || ar_grant[s]);
 
     // The walk enters WALK_READ from WALK_ISSUE only with a slot left, so
     // only the entry from the header needs the slot count compared.
@@ -1981,7 +2049,7 @@ module pbm_evt #(
         sent[s]      <= '0;
       end else begin
         held[s]  <= held_next;
-        reserved <= reserved + (step_advance ? {2'b0, step_beats} : 6'd0) - {5'b0, send_here};
+        reserved <= reserved + (step_advance ? {2'b0, issue_beats} : 6'd0) - {5'b0, send_here};
         if (write_here || cut_here) begin
           write_row[s] <= write_row[s] == LAST_ROW ? 6'd0 : write_row[s] + 6'd1;
         end
@@ -2065,6 +2133,8 @@ module pbm_evt #(
           else $error("restored beat sent on slice %0d with no packet taken", s);
         assert (read_request[s] == (walk_state[s] == WALK_READ && !push_z))
           else $error("header entry read request of slice %0d out of step with its walk", s);
+        assert (!(walk_state[s] == WALK_ISSUE && issue_beats != step_beats))
+          else $error("registered step of slice %0d out of step with its entry", s);
       end
     end
 
@@ -2078,6 +2148,8 @@ module pbm_evt #(
     if (rst_n) begin
       assert (!(stage_write && stage_count == 5'd16))
         else $error("staging FIFO overflow");
+      assert (!(table_write && stage_wdata != {4{46'b0, table_entry}}))
+        else $error("staging write data out of step with the table write");
       assert (!(w_push && w_count == 2'(W_DEPTH) && !w_pop))
         else $error("W output stage overflow");
       assert (!(read_any && read_address != {read_pick, 3'b111, walk_slot[read_pick][5:3]}))
@@ -2126,6 +2198,6 @@ module pbm_evt #(
 
   // Idle falls in the first cycle of an isolation request, before the
   // registered state could report it, and stays low until the sweep is done.
-  assign idle = idle_state && (!stop || sweep_done);
+  assign idle = idle_state && (!stop_seen || sweep_done);
 
 endmodule

@@ -11,8 +11,10 @@ module pbm_pwr_ctrl (
   input  logic evt_idle,
   output logic pwr_good_sync,
   output logic iso_hold,
+  output logic release_next,
   output logic iso_enable,
   output logic evt_off,
+  output logic evt_off_next,
   output logic evt_rst_n,
   output logic evt_axi_enable,
   output logic m_axi_aresetn
@@ -28,28 +30,51 @@ module pbm_pwr_ctrl (
     .q     (pwr_good_sync)
   );
 
+  // isolation request
+  // The region registers the request on its side as well, so both see it
+  // one cycle after the configuration register.
+  logic request_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= iso_request;
+    end
+  end
+
   // isolation register
   // A software request isolates the region only once the engine reports idle,
-  // so no AXI4 burst is cut. A loss of power good isolates it at once.
+  // so no AXI4 burst is cut. A loss of power good isolates it at once. Each
+  // clamp group keeps a copy loaded from release_next.
+  logic iso_hold_next;
+
+  assign iso_hold_next = ~pwr_good_sync | (request_seen & (iso_hold | evt_idle));
+  assign release_next  = ~iso_hold_next;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       iso_hold <= 1'b1;
     end else begin
-      iso_hold <= ~pwr_good_sync | (iso_request & (iso_hold | evt_idle));
+      iso_hold <= iso_hold_next;
     end
   end
 
   // The raw pin closes the clamps before the synchronizer sees the drop.
+  // iso_enable is the combined enable, used by the idle clamp.
   assign iso_enable = ~evt_pwr_good | (iso_hold & ~test_mode);
 
   // region reset and slice indication
+  // The egress stage keeps its own copy of evt_off, loaded from evt_off_next.
+  assign evt_off_next = iso_hold | ~evt_rst_n;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       evt_rst_n <= 1'b0;
       evt_off   <= 1'b1;
     end else begin
       evt_rst_n <= ~iso_hold;
-      evt_off   <= iso_hold | ~evt_rst_n;
+      evt_off   <= evt_off_next;
     end
   end
 
