@@ -10,8 +10,11 @@ create_clock -name core_clk -period 1176 [get_ports core_clk]
 
 # The divider register enables the gate on alternate core_clk cycles, so
 # cfg_clk is defined on the gate output, not on the register. Synthesis
-# flattens the divider, so the gate keeps its path as a dotted name.
-create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 \
+# flattens the divider, so the gate keeps its path as a dotted name. The
+# source is the gate's clock pin: from the port, OpenSTA traced the latency
+# through the divider register and the enable, and after the tree the
+# configuration registers read 1.16 ns of false hold misses.
+create_generated_clock -name cfg_clk -source [get_pins {u_cfg_div.u_gate.u_icg/CLK}] -divide_by 2 \
   [get_pins {u_cfg_div.u_gate.u_icg/GCLK}]
 
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -123,6 +126,29 @@ set_max_delay 1176 -ignore_clock_latency -from $async_in
 
 # No hold relation exists between an asynchronous pin and the clock.
 set_false_path -hold -from $async_in
+
+# ----------------------------------------------------------------------------
+# Clamp enable into the region
+# ----------------------------------------------------------------------------
+
+# registers and macros of the region
+set region_ends {}
+foreach cell [all_registers -cells] {
+  if {[string match u_evt/* [get_full_name $cell]]} {
+    lappend region_ends $cell
+  }
+}
+if {![llength $region_ends]} {
+  error "medora_pbm_func.sdc: no registers found under u_evt"
+}
+
+# Power good reaches the region only through the clamps and the always-on
+# logic behind them. While the pin is low the region is unpowered, and after
+# it rises the region stays in reset until the fourth core_clk edge, so these
+# paths are bounded to three periods instead of one. Its paths to always-on
+# flops and to the m_axi ports keep the one-period bound above, because an
+# unannounced drop must close the clamps there within a cycle.
+set_max_delay 3528 -ignore_clock_latency -from [get_ports evt_pwr_good] -to $region_ends
 
 # ----------------------------------------------------------------------------
 # Scan data inputs
