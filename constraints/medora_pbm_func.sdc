@@ -10,11 +10,8 @@ create_clock -name core_clk -period 1176 [get_ports core_clk]
 
 # The divider register enables the gate on alternate core_clk cycles, so
 # cfg_clk is defined on the gate output, not on the register. Synthesis
-# flattens the divider, so the gate keeps its path as a dotted name. The
-# source is the gate's clock pin: from the port, OpenSTA traced the latency
-# through the divider register and the enable, and after the tree the
-# configuration registers read 1.16 ns of false hold misses.
-create_generated_clock -name cfg_clk -source [get_pins {u_cfg_div.u_gate.u_icg/CLK}] -divide_by 2 \
+# flattens the divider, so the gate keeps its path as a dotted name.
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 \
   [get_pins {u_cfg_div.u_gate.u_icg/GCLK}]
 
 set_clock_uncertainty -setup 35 [all_clocks]
