@@ -124,6 +124,15 @@ A dash means the stage did not produce the figure.
      - 13.10% of tiles; short global route 542 gcells
      - \-
      - 23,279 incl. macros
+   * - top_timing (clamp groups and region enables, 3ce4756, slice views of 7e18b51)
+     - detailed placement
+     - medora_pbm
+     - -0.048
+     - -0.131
+     - \-
+     - \-
+     - \-
+     - 180,516
    * - power_grid (grids rebuilt on placed databases, 8bfee36)
      - floorplan-stage IR
      - both
@@ -147,6 +156,8 @@ The records below give cause, fix and figures for each run.
 - `top_real_views.rst`: the top on views written from the slice database, its outline, placement and IR runs.
 - `slice_rework.rst`: the queue-state, eviction-source and bank-scheduler rework, and the slice placed again at 54%.
 - `power_grid.rst`: the slice's M5 pitch and the top's VSS straps and feeders against the IR shares.
+- `top_timing.rst`: the top's power-good and region fan-out cut into clamp groups and registers inside the region.
+- `clock_tree.rst`: the clock-tree hooks of both levels and the views for the top's tree.
 - `slice_map_corner.rst`: the slice's map macros moved out of the middle of the north edge, against routing overflow.
 
 The pictures ``slice_placed.png`` (the reworked slice at 54% with the map

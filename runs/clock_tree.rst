@@ -1,0 +1,87 @@
+=====================================
+Clock Trees of the Slice and the Top
+=====================================
+
+1. Runs
+=======
+
+The slice's tree was built on the placed database of the map-corner
+floorplan (runs/slice_map_corner.rst, netlist of 412da87), and the top's on
+its placed database of 402c3ec, each with the project's hooks
+(flow/common/cts_pre.tcl and cts_post.tcl) and a BUFx12 tree with clock wires
+estimated on M5. Each run below decided something about the hooks or the
+views; slack is at the SS corner with placement parasitics after the tree,
+before any repair unless the text says otherwise.
+
+2. SRAM clock pins back on the port net
+=======================================
+
+The first slice run read -1.157 ns at SRAM address pins, and a probe of the
+tree showed why::
+
+    2028.50 source latency u_bank_sched.g_slot[11].data_held[247]$_DFF_P_/CLK ^
+    -939.64 target latency u_bank3.u_data3.u_mem/clk ^
+        25 1439.9 1439.9 ^ core_clk (in)
+
+The hook that joins each SRAM clock pin to the nearest leaf of the register
+tree walked up from each leaf only through ``clkbuf_`` cells. The tree's
+delay buffers and a wire buffer stood above the leaves, so no leaf matched
+the root net, and all 24 SRAM clock pins went back onto the port net, which
+the driving cell then took 1.44 ns to charge. The walk now passes every
+buffer. With the pins on leaves the root net drives one buffer and WNS read
+-0.804 ns, led by clock-gate enables.
+
+3. Clock-gate enables
+=====================
+
+The worst endpoint after the tree was the enable of a synthesized gate in
+front of the read engine's 5-flop queue register::
+
+    Endpoint: _101527_ (rising clock gating-check end-point clocked by core_clk)
+    ... clkbuf_leaf_192_core_clk_regs/Y   525.9   (launching flop's clock)
+    ... _101527_/CLK                      323.3   (gate's clock)
+    -382.990 slack at the start of repair
+
+A gate is clocked ahead of its flops by the insertion of the tree below it,
+about 200 ps here, and its enable loses that time. The read engine's enables
+are its latest signals. Synthesis now gates only groups of 32 flops or more
+(SYNTH_CLOCK_GATE_MIN_FLOPS). Of the 39 synthesized gates of 412da87, 35 had
+fewer than 32 flops and gated 373 flops between them. The 117 gates that the
+RTL places through its clock_gate wrapper stay.
+
+4. Test controls after the tree
+===============================
+
+The flow placed the slice with scan enable and test mode under case
+analysis, so scan enable reached about 12,000 SE pins unbuffered, and with
+the controls left free after the tree repair started at -50.6 ns on SE
+pins. The slice's constraints now leave the controls free during placement
+(FLOW_TEST_FREE), which buffers scan enable, with their setup excluded. The
+hook repairs slew and load before timing.
+
+With the controls still free after the tree, hold repair of the shift paths
+added 10,836 buffers (area +3.3%) in 11,000 moves while the worst endpoint
+stayed at -60 ps::
+
+    11000 |  0 | 10836 | 0 | +3.3% | -60.164 | -12665.610 | u_map.candidate_data[211]$_DFF_P_/SI
+
+At the top the same setting met the divided configuration clock on the scan
+paths (-1.183 ns of hold on a flop of the AXI4-Lite slave). From the tree on
+the flow now holds the test controls low as functional sign-off does, and
+shift-mode hold is left to sign-off's shift mode.
+
+5. The top on placed-slice views
+================================
+
+The top's first tree put the four slices and the region's nine SRAMs on a
+macro tree and inserted 2,117 delay buffers. With every hardened block's
+clock pin parked and joined after the tree, 198 remained, but setup read
+-5.29 ns and hold -4.63 ns at the slices' pins. The slice's timing views had
+been written from its placed database, on which the clock net is still
+unbuffered, so the view's clock pin carried the whole net::
+
+    pin("core_clk") { direction : input; clock : true; capacitance : 2292.0676;
+
+and the top's leaf took nanoseconds to charge it. The views are now written
+with the clock propagated once a tree exists; from the slice's tree the pin
+reads 2.34 fF.
