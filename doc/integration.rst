@@ -28,13 +28,13 @@ edge. The edges are listed below with coordinates from the southwest corner.
 Edge                   Position                  Interfaces                          Pins
 =====================  ========================  ==================================  =====
 West                   x = 0                     ``enq0_`` to ``enq3_``              1068
-North                  y = 798 um                ``deq0_`` to ``deq3_``, clocks,     249
-                                                 resets, power good, scan,
-                                                 ``s_axil_``
+North                  y = 798 um                ``deq0_`` to ``deq3_``, clocks,     248
+                                                 resets, scan, ``s_axil_``
 East                   x = 680 um, y > 399 um    ``egr0_`` to ``egr3_``              1060
 Notch, west-facing     x = 340 um, y < 399 um    ``m_axi_aresetn``, ``m_axi_aw``,    351
                                                  ``m_axi_w``, ``m_axi_b``
-Notch, north-facing    y = 399 um, x > 340 um    ``m_axi_ar``, ``m_axi_r``           316
+Notch, north-facing    y = 399 um, x > 340 um    ``m_axi_ar``, ``m_axi_r``,          317
+                                                 ``evt_pwr_good``
 =====================  ========================  ==================================  =====
 
 The total is 3,044 signal pins at 24 queues. Their order follows these rules:
@@ -43,8 +43,10 @@ The total is 3,044 signal pins at 24 queues. Their order follows these rules:
   10 um west margin.
 * On the north edge, from west to east, the dequeue groups of slices 0 to 3
   lie above the slice column, then ``scan_in``, ``test_mode``, ``scan_en``,
-  ``core_rst_n``, ``core_clk``, ``cfg_rst_n``, ``evt_pwr_good`` and
-  ``scan_out``, then the AXI4-Lite port.
+  ``core_rst_n``, ``core_clk``, ``cfg_rst_n`` and ``scan_out``, then the
+  AXI4-Lite port.
+* ``evt_pwr_good`` lies at the inner corner of the notch, next to the
+  region's clamps.
 * On the east edge the egress groups of slices 0 to 3 follow from south to
   north, above the notch.
 * On the notch's west-facing edge the write side runs from south to north in
