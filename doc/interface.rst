@@ -216,7 +216,7 @@ they are requested and dropped.
 
 A request for an on-chip head, with the slice idle, gives its first beat at
 the east pins at most 10 cycles after the request is sampled at the north
-pins. The planned figure is 7 cycles. The delay is counted in core_clk edges,
+pins. The planned figure is 8 cycles. The delay is counted in core_clk edges,
 from the edge that samples ``deqN_valid`` to the edge that samples the first
 ``egrN_valid``.
 

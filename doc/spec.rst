@@ -120,17 +120,25 @@ Cycle  Stage
 =====  ==========================================
 1      top request register under the north edge
 2      slice request register
-3      head lookup and bank address register
-4      SRAM read
-5      SEC-DED correct
-6      slice egress register
-7      top egress register at the east edge
+3      head lookup and read request register
+4      bank request register in the scheduler
+5      SRAM read
+6      SEC-DED correct
+7      slice egress register
+8      top egress register at the east edge
 =====  ==========================================
 
-The first beat therefore reaches the east pins 7 cycles after the request is
-sampled at the north pins, 3 cycles inside the limit of 10. The figure holds
+The first beat therefore reaches the east pins 8 cycles after the request is
+sampled at the north pins, 2 cycles inside the limit of 10. The figure holds
 for an on-chip head with the slice idle. It rests on a one-cycle SRAM read
 taken from a typical-only view.
+
+The read engine's request crosses the slice to the bank scheduler, so it is
+registered once more there (cycle 4) before the bank compares. The read
+engine keeps the queue in service as a one-hot register chosen a cycle ahead,
+and the queue state it selects is read straight from registers. A drop at a
+stale block (section 7.2) takes one cycle more, because its compare is
+registered before it acts.
 
 The enqueue path registers the beat at the west pins, decides admission and
 opens cells from the queue state, encodes each 64-bit lane and hands the
@@ -196,6 +204,10 @@ The size is derived as follows:
   most QUEUES/2 beats.
 * Two entries more cover the beats already in the enqueue pipeline when the
   load was sampled.
+
+The bank request register of section 3.2 delays every dequeue read by one
+cycle but keeps their order, and the start-bank choice sees the bank read in
+the scheduler's own cycle, so the derivation and the bound are unchanged.
 
 Packets of two beats from queues whose rotation ends one bank before the
 read bank reach that bound. Longer packets hold one beat in four, and
@@ -900,7 +912,7 @@ restore rate is measured as ``restore_rate_pct`` by the workload run.
 9.2 Dequeue Latency
 -------------------
 
-The dequeue latency budget is 7 cycles against the limit of 10, as given in
+The dequeue latency budget is 8 cycles against the limit of 10, as given in
 section 3.2.
 
 9.3 Static IR Drop

@@ -61,6 +61,7 @@ module pbm_bank_sched #(
   logic [SLOTS-1:0] slot_gclk;
 
   logic [3:0]       read_onehot;
+  logic [7:0]       dequeue_row;
   logic [3:0]       evict_onehot;
   logic [3:0]       busy;
   logic             direct;
@@ -118,10 +119,22 @@ module pbm_bank_sched #(
   // Bank arbitration
   // ---------------------------------------------------------------------------
 
-  // bank use this cycle
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      read_onehot[bank] = read_valid && (read_bank == 2'(bank));
+  // The dequeue read request arrives from the read engine's register across
+  // the slice, so it is registered once more here, ahead of every bank
+  // compare. This stage costs one cycle of dequeue latency.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_onehot <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        read_onehot[bank] <= read_valid && (read_bank == 2'(bank));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      dequeue_row <= read_row;
     end
   end
 
@@ -162,7 +175,7 @@ module pbm_bank_sched #(
   // dequeue read of a held beat
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      read_match[slot] = read_valid && slot_live[slot] && (slot_bank[slot] == read_bank) && (slot_row[slot] == read_row);
+      read_match[slot] = slot_live[slot] && read_onehot[slot_bank[slot]] && (slot_row[slot] == dequeue_row);
     end
   end
 
@@ -291,7 +304,7 @@ module pbm_bank_sched #(
       bank_ce[bank] = busy[bank] || arriving_onehot[bank] || move_target[bank];
       bank_we[bank] = !busy[bank] && (arriving_onehot[bank] || (move_target[bank] && !arriving_bus[bank]));
       if (read_onehot[bank]) begin
-        bank_addr[8*bank +: 8] = read_row;
+        bank_addr[8*bank +: 8] = dequeue_row;
       end else if (evict_onehot[bank]) begin
         bank_addr[8*bank +: 8] = evict_row;
       end else if (arriving_onehot[bank]) begin
@@ -343,7 +356,7 @@ module pbm_bank_sched #(
         held_per_bank[bank] <= held_per_bank[bank]
                              + HW'(insert && (write_bank == 2'(bank)))
                              - HW'(held_write[bank])
-                             - HW'(slot_hit && (read_bank == 2'(bank)));
+                             - HW'(slot_hit && read_onehot[bank]);
       end
     end
   end
@@ -372,7 +385,7 @@ module pbm_bank_sched #(
       assert (!move_pending || ((select_onehot & slot_live) == select_onehot)) else $error("held write of a free slot");
       assert ((move_target & arriving_bus) == 4'd0)
         else $error("held write and arriving beat on one write-data bus");
-      assert (!(read_valid && write_valid && (read_bank == write_bank) && (read_row == write_row)))
+      assert (!(write_valid && read_onehot[write_bank] && (dequeue_row == write_row)))
         else $error("dequeue read of a beat not yet written");
       assert (held_count == 8'($countones(slot_live))) else $error("held-beat count mismatch");
       assert (held_count_next == held_count + 8'(insert) - 8'(move) - 8'(slot_hit)) else $error("held-beat count step mismatch");

@@ -81,10 +81,11 @@ module pbm_deq #(
   // Request register and request FIFO
   // ---------------------------------------------------------------------------
 
-  logic          request_valid;
-  logic [QW-1:0] request_queue;
-  logic          request_ready;
-  logic          available;
+  logic              request_valid;
+  logic [QW-1:0]     request_queue;
+  logic [QUEUES-1:0] request_onehot;
+  logic              request_ready;
+  logic              available;
 
   logic [QW-1:0] fifo [8];
   logic [2:0]    fifo_write;
@@ -92,7 +93,6 @@ module pbm_deq #(
   logic [3:0]    fifo_count;
   logic          fifo_push;
   logic          fifo_pop;
-  logic [QW-1:0] fifo_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,9 +102,13 @@ module pbm_deq #(
     end
   end
 
+  // A queue number beyond QUEUES decodes to no queue and is answered empty.
   always_ff @(posedge clk) begin
     if (deq_valid) begin
       request_queue <= deq_queue;
+      for (int q = 0; q < QUEUES; q++) begin
+        request_onehot[q] <= deq_queue == QW'(q);
+      end
     end
   end
 
@@ -119,7 +123,7 @@ module pbm_deq #(
 
   // A request beyond the eight credits finds the FIFO full and is ignored.
   assign request_ready = fifo_count != 4'd8;
-  assign available     = (32'(request_queue) < QUEUES) && has_packets[request_queue];
+  assign available     = |(request_onehot & has_packets);
   assign fifo_push     = request_valid && request_ready && available;
   assign take_valid    = fifo_push;
   assign take_queue    = request_queue;
@@ -143,8 +147,6 @@ module pbm_deq #(
     end
   end
 
-  assign fifo_head = fifo[fifo_read];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       deq_nonempty <= '0;
@@ -164,15 +166,17 @@ module pbm_deq #(
   } restore_state_t;
 
   restore_state_t restore_state;
+  restore_state_t restore_state_next;
 
   logic          active;
-  logic [QW-1:0] active_queue;
+  logic          active_next;
   logic [1:0]    beat;
+  logic [1:0]    beat_next;
   logic          restore_first;
   logic          discard;
+  logic          discard_next;
 
   logic          issue;
-  logic [QW-1:0] queue;
   logic [4:0]    count;
   logic [31:0]   descriptor;
   logic          cell_index;
@@ -191,6 +195,7 @@ module pbm_deq #(
   logic [6:0]    block_starts;
   logic [6:0]    block_done;
   logic [6:0]    restore_from;
+  logic          stale_seen;
   logic          stale_now;
   logic          cut_now;
   logic          drop_now;
@@ -198,93 +203,185 @@ module pbm_deq #(
   logic          abort_now;
   logic          withdraw_now;
 
-  assign queue      = active ? active_queue : fifo_head;
-  assign issue      = (active || (fifo_count != 4'd0)) && (restore_state == RESTORE_IDLE) && !hold;
-  assign fields     = cell_index ? descriptor[23:19] : descriptor[18:14];
-  assign cell_error = cell_index ? descriptor[12] : descriptor[11];
-  assign external   = descriptor[31];
-  assign hole       = external && (descriptor[19:14] == 6'd0);
-  assign last       = beat == fields[3:2];
-  assign beat_eop   = last && fields[4];
-  assign onchip_now = issue && !external;
-  assign read_now   = onchip_now && !discard;
-  assign ask_now    = issue && external && !hole && !stale;
+  // ---------------------------------------------------------------------------
+  // Queue in service
+  // ---------------------------------------------------------------------------
+
+  // The queue in service is held as a one-hot select and a binary copy. Both
+  // are chosen a cycle ahead from the engine's next state and the FIFO's next
+  // head, so the 24-way state select starts at registers. While the engine
+  // stays active the queue does not change.
+  logic [QUEUES-1:0] serve_onehot;
+  logic [QW-1:0]     serve_queue;
+  logic              serve_pending;
+  logic              serve_refill;
+  logic [QUEUES-1:0] serve_onehot_next;
+  logic [QW-1:0]     serve_queue_next;
+  logic              serve_same_next;
+  logic              serve_refill_next;
+
+  // head events still in the event register
+  logic              event_valid;
+  logic [QW-1:0]     event_queue;
+  logic [QUEUES-1:0] event_onehot;
+  logic              event_next_cell;
+  logic              event_cell_last;
+  logic              event_advance;
+  logic              event_onchip;
+  logic              decided_valid;
+
+  // next FIFO head without and with a pop
+  logic [2:0]        fifo_read_after;
+  logic [QW-1:0]     stay_queue;
+  logic [QW-1:0]     pop_queue;
+  logic [QUEUES-1:0] stay_onehot;
+  logic [QUEUES-1:0] pop_onehot;
+  logic              stay_same;
+  logic              pop_same;
+  logic              stay_event;
+  logic              pop_event;
+
+  // A request pushed into an empty FIFO, or behind the head being popped, is
+  // taken from the request register because the FIFO entry is not yet written.
+  logic [QUEUES-1:0] pushed_onehot;
+  logic [QUEUES-1:0] head_onehot;
+  logic [QUEUES-1:0] after_onehot;
+
+  assign fifo_read_after = fifo_read + 3'd1;
+  assign pushed_onehot   = request_valid ? (request_onehot & has_packets) : '0;
+  assign stay_queue      = (fifo_count == 4'd0) ? request_queue : fifo[fifo_read];
+  assign pop_queue       = (fifo_count == 4'd1) ? request_queue : fifo[fifo_read_after];
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      head_onehot[q]  = fifo[fifo_read] == QW'(q);
+      after_onehot[q] = fifo[fifo_read_after] == QW'(q);
+    end
+  end
+
+  assign stay_onehot = (fifo_count == 4'd0) ? pushed_onehot : head_onehot;
+  assign pop_onehot  = (fifo_count == 4'd1) ? pushed_onehot : after_onehot;
+
+  assign stay_same  = |(stay_onehot & serve_onehot);
+  assign pop_same   = |(pop_onehot & serve_onehot);
+  assign stay_event = |(stay_onehot & event_onehot);
+  assign pop_event  = |(pop_onehot & event_onehot);
+
+  always_comb begin
+    if (active_next) begin
+      serve_onehot_next = serve_onehot;
+      serve_queue_next  = serve_queue;
+      serve_same_next   = 1'b1;
+      serve_refill_next = serve_pending;
+    end else if (fifo_pop) begin
+      serve_onehot_next = pop_onehot;
+      serve_queue_next  = pop_queue;
+      serve_same_next   = pop_same;
+      serve_refill_next = pop_event;
+    end else begin
+      serve_onehot_next = stay_onehot;
+      serve_queue_next  = stay_queue;
+      serve_same_next   = stay_same;
+      serve_refill_next = stay_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      serve_onehot  <= '0;
+      serve_pending <= 1'b0;
+      serve_refill  <= 1'b0;
+    end else begin
+      serve_onehot  <= serve_onehot_next;
+      serve_pending <= decided_valid && serve_same_next;
+      serve_refill  <= event_valid && (event_advance || event_cell_last) && serve_refill_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    serve_queue <= serve_queue_next;
+  end
 
   // ---------------------------------------------------------------------------
-  // Head of the queue in service
+  // State of the queue in service
   // ---------------------------------------------------------------------------
 
   // Head events are registered and reach the queue state one cycle after the
   // read issue. The queue whose event is still in that register is seen
   // through the event here, so its next cell or segment issues at once.
-  logic          event_valid;
-  logic [QW-1:0] event_queue;
-  logic          event_next_cell;
-  logic          event_cell_last;
-  logic          event_advance;
-  logic          event_onchip;
-  logic          event_refill;
-  logic [QW-1:0] event_refill_queue;
-  logic [4:0]    state_count;
-  logic [31:0]   state_tail;
-  logic [31:0]   state_first;
-  logic [31:0]   state_second;
-  logic          pending;
-  logic          pending_moves;
-
-  // state of the queue in service, selected through a one-hot decode
-  logic [QUEUES-1:0] selected;
+  logic              pending_moves;
+  logic [QUEUES-1:0] ring_one;
+  logic [QUEUES-1:0] ring_two;
+  logic [QUEUES-1:0] ring_long;
+  logic [31:0]       head_descriptor;
+  logic [31:0]       next_descriptor;
+  logic              head_is_tail;
+  logic              next_is_long;
+  logic [4:0]        state_count;
   logic              state_cell;
   logic              state_stale;
   logic [6:0]        state_restore;
   logic [6:0]        state_block_packets;
 
+  // ring length classes per queue, decided ahead of the select
   always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      ring_one[q]  = queue_count[5*q +: 5] == 5'd1;
+      ring_two[q]  = queue_count[5*q +: 5] == 5'd2;
+      ring_long[q] = queue_count[5*q +: 5] >= 5'd3;
+    end
+  end
+
+  // The head is the tail when one descriptor is left, and the next one is
+  // the tail when two are left.
+  always_comb begin
+    head_descriptor     = '0;
+    next_descriptor     = '0;
+    head_is_tail        = '0;
+    next_is_long        = '0;
     state_count         = '0;
-    state_tail          = '0;
-    state_first         = '0;
-    state_second        = '0;
     state_cell          = '0;
     state_stale         = '0;
     state_restore       = '0;
     state_block_packets = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      selected[q]          = queue == QW'(q);
-      state_count         |= queue_count[5*q +: 5] & {5{selected[q]}};
-      state_tail          |= queue_tail[32*q +: 32] & {32{selected[q]}};
-      state_first         |= queue_first[32*q +: 32] & {32{selected[q]}};
-      state_second        |= queue_second[32*q +: 32] & {32{selected[q]}};
-      state_cell          |= queue_head_cell[q] & selected[q];
-      state_stale         |= queue_stale[q] & selected[q];
-      state_restore       |= queue_restore[7*q +: 7] & {7{selected[q]}};
-      state_block_packets |= queue_block_packets[7*q +: 7] & {7{selected[q]}};
+      head_descriptor     |= (queue_tail[32*q +: 32] & {32{serve_onehot[q] && ring_one[q]}})
+                           | (queue_first[32*q +: 32] & {32{serve_onehot[q] && !ring_one[q]}});
+      next_descriptor     |= (queue_tail[32*q +: 32] & {32{serve_onehot[q] && ring_two[q]}})
+                           | (queue_second[32*q +: 32] & {32{serve_onehot[q] && !ring_two[q]}});
+      head_is_tail        |= serve_onehot[q] && ring_one[q];
+      next_is_long        |= serve_onehot[q] && ring_long[q];
+      state_count         |= queue_count[5*q +: 5] & {5{serve_onehot[q]}};
+      state_cell          |= queue_head_cell[q] && serve_onehot[q];
+      state_stale         |= queue_stale[q] && serve_onehot[q];
+      state_restore       |= queue_restore[7*q +: 7] & {7{serve_onehot[q]}};
+      state_block_packets |= queue_block_packets[7*q +: 7] & {7{serve_onehot[q]}};
     end
   end
 
   assign stale = state_stale;
 
-  assign pending       = event_valid && (event_queue == queue);
   assign pending_moves = event_advance
-                      || ((event_next_cell || event_cell_last) && !((state_count == 5'd1) ? state_tail[13] : event_next_cell));
+                      || ((event_next_cell || event_cell_last) && !(head_is_tail ? head_descriptor[13] : event_next_cell));
 
   // The end of an external block, or an advance whose next descriptor is
   // still being refilled from the map, holds the issue for one cycle.
-  assign hold = pending && (head_external
-             || (pending_moves && (state_count >= 5'd3) && event_refill && (event_refill_queue == queue)));
+  assign hold  = serve_pending && (head_external || (pending_moves && next_is_long && serve_refill));
+  assign issue = (active || (fifo_count != 4'd0)) && (restore_state == RESTORE_IDLE) && !hold;
 
   always_comb begin
-    count          = state_count;
-    descriptor     = (state_count == 5'd1) ? state_tail : state_first;
-    cell_index     = state_cell;
-    restore_from   = state_restore;
-    block_done     = state_block_packets;
-    if (pending && pending_moves) begin
+    count        = state_count;
+    descriptor   = head_descriptor;
+    cell_index   = state_cell;
+    restore_from = state_restore;
+    block_done   = state_block_packets;
+    if (serve_pending && pending_moves) begin
       count        = state_count - 5'd1;
-      descriptor   = (state_count == 5'd2) ? state_tail : state_second;
+      descriptor   = next_descriptor;
       cell_index   = 1'b0;
       restore_from = 7'd0;
       block_done   = 7'd0;
-    end else if (pending) begin
+    end else if (serve_pending) begin
       cell_index   = state_cell || event_next_cell || event_cell_last;
       block_done   = block_done + 7'(head_count);
       if (restore_set) begin
@@ -293,17 +390,64 @@ module pbm_deq #(
     end
   end
 
+  // The end-of-cell compare is made on each candidate cell in parallel.
+  logic head_last0;
+  logic head_last1;
+  logic next_last0;
+
+  assign head_last0 = beat == head_descriptor[17:16];
+  assign head_last1 = beat == head_descriptor[22:21];
+  assign next_last0 = beat == next_descriptor[17:16];
+
+  assign fields     = cell_index ? descriptor[23:19] : descriptor[18:14];
+  assign cell_error = cell_index ? descriptor[12] : descriptor[11];
+  assign external   = descriptor[31];
+  assign hole       = external && (descriptor[19:14] == 6'd0);
+  assign last       = (serve_pending && pending_moves) ? next_last0 : (cell_index ? head_last1 : head_last0);
+  assign beat_eop   = last && fields[4];
+  assign onchip_now = issue && !external;
+  assign read_now   = onchip_now && !discard;
+  assign ask_now    = issue && external && !hole && !stale;
+
+  // ---------------------------------------------------------------------------
+  // Stale blocks after the rail-off
+  // ---------------------------------------------------------------------------
+
   // A block that was external when the rail went off is dropped one packet
   // per request, and removed once every packet starting in it is gone. The
   // packets starting in a block are its packet ends, plus one when the block
   // ends mid-packet, less one when its first cell continues a packet.
+  // The drop takes two cycles. The first issue only registers the compares,
+  // and the second acts on them. Nothing changes the head in between because
+  // the first issue decides no event and pops nothing.
+  logic stale_armed;
+  logic stale_more;
+  logic stale_last;
+  logic stale_empty;
+
   assign block_starts = descriptor[13:7] + 7'(!descriptor[5]) - 7'(descriptor[6]);
-  assign stale_now    = issue && external && !hole && stale;
-  assign cut_now      = stale_now && active && !discard;
-  assign drop_now     = stale_now && !active && (block_done < block_starts);
-  assign purge_now    = (stale_now && active && discard && (block_starts == 7'd0))
-                     || (stale_now && !active && (block_done + 7'(drop_now) >= block_starts));
-  assign fifo_pop     = (read_now || ask_now || drop_now) && !active;
+  assign stale_seen   = issue && external && !hole && stale;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_armed <= 1'b0;
+    end else begin
+      stale_armed <= stale_seen && !stale_armed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stale_more  <= block_done < block_starts;
+    stale_last  <= (block_done + 7'd1) >= block_starts;
+    stale_empty <= block_starts == 7'd0;
+  end
+
+  assign stale_now = stale_seen && stale_armed;
+  assign cut_now   = stale_now && active && !discard;
+  assign drop_now  = stale_now && !active && stale_more;
+  assign purge_now = (stale_now && active && discard && stale_empty)
+                  || (stale_now && !active && (!stale_more || stale_last));
+  assign fifo_pop  = (read_now || ask_now || drop_now) && !active;
 
   // packet ends in the restored block unless the block ends mid-packet
   assign done_ends  = !restore_done_block_end || descriptor[5];
@@ -313,6 +457,44 @@ module pbm_deq #(
   // when the rail goes off is withdrawn and its packet dropped.
   assign withdraw_now = (restore_state == RESTORE_ASK) && !restore_ready && evt_off;
 
+  // ---------------------------------------------------------------------------
+  // Engine state
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    active_next        = active;
+    discard_next       = discard;
+    beat_next          = beat;
+    restore_state_next = restore_state;
+    if (onchip_now) begin
+      active_next = !beat_eop;
+      beat_next   = last ? 2'd0 : beat + 2'd1;
+      if (beat_eop) begin
+        discard_next = 1'b0;
+      end
+    end else if (ask_now) begin
+      active_next        = 1'b1;
+      restore_state_next = RESTORE_ASK;
+    end else if (cut_now) begin
+      active_next = 1'b0;
+    end else if (purge_now) begin
+      // the rest of a dropped packet after the block is skipped
+      active_next  = !descriptor[5];
+      discard_next = !descriptor[5];
+    end else if (stale_now && active && discard) begin
+      active_next  = 1'b0;
+      discard_next = 1'b0;
+    end else if (withdraw_now) begin
+      restore_state_next = RESTORE_IDLE;
+      active_next        = 1'b0;
+    end else if ((restore_state == RESTORE_ASK) && restore_ready) begin
+      restore_state_next = RESTORE_WAIT;
+    end else if ((restore_state == RESTORE_WAIT) && restore_done) begin
+      restore_state_next = RESTORE_IDLE;
+      active_next        = !restore_done_abort && !done_ends;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active        <= 1'b0;
@@ -320,43 +502,17 @@ module pbm_deq #(
       beat          <= 2'd0;
       restore_state <= RESTORE_IDLE;
     end else begin
-      if (onchip_now) begin
-        active <= !beat_eop;
-        beat   <= last ? 2'd0 : beat + 2'd1;
-        if (beat_eop) begin
-          discard <= 1'b0;
-        end
-      end else if (ask_now) begin
-        active        <= 1'b1;
-        restore_state <= RESTORE_ASK;
-      end else if (cut_now) begin
-        active <= 1'b0;
-      end else if (purge_now) begin
-        // the rest of a dropped packet after the block is skipped
-        active  <= !descriptor[5];
-        discard <= !descriptor[5];
-      end else if (stale_now && active && discard) begin
-        active  <= 1'b0;
-        discard <= 1'b0;
-      end else if (withdraw_now) begin
-        restore_state <= RESTORE_IDLE;
-        active        <= 1'b0;
-      end else if ((restore_state == RESTORE_ASK) && restore_ready) begin
-        restore_state <= RESTORE_WAIT;
-      end else if ((restore_state == RESTORE_WAIT) && restore_done) begin
-        restore_state <= RESTORE_IDLE;
-        active        <= !restore_done_abort && !done_ends;
-      end
+      active        <= active_next;
+      discard       <= discard_next;
+      beat          <= beat_next;
+      restore_state <= restore_state_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (onchip_now || ask_now || purge_now) begin
-      active_queue <= queue;
-    end
     if (ask_now) begin
       restore_first <= !active;
-      restore_queue <= queue;
+      restore_queue <= serve_queue;
       restore_block <= descriptor[30:20];
       restore_segs  <= descriptor[19:14];
       restore_slot  <= restore_from[6:1];
@@ -366,8 +522,10 @@ module pbm_deq #(
 
   assign restore_valid = restore_state == RESTORE_ASK;
 
-  // queue-state events
-  logic       decided_valid;
+  // ---------------------------------------------------------------------------
+  // Queue-state events
+  // ---------------------------------------------------------------------------
+
   logic       decided_next_cell;
   logic       decided_cell_last;
   logic       decided_advance;
@@ -414,26 +572,24 @@ module pbm_deq #(
   // event register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_valid  <= 1'b0;
-      event_refill <= 1'b0;
+      event_valid <= 1'b0;
     end else begin
-      event_valid  <= decided_valid;
-      event_refill <= event_valid && (event_advance || event_cell_last);
+      event_valid <= decided_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    event_queue        <= queue;
-    event_next_cell    <= decided_next_cell;
-    event_cell_last    <= decided_cell_last;
-    event_advance      <= decided_advance;
-    event_onchip       <= decided_onchip;
-    event_refill_queue <= event_queue;
-    head_external      <= decided_external;
-    head_segment       <= descriptor[30:24];
-    head_count         <= decided_count;
-    restore_set        <= decided_restore_set;
-    restore_position   <= {restore_done_slot, restore_done_cell};
+    event_queue      <= serve_queue;
+    event_onehot     <= serve_onehot;
+    event_next_cell  <= decided_next_cell;
+    event_cell_last  <= decided_cell_last;
+    event_advance    <= decided_advance;
+    event_onchip     <= decided_onchip;
+    head_external    <= decided_external;
+    head_segment     <= descriptor[30:24];
+    head_count       <= decided_count;
+    restore_set      <= decided_restore_set;
+    restore_position <= {restore_done_slot, restore_done_cell};
   end
 
   assign head_valid     = event_valid;
@@ -461,7 +617,7 @@ module pbm_deq #(
   // carrying eop and error.
   always_ff @(posedge clk) begin
     if (read_now || cut_now || withdraw_now) begin
-      read_queue <= queue;
+      read_queue <= serve_queue;
       read_bank  <= fields[1:0] + beat;
       read_row   <= {descriptor[30:24], cell_index};
       read_sop   <= !active;
@@ -502,8 +658,8 @@ module pbm_deq #(
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      queue_quiet[q] = !waiting[q] && !(request_valid && (request_queue == QW'(q)))
-                    && !((active || (restore_state != RESTORE_IDLE)) && (active_queue == QW'(q)));
+      queue_quiet[q] = !waiting[q] && !(request_valid && request_onehot[q])
+                    && !((active || (restore_state != RESTORE_IDLE)) && serve_onehot[q]);
     end
   end
 

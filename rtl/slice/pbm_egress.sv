@@ -10,7 +10,7 @@ module pbm_egress #(
   input  logic          rst_n,
   input  logic          test_mode,
 
-  // read request, in the cycle the banks are addressed
+  // read request, one cycle before the banks are addressed
   input  logic          read_valid,
   input  logic [QW-1:0] read_queue,
   input  logic [1:0]    read_bank,
@@ -40,6 +40,38 @@ module pbm_egress #(
 );
 
   // ---------------------------------------------------------------------------
+  // Read request register
+  // ---------------------------------------------------------------------------
+
+  // level with the bank scheduler's request register
+  logic          request_valid;
+  logic [QW-1:0] request_queue;
+  logic [1:0]    request_bank;
+  logic          request_sop;
+  logic          request_eop;
+  logic          request_error;
+  logic          request_dummy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      request_queue <= read_queue;
+      request_bank  <= read_bank;
+      request_sop   <= read_sop;
+      request_eop   <= read_eop;
+      request_error <= read_error;
+      request_dummy <= read_dummy;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Bank data select
   // ---------------------------------------------------------------------------
 
@@ -56,18 +88,18 @@ module pbm_egress #(
     if (!rst_n) begin
       select_valid <= 1'b0;
     end else begin
-      select_valid <= read_valid;
+      select_valid <= request_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
-      select_queue <= read_queue;
-      select_bank  <= read_bank;
-      select_sop   <= read_sop;
-      select_eop   <= read_eop;
-      select_error <= read_error;
-      select_dummy <= read_dummy;
+    if (request_valid) begin
+      select_queue <= request_queue;
+      select_bank  <= request_bank;
+      select_sop   <= request_sop;
+      select_eop   <= request_eop;
+      select_error <= request_error;
+      select_dummy <= request_dummy;
     end
   end
 
@@ -142,23 +174,38 @@ module pbm_egress #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      egr_valid           <= 1'b0;
-      egr_queue           <= '0;
-      egr_sop             <= 1'b0;
-      egr_eop             <= 1'b0;
-      egr_error           <= 1'b0;
+      egr_valid   <= 1'b0;
+      egr_queue   <= '0;
+      egr_sop     <= 1'b0;
+      egr_eop     <= 1'b0;
+      egr_error   <= 1'b0;
+      egr_dummy   <= 1'b0;
+    end else begin
+      egr_valid   <= raw_valid;
+      egr_queue   <= raw_valid ? raw_queue : '0;
+      egr_sop     <= raw_valid && raw_sop;
+      egr_eop     <= raw_valid && raw_eop;
+      egr_error   <= raw_valid && (raw_error || beat_uncorrectable);
+      egr_dummy   <= raw_valid && raw_dummy;
+    end
+  end
+
+  // Lane flags are registered before the error counts, which therefore show
+  // one cycle after the beat leaves.
+  logic [3:0] egr_corrected;
+  logic [3:0] egr_uncorrectable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egr_corrected       <= '0;
+      egr_uncorrectable   <= '0;
       count_corrected     <= 1'b0;
       count_uncorrectable <= 1'b0;
-      egr_dummy           <= 1'b0;
     end else begin
-      egr_valid           <= raw_valid;
-      egr_queue           <= raw_valid ? raw_queue : '0;
-      egr_sop             <= raw_valid && raw_sop;
-      egr_eop             <= raw_valid && raw_eop;
-      egr_error           <= raw_valid && (raw_error || beat_uncorrectable);
-      count_corrected     <= raw_valid && (|lane_corrected) && !beat_uncorrectable;
-      count_uncorrectable <= raw_valid && beat_uncorrectable;
-      egr_dummy           <= raw_valid && raw_dummy;
+      egr_corrected       <= raw_valid ? lane_corrected : 4'd0;
+      egr_uncorrectable   <= raw_valid ? lane_uncorrectable : 4'd0;
+      count_corrected     <= (|egr_corrected) && !(|egr_uncorrectable);
+      count_uncorrectable <= |egr_uncorrectable;
     end
   end
 

@@ -22,12 +22,29 @@ module pbm_secded_dec (
     64'hDAED348D221A4420
   };
 
+  // Syndromes of a single error, the 64 data columns and the 8 check bits,
+  // as one table, so the flags come from the syndrome in a few gate levels
+  // rather than through the 64 column compares.
+  function automatic logic [255:0] single_errors();
+    logic [255:0] table_bits;
+    table_bits = '0;
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      table_bits[{H_ROW[7][bit_index], H_ROW[6][bit_index],
+                  H_ROW[5][bit_index], H_ROW[4][bit_index],
+                  H_ROW[3][bit_index], H_ROW[2][bit_index],
+                  H_ROW[1][bit_index], H_ROW[0][bit_index]}] = 1'b1;
+    end
+    for (int check = 0; check < 8; check++) begin
+      table_bits[8'd1 << check] = 1'b1;
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [255:0] SINGLE = single_errors();
+
   logic [7:0]  expected;
   logic [7:0]  syndrome;
   logic [63:0] flip;
-  logic        check_bit_error;
-  logic        nonzero;
-  logic        odd;
 
   pbm_secded_enc u_enc (
     .data  (data_in),
@@ -46,11 +63,8 @@ module pbm_secded_dec (
     end
   end
 
-  assign check_bit_error = ((syndrome & (syndrome - 8'd1)) == 8'd0) && nonzero;
-  assign nonzero         = |syndrome;
-  assign odd             = ^syndrome;
-  assign data_out        = data_in ^ flip;
-  assign corrected       = odd && ((|flip) || check_bit_error);
-  assign uncorrectable   = nonzero && !corrected;
+  assign data_out      = data_in ^ flip;
+  assign corrected     = SINGLE[syndrome];
+  assign uncorrectable = (syndrome != 8'd0) && !corrected;
 
 endmodule
