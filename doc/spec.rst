@@ -244,11 +244,15 @@ descriptor from the queue state one cycle later, so a committed segment is
 never read from chip.
 
 Each event's effect is computed once, on the queue it addresses, and events
-that meet on one queue are merged by comparing queue numbers. The first and
-second descriptor copies, the descriptor before the tail and the tail are
-stored without their constant bits (bits 31 to 5, and bits 30 to 11 of the
-tail). Each of these registers is clocked through its own clock gate per
-queue, which opens only in a cycle that writes it.
+that meet on one queue are merged by comparing queue numbers. Whether a head
+event moves the head is decided on each queue from its own count and tail,
+and each queue keeps its tail slot (head plus count less one) in a register.
+The head and tail slot of the queue under an eviction order are copied into
+registers, so the ring places that a commit rewrites are found from flops.
+The first and second descriptor copies, the descriptor before the tail and
+the tail are stored without their constant bits (bits 31 to 5, and bits 30 to
+11 of the tail). Each of these registers is clocked through its own clock
+gate per queue, which opens only in a cycle that writes it.
 
 3.5 Location Map and Ring
 -------------------------

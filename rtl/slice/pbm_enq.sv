@@ -110,6 +110,20 @@ module pbm_enq #(
     in_eop   <= enq_eop;
   end
 
+  // Queue of the packet in the input register, one-hot. It changes only with
+  // a start beat, so the queue-state select reads a flop.
+  logic [QW-1:0]     current_queue;
+  logic [QUEUES-1:0] current_select;
+
+  always_ff @(posedge clk) begin
+    if (in_load && enq_sop) begin
+      current_queue <= enq_queue;
+      for (int q = 0; q < QUEUES; q++) begin
+        current_select[q] <= enq_queue == QW'(q);
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Admission and cell placement
   // ---------------------------------------------------------------------------
@@ -138,10 +152,18 @@ module pbm_enq #(
   logic [7:0]    row;
 
   assign start        = in_valid && in_sop;
-  assign queue        = start ? in_queue : packet_queue;
-  assign count        = queue_count[5*queue +: 5];
-  assign tail         = queue_tail[32*queue +: 32];
-  assign bank         = queue_bank[2*queue +: 2];
+  assign queue        = current_queue;
+
+  always_comb begin
+    count = '0;
+    tail  = '0;
+    bank  = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      count |= queue_count[5*q +: 5] & {5{current_select[q]}};
+      tail  |= queue_tail[32*q +: 32] & {32{current_select[q]}};
+      bank  |= queue_bank[2*q +: 2] & {2{current_select[q]}};
+    end
+  end
 
   // A packet needs at most 8 segments and 8 ring slots.
   assign admit        = (32'(in_queue) < QUEUES) && (free_count >= 8'd8) && (count <= 5'd8);
@@ -165,16 +187,29 @@ module pbm_enq #(
 
   assign alloc_take = store && new_segment;
 
-  // start-bank choice
-  logic [HW:0] bank_load    [4];
-  logic [3:0]  prefer_later;
+  // Start-bank choice. The load of a bank is its held count plus one while
+  // it is read. The read flags arrive late, so the held counts are compared
+  // for each pair of flags first and the flags pick the result.
+  logic [HW-1:0] held [4];
+  logic [3:0]    prefer_later;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      bank_load[index] = {1'b0, held_by_bank[HW*index +: HW]} + (HW+1)'(bank_reading[index]);
+      held[index] = held_by_bank[HW*index +: HW];
     end
     for (int index = 0; index < 4; index++) begin
-      prefer_later[index] = bank_load[index] > bank_load[(index + 1) % 4];
+      automatic int next = (index + 1) % 4;
+      automatic logic greater;
+      automatic logic not_less;
+      automatic logic greater_by_two;
+      greater        = held[index] > held[next];
+      not_less       = held[index] >= held[next];
+      greater_by_two = {1'b0, held[index]} > {1'b0, held[next]} + (HW+1)'(1);
+      case ({bank_reading[index], bank_reading[next]})
+        2'b10:   prefer_later[index] = not_less;
+        2'b01:   prefer_later[index] = greater_by_two;
+        default: prefer_later[index] = greater;
+      endcase
     end
   end
 

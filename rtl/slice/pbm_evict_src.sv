@@ -141,6 +141,7 @@ module pbm_evict_src #(
   logic [QW-1:0] queue;
   logic [QUEUES-1:0] selected;
   logic [QUEUES-1:0] queue_has_packets;
+  logic [QUEUES-1:0] queue_many_packets;
   logic [QUEUES-1:0] queue_has_externals;
   logic [4:0]    count;
   logic [3:0]    head;
@@ -150,7 +151,13 @@ module pbm_evict_src #(
   logic [31:0]   second;
   logic [3:0]    external_last;
   logic          has_packets;
+  logic          many_packets;
+  logic          had_packets;
+  logic          had_many_packets;
+  logic          taken;
+  logic          packets_left;
   logic          has_externals;
+  logic          had_externals;
   logic          front_ends;
   logic          quiet;
   logic          blocked;
@@ -178,6 +185,7 @@ module pbm_evict_src #(
   logic          response_ok;
   logic [10:0]   response_block;
   logic [5:0]    response_slot;
+  logic          block_follows;
   logic [1:0]    victim_eops;
   logic          victim_last_ends;
   logic          prior_last_ends;
@@ -238,6 +246,8 @@ module pbm_evict_src #(
   logic [6:0]    freed [9];
   logic [3:0]    freed_count;
   logic [3:0]    free_index;
+  logic [3:0]    free_index_next;
+  logic [6:0]    free_candidate;
   logic          free_pending;
   logic          free_step;
   logic          check_clear;
@@ -280,6 +290,7 @@ module pbm_evict_src #(
   // the on-chip tail and 4:0 of the front descriptors.
   for (genvar q = 0; q < QUEUES; q++) begin : g_flags
     assign queue_has_packets[q]   = |queue_packets[12*q +: 12];
+    assign queue_many_packets[q]  = |queue_packets[12*q+1 +: 11];
     assign queue_has_externals[q] = |queue_externals[5*q +: 5];
   end
 
@@ -292,6 +303,7 @@ module pbm_evict_src #(
     second        = '0;
     external_last = '0;
     has_packets   = 1'b0;
+    many_packets  = 1'b0;
     has_externals = 1'b0;
     front_ends    = 1'b0;
     quiet         = 1'b0;
@@ -305,6 +317,7 @@ module pbm_evict_src #(
       second[31:5]  |= queue_second[32*q+5 +: 27] & {27{selected[q]}};
       external_last |= queue_external_last[4*q +: 4] & {4{selected[q]}};
       has_packets   |= queue_has_packets[q] & selected[q];
+      many_packets  |= queue_many_packets[q] & selected[q];
       has_externals |= queue_has_externals[q] & selected[q];
       front_ends    |= queue_front_ends[q] & selected[q];
       quiet         |= queue_quiet[q] & selected[q];
@@ -396,8 +409,15 @@ module pbm_evict_src #(
 
   // The victim is merged when it follows the block that the response names
   // and lands in that block's next slot. A response for slot 0 opens a block.
-  assign merge          = has_externals && prior[31] && (prior[19:14] != 6'd0)
-                       && (prior[30:20] == response_block) && (prior[19:14] == response_slot);
+  // The block compare is made when the response is captured, and the
+  // external count is taken a cycle late, to keep both off the commit path.
+  // A merge is only committed while the prior block is still in the ring,
+  // and then the count was nonzero in that cycle too.
+  always_ff @(posedge clk) begin
+    had_externals <= has_externals;
+  end
+
+  assign merge          = had_externals && block_follows;
   assign fresh          = response_slot == 6'd0;
   assign commit_allowed = response_ok && !evt_off && (merge || fresh);
 
@@ -442,6 +462,8 @@ module pbm_evict_src #(
       response_ok    <= evict_resp_ok;
       response_block <= evict_resp_block;
       response_slot  <= evict_resp_slot;
+      block_follows  <= prior[31] && (prior[19:14] != 6'd0)
+                     && (prior[30:20] == evict_resp_block) && (prior[19:14] == evict_resp_slot);
     end
   end
 
@@ -520,15 +542,27 @@ module pbm_evict_src #(
     );
   end
 
-  // the counter events leave a cycle late, so the decoder ends in a flop
+  // The counter events leave two cycles late. The lane flags are registered
+  // first, so the decoder ends in a flop and the lanes are merged after it.
+  logic       lane_counted;
+  logic [3:0] lane_corrected_r;
+  logic [3:0] lane_uncorrectable_r;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      lane_counted        <= 1'b0;
       count_corrected     <= 1'b0;
       count_uncorrectable <= 1'b0;
     end else begin
-      count_corrected     <= raw_move && raw_used && (|lane_corrected) && !(|lane_uncorrectable);
-      count_uncorrectable <= raw_move && raw_used && (|lane_uncorrectable);
+      lane_counted        <= raw_move && raw_used;
+      count_corrected     <= lane_counted && (|lane_corrected_r) && !(|lane_uncorrectable_r);
+      count_uncorrectable <= lane_counted && (|lane_uncorrectable_r);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_corrected_r     <= lane_corrected;
+    lane_uncorrectable_r <= lane_uncorrectable;
   end
 
   // output buffer, pointers one-hot
@@ -673,15 +707,33 @@ module pbm_evict_src #(
   logic head_passed;
 
   assign head_passed = !found_start && (new_tail_slot == head) && head_cell && !new_tail[13];
-  assign drop_abort  = touched || (open_valid && (open_queue == queue)) || queue_enqueue || !has_packets
-                    || ((state == DROP_COMMIT) && head_passed);
+
+  // The packet count is taken a cycle late, less a request taken then. An
+  // enqueue or a cut in that cycle has already aborted the drop, so the
+  // result equals the live count.
+  always_ff @(posedge clk) begin
+    had_packets      <= has_packets;
+    had_many_packets <= many_packets;
+    taken            <= take_valid && (take_queue == queue);
+  end
+
+  assign packets_left = had_packets && (had_many_packets || !taken);
+  assign drop_abort   = touched || (open_valid && (open_queue == queue)) || queue_enqueue || !packets_left
+                     || ((state == DROP_COMMIT) && head_passed);
   assign drop_now   = (state == DROP_COMMIT) && !drop_abort && !(head_valid && (head_queue == queue))
                    && !(take_valid && (take_queue == queue));
   assign drop_valid = drop_now;
 
   assign drop_empty = found_start || (new_tail_slot + 4'd1 == head);
 
-  assign check_segment = freed[free_index];
+  // The segment under the busy check comes from a register loaded with the
+  // next index, so the holding buffer's compare starts at a flop.
+  assign free_index_next = (state == DECIDE) ? 4'd0 : free_index + 4'(free_step);
+  assign check_segment   = free_candidate;
+
+  always_ff @(posedge clk) begin
+    free_candidate <= freed[free_index_next];
+  end
 
   // A dropped segment takes no new writes, so once its held beats are gone
   // it stays clear. The check is therefore registered, and each segment is
@@ -780,7 +832,7 @@ module pbm_evict_src #(
       free_valid     = 1'b1;
     end else if (free_pending) begin
       free_valid     = check_clear;
-      free_segment   = freed[free_index];
+      free_segment   = free_candidate;
     end
   end
 
@@ -806,10 +858,8 @@ module pbm_evict_src #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_index <= '0;
-    end else if (state == DECIDE) begin
-      free_index <= '0;
-    end else if (free_step) begin
-      free_index <= free_index + 4'd1;
+    end else begin
+      free_index <= free_index_next;
     end
   end
 

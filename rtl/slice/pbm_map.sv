@@ -166,11 +166,11 @@ module pbm_map #(
   // The macro returns the old word when one address is read and written in
   // the same cycle, and posted words may not have reached it yet. The newest
   // copy is captured with the read.
-  logic        forward_next;
-  logic [63:0] forward_next_data;
-  logic        forward;
-  logic [63:0] forward_data;
-  logic [1:0]  read_macro;
+  logic            forward_next;
+  logic [63:0]     forward_next_data;
+  logic            forward;
+  logic [63:0]     forward_data;
+  logic [MAPS-1:0] read_macro;
 
   always_comb begin
     forward_next      = 1'b0;
@@ -195,14 +195,23 @@ module pbm_map #(
     end
   end
 
+  // The source of the read word is held one-hot, so the word is an AND-OR
+  // of the macros and the forwarded copy with flops as selects.
   always_ff @(posedge clk) begin
     if (read_enable) begin
       forward_data <= forward_next_data;
-      read_macro   <= 2'(read_address[QW+2:7]);
+      for (int index = 0; index < MAPS; index++) begin
+        read_macro[index] <= !forward_next && (int'(read_address[QW+2:7]) == index);
+      end
     end
   end
 
-  assign read_data = forward ? forward_data : macro_data[read_macro];
+  always_comb begin
+    read_data = forward_data & {64{forward}};
+    for (int index = 0; index < MAPS; index++) begin
+      read_data |= macro_data[index] & {64{read_macro[index]}};
+    end
+  end
 
   // invariants
   always_ff @(posedge clk) begin

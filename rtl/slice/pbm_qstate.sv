@@ -169,14 +169,8 @@ module pbm_qstate #(
 
   assign refill_descriptor = refill_pending_half ? map_read_data[63:32] : map_read_data[31:0];
 
-  // ring slot of each queue's tail
+  // ring slot of each queue's tail, kept in a register per queue
   logic [3:0] tail_slot [QUEUES];
-
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      tail_slot[q] = head[q] + count[q][3:0] - 4'd1;
-    end
-  end
 
   // State of the queue each event addresses, read through a one-hot select.
   // The selects leave out the valid bits, which arrive late from the
@@ -186,14 +180,7 @@ module pbm_qstate #(
   logic [31:0] enq_tail_before;
   logic [1:0]  enq_bank;
   logic [31:0] enq_previous;
-  logic [4:0]  head_ring_count;
-  logic [3:0]  head_ring_head;
-  logic        head_tail_cell1;
-  logic [6:0]  head_block_packets;
-  logic [4:0]  head_stale;
-  logic [31:0] head_second;
-  logic [3:0]  commit_ring_head;
-  logic [4:0]  commit_ring_count;
+  logic        head_ring_odd;
   logic [3:0]  drop_ring_head;
   logic [11:0] drop_queue_packets;
   logic [4:0]  drop_queue_segments;
@@ -204,14 +191,7 @@ module pbm_qstate #(
     enq_tail_before     = '0;
     enq_bank            = '0;
     enq_previous        = '0;
-    head_ring_count     = '0;
-    head_ring_head      = '0;
-    head_tail_cell1     = '0;
-    head_block_packets  = '0;
-    head_stale          = '0;
-    head_second         = '0;
-    commit_ring_head    = '0;
-    commit_ring_count   = '0;
+    head_ring_odd       = '0;
     drop_ring_head      = '0;
     drop_queue_packets  = '0;
     drop_queue_segments = '0;
@@ -221,14 +201,7 @@ module pbm_qstate #(
       enq_tail_before     |= tail[q] & {32{enq_select[q]}};
       enq_bank            |= bank[q] & {2{enq_select[q]}};
       enq_previous        |= previous[q] & {32{enq_select[q]}};
-      head_ring_count     |= count[q] & {5{head_select[q]}};
-      head_ring_head      |= head[q] & {4{head_select[q]}};
-      head_tail_cell1     |= tail[q][13] & head_select[q];
-      head_block_packets  |= block_packets[q] & {7{head_select[q]}};
-      head_stale          |= stale[q] & {5{head_select[q]}};
-      head_second         |= second[q] & {32{head_select[q]}};
-      commit_ring_head    |= head[q] & {4{commit_select[q]}};
-      commit_ring_count   |= count[q] & {5{commit_select[q]}};
+      head_ring_odd       |= head[q][0] & head_select[q];
       drop_ring_head      |= head[q] & {4{drop_select[q]}};
       drop_queue_packets  |= packets[q] & {12{drop_select[q]}};
       drop_queue_segments |= segments[q] & {5{drop_select[q]}};
@@ -241,22 +214,15 @@ module pbm_qstate #(
 
   logic [31:0] enq_tail_cut;
   logic [31:0] enq_tail;
-  logic [1:0]  enq_start_bank;
-  logic [1:0]  enq_bank_next;
   logic [4:0]  enq_fields;
   logic        new_segment;
   logic        into_cell1;
   logic        close;
-  logic        enq_advance;
-  logic        close_first;
-  logic        close_second;
 
   assign new_segment     = enq_valid && enq_new_cell && enq_new_segment;
   assign into_cell1      = enq_valid && enq_new_cell && !enq_new_segment;
   assign close           = new_segment && (enq_count != 5'd0);
-  assign enq_start_bank  = enq_bank + 2'(enq_skip);
-  assign enq_bank_next   = enq_start_bank + 2'd1;
-  assign enq_fields      = {enq_eop, 2'b00, enq_start_bank};
+  assign enq_fields      = {enq_eop, 2'b00, enq_bank};
 
   // cut of an open packet: its current cell ends with an error
   function automatic logic [31:0] cut_cell(input logic [31:0] descriptor);
@@ -299,10 +265,24 @@ module pbm_qstate #(
     end
   end
 
-  // The closed tail becomes offset 0 or 1 when the ring was that short.
-  assign enq_advance  = head_valid && (head_queue == enq_queue) && head_moves;
-  assign close_first  = close && (enq_advance ? (enq_count == 5'd2) : (enq_count == 5'd1));
-  assign close_second = close && (enq_advance ? (enq_count == 5'd3) : (enq_count == 5'd2));
+  // A packet that starts one bank later changes only the start bank of its
+  // new cell. The skip arrives late from the bank-load compare, so it
+  // selects last, between two finished tails.
+  (* keep *) logic [31:0] enq_tail_natural;
+  (* keep *) logic [31:0] enq_tail_later;
+  logic [31:0]            enq_tail_placed;
+
+  always_comb begin
+    enq_tail_natural = enq_tail;
+    enq_tail_later   = enq_tail;
+    if (new_segment) begin
+      enq_tail_later[15:14] = enq_bank + 2'd1;
+    end else if (into_cell1) begin
+      enq_tail_later[20:19] = enq_bank + 2'd1;
+    end
+  end
+
+  assign enq_tail_placed = enq_skip ? enq_tail_later : enq_tail_natural;
 
   // ---------------------------------------------------------------------------
   // Head event
@@ -311,60 +291,102 @@ module pbm_qstate #(
   // Head events arrive one cycle after the dequeue read them, so the end of
   // cell 0 is resolved here against the tail as it stands now. Cell 1 of a
   // tail segment may have been opened, or cut away by a tail drop, since.
-  logic        cell1_present;
-  logic [6:0]  block_packets_next;
-  logic [4:0]  stale_next;
+  // Each queue tests its own registers, so the update needs no shared select.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      automatic logic cell1_present;
+      cell1_present = (count[q] == 5'd1) ? (tail[q][13] || (into_cell1 && enq_select[q])) : head_next_cell;
+      advance[q]    = head_hit[q] && (head_advance || ((head_next_cell || head_cell_last) && !cell1_present));
+    end
+  end
 
-  assign cell1_present   = (head_ring_count == 5'd1)
-                         ? (head_tail_cell1 || (into_cell1 && (enq_queue == head_queue)))
-                         : head_next_cell;
-  assign head_moves      = head_valid && (head_advance || ((head_next_cell || head_cell_last) && !cell1_present));
-  assign advance         = head_hit & {QUEUES{head_moves}};
-
-  // descriptor that becomes offset 0 when the head advances
-  logic [DW-1:0] advance_value;
-
-  assign advance_value = (refill_pending && (refill_pending_queue == head_queue)) ? refill_descriptor[31:5] : head_second[31:5];
-
-  assign block_packets_next = head_moves ? 7'd0 : head_block_packets + 7'd1;
-  assign stale_next         = head_stale - 5'd1;
+  assign head_moves = |advance;
 
   // ---------------------------------------------------------------------------
   // Commit and drop positions
   // ---------------------------------------------------------------------------
 
-  logic [3:0]  commit_head;
-  logic [3:0]  commit_offset;
-  logic [3:0]  hole_offset;
+  // The head and tail slot of the commit queue are copied into registers
+  // from the queue's next state, so the offsets below start at flops. The
+  // order sequencer holds its queue for the whole order, and the copies are
+  // exact from the cycle after the queue is set. Offsets are worked out for
+  // both outcomes of a head advance on the queue in this cycle, and each
+  // queue picks one by its own advance.
+  logic [3:0]  commit_ring_head;
+  logic [3:0]  commit_ring_tail;
+  logic [3:0]  commit_distance;
+  logic [3:0]  hole_distance;
   logic [3:0]  commit_tail_before;
-  logic        commit_first;
-  logic        commit_second;
-  logic        hole_first;
-  logic        hole_second;
+  logic [1:0]  commit_first;
+  logic [1:0]  commit_second;
+  logic [1:0]  hole_first;
+  logic [1:0]  hole_second;
   logic        commit_previous;
   logic        hole_previous;
-  logic [31:0] commit_first_value;
-  logic [31:0] commit_second_value;
   logic [31:0] commit_previous_value;
-  logic [3:0]  drop_head;
-  logic [4:0]  drop_count;
+  logic [4:0]  drop_count [2];
   logic [11:0] drop_packets_left;
   logic [4:0]  drop_segments_left;
+  logic [3:0]  commit_queue_head;
+  logic [3:0]  commit_queue_tail;
+  logic        commit_queue_advance;
+  logic        commit_queue_enqueue;
+  logic        commit_queue_drop;
+  logic [3:0]  commit_head_next;
+  logic [3:0]  commit_tail_next;
 
-  assign commit_head        = commit_ring_head + 4'(head_valid && (head_queue == commit_queue) && head_moves)
-                            + 4'(commit_shift);
-  assign commit_offset      = commit_slot - commit_head;
-  assign hole_offset        = commit_hole_slot - commit_head;
-  assign commit_tail_before = commit_ring_head + commit_ring_count[3:0] - 4'd2;
-  assign commit_first       = commit_offset == 4'd0;
-  assign commit_second      = commit_offset == 4'd1;
-  assign hole_first         = commit_hole && (hole_offset == 4'd0);
-  assign hole_second        = commit_hole && (hole_offset == 4'd1);
+  // The next head and tail slot are the present ones, read through the
+  // select, plus this cycle's steps, which arrive late.
+  always_comb begin
+    commit_queue_head    = '0;
+    commit_queue_tail    = '0;
+    commit_queue_advance = 1'b0;
+    commit_queue_enqueue = 1'b0;
+    commit_queue_drop    = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      commit_queue_head    |= head[q] & {4{commit_select[q]}};
+      commit_queue_tail    |= tail_slot[q] & {4{commit_select[q]}};
+      commit_queue_advance |= advance[q] && commit_select[q];
+      commit_queue_enqueue |= enq_hit[q] && commit_select[q];
+      commit_queue_drop    |= drop_hit[q] && commit_select[q];
+    end
+    commit_head_next = commit_queue_head + 4'(commit_queue_advance) + 4'(commit_valid && commit_shift);
+    commit_tail_next = commit_queue_tail + 4'(commit_queue_enqueue && new_segment);
+    if (commit_queue_drop) begin
+      commit_tail_next = drop_empty ? commit_head_next - 4'd1 : drop_tail_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    commit_ring_head <= commit_head_next;
+    commit_ring_tail <= commit_tail_next;
+  end
+
+  // A shift moves the head one place further. It arrives late, so it
+  // selects between the compares.
+  assign commit_distance    = commit_slot - commit_ring_head;
+  assign hole_distance      = commit_hole_slot - commit_ring_head;
+  assign commit_tail_before = commit_ring_tail - 4'd1;
+
+  always_comb begin
+    for (int moved = 0; moved < 2; moved++) begin
+      if (commit_shift) begin
+        commit_first[moved]  = commit_distance == 4'(moved + 1);
+        commit_second[moved] = commit_distance == 4'(moved + 2);
+        hole_first[moved]    = commit_hole && (hole_distance == 4'(moved + 1));
+        hole_second[moved]   = commit_hole && (hole_distance == 4'(moved + 2));
+      end else begin
+        commit_first[moved]  = commit_distance == 4'(moved);
+        commit_second[moved] = commit_distance == 4'(moved + 1);
+        hole_first[moved]    = commit_hole && (hole_distance == 4'(moved));
+        hole_second[moved]   = commit_hole && (hole_distance == 4'(moved + 1));
+      end
+    end
+  end
+
   assign commit_previous    = commit_slot == commit_tail_before;
   assign hole_previous      = commit_hole && (commit_hole_slot == commit_tail_before);
 
-  assign commit_first_value    = hole_first ? HOLE : commit_descriptor;
-  assign commit_second_value   = hole_second ? HOLE : commit_descriptor;
   assign commit_previous_value = commit_previous ? commit_descriptor : HOLE;
 
   // A drop and a commit both come from the order sequencer, which performs
@@ -377,15 +399,14 @@ module pbm_qstate #(
   // Other events on the dropped queue are excluded by the eviction source,
   // but are still counted so that the counts stay exact. A commit never
   // meets a drop, because one order sequencer performs both.
-  assign drop_head          = drop_ring_head + 4'(head_valid && (head_queue == drop_queue) && head_moves);
-  assign drop_count         = {1'b0, drop_tail_slot - drop_head} + 5'd1;
+  assign drop_count[0]      = {1'b0, drop_tail_slot - drop_ring_head} + 5'd1;
+  assign drop_count[1]      = {1'b0, drop_tail_slot - drop_ring_head};
   assign drop_packets_left  = drop_queue_packets - drop_packets
                             + 12'(enq_valid && enq_eop && (enq_queue == drop_queue))
                             + 12'(cut_valid && (cut_queue == drop_queue))
                             - 12'(take_valid && (take_queue == drop_queue));
   assign drop_segments_left = drop_queue_segments - drop_segments
-                            + 5'(new_segment && (enq_queue == drop_queue))
-                            - 5'(head_valid && (head_queue == drop_queue) && head_moves && head_onchip);
+                            + 5'(new_segment && (enq_queue == drop_queue));
 
   // rail-off edge
   logic evt_off_before;
@@ -442,12 +463,15 @@ module pbm_qstate #(
 
     assign shift_here = commit_hit[q] && commit_shift;
 
-    // Commit and drop valids arrive late from the eviction source, so they
-    // select last. The keep attributes hold that order through synthesis.
-    (* keep *) logic [4:0] count_base;
-    (* keep *) logic [4:0] count_less;
-    (* keep *) logic [4:0] segments_base;
-    (* keep *) logic [4:0] segments_less;
+    // Commit and drop valids arrive late from the eviction source, and the
+    // request take late from the dequeue, so they select last. The keep
+    // attributes hold that order through synthesis.
+    (* keep *) logic [4:0]  count_base;
+    (* keep *) logic [4:0]  count_less;
+    (* keep *) logic [4:0]  segments_base;
+    (* keep *) logic [4:0]  segments_less;
+    (* keep *) logic [11:0] packets_base;
+    (* keep *) logic [11:0] packets_less;
     logic [4:0] externals_base;
     logic [3:0] head_base;
     logic [3:0] head_next;
@@ -461,17 +485,44 @@ module pbm_qstate #(
       count_less    = count[q] + 5'(enq_hit[q] && new_segment) - 5'(advance[q]) - 5'd1;
       segments_less = segments[q] + 5'(enq_hit[q] && new_segment) - 5'(advance[q] && head_onchip) - 5'd1;
 
+      packets_base  = packets[q] + 12'(enq_hit[q] && enq_eop) + 12'(cut_hit[q]);
+      packets_less  = packets[q] + 12'(enq_hit[q] && enq_eop) + 12'(cut_hit[q]) - 12'd1;
+
       count_next = shift_here ? count_less : count_base;
       if (drop_hit[q]) begin
-        count_next = drop_empty ? 5'd0 : drop_count;
+        count_next = drop_empty ? 5'd0 : drop_count[advance[q]];
       end
       segments_next = commit_hit[q] ? segments_less : segments_base;
       if (drop_hit[q]) begin
-        segments_next = drop_segments_left;
+        segments_next = drop_segments_left - 5'(advance[q] && head_onchip);
       end
       externals_next = (commit_hit[q] && !commit_hole && !commit_shift) ? externals_base + 5'd1 : externals_base;
       head_next      = shift_here ? head_base + 4'd1 : head_base;
     end
+
+    // The tail slot (head + count - 1) is kept beside them so that the map
+    // write of a closed tail starts at a register.
+    logic [3:0] tail_slot_r;
+    logic [3:0] tail_slot_next;
+
+    always_comb begin
+      tail_slot_next = tail_slot_r;
+      if (drop_hit[q]) begin
+        tail_slot_next = drop_empty ? head_next - 4'd1 : drop_tail_slot;
+      end else if (enq_hit[q] && new_segment) begin
+        tail_slot_next = tail_slot_r + 4'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tail_slot_r <= 4'hf;
+      end else begin
+        tail_slot_r <= tail_slot_next;
+      end
+    end
+
+    assign tail_slot[q] = tail_slot_r;
 
     // control state
     always_ff @(posedge clk) begin
@@ -503,7 +554,7 @@ module pbm_qstate #(
         if (drop_hit[q]) begin
           bank_r <= drop_bank;
         end else if (enq_hit[q]) begin
-          bank_r <= enq_bank_next;
+          bank_r <= enq_skip ? bank_r + 2'd2 : bank_r + 2'd1;
         end
 
         if (enq_hit[q] && enq_sop) begin
@@ -512,8 +563,10 @@ module pbm_qstate #(
 
         if (drop_hit[q]) begin
           packets_r <= drop_packets_left;
+        end else if (take_hit[q]) begin
+          packets_r <= packets_less;
         end else begin
-          packets_r <= packets[q] + 12'(enq_hit[q] && enq_eop) + 12'(cut_hit[q]) - 12'(take_hit[q]);
+          packets_r <= packets_base;
         end
 
         if (commit_hit[q]) begin
@@ -527,8 +580,10 @@ module pbm_qstate #(
         end
 
         // packets of the head block restored or dropped so far
-        if (head_hit[q] && (head_moves || head_count)) begin
-          block_packets_r <= block_packets_next;
+        if (advance[q]) begin
+          block_packets_r <= 7'd0;
+        end else if (head_hit[q] && head_count) begin
+          block_packets_r <= block_packets_r + 7'd1;
         end
 
         // External descriptors held when the rail goes off are never
@@ -540,7 +595,7 @@ module pbm_qstate #(
         if (evt_off_edge) begin
           stale_r <= externals_base;
         end else if (advance[q] && head_external && (stale[q] != 5'd0)) begin
-          stale_r <= stale_next;
+          stale_r <= stale_r - 5'd1;
         end
       end
     end
@@ -559,13 +614,30 @@ module pbm_qstate #(
     logic tail_drop;
     logic tail_enq;
 
-    assign first_commit    = commit_hit[q] && (commit_first || hole_first);
+    // The closed tail becomes offset 0 or 1 when the ring was that short.
+    logic          close_here;
+    logic          close_first;
+    logic          close_second;
+    logic          hole_first_here;
+    logic          hole_second_here;
+    logic [DW-1:0] advance_value;
+
+    assign close_here       = new_segment && (count_r != 5'd0);
+    assign close_first      = close_here && (advance[q] ? (count_r == 5'd2) : (count_r == 5'd1));
+    assign close_second     = close_here && (advance[q] ? (count_r == 5'd3) : (count_r == 5'd2));
+    assign hole_first_here  = hole_first[advance[q]];
+    assign hole_second_here = hole_second[advance[q]];
+
+    // descriptor that becomes offset 0 when the head advances
+    assign advance_value = refill_hit[q] ? refill_descriptor[31:5] : second_stored;
+
+    assign first_commit    = commit_hit[q] && (commit_first[advance[q]] || hole_first_here);
     assign first_close     = enq_hit[q] && close_first && !first_commit;
-    assign first_advance   = advance[q] && (head_ring_count >= 5'd3) && !first_commit && !first_close;
-    assign second_commit   = commit_hit[q] && (commit_second || hole_second);
+    assign first_advance   = advance[q] && (count_r >= 5'd3) && !first_commit && !first_close;
+    assign second_commit   = commit_hit[q] && (commit_second[advance[q]] || hole_second_here);
     assign second_close    = enq_hit[q] && close_second && !second_commit;
     assign second_refill   = refill_hit[q] && !second_commit && !second_close;
-    assign previous_close  = enq_hit[q] && close;
+    assign previous_close  = enq_hit[q] && close_here;
     assign previous_evict  = (drop_hit[q] || (commit_hit[q] && (commit_previous || hole_previous))) && !previous_close;
     assign tail_drop       = drop_hit[q] && rst_n;
     assign tail_enq        = enq_hit[q] && !drop_hit[q] && rst_n;
@@ -575,16 +647,16 @@ module pbm_qstate #(
     assign previous_write = previous_close || previous_evict;
     assign tail_write     = tail_drop || tail_enq || !rst_n;
 
-    assign first_next    = (commit_first_value[31:5] & {DW{first_commit}})
+    assign first_next    = ((hole_first_here ? HOLE[31:5] : commit_descriptor[31:5]) & {DW{first_commit}})
                          | (enq_tail_cut[31:5] & {DW{first_close}})
                          | (advance_value & {DW{first_advance}});
-    assign second_next   = (commit_second_value[31:5] & {DW{second_commit}})
+    assign second_next   = ((hole_second_here ? HOLE[31:5] : commit_descriptor[31:5]) & {DW{second_commit}})
                          | (enq_tail_cut[31:5] & {DW{second_close}})
                          | (refill_descriptor[31:5] & {DW{second_refill}});
     assign previous_next = (enq_tail_cut[31:5] & {DW{previous_close}})
                          | (evict_previous_value & {DW{previous_evict}});
     assign tail_next     = (tail_main(drop_tail) & {TW{tail_drop}})
-                         | (tail_main(enq_tail) & {TW{tail_enq}});
+                         | (tail_main(enq_tail_placed) & {TW{tail_enq}});
 
     // end and error bits of the tail cells
     always_ff @(posedge clk) begin
@@ -678,26 +750,35 @@ module pbm_qstate #(
   assign map_write_word   = close_slot[3:1];
   assign map_write_data   = close_slot[0] ? {enq_tail_cut, close_partner} : {32'd0, enq_tail_cut};
 
-  // An eviction commit in the same cycle may rewrite the partner slot. Its
-  // valid arrives late, so it selects last.
-  logic [3:0]  partner_slot;
+  // An eviction commit in the same cycle may rewrite the partner slot, which
+  // is the slot before the tail. On the commit queue that slot is compared
+  // through the registered tail copy. The commit valid arrives late, so it
+  // selects last.
   logic        partner_commit;
-  logic        partner_hole;
   logic [31:0] partner_rewrite;
 
-  assign partner_slot    = close_slot - 4'd1;
-  assign partner_hole    = commit_hole && (commit_hole_slot == partner_slot);
-  assign partner_commit  = (commit_queue == enq_queue) && (partner_hole || (commit_slot == partner_slot));
-  assign partner_rewrite = partner_hole ? HOLE : commit_descriptor;
+  assign partner_commit  = (commit_queue == enq_queue) && (hole_previous || commit_previous);
+  assign partner_rewrite = hole_previous ? HOLE : commit_descriptor;
   assign close_partner   = (commit_valid && partner_commit) ? partner_rewrite : enq_previous;
 
-  // refill of offset 1 after the head advances
-  logic [3:0] refill_slot;
+  // Refill of offset 1 after the head advances, from ring slot head + 2. A
+  // ring of four or more never ends at the head segment, so the advance is
+  // known without the tail.
+  logic [2:0] refill_word_next;
+  logic       head_ring_deep;
 
-  assign refill_enable = head_moves && (head_ring_count >= 5'd4);
+  always_comb begin
+    refill_word_next = '0;
+    head_ring_deep   = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      refill_word_next |= (head[q][3:1] + 3'd1) & {3{head_select[q]}};
+      head_ring_deep   |= head_select[q] && (count[q] >= 5'd4);
+    end
+  end
+
+  assign refill_enable = head_valid && (head_advance || (head_cell_last && !head_next_cell)) && head_ring_deep;
   assign refill_queue  = head_queue;
-  assign refill_slot   = head_ring_head + 4'd2;
-  assign refill_word   = refill_slot[3:1];
+  assign refill_word   = refill_word_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -710,7 +791,7 @@ module pbm_qstate #(
   always_ff @(posedge clk) begin
     if (refill_enable) begin
       refill_pending_queue <= head_queue;
-      refill_pending_half  <= refill_slot[0];
+      refill_pending_half  <= head_ring_odd;
     end
   end
 
@@ -753,6 +834,9 @@ module pbm_qstate #(
         assert (!(commit_valid && !commit_hole && !commit_shift && evt_off && (commit_queue == QW'(q))))
           else $error("queue %0d: new external descriptor while evt_off is high", q);
         assert (count[q] <= 5'd16) else $error("queue %0d: ring count above 16", q);
+        assert (tail_slot[q] == head[q] + count[q][3:0] - 4'd1) else $error("queue %0d: tail slot out of step", q);
+        assert (!(commit_valid && (commit_queue == QW'(q))) || ((commit_ring_head == head[q]) && (commit_ring_tail == tail_slot[q])))
+          else $error("queue %0d: commit queue copy out of step", q);
         assert (!(advance[q] && (count[q] == 5'd0))) else $error("queue %0d: head advanced on an empty ring", q);
         assert (!(enq_valid && enq_new_cell && enq_new_segment && (enq_queue == QW'(q)) && (count[q] == 5'd16) && !advance[q]))
           else $error("queue %0d: ring overflow", q);
