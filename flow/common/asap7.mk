@@ -20,6 +20,12 @@ export DFF_LIB_FILE     = $(word 1,$(WC_NLDM_DFF_LIB_FILE))
 # are not read; the project's own reports are.
 export SKIP_REPORT_METRICS = 1
 
+# Setup repair after the top's tree cloned the configuration clock's gate,
+# and the flops under the copy were timed on core_clk (7,006 hold buffers
+# against false misses). Marking the gates do-not-touch instead stopped
+# repair_design at their enables (RSZ-3006).
+export SKIP_GATE_CLONING = 1
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------

@@ -78,17 +78,6 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock gates stay as built: repair cloned the configuration clock's gate
-# after the tree, and flops under the copy lost their generated clock.
-set gates 0
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-    incr gates
-  }
-}
-puts "cts_post: $gates clock gates kept from repair"
-
 # Slew and load first: a net that placement saw under case analysis, such
 # as scan enable on a database placed before its flow left it free, reaches
 # the tree unbuffered.
