@@ -125,29 +125,6 @@ set_max_delay 1176 -ignore_clock_latency -from $async_in
 set_false_path -hold -from $async_in
 
 # ----------------------------------------------------------------------------
-# Clamp enable into the region
-# ----------------------------------------------------------------------------
-
-# registers and macros of the region
-set region_ends {}
-foreach cell [all_registers -cells] {
-  if {[string match u_evt/* [get_full_name $cell]]} {
-    lappend region_ends $cell
-  }
-}
-if {![llength $region_ends]} {
-  error "medora_pbm_func.sdc: no registers found under u_evt"
-}
-
-# Power good reaches the region only through the clamps and the always-on
-# logic behind them. While the pin is low the region is unpowered, and after
-# it rises the region stays in reset until the fourth core_clk edge, so these
-# paths are bounded to three periods instead of one. Its paths to always-on
-# flops and to the m_axi ports keep the one-period bound above, because an
-# unannounced drop must close the clamps there within a cycle.
-set_max_delay 3528 -ignore_clock_latency -from [get_ports evt_pwr_good] -to $region_ends
-
-# ----------------------------------------------------------------------------
 # Scan data inputs
 # ----------------------------------------------------------------------------
 

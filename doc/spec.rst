@@ -667,11 +667,8 @@ register therefore reach every clamp through a short tree, and the clamps of
 one interface lie together near the region edge. The idle clamp takes the
 combined enable ``iso_enable``.
 
-Power good reaches the region only through the clamps. While the pin is low
-the region is unpowered, and after it rises the region stays in reset until
-the fourth core_clk edge, so these paths are bounded to three periods. Paths
-from the pin to always-on registers and to the ``m_axi_`` outputs are bounded
-to one core_clk period.
+Every path from the pin, to the region's registers as well as to always-on
+registers and the ``m_axi_`` outputs, is bounded to one core_clk period.
 
 While the region is isolated or in reset, the registered ``evt_off`` is high
 at the four slices. Each slice registers it again at its boundary, because it

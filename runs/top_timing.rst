@@ -37,10 +37,13 @@ straight from the power control, across the region's edge.
   with an assertion.
 - The eviction mux has two output entries, and its ready to the slices no
   longer depends on a clamp.
-- Power good to the region's registers and macros is bounded at three
-  periods (3,528 ps). The region is unpowered while the pin is low and stays
-  in reset until the fourth core_clk edge after it rises. Paths from the pin
-  to always-on flops and to the m_axi ports keep the one-period bound.
+- The run bounded power good to the region's registers and macros at three
+  periods, since the region is unpowered while the pin is low and stays in
+  reset until the fourth core_clk edge after it rises. Early sign-off of the
+  merged netlist refused it (``set_max_delay: 3.528 (at most 1.176)``), and
+  the flow had timed those paths at one period anyway (+314 ps), so the
+  exception was removed and every path from the pin keeps the one-period
+  bound.
 - evt_pwr_good sits at the inner corner of the notch, the dequeue port
   registers are held under their pins through global placement, repair
   buffers on region nets join the fence, and the top's two scan chains are
