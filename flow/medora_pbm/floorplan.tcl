@@ -63,15 +63,9 @@ set slice_master [[lindex $slices 0 1] getMaster]
 set slice_w [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_h [expr {double([$slice_master getHeight]) / $dbu}]
 set channel $::env(SLICE_CHANNEL)
-# Slice origins stand on a 0.96 um grid, a multiple of the M4 and M6
-# pitches, so that the slices' M4 pins lie on the top's tracks. Off the grid
-# by half a pitch, three slices' cfg_ack pins had no access point (DRT-0073).
-set track_grid 0.96
-set step [expr {ceil(($slice_h + $channel) / $track_grid - 1e-6) * $track_grid}]
-set channel [expr {$step - $slice_h}]
 set column_h [expr {4 * $slice_h + 3 * $channel}]
 set slice_x $::env(WEST_MARGIN)
-set slice_y0 [expr {floor(($height - $column_h) / 2.0 / $track_grid) * $track_grid}]
+set slice_y0 [expr {($height - $column_h) / 2.0}]
 
 if {$channel > 12.0} {
   error "floorplan: slice channel of $channel um exceeds 12 um"
