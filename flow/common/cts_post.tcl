@@ -83,13 +83,14 @@ estimate_parasitics -placement
 # the tree unbuffered.
 repair_design_helper
 
-# Setup repair gains about 1 ps in ten moves on the present RTL, so its moves
-# can be capped (CTS_REPAIR_ITERATIONS) to keep the stage short.
-set cap {}
-if {[info exists ::env(CTS_REPAIR_ITERATIONS)]} {
-  set cap [list -max_iterations $::env(CTS_REPAIR_ITERATIONS)]
+# Setup repair on a netlist that misses by a quarter of a nanosecond gains
+# about 1 ps in ten moves and ran for over half an hour without converging,
+# so CTS_HOLD_ONLY = 1 leaves setup to the RTL and repairs hold alone.
+if {[info exists ::env(CTS_HOLD_ONLY)] && $::env(CTS_HOLD_ONLY) eq "1"} {
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper
 }
-repair_timing_helper {*}$cap
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 3
