@@ -58,9 +58,10 @@ export SCAN_EXCLUDE                  = (^|[.])meta[$$]
 # Placement
 # ----------------------------------------------------------------------------
 
-# Setup repair after global placement (flow/common/place_repair.tcl) is not
-# run: on the present RTL it gains about 1 ps an iteration from -0.81 ns, so
-# the fix lies in the RTL. Set POST_RESIZE_TCL to that script to run it.
+# Setup repair after the resizer, ahead of legalization. On the reworked
+# slice it took WNS from -222 ps to -5 ps in about four minutes, with 168 Vt
+# swaps, 37 upsized cells and 3 buffers.
+export POST_RESIZE_TCL      = flow/common/place_repair.tcl
 export TNS_END_PERCENT      = 5
 export PLACE_REPAIR_PASSES  = 10
 

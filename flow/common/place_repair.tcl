@@ -6,6 +6,4 @@
 # count is bounded because repair on logic that is too deep stalls far from
 # zero, and its last passes then gain nothing.
 estimate_parasitics -placement
-repair_timing -setup -verbose \
-  -repair_tns $::env(TNS_END_PERCENT) \
-  -max_passes $::env(PLACE_REPAIR_PASSES)
+repair_timing_helper -setup -max_passes $::env(PLACE_REPAIR_PASSES)
