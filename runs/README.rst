@@ -133,6 +133,24 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - 180,516
+   * - slice_timing (merged RTL 8ff9f6a, map macros in the corner)
+     - detailed placement
+     - pbm_slice
+     - -0.222
+     - -140.3
+     - \-
+     - 16.12% of tiles
+     - \-
+     - 22,641 incl. macros
+   * - slice_timing, setup repair on that database
+     - detailed placement
+     - pbm_slice
+     - -0.005
+     - -0.012
+     - \-
+     - \-
+     - \-
+     - \-
    * - power_grid (grids rebuilt on placed databases, 8bfee36)
      - floorplan-stage IR
      - both
@@ -157,6 +175,7 @@ The records below give cause, fix and figures for each run.
 - `slice_rework.rst`: the queue-state, eviction-source and bank-scheduler rework, and the slice placed again at 54%.
 - `power_grid.rst`: the slice's M5 pitch and the top's VSS straps and feeders against the IR shares.
 - `top_timing.rst`: the top's power-good and region fan-out cut into clamp groups and registers inside the region.
+- `slice_timing.rst`: the second slice RTL rework (read side, eviction side) and setup repair at placement.
 - `clock_tree.rst`: the clock-tree hooks of both levels and the views for the top's tree.
 - `slice_map_corner.rst`: the slice's map macros moved out of the middle of the north edge, against routing overflow.
 

@@ -17,57 +17,59 @@ are in `doc/integration.rst`. The review table is `doc/design_review.rst`, the p
 ## Targets and results
 
 The targets of the specification are listed below with the best figure measured so far. Bench figures come from
-`make bench` at commit 7e0bc2f (workload seed 1, the run that sign-off reads; the CI dry run of 412da87 gave the same) with the mean over workload seeds 1 to
-70 beside it, since a single seed varies by several points. Flow figures come from the runs recorded in `runs/`, each
-with its commit. No level is signed off: `signoff run` has not yet been run in full on either level, and neither
-level is routed. SRAM timing rests on typical-only views, so every slack is an estimate.
+`signoff run --only design,bench,mutants,coverage` on the merged RTL of commit 8ff9f6a (workload seed 1, the run
+that sign-off reads). Flow figures come from the runs recorded in `runs/`, each with its commit. No level is signed
+off: `signoff run` has not yet passed in full on either level. SRAM timing rests on typical-only views, so every slack
+is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Dequeue latency, on-chip head | at most 10 cycles | 8 cycles | bench `+test=latency` | met in RTL |
-| Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 37.4% on seed 1, mean 40.1% | bench `+test=workload` | open |
-| Eviction rate on AXI4 W | 100% (218 Gb/s) | 59.8% on seed 1, mean 56.5% | bench `+test=workload` | open |
-| Restore rate | one beat per cycle (plan) | 43.5% on seed 1, mean 43.5% | bench `+test=workload` | open |
-| Setup, SS 0.63 V 100 C with OCV, all modes | slack at least 0 | slice -0.679 ns at detailed placement at 54% (CI dry run of 412da87, M5 straps every 2.7 um; -0.507 ns with 5.4 um at 7e18b51); top -0.268 ns at detailed placement on the reworked slice's views (402c3ec) | runs/slice_rework.rst, runs/top_real_views.rst | open |
-| Hold, SS and FF | slack at least 0 | top -2.5 ps with ideal clocks (141f667); slice not measured | runs/top_real_views.rst | open |
-| SLVT share | at most 25% of cells | slice 10.5% placed (412da87); top 4.9% placed (402c3ec) | flow logs of those runs | met at placement |
+| Dequeue latency, on-chip head | at most 10 cycles | 9 cycles (8 before the read request took a register at the bank scheduler) | bench `+test=latency` | met in RTL |
+| Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 40.8% on seed 1 | bench `+test=workload` | open |
+| Eviction rate on AXI4 W | 100% (218 Gb/s) | 59.3% on seed 1 | bench `+test=workload` | open |
+| Restore rate | one beat per cycle (plan) | 43.7% on seed 1 | bench `+test=workload` | open |
+| Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.005 ns after setup repair on the placed database of the merged RTL (-0.222 ns before repair; 8ff9f6a, map macros in the corner); top -0.048 ns at detailed placement (3ce4756, slice views of 7e18b51) | runs/slice_timing.rst, runs/top_timing.rst | met at placement on both levels |
+| Setup and hold, all modes, routed | slack at least 0 | slice route in progress; the top's global route stopped at pin access (runs/clock_tree.rst) | | open |
+| SLVT share | at most 25% of cells | slice 10.4% placed (8ff9f6a); top 8.8% placed (3ce4756) | flow logs of those runs | met at placement |
 | Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | floorplan-stage estimate at 25% activity, grids of 8bfee36 rebuilt on earlier placed databases: slice 1.79% on VDD (the load's own drop 0.35%); top VDD 17.5%, VDD_EVT 32.5%, VSS 25.3% | runs/power_grid.rst | open |
-| No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels | `make xcheck`, CI | met on synthesized netlists |
+| No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels (CI dry run of 412da87) | `make xcheck`, CI | met on synthesized netlists |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | not run | | open |
 | Scan flush through every chain | every chain shifts | the slice's one chain of 11,920 flops passes (CI dry run of 0f97c92); the top's chains not yet flushed | `make scan-flush`, CI | open at the top |
-| Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 60,381 at synthesis, 66,040 placed | `signoff --only size`, runs/slice_rework.rst | size check passes; over the 48,000 ceiling when placed |
-| Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 33,109 at synthesis, slices as black boxes (CI dry run of 0f97c92) | CI `top_synth` | within the size check; over 32,000 since the W stage |
+| Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 63,595 at synthesis, 66,791 placed (8ff9f6a) | flow logs, runs/slice_timing.rst | within the size check at synthesis; over 48,000 placed |
+| Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 34,655 at synthesis (3ce4756) | runs/top_timing.rst | within the size check; over 32,000 |
 | SRAM macros | 97 | 97 in the RTL (22 per slice, 9 in the region) | RTL | met |
-| Coverage | 90% of lines and branches | top 97.4% of lines, 96.9% of branches; slice 98.0% and 97.4% (CI dry run of 412da87) | `signoff --only coverage`, CI | met |
-| Testbench mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) (CI dry run of 412da87) | `signoff --only mutants`, CI | met |
+| Coverage | 90% of lines and branches | top 97.6% of lines, 97.1% of branches (8ff9f6a); slice 98.0% and 97.4% (CI dry run of 412da87) | `signoff --only coverage`, CI | met |
+| Testbench mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), 85% (17 of 20) on 8ff9f6a | `signoff --only mutants` | open |
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the review table with its fourteen findings and six later
 cases, the Murphi models (`make model`), the full RTL of both levels with all 97 macros, the testbench (eleven runs,
 all passing) with its Python reference model, the constraints of every mode, the slice flow through placement with
-scan, the clock-tree hooks, the slice's views for the top (LEF and a Liberty view per corner, each written in a run of
-its own), the top's L floorplan derived from the slice abstract with the fenced region, bumps and M8/M9 meshes, early
-sign-off of the slice's placed database and the top's synthesized netlist, the gate-level reset check and scan flush,
-and coverage in CI.
+scan and setup repair, the clock-tree hooks of both levels, the slice's views for the top (LEF and a Liberty view per
+corner, each written in a run of its own, with the clock propagated once a tree exists), the top's L floorplan
+derived from the slice abstract with the fenced region, bumps and M8/M9 meshes, early sign-off of the slice's placed
+database and the top's synthesized netlist, the gate-level reset check and scan flush, and coverage in CI. Placed
+timing is within 5% of the period on both levels.
 
 Open; every item that a sign-off check judges also stands in `signoff/pending`:
 
 - Throughput. A packet whose first segments stay on chip while a later segment lies in an external block waits at
   that boundary for the external read. Prefetch ahead of the head is not built, so the workload's dequeue rate is
-  about 40%. Eviction allows one segment in flight per slice, which keeps W busy about 57% of the time.
-- Timing. The reworked slice meets timing with ideal wires but misses by 0.5 to 0.7 ns at placement, in the read
-  engine's loop and the enqueue into the queue state, and 13.7% of its tiles overflow at global placement (15.3%
-  with the denser M5 grid). The top misses by
-  0.268 ns at placement on the reworked slice's views, on the region's power-good and reset fan-out.
-- Power grid. Floorplan-stage IR estimates are over both shares. The slice's M5 straps now stand every 2.7 um,
-  which brings the load's own drop to 0.35% but takes 17.4% of M5, not yet judged at global route. At the top the
-  region's packed logic and an M8/M9 mesh about 1.5 times too thin keep every rail far over 2.0%.
-- Mutants. Four of 30 survive: a corrupted occupancy key in a later group than the victim, a map bit that only
-  block numbers above 1023 use, the eligibility offset test, and the isolation request's hold term, which functional
-  mode cannot observe.
-- Nothing is routed, so no GDS, LEF, Liberty or SPEF of a routed level exists yet, and the four-state clamp
-  simulation and flat timing have not been run.
+  about 41%. Eviction allows one segment in flight per slice, which keeps W busy about 59% of the time.
+- Mutants. On the merged RTL six of 30 survive: a start-bank compare bit seen only with 16 held beats, an
+  occupancy key bit, the eligibility offset test, the corrected-error count beside an uncorrectable lane, a map bit
+  that only block numbers above 1023 use, and the region idle flag's clamp.
+- Routing. The slice is being routed from its repaired placement; its global placement overflows 16.1% of tiles.
+  The top's first global route stopped at pin access for three slices' cfg_ack (DRT-0073). Putting the slices'
+  origins on the track grid moved the region's free-list macro so that detailed placement failed on it, and was
+  taken back.
+- Clock trees. Shift-mode hold is left to sign-off's shift mode: repairing it in the flow across gated branches
+  and the divided clock did not converge. Clock gates below 32 flops are no longer inferred.
+- Power grid. Floorplan-stage IR estimates are over both shares. At the top the region's packed logic and an M8/M9
+  mesh about 1.5 times too thin keep every rail far over 2.0%.
+- The four-state clamp simulation and flat timing across the levels have not been run, and `make signoff` has not
+  been run end to end.
 
 ## Building and testing
 
@@ -86,6 +88,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3. `rumur` 
 | `make slice-place`, `make top-place` | Synthesis through placement of each level; databases under `build/flow/`. |
 | `make ir-floorplan` | The floorplan-stage IR run of both levels with the bumps as sources. |
 | `make slice-views` | The slice's abstract LEF and a Liberty view per corner, for the top. |
+| `make signoff` | Both levels to GDS from a clean checkout, `signoff run` on each, and the own checks on the final netlists (outside CI; not yet run end to end). |
 | `make xcheck`, `make scan-flush` | The gate-level reset check of both levels and the scan flush of the placed slice, with their bad cases (`make xcheck-fails`, `make scan-flush-fails`). |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
