@@ -85,3 +85,41 @@ unbuffered, so the view's clock pin carried the whole net::
 and the top's leaf took nanoseconds to charge it. The views are now written
 with the clock propagated once a tree exists; from the slice's tree the pin
 reads 2.34 fF.
+
+6. Repair after the tree
+========================
+
+Setup repair after the slice's tree, on the 412da87 netlist, worked on the
+read engine's clock-gate enable and gained about 1 ps in ten moves::
+
+      0* | ... | -382.990 | -121072.8 | ... | 3787 | _101527_/ENA
+    424* | ... | -257.502 |  -87346.0 | ... | 3787 | _101527_/ENA
+
+It ran for over half an hour, twice, and was stopped; a cap on its moves
+(-max_iterations 300) did not end it. The stage now repairs hold alone when
+CTS_HOLD_ONLY is set, and setup is met in the RTL and at placement
+(runs/slice_timing.rst). On the repaired placement of the merged RTL the
+tree and hold repair took about four minutes and added 691 hold buffers.
+
+Setup repair after the top's tree cloned the configuration clock's gate, and
+the flops under the copy were timed on core_clk, so hold repair added 7,006
+buffers against misses of up to -1.16 ns into cfg_clk registers. Marking the
+clock gates do-not-touch stopped repair_design at their enables (RSZ-3006),
+so gate cloning is skipped in every repair instead (SKIP_GATE_CLONING). A
+cfg_clk defined from the gate's clock pin rather than the port made OpenSTA's
+hold report run for over 14 minutes without an answer, and was not kept.
+
+7. The top's global route
+=========================
+
+The top's first global route, on its dirty tree, stopped in pin access::
+
+    [ERROR DRT-0073] No access point for u_slice0/cfg_ack (pbm_slice).
+    [ERROR DRT-0073] No access point for u_slice2/cfg_ack (pbm_slice).
+    [ERROR DRT-0073] No access point for u_slice1/cfg_ack (pbm_slice).
+
+The slices stood at y = 10.68 + 174.16 k um, which puts their M4 tracks half
+a pitch off the top's. Slice origins on a 0.96 um grid moved the region's
+free-list macro 0.8 um, and the top's detailed placement then stopped on it
+after 15 minutes (DPL-0017, cannot place instance u_evt/u_free_list.u_mem),
+so the grid was taken back. Both stops are open.
