@@ -161,6 +161,7 @@ module pbm_deq #(
 
   typedef enum logic [1:0] {
     RESTORE_IDLE,
+    RESTORE_DRAIN,
     RESTORE_ASK,
     RESTORE_WAIT
   } restore_state_t;
@@ -474,7 +475,7 @@ module pbm_deq #(
       end
     end else if (ask_now) begin
       active_next        = 1'b1;
-      restore_state_next = RESTORE_ASK;
+      restore_state_next = RESTORE_DRAIN;
     end else if (cut_now) begin
       active_next = 1'b0;
     end else if (purge_now) begin
@@ -487,6 +488,11 @@ module pbm_deq #(
     end else if (withdraw_now) begin
       restore_state_next = RESTORE_IDLE;
       active_next        = 1'b0;
+    end else if (restore_state == RESTORE_DRAIN) begin
+      // The read request takes a register at the bank scheduler, so the
+      // request waits one cycle to keep the packet's last on-chip beat ahead
+      // of the first restored beat at the top's egress stage.
+      restore_state_next = RESTORE_ASK;
     end else if ((restore_state == RESTORE_ASK) && restore_ready) begin
       restore_state_next = RESTORE_WAIT;
     end else if ((restore_state == RESTORE_WAIT) && restore_done) begin
