@@ -1143,7 +1143,7 @@ Run                       Checks
 ``+test=workload``        all slices at full rate while eviction and restore stream
 ``+test=latency``         request-to-beat delay of on-chip heads found idle
 ``+test=resets``          each reset alone in mid-traffic, an access in the first cycle after
-``+test=rail``            rail dropped announced and unannounced with external data held
+``+test=rail``            rail dropped announced and unannounced with external data held, isolation asked during a restore
 ``+test=ecc``             single and double errors, on chip and after a restore
 ``+test=banks``           round-robin one-beat dequeues against enqueue on one bank
 ``+test=evict_race``      the dequeue reaching the segment under eviction, a request waiting at the ring mark
@@ -1169,9 +1169,11 @@ visible until the fault is fixed.
 The tail_drop run ends with 24 victim rounds. In each round every slice
 holds a few queues of known class and segment count, with the region off.
 Every packet is a whole number of segments, so the count of each queue is
-known without reading the design. The round places competitors one segment
-short of the victim both in its group of four queues and in another group, a
-tie at a higher queue number, and a fuller queue of a higher class. FREE_SEGS
+known without reading the design. The victim's class steps through 0 to 3
+from round to round, so the sweep of every class decides some rounds. The
+round places competitors one segment short of the victim both in its group of
+four queues and in another group, and a tie at a higher queue number. Below
+class 3 it also places a fuller queue of a higher class. FREE_SEGS
 must match the model, and LOW_WATER is then set one above the free count. The
 slice must make exactly one tail drop, of the last packet of the fullest
 queue of the lowest class, ties going to the lowest queue, and FREE_SEGS must
@@ -1192,6 +1194,19 @@ for queue 9 behind seven 56-beat packets while the queue passes its ring
 mark. A request that arrives between the occupancy sweep and the slice's own
 test of the order falls inside the allowance, so the slice's test is not
 checked in that window.
+
+The rail run asks for isolation (CTRL.EVT_ISO) while queue 0 streams back
+from the region, so the engine is busy when the request lands. The
+testbench's memory controller model then fails the run if any burst is open
+when ``m_axi_aresetn`` falls with power good high: an accepted address with
+W beats or a write response still owed, or a read with R beats still owed.
+An isolation that took effect before the engine went idle would cut such a
+burst.
+
+ERR_INJECT inverts bits of lane 0 alone, so a beat with a single error in one
+lane and a double error in another cannot be made from the ports. The rule
+that such a beat counts only in ECC_UNCORR is therefore not checked by the
+testbench.
 
 Queue order through eviction, compaction and restore, and the one-cycle
 queue-state update beside the map rewrite, are model-checked in Murphi at two

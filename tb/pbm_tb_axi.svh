@@ -25,6 +25,7 @@
   longint       evt_base;
   int           max_slot;
   bit           region_in_reset;
+  bit           iso_requested;
 
   // block layout, in bytes and slots
   localparam longint BLOCK_BYTES  = 16384;
@@ -58,6 +59,7 @@
     evt_base            = 0;
     max_slot            = -1;
     region_in_reset     = 1'b0;
+    iso_requested       = 1'b0;
     block_history_clear();
     for (int s = 0; s < SLICES; s++)
       restore_held_max[s] = 0;
@@ -262,6 +264,13 @@
     int           slot;
 
     if (m_axi_aresetn !== 1'b1) begin
+      // An isolation asked for by software must wait for the engine to
+      // finish, so no burst may be open when the region enters reset.
+      if (!region_in_reset && iso_requested && evt_pwr_good === 1'b1 && core_rst_n === 1'b1 &&
+          (aw_queue.size() > 0 || w_data.size() > 0 || w_beat != 0 || b_due.size() > 0 ||
+           ar_queue.size() > 0 || r_beat != 0))
+        fail($sformatf("region reset by CTRL.EVT_ISO with bursts open: AW %0d, W beat %0d, B %0d, AR %0d, R beat %0d",
+                       aw_queue.size(), w_beat, b_due.size(), ar_queue.size(), r_beat));
       if (core_up_cycles > 8 && (m_axi_awvalid === 1'b1 || m_axi_wvalid === 1'b1 || m_axi_arvalid === 1'b1))
         fail("AXI4 valid high while m_axi_aresetn is low");
       aw_queue.delete();

@@ -445,12 +445,21 @@
     light_traffic(2200);
     for (int s = 0; s < SLICES; s++)
       wait_writes(s, 4, 2000);
-    // Queue 0 is requested once the region takes no new restore, so a
-    // restore request waits when the clamps close and must be withdrawn.
-    trace("P iso_on");
-    reg_write(REG_CTRL, 32'h3);
+    // The request is made while queue 0 streams back from the region, so
+    // the engine is busy when it lands. The restores not yet taken then
+    // wait when the clamps close and must be withdrawn.
     for (int s = 0; s < SLICES; s++)
       deq_mask[s][0] = 1'b1;
+    tries = 0;
+    while (ar_queue.size() == 0 && tries < 600) begin
+      tick(1);
+      tries++;
+    end
+    if (ar_queue.size() == 0)
+      fail("no restore burst in flight within 600 cycles to place the isolation request in");
+    trace("P iso_on");
+    iso_requested = 1'b1;
+    reg_write(REG_CTRL, 32'h3);
     tries = 0;
     status = '0;
     while (!(status[2] === 1'b1 && status[1] === 1'b1) && tries < 100) begin
@@ -477,6 +486,7 @@
     expect_reg(REG_EVT_FREE, 32'h0, "EVT_FREE with the region off");
     rail_up();
     reg_write(REG_CTRL, 32'h2);
+    iso_requested = 1'b0;
     trace("P iso_off");
     wait_free_list();
     light_traffic(400);
@@ -1080,7 +1090,7 @@
     int group;
     victim = (round + 5 * s) % QUEUES;
     size   = pattern[(round + s) % 16];
-    cls    = round % 3;
+    cls    = round % 4;
     group  = victim / 4;
     for (int q = 0; q < QUEUES; q++) begin
       round_segments[s][q] = 0;
@@ -1094,8 +1104,10 @@
     end
     if (victim < QUEUES - 1)
       plan_queue(s, victim + 1 + rnd(QUEUES - 1 - victim), cls, size);
-    plan_queue(s, rnd(QUEUES), cls + 1 + rnd(3 - cls), size < 16 ? size + 1 + rnd(16 - size) : 16);
-    plan_queue(s, rnd(QUEUES), cls + 1 + rnd(3 - cls), 1 + rnd(8));
+    if (cls < 3) begin
+      plan_queue(s, rnd(QUEUES), cls + 1 + rnd(3 - cls), size < 16 ? size + 1 + rnd(16 - size) : 16);
+      plan_queue(s, rnd(QUEUES), cls + 1 + rnd(3 - cls), 1 + rnd(8));
+    end
   endtask
 
   task automatic victim_rounds(int rounds);
