@@ -793,11 +793,11 @@ edge.
 
 The outline is set from 54% utilization, counting cells, taps and macros over
 the core. The derivation below rests on the planned 24,000 cells. The slice
-synthesizes to 60,381 cells (section 9.5), 8,034 um2 of cells, which this
-outline cannot hold at 54%. The width is set by the bank rows, so the flow
-keeps it and sizes the height for the synthesized netlist instead: a core of
-246.24 x 159.84 um holds 21,236 um2 of cells, taps and macros at 54%, in a
-die of 250.56 x 164.16 um. The top takes the slice's size and pins from its
+synthesizes to 63,595 cells (section 9.5), which this outline cannot hold at
+54%. The width is set by the bank rows, so the flow keeps it and sizes the
+height for the synthesized netlist instead: a core of 246.24 x 170.64 um
+holds about 22,630 um2 of cells, taps and macros at 54%, in a die of
+250.56 x 174.96 um. The top takes the slice's size and pins from its
 abstract, so its outline follows the slice whenever the slice changes.
 
 =====================================  ============================  ================
@@ -1120,13 +1120,16 @@ Netlist                        Cells       Against 48,000
 32 queues, first RTL           80,368      167%
 24 queues, first RTL           67,645      141%
 24 queues, flow synthesis      60,381      126%
+24 queues, second rework       63,595      132%
 =============================  ==========  =================
 
 QUEUES = 24 is the accepted value nearest the planned 24,000 cells. The
-synthesized slice is 2.5 times that estimate and 126% of the 48,000 in the
+synthesized slice is 2.6 times that estimate and 132% of the 48,000 in the
 limits. It passes the size check of sign-off, which allows a synthesized
-netlist 1.5 times the limit's figure. It holds 11,951 flip-flops, of which the holding
-buffer takes 4,032 (14 entries of 288 bits) and the queue state 3,848. No
+netlist 1.5 times the limit's figure. Before the second rework it held 11,951
+flip-flops, of which the holding buffer took 4,032 (14 entries of 288 bits)
+and the queue state 3,848; the second rework added registers for the timing
+of the read engine, the queue state and the eviction source. No
 cell count has been set for the top beyond its synthesis (section 4).
 
 10. Verification

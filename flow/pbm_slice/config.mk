@@ -28,15 +28,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core of 54% utilization (cells, taps and macros) for the 24-queue netlist
-# of 60,403 cells: at the 250.56 x 187.92 um die it held 47%. The width is
-# set by the bank rows, so only the height follows the netlist. Both sides are
-# multiples of 1.08 um, and the 2.16 um ring puts the core corner on the row
-# grid and the M4 track grid, so macros placed flush with the core have their
-# pins on track. The height is an even multiple of 1.08 um, which brings the
-# map macros on the 2.16 um macro grid within 1 um of the north edge.
-export DIE_AREA            = 0 0 250.56 164.16
-export CORE_AREA           = 2.16 2.16 248.40 162.00
+# Core of 54% utilization (cells, taps and macros) for the netlist of the
+# second rework, 63,595 cells: the core of 246.24 x 159.84 um that held the
+# first rework at 54% held this one at 57.5%. The width is set by the bank
+# rows, so only the height follows the netlist. Both sides are multiples of
+# 1.08 um, and the 2.16 um ring puts the core corner on the row grid and the
+# M4 track grid, so macros placed flush with the core have their pins on
+# track. The height is an even multiple of 1.08 um, which brings the map
+# macros on the 2.16 um macro grid within 1 um of the north edge.
+export DIE_AREA            = 0 0 250.56 174.96
+export CORE_AREA           = 2.16 2.16 248.40 172.80
 export MACRO_PLACEMENT_TCL = flow/pbm_slice/floorplan.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 1
