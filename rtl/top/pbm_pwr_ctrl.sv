@@ -35,9 +35,14 @@ module pbm_pwr_ctrl (
   // one cycle after the configuration register.
   logic request_seen;
 
+  // The configuration register leaves its reset some cycles after the core
+  // domain, so the request is taken only once power good has passed the
+  // synchronizer. Until then it reads as set, which keeps the region isolated.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       request_seen <= 1'b0;
+    end else if (!pwr_good_sync) begin
+      request_seen <= 1'b1;
     end else begin
       request_seen <= iso_request;
     end
