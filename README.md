@@ -17,17 +17,17 @@ are in `doc/integration.rst`. The review table is `doc/design_review.rst`, the p
 ## Targets and results
 
 The targets of the specification are listed below with the best figure measured so far. Bench figures come from
-`signoff run --only design,bench,mutants,coverage` on the merged RTL of commit 8ff9f6a (workload seed 1, the run
-that sign-off reads). Flow figures come from the runs recorded in `runs/`, each with its commit. No level is signed
+`make bench` at commit d45cfea (workload seed 1, the run that sign-off reads); coverage and mutant figures name
+their commit. Flow figures come from the runs recorded in `runs/`, each with its commit. No level is signed
 off: `signoff run` has not yet passed in full on either level. SRAM timing rests on typical-only views, so every slack
 is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Dequeue latency, on-chip head | at most 10 cycles | 9 cycles (8 before the read request took a register at the bank scheduler) | bench `+test=latency` | met in RTL |
-| Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 40.8% on seed 1 | bench `+test=workload` | open |
-| Eviction rate on AXI4 W | 100% (218 Gb/s) | 59.3% on seed 1 | bench `+test=workload` | open |
-| Restore rate | one beat per cycle (plan) | 43.7% on seed 1 | bench `+test=workload` | open |
+| Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 30.9% on seed 1 (40.8% on 8ff9f6a; the same fall with 8ff9f6a's testbench, so it comes with the restore request's drain cycle, by a mechanism not yet traced) | bench `+test=workload` | open |
+| Eviction rate on AXI4 W | 100% (218 Gb/s) | 61.8% on seed 1 | bench `+test=workload` | open |
+| Restore rate | one beat per cycle (plan) | 45.5% on seed 1 | bench `+test=workload` | open |
 | Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.005 ns after setup repair on the placed database of the merged RTL (-0.222 ns before repair; 8ff9f6a, map macros in the corner); top -0.048 ns at detailed placement (3ce4756, slice views of 7e18b51) | runs/slice_timing.rst, runs/top_timing.rst | met at placement on both levels |
 | Setup and hold, all modes, routed | slack at least 0 | slice route in progress; the top's global route stopped at pin access (runs/clock_tree.rst) | | open |
 | SLVT share | at most 25% of cells | slice 10.4% placed (8ff9f6a); top 8.8% placed (3ce4756) | flow logs of those runs | met at placement |
@@ -57,9 +57,14 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
 - Throughput. A packet whose first segments stay on chip while a later segment lies in an external block waits at
   that boundary for the external read. Prefetch ahead of the head is not built, so the workload's dequeue rate is
   about 41%. Eviction allows one segment in flight per slice, which keeps W busy about 59% of the time.
-- Mutants. On the merged RTL six of 30 survive: a start-bank compare bit seen only with 16 held beats, an
-  occupancy key bit, the eligibility offset test, the corrected-error count beside an uncorrectable lane, a map bit
-  that only block numbers above 1023 use, and the region idle flag's clamp.
+- Mutants. On the merged RTL of 8ff9f6a six of 30 survived: a start-bank compare bit seen only with 16 held
+  beats, an occupancy key bit, the eligibility offset test, the corrected-error count beside an uncorrectable lane
+  (the error-injection register cannot make such a beat, so no port-level test can see it), a map bit that only
+  block numbers above 1023 use, and the region idle flag's clamp. The testbench now checks that an isolation request
+  made while the engine is busy cuts no burst, and its victim rounds reach class 3.
+- A known RTL fault. Workload seed 34 fails the eligibility check on the merged RTL (an eviction starts on a queue
+  with a waiting request); seeds 1 to 40 otherwise pass, and 412da87 passed seeds 1 to 70. The cause has not been
+  found (runs/slice_timing.rst).
 - Routing. The slice is being routed from its repaired placement; its global placement overflows 16.1% of tiles.
   The top's first global route stopped at pin access for three slices' cfg_ack (DRT-0073). Putting the slices'
   origins on the track grid moved the region's free-list macro so that detailed placement failed on it, and was
