@@ -39,7 +39,7 @@ is an estimate.
 | Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 34,655 at synthesis (3ce4756) | runs/top_timing.rst | within the size check; over 32,000 |
 | SRAM macros | 97 | 97 in the RTL (22 per slice, 9 in the region) | RTL | met |
 | Coverage | 90% of lines and branches | top 97.6% of lines, 97.1% of branches (8ff9f6a); slice 98.0% and 97.4% (CI dry run of 412da87) | `signoff --only coverage`, CI | met |
-| Testbench mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), 85% (17 of 20) on 8ff9f6a | `signoff --only mutants` | open |
+| Testbench mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30) on 8ff9f6a and again on d45cfea (CI dry run), with another draw; control passes | `signoff --only mutants`, CI | open |
 
 ## What is closed and what is open
 
