@@ -151,6 +151,15 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - slice_route (8ff9f6a repaired placement, 164.16 um die)
+     - global route, stopped
+     - pbm_slice
+     - \-
+     - \-
+     - \-
+     - 22,232 H + 4,188 V tracks in 3,350 gcells after two hours
+     - \-
+     - \-
    * - power_grid (grids rebuilt on placed databases, 8bfee36)
      - floorplan-stage IR
      - both
@@ -176,6 +185,7 @@ The records below give cause, fix and figures for each run.
 - `power_grid.rst`: the slice's M5 pitch and the top's VSS straps and feeders against the IR shares.
 - `top_timing.rst`: the top's power-good and region fan-out cut into clamp groups and registers inside the region.
 - `slice_timing.rst`: the second slice RTL rework (read side, eviction side) and setup repair at placement.
+- `slice_route.rst`: the slice's first global route, stopped unconverged.
 - `clock_tree.rst`: the clock-tree hooks of both levels and the views for the top's tree.
 - `slice_map_corner.rst`: the slice's map macros moved out of the middle of the north edge, against routing overflow.
 

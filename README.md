@@ -29,7 +29,7 @@ is an estimate.
 | Eviction rate on AXI4 W | 100% (218 Gb/s) | 61.8% on seed 1 | bench `+test=workload` | open |
 | Restore rate | one beat per cycle (plan) | 45.5% on seed 1 | bench `+test=workload` | open |
 | Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.005 ns after setup repair on the placed database of the merged RTL (-0.222 ns before repair; 8ff9f6a, map macros in the corner); top -0.048 ns at detailed placement (3ce4756, slice views of 7e18b51) | runs/slice_timing.rst, runs/top_timing.rst | met at placement on both levels |
-| Setup and hold, all modes, routed | slack at least 0 | slice route in progress; the top's global route stopped at pin access (runs/clock_tree.rst) | | open |
+| Setup and hold, all modes, routed | slack at least 0 | the slice's global route did not converge (runs/slice_route.rst); the top's global route stopped at pin access (runs/clock_tree.rst) | | open |
 | SLVT share | at most 25% of cells | slice 10.4% placed (8ff9f6a); top 8.8% placed (3ce4756) | flow logs of those runs | met at placement |
 | Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | floorplan-stage estimate at 25% activity, grids of 8bfee36 rebuilt on earlier placed databases: slice 1.79% on VDD (the load's own drop 0.35%); top VDD 17.5%, VDD_EVT 32.5%, VSS 25.3% | runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels (CI dry run of 412da87) | `make xcheck`, CI | met on synthesized netlists |
@@ -65,7 +65,8 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
 - A known RTL fault. Workload seed 34 fails the eligibility check on the merged RTL (an eviction starts on a queue
   with a waiting request); seeds 1 to 40 otherwise pass, and 412da87 passed seeds 1 to 70. The cause has not been
   found (runs/slice_timing.rst).
-- Routing. The slice is being routed from its repaired placement; its global placement overflows 16.1% of tiles.
+- Routing. The slice's first global route, from its repaired placement, did not converge in two hours (22,232
+  horizontal tracks over in its last report, in the queue-state strip; runs/slice_route.rst).
   The top's first global route stopped at pin access for three slices' cfg_ack (DRT-0073). Putting the slices'
   origins on the track grid moved the region's free-list macro so that detailed placement failed on it, and was
   taken back.
