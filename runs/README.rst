@@ -151,6 +151,15 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - slice_timing, CI dry run of d45cfea (flow with repair, 174.96 um die)
+     - detailed placement
+     - pbm_slice
+     - +0.004
+     - 0
+     - \-
+     - 19.24% of tiles
+     - \-
+     - \-
    * - slice_route (8ff9f6a repaired placement, 164.16 um die)
      - global route, stopped
      - pbm_slice

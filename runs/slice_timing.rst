@@ -83,8 +83,19 @@ Repair time                     \-              246 s
 ==============================  ==============  ==============
 
 The repaired figure is within the target of -0.059 ns. It comes from the
-repair script run by hand on the placed database; the flow now runs the same
-script after the resizer, which has not yet been run from synthesis.
+repair script run by hand on the placed database. The CI dry run of d45cfea
+then ran the whole flow from synthesis on a clean clone, with the repair after
+the resizer and the die grown to 250.56 x 174.96 um for 54% at the floorplan:
+
+==============================  ==========================
+Figure                          CI dry run of d45cfea
+==============================  ==========================
+Cells at synthesis / placed     63,613 / 68,509
+Repair after the resizer        410 cells resized (339 Vt), 17 buffers, 98 s
+WNS / TNS, detailed placement   +0.004 ns / 0
+SLVT share                      12.3%
+Overflowed tiles, placement     19.24%
+==============================  ==========================
 
 4. Open
 =======

@@ -28,14 +28,14 @@ is an estimate.
 | Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 30.9% on seed 1 (40.8% on 8ff9f6a; the same fall with 8ff9f6a's testbench, so it comes with the restore request's drain cycle, by a mechanism not yet traced) | bench `+test=workload` | open |
 | Eviction rate on AXI4 W | 100% (218 Gb/s) | 61.8% on seed 1 | bench `+test=workload` | open |
 | Restore rate | one beat per cycle (plan) | 45.5% on seed 1 | bench `+test=workload` | open |
-| Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.005 ns after setup repair on the placed database of the merged RTL (-0.222 ns before repair; 8ff9f6a, map macros in the corner); top -0.048 ns at detailed placement (3ce4756, slice views of 7e18b51) | runs/slice_timing.rst, runs/top_timing.rst | met at placement on both levels |
+| Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice +0.004 ns, TNS 0, at detailed placement through the flow with its setup repair (CI dry run of d45cfea, 250.56 x 174.96 um die); top -0.048 ns at detailed placement (3ce4756, slice views of 7e18b51) | runs/slice_timing.rst, runs/top_timing.rst | met at placement on both levels |
 | Setup and hold, all modes, routed | slack at least 0 | the slice's global route did not converge (runs/slice_route.rst); the top's global route stopped at pin access (runs/clock_tree.rst) | | open |
-| SLVT share | at most 25% of cells | slice 10.4% placed (8ff9f6a); top 8.8% placed (3ce4756) | flow logs of those runs | met at placement |
+| SLVT share | at most 25% of cells | slice 12.3% placed (CI dry run of d45cfea); top 8.8% placed (3ce4756) | flow logs of those runs | met at placement |
 | Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | floorplan-stage estimate at 25% activity, grids of 8bfee36 rebuilt on earlier placed databases: slice 1.79% on VDD (the load's own drop 0.35%); top VDD 17.5%, VDD_EVT 32.5%, VSS 25.3% | runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels (CI dry run of 412da87) | `make xcheck`, CI | met on synthesized netlists |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | not run | | open |
 | Scan flush through every chain | every chain shifts | the slice's one chain of 11,920 flops passes (CI dry run of 0f97c92); the top's chains not yet flushed | `make scan-flush`, CI | open at the top |
-| Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 63,595 at synthesis, 66,791 placed (8ff9f6a) | flow logs, runs/slice_timing.rst | within the size check at synthesis; over 48,000 placed |
+| Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 63,613 at synthesis, 68,509 placed (CI dry run of d45cfea) | flow logs, runs/slice_timing.rst | within the size check at synthesis; over 48,000 placed |
 | Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 34,655 at synthesis (3ce4756) | runs/top_timing.rst | within the size check; over 32,000 |
 | SRAM macros | 97 | 97 in the RTL (22 per slice, 9 in the region) | RTL | met |
 | Coverage | 90% of lines and branches | top 97.6% of lines, 97.1% of branches (8ff9f6a); slice 98.0% and 97.4% (CI dry run of 412da87) | `signoff --only coverage`, CI | met |
