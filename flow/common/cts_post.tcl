@@ -27,24 +27,46 @@ proc tree_root {net} {
   }
 }
 
-# Leaf buffers: clock buffers that drive a register clock pin directly.
+# Leaf buffers: clock buffers that drive flop clock pins directly. The
+# leaves of the clock gates' tree are left out: they run about 290 ps ahead
+# of the flops' leaves at the slow corner, and an SRAM clocked from one
+# missed setup on its write data by 137 ps.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
   set out [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
   if {$out eq "" || [$out getNet] eq "NULL"} continue
   set net [$out getNet]
-  set drives_register 0
+  set drives_flop 0
   foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [[$load getMTerm] getSigType] eq "CLOCK"} { set drives_register 1 }
+    if {![$load isInputSignal] || [[$load getMTerm] getSigType] ne "CLOCK"} continue
+    if {[string match ICG* [[[$load getInst] getMaster] getName]]} continue
+    set drives_flop 1
   }
-  if {!$drives_register} continue
+  if {!$drives_flop} continue
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+  }
+  if {$input eq ""} continue
   lassign [$inst getLocation] x y
-  dict lappend leaves [tree_root $net] [list $net $x $y]
+  dict lappend leaves [tree_root $net] [list $input $x $y]
 }
 
+# Each SRAM gets a leaf buffer of its own beside its clock pins, fed from the
+# net that feeds the nearest flop leaf, so that it is clocked with the flops
+# around it. Joined to a leaf net instead, the SRAMs' pin load and the wire to
+# the northwest corner made one leaf 90 ps late and cost 95 ps of hold.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set by_inst {}
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root
+  dict lappend by_inst [[$iterm getInst] getName] $entry
+}
+set count 0
+set joined 0
+dict for {name entries} $by_inst {
+  lassign [lindex $entries 0] iterm root
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e30
@@ -58,14 +80,29 @@ foreach entry $::sram_clock_pins {
       }
     }
   }
-  # With no tree below the root (a net too small for one), the pin goes
-  # back where it was.
+  # With no tree below the root (a net too small for one), the pins go back
+  # where they were.
   if {$best eq ""} {
-    set best [$block findNet $root]
+    foreach entry $entries {
+      lassign $entry iterm root
+      $iterm connect [$block findNet $root]
+    }
+    continue
   }
-  $iterm connect $best
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$count]
+  set net [odb::dbNet_create $block clknet_sram_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+    incr joined
+  }
+  incr count
 }
-puts "cts_post: [llength $::sram_clock_pins] SRAM clock pins joined to leaf nets"
+puts "cts_post: $joined SRAM clock pins on $count leaf buffers of their own"
 
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree, then repair
@@ -85,8 +122,12 @@ repair_design_helper
 
 # Setup repair on a netlist that misses by a quarter of a nanosecond gains
 # about 1 ps in ten moves and ran for over half an hour without converging,
-# so CTS_HOLD_ONLY = 1 leaves setup to the RTL and repairs hold alone.
+# so CTS_HOLD_ONLY = 1 leaves setup to the RTL and repairs hold alone, after
+# at most CTS_SETUP_PASSES passes of setup repair if that is set.
 if {[info exists ::env(CTS_HOLD_ONLY)] && $::env(CTS_HOLD_ONLY) eq "1"} {
+  if {[info exists ::env(CTS_SETUP_PASSES)]} {
+    repair_timing_helper -setup -max_passes $::env(CTS_SETUP_PASSES)
+  }
   repair_timing_helper -hold
 } else {
   repair_timing_helper
