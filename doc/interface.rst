@@ -468,10 +468,10 @@ The buses behave as follows.
 * Commit. ``evict_resp_valid`` pulses after the AXI4 write response of the
   segment. The slice answers with ``evict_commit_valid`` and
   ``evict_commit_ok`` by the commit rules of the specification, section 4.4.
-* Restore. The slice asks for a restore two cycles after its last bank
-  read. Once the request is taken, the top sends the packet on the slice's
-  egress stream from the second cycle after, and the slice keeps
-  ``egr_valid`` low. ``restore_done`` leaves with the packet's last beat.
+* Restore. The slice raises ``restore_valid`` at least three cycles after
+  its last bank read is issued. Once the request is taken, the top sends the
+  packet on the slice's egress stream from the second cycle after, and the
+  slice keeps ``egr_valid`` low. ``restore_done`` leaves with the packet's last beat.
   With ``restore_done_block_end`` the slice removes the external descriptor
   and the top frees the block. A request not yet taken is withdrawn when
   ``evt_off`` rises.

@@ -381,8 +381,14 @@ The eligible segment is the oldest on-chip segment behind the queue's last
 external descriptor or, with none, the segment two ring places behind the
 head. The open tail segment is not eligible. Without an external descriptor,
 the segment must also start a packet unless the queue has no request
-waiting. A restore carries whole packets, and a packet split between the
-head segments and a block would otherwise leave a gap at the egress.
+waiting. A request answered with no beat is not waiting. Such a request can
+be made on a stale ``deqN_nonempty`` just after a tail drop has taken the
+queue's last complete packet. A restore carries whole packets, and a packet
+split between the head segments and a block would otherwise leave a gap at
+the egress. Whether the segment starts a packet is read from the end bit of
+the second descriptor copy. In the cycle after a head advance that copy
+still holds the old second descriptor while the new one is refilled from the
+map, so an order for that queue is decided one cycle later.
 
 Each slice has at most one eviction in flight, and its order sequencer also
 performs the tail drops, one order at a time. The slice reads the segment's
@@ -454,7 +460,10 @@ beat targets them.
 A slice restores one queue at a time. When its dequeue takes a request for a
 queue whose head descriptor is external, it asks the top for the next packet
 of that block, giving the queue, the block, its segment count and the slot
-and cell where the packet starts. The slice's own dequeue of the next request
+and cell where the packet starts. The request is raised in the cycle after
+the dequeue decides it, or one cycle later when a bank read was issued in
+the cycle before, so that the read's beat reaches the top's egress stage
+ahead of the first restored beat. The slice's own dequeue of the next request
 waits until the top answers. A slice with an eviction in flight is given a
 new block context only once its commit answer is taken.
 
@@ -500,7 +509,7 @@ one beat per cycle:
   falls below one beat per cycle whenever such packets are restored. The
   egress contract allows that pause, since it is a wait for external data,
   and the loss shows in the workload's beat rate.
-* A restored packet is followed by 4 idle cycles on its egress.
+* A restored packet is followed by at least 4 idle cycles on its egress.
 * Crossing into a new block costs a cold header read of 58 to 89 cycles.
 
 4.7 Block Layout and Header
@@ -940,11 +949,12 @@ controller's write response after the last W beat. A slower response lowers
 the eviction rate in proportion. This figure is an estimate.
 
 Restored data does not reach one beat per cycle. Each restored packet is
-followed by 4 idle cycles on its egress, each new block costs a cold header
-read of 58 to 89 cycles, and a packet that continues from on-chip segments
-into a block pauses for the read latency (section 4.6). Prefetch within a
-block is bounded by the 56-beat data ring of the slice's partition. The
-restore rate is measured as ``restore_rate_pct`` by the workload run.
+followed by at least 4 idle cycles on its egress, each new block costs a
+cold header read of 58 to 89 cycles, and a packet that continues from
+on-chip segments into a block pauses for the read latency (section 4.6).
+Prefetch within a block is bounded by the 56-beat data ring of the slice's
+partition. The restore rate is measured as ``restore_rate_pct`` by the
+workload run.
 
 9.2 Dequeue Latency
 -------------------

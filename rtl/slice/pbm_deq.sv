@@ -474,8 +474,12 @@ module pbm_deq #(
         discard_next = 1'b0;
       end
     end else if (ask_now) begin
+      // A beat read in the cycle before the ask would reach the top's egress
+      // stage together with the first restored beat, because the read request
+      // takes a register at the bank scheduler. Only then does the request
+      // wait one cycle in RESTORE_DRAIN.
       active_next        = 1'b1;
-      restore_state_next = RESTORE_DRAIN;
+      restore_state_next = read_valid ? RESTORE_DRAIN : RESTORE_ASK;
     end else if (cut_now) begin
       active_next = 1'b0;
     end else if (purge_now) begin
@@ -489,9 +493,6 @@ module pbm_deq #(
       restore_state_next = RESTORE_IDLE;
       active_next        = 1'b0;
     end else if (restore_state == RESTORE_DRAIN) begin
-      // The read request takes a register at the bank scheduler, so the
-      // request waits one cycle to keep the packet's last on-chip beat ahead
-      // of the first restored beat at the top's egress stage.
       restore_state_next = RESTORE_ASK;
     end else if ((restore_state == RESTORE_ASK) && restore_ready) begin
       restore_state_next = RESTORE_WAIT;

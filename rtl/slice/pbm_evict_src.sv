@@ -49,6 +49,8 @@ module pbm_evict_src #(
 
   // map
   input  logic                 refill_read,
+  input  logic                 refill_pending,
+  input  logic [QW-1:0]        refill_pending_queue,
   output logic                 map_read,
   output logic [QW-1:0]        map_read_queue,
   output logic [2:0]           map_read_word,
@@ -165,6 +167,7 @@ module pbm_evict_src #(
   logic          queue_enqueue;
   logic          choose_evict;
   logic          choose_drop;
+  logic          refilling;
   logic          evictable;
   logic          droppable;
   logic [3:0]    victim_slot;
@@ -267,9 +270,14 @@ module pbm_evict_src #(
   // Order
   // ---------------------------------------------------------------------------
 
+  // In the cycle after a head advance the queue's second descriptor is still
+  // being refilled from the map, and its end bit is that of the old second,
+  // which is now the head. The order is decided a cycle later to avoid
+  // evicting the middle of a requested packet on that stale bit.
+  assign refilling         = refill_pending && (refill_pending_queue == queue);
   assign evict_order_ready = state == IDLE;
-  assign choose_evict      = order_evict_ok && evictable && !evt_off;
-  assign choose_drop       = !choose_evict && order_drop_ok && droppable;
+  assign choose_evict      = order_evict_ok && evictable && !evt_off && !refilling;
+  assign choose_drop       = !choose_evict && order_drop_ok && droppable && !refilling;
   assign queue_advance     = head_valid && (head_queue == queue) && head_advance;
   assign queue_enqueue     = enq_event_valid && (enq_event_queue == queue);
 
@@ -879,7 +887,9 @@ module pbm_evict_src #(
           end
         end
         DECIDE: begin
-          if (choose_evict) begin
+          if (refilling) begin
+            state <= DECIDE;
+          end else if (choose_evict) begin
             state <= EVICT_READ;
           end else if (choose_drop) begin
             state <= DROP_STEP;

@@ -74,6 +74,8 @@ module pbm_qstate #(
   output logic [QW-1:0]        refill_queue,
   output logic [2:0]           refill_word,
   input  logic [63:0]          map_read_data,
+  output logic                 refill_pending,
+  output logic [QW-1:0]        refill_pending_queue,
 
   output logic                 free_valid,
   output logic [6:0]           free_segment,
@@ -146,8 +148,6 @@ module pbm_qstate #(
   logic              head_moves;
   logic [QUEUES-1:0] advance;
 
-  logic          refill_pending;
-  logic [QW-1:0] refill_pending_queue;
   logic          refill_pending_half;
   logic [31:0]   refill_descriptor;
 

@@ -184,6 +184,8 @@ module pbm_slice #(
   logic          refill_read;
   logic [QW-1:0] refill_queue;
   logic [2:0]    refill_word;
+  logic          refill_pending;
+  logic [QW-1:0] refill_pending_queue;
   logic [1:0]    source_write;
   logic [QW-1:0] source_write_queue;
   logic [5:0]    source_write_word;
@@ -384,6 +386,8 @@ module pbm_slice #(
     .refill_queue        (refill_queue),
     .refill_word         (refill_word),
     .map_read_data       (map_read_data),
+    .refill_pending      (refill_pending),
+    .refill_pending_queue (refill_pending_queue),
     .free_valid          (head_free_valid),
     .free_segment        (head_free_segment),
     .queue_count         (queue_count),
@@ -656,6 +660,8 @@ module pbm_slice #(
     .close_word           (close_word),
     .close_data           (close_data),
     .refill_read          (refill_read),
+    .refill_pending       (refill_pending),
+    .refill_pending_queue (refill_pending_queue),
     .map_read             (source_read),
     .map_read_queue       (source_read_queue),
     .map_read_word        (source_read_word),

@@ -2031,9 +2031,9 @@ module pbm_evt #(
 
     // ring of data beats
     // A packet is sent from the second cycle after it is taken. The slice
-    // asks for a restore two cycles after its last bank read, whose beat
-    // leaves the slice four cycles after that read, and the extra cycle
-    // keeps the first restored beat behind it.
+    // raises its request at least three cycles after its last bank read,
+    // whose beat leaves the slice five cycles after that read, so the first
+    // restored beat reaches the egress stage at least a cycle behind it.
     assign active_next    = (discard || hit_take) ? 1'b1 : (finish_here ? 1'b0 : active[s]);
     assign held_next      = discard ? 6'd0 : held[s] + {5'b0, write_here} - {5'b0, drain_here};
     assign drain_able[s]  = settled[s] && held[s] != 6'd0;
