@@ -123,3 +123,56 @@ a pitch off the top's. Slice origins on a 0.96 um grid moved the region's
 free-list macro 0.8 um, and the top's detailed placement then stopped on it
 after 15 minutes (DPL-0017, cannot place instance u_evt/u_free_list.u_mem),
 so the grid was taken back. Both stops are open.
+
+8. The slice of d45cfea on its taller die
+=========================================
+
+The slice placed in the CI dry run of d45cfea (250.56 x 174.96 um, WNS +0.004
+ns at placement) was taken through the tree with hold repair alone.
+
+8.1 SRAM leaf buffers
+---------------------
+
+The first run started hold repair at -95 ps on the map macros' write data,
+and the run was stopped. A probe of the joined tree showed the three map
+clock pins on one leaf 60 um away, whose net then carried 117 fF and reached
+the pins with a slew of 206 ps::
+
+    clkbuf_leaf_85_core_clk_regs/Y    9  117.177   47.256   39.573  398.753
+    u_map.u_map1.u_mem/wclk                        206.026   89.856  488.609
+    -105.711   slack (VIOLATED)   (fast corner, wire RC of the platform)
+
+The same join had put a check-bit SRAM on a leaf of the clock gates' tree,
+which runs about 290 ps ahead of the flops' leaves, and its write data
+missed setup by 137 ps. cts_post.tcl now gives each SRAM a BUFx12 of its own
+beside its clock pins, fed from the net that feeds the nearest leaf of flops,
+so that the SRAM is clocked with the flops around it. Hold repair then
+started at -54 ps (1,432 endpoints with the 20 ps margin), added 3,355 hold
+buffers in 208 s and ended at +20 ps.
+
+8.2 Clock-gate enables
+----------------------
+
+After the tree WNS read -0.250 ns. The 42 worst endpoints are enables of
+gates that the RTL places, -110 to -250 ps, and the worst flop endpoint is
+-87 ps (M5 clock wires, placement parasitics). The gates are clocked at 244
+to 360 ps and their flops at 512 to 533 ps, and ICGx1 takes 72 to 96 ps of
+setup, against enables of about 1 ns of logic::
+
+    u_bank_sched.g_slot[13].u_gate.u_icg/ENA   1296.9  1547.0  -250.1 (VIOLATED)
+    u_qstate.g_queue[18].u_tail_gate.u_icg/ENA 1381.3  1611.3  -230.0 (VIOLATED)
+    u_qstate.g_queue[22].u_first_gate.u_icg/ENA 1419.0 1551.9  -132.8 (VIOLATED)
+
+The tree cannot give that time back, so the enables go to the RTL: a gate
+must be fed from flops through a few gates at most. That change had not
+been made in this run.
+
+8.3 Slices at the top
+---------------------
+
+The slice's view carries its own insertion delay (min and max clock-tree
+path of 199 and 370 ps at the slow corner, 118 and 218 ps at the fast). A
+slice pin joined at a leaf of the top's tree would clock the slice's flops
+that much after the top's, so cts_pre.tcl now parks only the SRAM clock
+pins, and the slices stay on the clock net for the tree builder, which
+balances a macro's insertion delay from its view.

@@ -13,15 +13,18 @@ set_case_analysis 0 [get_ports scan_en]
 # The platform estimates clock wires at 51 ohm/um; the tree runs on M5 (19).
 set_wire_rc -clock -layer M5
 
-# The tree builder puts SRAMs and hardened slices on a macro tree of their
-# own, which clocks them well ahead of the flops around them. Their clock
-# pins are taken off the clock net here and joined to the register tree after
-# it is built (cts_post.tcl). A slice's own tree is in its timing view.
+# The tree builder puts SRAMs on a macro tree of their own, which clocks them
+# well ahead of the flops around them. Their clock pins are taken off the
+# clock net here and joined to the register tree after it is built
+# (cts_post.tcl). A hardened slice stays on the net: its view gives the tree
+# builder its own insertion delay (about 370 ps at the slow corner), which
+# the top's tree must balance, and a pin joined at a leaf clocked the slice's
+# flops that much after the top's.
 set block [ord::get_db_block]
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} continue
+  if {![$master isBlock] || ![string match fake* [$master getName]]} continue
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] ne "CLOCK" && ![string match -nocase *clk [$mterm getName]]} continue
@@ -31,4 +34,4 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
-puts "cts_pre: [llength $::sram_clock_pins] macro clock pins parked"
+puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins parked"
