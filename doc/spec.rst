@@ -1150,7 +1150,7 @@ Run                       Checks
 ``+test=ecc``             single and double errors, on chip and after a restore
 ``+test=banks``           round-robin one-beat dequeues against enqueue on one bank
 ``+test=evict_race``      the dequeue reaching the segment under eviction, a request waiting at the ring mark
-``+test=paused_port``     a paused port receiving 64-beat packets at full rate
+``+test=paused_port``     a paused port taking 64-beat packets at full rate, a ring mark behind a block head
 ``+test=short_packets``   five one-beat packets on each queue
 ``+test=limits``          a full ring, an empty free list, a 70-beat packet
 ``+test=tail_drop``       requested packets kept by tail drop, region-off rule, victim rounds
@@ -1205,6 +1205,24 @@ when ``m_axi_aresetn`` falls with power good high: an accepted address with
 W beats or a write response still owed, or a read with R beats still owed.
 An isolation that took effect before the engine went idle would cut such a
 burst.
+
+The paused_port run ends by filling every slice with ten 56-beat packets on
+queues 4 to 13. They hold segments 0 to 69 below the ring mark, so the rings
+that follow use segment numbers of 64 and up, and compaction moves those
+descriptors. Queue 1 takes three 64-beat packets and is evicted down to seven
+descriptors. Its first packet is then dequeued, which leaves the block at its
+head and no segment two places behind the head (section 4.4). One more
+packet puts it at its ring mark with nothing eligible. Queue 14 then takes
+four 64-beat packets, which its ring can hold only if it is evicted.
+ADMIT_DROPS must not change and queue 14 must be written out, because a
+ring-mark order goes only to a queue with an eligible segment (section 4.2).
+Every packet of both queues must then be delivered.
+
+Every unannounced drop of the rail in the resets and rail runs is timed.
+``m_axi_aresetn`` must be low by the fifth rising edge of core_clk after
+``evt_pwr_good`` falls, as the interface specification gives in section 7.1.
+The testbench drives the pin just after an edge and samples outputs one edge
+late, so it requires the reset low on the sixth edge that it counts.
 
 ERR_INJECT inverts bits of lane 0 alone, so a beat with a single error in one
 lane and a double error in another cannot be made from the ports. The rule

@@ -1013,6 +1013,35 @@ module medora_pbm_tb;
     region_resets = 0;
   endtask
 
+  // ==========================================================================
+  // Region reset after a power-good drop
+  // ==========================================================================
+
+  logic pwr_good_last;
+  int   pwr_fall_edges;
+
+  // m_axi_aresetn must be low by the fifth rising edge after evt_pwr_good
+  // falls. The bench drives the pin just after an edge and sees each output
+  // one edge after it is driven, so the reset must be seen low by the sixth
+  // edge that the bench counts from the drop.
+  task automatic power_good_step();
+    if (pwr_good_last === 1'b1 && evt_pwr_good === 1'b0 && core_rst_n === 1'b1 && m_axi_aresetn === 1'b1)
+      pwr_fall_edges = 1;
+    else if (pwr_fall_edges > 0)
+      pwr_fall_edges++;
+    pwr_good_last = evt_pwr_good;
+    if (pwr_fall_edges == 0)
+      return;
+    if (m_axi_aresetn !== 1'b1) begin
+      trace($sformatf("P aresetn_low %0d", pwr_fall_edges - 1));
+      pwr_fall_edges = 0;
+    end else if (pwr_fall_edges >= 6 || core_rst_n !== 1'b1) begin
+      if (core_rst_n === 1'b1)
+        fail("m_axi_aresetn still high after the fifth rising edge after evt_pwr_good fell");
+      pwr_fall_edges = 0;
+    end
+  endtask
+
   always @(posedge core_clk) begin
     cycle++;
     if (core_rst_n !== 1'b1) begin
@@ -1030,6 +1059,7 @@ module medora_pbm_tb;
       dequeue_step(s);
       enqueue_step(s);
     end
+    power_good_step();
     axi_step();
     axil_step();
     stats_step();
@@ -1380,6 +1410,8 @@ module medora_pbm_tb;
     window_w_ready = 0;
     window_restored = 0;
     watchdog_cycles = 60000;
+    pwr_good_last  = 1'b0;
+    pwr_fall_edges = 0;
     cfg_edge       = 1'b0;
     phase_toggled  = 1'b0;
     phase_last     = 1'b0;

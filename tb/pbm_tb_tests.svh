@@ -723,7 +723,7 @@
   // ==========================================================================
 
   task automatic test_paused_port();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     drop_policy     = DROP_ANY;
     exp_admit_drops = -1;
     exp_tail_drops  = -1;
@@ -743,6 +743,102 @@
     if (max_slot < 8)
       fail($sformatf("no block took more than %0d segments", max_slot + 1));
     restore_switch(5, 6);
+    external_head(1, 14);
+  endtask
+
+  // ==========================================================================
+  // external_head: a ring at its mark behind a block head, and one that evicts
+  // ==========================================================================
+
+  task automatic wait_writes_settled(int quiet_cycles, int limit);
+    int waited;
+    int quiet;
+    int last;
+    waited = 0;
+    quiet  = 0;
+    last   = region_writes;
+    while (quiet < quiet_cycles && waited < limit) begin
+      tick(1);
+      waited++;
+      quiet = (region_writes == last) ? quiet + 1 : 0;
+      last  = region_writes;
+    end
+    if (quiet < quiet_cycles)
+      fail($sformatf("segment writes still running after %0d cycles", limit));
+  endtask
+
+  // Fillers of 56 beats (seven segments, under the ring mark) on queues 4 to
+  // 13 take segments 0 to 69, so the rings that follow use segment numbers of
+  // 64 and up and move them when they are compacted. Queue a is dequeued
+  // until its head is a block, which leaves it no segment two places behind
+  // the head. Given one more packet it sits at its ring mark with nothing
+  // eligible, and queue b at its own mark must still be evicted, so no packet
+  // of b is refused.
+  task automatic external_head(int a, int b);
+    logic [31:0] admit_before [SLICES];
+    logic [31:0] admit_after;
+    int          first_a      [SLICES];
+    int          dropped_at   [SLICES];
+    int          ids          [SLICES];
+    bit          evicted;
+
+    // fillers
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mode[s] = DEQ_DIRECTED;
+      deq_list[s].delete();
+      dropped_at[s] = dropped[s];
+      for (int k = 0; k < 10; k++)
+        send(s, 4 + k, 2, 56);
+    end
+    wait_enqueue_idle(2000);
+
+    // Queue a passes its mark and is evicted down to seven descriptors. The
+    // gaps let eviction free eight ring places before each next packet.
+    for (int s = 0; s < SLICES; s++) begin
+      first_a[s] = next_id[s][a];
+      for (int k = 0; k < 3; k++)
+        send(s, a, 0, 64, k == 0 ? 0 : 400);
+    end
+    wait_enqueue_idle(2000);
+    wait_writes_settled(300, 4000);
+    for (int s = 0; s < SLICES; s++)
+      if (pend[s][a].size() < 3 || !pend[s][a][1].external)
+        fail($sformatf("slice %0d queue %0d: the second packet was not evicted", s, a));
+
+    // its first packet leaves, so the head is the block
+    for (int s = 0; s < SLICES; s++) begin
+      deq_list[s].push_back(a);
+      ids[s] = first_a[s];
+    end
+    wait_sent(a, ids, 3000, "head of the queue before the block");
+    for (int s = 0; s < SLICES; s++) begin
+      send(s, a, 0, 64);
+      reg_read(slice_reg(s, SREG_ADMIT_DROPS), admit_before[s]);
+    end
+    wait_enqueue_idle(400);
+    tick(200);
+
+    // queue b takes all four packets only if it is evicted
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 4; k++)
+        send(s, b, 1, 64, k == 0 ? 0 : 400);
+    wait_enqueue_idle(4000);
+    wait_writes_settled(300, 4000);
+    for (int s = 0; s < SLICES; s++) begin
+      reg_read(slice_reg(s, SREG_ADMIT_DROPS), admit_after);
+      evicted = 1'b0;
+      foreach (pend[s][b][i])
+        if (pend[s][b][i].external)
+          evicted = 1'b1;
+      if (admit_after != admit_before[s] || !evicted)
+        fail($sformatf("slice %0d queue %0d at its ring mark: %0d packets refused, %0s evicted, beside queue %0d with none eligible",
+                       s, b, admit_after - admit_before[s], evicted ? "some" : "none", a));
+    end
+    drain(8000);
+    for (int s = 0; s < SLICES; s++)
+      if (dropped[s] != dropped_at[s] || pend[s][a].size() != 0 || pend[s][b].size() != 0)
+        fail($sformatf("slice %0d dropped %0d packets of the fillers or of queues %0d and %0d", s,
+                       dropped[s] - dropped_at[s] + pend[s][a].size() + pend[s][b].size(), a, b));
   endtask
 
   // ==========================================================================
