@@ -132,6 +132,11 @@ if {[info exists ::env(CTS_HOLD_ONLY)] && $::env(CTS_HOLD_ONLY) eq "1"} {
 } else {
   repair_timing_helper
 }
+# The top's hook joins the tree's and repair's buffers that its region
+# drives to the region's fence and supply before they are legalized.
+if {[info exists ::env(CTS_REGION_TCL)] && $::env(CTS_REGION_TCL) ne ""} {
+  source $::env(CTS_REGION_TCL)
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 3

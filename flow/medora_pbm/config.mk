@@ -63,7 +63,11 @@ export SYNTH_CANONICALIZE_TCL = flow/medora_pbm/keep.tcl
 # and the region strip fix the half width, and the column fixes the height.
 export PRE_FLOORPLAN_TCL = flow/medora_pbm/outline.tcl
 export SLICE_CHANNEL     = 10
-export SLICE_MARGIN      = 10
+# The notch edge must leave the grid room along the region. With the slice of
+# 174.96 um a margin of 10 um gave a 750 um die, on which pdngen could not
+# repair the M7 channel along the notch (PDN-0179), and 11 um left no room for
+# the edge's VSS strap of M8 (FLW-0965); 9 um (748 um) builds.
+export SLICE_MARGIN      = 9
 export WEST_MARGIN       = 10
 export CORRIDOR_MIN      = 15
 
@@ -140,6 +144,8 @@ export POST_GLOBAL_PLACE_TCL         = flow/medora_pbm/scan.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/common/cts_pre.tcl
 export POST_CTS_TCL           = flow/common/cts_post.tcl
+# The region's joins and supply names again after the tree and its repair
+export CTS_REGION_TCL         = flow/medora_pbm/pre_detail.tcl
 export FLOW_SDC               = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 20

@@ -74,10 +74,15 @@ if {$slice_y0 < 5.0} {
   error "floorplan: four slices of $slice_h um do not fit a height of $height um"
 }
 
+# Each slice's origin lies on the M4 track pitch, so that its M4 pins stand on
+# the top's tracks. Half a pitch off, the router found no access point for
+# some of them (DRT-0073).
+set m4_pitch 0.048
 set index 0
 foreach entry $slices {
   set inst [lindex $entry 1]
   set y [expr {$slice_y0 + $index * ($slice_h + $channel)}]
+  set y [expr {round($y / $m4_pitch) * $m4_pitch}]
   $inst setOrient R0
   $inst setOrigin [um $slice_x] [um $y]
   $inst setPlacementStatus FIRM

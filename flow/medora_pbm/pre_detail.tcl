@@ -128,3 +128,9 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 973 "Dequeue port registers freed for legalization: $freed"
+
+# ----------------------------------------------------------------------------
+# Supplies of the joined cells
+# ----------------------------------------------------------------------------
+
+source flow/medora_pbm/region_supply.tcl
