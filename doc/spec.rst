@@ -1200,13 +1200,23 @@ judged against the specification.
 
 Every segment write on AXI4 is checked against the eligibility rule of
 section 4.3. A segment that does not start a packet may be evicted from a
-queue without external data only while no request for that queue waits. The
-check allows 100 cycles from the request to the first W beat, which covers
-the time between the order and the burst. The evict_race run holds a request
-for queue 9 behind seven 56-beat packets while the queue passes its ring
-mark. A request that arrives between the occupancy sweep and the slice's own
-test of the order falls inside the allowance, so the slice's test is not
-checked in that window.
+queue without external data only while no request for that queue waits. A
+request waits from the cycle it is sampled until its first beat leaves, and
+a request answered with no beat never waits. The testbench sees that a
+request got no beat only when the slice serves a later one, so it notes the
+eviction on each open request of the queue and fails the run when one of
+them is served with a packet. A request sampled before a packet's end beat
+was taken cannot be answered with that packet, which decides the packet's
+request when two requests of the queue are open. The check allows 100 cycles
+from the request to the first W beat, which covers the time between the
+order and the burst. In the bad case
+``tests/cases/bad_eligibility_waiting.patch`` the slice treats a queue as
+quiet while a request for it waits, and ``make bench-fails`` requires the
+workload to fail this check. The evict_race run holds a request for queue 9
+behind seven 56-beat packets while the queue passes its ring mark. A request
+that arrives between the occupancy sweep and the slice's own test of the
+order falls inside the allowance, so the slice's test is not checked in that
+window.
 
 The rail run asks for isolation (CTRL.EVT_ISO) while queue 0 streams back
 from the region, so the engine is busy when the request lands. The

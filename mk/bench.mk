@@ -8,8 +8,9 @@ BENCH_THREADS ?= 2
 BENCH_PERIOD  := 1.176
 BENCH_PYTHON  ?= python3
 
-BENCH_RTL     := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
-                 $(sort $(wildcard rtl/top/*.sv)) rtl/models/fakeregfile_128x64.sv
+BENCH_RTL_DIR ?= rtl
+BENCH_RTL     := $(sort $(wildcard $(BENCH_RTL_DIR)/common/*.sv)) $(sort $(wildcard $(BENCH_RTL_DIR)/slice/*.sv)) \
+                 $(sort $(wildcard $(BENCH_RTL_DIR)/top/*.sv)) $(BENCH_RTL_DIR)/models/fakeregfile_128x64.sv
 BENCH_TB      := $(sort $(wildcard tb/*.sv))
 BENCH_INC     := $(sort $(wildcard tb/*.svh))
 
@@ -27,7 +28,7 @@ BENCH_CELLS   := $(addprefix $(BENCH_KIT)/stdcell/asap7sc7p5t_, \
 BENCH_RUNS    := $(shell $(BENCH_PYTHON) -c 'import json; \
                    print(" ".join(r.replace(" ", ",") for r in json.load(open("designs/medora_pbm.json"))["bench"]["plusargs"]))')
 
-.PHONY: bench bench-build check-model
+.PHONY: bench bench-build bench-fails check-model
 
 bench-build: $(BENCH_BIN)
 
@@ -86,3 +87,41 @@ check-model: $(BENCH_BIN)
 	  fi; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Bad case of the eligibility check
+# ----------------------------------------------------------------------------
+
+# The patch lets a queue count as quiet while a request for it waits in the
+# slice, so the slice may evict the middle of a packet that is still owed.
+# The bench is built on a patched copy of the RTL, and the workload must fail
+# on the eligibility check in at least one of the seeds.
+BENCH_BAD_DIR   := $(BENCH_DIR)/bad_eligibility
+BENCH_BAD_PATCH := tests/cases/bad_eligibility_waiting.patch
+BENCH_BAD_SEEDS ?= 1 2 3
+
+$(BENCH_BAD_DIR)/rtl.stamp: $(BENCH_RTL) $(BENCH_BAD_PATCH)
+	rm -rf $(BENCH_BAD_DIR)/rtl
+	mkdir -p $(BENCH_BAD_DIR)
+	cp -rp rtl $(BENCH_BAD_DIR)/rtl
+	patch -s -d $(BENCH_BAD_DIR) -p1 < $(BENCH_BAD_PATCH)
+	touch $@
+
+bench-fails: $(BENCH_BAD_DIR)/rtl.stamp
+	@$(MAKE) --no-print-directory bench-build BENCH_DIR=$(BENCH_BAD_DIR) BENCH_RTL_DIR=$(BENCH_BAD_DIR)/rtl
+	@caught=0; \
+	for seed in $(BENCH_BAD_SEEDS); do \
+	  log=$(BENCH_BAD_DIR)/run.workload.$$seed.log; \
+	  timeout 120 $(BENCH_BAD_DIR)/obj/medora_pbm_tb +test=workload +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+	  if grep -q 'evicted a segment starting at packet .* while a request waited' $$log && \
+	     [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH FAIL" ]; then \
+	    echo "seed $$seed: $$(grep -m 1 'evicted a segment starting at packet' $$log)"; caught=1; \
+	  else \
+	    echo "seed $$seed: no eligibility failure ($$log)"; \
+	  fi; \
+	done; \
+	if [ $$caught -eq 1 ]; then \
+	  echo "bench-fails: the bad case fails as it must"; \
+	else \
+	  echo "FAIL bench-fails: the bad case was not refused"; exit 1; \
+	fi

@@ -330,6 +330,7 @@ module medora_pbm_tb;
     int     inject;
     longint t_sop;
     longint t_eop;
+    longint t_end;
     bit     complete;
     bit     requested;
     bit     external;
@@ -339,6 +340,10 @@ module medora_pbm_tb;
     int     q;
     longint t;
     bit     idle;
+    bit     split;
+    int     split_id;
+    int     split_beat;
+    longint split_cycle;
   } request_t;
 
   // An unpacked array of queues whose size is not a power of two is
@@ -448,6 +453,13 @@ module medora_pbm_tb;
           trunc_offered[s]++;
       end
       gen_beat[s]++;
+
+      // the beat that the slice stores with end of packet
+      if (gen_beat[s] == (gen_job[s].len > MAXBEATS ? MAXBEATS : gen_job[s].len))
+        for (int i = pend[s][gen_job[s].q].size() - 1; i >= 0; i--)
+          if (pend[s][gen_job[s].q][i].id == gen_id[s])
+            pend[s][gen_job[s].q][i].t_end = cycle;
+
       if (gen_beat[s] == gen_job[s].len) begin
         int q;
         q = gen_job[s].q;
@@ -535,9 +547,10 @@ module medora_pbm_tb;
 
     if (deq_valid[s] === 1'b1 && core_rst_n === 1'b1) begin
       request_t r;
-      r.q    = int'(deq_queue[s]);
-      r.t    = cycle;
-      r.idle = (req_fifo[s].size() == 0) && !eg_in[s];
+      r        = '{default: 0};
+      r.q      = int'(deq_queue[s]);
+      r.t      = cycle;
+      r.idle   = (req_fifo[s].size() == 0) && !eg_in[s];
       req_fifo[s].push_back(r);
       requests[s]++;
       trace($sformatf("R %0d %0d", s, r.q));
@@ -599,18 +612,39 @@ module medora_pbm_tb;
       end
   endtask
 
-  task automatic match_request(int s, int q);
-    int found;
+  // Requests are served in order, so every request ahead of the one that a
+  // packet answers got no beat. A request sampled before the packet's end
+  // beat was taken cannot be answered with it, which tells an empty answer
+  // from a served one when two requests of the queue are open.
+  task automatic match_request(int s, int q, int id);
+    int     found;
+    int     first;
+    longint end_cycle;
+    end_cycle = -1;
+    foreach (pend[s][q][i])
+      if (pend[s][q][i].id == id)
+        end_cycle = pend[s][q][i].t_end;
     found = -1;
-    for (int i = 0; i < req_fifo[s].size(); i++)
-      if (found < 0 && req_fifo[s][i].q == q)
+    first = -1;
+    for (int i = 0; i < req_fifo[s].size(); i++) begin
+      if (first < 0 && req_fifo[s][i].q == q)
+        first = i;
+      if (found < 0 && req_fifo[s][i].q == q && req_fifo[s][i].t >= end_cycle)
         found = i;
+    end
+    if (found < 0)
+      found = first;
     if (found < 0) begin
       fail($sformatf("slice %0d queue %0d sent a packet that was not requested", s, q));
       return;
     end
     for (int i = 0; i < found; i++)
       answered_empty(s, req_fifo[s].pop_front());
+
+    if (req_fifo[s][0].split)
+      fail($sformatf("slice %0d queue %0d evicted a segment starting at packet %0d beat %0d at cycle %0d while a request waited (sampled at cycle %0d, served with packet %0d)",
+                     s, q, req_fifo[s][0].split_id, req_fifo[s][0].split_beat, req_fifo[s][0].split_cycle,
+                     req_fifo[s][0].t, id));
     if (latency_on && req_fifo[s][0].idle) begin
       int latency;
       latency = int'(cycle - req_fifo[s][0].t);
@@ -720,7 +754,7 @@ module medora_pbm_tb;
     end else if (egr_sop[s]) begin
       if (eg_in[s])
         fail($sformatf("slice %0d queue %0d packet %0d started inside packet %0d", s, q, id, eg_pkt[s].id));
-      match_request(s, q);
+      match_request(s, q, id);
       packet_start(s, q, id);
       eg_in[s]           = 1'b1;
       eg_q[s]            = q;

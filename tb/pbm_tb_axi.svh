@@ -214,25 +214,30 @@
 
   // A queue without external data that has had a request waiting for
   // QUIET_MARGIN cycles may give up only a segment that starts a packet. The
-  // margin covers the time from the order to the first W beat.
+  // margin covers the time from the order to the first W beat. A request
+  // that is answered with no beat never waited, and the bench learns which
+  // answer a request got only when the slice serves a later one. The
+  // eviction is therefore noted on each open request of the queue, and
+  // match_request fails the run when one of them is served with a packet.
   localparam longint QUIET_MARGIN = 100;
 
   task automatic eligibility_check(int s, int q, int id, int beat);
-    bit waiting;
     bit external;
     if (beat == 0 || q >= QUEUES)
       return;
-    waiting = 1'b0;
-    foreach (req_fifo[s][i])
-      if (req_fifo[s][i].q == q && req_fifo[s][i].t < cycle - QUIET_MARGIN)
-        waiting = 1'b1;
     external = eg_in[s] && eg_q[s] == q && eg_pkt[s].external;
     foreach (pend[s][q][i])
       if (pend[s][q][i].external)
         external = 1'b1;
-    if (waiting && !external)
-      fail($sformatf("slice %0d queue %0d evicted a segment starting at packet %0d beat %0d while a request waited",
-                     s, q, id, beat));
+    if (external)
+      return;
+    foreach (req_fifo[s][i])
+      if (req_fifo[s][i].q == q && req_fifo[s][i].t < cycle - QUIET_MARGIN && !req_fifo[s][i].split) begin
+        req_fifo[s][i].split       = 1'b1;
+        req_fifo[s][i].split_id    = id;
+        req_fifo[s][i].split_beat  = beat;
+        req_fifo[s][i].split_cycle = cycle;
+      end
   endtask
 
   // A segment slot is read only after the block's header, and the header
