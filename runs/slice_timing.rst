@@ -148,6 +148,49 @@ specification now states that an answered request does not wait. After the
 fix the same check fails seeds 43, 45 and 47, each on a request that the
 slice answered empty in the cycle after it arrived.
 
+Those three seeds fail on the testbench fault as well. In each the request
+was made on a stale ``deqN_nonempty`` after tail drops, the slice answered it
+empty in the cycle after it arrived, and the request was never in the
+slice's request FIFO. The slice's empty answers and eviction decisions,
+printed in a debug build under ``build/``, read as follows for seed 43
+(slice 2, queue 8)::
+
+    T 19191 R 2 8
+    P2 19192 empty_answer q=8
+    P2 19549 decide_evict q=8 quiet=1 front_ends=0 has_ext=0 waiting=000eec
+    T 19558 S 2 8 187 0
+
+At the decision the FIFO held requests for queues 2, 3, 5 to 7 and 9 to 11.
+Seed 45 answered at 15053 a request made at 15052 and decided at 15472, and
+seed 47 answered at 8592 a request made at 8591 and decided at 8991.
+
+The check now notes an eviction on each open request of the queue and fails
+the run only when one of those requests is later served with a packet. A
+packet answers the oldest open request of its queue that was sampled no
+earlier than the packet's end beat, and every request ahead of it got no
+beat. That rule moved 277 matches in 80 runs (workload seeds 1 to 70 and the
+other ten runs), where packets refused at admission had left the testbench
+expecting packets that the slice never stored. No packet was served to a
+request sampled before its end beat. The results on the RTL of 025357e are
+shown below.
+
+==================================  =========================  ===============
+Run                                 Previous check             Corrected check
+==================================  =========================  ===============
+Workload, seeds 1 to 70             67 pass (43, 45, 47 fail)  70 pass
+``make bench``, eleven runs         not run                    11 pass
+``make check-model``                not run                    pass
+``make bench-fails``, seeds 1 to 3  not run                    3 fail
+==================================  =========================  ===============
+
+The bad case of ``make bench-fails`` removes the FIFO term from the slice's
+quiet flag, and each seed then fails the check on a request served with the
+packet that the eviction split. The figures of workload seed 1 did not
+change (``beat_rate_pct`` 31.0, ``evict_rate_pct`` 60.3,
+``restore_rate_pct`` 45.7), and its transcript is the same line for line. A
+request still open at a core reset is forgotten with the queue state and is
+not judged.
+
 5.2 Dequeue Rate and the Drain Cycle
 ------------------------------------
 

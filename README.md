@@ -62,9 +62,6 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   (the error-injection register cannot make such a beat, so no port-level test can see it), a map bit that only
   block numbers above 1023 use, and the region idle flag's clamp. The testbench now checks that an isolation request
   made while the engine is busy cuts no burst, and its victim rounds reach class 3.
-- A known RTL fault. Workload seed 34 fails the eligibility check on the merged RTL (an eviction starts on a queue
-  with a waiting request); seeds 1 to 40 otherwise pass, and 412da87 passed seeds 1 to 70. The cause has not been
-  found (runs/slice_timing.rst).
 - Routing. The slice's first global route, from its repaired placement, did not converge in two hours (22,232
   horizontal tracks over in its last report, in the queue-state strip; runs/slice_route.rst).
   The top's first global route stopped at pin access for three slices' cfg_ack (DRT-0073). Putting the slices'
