@@ -62,9 +62,6 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   (the error-injection register cannot make such a beat, so no port-level test can see it), a map bit that only
   block numbers above 1023 use, and the region idle flag's clamp. The testbench now checks that an isolation request
   made while the engine is busy cuts no burst, and its victim rounds reach class 3.
-- A known RTL fault. Workload seed 34 fails the eligibility check on the merged RTL (an eviction starts on a queue
-  with a waiting request); seeds 1 to 40 otherwise pass, and 412da87 passed seeds 1 to 70. The cause has not been
-  found (runs/slice_timing.rst).
 - Routing. The slice's first global route, from its repaired placement, did not converge in two hours (22,232
   horizontal tracks over in its last report, in the queue-state strip; runs/slice_route.rst).
   The top's first global route stopped at pin access for three slices' cfg_ack (DRT-0073). Putting the slices'
@@ -88,7 +85,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3. `rumur` 
 |---|---|
 | `make ci` | The test command: lock, design, testbench, mutant and coverage checks of both levels, the slice through detailed placement, early sign-off of both levels, the floorplan check, the reset check and the scan flush. CI runs it through `.ci/run`. |
 | `make sim` | The testbench runs on the RTL through `signoff`. |
-| `make bench` | The testbench runs built directly with Verilator, for quick iteration. |
+| `make bench` | The testbench runs built directly with Verilator, for quick iteration. `make bench-fails` builds the bench on a patched copy of the RTL that breaks the eviction eligibility rule, and requires the workload to fail. |
 | `make check-model` | The testbench transcripts replayed through the Python reference model. |
 | `make model` | The two Murphi models and their wrong-rule copies (outside CI). |
 | `make slice-place`, `make top-place` | Synthesis through placement of each level; databases under `build/flow/`. |
