@@ -73,6 +73,15 @@ OUTPUT_DELAY = (
 SRAM_WRITE = (r"mem\[addr_in\] <= \(wd_in\) \| \(mem\[addr_in\]\);", "mem[addr_in] <= wd_in;")
 SRAM_SPECIFY = (r"\n\s*specify\b.*?\bendspecify", "")
 
+# The clamp simulation must see no unknown but those of the switched region.
+# With --known-start every flop and latch table starts at 0, and a macro
+# holds its last word while ce_in is low instead of reading unknown, as the
+# kit's models do to flag an idle read. Each macro warning names its instance,
+# so that those inside the region can be told apart.
+KNOWN_START_STATE = (r"(^primitive (?!\w*_err\b)\w+ \(q,.*?\n\s*reg q;\n\s*input [^;]*;)", "\\1\n\tinitial q = 1'b0;")
+SRAM_IDLE_HOLD = (r"\n\s*else\s*begin\s*// Make sure read fails if ce_in is low\s*rd_out <= 'x;\s*end", "")
+SRAM_WARNING = (r'(\$display\("warning: ce_in=1, we_in is %b, addr_in = %x in \w+)"', '\\1 %m"')
+
 
 def fail(message):
     print(f"FAIL {message}")
@@ -90,6 +99,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--plain-scan-flops", action="store_true")
+    parser.add_argument("--known-start", action="store_true")
     parser.add_argument("--kit", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog"))
     args = parser.parse_args()
@@ -138,6 +148,14 @@ def main():
 
     if not primitives:
         fail("no primitive tables found in the kit models")
+    if args.known_start:
+        sequential = 0
+        for name, table in primitives.items():
+            edited, count = re.subn(KNOWN_START_STATE[0], KNOWN_START_STATE[1], table, flags=re.S | re.M)
+            primitives[name] = edited
+            sequential += count
+        if sequential == 0:
+            fail("no sequential primitive tables found in the kit models")
 
     for flavour in FLAVOURS:
         for cell in EMPTY_CELLS:
@@ -153,6 +171,9 @@ def main():
             fail(f"missing kit model {path}")
         text = substitute(open(path).read(), SRAM_WRITE[0], SRAM_WRITE[1], name)
         text = re.sub(SRAM_SPECIFY[0], SRAM_SPECIFY[1], text, flags=re.S)
+        if args.known_start:
+            text = substitute(text, SRAM_IDLE_HOLD[0], SRAM_IDLE_HOLD[1], name)
+            text = substitute(text, SRAM_WARNING[0], SRAM_WARNING[1], name)
         modules.append("`timescale 1ns/10ps\n" + text)
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)

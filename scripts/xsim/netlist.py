@@ -175,3 +175,71 @@ def remove_instances(text, cells):
         position = cell.end
     pieces.append(text[position:])
     return "".join(pieces)
+
+
+# ----------------------------------------------------------------------------
+# Hierarchy
+# ----------------------------------------------------------------------------
+
+MODULE = re.compile(r"^module\s+(\\\S+|[A-Za-z_][\w$]*)", re.M)
+ANY_INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+KEYWORDS = ("module", "input", "output", "inout", "wire", "assign", "reg")
+
+
+def modules(texts):
+    """{module name: text} over netlist texts; a module defined twice is an error."""
+    result = {}
+    for text in texts:
+        for match in MODULE.finditer(text):
+            name = match.group(1)
+            if name in result:
+                raise NetlistError(f"module {name} defined twice")
+            result[name] = text
+    return result
+
+
+def children(text, module):
+    """Every instance of a module, of cells and of modules alike."""
+    offset, body = module_text(text, module)
+    result = []
+    for match in ANY_INSTANCE.finditer(body):
+        if match.group(1) in KEYWORDS:
+            continue
+        name = match.group(2).strip()
+        if name.startswith("\\"):
+            name = name[1:]
+        result.append(Instance(match.group(1), name, offset + match.start(), offset + match.end(),
+                               split_pins(match.group(3))))
+    return result
+
+
+def leaf_cells(texts, top):
+    """(path, module, instance) of every cell below top, the path a list of
+    instance names and module the one that instantiates the cell."""
+    defined = modules(texts)
+    parsed = {}
+    result = []
+    pending = [([], top)]
+    while pending:
+        path, module = pending.pop()
+        if module not in defined:
+            raise NetlistError(f"module {module} not found")
+        if module not in parsed:
+            parsed[module] = children(defined[module], module)
+        for child in parsed[module]:
+            if child.cell in defined:
+                pending.append((path + [child.name], child.cell))
+            else:
+                result.append((path + [child.name], module, child))
+    return result
+
+
+def reference(path):
+    """Verilog hierarchical reference of an instance path."""
+    parts = []
+    for name in path:
+        if re.fullmatch(r"[A-Za-z_][\w$]*", name):
+            parts.append(name)
+        else:
+            parts.append("\\" + name + " ")
+    return ".".join(parts)

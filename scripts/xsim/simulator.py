@@ -14,7 +14,7 @@ def fail(message):
     sys.exit(1)
 
 
-def compile_bench(work, top, sources, timeout):
+def compile_bench(work, top, sources, timeout, include_dirs=()):
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             fail(f"{tool} is not installed (Debian package iverilog)")
@@ -24,7 +24,7 @@ def compile_bench(work, top, sources, timeout):
 
     image = os.path.abspath(os.path.join(work, "sim.vvp"))
     log = os.path.join(work, "compile.log")
-    command = ["iverilog", "-g2012", "-o", image, "-s", top] + sources
+    command = ["iverilog", "-g2012", "-o", image, "-s", top] + [f"-I{path}" for path in include_dirs] + sources
     start = time.time()
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
