@@ -19,6 +19,9 @@ help:
 	@echo "slice-place    slice synthesis through placement"
 	@echo "top-place      top synthesis through placement (needs the slice's views)"
 	@echo "ir-floorplan   floorplan-stage IR runs of both levels"
+	@echo "xcheck         four-state reset check of both netlists (xcheck-fails: its bad case)"
+	@echo "scan-flush     shift simulation through the slice's chains (scan-flush-fails: its bad cases)"
+	@echo "clamp-sim      four-state simulation of the top with the region dropped and on (clamp-sim-fails: its bad case)"
 	@echo "signoff        both levels to GDS from a clean checkout, signoff run on each, own checks on the final netlists"
 
 include $(sort $(wildcard mk/*.mk))

@@ -36,8 +36,8 @@ FINAL_CHECK_ARGS = XSIM_SLICE_NETLIST=$(SLICE_BUILD)/results/6_final.v \
                    XSIM_TOP_ODB=$(TOP_BUILD)/results/6_final.odb
 
 signoff-checks: top-gds
-	$(MAKE) --no-print-directory xcheck scan-flush-top $(FINAL_CHECK_ARGS)
-	$(MAKE) --no-print-directory xcheck-fails scan-flush-fails $(FINAL_CHECK_ARGS)
+	$(MAKE) --no-print-directory xcheck scan-flush-top clamp-sim $(FINAL_CHECK_ARGS)
+	$(MAKE) --no-print-directory xcheck-fails scan-flush-fails clamp-sim-fails $(FINAL_CHECK_ARGS)
 
 # Every step runs even when an earlier level fails sign-off, so that every
 # open item is known; the target fails if any step did.

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# xsim.mk  Reset check and scan flush in gate-level simulation
+# xsim.mk  Reset check, scan flush and clamp simulation at gate level
 # ----------------------------------------------------------------------------
 
 XSIM_DIR      ?= build/xsim
@@ -7,6 +7,7 @@ XSIM_PYTHON   ?= python3
 XSIM_SCRIPTS  := scripts/xsim
 XSIM_MODELS   := $(XSIM_DIR)/lib/asap7_models.v
 XSIM_SHIFT    := $(XSIM_DIR)/lib/asap7_shift_models.v
+XSIM_KNOWN    := $(XSIM_DIR)/lib/asap7_known_models.v
 XSIM_REGFILE  := rtl/models/fakeregfile_128x64.sv
 XSIM_OPENROAD  = openroad -exit -no_splash -no_init -threads 2 -python
 
@@ -25,6 +26,7 @@ FLUSH_ARGS     = --models $(XSIM_SHIFT) --models $(XSIM_REGFILE) --timeout 1200
 
 .PHONY: xcheck xcheck-slice xcheck-top xcheck-fails
 .PHONY: scan-flush scan-flush-slice scan-flush-top scan-flush-fails
+.PHONY: clamp-sim clamp-sim-fails
 
 # ----------------------------------------------------------------------------
 # Simulation models
@@ -35,6 +37,9 @@ $(XSIM_MODELS): $(XSIM_SCRIPTS)/cell_library.py
 
 $(XSIM_SHIFT): $(XSIM_SCRIPTS)/cell_library.py
 	$(XSIM_PYTHON) $< --plain-scan-flops --out $@
+
+$(XSIM_KNOWN): $(XSIM_SCRIPTS)/cell_library.py
+	$(XSIM_PYTHON) $< --known-start --out $@
 
 # ----------------------------------------------------------------------------
 # Reset check
@@ -132,3 +137,35 @@ scan-flush-fails: $(XSIM_SHIFT)
 	  fi; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Clamp simulation
+# ----------------------------------------------------------------------------
+
+# The three runs go side by side, one thread each.
+CLAMP_DROP   ?= 2400
+CLAMP_OFF    ?= 800
+CLAMP_AFTER  ?= 300
+CLAMP_ARGS    = --netlist $(XSIM_TOP_NETLIST) --link $(XSIM_SLICE_NETLIST) --top medora_pbm \
+                --models $(XSIM_KNOWN) --models $(XSIM_REGFILE)
+
+clamp-sim: $(XSIM_KNOWN)
+	$(XSIM_PYTHON) $(XSIM_SCRIPTS)/clamp_sim.py $(CLAMP_ARGS) \
+	  --drop $(CLAMP_DROP) --off $(CLAMP_OFF) --after $(CLAMP_AFTER) --work $(XSIM_DIR)/clamp
+
+# The bad case holds the restore-valid clamp open. The unannounced run must
+# then report egress-stage flops unknown while the rail is off. It drops the
+# rail early, before eviction starts, to keep the run short.
+clamp-sim-fails: $(XSIM_KNOWN)
+	@mkdir -p $(XSIM_DIR)/clamp_bad
+	@status=0; \
+	$(XSIM_PYTHON) $(XSIM_SCRIPTS)/clamp_sim.py $(CLAMP_ARGS) --case tests/cases/clamp_bypassed.txt \
+	  --run unannounced --drop 300 --off 100 --after 50 --work $(XSIM_DIR)/clamp_bad \
+	  > $(XSIM_DIR)/clamp_bad/check.log 2>&1 || status=$$?; \
+	cat $(XSIM_DIR)/clamp_bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q 'first seen in rail_off' $(XSIM_DIR)/clamp_bad/check.log && \
+	   grep -qE '^ +[0-9]+  u_egress_stage/egr_valid' $(XSIM_DIR)/clamp_bad/check.log; then \
+	  echo "clamp-sim-fails: the bad case fails as it must"; \
+	else \
+	  echo "FAIL clamp-sim-fails: the bad case was not refused (exit $$status)"; exit 1; \
+	fi
