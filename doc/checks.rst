@@ -1,6 +1,6 @@
-=====================================================
-medora-pbm Reset Check and Scan Flush
-=====================================================
+=======================================================
+medora-pbm Reset Check, Scan Flush and Clamp Simulation
+=======================================================
 
 1. Reset Check
 ==============
@@ -68,7 +68,112 @@ Case                              Edit                                        Fa
                                   6772, bypassing it                          13,545 flops
 ================================  ==========================================  ===========================
 
-3. Simulation Models
+3. Clamp Simulation
+===================
+
+The clamp simulation is a four-state simulation of the top netlist in Icarus
+Verilog, with the slice netlist linked in, in which VDD_EVT is switched off
+and on again under tail-drop traffic. It checks the specification's target
+that no always-on flop captures an unknown value while the region's outputs
+are unknown. The UPF places the instance ``u_evt`` on VDD_EVT and every other
+cell, the clamps in ``u_evt_iso`` included, on VDD. A cell is therefore a
+region cell when its hierarchical path starts at ``u_evt``, or, in a flat
+netlist written by the flow, when its name starts with ``u_evt/`` or
+``EVT_``.
+
+3.1 Stimulus
+------------
+
+The testbench ``scripts/xsim/clamp_tb.sv`` drives the top's ports by the
+protocol of the interface specification. Its stimulus is listed below.
+
+================  ==================================================================
+Ports             Stimulus
+================  ==================================================================
+``enqN_``         8-beat packets (one segment each) back to back, on queues 0 to 7
+                  in turn, of class q mod 4
+``deqN_``         at most one request every 9 cycles while a credit is held, to a
+                  queue whose ``deqN_nonempty`` bit is set, 14 turns in 16 on
+                  queues 4 to 7 and 2 on one of queues 0 to 3
+``m_axi_``        AW and AR taken while fewer than 12 are open, W once its address
+                  is in, B and R answered in order without delay. A read returns
+                  the word last written at its address modulo 256 KB.
+``s_axil_``       LOW_WATER set to 112 in every slice, CTRL and STATUS for the
+                  isolation request, and the counters read at three points
+other inputs      ``test_mode``, ``scan_en`` and ``scan_in`` at 0
+================  ==================================================================
+
+Queues 0 to 3 fill, so every slice is low from about 450 cycles after reset
+and the selector orders a class-0 victim whenever a slice is free to take
+one. Victims are tail-dropped until the free list is ready, about 2,070
+cycles after reset, and mostly evicted after that. The requests to queues 0
+to 3 then restore evicted packets.
+
+3.2 Runs
+--------
+
+Each run starts with both rails on, holds both resets for 16 cycles and
+starts traffic about 90 cycles later. At cycle 2,400 the three runs part as
+listed below.
+
+=================  ============================================================
+Run                From cycle 2,400
+=================  ============================================================
+``on``             VDD_EVT stays on, with the same register reads and waits
+``announced``      CTRL.EVT_ISO is set and STATUS is read until it shows the
+                   region isolated and the engine idle, then the counters are
+                   read and the rail drops
+``unannounced``    the counters are read and the rail drops without warning,
+                   with evicted packets held in external blocks
+=================  ============================================================
+
+When the rail drops, ``evt_pwr_good`` falls and every output pin of every
+region cell, the nine SRAM macros included, is forced unknown in the same
+time step, a quarter cycle after a rising edge of core_clk. The rail stays
+off for 800 cycles, and the counters are read again before it returns. When
+it returns, the forces are released, every region flop, latch and clock gate
+is given an unknown state through its timing-check notifier, and every word
+and output of the region's SRAMs is set unknown. ``evt_pwr_good`` rises 8
+cycles later, the announced run clears CTRL.EVT_ISO, and after 300 more
+cycles the counters are read a last time.
+
+3.3 Judgement
+-------------
+
+Every flop and latch starts at 0 and every SRAM word at 0, so the only
+unknowns in a run are those that the region makes. The power-up state is
+judged by the reset check of section 1 instead.
+
+The storage of the always-on domain is every flop and latch outside the
+region, the latch of every clock gate, and the read output of every SRAM
+macro, 51,588 cells on the synthesized netlists. At every falling edge of
+core_clk their outputs are reduced to one bit through a tree of XOR
+reductions. When that bit is unknown, every cell that holds an unknown for
+the first time is reported with the cycle and the net at its data input. The
+run then goes on, so that every phase is judged. An access to an always-on
+SRAM with an unknown enable or address, or a write of unknown data, is a
+failure as well. Unknown accesses to the region's own SRAMs are counted and
+not judged.
+
+A run passes when no always-on storage cell took an unknown value, the run
+reached its end, and the slices' TAIL_DROPS rose while the rail was off (in
+the ``on`` run, during the run). Each failure names the phase in which the
+cell was first seen unknown: ``rail_off`` while the rail is off, ``rail_on``
+and ``power_good`` after it has returned.
+
+3.4 Bad Case
+------------
+
+The bad case ``tests/cases/clamp_bypassed.txt`` ties the enable pin of the
+AND clamp on the restored-beat valid (``u_evt_iso/u_restore/g_clamp[266]``)
+to 1, so that the valid leaves the region unclamped. The clamp is named by
+its instance path, which serves a hierarchical and a flat netlist alike.
+``clamp-sim-fails`` runs the unannounced run on the edited netlist with the
+rail dropped at cycle 300 for 100 cycles. It passes only when the check
+fails and reports the egress stage's ``egr_valid`` flop among the cells first
+seen unknown while the rail is off.
+
+4. Simulation Models
 ====================
 
 The models are written under ``build/xsim/lib`` from the kit's Verilog on
@@ -86,11 +191,13 @@ Scan flops, flush only      one table with the kit's function, QN = !(SE ? SI : 
 fakeram single-port macros  a write replaces the word instead of ORing into it, and the specify
                             blocks, which Icarus does not read, are dropped
 fakeregfile_128x64          the project's own model in ``rtl/models``
+Known start, clamp          every flop and latch table starts at 0, and a fakeram macro holds its
+simulation only             last word while ``ce_in`` is low and names its instance in its warnings
 ==========================  ======================================================================
 
-The kit's fakeram models return an unknown word while ``ce_in`` is low. That
-is kept, so an output that passes SRAM data on without a qualifier is unknown
-while idle.
+The kit's fakeram models return an unknown word while ``ce_in`` is low. The
+reset check and the flush keep that, so an output that passes SRAM data on
+without a qualifier is unknown while idle.
 
 Only the shift cone is simulated in the flush. A scan flop's D pin and a
 clock gate's ENA pin play no part in shift, so the cells that reach the
@@ -99,7 +206,7 @@ path that still depends on them, such as a test enable driven by functional
 logic, reads an unknown value and fails. On the slice the cone holds 16,995
 of 97,707 cells.
 
-4. Running
+5. Running
 ==========
 
 Each target prints FAIL and returns non-zero on any failure, including a
@@ -114,6 +221,8 @@ Target                 Runs                                                     
 ``scan-flush``         ``scan-flush-slice``                                        5 min
 ``scan-flush-top``     the slice, then the top's chains with the slice linked in   not run
 ``scan-flush-fails``   both bad cases, side by side on two threads                 5 min
+``clamp-sim``          the three runs of the top, side by side on three threads    9 min
+``clamp-sim-fails``    the bad case in the unannounced run                         4 min
 =====================  ==========================================================  ==========
 
 The inputs default to the flow's results and are set with these variables.
@@ -127,15 +236,19 @@ Variable                Default
 ``XSIM_TOP_ODB``        ``build/flow/medora_pbm/results/3_place.odb``
 ``XCHECK_CYCLES``       32, cycles after the release before the first check
 ``XCHECK_WINDOW``       16, cycles checked
+``CLAMP_DROP``          2400, cycle after reset at which the runs part
+``CLAMP_OFF``           800, cycles with the rail off
+``CLAMP_AFTER``         300, cycles after power good returns
 ======================  =================================================
 
-5. Results
+6. Results
 ==========
 
 The results of the runs that decided the check's form are listed below. The
 first rows are from the netlists of commit 5b9f1e8, the later ones from the
 synthesized netlists of the reworked RTL (slice of commit 7e18b51, top of
-commit 055a294).
+commit 055a294). The clamp simulation ran on the synthesized netlists of both
+levels at commit 025357e, with the check of commit fd077c1.
 
 =========================  ==============================================  =======
 Run                        Result                                          Verdict
@@ -151,6 +264,16 @@ Run                        Result                                          Verdi
 ``scan-flush-fails``       open link: 65 of 65 bits unknown. Bypassed      pass
                            flop: pattern out through 13,545 flops
 ``scan-flush-top``         traced only, see below                          not run
+``clamp-sim``, ``on``      no unknown. 529 tail drops, 38 segments         PASS
+                           evicted, 64 AXI4 writes and 59 reads
+``clamp-sim``,             no unknown while the rail was off (174 tail     FAIL
+``announced``              drops in the window). 28 cells unknown 11
+                           cycles after power good, see below
+``clamp-sim``,             no unknown while the rail was off (171 tail     FAIL
+``unannounced``            drops, 10 rail drops in the window). The same
+                           28 cells unknown 5 cycles after power good
+``clamp-sim-fails``        89 egress-stage flops unknown from the cycle    pass
+                           after the drop, ``egr_valid`` among them
 =========================  ==============================================  =======
 
 On the first netlists every unknown output of the slice was the payload of
@@ -165,7 +288,33 @@ between, and the earlier cause was not traced further. The
 payload rule has no bad case of its own: a payload that is unknown while its
 valid is high is not exercised by the present bad input.
 
-6. Not Covered
+In both drop runs no always-on storage cell took an unknown value while the
+rail was off, through 800 cycles of tail drops and, in the unannounced run,
+the rail drops of packets held in external blocks. Both fail after the rail
+returns. The run's report for the unannounced drop reads::
+
+  UNKNOWN in 28 always-on storage cells first seen in power_good, cycles 3849 to 3849:
+       28  u_slice*/u_deq.restore_position[*]$_DFF_P_  from cycle 3849, first
+           u_slice3/u_deq.restore_position[0]$_DFF_P_, D = restore_done_cell in pbm_slice
+  reset_released at 16, traffic at 103, rail_off at 2718, rail_on at 3836, power_good at 3844
+
+The seven ``u_deq.restore_position`` flops of every slice load the nets
+``iso_done_slot[5:0]`` and ``iso_done_cell`` in every cycle. Those nets leave
+the clamps ``g_clamp[0]`` to ``g_clamp[6]`` of ``u_evt_iso/u_evict``, which
+pass the region's ``done_slot`` and ``done_cell`` registers. The registers
+have no reset and load only when a restore finishes, so after the rail returns
+they hold the region's unknown state until the first restore. The clamps open
+once the region leaves reset, and the next rising edge loads the unknown into
+all four slices: cycle 3849 in the unannounced run and cycle 3907 in the
+announced run, where CTRL.EVT_ISO is cleared after power good. The slice
+uses ``restore_position`` only in the cycle of ``restore_done``, when the
+fields are known, so no wrong value is acted on, but the specification's
+target is not met. The clamps are not at fault. A reset of the two region
+registers, or a load of ``restore_position`` only with ``restore_done``, would
+remove the unknown. The RTL is unchanged, and the item stands in
+``signoff/pending``.
+
+7. Not Covered
 ==============
 
 The checks leave out the following, and each is stated with its reason.
@@ -179,8 +328,17 @@ The checks leave out the following, and each is stated with its reason.
 * The reset check holds every input idle. It does not test a reset in
   mid-traffic or an access in the first cycle after a reset, which the
   testbench covers.
-* The reset check runs with the region powered. The four-state simulation
-  with the region off and its outputs unknown is not part of it.
+* The reset check runs with the region powered. The region off is covered
+  by the clamp simulation of section 3.
+* The clamp simulation has run on the synthesized netlists only. The top has
+  not been routed, so its final netlist does not exist. In a flat netlist a
+  buffer that the flow adds inside the region counts as a region cell only
+  once the flow has given it the ``EVT_`` prefix.
+* The clamp simulation has no delays. The rail's outputs turn unknown in the
+  time step in which ``evt_pwr_good`` falls, and a rail that fails before its
+  power good falls is not simulated.
+* The clamp simulation judges unknown values only. The memory controller
+  model folds addresses, so restored data is not compared.
 * The top has not been placed and stitched at 24 queues. On its placed
   database of 32 queues the trace finds six chains, four through the slices
   and two of 1,915 and 3,486 top flops, but that database does not link

@@ -33,7 +33,7 @@ is an estimate.
 | SLVT share | at most 25% of cells | slice 12.3% placed (CI dry run of d45cfea); top 8.8% placed (3ce4756) | flow logs of those runs | met at placement |
 | Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | floorplan-stage estimate at 25% activity, grids of 8bfee36 rebuilt on earlier placed databases: slice 1.79% on VDD (the load's own drop 0.35%); top VDD 17.5%, VDD_EVT 32.5%, VSS 25.3% | runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels (CI dry run of 412da87) | `make xcheck`, CI | met on synthesized netlists |
-| Four-state clamp simulation of the final netlist | no always-on flop captures X | not run | | open |
+| Four-state clamp simulation of the final netlist | no always-on flop captures X | synthesized netlists of 025357e: none while the rail is off in the announced and unannounced drops, none with the region on; 5 to 11 cycles after power good returns, the 28 `u_deq.restore_position` flops of the slices load the region's unreset `done_slot` and `done_cell` (doc/checks.rst, section 6) | `make clamp-sim` | open |
 | Scan flush through every chain | every chain shifts | the slice's one chain of 11,920 flops passes (CI dry run of 0f97c92); the top's chains not yet flushed | `make scan-flush`, CI | open at the top |
 | Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 63,613 at synthesis, 68,509 placed (CI dry run of d45cfea) | flow logs, runs/slice_timing.rst | within the size check at synthesis; over 48,000 placed |
 | Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 34,655 at synthesis (3ce4756) | runs/top_timing.rst | within the size check; over 32,000 |
@@ -74,8 +74,9 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   and the divided clock did not converge. Clock gates below 32 flops are no longer inferred.
 - Power grid. Floorplan-stage IR estimates are over both shares. At the top the region's packed logic and an M8/M9
   mesh about 1.5 times too thin keep every rail far over 2.0%.
-- The four-state clamp simulation and flat timing across the levels have not been run, and `make signoff` has not
-  been run end to end.
+- The clamp simulation has run on the synthesized netlists only, and fails after the rail returns: the slices load
+  two region registers that have no reset in every cycle. Flat timing across the levels has not been run, and
+  `make signoff` has not been run end to end.
 
 ## Building and testing
 
@@ -96,5 +97,6 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3. `rumur` 
 | `make slice-views` | The slice's abstract LEF and a Liberty view per corner, for the top. |
 | `make signoff` | Both levels to GDS from a clean checkout, `signoff run` on each, and the own checks on the final netlists (outside CI; not yet run end to end). |
 | `make xcheck`, `make scan-flush` | The gate-level reset check of both levels and the scan flush of the placed slice, with their bad cases (`make xcheck-fails`, `make scan-flush-fails`). |
+| `make clamp-sim` | The four-state simulation of the top with the region on, dropped after an isolation request and dropped without warning, about 9 minutes on three threads, with its bad case (`make clamp-sim-fails`). |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
