@@ -267,11 +267,14 @@ Run                        Result                                          Verdi
 ``clamp-sim``, ``on``      no unknown. 529 tail drops, 38 segments         PASS
                            evicted, 64 AXI4 writes and 59 reads
 ``clamp-sim``,             no unknown while the rail was off (174 tail     FAIL
-``announced``              drops in the window). 28 cells unknown 11
+``announced``, 025357e     drops in the window). 28 cells unknown 11
                            cycles after power good, see below
 ``clamp-sim``,             no unknown while the rail was off (171 tail     FAIL
-``unannounced``            drops, 10 rail drops in the window). The same
+``unannounced``, 025357e   drops, 10 rail drops in the window). The same
                            28 cells unknown 5 cycles after power good
+``clamp-sim``, all three   no unknown in any run. 529, 568 and 540 tail    PASS
+runs, region done fields   drops, 10 rail drops in the unannounced run
+reset
 ``clamp-sim-fails``        89 egress-stage flops unknown from the cycle    pass
                            after the drop, ``egr_valid`` among them
 =========================  ==============================================  =======
@@ -311,8 +314,10 @@ uses ``restore_position`` only in the cycle of ``restore_done``, when the
 fields are known, so no wrong value is acted on, but the specification's
 target is not met. The clamps are not at fault. A reset of the two region
 registers, or a load of ``restore_position`` only with ``restore_done``, would
-remove the unknown. The RTL is unchanged, and the item stands in
-``signoff/pending``.
+remove the unknown. The region's ``done_block_end``, ``done_slot`` and
+``done_cell`` now take the region's reset, and on the synthesized netlists of
+that RTL all three runs pass. The check has not yet been run on the final
+netlist, so the item stays in ``signoff/pending``.
 
 7. Not Covered
 ==============

@@ -1694,17 +1694,26 @@ module pbm_evt #(
   logic         out_from_buffer;
   logic [255:0] cut_data;
 
+  // The slices load the done fields on every cycle, so they take the reset
+  // too: after the rail returns they would otherwise carry the region's
+  // unknown state into always-on flops.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       out_valid       <= 1'b0;
       done_valid      <= 4'b0;
       release_a_valid <= 1'b0;
+      done_block_end  <= 1'b0;
+      done_slot       <= 6'd0;
+      done_cell       <= 1'b0;
     end else begin
       out_valid       <= send;
       done_valid      <= 4'b0;
       release_a_valid <= finish && finish_record.block_end;
       if (finish) begin
         done_valid[finish_slice] <= 1'b1;
+        done_block_end           <= finish_record.block_end;
+        done_slot                <= finish_record.next_slot;
+        done_cell                <= finish_record.next_cell;
       end
     end
   end
@@ -1722,9 +1731,6 @@ module pbm_evt #(
       cut_data <= r_data;
     end
     if (finish) begin
-      done_block_end  <= finish_record.block_end;
-      done_slot       <= finish_record.next_slot;
-      done_cell       <= finish_record.next_cell;
       release_a_block <= context_block[finish_slice];
     end
   end
