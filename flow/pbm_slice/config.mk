@@ -72,3 +72,15 @@ export POST_CTS_TCL           = flow/common/cts_post.tcl
 export FLOW_SDC               = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 20
+
+# Setup repair after the tree gained about 1 ps in ten moves on a netlist
+# that misses by a quarter of a nanosecond, so the tree's hook repairs hold
+# alone and setup is left to the RTL.
+export CTS_HOLD_ONLY = 1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL    = flow/pbm_slice/grt.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
