@@ -33,7 +33,7 @@ is an estimate.
 | SLVT share | at most 25% of cells | slice 12.3% placed (CI dry run of d45cfea); top 8.8% placed (3ce4756) | flow logs of those runs | met at placement |
 | Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | floorplan-stage estimate at 25% activity, grids of 8bfee36 rebuilt on earlier placed databases: slice 1.79% on VDD (the load's own drop 0.35%); top VDD 17.5%, VDD_EVT 32.5%, VSS 25.3% | runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels (CI dry run of 412da87) | `make xcheck`, CI | met on synthesized netlists |
-| Four-state clamp simulation of the final netlist | no always-on flop captures X | synthesized netlists of 025357e: none while the rail is off in the announced and unannounced drops, none with the region on; 5 to 11 cycles after power good returns, the 28 `u_deq.restore_position` flops of the slices load the region's unreset `done_slot` and `done_cell` (doc/checks.rst, section 6) | `make clamp-sim` | open |
+| Four-state clamp simulation of the final netlist | no always-on flop captures X | synthesized netlists of 26b1552: none in the announced and unannounced drops or with the region on (at 025357e, 28 slice flops loaded the region's unreset done fields after the rail returned; doc/checks.rst, section 6); not yet run on the final netlist | `make clamp-sim` | open |
 | Scan flush through every chain | every chain shifts | the slice's one chain of 11,920 flops passes (CI dry run of 0f97c92); the top's chains not yet flushed | `make scan-flush`, CI | open at the top |
 | Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 63,613 at synthesis, 68,509 placed (CI dry run of d45cfea) | flow logs, runs/slice_timing.rst | within the size check at synthesis; over 48,000 placed |
 | Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 34,655 at synthesis (3ce4756) | runs/top_timing.rst | within the size check; over 32,000 |
