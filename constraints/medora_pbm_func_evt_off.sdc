@@ -116,6 +116,13 @@ set_input_delay  {*}$core -min 0   [get_ports scan_in*]
 set_output_delay {*}$core -max 640 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]
 
+# A scan output repeats the last flop of its chain, a slice's flop for four of
+# the six, and is sampled only in shift mode, which times it at 100 MHz. Its
+# functional toggling reaches no receiver, so the setup check is removed here;
+# the hold check stays. With the slices' insertion delay and the wire to the
+# north edge the path missed by about 0.95 ns at placement.
+set_false_path -setup -to [get_ports scan_out*]
+
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
