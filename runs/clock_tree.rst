@@ -176,3 +176,62 @@ slice pin joined at a leaf of the top's tree would clock the slice's flops
 that much after the top's, so cts_pre.tcl now parks only the SRAM clock
 pins, and the slices stay on the clock net for the tree builder, which
 balances a macro's insertion delay from its view.
+
+9. The top on the views of the slice's tree (025357e)
+=====================================================
+
+The slice of 025357e was placed and taken through its tree, and its views
+were written from that database. The top was placed on them and taken
+through its tree with hold repair alone.
+
+9.1 A cloned configuration clock gate
+-------------------------------------
+
+Hold repair stopped at -1,047 ps on ``u_axil_slave.s_axil_bresp[1]`` after
+7,156 hold buffers. The path at the fast corner shows the cause::
+
+    495.7 ^ clone_1_u_cfg_div.u_gate.u_icg/GCLK     (launch, timed as core_clk)
+    592.6 ^ u_cfg_regs.resp_error$_SDFFE_PN0P_/CLK
+    ...
+    1586.8 ^ delaybuf_42_core_clk/Y                  (41 delay buffers ahead)
+    1686.4 ^ u_cfg_div.u_gate.u_icg/GCLK             (capture, cfg_clk)
+    1825.6 ^ u_axil_slave.s_axil_bresp[1]$_SDFFE_PN0P_/CLK
+    -1075.6   slack (VIOLATED)
+
+The setup repair at placement had cloned the configuration clock's gate
+(RSZ-0049, one instance). SKIP_GATE_CLONING is not among the placement
+stage's variables, so the flow dropped it there. The clone's output carries
+no generated clock, so the configuration registers under it were timed as
+core_clk, and the tree builder's latency balancing put 41 delay buffers
+ahead of the original gate, which left the cfg_clk registers about 1.1 ns
+after core_clk. ``place_repair.tcl`` now passes ``-skip_gate_cloning``
+itself, and the placement of 26b1552 with it cloned nothing. Whether the
+delay buffers go with the clone has not been seen yet, because that
+placement did not legalize (section 9.3).
+
+9.2 Scan outputs in the functional modes
+----------------------------------------
+
+Setup repair after the tree stalled at -894 ps on ``scan_out[0]``. A scan
+output repeats the last flop of its chain, in a slice for four of the six
+chains, and the path carries the slice's insertion delay and the wire to the
+north edge. Shift mode samples the output and times it at 100 MHz, so the
+functional modes now keep only its hold check
+(``set_false_path -setup -to [get_ports scan_out*]``, with its reason in the
+SDC).
+
+9.3 Legalization in the region
+------------------------------
+
+Detailed placement of the region failed in two of three placements on these
+views (DPL-0017, a NOR2 of the region in the first, the free-list macro in
+the second), while the placement on the views of the slice's placed database
+legalized in 83 s. The region's horizontal arm is 42.66 um tall and each of
+its eight SRAMs 42 um, so the SRAMs cut the arm into pockets that a cell
+cannot leave, and global placement left region cells over the SRAMs (up to
+4.1 um2 of cells in a 10 um bin that an SRAM covers). Moving the buffers
+that repair adds outside the fence to their drivers instead of onto the arm
+edges did not help, and the legalizer with the macros taken out of the
+region's group and a displacement of 200 um had not finished after 15
+minutes. The arm's height, or the SRAMs' places in it, must leave room for
+cells to pass them. The top was not taken further in this pass.
