@@ -75,7 +75,10 @@ module pbm_bank_sched #(
   logic [287:0]     odd_data;
 
   logic [SLOTS-1:0] free_slots;
+  logic [SLOTS-1:0] free_first;
   logic [SLOTS-1:0] insert_onehot;
+  logic             insert_early;
+  logic [SLOTS-1:0] slot_enable;
   logic [SLOTS-1:0] read_match;
   logic [SLOTS-1:0] evict_match;
   logic [SLOTS-1:0] movable;
@@ -264,7 +267,15 @@ module pbm_bank_sched #(
 
   // free slot for an incoming beat that cannot be written
   assign free_slots    = ~slot_live;
-  assign insert_onehot = insert ? (free_slots & ~(free_slots - 1'b1)) : '0;
+  assign free_first    = free_slots & ~(free_slots - 1'b1);
+  assign insert_onehot = insert ? free_first : '0;
+
+  // The slot gates open on an early superset of the insert, which takes the
+  // eviction read as granted because its match against the held beats comes
+  // late. A free slot that is clocked without an insert stays free, and no
+  // read of a slot looks past its live bit.
+  assign insert_early = write_valid && (read_onehot[write_bank] || (evict_valid && evict_room && (evict_bank == write_bank)));
+  assign slot_enable  = insert_early ? free_first : '0;
 
   // slot state
   always_ff @(posedge clk) begin
@@ -282,7 +293,7 @@ module pbm_bank_sched #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (insert_onehot[slot]),
+      .enable      (slot_enable[slot]),
       .test_enable (test_mode),
       .gclk        (slot_gclk[slot])
     );
@@ -381,6 +392,7 @@ module pbm_bank_sched #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!insert || (|free_slots)) else $error("write holding buffer overflow");
+      assert ((insert_onehot & ~slot_enable) == '0) else $error("slot written through a closed gate");
       assert ($countones(read_match) <= 1) else $error("held beat matched twice");
       assert (!move_pending || ((select_onehot & slot_live) == select_onehot)) else $error("held write of a free slot");
       assert ((move_target & arriving_bus) == 4'd0)
