@@ -600,9 +600,8 @@ module pbm_qstate #(
       end
     end
 
-    // Descriptor registers are clocked only when an event writes them, and
-    // take one of the shared values below. Update order: dequeue, then
-    // commit or drop, then enqueue.
+    // Descriptor registers take one of the shared values below, or keep
+    // their own. Update order: dequeue, then commit or drop, then enqueue.
     logic first_commit;
     logic first_close;
     logic first_advance;
@@ -647,16 +646,47 @@ module pbm_qstate #(
     assign previous_write = previous_close || previous_evict;
     assign tail_write     = tail_drop || tail_enq || !rst_n;
 
+    // Each gate opens on a superset of its writes that is decoded from
+    // registered queue numbers, the registered head event and the ring
+    // count. The gates are clocked well ahead of their flops, and the event
+    // valids arrive too late for them.
+    logic first_enable;
+    logic second_enable;
+    logic previous_enable;
+    logic tail_enable;
+
+    assign first_enable    = commit_select[q]
+                          || (enq_select[q] && ((count_r == 5'd1) || (count_r == 5'd2)))
+                          || (head_hit[q] && (count_r >= 5'd3));
+    assign second_enable   = commit_select[q]
+                          || (enq_select[q] && ((count_r == 5'd2) || (count_r == 5'd3)))
+                          || refill_hit[q];
+    assign previous_enable = commit_select[q] || drop_select[q] || (enq_select[q] && (count_r != 5'd0));
+    assign tail_enable     = drop_select[q] || enq_select[q] || !rst_n;
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(first_write && !first_enable)) else $error("queue %0d: first written through a closed gate", q);
+        assert (!(second_write && !second_enable)) else $error("queue %0d: second written through a closed gate", q);
+        assert (!(previous_write && !previous_enable)) else $error("queue %0d: previous written through a closed gate", q);
+        assert (!(tail_write && !tail_enable)) else $error("queue %0d: tail written through a closed gate", q);
+      end
+    end
+
     assign first_next    = ((hole_first_here ? HOLE[31:5] : commit_descriptor[31:5]) & {DW{first_commit}})
                          | (enq_tail_cut[31:5] & {DW{first_close}})
-                         | (advance_value & {DW{first_advance}});
+                         | (advance_value & {DW{first_advance}})
+                         | (first_stored & {DW{!first_write}});
     assign second_next   = ((hole_second_here ? HOLE[31:5] : commit_descriptor[31:5]) & {DW{second_commit}})
                          | (enq_tail_cut[31:5] & {DW{second_close}})
-                         | (refill_descriptor[31:5] & {DW{second_refill}});
+                         | (refill_descriptor[31:5] & {DW{second_refill}})
+                         | (second_stored & {DW{!second_write}});
     assign previous_next = (enq_tail_cut[31:5] & {DW{previous_close}})
-                         | (evict_previous_value & {DW{previous_evict}});
+                         | (evict_previous_value & {DW{previous_evict}})
+                         | (previous_stored & {DW{!previous_write}});
     assign tail_next     = (tail_main(drop_tail) & {TW{tail_drop}})
-                         | (tail_main(enq_tail_placed) & {TW{tail_enq}});
+                         | (tail_main(enq_tail_placed) & {TW{tail_enq}})
+                         | (tail_stored & {TW{!tail_write}});
 
     // end and error bits of the tail cells
     always_ff @(posedge clk) begin
@@ -673,28 +703,28 @@ module pbm_qstate #(
 
     clock_gate u_first_gate (
       .clk         (clk),
-      .enable      (first_write),
+      .enable      (first_enable),
       .test_enable (test_mode),
       .gclk        (first_clk)
     );
 
     clock_gate u_second_gate (
       .clk         (clk),
-      .enable      (second_write),
+      .enable      (second_enable),
       .test_enable (test_mode),
       .gclk        (second_clk)
     );
 
     clock_gate u_previous_gate (
       .clk         (clk),
-      .enable      (previous_write),
+      .enable      (previous_enable),
       .test_enable (test_mode),
       .gclk        (previous_clk)
     );
 
     clock_gate u_tail_gate (
       .clk         (clk),
-      .enable      (tail_write),
+      .enable      (tail_enable),
       .test_enable (test_mode),
       .gclk        (tail_clk)
     );
