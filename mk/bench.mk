@@ -27,7 +27,7 @@ BENCH_CELLS   := $(addprefix $(BENCH_KIT)/stdcell/asap7sc7p5t_, \
 BENCH_RUNS    := $(shell $(BENCH_PYTHON) -c 'import json; \
                    print(" ".join(r.replace(" ", ",") for r in json.load(open("designs/medora_pbm.json"))["bench"]["plusargs"]))')
 
-.PHONY: bench bench-build check-model
+.PHONY: bench bench-build check-model bench-gate-fails
 
 bench-build: $(BENCH_BIN)
 
@@ -86,3 +86,31 @@ check-model: $(BENCH_BIN)
 	  fi; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock-gate enables
+# ----------------------------------------------------------------------------
+
+# Each bad case is built from a copy of the RTL with one enable term removed,
+# and its run must stop on the gate's assertion.
+BENCH_GATE_CASES := tests/cases/bench_gate_enable.txt
+
+bench-gate-fails: $(BENCH_MACRO_FILES)
+	@grep -v '^#' $(BENCH_GATE_CASES) | while IFS='|' read -r name file run expected expression; do \
+	  [ -n "$$name" ] || continue; \
+	  dir=$(BENCH_DIR)/gate_$$name; \
+	  rm -rf $$dir; mkdir -p $$dir/src; \
+	  cp -r rtl $$dir/src/; \
+	  sed -e "$$expression" $$file > $$dir/src/$$file; \
+	  if cmp -s $$file $$dir/src/$$file; then echo "FAIL case $$name: no line of $$file matches"; exit 1; fi; \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	    --top-module medora_pbm_tb -Itb --Mdir $$dir/obj -o medora_pbm_tb \
+	    $(BENCH_CELLS) $(BENCH_MACRO_FILES) $(subst rtl/,$$dir/src/rtl/,$(BENCH_RTL)) $(BENCH_TB) \
+	    > $$dir/build.log 2>&1 || { echo "FAIL case $$name: build failed, see $$dir/build.log"; exit 1; }; \
+	  timeout 120 $$dir/obj/medora_pbm_tb $$run +period_ns=$(BENCH_PERIOD) > $$dir/run.log 2>&1 || true; \
+	  if grep -q 'Assertion failed' $$dir/run.log && grep -qF "$$expected" $$dir/run.log; then \
+	    echo "case $$name: caught, $$expected"; \
+	  else \
+	    echo "FAIL case $$name: not caught, see $$dir/run.log"; exit 1; \
+	  fi; \
+	done
