@@ -178,6 +178,24 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - slice VDD 1.79%, top VDD 17.5%, VDD_EVT 32.5%, VSS 25.3%
+   * - clock_gate_enables (9d961a8, early gate enables)
+     - detailed placement
+     - pbm_slice
+     - -0.062
+     - -0.25
+     - \-
+     - \-
+     - \-
+     - 10,869 standard cells
+   * - clock_gate_enables, tree with hold repair alone
+     - clock tree
+     - pbm_slice
+     - -0.164
+     - -171.6
+     - +0.020
+     - \-
+     - \-
+     - \-
 
 2. Records
 ==========
@@ -197,6 +215,7 @@ The records below give cause, fix and figures for each run.
 - `slice_route.rst`: the slice's first global route, stopped unconverged.
 - `clock_tree.rst`: the clock-tree hooks of both levels and the views for the top's tree.
 - `slice_map_corner.rst`: the slice's map macros moved out of the middle of the north edge, against routing overflow.
+- `clock_gate_enables.rst`: the queue-state and holding-buffer gates opened on early supersets of their writes.
 
 The pictures ``slice_placed.png`` (the reworked slice at 54% with the map
 macros in the northwest corner, detailed placement) and ``top_placed.png`` (the top on the reworked slice's views, detailed
