@@ -264,12 +264,12 @@ registers, so the ring places that a commit rewrites are found from flops.
 The first and second descriptor copies, the descriptor before the tail and
 the tail are stored without their constant bits (bits 31 to 5, and bits 30 to
 11 of the tail). Each of these registers is clocked through its own clock
-gate per queue. A gate is clocked about 250 ps ahead of its flops at the
-slow corner, and the event valids arrive too late for its enable, so the
-gate opens on a superset of the register's writes that is decoded from
-flops (the registered queue numbers, the registered head event and the ring
-count). In a cycle that opens the gate without a write, the register takes
-its own value back.
+gate per queue. A gate is clocked ahead of its flops by the insertion delay
+of the tree below it, and the event valids arrive too late for its enable,
+so the gate opens on a superset of the register's writes that is decoded
+from flops (the registered queue numbers, the registered head event and the
+ring count). In a cycle that opens the gate without a write, the register
+takes its own value back.
 
 3.5 Location Map and Ring
 -------------------------
