@@ -33,7 +33,7 @@ is an estimate.
 | SLVT share | at most 25% of cells | slice 12.3% placed (CI dry run of d45cfea); top 8.8% placed (3ce4756) | flow logs of those runs | met at placement |
 | Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | floorplan-stage estimate at 25% activity, grids of 8bfee36 rebuilt on earlier placed databases: slice 1.79% on VDD (the load's own drop 0.35%); top VDD 17.5%, VDD_EVT 32.5%, VSS 25.3% | runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels (CI dry run of 412da87) | `make xcheck`, CI | met on synthesized netlists |
-| Four-state clamp simulation of the final netlist | no always-on flop captures X | not run | | open |
+| Four-state clamp simulation of the final netlist | no always-on flop captures X | synthesized netlists of 26b1552: none in the announced and unannounced drops or with the region on (at 025357e, 28 slice flops loaded the region's unreset done fields after the rail returned; doc/checks.rst, section 6); not yet run on the final netlist | `make clamp-sim` | open |
 | Scan flush through every chain | every chain shifts | the slice's one chain of 11,920 flops passes (CI dry run of 0f97c92); the top's chains not yet flushed | `make scan-flush`, CI | open at the top |
 | Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 63,613 at synthesis, 68,509 placed (CI dry run of d45cfea) | flow logs, runs/slice_timing.rst | within the size check at synthesis; over 48,000 placed |
 | Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 34,655 at synthesis (3ce4756) | runs/top_timing.rst | within the size check; over 32,000 |
@@ -62,9 +62,6 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   (the error-injection register cannot make such a beat, so no port-level test can see it), a map bit that only
   block numbers above 1023 use, and the region idle flag's clamp. The testbench now checks that an isolation request
   made while the engine is busy cuts no burst, and its victim rounds reach class 3.
-- A known RTL fault. Workload seed 34 fails the eligibility check on the merged RTL (an eviction starts on a queue
-  with a waiting request); seeds 1 to 40 otherwise pass, and 412da87 passed seeds 1 to 70. The cause has not been
-  found (runs/slice_timing.rst).
 - Routing. The slice's first global route, from its repaired placement, did not converge in two hours (22,232
   horizontal tracks over in its last report, in the queue-state strip; runs/slice_route.rst).
   The top's first global route stopped at pin access for three slices' cfg_ack (DRT-0073). Putting the slices'
@@ -74,8 +71,9 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   and the divided clock did not converge. Clock gates below 32 flops are no longer inferred.
 - Power grid. Floorplan-stage IR estimates are over both shares. At the top the region's packed logic and an M8/M9
   mesh about 1.5 times too thin keep every rail far over 2.0%.
-- The four-state clamp simulation and flat timing across the levels have not been run, and `make signoff` has not
-  been run end to end.
+- The clamp simulation has run on the synthesized netlists only, and fails after the rail returns: the slices load
+  two region registers that have no reset in every cycle. Flat timing across the levels has not been run, and
+  `make signoff` has not been run end to end.
 
 ## Building and testing
 
@@ -88,7 +86,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3. `rumur` 
 |---|---|
 | `make ci` | The test command: lock, design, testbench, mutant and coverage checks of both levels, the slice through detailed placement, early sign-off of both levels, the floorplan check, the reset check and the scan flush. CI runs it through `.ci/run`. |
 | `make sim` | The testbench runs on the RTL through `signoff`. |
-| `make bench` | The testbench runs built directly with Verilator, for quick iteration. |
+| `make bench` | The testbench runs built directly with Verilator, for quick iteration. `make bench-fails` builds the bench on a patched copy of the RTL that breaks the eviction eligibility rule, and requires the workload to fail. |
 | `make check-model` | The testbench transcripts replayed through the Python reference model. |
 | `make model` | The two Murphi models and their wrong-rule copies (outside CI). |
 | `make slice-place`, `make top-place` | Synthesis through placement of each level; databases under `build/flow/`. |
@@ -96,5 +94,6 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3. `rumur` 
 | `make slice-views` | The slice's abstract LEF and a Liberty view per corner, for the top. |
 | `make signoff` | Both levels to GDS from a clean checkout, `signoff run` on each, and the own checks on the final netlists (outside CI; not yet run end to end). |
 | `make xcheck`, `make scan-flush` | The gate-level reset check of both levels and the scan flush of the placed slice, with their bad cases (`make xcheck-fails`, `make scan-flush-fails`). |
+| `make clamp-sim` | The four-state simulation of the top with the region on, dropped after an isolation request and dropped without warning, about 9 minutes on three threads, with its bad case (`make clamp-sim-fails`). |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
