@@ -196,6 +196,33 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - slice_route, second global route (025357e, M4 and M6 at 0.10)
+     - global route
+     - pbm_slice
+     - -0.528
+     - -726
+     - -0.102
+     - 0 after 26 minutes
+     - \-
+     - 68,384 standard cells placed
+   * - clock_tree 9 (top of 025357e on the slice's tree views, hold repair alone)
+     - clock tree
+     - medora_pbm
+     - -0.894
+     - \-
+     - -1.047, 7,156 hold buffers
+     - \-
+     - \-
+     - \-
+   * - clock_tree 9.3 (top of 26b1552 on the same views)
+     - detailed placement, failed (DPL-0017)
+     - medora_pbm
+     - -0.121 before legalization
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 2. Records
 ==========
@@ -212,7 +239,7 @@ The records below give cause, fix and figures for each run.
 - `power_grid.rst`: the slice's M5 pitch and the top's VSS straps and feeders against the IR shares.
 - `top_timing.rst`: the top's power-good and region fan-out cut into clamp groups and registers inside the region.
 - `slice_timing.rst`: the second slice RTL rework (read side, eviction side) and setup repair at placement.
-- `slice_route.rst`: the slice's first global route, stopped unconverged.
+- `slice_route.rst`: the slice's first global route, stopped unconverged, the second, converged, and the first detailed route.
 - `clock_tree.rst`: the clock-tree hooks of both levels and the views for the top's tree.
 - `slice_map_corner.rst`: the slice's map macros moved out of the middle of the north edge, against routing overflow.
 - `clock_gate_enables.rst`: the queue-state and holding-buffer gates opened on early supersets of their writes.
