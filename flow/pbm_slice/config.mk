@@ -85,11 +85,10 @@ export CTS_HOLD_ONLY = 1
 export PRE_GLOBAL_ROUTE_TCL    = flow/pbm_slice/grt.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The first full pass stops the router after its first iteration and skips
-# antenna repair after it. On 025357e, whose setup misses by about half a
-# nanosecond, the first iteration took 75 minutes on eight threads and left
-# 58,438 violations, and the second had done a tenth of its work after 20
-# minutes. The database is routed, however dirty, so that sign-off can list
-# every open item.
+# The first full pass stops the router after two iterations (0 and 1) and
+# skips antenna repair after it. On 025357e, whose setup misses by about half
+# a nanosecond, the first iteration left 58,438 violations in 35 minutes and
+# the second 21,182 in 47, on twelve threads. The database is routed, however
+# dirty, so that sign-off can list every open item.
 export DETAILED_ROUTE_END_ITERATION  = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
