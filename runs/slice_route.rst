@@ -83,11 +83,82 @@ clock reaches the launching flop 68 ps after the capturing one::
 Setup repair at global route was skipped (SKIP_INCREMENTAL_REPAIR), as in
 the first run, so these figures go unchanged into detailed routing.
 
-4. Open
+4. First Detailed Route and Sign-Off
+====================================
+
+The router ran on twelve threads from that global route. Its first iteration
+left 58,438 violations after 35 minutes, and its second 21,182 after 47
+minutes, with 38 GB of memory at its peak. The first full pass stops it there
+(DETAILED_ROUTE_END_ITERATION = 1) and skips antenna repair after it, so that
+the slice reaches GDS and sign-off lists every open item. The violations
+after the second iteration are listed below::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0    579      0    222      0     49      0
+    EOL                  0   1192      0    406      0    526      0     31      0      6
+    Metal Spacing      199    500      0   3386      0    895      0     54      0     20
+    Short                0   1406     56    864     17   1205      2     46      3     21
+    eolKeepOut           0   4680      0   1315      0   2564      0    147      0     21
+
+The routed wire is 1,337,597 um with 1,283,836 vias, and the cell area is
+24,612 um2 (59% of the core). The markers gather in the queue-state strip
+along the north edge, in the datapath channel between the bank rows and
+along the east and west edges (``slice_routed.png``, the flow's routing
+picture with its markers).
+
+``signoff run signoff/pbm_slice.toml`` then ran in full on this database
+(figures recorded in ``runs/signoff.csv``). Its results are summarized
+below.
+
+==============  ==========================================================
+Check           Result
+==============  ==========================================================
+lock, design,   pass; mutants 26 of 30 and 14 of 20 in control caught, the slice's own draw
+bench,
+coverage,
+mutants
+equiv, size,    pass (equivalence with scan_en held at 0)
+crossings,
+placement,
+grid, macros,
+corners,
+parasitics,
+constrained,
+sdc, power,
+exceptions
+structure       fails: 12 constant outputs (the top three bits of each
+                class's field of ``occ_victim_segs``) and 21 unread
+                inputs (``cfg_addr[1:0]`` and upper ``cfg_wdata`` bits)
+                are not yet listed with their reasons
+slack           SS setup -0.592 ns (5,080 of 13,808 endpoints), worst
+                ``evict_resp_valid`` to ``u_evict_src.block_follows``;
+                func hold -0.090 ns at SS, 222 endpoints at FF, worst
+                ``enq_queue`` into ``u_enq.in_queue``; shift hold
+                -0.180 ns, 2,712 to 4,284 endpoints
+electrical      2,318 pins over the slew limit at SS, worst 1.225 ns
+clocks          clock-pin slew 278 ps at TT (limit 60 ps, 220 pins);
+                port-register skew 137 ps at SS (limit 59 ps, 10
+                registers, ``u_enq.in_queue``)
+ir              VDD 0.403% and VSS 0.411% against the 0.4% share, at the
+                map macros in the northwest corner
+routing, drc,   the router's violations above; DRC over 94 of 468
+lvs             windows, 523 M4 bends and about 900 spacing markers in
+                judged rules; 940 shorts traced
+gatesim         fails from all ones at the first clock edge in every run,
+                on the synthesized and the final netlist: the region's
+                assertion that its header read request follows its walk
+                fails at 1 ns, before any reset, which points to the
+                region's synchronized reset starting at 1 and arming it
+                (not yet traced); the three random starts pass
+==============  ==========================================================
+
+5. Open
 =======
 
-- The queue state's wiring in the north strip exceeds its horizontal tracks.
-  The taller die of the present floorplan (174.96 um for 54% on the larger
-  netlist) has not yet been routed.
-- Detailed routing, GDS and sign-off of the slice are not yet reached, and
-  nothing of the top is routed.
+- Setup misses by about 0.6 ns at SS with extracted parasitics, and no
+  setup repair runs after the tree or at global route. Slew is unrepaired on
+  2,318 pins, because repair after global route is skipped.
+- The router was stopped after two iterations with 21,182 violations.
+- Shift-mode hold is left to sign-off and misses on up to 4,284 endpoints.
+- The structure check's lists and the gate-level start from all ones are
+  open, and the slice's tree has clock-pin slews far over 60 ps at TT.
