@@ -205,6 +205,15 @@ A dash means the stage did not produce the figure.
      - 0 after 26 minutes
      - \-
      - 68,384 standard cells placed
+   * - slice_route, first detailed route and sign-off (025357e, two router iterations)
+     - GDS, signoff run in full
+     - pbm_slice
+     - -0.592 (SS, extracted)
+     - -916
+     - -0.090 func, -0.180 shift
+     - \-
+     - 21,182 router violations
+     - 11,222 (standard cells, sign-off)
    * - clock_tree 9 (top of 025357e on the slice's tree views, hold repair alone)
      - clock tree
      - medora_pbm

@@ -126,10 +126,17 @@ parasitics,
 constrained,
 sdc, power,
 exceptions
-structure       fails: 12 constant outputs (the top three bits of each
-                class's field of ``occ_victim_segs``) and 21 unread
-                inputs (``cfg_addr[1:0]`` and upper ``cfg_wdata`` bits)
-                are not yet listed with their reasons
+structure       failed on 12 constant outputs (the top three bits of each
+                class's byte of ``occ_victim_segs``) and 21 unread inputs
+                (``cfg_addr[1:0]``, ``cfg_wdata[31:13]``); with these
+                listed under ``[[allow]]`` with their reasons, the check
+                passes on the same netlist
+rtl             fails: ``enq_ready`` and 490 of 12,131 registers differ
+                from the RTL over random cycles (``u_enq.in_data``, the
+                queue-state mirrors, the holding-buffer selects), while
+                the synthesized and final netlists are equivalent, so the
+                difference lies between the RTL and synthesis; not yet
+                traced
 slack           SS setup -0.592 ns (5,080 of 13,808 endpoints), worst
                 ``evict_resp_valid`` to ``u_evict_src.block_follows``;
                 func hold -0.090 ns at SS, 222 endpoints at FF, worst
@@ -160,5 +167,6 @@ gatesim         fails from all ones at the first clock edge in every run,
   2,318 pins, because repair after global route is skipped.
 - The router was stopped after two iterations with 21,182 violations.
 - Shift-mode hold is left to sign-off and misses on up to 4,284 endpoints.
-- The structure check's lists and the gate-level start from all ones are
-  open, and the slice's tree has clock-pin slews far over 60 ps at TT.
+- The netlist's difference from the RTL and the gate-level start from all
+  ones are open, and the slice's tree has clock-pin slews far over 60 ps at
+  TT.

@@ -66,3 +66,49 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis; the RTL ties scan_out low"
+
+# ports that the slice's function leaves unused
+[[allow]]
+what   = "unread_input"
+names  = [
+  "cfg_addr[0]",
+  "cfg_addr[1]",
+  "cfg_wdata[13]",
+  "cfg_wdata[14]",
+  "cfg_wdata[15]",
+  "cfg_wdata[16]",
+  "cfg_wdata[17]",
+  "cfg_wdata[18]",
+  "cfg_wdata[19]",
+  "cfg_wdata[20]",
+  "cfg_wdata[21]",
+  "cfg_wdata[22]",
+  "cfg_wdata[23]",
+  "cfg_wdata[24]",
+  "cfg_wdata[25]",
+  "cfg_wdata[26]",
+  "cfg_wdata[27]",
+  "cfg_wdata[28]",
+  "cfg_wdata[29]",
+  "cfg_wdata[30]",
+  "cfg_wdata[31]",
+]
+reason = "slice registers are word addressed, and none has a writable bit above 12 (doc/interface.rst, section 4.2)"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "occ_victim_segs[5]",
+  "occ_victim_segs[6]",
+  "occ_victim_segs[7]",
+  "occ_victim_segs[13]",
+  "occ_victim_segs[14]",
+  "occ_victim_segs[15]",
+  "occ_victim_segs[21]",
+  "occ_victim_segs[22]",
+  "occ_victim_segs[23]",
+  "occ_victim_segs[29]",
+  "occ_victim_segs[30]",
+  "occ_victim_segs[31]",
+]
+reason = "each class's byte of occ_victim_segs carries a segment count of at most 16 in its five low bits, and the top three bits are zero by the interface"
