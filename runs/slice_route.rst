@@ -134,9 +134,14 @@ structure       failed on 12 constant outputs (the top three bits of each
 rtl             fails: ``enq_ready`` and 490 of 12,131 registers differ
                 from the RTL over random cycles (``u_enq.in_data``, the
                 queue-state mirrors, the holding-buffer selects), while
-                the synthesized and final netlists are equivalent, so the
-                difference lies between the RTL and synthesis; not yet
-                traced
+                the synthesized and final netlists are equivalent. The
+                check's list of points shows names that do not meet: the
+                unpacked arrays ``held_per_bank`` and ``held_victim`` are
+                one flattened word in the netlist
+                (``held_per_bank[0][0..19]``), and ``enq_ready``,
+                ``count_evicted`` and ``move_target`` are found only in
+                the RTL. Unmatched registers start apart in the random
+                runs, so the names are the likely cause; not confirmed
 slack           SS setup -0.592 ns (5,080 of 13,808 endpoints), worst
                 ``evict_resp_valid`` to ``u_evict_src.block_follows``;
                 func hold -0.090 ns at SS, 222 endpoints at FF, worst

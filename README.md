@@ -78,7 +78,8 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
 - Routing. The slice's first full pass reached GDS and a full sign-off run with the router stopped after two
   iterations (21,182 violations, 940 traced shorts, 2,318 pins over the slew limit); setup repair after the tree
   and all repair at global route are skipped, the gate-level runs fail from an all-ones start, and the rtl check finds 490 registers and `enq_ready` differing
-  from the RTL over random cycles while the synthesized and final netlists are equivalent (not yet traced). The top was not routed: on the views of the slice's tree its region did not
+  from the RTL over random cycles while the synthesized and final netlists are equivalent; register names that
+  synthesis flattens (unpacked arrays such as `held_per_bank`) are the likely cause, not yet confirmed. The top was not routed: on the views of the slice's tree its region did not
   legalize, because the eight staging SRAMs fill the height of the region's band and cut it into pockets
   (runs/clock_tree.rst, section 9.3).
 - Clock trees. Shift-mode hold is left to sign-off's shift mode. The top's tree builder put 41 delay buffers ahead
