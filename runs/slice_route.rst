@@ -34,7 +34,9 @@ overflowed 16.12% of tiles against 13.10% for 412da87 in the same floorplan.
 ======================
 
 The slice of 025357e (the eligibility and restore-drain fixes merged) was
-placed by the flow at 54% on the 250.56 x 174.96 um die, taken through the
+placed by the flow at 54% on the 250.56 x 174.96 um die (WNS -169 ps and TNS
+-0.60 ns at detailed placement with ideal clocks, led by the egress error
+flags, whose check-bit decode takes 16 logic levels), taken through the
 tree with hold repair alone (2,248 hold buffers, hold +20 ps, setup -270 ps
 with placement parasitics) and routed globally with M4 and M6 keeping a
 tenth of their tracks in reserve instead of the platform's quarter

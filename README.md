@@ -22,8 +22,8 @@ coverage figures come from `signoff run --only lock,design,bench,mutants,coverag
 1, the run that sign-off reads). Flow figures come from the runs recorded in `runs/`, each with its commit; the
 first full pass of the slice is the layout of 025357e, whose slice RTL is unchanged at 26b1552; the early clock-gate
 enables merged after it change the slice RTL, so that layout is older than the present RTL. No level is signed
-off: `signoff run` ran in full on the slice's first pass and failed; the top has not been routed. SRAM timing rests on typical-only views, so every
-slack is an estimate.
+off: `signoff run` ran in full on the slice's first pass and failed, and the top has not been routed. SRAM timing
+rests on typical-only views, so every slack is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
