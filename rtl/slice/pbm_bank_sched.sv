@@ -102,7 +102,8 @@ module pbm_bank_sched #(
   logic [7:0]       held_quiet;
   logic [7:0]       held_evicted;
   logic             evict_room;
-  logic [HW-1:0]    held_per_bank [4];
+  // Packed, so that its flops keep one name per bit in RTL and netlist alike
+  logic [3:0][HW-1:0] held_per_bank;
 
   // slot read, selected a cycle ahead
   logic [SLOTS-1:0] select_next;

@@ -170,7 +170,8 @@ module pbm_occupancy #(
   // The eligibility of a group is registered before the comparison and its
   // winners before the merge, so the sweep runs two cycles behind the group
   // counter. Each stage then holds one compare chain.
-  logic [MEMBERS-1:0] held_victim   [4];
+  // Packed, so that its flops keep one name per bit in RTL and netlist alike
+  logic [3:0][MEMBERS-1:0] held_victim;
   logic [MEMBERS-1:0] held_mark;
   logic [4:0]         held_segments [MEMBERS];
   logic [GW-1:0]      held_group;
