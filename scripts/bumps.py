@@ -10,7 +10,7 @@ import re
 import sys
 
 SETTINGS = ("DIE_AREA", "BUMP_PITCH", "BUMP_ORIGIN", "BUMP_SIZE", "REGION_WIDTH",
-            "MESH_PITCH", "MESH_SHIFT", "MESH_WIDTH")
+            "REGION_BAND", "MESH_PITCH", "MESH_SHIFT", "MESH_WIDTH")
 
 
 def read_config(paths):
@@ -38,11 +38,13 @@ def build(values):
     origin_x, origin_y = values["BUMP_ORIGIN"]
     half = values["BUMP_SIZE"][0] / 2.0
     region_width = values["REGION_WIDTH"][0]
+    band_height = values["REGION_BAND"][0]
     notch = (width / 2.0, 0.0, width, height / 2.0)
 
-    # The region is the L around the inner corner of the notch.
-    region = [(width / 2.0 - region_width, 0.0, width / 2.0, height / 2.0 + region_width),
-              (width / 2.0 - region_width, height / 2.0, width, height / 2.0 + region_width)]
+    # The region is the L around the inner corner of the notch: the strip
+    # along its west-facing edge and the taller band along its north-facing one.
+    region = [(width / 2.0 - region_width, 0.0, width / 2.0, height / 2.0 + band_height),
+              (width / 2.0 - region_width, height / 2.0, width, height / 2.0 + band_height)]
 
     bumps = []
     columns = int(math.floor((width - origin_x) / pitch)) + 1

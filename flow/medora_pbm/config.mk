@@ -79,6 +79,10 @@ export PDN_TCL             = flow/medora_pbm/pdn.tcl
 export POST_PDN_TCL        = flow/medora_pbm/pdn_join.tcl
 
 export REGION_WIDTH    = 50
+# Band height above the notch. The edge takes 8 um and each staging macro
+# 42 um, so 64 um leave about 7 um of rows above and below every macro, past
+# which the region's cells can move along the band.
+export REGION_BAND     = 64
 export BUMP_PITCH      = 50
 export BUMP_ORIGIN     = 15 15
 export BUMP_SIZE       = 16

@@ -126,10 +126,13 @@ proc snap {value origin step {mode nearest}} {
 set strip_x0 [snap [expr {$notch_x - $region_w}] $core_x0 0.054]
 set strip_x1 [snap [expr {$notch_x - $edge}] $core_x0 0.054]
 
-# The band is snapped outwards, because its 42 um leave no slack around the
-# 42 um staging macros. Snapped to the nearest rows, it can lose up to 1 um.
+# The band is taller than the strip is wide: with 42 um of band around the
+# 42 um staging macros, the macros cut it into pockets between the pairs,
+# and detailed placement failed there (DPL-0017) in two of three placements.
+# REGION_BAND leaves rows above and below every macro along its whole length.
+set band_h   $::env(REGION_BAND)
 set band_y0  [snap [expr {$notch_y + $edge}] $core_y0 0.54 down]
-set band_y1  [snap [expr {$notch_y + $region_w}] $core_y0 0.54 up]
+set band_y1  [snap [expr {$notch_y + $band_h}] $core_y0 0.54 up]
 set band_x1  [snap [expr {$width - 10.0}] $core_x0 0.054]
 
 if {$strip_x0 - $column_east < $::env(CORRIDOR_MIN)} {
