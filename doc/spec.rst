@@ -883,13 +883,16 @@ M9 carry the VDD, VDD_EVT and VSS meshes.
 The region is an exclusive fence in the shape of an L around the inner corner
 of the notch. A strip 50 um wide along the notch's west-facing edge holds the
 166.6 um free-list macro beside the eviction and restore pins of slices 0
-and 1. A band 50 um high along the notch's north-facing edge holds the eight
+and 1. A band 64 um high along the notch's north-facing edge holds the eight
 staging and restore macros in four back-to-back pairs with 6 um pin channels,
 staging next to the strip where W leaves and restore towards the R pins and
 the egress stage. An 8 um always-on edge between the region and the notch
 holds the AXI4 port buffers and their clamps, and one pair of M5 straps,
-which its short rows need. The band is snapped outwards to the row grid, so
-that it always holds the 42 um macros. The row pairs that border the band
+which its short rows need. The band above the edge is 56 um high, so about
+7 um of rows run above and below each 42 um macro, and region cells can pass
+the macros along the whole band. With the band 42 um high the macros cut it
+into pockets, and detailed placement failed there. The band is snapped
+outwards to the row grid. The row pairs that border the band
 from outside are left empty, as are the strip's top pair under the band,
 because their rails cannot take vias so close to the region's grid. The AXI4 write channels have
 their pins on the west-facing notch edge and the read channels on the

@@ -125,6 +125,12 @@ export ENABLE_DPO = 0
 
 export PRE_DETAIL_PLACE_TCL = flow/medora_pbm/pre_detail.tcl
 
+# Global placement leaves the region's cells in clumps, about 2,000 of them
+# outside the fence and 1,700 over its macros, which legalization within the
+# default 27 um could not resolve (DPL-0017 in every placement of d10da0b).
+# Within 80 um it legalized, at 9.7 um mean displacement and 37% more HPWL.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {80 80}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -153,6 +159,20 @@ export CTS_REGION_TCL         = flow/medora_pbm/pre_detail.tcl
 export FLOW_SDC               = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Repair after global route legalizes its buffers with the stock call, which
+# knows nothing of the region's joins, and the region's clumps did not
+# legalize within the default displacement. The first full pass skips it.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# The first full pass bounds the router and skips antenna repair after it, so
+# that the top reaches sign-off with every open item listed.
+export DETAILED_ROUTE_END_ITERATION = 12
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -42,6 +42,15 @@ set group  [$block findGroup evt]
 set region [$group getRegion]
 set arms   [$region getBoundaries]
 
+# The region's macros are fixed, but as members of the fence's group the
+# legalizer tried to place them and stopped (DPL-0017 on a staging macro).
+# The floorplan has put them inside the fence, so they leave the group here.
+foreach inst [$group getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $group removeInst $inst
+  }
+}
+
 proc region_driven {inst group} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
