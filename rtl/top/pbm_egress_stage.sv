@@ -120,13 +120,27 @@ module pbm_egress_stage #(
       end
     end
 
+`ifndef SYNTHESIS
+    // check arming
+    // A simulation that starts with the reset pin low sees no edge to clear
+    // the reset synchronizer, so core_rst_n can read as released at the first
+    // clock edge. The assertions wait until a reset has been seen.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     // A slice keeps its own egress idle while a restored packet is sent.
     always_ff @(posedge core_clk) begin
-      if (core_rst_n) begin
+      if (core_rst_n && reset_seen) begin
         assert (!(restore_hit && slice_valid[n]))
           else $error("restored beat and slice beat meet on egress %0d", n);
       end
     end
+`endif
 
     // east register
     always_ff @(posedge core_clk) begin

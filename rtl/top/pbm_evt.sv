@@ -2131,8 +2131,21 @@ module pbm_evt #(
       end
     end
 
+`ifndef SYNTHESIS
+    // check arming
+    // rst_n is a register of the power control with a synchronous reset, so a
+    // simulation can start with it released. The assertions wait until a
+    // reset has been seen.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge core_clk) begin
-      if (rst_n) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (rst_n && reset_seen) begin
         assert (!(write_here && held[s] == DATA_ROWS))
           else $error("restore partition %0d overflow", s);
         assert (!(send_here && !active[s]))
@@ -2143,6 +2156,7 @@ module pbm_evt #(
           else $error("registered step of slice %0d out of step with its entry", s);
       end
     end
+`endif
 
   end
 
@@ -2150,8 +2164,18 @@ module pbm_evt #(
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // check arming
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(stage_write && stage_count == 5'd16))
         else $error("staging FIFO overflow");
       assert (!(table_write && stage_wdata != {4{46'b0, table_entry}}))
@@ -2168,6 +2192,7 @@ module pbm_evt #(
         else $error("second eviction in flight from slice %0d", in_slice);
     end
   end
+`endif
 
   // ==========================================================================
   // Counters and idle
