@@ -692,12 +692,26 @@ module pbm_deq #(
     end
   end
 
+`ifndef SYNTHESIS
+  // check arming
+  // A simulation that starts with the reset pin low sees no edge to clear the
+  // reset synchronizer, so rst_n can read as released at the first clock
+  // edge. The assertions wait until a reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(read_now && (count == 5'd0))) else $error("read issued on an empty ring");
       assert (credits <= 4'd8) else $error("more than eight credits pending");
     end
   end
+`endif
 
 endmodule

@@ -317,11 +317,25 @@ module pbm_enq #(
     write_data <= {check, stored_data};
   end
 
+`ifndef SYNTHESIS
+  // check arming
+  // A simulation that starts with the reset pin low sees no edge to clear the
+  // reset synchronizer, so rst_n can read as released at the first clock
+  // edge. The assertions wait until a reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(store && new_segment && !alloc_valid)) else $error("no spare segment for an admitted packet");
     end
   end
+`endif
 
 endmodule

@@ -988,12 +988,36 @@ module pbm_evict_src #(
     end
   end
 
-  // invariants
+`ifndef SYNTHESIS
+  // check arming
+  // A simulation that starts with the reset pin low sees no edge to clear the
+  // reset synchronizer, so rst_n can read as released at the first clock
+  // edge. The assertions wait until a reset has been seen.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(state == EVICT_COPY && victim_descriptor[31])) else $error("eviction of an external descriptor");
-      assert (freed_count <= 4'd9) else $error("tail drop freed more than nine segments");
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
     end
   end
+
+  // freed_count has no reset and is cleared when a tail drop starts, so it is
+  // checked only from its first load.
+  logic freed_loaded = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if ((state == DECIDE) && choose_drop) begin
+      freed_loaded <= 1'b1;
+    end
+  end
+
+  // invariants
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(state == EVICT_COPY && victim_descriptor[31])) else $error("eviction of an external descriptor");
+      assert (!freed_loaded || (freed_count <= 4'd9)) else $error("tail drop freed more than nine segments");
+    end
+  end
+`endif
 
 endmodule

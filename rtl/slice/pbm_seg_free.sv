@@ -132,9 +132,22 @@ module pbm_seg_free (
     end
   end
 
+`ifndef SYNTHESIS
+  // check arming
+  // A simulation that starts with the reset pin low sees no edge to clear the
+  // reset synchronizer, so rst_n can read as released at the first clock
+  // edge. The assertions wait until a reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!alloc_take || alloc_valid) else $error("segment taken with none spare");
       assert (!freed0_valid || !bitmap[freed0_segment]) else $error("segment %0d freed twice", freed0_segment);
       assert (!freed1_valid || !bitmap[freed1_segment]) else $error("segment %0d freed twice", freed1_segment);
@@ -142,5 +155,6 @@ module pbm_seg_free (
       assert (free_count <= 8'd128) else $error("free-segment count above 128");
     end
   end
+`endif
 
 endmodule
