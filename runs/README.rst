@@ -232,6 +232,15 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - gatesim_reset (assertions before the first reset, 8a217bb)
+     - gate-level simulation
+     - pbm_slice
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22,154 at synthesis, netlist unchanged
 
 2. Records
 ==========
@@ -252,6 +261,7 @@ The records below give cause, fix and figures for each run.
 - `clock_tree.rst`: the clock-tree hooks of both levels and the views for the top's tree.
 - `slice_map_corner.rst`: the slice's map macros moved out of the middle of the north edge, against routing overflow.
 - `clock_gate_enables.rst`: the queue-state and holding-buffer gates opened on early supersets of their writes.
+- `gatesim_reset.rst`: region and slice assertions that checked before the first reset, and the gate-level runs from all ones.
 
 The pictures ``slice_placed.png`` (the reworked slice at 54% with the map
 macros in the northwest corner, detailed placement) and ``top_placed.png`` (the top on the reworked slice's views, detailed
