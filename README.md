@@ -77,11 +77,15 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   give back. No setup repair runs after the tree or at global route.
 - Routing. The slice's first full pass reached GDS and a full sign-off run with the router stopped after two
   iterations (21,182 violations, 940 traced shorts, 2,318 pins over the slew limit); setup repair after the tree
-  and all repair at global route are skipped, the gate-level runs fail from an all-ones start, and the rtl check finds 490 registers and `enq_ready` differing
+  and all repair at global route are skipped, and the rtl check finds 490 registers and `enq_ready` differing
   from the RTL over random cycles while the synthesized and final netlists are equivalent; register names that
   synthesis flattens (unpacked arrays such as `held_per_bank`) are the likely cause, not yet confirmed. The top was not routed: on the views of the slice's tree its region did not
   legalize, because the eight staging SRAMs fill the height of the region's band and cut it into pockets
   (runs/clock_tree.rst, section 9.3).
+- Gate-level simulation. The slice's synthesized and final netlists pass every run from all ones and from three
+  random starts, now that the region's assertions wait for a first reset (runs/gatesim_reset.rst). The assertions
+  of `pbm_qstate` and `pbm_bank_sched` can still check before reset until the slice is synthesized again, so the
+  top's gate-level runs, not yet made, can fail from a random start.
 - Clock trees. Shift-mode hold is left to sign-off's shift mode. The top's tree builder put 41 delay buffers ahead
   of the configuration clock's gate after placement repair had cloned it; the cloning is now skipped, and the tree
   has not been built again.
