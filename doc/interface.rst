@@ -79,7 +79,7 @@ Port              Dir    Width   Description
 ================  =====  ======  =======================================================
 deqN_valid        in     1       request for one packet
 deqN_queue        in     QW      queue of the request
-deqN_credit       out    1       one-cycle pulse per served request
+deqN_credit       out    1       one-cycle pulse per credit returned
 deqN_nonempty     out    QUEUES  queue q holds a complete packet not yet requested
 ================  =====  ======  =======================================================
 
@@ -197,18 +197,61 @@ TRUNCATED.
 
 A request (``deqN_valid`` with ``deqN_queue``) asks for one packet of that
 queue, and is served with the queue's oldest complete packet not yet
-requested. The scheduler's credit counter for each slice is reset to 0 with
-``core_rst_n``. Once the slice leaves reset it grants 8 credits,
-``deqN_credit`` pulsing once per cycle for 8 cycles from the first cycle
-after the slice's synchronized reset releases, one cycle later at the pins.
-The scheduler spends one credit on each request. ``deqN_credit`` then pulses
-for one cycle for each request once it is served, which is when its first
-beat is on the egress, when it is answered empty, when its packet is dropped
-because the rail went off, or, for a restored packet, when the top answers
-the restore done. At most one credit returns per cycle. A request made
-without a credit is outside the protocol, and the slice ignores requests
-beyond 8 outstanding. ``deqN_credit`` is registered once more under the
-north edge, and ``deqN_nonempty`` twice on its way there.
+requested. The scheduler keeps a credit counter for each slice, spends one
+credit on each request and gains one with each ``deqN_credit`` pulse. A
+credit names no queue and no request. It stands for one of the 8 request
+places of the slice, and the scheduler can only count credits.
+
+The scheduler's counter is reset to 0 with ``core_rst_n``. Once the slice
+leaves reset it grants 8 credits, ``deqN_credit`` pulsing once per cycle for
+8 cycles from the first cycle after the slice's synchronized reset releases,
+one cycle later at the pins. A request made without a credit is outside the
+protocol, and the slice ignores requests beyond 8 outstanding.
+``deqN_credit`` is registered once more under the north edge, and
+``deqN_nonempty`` twice on its way there.
+
+Each request returns one credit, when it reaches the return point of its
+outcome. The return points and the delay from each to the credit at
+the north pins are listed below. A delay is counted in core_clk edges, from
+the edge that samples the return point at the pins to the edge that samples
+``deqN_credit``, and holds while no other credit is waiting.
+
+==========================================  ==============================================  =========
+Outcome of the request                      Return point                                    Delay
+==========================================  ==============================================  =========
+served, first beat read on chip             first beat at the east pins                     2
+served, first beat restored                 last beat restored from the packet's first      2
+                                            block, which the top sends with restore done
+served, first beat restored, first block    extra beat that ends the packet                 3
+cut by the rail
+answered empty                              request at the north pins                       5
+dropped at a stale block (section 7.2),     the request's turn in service                   not fixed
+or restore withdrawn or cut before its
+first beat
+==========================================  ==============================================  =========
+
+The last row has no return point at the pins. Such a credit returns no
+earlier than 5 cycles after the request, and ahead of the credit of the next
+request that is served. A credit can fall due while others are waiting, or
+together with another. Credits then leave one per cycle in the order they
+fell due, each one cycle after the one before. At most one credit returns per
+cycle.
+
+Served and dropped requests return their credits in request order, because
+the slice serves requests in order. An empty answer does not wait for
+service, so its credit can return before the credits of earlier requests
+that are still waiting or being sent. A request answered empty one cycle
+after a request for an idle on-chip head returns its credit 5 cycles later,
+several cycles before the served request's credit. Credits of different
+requests may therefore return out of request order.
+
+This is safe for the scheduler because a credit only counts free request
+places. A served or dropped request leaves the slice's request FIFO before
+its credit is returned, and a request answered empty never enters it. The
+credits held by the scheduler and the requests held by the slice therefore
+add up to at most 8, and a request made with a credit is always taken. A credit does not tell which request has ended, so the scheduler must
+not take one as the end of a particular request. The egress shows which
+packets have left, and ``deqN_nonempty`` which queues can be requested.
 
 Requests are served in order per slice. Packets therefore leave in request
 order, and packets of one queue in enqueue order. ``deqN_nonempty[q]`` is
@@ -543,9 +586,10 @@ ports is as follows.
 |                                | were written.                                                  |
 +--------------------------------+----------------------------------------------------------------+
 | Request to an empty queue      | A request to a queue with no complete packet that is not       |
-|                                | already requested gets no beat. Its credit is returned in      |
-|                                | request order and EMPTY_REQS counts it. A queue number of      |
-|                                | QUEUES or more is treated as empty.                            |
+|                                | already requested gets no beat. Its credit returns 5 cycles    |
+|                                | after the request (section 3.2), possibly ahead of the credits |
+|                                | of earlier requests, and EMPTY_REQS counts it. A queue number  |
+|                                | of QUEUES or more is treated as empty.                         |
 +--------------------------------+----------------------------------------------------------------+
 | Request against a stale        | Answered empty as above, because the flag is registered on its |
 | ``deqN_nonempty``              | way to the pins.                                               |
