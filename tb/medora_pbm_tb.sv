@@ -541,6 +541,7 @@ module medora_pbm_tb;
       fail($sformatf("slice %0d returned a credit in core reset", s));
     if (deq_credit[s] === 1'b1 && core_rst_n === 1'b1) begin
       credits[s]++;
+      credit_seen(s);
       if (credits[s] > CREDITS)
         fail($sformatf("slice %0d returned more credits than requests", s));
     end
@@ -553,6 +554,7 @@ module medora_pbm_tb;
       r.idle   = (req_fifo[s].size() == 0) && !eg_in[s];
       req_fifo[s].push_back(r);
       requests[s]++;
+      credit_request(s, r.t);
       trace($sformatf("R %0d %0d", s, r.q));
     end
 
@@ -605,6 +607,7 @@ module medora_pbm_tb;
   // A request answered with no beat frees the packet the bench had booked.
   task automatic answered_empty(int s, request_t r);
     empties[s]++;
+    credit_no_beat(s, r.t);
     for (int i = pend[s][r.q].size() - 1; i >= 0; i--)
       if (pend[s][r.q][i].requested) begin
         pend[s][r.q][i].requested = 1'b0;
@@ -652,6 +655,7 @@ module medora_pbm_tb;
       if (latency > latency_max)
         latency_max = latency;
     end
+    credit_served(s, req_fifo[s][0].t, r_seen.exists(longint'(egr_data[s][247:216])));
     void'(req_fifo[s].pop_front());
   endtask
 
@@ -732,6 +736,7 @@ module medora_pbm_tb;
       if (!eg_pkt[s].external)
         fail($sformatf("slice %0d queue %0d packet %0d cut but never written out", s, q, eg_pkt[s].id));
       cut_pkts[s]++;
+      credit_packet_cut(s);
       trace($sformatf("C %0d %0d %0d", s, q, eg_pkt[s].id));
       eg_in[s] = 1'b0;
       return;
@@ -808,6 +813,7 @@ module medora_pbm_tb;
     if (egr_eop[s] === 1'b1) begin
       eg_in[s] = 1'b0;
       delivered[s]++;
+      credit_packet_end(s);
       if (eg_pkt[s].len > MAXBEATS)
         trunc_seen[s]++;
       if (eg_restored[s]) begin
@@ -828,6 +834,12 @@ module medora_pbm_tb;
   // ==========================================================================
 
   `include "pbm_tb_axi.svh"
+
+  // ==========================================================================
+  // Credit return
+  // ==========================================================================
+
+  `include "pbm_tb_credit.svh"
 
   // ==========================================================================
   // Register access (AXI4-Lite master on cfg_clk edges)
@@ -1045,6 +1057,7 @@ module medora_pbm_tb;
       seg_writes[s]    = 0;
     end
     region_resets = 0;
+    credit_reset();
   endtask
 
   // ==========================================================================
@@ -1088,9 +1101,11 @@ module medora_pbm_tb;
       core_low_cycles = 0;
     end
     output_checks();
+    credit_rail_watch();
     for (int s = 0; s < SLICES; s++) begin
       egress_step(s);
       dequeue_step(s);
+      credit_step(s);
       enqueue_step(s);
     end
     power_good_step();
@@ -1292,7 +1307,10 @@ module medora_pbm_tb;
         while (pend[s][q].size() > 0)
           judge_drop(s, q, pend[s][q].pop_front());
       empties[s] += req_fifo[s].size();
+      foreach (req_fifo[s][i])
+        credit_no_beat(s, req_fifo[s][i].t);
       req_fifo[s].delete();
+      credit_finish(s);
       trace($sformatf("K %0d free %0d enq %0d deq %0d admit %0d tail %0d empty %0d trunc %0d corr %0d uncorr %0d rail %0d evicted %0d abandoned %0d",
                       s, v[2], v[3], v[4], v[5], v[6], v[7], v[8], v[9], v[10], v[11], v[12], v[13]));
       trace($sformatf("B %0d offered %0d delivered %0d dropped %0d external %0d empty %0d requests %0d cut %0d restored %0d",
@@ -1375,6 +1393,8 @@ module medora_pbm_tb;
       fail("engine not idle after draining");
     if (axi_unwritten_reads > 0)
       fail($sformatf("%0d AXI4 reads of segment slots never written", axi_unwritten_reads));
+    $display("INFO credits judged exactly %0d after an empty answer and %0d after a first beat, %0d in windows, at most %0d waiting",
+             credit_total_empty, credit_total_beat, credit_total_window, credit_backlog_max);
     $display("INFO restored beats held at most %0d %0d %0d %0d of %0d rows", restore_held_max[0], restore_held_max[1],
              restore_held_max[2], restore_held_max[3], RESTORE_ROWS);
   endtask
@@ -1445,6 +1465,11 @@ module medora_pbm_tb;
     window_restored = 0;
     watchdog_cycles = 60000;
     pwr_good_last  = 1'b0;
+    credit_power_last = 1'b0;
+    credit_total_empty  = 0;
+    credit_total_beat   = 0;
+    credit_total_window = 0;
+    credit_backlog_max  = 0;
     pwr_fall_edges = 0;
     cfg_edge       = 1'b0;
     phase_toggled  = 1'b0;
