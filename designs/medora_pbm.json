@@ -46,7 +46,8 @@
       "+test=paused_port +seed=8",
       "+test=short_packets +seed=9",
       "+test=limits +seed=10",
-      "+test=tail_drop +seed=11"
+      "+test=tail_drop +seed=11",
+      "+test=credits +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1271,6 +1271,76 @@
   // Run selection
   // ==========================================================================
 
+  // ==========================================================================
+  // credits: empty answers among served requests, credits due together
+  // ==========================================================================
+
+  task automatic wait_all_credits(int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit && (credits[0] + credits[1] + credits[2] + credits[3] < SLICES * CREDITS)) begin
+      tick(1);
+      waited++;
+    end
+    if (waited == limit)
+      fail($sformatf("credits not all back %0d cycles after the last request", limit));
+  endtask
+
+  task automatic test_credits();
+    int empty_queue;
+    watchdog_cycles = 20000;
+    empty_queue     = QUEUES - 1;
+    start_up(1'b1);
+    for (int s = 0; s < SLICES; s++)
+      deq_mode[s] = DEQ_DIRECTED;
+
+    // An empty request follows a served one by 0 to 15 cycles, so its
+    // credit falls due before, with and after the served request's credit.
+    for (int gap = 0; gap < 16; gap++)
+      for (int s = 0; s < SLICES; s++)
+        send(s, gap % 8, gap % 4, 1 + (gap + s) % 8);
+    wait_enqueue_idle(2000);
+    tick(20);
+    for (int gap = 0; gap < 16; gap++) begin
+      for (int s = 0; s < SLICES; s++)
+        deq_list[s].push_back(gap % 8);
+      tick(gap);
+      for (int s = 0; s < SLICES; s++)
+        deq_list[s].push_back(empty_queue);
+      tick(40);
+    end
+    wait_all_credits(200);
+
+    // Four 64-beat packets take eight credits with four empty requests
+    // between them. The empty answers return while the packets ahead of
+    // them still wait to be sent.
+    for (int k = 0; k < 4; k++)
+      for (int s = 0; s < SLICES; s++)
+        send(s, 8 + k, 1, 64);
+    wait_enqueue_idle(2000);
+    tick(20);
+    for (int k = 0; k < 4; k++)
+      for (int s = 0; s < SLICES; s++) begin
+        deq_list[s].push_back(8 + k);
+        deq_list[s].push_back(k == 3 ? QUEUES + 6 : empty_queue - 1 - k);
+      end
+    tick(400);
+    wait_all_credits(200);
+
+    // eight empty requests back to back, one with an invalid queue number
+    for (int k = 0; k < CREDITS; k++)
+      for (int s = 0; s < SLICES; s++)
+        deq_list[s].push_back(k == 5 ? QUEUES + 2 : 16 + k);
+    tick(40);
+    wait_all_credits(200);
+
+    drain(3000);
+    if (credit_total_empty < SLICES * 28)
+      fail($sformatf("%0d empty answers judged, %0d expected", credit_total_empty, SLICES * 28));
+    if (credit_backlog_max < 2)
+      fail("no two credits fell due in one cycle");
+  endtask
+
   task automatic run_test();
     $display("INFO test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
@@ -1285,6 +1355,7 @@
       "short_packets": test_short_packets();
       "limits":        test_limits();
       "tail_drop":     test_tail_drop();
+      "credits":       test_credits();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
