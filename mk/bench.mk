@@ -28,7 +28,7 @@ BENCH_CELLS   := $(addprefix $(BENCH_KIT)/stdcell/asap7sc7p5t_, \
 BENCH_RUNS    := $(shell $(BENCH_PYTHON) -c 'import json; \
                    print(" ".join(r.replace(" ", ",") for r in json.load(open("designs/medora_pbm.json"))["bench"]["plusargs"]))')
 
-.PHONY: bench bench-build bench-fails check-model bench-gate-fails
+.PHONY: bench bench-build bench-fails check-model bench-gate-fails bench-credit-fails
 
 bench-build: $(BENCH_BIN)
 
@@ -153,3 +153,40 @@ bench-gate-fails: $(BENCH_MACRO_FILES)
 	    echo "FAIL case $$name: not caught, see $$dir/run.log"; exit 1; \
 	  fi; \
 	done
+
+# ----------------------------------------------------------------------------
+# Bad cases of the credit check
+# ----------------------------------------------------------------------------
+
+# Each patch breaks the credit return in a copy of the RTL, and the run named
+# with it must stop on the credit check. at_issue returns a served request's
+# credit when its first read issues, ahead of its first beat. empty_late
+# returns the credit of an empty answer one cycle late.
+BENCH_CREDIT_CASES := at_issue:latency:2 empty_late:credits:12
+BENCH_CREDIT_FAIL  := CHECK FAIL cycle [0-9]+: slice [0-9] credit (due by cycle [0-9]+ not returned|at cycle [0-9]+ matches no request)
+
+$(BENCH_DIR)/credit_%/rtl.stamp: tests/cases/bad_credit_%.patch $(BENCH_RTL)
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)
+	cp -rp rtl $(@D)/rtl
+	patch -s -d $(@D) -p1 < $<
+	touch $@
+
+bench-credit-fails: $(foreach case,$(BENCH_CREDIT_CASES),$(BENCH_DIR)/credit_$(word 1,$(subst :, ,$(case)))/rtl.stamp)
+	@status=0; \
+	for entry in $(BENCH_CREDIT_CASES); do \
+	  name=$$(echo $$entry | cut -d: -f1); \
+	  test=$$(echo $$entry | cut -d: -f2); \
+	  seed=$$(echo $$entry | cut -d: -f3); \
+	  dir=$(BENCH_DIR)/credit_$$name; \
+	  log=$$dir/run.$$test.$$seed.log; \
+	  $(MAKE) --no-print-directory bench-build BENCH_DIR=$$dir BENCH_RTL_DIR=$$dir/rtl || { echo "FAIL case $$name: build failed"; status=1; continue; }; \
+	  timeout 120 $$dir/obj/medora_pbm_tb +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+	  if grep -qE '$(BENCH_CREDIT_FAIL)' $$log && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH FAIL" ]; then \
+	    echo "case $$name: $$(grep -m 1 -E '$(BENCH_CREDIT_FAIL)' $$log)"; \
+	  else \
+	    echo "FAIL case $$name: the credit check did not stop $$test ($$log)"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "bench-credit-fails: every bad case fails as it must"; fi; \
+	exit $$status

@@ -210,7 +210,7 @@
     if (credit_waiting[s] - credit_granting[s] > credit_backlog_max)
       credit_backlog_max = credit_waiting[s] - credit_granting[s];
     if (!pulse && credit_waiting[s] > 0) begin
-      fail($sformatf("slice %0d %0d credits due by cycle %0d, no credit returned", s, credit_waiting[s], t));
+      fail($sformatf("slice %0d credit due by cycle %0d not returned (%0d due)", s, t, credit_waiting[s]));
       credit_late[s]   += credit_waiting[s];
       credit_waiting[s] = 0;
     end
@@ -238,11 +238,11 @@
   task automatic credit_finish(int s);
     credit_step(s);
     if (credit_open[s].size() > 0)
-      fail($sformatf("slice %0d %0d requests never answered", s, credit_open[s].size()));
+      fail($sformatf("slice %0d ends with %0d requests never answered", s, credit_open[s].size()));
     foreach (credit_window[s][i])
       fail($sformatf("slice %0d no credit for the request at cycle %0d", s, credit_window[s][i].request));
     if (credit_waiting[s] > 0)
-      fail($sformatf("slice %0d %0d credits due and never returned", s, credit_waiting[s]));
+      fail($sformatf("slice %0d ends with %0d due credits not returned", s, credit_waiting[s]));
     if (credit_grant[s])
       fail($sformatf("slice %0d never granted its credits", s));
   endtask
