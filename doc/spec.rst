@@ -1169,6 +1169,7 @@ Run                       Checks
 ``+test=short_packets``   five one-beat packets on each queue
 ``+test=limits``          a full ring, an empty free list, a 70-beat packet
 ``+test=tail_drop``       requested packets kept by tail drop, region-off rule, victim rounds
+``+test=credits``         empty answers 0 to 15 cycles behind served requests, behind 64-beat packets and back to back
 ========================  ====================================================================================
 
 The workload run also gives the activity for power. It prints the figures
@@ -1222,6 +1223,35 @@ behind seven 56-beat packets while the queue passes its ring mark. A request
 that arrives between the occupancy sweep and the slice's own test of the
 order falls inside the allowance, so the slice's test is not checked in that
 window.
+
+Every ``deqN_credit`` pulse in every run is held to the return points of
+the interface specification, section 3.2. The testbench gives each request
+the cycle at which its credit falls due, from its first beat, its restored
+block or the request itself, and replays the slice's credit order of one
+pulse per cycle in the order the credits fell due. A cycle is judged once no
+open request can still fall due in it, because an empty answer is known only
+when a later request is served. A pulse must then meet a credit that is due,
+and a credit that is due must pulse. More than 8 outstanding requests, a
+request never answered and a credit never returned fail the run too.
+
+Some return points are not seen exactly at the pins. A packet whose first
+beat is restored is given a window from that beat to its end of packet,
+because the pins do not show the last beat of its first block. After the
+rail has gone off, a request that got no beat may have been dropped at a
+stale block, so it is given a window from 5 cycles after the request to the
+first beat of the next served request. Until the next core reset such
+requests are judged by window only, which concerns the rail and resets runs.
+Two credits that fall due in one cycle give the same pulses in either order,
+so their order is not checked. The credits run makes an empty answer fall due
+in the same cycle as a served request's credit and must see two credits
+waiting at once.
+
+The bad cases ``tests/cases/bad_credit_at_issue.patch`` and
+``tests/cases/bad_credit_empty_late.patch`` return a served request's credit
+when its first read issues and an empty answer's credit one cycle late.
+``make bench-credit-fails`` builds the bench on each patched copy and
+requires the latency run and the credits run, in that order, to stop on the
+credit check.
 
 The rail run asks for isolation (CTRL.EVT_ISO) while queue 0 streams back
 from the region, so the engine is busy when the request lands. The
