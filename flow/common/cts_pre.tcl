@@ -35,3 +35,15 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins parked"
+
+# The stock stage legalizes the tree right after building it, before any
+# hook. A fenced region's tree buffers join no group, and inside a band wider
+# than twice the legalizer's reach they had no legal site (DPL-0036 on 22
+# buffers of the top), so the region's joins run right after the tree here.
+if {[info exists ::env(CTS_REGION_TCL)] && $::env(CTS_REGION_TCL) ne "" && [info commands ::cts_build_tree] eq ""} {
+  rename ::clock_tree_synthesis ::cts_build_tree
+  proc ::clock_tree_synthesis {args} {
+    ::cts_build_tree {*}$args
+    source $::env(CTS_REGION_TCL)
+  }
+}

@@ -125,12 +125,6 @@ export ENABLE_DPO = 0
 
 export PRE_DETAIL_PLACE_TCL = flow/medora_pbm/pre_detail.tcl
 
-# Global placement leaves the region's cells in clumps, about 2,000 of them
-# outside the fence and 1,700 over its macros, which legalization within the
-# default 27 um could not resolve (DPL-0017 in every placement of d10da0b).
-# Within 80 um it legalized, at 9.7 um mean displacement and 37% more HPWL.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {80 80}
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

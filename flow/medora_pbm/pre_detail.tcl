@@ -143,3 +143,6 @@ utl::info FLW 973 "Dequeue port registers freed for legalization: $freed"
 # ----------------------------------------------------------------------------
 
 source flow/medora_pbm/region_supply.tcl
+
+# Legalization of the fence in two passes, for this stage's calls
+source flow/medora_pbm/region_legalize.tcl
