@@ -389,9 +389,22 @@ module pbm_bank_sched #(
     end
   end
 
+`ifndef SYNTHESIS
+  // check arming
+  // A simulation that starts with the reset pin low sees no edge to clear the
+  // reset synchronizer, so rst_n can read as released at the first clock
+  // edge. The assertions wait until a reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!insert || (|free_slots)) else $error("write holding buffer overflow");
       assert ((insert_onehot & ~slot_enable) == '0) else $error("slot written through a closed gate");
       assert ($countones(read_match) <= 1) else $error("held beat matched twice");
@@ -412,5 +425,7 @@ module pbm_bank_sched #(
       end
     end
   end
+
+`endif
 
 endmodule

@@ -664,14 +664,25 @@ module pbm_qstate #(
     assign previous_enable = commit_select[q] || drop_select[q] || (enq_select[q] && (count_r != 5'd0));
     assign tail_enable     = drop_select[q] || enq_select[q] || !rst_n;
 
+`ifndef SYNTHESIS
+    // The checks wait for a first reset, as the invariants below do.
+    logic gate_reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n) begin
+        gate_reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && gate_reset_seen) begin
         assert (!(first_write && !first_enable)) else $error("queue %0d: first written through a closed gate", q);
         assert (!(second_write && !second_enable)) else $error("queue %0d: second written through a closed gate", q);
         assert (!(previous_write && !previous_enable)) else $error("queue %0d: previous written through a closed gate", q);
         assert (!(tail_write && !tail_enable)) else $error("queue %0d: tail written through a closed gate", q);
       end
     end
+`endif
 
     assign first_next    = ((hole_first_here ? HOLE[31:5] : commit_descriptor[31:5]) & {DW{first_commit}})
                          | (enq_tail_cut[31:5] & {DW{first_close}})
@@ -853,9 +864,22 @@ module pbm_qstate #(
     end
   end
 
+`ifndef SYNTHESIS
+  // check arming
+  // A simulation that starts with the reset pin low sees no edge to clear the
+  // reset synchronizer, so rst_n can read as released at the first clock
+  // edge. The assertions wait until a reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int q = 0; q < QUEUES; q++) begin
         assert (!(drop_valid && (drop_queue == QW'(q)) && enq_valid && (enq_queue == QW'(q))))
           else $error("queue %0d: drop and enqueue in one cycle", q);
@@ -874,5 +898,7 @@ module pbm_qstate #(
       end
     end
   end
+
+`endif
 
 endmodule
