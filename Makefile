@@ -23,6 +23,8 @@ help:
 	@echo "xcheck         four-state reset check of both netlists (xcheck-fails: its bad case)"
 	@echo "scan-flush     shift simulation through the slice's chains (scan-flush-fails: its bad cases)"
 	@echo "clamp-sim      four-state simulation of the top with the region dropped and on (clamp-sim-fails: its bad case)"
+	@echo "flat-timing    the top with its slices flat, every mode and corner (flat-timing-fails: its bad case)"
+	@echo "levels-check   SLVT share, slice utilization, clock arrival and IR across the levels (levels-check-fails: its bad case)"
 	@echo "signoff        both levels to GDS from a clean checkout, signoff run on each, own checks on the final netlists"
 
 include $(sort $(wildcard mk/*.mk))

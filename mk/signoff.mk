@@ -35,9 +35,18 @@ FINAL_CHECK_ARGS = XSIM_SLICE_NETLIST=$(SLICE_BUILD)/results/6_final.v \
                    XSIM_SLICE_ODB=$(SLICE_BUILD)/results/6_final.odb \
                    XSIM_TOP_ODB=$(TOP_BUILD)/results/6_final.odb
 
+# Flat timing and the level figures read the sign-off runs of both levels,
+# and levels-check takes its clock arrivals from flat-timing. Every step runs
+# even when an earlier one fails, so that every open item is known.
+SIGNOFF_CHECKS = "xcheck scan-flush-top clamp-sim" flat-timing levels-check \
+                 "xcheck-fails scan-flush-fails clamp-sim-fails flat-timing-fails levels-check-fails"
+
 signoff-checks: top-gds
-	$(MAKE) --no-print-directory xcheck scan-flush-top clamp-sim $(FINAL_CHECK_ARGS)
-	$(MAKE) --no-print-directory xcheck-fails scan-flush-fails clamp-sim-fails $(FINAL_CHECK_ARGS)
+	@status=0; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step $(FINAL_CHECK_ARGS) || { echo "signoff-checks: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Every step runs even when an earlier level fails sign-off, so that every
 # open item is known; the target fails if any step did.
