@@ -1,6 +1,6 @@
-=======================================================
-medora-pbm Reset Check, Scan Flush and Clamp Simulation
-=======================================================
+=========================
+medora-pbm Project Checks
+=========================
 
 1. Reset Check
 ==============
@@ -173,7 +173,169 @@ rail dropped at cycle 300 for 100 cycles. It passes only when the check
 fails and reports the egress stage's ``egr_valid`` flop among the cells first
 seen unknown while the rail is off.
 
-4. Simulation Models
+4. Flat Timing
+==============
+
+Flat timing times the top with the slice netlist linked into its four
+instances. Every path that crosses a slice boundary is then timed through the
+cells on both sides, and every register is clocked through the top's tree and
+the slice's own. Sign-off times each level alone and the top through the
+slice's Liberty view, so those paths are judged here only.
+``scripts/levels/flat_timing.py`` runs one OpenSTA session (``sta``) for
+each mode and corner in turn and judges the files that the sessions write.
+
+4.1 Inputs
+----------
+
+Each session reads the inputs listed below.
+
+===========  ======================================================================
+Input        Source
+===========  ======================================================================
+Liberty      the kit's NLDM files of the corner for every flavour in
+             ``ASAP7_USE_VT``, as the platform lists them for the flow, and the
+             views of the SRAM kinds that either level's ``MACRO_NAMES`` names
+Netlists     the final netlists of the slice and the top, linked as ``medora_pbm``
+Parasitics   the top's ``CORNER.spef``, then the slice's ``CORNER.spef`` once for
+             each instance with ``read_spef -path``, both as sign-off extracted them
+Constraints  the SDC of the mode as ``signoff/medora_pbm.toml`` names it, read
+             with the clock tree marked as built
+Limits       the clock entries of ``signoff/medora_pbm.limits.toml``
+===========  ======================================================================
+
+The corners are SS, TT and FF, and the modes are ``func``,
+``func_evt_off`` and ``shift``. The SRAM views are typical only, so the same
+view serves every corner, as in the flow.
+
+The top's SDC names cells and pins of the top alone. Two rules of the slice's
+SDC reach inside the instances and are repeated in every session. The
+slice's other SRAM kinds take the 10% cell derate of a typical-only view, and
+while ``scan_en`` is held at 0 the checks on the SI pins of all four slices
+are removed, as in the slice's functional mode.
+
+The SDC counts the port budgets from the register nearest the mean clock
+arrival. In the flat session that mean is taken over the registers of both
+levels, most of which are in the slices, so the top's port budgets count
+from a slice register there. Each session prints the register that it chose,
+and the level figures of section 5 give the offset of each slice's mean
+arrival from the top's.
+
+4.2 Judgement
+-------------
+
+A session fails on any of the following:
+
+* an instance of ``pbm_slice`` that no SPEF path names, or a SPEF path that
+  names no instance or is read twice,
+* a driver that has loads and no parasitics, or one that is partly
+  annotated. A driver without a load, such as a dummy load cell of the clock
+  tree or an unused input, is not counted,
+* a register clock pin that no clock reaches,
+* a clock whose period is longer, or whose setup or hold uncertainty is
+  smaller, than the first clock entry of the top's limits that matches its
+  name and mode, and a clock that no entry covers,
+* negative setup or hold slack at any endpoint, recovery, removal and
+  clock-gating checks included,
+* a warning or error in the session log, a session that stops before its
+  end, and a session that runs past its time-out of one hour.
+
+Each endpoint is classed by its worst path. The class is ``top`` when the
+path starts and ends outside the slices, ``slice`` when it starts and ends in
+one slice, and ``across`` otherwise. The script prints WNS, TNS and the count
+of failing endpoints for each class. Hold inside a slice can read a few
+picoseconds worse flat than alone, because the slice's clock and inputs are
+then driven by the top's cells and wires instead of the SDC's driving cell,
+and the slice's own hold repair must leave room for that.
+
+Each session writes the files listed below to ``build/levels/flat/MODE/CORNER``.
+
+===================  ===========================================================
+File                 Contents
+===================  ===========================================================
+``summary.tsv``      instances, annotation counts, clocks, slack by class
+``annotation.txt``   OpenSTA's list of drivers without parasitics
+``constraints.sdc``  the constraints as the session holds them
+``setup.rpt``        the ten worst paths of each path group
+``hold.rpt``         the ten worst hold paths of each path group
+``arrivals.tsv``     early and late clock arrival at every register clock pin
+``session.log``      the output of ``sta``
+===================  ===========================================================
+
+4.3 Bad Case
+------------
+
+The bad case ``tests/cases/flat_spef_no_instance.txt`` moves the slice
+parasitics of ``u_slice3`` to ``u_slice4``, which the top does not have.
+``flat-timing-fails`` runs it in the functional mode at SS and passes only
+when the check fails and names ``u_slice4``. The session stops before it
+reads any parasitics.
+
+5. Level Figures
+================
+
+The level figures are the specification's targets that concern both levels
+or that sign-off does not judge: the SLVT share of each level, the slice's
+utilization, the clock arrival across the levels and the IR drop of each
+rail through both grids. ``scripts/levels/levels.py`` computes them in
+OpenROAD's Python.
+
+5.1 Inputs
+----------
+
+The script reads the final databases of both levels, the slice's floorplan
+database, the clock arrivals that the flat session wrote in the functional
+mode at every corner, the IR reports that ``signoff run`` wrote for each
+level, and the IR shares of both limits files. The rails of each level are
+the supply nets of its final database, VDD and VSS in the slice and VDD,
+VDD_EVT and VSS at the top, and each has its ``NET.log`` in the level's
+sign-off ``ir`` folder.
+
+5.2 Judgement
+-------------
+
+The figures and their limits are listed below.
+
+==============  ==============================================  ===============================================
+Figure          Counted from                                    Judged against
+==============  ==============================================  ===============================================
+SLVT share      standard cells of each level's final database,  ``SLVT_SHARE_MAX_PCT`` of the flow settings
+                without taps, fill and decap, and at the top
+                without the slices and SRAMs
+Slice           cells, taps and macros over the core, without   the specification's figure (section 8.1),
+utilization     fill and decap, at the floorplan and at the     which the floorplan's figure must round to in
+                end                                             whole percent. The final core must equal the
+                                                                floorplan's
+Clock arrival   late arrival of the rising edge at every        for a clock that reaches registers of both
+                register clock pin, by level, with flops and    levels, the spread of the late arrivals over
+                SRAMs apart                                     all its flops against ``LEVELS_SKEW_MAX_NS``
+IR drop         worst drop of every rail of each level over     the sum of both levels' worst drops on each
+                the level's supply voltage, from the IR report  rail against the sum of their shares
+                section of ``NET.log``                          (``ir_drop_pct`` of both limits files)
+==============  ==============================================  ===============================================
+
+A rail that a level does not have adds nothing from it. The two shares add
+up to the specification's limit at the measured peak (section 9.3). Adding
+the two worst drops assumes that the slice's worst point lies under the
+top's worst point, so the sum is an upper bound.
+
+The specification gives no clock skew across the levels. The check prints the
+spread and the offset of each slice's mean arrival from the top's, and fails
+the skew item until ``LEVELS_SKEW_MAX_NS`` is set from a figure that the
+specification gives.
+
+Every item is judged even after an earlier one has failed. A missing
+database, arrival file or IR report, and an IR report without its section or
+with a line that is not understood, fail.
+
+5.3 Bad Case
+------------
+
+The bad case ``tests/cases/levels_ir_cut.log`` is a slice VDD log whose IR
+report section is missing. ``levels-check-fails`` reads it in place of the
+slice's VDD report and passes only when the check fails with the line that
+names the missing section.
+
+6. Simulation Models
 ====================
 
 The models are written under ``build/xsim/lib`` from the kit's Verilog on
@@ -206,24 +368,29 @@ path that still depends on them, such as a test enable driven by functional
 logic, reads an unknown value and fails. On the slice the cone holds 16,995
 of 97,707 cells.
 
-5. Running
+7. Running
 ==========
 
 Each target prints FAIL and returns non-zero on any failure, including a
-missing file or tool, a netlist that does not link, a simulator message that
-is not understood, a crash and a time-out. The targets are listed below.
+missing file or tool, a netlist that does not link, a tool message that is
+not understood, a crash and a time-out. The targets are listed below.
 
-=====================  ==========================================================  ==========
-Target                 Runs                                                        Time
-=====================  ==========================================================  ==========
-``xcheck``             ``xcheck-slice`` and ``xcheck-top``                         2 min
-``xcheck-fails``       the bad case on the slice netlist                           20 s
-``scan-flush``         ``scan-flush-slice``                                        5 min
-``scan-flush-top``     the slice, then the top's chains with the slice linked in   not run
-``scan-flush-fails``   both bad cases, side by side on two threads                 5 min
-``clamp-sim``          the three runs of the top, side by side on three threads    9 min
-``clamp-sim-fails``    the bad case in the unannounced run                         4 min
-=====================  ==========================================================  ==========
+========================  ==========================================================  ==========
+Target                    Runs                                                        Time
+========================  ==========================================================  ==========
+``xcheck``                ``xcheck-slice`` and ``xcheck-top``                         2 min
+``xcheck-fails``          the bad case on the slice netlist                           20 s
+``scan-flush``            ``scan-flush-slice``                                        5 min
+``scan-flush-top``        the slice, then the top's chains with the slice linked in   not run
+``scan-flush-fails``      both bad cases, side by side on two threads                 5 min
+``clamp-sim``             the three runs of the top, side by side on three threads    9 min
+``clamp-sim-fails``       the bad case in the unannounced run                         4 min
+``flat-timing``           nine sessions, one mode and corner each, in turn on two     55 min
+                          threads, about 8 GB each
+``flat-timing-fails``     the bad case, functional mode at SS                         15 s
+``levels-check``          the level figures, after ``flat-timing``                    10 s
+``levels-check-fails``    the bad case                                                10 s
+========================  ==========================================================  ==========
 
 The inputs default to the flow's results and are set with these variables.
 
@@ -241,7 +408,32 @@ Variable                Default
 ``CLAMP_AFTER``         300, cycles after power good returns
 ======================  =================================================
 
-6. Results
+The inputs of the flat timing and the level figures default to the final
+results of both levels and their sign-off runs, and are set with these
+variables.
+
+==========================  ====================================================
+Variable                    Default
+==========================  ====================================================
+``FLAT_SLICE_NETLIST``      ``build/flow/pbm_slice/results/6_final.v``
+``FLAT_TOP_NETLIST``        ``build/flow/medora_pbm/results/6_final.v``
+``FLAT_SLICE_PARASITICS``   ``build/signoff/pbm_slice_full/parasitics``
+``FLAT_TOP_PARASITICS``     ``build/signoff/medora_pbm_full/parasitics``
+``FLAT_INSTANCES``          ``u_slice0`` to ``u_slice3``, the SPEF paths
+``FLAT_CORNERS``            SS TT FF
+``FLAT_MODES``              empty, every mode of the top's configuration
+``LEVELS_SLICE_FLOORPLAN``  ``build/flow/pbm_slice/results/2_floorplan.odb``
+``LEVELS_SLICE_ODB``        ``build/flow/pbm_slice/results/6_final.odb``
+``LEVELS_TOP_ODB``          ``build/flow/medora_pbm/results/6_final.odb``
+``LEVELS_SLICE_IR``         ``build/signoff/pbm_slice_full/ir``
+``LEVELS_TOP_IR``           ``build/signoff/medora_pbm_full/ir``
+``LEVELS_SKEW_MAX_NS``      empty, no figure in the specification
+==========================  ====================================================
+
+``make signoff-checks`` runs the gate-level checks, ``flat-timing``,
+``levels-check`` and all the bad cases, each even when an earlier one fails.
+
+8. Results
 ==========
 
 The results of the runs that decided the check's form are listed below. The
@@ -319,7 +511,7 @@ remove the unknown. The region's ``done_block_end``, ``done_slot`` and
 that RTL all three runs pass. The check has not yet been run on the final
 netlist, so the item stays in ``signoff/pending``.
 
-7. Not Covered
+9. Not Covered
 ==============
 
 The checks leave out the following, and each is stated with its reason.

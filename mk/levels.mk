@@ -13,7 +13,6 @@ FLAT_SLICE_NETLIST    ?= build/flow/pbm_slice/results/6_final.v
 FLAT_TOP_NETLIST      ?= build/flow/medora_pbm/results/6_final.v
 FLAT_SLICE_PARASITICS ?= build/signoff/pbm_slice_full/parasitics
 FLAT_TOP_PARASITICS   ?= build/signoff/medora_pbm_full/parasitics
-FLAT_SLICE_REPORT     ?= build/signoff/pbm_slice_full/report.json
 FLAT_INSTANCES        ?= u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_CORNERS          ?= SS TT FF
 FLAT_MODES            ?=
@@ -53,7 +52,7 @@ LEVELS_ARGS = --slice-floorplan $(LEVELS_SLICE_FLOORPLAN) \
 flat-timing:
 	$(LEVELS_PYTHON) scripts/levels/flat_timing.py $(FLAT_ARGS) \
 	  --corners "$(FLAT_CORNERS)" --modes "$(FLAT_MODES)" \
-	  --slice-report $(FLAT_SLICE_REPORT) --work $(LEVELS_DIR)/flat
+	  --work $(LEVELS_DIR)/flat
 
 # The bad case reads the parasitics of u_slice3 at an instance that the top
 # does not have. The session must stop before timing and name the path.

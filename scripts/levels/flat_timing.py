@@ -106,13 +106,6 @@ def apply_case(path, instances):
 # One session
 # ----------------------------------------------------------------------------
 
-# Lines of the session log that are expected; every other warning or error
-# fails the session.
-EXPECTED = [
-    re.compile(r"^Warning: There (is|are) \d+ input ports? missing set_input_delay"),
-]
-
-
 def run_session(args, mode, sdc, corner, libraries, instances, work):
     out = os.path.join(work, mode, corner)
     shutil.rmtree(out, ignore_errors=True)
@@ -150,9 +143,8 @@ def run_session(args, mode, sdc, corner, libraries, instances, work):
     with open(log) as handle:
         lines = handle.read().splitlines()
     for line in lines:
-        if re.match(r"^(Warning|Error)", line) or line.startswith("FAIL"):
-            if not any(pattern.match(line) for pattern in EXPECTED):
-                fail(f"{mode} {corner}: {line}")
+        if re.match(r"^(Warning|Error|FAIL)", line):
+            fail(f"{mode} {corner}: {line}")
     summary = os.path.join(out, "summary.tsv")
     if not os.path.isfile(summary):
         fail(f"{mode} {corner}: no summary written, see {log}")
@@ -163,9 +155,11 @@ def run_session(args, mode, sdc, corner, libraries, instances, work):
             if words[0] == "slack":
                 check, group = words[1], words[2]
                 count, worst, total, failing = int(words[3]), float(words[4]), float(words[5]), int(words[6])
-                session["slack"][(check, group)] = (count, worst / 1000, total / 1000, failing)
+                session["slack"][(check, group)] = (count, worst, total, failing)
             elif words[0] == "clock":
-                session["clocks"][words[1]] = {"period": float(words[2]) / 1000}
+                session["clocks"][words[1]] = {"period": float(words[2])}
+            elif words[0] == "time_unit_ns":
+                session["unit"] = float(words[1])
             elif words[0] == "reference":
                 session["reference"].append(words[1:])
             elif words[0] == "done":
@@ -174,7 +168,7 @@ def run_session(args, mode, sdc, corner, libraries, instances, work):
                 session["annotation"][words[1]] = (int(words[2]), words[3:])
             elif words[0] == "unclocked":
                 session["unclocked"] = (int(words[1]), words[2:])
-            elif words[0] in ("instances", "slice_scan_data_removed", "fail"):
+            elif words[0] in ("instances", "slice_scan_data_removed", "stopped", "fail"):
                 session[words[0]] = words[1:]
             else:
                 fail(f"{mode} {corner}: unparsed summary line: {line.strip()}")
@@ -207,6 +201,9 @@ def judge_annotation(session, mode, corner):
 
 def read_uncertainty(session, mode, corner):
     path = os.path.join(session["out"], "constraints.sdc")
+    if "unit" not in session:
+        fail(f"{mode} {corner}: no time unit in the summary")
+        return
     with open(path) as handle:
         for line in handle:
             match = re.match(r"^set_clock_uncertainty -(setup|hold) (\S+) (.*)$", line)
@@ -215,7 +212,7 @@ def read_uncertainty(session, mode, corner):
             side, value, target = match.groups()
             for name in re.findall(r"[\w\[\]]+", target.replace("get_clocks", "")):
                 if name in session["clocks"]:
-                    session["clocks"][name][side] = float(value) / 1000
+                    session["clocks"][name][side] = float(value) * session["unit"]
 
 
 # ----------------------------------------------------------------------------
@@ -260,25 +257,18 @@ def judge_slack(mode, corner, session):
             fail(f"{mode} {corner}: {check} WNS {worst:.3f} ns, TNS {total:.3f} ns on {failing} of {count} endpoints")
 
 
-def slice_alone(report, mode, corner):
-    """The slice's own hold figure, for comparison with its flat one."""
-    figure = report.get("figures", {}).get(f"hold_slack_{'shift' if mode == 'shift' else 'func'}_{corner}_ns")
-    return "" if figure is None else f"{figure:.3f}"
-
-
-def print_table(sessions, report):
+def print_table(sessions):
     print()
     print(f"{'mode':14s}{'corner':8s}{'check':7s}{'class':8s}{'endpoints':>10s}{'WNS ns':>10s}"
-          f"{'TNS ns':>12s}{'failing':>9s}{'alone':>9s}")
+          f"{'TNS ns':>12s}{'failing':>9s}")
     for (mode, corner), session in sessions.items():
         for check in ("setup", "hold"):
             for group in ("all", "top", "slice", "across"):
                 if (check, group) not in session["slack"]:
                     continue
                 count, worst, total, failing = session["slack"][(check, group)]
-                alone = slice_alone(report, mode, corner) if (check, group) == ("hold", "slice") else ""
                 print(f"{mode:14s}{corner:8s}{check:7s}{group:8s}{count:10d}{worst:10.3f}"
-                      f"{total:12.3f}{failing:9d}{alone:>9s}")
+                      f"{total:12.3f}{failing:9d}")
     print()
     for (mode, corner), session in sessions.items():
         for clock, pin in session["reference"]:
@@ -298,6 +288,7 @@ def write_results(path, sessions):
 # ----------------------------------------------------------------------------
 
 def main():
+    sys.stdout.reconfigure(line_buffering=True)
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True, help="the top's sign-off configuration")
     parser.add_argument("--design", default="medora_pbm")
@@ -313,7 +304,6 @@ def main():
     parser.add_argument("--common", default="flow/common/asap7.mk")
     parser.add_argument("--top-config", default="flow/medora_pbm/config.mk")
     parser.add_argument("--slice-config", default="flow/pbm_slice/config.mk")
-    parser.add_argument("--slice-report", default="", help="the slice's own report.json")
     parser.add_argument("--case", default="")
     parser.add_argument("--paths", type=int, default=10)
     parser.add_argument("--threads", type=int, default=2)
@@ -360,14 +350,6 @@ def main():
         print(f"FAIL flat timing: {len(missing)} inputs missing")
         sys.exit(1)
 
-    report = {}
-    if args.slice_report:
-        if not os.path.isfile(args.slice_report):
-            stop(f"missing file {args.slice_report}")
-        import json
-        with open(args.slice_report) as handle:
-            report = json.load(handle)
-
     os.makedirs(args.work, exist_ok=True)
     sessions = {}
     for corner in corners:
@@ -379,7 +361,7 @@ def main():
             judge_clocks(limits, mode, corner, session)
             judge_slack(mode, corner, session)
 
-    print_table(sessions, report)
+    print_table(sessions)
     write_results(os.path.join(args.work, "results.tsv"), sessions)
     if failures:
         print(f"FAIL flat timing: {len(failures)} failures, {len(sessions)} of "

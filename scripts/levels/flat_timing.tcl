@@ -20,6 +20,11 @@ proc stop {message} {
   exit 1
 }
 
+# Times leave the session in ns, whatever unit the first Liberty file sets.
+proc ns {value} {
+  format %.6f [expr {[sta::time_ui_sta $value] * 1e9}]
+}
+
 proc level {name} {
   if {[regexp {^(u_slice[^/]*)/} $name -> instance]} {
     return $instance
@@ -142,6 +147,7 @@ if {[sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]] eq "0"} {
 }
 
 write_sdc -digits 4 $out/constraints.sdc
+emit time_unit_ns [ns 1]
 
 foreach name [array names ::clock_arrival::chosen] {
   emit reference {*}[split $name ,]
@@ -152,7 +158,7 @@ foreach name [array names ::clock_arrival::chosen] {
 # ----------------------------------------------------------------------------
 
 foreach clock [all_clocks] {
-  emit clock [get_name $clock] [get_property $clock period]
+  emit clock [get_name $clock] [ns [get_property $clock period]]
 }
 
 # Every endpoint is classed by its worst path: inside one slice, at the top
@@ -185,7 +191,8 @@ foreach {check side} {setup max hold min} {
     }
   }
   dict for {class figures} $classes {
-    emit slack $check $class {*}$figures
+    lassign $figures count worst total failing
+    emit slack $check $class $count [ns $worst] [ns $total] $failing
   }
 
   report_checks -path_delay $side -group_path_count $::env(FLAT_PATHS) \
@@ -198,20 +205,28 @@ foreach {check side} {setup max hold min} {
 
 set arrivals [open $out/arrivals.tsv w]
 puts $arrivals "pin\tlevel\tcell\tclocks\tarrival_min\tarrival_max"
+# A register whose clock the mode's case analysis holds still, such as the
+# region's gated registers with the rail off, is counted apart.
 set unclocked {}
+set stopped 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   if {[llength $clocks] == 0} {
-    lappend unclocked $name
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr stopped
+    } else {
+      lappend unclocked $name
+    }
     continue
   }
   set cell [[[$pin instance] cell] name]
   puts $arrivals [join [list $name [level $name] $cell [join $clocks ,] \
-    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]] \t]
+    [ns [get_property $pin arrival_min_rise]] [ns [get_property $pin arrival_max_rise]]] \t]
 }
 close $arrivals
 emit unclocked [llength $unclocked] {*}[lrange $unclocked 0 4]
+emit stopped $stopped
 
 emit done
 close $summary

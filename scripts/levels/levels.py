@@ -130,7 +130,7 @@ def read_arrivals(path):
                 continue
             kind = "macro" if cell.startswith("fake") else "register"
             for clock in clocks.split(","):
-                registers.setdefault((clock, kind), []).append((level, pin, float(early) / 1000, float(late) / 1000))
+                registers.setdefault((clock, kind), []).append((level, pin, float(early), float(late)))
     if not registers:
         fail(f"{path} lists no clocked register")
     return registers
@@ -159,9 +159,9 @@ def clock_arrivals(corner, path, skew_max):
         offsets = [statistics.fmean(time for time, _ in values) - top
                    for level, values in levels.items() if level != "top" and top is not None]
         offset = max(offsets, key=abs) if offsets else 0.0
-        print(f"{'skew':12s}{corner:4s}{clock:10s}{skew:9.3f} ns across {len(levels)} levels "
-              f"({first[1]} at {first[0]:.3f}, {last[1]} at {last[0]:.3f}); "
-              f"slice means {offset:+.3f} ns from the top's")
+        print(f"{'skew':12s}{corner:4s}{clock:10s}{skew:9.3f} ns over {len(late_all)} registers "
+              f"({first[1]} at {first[0]:.3f}, {last[1]} at {last[0]:.3f}), "
+              f"a slice's mean up to {offset:+.3f} ns from the top's")
         if skew_max is None:
             fail(f"{corner} {clock}: skew across the levels {skew:.3f} ns cannot be judged, "
                  f"the specification gives no figure for it")

@@ -36,7 +36,7 @@ rests on typical-only views, so every slack is an estimate.
 | SLVT share | at most 25% of cells | slice 14.1% placed (025357e); top 8.3% placed (on the views of the slice's placed database) | flow logs of those runs | met at placement |
 | Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the first pass (025357e): VDD 0.403%, VSS 0.411%; top at the floorplan stage at 25% activity (grids of 8bfee36 on earlier placed databases): VDD 17.5%, VDD_EVT 32.5%, VSS 25.3% | runs/slice_route.rst, runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels (CI dry run of 412da87) | `make xcheck`, CI | met on synthesized netlists |
-| Four-state clamp simulation of the final netlist | no always-on flop captures X | synthesized netlists of 26b1552: none in the announced and unannounced drops or with the region on (at 025357e, 28 slice flops loaded the region's unreset done fields after the rail returned; doc/checks.rst, section 6); not yet run on the final netlist | `make clamp-sim` | open |
+| Four-state clamp simulation of the final netlist | no always-on flop captures X | synthesized netlists of 26b1552: none in the announced and unannounced drops or with the region on (at 025357e, 28 slice flops loaded the region's unreset done fields after the rail returned; doc/checks.rst, section 8); not yet run on the final netlist | `make clamp-sim` | open |
 | Scan flush through every chain | every chain shifts | the slice's one chain of 11,920 flops passes (CI dry run of 0f97c92); the top's chains not yet flushed | `make scan-flush`, CI | open at the top |
 | Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 63,397 at synthesis, 68,384 placed (025357e) | flow logs | within the size check at synthesis; over 48,000 placed |
 | Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 34,655 at synthesis (3ce4756) | runs/top_timing.rst | within the size check; over 32,000 |
