@@ -216,9 +216,10 @@ are removed, as in the slice's functional mode.
 The SDC counts the port budgets from the register nearest the mean clock
 arrival. In the flat session that mean is taken over the registers of both
 levels, most of which are in the slices, so the top's port budgets count
-from a slice register there. Each session prints the register that it chose,
-and the level figures of section 5 give the offset of each slice's mean
-arrival from the top's.
+from a slice register there. The SDC's helper leaves SRAMs out of that mean
+only in an OpenROAD session, so in ``sta`` an SRAM clock pin can be chosen.
+Each session prints the register that it chose, and the level figures of
+section 5 give the offset of each slice's mean arrival from the top's.
 
 4.2 Judgement
 -------------
@@ -230,7 +231,8 @@ A session fails on any of the following:
 * a driver that has loads and no parasitics, or one that is partly
   annotated. A driver without a load, such as a dummy load cell of the clock
   tree or an unused input, is not counted,
-* a register clock pin that no clock reaches,
+* a register clock pin that no clock reaches, unless the mode's case
+  analysis holds it still,
 * a clock whose period is longer, or whose setup or hold uncertainty is
   smaller, than the first clock entry of the top's limits that matches its
   name and mode, and a clock that no entry covers,
@@ -511,6 +513,103 @@ remove the unknown. The region's ``done_block_end``, ``done_slot`` and
 that RTL all three runs pass. The check has not yet been run on the final
 netlist, so the item stays in ``signoff/pending``.
 
+Flat timing and the level figures have not run on final netlists of both
+levels, because the top has not been routed. They ran on the inputs listed
+below, with the scripts of commit 0bdb73a.
+
+================  ==============================================================
+Input             Used
+================  ==============================================================
+Slice netlist,    the first full pass of 025357e (``6_final.v``, ``6_final.odb``,
+database          ``2_floorplan.odb``)
+Slice             sign-off's extraction of that pass, SS, TT and FF
+parasitics
+Slice IR          sign-off's run of that pass
+Top database      the top after its clock tree on the views of the slice's tree
+                  (025357e), the run whose hold repair stopped at -1,047 ps
+                  (runs/clock_tree.rst, section 9.1)
+Top netlist       written from that database without taps, fill and decap
+Top parasitics    estimated from placement by OpenROAD with the platform's wire
+                  values, one file for all three corners
+Top IR            none, so every rail's sum is left unjudged
+================  ==============================================================
+
+The nine sessions are listed below. Each took 4 to 7.5 minutes on two
+threads and about 8 GB.
+
+=============  ======  ================================  ================================
+Mode           Corner  Setup WNS, failing endpoints      Hold WNS, failing endpoints
+=============  ======  ================================  ================================
+func           SS      -0.789 ns, 22,981 of 66,840       -0.692 ns, 899 of 63,806
+func           TT      -0.341 ns, 6,779                  -0.537 ns, 1,531
+func           FF      -0.093 ns, 309                    -0.454 ns, 3,022
+func_evt_off   SS      -0.789 ns, 22,649 of 63,262       -0.692 ns, 803 of 63,260
+func_evt_off   TT      -0.341 ns, 6,721                  -0.537 ns, 1,228
+func_evt_off   FF      -0.093 ns, 306                    -0.454 ns, 2,631
+shift          SS      +5.405 ns                         -0.226 ns, 248 of 42,307
+shift          TT      +5.543 ns                         -0.197 ns, 554
+shift          FF      +5.622 ns                         -0.181 ns, 1,276
+=============  ======  ================================  ================================
+
+Every functional session fails, as the inputs lead one to expect. The worst
+setup path at SS crosses the boundary, from ``u_slice0/u_deq.restore_slot[4]``
+into the region's ``records``, and the slice class alone reads -0.585 ns
+against the slice's own -0.592 ns. The worst hold paths are the top's
+configuration registers on the cloned clock gate that the clock-tree record
+describes (-0.692 ns into ``u_axil_slave.s_axil_bresp[1]``). The worst hold
+path across the boundary is ``enqN_queue`` into ``u_enq.in_queue`` of slices 0
+and 3 (-0.195 ns at SS). Its launch counts from the SDC's reference register
+in slice 1, clocked at 1.049 ns, while the capturing flops in slice 3 are
+clocked at 1.396 ns::
+
+   1049.4 ^ u_slice1/u_qstate.g_queue[14].second_stored[8]$_DFF_P_/CLK
+   1213.4 v u_slice3/u_enq.in_queue[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+   1395.9 ^ u_slice3/u_enq.in_queue[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   -194.7   slack (VIOLATED)
+
+Inside the slices hold reads +0.016 ns at SS and -0.023 ns at FF (299
+endpoints). The slice's own sign-off reports its worst hold on a port path,
+so the two figures do not compare directly.
+
+Three findings shaped the session. The top's SDC removes the SI checks with
+``*/SI``, which matches the top's own flops only, so the first session
+reported the slices' scan paths (-1.066 ns of setup on an SI pin) until the
+slice's rule was repeated for 48,700 SI pins. OpenSTA lists 5,666 drivers
+without parasitics, of which 5,661 are the clock trees' dummy load cells and
+five are unused inputs of the top, all without a load. With the rail off,
+the power-good case analysis holds the clock of 136 region flops still,
+which is the mode's intent, so they are counted apart. The SDC's
+helper leaves SRAMs out of the mean only in an OpenROAD session, so in
+``sta`` the shift mode at SS took an SRAM clock pin of slice 1 as its
+reference register.
+
+The level figures on the same inputs are listed below.
+
+================  =============================================  ===============
+Figure            Result                                         Verdict
+================  =============================================  ===============
+SLVT share        slice 10,284 of 73,813 (13.93%), top 4,263 of  pass
+                  56,456 (7.55%) on the clock-tree database
+Slice             53.97% at the floorplan, 58.57% at the end     pass
+utilization
+Clock arrival     ``core_clk`` spread over 54,974 flops          not judged,
+                  0.471 ns at SS, 0.444 ns at TT, 0.427 ns at    FAIL
+                  FF. Slice means 0.079 to 0.181 ns after the
+                  top's mean of 1.073 ns at SS
+IR drop           slice VDD 0.403%, VSS 0.410%. No top report    not judged,
+                                                                 FAIL
+================  =============================================  ===============
+
+The earliest register is in the region (``u_evt/w_data_fifo``, 0.927 ns at
+SS) and the latest is ``u_enq.in_queue[3]`` of slices 0 and 3 (1.398 ns),
+the same flops that fail hold above. The cfg_clk registers are clocked about
+1.9 ns after the edge at SS, behind the delay buffers that the tree put ahead
+of the original gate.
+
+``flat-timing-fails`` stopped 7 s into its session with ``SPEF path u_slice4
+names no instance of pbm_slice``, and ``levels-check-fails`` printed
+``tests/cases/levels_ir_cut.log has no IR report section``. Both pass.
+
 9. Not Covered
 ==============
 
@@ -540,3 +639,17 @@ The checks leave out the following, and each is stated with its reason.
   database of 32 queues the trace finds six chains, four through the slices
   and two of 1,915 and 3,486 top flops, but that database does not link
   with the 24-queue slice netlist, so no top flush has been simulated.
+* Flat timing and the level figures have run on the top's clock-tree
+  database with parasitics estimated from placement, and with no IR report
+  of the top. Their top and cross-boundary figures are estimates until the
+  top is routed and signed off.
+* In flat timing the top's port budgets count from a register chosen over
+  both levels, not from the top's own mean as in the top's sign-off, so a
+  top port path can read differently in the two.
+* The SRAM views are typical only, and the same view serves all three
+  corners.
+* The IR sum adds the worst point of each grid, which need not lie on one
+  path from bump to cell, and takes the slice's drop from the slice's own
+  run for all four instances.
+* The clock skew across the levels is printed but not judged, because the
+  specification gives no figure for it.

@@ -13,7 +13,8 @@ them for dequeue. The design holds 97 SRAM macros: 22 in each slice and 9 in the
 The slice's placed picture is `runs/slice_placed.png`, and its first routed pass, with the router's markers, is
 `runs/slice_routed.png`. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
 are in `doc/integration.rst`. The review table is `doc/design_review.rst`, the protocol models are described in
-`doc/model_check.rst`, and the project's own gate-level checks in `doc/checks.rst`.
+`doc/model_check.rst`, and the project's own checks (gate-level simulations, flat timing across the levels and the
+level figures) in `doc/checks.rst`.
 
 ## Targets and results
 
@@ -33,7 +34,7 @@ rests on typical-only views, so every slack is an estimate.
 | Restore rate | one beat per cycle (plan) | 45.7% on seed 1 | bench `+test=workload` | open |
 | Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.169 ns (TNS -0.60 ns) at detailed placement of 025357e, led by the egress error flags (+0.004 ns on d45cfea); top -0.121 ns after placement repair of 26b1552 on the slice's tree views, before legalization | runs/slice_route.rst, runs/clock_tree.rst | open on both levels |
 | Setup and hold, all modes, routed | slack at least 0 | slice, first pass of 025357e with the router stopped after two iterations: setup -0.592 ns at SS on 5,080 of 13,808 endpoints, hold -0.090 ns in func and -0.180 ns in shift, 21,182 router violations, 940 traced shorts (runs/slice_route.rst, section 4); top: not routed, its region did not legalize on the slice's tree views (runs/clock_tree.rst, section 9.3) | runs/slice_route.rst | open |
-| SLVT share | at most 25% of cells | slice 14.1% placed (025357e); top 8.3% placed (on the views of the slice's placed database) | flow logs of those runs | met at placement |
+| SLVT share | at most 25% of cells | slice 14.1% placed and 13.9% in the final layout of the first pass (025357e); top 8.3% placed (on the views of the slice's placed database) and 7.6% after its clock tree on the slice's tree views | flow logs of those runs, `make levels-check` | met at placement, slice met in its final layout |
 | Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the first pass (025357e): VDD 0.403%, VSS 0.411%; top at the floorplan stage at 25% activity (grids of 8bfee36 on earlier placed databases): VDD 17.5%, VDD_EVT 32.5%, VSS 25.3% | runs/slice_route.rst, runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels (CI dry run of 412da87) | `make xcheck`, CI | met on synthesized netlists |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | synthesized netlists of 26b1552: none in the announced and unannounced drops or with the region on (at 025357e, 28 slice flops loaded the region's unreset done fields after the rail returned; doc/checks.rst, section 8); not yet run on the final netlist | `make clamp-sim` | open |
