@@ -176,8 +176,8 @@ seen unknown while the rail is off.
 4. Flat Timing
 ==============
 
-Flat timing times the top with the slice netlist linked into its four
-instances. Every path that crosses a slice boundary is then timed through the
+The flat timing check times the top with the slice netlist linked into its
+four instances. Every path that crosses a slice boundary is then timed through the
 cells on both sides, and every register is clocked through the top's tree and
 the slice's own. Sign-off times each level alone and the top through the
 slice's Liberty view, so those paths are judged here only.
@@ -245,9 +245,8 @@ Each endpoint is classed by its worst path. The class is ``top`` when the
 path starts and ends outside the slices, ``slice`` when it starts and ends in
 one slice, and ``across`` otherwise. The script prints WNS, TNS and the count
 of failing endpoints for each class. Hold inside a slice can read a few
-picoseconds worse flat than alone, because the slice's clock and inputs are
-then driven by the top's cells and wires instead of the SDC's driving cell,
-and the slice's own hold repair must leave room for that.
+picoseconds worse flat than in the slice's own sign-off, so the slice's hold
+repair must leave room for that.
 
 Each session writes the files listed below to ``build/levels/flat/MODE/CORNER``.
 
@@ -257,7 +256,7 @@ File                 Contents
 ``summary.tsv``      instances, annotation counts, clocks, slack by class
 ``annotation.txt``   OpenSTA's list of drivers without parasitics
 ``constraints.sdc``  the constraints as the session holds them
-``setup.rpt``        the ten worst paths of each path group
+``setup.rpt``        the ten worst setup paths of each path group
 ``hold.rpt``         the ten worst hold paths of each path group
 ``arrivals.tsv``     early and late clock arrival at every register clock pin
 ``session.log``      the output of ``sta``

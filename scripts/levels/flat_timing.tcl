@@ -26,8 +26,10 @@ proc ns {value} {
 }
 
 proc level {name} {
-  if {[regexp {^(u_slice[^/]*)/} $name -> instance]} {
-    return $instance
+  foreach instance $::found {
+    if {[string first $instance/ $name] == 0} {
+      return $instance
+    }
   }
   return top
 }
@@ -124,7 +126,9 @@ set ::clock_tree_built 1
 if {[info exists ::env(FLOW_TEST_FREE)]} {
   unset ::env(FLOW_TEST_FREE)
 }
-read_sdc $::env(FLAT_SDC)
+foreach sdc $::env(FLAT_SDC) {
+  read_sdc $sdc
+}
 
 # The top's SDC names cells and pins of the top alone. Two rules of the
 # slice's own SDC reach inside the instances and are repeated here: its
@@ -132,6 +136,9 @@ read_sdc $::env(FLAT_SDC)
 # while scan_en is held low no SI pin is selected, so the scan flop's SI
 # checks are removed as in the slice's functional mode.
 set slice_srams [get_lib_cells -quiet $::env(FLAT_SLICE_SRAMS)]
+if {[llength $slice_srams] == 0} {
+  stop "no Liberty cell matches the slice's SRAMs $::env(FLAT_SLICE_SRAMS)"
+}
 set_timing_derate -early -cell_delay 0.90 $slice_srams
 set_timing_derate -late  -cell_delay 1.10 $slice_srams
 

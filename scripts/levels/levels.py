@@ -29,10 +29,6 @@ def fail(message):
     print(f"FAIL {message}")
 
 
-def note(message):
-    print(f"     {message}")
-
-
 def load(path):
     if not os.path.isfile(path):
         fail(f"missing file {path}")
