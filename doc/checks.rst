@@ -514,7 +514,8 @@ netlist, so the item stays in ``signoff/pending``.
 
 Flat timing and the level figures have not run on final netlists of both
 levels, because the top has not been routed. They ran on the inputs listed
-below, with the scripts of commit 0bdb73a.
+below, with the scripts of commit 0bdb73a. The functional mode at SS was
+repeated with those of commit f9a1d62 and gave the same figures.
 
 ================  ==============================================================
 Input             Used
