@@ -1,6 +1,6 @@
-=======================================================
-medora-pbm Reset Check, Scan Flush and Clamp Simulation
-=======================================================
+=========================
+medora-pbm Project Checks
+=========================
 
 1. Reset Check
 ==============
@@ -173,7 +173,170 @@ rail dropped at cycle 300 for 100 cycles. It passes only when the check
 fails and reports the egress stage's ``egr_valid`` flop among the cells first
 seen unknown while the rail is off.
 
-4. Simulation Models
+4. Flat Timing
+==============
+
+The flat timing check times the top with the slice netlist linked into its
+four instances. Every path that crosses a slice boundary is then timed through the
+cells on both sides, and every register is clocked through the top's tree and
+the slice's own. Sign-off times each level alone and the top through the
+slice's Liberty view, so those paths are judged here only.
+``scripts/levels/flat_timing.py`` runs one OpenSTA session (``sta``) for
+each mode and corner in turn and judges the files that the sessions write.
+
+4.1 Inputs
+----------
+
+Each session reads the inputs listed below.
+
+===========  ======================================================================
+Input        Source
+===========  ======================================================================
+Liberty      the kit's NLDM files of the corner for every flavour in
+             ``ASAP7_USE_VT``, as the platform lists them for the flow, and the
+             views of the SRAM kinds that either level's ``MACRO_NAMES`` names
+Netlists     the final netlists of the slice and the top, linked as ``medora_pbm``
+Parasitics   the top's ``CORNER.spef``, then the slice's ``CORNER.spef`` once for
+             each instance with ``read_spef -path``, both as sign-off extracted them
+Constraints  the SDC of the mode as ``signoff/medora_pbm.toml`` names it, read
+             with the clock tree marked as built
+Limits       the clock entries of ``signoff/medora_pbm.limits.toml``
+===========  ======================================================================
+
+The corners are SS, TT and FF, and the modes are ``func``,
+``func_evt_off`` and ``shift``. The SRAM views are typical only, so the same
+view serves every corner, as in the flow.
+
+The top's SDC names cells and pins of the top alone. Two rules of the slice's
+SDC reach inside the instances and are repeated in every session. The
+slice's other SRAM kinds take the 10% cell derate of a typical-only view, and
+while ``scan_en`` is held at 0 the checks on the SI pins of all four slices
+are removed, as in the slice's functional mode.
+
+The SDC counts the port budgets from the register nearest the mean clock
+arrival. In the flat session that mean is taken over the registers of both
+levels, most of which are in the slices, so the top's port budgets count
+from a slice register there. The SDC's helper leaves SRAMs out of that mean
+only in an OpenROAD session, so in ``sta`` an SRAM clock pin can be chosen.
+Each session prints the register that it chose, and the level figures of
+section 5 give the offset of each slice's mean arrival from the top's.
+
+4.2 Judgement
+-------------
+
+A session fails on any of the following:
+
+* an instance of ``pbm_slice`` that no SPEF path names, or a SPEF path that
+  names no instance or is read twice,
+* a driver that has loads and no parasitics, or one that is partly
+  annotated. A driver without a load, such as a dummy load cell of the clock
+  tree or an unused input, is not counted,
+* a register clock pin that no clock reaches, unless the mode's case
+  analysis holds it still,
+* a clock whose period is longer, or whose setup or hold uncertainty is
+  smaller, than the first clock entry of the top's limits that matches its
+  name and mode, and a clock that no entry covers,
+* negative setup or hold slack at any endpoint, recovery, removal and
+  clock-gating checks included,
+* a warning or error in the session log, a session that stops before its
+  end, and a session that runs past its time-out of one hour.
+
+Each endpoint is classed by its worst path. The class is ``top`` when the
+path starts and ends outside the slices, ``slice`` when it starts and ends in
+one slice, and ``across`` otherwise. The script prints WNS, TNS and the count
+of failing endpoints for each class. Hold inside a slice can read a few
+picoseconds worse flat than in the slice's own sign-off, so the slice's hold
+repair must leave room for that.
+
+Each session writes the files listed below to ``build/levels/flat/MODE/CORNER``.
+
+===================  ===========================================================
+File                 Contents
+===================  ===========================================================
+``summary.tsv``      instances, annotation counts, clocks, slack by class
+``annotation.txt``   OpenSTA's list of drivers without parasitics
+``constraints.sdc``  the constraints as the session holds them
+``setup.rpt``        the ten worst setup paths of each path group
+``hold.rpt``         the ten worst hold paths of each path group
+``arrivals.tsv``     early and late clock arrival at every register clock pin
+``session.log``      the output of ``sta``
+===================  ===========================================================
+
+4.3 Bad Case
+------------
+
+The bad case ``tests/cases/flat_spef_no_instance.txt`` moves the slice
+parasitics of ``u_slice3`` to ``u_slice4``, which the top does not have.
+``flat-timing-fails`` runs it in the functional mode at SS and passes only
+when the check fails and names ``u_slice4``. The session stops before it
+reads any parasitics.
+
+5. Level Figures
+================
+
+The level figures are the specification's targets that concern both levels
+or that sign-off does not judge: the SLVT share of each level, the slice's
+utilization, the clock arrival across the levels and the IR drop of each
+rail through both grids. ``scripts/levels/levels.py`` computes them in
+OpenROAD's Python.
+
+5.1 Inputs
+----------
+
+The script reads the final databases of both levels, the slice's floorplan
+database, the clock arrivals that the flat session wrote in the functional
+mode at every corner, the IR reports that ``signoff run`` wrote for each
+level, and the IR shares of both limits files. The rails of each level are
+the supply nets of its final database, VDD and VSS in the slice and VDD,
+VDD_EVT and VSS at the top, and each has its ``NET.log`` in the level's
+sign-off ``ir`` folder.
+
+5.2 Judgement
+-------------
+
+The figures and their limits are listed below.
+
+==============  ==============================================  ===============================================
+Figure          Counted from                                    Judged against
+==============  ==============================================  ===============================================
+SLVT share      standard cells of each level's final database,  ``SLVT_SHARE_MAX_PCT`` of the flow settings
+                without taps, fill and decap, and at the top
+                without the slices and SRAMs
+Slice           cells, taps and macros over the core, without   the specification's figure (section 8.1),
+utilization     fill and decap, at the floorplan and at the     which the floorplan's figure must round to in
+                end                                             whole percent. The final core must equal the
+                                                                floorplan's
+Clock arrival   late arrival of the rising edge at every        for a clock that reaches registers of both
+                register clock pin, by level, with flops and    levels, the spread of the late arrivals over
+                SRAMs apart                                     all its flops against ``LEVELS_SKEW_MAX_NS``
+IR drop         worst drop of every rail of each level over     the sum of both levels' worst drops on each
+                the level's supply voltage, from the IR report  rail against the sum of their shares
+                section of ``NET.log``                          (``ir_drop_pct`` of both limits files)
+==============  ==============================================  ===============================================
+
+A rail that a level does not have adds nothing from it. The two shares add
+up to the specification's limit at the measured peak (section 9.3). Adding
+the two worst drops assumes that the slice's worst point lies under the
+top's worst point, so the sum is an upper bound.
+
+The specification gives no clock skew across the levels. The check prints the
+spread and the offset of each slice's mean arrival from the top's, and fails
+the skew item until ``LEVELS_SKEW_MAX_NS`` is set from a figure that the
+specification gives.
+
+Every item is judged even after an earlier one has failed. A missing
+database, arrival file or IR report, and an IR report without its section or
+with a line that is not understood, fail.
+
+5.3 Bad Case
+------------
+
+The bad case ``tests/cases/levels_ir_cut.log`` is a slice VDD log whose IR
+report section is missing. ``levels-check-fails`` reads it in place of the
+slice's VDD report and passes only when the check fails with the line that
+names the missing section.
+
+6. Simulation Models
 ====================
 
 The models are written under ``build/xsim/lib`` from the kit's Verilog on
@@ -206,24 +369,29 @@ path that still depends on them, such as a test enable driven by functional
 logic, reads an unknown value and fails. On the slice the cone holds 16,995
 of 97,707 cells.
 
-5. Running
+7. Running
 ==========
 
 Each target prints FAIL and returns non-zero on any failure, including a
-missing file or tool, a netlist that does not link, a simulator message that
-is not understood, a crash and a time-out. The targets are listed below.
+missing file or tool, a netlist that does not link, a tool message that is
+not understood, a crash and a time-out. The targets are listed below.
 
-=====================  ==========================================================  ==========
-Target                 Runs                                                        Time
-=====================  ==========================================================  ==========
-``xcheck``             ``xcheck-slice`` and ``xcheck-top``                         2 min
-``xcheck-fails``       the bad case on the slice netlist                           20 s
-``scan-flush``         ``scan-flush-slice``                                        5 min
-``scan-flush-top``     the slice, then the top's chains with the slice linked in   not run
-``scan-flush-fails``   both bad cases, side by side on two threads                 5 min
-``clamp-sim``          the three runs of the top, side by side on three threads    9 min
-``clamp-sim-fails``    the bad case in the unannounced run                         4 min
-=====================  ==========================================================  ==========
+========================  ==========================================================  ==========
+Target                    Runs                                                        Time
+========================  ==========================================================  ==========
+``xcheck``                ``xcheck-slice`` and ``xcheck-top``                         2 min
+``xcheck-fails``          the bad case on the slice netlist                           20 s
+``scan-flush``            ``scan-flush-slice``                                        5 min
+``scan-flush-top``        the slice, then the top's chains with the slice linked in   not run
+``scan-flush-fails``      both bad cases, side by side on two threads                 5 min
+``clamp-sim``             the three runs of the top, side by side on three threads    9 min
+``clamp-sim-fails``       the bad case in the unannounced run                         4 min
+``flat-timing``           nine sessions, one mode and corner each, in turn on two     55 min
+                          threads, about 8 GB each
+``flat-timing-fails``     the bad case, functional mode at SS                         15 s
+``levels-check``          the level figures, after ``flat-timing``                    10 s
+``levels-check-fails``    the bad case                                                10 s
+========================  ==========================================================  ==========
 
 The inputs default to the flow's results and are set with these variables.
 
@@ -241,7 +409,32 @@ Variable                Default
 ``CLAMP_AFTER``         300, cycles after power good returns
 ======================  =================================================
 
-6. Results
+The inputs of the flat timing and the level figures default to the final
+results of both levels and their sign-off runs, and are set with these
+variables.
+
+==========================  ====================================================
+Variable                    Default
+==========================  ====================================================
+``FLAT_SLICE_NETLIST``      ``build/flow/pbm_slice/results/6_final.v``
+``FLAT_TOP_NETLIST``        ``build/flow/medora_pbm/results/6_final.v``
+``FLAT_SLICE_PARASITICS``   ``build/signoff/pbm_slice_full/parasitics``
+``FLAT_TOP_PARASITICS``     ``build/signoff/medora_pbm_full/parasitics``
+``FLAT_INSTANCES``          ``u_slice0`` to ``u_slice3``, the SPEF paths
+``FLAT_CORNERS``            SS TT FF
+``FLAT_MODES``              empty, every mode of the top's configuration
+``LEVELS_SLICE_FLOORPLAN``  ``build/flow/pbm_slice/results/2_floorplan.odb``
+``LEVELS_SLICE_ODB``        ``build/flow/pbm_slice/results/6_final.odb``
+``LEVELS_TOP_ODB``          ``build/flow/medora_pbm/results/6_final.odb``
+``LEVELS_SLICE_IR``         ``build/signoff/pbm_slice_full/ir``
+``LEVELS_TOP_IR``           ``build/signoff/medora_pbm_full/ir``
+``LEVELS_SKEW_MAX_NS``      empty, no figure in the specification
+==========================  ====================================================
+
+``make signoff-checks`` runs the gate-level checks, ``flat-timing``,
+``levels-check`` and all the bad cases, each even when an earlier one fails.
+
+8. Results
 ==========
 
 The results of the runs that decided the check's form are listed below. The
@@ -319,7 +512,105 @@ remove the unknown. The region's ``done_block_end``, ``done_slot`` and
 that RTL all three runs pass. The check has not yet been run on the final
 netlist, so the item stays in ``signoff/pending``.
 
-7. Not Covered
+Flat timing and the level figures have not run on final netlists of both
+levels, because the top has not been routed. They ran on the inputs listed
+below, with the scripts of commit 0bdb73a. The functional mode at SS was
+repeated with those of commit f9a1d62 and gave the same figures.
+
+================  ==============================================================
+Input             Used
+================  ==============================================================
+Slice netlist,    the first full pass of 025357e (``6_final.v``, ``6_final.odb``,
+database          ``2_floorplan.odb``)
+Slice             sign-off's extraction of that pass, SS, TT and FF
+parasitics
+Slice IR          sign-off's run of that pass
+Top database      the top after its clock tree on the views of the slice's tree
+                  (025357e), the run whose hold repair stopped at -1,047 ps
+                  (runs/clock_tree.rst, section 9.1)
+Top netlist       written from that database without taps, fill and decap
+Top parasitics    estimated from placement by OpenROAD with the platform's wire
+                  values, one file for all three corners
+Top IR            none, so every rail's sum is left unjudged
+================  ==============================================================
+
+The nine sessions are listed below. Each took 4 to 7.5 minutes on two
+threads and about 8 GB.
+
+=============  ======  ================================  ================================
+Mode           Corner  Setup WNS, failing endpoints      Hold WNS, failing endpoints
+=============  ======  ================================  ================================
+func           SS      -0.789 ns, 22,981 of 66,840       -0.692 ns, 899 of 63,806
+func           TT      -0.341 ns, 6,779                  -0.537 ns, 1,531
+func           FF      -0.093 ns, 309                    -0.454 ns, 3,022
+func_evt_off   SS      -0.789 ns, 22,649 of 63,262       -0.692 ns, 803 of 63,260
+func_evt_off   TT      -0.341 ns, 6,721                  -0.537 ns, 1,228
+func_evt_off   FF      -0.093 ns, 306                    -0.454 ns, 2,631
+shift          SS      +5.405 ns                         -0.226 ns, 248 of 42,307
+shift          TT      +5.543 ns                         -0.197 ns, 554
+shift          FF      +5.622 ns                         -0.181 ns, 1,276
+=============  ======  ================================  ================================
+
+Every functional session fails, as the inputs lead one to expect. The worst
+setup path at SS crosses the boundary, from ``u_slice0/u_deq.restore_slot[4]``
+into the region's ``records``, and the slice class alone reads -0.585 ns
+against the slice's own -0.592 ns. The worst hold paths are the top's
+configuration registers on the cloned clock gate that the clock-tree record
+describes (-0.692 ns into ``u_axil_slave.s_axil_bresp[1]``). The worst hold
+path across the boundary is ``enqN_queue`` into ``u_enq.in_queue`` of slices 0
+and 3 (-0.195 ns at SS). Its launch counts from the SDC's reference register
+in slice 1, clocked at 1.049 ns, while the capturing flops in slice 3 are
+clocked at 1.396 ns::
+
+   1049.4 ^ u_slice1/u_qstate.g_queue[14].second_stored[8]$_DFF_P_/CLK
+   1213.4 v u_slice3/u_enq.in_queue[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+   1395.9 ^ u_slice3/u_enq.in_queue[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   -194.7   slack (VIOLATED)
+
+Inside the slices hold reads +0.016 ns at SS and -0.023 ns at FF (299
+endpoints). The slice's own sign-off reports its worst hold on a port path,
+so the two figures do not compare directly.
+
+Three findings shaped the session. The top's SDC removes the SI checks with
+``*/SI``, which matches the top's own flops only, so the first session
+reported the slices' scan paths (-1.066 ns of setup on an SI pin) until the
+slice's rule was repeated for 48,700 SI pins. OpenSTA lists 5,666 drivers
+without parasitics, of which 5,661 are the clock trees' dummy load cells and
+five are unused inputs of the top, all without a load. With the rail off,
+the power-good case analysis holds the clock of 136 region flops still,
+which is the mode's intent, so they are counted apart. The SDC's
+helper leaves SRAMs out of the mean only in an OpenROAD session, so in
+``sta`` the shift mode at SS took an SRAM clock pin of slice 1 as its
+reference register.
+
+The level figures on the same inputs are listed below.
+
+================  =============================================  ===============
+Figure            Result                                         Verdict
+================  =============================================  ===============
+SLVT share        slice 10,284 of 73,813 (13.93%), top 4,263 of  pass
+                  56,456 (7.55%) on the clock-tree database
+Slice             53.97% at the floorplan, 58.57% at the end     pass
+utilization
+Clock arrival     ``core_clk`` spread over 54,974 flops          not judged,
+                  0.471 ns at SS, 0.444 ns at TT, 0.427 ns at    FAIL
+                  FF. Slice means 0.079 to 0.181 ns after the
+                  top's mean of 1.073 ns at SS
+IR drop           slice VDD 0.403%, VSS 0.410%. No top report    not judged,
+                                                                 FAIL
+================  =============================================  ===============
+
+The earliest register is in the region (``u_evt/w_data_fifo``, 0.927 ns at
+SS) and the latest is ``u_enq.in_queue[3]`` of slices 0 and 3 (1.398 ns),
+the same flops that fail hold above. The cfg_clk registers are clocked about
+1.9 ns after the edge at SS, behind the delay buffers that the tree put ahead
+of the original gate.
+
+``flat-timing-fails`` stopped 7 s into its session with ``SPEF path u_slice4
+names no instance of pbm_slice``, and ``levels-check-fails`` printed
+``tests/cases/levels_ir_cut.log has no IR report section``. Both pass.
+
+9. Not Covered
 ==============
 
 The checks leave out the following, and each is stated with its reason.
@@ -348,3 +639,17 @@ The checks leave out the following, and each is stated with its reason.
   database of 32 queues the trace finds six chains, four through the slices
   and two of 1,915 and 3,486 top flops, but that database does not link
   with the 24-queue slice netlist, so no top flush has been simulated.
+* Flat timing and the level figures have run on the top's clock-tree
+  database with parasitics estimated from placement, and with no IR report
+  of the top. Their top and cross-boundary figures are estimates until the
+  top is routed and signed off.
+* In flat timing the top's port budgets count from a register chosen over
+  both levels, not from the top's own mean as in the top's sign-off, so a
+  top port path can read differently in the two.
+* The SRAM views are typical only, and the same view serves all three
+  corners.
+* The IR sum adds the worst point of each grid, which need not lie on one
+  path from bump to cell, and takes the slice's drop from the slice's own
+  run for all four instances.
+* The clock skew across the levels is printed but not judged, because the
+  specification gives no figure for it.
