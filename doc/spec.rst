@@ -725,6 +725,13 @@ cfg_clk       core_clk divided by 2 (``u_cfg_div/u_gate``)    2.352 ns    AXI4-L
 scan shift    core_clk port, test_mode bypasses the divider   10.0 ns     all registers
 ============  ==============================================  ==========  =================================
 
+The clock trees of the top and the four slices are balanced as one tree.
+At every corner the core_clk arrivals at all registers of both levels lie
+within 120 ps of each other, about a tenth of the period, and the insertion
+delay of each level is reported beside it. The figure bounds what the
+tree can cost any path across the levels, which the port budgets of section
+9.4 leave to the tree.
+
 cfg_clk is synchronous to core_clk and generated on the output of the
 divider's clock gate. Its phase is exported as ``s_axil_phase``, a cfg_clk
 register that toggles on each cfg_clk edge, and the AXI4-Lite ports are

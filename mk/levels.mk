@@ -29,9 +29,9 @@ LEVELS_TOP_ODB         ?= build/flow/medora_pbm/results/6_final.odb
 LEVELS_SLICE_IR        ?= build/signoff/pbm_slice_full/ir
 LEVELS_TOP_IR          ?= build/signoff/medora_pbm_full/ir
 
-# The specification gives no clock skew across the levels yet. Until it
-# does, the skew is printed and its judgement fails.
-LEVELS_SKEW_MAX_NS ?=
+# Arrivals of all registers of both levels within 120 ps (section 7.1 of the
+# specification)
+LEVELS_SKEW_MAX_NS ?= 0.120
 
 LEVELS_ARGS = --slice-floorplan $(LEVELS_SLICE_FLOORPLAN) \
               --slice-odb $(LEVELS_SLICE_ODB) --top-odb $(LEVELS_TOP_ODB) \
