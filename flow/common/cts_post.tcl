@@ -112,6 +112,61 @@ puts "cts_post: $joined SRAM clock pins on $count leaf buffers of their own"
 # under a name of this project.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# ----------------------------------------------------------------------------
+# Gate clones and delay chains of generated clocks
+# ----------------------------------------------------------------------------
+
+# The tree builder splits a gate's gate sinks from its register sinks by
+# cloning the gate. The clone carries no generated clock, so registers of
+# the configuration clock under it were timed on core_clk. Its latency
+# balancer also found no path to the generated clock's registers (CTS-0179)
+# and put 34 delay buffers, about 1.1 ns, ahead of the configuration clock's
+# gate. The clones' loads go back to their gates and those chains are taken
+# out, so that the generated clock starts at the core tree's leaves.
+proc move_loads {from to} {
+  foreach iterm [$from getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $to
+  }
+}
+set merged 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original_name]} continue
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set original [$block findInst $original_name]
+  if {$original eq "NULL"} continue
+  set from [[$inst findITerm GCLK] getNet]
+  move_loads $from [[$original findITerm GCLK] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $from
+  incr merged
+}
+set unchained 0
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} continue
+  foreach pin [get_property $clock sources] {
+    set gate [[sta::sta_to_db_pin $pin] getInst]
+    set net [[$gate findITerm CLK] getNet]
+    # up the gate's clock input through buffers, the tree's wire buffers kept
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set buffer [$driver getInst]
+      set input [[$buffer findITerm A] getNet]
+      if {[string match delaybuf_* [$buffer getName]]} {
+        move_loads $net $input
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr unchained
+      }
+      set net $input
+    }
+  }
+}
+puts "cts_post: $merged gate clones merged, $unchained delay buffers taken from generated clocks"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
