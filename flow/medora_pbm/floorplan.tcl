@@ -241,6 +241,36 @@ proc region_macros {pattern} {
   return [lsort -dictionary -index 0 $found]
 }
 
+# Each macro moves by less than half a track so that its first M4 pin lies
+# on an M4 track and an M5 track. Off the grid, the router found no path into
+# one staging macro's pins (DRT-0255, after DRT-0419 on every region macro).
+proc on_track {inst} {
+  global block tech
+  lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] y0 ycount ystep
+  lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] x0 xcount xstep
+  set pin ""
+  foreach iterm [$inst getITerms] {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "M4"} { set pin $iterm }
+      }
+    }
+    if {$pin ne ""} break
+  }
+  if {$pin eq ""} {
+    error "floorplan: [$inst getName] has no M4 pin"
+  }
+  set box [$pin getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set dx [expr {($x0 - $cx) % $xstep}]
+  set dy [expr {($y0 - $cy) % $ystep}]
+  if {$dx > $xstep / 2} { set dx [expr {$dx - $xstep}] }
+  if {$dy > $ystep / 2} { set dy [expr {$dy - $ystep}] }
+  lassign [$inst getOrigin] ox oy
+  $inst setOrigin [expr {$ox + $dx}] [expr {$oy + $dy}]
+}
+
 # The free list stands upright in the strip, centred on the bump column, with
 # its pin edge facing west into the engine logic.
 lassign $::env(BUMP_ORIGIN) bump_x0 bump_y0
@@ -261,6 +291,7 @@ set macro_h [expr {double([[$inst getMaster] getHeight]) / $dbu}]
 set macro_y [expr {$slice_y0 + $slice_h + $channel / 2.0 - $macro_h / 2.0}]
 $inst setOrient R0
 $inst setOrigin [um [expr {$column - $macro_w / 2.0}]] [um $macro_y]
+on_track $inst
 $inst setPlacementStatus FIRM
 
 # Staging and restore macros stand in the band in pairs whose pin edges face
@@ -289,6 +320,7 @@ foreach entry $buffers {
     $inst setOrient R0
   }
   $inst setOrigin [um $x] [um $macro_y]
+  on_track $inst
   $inst setPlacementStatus FIRM
   incr index
 }
