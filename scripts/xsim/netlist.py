@@ -105,6 +105,24 @@ def tokens(expression):
     return result
 
 
+ASSIGN = re.compile(r"^\s*assign\s+((?:\\\S+\s|[^=;\\])+?)\s*=\s*((?:\\\S+\s|[^=;\\])+?)\s*;", re.M)
+
+
+def assigns(text, module):
+    """(target bit, source bit) of every continuous assignment in a module."""
+    _, body = module_text(text, module)
+    result = []
+    matches = ASSIGN.findall(body)
+    if len(matches) != len(re.findall(r"^\s*assign\b", body, re.M)):
+        raise NetlistError(f"module {module} holds an assignment that is not parsed")
+    for target, source in matches:
+        targets, sources = tokens(target), tokens(source)
+        if len(targets) != len(sources):
+            raise NetlistError(f"assignment of {len(sources)} bits to {len(targets)}: {target} = {source}")
+        result += zip(targets, sources)
+    return result
+
+
 def split_pins(body):
     """Pin name and expression of every connection in an instance body."""
     pins = {}

@@ -92,6 +92,10 @@ def shift_cone(text, module, outputs, blocks):
             return blocks[cell.cell]["inputs"]
         return [pin for pin in cell.pins if pin not in outputs[cell.cell]]
 
+    # The flow moves a port onto a net of another name, such as a slice's
+    # scan_out, and the netlist then drives the port through an assignment.
+    aliases = dict(netlist.assigns(text, module))
+
     ports = netlist.ports(text, module)
     pending = []
     for cell in cells:
@@ -109,6 +113,9 @@ def shift_cone(text, module, outputs, blocks):
             continue
         nets.add(net)
         cell = drivers.get(net)
+        if cell is None and net in aliases:
+            pending.append(aliases[net])
+            continue
         if cell is None or id(cell) in kept:
             continue
         kept.add(id(cell))
@@ -232,7 +239,8 @@ def judge(output, chains, stimuli, cycles):
         good = False
         print(f"FAIL {name}, {len(window)} bits compared: {len(unknown)} unknown, {len(wrong)} wrong")
         if unknown:
-            print(f"  first unknown bit {unknown[0]} of the pattern, cycle {length + unknown[0]}")
+            floating = ", scan_out undriven" if window[unknown[0]] == "z" else ""
+            print(f"  first unknown bit {unknown[0]} of the pattern, cycle {length + unknown[0]}{floating}")
         if wrong:
             print(f"  first wrong bit {wrong[0]} of the pattern, cycle {length + wrong[0]}")
         for lag in range(max(1, length - LAG_SEARCH), length + LAG_SEARCH + 1):
