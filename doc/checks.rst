@@ -54,8 +54,8 @@ that it actually has.
 
 A chain that enters a hardened block continues at the block's ``scan_out``
 pin, and the block's length and inversions come from the block's own trace.
-The same script therefore serves the top once it is stitched, with the slice
-netlist linked in.
+The same script therefore serves the top, with the slice netlist linked into
+its four instances.
 
 Two bad cases on the slice chain must fail, and both edit the netlist copy
 at the link after flop 6772.
@@ -366,8 +366,19 @@ Only the shift cone is simulated in the flush. A scan flop's D pin and a
 clock gate's ENA pin play no part in shift, so the cells that reach the
 chains only through those pins are left out and their nets float. A shift
 path that still depends on them, such as a test enable driven by functional
-logic, reads an unknown value and fails. On the slice the cone holds 16,995
-of 97,707 cells.
+logic, reads an unknown value and fails. On the placed slice the cone holds
+14,433 of 79,517 cells, and on the placed top 7,080 of 79,274 cells, the
+four slice instances included.
+
+The cone is traced back from every scan flop, clock gate and ``scan_out``
+port. Where the flow has moved a port onto a net of another name, the
+written netlist drives the port through an ``assign`` statement, and the
+cone follows it to the net's driver. At the top this is the case for
+``scan_out[0]`` to ``scan_out[3]``, which the scan script moves onto the
+slices' outputs, and for ``scan_out[4]``, which it moves when it turns the
+always-on chain. An assignment that the script cannot parse stops the run.
+A ``scan_out`` that is still left without a driver reads z, and the failure
+names it as undriven.
 
 7. Running
 ==========
@@ -382,7 +393,7 @@ Target                    Runs                                                  
 ``xcheck``                ``xcheck-slice`` and ``xcheck-top``                         2 min
 ``xcheck-fails``          the bad case on the slice netlist                           20 s
 ``scan-flush``            ``scan-flush-slice``                                        5 min
-``scan-flush-top``        the slice, then the top's chains with the slice linked in   not run
+``scan-flush-top``        the slice, then the top's chains with the slice linked in   12 min
 ``scan-flush-fails``      both bad cases, side by side on two threads                 5 min
 ``clamp-sim``             the three runs of the top, side by side on three threads    9 min
 ``clamp-sim-fails``       the bad case in the unannounced run                         4 min
@@ -456,7 +467,10 @@ Run                        Result                                          Verdi
                            65 bits compared (5b9f1e8)
 ``scan-flush-fails``       open link: 65 of 65 bits unknown. Bypassed      pass
                            flop: pattern out through 13,545 flops
-``scan-flush-top``         traced only, see below                          not run
+``scan-flush-top``,        5 of 6 chains unknown from the first bit,       FAIL
+first placed databases     every ``scan_out`` but ``scan_out[5]`` z
+``scan-flush-top``,        6 chains of 12,175 (four slices), 2,300 and     PASS
+assignments followed       4,035 flops, every bit as sent
 ``clamp-sim``, ``on``      no unknown. 529 tail drops, 38 segments         PASS
                            evicted, 64 AXI4 writes and 59 reads
 ``clamp-sim``,             no unknown while the rail was off (174 tail     FAIL
@@ -483,6 +497,30 @@ unknown. The occupancy unit behind the victim report was rewritten in
 between, and the earlier cause was not traced further. The
 payload rule has no bad case of its own: a payload that is unknown while its
 valid is high is not exercised by the present bad input.
+
+The top flush ran on the placed databases of both levels (``3_place.odb``),
+whose traces give a slice chain of 12,175 flops and 6,335 scan flops at the
+top. Its first run failed on every chain but the region's::
+
+  medora_pbm: 7071 of 79274 cells in the shift cone
+  FAIL chain scan_in[0] -> scan_out[0]: 12175 flops, 65 bits compared: 65 unknown, 0 wrong
+  FAIL chain scan_in[4] -> scan_out[4]: 2300 flops, 2364 bits compared: 2364 unknown, 0 wrong
+  chain scan_in[5] -> scan_out[5]: 4035 flops, 4099 bits shifted in, 4099 out and compared, pass
+
+The five failing ports read z from the first sample, so nothing drove them.
+The netlist written from the database drives them through assignments
+(``assign scan_out[0] = scan_out_slice0;`` and
+``assign scan_out[4] = _00198_;``), which the shift cone did not follow.
+The cone therefore left out the four slice instances and the last flop of
+the always-on chain (``u_axil_slave.ar_addr[5]``), whose output reaches no
+other scan input. ``scan_out[5]`` is driven by a buffer and was not
+affected. With the assignments followed (scripts of commit cfc8bfc), the
+cone holds 7,080 cells and all six chains shift as traced, with no change
+to either database. The top's simulation took 676 s of its 1,200 s time-out
+on a machine shared with other jobs. The
+scan insertion and the shift controls are therefore not at fault. Both bad
+cases of ``scan-flush-fails`` still fail as listed, with the open link
+reported unknown (not undriven) and the bypassed flop at 12,174 flops.
 
 In both drop runs no always-on storage cell took an unknown value while the
 rail was off, through 800 cycles of tail drops and, in the unannounced run,
@@ -635,10 +673,9 @@ The checks leave out the following, and each is stated with its reason.
   power good falls is not simulated.
 * The clamp simulation judges unknown values only. The memory controller
   model folds addresses, so restored data is not compared.
-* The top has not been placed and stitched at 24 queues. On its placed
-  database of 32 queues the trace finds six chains, four through the slices
-  and two of 1,915 and 3,486 top flops, but that database does not link
-  with the 24-queue slice netlist, so no top flush has been simulated.
+* The top flush has run on one pair of placed databases only, with the
+  slice linked into all four instances. Each slice chain is compared over 65
+  bits, and the two top chains over their whole pattern.
 * Flat timing and the level figures have run on the top's clock-tree
   database with parasitics estimated from placement, and with no IR report
   of the top. Their top and cross-boundary figures are estimates until the
