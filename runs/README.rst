@@ -241,6 +241,15 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - 22,154 at synthesis, netlist unchanged
+   * - top_scan_flush (placed databases of both levels, check of cfc8bfc)
+     - scan shift simulation
+     - medora_pbm
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 2. Records
 ==========
@@ -262,6 +271,7 @@ The records below give cause, fix and figures for each run.
 - `slice_map_corner.rst`: the slice's map macros moved out of the middle of the north edge, against routing overflow.
 - `clock_gate_enables.rst`: the queue-state and holding-buffer gates opened on early supersets of their writes.
 - `gatesim_reset.rst`: region and slice assertions that checked before the first reset, and the gate-level runs from all ones.
+- `top_scan_flush.rst`: the top's scan ports driven through assignments that the flush's shift cone did not follow.
 
 The pictures ``slice_placed.png`` (the reworked slice at 54% with the map
 macros in the northwest corner, detailed placement) and ``top_placed.png`` (the top on the reworked slice's views, detailed
