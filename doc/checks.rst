@@ -516,8 +516,8 @@ the always-on chain (``u_axil_slave.ar_addr[5]``), whose output reaches no
 other scan input. ``scan_out[5]`` is driven by a buffer and was not
 affected. With the assignments followed (scripts of commit cfc8bfc), the
 cone holds 7,080 cells and all six chains shift as traced, with no change
-to either database. The top's simulation took 676 s of its 1,200 s time-out
-on a machine shared with other jobs. The
+to either database. The top's simulation took 676 s on a machine shared with
+other jobs, so the time-out is now 2,400 s. The
 scan insertion and the shift controls are therefore not at fault. Both bad
 cases of ``scan-flush-fails`` still fail as listed, with the open link
 reported unknown (not undriven) and the bypassed flop at 12,174 flops.

@@ -21,8 +21,9 @@ XCHECK_CYCLES ?= 32
 XCHECK_WINDOW ?= 16
 XCHECK_ARGS    = --models $(XSIM_MODELS) --models $(XSIM_REGFILE) --payload scripts/xsim/payload.txt \
                  --cycles $(XCHECK_CYCLES) --window $(XCHECK_WINDOW)
-# A loaded machine, such as CI with both lanes running, doubles the flush.
-FLUSH_ARGS     = --models $(XSIM_SHIFT) --models $(XSIM_REGFILE) --timeout 1200
+# A loaded machine, such as CI with both lanes running, doubles the flush,
+# and the top's six chains took 676 s of simulation on a shared machine.
+FLUSH_ARGS     = --models $(XSIM_SHIFT) --models $(XSIM_REGFILE) --timeout 2400
 
 .PHONY: xcheck xcheck-slice xcheck-top xcheck-fails
 .PHONY: scan-flush scan-flush-slice scan-flush-top scan-flush-fails
