@@ -177,3 +177,30 @@ gatesim         fails from all ones at the first clock edge in every run,
 - The netlist's difference from the RTL and the gate-level start from all
   ones are open, and the slice's tree has clock-pin slews far over 60 ps at
   TT.
+
+6. Second Pass on the Present RTL
+=================================
+
+The slice RTL of 21cebdc (the early gate enables and the packed held-beat
+arrays) was taken through the same flow on eight threads, in a build of its
+own, with the first pass kept beside it for the top. The assertion guards of
+later commits do not reach synthesis. The stages gave the figures below.
+
+=============================  ============================================
+Stage                          Figure
+=============================  ============================================
+Synthesis                      see the flow's synth_stat report
+Detailed placement             WNS -283.3 ps, TNS -83.8 ns (ideal clocks),
+                               ``u_evict_src.commit_queue`` into
+                               ``u_qstate.g_queue[19].count_r[4]``
+Clock tree, hold repair alone  setup -356 ps, hold +20 ps, 2,859 hold buffers
+Global route                   0 overflow after 30 extra iterations, 42 min;
+                               setup -696 ps with its parasitics
+=============================  ============================================
+
+The placement of the same RTL on four threads in an earlier build read -62
+ps, and the two repair logs start from -320 and -667 ps. The global
+placements differ with the thread count, so this pass's placement is not a
+measure of the RTL alone. The router was killed once by the kernel when the
+top's router ran beside it (signal 9 at 35.3 GB, 49 minutes in), and was run
+again alone.

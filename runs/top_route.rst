@@ -65,3 +65,74 @@ The tree stage also legalizes right after building the tree, before any
 hook, and 22 tree buffers below the region's clock gate found no site in
 the band (DPL-0036). ``cts_pre.tcl`` now runs the region's joins right
 after the tree is built, so those buffers join the fence first.
+
+1.4 Placement of 6d4eb7c
+------------------------
+
+The region's macros were then moved onto the track grid (section 3.1), and
+the top was placed again from its floorplan on the same slice views, with
+the two-pass legalization. Slack was read with OpenSTA on the detailed
+placement at the SS corner, ideal clocks and placement parasitics.
+
+===========================  ======================================
+Figure                       Placement of 6d4eb7c
+===========================  ======================================
+Legalization                 0 failures in both passes, HPWL +1%
+Always-on cells moved out    1,186
+Setup WNS                    -168.7 ps (``u_evt/g_partition[3].reserved[1]``)
+Setup TNS                    -72.0 ns
+Worst always-on endpoint     egress stage, +87.6 ps (path delay group)
+===========================  ======================================
+
+The worst paths end in the region's partition and walk state, within 6%
+of the period, but TNS is spread over the region's engine.
+
+2. Clock Tree
+=============
+
+2.1 Gate Clones and Delay Chains
+--------------------------------
+
+The first tree on the legalized placement ended with hold at -919 ps after
+6,940 hold buffers, on the AXI4-Lite read data. The path shows the cause::
+
+    461.7 ^ clone_1_u_cfg_div.u_gate.u_icg/GCLK   (launch, timed as core_clk)
+    561.1 ^ u_axil_slave.s_axil_rdata[3]$_DFFE_PP_/CLK
+    ...
+   1492.3 ^ delaybuf_34_core_clk/Y                (35 delay buffers ahead)
+   1614.9 ^ u_cfg_div.u_gate.u_icg/GCLK           (capture, cfg_clk)
+   -969.4   slack (VIOLATED)
+
+No clone existed in any database up to the placed one (checked in
+1_synth to 3_place). The tree builder itself makes it: it splits the
+configuration clock's gate into one copy for the three synthesized gates
+below it and one for its 55 registers (``CTS-0011 Clock net
+"clonenet_1_cfg_clk" for macros has 3 sinks``). The copy carries no
+generated clock. The latency balancer then found no path to the registers of
+the generated clock (68 warnings ``CTS-0179 No paths found for pin
+u_axil_slave.req_wdata[0]$_DFFE_PP_/CLK``) and put its delay buffers ahead of
+the configuration clock's gate. The record of section 9.1 of the clock-tree
+record, which blamed placement repair for the clone, is corrected by this.
+
+``cts_post.tcl`` now moves the loads of every gate clone back to its gate and
+deletes the clone, and takes the balancer's delay buffers out of the clock
+input of every generated clock's gate, before the port budgets are set and
+timing is repaired.
+
+=================================  ===============  =================  ===========  ===============
+Tree of 90a011a                    Setup WNS (ps)   Hold WNS (ps)      Hold bufs    Worst hold
+=================================  ===============  =================  ===========  ===============
+Stock                              -434             -919               6,940        s_axil_rdata
+Clone merged                       -723             -1,400             \-           \-
+Clone merged, chain removed        -427             -311               10,128       cfg resp_rdata
+=================================  ===============  =================  ===========  ===============
+
+The configuration clock still arrives about 250 ps after the core registers
+that feed it (its gate hangs on a core leaf, and the merged clone's root
+buffer stands where the tree builder put it, 363 ps of wire away at the fast
+corner), so hold repair stopped at -311 ps on the configuration read data. The
+tree's placement of the configuration gate is open.
+
+On the placement of 6d4eb7c the same hooks gave setup -387.9 ps
+(``u_slice3/evict_ready``) and hold -325.1 ps on the configuration read data
+after 1,752 hold buffers.
