@@ -250,6 +250,33 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - slice_route 6 (21cebdc, eight threads, second pass)
+     - global route (router killed twice for memory)
+     - pbm_slice
+     - -0.283 placed, -0.356 tree, -0.696 global route
+     - -83.8 placed
+     - +0.020 tree, 2,859 hold buffers
+     - 0 after 42 minutes
+     - \-
+     - \-
+   * - top_route 1 (d10da0b, region legalized in two passes)
+     - detailed placement
+     - medora_pbm
+     - -0.165
+     - -69.1
+     - \-
+     - \-
+     - \-
+     - HPWL +1% in legalization, against +37% and -0.820 ns at 80 um
+   * - top_route 1.4 and 2 (6d4eb7c, macros on the track grid)
+     - clock tree, global route
+     - medora_pbm
+     - -0.169 placed, -0.388 tree
+     - -72.0 placed
+     - -0.325 tree, 1,752 hold buffers
+     - 0 after 11 minutes
+     - \-
+     - 46,721 cells placed
 
 2. Records
 ==========
@@ -272,6 +299,7 @@ The records below give cause, fix and figures for each run.
 - `clock_gate_enables.rst`: the queue-state and holding-buffer gates opened on early supersets of their writes.
 - `gatesim_reset.rst`: region and slice assertions that checked before the first reset, and the gate-level runs from all ones.
 - `top_scan_flush.rst`: the top's scan ports driven through assignments that the flush's shift cone did not follow.
+- `top_route.rst`: the top's first full pass: region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off.
 
 The pictures ``slice_placed.png`` (the reworked slice at 54% with the map
 macros in the northwest corner, detailed placement) and ``top_placed.png`` (the top on the reworked slice's views, detailed

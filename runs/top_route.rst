@@ -136,3 +136,26 @@ tree's placement of the configuration gate is open.
 On the placement of 6d4eb7c the same hooks gave setup -387.9 ps
 (``u_slice3/evict_ready``) and hold -325.1 ps on the configuration read data
 after 1,752 hold buffers.
+
+3. Routing
+==========
+
+3.1 Macros off the Track Grid
+-----------------------------
+
+Global route of 90a011a converged with no overflow in 10 minutes. The
+router then stopped in its first iteration, within seven minutes::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net u_evt/u_stage1.rdata\[11\]
+      in worker of routeBox ( 383040 391020 ) ( 387030 395010 ).
+    Failed to find a path between pin u_evt/u_stage1.u_mem/wd_in[52] and source aps:
+
+All six failures were pins of one staging macro. Every pin of the nine
+region macros had drawn DRT-0419 (no routing track through its centre). The
+macros' origins were placed by their arithmetic alone: at y = 389.13 um the
+first M4 pin's centre stood 6 nm off the M4 tracks (offset 12 nm, pitch
+48 nm). The floorplan now moves each region macro by less than half a track
+so that its first M4 pin stands on an M4 and an M5 track, as the slices'
+origins already were. The top was placed again from its floorplan (6d4eb7c),
+and global route converged with no overflow in 11 minutes, 1,828,483 um of
+wire.
