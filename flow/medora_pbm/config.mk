@@ -163,9 +163,12 @@ export HOLD_SLACK_MARGIN      = 20
 # legalize within the default displacement. The first full pass skips it.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The first full pass bounds the router and skips antenna repair after it, so
-# that the top reaches sign-off with every open item listed.
-export DETAILED_ROUTE_END_ITERATION = 12
+# The first full pass bounds the router to two iterations (0 and 1) and skips
+# antenna repair after it, so that the top reaches sign-off with every open
+# item listed. On 6d4eb7c the first iteration left 23,916 violations after 26
+# minutes on eight threads, and its 32 GB kept the slice's router from running
+# beside it.
+export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ----------------------------------------------------------------------------
