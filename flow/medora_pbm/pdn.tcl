@@ -89,19 +89,29 @@ foreach boundary [$region getBoundaries] {
 # ----------------------------------------------------------------------------
 
 # VDD or VDD_EVT alternates with VSS on M8 and M9, so that every bump covers
-# two straps of its own net. The offsets put the power strap MESH_SHIFT
-# before each bump row and column.
+# two straps of its own net. The power strap is centred MESH_SHIFT before
+# each bump row and column, the ground strap MESH_SHIFT after it.
 lassign $::env(BUMP_ORIGIN) bump_x0 bump_y0
 set mesh_pitch $::env(MESH_PITCH)
 set mesh_width $::env(MESH_WIDTH)
 set mesh_space [expr {$mesh_pitch / 2.0 - $mesh_width}]
 
-proc strap_offset {origin bump} {
+# pdngen centres the first strap at -offset from the edge of its domain, so
+# the offset is taken to the strap centre. A domain starts with whichever
+# net's line comes first inside it. Started with the power strap, the band
+# had no M8 for its lowest 9 um.
+proc strap_start {origin bump} {
   global mesh_pitch mesh_width
-  set centre [expr {$bump - $::env(MESH_SHIFT)}]
-  set offset [expr {fmod($centre - $mesh_width / 2.0 - $origin, $mesh_pitch)}]
-  if {$offset < 0} { set offset [expr {$offset + $mesh_pitch}] }
-  return $offset
+  set first {}
+  foreach {net centre} [list POWER [expr {$bump - $::env(MESH_SHIFT)}] GROUND [expr {$bump + $::env(MESH_SHIFT)}]] {
+    set offset [expr {fmod($centre - $origin - $mesh_width / 2.0, $mesh_pitch)}]
+    if {$offset < 0} { set offset [expr {$offset + $mesh_pitch}] }
+    set offset [expr {$offset + $mesh_width / 2.0}]
+    if {$first eq "" || $offset < [lindex $first 1]} {
+      set first [list $net $offset]
+    }
+  }
+  return [list -starts_with [lindex $first 0] -offset [format %.3f [lindex $first 1]]]
 }
 
 set core [$block getCoreArea]
@@ -119,10 +129,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch -starts_with POWER \
-  -offset [strap_offset $core_y0 $bump_y0]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch -starts_with POWER \
-  -offset [strap_offset $core_x0 $bump_x0]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch \
+  {*}[strap_start $core_y0 $bump_y0]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch \
+  {*}[strap_start $core_x0 $bump_x0]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -135,13 +145,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # VDD_EVT grid
 # ----------------------------------------------------------------------------
 
-# One grid for each arm, with the strap offsets taken from the arm's own
-# corner so that the straps stay on the bump lattice.
+# One grid for each arm, with the strap offsets taken from the corner of
+# its domain so that the straps stay on the bump lattice.
 set index 0
 foreach boundary [$region getBoundaries] {
   set grid "evt$index"
-  set arm_x0 [expr {[$boundary xMin] / double($dbu)}]
-  set arm_y0 [expr {[$boundary yMin] / double($dbu)}]
+  set area [lindex [[$block findRegion "evt_supply$index"] getBoundaries] 0]
+  set area_x0 [expr {[$area xMin] / double($dbu)}]
+  set area_y0 [expr {[$area yMin] / double($dbu)}]
   define_pdn_grid -name $grid -voltage_domains "EVT$index"
 
   add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -150,9 +161,9 @@ foreach boundary [$region getBoundaries] {
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
   add_pdn_stripe -grid $grid -layer M8 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch \
-    -starts_with POWER -offset [strap_offset $arm_y0 $bump_y0]
+    {*}[strap_start $area_y0 $bump_y0]
   add_pdn_stripe -grid $grid -layer M9 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch \
-    -starts_with POWER -offset [strap_offset $arm_x0 $bump_x0]
+    {*}[strap_start $area_x0 $bump_x0]
 
   add_pdn_connect -grid $grid -layers {M1 M2}
   add_pdn_connect -grid $grid -layers {M2 M5}
