@@ -85,14 +85,12 @@ utl::info FLW 961 "Strap gaps closed across domain seams: $joined"
 # Always-on edge feeders
 # ----------------------------------------------------------------------------
 
-# The always-on edge between the region and the notch is narrower than the
-# mesh pitch, so no VDD strap of M8 or M9 lies inside it and no bump lies
-# over it. Fed only along its own 0.5 um M7 strap from its ends, it dropped
-# more than the supply. VDD feeders are therefore added in the middle of the
-# gaps between the region's VDD_EVT and VSS straps: M9 straps across the
-# band from the VDD strap of M8 above it to the one in the edge below, and
-# M8 straps across the strip from the corridor's M9 straps to the edge's M7
-# strap.
+# The always-on edges between the region and the notch are narrower than the
+# mesh pitch and lie under no bump. Beside the strip the edge gets VDD
+# feeders of M8 from the corridor's M9 straps to its own M7 strap, in the
+# middle of the gaps between the strip's VDD_EVT and VSS straps, and VSS
+# feeders in the other gaps. The edge under the band is fed across the band
+# (next section).
 set region [$block findRegion evt]
 set arms [lsort -integer -index 3 [lmap box [$region getBoundaries] {
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
@@ -179,41 +177,6 @@ set m7_width [expr {round(0.544 * $dbu)}]
 set others_m8 [concat [strap_boxes $evt $m8] [strap_boxes $vss $m8]]
 set others_m9 [concat [strap_boxes $evt $m9] [strap_boxes $vss $m9]]
 set feeders 0
-
-# Band: M9 feeders between the VDD strap of M8 in the edge and the one above
-set below {}
-set above {}
-foreach box [strap_boxes $vdd $m8] {
-  lassign $box x0 y0 x1 y1
-  if {$y0 >= $notch_y && $y1 <= $band_y0 && $y1 - $y0 == $width} { lappend below $box }
-  if {$y0 >= $band_y1 && $y1 - $y0 == $width && ($above eq "" || $y0 < [lindex $above 1])} { set above $box }
-}
-set band_vss [lmap box $others_m9 {
-  if {[inside $box $band_x0 $band_y0 $band_x1 $band_y1]} { set box } else continue
-}]
-foreach power [strap_boxes $evt $m9] {
-  if {![inside $power $band_x0 $band_y0 $band_x1 $band_y1] || $above eq ""} continue
-  set gap_x1 {}
-  foreach ground $band_vss {
-    if {[lindex $ground 0] > [lindex $power 2] && ($gap_x1 eq "" || [lindex $ground 0] < $gap_x1)} {
-      set gap_x1 [lindex $ground 0]
-    }
-  }
-  if {$gap_x1 eq "" || $gap_x1 - [lindex $power 2] < $feeder + 2 * $spacing} continue
-  set x [expr {([lindex $power 2] + $gap_x1) / 2}]
-  foreach edge $below {
-    lassign $edge ex0 ey0 ex1 ey1
-    if {$x - $feeder / 2 < $ex0 || $x + $feeder / 2 > $ex1} continue
-    if {$x - $feeder / 2 < [lindex $above 0] || $x + $feeder / 2 > [lindex $above 2]} continue
-    set box [list [expr {$x - $feeder / 2}] $ey0 [expr {$x + $feeder / 2}] [lindex $above 3]]
-    if {[touches_other $others_m9 {*}$box]} continue
-    set via [sized_via $vdd M8 M9 $feeder $width]
-    odb::dbSBox_create $wire $m9 {*}$box STRIPE
-    odb::dbSBox_create $wire $via $x [expr {($ey0 + $ey1) / 2}] STRIPE
-    odb::dbSBox_create $wire $via $x [expr {([lindex $above 1] + [lindex $above 3]) / 2}] STRIPE
-    incr feeders
-  }
-}
 
 # Strip: M8 feeders from the corridor's last VDD strap of M9 to the edge's M7
 set corridor {}
@@ -312,103 +275,227 @@ if {$corridor_vss ne "" && $edge_vss_m7 ne ""} {
 utl::info FLW 970 "VSS feeders across the strip: $strip_feeders"
 
 # ----------------------------------------------------------------------------
-# Always-on edge VSS
+# Always-on edge under the band
 # ----------------------------------------------------------------------------
 
-# Under the band the edge's own VSS strap of M8 is cut to a 0.2 um sliver by
-# the band's clearance, and its clamps read more than the supply of drop. A
-# full VSS strap of M8 is laid between the edge's VDD strap and the band. The
-# VSS straps of M7 on both sides are run onto it, and M9 feeders in the gaps
-# between the band's VSS and VDD_EVT straps tie it to the always-on VSS strap
-# of M8 above the band, with vias to the band's VSS straps of M8 on the way.
-set edge_vdd {}
-foreach box $below {
-  if {[lindex $box 0] >= $strip_x1 && ($edge_vdd eq "" || [lindex $box 2] - [lindex $box 0] > [lindex $edge_vdd 2] - [lindex $edge_vdd 0])} {
-    set edge_vdd $box
-  }
-}
-# An outline whose mesh leaves no VDD strap of M8 in the edge under the band
-# gets no edge VSS strap either; the connectivity check below still holds.
-if {$edge_vdd eq ""} {
-  utl::warn FLW 964 "No VDD strap of M8 in the always-on edge under the band: no edge VSS strap laid"
-} else {
-  lassign $edge_vdd ex0 ey0 ex1 ey1
-  set low  [expr {$ey1 + $spacing}]
-  set high [expr {$band_y0 - $spacing}]
-  set edge_width [expr {min($width, ($high - $low) / $step * $step)}]
-  if {$edge_width < round(0.5 * $dbu)} {
-    utl::error FLW 965 "No room for a VSS strap of M8 in the always-on edge"
-  }
-  set sy0 [expr {($low + $high - $edge_width) / 2}]
-  set sy1 [expr {$sy0 + $edge_width}]
-  set vdd_m8 [strap_boxes $vdd $m8]
-  set blocked [lmap box [concat $others_m8 $vdd_m8] {
-    lassign $box bx0 by0 bx1 by1 swire
-    if {$swire ne "" && [$swire getNet] eq $vss} continue
-    list [expr {$bx0 - $spacing}] [expr {$by0 - $spacing}] [expr {$bx1 + $spacing}] [expr {$by1 + $spacing}]
-  }]
-  if {[touches_other $blocked $ex0 $sy0 $ex1 $sy1]} {
-    utl::error FLW 966 "The always-on edge VSS strap of M8 would touch another supply"
-  }
-  set vss_wire [lindex [$vss getSWires] 0]
-  set vss_via78 [sized_via $vss M7 M8 $m7_width $edge_width]
-  odb::dbSBox_create $vss_wire $m8 $ex0 $sy0 $ex1 $sy1 STRIPE
-  set edge_straps 0
-  foreach box [strap_boxes $vss $m7] {
-    lassign $box x0 y0 x1 y1
-    if {$x0 < $ex0 || $x1 > $ex1} continue
-    if {$y1 > $notch_y && $y1 < $sy1 && $y0 < $sy0} {
-      odb::dbSBox_create $vss_wire $m7 $x0 $y1 $x1 $sy1 STRIPE
-    } elseif {$y0 >= $band_y0 && $y0 > $sy1 && $y0 - $sy1 < $widest_gap} {
-      odb::dbSBox_create $vss_wire $m7 $x0 $sy0 $x1 $y0 STRIPE
-    } else {
-      continue
+# The bump lattice leaves the edge under the band a single VSS strap of M8,
+# and pdngen trims the VDD strap beside the band to a sliver under 1 um
+# wide. Fed along that sliver from its ends, the edge dropped 290 mV. The
+# slivers are replaced by VDD straps in the free height of the edge, and M9
+# feeders in the band's gaps after each VDD_EVT strap tie them to the
+# always-on VDD strap of M8 above the band. The band's VSS straps of M9 are
+# run down onto the edge's VSS strap.
+proc layer_boxes {net layer} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer} {
+        lappend found $box
+      }
     }
-    odb::dbSBox_create $vss_wire $vss_via78 [expr {($x0 + $x1) / 2}] [expr {($sy0 + $sy1) / 2}] STRIPE
-    incr edge_straps
   }
+  return $found
+}
 
-  set above_vss {}
-  set band_vss_m8 {}
-  foreach box [strap_boxes $vss $m8] {
-    lassign $box x0 y0 x1 y1
-    if {$y1 - $y0 != $width} continue
-    if {$y0 >= $band_y1 && ($above_vss eq "" || $y0 < [lindex $above_vss 1])} { set above_vss $box }
-    if {[inside $box $band_x0 $band_y0 $band_x1 $band_y1]} { lappend band_vss_m8 $box }
-  }
-  set others_m9 [concat [strap_boxes $evt $m9] [strap_boxes $vdd $m9]]
-  set band_evt [lmap box [strap_boxes $evt $m9] {
-    if {[inside $box $band_x0 $band_y0 $band_x1 $band_y1]} { set box } else continue
-  }]
-  set vss_feeders 0
-  foreach ground [strap_boxes $vss $m9] {
-    if {![inside $ground $band_x0 $band_y0 $band_x1 $band_y1] || $above_vss eq ""} continue
-    set gap_x1 {}
-    foreach power $band_evt {
-      if {[lindex $power 0] > [lindex $ground 2] && ($gap_x1 eq "" || [lindex $power 0] < $gap_x1)} {
-        set gap_x1 [lindex $power 0]
+# Existing vias of a net whose lower layer is the given one, gathered once
+set ::via_spots [dict create]
+proc has_via {net bottom x y} {
+  set key [list [$net getName] $bottom]
+  if {![dict exists $::via_spots $key]} {
+    set spots {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+        if {[[[$box getBlockVia] getBottomLayer] getName] ne $bottom} continue
+        lappend spots [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
-    if {$gap_x1 eq "" || $gap_x1 - [lindex $ground 2] < $feeder + 2 * $spacing} continue
-    set x [expr {([lindex $ground 2] + $gap_x1) / 2}]
-    if {$x - $feeder / 2 < $ex0 || $x + $feeder / 2 > $ex1} continue
-    if {$x - $feeder / 2 < [lindex $above_vss 0] || $x + $feeder / 2 > [lindex $above_vss 2]} continue
-    set box [list [expr {$x - $feeder / 2}] $sy0 [expr {$x + $feeder / 2}] [lindex $above_vss 3]]
-    if {[touches_other $others_m9 {*}$box]} continue
-    set via [sized_via $vss M8 M9 $feeder $width]
-    odb::dbSBox_create $vss_wire $m9 {*}$box STRIPE
-    odb::dbSBox_create $vss_wire [sized_via $vss M8 M9 $feeder $edge_width] $x [expr {($sy0 + $sy1) / 2}] STRIPE
-    odb::dbSBox_create $vss_wire $via $x [expr {([lindex $above_vss 1] + [lindex $above_vss 3]) / 2}] STRIPE
-    foreach strap $band_vss_m8 {
-      lassign $strap x0 y0 x1 y1
-      if {$x - $feeder / 2 >= $x0 && $x + $feeder / 2 <= $x1} {
-        odb::dbSBox_create $vss_wire $via $x [expr {($y0 + $y1) / 2}] STRIPE
-      }
-    }
-    incr vss_feeders
+    dict set ::via_spots $key $spots
   }
-  utl::info FLW 967 "VSS in the always-on edge: $edge_straps M7 straps, $vss_feeders feeders"
+  foreach spot [dict get $::via_spots $key] {
+    lassign $spot x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
 }
+
+# A via at each crossing of a strap of M8 with the net's straps of the
+# layer below or above it, unless one is there already.
+proc drop_vias {net strap layer} {
+  set wire [lindex [$net getSWires] 0]
+  lassign $strap sx0 sy0 sx1 sy1
+  set count 0
+  foreach box [strap_boxes $net $layer] {
+    lassign $box x0 y0 x1 y1
+    set cx0 [expr {max($x0, $sx0)}]
+    set cx1 [expr {min($x1, $sx1)}]
+    set cy0 [expr {max($y0, $sy0)}]
+    set cy1 [expr {min($y1, $sy1)}]
+    if {$cx1 - $cx0 < $x1 - $x0 || $cy1 <= $cy0} continue
+    set x [expr {($cx0 + $cx1) / 2}]
+    set y [expr {($cy0 + $cy1) / 2}]
+    set name [$layer getName]
+    set pair [expr {$name eq "M7" ? {M7 M8} : {M8 M9}}]
+    if {[has_via $net [lindex $pair 0] $x $y]} continue
+    odb::dbSBox_create $wire [sized_via $net {*}$pair [expr {$cx1 - $cx0}] [expr {$cy1 - $cy0}]] $x $y STRIPE
+    dict lappend ::via_spots [list [$net getName] [lindex $pair 0]] [list $cx0 $cy0 $cx1 $cy1]
+    incr count
+  }
+  return $count
+}
+
+set vss_wire [lindex [$vss getSWires] 0]
+set evt_wire [lindex [$evt getSWires] 0]
+set pitch  [expr {round($::env(MESH_PITCH) * $dbu)}]
+set margin [expr {round(0.2 * $dbu)}]
+set clear  [expr {round(0.3 * $dbu)}]
+set most   [expr {round(2.0 * $dbu)}]
+
+# Slivers out
+set slivers 0
+foreach box [layer_boxes $vdd $m8] {
+  if {[$box yMin] >= $notch_y - $width && [$box yMax] <= $band_y0 + $spacing
+      && [$box getDY] < $width && [$box xMax] > $notch_x} {
+    odb::dbSBox_destroy $box
+    incr slivers
+  }
+}
+
+# Band's lowest VDD_EVT strap, one pitch below pdngen's lowest, which it
+# leaves out beside the always-on strap on the same line. Without it the
+# band's lowest 10 um had no VDD_EVT of M8.
+set band_evt_m8 [lsort -integer -index 1 [lmap box [strap_boxes $evt $m8] {
+  if {[inside $box $band_x0 [expr {$band_y0 - $margin}] $band_x1 $band_y1]} { set box } else continue
+}]]
+set evt_floor {}
+if {[llength $band_evt_m8]} {
+  lassign [lindex $band_evt_m8 0] x0 y0 x1 y1
+  set box [list $x0 [expr {$y0 - $pitch}] $x1 [expr {$y1 - $pitch}]]
+  set near [lmap other [concat [strap_boxes $vdd $m8] [strap_boxes $vss $m8]] {
+    lassign $other ox0 oy0 ox1 oy1
+    list [expr {$ox0 - $spacing}] [expr {$oy0 - $spacing}] [expr {$ox1 + $spacing}] [expr {$oy1 + $spacing}]
+  }]
+  if {[lindex $box 1] >= $band_y0 - $margin && ![touches_other $near {*}$box]} {
+    odb::dbSBox_create $evt_wire $m8 {*}$box STRIPE
+    set evt_floor $box
+  }
+}
+
+# VDD_EVT straps of M9 that start at the band's lowest pdngen strap are run
+# down onto the new one, and the band's VSS straps of M9 down onto the
+# edge's VSS strap.
+set edge_vss {}
+foreach box [strap_boxes $vss $m8] {
+  lassign $box x0 y0 x1 y1
+  if {$y0 >= $notch_y && $y1 <= $band_y0 && $x1 > $notch_x && $y1 - $y0 >= $width} { set edge_vss $box }
+}
+set extended 0
+foreach {net target} [list $evt $evt_floor $vss $edge_vss] {
+  if {$target eq ""} continue
+  set others [concat {*}[lmap other [list $vdd $evt $vss] {
+    if {$other eq $net} continue
+    strap_boxes $other $m9
+  }]]
+  foreach box [strap_boxes $net $m9] {
+    lassign $box x0 y0 x1 y1 swire
+    if {$x0 < $band_x0 || $x1 > $band_x1 || $y0 < $band_y0 || $y0 > $band_y0 + $pitch + $width} continue
+    set piece [list $x0 [lindex $target 1] $x1 [expr {$y0 + $overlap}]]
+    if {[touches_other $others {*}$piece]} continue
+    odb::dbSBox_create $swire $m9 {*}$piece STRIPE
+    incr extended
+  }
+  drop_vias $net $target $m9
+  drop_vias $net $target $m7
+}
+
+# VDD straps in the free height of the edge, at most 2 um wide, from the
+# edge's M7 strap beside the strip to the east end of the core
+set ex0 [lindex $edge 0]
+set ex1 0
+foreach box [strap_boxes $vdd $m8] {
+  set ex1 [expr {max($ex1, [lindex $box 2])}]
+}
+set taken {}
+foreach box [concat [strap_boxes $evt $m8] [strap_boxes $vss $m8]] {
+  lassign $box x0 y0 x1 y1
+  if {$x1 <= $ex0 || $x0 >= $ex1 || $y1 < $notch_y || $y0 > $band_y0 + $pitch} continue
+  lappend taken [list [expr {$y0 - $spacing}] [expr {$y1 + $spacing}]]
+}
+lappend taken [list $band_y0 [expr {$band_y0 + $pitch}]]
+set low [expr {$notch_y + $clear}]
+set edge_vdd {}
+foreach span [lsort -integer -index 0 $taken] {
+  lassign $span from to
+  set high [expr {min($from, $band_y0)}]
+  set height [expr {min($most, ($high - $low) / $step * $step)}]
+  if {$height >= round(0.5 * $dbu)} {
+    set box [list $ex0 $low $ex1 [expr {$low + $height}]]
+    odb::dbSBox_create $wire $m8 {*}$box STRIPE
+    lappend edge_vdd $box
+  }
+  set low [expr {max($low, $to)}]
+}
+if {![llength $edge_vdd]} {
+  utl::error FLW 964 "No room for a VDD strap of M8 in the always-on edge under the band"
+}
+
+# VDD straps of M9 that end just above the edge, east of the band, are run
+# down onto its lowest VDD strap.
+set others_m9 [concat [strap_boxes $evt $m9] [strap_boxes $vss $m9]]
+set lowest [lindex [lsort -integer -index 1 $edge_vdd] 0]
+foreach box [strap_boxes $vdd $m9] {
+  lassign $box x0 y0 x1 y1 swire
+  if {$x0 < $ex0 || $x1 > $ex1 || $y0 < $notch_y || $y0 > $band_y0 + $pitch} continue
+  set piece [list $x0 [lindex $lowest 1] $x1 [expr {$y0 + $overlap}]]
+  if {[touches_other $others_m9 {*}$piece]} continue
+  odb::dbSBox_create $swire $m9 {*}$piece STRIPE
+  incr extended
+}
+set edge_vias 0
+foreach box $edge_vdd {
+  incr edge_vias [drop_vias $vdd $box $m7]
+  incr edge_vias [drop_vias $vdd $box $m9]
+}
+
+# M9 feeders across the band, in the gap after each VDD_EVT strap, from the
+# lowest edge strap to the always-on VDD strap of M8 above the band
+set above {}
+foreach box [strap_boxes $vdd $m8] {
+  lassign $box x0 y0 x1 y1
+  if {$y0 >= $band_y1 && $y1 - $y0 == $width && ($above eq "" || $y0 < [lindex $above 1])} { set above $box }
+}
+set band_vss [lmap box [strap_boxes $vss $m9] {
+  if {[lindex $box 0] >= $band_x0 && [lindex $box 2] <= $band_x1 && [lindex $box 3] > $band_y0} { set box } else continue
+}]
+set band_feeders 0
+set feeder_x {}
+foreach power [strap_boxes $evt $m9] {
+  if {![inside $power $band_x0 [expr {$band_y0 - $margin}] $band_x1 $band_y1] || $above eq ""} continue
+  set gap_x1 {}
+  foreach ground $band_vss {
+    if {[lindex $ground 0] > [lindex $power 2] && ($gap_x1 eq "" || [lindex $ground 0] < $gap_x1)} {
+      set gap_x1 [lindex $ground 0]
+    }
+  }
+  if {$gap_x1 eq "" || $gap_x1 - [lindex $power 2] < $feeder + 2 * $spacing} continue
+  set x [expr {([lindex $power 2] + $gap_x1) / 2}]
+  if {$x in $feeder_x} continue
+  if {$x - $feeder / 2 < max($ex0, [lindex $above 0]) || $x + $feeder / 2 > min($ex1, [lindex $above 2])} continue
+  set box [list [expr {$x - $feeder / 2}] [lindex $lowest 1] [expr {$x + $feeder / 2}] [lindex $above 3]]
+  if {[touches_other $others_m9 {*}$box]} continue
+  odb::dbSBox_create $wire $m9 {*}$box STRIPE
+  lappend feeder_x $x
+  foreach strap [concat $edge_vdd [list $above]] {
+    lassign $strap x0 y0 x1 y1
+    odb::dbSBox_create $wire [sized_via $vdd M8 M9 $feeder [expr {$y1 - $y0}]] $x [expr {($y0 + $y1) / 2}] STRIPE
+  }
+  incr band_feeders
+}
+utl::info FLW 967 "Edge under the band: $slivers slivers replaced by [llength $edge_vdd] VDD straps,\
+  $band_feeders feeders, $extended M9 straps run down, $edge_vias vias;\
+  band floor strap [expr {$evt_floor eq "" ? "not laid" : "laid"}]"
 
 # ----------------------------------------------------------------------------
 # Rails without via stacks
