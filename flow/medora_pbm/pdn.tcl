@@ -183,7 +183,11 @@ define_pdn_grid -name slices -macro -cells pbm_slice -voltage_domains CORE -halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # SRAM supply rails on M4 meet the M5 straps of the region grid, in the arm
-# that holds each macro.
+# that holds each macro. The grid's halo is the rows' halo: pdngen drops the
+# rail vias inside it, and at 2 um the last rows beside each macro, fed from
+# their ends alone, dropped 106 mV.
+set sram_halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
+                    $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 set index 0
 foreach boundary [$region getBoundaries] {
   set srams {}
@@ -197,7 +201,7 @@ foreach boundary [$region getBoundaries] {
   }
   if {[llength $srams]} {
     define_pdn_grid -name "srams$index" -macro -instances $srams -voltage_domains "EVT$index" \
-      -halo {2 2 2 2}
+      -halo $sram_halo
     add_pdn_connect -grid "srams$index" -layers {M4 M5}
   }
   incr index
