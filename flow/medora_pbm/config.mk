@@ -93,10 +93,12 @@ export BUMP_SIZE       = 16
 export REGION_EDGE = 8
 
 # M8 and M9 straps of each net repeat every 10 um, the power strap 2.5 um
-# before each bump row or column and the ground strap 2.5 um after it.
+# before each bump row or column and the ground strap 2.5 um after it. The
+# straps take the layers' widest 2 um; the 3 um gaps still hold the 1 um
+# feeders of the always-on edges.
 export MESH_PITCH = 10
 export MESH_SHIFT = 2.5
-export MESH_WIDTH = 1.6
+export MESH_WIDTH = 2.0
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -346,12 +346,18 @@ proc drop_vias {net strap layer} {
   return $count
 }
 
-set vss_wire [lindex [$vss getSWires] 0]
 set evt_wire [lindex [$evt getSWires] 0]
 set pitch  [expr {round($::env(MESH_PITCH) * $dbu)}]
 set margin [expr {round(0.2 * $dbu)}]
 set clear  [expr {round(0.3 * $dbu)}]
 set most   [expr {round(2.0 * $dbu)}]
+
+proc spaced {boxes spacing} {
+  lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]
+  }
+}
 
 # Slivers out
 set slivers 0
@@ -365,7 +371,8 @@ foreach box [layer_boxes $vdd $m8] {
 
 # Band's lowest VDD_EVT strap, one pitch below pdngen's lowest, which it
 # leaves out beside the always-on strap on the same line. Without it the
-# band's lowest 10 um had no VDD_EVT of M8.
+# band's lowest 10 um had no VDD_EVT of M8. It may reach a little below the
+# band, where the edge's VDD straps keep their spacing to it.
 set band_evt_m8 [lsort -integer -index 1 [lmap box [strap_boxes $evt $m8] {
   if {[inside $box $band_x0 [expr {$band_y0 - $margin}] $band_x1 $band_y1]} { set box } else continue
 }]]
@@ -373,11 +380,8 @@ set evt_floor {}
 if {[llength $band_evt_m8]} {
   lassign [lindex $band_evt_m8 0] x0 y0 x1 y1
   set box [list $x0 [expr {$y0 - $pitch}] $x1 [expr {$y1 - $pitch}]]
-  set near [lmap other [concat [strap_boxes $vdd $m8] [strap_boxes $vss $m8]] {
-    lassign $other ox0 oy0 ox1 oy1
-    list [expr {$ox0 - $spacing}] [expr {$oy0 - $spacing}] [expr {$ox1 + $spacing}] [expr {$oy1 + $spacing}]
-  }]
-  if {[lindex $box 1] >= $band_y0 - $margin && ![touches_other $near {*}$box]} {
+  set near [spaced [concat [strap_boxes $vdd $m8] [strap_boxes $vss $m8]] $spacing]
+  if {[lindex $box 1] >= $notch_y && ![touches_other $near {*}$box]} {
     odb::dbSBox_create $evt_wire $m8 {*}$box STRIPE
     set evt_floor $box
   }
@@ -394,10 +398,10 @@ foreach box [strap_boxes $vss $m8] {
 set extended 0
 foreach {net target} [list $evt $evt_floor $vss $edge_vss] {
   if {$target eq ""} continue
-  set others [concat {*}[lmap other [list $vdd $evt $vss] {
+  set others [spaced [concat {*}[lmap other [list $vdd $evt $vss] {
     if {$other eq $net} continue
     strap_boxes $other $m9
-  }]]
+  }]] $spacing]
   foreach box [strap_boxes $net $m9] {
     lassign $box x0 y0 x1 y1 swire
     if {$x0 < $band_x0 || $x1 > $band_x1 || $y0 < $band_y0 || $y0 > $band_y0 + $pitch + $width} continue
@@ -412,7 +416,7 @@ foreach {net target} [list $evt $evt_floor $vss $edge_vss] {
 
 # VDD straps in the free height of the edge, at most 2 um wide, from the
 # edge's M7 strap beside the strip to the east end of the core
-set ex0 [lindex $edge 0]
+set ex0 [expr {$edge eq "" ? $notch_x : [lindex $edge 0]}]
 set ex1 0
 foreach box [strap_boxes $vdd $m8] {
   set ex1 [expr {max($ex1, [lindex $box 2])}]
@@ -437,15 +441,17 @@ foreach span [lsort -integer -index 0 $taken] {
   }
   set low [expr {max($low, $to)}]
 }
+# An outline whose edge leaves no room gets no edge straps and no feeders,
+# and its drop shows in the IR run.
 if {![llength $edge_vdd]} {
-  utl::error FLW 964 "No room for a VDD strap of M8 in the always-on edge under the band"
+  utl::warn FLW 964 "No room for a VDD strap of M8 in the always-on edge under the band"
 }
 
 # VDD straps of M9 that end just above the edge, east of the band, are run
 # down onto its lowest VDD strap.
-set others_m9 [concat [strap_boxes $evt $m9] [strap_boxes $vss $m9]]
+set others_m9 [spaced [concat [strap_boxes $evt $m9] [strap_boxes $vss $m9]] $spacing]
 set lowest [lindex [lsort -integer -index 1 $edge_vdd] 0]
-foreach box [strap_boxes $vdd $m9] {
+foreach box [expr {$lowest eq "" ? {} : [strap_boxes $vdd $m9]}] {
   lassign $box x0 y0 x1 y1 swire
   if {$x0 < $ex0 || $x1 > $ex1 || $y0 < $notch_y || $y0 > $band_y0 + $pitch} continue
   set piece [list $x0 [lindex $lowest 1] $x1 [expr {$y0 + $overlap}]]
@@ -472,7 +478,7 @@ set band_vss [lmap box [strap_boxes $vss $m9] {
 set band_feeders 0
 set feeder_x {}
 foreach power [strap_boxes $evt $m9] {
-  if {![inside $power $band_x0 [expr {$band_y0 - $margin}] $band_x1 $band_y1] || $above eq ""} continue
+  if {![inside $power $band_x0 [expr {$band_y0 - $margin}] $band_x1 $band_y1] || $above eq "" || $lowest eq ""} continue
   set gap_x1 {}
   foreach ground $band_vss {
     if {[lindex $ground 0] > [lindex $power 2] && ($gap_x1 eq "" || [lindex $ground 0] < $gap_x1)} {
