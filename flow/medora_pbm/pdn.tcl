@@ -183,11 +183,13 @@ define_pdn_grid -name slices -macro -cells pbm_slice -voltage_domains CORE -halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # SRAM supply rails on M4 meet the M5 straps of the region grid, in the arm
-# that holds each macro. The grid's halo is the rows' halo: pdngen drops the
-# rail vias inside it, and at 2 um the last rows beside each macro, fed from
-# their ends alone, dropped 106 mV.
-set sram_halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
-                    $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+# that holds each macro. Above and below a macro the grid's halo is the rows'
+# halo: pdngen drops the rail vias inside it, and at 2 um the last rows under
+# each macro, fed from their ends alone, dropped 106 mV. Beside the pin edge
+# the via stacks of a strap 1 um away meet the macro's obstructions
+# (PDN-0195), so the sides keep the placement halo.
+set sram_halo [list [lindex $::env(MACRO_PLACE_HALO) 0] $::env(MACRO_ROWS_HALO_Y) \
+                    [lindex $::env(MACRO_PLACE_HALO) 0] $::env(MACRO_ROWS_HALO_Y)]
 set index 0
 foreach boundary [$region getBoundaries] {
   set srams {}

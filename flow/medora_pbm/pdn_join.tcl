@@ -374,7 +374,8 @@ foreach box [layer_boxes $vdd $m8] {
 # band's lowest 10 um had no VDD_EVT of M8. It may reach a little below the
 # band, where the edge's VDD straps keep their spacing to it.
 set band_evt_m8 [lsort -integer -index 1 [lmap box [strap_boxes $evt $m8] {
-  if {[inside $box $band_x0 [expr {$band_y0 - $margin}] $band_x1 $band_y1]} { set box } else continue
+  if {[inside $box $band_x0 [expr {$band_y0 - $margin}] $band_x1 $band_y1]
+      && [lindex $box 3] - [lindex $box 1] == $width} { set box } else continue
 }]]
 set evt_floor {}
 if {[llength $band_evt_m8]} {
