@@ -321,11 +321,13 @@ proc has_via {net bottom x y} {
   return 0
 }
 
-# A via at each crossing of a strap of M8 with the net's straps of the
-# layer below or above it, unless one is there already.
-proc drop_vias {net strap layer} {
+# A via at each crossing of a strap with the net's straps of another layer,
+# unless one is there already
+proc drop_vias {net strap layer {strap_layer M8}} {
   set wire [lindex [$net getSWires] 0]
   lassign $strap sx0 sy0 sx1 sy1
+  set pair [lsort [list [$layer getName] $strap_layer]]
+  set least 300
   set count 0
   foreach box [strap_boxes $net $layer] {
     lassign $box x0 y0 x1 y1
@@ -333,11 +335,9 @@ proc drop_vias {net strap layer} {
     set cx1 [expr {min($x1, $sx1)}]
     set cy0 [expr {max($y0, $sy0)}]
     set cy1 [expr {min($y1, $sy1)}]
-    if {$cx1 - $cx0 < $x1 - $x0 || $cy1 <= $cy0} continue
+    if {$cx1 - $cx0 < $least || $cy1 - $cy0 < $least} continue
     set x [expr {($cx0 + $cx1) / 2}]
     set y [expr {($cy0 + $cy1) / 2}]
-    set name [$layer getName]
-    set pair [expr {$name eq "M7" ? {M7 M8} : {M8 M9}}]
     if {[has_via $net [lindex $pair 0] $x $y]} continue
     odb::dbSBox_create $wire [sized_via $net {*}$pair [expr {$cx1 - $cx0}] [expr {$cy1 - $cy0}]] $x $y STRIPE
     dict lappend ::via_spots [list [$net getName] [lindex $pair 0]] [list $cx0 $cy0 $cx1 $cy1]
@@ -503,6 +503,68 @@ foreach power [strap_boxes $evt $m9] {
 utl::info FLW 967 "Edge under the band: $slivers slivers replaced by [llength $edge_vdd] VDD straps,\
   $band_feeders feeders, $extended M9 straps run down, $edge_vias vias;\
   band floor strap [expr {$evt_floor eq "" ? "not laid" : "laid"}]"
+
+# ----------------------------------------------------------------------------
+# Second straps along each arm
+# ----------------------------------------------------------------------------
+
+# The strip carries its current along M9 and the band along M8, to and from
+# bumps 100 um apart on each rail. That layer of each arm gets a 1 um strap
+# in every gap of its lattice, of the net of the strap before it, with vias
+# to the net's straps across it. pdngen lays no strap between the 2 um ones
+# wider than 0.5 um, so they are added here.
+set fill [expr {($gap - 2 * $spacing) / $step * $step}]
+set seconds 0
+if {$fill >= round(0.5 * $dbu)} {
+  foreach arm $arms {
+    lassign $arm ax0 ay0 ax1 ay1
+    set along_x [expr {$ax1 - $ax0 > $ay1 - $ay0}]
+    set layer [expr {$along_x ? $m8 : $m9}]
+    set across [expr {$along_x ? $m9 : $m8}]
+    set lo [expr {$along_x ? 1 : 0}]
+    set hi [expr {$along_x ? 3 : 2}]
+    set straps {}
+    foreach net [list $evt $vss] {
+      foreach box [strap_boxes $net $layer] {
+        lassign $box x0 y0 x1 y1
+        if {[lindex $box $hi] - [lindex $box $lo] != $width} continue
+        if {![inside $box $ax0 [expr {$ay0 - $spacing}] $ax1 [expr {$ay1 + $spacing}]]} continue
+        lappend straps [list {*}[lrange $box 0 3] $net]
+      }
+    }
+    set straps [lsort -integer -index $lo $straps]
+    set others {}
+    foreach net [list $vdd $evt $vss] {
+      dict set others [$net getName] [spaced [strap_boxes $net $layer] $spacing]
+    }
+    for {set i 1} {$i < [llength $straps]} {incr i} {
+      set a [lindex $straps [expr {$i - 1}]]
+      set b [lindex $straps $i]
+      if {[lindex $b $lo] - [lindex $a $hi] != $gap} continue
+      set net [lindex $a 4]
+      set mid [expr {([lindex $a $hi] + [lindex $b $lo]) / 2}]
+      if {$along_x} {
+        set box [list [expr {max([lindex $a 0], [lindex $b 0])}] [expr {$mid - $fill / 2}] \
+                      [expr {min([lindex $a 2], [lindex $b 2])}] [expr {$mid + $fill / 2}]]
+      } else {
+        set box [list [expr {$mid - $fill / 2}] [expr {max([lindex $a 1], [lindex $b 1])}] \
+                      [expr {$mid + $fill / 2}] [expr {min([lindex $a 3], [lindex $b 3])}]]
+      }
+      set near {}
+      foreach name [dict keys $others] {
+        if {$name ne [$net getName]} { lappend near {*}[dict get $others $name] }
+      }
+      if {[touches_other $near {*}$box]} continue
+      odb::dbSBox_create [lindex [$net getSWires] 0] $layer {*}$box STRIPE
+      drop_vias $net $box $across [$layer getName]
+      if {$along_x} {
+        drop_vias $net $box $m7 M8
+      }
+      incr seconds
+    }
+  }
+}
+utl::info FLW 966 "Second straps along the region's arms: $seconds"
 
 # ----------------------------------------------------------------------------
 # Rails without via stacks
