@@ -466,28 +466,23 @@ foreach box $edge_vdd {
   incr edge_vias [drop_vias $vdd $box $m9]
 }
 
-# M9 feeders across the band, in the gap after each VDD_EVT strap, from the
+# M9 feeders across the band, in every gap between its straps, from the
 # lowest edge strap to the always-on VDD strap of M8 above the band
 set above {}
 foreach box [strap_boxes $vdd $m8] {
   lassign $box x0 y0 x1 y1
   if {$y0 >= $band_y1 && $y1 - $y0 == $width && ($above eq "" || $y0 < [lindex $above 1])} { set above $box }
 }
-set band_vss [lmap box [strap_boxes $vss $m9] {
+set band_m9 [lsort -integer -index 0 [lmap box [concat [strap_boxes $evt $m9] [strap_boxes $vss $m9]] {
   if {[lindex $box 0] >= $band_x0 && [lindex $box 2] <= $band_x1 && [lindex $box 3] > $band_y0} { set box } else continue
-}]
+}]]
 set band_feeders 0
 set feeder_x {}
-foreach power [strap_boxes $evt $m9] {
-  if {![inside $power $band_x0 [expr {$band_y0 - $margin}] $band_x1 $band_y1] || $above eq "" || $lowest eq ""} continue
-  set gap_x1 {}
-  foreach ground $band_vss {
-    if {[lindex $ground 0] > [lindex $power 2] && ($gap_x1 eq "" || [lindex $ground 0] < $gap_x1)} {
-      set gap_x1 [lindex $ground 0]
-    }
-  }
-  if {$gap_x1 eq "" || $gap_x1 - [lindex $power 2] < $feeder + 2 * $spacing} continue
-  set x [expr {([lindex $power 2] + $gap_x1) / 2}]
+for {set i 1} {$i < [llength $band_m9] && $above ne "" && $lowest ne ""} {incr i} {
+  set left  [lindex $band_m9 [expr {$i - 1}]]
+  set right [lindex $band_m9 $i]
+  if {[lindex $right 0] - [lindex $left 2] < $feeder + 2 * $spacing} continue
+  set x [expr {([lindex $left 2] + [lindex $right 0]) / 2}]
   if {$x in $feeder_x} continue
   if {$x - $feeder / 2 < max($ex0, [lindex $above 0]) || $x + $feeder / 2 > min($ex1, [lindex $above 2])} continue
   set box [list [expr {$x - $feeder / 2}] [lindex $lowest 1] [expr {$x + $feeder / 2}] [lindex $above 3]]
