@@ -232,6 +232,15 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - power_grid, second pass (64 um band, slice views of the first pass, ab99457)
+     - global placement (legalized in the IR session only)
+     - medora_pbm
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top VDD 3.57%, VDD_EVT 8.08%, VSS 4.76% (from 52.7%, 15.7%, 13.7%)
 
 2. Records
 ==========
@@ -245,7 +254,7 @@ The records below give cause, fix and figures for each run.
 - `mutants_first.rst`: the first mutant run and what its survivors showed.
 - `top_real_views.rst`: the top on views written from the slice database, its outline, placement and IR runs.
 - `slice_rework.rst`: the queue-state, eviction-source and bank-scheduler rework, and the slice placed again at 54%.
-- `power_grid.rst`: the slice's M5 pitch and the top's VSS straps and feeders against the IR shares.
+- `power_grid.rst`: the slice's M5 pitch, the top's VSS straps and feeders, and the top grid on the 64 um band against the IR shares.
 - `top_timing.rst`: the top's power-good and region fan-out cut into clamp groups and registers inside the region.
 - `slice_timing.rst`: the second slice RTL rework (read side, eviction side) and setup repair at placement.
 - `slice_route.rst`: the slice's first global route, stopped unconverged, the second, converged, and the first detailed route.

@@ -238,3 +238,200 @@ line that does not parse, and returned failure on the slice's raw figures::
 * The top's VSS run with the strip's feeders was not solved at zero load,
   so ``ir_report.py`` was not run over the top's final files.
 * Current density was not judged.
+
+6. Top Grid on the 64 um Band
+=============================
+
+6.1 Runs
+--------
+
+The top was built through global placement on the views of the routed
+first-pass slice (``pbm_slice_p1/views_final``) with the band 64 um tall
+(d10da0b). Each grid was then rebuilt on a legalized copy of
+``3_3_place_gp.odb`` in a scratch session (``pdn.tcl``, ``pdngen -ripup``,
+``pdngen``, ``pdn_join.tcl``) and solved with ``ir_floorplan.tcl`` at the
+bumps. Power follows section 1. The slice's own run on its first-pass
+placed database gave 111.2 mW (45.2 mW of cells, 66 mW of SRAM), against
+336.3 mW for the 24-queue slice of section 2. The top drew 733.7 mW (260.0
+mW of cells, 473.7 mW of slices and SRAMs), of which 561 mW on VDD and 172
+mW on VDD_EVT::
+
+  IR medora_pbm slice loads: 5888 vias on 4 slices
+  IR medora_pbm power cells 259.97 mW, blocks 473.69 mW, total 733.66 mW
+
+The flow's detailed placement fails on this floorplan, in ``make top-place``
+and in the IR session alike::
+
+  [ERROR DPL-0017] cannot place instance u_evt/u_restore3.u_mem.
+
+The failure comes from the region's cells in the pocket west of the first
+staging macro (x below 340 um, y from 386 to 410 um). With a third of them
+moved away the legalizer passes, and 57 always-on cells deep in the band
+then need more than its default reach (DPL-0036). The IR sessions therefore
+moved the last 1,029 of the pocket's 3,087 region cells, by name, into the
+lower strip and legalized with ``-max_displacement {2000 400}``. The corner's
+load is understated by those cells. The aid is not part of the flow, and the
+placement failure is left to the floorplan.
+
+6.2 Causes
+----------
+
+On this database the committed grid read 52.7% on VDD, 15.7% on VDD_EVT
+and 13.7% on VSS. The figures of section 3.3 (17.5%, 32.5% and 25.3%) belong
+to the 50 um band and the 336.3 mW slice and were not rerun. The maps and
+the grid gave four causes.
+
+* pdngen centres the first strap at ``-offset``, and ``pdn.tcl`` gave it the
+  lower edge. Every M8 and M9 strap stood 0.8 um off the bump lattice (the
+  band's 1.0 um), and the band, started with its power strap, had no M8 for
+  its lowest 9 um.
+* The lattice leaves the always-on edge under the band one VSS strap of M8,
+  and pdngen trims the VDD strap beside the band to a sliver (0.4 um at
+  374.2 um, later 0.8 um at 380.2 um). No VDD strap of M8 was found for the
+  edge feeders (FLW-0964), so the edge and the always-on column east of the
+  band were fed along the sliver from its west end. The edge read 369 mV
+  (median 309 mV).
+* Rails within 2 um of a region SRAM got no via stack, because the SRAM
+  grids' halo was 2 um while the rows stop 1 um from the macros. The last
+  rail under the first staging macro was fed from its ends across 27 um and
+  read 110 mV on VDD_EVT and 96 mV on VSS, against about 55 mV one row lower.
+* The strip and the band are fed from bumps 100 um apart on each rail and
+  carry their current along one layer (M9 in the strip, M8 in the band).
+  Each of the 1.6 um M9 straps under the band's bump at (315, 415) carried
+  up to 10 mA into the strip, about 20 mV over 9 um at 0.36 ohm a square. The strip's
+  top, between the bumps at y = 315 and 415 um and under the region's
+  densest logic (about 19 W/mm2), is the worst VDD_EVT node.
+
+The top's logic is far denser in power than a slice, because the estimate
+puts 260 mW of cell power on 5,500 um2 of cells. Near the worst nodes it is
+13 W/mm2 in the corridor beside slice 2, 19 W/mm2 at the strip's top and 11
+W/mm2 in the band's west corner, against 2 W/mm2 in a slice. There the rails
+and the M5 to M7 stack take about half of the drop.
+
+6.3 Fixes
+---------
+
+Each change was judged by one IR run. The grid now has the following.
+
+* ``strap_start`` in ``pdn.tcl`` gives pdngen the strap centre and starts
+  each domain with whichever net's line comes first, so all straps lie on
+  the bump lattice (power 2.5 um before a bump row or column, ground 2.5 um
+  after it) and the bump feed points of ``bumps.py`` fall on strap centres.
+* ``pdn_join.tcl`` replaces the slivers in the edge under the band with two
+  VDD straps of M8 in its free height (374.3 to 375.5 and 379.5 to 380.5
+  um), runs 67 M9 feeders 1 um wide through every gap of the band's M9
+  lattice from them to the always-on VDD strap above the band, runs the
+  band's VSS straps of M9 down onto the edge's VSS strap, runs the VDD strap
+  of M9 east of the band down onto the edge, and lays the band's lowest
+  VDD_EVT strap of M8 (382.5 um), which pdngen leaves out.
+* The SRAM grids take the rows' 1 um halo above and below each macro. At
+  the pin edge they keep 2 um, because at 1 um the stacks of the strap
+  beside the last restore macro met its obstructions (PDN-0195, 22 times).
+* M8 and M9 straps are 2 um wide, the deck's widest (``MESH_WIDTH``). At 10
+  um per net the 3 um gaps still hold 1 um feeders with 1 um spacing.
+* Each region arm gets a second strap 1 um wide in every gap of its long
+  layer, of the net of the strap before it (18 straps). pdngen laid none of
+  these between the 2 um straps at widths above 0.5 um, so ``pdn_join.tcl``
+  draws them and their vias.
+
+6.4 Results
+-----------
+
+The worst drop of each rail after each change is listed below, in mV with
+the share of 0.7 V. Each run is the one named in the commit.
+
+==========================================  ========  ===============  ===============  ===============
+Change                                      Commit    VDD              VDD_EVT          VSS
+==========================================  ========  ===============  ===============  ===============
+Committed grid                              d10da0b   368.8 (52.69%)   110.0 (15.71%)   95.6 (13.66%)
+Straps centred on the lattice               245e2f3   289.8 (41.40%)   111.8 (15.97%)   85.9 (12.27%)
+VDD straps and feeders in the band's edge   fbb27ce   28.5 (4.06%)     105.8 (15.12%)   85.8 (12.26%)
+SRAM grids with the rows' halo              2f4787d   28.5 (4.06%)     72.5 (10.36%)    39.2 (5.60%)
+Straps 2 um wide                            1f4fbcf   25.0 (3.58%)     63.2 (9.03%)     35.8 (5.11%)
+Second straps along the arms                419bbf6   25.0 (3.58%)     56.6 (8.08%)     33.3 (4.76%)
+Feeders in every band gap                   ab99457   25.0 (3.57%)     56.6 (8.08%)     33.3 (4.76%)
+==========================================  ========  ===============  ===============  ===============
+
+80cfc0f (the SRAM halo kept at 2 um beside the pin edges) was not run on
+its own. The final run of ab99457, solved loaded and unloaded, gave the
+report below::
+
+  level        rail      worst_mV  worst_pct  median_mV  zero_mV  load_mV  load_pct  budget_pct  power_mW  verdict
+  medora_pbm   VDD          25.01      3.573       3.70     0.00    25.01     3.573         2.0     733.7  OVER
+  medora_pbm   VDD_EVT      56.56      8.080      21.08     0.00    56.56     8.080         2.0     733.7  OVER
+  medora_pbm   VSS          33.29      4.756       5.45     0.00    33.29     4.756         2.0     733.7  OVER
+
+The worst drop of each area before and after is listed below, in mV.
+
+===================================  ============  ============  ============  ============  ============  ============
+Area                                 VDD before    VDD after     VDD_EVT       VDD_EVT       VSS before    VSS after
+                                                                 before        after
+===================================  ============  ============  ============  ============  ============  ============
+Slices (at their M6 vias)            13.4          10.1          \-            \-            11.1          7.7
+Corridor                             29.3          25.0          \-            \-            26.5          22.5
+Always-on edge under the band        368.8         19.4          \-            \-            43.5          24.4
+Always-on edge beside the strip      106.8         19.7          \-            \-            35.5          21.0
+Region strip                         \-            \-            71.2          56.6          39.4          32.4
+Region band                          \-            \-            110.0         48.7          95.6          33.3
+Elsewhere (east of the band)         201.7         21.2          \-            \-            34.9          16.7
+===================================  ============  ============  ============  ============  ============  ============
+
+No rail meets the 2.0% share. The slices, at their M6 pins, read 10.1 mV on
+VDD and 7.7 mV on VSS, so the mesh over them is within the share at this
+slice power. At the 336.3 mW of section 2 it would not be, since drop scales
+with current. The worst VDD nodes are now the corridor beside slice 2 and the
+always-on column east of the band, and the worst VDD_EVT and VSS nodes lie
+at the strip's top and in the band's west corner, where the logic is
+densest.
+
+One run with the M5 pairs of the top and the region every 2.7 um, as in the
+slice, on 80cfc0f read 23.2 mV (3.32%) on VDD, 51.4 mV (7.35%) on VDD_EVT
+and 26.7 mV (3.82%) on VSS, and the corridor fell from 25.0 to 18.5 mV. It
+would double the M5 track share of the top (8.5% to 17.4%, the figures of
+section 2), in the band where global routing overflowed most, so it was not
+adopted before a global route can judge it.
+
+6.5 Track Cost
+--------------
+
+The grid's M7 is unchanged. Its straps take 13.3% of the M7 track length
+over the core and 13.2% over the slices, counted as the tracks on which a
+32 nm wire would come within 72 nm of a strap. The 9.9% of section 3.4 is
+the straps' own width over the pitch. M8 and M9 carry no signals. The M5
+and M6 pitches are unchanged.
+
+6.6 Checks
+----------
+
+``make top-floorplan`` on ab99457 rebuilt the grid in the flow's floorplan
+stage with the same warnings as before, 21 of PDN-1050 (the SRAM grid
+naming free-list cells by pattern), and without FLW-0964, PDN-0179,
+PDN-0195 or any error::
+
+  [INFO FLW-0967] Edge under the band: 2 slivers replaced by 2 VDD straps, 67 feeders, 77 M9 straps run down, 39 vias; band floor strap laid
+  [INFO FLW-0966] Second straps along the region's arms: 18
+  [INFO PSM-0040] All shapes on net VDD are connected.
+  [INFO PSM-0040] All shapes on net VDD_EVT are connected.
+  [INFO PSM-0040] All shapes on net VSS are connected.
+
+A scratch script measured the spacing between supply shapes of different
+nets on that database. No two shapes of different nets on M5 to M9 come
+closer than the LEF's spacing for their widths (1 um beside wires over 1 um
+wide), and no VDD shape touches a VDD_EVT shape on M1 to M3. The vias keep
+the deck's cut spacing (V6 and V7 cuts 46 nm apart against 45 nm, V8 74 nm
+against 57 nm), read from the via parameters.
+
+6.7 Not Checked
+---------------
+
+* The flow's detailed placement fails on this floorplan (DPL-0017). The IR
+  runs used a legalization aid that moved 1,029 region cells out of the
+  band's west pocket.
+* No global or detailed route, DRC or LVS was run on the new grid. Spacing
+  was measured by script against the LEF, not by the deck.
+* The cause of the slice's power falling from 336.3 to 111.2 mW between
+  the two placed databases was not found. The top's VDD and VSS figures
+  scale with it.
+* Activity is 25% on every net, spread by cell area.
+* The 2.7 um M5 pairs were measured but not routed.
+* Current density was not judged.
