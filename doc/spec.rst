@@ -1008,33 +1008,44 @@ M5      vertical    0.12        2.7 a pair    to M6, and to the SRAMs'  17.4%
 M6      horizontal  0.288       5.4 a pair    block pins                15.8%
 ======  ==========  ==========  ============  ========================  ============
 
-The top grid is listed below. M8 and M9 carry no signals.
+The top grid is listed below. M8 and M9 carry no signals. The tracks taken
+on M7 are those on which a 32 nm wire would come within 72 nm of a strap.
 
 ======  ==========  ==========  ============  ========================  ============
 Layer   Direction   Width (um)  Pitch (um)    Connection                Tracks taken
 ======  ==========  ==========  ============  ========================  ============
 M1      rails       0.018       0.54          to M2 along the row
 M2      rails       0.018       0.54          stack to M5
-M5      vertical    0.12        5.4 a pair    to M6
+M5      vertical    0.12        5.4 a pair    to M6                     8.5%
 M6      horizontal  0.288       5.4 a pair    to M7, cut pitch 0.078
-M7      vertical    0.544       10.8 a pair   to M8, and onto the       9.9%
+M7      vertical    0.544       10.8 a pair   to M8, and onto the       13.3%
                                               slices' M6 pins
-M8      horizontal  1.6         10 per net    to M9, cut pitch 0.114    54%, power
-M9      vertical    1.6         10 per net    bumps                     54%, power
+M8      horizontal  2.0         10 per net    to M9, cut pitch 0.114    power only
+M9      vertical    2.0         10 per net    bumps                     power only
 ======  ==========  ==========  ============  ========================  ============
 
-The M8 and M9 straps alternate between power and ground every 5 um, with the
-power strap 2.5 um before each bump row and column, so that every 16 um pad
-covers two straps of its own net in each layer. The platform gives M8 and
-M9 no resistance, so every analysis sets the kit's extraction values
-(8.4e-3 and 8.9e-3 in the platform's units, 0.34 and 0.36 ohm a square).
+The M8 and M9 straps alternate between power and ground every 5 um. The power
+strap is centred 2.5 um before each bump row and column and the ground strap
+2.5 um after it, in every supply area, so that every 16 um pad covers two
+straps of its own net in each layer and the bump feed points lie on strap
+centres. The straps take the deck's widest 2 um, which leaves 3 um gaps for
+the 1 um feeders below. The platform gives M8 and M9 no resistance, so every
+analysis sets the kit's extraction values (8.4e-3 and 8.9e-3 in the
+platform's units, 0.34 and 0.36 ohm a square).
 
-With 1.6 um straps every 10 um, each of M8 and M9 has a sheet resistance of
-about 2.2 ohm. Over the slice column a bump feeds about 51 mA across its
-5,000 um2, and the drop from its pad to the farthest point is about 9 mV for
-each ohm of sheet resistance, about 20 mV in all. The 2.0% share (14 mV)
-therefore needs about 1.5 times the present metal in M8 and M9, which the
-feeders of the always-on edges leave no room for at this pitch.
+With 2 um straps every 10 um, each of M8 and M9 has a sheet resistance of
+about 1.8 ohm for each net. A bump over the slice column feeds about 51 mA
+across its 5,000 um2 when a slice draws 336 mW, and the drop from its pad to
+the farthest point is about 9 mV for each ohm, about 16 mV against the 14 mV
+share. No strap may be wider, and a closer pitch leaves no room for the
+feeders of the always-on edges.
+
+The region is fed from bumps 100 um apart on each rail and carries its
+current along one layer in each arm, M9 in the strip and M8 in the band.
+That layer of each arm holds a second strap 1 um wide in every gap, of the
+net of the strap before it. The SRAM grids of the region keep a 1 um halo
+above and below each macro, the rows' halo, so that the rails under a macro
+keep their via stacks, and 2 um beside it.
 
 The top grid is built per supply area, and the additions below make it one
 grid per net.
@@ -1043,22 +1054,22 @@ grid per net.
   bump lattice, and each strap that a seam cuts is continued across it. This
   joins the region's VSS to the always-on VSS and the strip's VDD_EVT to the
   band's.
-* The always-on edge between the region and the notch is narrower than the
-  mesh pitch and lies under no bump. VDD feeders are laid between the
-  region's VDD_EVT and VSS straps, on M9 across the band and on M8 across the
-  strip.
-* Under the band the edge's own VSS strap of M8 is cut to a 0.2 um sliver.
-  A full VSS strap of M8 is laid along the edge, the VSS straps of M7 on both
-  sides are run onto it, and VSS feeders of M9 in the other gaps between the
-  band's straps tie it to the always-on VSS above the band.
-* Beside the strip the edge carries VSS on M7 and M9 along its length with no
-  M8 between them. VSS feeders of M8 in the other gaps between the strip's
-  straps tie both to the corridor's VSS straps of M9.
+* The always-on edges between the region and the notch are narrower than
+  the mesh pitch and lie under no bump. Beside the strip, VDD feeders of M8
+  run across the strip from the corridor's M9 straps to the edge's M7 strap,
+  and VSS feeders of M8 in the other gaps tie the edge's VSS straps of M7
+  and M9 to the corridor's.
+* Under the band the lattice leaves the edge one VSS strap of M8. Two VDD
+  straps of M8 fill the rest of its height, and M9 feeders in every gap of
+  the band's M9 lattice tie them to the always-on VDD strap above the band.
+  The band's VSS straps of M9 run down onto the edge's VSS strap, and the
+  band's lowest VDD_EVT strap of M8, which pdngen leaves out beside the
+  always-on strap on the same line, is added.
 * Every M5 strap that ends within 1 um of a rail of its own net is run onto
   the rail with a via stack. Without it the bottom rail of the edge along
   the notch is fed only from one end.
-* Feeders keep 1 um to their neighbours, the spacing that M8 and M9 require
-  between wires over 1 um wide. They are 1.4 um wide.
+* Feeders and second straps keep 1 um to their neighbours, the spacing that
+  M8 and M9 require beside wires over 1 um wide.
 
 The row pairs that border the band from outside are left empty. A
 connectivity check of all three nets stops the floorplan when any piece is
