@@ -159,3 +159,18 @@ so that its first M4 pin stands on an M4 and an M5 track, as the slices'
 origins already were. The top was placed again from its floorplan (6d4eb7c),
 and global route converged with no overflow in 11 minutes, 1,828,483 um of
 wire.
+
+3.2 Detailed Route
+------------------
+
+The first router run on 6d4eb7c was bounded at twelve iterations and was
+stopped in its second, because it could not end within the session and its
+32 GB kept the slice's router from running beside it. It was run again
+bounded at two iterations on fourteen threads::
+
+    [INFO DRT-0199]   Number of violations = 23916.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 6652.    (iteration 1)
+    Total wire length = 1707197 um.
+    Elapsed time: 41:21.84, peak memory 39.4 GB
+
+Antenna repair after the router is skipped in this pass.

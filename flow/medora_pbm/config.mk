@@ -39,6 +39,9 @@ endif
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_SLOW)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_FAST)
 export GDS_ALLOW_EMPTY = fake.*
+# The slice's layout, from the flow folder of the views
+export SLICE_GDS      ?= $(SLICE_VIEWS)/../results/6_final.gds
+export ADDITIONAL_GDS  = $(SLICE_GDS)
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -36,15 +36,15 @@ slack is an estimate.
 | Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.283 ns (TNS -83.8 ns) at detailed placement of 21cebdc on eight threads, -0.062 ns on four threads in an earlier build of the same slice RTL, +0.004 ns on d45cfea; top -0.169 ns (TNS -72.0 ns) at detailed placement of 6d4eb7c | runs/slice_route.rst section 6, runs/top_route.rst section 1.4 | open on both levels |
 | Setup and hold, all modes, routed | slack at least 0 | slice, first pass of 025357e: setup -0.592 ns at SS on 5,080 of 13,808 endpoints, hold -0.090 ns in func and -0.180 ns in shift, 21,182 router violations (runs/slice_route.rst, section 4); top: TOP_ROUTED | runs/slice_route.rst, runs/top_route.rst | open |
 | SLVT share | at most 25% of cells | slice 13.9% in the final layout of the first pass; top 9.6% placed (6d4eb7c) | flow logs, `make levels-check` | met |
-| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the first pass (025357e): VDD 0.403%, VSS 0.411%; top: TOP_IR | runs/slice_route.rst, runs/power_grid.rst | open |
+| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the first pass (025357e): VDD 0.403%, VSS 0.411%; top on its placed database with the grid of ab99457: VDD 3.57%, VDD_EVT 8.08%, VSS 4.76% (runs/power_grid.rst, section 6; the routed top of this pass carries the grid before it) | runs/slice_route.rst, runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels (CI dry run of 412da87) | `make xcheck`, CI | met on synthesized netlists |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | synthesized netlists of 26b1552: none in the announced and unannounced drops or with the region on (doc/checks.rst, section 8); CLAMP_FINAL | `make clamp-sim` | open |
 | Scan flush through every chain | every chain shifts | slice: its one chain of 12,175 flops; top: all six chains (four through the slices of 12,175 flops, 2,300 always-on and 4,035 region flops) on the placed databases of this pass (runs/top_scan_flush.rst) | `make scan-flush`, `make scan-flush-top` | met on placed databases |
 | Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 66,747 at synthesis of 21cebdc, 68,384 placed (025357e) | flow logs | within the size check at synthesis; over 48,000 placed |
 | Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 36,290 at synthesis, 46,721 placed (6d4eb7c) | flow logs | within the size check; over 32,000 |
 | SRAM macros | 97 | 97 in the RTL (22 per slice, 9 in the region) | RTL | met |
-| Coverage | 90% of lines and branches | FUNCTION_COVERAGE | `signoff --only coverage`, CI | met |
-| Testbench mutants | 85% of 30, 70% of 20 in control | FUNCTION_MUTANTS | `signoff --only mutants`, CI | MUTANT_STATE |
+| Coverage | 90% of lines and branches | 97.7% of lines and 97.1% of branches at the top, on 405c4c1 | `signoff --only coverage`, CI | met |
+| Testbench mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 17 of 20 in control (85%) on 405c4c1 | `signoff --only mutants`, CI | met |
 
 ## RTL freeze
 
@@ -86,8 +86,11 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
 - Clock trees. The configuration clock's gate hangs on a core leaf and arrives about 250 ps after the core
   registers that feed it, so hold repair stops at about -0.3 ns on the configuration read data. Shift-mode hold is
   left to sign-off's shift mode.
-- Power grid. At the top the region's packed logic and an M8/M9 mesh too thin for the SRAM power keep every rail
-  far over 2.0% at the floorplan stage (runs/power_grid.rst).
+- Power grid. The top's grid of ab99457 (straps on the bump lattice, 2 um wide, second straps along the region's
+  arms, edge straps and feeders under the band) reads VDD 3.57%, VDD_EVT 8.08% and VSS 4.76% at placement against
+  the 2.0% share, with the drop where the cell power density is 11 to 19 W/mm2 (the corridor beside slice 2, the
+  top of the strip, the band's west corner). The routed top of this pass carries the grid before it. The slice's
+  power in the IR run fell from 336 to 111 mW between runs, and the cause was not found (runs/power_grid.rst).
 - Cross-level figures. Flat timing and the level figures ran on development inputs only (the top's tree database
   with estimated parasitics): func SS setup -0.789 ns, hold -0.692 ns, and arrivals across the levels spread over
   0.47 ns against the specification's 120 ps (doc/checks.rst, sections 4 and 5).
