@@ -174,3 +174,41 @@ bounded at two iterations on fourteen threads::
     Elapsed time: 41:21.84, peak memory 39.4 GB
 
 Antenna repair after the router is skipped in this pass.
+
+4. Sign-Off
+===========
+
+The routed top was judged by ``signoff run`` in three partial runs side by
+side (the function checks ran on the frozen RTL in a run of their own), so
+that the long checks overlapped. The slice macro is the first pass's layout
+and views. The figures are listed below.
+
+==============  ==========  ===============================================================
+Check           Verdict     Figure
+==============  ==========  ===============================================================
+size            pass
+equiv           pass        synthesized and final netlists equivalent
+placement       pass
+gatesim         pass        24 of 24 items, from all ones and random starts
+macros          pass
+parasitics      pass
+corners         pass
+power           pass
+structure       fail        29 constant AXI4 outputs and 5 unread inputs unlisted; passes
+                            with them listed (separate run)
+crossings       fail        reset, static and power-good crossings unlisted; passes with
+                            them listed (separate run)
+rtl             fail        3,544 of 5,694 registers and 42 outputs differ over random cycles
+grid            fail        no supply feed points in the configuration of that run
+electrical      fail        1,428 pins over the slew limit at SS (worst 1.496 ns)
+slack           open        func SS setup -0.697 ns on 3,333 of 8,354 endpoints, hold
+                            -0.148 ns (SS) and -0.158 ns (FF)
+==============  ==========  ===============================================================
+
+The worst setup path runs between the two register stages of the dequeue
+status under the north edge (``deq_nonempty_mid`` into ``deq0_nonempty``),
+whose placement the port registers fix. The worst hold paths leave the
+slices (``u_slice3/deq_nonempty``) and the configuration registers into the
+slices, where the slice views' clock latency and the late configuration
+clock meet. The clamp simulation passed on the final netlists in all three
+runs.

@@ -34,11 +34,11 @@ slack is an estimate.
 | Eviction rate on AXI4 W | 100% (218 Gb/s) | 60.3% on seed 1 | bench `+test=workload` | open |
 | Restore rate | one beat per cycle (plan) | 45.7% on seed 1 | bench `+test=workload` | open |
 | Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.283 ns (TNS -83.8 ns) at detailed placement of 21cebdc on eight threads, -0.062 ns on four threads in an earlier build of the same slice RTL, +0.004 ns on d45cfea; top -0.169 ns (TNS -72.0 ns) at detailed placement of 6d4eb7c | runs/slice_route.rst section 6, runs/top_route.rst section 1.4 | open on both levels |
-| Setup and hold, all modes, routed | slack at least 0 | slice, first pass of 025357e: setup -0.592 ns at SS on 5,080 of 13,808 endpoints, hold -0.090 ns in func and -0.180 ns in shift, 21,182 router violations (runs/slice_route.rst, section 4); top: TOP_ROUTED | runs/slice_route.rst, runs/top_route.rst | open |
+| Setup and hold, all modes, routed | slack at least 0 | slice, first pass of 025357e: setup -0.592 ns at SS on 5,080 of 13,808 endpoints, hold -0.090 ns in func and -0.180 ns in shift, 21,182 router violations (runs/slice_route.rst, section 4); top, first routed pass of 6d4eb7c with the router stopped after two iterations (6,652 violations): func setup -0.697 ns at SS on 3,333 of 8,354 endpoints, hold -0.148 ns at SS and -0.158 ns at FF, 1,428 pins over the slew limit (runs/top_route.rst, section 4) | runs/slice_route.rst, runs/top_route.rst | open |
 | SLVT share | at most 25% of cells | slice 13.9% in the final layout of the first pass; top 9.6% placed (6d4eb7c) | flow logs, `make levels-check` | met |
 | Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the first pass (025357e): VDD 0.403%, VSS 0.411%; top on its placed database with the grid of ab99457: VDD 3.57%, VDD_EVT 8.08%, VSS 4.76% (runs/power_grid.rst, section 6; the routed top of this pass carries the grid before it) | runs/slice_route.rst, runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels (CI dry run of 412da87) | `make xcheck`, CI | met on synthesized netlists |
-| Four-state clamp simulation of the final netlist | no always-on flop captures X | synthesized netlists of 26b1552: none in the announced and unannounced drops or with the region on (doc/checks.rst, section 8); CLAMP_FINAL | `make clamp-sim` | open |
+| Four-state clamp simulation of the final netlist | no always-on flop captures X | synthesized netlists of 26b1552: none in the announced and unannounced drops or with the region on (doc/checks.rst, section 8); on the final netlists (top of 6d4eb7c, slice's first pass): none, in all three runs | `make clamp-sim` | met on the final netlists |
 | Scan flush through every chain | every chain shifts | slice: its one chain of 12,175 flops; top: all six chains (four through the slices of 12,175 flops, 2,300 always-on and 4,035 region flops) on the placed databases of this pass (runs/top_scan_flush.rst) | `make scan-flush`, `make scan-flush-top` | met on placed databases |
 | Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 66,747 at synthesis of 21cebdc, 68,384 placed (025357e) | flow logs | within the size check at synthesis; over 48,000 placed |
 | Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 36,290 at synthesis, 46,721 placed (6d4eb7c) | flow logs | within the size check; over 32,000 |
@@ -82,7 +82,13 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   by the kernel for memory (39.5 GB on eight threads) while the top ran beside it, so the routed slice is still the
   first pass (21,182 router violations, 940 traced shorts, 2,318 pins over the slew limit) and its layout is older
   than the RTL.
-- Top timing and routing. TOP_OPEN
+- Top timing and routing. The first routed top (router stopped after two iterations, 6,652 violations) misses setup
+  by 0.697 ns at SS on the dequeue status registers under the north edge and hold by up to 0.158 ns on slice outputs
+  and configuration data; repair after global route is skipped, so 1,428 pins exceed the slew limit. Its grid is the
+  one before ab99457. The rtl check differs on 3,544 registers, where the kept region module's registers carry
+  generated names in the netlist (likely the cause, not confirmed). Structure and crossings pass once the top's
+  constant AXI4 outputs, unread address bits and reset, static and power-good crossings are listed; the power-good
+  entry is a stated weakness taken on its reason (an unannounced drop closes the clamps asynchronously).
 - Clock trees. The configuration clock's gate hangs on a core leaf and arrives about 250 ps after the core
   registers that feed it, so hold repair stops at about -0.3 ns on the configuration read data. Shift-mode hold is
   left to sign-off's shift mode.
