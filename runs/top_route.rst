@@ -173,7 +173,10 @@ bounded at two iterations on fourteen threads::
     Total wire length = 1707197 um.
     Elapsed time: 41:21.84, peak memory 39.4 GB
 
-Antenna repair after the router is skipped in this pass.
+Antenna repair after the router is skipped in this pass. The router's
+markers gather at the inner corner of the region, where the strip meets the
+band, and along the band's west end (``top_routed.png``, the flow's routing
+picture with its markers).
 
 4. Sign-Off
 ===========

@@ -8,9 +8,9 @@ stage, the AXI4-Lite configuration slave and an eviction engine (`u_evt`) on its
 moves the segments of the fullest low-priority queues to external memory through a 256-bit AXI4 master and restores
 them for dequeue. The design holds 97 SRAM macros: 22 in each slice and 9 in the region.
 
-![Top level after placement on the reworked slice's views, region cells in red (runs/top_real_views.rst)](runs/top_placed.png)
+![The top's first routed pass (6d4eb7c), the flow's routing picture with the router's markers (runs/top_route.rst)](runs/top_routed.png)
 
-The slice's placed picture is `runs/slice_placed.png`, and its first routed pass, with the router's markers, is
+The top's placed picture is `runs/top_placed.png`, the slice's `runs/slice_placed.png`, and its first routed pass, with the router's markers, is
 `runs/slice_routed.png`. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
 are in `doc/integration.rst`. The review table is `doc/design_review.rst`, the protocol models are described in
 `doc/model_check.rst`, and the project's own checks (gate-level simulations, flat timing across the levels and the
