@@ -208,6 +208,10 @@ slack           open        func SS setup -0.697 ns on 3,333 of 8,354 endpoints,
                             -0.148 ns (SS) and -0.158 ns (FF)
 ==============  ==========  ===============================================================
 
+The routing check's run (routing and ir) was killed by the kernel for memory
+(13.9 GB) while the other runs went on beside it, so routing is not judged in
+this pass; ir ran again in a run of its own with the feed points listed.
+
 The worst setup path runs between the two register stages of the dequeue
 status under the north edge (``deq_nonempty_mid`` into ``deq0_nonempty``),
 whose placement the port registers fix. The worst hold paths leave the
