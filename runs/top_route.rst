@@ -202,7 +202,10 @@ structure       fail        29 constant AXI4 outputs and 5 unread inputs unliste
 crossings       fail        reset, static and power-good crossings unlisted; passes with
                             them listed (separate run)
 rtl             fail        3,544 of 5,694 registers and 42 outputs differ over random cycles
-grid            fail        no supply feed points in the configuration of that run
+grid            fail        no supply feed points in the configuration of that run; passes
+                            (9 of 9) in a run of its own with the bumps' feed points
+lvs             fail        307 shorts, among them one that joins VDD, VDD_EVT and VSS, from
+                            the router's unfinished iterations
 electrical      fail        1,428 pins over the slew limit at SS (worst 1.496 ns)
 slack           open        func SS setup -0.697 ns on 3,333 of 8,354 endpoints, hold
                             -0.148 ns (SS) and -0.158 ns (FF)

@@ -82,7 +82,8 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   by the kernel for memory (39.5 GB on eight threads) while the top ran beside it, so the routed slice is still the
   first pass (21,182 router violations, 940 traced shorts, 2,318 pins over the slew limit) and its layout is older
   than the RTL.
-- Top timing and routing. The first routed top (router stopped after two iterations, 6,652 violations) misses setup
+- Top timing and routing. The first routed top (router stopped after two iterations, 6,652 violations, 307 traced
+  shorts, one of them joining VDD, VDD_EVT and VSS) misses setup
   by 0.697 ns at SS on the dequeue status registers under the north edge and hold by up to 0.158 ns on slice outputs
   and configuration data; repair after global route is skipped, so 1,428 pins exceed the slew limit. Its grid is the
   one before ab99457. The rtl check differs on 3,544 registers, where the kept region module's registers carry
