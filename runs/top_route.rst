@@ -204,6 +204,8 @@ crossings       fail        reset, static and power-good crossings unlisted; pas
 rtl             fail        3,544 of 5,694 registers and 42 outputs differ over random cycles
 grid            fail        no supply feed points in the configuration of that run; passes
                             (9 of 9) in a run of its own with the bumps' feed points
+ir              open        VDD 11.71% (always-on restore clamps under the band), VSS 6.96%
+                            (slice 3), VDD_EVT within the 2.0% share; grid before ab99457
 lvs             fail        307 shorts, among them one that joins VDD, VDD_EVT and VSS, from
                             the router's unfinished iterations
 electrical      fail        1,428 pins over the slew limit at SS (worst 1.496 ns)
@@ -221,4 +223,7 @@ whose placement the port registers fix. The worst hold paths leave the
 slices (``u_slice3/deq_nonempty``) and the configuration registers into the
 slices, where the slice views' clock latency and the late configuration
 clock meet. The clamp simulation passed on the final netlists in all three
-runs.
+runs. The timing run's remaining checks (clocks, sdc, constrained,
+exceptions, levels) and drc had not ended when the session's records were
+written, so their figures and the run's record in signoff.csv are not part of
+this pass.

@@ -36,7 +36,7 @@ slack is an estimate.
 | Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.283 ns (TNS -83.8 ns) at detailed placement of 21cebdc on eight threads, -0.062 ns on four threads in an earlier build of the same slice RTL, +0.004 ns on d45cfea; top -0.169 ns (TNS -72.0 ns) at detailed placement of 6d4eb7c | runs/slice_route.rst section 6, runs/top_route.rst section 1.4 | open on both levels |
 | Setup and hold, all modes, routed | slack at least 0 | slice, first pass of 025357e: setup -0.592 ns at SS on 5,080 of 13,808 endpoints, hold -0.090 ns in func and -0.180 ns in shift, 21,182 router violations (runs/slice_route.rst, section 4); top, first routed pass of 6d4eb7c with the router stopped after two iterations (6,652 violations): func setup -0.697 ns at SS on 3,333 of 8,354 endpoints, hold -0.148 ns at SS and -0.158 ns at FF, 1,428 pins over the slew limit (runs/top_route.rst, section 4) | runs/slice_route.rst, runs/top_route.rst | open |
 | SLVT share | at most 25% of cells | slice 13.9% in the final layout of the first pass; top 9.6% placed (6d4eb7c) | flow logs, `make levels-check` | met |
-| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the first pass (025357e): VDD 0.403%, VSS 0.411%; top on its placed database with the grid of ab99457: VDD 3.57%, VDD_EVT 8.08%, VSS 4.76% (runs/power_grid.rst, section 6; the routed top of this pass carries the grid before it) | runs/slice_route.rst, runs/power_grid.rst | open |
+| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the first pass (025357e): VDD 0.403%, VSS 0.411%; top, sign-off of the first routed pass (grid before ab99457): VDD 11.71%, VSS 6.96%, VDD_EVT within 2%; with the grid of ab99457 on the placed database: VDD 3.57%, VDD_EVT 8.08%, VSS 4.76% (runs/power_grid.rst, section 6) | runs/slice_route.rst, runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels (CI dry run of 412da87) | `make xcheck`, CI | met on synthesized netlists |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | synthesized netlists of 26b1552: none in the announced and unannounced drops or with the region on (doc/checks.rst, section 8); on the final netlists (top of 6d4eb7c, slice's first pass): none, in all three runs | `make clamp-sim` | met on the final netlists |
 | Scan flush through every chain | every chain shifts | slice: its one chain of 12,175 flops; top: all six chains (four through the slices of 12,175 flops, 2,300 always-on and 4,035 region flops) on the placed databases of this pass (runs/top_scan_flush.rst) | `make scan-flush`, `make scan-flush-top` | met on placed databases |
