@@ -204,6 +204,12 @@ crossings       fail        reset, static and power-good crossings unlisted; pas
 rtl             fail        3,544 of 5,694 registers and 42 outputs differ over random cycles
 grid            fail        no supply feed points in the configuration of that run; passes
                             (9 of 9) in a run of its own with the bumps' feed points
+clocks          fail        port-register skew 0.196 ns at SS (limit 0.059), clock-pin slew
+                            176 ps at TT on 13 pins
+sdc             pass
+constrained     pass
+exceptions      pass
+levels          open        the slice has no passing sign-off run
 ir              open        VDD 11.71% (always-on restore clamps under the band), VSS 6.96%
                             (slice 3), VDD_EVT within the 2.0% share; grid before ab99457
 lvs             fail        307 shorts, among them one that joins VDD, VDD_EVT and VSS, from
@@ -223,7 +229,7 @@ whose placement the port registers fix. The worst hold paths leave the
 slices (``u_slice3/deq_nonempty``) and the configuration registers into the
 slices, where the slice views' clock latency and the late configuration
 clock meet. The clamp simulation passed on the final netlists in all three
-runs. The timing run's remaining checks (clocks, sdc, constrained,
-exceptions, levels) and drc had not ended when the session's records were
-written, so their figures and the run's record in signoff.csv are not part of
-this pass.
+runs. The timing run wrote its figures to ``signoff.csv`` (setup -0.697 ns, hold
+-0.395 ns over all modes, 634.5 mW); its goals check errs because the bench
+figures came from the function run. The drc run had not ended when the
+records were written, so drc is not judged in this pass.
