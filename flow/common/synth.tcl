@@ -6,6 +6,20 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Register arrays, element by element
+# The stock memory passes merge the words of a small register array into
+# wider words (record_count, four words of 3 bits, became two of 6), so that
+# its registers no longer carry the RTL's element names and the comparison
+# with the RTL finds no partner for them. A level that sets
+# SYNTH_MAP_ARRAYS_EARLY maps its arrays to registers word by word before
+# those passes run.
+if {[env_var_equals SYNTH_MAP_ARRAYS_EARLY 1]} {
+  yosys proc
+  memory_collect
+  memory_map
+  opt_clean
+}
+
 # Coarse and fine passes
 synth -flatten -run :fine {*}[env_var_or_empty SYNTH_ARGS]
 synth -top $::env(DESIGN_NAME) -run fine: {*}[env_var_or_empty SYNTH_ARGS]

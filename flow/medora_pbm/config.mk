@@ -57,6 +57,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 export SYNTH_KEEP_MODULES     = pbm_evt pbm_evt_iso pbm_evt_iso_group pbm_egress_stage
 export SYNTH_CANONICALIZE_TCL = flow/medora_pbm/keep.tcl
 
+# The comparison of the netlist with the RTL pairs registers by name. The
+# stock memory passes widened the region's small register arrays (four words
+# of 3 bits into two of 6) and the FSM pass recoded the configuration and
+# sweep state registers, so 3,544 of 5,694 registers found no partner or
+# differed through those that had none. The arrays are mapped word by word
+# first (flow/common/synth.tcl) and state machines keep the RTL's encoding.
+export SYNTH_MAP_ARRAYS_EARLY = 1
+export SYNTH_ARGS             = -noabc -nofsm
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -163,10 +172,12 @@ export HOLD_SLACK_MARGIN      = 20
 # Routing
 # ----------------------------------------------------------------------------
 
-# Repair after global route legalizes its buffers with the stock call, which
-# knows nothing of the region's joins, and the region's clumps did not
-# legalize within the default displacement. The first full pass skips it.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global route: the first full pass skipped it, since the stock
+# legalizer knows nothing of the region's joins, and its routed database then
+# had 1,428 slew pins and long detoured nets in the channel east of the
+# slices (-0.697 ns at SS against -0.169 ns placed). The hook runs the joins
+# and the two-pass legalization at each of the stage's legalizer calls.
+export PRE_GLOBAL_ROUTE_TCL = flow/medora_pbm/grt_pre.tcl
 
 # The first full pass bounds the router to two iterations (0 and 1) and skips
 # antenna repair after it, so that the top reaches sign-off with every open
