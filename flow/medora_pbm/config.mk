@@ -185,6 +185,11 @@ export PRE_GLOBAL_ROUTE_TCL = flow/medora_pbm/grt_pre.tcl
 # minutes on eight threads, and its 32 GB kept the slice's router from running
 # beside it.
 export DETAILED_ROUTE_END_ITERATION = 1
+
+# A top floorplanned on an abstract written before the slice was routed
+# carries the slice's obstructions over its core only; the hook adds those of
+# the final abstract (SLICE_LEF) that reach beyond them.
+export PRE_DETAIL_ROUTE_TCL = flow/medora_pbm/drt_pre.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# drt_pre.tcl  The slice abstract's obstructions as of its final layout
+# ----------------------------------------------------------------------------
+
+# The top's database keeps the slice abstract that it was floorplanned with.
+# An abstract written before the slice was routed blocks M1 to M6 only over
+# the slice's core, while the routed slice also has wires in its 2 um ring.
+# Each obstruction rectangle of the abstract named by SLICE_LEF (the views
+# the top is finished with) that reaches beyond the database's copy becomes
+# a routing obstruction of the top over each slice, so that the router keeps
+# the top's wires off the slice's own.
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set tech   [[ord::get_db] getTech]
+set master [[ord::get_db] findMaster pbm_slice]
+if {$master eq "NULL"} {
+  error "drt_pre: no pbm_slice master in the database"
+}
+
+# obstruction rectangles of the database's copy, by layer
+set known [dict create]
+foreach box [$master getObstructions] {
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL"} continue
+  dict lappend known [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# obstruction rectangles of the final abstract, by layer (LEF in um)
+set lef [open $::env(SLICE_LEF)]
+set text [read $lef]
+close $lef
+if {![regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n} $text -> obs]} {
+  error "drt_pre: no OBS section in $::env(SLICE_LEF)"
+}
+set final [dict create]
+set layer ""
+foreach line [split $obs "\n"] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} continue
+  if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+    dict lappend final $layer [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                                    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    continue
+  }
+  if {[string trim $line] ne ""} {
+    error "drt_pre: unparsed line in the abstract's OBS: $line"
+  }
+}
+
+# a final rectangle not inside any of the database's rectangles on its layer
+# is added over each slice, less nothing: the router treats overlaps as one
+set added 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pbm_slice"} continue
+  set bbox   [$inst getBBox]
+  set orient [$inst getOrient]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  if {$orient ni {R0 MX MY R180}} {
+    error "drt_pre: [$inst getName] has orientation $orient"
+  }
+  dict for {name rects} $final {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      set inside 0
+      if {[dict exists $known $name]} {
+        foreach old [dict get $known $name] {
+          lassign $old ox0 oy0 ox1 oy1
+          if {$x0 >= $ox0 && $y0 >= $oy0 && $x1 <= $ox1 && $y1 <= $oy1} { set inside 1 }
+        }
+      }
+      if {$inside} continue
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      odb::dbObstruction_create $block $layer [expr {[$bbox xMin] + $x0}] [expr {[$bbox yMin] + $y0}] \
+                                              [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMin] + $y1}]
+      incr added
+    }
+  }
+}
+utl::info FLW 990 "Slice obstructions beyond the database's abstract: $added added"
