@@ -172,12 +172,18 @@ export HOLD_SLACK_MARGIN      = 20
 # Routing
 # ----------------------------------------------------------------------------
 
-# Repair after global route: the first full pass skipped it, since the stock
-# legalizer knows nothing of the region's joins, and its routed database then
-# had 1,428 slew pins and long detoured nets in the channel east of the
-# slices (-0.697 ns at SS against -0.169 ns placed). The hook runs the joins
-# and the two-pass legalization at each of the stage's legalizer calls.
-export PRE_GLOBAL_ROUTE_TCL = flow/medora_pbm/grt_pre.tcl
+# Repair after global route. The first full pass skipped it, and its routed
+# database had 1,428 slew pins and long detoured nets in the channel east of
+# the slices (-0.697 ns at SS against -0.169 ns placed). The hook runs the
+# region's joins and the two-pass legalization at each of the stage's
+# legalizer calls. On the second pass repair_design bought 1,443 buffers for
+# 814 slew and 14 capacitance misses in 26 minutes and legalized, but the
+# incremental route then stopped on a buffer that the supply names had
+# renamed into the region (DRT-0297: the router's pin access keeps instance
+# names). The hook now leaves names to the final stage (region_supply.tcl);
+# that form has not run yet, so the second pass skips the repair again.
+export PRE_GLOBAL_ROUTE_TCL    = flow/medora_pbm/grt_pre.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # The first full pass bounds the router to two iterations (0 and 1) and skips
 # antenna repair after it, so that the top reaches sign-off with every open

@@ -9,6 +9,12 @@
 # passes (region_legalize.tcl), as the placement and tree stages do.
 source flow/medora_pbm/region_legalize.tcl
 
+# The router's pin access, run at the start of this stage, keeps instance
+# names, and a renamed buffer stopped the incremental route (DRT-0297), so
+# region_supply.tcl connects supplies here and leaves the names to the final
+# stage (final_rc.tcl).
+set ::region_supply_keep_names 1
+
 proc ::detailed_placement {args} {
   source $::env(CTS_REGION_TCL)
   region_detailed_placement {*}$args

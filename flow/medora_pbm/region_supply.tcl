@@ -32,6 +32,11 @@ proc inside_arms {inst arms} {
   return 0
 }
 
+# Within global route's repair the router's pin access keeps instance names,
+# so names wait for the final stage there (grt_pre.tcl); the supply pin is
+# connected below either way.
+set keep_names [expr {[info exists ::region_supply_keep_names] && $::region_supply_keep_names}]
+
 set into_region 0
 set out_of_region 0
 set moved 0
@@ -49,10 +54,10 @@ foreach inst [$block getInsts] {
     set in_region $grouped
   }
   if {$in_region && !$named_region} {
-    $inst rename "EVT_$name"
+    if {!$keep_names} { $inst rename "EVT_$name" }
     incr into_region
   } elseif {!$in_region && $named_region} {
-    $inst rename "AON_[string map {/ _} $name]"
+    if {!$keep_names} { $inst rename "AON_[string map {/ _} $name]" }
     incr out_of_region
   }
 
@@ -79,7 +84,8 @@ foreach inst [$block getInsts] {
     incr wrong
   }
 }
-utl::info FLW 981 "Region supply names: $into_region renamed into the region, $out_of_region out of it, $moved pins moved to the other supply, $on_evt cells on VDD_EVT"
+set verb [expr {$keep_names ? {left for the final stage:} : {renamed}}]
+utl::info FLW 981 "Region supply names $verb $into_region into the region, $out_of_region out of it; $moved pins moved to the other supply, $on_evt cells on VDD_EVT"
 if {$wrong} {
   utl::error FLW 982 "region_supply: $wrong placed cells on the supply of the other rows"
 }
