@@ -286,6 +286,15 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - top VDD 3.57%, VDD_EVT 8.08%, VSS 4.76% (from 52.7%, 15.7%, 13.7%)
+   * - slice_route, second pass routed (frozen RTL, 21cebdc netlist)
+     - GDS, signoff run in full
+     - pbm_slice
+     - -0.825 routed (sign-off)
+     - \-
+     - -0.024 func, -0.152 shift
+     - 0
+     - 23,099 router violations; 1,812 judged DRC markers
+     - 11,614
 
 2. Records
 ==========
@@ -302,7 +311,7 @@ The records below give cause, fix and figures for each run.
 - `power_grid.rst`: the slice's M5 pitch, the top's VSS straps and feeders, and the top grid on the 64 um band against the IR shares.
 - `top_timing.rst`: the top's power-good and region fan-out cut into clamp groups and registers inside the region.
 - `slice_timing.rst`: the second slice RTL rework (read side, eviction side) and setup repair at placement.
-- `slice_route.rst`: the slice's first global route, stopped unconverged, the second, converged, and the first detailed route.
+- `slice_route.rst`: the slice's first global route, stopped unconverged, the second, converged, the first detailed route, and the second pass on the frozen RTL routed and signed off.
 - `clock_tree.rst`: the clock-tree hooks of both levels and the views for the top's tree.
 - `slice_map_corner.rst`: the slice's map macros moved out of the middle of the north edge, against routing overflow.
 - `clock_gate_enables.rst`: the queue-state and holding-buffer gates opened on early supersets of their writes.

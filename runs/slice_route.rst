@@ -204,3 +204,65 @@ placements differ with the thread count, so this pass's placement is not a
 measure of the RTL alone. The router was killed once by the kernel when the
 top's router ran beside it (signal 9 at 35.3 GB, 49 minutes in), and was run
 again alone.
+The router was then killed a second time, at 39.5 GB on eight threads, while
+the top's router ran beside it.
+
+7. Second Pass, Routed and Signed Off
+=====================================
+
+The second pass was routed from its global-route database alone on the
+machine, on twelve threads, with the router stopped after two iterations as
+in the first pass. The router peaked at 42.2 GB. The top's views were
+written from the global-route database first, so that the top could start
+(the netlist does not change after global route, since repair there is
+skipped). Views written again from the final database gave the same three
+Liberty files; the abstract differs in its obstructions, which reach into
+the 2.16 um ring where the routed slice has wires (section 7 of the top's
+route record).
+
+============================  ===================================================
+Stage                         Figure
+============================  ===================================================
+Detailed route, 2 iterations  76 minutes, 23,099 violations, 42.2 GB
+Fill, final report, GDS       5 minutes
+Routed picture                ``slice_routed.png`` (the flow's routing picture)
+============================  ===================================================
+
+``signoff run`` judged the layout in full (all checks, four jobs). Its
+verdict is FAIL on mutants, rtl and record, with routing, ir, drc, lvs,
+slack, clocks and electrical open. The figures are below.
+
+============  =======  ============================================================
+Check         Verdict  Figure
+============  =======  ============================================================
+rtl           pass     7 of 7 items; its pending row, kept from the first pass, made
+                       the check fail, and the row is removed
+gatesim       pass     22 of 22 items, from all ones and random starts
+equiv         pass
+bench         pass     workload beat rate 31%, eviction 60.3%, restore 45.7%
+coverage      pass     98.3% of lines, 97.5% of branches
+mutants       fail     25 of 30 (83.3%, limit 85%), control 14 of 20 (70%)
+slack         open     func SS setup -0.825 ns on 5,025 of 13,809 endpoints
+                       (``u_evict_src.commit_queue`` into ``count_r``), func hold
+                       -0.024 ns (SS) and -0.053 ns (FF), shift hold -0.152 ns
+electrical    open     1,400 pins over the slew limit at SS, worst 1.413 ns on the
+                       queue-state clock gates' test enable pins
+clocks        open     port-register skew 0.123 ns at SS (limit 0.059), clock-pin
+                       slew 191 ps at TT on 272 pins
+routing       open     21,633 markers, 3,700 shorts, 0 opens
+drc           open     1,812 markers in judged rules
+lvs           open     1,060 shorts, one of them joining VDD and VSS
+ir            open     VDD 0.403%, VSS 0.411% (share 0.4%)
+power         pass     140.7 mW on the workload run at TT
+record        fail     figures changed from the first pass; written again in a
+                       run with ``--record``
+============  =======  ============================================================
+
+The mutant draw of this run differs from the function run of 405c4c1 (26 of
+30 there). The five survivors lie in the dequeue pop event, the occupancy
+member count, a queue-state gate's clock, the head ring's depth test and the
+segment count on an enqueue hit; tests for them are open. Setup is 0.233 ns
+worse than the first pass's routed figure (there on ``evict_resp_valid`` into
+``block_follows``). The placement of this pass already missed by 0.283 ns on
+the path that now leads, and no setup repair runs after the tree or at
+global route.
