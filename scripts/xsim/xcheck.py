@@ -77,6 +77,7 @@ def apply_case(text, top, case_path):
 def read_payload(path, ports):
     """{payload port: valid port} for the ports of this level."""
     outputs = {port.name for port in ports if port.direction != "input"}
+    inputs = {port.name for port in ports if port.direction == "input"}
     rules = []
     with open(path) as handle:
         for line in handle:
@@ -95,8 +96,8 @@ def read_payload(path, ports):
         for name in sorted(outputs):
             if name == valid or not fnmatch.fnmatchcase(name, pattern):
                 continue
-            if valid not in outputs:
-                fail(f"{path}: {valid}, the valid of {name}, is not an output")
+            if valid not in outputs and valid not in inputs:
+                fail(f"{path}: {valid}, the valid of {name}, is not a port")
             payload[name] = valid
     return payload
 
