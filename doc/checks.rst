@@ -17,7 +17,11 @@ periods and reset levels are read from ``designs/NAME.json``.
 The specification asks that no control output be unknown after reset. Data
 registers that are loaded only with a transfer have no reset, so an output
 listed in ``scripts/xsim/payload.txt`` is judged only in cycles where its
-valid is exactly 0. The valid itself is judged like any other output.
+valid is exactly 0. The valid itself is judged like any other output. In the
+layout netlists the scan outputs end the chains, whose last flops have no
+reset, so they are payload qualified by the input ``scan_en``, which the
+check holds at 0. On the slice's final netlist of the second pass the scan
+output was otherwise the one unknown output.
 
 The check runs on the slice netlist and on the top netlist with the slice
 netlist linked in, which serves all four slice instances. Each unknown output

@@ -233,3 +233,90 @@ runs. The timing run wrote its figures to ``signoff.csv`` (setup -0.697 ns, hold
 -0.395 ns over all modes, 634.5 mW); its goals check errs because the bench
 figures came from the function run. The drc run had not ended when the
 records were written, so drc is not judged in this pass.
+
+5. Second Pass
+==============
+
+5.1 Register Names in Synthesis
+-------------------------------
+
+The rtl check of the first pass differed on 3,544 of 5,694 registers. The
+top synthesized again with the flow of 3f95fae gave the same result, so the
+layout's age was not the cause. The check's list of points not proved showed
+three causes, each found by synthesizing the top in a scratch build and
+running ``signoff run --only rtl`` on it:
+
+- The memory passes merged the words of the region's small register arrays
+  (``record_count``, four words of 3 bits, became two words of 6 bits), so
+  677 of the RTL's registers had no partner. ``flow/common/synth.tcl`` now
+  maps arrays to registers word by word before those passes where a level
+  sets ``SYNTH_MAP_ARRAYS_EARLY``; the top sets it.
+- The FSM pass recoded the configuration and sweep state registers. The top
+  synthesizes with ``-nofsm``.
+- The top's configuration held only ``scan_en`` in the comparison, while the
+  clock gates that synthesis adds take ``test_mode`` as their test enable, as
+  at the slice. ``test_mode`` is now held at 0 there too (``[[inserted]]``,
+  stage synthesis).
+
+The region's AR length register has no reset and loads only the constant 7,
+so synthesis folds it into that constant. It is listed under ``[[retimed]]``
+with that reason, and its three output bits rest on random cycles.
+
+================================  ==========================================
+Netlist                           rtl check
+================================  ==========================================
+Stock synthesis                   3,554 of 5,692 registers differ
+Arrays word by word               2,408 of 6,317 differ (FSMs, test mode)
+Also -nofsm and test_mode held    3 outputs differ through ``evt_arlen``
+Also ``[[retimed]]`` entry        pass, 7 of 7 items (20 of 22,712 points
+                                  on random cycles)
+================================  ==========================================
+
+The slice's second-pass netlist passes the same check unchanged (7 of 7
+items, 1,100 of 38,859 points on random cycles).
+
+5.2 Placement and Tree
+----------------------
+
+The top was rebuilt from synthesis on the grid of ab99457 and on the views of
+the slice's second pass. The feed points that ``scripts/bumps.py`` writes for
+the new outline equal those in the sign-off configuration.
+
+===========================  ==================================================
+Figure                       Second pass
+===========================  ==================================================
+Detailed placement           setup -148.5 ps, TNS -72.4 ns
+                             (``u_evt/g_partition[2].records[1][5]``)
+Tree, after repair           setup -429.3 ps (``u_slice3/evict_ready``), hold
+                             -93.0 ps after 12,133 hold buffers
+                             (``u_cfg_regs.resp_rdata``)
+Global route                 0 overflow after 20 extra iterations, 15 minutes
+===========================  ==================================================
+
+5.3 Repair after Global Route
+-----------------------------
+
+A hook now runs the region's joins and the two-pass legalization at each
+legalizer call of the global-route stage (``grt_pre.tcl``). repair_design
+fixed 814 slew and 14 capacitance misses with 1,443 buffers in 26 minutes,
+and the legalization passed. The incremental route then stopped::
+
+    [ERROR DRT-0297] inst u_evt_iso/u_write/wire53181 not found in db
+
+The supply names of ``region_supply.tcl`` had renamed that buffer into the
+region, and the router's pin access, run at the start of the stage, keeps
+instance names. Within that repair the names now wait for the final stage,
+which renames by location. That form has not been run, so the second pass
+skips the repair, as the first did.
+
+5.4 Slice Obstructions
+----------------------
+
+The top was floorplanned on the abstract written from the slice's
+global-route database, whose obstructions on M1 to M6 cover the slice's core
+only. The routed slice also has wires in its 2.16 um ring, and the abstract
+written from its final database blocks 0.085 to 174.479 um of its height. A
+hook before the router (``drt_pre.tcl``) adds, over each slice, every
+obstruction of the final abstract that the database's copy does not cover:
+24 on this pass (four slices, M1 to M6), none when the views are the final
+ones.
