@@ -5,9 +5,9 @@
 # The top's database keeps the slice abstract that it was floorplanned with.
 # An abstract written before the slice was routed blocks M1 to M6 only over
 # the slice's core, while the routed slice also has wires in its 2 um ring.
-# Each obstruction rectangle of the abstract named by SLICE_LEF (the views
-# the top is finished with) that reaches beyond the database's copy becomes
-# a routing obstruction of the top over each slice, so that the router keeps
+# The parts of the obstructions of the abstract named by SLICE_LEF (the views
+# the top is finished with) that lie outside the database's copy become
+# routing obstructions of the top over each slice, so that the router keeps
 # the top's wires off the slice's own.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -46,8 +46,26 @@ foreach line [split $obs "\n"] {
   }
 }
 
-# a final rectangle not inside any of the database's rectangles on its layer
-# is added over each slice, less nothing: the router treats overlaps as one
+# rectangle a less rectangle b, as up to four rectangles
+proc rect_less {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  if {$bx0 >= $ax1 || $bx1 <= $ax0 || $by0 >= $ay1 || $by1 <= $ay0} {
+    return [list $a]
+  }
+  set pieces {}
+  if {$by0 > $ay0} { lappend pieces [list $ax0 $ay0 $ax1 $by0] }
+  if {$by1 < $ay1} { lappend pieces [list $ax0 $by1 $ax1 $ay1] }
+  set y0 [expr {max($ay0, $by0)}]
+  set y1 [expr {min($ay1, $by1)}]
+  if {$bx0 > $ax0} { lappend pieces [list $ax0 $y0 $bx0 $y1] }
+  if {$bx1 < $ax1} { lappend pieces [list $bx1 $y0 $ax1 $y1] }
+  return $pieces
+}
+
+# Only the parts of the final rectangles outside the database's ones become
+# obstructions: one over the whole slice also covered its pins on the edges,
+# and the router's first iteration ended with 138,806 violations.
 set added 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "pbm_slice"} continue
@@ -61,16 +79,16 @@ foreach inst [$block getInsts] {
   dict for {name rects} $final {
     set layer [$tech findLayer $name]
     if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-    foreach rect $rects {
-      lassign $rect x0 y0 x1 y1
-      set inside 0
-      if {[dict exists $known $name]} {
-        foreach old [dict get $known $name] {
-          lassign $old ox0 oy0 ox1 oy1
-          if {$x0 >= $ox0 && $y0 >= $oy0 && $x1 <= $ox1 && $y1 <= $oy1} { set inside 1 }
-        }
+    set pieces $rects
+    if {[dict exists $known $name]} {
+      foreach old [dict get $known $name] {
+        set left {}
+        foreach piece $pieces { lappend left {*}[rect_less $piece $old] }
+        set pieces $left
       }
-      if {$inside} continue
+    }
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
       if {$orient in {MY R180}} {
         lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
       }
