@@ -316,7 +316,11 @@ The top was floorplanned on the abstract written from the slice's
 global-route database, whose obstructions on M1 to M6 cover the slice's core
 only. The routed slice also has wires in its 2.16 um ring, and the abstract
 written from its final database blocks 0.085 to 174.479 um of its height. A
-hook before the router (``drt_pre.tcl``) adds, over each slice, every
-obstruction of the final abstract that the database's copy does not cover:
-24 on this pass (four slices, M1 to M6), none when the views are the final
-ones.
+hook before the router (``drt_pre.tcl``) adds routing obstructions over
+each slice. Its first form added each final rectangle whole, over the whole
+slice, which also covered the slices' signal pins on their edges: the
+router's first iteration ended with 138,806 violations (23,916 on the first
+pass), and the run was stopped. The hook now adds only the parts outside the
+database's copy, 48 strips in the slices' rings (four slices, M1 to M6, south
+and north), and none when the views are the final ones. No signal pin of the
+slice lies in those strips.
