@@ -324,3 +324,32 @@ pass), and the run was stopped. The hook now adds only the parts outside the
 database's copy, 48 strips in the slices' rings (four slices, M1 to M6, south
 and north), and none when the views are the final ones. No signal pin of the
 slice lies in those strips.
+
+5.5 Detailed Route, Stopped
+---------------------------
+
+The router ran on fourteen threads from the global-route database, with the
+strips of section 5.4, and was stopped in its first iteration at 80% of the
+worker boxes, with 111,871 violations, against 15,078 at the same point of
+the first pass. The run before it, with whole-slice obstructions, had ended
+that iteration with 138,806. The strips therefore do not explain the
+difference.
+
+The grid of ab99457 adds straps on M8 and M9 only, above the top's highest
+routing layer (M7); its wiring on M1 to M7 equals the first pass's within 2%
+(``4_cts.odb`` of both passes read by script). The netlist differs most in
+the tree's hold repair: 12,133 hold buffers against 1,752 in the first pass,
+whose repair stopped at -325 ps. The second pass's repair started at -500
+ps on the write data of the region's staging macros, whose clock pins hang
+on leaf buffers of their own (``clkbuf_sram_6`` at 796 ps at the fast
+corner, against 628 ps at the evict multiplexer's gated registers that
+launch the data). The buffers crowd the region's strip and the corridor
+beside the slices, where the router's workers start. The crowding is the
+likely cause; it is not confirmed, since the router writes its markers only
+when an iteration ends.
+
+The second pass is therefore recorded at global route. The routed top of
+record stays the first pass (section 4), whose layout is older than the
+synthesis of section 5.1 and than the grid of ab99457. The next pass needs
+the SRAM clock pins balanced against their launching registers before hold
+repair, so that hold repair returns to about 2,000 buffers.
