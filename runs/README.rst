@@ -286,6 +286,15 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - top VDD 3.57%, VDD_EVT 8.08%, VSS 4.76% (from 52.7%, 15.7%, 13.7%)
+   * - top_route, second pass (names kept in synthesis, grid of ab99457, slice views of the second pass)
+     - global route; router stopped in its first iteration
+     - medora_pbm
+     - -0.148 placed, -0.429 tree
+     - -72.4 placed
+     - -0.093 tree, 12,133 hold buffers
+     - 0 after 20 extra iterations
+     - 111,871 at 80% of the first iteration
+     - \-
    * - slice_route, second pass routed (frozen RTL, 21cebdc netlist)
      - GDS, signoff run in full
      - pbm_slice
@@ -317,7 +326,7 @@ The records below give cause, fix and figures for each run.
 - `clock_gate_enables.rst`: the queue-state and holding-buffer gates opened on early supersets of their writes.
 - `gatesim_reset.rst`: region and slice assertions that checked before the first reset, and the gate-level runs from all ones.
 - `top_scan_flush.rst`: the top's scan ports driven through assignments that the flush's shift cone did not follow.
-- `top_route.rst`: the top's first full pass: region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off.
+- `top_route.rst`: the top's first full pass (region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off) and its second pass (register names kept in synthesis, repair after global route, the slice abstract's obstructions, the router stopped).
 
 The pictures ``slice_placed.png`` (the reworked slice at 54% with the map
 macros in the northwest corner, detailed placement) and ``top_placed.png`` (the top on the reworked slice's views, detailed
