@@ -286,15 +286,6 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - top VDD 3.57%, VDD_EVT 8.08%, VSS 4.76% (from 52.7%, 15.7%, 13.7%)
-   * - top_route, second pass (names kept in synthesis, grid of ab99457, slice views of the second pass)
-     - global route; router stopped in its first iteration
-     - medora_pbm
-     - -0.148 placed, -0.429 tree
-     - -72.4 placed
-     - -0.093 tree, 12,133 hold buffers
-     - 0 after 20 extra iterations
-     - 111,871 at 80% of the first iteration
-     - \-
    * - slice_route, second pass routed (frozen RTL, 21cebdc netlist)
      - GDS, signoff run in full
      - pbm_slice
@@ -304,6 +295,15 @@ A dash means the stage did not produce the figure.
      - 0
      - 23,099 router violations; 1,812 judged DRC markers
      - 11,614
+   * - top_route, second pass (names kept in synthesis, grid of ab99457, slice views of the second pass)
+     - global route; router stopped in its first iteration
+     - medora_pbm
+     - -0.148 placed, -0.429 tree
+     - -72.4 placed
+     - -0.093 tree, 12,133 hold buffers
+     - 0 after 20 extra iterations
+     - 111,871 at 80% of the first iteration
+     - \-
 
 2. Records
 ==========
