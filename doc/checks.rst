@@ -21,7 +21,9 @@ valid is exactly 0. The valid itself is judged like any other output. In the
 layout netlists the scan outputs end the chains, whose last flops have no
 reset, so they are payload qualified by the input ``scan_en``, which the
 check holds at 0. On the slice's final netlist of the second pass the scan
-output was otherwise the one unknown output.
+output was otherwise the one unknown output. With the rule, the check passes
+on that netlist and on the top's final netlist of its first pass, linked with
+the slice's first pass (63 outputs, 1,613 bits).
 
 The check runs on the slice netlist and on the top netlist with the slice
 netlist linked in, which serves all four slice instances. Each unknown output

@@ -37,7 +37,7 @@ so every slack is an estimate.
 | Setup and hold, all modes, routed | slack at least 0 | slice, second pass on the frozen RTL: setup -0.825 ns at SS on 5,025 of 13,809 endpoints, hold -0.024 ns (SS) and -0.053 ns (FF) in func, -0.152 ns in shift, 23,099 router violations after two iterations (runs/slice_route.rst, section 7); top, first routed pass (6,652 router violations): func setup -0.697 ns at SS, hold -0.148 ns at SS and -0.158 ns at FF (runs/top_route.rst, section 4) | sign-off | open |
 | SLVT share | at most 25% of cells | slice 12.6% placed (second pass); top 9.6% placed (6d4eb7c) | flow reports, `make levels-check` | met |
 | Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the second pass: VDD 0.403%, VSS 0.411%; top, sign-off of the first routed pass (grid before ab99457): VDD 11.71%, VSS 6.96%, VDD_EVT within 2%; grid of ab99457 on its placed database: VDD 3.57%, VDD_EVT 8.08%, VSS 4.76% (runs/power_grid.rst, section 6) | sign-off, runs/power_grid.rst | open |
-| No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels and on the slice's final netlist of the second pass (scan outputs judged only while shifting) | `make xcheck`, CI | met on the netlists named |
+| No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels, on the slice's final netlist of the second pass, and on the top's final netlist of the first pass with the slice's first pass linked (scan outputs judged only while shifting) | `make xcheck`, CI | met on the netlists named |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | none on the final netlists of the top's first pass and the slice's first pass, in all three runs (doc/checks.rst, section 8) | `make clamp-sim` | met on the first pass |
 | Scan flush through every chain | every chain shifts | slice: its chain of 12,175 flops on the final database of the second pass; top: all six chains on the placed databases (runs/top_scan_flush.rst) | `make scan-flush`, `make scan-flush-top` | met |
 | Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 66,725 at synthesis, 73,061 placed (second pass) | sign-off, flow reports | within the size check at synthesis; over 48,000 placed |
