@@ -258,8 +258,8 @@ record        fail     figures changed from the first pass; written again in a
                        run with ``--record``
 ============  =======  ============================================================
 
-The slice's mutants had not run since the first mutant record; the top's
-function run of 405c4c1 caught 26 of 30 of its own draw. The five survivors lie in the dequeue pop event, the occupancy
+The first pass's full run (RTL of 025357e) passed the mutant bars; the
+frozen RTL gives another draw. The five survivors lie in the dequeue pop event, the occupancy
 member count, a queue-state gate's clock, the head ring's depth test and the
 segment count on an enqueue hit; tests for them are open. Setup is 0.233 ns
 worse than the first pass's routed figure (there on ``evict_resp_valid`` into
