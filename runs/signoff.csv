@@ -26,4 +26,4 @@ pbm_slice,power_mw,140.707
 pbm_slice,setup_slack_ns,-0.825071
 pbm_slice,synth_cells,66725
 pbm_slice,timed_endpoints,41177
-pbm_slice,wire_length_um,1.3376e+06
+pbm_slice,wire_length_um,1.3769e+06
