@@ -6,6 +6,11 @@
   // Common steps
   // ==========================================================================
 
+  // plans of a victim round
+  localparam int PLAN_ROUND   = 0;
+  localparam int PLAN_PAIR    = 1;
+  localparam int PLAN_EVICTED = 2;
+
   // Each slice grants its eight credits itself, one per cycle, once it
   // leaves reset.
   task automatic wait_credits(int limit);
@@ -744,6 +749,41 @@
       fail($sformatf("no block took more than %0d segments", max_slot + 1));
     restore_switch(5, 6);
     external_head(1, 14);
+    evicted_while_filling(4);
+  endtask
+
+  // ==========================================================================
+  // evicted_while_filling: segment count of a queue evicted as it fills
+  // ==========================================================================
+
+  // Queue q takes 64-beat packets while paused, so its segments are
+  // committed while its later beats arrive. Once it has drained, it holds
+  // two segments against three on queue q + 8 of the same class, with
+  // eviction off and the slice low. The drop must take the fuller queue,
+  // which it does only if every commit left the segment count of q exact.
+  task automatic evicted_while_filling(int q);
+    bit evicted;
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mode[s] = DEQ_DIRECTED;
+      deq_list[s].delete();
+      for (int k = 0; k < 4; k++)
+        send(s, q, 0, 64, k == 0 ? 0 : 200);
+    end
+    wait_enqueue_idle(3000);
+    wait_writes_settled(300, 4000);
+    for (int s = 0; s < SLICES; s++) begin
+      evicted = 1'b0;
+      foreach (pend[s][q][i])
+        if (pend[s][q][i].external)
+          evicted = 1'b1;
+      if (!evicted)
+        fail($sformatf("slice %0d queue %0d was not evicted while it filled", s, q));
+    end
+    drain(8000);
+
+    reg_write(REG_CTRL, 32'h0);
+    victim_round("round after eviction", PLAN_EVICTED, q);
+    reg_write(REG_CTRL, 32'h2);
   endtask
 
   // ==========================================================================
@@ -1085,6 +1125,7 @@
     end
     victim_order();
     victim_rounds(24);
+    pair_rounds();
   endtask
 
   // Class 1 queues 4 and 5 hold one and two 64-beat packets, class 2 queue 2
@@ -1188,11 +1229,6 @@
     size   = pattern[(round + s) % 16];
     cls    = round % 4;
     group  = victim / 4;
-    for (int q = 0; q < QUEUES; q++) begin
-      round_segments[s][q] = 0;
-      round_class[s][q]    = 0;
-      round_last[s][q]     = 0;
-    end
     plan_queue(s, victim, cls, size);
     if (size > 1) begin
       plan_queue(s, (group > 0 ? group - 1 : group + 1) * 4 + rnd(4), cls, size - 1);
@@ -1206,64 +1242,101 @@
     end
   endtask
 
+  // A class 0 queue of exactly two descriptors at one member place of a
+  // group, beside a fuller class 1 queue in another group.
+  task automatic plan_pair(int s, int member);
+    int groups;
+    int group;
+    groups = QUEUES / 4;
+    group  = (1 + s) % groups;
+    plan_queue(s, 4 * group + member, 0, 2);
+    plan_queue(s, 4 * ((group + 2) % groups) + member, 1, 3);
+  endtask
+
+  // Queue q after its eviction, with two segments, against three segments
+  // on queue q + 8 of the same class.
+  task automatic plan_after_eviction(int s, int q);
+    plan_queue(s, q, 0, 2);
+    plan_queue(s, q + 8, 0, 3);
+  endtask
+
   task automatic victim_rounds(int rounds);
+    for (int round = 0; round < rounds; round++)
+      victim_round($sformatf("round %0d", round), PLAN_ROUND, round);
+  endtask
+
+  // Every member place of the group is tried once, so the member fields of
+  // the sweep are each seen with a count of two.
+  task automatic pair_rounds();
+    for (int member = 0; member < 4; member++)
+      victim_round($sformatf("pair round %0d", member), PLAN_PAIR, member);
+  endtask
+
+  task automatic victim_round(string name, int plan, int argument);
     logic [31:0] free_segs;
     logic [31:0] tail_before [SLICES];
     logic [31:0] tail_after;
     int          victim      [SLICES];
     int          total;
-    for (int round = 0; round < rounds; round++) begin
-      for (int s = 0; s < SLICES; s++) begin
-        for (int q = 0; q < QUEUES; q++)
-          while (pend[s][q].size() > 0)
-            judge_drop(s, q, pend[s][q].pop_front());
-        drop_queue_log[s].delete();
-        drop_id_log[s].delete();
-        deq_mode[s] = DEQ_OFF;
-        plan_round(s, round);
-        victim[s] = expected_victim(s);
-        trace($sformatf("P victim %0d %0d", s, victim[s]));
+    for (int s = 0; s < SLICES; s++) begin
+      for (int q = 0; q < QUEUES; q++)
+        while (pend[s][q].size() > 0)
+          judge_drop(s, q, pend[s][q].pop_front());
+      drop_queue_log[s].delete();
+      drop_id_log[s].delete();
+      deq_mode[s] = DEQ_OFF;
+      for (int q = 0; q < QUEUES; q++) begin
+        round_segments[s][q] = 0;
+        round_class[s][q]    = 0;
+        round_last[s][q]     = 0;
       end
-      wait_enqueue_idle(3000);
-      tick(50);
+      case (plan)
+        PLAN_PAIR:    plan_pair(s, argument);
+        PLAN_EVICTED: plan_after_eviction(s, argument);
+        default:      plan_round(s, argument);
+      endcase
+      victim[s] = expected_victim(s);
+      trace($sformatf("P victim %0d %0d", s, victim[s]));
+    end
+    wait_enqueue_idle(3000);
+    tick(50);
 
-      // occupancy against the model, then a mark one above it
-      for (int s = 0; s < SLICES; s++) begin
-        total = round_total(s);
-        reg_read(slice_reg(s, SREG_FREE_SEGS), free_segs);
-        if (free_segs != 32'(SEGMENTS - total))
-          fail($sformatf("round %0d slice %0d FREE_SEGS %0d, model %0d", round, s, free_segs, SEGMENTS - total));
-        reg_read(slice_reg(s, SREG_TAIL_DROPS), tail_before[s]);
-      end
-      for (int s = 0; s < SLICES; s++)
-        set_low_water(s, SEGMENTS - round_total(s) + 1);
-      tick(300);
-      for (int s = 0; s < SLICES; s++) begin
-        reg_read(slice_reg(s, SREG_TAIL_DROPS), tail_after);
-        if (tail_after != tail_before[s] + 1)
-          fail($sformatf("round %0d slice %0d made %0d tail drops, expected 1", round, s,
-                         tail_after - tail_before[s]));
-        reg_read(slice_reg(s, SREG_FREE_SEGS), free_segs);
-        if (victim[s] >= 0 && free_segs != 32'(SEGMENTS - round_total(s) + round_last[s][victim[s]]))
-          fail($sformatf("round %0d slice %0d FREE_SEGS %0d after the drop, model %0d", round, s, free_segs,
-                         SEGMENTS - round_total(s) + round_last[s][victim[s]]));
-      end
-      for (int s = 0; s < SLICES; s++)
-        set_low_water(s, 16);
-      drain(4000);
+    // occupancy against the model, then a mark one above it
+    for (int s = 0; s < SLICES; s++) begin
+      total = round_total(s);
+      reg_read(slice_reg(s, SREG_FREE_SEGS), free_segs);
+      if (free_segs != 32'(SEGMENTS - total))
+        fail($sformatf("%0s slice %0d FREE_SEGS %0d, model %0d", name, s, free_segs, SEGMENTS - total));
+      reg_read(slice_reg(s, SREG_TAIL_DROPS), tail_before[s]);
+    end
+    for (int s = 0; s < SLICES; s++)
+      set_low_water(s, SEGMENTS - round_total(s) + 1);
+    tick(300);
+    for (int s = 0; s < SLICES; s++) begin
+      reg_read(slice_reg(s, SREG_TAIL_DROPS), tail_after);
+      if (tail_after != tail_before[s] + 1)
+        fail($sformatf("%0s slice %0d made %0d tail drops, expected 1", name, s,
+                       tail_after - tail_before[s]));
+      reg_read(slice_reg(s, SREG_FREE_SEGS), free_segs);
+      if (victim[s] >= 0 && free_segs != 32'(SEGMENTS - round_total(s) + round_last[s][victim[s]]))
+        fail($sformatf("%0s slice %0d FREE_SEGS %0d after the drop, model %0d", name, s, free_segs,
+                       SEGMENTS - round_total(s) + round_last[s][victim[s]]));
+    end
+    for (int s = 0; s < SLICES; s++)
+      set_low_water(s, 16);
+    drain(4000);
 
-      // the dropped packet is the only one left booked
-      for (int s = 0; s < SLICES; s++) begin
-        for (int q = 0; q < QUEUES; q++)
-          while (pend[s][q].size() > 0)
-            judge_drop(s, q, pend[s][q].pop_front());
-        if (drop_queue_log[s].size() != 1 || drop_queue_log[s][0] != victim[s] ||
-            drop_id_log[s][0] != next_id[s][victim[s]] - 1)
-          fail($sformatf("round %0d slice %0d dropped %0d packets, first from queue %0d, expected the last packet of queue %0d (class %0d, %0d segments)",
-                         round, s, drop_queue_log[s].size(),
-                         drop_queue_log[s].size() > 0 ? drop_queue_log[s][0] : -1, victim[s],
-                         round_class[s][victim[s]], round_segments[s][victim[s]]));
-      end
+    // the dropped packet is the only one left booked
+    for (int s = 0; s < SLICES; s++) begin
+      for (int q = 0; q < QUEUES; q++)
+        while (pend[s][q].size() > 0)
+          judge_drop(s, q, pend[s][q].pop_front());
+      if (drop_queue_log[s].size() != 1 || drop_queue_log[s][0] != victim[s] ||
+          drop_id_log[s][0] != next_id[s][victim[s]] - 1)
+        fail($sformatf("%0s slice %0d dropped %0d packets, first from queue %0d, expected the last packet of queue %0d (class %0d, %0d segments)",
+                       name, s, drop_queue_log[s].size(),
+                       drop_queue_log[s].size() > 0 ? drop_queue_log[s][0] : -1, victim[s],
+                       round_class[s][victim[s]], round_segments[s][victim[s]]));
     end
   endtask
 
