@@ -1004,6 +1004,38 @@
       expect_reg(slice_reg(s, SREG_FREE_SEGS), 32'(SEGMENTS - 3 * QUEUES),
                  "FREE_SEGS with five one-beat packets per queue");
     drain(4000);
+    close_at_advance(6, 20);
+    drain(2000);
+  endtask
+
+  // A 24-beat packet fills three segments of queue q, and a one-beat packet
+  // opens a fourth. The dequeue moves from the first segment to the second
+  // in the cycle that the start beat closes the third into the second
+  // descriptor copy, so the read of the second segment must still take the
+  // old copy. The start beat is moved one cycle per trial across the packet
+  // so that one trial meets that cycle.
+  task automatic close_at_advance(int q, int trials);
+    int ids [SLICES];
+    for (int s = 0; s < SLICES; s++)
+      deq_mode[s] = DEQ_DIRECTED;
+    for (int offset = 0; offset < trials; offset++) begin
+      for (int s = 0; s < SLICES; s++)
+        send(s, q, 0, 24);
+      wait_enqueue_idle(200);
+      tick(10);
+      for (int s = 0; s < SLICES; s++)
+        deq_list[s].push_back(q);
+      tick(offset);
+      for (int s = 0; s < SLICES; s++)
+        send(s, q, 0, 1);
+      wait_enqueue_idle(200);
+      tick(10);
+      for (int s = 0; s < SLICES; s++) begin
+        deq_list[s].push_back(q);
+        ids[s] = next_id[s][q] - 1;
+      end
+      wait_sent(q, ids, 400, "one-beat packet behind the 24-beat packet");
+    end
   endtask
 
   // ==========================================================================
