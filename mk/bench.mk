@@ -28,7 +28,7 @@ BENCH_CELLS   := $(addprefix $(BENCH_KIT)/stdcell/asap7sc7p5t_, \
 BENCH_RUNS    := $(shell $(BENCH_PYTHON) -c 'import json; \
                    print(" ".join(r.replace(" ", ",") for r in json.load(open("designs/medora_pbm.json"))["bench"]["plusargs"]))')
 
-.PHONY: bench bench-build bench-fails check-model bench-gate-fails bench-credit-fails
+.PHONY: bench bench-build bench-fails check-model bench-gate-fails bench-credit-fails bench-mutant-fails
 
 bench-build: $(BENCH_BIN)
 
@@ -190,3 +190,31 @@ bench-credit-fails: $(foreach case,$(BENCH_CREDIT_CASES),$(BENCH_DIR)/credit_$(w
 	done; \
 	if [ $$status -eq 0 ]; then echo "bench-credit-fails: every bad case fails as it must"; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Slice faults for the directed checks
+# ----------------------------------------------------------------------------
+
+# Each case applies one patch to a copy of the RTL, and its run must end in
+# BENCH FAIL with the message given for it.
+BENCH_MUTANT_CASES := tests/cases/bench_mutants.txt
+
+bench-mutant-fails: $(BENCH_MACRO_FILES)
+	@status=0; \
+	grep -v '^#' $(BENCH_MUTANT_CASES) | { \
+	while IFS='|' read -r name patch run expected; do \
+	  [ -n "$$name" ] || continue; \
+	  dir=$(BENCH_DIR)/mutant_$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  cp -rp rtl $$dir/rtl; \
+	  patch -s -d $$dir -p1 < tests/cases/$$patch || { echo "FAIL case $$name: $$patch does not apply"; status=1; continue; }; \
+	  $(MAKE) --no-print-directory bench-build BENCH_DIR=$$dir BENCH_RTL_DIR=$$dir/rtl < /dev/null || { echo "FAIL case $$name: build failed"; status=1; continue; }; \
+	  timeout 120 $$dir/obj/medora_pbm_tb $$run +period_ns=$(BENCH_PERIOD) > $$dir/run.log 2>&1 < /dev/null || true; \
+	  if grep -qE "CHECK FAIL cycle [0-9]+: $$expected" $$dir/run.log && [ "$$(grep -v '^- ' $$dir/run.log | tail -n 1)" = "BENCH FAIL" ]; then \
+	    echo "case $$name: $$(grep -m 1 -E "CHECK FAIL cycle [0-9]+: $$expected" $$dir/run.log)"; \
+	  else \
+	    echo "FAIL case $$name: $$run was not stopped as expected ($$dir/run.log)"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "bench-mutant-fails: every case fails as it must"; fi; \
+	exit $$status; }
