@@ -1176,9 +1176,9 @@ reference model ``model/pbm_model.py``. The slice is tested where it stands,
 through the top's testbench. Errors are injected through ERR_INJECT, because
 the testbench does not reach inside the design. Its runs are listed below.
 
-========================  ====================================================================================
+========================  =================================================================================================================
 Run                       Checks
-========================  ====================================================================================
+========================  =================================================================================================================
 ``+test=workload``        all slices at full rate while eviction and restore stream
 ``+test=latency``         request-to-beat delay of on-chip heads found idle
 ``+test=resets``          each reset alone in mid-traffic, an access in the first cycle after
@@ -1186,12 +1186,12 @@ Run                       Checks
 ``+test=ecc``             single and double errors, on chip and after a restore
 ``+test=banks``           round-robin one-beat dequeues against enqueue on one bank
 ``+test=evict_race``      the dequeue reaching the segment under eviction, a request waiting at the ring mark
-``+test=paused_port``     a paused port taking 64-beat packets at full rate, a ring mark behind a block head
-``+test=short_packets``   five one-beat packets on each queue
+``+test=paused_port``     a paused port taking 64-beat packets at full rate, a ring mark behind a block head, a victim round after eviction
+``+test=short_packets``   five one-beat packets on each queue, a segment closed as the head moves
 ``+test=limits``          a full ring, an empty free list, a 70-beat packet
-``+test=tail_drop``       requested packets kept by tail drop, region-off rule, victim rounds
+``+test=tail_drop``       requested packets kept by tail drop, region-off rule, victim rounds, two-descriptor victims
 ``+test=credits``         empty answers 0 to 15 cycles behind served requests, behind 64-beat packets and back to back
-========================  ====================================================================================
+========================  =================================================================================================================
 
 The workload run also gives the activity for power. It prints the figures
 ``beat_rate_pct``, the lowest of the eight enqueue and dequeue rates in beats
@@ -1224,6 +1224,15 @@ two segments and its last packet at least two. A drop that frees a single
 segment, and so ends the low state exactly, was followed by a second tail
 drop in the same slice. That case is left out of the rounds and is not yet
 judged against the specification.
+
+Four pair rounds follow, one for each member place of a group of four
+queues. In pair round m, slice s holds a class 0 queue of exactly two
+descriptors (one 16-beat packet) at place m of group (s + 1) mod 6, and a
+class 1 queue of three segments at place m of the group two further on. The
+drop must take the class 0 packet. The occupancy sweep reads the counts of
+a group's four queues through one shared field per place, and a count of two
+is the smallest that a single wrong bit turns to zero, which would leave the
+queue no droppable packet (section 4.2).
 
 Every segment write on AXI4 is checked against the eligibility rule of
 section 4.3. A segment that does not start a packet may be evicted from a
@@ -1274,6 +1283,27 @@ when its first read issues and an empty answer's credit one cycle late.
 requires the latency run and the credits run, in that order, to stop on the
 credit check.
 
+Three more patches break the slice where the directed checks above look.
+``tests/cases/bad_member_count_bit.patch`` inverts bit 1 of queue 5's count
+as the occupancy sweep reads it, ``tests/cases/bad_commit_segments.patch``
+keeps the segment count of queue 4 when a commit meets a beat that opens no
+segment, and ``tests/cases/bad_second_gate_clock.patch`` inverts the clock
+of queue 6's second-descriptor gate. ``make bench-mutant-fails`` builds the
+bench on each patched copy and requires the tail_drop, paused_port and
+short_packets runs, in that order, to fail with the line listed for the
+case in ``tests/cases/bench_mutants.txt``.
+
+Two mutants of the slice's sign-off draw on the frozen RTL cannot be seen at
+the ports, and no test is written for them. One keeps the read engine from
+noting, as it pops the next request, that the event register holds a segment
+end of that request's queue. The note is read only if the popped request's
+own one-beat read ends a segment too, and the two never meet. A one-beat read
+ends a segment only in cell 1, after a read of cell 0 that ended none, or as
+the tail of a ring too short to need the note. The other refills the second
+descriptor copy after every head advance, which on rings of three or fewer
+descriptors changes only when an order is decided and when an eviction read
+of the map is taken. The reasoning is kept in ``runs/slice_mutants.rst``.
+
 The rail run asks for isolation (CTRL.EVT_ISO) while queue 0 streams back
 from the region, so the engine is busy when the request lands. The
 testbench's memory controller model then fails the run if any burst is open
@@ -1293,6 +1323,26 @@ four 64-beat packets, which its ring can hold only if it is evicted.
 ADMIT_DROPS must not change and queue 14 must be written out, because a
 ring-mark order goes only to a queue with an eligible segment (section 4.2).
 Every packet of both queues must then be delivered.
+
+The paused_port run then sends four 64-beat packets to queue 4 of every
+slice while it is paused, 200 cycles apart, so that commits of its segments
+meet beats of its later packets that open no segment. Some packet of queue 4
+must be written out. After the drain, CTRL.EVICT_EN is cleared and one victim
+round is run with two segments on queue 4 and three on queue 12, both of
+class 0. The drop must take the packet of queue 12. A commit that left the
+segment count of queue 4 one too high would make the two queues tie, and the
+tie would go to queue 4.
+
+The short_packets run ends with 20 trials on queue 6. In each trial a
+24-beat packet fills three segments and is requested, and a one-beat packet
+is sent on the same queue a further cycle later than in the trial before.
+Its start beat opens a fourth segment, which moves the closed third segment
+into the second descriptor copy. In one trial that falls in the cycle in
+which the dequeue moves from the first segment to the second and reads the
+second segment's descriptor from that copy. The read must see the copy as it
+stood before the update of that cycle (section 3.4), so beat 8 of the
+24-beat packet must follow beat 7. A clock gate of the copy that opened on
+the falling edge would load it half a cycle early and send beat 16 instead.
 
 Every unannounced drop of the rail in the resets and rail runs is timed.
 ``m_axi_aresetn`` must be low by the fifth rising edge of core_clk after
