@@ -309,6 +309,7 @@ The records below give cause, fix and figures for each run.
 - `gatesim_reset.rst`: region and slice assertions that checked before the first reset, and the gate-level runs from all ones.
 - `top_scan_flush.rst`: the top's scan ports driven through assignments that the flush's shift cone did not follow.
 - `top_route.rst`: the top's first full pass: region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off.
+- `slice_mutants.rst`: the slice's mutant survivors on the frozen RTL, three directed checks that catch them, and two that no port-level test can see.
 
 The pictures ``slice_placed.png`` (the reworked slice at 54% with the map
 macros in the northwest corner, detailed placement) and ``top_placed.png`` (the top on the reworked slice's views, detailed

@@ -44,7 +44,7 @@ slack is an estimate.
 | Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 36,290 at synthesis, 46,721 placed (6d4eb7c) | flow logs | within the size check; over 32,000 |
 | SRAM macros | 97 | 97 in the RTL (22 per slice, 9 in the region) | RTL | met |
 | Coverage | 90% of lines and branches | 97.7% of lines and 97.1% of branches at the top, on 405c4c1 | `signoff --only coverage`, CI | met |
-| Testbench mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 17 of 20 in control (85%) on 405c4c1 | `signoff --only mutants`, CI | met |
+| Testbench mutants | 85% of 30, 70% of 20 in control | top: 26 of 30 (86.7%) and 17 of 20 in control (85%) on 405c4c1; slice: 28 of 30 (93.3%) and 14 of 20 in control (70%) with the bench of 0d95421 (runs/slice_mutants.rst) | `signoff --only mutants`, CI | met |
 
 ## RTL freeze
 
@@ -73,7 +73,9 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
 - Mutants that survive. A restore-state bit that only the count of restores reads, a start-bank compare bit seen
   only with 16 held beats, the corrected-error count beside an uncorrectable lane (the error-injection register
   cannot make such a beat, so no port-level test can see it) and map word bit 94, which only block numbers above
-  1023 use; in control, an enqueue advance term, a tail end bit and the occupancy winner's reset term.
+  1023 use; in control, an enqueue advance term, a tail end bit and the occupancy winner's reset term. In the
+  slice's own draw, a read-engine note that no reachable state reads and a map refill on short rings that changes
+  only timing, both equivalent at the ports; its six control survivors were not studied.
 - Slice timing. Placement misses 5% of the period on the frozen RTL (-0.283 ns on eight threads), led by the
   eviction commit's queue decode into the queue counts; the global placement, and with it the figure, changes with
   the thread count. After the tree the gated flops' skew and long eviction-source nets dominate. No setup repair
