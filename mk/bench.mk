@@ -195,22 +195,30 @@ bench-credit-fails: $(foreach case,$(BENCH_CREDIT_CASES),$(BENCH_DIR)/credit_$(w
 # Slice faults for the directed checks
 # ----------------------------------------------------------------------------
 
-# Each case applies one patch to a copy of the RTL, and its run must end in
-# BENCH FAIL with the message given for it.
+# Each case applies its patch to a copy of the RTL, and its run must fail
+# with the message given for it. A run fails when it does not end in BENCH
+# PASS or reports a failure, which includes an RTL assertion that stops it.
 BENCH_MUTANT_CASES := tests/cases/bench_mutants.txt
+BENCH_MUTANT_NAMES := $(shell grep -v '^\#' $(BENCH_MUTANT_CASES) | cut -d'|' -f1)
 
-bench-mutant-fails: $(BENCH_MACRO_FILES)
+$(BENCH_DIR)/mutant_%/rtl.stamp: tests/cases/bad_%.patch $(BENCH_RTL)
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)
+	cp -rp rtl $(@D)/rtl
+	patch -s -d $(@D) -p1 < $<
+	touch $@
+
+bench-mutant-fails: $(foreach name,$(BENCH_MUTANT_NAMES),$(BENCH_DIR)/mutant_$(name)/rtl.stamp)
+	@test -n "$(BENCH_MUTANT_NAMES)" || { echo "FAIL no cases in $(BENCH_MUTANT_CASES)"; exit 1; }
 	@status=0; \
 	grep -v '^#' $(BENCH_MUTANT_CASES) | { \
-	while IFS='|' read -r name patch run expected; do \
+	while IFS='|' read -r name run expected; do \
 	  [ -n "$$name" ] || continue; \
 	  dir=$(BENCH_DIR)/mutant_$$name; \
-	  rm -rf $$dir; mkdir -p $$dir; \
-	  cp -rp rtl $$dir/rtl; \
-	  patch -s -d $$dir -p1 < tests/cases/$$patch || { echo "FAIL case $$name: $$patch does not apply"; status=1; continue; }; \
 	  $(MAKE) --no-print-directory bench-build BENCH_DIR=$$dir BENCH_RTL_DIR=$$dir/rtl < /dev/null || { echo "FAIL case $$name: build failed"; status=1; continue; }; \
 	  timeout 120 $$dir/obj/medora_pbm_tb $$run +period_ns=$(BENCH_PERIOD) > $$dir/run.log 2>&1 < /dev/null || true; \
-	  if grep -qE "CHECK FAIL cycle [0-9]+: $$expected" $$dir/run.log && [ "$$(grep -v '^- ' $$dir/run.log | tail -n 1)" = "BENCH FAIL" ]; then \
+	  if grep -qE "CHECK FAIL cycle [0-9]+: $$expected" $$dir/run.log && \
+	     { [ "$$(grep -v '^- ' $$dir/run.log | tail -n 1)" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error|Assertion failed' $$dir/run.log; }; then \
 	    echo "case $$name: $$(grep -m 1 -E "CHECK FAIL cycle [0-9]+: $$expected" $$dir/run.log)"; \
 	  else \
 	    echo "FAIL case $$name: $$run was not stopped as expected ($$dir/run.log)"; status=1; \

@@ -52,6 +52,11 @@ were these::
   CHECK FAIL cycle 27212: round after eviction slice 0 dropped 1 packets, first from queue 4, expected the last packet of queue 12 (class 0, 3 segments)
   CHECK FAIL cycle 3703: slice 0 queue 6 expected packet 25 beat 8, saw packet 25 beat 16
 
+On the third copy the wrong beats are followed by an RTL assertion that stops
+the run (``segment 0 freed twice``), so the target takes a run as failed when
+it does not end in BENCH PASS or reports a failure, and requires the listed
+line in either case.
+
 3. Survivors No Test Can See
 ============================
 
