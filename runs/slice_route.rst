@@ -261,7 +261,7 @@ record        fail     figures changed from the first pass; written again in a
 The first pass's full run (RTL of 025357e) passed the mutant bars; the
 frozen RTL gives another draw. The five survivors lie in the dequeue pop event, the occupancy
 member count, a queue-state gate's clock, the head ring's depth test and the
-segment count on an enqueue hit; tests for them are open. Setup is 0.233 ns
+segment count on an enqueue hit; three of them now have directed tests and two are equivalent at the ports (``slice_mutants.rst``: 28 of 30). Setup is 0.233 ns
 worse than the first pass's routed figure (there on ``evict_resp_valid`` into
 ``block_follows``). The placement of this pass already missed by 0.283 ns on
 the path that now leads, and no setup repair runs after the tree or at

@@ -44,7 +44,7 @@ so every slack is an estimate.
 | Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 32,235 at synthesis (first pass), 46,721 placed (6d4eb7c); the second pass's tree added 12,133 hold buffers | sign-off, flow logs | within the size check; over 32,000 placed |
 | SRAM macros | 97 | 97 in the RTL (22 per slice, 9 in the region) | RTL | met |
 | Coverage | 90% of lines and branches | 97.7% of lines and 97.1% of branches at the top (405c4c1); slice run of the second pass 98.3% and 97.5% | `signoff --only coverage`, CI | met |
-| Testbench mutants | 85% of 30, 70% of 20 in control | top's function run of 405c4c1: 26 of 30 (86.7%) and 17 of 20 in control (85%); slice's full run of the second pass: 25 of 30 (83.3%), 14 of 20 in control (70%) | sign-off, CI (top) | met at the top; open at the slice (all mutants) |
+| Testbench mutants | 85% of 30, 70% of 20 in control | top: 26 of 30 (86.7%) and 17 of 20 in control (85%) on 405c4c1; slice: 28 of 30 (93.3%) and 14 of 20 in control (70%) with the bench of 0d95421 (runs/slice_mutants.rst), 25 of 30 in the full run of the second pass before those tests | `signoff --only mutants`, CI (top) | met |
 
 ## RTL freeze
 
@@ -57,7 +57,7 @@ A later RTL change needs a reason from a report, a review finding or a failing t
 Closed: the specification and interface documents, the review table with its fourteen findings and six later
 cases, the Murphi models (`make model`), the full RTL of both levels with all 97 macros, frozen, the testbench
 (twelve runs, all passing, workload seeds 1 to 70 passing, credit return checked against the interface) with its
-Python reference model, the coverage bar, the constraints of every mode, the slice flow to GDS on the frozen RTL,
+Python reference model, the mutant and coverage bars, the constraints of every mode, the slice flow to GDS on the frozen RTL,
 the slice's views for the top (LEF and a Liberty view per corner, each written in a run of its own), the top's L
 floorplan with the fenced region, its two-pass legalization and its macros on the track grid, the top's tree with
 the tree builder's gate clones and delay chains undone, register names kept through the top's synthesis (the rtl
@@ -71,10 +71,12 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   that boundary for the external read, and nearly every restore reads a new block header first. Prefetch ahead of
   the head is not built, so the workload's dequeue rate is about 31%. Eviction allows one segment in flight per
   slice, which keeps W busy about 60% of the time.
-- Mutants. The slice's full sign-off run drew 30 mutants and the bench caught 25 (83.3%, the bar is 85%). The five
-  survivors lie in the dequeue pop event, the occupancy member count, a queue-state gate's clock, the head ring's
-  depth test and the segment count on an enqueue hit. The top's function run, which CI repeats, caught 26 of 30
-  on 405c4c1; CI's slice lane runs no mutants.
+- Mutants that survive. A restore-state bit that only the count of restores reads, a start-bank compare bit seen
+  only with 16 held beats, the corrected-error count beside an uncorrectable lane (the error-injection register
+  cannot make such a beat, so no port-level test can see it) and map word bit 94, which only block numbers above
+  1023 use; in control, an enqueue advance term, a tail end bit and the occupancy winner's reset term. In the
+  slice's own draw, a read-engine note that no reachable state reads and a map refill on short rings that changes
+  only timing, both equivalent at the ports; its six control survivors were not studied.
 - Slice timing. Placement misses 5% of the period on the frozen RTL (-0.283 ns on eight threads), led by the
   eviction commit's queue decode into the queue counts; the global placement, and with it the figure, changes with
   the thread count. Routed, setup is -0.825 ns at SS on the same path family. No setup repair runs after the tree
@@ -114,7 +116,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3. `rumur` 
 |---|---|
 | `make ci` | The test command: lock, design, testbench, mutant and coverage checks of both levels, the slice through detailed placement, early sign-off of both levels, the floorplan check, the reset check and the scan flush. CI runs it through `.ci/run`. |
 | `make sim` | The testbench runs on the RTL through `signoff`. |
-| `make bench` | The testbench runs built directly with Verilator, for quick iteration. `make bench-fails` builds the bench on a patched copy of the RTL that breaks the eviction eligibility rule, and requires the workload to fail. `make bench-credit-fails` does the same with two copies that break the credit return, and requires the credit check to stop each. |
+| `make bench` | The testbench runs built directly with Verilator, for quick iteration. `make bench-fails` builds the bench on a patched copy of the RTL that breaks the eviction eligibility rule, and requires the workload to fail. `make bench-credit-fails` does the same with two copies that break the credit return, and requires the credit check to stop each. `make bench-mutant-fails` builds three copies patched as surviving mutants of the slice and requires the directed check of each to fail. |
 | `make check-model` | The testbench transcripts replayed through the Python reference model. |
 | `make model` | The two Murphi models and their wrong-rule copies (outside CI). |
 | `make slice-place`, `make top-place` | Synthesis through placement of each level; databases under `build/flow/`. |
