@@ -220,8 +220,12 @@ slack           open        func SS setup -0.697 ns on 3,333 of 8,354 endpoints,
 ==============  ==========  ===============================================================
 
 The routing check's run (routing and ir) was killed by the kernel for memory
-(13.9 GB) while the other runs went on beside it, so routing is not judged in
-this pass; ir ran again in a run of its own with the feed points listed.
+(13.9 GB) while the other runs went on beside it; ir ran again in a run of
+its own with the feed points listed. Routing was judged later, alone on the
+machine (58 minutes): 6,386 markers and 958 shorts, one of them VDD to
+VDD_EVT on V1, and no open net of 61,058. The drc check cuts the top into
+1,020 windows; 26 ended in 20 minutes on two jobs, so the run was stopped
+and drc is not judged.
 
 The worst setup path runs between the two register stages of the dequeue
 status under the north edge (``deq_nonempty_mid`` into ``deq0_nonempty``),
