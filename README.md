@@ -86,7 +86,8 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   traced shorts, one of them joining VDD and VSS). 1,400 pins exceed the slew limit, the worst on the queue-state
   clock gates' test enable pins.
 - Top timing and routing. The top of record is the first routed pass (router stopped after two iterations, 6,652
-  violations, 307 traced shorts), with setup -0.697 ns at SS on the dequeue status registers under the north edge
+  violations; the routing check, run alone, finds 6,386 markers and 958 shorts, lvs 307 traced shorts, and drc is
+  not judged, since its 1,020 windows need about 13 hours), with setup -0.697 ns at SS on the dequeue status registers under the north edge
   and hold down to -0.158 ns; its layout is older than the synthesis that keeps register names and than the grid
   of ab99457. In the second pass the tree's hold repair added 12,133 buffers, mostly for the region's staging
   macros, whose clock pins hang on buffers of their own about 170 ps after the gated registers that launch their
