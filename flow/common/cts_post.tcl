@@ -170,6 +170,163 @@ puts "cts_post: $merged gate clones merged, $unchained delay buffers taken from 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Hardened blocks' clock pins onto the register tree (CTS_BLOCK_BALANCE)
+# ----------------------------------------------------------------------------
+
+# Each parked slice pin is driven by a buffer of its own beside the pin, fed
+# from the register-tree net whose arrival, with that buffer, its wire and a
+# chain of delay buffers, brings the pin to the median arrival of the top's
+# registers on the same root less the view's insertion delay (the mean of
+# its min and max clock-tree paths), all at the slow corner. Nets behind a
+# clock gate are left out, since the slice's clock is free running.
+proc view_insertion {lib} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type\\s*:\\s*$kind\\s*;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+      error "cts_post: no $kind in $lib"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+# net at the root of a register's clock, through buffers and clock gates
+proc clock_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set input [[$inst findITerm CLK] getNet]
+    } else {
+      return [$net getName]
+    }
+    if {$input eq "NULL"} { return [$net getName] }
+    set net $input
+  }
+}
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+if {[info exists ::block_clock_pins] && [llength $::block_clock_pins]} {
+  set insertion [view_insertion $::env(SLICE_SLOW)]
+  # registers on each root, slow-corner arrival at their clock pins
+  set register_arrivals {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match {*DFF*} [$master getName]] && ![string match {SDF*} [$master getName]]} continue
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/CLK]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+    dict lappend register_arrivals [clock_source [$clock_iterm getNet]] $arrival
+  }
+  # candidate tap nets: clock nets driven by buffers, by root
+  set taps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set arrival [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+    lassign [$inst getLocation] x y
+    dict lappend taps [tree_root $net] [list $net $arrival $x $y]
+  }
+  # Slow-corner delay of a BUFx12 that drives one more, and of the wire to
+  # the pin per micron, read off the tree's own buffers and wire repair.
+  set buffer_delay 24.0
+  set wire_delay_per_um 0.8
+  # No tap near the slices arrives early enough (the nets beside their pins
+  # run at the registers' depth), so the tap may lie anywhere on the tree;
+  # the long wire is buffered by repair_clock_nets below.
+  set reach 400.0
+  set block_count 0
+  foreach entry $::block_clock_pins {
+    lassign $entry iterm root_name
+    set root [tree_root [$block findNet $root_name]]
+    if {![dict exists $register_arrivals $root] || ![dict exists $taps $root]} {
+      $iterm connect [$block findNet $root_name]
+      puts "cts_post: [[$iterm getInst] getName] back on $root, no register tree on it"
+      continue
+    }
+    set registers [median [dict get $register_arrivals $root]]
+    set target [expr {$registers - $insertion}]
+    lassign [$iterm getAvgXY] found px py
+    set best ""
+    set best_error 1e30
+    set earliest ""
+    set earliest_estimate 1e30
+    foreach tap [dict get $taps $root] {
+      lassign $tap net arrival x y
+      set distance [expr {(abs($x - $px) + abs($y - $py)) / 1000.0}]
+      if {$distance > $reach} continue
+      set estimate [expr {$arrival + $buffer_delay + $wire_delay_per_um * $distance}]
+      if {$estimate < $earliest_estimate} {
+        set earliest_estimate $estimate
+        set earliest $tap
+      }
+      if {$estimate > $target + $buffer_delay / 2} continue
+      set error [expr {$target - $estimate}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $tap
+      }
+    }
+    # A slice far from the root cannot reach the target: it takes the
+    # earliest tap, and the figure below shows how late it stays.
+    if {$best eq ""} {
+      if {$earliest eq ""} {
+        error "cts_post: no register-tree net within $reach um of [[$iterm getInst] getName]"
+      }
+      puts [format "cts_post: %s cannot reach %.1f ps; earliest tap estimated at %.1f ps" [[$iterm getInst] getName] $target $earliest_estimate]
+      set best $earliest
+      set best_error 0
+    }
+    lassign $best net arrival
+    set chain [expr {int(round($best_error / $buffer_delay))}]
+    set from $net
+    for {set i 0} {$i < $chain} {incr i} {
+      set buffer [odb::dbInst_create $block $buffer_master clkbuf_block_${block_count}_delay_$i]
+      set out [odb::dbNet_create $block clknet_block_${block_count}_delay_$i]
+      $out setSigType CLOCK
+      [$buffer findITerm A] connect $from
+      [$buffer findITerm Y] connect $out
+      $buffer setLocation $px $py
+      $buffer setPlacementStatus PLACED
+      set from $out
+    }
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_block_$block_count]
+    set out [odb::dbNet_create $block clknet_block_$block_count]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    $iterm connect $out
+    puts [format "cts_post: %s on %s (%.1f ps) with %d delay buffers; registers %.1f ps, view insertion %.1f ps, pin target %.1f ps" \
+      [[$iterm getInst] getName] [$net getName] $arrival $chain $registers $insertion $target]
+    incr block_count
+  }
+  repair_clock_nets
+  estimate_parasitics -placement
+  foreach entry $::block_clock_pins {
+    lassign $entry iterm root
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    puts [format "cts_post: %s arrives at %.1f ps (slow) and %.1f ps (fast)" [get_full_name $pin] \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+}
+
 # Slew and load first: a net that placement saw under case analysis, such
 # as scan enable on a database placed before its flow left it free, reaches
 # the tree unbuffered.

@@ -16,15 +16,34 @@ set_wire_rc -clock -layer M5
 # The tree builder puts SRAMs on a macro tree of their own, which clocks them
 # well ahead of the flops around them. Their clock pins are taken off the
 # clock net here and joined to the register tree after it is built
-# (cts_post.tcl). A hardened slice stays on the net: its view gives the tree
-# builder its own insertion delay (about 370 ps at the slow corner), which
-# the top's tree must balance, and a pin joined at a leaf clocked the slice's
-# flops that much after the top's.
+# (cts_post.tcl). Where CTS_BLOCK_BALANCE is set (the top), a hardened
+# slice's clock pin is parked too: left on the net, the tree builder put the
+# four slices on a macro tree whose long legs the tree's wire repair
+# buffered afterwards, so that their pins arrived 316 to 592 ps after the
+# root at the fast corner, and it delayed the register tree by nine buffers
+# to match. cts_post.tcl joins each slice to the register tree at the depth
+# where its pin arrival plus the view's insertion delay meets the top's
+# registers; a pin joined at a leaf would clock the slice's flops a whole
+# insertion delay after the top's.
 set block [ord::get_db_block]
 set ::sram_clock_pins {}
+set ::block_clock_pins {}
+set park_blocks [expr {[info exists ::env(CTS_BLOCK_BALANCE)] && $::env(CTS_BLOCK_BALANCE) eq "1"}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || ![string match fake* [$master getName]]} continue
+  if {![$master isBlock]} continue
+  if {![string match fake* [$master getName]]} {
+    if {!$park_blocks} continue
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "CLOCK" && ![string match -nocase *clk [$mterm getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      lappend ::block_clock_pins [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] ne "CLOCK" && ![string match -nocase *clk [$mterm getName]]} continue
@@ -34,7 +53,7 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
-puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins parked"
+puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins parked, [llength $::block_clock_pins] block clock pins parked"
 
 # The stock stage legalizes the tree right after building it, before any
 # hook. A fenced region's tree buffers join no group, and inside a band wider

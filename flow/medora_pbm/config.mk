@@ -166,6 +166,9 @@ export POST_CTS_TCL           = flow/common/cts_post.tcl
 export CTS_REGION_TCL         = flow/medora_pbm/pre_detail.tcl
 export FLOW_SDC               = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# The slices' clock pins are parked too and joined to the register tree at
+# the depth that balances their views' insertion delay (cts_post.tcl).
+export CTS_BLOCK_BALANCE      = 1
 export HOLD_SLACK_MARGIN      = 20
 
 # ----------------------------------------------------------------------------

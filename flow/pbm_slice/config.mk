@@ -83,6 +83,10 @@ export CTS_HOLD_ONLY = 1
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL    = flow/pbm_slice/grt.tcl
+# The stage writes its database even with overflow left, so that the run is
+# not lost after an hour of iterations; the overflow is read from the final
+# congestion report before detailed routing starts.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # The first full pass stops the router after two iterations (0 and 1) and
