@@ -266,3 +266,15 @@ worse than the first pass's routed figure (there on ``evict_resp_valid`` into
 ``block_follows``). The placement of this pass already missed by 0.283 ns on
 the path that now leads, and no setup repair runs after the tree or at
 global route.
+
+8. Third Build, Global Route (rebuilt machine)
+==============================================
+
+The frozen RTL was built again on eight threads: detailed placement after
+repair at -97.4 ps (``u_evict_src.drop_previous``), the tree at -141.9 ps
+setup and +20.0 ps hold after 2,611 hold buffers. Global route with repair
+enabled failed before its repair with 117 overflowed gcells after 60
+iterations (M5 87, M3 24, vertical, in the datapath channel; GRT-0116). M5
+now keeps 0.15 of its tracks in reserve and the stage writes its database
+with any overflow left. That second run was at its last extra iteration,
+with one overflowed gcell in its report, when the session ended.

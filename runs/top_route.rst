@@ -357,3 +357,28 @@ record stays the first pass (section 4), whose layout is older than the
 synthesis of section 5.1 and than the grid of ab99457. The next pass needs
 the SRAM clock pins balanced against their launching registers before hold
 repair, so that hold repair returns to about 2,000 buffers.
+
+6. Third Pass, Tree (rebuilt machine)
+=====================================
+
+The top was rebuilt from synthesis on views of the slice's tree database
+(``4_cts.odb`` of the slice's third build, eight threads). Detailed placement
+ended at +5.4 ps (five endpoints at -74 ps before repair, on ``egr3_sop``).
+With the tree hook of the second pass, hold repair added 10,373 buffers for
+2,092 endpoints, and the stage ended at setup -474.9 ps and hold -131.4 ps.
+A probe of the tree database read the slices' clock pins at 316 to 592 ps
+at the fast corner (460 to 816 ps slow): the tree builder's macro tree put
+the slices on legs that its wire repair buffered afterwards (three buffers
+on the leg to ``u_slice0``, about 350 ps at the slow corner), and its
+latency balancer put nine delay buffers ahead of the register tree. The
+worst hold endpoints were ``deq_nonempty_mid`` and ``deq_queue`` (slice
+outputs into top registers, -123 ps at the fast corner) and the
+configuration slave's registers (-130 ps, on the configuration clock's two
+branches below its gate, one of them behind five delay buffers).
+
+The hook now parks the slices' clock pins with the SRAMs' and joins each to
+the register tree at the depth that balances its view's insertion delay
+(``cts_post.tcl``, ``CTS_BLOCK_BALANCE``). Its first two forms stopped: no
+tap within 60 um, then within 400 um, reached the target of 641 ps at the
+slow corner for ``u_slice0``. The form that takes the earliest tap in that
+case was running when the session ended, so it has no figure yet.
