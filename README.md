@@ -97,6 +97,9 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
 - Clock trees. The configuration clock's gate hangs on a core leaf and arrives about 250 ps after the core
   registers that feed it. Port-register skew is 0.123 ns at the slice and 0.196 ns at the top (limit 0.059).
   Shift-mode hold is left to sign-off's shift mode.
+  A rebuild of the top's tree on the slice's tree views clocked the four slices' pins 316 to 592 ps after the root at
+  the fast corner and took 10,373 hold buffers; the tree hook now joins the slices to the register tree by arrival
+  (441c41f), which has not finished a run yet (runs/top_route.rst, section 6).
 - Power grid. The top's grid of ab99457 reads VDD 3.57%, VDD_EVT 8.08% and VSS 4.76% at placement against the
   2.0% share, with the drop where the cell power density is 11 to 19 W/mm2; the routed top carries the grid before
   it. The slice reads 0.403% and 0.411% against its 0.4% share.
