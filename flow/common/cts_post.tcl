@@ -317,6 +317,8 @@ if {[info exists ::block_clock_pins] && [llength $::block_clock_pins]} {
       [[$iterm getInst] getName] [$net getName] $arrival $chain $registers $insertion $target]
     incr block_count
   }
+  # new instances leave the parasitics stale (EST-0104 in repair_clock_nets)
+  estimate_parasitics -placement
   repair_clock_nets
   estimate_parasitics -placement
   foreach entry $::block_clock_pins {
