@@ -381,4 +381,25 @@ the register tree at the depth that balances its view's insertion delay
 (``cts_post.tcl``, ``CTS_BLOCK_BALANCE``). Its first two forms stopped: no
 tap within 60 um, then within 400 um, reached the target of 641 ps at the
 slow corner for ``u_slice0``. The form that takes the earliest tap in that
-case was running when the session ended, so it has no figure yet.
+case stopped once more in the clock-net repair on stale parasitics
+(EST-0104), and ran once they were estimated again. Its figures, on the same
+placed database and views:
+
+===============================  ==================  ==================
+Figure                           Hook of 5.2         Slices by arrival
+===============================  ==================  ==================
+Slice clock pins, slow corner    460 to 816 ps       550 to 639 ps
+Slice clock pins, fast corner    316 to 592 ps       337 to 383 ps
+Hold endpoints before repair     2,092               1,930
+Hold buffers                     10,373              8,008
+Setup after the stage            -474.9 ps           -348.1 ps
+Hold after the stage             -131.4 ps           -3.8 ps
+===============================  ==================  ==================
+
+The target of the pins was 641 ps at the slow corner (registers' median
+899.8 ps less the view's insertion delay of 258.8 ps). ``u_slice0`` lies
+farthest from the root and reached it from the earliest tap; slices 1 and 3
+arrive 68 to 91 ps early, since the hook's wire estimate of 0.8 ps per um
+overstates the buffered wire. The remaining hold buffers have not been
+sorted by cause; the configuration clock's two branches and the region's
+SRAMs are the known candidates.

@@ -99,7 +99,9 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   Shift-mode hold is left to sign-off's shift mode.
   A rebuild of the top's tree on the slice's tree views clocked the four slices' pins 316 to 592 ps after the root at
   the fast corner and took 10,373 hold buffers; the tree hook now joins the slices to the register tree by arrival
-  (441c41f), which has not finished a run yet (runs/top_route.rst, section 6).
+  (441c41f and the fix after it): on the same placed database the slices' pins then spread over 46 ps at the fast corner,
+  hold repair took 8,008 buffers and left -3.8 ps, and setup read -348 ps after the tree (runs/top_route.rst, section 6).
+  That tree has not been routed.
 - Power grid. The top's grid of ab99457 reads VDD 3.57%, VDD_EVT 8.08% and VSS 4.76% at placement against the
   2.0% share, with the drop where the cell power density is 11 to 19 W/mm2; the routed top carries the grid before
   it. The slice reads 0.403% and 0.411% against its 0.4% share.
