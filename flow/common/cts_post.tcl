@@ -65,7 +65,11 @@ foreach entry $::sram_clock_pins {
 }
 set count 0
 set joined 0
-dict for {name entries} $by_inst {
+# With CTS_SRAM_BY_ARRIVAL set, the SRAMs stay parked here and are joined by
+# arrival once the tree is timed (below).
+set leaf_srams $by_inst
+if {[info exists ::env(CTS_SRAM_BY_ARRIVAL)] && $::env(CTS_SRAM_BY_ARRIVAL) eq "1"} { set leaf_srams {} }
+dict for {name entries} $leaf_srams {
   lassign [lindex $entries 0] iterm root
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -171,7 +175,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Hardened blocks' clock pins onto the register tree (CTS_BLOCK_BALANCE)
+# Hardened blocks' (CTS_BLOCK_BALANCE) and SRAMs' (CTS_SRAM_BY_ARRIVAL)
+# clock pins onto the register tree by arrival
 # ----------------------------------------------------------------------------
 
 # Each parked slice pin is driven by a buffer of its own beside the pin, fed
@@ -215,8 +220,10 @@ proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
-if {[info exists ::block_clock_pins] && [llength $::block_clock_pins]} {
-  set insertion [view_insertion $::env(SLICE_SLOW)]
+set sram_by_arrival [expr {[info exists ::env(CTS_SRAM_BY_ARRIVAL)] && $::env(CTS_SRAM_BY_ARRIVAL) eq "1"}]
+set has_blocks [expr {[info exists ::block_clock_pins] && [llength $::block_clock_pins]}]
+set has_srams [expr {$sram_by_arrival && [dict size $by_inst]}]
+if {$has_blocks || $has_srams} {
   # registers on each root, slow-corner arrival at their clock pins
   set register_arrivals {}
   foreach inst [$block getInsts] {
@@ -242,25 +249,86 @@ if {[info exists ::block_clock_pins] && [llength $::block_clock_pins]} {
     lassign [$inst getLocation] x y
     dict lappend taps [tree_root $net] [list $net $arrival $x $y]
   }
-  # Slow-corner delay of a BUFx12 that drives one more, and of the wire to
-  # the pin per micron, read off the tree's own buffers and wire repair.
+
+  # Pins to join, each with its slow-corner arrival target:
+  # {iterms root_name target name_prefix}
+  set joins {}
+  if {$has_blocks} {
+    set insertion [view_insertion $::env(SLICE_SLOW)]
+    foreach entry $::block_clock_pins {
+      lassign $entry iterm root_name
+      set root [tree_root [$block findNet $root_name]]
+      if {![dict exists $register_arrivals $root] || ![dict exists $taps $root]} {
+        $iterm connect [$block findNet $root_name]
+        puts "cts_post: [[$iterm getInst] getName] back on $root, no register tree on it"
+        continue
+      }
+      set registers [median [dict get $register_arrivals $root]]
+      set target [expr {$registers - $insertion}]
+      puts [format "cts_post: %s registers %.1f ps, view insertion %.1f ps, pin target %.1f ps" \
+        [[$iterm getInst] getName] $registers $insertion $target]
+      lappend joins [list [list $iterm] $root_name $target clkbuf_block]
+    }
+  }
+  # CTS_SRAM_BY_ARRIVAL (the top): an SRAM is clocked by the free-running
+  # core clock, while the registers that write it may sit behind a clock
+  # gate. On the top's tree of ff08945 the region's restore SRAMs, joined
+  # beside the nearest register leaf, were clocked about 180 ps after the
+  # gated registers that launch their write data (fast corner), and their
+  # 50 ps input hold time then took about nine hold buffers a bit. Each SRAM
+  # is joined instead so that its clock pin arrives at the median arrival of
+  # the registers in the fan-in of its inputs, less its 50 ps hold time; an
+  # earlier SRAM clock also lengthens its read paths' setup window.
+  set sram_lead 50.0
+  if {$has_srams} {
+    dict for {name entries} $by_inst {
+      lassign [lindex $entries 0] iterm root_name
+      set inputs {}
+      foreach candidate [[$iterm getInst] getITerms] {
+        if {![$candidate isInputSignal] || [$candidate getNet] eq "NULL"} continue
+        if {[[$candidate getMTerm] getSigType] eq "CLOCK"} continue
+        lappend inputs [get_pins $name/[[$candidate getMTerm] getName]]
+      }
+      set launches {}
+      # the startpoints of register paths are the registers' clock pins
+      foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[sta::object_type $start] ne "Pin"} continue
+        set arrival [get_property $start arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+        lappend launches $arrival
+      }
+      set root [tree_root [$block findNet $root_name]]
+      if {![llength $launches] || ![dict exists $taps $root]} {
+        foreach entry $entries {
+          [lindex $entry 0] connect [$block findNet [lindex $entry 1]]
+        }
+        puts "cts_post: $name back on $root_name, no register fan-in or tap"
+        continue
+      }
+      set target [expr {[median $launches] - $sram_lead}]
+      puts [format "cts_post: %s fan-in of %d registers, median %.1f ps, pin target %.1f ps" \
+        $name [llength $launches] [median $launches] $target]
+      lappend joins [list [lmap entry $entries {lindex $entry 0}] $root_name $target clkbuf_sram]
+    }
+  }
+
+  # Each pin is driven by a buffer of its own beside it, fed from the tap
+  # whose arrival, with that buffer, its wire and a chain of delay buffers,
+  # best meets the target. Slow-corner delay of a BUFx12 that drives one
+  # more, and of the wire to the pin per micron, read off the tree's own
+  # buffers and wire repair.
   set buffer_delay 24.0
   set wire_delay_per_um 0.8
   # No tap near the slices arrives early enough (the nets beside their pins
   # run at the registers' depth), so the tap may lie anywhere on the tree;
   # the long wire is buffered by repair_clock_nets below.
   set reach 400.0
-  set block_count 0
-  foreach entry $::block_clock_pins {
-    lassign $entry iterm root_name
+  set join_count 0
+  set join_targets {}
+  foreach join $joins {
+    lassign $join iterms root_name target prefix
+    set iterm [lindex $iterms 0]
     set root [tree_root [$block findNet $root_name]]
-    if {![dict exists $register_arrivals $root] || ![dict exists $taps $root]} {
-      $iterm connect [$block findNet $root_name]
-      puts "cts_post: [[$iterm getInst] getName] back on $root, no register tree on it"
-      continue
-    }
-    set registers [median [dict get $register_arrivals $root]]
-    set target [expr {$registers - $insertion}]
     lassign [$iterm getAvgXY] found px py
     set best ""
     set best_error 1e30
@@ -282,11 +350,11 @@ if {[info exists ::block_clock_pins] && [llength $::block_clock_pins]} {
         set best $tap
       }
     }
-    # A slice far from the root cannot reach the target: it takes the
+    # A pin far from the root cannot reach the target: it takes the
     # earliest tap, and the figure below shows how late it stays.
     if {$best eq ""} {
       if {$earliest eq ""} {
-        error "cts_post: no register-tree net within $reach um of [[$iterm getInst] getName]"
+        error "cts_post: no tree net within $reach um of [[$iterm getInst] getName]"
       }
       puts [format "cts_post: %s cannot reach %.1f ps; earliest tap estimated at %.1f ps" [[$iterm getInst] getName] $target $earliest_estimate]
       set best $earliest
@@ -296,8 +364,8 @@ if {[info exists ::block_clock_pins] && [llength $::block_clock_pins]} {
     set chain [expr {int(round($best_error / $buffer_delay))}]
     set from $net
     for {set i 0} {$i < $chain} {incr i} {
-      set buffer [odb::dbInst_create $block $buffer_master clkbuf_block_${block_count}_delay_$i]
-      set out [odb::dbNet_create $block clknet_block_${block_count}_delay_$i]
+      set buffer [odb::dbInst_create $block $buffer_master ${prefix}_${join_count}_delay_$i]
+      set out [odb::dbNet_create $block clknet_${prefix}_${join_count}_delay_$i]
       $out setSigType CLOCK
       [$buffer findITerm A] connect $from
       [$buffer findITerm Y] connect $out
@@ -305,30 +373,61 @@ if {[info exists ::block_clock_pins] && [llength $::block_clock_pins]} {
       $buffer setPlacementStatus PLACED
       set from $out
     }
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_block_$block_count]
-    set out [odb::dbNet_create $block clknet_block_$block_count]
+    set buffer [odb::dbInst_create $block $buffer_master ${prefix}_$join_count]
+    set out [odb::dbNet_create $block clknet_${prefix}_$join_count]
     $out setSigType CLOCK
     [$buffer findITerm A] connect $from
     [$buffer findITerm Y] connect $out
     $buffer setLocation $px $py
     $buffer setPlacementStatus PLACED
-    $iterm connect $out
-    puts [format "cts_post: %s on %s (%.1f ps) with %d delay buffers; registers %.1f ps, view insertion %.1f ps, pin target %.1f ps" \
-      [[$iterm getInst] getName] [$net getName] $arrival $chain $registers $insertion $target]
-    incr block_count
+    foreach pin_iterm $iterms { $pin_iterm connect $out }
+    puts [format "cts_post: %s on %s (%.1f ps) with %d delay buffers, pin target %.1f ps" \
+      [[$iterm getInst] getName] [$net getName] $arrival $chain $target]
+    lappend join_targets [list $iterm $target $buffer $join_count $prefix]
+    incr join_count
   }
   # new instances leave the parasitics stale (EST-0104 in repair_clock_nets)
   estimate_parasitics -placement
   repair_clock_nets
   estimate_parasitics -placement
-  foreach entry $::block_clock_pins {
-    lassign $entry iterm root
+  # The estimate above takes the wire at 0.8 ps/um; on the placement of the
+  # second tree (ff08945) two slices then arrived 68 to 91 ps before their
+  # targets, since repair_clock_nets buffers the long wire faster than that.
+  # The pins' arrivals are read again once the wire is buffered, and a pin
+  # still early by more than half a buffer gets the missing delay buffers
+  # ahead of its own buffer.
+  set added 0
+  foreach entry $join_targets {
+    lassign $entry iterm target buffer index prefix
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    puts [format "cts_post: %s arrives at %.1f ps (slow) and %.1f ps (fast)" [get_full_name $pin] \
-      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    set early [expr {$target - [get_property $pin arrival_max_rise]}]
+    set chain [expr {int(round($early / $buffer_delay))}]
+    if {$chain < 1} continue
+    lassign [$buffer getLocation] bx by
+    set from [[$buffer findITerm A] getNet]
+    for {set i 0} {$i < $chain} {incr i} {
+      set delay [odb::dbInst_create $block $buffer_master ${prefix}_${index}_trim_$i]
+      set out [odb::dbNet_create $block clknet_${prefix}_${index}_trim_$i]
+      $out setSigType CLOCK
+      [$delay findITerm A] connect $from
+      [$delay findITerm Y] connect $out
+      $delay setLocation $bx $by
+      $delay setPlacementStatus PLACED
+      set from $out
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $from
+    puts [format "cts_post: %s early by %.1f ps after wire repair, %d trim buffers" [get_full_name $pin] $early $chain]
+    incr added $chain
+  }
+  if {$added} { estimate_parasitics -placement }
+  foreach entry $join_targets {
+    lassign $entry iterm target
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    puts [format "cts_post: %s arrives at %.1f ps (slow) and %.1f ps (fast), target %.1f ps (slow)" [get_full_name $pin] \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $target]
   }
 }
-
 # Slew and load first: a net that placement saw under case analysis, such
 # as scan enable on a database placed before its flow left it free, reaches
 # the tree unbuffered.

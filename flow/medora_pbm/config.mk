@@ -169,6 +169,11 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # The slices' clock pins are parked too and joined to the register tree at
 # the depth that balances their views' insertion delay (cts_post.tcl).
 export CTS_BLOCK_BALANCE      = 1
+# The region's SRAMs are clocked by the free-running core clock while the
+# registers that write them sit behind the region's clock gate: each SRAM is
+# joined where its pin arrives 50 ps (its input hold time) before the median
+# of the registers in its fan-in (cts_post.tcl).
+export CTS_SRAM_BY_ARRIVAL    = 1
 export HOLD_SLACK_MARGIN      = 20
 
 # ----------------------------------------------------------------------------
