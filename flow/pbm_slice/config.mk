@@ -58,6 +58,16 @@ export MAX_ROUTING_LAYER = M6
 
 export PRE_IO_PLACEMENT_TCL = flow/pbm_slice/pins.tcl
 export PLACE_DENSITY        = 0.55
+# One site of padding on each side of every cell, in global and detailed
+# placement. On the frozen RTL (third build, same floorplan and synthesis),
+# without padding: detailed placement -97.4 ps, global route 3 overflowed
+# gcells after 30 extra iterations (21 minutes) and setup -125.8 ps with its
+# parasitics; with padding: -50.2 ps, no overflow after 7 extra iterations
+# (3.5 minutes), 5% less wire, 13 slew misses at global route (113) and
+# -42.1 ps. Cells that do not abut also leave the router room to reach their
+# pins.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export SCAN_CHAINS          = scan_in scan_out .*
 
 # ----------------------------------------------------------------------------
@@ -87,6 +97,9 @@ export PRE_GLOBAL_ROUTE_TCL    = flow/pbm_slice/grt.tcl
 # not lost after an hour of iterations; the overflow is read from the final
 # congestion report before detailed routing starts.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Repair after global route is skipped. On the padded placement it took
+# setup from -42.1 to -38.4 ps in 35 minutes and about 770 moves, on the
+# unpadded one it held at -125.8 ps for 30 minutes; both runs were stopped.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # The first full pass stops the router after two iterations (0 and 1) and
