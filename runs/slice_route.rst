@@ -278,3 +278,54 @@ iterations (M5 87, M3 24, vertical, in the datapath channel; GRT-0116). M5
 now keeps 0.15 of its tracks in reserve and the stage writes its database
 with any overflow left. That second run was at its last extra iteration,
 with one overflowed gcell in its report, when the session ended.
+
+9. Fourth Build, Padded Placement (rebuilt machine)
+===================================================
+
+The machine was replaced again and the frozen RTL built once more from
+synthesis on eight threads (flow of 441c41f): detailed placement at -97.4 ps
+and the tree at -141.9 ps setup and +20.0 ps hold after 2,611 hold buffers,
+equal to section 8, so the build repeats at a fixed thread count. Its global
+route, now with the incremental routes allowed the first route's overflow
+(11f4859), ended with 3 overflowed gcells (M3 1, M5 2) after 30 extra
+iterations in 21 minutes, at M2 61.8%, M3 58.0% and M4 59.7% of their
+derated tracks. Repair after it fixed 113 slew misses and then held setup at
+-125.8 ps for 30 minutes (``u_qstate.g_queue[19].first_stored``); it was
+stopped. The placer's own estimate had shown 13 to 14% of its tiles
+overflowed through routability-driven placement.
+
+From the same synthesis, floorplan and I/O placement, global placement and
+everything after it were run again with one site of padding on each side of
+every cell (``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT`` and
+``_DETAIL_PLACEMENT`` = 1), global placement on six threads, the tree and
+global route on four:
+
+=============================  ====================  ====================
+Figure                         No padding            One site each side
+=============================  ====================  ====================
+Detailed placement, setup      -97.4 ps              -50.2 ps
+                               (``drop_previous``)   (``u_deq.serve_onehot``)
+Tree, setup / hold             -141.9 / +20.0 ps     -159.6 / +20.0 ps
+Hold buffers                   2,611                 3,166
+Global route overflow          3 after 30 extra      0 after 7 extra
+                               iterations, 21 min    iterations, 3.5 min
+Tracks used, M2 / M3 / M4      61.8 / 58.0 / 59.7%   59.5 / 52.7 / 57.7%
+Global-route wire              1,567,126 um          1,488,282 um
+Slew misses at global route    113                   13
+Setup at repair's start        -125.8 ps             -42.1 ps
+=============================  ====================  ====================
+
+Repair after global route on the padded placement took setup from -42.1 to
+-38.4 ps in 35 minutes (about 770 moves) and was stopped, so the padded
+build's global-route database was written again with repair skipped, as
+the committed settings have it. The stage's closing figure on that
+database is -221.6 ps (FLW-0009), and a probe with placement parasitics
+reads -202.5 ps: the worst endpoints are the queue-state tail gates'
+enables (clock-gating checks, which repair's table does not list), reached
+from ``core_rst_n`` after its 560 ps input budget through a 400 ps chain of
+placement buffers, against gate clock pins at 388 ps where the launch is
+referenced at 562 ps. The next worst register endpoint is
+``u_map.forward_data[48]`` at -124.6 ps.
+
+The router runs on this database on twelve threads, with the committed two
+iterations.

@@ -403,3 +403,61 @@ arrive 68 to 91 ps early, since the hook's wire estimate of 0.8 ps per um
 overstates the buffered wire. The remaining hold buffers have not been
 sorted by cause; the configuration clock's two branches and the region's
 SRAMs are the known candidates.
+
+7. Fourth Pass, Tree and Global Route (rebuilt machine)
+=======================================================
+
+The machine was replaced again and the top rebuilt from synthesis on views of
+the unpadded slice's tree database (slice third build, section 8 of the
+slice's record), six threads, flow of 441c41f with the tree hook of
+11f4859. Detailed placement ended at -152.7 ps
+(``u_evt/g_partition[0].reserved[5]``), against +5.4 ps in the third pass
+on views of the same kind; the two synthesis runs were not compared.
+
+The hook gained two steps. After the clock-net repair buffers a slice's long
+wire, the pins' arrivals are read again, and a pin early by more than half a
+buffer gets delay buffers ahead of its own. And with ``CTS_SRAM_BY_ARRIVAL``
+the SRAMs are no longer hung beside the nearest register leaf: each is
+joined like a slice, with the target set to the median arrival of the
+registers in the fan-in of its inputs (``get_fanin -startpoints_only``)
+less its 50 ps input hold time. A probe of the third pass's tree had the
+restore SRAMs clocked at 797 ps at the fast corner, after their launching
+registers behind the region's gate at 616 ps, with eleven hold buffers on a
+write-data bit.
+
+==============================  =================  =====================
+Figure                          Third pass hook    With trim and SRAMs
+==============================  =================  =====================
+Slice clock pins, slow          550 to 639 ps      636 to 645 ps
+Slice clock pins, fast          337 to 383 ps      365 to 388 ps
+Region SRAM pins, slow          not read           847 to 915 ps
+                                                   (targets 856 to 869)
+Hold endpoints before repair    2,012              1,870
+Hold buffers                    8,019              6,537
+Setup after the stage           -310.4 ps          -310.4 ps
+Hold after the stage            -3.8 ps            -6.7 ps
+==============================  =================  =====================
+
+Both columns are on this pass's placed database (the third pass's hook was
+run on it first). By their final loads, the hold buffers of the second
+column serve input ports (342 chains ending on input buffers, mostly
+``m_axi_rdata`` into ``u_evt/r_spare_data``), the region's read-data and task
+registers (about 550), the restore SRAMs' write data (255) and the
+configuration slave and registers (93). A probe of one restore write-data
+bit after the change: the SRAM's clock pin at 703 ps against its launching
+register at 616 ps at the fast corner (early launch against late capture,
+with 19.5 ps of common path credited), six hold buffers where there were
+eleven. The input ports are timed against the mean register arrival (the
+signoff tool's ``at_mean_arrival``) with a minimum delay of zero, so every
+input register on a branch later than the mean, or on a long branch, takes
+hold buffers at the fast corner.
+
+Global route of that tree converged with no overflow after about 20 extra
+iterations (12 minutes, 1,815,292 um, M2 15.5% used). Repair after global
+route ran on the top with the names left to the final stage: repair_design
+fixed 650 slew and 7 capacitance misses with 1,130 buffers in 19 minutes,
+and its legalization and incremental route passed (the router itself, where
+the second pass met DRT-0297, did not run). repair_timing started from
+-580.6 ps (``u_slice0/deq_queue[2]``, 3,112 endpoints), reached -382.3 ps
+after about 350 moves, and was stopped, since the slice's views were about
+to change to the padded slice's. No database was written.
