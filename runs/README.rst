@@ -305,6 +305,61 @@ A dash means the stage did not produce the figure.
      - 111,871 at 80% of the first iteration
      - \-
 
+   * - slice_route 8 (third build, eight threads, M5 at 0.15)
+     - global route
+     - pbm_slice
+     - -0.097 placed, -0.142 tree
+     - \-
+     - +0.020 tree, 2,611 hold buffers
+     - 117 (M5 at 0.25), then 3
+     - \-
+     - \-
+   * - top_route 6 (third tree pass, slices joined by arrival, ff08945)
+     - clock tree
+     - medora_pbm
+     - +0.005 placed, -0.348 tree
+     - \-
+     - -0.004 tree, 8,008 hold buffers
+     - \-
+     - \-
+     - \-
+   * - slice_route 9, no padding (fourth build, 11f4859)
+     - global route, repair stopped
+     - pbm_slice
+     - -0.097 placed, -0.126 global route
+     - \-
+     - +0.020 tree, 2,611 hold buffers
+     - 3 after 30 extra iterations
+     - \-
+     - \-
+   * - slice_route 9, one site of padding (e884bbb)
+     - GDS, signoff run on the layout checks
+     - pbm_slice
+     - -0.050 placed, -0.042 global route (repair's table), -0.291 routed (sign-off)
+     - -1.8 placed
+     - -0.013 func FF, -0.122 shift (sign-off)
+     - 0 after 7 extra iterations
+     - 19,911 router violations; 18,550 routing markers; 1,855 judged DRC markers
+     - \-
+   * - top_route 7 (fourth tree pass, SRAMs by arrival, 11f4859, slice tree views)
+     - global route, repair stopped
+     - medora_pbm
+     - -0.153 placed, -0.310 tree, -0.581 global route
+     - \-
+     - -0.007 tree, 6,537 hold buffers
+     - 0
+     - \-
+     - \-
+   * - top_route 7, on the padded slice's global-route views
+     - global route; router stopped at 20% of its first iteration
+     - medora_pbm
+     - -0.137 placed, -0.269 tree
+     - -61.3 placed
+     - +0.008 tree, 5,629 hold buffers
+     - 0
+     - 67,826 router violations at 20% of the first iteration
+     - \-
+
 2. Records
 ==========
 
@@ -320,7 +375,7 @@ The records below give cause, fix and figures for each run.
 - `power_grid.rst`: the slice's M5 pitch, the top's VSS straps and feeders, and the top grid on the 64 um band against the IR shares.
 - `top_timing.rst`: the top's power-good and region fan-out cut into clamp groups and registers inside the region.
 - `slice_timing.rst`: the second slice RTL rework (read side, eviction side) and setup repair at placement.
-- `slice_route.rst`: the slice's first global route, stopped unconverged, the second, converged, the first detailed route, and the second pass on the frozen RTL routed and signed off.
+- `slice_route.rst`: the slice's first global route, stopped unconverged, the second, converged, the first detailed route, the second pass on the frozen RTL routed and signed off, and the fourth build with padded placement, routed and judged.
 - `clock_tree.rst`: the clock-tree hooks of both levels and the views for the top's tree.
 - `slice_map_corner.rst`: the slice's map macros moved out of the middle of the north edge, against routing overflow.
 - `clock_gate_enables.rst`: the queue-state and holding-buffer gates opened on early supersets of their writes.

@@ -327,5 +327,50 @@ placement buffers, against gate clock pins at 388 ps where the launch is
 referenced at 562 ps. The next worst register endpoint is
 ``u_map.forward_data[48]`` at -124.6 ps.
 
-The router runs on this database on twelve threads, with the committed two
-iterations.
+9.1 Routed and Judged
+---------------------
+
+The router ran on that database on twelve threads with the committed two
+iterations: 67,003 violations after the first (26 minutes), 19,911 after the
+second (67 minutes in all, 40.2 GB at its peak), against 58,438 and 23,099
+in the second pass. Padding cleared global route's overflow but changed the
+router's count little. Fill, the final report and the GDS followed (the
+routed picture ``slice_routed.png`` is the flow's routing picture with the
+router's markers, reduced to 700 pixels with ImageMagick). The markers
+gather in the queue-state strip along the north edge, the datapath channel
+between the bank rows and the east and west edges; few lie over the banks.
+
+``signoff run`` judged the layout checks (``--only
+equiv,slack,electrical,clocks,routing,drc,lvs,ir,power``, four jobs, flow
+folder of this build); the function checks stand from section 7 and CI,
+since the RTL is frozen.
+
+============  =======  ============================================================
+Check         Verdict  Figure (second pass, section 7, in brackets)
+============  =======  ============================================================
+equiv         pass     6 of 6 items
+slack         open     func SS setup -0.291 ns on 4,488 of 13,808 endpoints,
+                       ``u_enq.event_queue[0]`` into ``u_map.forward_data[30]``
+                       (-0.825 ns on 5,025); TT -0.091 ns on 10 endpoints,
+                       ``core_rst_n`` into the tail gates' enables; output setup
+                       -0.004 ns (``evict_data[110]``); func hold -0.013 ns at FF
+                       on 19 endpoints (-0.053 ns), shift hold -0.122 ns at SS on
+                       2,489 of 25,983 (-0.152 ns)
+electrical    open     638 pins over the slew limit at SS (1,400), worst 0.758 ns
+                       on ``u_enq.u_in_gate.u_icg/SE``
+clocks        open     port-register skew 0.077 ns at SS (0.123 ns), clock-pin
+                       slew 102 ps at TT on 219 pins (191 ps on 272)
+routing       open     18,550 markers, 3,316 shorts (21,633 and 3,700)
+drc           open     1,855 markers in judged rules on 94 of the 468 windows
+                       (M4 bends 729, M4 spacing 967; 1,812)
+lvs           open     907 shorts, one of them joining VDD and VSS (1,060)
+ir            open     VDD 0.403%, VSS 0.411% (unchanged grid; share 0.4%)
+power         pass     3 of 3 items
+============  =======  ============================================================
+
+The setup figure is the slice's best routed figure so far, and the path that
+leads has changed from the eviction commit's queue decode to the enqueue
+event into the map's forward data. The TT miss is a clock-gating check: the
+reset input's 560 ps budget plus a chain of placement buffers to the tail
+gates, whose clock pins sit about 175 ps before the mean register. Neither
+repair after the tree nor repair at global route ran.

@@ -461,3 +461,38 @@ the second pass met DRT-0297, did not run). repair_timing started from
 -580.6 ps (``u_slice0/deq_queue[2]``, 3,112 endpoints), reached -382.3 ps
 after about 350 moves, and was stopped, since the slice's views were about
 to change to the padded slice's. No database was written.
+
+7.1 On the Padded Slice's Views
+-------------------------------
+
+The top was built again from synthesis on views written from the padded
+slice's global-route database (slice record, section 9), with the settings
+of e884bbb, on four threads through placement and three for the tree. The
+slice's views now carry 1,693 clock-tree buffers in their insertion delay.
+
+==============================  ==========================================
+Figure                          Value
+==============================  ==========================================
+Detailed placement              -137.5 ps, TNS -61.3 ns
+                                (``u_evt/g_partition[1].records[1][13]``)
+Slice clock pins, slow / fast   482 to 490 ps / 287 to 305 ps
+                                (target 478 ps slow)
+Region SRAM pins, slow          686 to 774 ps (targets 689 to 727 ps)
+Hold endpoints before repair    1,621
+Hold buffers                    5,629
+Tree, setup / hold              -268.6 ps / +8.0 ps
+Global route                    0 overflow, 11.7 minutes, 1,801,516 um
+==============================  ==========================================
+
+Repair after global route is skipped as committed. The router then ran on
+eight threads, beside the slice's sign-off run, with the slice's final
+abstract for the ring obstructions (48 strips added by ``drt_pre.tcl``). At
+20% of its first iteration it had 67,826 violations, where the first pass
+ended that whole iteration with 23,916, so it was stopped. The cause is not
+found. This tree has 5,629 hold buffers against 12,133 in the second pass,
+whose router showed the same growth, so the hold buffers' crowding, the
+second pass's candidate, is not enough to explain it; the grid of ab99457
+(M8 and M9 mesh, with its M7 to M8 connections) is the other difference
+from the first pass and has not been tested alone. The next step is to read
+the router's markers of a bounded first iteration by layer and place
+(``-droute_end_iter 0``) before any further top routing.

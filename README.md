@@ -10,7 +10,7 @@ them for dequeue. The design holds 97 SRAM macros: 22 in each slice and 9 in the
 
 ![The top's first routed pass (6d4eb7c), the flow's routing picture with the router's markers (runs/top_route.rst)](runs/top_routed.png)
 
-The top's placed picture is `runs/top_placed.png`, the slice's `runs/slice_placed.png`, and its second routed pass, with the router's markers, is
+The top's placed picture is `runs/top_placed.png`, the slice's `runs/slice_placed.png`, and its routed fourth build, with the router's markers, is
 `runs/slice_routed.png`. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
 are in `doc/integration.rst`. The review table is `doc/design_review.rst`, the protocol models are described in
 `doc/model_check.rst`, and the project's own checks (gate-level simulations, flat timing across the levels and the
@@ -21,7 +21,9 @@ level figures) in `doc/checks.rst`.
 The targets of the specification are listed below with the best figure measured so far. Bench, mutant and
 coverage figures come from `signoff run` on the RTL frozen at 405c4c1 (workload seed 1, the run that sign-off
 reads). Flow figures come from the runs recorded in `runs/`, each with its commit. The slice's routed layout is
-its second pass, on the frozen RTL, routed and judged by `signoff run` in full in the flow of abfc16b. The top's
+its fourth build on the frozen RTL (padded placement, settings of e884bbb, two router iterations), judged by
+`signoff run` on its layout checks (equiv, slack, electrical, clocks, routing, drc, lvs, ir, power); its function
+checks stand from the full run of the second pass (flow of abfc16b) and CI. The top's
 routed layout is still its first pass (flow of 6d4eb7c, views of the slice's first pass, grid before ab99457); its
 second pass (synthesis of 62181b0, grid of ab99457, views of the slice's second pass) reached global route, and
 its router was stopped in the first iteration. No level is signed off. SRAM timing rests on typical-only views,
@@ -33,8 +35,8 @@ so every slack is an estimate.
 | Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 31.0% on seed 1 | bench `+test=workload` | open |
 | Eviction rate on AXI4 W | 100% (218 Gb/s) | 60.3% on seed 1 | bench `+test=workload` | open |
 | Restore rate | one beat per cycle (plan) | 45.7% on seed 1 | bench `+test=workload` | open |
-| Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.283 ns (TNS -83.8 ns) at detailed placement of 21cebdc on eight threads, -0.062 ns on four threads in an earlier build of the same slice RTL; top -0.148 ns (TNS -72.4 ns) at detailed placement of its second pass (62181b0) | runs/slice_route.rst section 6, runs/top_route.rst section 5.2 | open on both levels |
-| Setup and hold, all modes, routed | slack at least 0 | slice, second pass on the frozen RTL: setup -0.825 ns at SS on 5,025 of 13,809 endpoints, hold -0.024 ns (SS) and -0.053 ns (FF) in func, -0.152 ns in shift, 23,099 router violations after two iterations (runs/slice_route.rst, section 7); top, first routed pass (6,652 router violations): func setup -0.697 ns at SS, hold -0.148 ns at SS and -0.158 ns at FF (runs/top_route.rst, section 4) | sign-off | open |
+| Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.050 ns (TNS -1.8 ns) at detailed placement of the fourth build, with one site of padding per cell side (e884bbb; global placement on six threads), -0.097 ns without padding on the same synthesis; top -0.137 ns (TNS -61.3 ns) at detailed placement on the padded slice's global-route views (e884bbb) | runs/slice_route.rst section 9, runs/top_route.rst section 7.1 | slice met in the flow's report; top open |
+| Setup and hold, all modes, routed | slack at least 0 | slice, fourth build (e884bbb, padded placement): setup -0.291 ns at SS on 4,488 of 13,808 endpoints and -0.091 ns at TT, hold -0.013 ns (FF) in func, -0.122 ns in shift, 19,911 router violations after two iterations (runs/slice_route.rst, section 9; the second pass read -0.825 ns); top, first routed pass (6,652 router violations): func setup -0.697 ns at SS, hold -0.148 ns at SS and -0.158 ns at FF (runs/top_route.rst, section 4) | sign-off | open |
 | SLVT share | at most 25% of cells | slice 12.6% placed (second pass); top 9.6% placed (6d4eb7c) | flow reports, `make levels-check` | met |
 | Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the second pass: VDD 0.403%, VSS 0.411%; top, sign-off of the first routed pass (grid before ab99457): VDD 11.71%, VSS 6.96%, VDD_EVT within 2%; grid of ab99457 on its placed database: VDD 3.57%, VDD_EVT 8.08%, VSS 4.76% (runs/power_grid.rst, section 6) | sign-off, runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels, on the slice's final netlist of the second pass, and on the top's final netlist of the first pass with the slice's first pass linked (scan outputs judged only while shifting) | `make xcheck`, CI | met on the netlists named |
@@ -77,14 +79,19 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   1023 use; in control, an enqueue advance term, a tail end bit and the occupancy winner's reset term. In the
   slice's own draw, a read-engine note that no reachable state reads and a map refill on short rings that changes
   only timing, both equivalent at the ports; its six control survivors were not studied.
-- Slice timing. Placement misses 5% of the period on the frozen RTL (-0.283 ns on eight threads), led by the
-  eviction commit's queue decode into the queue counts; the global placement, and with it the figure, changes with
-  the thread count. Routed, setup is -0.825 ns at SS on the same path family. No setup repair runs after the tree
-  or at global route.
-- Slice routing. The router is stopped after two iterations (23,099 violations, 76 minutes and 42 GB on twelve
-  threads), so the routing, drc and lvs checks stay open (3,700 routing shorts, 1,812 judged DRC markers, 1,060
-  traced shorts, one of them joining VDD and VSS). 1,400 pins exceed the slew limit, the worst on the queue-state
-  clock gates' test enable pins.
+- Slice timing. With one site of padding per cell side (e884bbb), placement meets 5% of the period in the flow's
+  report (-0.050 ns; -0.097 ns without padding on the same synthesis). Routed (fourth build, two router
+  iterations), setup is -0.291 ns at SS on 4,488 of 13,808 endpoints (the enqueue event into the map's forward data),
+  -0.091 ns at TT from `core_rst_n` into the queue-state tail gates' enables, whose clock pins sit about 175 ps
+  before the mean register; func hold -0.013 ns at FF on 19 endpoints, shift hold -0.122 ns on 2,489. No setup
+  repair runs after the tree or at global route; at global route it gained 4 ps in 35 minutes and was stopped.
+- Slice routing. The router is stopped after two iterations (19,911 violations, 67 minutes and 40 GB on twelve
+  threads, fourth build), so the routing, drc and lvs checks stay open (18,550 routing markers with 3,316 shorts, 1,855 judged DRC markers in the 94 of 468 windows the deck ran on, 907 traced
+  shorts, one of them joining VDD and VSS). The violations gather in the queue-state strip along the north edge,
+  the datapath channel between the bank rows and the east and west edges (`runs/slice_routed.png`); padding the
+  cells cleared global route's overflow but changed the router's count little (67,003 after its first iteration,
+  58,438 in the second pass). 638 pins exceed the slew limit at SS, the worst on the clock gates' test enable pins.
+  `route_more.tcl` continues the router on a routed database and has not run.
 - Top timing and routing. The top of record is the first routed pass (router stopped after two iterations, 6,652
   violations; the routing check, run alone, finds 6,386 markers and 958 shorts, lvs 307 traced shorts, and drc is
   not judged, since its 1,020 windows need about 13 hours), with setup -0.697 ns at SS on the dequeue status registers under the north edge
@@ -93,15 +100,23 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   macros, whose clock pins hang on buffers of their own about 170 ps after the gated registers that launch their
   write data at the fast corner, and the router's first iteration was heading for about 140,000 violations, so it
   was stopped. Repair after global route is written (its legalization passes) but skipped, since its incremental
-  route stopped on a renamed buffer; the fix has not run.
+  route stopped on a renamed buffer. In the fourth and fifth tree passes (runs/top_route.rst, section 7) that
+  repair ran through its legalization and incremental route; its timing repair crawled (-581 to -382 ps in about
+  350 moves) and was stopped. The fifth top, on the padded slice's global-route views, placed at -0.137 ns, took
+  5,629 hold buffers in its tree (+0.008 ns hold, -0.269 ns setup) and routed globally without overflow, but its
+  router reached 67,826 violations at 20% of its first iteration and was stopped; the cause is not found (the hold
+  buffers are half the second pass's, and the grid of ab99457 is the other difference from the first pass).
 - Clock trees. The configuration clock's gate hangs on a core leaf and arrives about 250 ps after the core
-  registers that feed it. Port-register skew is 0.123 ns at the slice and 0.196 ns at the top (limit 0.059).
+  registers that feed it. Port-register skew is 0.077 ns at the slice (fourth build) and 0.196 ns at the top (first
+  pass; limit 0.059), and the slice's clock pins reach 102 ps of slew at TT on 219 pins (limit 60).
   Shift-mode hold is left to sign-off's shift mode.
   A rebuild of the top's tree on the slice's tree views clocked the four slices' pins 316 to 592 ps after the root at
   the fast corner and took 10,373 hold buffers; the tree hook now joins the slices to the register tree by arrival
-  (441c41f and the fix after it): on the same placed database the slices' pins then spread over 46 ps at the fast corner,
-  hold repair took 8,008 buffers and left -3.8 ps, and setup read -348 ps after the tree (runs/top_route.rst, section 6).
-  That tree has not been routed.
+  (441c41f and the fix after it), trims the pins that the wire repair left early, and joins the region's SRAMs at the
+  arrival of the registers that write them (11f4859): on one placed database the slices' pins then land within 9 ps
+  of their target at SS and hold repair takes 6,537 buffers, against 10,373 with the old hook (runs/top_route.rst,
+  sections 6 and 7). Most that remain serve input ports timed against the mean register with a zero minimum delay,
+  and the region's registers on the long gated branch.
 - Power grid. The top's grid of ab99457 reads VDD 3.57%, VDD_EVT 8.08% and VSS 4.76% at placement against the
   2.0% share, with the drop where the cell power density is 11 to 19 W/mm2; the routed top carries the grid before
   it. The slice reads 0.403% and 0.411% against its 0.4% share.
