@@ -493,6 +493,22 @@ found. This tree has 5,629 hold buffers against 12,133 in the second pass,
 whose router showed the same growth, so the hold buffers' crowding, the
 second pass's candidate, is not enough to explain it; the grid of ab99457
 (M8 and M9 mesh, with its M7 to M8 connections) is the other difference
-from the first pass and has not been tested alone. The next step is to read
-the router's markers of a bounded first iteration by layer and place
-(``-droute_end_iter 0``) before any further top routing.
+from the first pass and has not been tested alone.
+
+A bounded run of the first iteration alone (``DETAILED_ROUTE_END_ITERATION
+= 0`` on the command line, twelve threads, 22 minutes, 35.9 GB) ended with
+173,125 violations. Most lie on the upper layers: shorts 16,063 on M7, 8,462
+on V6, 9,298 on M6 and 6,370 on M5; V6 cut spacing 11,555; end-of-line
+keep-out 25,177 on M7, 26,444 on M6 and 17,662 on M5; M2 to M4 carry about
+a fifth of the total. Of the 54,833 markers in the written report, those on
+M6, V6 and M7 are between signal nets (24,390, and 879 against an
+obstruction) and gather at the east edge of the slice column (x 200 to 300
+um, y 300 to 800 um, about 16,000) and over the north-west corner (x 0 to
+100 um, y above 700 um, about 4,300); the first shorts listed join buffer
+nets of repair at one point in the channel between slices 2 and 3. Global
+route had shown M6 at 4.5% and M7 at 3.9% of their tracks with no overflow,
+so the router meets limits that global route does not model there: the
+end-of-line keep-outs beside the M6 and M7 straps and the V6 cut-spacing
+table. The first pass, on the same straps below M8, did not show this; its
+slices' pins and the nets that repair made at their edges differ, and were
+not compared in this session.

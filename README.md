@@ -104,8 +104,10 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   repair ran through its legalization and incremental route; its timing repair crawled (-581 to -382 ps in about
   350 moves) and was stopped. The fifth top, on the padded slice's global-route views, placed at -0.137 ns, took
   5,629 hold buffers in its tree (+0.008 ns hold, -0.269 ns setup) and routed globally without overflow, but its
-  router reached 67,826 violations at 20% of its first iteration and was stopped; the cause is not found (the hold
-  buffers are half the second pass's, and the grid of ab99457 is the other difference from the first pass).
+  router reached 67,826 violations at 20% of its first iteration and was stopped. A bounded first iteration alone
+  ended with 173,125, most on M5 to M7 and V6 (shorts and end-of-line keep-outs between signal nets) at the east edge
+  of the slice column, where global route saw M6 and M7 at 4 to 5% of their tracks; the cause is not found
+  (runs/top_route.rst, section 7.1).
 - Clock trees. The configuration clock's gate hangs on a core leaf and arrives about 250 ps after the core
   registers that feed it. Port-register skew is 0.077 ns at the slice (fourth build) and 0.196 ns at the top (first
   pass; limit 0.059), and the slice's clock pins reach 102 ps of slew at TT on 219 pins (limit 60).
