@@ -512,3 +512,47 @@ end-of-line keep-outs beside the M6 and M7 straps and the V6 cut-spacing
 table. The first pass, on the same straps below M8, did not show this; its
 slices' pins and the nets that repair made at their edges differ, and were
 not compared in this session.
+
+7.2 The Slices' Rings at Global Route
+-------------------------------------
+
+The bounded first iteration's markers were read again by position against
+the slices' outlines. The densest 10 um bins lie at x 250 to 260 um and
+y 360, 550 and 730 um, the north edges of slices 1 to 3 (slice 3 spans y
+563.95 to 738.91 um), and over slice 3's north-west corner. In the densest
+bin, stacks of V3 to V6 cuts of up to seven signal nets
+(``deq_nonempty[75]`` to ``[92]`` and repair buffers' nets) sit on one
+point at x 258.4, y 737.3 um, on the border of an obstruction that
+``drt_pre.tcl`` had added.
+
+The database's slice abstract was written at the slice's global route, so
+its obstructions on M1 to M6 end 2.1 um inside the slice's north and south
+edges (y 2.137 to 172.823 um of the abstract), while the final abstract's
+reach y 0.053 to 174.515 um. Global route therefore led the top's nets
+along the slices' north and south rings, and the hook then covered those
+strips (48 obstructions) only for the router, whose guides ran into them.
+The first pass, whose database carried the final abstract, had no such
+strips.
+
+The obstructions are now added by ``slice_obs.tcl``, sourced by the
+global-route hook before pin access and global route; the router's hook
+finds them recorded on the block and adds nothing. On the same tree
+database (section 7.1):
+
+===============================  ====================  ====================
+Figure                           Strips at the router  Strips at global
+                                 only                  route
+===============================  ====================  ====================
+Global route                     0 overflow,           0 overflow,
+                                 11.7 minutes,         13.7 minutes,
+                                 1,801,516 um          1,804,976 um
+First router iteration           173,125 violations    21,303 violations
+                                 (12 threads, 22 min)  (10 threads, 26 min,
+                                                       35.7 GB)
+===============================  ====================  ====================
+
+The 21,303 lie mostly on M2 and M3 (eol keep-out 5,115 on M2, shorts
+1,913 on M2, recheck 2,437 on M2), like the first pass's 23,916 after its
+first iteration. The router was bounded to that iteration
+(``DETAILED_ROUTE_END_ITERATION = 0`` on the command line); the top was not
+routed further in this session, since the slice's router held the memory.

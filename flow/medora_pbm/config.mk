@@ -201,8 +201,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # A top floorplanned on an abstract written before the slice was routed
-# carries the slice's obstructions over its core only; the hook adds those of
-# the final abstract (SLICE_LEF) that reach beyond them.
+# carries the slice's obstructions over its core only; the global-route hook
+# adds those of the final abstract (SLICE_LEF) that reach beyond them, and
+# this hook adds them where a database reaches the router without them.
 export PRE_DETAIL_ROUTE_TCL = flow/medora_pbm/drt_pre.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

@@ -1,7 +1,11 @@
 # ----------------------------------------------------------------------------
-# grt_pre.tcl  Region joins and two-pass legalization for repair after
-#              global route
+# grt_pre.tcl  Slice obstructions, region joins and two-pass legalization
+#              for repair after global route
 # ----------------------------------------------------------------------------
+
+# The slice abstract's final obstructions (SLICE_LEF), before pin access and
+# global route, so that no guide crosses the slices' rings.
+source flow/medora_pbm/slice_obs.tcl
 
 # Repair after global route calls the stock legalizer twice, on buffers that
 # join no group. Each call here first runs the region's joins (notch, region
