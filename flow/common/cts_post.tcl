@@ -428,10 +428,25 @@ if {$has_blocks || $has_srams} {
       [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $target]
   }
 }
+# Clock gates' branches to the free registers' mean arrival (CTS_GATE_BALANCE,
+# the slice), before repair so that hold repair sees the final tree.
+if {[info exists ::env(CTS_GATE_BALANCE)] && $::env(CTS_GATE_BALANCE) eq "1"} {
+  source flow/common/gate_balance.tcl
+  estimate_parasitics -placement
+  gate_balance 24.0
+  if {$::gate_balance_added} { estimate_parasitics -placement }
+}
+
 # Slew and load first: a net that placement saw under case analysis, such
 # as scan enable on a database placed before its flow left it free, reaches
-# the tree unbuffered.
+# the tree unbuffered. Repair also skips nets that the case analysis holds
+# constant, and the slice's fourth build reached sign-off with 0.758 ns of
+# slew on its clock gates' test enables, so the test controls are free
+# while it runs.
+set test_ports [get_ports -quiet {test_mode scan_en}]
+if {[llength $test_ports]} { unset_case_analysis $test_ports }
 repair_design_helper
+if {[llength $test_ports]} { set_case_analysis 0 $test_ports }
 
 # Setup repair on a netlist that misses by a quarter of a nanosecond gains
 # about 1 ps in ten moves and ran for over half an hour without converging,

@@ -88,6 +88,12 @@ export HOLD_SLACK_MARGIN      = 20
 # alone and setup is left to the RTL.
 export CTS_HOLD_ONLY = 1
 
+# The clock gates' branches are delayed to the free registers' mean arrival
+# (gate_balance.tcl). On the routed fourth build the gates' branches arrived
+# 407 to 504 ps at SS against the free registers' 435 to 497 ps, and the
+# worst setup path ran from a free register into a branch 53 ps early.
+export CTS_GATE_BALANCE = 1
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -102,10 +108,11 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_it
 # unpadded one it held at -125.8 ps for 30 minutes; both runs were stopped.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The first full pass stops the router after two iterations (0 and 1) and
-# skips antenna repair after it. On 025357e, whose setup misses by about half
-# a nanosecond, the first iteration left 58,438 violations in 35 minutes and
-# the second 21,182 in 47, on twelve threads. The database is routed, however
-# dirty, so that sign-off can list every open item.
-export DETAILED_ROUTE_END_ITERATION  = 1
+# The router runs up to 26 iterations (0 to 25) and skips antenna repair
+# after it. Two iterations left 19,911 violations on the fourth build (67
+# minutes and 40 GB on twelve threads), and a second router call on that
+# database restarts the router's schedule at its first iteration, which
+# took 21 minutes and removed 13 of them, so the route is not continued in
+# pieces; the routed database's ECO (eco.tcl) follows.
+export DETAILED_ROUTE_END_ITERATION  = 25
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
