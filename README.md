@@ -91,7 +91,8 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   the datapath channel between the bank rows and the east and west edges (`runs/slice_routed.png`); padding the
   cells cleared global route's overflow but changed the router's count little (67,003 after its first iteration,
   58,438 in the second pass). 638 pins exceed the slew limit at SS, the worst on the clock gates' test enable pins.
-  `route_more.tcl` continues the router on a routed database and has not run.
+  A second router call on the routed database restarts the router's schedule: its first iteration took 21
+  minutes and removed 13 of the 19,911 violations, so the route is no longer continued in pieces.
 - Top timing and routing. The top of record is the first routed pass (router stopped after two iterations, 6,652
   violations; the routing check, run alone, finds 6,386 markers and 958 shorts, lvs 307 traced shorts, and drc is
   not judged, since its 1,020 windows need about 13 hours), with setup -0.697 ns at SS on the dequeue status registers under the north edge
@@ -105,9 +106,12 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   350 moves) and was stopped. The fifth top, on the padded slice's global-route views, placed at -0.137 ns, took
   5,629 hold buffers in its tree (+0.008 ns hold, -0.269 ns setup) and routed globally without overflow, but its
   router reached 67,826 violations at 20% of its first iteration and was stopped. A bounded first iteration alone
-  ended with 173,125, most on M5 to M7 and V6 (shorts and end-of-line keep-outs between signal nets) at the east edge
-  of the slice column, where global route saw M6 and M7 at 4 to 5% of their tracks; the cause is not found
-  (runs/top_route.rst, section 7.1).
+  ended with 173,125, most on M5 to M7 and V6 along the slices' north edges. The cause: the database's slice
+  abstract, written at the slice's global route, leaves the slices' 2 um north and south rings free, so global route
+  led nets through them, and the hook that adds the final abstract's obstructions ran only before the router. The
+  obstructions are now added before global route (e5ffcf1); on the same tree the bounded first iteration ends with
+  21,303 violations, like the first pass's 23,916 (runs/top_route.rst, section 7.2). That top was not routed further
+  in this session.
 - Clock trees. The configuration clock's gate hangs on a core leaf and arrives about 250 ps after the core
   registers that feed it. Port-register skew is 0.077 ns at the slice (fourth build) and 0.196 ns at the top (first
   pass; limit 0.059), and the slice's clock pins reach 102 ps of slew at TT on 219 pins (limit 60).
