@@ -33,6 +33,26 @@ slice-place:
 slice-step-%:
 	$(SLICE_FLOW) $*
 
+# ECO on the routed database (flow/pbm_slice/eco.tcl). The router's own
+# database is kept as 5_2_route_noeco.odb the first time, so that the ECO
+# always starts from it; fill, the final report and the GDS then follow from
+# the ECO's 5_2_route.odb.
+ECO_SETUP_PASSES ?= 3
+ECO_TNS_PERCENT  ?= 1
+ECO_ROUTE_ITERATIONS ?= 10
+
+.PHONY: slice-eco slice-route-finish
+slice-eco:
+	@test -f $(SLICE_BUILD)/results/5_2_route_noeco.odb || \
+	  cp $(SLICE_BUILD)/results/5_2_route.odb $(SLICE_BUILD)/results/5_2_route_noeco.odb
+	ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_TNS_PERCENT=$(ECO_TNS_PERCENT) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  $(SLICE_FLOW) run RUN_SCRIPT=flow/pbm_slice/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+
+# Fill, the final report and the GDS from the router's (or the ECO's)
+# 5_2_route.odb, without make's date checks on earlier stages.
+slice-route-finish:
+	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # ----------------------------------------------------------------------------
 # CI: the slice through placement; the constraint checks read the globally
 # placed database, the floorplan check the legalized one

@@ -10,8 +10,15 @@ SIGNOFF_JOBS ?= 4
 # Layout
 # ----------------------------------------------------------------------------
 
+# The slice routes; with SLICE_ECO = 1 its routed database takes the ECO
+# (slice-eco) first. Fill, the final report and the GDS then follow. The ECO
+# is off by default: it has not yet run through its router (runs/slice_route.rst,
+# section 10.3).
+SLICE_ECO ?= 0
 slice-gds:
-	$(SLICE_FLOW) finish
+	$(SLICE_FLOW) $(SLICE_BUILD)/results/5_2_route.odb
+	if [ "$(SLICE_ECO)" = 1 ]; then $(MAKE) --no-print-directory slice-eco; fi
+	$(MAKE) --no-print-directory slice-route-finish
 
 # The top reads the slice's abstract and timing views from its final
 # database, one corner per session.

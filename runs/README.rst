@@ -359,6 +359,15 @@ A dash means the stage did not produce the figure.
      - 0
      - 67,826 router violations at 20% of the first iteration
      - \-
+   * - top_route 7.2, slices' final obstructions at global route (e5ffcf1)
+     - first router iteration (bounded)
+     - medora_pbm
+     - -0.269 tree (same tree)
+     - \-
+     - +0.008 tree
+     - 0 after 13.7 minutes
+     - 21,303 router violations after the first iteration (173,125 with the obstructions at the router only)
+     - \-
 
 2. Records
 ==========
@@ -381,7 +390,7 @@ The records below give cause, fix and figures for each run.
 - `clock_gate_enables.rst`: the queue-state and holding-buffer gates opened on early supersets of their writes.
 - `gatesim_reset.rst`: region and slice assertions that checked before the first reset, and the gate-level runs from all ones.
 - `top_scan_flush.rst`: the top's scan ports driven through assignments that the flush's shift cone did not follow.
-- `top_route.rst`: the top's first full pass (region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off) and its second pass (register names kept in synthesis, repair after global route, the slice abstract's obstructions, the router stopped).
+- `top_route.rst`: the top's first full pass (region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off) and its second pass (register names kept in synthesis, repair after global route, the slice abstract's obstructions, the router stopped), and the slices' rings at global route (section 7.2).
 - `slice_mutants.rst`: the slice's mutant survivors on the frozen RTL, three directed checks that catch them, and two that no port-level test can see.
 
 The pictures ``slice_placed.png`` (the reworked slice at 54% with the map

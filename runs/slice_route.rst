@@ -374,3 +374,92 @@ event into the map's forward data. The TT miss is a clock-gating check: the
 reset input's 560 ps budget plus a chain of placement buffers to the tail
 gates, whose clock pins sit about 175 ps before the mean register. Neither
 repair after the tree nor repair at global route ran.
+
+10. Fifth Build: Gate Branches, Test-Control Slew, Full Route
+=============================================================
+
+10.1 Continuing the Router
+--------------------------
+
+A second router call on the fourth build's routed database (committed
+as ``route_more.tcl``, ten threads) keeps the existing wires but restarts the
+router's schedule at its first iteration: that iteration took 20.7 minutes
+(38.6 GB) and left 19,898 of the 19,911 violations. It was stopped in its
+second iteration and the script removed; the router now runs its whole
+schedule in one call (up to iteration 25).
+
+10.2 Tree
+---------
+
+The signoff timing of the fourth build (SS, its own extraction) put the
+free-running registers' clock pins at 435 to 497 ps (mean 464 ps) and the
+121 clock gates' branches at means of 407 to 504 ps; the worst setup path
+(-0.291 ns) launched from a free register at 480 ps into a gate's branch at
+411 ps. ``gate_balance.tcl`` now delays, after the tree, each gate whose
+registers arrive earlier than the free registers' mean by more than half a
+buffer, with BUFx12 delay buffers ahead of its clock pin
+(``CTS_GATE_BALANCE = 1``). The tree hook also repairs slew with the test
+controls out of case analysis, since repair skipped the constant nets and
+the clock gates' test enables reached 0.758 ns of slew.
+
+From the fourth build's padded placement (same synthesis and floorplan),
+on four threads:
+
+===============================  ====================  ====================
+Figure (tree database,           Fourth build          Fifth build
+placement parasitics, clock
+wires at M5)
+===============================  ====================  ====================
+Gates delayed                    \-                    37, with 58 buffers
+Hold buffers                     3,166                 2,427
+Worst path, any endpoint         -159.5 ps (tail gate  -184.2 ps (tail gate
+                                 enable)               enable)
+Worst register path              -134.7 ps             -96.7 ps
+                                 (map forward data)    (queue-state
+                                                       previous word)
+Setup TNS                        -77.9 ns              -71.5 ns
+===============================  ====================  ====================
+
+The clock-gating checks on the queue-state tail gates' enables got worse:
+they are reached from ``core_rst_n`` through the reset's placement buffers
+(about 460 ps after its 560 ps budget), and the budget's reference, the mean
+register arrival, moved later with the delayed branches while the tail gates,
+whose registers were already late, kept their clock.
+
+Two trials were not kept. Sink clusters of at most 20 sinks and 30 um
+(``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``) made the register tree's
+leaves larger (184 clusters against 350) and raised the worst clock-pin slew
+at SS from 80 to 157 ps (1,770 pins over 40 ps against 943), with setup at
+-191.4 ps. Setup repair after the tree (``CTS_SETUP_PASSES = 10``) took the
+worst path from -184.2 to -93.9 ps in 53 iterations and 17 minutes and did
+not end; it was stopped.
+
+Global route ended with no overflow after 13 extra iterations (8.6 minutes;
+M2 61.8%, M3 56.4%, M4 58.9%, M5 29.5%, M6 47.4%), and the stage's closing
+figure with its own parasitics is -307.7 ps (fourth build -221.6 ps).
+
+10.3 ECO on the Routed Database
+-------------------------------
+
+``eco.tcl`` (``make slice-eco``) works on the router's database: parasitics
+extracted from the routed wires and read for both corners, slew repair with
+the test controls free, the gate branches, setup repair on the worst
+``ECO_TNS_PERCENT`` of the violating endpoints, hold repair, legalization
+with every unchanged cell locked, and the wires of every net on a new,
+resized or moved cell removed and routed again. Its steps up to setup
+repair were run on a copy of the fourth build's routed database (two router
+iterations), with the router not reached:
+
+- With the extracted parasitics the timer read -0.306 ns setup, -0.013 ns
+  hold and -393.8 ns TNS, against sign-off's -0.291 ns and -0.013 ns. (The
+  extraction alone does not annotate the timer; the first trial read no
+  parasitics at all and found no setup violation.)
+- Slew repair fixed 117 nets with 141 buffers; 27 gates took 33 delay
+  buffers.
+- Setup repair on 1% of the 4,541 violating endpoints (45), without a pass
+  bound, took the worst path from -303.6 to -148.6 ps in about 130
+  iterations (about 10 minutes) and then improved TNS only (-380.7 to
+  -235.0 ns by iteration 250); with three passes an endpoint it reached
+  -166.8 ps. ``-max_iterations`` did not bound it. Each trial was stopped
+  before hold repair, so legalization, the wire removal, the incremental
+  global route and the router of the ECO have not run.
