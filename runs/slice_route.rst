@@ -463,3 +463,31 @@ iterations), with the router not reached:
   -166.8 ps. ``-max_iterations`` did not bound it. Each trial was stopped
   before hold repair, so legalization, the wire removal, the incremental
   global route and the router of the ECO have not run.
+
+10.4 Router
+-----------
+
+The router ran on the fifth build's global-route database on twelve threads
+with its whole schedule in one call (``DETAILED_ROUTE_END_ITERATION = 25``):
+
+=========  ==========  =======
+Iteration  Violations  Minutes
+=========  ==========  =======
+0          69,339      26.5
+1          20,725      35.4
+2          18,383      31.0
+3          2,171       23.9
+4          795         13.9
+5          474         10.0
+6          282         9.1
+7          162         8.8
+8          137         13.6
+=========  ==========  =======
+
+Peak memory was 42.1 GB. From the fifth iteration on, a few workers do the
+work (about 2.5 cores busy of twelve), so the later iterations do not get
+faster. The router's report after iteration 5 puts 446 of its 474 markers
+in the north strip (y 150 to 175 um), 241 of them at x 200 to 225 um and 161
+at x 75 to 100 um, mostly M2 to M4 spacing, end-of-line keep-outs and
+shorts: the queue-state strip along the north edge, where the fourth build's
+markers gathered too. The run had not ended when this record was written.

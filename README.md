@@ -93,6 +93,19 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   58,438 in the second pass). 638 pins exceed the slew limit at SS, the worst on the clock gates' test enable pins.
   A second router call on the routed database restarts the router's schedule: its first iteration took 21
   minutes and removed 13 of the 19,911 violations, so the route is no longer continued in pieces.
+- Slice fifth build (9d093c7, same placement as the fourth). The tree hook delays the clock gates' branches to the
+  free registers' mean arrival (37 gates, 58 buffers) and repairs slew with the test controls free; at the tree the
+  worst register path reads -96.7 ps against -134.7 ps and hold repair takes 2,427 buffers against 3,166, while the
+  clock-gating checks on the queue-state tail gates' enables from `core_rst_n` read -184.2 ps (-159.5 ps). Global
+  route ended clean. The router, now running its whole schedule in one call (up to iteration 25, twelve threads,
+  42 GB), went from 69,339 violations after its first iteration to 137 after its ninth (3 hours); those left
+  lie in the queue-state strip along the north edge. The run had not ended when these records were written, so the
+  fifth build has no routed database, final report or sign-off run yet (runs/slice_route.rst, section 10).
+- Slice ECO. `make slice-eco` works on the routed database (extracted parasitics, slew repair with the test
+  controls free, gate branches, setup and hold repair, locked legalization, the changed nets routed again). On a
+  copy of the fourth build's routed database its timing read -0.306 ns against sign-off's -0.291 ns, and setup
+  repair on the worst 1% of endpoints reached -0.149 ns in about ten minutes; its legalization, incremental route
+  and router have not run, so `slice-gds` leaves it off unless `SLICE_ECO=1` (runs/slice_route.rst, section 10.3).
 - Top timing and routing. The top of record is the first routed pass (router stopped after two iterations, 6,652
   violations; the routing check, run alone, finds 6,386 markers and 958 shorts, lvs 307 traced shorts, and drc is
   not judged, since its 1,020 windows need about 13 hours), with setup -0.697 ns at SS on the dequeue status registers under the north edge
