@@ -12,7 +12,7 @@ SIGNOFF_JOBS ?= 4
 
 # The slice routes; with SLICE_ECO = 1 its routed database takes the ECO
 # (slice-eco) first. Fill, the final report and the GDS then follow. The ECO
-# is off by default: it has not yet run through its router (runs/slice_route.rst,
+# is off by default: its router has not yet run (runs/slice_route.rst,
 # section 10.3).
 SLICE_ECO ?= 0
 slice-gds:

@@ -460,9 +460,15 @@ iterations), with the router not reached:
   bound, took the worst path from -303.6 to -148.6 ps in about 130
   iterations (about 10 minutes) and then improved TNS only (-380.7 to
   -235.0 ns by iteration 250); with three passes an endpoint it reached
-  -166.8 ps. ``-max_iterations`` did not bound it. Each trial was stopped
-  before hold repair, so legalization, the wire removal, the incremental
-  global route and the router of the ECO have not run.
+  -166.8 ps. ``-max_iterations`` did not bound it. Each of these trials
+  was stopped in setup repair.
+- A dry run with setup repair skipped (``ECO_SETUP_PASSES = 0``) and the
+  router left out (``ECO_ROUTE_ITERATIONS = 0``) went through the rest in
+  ten minutes on two threads: hold repair found 261 endpoints and added 232
+  buffers (20 ps margin), legalization with the unchanged cells locked moved
+  410 new or resized cells (largest move 25.5 um, HPWL +0.2%), the wires of
+  349 of the 755 nets on them were removed, and the incremental global route
+  ended. The router of the ECO has not run.
 
 10.4 Router
 -----------

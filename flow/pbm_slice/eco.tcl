@@ -70,8 +70,11 @@ gate_balance 24.0 eco_gate_delay
 # 4. timing
 # Repair works on the worst ECO_TNS_PERCENT of the violating endpoints,
 # each for at most ECO_SETUP_PASSES passes.
+# ECO_SETUP_PASSES = 0 skips setup repair.
 set ::env(TNS_END_PERCENT) $::env(ECO_TNS_PERCENT)
-repair_timing_helper -setup -max_passes $::env(ECO_SETUP_PASSES)
+if {$::env(ECO_SETUP_PASSES) > 0} {
+  repair_timing_helper -setup -max_passes $::env(ECO_SETUP_PASSES)
+}
 repair_timing_helper -hold
 
 # 5. legalize new and resized cells only
@@ -120,18 +123,15 @@ dict for {name entry} $before {
 utl::info FLW 971 "eco: $changed cells new, resized or moved, $gone removed; wires of $removed of [dict size $nets] nets removed"
 
 global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 # ECO_ROUTE_ITERATIONS = 0 stops before the router (a dry run of the edits).
 if {$::env(ECO_ROUTE_ITERATIONS) == 0} {
   utl::warn FLW 972 "eco: ECO_ROUTE_ITERATIONS is 0, the router does not run"
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco_unrouted.odb
-  return
+} else {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
+  if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
+  log_cmd detailed_route {*}$route_args
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 }
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-log_cmd detailed_route {*}$route_args
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

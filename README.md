@@ -104,8 +104,9 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
 - Slice ECO. `make slice-eco` works on the routed database (extracted parasitics, slew repair with the test
   controls free, gate branches, setup and hold repair, locked legalization, the changed nets routed again). On a
   copy of the fourth build's routed database its timing read -0.306 ns against sign-off's -0.291 ns, and setup
-  repair on the worst 1% of endpoints reached -0.149 ns in about ten minutes; its legalization, incremental route
-  and router have not run, so `slice-gds` leaves it off unless `SLICE_ECO=1` (runs/slice_route.rst, section 10.3).
+  repair on the worst 1% of endpoints reached -0.149 ns in about ten minutes. A dry run through hold repair (232
+  buffers), locked legalization and the incremental global route passed; its router has not run, so `slice-gds`
+  leaves it off unless `SLICE_ECO=1` (runs/slice_route.rst, section 10.3).
 - Top timing and routing. The top of record is the first routed pass (router stopped after two iterations, 6,652
   violations; the routing check, run alone, finds 6,386 markers and 958 shorts, lvs 307 traced shorts, and drc is
   not judged, since its 1,020 windows need about 13 hours), with setup -0.697 ns at SS on the dequeue status registers under the north edge
