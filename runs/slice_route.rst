@@ -488,11 +488,15 @@ Iteration  Violations  Minutes
 6          282         9.1
 7          162         8.8
 8          137         13.6
+9          66          13.1
+10         20          21.5
+11         19          16.5
 =========  ==========  =======
 
 Peak memory was 42.1 GB. From the fifth iteration on, a few workers do the
 work (about 2.5 cores busy of twelve), so the later iterations do not get
-faster. The router's report after iteration 5 puts 446 of its 474 markers
+faster; from iteration 9 on, about 1.3 cores are busy and an iteration
+takes 13 to 22 minutes. The router's report after iteration 5 puts 446 of its 474 markers
 in the north strip (y 150 to 175 um), 241 of them at x 200 to 225 um and 161
 at x 75 to 100 um, mostly M2 to M4 spacing, end-of-line keep-outs and
 shorts: the queue-state strip along the north edge, where the fourth build's
