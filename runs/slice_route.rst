@@ -491,6 +491,8 @@ Iteration  Violations  Minutes
 9          66          13.1
 10         20          21.5
 11         19          16.5
+12         13          about 14
+13         12          about 14
 =========  ==========  =======
 
 Peak memory was 42.1 GB. From the fifth iteration on, a few workers do the
@@ -500,4 +502,6 @@ takes 13 to 22 minutes. The router's report after iteration 5 puts 446 of its 47
 in the north strip (y 150 to 175 um), 241 of them at x 200 to 225 um and 161
 at x 75 to 100 um, mostly M2 to M4 spacing, end-of-line keep-outs and
 shorts: the queue-state strip along the north edge, where the fourth build's
-markers gathered too. The run had not ended when this record was written.
+markers gathered too. The run was still in iteration 14 at the end of the
+session and ended with it, so no routed database of the fifth build was
+written.

@@ -98,10 +98,10 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   worst register path reads -96.7 ps against -134.7 ps and hold repair takes 2,427 buffers against 3,166, while the
   clock-gating checks on the queue-state tail gates' enables from `core_rst_n` read -184.2 ps (-159.5 ps). Global
   route ended clean. The router, now running its whole schedule in one call (up to iteration 25, twelve threads,
-  42 GB), went from 69,339 violations after its first iteration to 137 after its ninth (3 hours) and 19 after its twelfth
-  (3.8 hours), each late iteration taking 13 to 22 minutes on about one busy core; those left
-  lie in the queue-state strip along the north edge. The run had not ended when these records were written, so the
-  fifth build has no routed database, final report or sign-off run yet (runs/slice_route.rst, section 10).
+  42 GB), went from 69,339 violations after its first iteration to 137 after its ninth (3 hours) and 12 after its fourteenth
+  (4.3 hours), each late iteration taking 13 to 22 minutes on about one busy core; those left lie in the
+  queue-state strip along the north edge. The run ended with the session before its last iterations, so the fifth
+  build has no routed database, final report or sign-off run (runs/slice_route.rst, section 10).
 - Slice ECO. `make slice-eco` works on the routed database (extracted parasitics, slew repair with the test
   controls free, gate branches, setup and hold repair, locked legalization, the changed nets routed again). On a
   copy of the fourth build's routed database its timing read -0.306 ns against sign-off's -0.291 ns, and setup
