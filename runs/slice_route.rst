@@ -505,3 +505,65 @@ shorts: the queue-state strip along the north edge, where the fourth build's
 markers gathered too. The run was still in iteration 14 at the end of the
 session and ended with it, so no routed database of the fifth build was
 written.
+
+11. Sixth Build: the Tree's Non-Default Rule on the Trunk Only
+==============================================================
+
+11.1 Cause of the Last Router Violations
+----------------------------------------
+
+The router's report after iteration 10 of the fifth build (20 violations)
+puts 15 of them in one patch of about 18 by 9 um at x 80 to 98 um, y 152 to
+161 um, under the north edge: M2 to M4 spacing and shorts between the
+gated branches' clock nets (``u_qstate.g_queue[N].first_clk``,
+``clknet_0_u_qstate.g_queue[N].second_clk`` and the like), the grid and
+signal nets. The other five lie at x 199 to 214 um, y 161 to 164 um
+(signal nets against VSS on M1 and M3, one V3 cut spacing).
+
+A read of the fifth build's tree database (``getNonDefaultRule`` on every
+net) found 255 nets with the tree builder's non-default rule (double
+spacing): the two trunks (``core_clk`` and ``core_clk_regs`` with their
+roots and delay buffers, 13 nets), the outputs of the 121 clock gates and
+the root nets of the 133 branches below them, since each gate roots a tree
+of its own. 62 of those nets start in the patch above: 31 of the 48
+queue-state gates (first and second gates of each queue) stand there with
+their branch roots beside them.
+
+11.2 Change
+-----------
+
+``flow/common/clock_ndr.tcl`` clears the rule on every net from a clock
+gate's output through the buffers and inverters below it, before global
+route (``CLOCK_NDR_TRUNK_ONLY = 1``, sourced by the slice's global-route
+hook). On the fifth build's tree database it cleared 242 nets and kept 13,
+all on the trunks. A gated branch drives about a dozen registers over a few
+tens of micrometres; the trunk up to the gates keeps the wide spacing.
+
+11.3 Global Route
+-----------------
+
+The fifth build's tree database routed globally again with the change
+(three threads), against the fifth build's own global route:
+
+==============================  ==================  ==================
+Figure                          Fifth build         With the change
+==============================  ==================  ==================
+Extra iterations to no overflow 13                  4
+Demand (of 4,571,213)           2,298,231 (50.28%)  2,257,475 (49.38%)
+Vias                            870,980             840,720
+Wirelength                      1,518,642 um        1,481,298 um
+Worst slack (stage report, SS)  -307.7 ps           -238.6 ps
+Stage time                      8.6 minutes         4.9 minutes
+==============================  ==================  ==================
+
+With the global-route parasitics the worst paths are the queue-state tail
+gates' enable checks from ``core_rst_n`` (-238.6 ps): the port's 560 ps
+budget, a chain of four placement buffers of the reset's fan-out (36, 38,
+23 and 28 loads, 430 ps) and an INVx1 into the gate's enable with 122 ps of
+slew, against a gate clocked 361 ps after the root with 81 ps of setup.
+The worst register path is the enqueue event into the map's forward data
+(-171.8 ps). Setup TNS is -135.3 ns. Read the same way, the fifth build's
+global route gives -307.7 ps, -206.0 ns of TNS and a worst register path of
+-252.8 ps (``u_deq.serve_pending``). The sixth build's router has not run;
+the fifth build's router was already in its second iteration and was left
+to end, so that the slice reaches a routed database in this session.

@@ -99,6 +99,12 @@ export CTS_GATE_BALANCE = 1
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL    = flow/pbm_slice/grt.tcl
+# The tree's non-default rule stays on the trunk; the gated branches take
+# the default rule (flow/common/clock_ndr.tcl). On the fifth build's tree
+# database global route then needed 4 extra iterations against 13, and its
+# worst slack read -238.6 ps against -307.7 ps (runs/slice_route.rst,
+# section 11).
+export CLOCK_NDR_TRUNK_ONLY    = 1
 # The stage writes its database even with overflow left, so that the run is
 # not lost after an hour of iterations; the overflow is read from the final
 # congestion report before detailed routing starts.

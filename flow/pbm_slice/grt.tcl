@@ -32,3 +32,11 @@ if {[info commands ::grt_global_route] eq ""} {
     ::grt_global_route {*}$args
   }
 }
+
+# The tree's non-default rule stays on the trunk only (CLOCK_NDR_TRUNK_ONLY,
+# flow/common/clock_ndr.tcl), set here so that global route already counts
+# the gated branches at the default spacing.
+if {[info exists ::env(CLOCK_NDR_TRUNK_ONLY)] && $::env(CLOCK_NDR_TRUNK_ONLY) eq "1"} {
+  source flow/common/clock_ndr.tcl
+  clock_ndr_trunk_only
+}
