@@ -36,7 +36,8 @@ slice-step-%:
 # ECO on the routed database (flow/pbm_slice/eco.tcl). The router's own
 # database is kept as 5_2_route_noeco.odb the first time, so that the ECO
 # always starts from it; fill, the final report and the GDS then follow from
-# the ECO's 5_2_route.odb.
+# the ECO's 5_2_route.odb. eco.tcl reads its own log, 5_2_route_eco.log, for
+# the pin of a DRT-1231 stop.
 ECO_SETUP_PASSES ?= 3
 ECO_TNS_PERCENT  ?= 1
 ECO_ROUTE_ITERATIONS ?= 10

@@ -132,6 +132,40 @@ if {$::env(ECO_ROUTE_ITERATIONS) == 0} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
     -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
   if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-  log_cmd detailed_route {*}$route_args
+  # The router can stop with DRT-1231 (no access point) on a pin of a net
+  # that the ECO did not touch, next to a moved cell. The error carries only
+  # its code, so the pin is read from the stage's log (mk/flow.mk names it);
+  # the wires of every net on that cell are removed and the router runs
+  # again, at most three times. Any other error, or a DRT-1231 line that
+  # names no pin, ends the stage.
+  set eco_log [file join $::env(LOG_DIR) 5_2_route_eco.log]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {log_cmd detailed_route {*}$route_args} message]} break
+    if {$attempt > 3 || ![regexp {DRT-1231} $message]} {
+      error $message
+    }
+    set last ""
+    set source [open $eco_log]
+    foreach line [split [read $source] "\n"] {
+      if {[string match {*DRT-1231*} $line]} { set last $line }
+    }
+    close $source
+    if {![regexp {No access point for (.+)/([^/ ]+) \(} $last -> inst_name pin_name]} {
+      error "eco: DRT-1231 in $eco_log names no pin: '$last'"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "eco: DRT-1231 names $inst_name, which the block lacks" }
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    utl::warn FLW 973 "eco: DRT-1231 on $inst_name/$pin_name, wires of $cleared nets on that cell removed, router run $attempt of 3 again"
+  }
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 }
