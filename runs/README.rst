@@ -369,6 +369,25 @@ A dash means the stage did not produce the figure.
      - 21,303 router violations after the first iteration (173,125 with the obstructions at the router only)
      - \-
 
+   * - slice_route 10.5, fifth build routed (tree of 9d093c7, router iterations 0 to 13)
+     - GDS, signoff run on the layout checks
+     - pbm_slice
+     - -0.308 global route (stage report), -0.375 routed (sign-off)
+     - -453.7 routed (sign-off)
+     - -0.025 func FF, -0.091 shift (sign-off)
+     - 0 after 13 extra iterations
+     - 12 router violations; 8 routing markers, 2 shorts; judged DRC rules pass on 94 windows
+     - \-
+   * - slice_route 11, trunk-only clock rule (4025227, fifth build's tree)
+     - global route
+     - pbm_slice
+     - -0.239 global route (stage report)
+     - -135.3 global route
+     - \-
+     - 0 after 4 extra iterations
+     - \-
+     - \-
+
 2. Records
 ==========
 

@@ -506,6 +506,57 @@ markers gathered too. The run was still in iteration 14 at the end of the
 session and ended with it, so no routed database of the fifth build was
 written.
 
+10.5 Routed, Finished and Judged
+--------------------------------
+
+The router ran again from the same global-route database on twelve threads,
+bounded at iteration 13 on make's command line
+(``DETAILED_ROUTE_END_ITERATION=13``) so that fill, the final report and a
+sign-off run fit in the session. It repeated the earlier run's counts
+exactly (69,339 after iteration 0, 12 after iteration 13) and wrote its
+database after 4 hours 20 minutes (peak 40.9 GB). Of the 12 violations, 8
+lie in the queue-state gates' patch under the north edge (x 80 to 95 um,
+y 155 to 161 um, spacing and shorts between the gated branches' clock nets,
+the grid and signal nets) and 3 at x 205 to 213 um, y 162 to 164 um (signal
+nets against VSS on M3, one V3 cut spacing). Fill, the final report and the
+GDS took about five minutes; the routed picture ``slice_routed.png`` is the
+flow's routing picture of this build.
+
+``signoff run`` judged the layout checks (``--only
+equiv,slack,electrical,clocks,routing,drc,lvs,ir,power``, six jobs, flow
+folder of this build, 25 minutes):
+
+============  =======  ============================================================
+Check         Verdict  Figure (fourth build, section 9, in brackets)
+============  =======  ============================================================
+equiv         pass     6 of 6 items
+slack         open     func SS setup -0.375 ns on 4,686 of 13,808 endpoints,
+                       ``core_rst_n`` into ``u_qstate.g_queue[17]`` tail gate's
+                       enable (-0.291 ns on 4,488); worst register path -0.342 ns
+                       (``u_enq.event_queue[1]`` into
+                       ``u_qstate.g_queue[3].tail_stored[11]``); TT -0.173 ns on 69
+                       endpoints, FF -0.056 ns on 6; func hold -0.025 ns at FF on
+                       52 (-0.013 ns on 19), shift hold -0.091 ns at SS on 2,779
+                       (-0.122 ns on 2,489)
+electrical    open     900 pins over the slew limit at SS (638), worst 0.616 ns
+                       on ``place21822/A``
+clocks        open     port-register skew 0.081 ns at SS (0.077 ns), clock-pin
+                       slew 88 ps at TT on 181 pins (102 ps on 219)
+routing       open     8 markers, 2 shorts (18,550 and 3,316)
+drc           fail     the judged rules pass on the 94 of 468 windows drawn
+                       (1,855 markers); the check fails only because the pending
+                       row for it still stood, and the row is removed
+lvs           open     1 short, VDD to ``_010173_`` and a gate's branch root (907)
+ir            open     VDD 0.403%, VSS 0.411% (unchanged grid; share 0.4%)
+power         pass     3 of 3 items (140.8 mW)
+============  =======  ============================================================
+
+The layout is nearly clean; timing is worse than the fourth build's. The
+enable checks of the tail gates lead (the reset's placement buffers, section
+11.3), and the worst register path runs through 14 cells, two of them
+placement buffers on fan-outs of 31 and 24. The routed database's ECO
+(section 10.3) was not run in this session.
+
 11. Sixth Build: the Tree's Non-Default Rule on the Trunk Only
 ==============================================================
 

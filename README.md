@@ -10,7 +10,7 @@ them for dequeue. The design holds 97 SRAM macros: 22 in each slice and 9 in the
 
 ![The top's first routed pass (6d4eb7c), the flow's routing picture with the router's markers (runs/top_route.rst)](runs/top_routed.png)
 
-The top's placed picture is `runs/top_placed.png`, the slice's `runs/slice_placed.png`, and its routed fourth build, with the router's markers, is
+The top's placed picture is `runs/top_placed.png`, the slice's `runs/slice_placed.png`, and its routed fifth build, with the router's markers, is
 `runs/slice_routed.png`. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
 are in `doc/integration.rst`. The review table is `doc/design_review.rst`, the protocol models are described in
 `doc/model_check.rst`, and the project's own checks (gate-level simulations, flat timing across the levels and the
@@ -21,7 +21,7 @@ level figures) in `doc/checks.rst`.
 The targets of the specification are listed below with the best figure measured so far. Bench, mutant and
 coverage figures come from `signoff run` on the RTL frozen at 405c4c1 (workload seed 1, the run that sign-off
 reads). Flow figures come from the runs recorded in `runs/`, each with its commit. The slice's routed layout is
-its fourth build on the frozen RTL (padded placement, settings of e884bbb, two router iterations), judged by
+its fifth build on the frozen RTL (padded placement of e884bbb, tree of 9d093c7, router iterations 0 to 13), judged by
 `signoff run` on its layout checks (equiv, slack, electrical, clocks, routing, drc, lvs, ir, power); its function
 checks stand from the full run of the second pass (flow of abfc16b) and CI. The top's
 routed layout is still its first pass (flow of 6d4eb7c, views of the slice's first pass, grid before ab99457); its
@@ -36,7 +36,7 @@ so every slack is an estimate.
 | Eviction rate on AXI4 W | 100% (218 Gb/s) | 60.3% on seed 1 | bench `+test=workload` | open |
 | Restore rate | one beat per cycle (plan) | 45.7% on seed 1 | bench `+test=workload` | open |
 | Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.050 ns (TNS -1.8 ns) at detailed placement of the fourth build, with one site of padding per cell side (e884bbb; global placement on six threads), -0.097 ns without padding on the same synthesis; top -0.137 ns (TNS -61.3 ns) at detailed placement on the padded slice's global-route views (e884bbb) | runs/slice_route.rst section 9, runs/top_route.rst section 7.1 | slice met in the flow's report; top open |
-| Setup and hold, all modes, routed | slack at least 0 | slice, fourth build (e884bbb, padded placement): setup -0.291 ns at SS on 4,488 of 13,808 endpoints and -0.091 ns at TT, hold -0.013 ns (FF) in func, -0.122 ns in shift, 19,911 router violations after two iterations (runs/slice_route.rst, section 9; the second pass read -0.825 ns); top, first routed pass (6,652 router violations): func setup -0.697 ns at SS, hold -0.148 ns at SS and -0.158 ns at FF (runs/top_route.rst, section 4) | sign-off | open |
+| Setup and hold, all modes, routed | slack at least 0 | slice, fifth build (tree of 9d093c7, router iterations 0 to 13): setup -0.375 ns at SS on 4,686 of 13,808 endpoints (reset into the tail gates' enables; worst register path -0.342 ns) and -0.173 ns at TT, hold -0.025 ns (FF) in func, -0.091 ns in shift, 12 router violations left (runs/slice_route.rst, section 10.5; the fourth build read -0.291 ns); top, first routed pass (6,652 router violations): func setup -0.697 ns at SS, hold -0.148 ns at SS and -0.158 ns at FF (runs/top_route.rst, section 4) | sign-off | open |
 | SLVT share | at most 25% of cells | slice 12.6% placed (second pass); top 9.6% placed (6d4eb7c) | flow reports, `make levels-check` | met |
 | Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the second pass: VDD 0.403%, VSS 0.411%; top, sign-off of the first routed pass (grid before ab99457): VDD 11.71%, VSS 6.96%, VDD_EVT within 2%; grid of ab99457 on its placed database: VDD 3.57%, VDD_EVT 8.08%, VSS 4.76% (runs/power_grid.rst, section 6) | sign-off, runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels, on the slice's final netlist of the second pass, and on the top's final netlist of the first pass with the slice's first pass linked (scan outputs judged only while shifting) | `make xcheck`, CI | met on the netlists named |
@@ -85,7 +85,14 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   -0.091 ns at TT from `core_rst_n` into the queue-state tail gates' enables, whose clock pins sit about 175 ps
   before the mean register; func hold -0.013 ns at FF on 19 endpoints, shift hold -0.122 ns on 2,489. No setup
   repair runs after the tree or at global route; at global route it gained 4 ps in 35 minutes and was stopped.
-- Slice routing. The router is stopped after two iterations (19,911 violations, 67 minutes and 40 GB on twelve
+- Slice fifth build, routed (runs/slice_route.rst, section 10.5). The router ran iterations 0 to 13 (4 hours 20
+  minutes, 40.9 GB, twelve threads) and left 12 violations; sign-off's layout checks then read 8 routing markers with
+  2 shorts, 1 traced short in lvs (VDD to a signal and a gate's branch root), and the judged DRC rules pass on the 94
+  windows drawn. Setup is -0.375 ns at SS (the tail gates' enables from `core_rst_n`; worst register path -0.342 ns),
+  -0.173 ns at TT; hold -0.025 ns at FF and -0.091 ns in shift; 900 pins over the slew limit at SS; port-register
+  skew 0.081 ns; clock-pin slew 88 ps at TT on 181 pins; IR unchanged. The ECO on its routed database was not run.
+  The paragraphs below on the fourth build stand as its history.
+- Slice routing, fourth build. The router is stopped after two iterations (19,911 violations, 67 minutes and 40 GB on twelve
   threads, fourth build), so the routing, drc and lvs checks stay open (18,550 routing markers with 3,316 shorts, 1,855 judged DRC markers in the 94 of 468 windows the deck ran on, 907 traced
   shorts, one of them joining VDD and VSS). The violations gather in the queue-state strip along the north edge,
   the datapath channel between the bank rows and the east and west edges (`runs/slice_routed.png`); padding the
@@ -100,14 +107,20 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   route ended clean. The router, now running its whole schedule in one call (up to iteration 25, twelve threads,
   42 GB), went from 69,339 violations after its first iteration to 137 after its ninth (3 hours) and 12 after its fourteenth
   (4.3 hours), each late iteration taking 13 to 22 minutes on about one busy core; those left lie in the
-  queue-state strip along the north edge. The run ended with the session before its last iterations, so the fifth
-  build has no routed database, final report or sign-off run (runs/slice_route.rst, section 10).
+  queue-state strip along the north edge. A later run bounded at iteration 13 repeated those counts and was finished
+  and judged (above).
 - Slice ECO. `make slice-eco` works on the routed database (extracted parasitics, slew repair with the test
   controls free, gate branches, setup and hold repair, locked legalization, the changed nets routed again). On a
   copy of the fourth build's routed database its timing read -0.306 ns against sign-off's -0.291 ns, and setup
   repair on the worst 1% of endpoints reached -0.149 ns in about ten minutes. A dry run through hold repair (232
   buffers), locked legalization and the incremental global route passed; its router has not run, so `slice-gds`
   leaves it off unless `SLICE_ECO=1` (runs/slice_route.rst, section 10.3).
+- Slice sixth build (4025227, same placement and tree as the fifth). The tree builder gives each clock gate's branch a
+  root net with double spacing, and the fifth build's last router violations lay in one 18 by 9 um patch under the
+  north edge where 31 of the 48 queue-state gates and their branch roots stand. The rule now stays on the trunk only
+  (242 gated nets cleared, 13 kept). On the fifth build's tree database global route then needs 4 extra iterations
+  against 13 and reads -238.6 ps against -307.7 ps (TNS -135.3 ns against -206.0 ns). Its router has not run
+  (runs/slice_route.rst, section 11).
 - Top timing and routing. The top of record is the first routed pass (router stopped after two iterations, 6,652
   violations; the routing check, run alone, finds 6,386 markers and 958 shorts, lvs 307 traced shorts, and drc is
   not judged, since its 1,020 windows need about 13 hours), with setup -0.697 ns at SS on the dequeue status registers under the north edge
