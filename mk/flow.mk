@@ -35,19 +35,27 @@ slice-step-%:
 
 # ECO on the routed database (flow/pbm_slice/eco.tcl). The router's own
 # database is kept as 5_2_route_noeco.odb the first time, so that the ECO
-# always starts from it; fill, the final report and the GDS then follow from
-# the ECO's 5_2_route.odb. eco.tcl reads its own log, 5_2_route_eco.log, for
-# the pin of a DRT-1231 stop.
+# always starts from it. eco.tcl writes the edited database,
+# 5_2_route_eco_unrouted.odb, and the router then runs on it in a session of
+# its own (eco_route.tcl, slice-eco-route, also runnable alone); fill, the
+# final report and the GDS follow from its 5_2_route.odb. eco_route.tcl
+# reads its own log, 5_2_route_eco_route.log, for the pin of a DRT-1231
+# stop. ECO_ROUTE_ITERATIONS = 0 stops after the edits.
 ECO_SETUP_PASSES ?= 3
 ECO_TNS_PERCENT  ?= 1
 ECO_ROUTE_ITERATIONS ?= 10
 
-.PHONY: slice-eco slice-route-finish
+.PHONY: slice-eco slice-eco-route slice-route-finish
 slice-eco:
 	@test -f $(SLICE_BUILD)/results/5_2_route_noeco.odb || \
 	  cp $(SLICE_BUILD)/results/5_2_route.odb $(SLICE_BUILD)/results/5_2_route_noeco.odb
-	ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_TNS_PERCENT=$(ECO_TNS_PERCENT) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_TNS_PERCENT=$(ECO_TNS_PERCENT) \
 	  $(SLICE_FLOW) run RUN_SCRIPT=flow/pbm_slice/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	if [ "$(ECO_ROUTE_ITERATIONS)" -gt 0 ]; then $(MAKE) --no-print-directory slice-eco-route; fi
+
+slice-eco-route:
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  $(SLICE_FLOW) run RUN_SCRIPT=flow/pbm_slice/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco_route
 
 # Fill, the final report and the GDS from the router's (or the ECO's)
 # 5_2_route.odb, without make's date checks on earlier stages.

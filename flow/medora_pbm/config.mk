@@ -193,12 +193,14 @@ export HOLD_SLACK_MARGIN      = 20
 export PRE_GLOBAL_ROUTE_TCL    = flow/medora_pbm/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The first full pass bounds the router to two iterations (0 and 1) and skips
-# antenna repair after it, so that the top reaches sign-off with every open
-# item listed. On 6d4eb7c the first iteration left 23,916 violations after 26
-# minutes on eight threads, and its 32 GB kept the slice's router from running
-# beside it.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The router runs up to 31 iterations (0 to 30) and skips antenna repair
+# after it. On the slice's fifth build's final views (top flow of e5ffcf1,
+# twelve threads) it went from 20,880 violations after its first iteration
+# to none after its seventeenth (iteration 16), in 1 hour 35 minutes and
+# 38.3 GB (runs/top_route.rst, section 8). The first full pass was bounded at
+# two iterations (6,652 violations left). 38 GB keeps the slice's router from
+# running beside it on a 47 GB machine.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # A top floorplanned on an abstract written before the slice was routed
 # carries the slice's obstructions over its core only; the global-route hook

@@ -4,7 +4,8 @@
 
 # Runs on the router's database before fill (5_2_route_noeco.odb, the
 # stage's own output kept aside by the make target) and writes
-# 5_2_route.odb, from which fill, the final report and the GDS follow.
+# 5_2_route_eco_unrouted.odb; eco_route.tcl routes it into 5_2_route.odb,
+# from which fill, the final report and the GDS follow.
 #
 #  1. Parasitics extracted from the routed wires (the flow's RCX rules).
 #  2. Slew and capacitance repair with the test controls free: under the
@@ -17,14 +18,16 @@
 #  5. Legalization with every unchanged cell locked, so that only new and
 #     resized cells move.
 #  6. The wires of every net on a new, resized or moved cell are removed and
-#     those nets routed again: incremental global route, then the router for
+#     those nets routed again by incremental global route; the database is
+#     written as 5_2_route_eco_unrouted.odb.
+#  7. In a session of its own (eco_route.tcl), the router for
 #     ECO_ROUTE_ITERATIONS iterations, which also works on the markers that
 #     the stage's bounded iterations left.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_noeco.odb 5_1_grt.sdc
 source flow/common/gate_balance.tcl
-foreach name {ECO_SETUP_PASSES ECO_TNS_PERCENT ECO_ROUTE_ITERATIONS} {
+foreach name {ECO_SETUP_PASSES ECO_TNS_PERCENT} {
   if {![info exists ::env($name)]} {
     error "eco: $name is not set"
   }
@@ -124,48 +127,8 @@ utl::info FLW 971 "eco: $changed cells new, resized or moved, $gone removed; wir
 
 global_route -end_incremental -allow_congestion
 
-# ECO_ROUTE_ITERATIONS = 0 stops before the router (a dry run of the edits).
-if {$::env(ECO_ROUTE_ITERATIONS) == 0} {
-  utl::warn FLW 972 "eco: ECO_ROUTE_ITERATIONS is 0, the router does not run"
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco_unrouted.odb
-} else {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
-  if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-  # The router can stop with DRT-1231 (no access point) on a pin of a net
-  # that the ECO did not touch, next to a moved cell. The error carries only
-  # its code, so the pin is read from the stage's log (mk/flow.mk names it);
-  # the wires of every net on that cell are removed and the router runs
-  # again, at most three times. Any other error, or a DRT-1231 line that
-  # names no pin, ends the stage.
-  set eco_log [file join $::env(LOG_DIR) 5_2_route_eco.log]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {log_cmd detailed_route {*}$route_args} message]} break
-    if {$attempt > 3 || ![regexp {DRT-1231} $message]} {
-      error $message
-    }
-    set last ""
-    set source [open $eco_log]
-    foreach line [split [read $source] "\n"] {
-      if {[string match {*DRT-1231*} $line]} { set last $line }
-    }
-    close $source
-    if {![regexp {No access point for (.+)/([^/ ]+) \(} $last -> inst_name pin_name]} {
-      error "eco: DRT-1231 in $eco_log names no pin: '$last'"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { error "eco: DRT-1231 names $inst_name, which the block lacks" }
-    set cleared 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-    utl::warn FLW 973 "eco: DRT-1231 on $inst_name/$pin_name, wires of $cleared nets on that cell removed, router run $attempt of 3 again"
-  }
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-}
+# The edited database, with the changed nets' wires removed and their guides
+# in place, is written before the router, which runs in a session of its own
+# (eco_route.tcl, make slice-eco-route): the router's 32 GB then do not come
+# on top of this session's, and a router stop does not lose the repair.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco_unrouted.odb
