@@ -60,9 +60,11 @@ slice-eco-route:
 # Threshold-voltage ECO on the routed database (flow/pbm_slice/eco_vt.tcl):
 # setup repair by swaps between the R, L and SL twins of a cell only, which
 # keep the routed wires valid, so no router runs. It starts from
-# 5_2_route_noeco.odb, like slice-eco, and writes 5_2_route.odb.
-ECO_VT_PASSES      ?= 3
-ECO_VT_TNS_PERCENT ?= 5
+# 5_2_route_noeco.odb, like slice-eco, and writes 5_2_route.odb. On the
+# fifth build, the worst 1% of the violating endpoints with one pass each
+# took 186 seconds and 1,165 swaps (runs/slice_route.rst, section 12.3).
+ECO_VT_PASSES      ?= 1
+ECO_VT_TNS_PERCENT ?= 1
 
 .PHONY: slice-eco-vt
 slice-eco-vt:

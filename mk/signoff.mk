@@ -10,14 +10,18 @@ SIGNOFF_JOBS ?= 4
 # Layout
 # ----------------------------------------------------------------------------
 
-# The slice routes; with SLICE_ECO = 1 its routed database takes the ECO
-# (slice-eco) first. Fill, the final report and the GDS then follow. The ECO
-# is off by default: its router has not yet run (runs/slice_route.rst,
-# section 10.3).
-SLICE_ECO ?= 0
+# The slice routes; its routed database then takes the threshold-voltage ECO
+# (slice-eco-vt, on by default: on the fifth build it took sign-off's setup
+# at SS from -0.375 to -0.312 ns with no new lvs item, runs/slice_route.rst,
+# section 12.3), or with SLICE_ECO = 1 the full ECO (slice-eco) instead,
+# whose router did not fit this machine's 47 GB (section 12.2). Fill, the
+# final report and the GDS then follow.
+SLICE_ECO    ?= 0
+SLICE_ECO_VT ?= 1
 slice-gds:
 	$(SLICE_FLOW) $(SLICE_BUILD)/results/5_2_route.odb
-	if [ "$(SLICE_ECO)" = 1 ]; then $(MAKE) --no-print-directory slice-eco; fi
+	if [ "$(SLICE_ECO)" = 1 ]; then $(MAKE) --no-print-directory slice-eco; \
+	elif [ "$(SLICE_ECO_VT)" = 1 ]; then $(MAKE) --no-print-directory slice-eco-vt; fi
 	$(MAKE) --no-print-directory slice-route-finish
 
 # The top reads the slice's abstract and timing views from its final

@@ -16,9 +16,9 @@
 #     ECO_TNS_PERCENT of the violating endpoints, at most ECO_SETUP_PASSES
 #     passes each.
 #  3. Every cell is compared with the database read: the stage fails on a
-#     new, removed or moved cell, and on a swap to a master of another
-#     outline, another cell function or a flavour that SLVT_SHARE_MAX_PCT
-#     forbids.
+#     new, removed or moved cell, on a swap to a master of another outline
+#     or another cell function, on a signal net that lost its wire, and on
+#     an SLVT share over SLVT_SHARE_MAX_PCT.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_noeco.odb 5_1_grt.sdc
@@ -45,6 +45,18 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# Signal nets without a wire, before and after the swaps.
+proc eco_vt_unwired {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr count }
+  }
+  return $count
+}
+set unwired_before [eco_vt_unwired $block]
+
 set before [dict create]
 foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
@@ -53,14 +65,15 @@ foreach inst [$block getInsts] {
 
 # A swap marks the cell's nets dirty for the global router, which must be
 # in its incremental mode then (without it the swap stops on a null router
-# state). Its incremental route only refreshes the guides of those nets.
+# state). In this session the swapped cells' nets lose their detailed wires
+# (2,330 nets, with or without the end of the incremental mode), so the
+# swaps are only chosen here and applied below to a second copy of the
+# routed database, read without the timer or the routers.
 global_route -start_incremental
 log_cmd repair_timing -setup -setup_margin 0 \
   -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -skip_buffering -skip_size_down -skip_last_gasp \
   -repair_tns $::env(ECO_TNS_PERCENT) -max_passes $::env(ECO_SETUP_PASSES) -verbose
-
-global_route -end_incremental -allow_congestion
 
 # The flavour of an ASAP7 master: the suffix after _ASAP7_75t_.
 proc eco_vt_flavour {name} {
@@ -72,6 +85,7 @@ proc eco_vt_flavour {name} {
 
 set swapped 0
 set to_slvt 0
+set swaps {}
 set problems {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -95,6 +109,7 @@ foreach inst [$block getInsts] {
   }
   incr swapped
   if {$new_flavour eq "SL"} { incr to_slvt }
+  lappend swaps $name [$now getName]
 }
 dict for {name entry} $before {
   if {[$block findInst $name] eq "NULL"} { lappend problems "removed cell $name" }
@@ -103,8 +118,28 @@ if {[llength $problems] > 0} {
   error "eco_vt: [llength $problems] changes other than a threshold-voltage swap, first: [lindex $problems 0]"
 }
 utl::info FLW 976 "eco_vt: $swapped cells swapped to another threshold voltage, $to_slvt of them to SLVT"
-
 source flow/common/vt_share.tcl
 report_worst_slack -max -digits 3
 report_tns -digits 3
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# The swaps on a second copy of the routed database, by odb alone.
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $::env(RESULTS_DIR)/5_2_route_noeco.odb
+set copy_block [[$copy getChip] getBlock]
+set unwired_copy [eco_vt_unwired $copy_block]
+foreach {name master_name} $swaps {
+  set inst [$copy_block findInst $name]
+  set master [$copy findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco_vt: $name or $master_name not found in the copy"
+  }
+  if {![$inst swapMaster $master]} {
+    error "eco_vt: swap of $name to $master_name refused"
+  }
+}
+set unwired_after [eco_vt_unwired $copy_block]
+if {$unwired_after != $unwired_copy || $unwired_copy != $unwired_before} {
+  error "eco_vt: signal nets without a wire: $unwired_after after the swaps, $unwired_copy before"
+}
+utl::info FLW 977 "eco_vt: [expr {[llength $swaps] / 2}] swaps applied to the copy, $unwired_after signal nets without a wire as before"
+odb::write_db $copy $::env(RESULTS_DIR)/5_2_route.odb
