@@ -387,6 +387,33 @@ A dash means the stage did not produce the figure.
      - 0 after 4 extra iterations
      - \-
      - \-
+   * - top_route 8, on the fifth build's final views (top flow of e5ffcf1 on c895b0c)
+     - GDS, signoff run without drc
+     - medora_pbm
+     - -0.833 routed (sign-off)
+     - \-
+     - -0.136 func FF (sign-off)
+     - 0
+     - 0 router violations after iteration 16; routing check 8 shorts; lvs 2 shorts
+     - \-
+   * - slice_route 12, full ECO on the fifth build's routed database (c895b0c, f0adf48)
+     - edits; router killed for memory
+     - pbm_slice
+     - -0.404 extracted, -0.152 after setup repair (ECO's timer)
+     - -477.5 extracted, -62.3 after repair
+     - 403 hold buffers
+     - \-
+     - router killed at 32 GB and 44 GB in its first iteration
+     - \-
+   * - slice_route 12.3, threshold-voltage ECO on the fifth build's routed database (355f717)
+     - GDS, signoff run on the layout checks
+     - pbm_slice
+     - -0.312 routed (sign-off)
+     - -373.8 routed (sign-off)
+     - -0.025 func FF, -0.090 shift (sign-off)
+     - \-
+     - 1,165 swaps to SLVT; 8 routing markers and 1 lvs short as before; judged DRC rules pass
+     - \-
 
 2. Records
 ==========

@@ -618,3 +618,132 @@ global route gives -307.7 ps, -206.0 ns of TNS and a worst register path of
 -252.8 ps (``u_deq.serve_pending``). The sixth build's router has not run;
 the fifth build's router was already in its second iteration and was left
 to end, so that the slice reaches a routed database in this session.
+
+12. ECO on the Fifth Build's Routed Database
+============================================
+
+12.1 Edits
+----------
+
+``make slice-eco`` (c895b0c) ran on a copy of the fifth build's routed
+database (router iterations 0 to 13), eight threads, beside the top's
+router. With the extracted parasitics the timer read -403.8 ps setup,
+-25.5 ps hold and -477.5 ns TNS, against sign-off's -374.5 ps and -25 ps.
+Slew repair with the test controls free fixed 184 nets with 200 buffers.
+Setup repair on the worst 1% of the violating endpoints (47 of 4,798), at
+most three passes each, ran 3,890 seconds::
+
+    Iter  | Removed | Resized | Inserted | Pin   | WNS      | EnTNS      | Viol
+    0     |       0 |       0 |        0 |     0 | -403.800 | -477502.6  | 4798
+    279   |       0 |     244 |        2 |    12 | -178.930 | -281806.1  | 4652
+    1200  |       0 |     701 |        2 |    75 | -164.702 | -145024.0  | 4652
+    final |       0 |    1894 |        2 |    75 | -152.030 |  -62252.6  | 2372
+    [INFO RSZ-0051] Resized 1894 instances: 188 up, 2 up match, 0 down, 1704 VT
+
+Most of the gain came from the 1,704 threshold-voltage swaps, nearly all
+in the repair's closing pass; the first 1,200 iterations held the worst
+path at -164.7 ps. Hold repair then added 403 buffers for 464 endpoints;
+locked legalization moved 2,338 new or resized cells (largest move
+23.8 um, HPWL unchanged), and the wires of 4,291 of the 4,896 nets on them
+were removed before the incremental global route.
+
+12.2 Router
+-----------
+
+The ECO's router did not complete in this session. Killed by the kernel for
+memory, each time in its first iteration:
+
+- in the edit session, beside the top's sign-off run (whose routing check's
+  tiles took 11.5 GB each), at 32.3 GB;
+- in a session of its own (``eco_route.tcl``, f0adf48), on a second copy
+  edited without setup repair (402 hold buffers, 604 cells changed, the
+  wires of 536 of 1,138 nets removed), with only a 4.6 GB edit session
+  beside it: 20.2 GB at 10% and 34.3 GB at 20% of the first iteration,
+  killed at 44.3 GB. The fifth build's full route held 12.5 GB and
+  19.2 GB at the same points (twelve threads) and 33.4 GB at the end of
+  that iteration.
+
+The router's memory in its first iteration grows with its progress over
+the die, faster on the routed database than on an empty one, so the ECO's
+router cannot run on this 47 GB machine in its present form. Its guide
+check passed (every one of the 1,138 unrouted nets had its guides).
+``eco.tcl`` now always writes its edited database
+(``5_2_route_eco_unrouted.odb``) before the router; a second edit run with
+setup repair, meant to keep that database, was stopped in its setup repair
+to free memory for the runs below. Fewer router threads have not been
+tried.
+
+12.3 Threshold-Voltage ECO
+--------------------------
+
+Since most of the setup gain came from swaps between a cell's R, L and SL
+twins, which share their outline and pin shapes, ``eco_vt.tcl``
+(``make slice-eco-vt``) repairs setup with those swaps only, on the worst
+5% of the violating endpoints, and writes the routed database without a
+router run. It fails on any other change (a new, removed or moved cell, or
+a swap to another outline or function) and on an SLVT share over the
+limit. Its first run stopped at its first swap (signal 11 in
+``grt::GlobalRouter::addDirtyNet``, called from ``dbInst::swapMaster``):
+the global router must be in its incremental mode for a swap, as in
+``eco.tcl``; with that it ran as below.
+
+Two faults were found on the way:
+
+- The first run stopped at its first swap (signal 11 in
+  ``grt::GlobalRouter::addDirtyNet``, called from ``dbInst::swapMaster``):
+  a swap marks the cell's nets dirty for the global router, which must be
+  in its incremental mode.
+- The second run ended the incremental mode after the swaps, and the
+  swapped cells' nets lost their detailed wires: sign-off's lvs check on
+  its finished database found 2,330 of 79,028 nets open and 10 wires
+  missing from the GDS, and a count of signal nets without a wire read 0
+  on the router's database and 2,330 on the ECO's. A third run, which
+  left the incremental mode open and compared that count before and
+  after, stopped on it (``signal nets without a wire: 2330 after the
+  swaps, 0 before``): the wires go in the timer's session whether or not
+  the global router's route runs. The stage now only chooses the swaps in
+  that session, applies them by odb to a second copy of the routed
+  database read without the timer or the routers, checks the count there
+  (0 before and after) and writes that copy.
+
+On the worst 1% of the violating endpoints (49 of 4,915), one pass each,
+the repair took 186 seconds and swapped 1,165 cells, all to SLVT (SLVT
+share 12.91% of 78,489 cells); with the extracted parasitics setup went
+from -403.8 ps to -311.7 ps and TNS from -477.5 ns to -381.1 ns, with
+4,280 endpoints violating. A run on every violating endpoint, three passes
+each, had reached -267.4 ns of TNS after 1,144 iterations when it was
+stopped (it carried the wire fault, and could not end in the session).
+
+12.4 Sign-Off of the Threshold-Voltage ECO
+------------------------------------------
+
+Fill, the final report and the GDS followed (six threads), and
+``signoff run`` judged the layout checks (three jobs). Against the fifth
+build without the ECO (section 10.5):
+
+==================  ===================================  ===================================
+Check               Fifth build                          With the threshold-voltage ECO
+==================  ===================================  ===================================
+equiv               pass                                 pass
+power               pass (140.8 mW)                      pass
+slack, func SS      -0.375 ns on 4,686 of 13,808         -0.312 ns on 4,225 (TNS -373.8 ns),
+                    (TNS -453.7 ns), core_rst_n into     u_deq.serve_onehot into
+                    the tail gates' enables              u_deq.serve_pending
+output setup, SS    pass (+0.009 ns, evict_data[110])    -0.007 ns on 3 (evict_data[110])
+slack, func TT      -0.173 ns on 69                      -0.114 ns on 11 (core_rst_n)
+slack, func FF      -0.056 ns on 6                       -0.019 ns on 4 (core_rst_n)
+hold, func FF       -0.025 ns on 52                      -0.025 ns on 52
+hold, shift         -0.091 ns (SS)                       -0.086 ns (SS), -0.090 ns (FF)
+electrical          900 slew pins at SS                  892 slew pins at SS
+routing             8 markers, 2 shorts                  the same 8 markers and 2 shorts
+lvs                 1 short                              the same short
+ir                  VDD 0.403%, VSS 0.411%               VDD 0.403%, VSS 0.411%
+clocks              port skew 0.081 ns, clock-pin slew   the same
+                    88 ps at TT on 181 pins
+drc                 judged rules pass                    judged rules pass (3 of 3 items)
+==================  ===================================  ===================================
+
+The run took 54 minutes (SIGNOFF PARTIAL, 3 passed). The three output-setup misses on ``evict_data`` are new in this
+run and were not traced; the enables from ``core_rst_n`` no longer lead at
+SS. ``slice-gds`` now runs this ECO after
+the router (``SLICE_ECO_VT = 1``).

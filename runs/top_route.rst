@@ -556,3 +556,74 @@ The 21,303 lie mostly on M2 and M3 (eol keep-out 5,115 on M2, shorts
 first iteration. The router was bounded to that iteration
 (``DETAILED_ROUTE_END_ITERATION = 0`` on the command line); the top was not
 routed further in this session, since the slice's router held the memory.
+
+8. Routed on the Fifth Build's Views
+====================================
+
+8.1 Build and Router
+--------------------
+
+The top was built from synthesis to global route on the slice's fifth build
+(its final database's views, each corner written in a session of its own),
+with the top flow of e5ffcf1 on c895b0c, four threads up to global route:
+the tree took 6,355 hold buffers, global route ended with no overflow
+(1,826,783 um). The router then ran on twelve threads, bounded on make's
+command line at iteration 30 (the committed bound is now 30, f0adf48)::
+
+    iteration   0      1     2     3    4    5    6    7    8 ... 11   12   13 ... 15   16
+    violations  20880  4556  3700  588  319  144  96   47   43 ... 39   2    1  ...  1    0
+    Total wire length = 1707979 um.   Total number of vias = 613063.
+    Elapsed time: 1:35:13, peak memory 38.3 GB
+
+This is the first routed top with no router violation left. Fill, the final
+report and the GDS followed on four threads. The routing picture
+(``top_routed.png``) replaces the first pass's.
+
+8.2 Sign-Off
+------------
+
+``signoff run`` on equiv, slack, electrical, clocks, routing, lvs, ir and
+power (drc left out: its 1,020 windows need about 13 hours), four jobs. A
+first run beside the slice's ECO was stopped after 57 minutes in its
+routing check, whose tiles took 11.5 GB each while the ECO's router beside
+them was killed by the kernel for memory; a second run with the same
+checks ended in 94 minutes (SIGNOFF PARTIAL, 2 passed), with the figures
+below (the first run's figures were the same):
+
+==============  ==========  ===============================================================
+Check           Verdict     Figure
+==============  ==========  ===============================================================
+equiv           pass        6 of 6 items (compared with scan_en = 0)
+power           pass        3 of 3 items (each slice with its own run's 140.8 mW)
+slack           open        func SS setup -0.833 ns on 3,018 of 8,326 endpoints
+                            (``u_evt/tag_head[0]`` into ``u_evt/u_restore3.u_mem/ce_in``),
+                            TT -0.421 ns, FF -0.190 ns; output setup -0.117 ns
+                            (``m_axi_wdata[190]``); hold -0.045 ns at SS
+                            (``cfg_addr[3]`` into ``u_slice0``), -0.102 ns at TT and
+                            -0.136 ns at FF on 259 endpoints (``u_evt/tag_tail[0]`` into
+                            ``u_evt/tag_slice``); output hold -0.014 ns at FF; func_evt_off
+                            alike; the worst hold over all modes is -0.380 ns (report)
+electrical      open        1,732 pins over the slew limit at SS (worst 1.305 ns on
+                            ``deq2_nonempty[5]``), 20 over capacitance (60.7 fF against
+                            46.1 on ``u_evt/w_data_fifo[0][190]``)
+clocks          open        port-register skew 0.246 ns at SS (``u_evt/r_spare_valid``
+                            0.912 ns against a mean of 0.666), clock-pin slew 193 ps at TT
+                            on 16 pins (``u_evt/merge_word``)
+ir              open        VDD 6.06% (42.4 mV at ``u_slice1``), VSS 6.27% (43.9 mV at
+                            ``u_slice3``), VDD_EVT within the 2.0% share
+lvs             open        2 shorts: VSS to ``m_axi_araddr[17]``, ``m_axi_rdata[101]``
+                            and ``m_axi_rdata[127]``; VDD to VDD_EVT
+routing         open        8 shorts: VDD to VDD_EVT on V1 at 289.5, 382.1 um; VSS to
+                            ``m_axi_rdata[127]``, ``[44]``, ``[101]``, ``[184]`` and three
+                            more on M5 along y = 374.2 um; 1,708,000 um of wire
+==============  ==========  ===============================================================
+
+Against the first pass (section 4) the router's shorts are gone (307 traced
+in lvs then), while setup is worse (-0.833 ns against -0.697 ns) and the
+slew misses more (1,732 against 1,428): repair after global route and on
+the routed database is still skipped at the top, and the region's restore
+buffers' enables now lead. The AXI4 shorts lie on M5 along y = 374.2 um,
+the L outline's inner horizontal edge, where those ports' M5 pins stand
+(y 374.0 to 374.2 um, read from the final database); the router's log names ``m_axi_araddr[17]`` among the 333 terms
+with no routing track through their centre (DRT-0422). They and the V1
+short between VDD and VDD_EVT were not traced further in this session.

@@ -8,7 +8,7 @@ stage, the AXI4-Lite configuration slave and an eviction engine (`u_evt`) on its
 moves the segments of the fullest low-priority queues to external memory through a 256-bit AXI4 master and restores
 them for dequeue. The design holds 97 SRAM macros: 22 in each slice and 9 in the region.
 
-![The top's first routed pass (6d4eb7c), the flow's routing picture with the router's markers (runs/top_route.rst)](runs/top_routed.png)
+![The top routed on the slice's fifth build's views (top flow of e5ffcf1, no router violation left), the flow's routing picture (runs/top_route.rst, section 8)](runs/top_routed.png)
 
 The top's placed picture is `runs/top_placed.png`, the slice's `runs/slice_placed.png`, and its routed fifth build, with the router's markers, is
 `runs/slice_routed.png`. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
@@ -21,12 +21,12 @@ level figures) in `doc/checks.rst`.
 The targets of the specification are listed below with the best figure measured so far. Bench, mutant and
 coverage figures come from `signoff run` on the RTL frozen at 405c4c1 (workload seed 1, the run that sign-off
 reads). Flow figures come from the runs recorded in `runs/`, each with its commit. The slice's routed layout is
-its fifth build on the frozen RTL (padded placement of e884bbb, tree of 9d093c7, router iterations 0 to 13), judged by
-`signoff run` on its layout checks (equiv, slack, electrical, clocks, routing, drc, lvs, ir, power); its function
+its fifth build on the frozen RTL (padded placement of e884bbb, tree of 9d093c7, router iterations 0 to 13) with the
+threshold-voltage ECO of 355f717 on its routed database, judged by `signoff run` on its layout checks (equiv, slack, electrical, clocks, routing, drc, lvs, ir, power); its function
 checks stand from the full run of the second pass (flow of abfc16b) and CI. The top's
-routed layout is still its first pass (flow of 6d4eb7c, views of the slice's first pass, grid before ab99457); its
-second pass (synthesis of 62181b0, grid of ab99457, views of the slice's second pass) reached global route, and
-its router was stopped in the first iteration. No level is signed off. SRAM timing rests on typical-only views,
+routed layout is now the one built on the slice's fifth build's final views (top flow of e5ffcf1 on c895b0c, grid of
+ab99457), whose router left no violation after iteration 16; it was judged by `signoff run` on equiv, slack,
+electrical, clocks, routing, lvs, ir and power (runs/top_route.rst, section 8). No level is signed off. SRAM timing rests on typical-only views,
 so every slack is an estimate.
 
 | Target | Limit | Measured | Source | State |
@@ -36,9 +36,9 @@ so every slack is an estimate.
 | Eviction rate on AXI4 W | 100% (218 Gb/s) | 60.3% on seed 1 | bench `+test=workload` | open |
 | Restore rate | one beat per cycle (plan) | 45.7% on seed 1 | bench `+test=workload` | open |
 | Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.050 ns (TNS -1.8 ns) at detailed placement of the fourth build, with one site of padding per cell side (e884bbb; global placement on six threads), -0.097 ns without padding on the same synthesis; top -0.137 ns (TNS -61.3 ns) at detailed placement on the padded slice's global-route views (e884bbb) | runs/slice_route.rst section 9, runs/top_route.rst section 7.1 | slice met in the flow's report; top open |
-| Setup and hold, all modes, routed | slack at least 0 | slice, fifth build (tree of 9d093c7, router iterations 0 to 13): setup -0.375 ns at SS on 4,686 of 13,808 endpoints (reset into the tail gates' enables; worst register path -0.342 ns) and -0.173 ns at TT, hold -0.025 ns (FF) in func, -0.091 ns in shift, 12 router violations left (runs/slice_route.rst, section 10.5; the fourth build read -0.291 ns); top, first routed pass (6,652 router violations): func setup -0.697 ns at SS, hold -0.148 ns at SS and -0.158 ns at FF (runs/top_route.rst, section 4) | sign-off | open |
+| Setup and hold, all modes, routed | slack at least 0 | slice, fifth build (tree of 9d093c7, router iterations 0 to 13) after the threshold-voltage ECO on its routed database (355f717): setup -0.312 ns at SS on 4,225 of 13,808 endpoints (u_deq.serve_pending; -0.375 ns before the ECO, led by the reset into the tail gates' enables) and -0.114 ns at TT, hold -0.025 ns (FF) in func, -0.090 ns in shift, 12 router violations left (runs/slice_route.rst, sections 10.5 and 12.3); top on the fifth build's views (no router violation left): func setup -0.833 ns at SS, hold -0.045 ns at SS and -0.136 ns at FF (runs/top_route.rst, section 8; the first routed pass read -0.697 ns) | sign-off | open |
 | SLVT share | at most 25% of cells | slice 12.6% placed (second pass); top 9.6% placed (6d4eb7c) | flow reports, `make levels-check` | met |
-| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the second pass: VDD 0.403%, VSS 0.411%; top, sign-off of the first routed pass (grid before ab99457): VDD 11.71%, VSS 6.96%, VDD_EVT within 2%; grid of ab99457 on its placed database: VDD 3.57%, VDD_EVT 8.08%, VSS 4.76% (runs/power_grid.rst, section 6) | sign-off, runs/power_grid.rst | open |
+| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the second pass: VDD 0.403%, VSS 0.411%; top, sign-off of the top routed on the fifth build's views (grid of ab99457): VDD 6.06%, VSS 6.27%, VDD_EVT within 2% (runs/top_route.rst, section 8); the first routed pass (grid before ab99457) read VDD 11.71%, VSS 6.96% | sign-off, runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels, on the slice's final netlist of the second pass, and on the top's final netlist of the first pass with the slice's first pass linked (scan outputs judged only while shifting) | `make xcheck`, CI | met on the netlists named |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | none on the final netlists of the top's first pass and the slice's first pass, in all three runs (doc/checks.rst, section 8) | `make clamp-sim` | met on the first pass |
 | Scan flush through every chain | every chain shifts | slice: its chain of 12,175 flops on the final database of the second pass; top: all six chains on the placed databases (runs/top_scan_flush.rst) | `make scan-flush`, `make scan-flush-top` | met |
@@ -85,13 +85,24 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   -0.091 ns at TT from `core_rst_n` into the queue-state tail gates' enables, whose clock pins sit about 175 ps
   before the mean register; func hold -0.013 ns at FF on 19 endpoints, shift hold -0.122 ns on 2,489. No setup
   repair runs after the tree or at global route; at global route it gained 4 ps in 35 minutes and was stopped.
+- Slice ECO on the fifth build's routed database (runs/slice_route.rst, section 12). The full ECO (`make slice-eco`)
+  ran its edits: setup repair on the worst 1% of endpoints took its own timer from -0.404 to -0.152 ns in 65 minutes,
+  mostly through 1,704 threshold-voltage swaps, and hold repair added 403 buffers. Its router could not run here:
+  its first iteration grew to 20 GB at 10% and 34 GB at 20% of the die and was killed by the kernel at 44 GB, alone on
+  the 47 GB machine, so the router now runs in a session of its own on the edited database (`make slice-eco-route`).
+  The threshold-voltage ECO (`make slice-eco-vt`, run by `slice-gds`) swaps cells between their R, L and SL twins
+  only, which keeps the routed wires: 1,165 swaps to SLVT in 186 seconds took sign-off's setup at SS from -0.375 to
+  -0.312 ns (TNS -453.7 to -373.8 ns) and at TT from -0.173 to -0.114 ns, with the lvs check back to the fifth build's
+  one short. Its first form lost the wires of the swapped cells' nets (2,330 open nets in lvs); the swaps are now applied
+  to a second copy of the database by odb, and the stage fails when the count of unwired nets changes. Hold, slew and
+  the last setup paths wait for the full ECO's router.
 - Slice fifth build, routed (runs/slice_route.rst, section 10.5). The router ran iterations 0 to 13 (4 hours 20
   minutes, 40.9 GB, twelve threads) and left 12 violations; sign-off's layout checks then read 8 routing markers with
   2 shorts, 1 traced short in lvs (VDD to a signal and a gate's branch root), and the judged DRC rules pass on the 94
   windows drawn. Setup is -0.375 ns at SS (the tail gates' enables from `core_rst_n`; worst register path -0.342 ns),
   -0.173 ns at TT; hold -0.025 ns at FF and -0.091 ns in shift; 900 pins over the slew limit at SS; port-register
-  skew 0.081 ns; clock-pin slew 88 ps at TT on 181 pins; IR unchanged. The ECO on its routed database was not run.
-  The paragraphs below on the fourth build stand as its history.
+  skew 0.081 ns; clock-pin slew 88 ps at TT on 181 pins; IR unchanged. The paragraphs below on the fourth build stand
+  as its history.
 - Slice routing, fourth build. The router is stopped after two iterations (19,911 violations, 67 minutes and 40 GB on twelve
   threads, fourth build), so the routing, drc and lvs checks stay open (18,550 routing markers with 3,316 shorts, 1,855 judged DRC markers in the 94 of 468 windows the deck ran on, 907 traced
   shorts, one of them joining VDD and VSS). The violations gather in the queue-state strip along the north edge,
@@ -109,19 +120,28 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   (4.3 hours), each late iteration taking 13 to 22 minutes on about one busy core; those left lie in the
   queue-state strip along the north edge. A later run bounded at iteration 13 repeated those counts and was finished
   and judged (above).
-- Slice ECO. `make slice-eco` works on the routed database (extracted parasitics, slew repair with the test
+- Slice ECO, first trial. `make slice-eco` works on the routed database (extracted parasitics, slew repair with the test
   controls free, gate branches, setup and hold repair, locked legalization, the changed nets routed again). On a
   copy of the fourth build's routed database its timing read -0.306 ns against sign-off's -0.291 ns, and setup
   repair on the worst 1% of endpoints reached -0.149 ns in about ten minutes. A dry run through hold repair (232
-  buffers), locked legalization and the incremental global route passed; its router has not run, so `slice-gds`
-  leaves it off unless `SLICE_ECO=1` (runs/slice_route.rst, section 10.3).
+  buffers), locked legalization and the incremental global route passed (runs/slice_route.rst, section 10.3); the
+  full run and its router are in the ECO paragraph above, and `slice-gds` leaves the full ECO off unless `SLICE_ECO=1`.
 - Slice sixth build (4025227, same placement and tree as the fifth). The tree builder gives each clock gate's branch a
   root net with double spacing, and the fifth build's last router violations lay in one 18 by 9 um patch under the
   north edge where 31 of the 48 queue-state gates and their branch roots stand. The rule now stays on the trunk only
   (242 gated nets cleared, 13 kept). On the fifth build's tree database global route then needs 4 extra iterations
   against 13 and reads -238.6 ps against -307.7 ps (TNS -135.3 ns against -206.0 ns). Its router has not run
   (runs/slice_route.rst, section 11).
-- Top timing and routing. The top of record is the first routed pass (router stopped after two iterations, 6,652
+- Top, routed on the slice's fifth build's final views (top flow of e5ffcf1 on c895b0c; runs/top_route.rst, section 8).
+  The tree took 6,355 hold buffers and global route ended with no overflow; the router went from 20,880 violations after
+  its first iteration to none after iteration 16 (1 hour 35 minutes, 38.3 GB, twelve threads), the first top routed
+  clean. `signoff run` on equiv, slack, electrical, clocks, routing, lvs, ir and power: equiv and power pass; func
+  setup -0.833 ns at SS on 3,018 of 8,326 endpoints (the region's restore-buffer enables lead), hold -0.136 ns at FF;
+  1,732 slew pins at SS; port-register skew 0.246 ns; IR VDD 6.06% and VSS 6.27%; the routing check finds 8 shorts
+  (VSS on M5 at AXI4 port pins that stand on the L outline's inner edge, and VDD to VDD_EVT on V1) and lvs traces 2;
+  they were not traced further. No repair runs after global route or on the routed database at
+  the top, and drc was left out (about 13 hours). The paragraph below on the earlier tops stands as their history.
+- Earlier tops. The first routed pass (router stopped after two iterations, 6,652
   violations; the routing check, run alone, finds 6,386 markers and 958 shorts, lvs 307 traced shorts, and drc is
   not judged, since its 1,020 windows need about 13 hours), with setup -0.697 ns at SS on the dequeue status registers under the north edge
   and hold down to -0.158 ns; its layout is older than the synthesis that keeps register names and than the grid
