@@ -169,7 +169,12 @@ foreach row [$block getRows] {
   set row_x1 [expr {[$box xMax] / double($dbu)}]
   foreach arm $arms {
     lassign $arm x0 y0 x1 y1
-    if {$row_y0 < $y0 || $row_y1 > $y1 || $row_x1 <= $x0 || $row_x0 >= $x1} continue
+    # Row edges come from database units and arm edges from sums of pitches,
+    # so they are compared within a nanometre: compared exactly, the band's
+    # lowest row (y 381.78 um) read as starting below the band, stayed whole
+    # across both region edges, and its VDD_EVT rail ended 18 nm from the
+    # always-on VDD rail on the same line, a short on V1 in the routed top.
+    if {$row_y0 < $y0 - 0.001 || $row_y1 > $y1 + 0.001 || $row_x1 <= $x0 + 0.001 || $row_x0 >= $x1 - 0.001} continue
     set site   [$row getSite]
     set pitch  [$row getSpacing]
     set name   [$row getName]
@@ -179,7 +184,7 @@ foreach row [$block getRows] {
     set pieces [list [list $row_x0 [expr {$x0 - $gap}]] \
                      [list [expr {max($row_x0, $x0)}] [expr {min($row_x1, $x1)}]] \
                      [list [expr {$x1 + $gap}] $row_x1]]
-    if {$y1 == $band_y0 && $row_y1 > $band_y0 - $gap} {
+    if {$y1 == $band_y0 && $row_y1 > $band_y0 - $gap + 0.001} {
       lset pieces 1 {0 0}
     }
     set index 0

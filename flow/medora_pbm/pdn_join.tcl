@@ -624,6 +624,13 @@ foreach name $nets {
 utl::info FLW 968 "M5 straps run onto a rail short of them: $stacks"
 
 # ----------------------------------------------------------------------------
+# Port pins clear of the grid, rails of different supplies apart
+# ----------------------------------------------------------------------------
+
+source flow/medora_pbm/pin_clear.tcl
+source flow/medora_pbm/rail_apart.tcl
+
+# ----------------------------------------------------------------------------
 # Connectivity
 # ----------------------------------------------------------------------------
 
