@@ -1112,24 +1112,24 @@ budgets are listed below.
 | ``enq_``                       | top west pins with the top's 470 ps, a port    | 500 ps | 500 ps |
 |                                | buffer and under 20 um of wire                 |        |        |
 +--------------------------------+------------------------------------------------+--------+--------+
-| ``deq_valid``, ``deq_queue``,  | top registers, the farthest a request register | 480 ps |        |
-| ``cfg_`` inputs,               | under the north edge about 750 um of M7 from   |        |        |
-| ``evict_order_`` inputs,       | slice 0 (410 ps of route and 70 ps from clock  |        |        |
-| ``evict_ready``,               | to output)                                     |        |        |
+| ``deq_valid``, ``deq_queue``,  | top registers, the farthest a request register | 560 ps |        |
+| ``cfg_`` inputs,               | under the north edge about 880 um of M7 from   |        |        |
+| ``evict_order_`` inputs,       | the east pins of slice 0 (485 ps of route and  |        |        |
+| ``evict_ready``,               | 70 ps from clock to output)                    |        |        |
 | ``evict_resp_``,               |                                                |        |        |
 | ``restore_ready``,             |                                                |        |        |
 | ``restore_done*``,             |                                                |        |        |
 | ``evt_off``, ``core_rst_n``    |                                                |        |        |
 +--------------------------------+------------------------------------------------+--------+--------+
-| ``deq_credit``,                | top registers, the farthest again 750 um away  |        | 450 ps |
-| ``deq_nonempty``, ``egr_``,    | (410 ps of route and 40 ps of setup). The      |        |        |
+| ``deq_credit``,                | top registers, the farthest again 880 um away  |        | 530 ps |
+| ``deq_nonempty``, ``egr_``,    | (485 ps of route and 40 ps of setup). The      |        |        |
 | ``cfg_ack``, ``cfg_rdata``,    | egress register at the east edge is about 600  |        |        |
 | ``occ_``,                      | um away.                                       |        |        |
 | ``evict_order_ready``,         |                                                |        |        |
 | ``evict_`` outputs,            |                                                |        |        |
 | ``restore_`` outputs           |                                                |        |        |
 +--------------------------------+------------------------------------------------+--------+--------+
-| ``scan_in``, ``scan_en``,      | neighbouring chains, kept at the budgets of    | 480 ps | 450 ps |
+| ``scan_in``, ``scan_en``,      | neighbouring chains, kept at the budgets of    | 560 ps | 530 ps |
 | ``test_mode``, ``scan_out``    | the other top interfaces in the functional     |        |        |
 |                                | mode                                           |        |        |
 +--------------------------------+------------------------------------------------+--------+--------+

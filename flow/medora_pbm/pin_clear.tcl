@@ -118,7 +118,7 @@ proc pin_clashes {block gap size} {
 }
 
 set clashes [pin_clashes $block $clear_gap $bin_size]
-utl::info FLW 971 "Signal pins on or beside a supply shape of their layer: [llength $clashes]"
+utl::info FLW 983 "Signal pins on or beside a supply shape of their layer: [llength $clashes]"
 if {[info exists ::env(PIN_CLEAR_CHECK_ONLY)] && $::env(PIN_CLEAR_CHECK_ONLY) == 1} {
   foreach clash [lrange $clashes 0 19] {
     lassign $clash layer bterm bpin x0 y0 x1 y1
@@ -126,7 +126,7 @@ if {[info exists ::env(PIN_CLEAR_CHECK_ONLY)] && $::env(PIN_CLEAR_CHECK_ONLY) ==
             [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
   }
   if {[llength $clashes]} {
-    utl::error FLW 972 "[llength $clashes] signal pins clash with the supply grid"
+    utl::error FLW 984 "[llength $clashes] signal pins clash with the supply grid"
   }
   return
 }
@@ -180,12 +180,12 @@ foreach clash $clashes {
     }
   }
   if {!$placed} {
-    utl::error FLW 973 "No clear track within 2 um for port [$bterm getName] on $layer_name"
+    utl::error FLW 985 "No clear track within 2 um for port [$bterm getName] on $layer_name"
   }
 }
-utl::info FLW 974 "Signal pins moved clear of the supply grid: $moved"
+utl::info FLW 986 "Signal pins moved clear of the supply grid: $moved"
 
 set left [llength [pin_clashes $block $clear_gap $bin_size]]
 if {$left} {
-  utl::error FLW 972 "$left signal pins clash with the supply grid"
+  utl::error FLW 984 "$left signal pins clash with the supply grid"
 }

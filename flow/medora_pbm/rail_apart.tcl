@@ -53,7 +53,7 @@ foreach layer_name {M1 M2} {
     }
   }
 }
-utl::info FLW 975 "Rails of different supplies closer than 0.5 um on one line: $close"
+utl::info FLW 987 "Rails of different supplies closer than 0.5 um on one line: $close"
 if {$close} {
-  utl::error FLW 976 "$close rail ends of different supplies meet on one line"
+  utl::error FLW 988 "$close rail ends of different supplies meet on one line"
 }
