@@ -414,6 +414,24 @@ A dash means the stage did not produce the figure.
      - \-
      - 1,165 swaps to SLVT; 8 routing markers and 1 lvs short as before; judged DRC rules pass
      - \-
+   * - slice_route 13, sixth build routed on the rebuilt machine (cc85180)
+     - GDS, signoff run on the layout checks
+     - pbm_slice
+     - -0.289 routed (sign-off)
+     - -573.7 routed (sign-off)
+     - -0.017 func FF, -0.086 shift (sign-off)
+     - none (12 extra iterations)
+     - router 0 at iteration 7 (69 min); routing, lvs and judged DRC pass
+     - \-
+   * - top_route 9, floorplan shorts traced (14804cd)
+     - floorplan, detailed placement, tree
+     - medora_pbm
+     - -0.247 placed, -0.332 tree (flow)
+     - -100.7 placed (flow)
+     - +0.013 tree (flow)
+     - \-
+     - 17 pin clashes and 4 rail ends found on the old floorplan, 0 after
+     - \-
 
 2. Records
 ==========
@@ -430,13 +448,13 @@ The records below give cause, fix and figures for each run.
 - `power_grid.rst`: the slice's M5 pitch, the top's VSS straps and feeders, and the top grid on the 64 um band against the IR shares.
 - `top_timing.rst`: the top's power-good and region fan-out cut into clamp groups and registers inside the region.
 - `slice_timing.rst`: the second slice RTL rework (read side, eviction side) and setup repair at placement.
-- `slice_route.rst`: the slice's first global route, stopped unconverged, the second, converged, the first detailed route, the second pass on the frozen RTL routed and signed off, and the fourth build with padded placement, routed and judged.
+- `slice_route.rst`: the slice's first global route, stopped unconverged, the second, converged, the first detailed route, the second pass on the frozen RTL routed and signed off, the fourth build with padded placement, routed and judged, the fifth build's ECOs, and the sixth build routed to no router violation (section 13).
 - `clock_tree.rst`: the clock-tree hooks of both levels and the views for the top's tree.
 - `slice_map_corner.rst`: the slice's map macros moved out of the middle of the north edge, against routing overflow.
 - `clock_gate_enables.rst`: the queue-state and holding-buffer gates opened on early supersets of their writes.
 - `gatesim_reset.rst`: region and slice assertions that checked before the first reset, and the gate-level runs from all ones.
 - `top_scan_flush.rst`: the top's scan ports driven through assignments that the flush's shift cone did not follow.
-- `top_route.rst`: the top's first full pass (region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off) and its second pass (register names kept in synthesis, repair after global route, the slice abstract's obstructions, the router stopped), and the slices' rings at global route (section 7.2).
+- `top_route.rst`: the top's first full pass (region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off) and its second pass (register names kept in synthesis, repair after global route, the slice abstract's obstructions, the router stopped), the slices' rings at global route (section 7.2), the top on the fifth build's views routed (section 8), and the floorplan's port-pin and rail shorts traced and removed (section 9).
 - `slice_mutants.rst`: the slice's mutant survivors on the frozen RTL, three directed checks that catch them, and two that no port-level test can see.
 
 The pictures ``slice_placed.png`` (the reworked slice at 54% with the map

@@ -747,3 +747,92 @@ The run took 54 minutes (SIGNOFF PARTIAL, 3 passed). The three output-setup miss
 run and were not traced; the enables from ``core_rst_n`` no longer lead at
 SS. ``slice-gds`` now runs this ECO after
 the router (``SLICE_ECO_VT = 1``).
+
+13. Sixth Build Routed (rebuilt machine)
+========================================
+
+13.1 Build
+----------
+
+The machine was replaced, and the slice was built again from a clean
+checkout of cc85180 with the committed settings (the sixth build: padded
+placement, tree of 9d093c7, the tree's non-default rule on the trunk only),
+six threads up to global route and twelve for the router. The stages up to
+global route took 35 minutes on this machine.
+
+================================  ===================================
+Stage                             Figure
+================================  ===================================
+Detailed placement                73,913 cells, SLVT 11.65%
+Tree                              2,620 hold buffers; setup -152.1 ps,
+                                  hold +20.0 ps (stage report)
+Global route                      no overflow after 12 extra
+                                  iterations, 1,476,708 um, setup
+                                  -231.8 ps
+================================  ===================================
+
+13.2 Router
+-----------
+
+The router ran its whole schedule in one call and reached no violation at
+iteration 7, in 69 minutes, with a peak of 36.9 GB (37.8 GB for the
+process). The fifth build's router needed 4 hours 20 minutes to iteration 13
+and left 12 violations (section 10.5).
+
+=========  ==========  =======
+Iteration  Violations  Minutes
+=========  ==========  =======
+0          60,811      17.6
+1          17,975      19.5
+2          15,436      16.7
+3          763         8.3
+4          52          1.7
+5          18          1.1
+6          18          0.3
+7          0           3.6
+=========  ==========  =======
+
+The threshold-voltage ECO of ``slice-gds`` followed (one pass on the worst
+1% of the violating endpoints): 1,222 swaps to SLVT took its own timer from
+-354.3 to -288.5 ps, SLVT 13.08% of 79,589 cells, and the count of signal
+nets without a wire stayed the same. Fill, the final report and the GDS
+followed. The routed picture ``slice_routed.png`` is the flow's routing
+picture of this build.
+
+13.3 Sign-Off
+-------------
+
+``signoff run`` judged the layout checks (``--only
+equiv,slack,electrical,clocks,routing,drc,lvs,ir,power``, six jobs, 26
+minutes). Against the fifth build with the same ECO (section 12.4):
+
+==================  ===================================  ===================================
+Check               Fifth build with the ECO             Sixth build with the ECO
+==================  ===================================  ===================================
+equiv               pass                                 pass
+power               pass (140.8 mW)                      pass (140.8 mW)
+routing             8 markers, 2 shorts                  pass, no marker (1,308,749 um)
+lvs                 1 short                              pass
+drc                 judged rules pass                    judged rules pass
+slack, func SS      -0.312 ns on 4,225 (TNS -373.8 ns)   -0.289 ns on 4,477 (TNS -573.7 ns),
+                                                         u_enq.current_select into
+                                                         u_qstate.g_queue[1].count_r
+slack, func TT      -0.114 ns on 11                      -0.006 ns on 3 (core_rst_n)
+slack, func FF      -0.019 ns on 4                       met (+0.067 ns)
+hold, func FF       -0.025 ns on 52                      -0.017 ns on 8 (u_evict_src.raw_flag)
+hold, shift         -0.090 ns (FF)                       -0.086 ns (SS), -0.083 ns (FF) on
+                                                         up to 4,331 of 25,983
+electrical          892 slew pins at SS                  479 slew pins at SS (worst 0.669 ns)
+clocks              port skew 0.081 ns, clock-pin        port skew 0.064 ns (1 of 4,471,
+                    slew 88 ps at TT on 181 pins         u_enq.in_eop), clock-pin slew
+                                                         156 ps at TT on 408 pins
+ir                  VDD 0.403%, VSS 0.411%               VDD 0.403%, VSS 0.411%
+==================  ===================================  ===================================
+
+The verdict is FAIL on routing and lvs only because their pending rows no
+longer match a miss; the rows are removed. The sixth build is the first
+slice whose routing, lvs and drc checks pass. Its clock-pin slew is worse
+than the fifth build's: the gated branches' nets lost the double spacing,
+and the leaves of the enqueue registers now reach 156 ps at TT. This was
+not traced further. The setup TNS grew while the worst path improved; the
+paths were not compared path by path.

@@ -627,3 +627,55 @@ the L outline's inner horizontal edge, where those ports' M5 pins stand
 (y 374.0 to 374.2 um, read from the final database); the router's log names ``m_axi_araddr[17]`` among the 333 terms
 with no routing track through their centre (DRT-0422). They and the V1
 short between VDD and VDD_EVT were not traced further in this session.
+
+9. Floorplan Shorts and the Ninth Build (rebuilt machine)
+=========================================================
+
+9.1 Cause
+---------
+
+The two kinds of short that the routed top of section 8 left were traced on
+the floorplan database of the committed flow (slice views of the slice's
+placed database, this machine).
+
+- VSS to AXI4 read-channel ports on M5. The pins of ``m_axi_ar*`` and
+  ``m_axi_r*`` stand on the notch's north edge (y 374.0 to 374.2 um), which
+  is also the lower edge of the always-on rows east of the region. The grid
+  hook runs each M5 strap that ends within 1 um of a rail of its own net
+  onto that rail, with a via stack, so the VSS straps reach the edge. Every
+  pin on such a strap's track, or within the 72 nm that wide metal needs to
+  a minimum wire, touched VSS: 17 pins, among them ``m_axi_araddr[17]``,
+  ``m_axi_rdata[44]``, ``[101]``, ``[127]`` and ``[184]`` of the sign-off
+  report.
+- VDD to VDD_EVT on V1 at (289.5, 382.1). The floorplan splits every row
+  that crosses a region edge, comparing row edges from database units with
+  arm edges summed from pitches. The band's lowest row (y 381.78 um) read as
+  starting a fraction below the band and stayed whole from 261.6 to
+  678.9 um, so pdngen gave it a VDD_EVT rail from 289.458 to 670.500 um,
+  18 nm from the always-on VDD rail on the same line at both ends.
+
+9.2 Fix
+-------
+
+The grid hook now moves each signal pin that is on or beside a supply shape
+of its layer along its edge to the nearest clear track (``pin_clear.tcl``),
+and the row split compares edges within a nanometre. Two checks in the grid
+stage stop the flow on either fault: a pin on or within 80 nm of a supply
+shape of its layer, and rail ends of different supplies within 0.5 um on one
+line (``rail_apart.tcl``). Each was run alone on the floorplan database of
+the flow before the fix and failed there::
+
+    [INFO FLW-0971] Signal pins on or beside a supply shape of their layer: 17
+    pin_clear: m_axi_araddr[17] on M5 at 363.218 374.100
+    [ERROR FLW-0972] 17 signal pins clash with the supply grid
+    rail_apart: VDD and VDD_EVT on M1 at x 289.458, y 382.041 um, 0.018 um apart
+    rail_apart: VDD_EVT and VDD on M1 at x 670.518, y 382.041 um, 0.018 um apart
+    [ERROR FLW-0976] 4 rail ends of different supplies meet on one line
+
+(The message numbers have since changed to FLW-0983 to FLW-0988.) On the
+floorplan with the fix, both read 0 and 17 pins were moved. The rows differ
+from the old floorplan's in row 1410 alone, now cut into three pieces, and
+the grid hook runs the same 371 straps onto their rails.
+
+The routing check has not yet run on a routed top with the fix, so these
+shorts count as found and removed at the floorplan only.

@@ -10,7 +10,7 @@ them for dequeue. The design holds 97 SRAM macros: 22 in each slice and 9 in the
 
 ![The top routed on the slice's fifth build's views (top flow of e5ffcf1, no router violation left), the flow's routing picture (runs/top_route.rst, section 8)](runs/top_routed.png)
 
-The top's placed picture is `runs/top_placed.png`, the slice's `runs/slice_placed.png`, and its routed fifth build, with the router's markers, is
+The top's placed picture is `runs/top_placed.png`, the slice's `runs/slice_placed.png`, and its routed sixth build is
 `runs/slice_routed.png`. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
 are in `doc/integration.rst`. The review table is `doc/design_review.rst`, the protocol models are described in
 `doc/model_check.rst`, and the project's own checks (gate-level simulations, flat timing across the levels and the
@@ -21,8 +21,9 @@ level figures) in `doc/checks.rst`.
 The targets of the specification are listed below with the best figure measured so far. Bench, mutant and
 coverage figures come from `signoff run` on the RTL frozen at 405c4c1 (workload seed 1, the run that sign-off
 reads). Flow figures come from the runs recorded in `runs/`, each with its commit. The slice's routed layout is
-its fifth build on the frozen RTL (padded placement of e884bbb, tree of 9d093c7, router iterations 0 to 13) with the
-threshold-voltage ECO of 355f717 on its routed database, judged by `signoff run` on its layout checks (equiv, slack, electrical, clocks, routing, drc, lvs, ir, power); its function
+its sixth build on the frozen RTL (settings of cc85180, rebuilt from a clean checkout: padded placement, tree of 9d093c7 with its
+rule on the trunk only), routed to no router violation, with the threshold-voltage ECO on its routed database, judged by
+`signoff run` on its layout checks (equiv, slack, electrical, clocks, routing, drc, lvs, ir, power; runs/slice_route.rst, section 13); its function
 checks stand from the full run of the second pass (flow of abfc16b) and CI. The top's
 routed layout is now the one built on the slice's fifth build's final views (top flow of e5ffcf1 on c895b0c, grid of
 ab99457), whose router left no violation after iteration 16; it was judged by `signoff run` on equiv, slack,
@@ -36,9 +37,9 @@ so every slack is an estimate.
 | Eviction rate on AXI4 W | 100% (218 Gb/s) | 60.3% on seed 1 | bench `+test=workload` | open |
 | Restore rate | one beat per cycle (plan) | 45.7% on seed 1 | bench `+test=workload` | open |
 | Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.050 ns (TNS -1.8 ns) at detailed placement of the fourth build, with one site of padding per cell side (e884bbb; global placement on six threads), -0.097 ns without padding on the same synthesis; top -0.137 ns (TNS -61.3 ns) at detailed placement on the padded slice's global-route views (e884bbb) | runs/slice_route.rst section 9, runs/top_route.rst section 7.1 | slice met in the flow's report; top open |
-| Setup and hold, all modes, routed | slack at least 0 | slice, fifth build (tree of 9d093c7, router iterations 0 to 13) after the threshold-voltage ECO on its routed database (355f717): setup -0.312 ns at SS on 4,225 of 13,808 endpoints (u_deq.serve_pending; -0.375 ns before the ECO, led by the reset into the tail gates' enables) and -0.114 ns at TT, hold -0.025 ns (FF) in func, -0.090 ns in shift, 12 router violations left (runs/slice_route.rst, sections 10.5 and 12.3); top on the fifth build's views (no router violation left): func setup -0.833 ns at SS, hold -0.045 ns at SS and -0.136 ns at FF (runs/top_route.rst, section 8; the first routed pass read -0.697 ns) | sign-off | open |
-| SLVT share | at most 25% of cells | slice 12.6% placed (second pass); top 9.6% placed (6d4eb7c) | flow reports, `make levels-check` | met |
-| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the second pass: VDD 0.403%, VSS 0.411%; top, sign-off of the top routed on the fifth build's views (grid of ab99457): VDD 6.06%, VSS 6.27%, VDD_EVT within 2% (runs/top_route.rst, section 8); the first routed pass (grid before ab99457) read VDD 11.71%, VSS 6.96% | sign-off, runs/power_grid.rst | open |
+| Setup and hold, all modes, routed | slack at least 0 | slice, sixth build (settings of cc85180, router to no violation) after the threshold-voltage ECO on its routed database: setup -0.289 ns at SS on 4,477 of 13,808 endpoints (TNS -573.7 ns; u_enq.current_select into the queue-state counts) and -0.006 ns at TT, hold -0.017 ns (FF) in func, -0.086 ns in shift (runs/slice_route.rst, section 13); top on the fifth build's views (no router violation left): func setup -0.833 ns at SS, hold -0.045 ns at SS and -0.136 ns at FF (runs/top_route.rst, section 8; the first routed pass read -0.697 ns) | sign-off | open |
+| SLVT share | at most 25% of cells | slice 13.08% routed after the threshold-voltage ECO (sixth build); top 11.15% placed (14804cd) | flow reports, `make levels-check` | met |
+| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the sixth build: VDD 0.403%, VSS 0.411%; top, sign-off of the top routed on the fifth build's views (grid of ab99457): VDD 6.06%, VSS 6.27%, VDD_EVT within 2% (runs/top_route.rst, section 8); the first routed pass (grid before ab99457) read VDD 11.71%, VSS 6.96% | sign-off, runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels, on the slice's final netlist of the second pass, and on the top's final netlist of the first pass with the slice's first pass linked (scan outputs judged only while shifting) | `make xcheck`, CI | met on the netlists named |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | none on the final netlists of the top's first pass and the slice's first pass, in all three runs (doc/checks.rst, section 8) | `make clamp-sim` | met on the first pass |
 | Scan flush through every chain | every chain shifts | slice: its chain of 12,175 flops on the final database of the second pass; top: all six chains on the placed databases (runs/top_scan_flush.rst) | `make scan-flush`, `make scan-flush-top` | met |
@@ -79,7 +80,15 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   1023 use; in control, an enqueue advance term, a tail end bit and the occupancy winner's reset term. In the
   slice's own draw, a read-engine note that no reachable state reads and a map refill on short rings that changes
   only timing, both equivalent at the ports; its six control survivors were not studied.
-- Slice timing. With one site of padding per cell side (e884bbb), placement meets 5% of the period in the flow's
+- Slice, sixth build (runs/slice_route.rst, section 13). Rebuilt from a clean checkout with the settings of cc85180, its
+  router reached no violation at iteration 7 in 69 minutes (36.9 GB, twelve threads), against 4 hours 20 minutes and
+  12 violations left in the fifth build. After the threshold-voltage ECO (1,222 swaps to SLVT), `signoff run` passes
+  its routing, lvs, drc, equiv and power checks. Open: setup -0.289 ns at SS on 4,477 endpoints (TNS -573.7 ns, the
+  enqueue selection into the queue-state counts) and -0.006 ns at TT, func hold -0.017 ns at FF on 8 endpoints, shift
+  hold -0.086 ns on up to 4,331 Q-to-SI paths, 479 pins over the slew limit at SS, port-register skew 0.064 ns on one
+  register, clock-pin slew 156 ps at TT on 408 pins (the gated branches no longer carry the double spacing), and IR
+  0.403% and 0.411% against 0.4%. No setup repair runs after the tree, and the full ECO has not run on this build.
+- Slice timing, earlier builds. With one site of padding per cell side (e884bbb), placement meets 5% of the period in the flow's
   report (-0.050 ns; -0.097 ns without padding on the same synthesis). Routed (fourth build, two router
   iterations), setup is -0.291 ns at SS on 4,488 of 13,808 endpoints (the enqueue event into the map's forward data),
   -0.091 ns at TT from `core_rst_n` into the queue-state tail gates' enables, whose clock pins sit about 175 ps
@@ -130,8 +139,8 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   root net with double spacing, and the fifth build's last router violations lay in one 18 by 9 um patch under the
   north edge where 31 of the 48 queue-state gates and their branch roots stand. The rule now stays on the trunk only
   (242 gated nets cleared, 13 kept). On the fifth build's tree database global route then needs 4 extra iterations
-  against 13 and reads -238.6 ps against -307.7 ps (TNS -135.3 ns against -206.0 ns). Its router has not run
-  (runs/slice_route.rst, section 11).
+  against 13 and reads -238.6 ps against -307.7 ps (TNS -135.3 ns against -206.0 ns) (runs/slice_route.rst, section 11).
+  Built in full on the rebuilt machine, it is the slice of record (first paragraph on the slice above).
 - Top, routed on the slice's fifth build's final views (top flow of e5ffcf1 on c895b0c; runs/top_route.rst, section 8).
   The tree took 6,355 hold buffers and global route ended with no overflow; the router went from 20,880 violations after
   its first iteration to none after iteration 16 (1 hour 35 minutes, 38.3 GB, twelve threads), the first top routed
