@@ -57,7 +57,7 @@ slice-eco-route:
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	  $(SLICE_FLOW) run RUN_SCRIPT=flow/pbm_slice/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco_route
 
-# Threshold-voltage ECO on the routed database (flow/pbm_slice/eco_vt.tcl):
+# Threshold-voltage ECO on the routed database (flow/common/eco_vt.tcl):
 # setup repair by swaps between the R, L and SL twins of a cell only, which
 # keep the routed wires valid, so no router runs. It starts from
 # 5_2_route_noeco.odb, like slice-eco, and writes 5_2_route.odb. On the
@@ -71,7 +71,7 @@ slice-eco-vt:
 	@test -f $(SLICE_BUILD)/results/5_2_route_noeco.odb || \
 	  cp $(SLICE_BUILD)/results/5_2_route.odb $(SLICE_BUILD)/results/5_2_route_noeco.odb
 	ECO_SETUP_PASSES=$(ECO_VT_PASSES) ECO_TNS_PERCENT=$(ECO_VT_TNS_PERCENT) \
-	  $(SLICE_FLOW) run RUN_SCRIPT=flow/pbm_slice/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_route_eco_vt
+	  $(SLICE_FLOW) run RUN_SCRIPT=flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_route_eco_vt
 
 # Fill, the final report and the GDS from the router's (or the ECO's)
 # 5_2_route.odb, without make's date checks on earlier stages.

@@ -51,6 +51,25 @@ top-place:
 top-step-%:
 	$(TOP_FLOW) $*
 
+# Threshold-voltage ECO on the routed database (flow/common/eco_vt.tcl), as
+# at the slice: setup repair by swaps between the R, L and SL twins of a
+# cell only, which keep the routed wires. The router's own database is kept
+# as 5_2_route_noeco.odb the first time, and the ECO always starts from it.
+TOP_ECO_VT_PASSES      ?= 1
+TOP_ECO_VT_TNS_PERCENT ?= 1
+
+.PHONY: top-eco-vt top-route-finish
+top-eco-vt:
+	@test -f $(TOP_BUILD)/results/5_2_route_noeco.odb || \
+	  cp $(TOP_BUILD)/results/5_2_route.odb $(TOP_BUILD)/results/5_2_route_noeco.odb
+	ECO_SETUP_PASSES=$(TOP_ECO_VT_PASSES) ECO_TNS_PERCENT=$(TOP_ECO_VT_TNS_PERCENT) \
+	  $(TOP_FLOW) run RUN_SCRIPT=flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_route_eco_vt
+
+# Fill, the final report and the GDS from the router's (or the ECO's)
+# 5_2_route.odb, without make's date checks on earlier stages.
+top-route-finish:
+	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # ----------------------------------------------------------------------------
 # Bumps and IR drop at the floorplan stage
 # ----------------------------------------------------------------------------

@@ -25,10 +25,14 @@ slice-gds:
 	$(MAKE) --no-print-directory slice-route-finish
 
 # The top reads the slice's abstract and timing views from its final
-# database, one corner per session.
+# database, one corner per session. Its routed database takes the same
+# threshold-voltage ECO as the slice's (TOP_ECO_VT = 1).
+TOP_ECO_VT ?= 1
 top-gds: slice-gds
 	$(MAKE) --no-print-directory slice-views SLICE_VIEW_ODB=$(SLICE_BUILD)/results/6_final.odb
-	$(TOP_FLOW) finish
+	$(TOP_FLOW) $(TOP_BUILD)/results/5_2_route.odb
+	if [ "$(TOP_ECO_VT)" = 1 ]; then $(MAKE) --no-print-directory top-eco-vt; fi
+	$(MAKE) --no-print-directory top-route-finish
 	$(MAKE) --no-print-directory bumps
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_vt.tcl  Threshold-voltage ECO on the slice's routed database
+# eco_vt.tcl  Threshold-voltage ECO on a routed database
 # ----------------------------------------------------------------------------
 
 # Runs on the router's database (5_2_route_noeco.odb, kept aside by the make
@@ -7,9 +7,10 @@
 # GDS follow. Setup repair may only swap a cell for its twin of another
 # threshold voltage (ASAP7's R, L and SL flavours of one cell share their
 # outline and pin shapes, only the implant differs), so the routed wires
-# stay valid and the router does not run. The full ECO (eco.tcl) needs its
-# router, whose first iteration on this slice grew past the machine's
-# 47 GB (runs/slice_route.rst, section 12).
+# stay valid and the router does not run. The slice's full ECO (eco.tcl)
+# needs its router, whose first iteration on the slice's fifth build grew
+# past the machine's 47 GB (runs/slice_route.rst, section 12). Both levels
+# run this script.
 #
 #  1. Parasitics extracted from the routed wires (the flow's RCX rules).
 #  2. Setup repair with threshold-voltage swaps only, on the worst
