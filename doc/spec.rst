@@ -414,10 +414,14 @@ without AXI4 traffic and answered not committable.
 The open block of each queue is kept in an 18-bit entry (open flag, block
 and committed slot count) in the staging buffer. The entry is read when the
 order is given, and the eviction mux starts the segment only once it is
-loaded. The mux registers that flag and holds up to two beats, so that its
-ready to the slices depends on its own registers and the slices' valid
-alone, never on a clamped region output. A beat taken while the region
-stalls waits in the second entry.
+loaded. The mux holds up to two beats, and its ready to the slices is a
+register chosen a cycle ahead from the beats on offer, the flag and the room
+that its entries will have. No slice output and no clamped region output
+reaches a slice's ready in the same cycle. A beat taken while the region
+stalls waits in the second entry. A segment whose first beat waits behind a
+burst follows that burst without a gap. While no first beat waits, the ready
+is parked on a slice whose flag is set, so that its first beat is taken as
+it appears. A first beat from any other slice is then taken a cycle later.
 
 4.4 Commit and Abandon
 ----------------------

@@ -8,6 +8,7 @@ module pbm_evict_mux #(
   input  logic            core_clk,
   input  logic            core_rst_n,
   input  logic            evt_off,
+  input  logic            evt_off_next,
 
   // slice eviction buses
   input  logic [3:0]      slice_valid,
@@ -38,79 +39,89 @@ module pbm_evict_mux #(
   // holds the open-block entry of its queue.
   logic       held_valid;
   logic       spare_valid;
-  logic [3:0] open_seen;
+  logic       spare_next;
   logic       locked;
-  logic [1:0] locked_slice;
+  logic       locked_next;
   logic [1:0] last_slice;
-  logic [1:0] pick;
+  logic [1:0] last_slice_next;
   logic [1:0] select;
+  logic [1:0] select_next;
+  logic [1:0] pick;
   logic       pop;
-  logic       grant;
   logic       take;
   logic [3:0] request;
+  logic [3:0] parked;
+  logic [3:0] candidate;
   logic [3:0] rotated;
+  logic [3:0] ready_next;
 
-  // The slices' ready is built from flops only, because the region's
-  // clamped outputs would otherwise run from the notch to slice 3 in one
-  // cycle. The open-block flag is therefore taken a cycle late. It falls
-  // only when the region takes the segment's first beat or a new order
-  // arrives, and in both cases the slice has no new first beat to offer in
-  // the next cycle, while the region still checks the entry on arrival.
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      open_seen <= 4'b0;
-    end else begin
-      open_seen <= slice_open;
-    end
-  end
+  // The ready to the slices is a register, chosen a cycle ahead, so that no
+  // path runs from a slice's outputs or the region's clamped outputs to a
+  // slice's input in one cycle. A new segment is granted on the open-block
+  // flag of the cycle before. The flag falls only when the region takes the
+  // segment's first beat or a new order arrives, and in both cases the slice
+  // has no new first beat to offer in the next cycle, while the region still
+  // checks the entry on arrival.
+  assign take    = (slice_ready & slice_valid) != 4'b0;
+  assign request = slice_valid & slice_first & slice_open;
 
-  assign request = slice_valid & slice_first & open_seen;
+  // While no first beat waits, the ready is parked on a slice with its flag
+  // set and no beat offered, so its first beat is taken as it appears. Away
+  // from a burst no slice is inside a segment, so a parked slice can only
+  // offer a first beat.
+  assign parked    = slice_open & ~slice_valid;
+  assign candidate = request != 4'b0 ? request : parked;
+
+  assign locked_next     = take ? !slice_last[select] : locked;
+  assign last_slice_next = take && slice_first[select] ? select : last_slice;
 
   always_comb begin
-    case (last_slice)
-      2'd0:    rotated = {request[0], request[3:1]};
-      2'd1:    rotated = {request[1:0], request[3:2]};
-      2'd2:    rotated = {request[2:0], request[3]};
-      default: rotated = request;
+    case (last_slice_next)
+      2'd0:    rotated = {candidate[0], candidate[3:1]};
+      2'd1:    rotated = {candidate[1:0], candidate[3:2]};
+      2'd2:    rotated = {candidate[2:0], candidate[3]};
+      default: rotated = candidate;
     endcase
   end
 
   always_comb begin
     if (rotated[0]) begin
-      pick = last_slice + 2'd1;
+      pick = last_slice_next + 2'd1;
     end else if (rotated[1]) begin
-      pick = last_slice + 2'd2;
+      pick = last_slice_next + 2'd2;
     end else if (rotated[2]) begin
-      pick = last_slice + 2'd3;
+      pick = last_slice_next + 2'd3;
     end else begin
-      pick = last_slice;
+      pick = last_slice_next;
     end
   end
 
-  // Two output entries let the ready to the slices follow the spare entry
-  // alone: a beat taken while the region stalls waits in the spare.
-  assign select = locked ? locked_slice : pick;
-  assign pop    = held_valid && beat_ready;
-  assign grant  = !evt_off && !spare_valid && (locked || request != 4'b0);
-  assign take   = grant && slice_valid[select];
+  // Ready is offered for the next cycle only while the spare entry will be
+  // empty after this cycle's take and pop, so a beat taken while the region
+  // stalls always finds room. It stays low in every cycle with evt_off high.
+  assign pop         = held_valid && beat_ready;
+  assign spare_next  = held_valid && !pop && (take || spare_valid);
+  assign select_next = locked_next ? select : pick;
 
   always_comb begin
-    slice_ready         = 4'b0;
-    slice_ready[select] = grant;
+    ready_next = 4'b0;
+    if (!evt_off_next && !spare_next && (locked_next || candidate != 4'b0)) begin
+      ready_next[select_next] = 1'b1;
+    end
   end
 
   // A segment cut by the rail is dropped here, because its slice abandons it.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || evt_off) begin
-      locked       <= 1'b0;
-      locked_slice <= 2'd0;
-      last_slice   <= 2'd3;
-    end else if (take) begin
-      locked       <= !slice_last[select];
-      locked_slice <= select;
-      if (slice_first[select]) begin
-        last_slice <= select;
-      end
+      slice_ready <= 4'b0;
+      select      <= 2'd0;
+      locked      <= 1'b0;
+      last_slice  <= 2'd3;
+    end else begin
+      slice_ready <= ready_next;
+      select      <= select_next;
+      locked      <= locked_next;
+      last_slice  <= last_slice_next;
     end
   end
 
@@ -119,11 +130,11 @@ module pbm_evict_mux #(
     if (!core_rst_n || evt_off) begin
       held_valid  <= 1'b0;
       spare_valid <= 1'b0;
-    end else if (!held_valid || pop) begin
-      held_valid  <= spare_valid || take;
-      spare_valid <= 1'b0;
-    end else if (take) begin
-      spare_valid <= 1'b1;
+    end else begin
+      spare_valid <= spare_next;
+      if (!held_valid || pop) begin
+        held_valid <= spare_valid || take;
+      end
     end
   end
 
@@ -173,5 +184,28 @@ module pbm_evict_mux #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // check arming
+  // A simulation that starts with the reset pin low sees no edge to clear
+  // the reset synchronizer, so core_rst_n can read as released at the first
+  // clock edge. The assertions wait until a reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && reset_seen) begin
+      assert (!(take && spare_valid))
+        else $error("eviction mux entries overflow");
+      assert (!(take && !locked && !slice_first[select]))
+        else $error("segment of slice %0d taken from its middle", select);
+    end
+  end
+`endif
 
 endmodule
