@@ -1553,10 +1553,15 @@ module pbm_evt #(
   logic [7:0]  tag_keep   [TAG_DEPTH];
   logic [7:0]  tag_error  [TAG_DEPTH];
   logic [2:0]  tag_head;
+  logic [2:0]  tag_head_next;
   logic [2:0]  tag_tail;
   logic [3:0]  tag_count;
   logic        tag_push;
   logic        tag_pop;
+  logic [1:0]  head_slice;
+  logic        head_header;
+  logic [7:0]  head_keep;
+  logic [7:0]  head_error;
   logic [2:0]  r_beat;
   logic [1:0]  r_slice;
   logic        r_header;
@@ -1570,29 +1575,41 @@ module pbm_evt #(
   logic [1:0]  drain_slice;
 
   assign r_take   = r_valid && !drain_go;
-  assign r_slice  = tag_slice[tag_head];
-  assign r_header = tag_header[tag_head];
+  assign r_slice  = head_slice;
+  assign r_header = head_header;
   assign r_stale  = stale[r_slice] != 4'd0;
-  assign r_kept   = r_header || tag_keep[tag_head][r_beat];
+  assign r_kept   = r_header || head_keep[r_beat];
   assign r_okay   = r_resp == 2'b00;
-  assign r_error  = tag_error[tag_head][r_beat] || !r_okay;
+  assign r_error  = head_error[r_beat] || !r_okay;
   assign r_cut    = r_take && !r_stale && !r_header && r_kept && settled[r_slice] && held[r_slice] == 6'd0;
   assign r_write  = r_take && !r_stale && r_kept && !r_cut;
   assign r_row    = r_header ? {3'b111, r_beat} : write_row[r_slice];
   assign tag_pop  = r_take && r_beat == 3'd7;
 
+  // The reset is folded into the next head, so that the head copy also
+  // follows entry 0 through a reset.
+  always_comb begin
+    if (!rst_n) begin
+      tag_head_next = '0;
+    end else if (tag_pop) begin
+      tag_head_next = tag_head + 3'd1;
+    end else begin
+      tag_head_next = tag_head;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    tag_head <= tag_head_next;
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      tag_head  <= '0;
       tag_tail  <= '0;
       tag_count <= '0;
       r_beat    <= '0;
     end else begin
       if (tag_push) begin
         tag_tail <= tag_tail + 3'd1;
-      end
-      if (tag_pop) begin
-        tag_head <= tag_head + 3'd1;
       end
       tag_count <= tag_count + {3'b0, tag_push} - {3'b0, tag_pop};
       if (r_take) begin
@@ -1654,7 +1671,7 @@ module pbm_evt #(
   end
 
   always_comb begin
-    restore_ce   = drain_go || r_write || read_any;
+    restore_ce   = drain_go || r_write || read_request != 4'b0;
     restore_we   = !drain_go && r_write;
     restore_addr = read_address;
     if (drain_go) begin
@@ -1804,6 +1821,25 @@ module pbm_evt #(
       tag_header[tag_tail] <= ar_header[ar_pick];
       tag_keep[tag_tail]   <= step_keep[ar_pick];
       tag_error[tag_tail]  <= step_error[ar_pick];
+    end
+  end
+
+  // head tag copy
+  // The head entry is kept in registers loaded for the next head, so the
+  // restore buffer's enable starts at flops. A tag pushed into that entry in
+  // the same cycle is taken from the push, because the array has not yet
+  // been written.
+  always_ff @(posedge core_clk) begin
+    if (tag_push && tag_tail == tag_head_next) begin
+      head_slice  <= ar_pick;
+      head_header <= ar_header[ar_pick];
+      head_keep   <= step_keep[ar_pick];
+      head_error  <= step_error[ar_pick];
+    end else begin
+      head_slice  <= tag_slice[tag_head_next];
+      head_header <= tag_header[tag_head_next];
+      head_keep   <= tag_keep[tag_head_next];
+      head_error  <= tag_error[tag_head_next];
     end
   end
 
@@ -2188,6 +2224,9 @@ module pbm_evt #(
         else $error("header task FIFO overflow");
       assert (!(tag_push && tag_count == 4'(TAG_DEPTH)))
         else $error("read tag FIFO overflow");
+      assert (head_slice == tag_slice[tag_head] && head_header == tag_header[tag_head] &&
+              head_keep == tag_keep[tag_head] && head_error == tag_error[tag_head])
+        else $error("head tag copy out of step with the tag FIFO");
       assert (!(accept_first && inflight[in_slice]))
         else $error("second eviction in flight from slice %0d", in_slice);
     end
