@@ -836,3 +836,25 @@ than the fifth build's: the gated branches' nets lost the double spacing,
 and the leaves of the enqueue registers now reach 156 ps at TT. This was
 not traced further. The setup TNS grew while the worst path improved; the
 paths were not compared path by path.
+
+13.4 A Wider Threshold-Voltage ECO
+----------------------------------
+
+On a copy of the sixth build's routed database, the ECO ran on the worst 10%
+of the violating endpoints with two passes each (``ECO_VT_TNS_PERCENT=10
+ECO_VT_PASSES=2``, 470 s of repair, 2,212 swaps, its timer -354.3 to
+-276.2 ps). ``signoff run --only slack`` then read:
+
+==================  ==========================  ==========================
+Figure              1%, one pass (default)      10%, two passes
+==================  ==========================  ==========================
+func SS setup       -0.289 ns on 4,477,         -0.276 ns on 4,258,
+                    TNS -573.7 ns               TNS -500.5 ns
+func TT setup       -0.006 ns on 3              met
+func FF hold        -0.017 ns on 8              -0.013 ns on 7
+shift hold, SS      -0.086 ns on 2,489          -0.099 ns on 2,513
+==================  ==========================  ==========================
+
+Setup gains 13 ps and 73 ns of TNS, and the faster cells cost shift hold
+13 ps at SS. The default stays at 1% and one pass until hold repair on the
+routed database can follow it.

@@ -679,3 +679,87 @@ the grid hook runs the same 371 straps onto their rails.
 
 The routing check has not yet run on a routed top with the fix, so these
 shorts count as found and removed at the floorplan only.
+
+9.3 Ninth Build, Routed
+-----------------------
+
+The top was built from synthesis on the same machine with the fix (flow of
+14804cd, four threads up to global route, twelve for the router), on the
+slice's sixth build: placement and the tree on views of the slice's global
+route, global route and the router on views of its final database (each
+corner in a session of its own; the Liberty views of the two gave the same
+stage figures).
+
+================================  ===================================
+Stage                             Figure
+================================  ===================================
+Detailed placement                -247.1 ps (TNS -100.7 ns),
+                                  u_slice3/evict_first into
+                                  u_slice0/evict_ready; SLVT 11.15%
+Tree                              4,591 hold buffers; setup -331.7 ps
+                                  (u_slice3/evict_ready), hold +12.5 ps
+Global route                      no overflow after 19 extra
+                                  iterations (14 minutes)
+Router                            no violation after iteration 21
+                                  (1 hour 43 minutes, 37.9 GB),
+                                  1,699,829 um, 598,360 vias
+Threshold-voltage ECO             766 swaps to SLVT in 27 s, its timer
+                                  -608.9 to -515.8 ps (SLVT 13.74%)
+================================  ===================================
+
+The router's violations went 21,540, 4,680, 3,410, 737, 441 and so on to
+none, much as on the fifth build's views (section 8.1). It warns again
+(DRT-0422) that no routing track passes through the centre of 332 AXI4 pins
+on the notch edges and of ``evt_pwr_good``; they are routed. In the ECO's
+session seven region-output nets whose names hold a '/' lose their extracted
+parasitics when the SPEF is read back (STA-1650), so their delays there are
+estimates without wire; sign-off extracts on its own.
+
+9.4 Sign-Off
+------------
+
+``signoff run`` judged equiv, slack, electrical, clocks, routing, lvs, ir and
+power (four jobs; drc left out as in section 8). Against the top of
+section 8:
+
+==============  ====================================  ====================================
+Check           Top of section 8                      Ninth build
+==============  ====================================  ====================================
+equiv           pass                                  pass
+power           pass                                  pass
+slack, SS       -0.833 ns on 3,018 (restore buffer    -0.516 ns on 3,363 (u_slice0/evict_first
+                enable)                               into u_slice3/evict_ready)
+slack, TT, FF   -0.421 ns, -0.190 ns                  -0.226 ns, -0.122 ns (deq_nonempty_mid
+                                                      into deq0_nonempty)
+output setup    -0.117 ns (m_axi_wdata)               -0.118 ns on 23 (m_axi_wdata)
+hold            -0.045 ns SS, -0.136 ns FF on 259     -0.023 ns SS, -0.065 ns FF on 764
+electrical      1,732 slew pins, 20 capacitance       1,461 slew pins (worst 1.498 ns), 11
+                                                      capacitance (61.8 fF, u_evict_mux)
+==============  ====================================  ====================================
+
+The routing, lvs, clocks and ir figures follow below when their checks end.
+
+9.5 The Two RTL Changes at Placement
+------------------------------------
+
+The two top-level RTL changes (97e5563, the eviction mux's ready from a
+register; 9a7331f, the region's head tag in registers) were judged at
+detailed placement in a separate build folder, with the same flow and the
+slice's sixth-build views (placement probe at SS, ideal clocks):
+
+=========================  ===================  ==================================
+RTL                        WNS, TNS             Worst endpoint
+=========================  ===================  ==================================
+Before (as routed above)   -247.1 ps, -100.7 ns u_slice0/evict_ready
+With 97e5563               -137.9 ps, -34.3 ns  u_evt/g_partition[2].reserved[5]
+With 97e5563 and 9a7331f   -164.6 ps, -64.3 ns  u_evt/g_partition[2].reserved[5]
+=========================  ===================  ==================================
+
+The slice-to-slice path is gone. The paths that lead now start at a
+slice's restore request outputs (``u_slice0/restore_block``, 417 ps from
+the clock in the slice's view) and run through the region's comparators into
+its partition records with no register in between, which the slice's output
+budget of 530 ps (route and a top register's setup) does not allow. The
+second change's placement reads worse than the first's alone on the same
+paths; the two syntheses and placements differ, and it was not traced. The
+top has not been routed on the new RTL.

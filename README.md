@@ -19,8 +19,9 @@ level figures) in `doc/checks.rst`.
 ## Targets and results
 
 The targets of the specification are listed below with the best figure measured so far. Bench, mutant and
-coverage figures come from `signoff run` on the RTL frozen at 405c4c1 (workload seed 1, the run that sign-off
-reads). Flow figures come from the runs recorded in `runs/`, each with its commit. The slice's routed layout is
+coverage figures come from `signoff run` on the RTL frozen at 405c4c1 and again on 9a7331f, after the two top-level
+timing changes listed under RTL freeze (workload seed 1, the run that sign-off reads). The routed layouts below are
+built from the RTL before those changes. Flow figures come from the runs recorded in `runs/`, each with its commit. The slice's routed layout is
 its sixth build on the frozen RTL (settings of cc85180, rebuilt from a clean checkout: padded placement, tree of 9d093c7 with its
 rule on the trunk only), routed to no router violation, with the threshold-voltage ECO on its routed database, judged by
 `signoff run` on its layout checks (equiv, slack, electrical, clocks, routing, drc, lvs, ir, power; runs/slice_route.rst, section 13); its function
@@ -33,9 +34,9 @@ so every slack is an estimate.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Dequeue latency, on-chip head | at most 10 cycles | 9 cycles | bench `+test=latency` | met in RTL |
-| Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 31.0% on seed 1 | bench `+test=workload` | open |
-| Eviction rate on AXI4 W | 100% (218 Gb/s) | 60.3% on seed 1 | bench `+test=workload` | open |
-| Restore rate | one beat per cycle (plan) | 45.7% on seed 1 | bench `+test=workload` | open |
+| Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 34.5% on seed 1 (9a7331f; 31.0% at 405c4c1) | bench `+test=workload` | open |
+| Eviction rate on AXI4 W | 100% (218 Gb/s) | 62.5% on seed 1 (9a7331f; 60.3% at 405c4c1) | bench `+test=workload` | open |
+| Restore rate | one beat per cycle (plan) | 47.7% on seed 1 (9a7331f; 45.7% at 405c4c1) | bench `+test=workload` | open |
 | Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.050 ns (TNS -1.8 ns) at detailed placement of the fourth build, with one site of padding per cell side (e884bbb; global placement on six threads), -0.097 ns without padding on the same synthesis; top -0.137 ns (TNS -61.3 ns) at detailed placement on the padded slice's global-route views (e884bbb) | runs/slice_route.rst section 9, runs/top_route.rst section 7.1 | slice met in the flow's report; top open |
 | Setup and hold, all modes, routed | slack at least 0 | slice, sixth build (settings of cc85180, router to no violation) after the threshold-voltage ECO on its routed database: setup -0.289 ns at SS on 4,477 of 13,808 endpoints (TNS -573.7 ns; u_enq.current_select into the queue-state counts) and -0.006 ns at TT, hold -0.017 ns (FF) in func, -0.086 ns in shift (runs/slice_route.rst, section 13); top on the fifth build's views (no router violation left): func setup -0.833 ns at SS, hold -0.045 ns at SS and -0.136 ns at FF (runs/top_route.rst, section 8; the first routed pass read -0.697 ns) | sign-off | open |
 | SLVT share | at most 25% of cells | slice 13.08% routed after the threshold-voltage ECO (sixth build); top 11.15% placed (14804cd) | flow reports, `make levels-check` | met |
@@ -46,14 +47,26 @@ so every slack is an estimate.
 | Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 66,725 at synthesis, 73,061 placed (second pass) | sign-off, flow reports | within the size check at synthesis; over 48,000 placed |
 | Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 32,235 at synthesis (first pass), 46,721 placed (6d4eb7c); the second pass's tree added 12,133 hold buffers | sign-off, flow logs | within the size check; over 32,000 placed |
 | SRAM macros | 97 | 97 in the RTL (22 per slice, 9 in the region) | RTL | met |
-| Coverage | 90% of lines and branches | 97.7% of lines and 97.1% of branches at the top (405c4c1); slice run of the second pass 98.3% and 97.5% | `signoff --only coverage`, CI | met |
-| Testbench mutants | 85% of 30, 70% of 20 in control | top: 26 of 30 (86.7%) and 17 of 20 in control (85%) on 405c4c1; slice: 28 of 30 (93.3%) and 14 of 20 in control (70%) with the bench of 0d95421 (runs/slice_mutants.rst), 25 of 30 in the full run of the second pass before those tests | `signoff --only mutants`, CI (top) | met |
+| Coverage | 90% of lines and branches | 97.7% of lines and 96.8% of branches at the top (9a7331f; 97.1% of branches at 405c4c1); slice run of the second pass 98.3% and 97.5% | `signoff --only coverage`, CI | met |
+| Testbench mutants | 85% of 30, 70% of 20 in control | top: 26 of 30 (86.7%) and 17 of 20 in control (85%) on 405c4c1 and again on 9a7331f; slice: 28 of 30 (93.3%) and 14 of 20 in control (70%) with the bench of 0d95421 (runs/slice_mutants.rst), 25 of 30 in the full run of the second pass before those tests | `signoff --only mutants`, CI (top) | met |
 
 ## RTL freeze
 
 The RTL is frozen at 405c4c1. The last changes before it were the packed held-beat arrays (21cebdc, so that their
 flops keep their names in the netlist) and assertion guards that synthesis leaves out (a23e040, 8a217bb, 405c4c1).
 A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
+
+Two top-level changes followed, each for a timing report and each with the bench, mutant and coverage bars met again
+(the slice's RTL is unchanged):
+
+| Commit | Change | Reason |
+|---|---|---|
+| 97e5563 | The eviction mux's ready to the slices comes from a register, chosen a cycle ahead, with the ready parked on an idle slice whose open flag is set | top placement at SS: -247 ps from `u_slice3/evict_first` through the grant into `u_slice0/evict_ready`, a slice-to-slice path in one cycle that the slice port budgets cannot hold |
+| 9a7331f | The region's head tag entry is kept in registers, and the restore buffer's enable is written in its reduced form | top sign-off at SS: -0.833 ns from `u_evt/tag_head` into the restore buffer's chip enable |
+
+After both, the workload (seed 1) reads a beat rate of 34.5%, an eviction rate of 62.5% and a restore rate of 47.7%
+(31.0%, 60.3% and 45.7% before), mutants catch 26 of 30 and 17 of 20 in control, and coverage reads 97.7% of lines and
+96.8% of branches at the top (`signoff run --only bench,mutants,coverage`).
 
 ## What is closed and what is open
 
