@@ -26,9 +26,9 @@ its sixth build on the frozen RTL (settings of cc85180, rebuilt from a clean che
 rule on the trunk only), routed to no router violation, with the threshold-voltage ECO on its routed database, judged by
 `signoff run` on its layout checks (equiv, slack, electrical, clocks, routing, drc, lvs, ir, power; runs/slice_route.rst, section 13); its function
 checks stand from the full run of the second pass (flow of abfc16b) and CI. The top's
-routed layout is now the one built on the slice's fifth build's final views (top flow of e5ffcf1 on c895b0c, grid of
-ab99457), whose router left no violation after iteration 16; it was judged by `signoff run` on equiv, slack,
-electrical, clocks, routing, lvs, ir and power (runs/top_route.rst, section 8). No level is signed off. SRAM timing rests on typical-only views,
+routed layout is its ninth build (top flow of 14804cd on the slice's sixth build, grid of ab99457), whose router left no
+violation after iteration 21, with the threshold-voltage ECO; it was judged by `signoff run` on equiv, slack,
+electrical, clocks, routing, lvs, ir and power (runs/top_route.rst, section 9). No level is signed off. SRAM timing rests on typical-only views,
 so every slack is an estimate.
 
 | Target | Limit | Measured | Source | State |
@@ -38,9 +38,9 @@ so every slack is an estimate.
 | Eviction rate on AXI4 W | 100% (218 Gb/s) | 62.5% on seed 1 (9a7331f; 60.3% at 405c4c1) | bench `+test=workload` | open |
 | Restore rate | one beat per cycle (plan) | 47.7% on seed 1 (9a7331f; 45.7% at 405c4c1) | bench `+test=workload` | open |
 | Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.050 ns (TNS -1.8 ns) at detailed placement of the fourth build, with one site of padding per cell side (e884bbb; global placement on six threads), -0.097 ns without padding on the same synthesis; top -0.137 ns (TNS -61.3 ns) at detailed placement on the padded slice's global-route views (e884bbb) | runs/slice_route.rst section 9, runs/top_route.rst section 7.1 | slice met in the flow's report; top open |
-| Setup and hold, all modes, routed | slack at least 0 | slice, sixth build (settings of cc85180, router to no violation) after the threshold-voltage ECO on its routed database: setup -0.289 ns at SS on 4,477 of 13,808 endpoints (TNS -573.7 ns; u_enq.current_select into the queue-state counts) and -0.006 ns at TT, hold -0.017 ns (FF) in func, -0.086 ns in shift (runs/slice_route.rst, section 13); top on the fifth build's views (no router violation left): func setup -0.833 ns at SS, hold -0.045 ns at SS and -0.136 ns at FF (runs/top_route.rst, section 8; the first routed pass read -0.697 ns) | sign-off | open |
+| Setup and hold, all modes, routed | slack at least 0 | slice, sixth build (settings of cc85180, router to no violation) after the threshold-voltage ECO on its routed database: setup -0.289 ns at SS on 4,477 of 13,808 endpoints (TNS -573.7 ns; u_enq.current_select into the queue-state counts) and -0.006 ns at TT, hold -0.017 ns (FF) in func, -0.086 ns in shift (runs/slice_route.rst, section 13); top, ninth build (no router violation left, threshold-voltage ECO): func setup -0.516 ns at SS (the slice-to-slice eviction path that 97e5563 registers), hold -0.023 ns at SS and -0.065 ns at FF (runs/top_route.rst, section 9.4; -0.833 ns on the fifth build's views) | sign-off | open |
 | SLVT share | at most 25% of cells | slice 13.08% routed after the threshold-voltage ECO (sixth build); top 11.15% placed (14804cd) | flow reports, `make levels-check` | met |
-| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the sixth build: VDD 0.403%, VSS 0.411%; top, sign-off of the top routed on the fifth build's views (grid of ab99457): VDD 6.06%, VSS 6.27%, VDD_EVT within 2% (runs/top_route.rst, section 8); the first routed pass (grid before ab99457) read VDD 11.71%, VSS 6.96% | sign-off, runs/power_grid.rst | open |
+| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the sixth build: VDD 0.403%, VSS 0.411%; top, sign-off of the ninth build (grid of ab99457): VDD 6.06%, VSS 6.27%, VDD_EVT within 2% (runs/top_route.rst, section 9.4); the first routed pass (grid before ab99457) read VDD 11.71%, VSS 6.96% | sign-off, runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels, on the slice's final netlist of the second pass, and on the top's final netlist of the first pass with the slice's first pass linked (scan outputs judged only while shifting) | `make xcheck`, CI | met on the netlists named |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | none on the final netlists of the top's first pass and the slice's first pass, in all three runs (doc/checks.rst, section 8) | `make clamp-sim` | met on the first pass |
 | Scan flush through every chain | every chain shifts | slice: its chain of 12,175 flops on the final database of the second pass; top: all six chains on the placed databases (runs/top_scan_flush.rst) | `make scan-flush`, `make scan-flush-top` | met |
@@ -154,7 +154,23 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   (242 gated nets cleared, 13 kept). On the fifth build's tree database global route then needs 4 extra iterations
   against 13 and reads -238.6 ps against -307.7 ps (TNS -135.3 ns against -206.0 ns) (runs/slice_route.rst, section 11).
   Built in full on the rebuilt machine, it is the slice of record (first paragraph on the slice above).
-- Top, routed on the slice's fifth build's final views (top flow of e5ffcf1 on c895b0c; runs/top_route.rst, section 8).
+- Top, ninth build (runs/top_route.rst, section 9). The routed top of section 8 had two kinds of short, both traced to
+  the floorplan: 17 AXI4 read-channel pins on the notch edge stood on M5 VSS straps that the grid hook runs onto the
+  edge's rail, and the band's lowest row, left whole across both region edges by an exact compare of row and arm
+  edges, carried a VDD_EVT rail 18 nm from the always-on VDD rail. The pins are now moved clear of the grid, the rows are
+  compared within a nanometre, and the grid stage fails on either fault (14804cd). Built on the slice's sixth build,
+  the top took 4,591 hold buffers in its tree and routed to no violation after iteration 21 (1 hour 43 minutes, 37.9
+  GB), and the threshold-voltage ECO (`make top-eco-vt`, 766 swaps) followed. `signoff run` on equiv, slack,
+  electrical, clocks, routing, lvs, ir and power: equiv, power and lvs pass (lvs traced 2 shorts on the top of
+  section 8); func setup -0.516 ns at SS on 3,363 endpoints, led by the slice-to-slice path through the eviction
+  mux that 97e5563 registers, hold -0.065 ns at FF on 764; output setup -0.118 ns on `m_axi_wdata`; 1,461 slew pins
+  and 11 capacitance pins at SS; port-register skew 0.172 ns and clock-pin slew 207 ps at TT; IR VDD 6.06% and VSS
+  6.27% on the unchanged grid. The routing check had not ended when this was written (it had found spacing
+  markers on signal nets in one tile at the band's southwest corner, x 275 to 370 um, y 386 to 405 um); drc was left out (about 13 hours). No repair runs after global
+  route at the top. The top has not been routed on the RTL of 97e5563 and 9a7331f; at placement it reads -0.138 ns
+  with the first change alone and -0.165 ns with both (-0.247 ns before), now led by slice restore-request outputs
+  that run into the region's partition records with no top register between them.
+- Top on the fifth build's views (top flow of e5ffcf1 on c895b0c; runs/top_route.rst, section 8).
   The tree took 6,355 hold buffers and global route ended with no overflow; the router went from 20,880 violations after
   its first iteration to none after iteration 16 (1 hour 35 minutes, 38.3 GB, twelve threads), the first top routed
   clean. `signoff run` on equiv, slack, electrical, clocks, routing, lvs, ir and power: equiv and power pass; func
@@ -199,8 +215,10 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
 - Cross-level figures. Flat timing and the level figures ran on development inputs only (the top's tree database
   with estimated parasitics): func SS setup -0.789 ns, hold -0.692 ns, and arrivals across the levels spread over
   0.47 ns against the specification's 120 ps (doc/checks.rst, sections 4 and 5).
-- `make signoff` has not been run end to end: each level's router needs about 40 GB, so the two cannot run side
-  by side on this 47 GB machine, and the chain takes longer than a working session.
+- `make signoff` has not been run end to end. On the rebuilt machine the slice went from a clean checkout to GDS in
+  about two hours and the top in about three (routers of 69 minutes and 1 hour 43 minutes, each near 38 GB, so they run
+  one after the other), and the two sign-off runs take about two hours more, so the chain fits a working session only
+  with little to spare; this session ran its steps by hand with the same targets.
 
 ## Building and testing
 
