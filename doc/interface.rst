@@ -259,11 +259,12 @@ high while queue q holds at least one complete packet that is not already
 requested. Packets behind a stale block (section 7.2) keep it high until
 they are requested and dropped.
 
-A request for an on-chip head, with the slice idle, gives its first beat at
-the east pins at most 10 cycles after the request is sampled at the north
-pins. The planned figure is 8 cycles. The delay is counted in core_clk edges,
-from the edge that samples ``deqN_valid`` to the edge that samples the first
-``egrN_valid``.
+A request for an on-chip head, with no earlier request of the slice waiting
+or being sent, gives its first beat at the east pins at most 10 cycles after
+the request is sampled at the north pins. The planned figure is 9 cycles.
+Enqueue and eviction traffic on the slice do not lengthen it. The delay is
+counted in core_clk edges, from the edge that samples ``deqN_valid`` to the
+edge that samples the first ``egrN_valid``.
 
 3.3 Egress
 ----------
@@ -293,7 +294,9 @@ block.
 * the extra beat that ends a restored packet cut by the rail going off. That
   beat has end of packet and zero data.
 
-Data with a single-bit error is corrected, with ``egrN_error`` low.
+Data with a single-bit error is corrected, with ``egrN_error`` low. A beat
+sent with ``egrN_error`` for an uncorrectable error carries its data as read,
+uncorrected.
 
 3.4 AXI4 Master
 ---------------
@@ -311,7 +314,7 @@ entries of slots 8h to 8h+7, the entry of slot j in bits 32(j mod 8)+31 to
 Bits     Field
 =======  =======================================================
 31:26    0
-25:18    uncorrectable flag of beats 7 to 0 of the slot
+25:18    error flag of beats 7 to 0 of the slot (uncorrectable, or the last beat of a truncated or start-ended packet)
 17       cell 1 used
 16:12    cell 1 fields (end of packet, beats minus one, start bank)
 11:7     cell 0 fields
@@ -327,14 +330,14 @@ Reads are issued only into reserved space of the requesting slice's restore
 partition, with at most 8 read bursts outstanding per slice and 8 in all.
 ``m_axi_rready`` falls only while both R input registers are full. R beats
 with no read outstanding are ignored. The header of a block is read only
-after every header write has been answered. A segment that finds no open and
+after every write of that block's header has been answered. A segment that finds no open and
 no free block causes no AXI4 traffic. A write response other than OKAY makes
-its eviction abandoned. B and R responses other than OKAY count in
-EVT_AXI_ERR.
+its eviction abandoned. Each B response and each R beat whose response is
+not OKAY counts once in EVT_AXI_ERR.
 
-EVT_BASE is followed while all 2048 blocks are free. From the first
-allocation until the next region reset the engine keeps the value it had, so
-a write to EVT_BASE or a configuration reset never moves blocks in use.
+The engine follows EVT_BASE whenever all 2048 blocks are free and holds its
+copy while any block is in use, so a write to EVT_BASE or a configuration
+reset never moves blocks in use.
 
 ``m_axi_aresetn`` is low while the region is in reset and for at least 16
 cycles after, and all valid outputs are 0 while it is low. The engine issues
@@ -365,6 +368,8 @@ asserted, so an access during a core reset alone is still answered.
 4. Registers
 ============
 
+Bits not listed read 0, and writes to them are ignored.
+
 4.1 Global Registers
 --------------------
 
@@ -387,11 +392,11 @@ Offset  Name           Access  Reset       Contents
 0x018   EVT_EVICTED    RO      0           segments committed to external memory
 0x01C   EVT_ABANDONED  RO      0           evictions abandoned
 0x020   EVT_RESTORED   RO      0           restores answered done without abort
-0x024   EVT_AXI_ERR    RO      0           B and R responses other than OKAY
+0x024   EVT_AXI_ERR    RO      0           each B response and each R beat whose response is not OKAY counts once
 ======  =============  ======  ==========  ==============================================
 
 STATUS reads the present state. Engine idle reads 1 while the region is
-isolated. Bits not listed read 0. CTRL.EVT_ISO takes effect only once the
+isolated. CTRL.EVT_ISO takes effect only once the
 engine is idle, as section 7.2 describes.
 
 4.2 Slice Registers
@@ -409,7 +414,7 @@ Offset  Name          Access  Reset  Contents
 0x08    FREE_SEGS     RO      128    free segments
 0x0C    ENQ_PKTS      RO      0      packets admitted
 0x10    DEQ_PKTS      RO      0      egress ends of packet plus restores that end a packet
-0x14    ADMIT_DROPS   RO      0      packets discarded at admission (space, ring, framing)
+0x14    ADMIT_DROPS   RO      0      packets refused or discarded at admission, and each beat that arrives with no packet open
 0x18    TAIL_DROPS    RO      0      packets removed by tail drop
 0x1C    EMPTY_REQS    RO      0      requests answered empty
 0x20    TRUNCATED     RO      0      packets cut at 64 beats
@@ -581,9 +586,9 @@ ports is as follows.
 |                                | accepted in the cycle of a write response counts as issued     |
 |                                | first. The queue's next eviction opens a new block.            |
 +--------------------------------+----------------------------------------------------------------+
-| Header write and read of the   | The header is read only after every header write has been      |
-| same block                     | answered. The restored packet always carries the flags that    |
-|                                | were written.                                                  |
+| Header write and read of the   | The header is read only after every write of that block's      |
+| same block                     | header has been answered. The restored packet always carries   |
+|                                | the flags that were written.                                   |
 +--------------------------------+----------------------------------------------------------------+
 | Request to an empty queue      | A request to a queue with no complete packet that is not       |
 |                                | already requested gets no beat. Its credit returns 5 cycles    |
@@ -615,10 +620,9 @@ ports is as follows.
 |                                | flight complete and partly filled header beats are written     |
 |                                | before the engine reports idle and the clamps close.           |
 +--------------------------------+----------------------------------------------------------------+
-| Unannounced rail drop during   | Known fault. The slice is not told to abandon the eviction and |
-| an eviction                    | keeps waiting for its write response, so it takes no further   |
-|                                | eviction or tail-drop order. The outcome after the region      |
-|                                | returns is not specified.                                      |
+| Unannounced rail drop during   | The slice abandons the eviction when ``evt_off`` rises. The    |
+| an eviction                    | segment stays on chip, ABANDONED counts it, and tail drops go  |
+|                                | on.                                                            |
 +--------------------------------+----------------------------------------------------------------+
 | Rail off during a restore      | The egress stage ends a restored packet already begun with one |
 |                                | extra beat carrying ``egrN_eop``, ``egrN_error`` and zero      |
@@ -709,8 +713,7 @@ descriptors of its queues stale and handles them at dequeue time:
 
 ``deqN_nonempty`` stays high for a queue with packets behind a stale block
 until they have been requested. Nothing held on chip alone is lost, and the
-egress never shows an unknown value. An eviction in flight at an unannounced
-drop is not abandoned (section 6), which is a known fault.
+egress never shows an unknown value.
 
 When power good returns and CTRL.EVT_ISO is clear, the region leaves reset,
 ``m_axi_aresetn`` rises at least 16 cycles later, the free list is rebuilt in

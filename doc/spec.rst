@@ -120,23 +120,26 @@ Cycle  Stage
 =====  ==========================================
 1      top request register under the north edge
 2      slice request register
-3      head lookup and read request register
-4      bank request register in the scheduler
-5      SRAM read
-6      SEC-DED correct
-7      slice egress register
-8      top egress register at the east edge
+3      queue-in-service register
+4      head lookup and read request register
+5      bank request register in the scheduler
+6      SRAM read
+7      SEC-DED correct
+8      slice egress register
+9      top egress register at the east edge
 =====  ==========================================
 
-The first beat therefore reaches the east pins 8 cycles after the request is
-sampled at the north pins, 2 cycles inside the limit of 10. The figure holds
-for an on-chip head with the slice idle. It rests on a one-cycle SRAM read
-taken from a typical-only view.
+The first beat therefore reaches the east pins 9 cycles after the request is
+sampled at the north pins, 1 cycle inside the limit of 10. The figure holds
+for an on-chip head with no earlier request of the slice waiting or being
+sent. It rests on a one-cycle SRAM read taken from a typical-only view.
 
-The read engine's request crosses the slice to the bank scheduler, so it is
-registered once more there (cycle 4) before the bank compares. The read
-engine keeps the queue in service as a one-hot register chosen a cycle ahead,
-and the queue state it selects is read straight from registers. A drop at a
+The read engine keeps the queue in service as a one-hot register (cycle 3),
+chosen a cycle ahead from the request FIFO or straight from the request when
+the FIFO is empty, and the queue state it selects is read straight from
+registers. The read engine's request crosses the slice to the bank
+scheduler, so it is registered once more there (cycle 5) before the bank
+compares. A drop at a
 stale block (section 7.2) takes one cycle more, because its compare is
 registered before it acts.
 
@@ -325,9 +328,10 @@ were lost with the region, and the dequeue drops their packets (section 6).
 A packet is admitted on its start beat only when the slice has at least 8 free
 segments and the queue's ring has at least 8 free descriptors, which is what a
 64-beat packet can need. A packet that fails either test is accepted beat by
-beat, discarded whole and counted. A packet longer than 64 beats is cut at
-beat 64, which is stored with the end-of-packet and error flags, and its
-further beats up to the real end are discarded. A start beat inside an open
+beat, discarded whole and counted. A 64th beat without end of packet is
+stored with end of packet and error, and the packet counts in TRUNCATED,
+whatever beat follows. Further beats of that packet up to its real end are
+discarded. A start beat inside an open
 packet ends that packet at its last stored beat with the error flag, and
 starts a new packet. Enqueue ready is low only in reset. The open tail segment
 of a queue is freed when the queue empties.
@@ -365,7 +369,8 @@ Among the low slices, the selector picks the fullest valid victim (most
 on-chip segments) of the lowest class. Ties go to the lowest slice, and
 within a slice to the lowest queue. While no slice is low and eviction is
 possible, a queue at its ring mark gets an eviction-only order, lowest slice
-first. Each slice holds one order at a time and answers each order.
+first. Which queue of a slice at its ring mark is ordered first is free. Each
+slice holds one order at a time and answers each order.
 
 An order carries the queue and two permissions. Drop is allowed when the slice
 is low. Eviction is allowed when the region is powered and not isolated,
@@ -481,7 +486,7 @@ Rows 0 to 55 of a partition hold data beats as a ring, and rows 56 to 63 the
 header of the block being restored. A read is issued only for the beats the
 partition keeps and only into ring space reserved for them, with at most 8
 bursts outstanding per slice and 8 in all. The header is read only after
-every header write of the engine has been answered, because AXI4 gives no
+every write of that block's header has been answered, because AXI4 gives no
 order between a write and a later read of the same address.
 
 The buffer has one port, which does one access per cycle in this order: a
@@ -528,8 +533,8 @@ A block starts at EVT_BASE + 16384 x block. It holds 8 header beats at byte
 offsets 0 to 224 and 60 segment slots of 8 beats, slot j at byte offset
 256 + 256j. An 8-beat burst is thus 256-byte aligned and cannot cross a 4 KB
 boundary. The last 768 bytes of a block are unused. The engine follows
-EVT_BASE while all 2048 blocks are free, and holds its copy from the first
-allocation until the next region reset.
+EVT_BASE whenever all 2048 blocks are free and holds its copy while any block
+is in use.
 
 Header beat h holds the 32-bit entries of slots 8h to 8h+7, the entry of slot
 j in bits 32(j mod 8)+31 to 32(j mod 8). The entry is laid out as follows.
@@ -538,7 +543,7 @@ j in bits 32(j mod 8)+31 to 32(j mod 8). The entry is laid out as follows.
 Bits     Field
 =======  =======================================================
 31:26    0
-25:18    uncorrectable flag of beats 7 to 0 of the slot
+25:18    error flag of beats 7 to 0 of the slot (uncorrectable, or the last beat of a truncated or start-ended packet)
 17       cell 1 used
 16:12    cell 1 fields
 11:7     cell 0 fields
@@ -958,7 +963,10 @@ so the payload is 98.4% of the write rate. A segment whose second cell is
 unused still costs 8 beats.
 
 Shared evenly, each of the 24 queues of a slice gets 9.07 Gb/s, and a single
-queue can take the whole 217.6 Gb/s of its slice.
+queue can take the whole 217.6 Gb/s of its slice with packets of two beats
+and more, which leave on chip at one beat per cycle. One-beat packets leave
+at 8 in 12 cycles, because the 8 credits cover a loop of 9 cycles to the
+first beat, 2 more to its credit and one to the scheduler's next request.
 
 With one eviction in flight per slice, the write channel stays busy only
 while the four slices evict together and each turns a segment round within
@@ -978,7 +986,7 @@ workload run.
 9.2 Dequeue Latency
 -------------------
 
-The dequeue latency budget is 8 cycles against the limit of 10, as given in
+The dequeue latency budget is 9 cycles against the limit of 10, as given in
 section 3.2.
 
 9.3 Static IR Drop

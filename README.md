@@ -85,8 +85,10 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
 
 - Throughput. A packet whose first segments stay on chip while a later segment lies in an external block waits at
   that boundary for the external read, and nearly every restore reads a new block header first. Prefetch ahead of
-  the head is not built, so the workload's dequeue rate is about 31%. Eviction allows one segment in flight per
-  slice, which keeps W busy about 60% of the time.
+  the head is not built, so the workload's dequeue rate is about 35%. On chip, one-beat packets leave at 8 in 12
+  cycles, because the 8 credits cover a loop of 9 cycles to the first beat, 2 more to its credit and one to the
+  scheduler's next request; packets of two beats and more leave at one beat per cycle. Eviction allows one segment
+  in flight per slice, which keeps W busy about 60% of the time.
 - Mutants that survive. A restore-state bit that only the count of restores reads, a start-bank compare bit seen
   only with 16 held beats, the corrected-error count beside an uncorrectable lane (the error-injection register
   cannot make such a beat, so no port-level test can see it) and map word bit 94, which only block numbers above
