@@ -74,12 +74,35 @@ unset -nocomplain ::env(FLOW_TEST_FREE)
 read_sdc $sdc
 source $::env(SET_RC_TCL)
 
-# Placement-stage parasitics. Before the tree the clock is ideal. Once the
-# tree is built it is propagated, so that the model carries the slice's own
-# insertion delay and a clock pin of one buffer's load: from a placed
-# database the pin showed the whole unbuffered clock net, about 6 pF, and the
-# top's tree then arrived 4.6 ns late at the slices.
-estimate_parasitics -placement
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# A routed database is extracted from its wires with the kit's rules, as
+# sign-off extracts it; an unrouted one takes placement estimates.
+set wired_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    incr wired_nets
+  }
+}
+if {$wired_nets > 0} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $out/pbm_slice_$view.spef
+  write_spef $spef
+  read_spef $spef
+  puts "views: parasitics extracted from $wired_nets routed nets"
+} else {
+  estimate_parasitics -placement
+  puts "views: placement-estimated parasitics, no routed net"
+}
+
+# Before the tree the clock is ideal. Once the tree is built it is
+# propagated, so that the model carries the slice's own insertion delay and a
+# clock pin of one buffer's load: from a placed database the pin showed the
+# whole unbuffered clock net, about 6 pF, and the top's tree then arrived
+# 4.6 ns late at the slices.
 set_clock_latency -source 0 [all_clocks]
 set tree_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
