@@ -108,6 +108,7 @@ module pbm_slice_regs #(
         inject_queue <= request_data[8 +: QW];
       end else if (inject_done) begin
         inject_mode  <= 2'd0;
+        inject_queue <= '0;
       end
     end
   end
