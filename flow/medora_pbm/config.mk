@@ -9,11 +9,14 @@ include flow/common/asap7.mk
 # Sources and constraints
 # ----------------------------------------------------------------------------
 
-# The slices enter as hardened blocks, known to synthesis by their Liberty
-# view alone: a parameterized RTL module would carry its parameters onto a
-# cell that has none.
+# The slices enter as hardened blocks. Their RTL is read only for the port
+# list of the parameterized instances, which the frontend refuses on a
+# Liberty cell, and synthesis keeps them black boxes without parameters.
 export VERILOG_FILES ?= $(sort $(wildcard rtl/common/*.sv)) \
-                        $(sort $(wildcard rtl/top/*.sv))
+                        $(sort $(wildcard rtl/top/*.sv)) \
+                        $(sort $(wildcard rtl/slice/*.sv))
+export SYNTH_BLACKBOXES      = pbm_slice
+export SYNTH_BLACKBOX_PARAMS = QUEUES QW HOLD_SLOTS HOLD_WIDTH
 export SDC_FILE       = constraints/medora_pbm_func.sdc
 export FLOW_TEST_FREE = 1
 
@@ -26,12 +29,9 @@ export SLICE_FAST   = $(SLICE_VIEWS)/pbm_slice_fast.lib
 export MACRO_NAMES     = fakeram_256x64 fakeram7_2048x39
 export MACRO_LIBS      = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef) $(SLICE_LEF)
-# Without the slice's views, synthesis keeps the slice as a black box with
-# its RTL ports, which is enough for early sign-off of the netlist.
+# Without the slice's views the black box has its RTL ports alone, which is
+# enough for early sign-off of the netlist.
 ifeq ($(wildcard $(SLICE_SLOW)),)
-export VERILOG_FILES   += $(sort $(wildcard rtl/slice/*.sv))
-export SYNTH_BLACKBOXES = pbm_slice
-export SYNTH_BLACKBOX_PARAMS = QUEUES QW HOLD_SLOTS HOLD_WIDTH
 export ADDITIONAL_LIBS  = $(MACRO_LIBS) $(foreach m,fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 else
 export ADDITIONAL_LIBS  = $(MACRO_LIBS) $(SLICE_SLOW)

@@ -326,7 +326,10 @@ module medora_pbm #(
   // Slices
   // ==========================================================================
 
-  pbm_slice u_slice0 (
+  pbm_slice #(
+    .QUEUES (QUEUES),
+    .QW     (QW)
+  ) u_slice0 (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_sync_n),
     .test_mode              (test_mode),
@@ -397,7 +400,10 @@ module medora_pbm #(
     .evt_off                (evt_off)
   );
 
-  pbm_slice u_slice1 (
+  pbm_slice #(
+    .QUEUES (QUEUES),
+    .QW     (QW)
+  ) u_slice1 (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_sync_n),
     .test_mode              (test_mode),
@@ -468,7 +474,10 @@ module medora_pbm #(
     .evt_off                (evt_off)
   );
 
-  pbm_slice u_slice2 (
+  pbm_slice #(
+    .QUEUES (QUEUES),
+    .QW     (QW)
+  ) u_slice2 (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_sync_n),
     .test_mode              (test_mode),
@@ -539,7 +548,10 @@ module medora_pbm #(
     .evt_off                (evt_off)
   );
 
-  pbm_slice u_slice3 (
+  pbm_slice #(
+    .QUEUES (QUEUES),
+    .QW     (QW)
+  ) u_slice3 (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_sync_n),
     .test_mode              (test_mode),
