@@ -111,7 +111,10 @@ and out.
 
 The AXI4-Lite port is clocked by cfg_clk, which the block divides from
 core_clk. The master must run on core_clk divided by two in phase with it, or
-on core_clk acting only at the edges that ``s_axil_phase`` marks. The budget
+on core_clk acting only at the edges that ``s_axil_phase`` marks. The phase
+is set again when the block leaves a state with both resets asserted, so a
+master on its own divider must take its phase from ``s_axil_phase`` after
+each such reset. The budget
 is 1,175 ps against cfg_clk. The master must be reset with ``cfg_rst_n``,
 because a transaction in progress is lost in that reset.
 

@@ -350,7 +350,9 @@ cfg_clk is core_clk divided by two, its rising edge on alternate core_clk
 rising edges. ``s_axil_phase`` toggles on each cfg_clk rising edge, so a
 testbench on core_clk sees which edges are cfg_clk edges. Inputs are sampled
 on cfg_clk edges and must be driven from the core_clk edge at which
-``s_axil_phase`` changes.
+``s_axil_phase`` changes. After both resets have been asserted together, the
+phase is set again when the first of them is released inside the block, and
+one cfg_clk period can then last three core_clk cycles.
 
 One write and one read can be outstanding, and the slave serves them in
 turn. AW and W may arrive in either order. ``s_axil_wstrb`` is honoured per
@@ -359,8 +361,9 @@ merge and a full write. Address bits 1:0 are ignored. The response is OKAY,
 or SLVERR for an access to a slice register while that slice is in reset and
 for an unmapped address, which is a global offset above 0x024, a slice
 offset above 0x34, or an address of 0x500 or more. A write to a read-only
-register is ignored with OKAY. cfg_clk stops only while both resets are
-asserted, so an access during a core reset alone is still answered.
+register is ignored with OKAY. cfg_clk runs through both resets, so an
+access during a core reset alone is still answered, and every access is
+answered once.
 
 4. Registers
 ============

@@ -747,9 +747,15 @@ timed against cfg_clk.
 ``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
 through a two-stage synchronizer in their own domain. Registers use
 synchronous resets from those synchronizers, because the ASAP7 scan
-flip-flops have no asynchronous clear. The cfg_clk divider is cleared only
-while both resets are asserted, so cfg_clk runs through either reset alone.
-No port accepts a transfer while the logic behind it is in reset.
+flip-flops have no asynchronous clear. The cfg_clk divider runs through both
+resets, so the cfg_clk registers take their reset whenever core_clk runs.
+Its phase is set in the cycle after the two resets stop being asserted
+together, which can lengthen one cfg_clk period to three core_clk cycles,
+and the cfg_clk reset synchronizer is held until then. The core_clk side of
+the slice register bus is held in reset by either reset, so it never starts
+a slice access that the AXI4-Lite slave has not requested, and it waits for
+the acknowledge of the slice that it asked. No port accepts a transfer while
+the logic behind it is in reset.
 
 The effect of each reset alone is given below.
 
@@ -759,8 +765,10 @@ Reset           Resets                                        Keeps
 core_rst_n      core_clk registers of the slices (queues      CTRL and EVT_BASE, the AXI4-Lite slave
                 emptied, slice registers and counters to
                 their reset values), the selector, the
-                egress stage and the region
-cfg_rst_n       AXI4-Lite slave, CTRL and EVT_BASE            core_clk registers, queues and traffic
+                egress stage, the slice register bus and
+                the region
+cfg_rst_n       AXI4-Lite slave, CTRL and EVT_BASE, the       core_clk registers, queues and traffic
+                slice register bus
 region reset    ``u_evt`` with its engine, buffers, free      slices and top logic, on-chip traffic
                 list and counters
 ==============  ============================================  ===================================================

@@ -148,6 +148,7 @@ module medora_pbm #(
   logic core_rst_sync_n;
   logic cfg_rst_sync_n;
   logic cfg_clk;
+  logic cfg_clk_rst_n;
 
   reset_sync u_core_reset (
     .clk       (core_clk),
@@ -157,16 +158,17 @@ module medora_pbm #(
   );
 
   pbm_cfg_div u_cfg_div (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_sync_n),
-    .cfg_rst_n  (cfg_rst_n),
-    .test_mode  (test_mode),
-    .cfg_clk    (cfg_clk)
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_sync_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .test_mode     (test_mode),
+    .cfg_clk       (cfg_clk),
+    .cfg_clk_rst_n (cfg_clk_rst_n)
   );
 
   reset_sync u_cfg_reset (
     .clk       (cfg_clk),
-    .rst_n_in  (cfg_rst_n),
+    .rst_n_in  (cfg_clk_rst_n),
     .test_mode (test_mode),
     .rst_n_out (cfg_rst_sync_n)
   );

@@ -2,18 +2,18 @@
 // pbm_cfg_div.sv  Divide-by-two configuration clock
 // ----------------------------------------------------------------------------
 
-// The divider is cleared only while both resets are asserted, so cfg_clk keeps
-// running through either reset alone and a slice access during a core reset
-// can still be answered.
 module pbm_cfg_div (
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic cfg_rst_n,
   input  logic test_mode,
-  output logic cfg_clk
+  output logic cfg_clk,
+  output logic cfg_clk_rst_n
 );
 
   logic cfg_rst_core_n;
+  logic both_held;
+  logic both_held_last;
   logic divider;
 
   reset_sync u_reset_sync (
@@ -23,8 +23,21 @@ module pbm_cfg_div (
     .rst_n_out (cfg_rst_core_n)
   );
 
+  // both resets held
+  assign both_held = !cfg_rst_core_n && !core_rst_n;
+
   always_ff @(posedge core_clk) begin
-    if (!cfg_rst_core_n && !core_rst_n) begin
+    both_held_last <= both_held;
+  end
+
+  // divider
+  // The divider runs through both resets, so the cfg_clk registers see edges
+  // and take their synchronous resets. Its phase is set in the cycle after
+  // both resets were last held together. This can lengthen one low phase of
+  // cfg_clk while the configuration side is still in reset, and it is the
+  // first point at which a four-state simulation knows the phase.
+  always_ff @(posedge core_clk) begin
+    if (both_held_last && !both_held) begin
       divider <= 1'b0;
     end else begin
       divider <= ~divider;
@@ -38,5 +51,11 @@ module pbm_cfg_div (
     .test_enable (test_mode),
     .gclk        (cfg_clk)
   );
+
+  // cfg_clk reset
+  // The configuration reset is also held while both resets are held, up to
+  // the edge that sets the phase, so the cfg_clk side leaves reset only
+  // after edges of known phase.
+  assign cfg_clk_rst_n = cfg_rst_n & (~both_held_last | test_mode);
 
 endmodule

@@ -211,21 +211,30 @@ module pbm_cfg_regs (
 
   // slice bus, core_clk
   // The request and done levels form a four-phase handshake between the two
-  // clocks, which share an edge, so no synchronizer is needed.
-  logic bus_wait;
+  // clocks, which share an edge, so no synchronizer is needed. This side is
+  // held in reset while either side is, because a request register that no
+  // cfg_clk edge has reset would start a slice access. It waits on the slice
+  // it asked, kept here, so a reloaded bus_slice cannot hang it.
+  logic       bus_wait;
+  logic       bus_start;
+  logic [1:0] wait_slice;
+  logic       wait_ack;
+
+  assign bus_start = bus_request && !bus_wait && !bus_done;
+  assign wait_ack  = bus_wait && cfg_ack[wait_slice];
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !cfg_rst_n) begin
       cfg_req  <= 4'b0;
       bus_wait <= 1'b0;
       bus_done <= 1'b0;
     end else begin
       cfg_req <= 4'b0;
-      if (bus_request && !bus_wait && !bus_done) begin
+      if (bus_start) begin
         cfg_req[bus_slice] <= 1'b1;
         bus_wait           <= 1'b1;
       end
-      if (bus_wait && cfg_ack[bus_slice]) begin
+      if (wait_ack) begin
         bus_wait <= 1'b0;
         bus_done <= 1'b1;
       end
@@ -236,13 +245,14 @@ module pbm_cfg_regs (
   end
 
   always_ff @(posedge core_clk) begin
-    if (bus_request && !bus_wait && !bus_done) begin
-      cfg_write <= bus_write;
-      cfg_addr  <= bus_offset;
-      cfg_wdata <= bus_wdata;
+    if (bus_start) begin
+      wait_slice <= bus_slice;
+      cfg_write  <= bus_write;
+      cfg_addr   <= bus_offset;
+      cfg_wdata  <= bus_wdata;
     end
-    if (bus_wait && cfg_ack[bus_slice]) begin
-      bus_rdata <= cfg_rdata[32*bus_slice +: 32];
+    if (wait_ack) begin
+      bus_rdata <= cfg_rdata[32*wait_slice +: 32];
     end
   end
 
