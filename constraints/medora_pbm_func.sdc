@@ -122,9 +122,11 @@ set_false_path -setup -to [get_ports scan_out*]
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
-# The resets are asserted asynchronously and released through synchronizers,
-# and power good is synchronized before use. Each is bounded to one core_clk
-# period so that its assertion reaches every flop within a cycle.
+# The resets are asserted asynchronously and released through synchronizers.
+# Each is bounded to one core_clk period so that its assertion reaches every
+# flop within a cycle. Power good reaches only the first stage of its
+# synchronizer, and its bound keeps that stage within the cycle that the
+# board's notice of a drop allows for it.
 set async_in [get_ports {core_rst_n cfg_rst_n evt_pwr_good}]
 set_max_delay 1176 -ignore_clock_latency -from $async_in
 

@@ -25,10 +25,12 @@ if {![info exists ::env(FLOW_TEST_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Rail off: power good low holds the isolation enable active through its
-# raw-pin term, so every clamp output is constant and no path leaves the
-# region.
+# Rail off: power good is low. A constant does not pass the synchronizer, so
+# its second stage is held as well (QN high, synchronized power good low).
+# That closes every clamp enable, every clamp output is constant and no path
+# leaves the region.
 set_case_analysis 0 [get_ports evt_pwr_good]
+set_case_analysis 1 [get_pins {u_pwr_ctrl.u_sync.q*/QN}]
 
 # ----------------------------------------------------------------------------
 # Derates

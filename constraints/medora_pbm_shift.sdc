@@ -44,8 +44,8 @@ set core [at_mean_arrival core_clk]
 # ----------------------------------------------------------------------------
 
 # The tester drives and samples every pin against core_clk with 2 ns on each
-# side. With test_mode high the reset pins reach the flops directly and
-# power good drives the clamps, so they are timed as data.
+# side. With test_mode high the reset pins reach the flops directly, so they
+# are timed as data, as is power good into its synchronizer.
 set shift_in  [all_inputs -no_clocks]
 set shift_out [all_outputs]
 set_input_delay  {*}$core -max 2000 $shift_in

@@ -133,10 +133,11 @@ Run                From cycle 2,400
                    with evicted packets held in external blocks
 =================  ============================================================
 
-When the rail drops, ``evt_pwr_good`` falls and every output pin of every
-region cell, the nine SRAM macros included, is forced unknown in the same
-time step, a quarter cycle after a rising edge of core_clk. The rail stays
-off for 800 cycles, and the counters are read again before it returns. When
+When the rail drops, ``evt_pwr_good`` falls a quarter cycle after a rising
+edge of core_clk, and 4 cycles later, the least notice that the board may
+give, every output pin of every region cell, the nine SRAM macros included,
+is forced unknown. The rail stays off for 800 cycles, and the counters are
+read again before it returns. When
 it returns, the forces are released, every region flop, latch and clock gate
 is given an unknown state through its timing-check notifier, and every word
 and output of the region's SRAMs is set unknown. ``evt_pwr_good`` rises 8
@@ -674,9 +675,11 @@ The checks leave out the following, and each is stated with its reason.
   not been routed, so its final netlist does not exist. In a flat netlist a
   buffer that the flow adds inside the region counts as a region cell only
   once the flow has given it the ``EVT_`` prefix.
-* The clamp simulation has no delays. The rail's outputs turn unknown in the
-  time step in which ``evt_pwr_good`` falls, and a rail that fails before its
-  power good falls is not simulated.
+* The clamp simulation has no delays. The rail's outputs turn unknown 4
+  cycles after ``evt_pwr_good`` falls, and a rail that fails with less notice
+  is not simulated. The pin always falls a quarter cycle after an edge, so a
+  fall inside the synchronizer's setup window, which the fourth cycle of the
+  notice covers, is not simulated either.
 * The clamp simulation judges unknown values only. The memory controller
   model folds addresses, so restored data is not compared.
 * The top flush has run on one pair of placed databases only, with the

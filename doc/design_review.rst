@@ -72,14 +72,17 @@ errors and mode changes (L) and budgets (B).
 |     | for 10 KB of data, with nothing |          |                                     |                         |
 |     | to evict.                       |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
-| L1  | The clamp enable came from      | serious  | The enable also takes the inverted  | four-state clamp        |
-|     | flip-flops alone. An            |          | raw ``evt_pwr_good`` pin, and in    | simulation, scan flush  |
-|     | unannounced drop passed the     |          | test mode follows that pin alone.   | with the rail on,       |
-|     | dying region's outputs for the  |          | Software sets CTRL.EVT_ISO and sees | ``+test=rail``          |
-|     | synchronizer's latency, and in  |          | the engine idle before the rail may |                         |
-|     | scan, shifted values could open |          | go off.                             |                         |
-|     | the clamps onto an unpowered    |          |                                     |                         |
-|     | region.                         |          |                                     |                         |
+| L1  | The clamp enable came from      | serious  | The board drops the pin 4 core_clk  | four-state clamp        |
+|     | flip-flops alone. An            |          | cycles before the rail leaves its   | simulation, scan flush  |
+|     | unannounced drop passed the     |          | limits, and the enable takes the    | with the rail on,       |
+|     | dying region's outputs for the  |          | synchronized power good and the     | ``+test=rail``          |
+|     | synchronizer's latency, and in  |          | isolation register. The             |                         |
+|     | scan, shifted values could open |          | synchronizer's flops are in no      |                         |
+|     | the clamps onto an unpowered    |          | chain, so in test mode the enable   |                         |
+|     | region.                         |          | follows the pin through them.       |                         |
+|     |                                 |          | Software sets CTRL.EVT_ISO and sees |                         |
+|     |                                 |          | the engine idle before the rail may |                         |
+|     |                                 |          | go off.                             |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 | L2  | After a rail cycle a queue      | serious  | The free list is rebuilt after each | ``+test=rail``,         |
 |     | holding a block waited forever  |          | region reset, core reset included.  | ``+test=resets``        |

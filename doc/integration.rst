@@ -91,8 +91,9 @@ The controller's AXI4 slave port must be reset by ``m_axi_aresetn``. That
 output is low during ``core_rst_n``, during each region reset and for 16
 cycles after, and thus covers the core reset as well as a rail drop, announced
 or not. On an unannounced drop the clamps set the AXI4 outputs of the block to
-their idle values at once, and ``m_axi_aresetn`` falls by the fifth rising
-edge of core_clk after ``evt_pwr_good`` falls. The controller must tolerate
+their idle values after the second or third rising edge of core_clk after
+``evt_pwr_good`` falls (section 5), and ``m_axi_aresetn`` falls by the fifth.
+The controller must tolerate
 valid signals that fall in that window without a handshake, and must drop all
 transactions outstanding when its port is reset.
 
@@ -172,6 +173,17 @@ tail-dropped. An unannounced drop has the same outcome at the data ports. In
 a configuration without the deep buffer, ``evt_pwr_good`` is tied low and the
 region stays isolated.
 
+A drop without the announced sequence needs notice from the board:
+``evt_pwr_good`` must fall at least 4 core_clk cycles (4.7 ns at 850 MHz)
+before VDD_EVT leaves its limits. The pin passes a two-flop synchronizer,
+whose first stage takes the fall at the first rising edge of core_clk after
+it, or at the second when the fall lands inside the stage's setup window. The
+second stage follows one edge later, and the clamps close from it within the
+next cycle. The always-on logic therefore samples the region's outputs up to
+the third rising edge after the fall, and the clamps are closed before the
+fourth. A rail that fails with less notice can put unknown values into
+always-on registers.
+
 6. Scan
 =======
 
@@ -191,7 +203,8 @@ Chain  Registers
 =====  ==============================
 
 Shift runs at 100 MHz on ``core_clk`` with ``scan_en`` and ``test_mode`` at 1.
-In test mode the clamp enable follows the inverted ``evt_pwr_good`` alone, so
-chain 5 can be shifted only with the rail on and ``evt_pwr_good`` high. With
-the rail off, ``scan_out[5]`` reads its clamp value. The scan ports have a
+In test mode the clamp enable follows ``evt_pwr_good`` alone, through its
+synchronizer, whose two flops are in no chain. Chain 5 can therefore be
+shifted only with the rail on and ``evt_pwr_good`` high. With the rail off,
+``scan_out[5]`` reads its clamp value. The scan ports have a
 budget of 2.0 ns in and out in shift.

@@ -677,8 +677,10 @@ after it.
 |                |                    | returns to 0x00000002 and EVT_BASE to 0.                     |
 +----------------+--------------------+--------------------------------------------------------------+
 | region reset   | ``m_axi_``         | As under core_rst_n. On an unannounced drop the clamps close |
-|                |                    | at once and ``m_axi_aresetn`` falls by the fifth rising edge |
-|                |                    | of core_clk after ``evt_pwr_good`` falls. After power good   |
+|                |                    | after the second rising edge of core_clk after               |
+|                |                    | ``evt_pwr_good`` falls, or after the third when the fall     |
+|                |                    | lands inside the synchronizer's setup window, and            |
+|                |                    | ``m_axi_aresetn`` falls by the fifth. After power good       |
 |                |                    | returns, with CTRL.EVT_ISO clear, the region leaves reset on |
 |                |                    | the fourth rising edge of core_clk after evt_pwr_good rises. |
 +----------------+--------------------+--------------------------------------------------------------+
@@ -696,8 +698,9 @@ no new restore is taken, and segments that arrive are dropped and answered
 abandon. Transfers in flight complete, every partly filled header beat is
 written out, and the engine reports idle. The clamps then close and the
 region is held in reset, STATUS shows isolated and engine idle, and the rail
-may go off. On an unannounced drop the clamps close at once and the region is
-reset as soon as the synchronized power good falls.
+may go off. On an unannounced drop the clamps close and the region is reset
+as soon as the synchronized power good falls, and the rail must stay within
+its limits for 4 core_clk cycles after ``evt_pwr_good`` falls.
 
 In both cases ``evt_off`` rises at the slices. Each slice marks the external
 descriptors of its queues stale and handles them at dequeue time:

@@ -655,15 +655,28 @@ VSS        shared ground                                     no
 
 Each output of ``u_evt`` passes an AND or OR clamp in ``pbm_evt_iso`` on the
 always-on side, chosen so that the always-on logic sees an idle, absent engine
-(valids and readies 0, counters 0, engine idle 1). The clamp enable is the raw
-``evt_pwr_good`` pin inverted, ORed with an isolation register. The register
-is set by the synchronized power good going low, or by CTRL.EVT_ISO once the
-engine reports idle, and the region is then held in reset. While the request
-is pending, segments that arrive are dropped and answered abandon, and no
-new restore is taken. A software request thus cannot cut an AXI4 burst, while
-an unannounced drop closes the clamps at once. In test mode the enable follows
-the inverted pin alone, so shifted values cannot open the clamps onto an
-unpowered region.
+(valids and readies 0, counters 0, engine idle 1). The clamp enable is the
+synchronized power good inverted, ORed with an isolation register, so no
+always-on flop behind a clamp sees an asynchronous edge. ``evt_pwr_good``
+reaches only the first stage of its two-flop synchronizer
+(``u_pwr_ctrl.u_sync``). The register is set by the synchronized power good
+going low, or by CTRL.EVT_ISO once the engine reports idle, and the region is
+then held in reset. While the request is pending, segments that arrive are
+dropped and answered abandon, and no new restore is taken. A software request
+thus cannot cut an AXI4 burst.
+
+On an unannounced drop the first stage takes the low level at the first
+rising edge of core_clk after the fall, or at the second when the fall lands
+inside its setup window. The second stage follows one edge later, and the
+clamps close through their enable tree within that cycle, since the path is
+timed to one period. The region's outputs are therefore sampled unclamped up
+to the third rising edge after the fall, and the clamps are closed before the
+fourth. The board must keep VDD_EVT within its limits for at least 4 core_clk
+cycles (4.7 ns) after ``evt_pwr_good`` falls.
+
+In test mode the enable follows the synchronized power good alone. Both
+synchronizer flops stay out of the scan chains and take the pin at every
+edge, so shifted values cannot open the clamps onto an unpowered region.
 
 The AND clamps are grouped by interface. The groups are listed below.
 
@@ -680,13 +693,11 @@ status            142   free-list state and region counters
 
 Each group holds its own copy of the isolation register, loaded from the
 same next state, and each run of 32 clamps has its own driver, a kit AND of
-the raw pin and that copy, which test mode holds open. The pin and the
-register therefore reach every clamp through a short tree, and the clamps of
-one interface lie together near the region edge. The idle clamp takes the
-combined enable ``iso_enable``.
-
-Every path from the pin, to the region's registers as well as to always-on
-registers and the ``m_axi_`` outputs, is bounded to one core_clk period.
+the synchronized power good and that copy, the copy's term held open by test
+mode. Both reach every clamp through a short tree, and the clamps of one
+interface lie together near the region edge. The idle clamp takes the
+combined enable ``iso_enable``. Every path through the clamps is an ordinary
+core_clk path.
 
 While the region is isolated or in reset, the registered ``evt_off`` is high
 at the four slices. Each slice registers it again at its boundary, because it
@@ -1150,7 +1161,7 @@ The top's own budgets are 470 ps for ``enqN_`` at the west edge, 640 ps for
 ``deqN_`` at the north edge, 530 ps for ``egrN_`` outputs at the east edge,
 420 ps for ``m_axi_`` at the notch edges and 1,175 ps for ``s_axil_`` against
 cfg_clk. Scan ports have 2.0 ns in shift. Asynchronous inputs are bounded to
-one core_clk period, except the paths into the region named in section 6.
+one core_clk period.
 
 9.5 Cells and Threshold Voltage
 -------------------------------

@@ -145,9 +145,11 @@ export PRE_DETAIL_PLACE_TCL = flow/medora_pbm/pre_detail.tcl
 
 # Chains 0 to 3 run through the slices. The top has one chain per rail, the
 # VDD_EVT one listed first so that its pattern claims the region flops.
-# Synchronizer first stages stay out of every chain.
+# Synchronizer first stages stay out of every chain, and so does the second
+# stage of the power-good synchronizer, which holds the clamps in test mode:
+# shifted into, it could open them onto an unpowered region.
 export SCAN_CHAINS                   = scan_in[5] scan_out[5] ^u_evt/ scan_in[4] scan_out[4] .*
-export SCAN_EXCLUDE                  = \.meta\$$
+export SCAN_EXCLUDE                  = \.meta\$$|u_pwr_ctrl\.u_sync\.q\$$
 export POST_FLOORPLAN_TCL             = flow/medora_pbm/post_floorplan.tcl
 export PRE_GLOBAL_PLACE_TCL          = flow/medora_pbm/pre_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =

@@ -1005,7 +1005,7 @@ module medora_pbm #(
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_sync_n),
     .test_mode    (test_mode),
-    .pwr_good     (evt_pwr_good),
+    .pwr_good     (pwr_good_sync),
     .release_next (release_next),
     .iso_enable   (iso_enable),
     .evict_in     ({evt_in_ready, evt_prep_ready, evt_resp_valid, evt_resp_ok, evt_resp_block, evt_resp_slot,

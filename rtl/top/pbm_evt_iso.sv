@@ -4,8 +4,8 @@
 
 // Bits that must read 0 while the region is isolated pass an AND clamp, the
 // idle flag an OR clamp. The AND clamps are grouped by interface, and every
-// group takes the raw power good and its own copy of the isolation register
-// on its own drivers, which keeps each path to a clamp a short tree.
+// group takes the synchronized power good and its own copy of the isolation
+// register on its own drivers, which keeps each path to a clamp a short tree.
 module pbm_evt_iso #(
   parameter int EVICT_BITS   = 1,
   parameter int RESTORE_BITS = 1,

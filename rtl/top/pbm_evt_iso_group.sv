@@ -36,7 +36,8 @@ module pbm_evt_iso_group #(
 
   // enable drivers
   // One kit AND per run of GROUP_BITS clamps, so that synthesis keeps the
-  // runs apart and placement gives each a short local tree.
+  // runs apart and placement gives each a short local tree. pwr_good is the
+  // synchronized power good, which test mode leaves in control.
   logic [GROUPS-1:0] pass;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group

@@ -65,9 +65,14 @@ module pbm_pwr_ctrl (
     end
   end
 
-  // The raw pin closes the clamps before the synchronizer sees the drop.
-  // iso_enable is the combined enable, used by the idle clamp.
-  assign iso_enable = ~evt_pwr_good | (iso_hold & ~test_mode);
+  // clamp enable
+  // The clamps close from the synchronized power good and the isolation
+  // register, never from the pin, so no always-on flop behind them sees an
+  // asynchronous edge. In test mode the synchronized power good alone holds
+  // them. Its two flops stay out of the scan chains, so shifted values cannot
+  // open the clamps onto an unpowered region. iso_enable feeds the idle clamp,
+  // and the AND clamp groups form the same enable from their own copies.
+  assign iso_enable = ~pwr_good_sync | (iso_hold & ~test_mode);
 
   // region reset and slice indication
   // The egress stage keeps its own copy of evt_off, loaded from evt_off_next.

@@ -14,6 +14,7 @@ module clamp_tb;
   localparam integer PACKET      = 8;
   localparam integer REQ_SPACING = 9;
   localparam integer LOW_WATER   = 112;
+  localparam integer NOTICE      = 4;
   localparam real    PERIOD      = 1.176;
   localparam real    DRIVE       = 0.1;
 
@@ -602,12 +603,16 @@ module clamp_tb;
     end
     read_counts("before");
 
-    // The rail and power good fall together, a quarter cycle from any edge.
+    // Power good falls a quarter cycle from an edge, and the rail leaves its
+    // limits NOTICE cycles later, the least notice the board may give.
     @(posedge core_clk);
     #(PERIOD / 4);
     phase_start = cycle;
     if (run_name != "on") begin
       evt_pwr_good = 1'b0;
+      $display("PHASE %0d power_good_low", cycle);
+      repeat (NOTICE) @(posedge core_clk);
+      #(PERIOD / 4);
       region_off;
       $display("PHASE %0d rail_off", cycle);
     end
