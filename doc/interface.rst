@@ -351,8 +351,8 @@ rising edges. ``s_axil_phase`` toggles on each cfg_clk rising edge, so a
 testbench on core_clk sees which edges are cfg_clk edges. Inputs are sampled
 on cfg_clk edges and must be driven from the core_clk edge at which
 ``s_axil_phase`` changes. After both resets have been asserted together, the
-phase is set again when the first of them is released inside the block, and
-one cfg_clk period can then last three core_clk cycles.
+phase is set again when the first of them is released inside the block,
+while ``s_axil_phase`` is still held at 0.
 
 One write and one read can be outstanding, and the slave serves them in
 turn. AW and W may arrive in either order. ``s_axil_wstrb`` is honoured per
