@@ -31,14 +31,12 @@ module pbm_cfg_div (
   end
 
   // divider
-  // The divider runs through both resets, so the cfg_clk registers see edges
-  // and take their synchronous resets. Its phase is set in the cycle after
-  // both resets were last held together, the first point at which a
-  // four-state simulation knows it. Loading 1 puts the first known cfg_clk
-  // edge in the next cycle, in time for CTRL to be reset before the power
-  // control samples it. The load can shorten one cfg_clk period to a single
-  // core_clk cycle, and does so only while the cfg_clk side is held in reset,
-  // when every cfg_clk register holds or loads a constant.
+  // The divider runs through both resets, so the cfg_clk registers take their
+  // synchronous resets. It is loaded with 1 in the cycle after both resets
+  // were last held together, which fixes its phase in a four-state simulation
+  // early enough for CTRL to be reset before the power control samples it.
+  // The load can shorten one cfg_clk period to a single core_clk cycle, only
+  // while the cfg_clk side is held in reset.
   always_ff @(posedge core_clk) begin
     if (both_held_last && !both_held) begin
       divider <= 1'b1;

@@ -69,9 +69,8 @@ module pbm_pwr_ctrl (
   // The clamps close from the synchronized power good and the isolation
   // register, never from the pin, so no always-on flop behind them sees an
   // asynchronous edge. In test mode the synchronized power good alone holds
-  // them. Its two flops stay out of the scan chains, so shifted values cannot
-  // open the clamps onto an unpowered region. iso_enable feeds the idle clamp,
-  // and the AND clamp groups form the same enable from their own copies.
+  // them, from two flops outside the scan chains. iso_enable drives the idle
+  // clamp, and the AND clamp groups form the same enable from their copies.
   assign iso_enable = ~pwr_good_sync | (iso_hold & ~test_mode);
 
   // region reset and slice indication
