@@ -757,17 +757,16 @@ timed against cfg_clk.
 
 ``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
 through a two-stage synchronizer in their own domain. Registers use
-synchronous resets from those synchronizers, because the ASAP7 scan
-flip-flops have no asynchronous clear. The cfg_clk divider runs through both
-resets, so the cfg_clk registers take their reset whenever core_clk runs.
-Its phase is set in the cycle after the two resets stop being asserted
-together, and the cfg_clk reset synchronizer is held until then. That can
-shorten one cfg_clk period to a single core_clk cycle, while the cfg_clk side
-is still in reset and every cfg_clk register holds or loads a constant. The core_clk side of
-the slice register bus is held in reset by either reset, so it never starts
-a slice access that the AXI4-Lite slave has not requested, and it waits for
-the acknowledge of the slice that it asked. No port accepts a transfer while
-the logic behind it is in reset.
+synchronous resets from those synchronizers, because the ASAP7 scan flip-flops
+have no asynchronous clear. The cfg_clk divider runs through both resets, so
+the cfg_clk registers take their reset whenever core_clk runs. Its phase is
+set in the cycle after the two resets stop being asserted together, and the
+cfg_clk reset synchronizer is held until then. That can shorten one cfg_clk
+period to a single core_clk cycle, while the cfg_clk side is still in reset.
+The core_clk side of the slice register bus is held in reset by either reset,
+so it never starts a slice access that the AXI4-Lite slave has not requested,
+and it waits for the acknowledge of the slice that it asked. No port accepts a
+transfer while the logic behind it is in reset.
 
 The effect of each reset alone is given below.
 
