@@ -353,7 +353,9 @@ cfg_clk is core_clk divided by two, its rising edge on alternate core_clk
 rising edges. ``s_axil_phase`` toggles on each cfg_clk rising edge, so a
 testbench on core_clk sees which edges are cfg_clk edges. Inputs are sampled
 on cfg_clk edges and must be driven from the core_clk edge at which
-``s_axil_phase`` changes.
+``s_axil_phase`` changes. After both resets have been asserted together, the
+phase is set again when the first of them is released inside the block,
+while ``s_axil_phase`` is still held at 0.
 
 One write and one read can be outstanding, and the slave serves them in
 turn. AW and W may arrive in either order. ``s_axil_wstrb`` is honoured per
@@ -362,8 +364,9 @@ merge and a full write. Address bits 1:0 are ignored. The response is OKAY,
 or SLVERR for an access to a slice register while that slice is in reset and
 for an unmapped address, which is a global offset above 0x024, a slice
 offset above 0x34, or an address of 0x500 or more. A write to a read-only
-register is ignored with OKAY. cfg_clk stops only while both resets are
-asserted, so an access during a core reset alone is still answered.
+register is ignored with OKAY. cfg_clk runs through both resets, so an
+access during a core reset alone is still answered, and every access is
+answered once.
 
 4. Registers
 ============
@@ -678,8 +681,10 @@ after it.
 |                |                    | returns to 0x00000002 and EVT_BASE to 0.                     |
 +----------------+--------------------+--------------------------------------------------------------+
 | region reset   | ``m_axi_``         | As under core_rst_n. On an unannounced drop the clamps close |
-|                |                    | at once and ``m_axi_aresetn`` falls by the fifth rising edge |
-|                |                    | of core_clk after ``evt_pwr_good`` falls. After power good   |
+|                |                    | after the second rising edge of core_clk after               |
+|                |                    | ``evt_pwr_good`` falls, or after the third when the fall     |
+|                |                    | lands inside the synchronizer's setup window, and            |
+|                |                    | ``m_axi_aresetn`` falls by the fifth. After power good       |
 |                |                    | returns, with CTRL.EVT_ISO clear, the region leaves reset on |
 |                |                    | the fourth rising edge of core_clk after evt_pwr_good rises. |
 +----------------+--------------------+--------------------------------------------------------------+
@@ -697,8 +702,9 @@ no new restore is taken, and segments that arrive are dropped and answered
 abandon. Transfers in flight complete, every partly filled header beat is
 written out, and the engine reports idle. The clamps then close and the
 region is held in reset, STATUS shows isolated and engine idle, and the rail
-may go off. On an unannounced drop the clamps close at once and the region is
-reset as soon as the synchronized power good falls.
+may go off. On an unannounced drop the clamps close and the region is reset
+as soon as the synchronized power good falls, and the rail must stay within
+its limits for 4 core_clk cycles after ``evt_pwr_good`` falls.
 
 In both cases ``evt_off`` rises at the slices. Each slice marks the external
 descriptors of its queues stale and handles them at dequeue time:

@@ -660,15 +660,28 @@ VSS        shared ground                                     no
 
 Each output of ``u_evt`` passes an AND or OR clamp in ``pbm_evt_iso`` on the
 always-on side, chosen so that the always-on logic sees an idle, absent engine
-(valids and readies 0, counters 0, engine idle 1). The clamp enable is the raw
-``evt_pwr_good`` pin inverted, ORed with an isolation register. The register
-is set by the synchronized power good going low, or by CTRL.EVT_ISO once the
-engine reports idle, and the region is then held in reset. While the request
-is pending, segments that arrive are dropped and answered abandon, and no
-new restore is taken. A software request thus cannot cut an AXI4 burst, while
-an unannounced drop closes the clamps at once. In test mode the enable follows
-the inverted pin alone, so shifted values cannot open the clamps onto an
-unpowered region.
+(valids and readies 0, counters 0, engine idle 1). The clamp enable is the
+synchronized power good inverted, ORed with an isolation register, so no
+always-on flop behind a clamp sees an asynchronous edge. ``evt_pwr_good``
+reaches only the first stage of its two-flop synchronizer
+(``u_pwr_ctrl.u_sync``). The register is set by the synchronized power good
+going low, or by CTRL.EVT_ISO once the engine reports idle, and the region is
+then held in reset. While the request is pending, segments that arrive are
+dropped and answered abandon, and no new restore is taken. A software request
+thus cannot cut an AXI4 burst.
+
+On an unannounced drop the first stage takes the low level at the first
+rising edge of core_clk after the fall, or at the second when the fall lands
+inside its setup window. The second stage follows one edge later, and the
+clamps close through their enable tree within that cycle, since the path is
+timed to one period. The region's outputs are therefore sampled unclamped up
+to the third rising edge after the fall, and the clamps are closed before the
+fourth. The board must keep VDD_EVT within its limits for at least 4 core_clk
+cycles (4.7 ns) after ``evt_pwr_good`` falls.
+
+In test mode the enable follows the synchronized power good alone. Both
+synchronizer flops stay out of the scan chains and take the pin at every
+edge, so shifted values cannot open the clamps onto an unpowered region.
 
 The AND clamps are grouped by interface. The groups are listed below.
 
@@ -685,13 +698,11 @@ status            142   free-list state and region counters
 
 Each group holds its own copy of the isolation register, loaded from the
 same next state, and each run of 32 clamps has its own driver, a kit AND of
-the raw pin and that copy, which test mode holds open. The pin and the
-register therefore reach every clamp through a short tree, and the clamps of
-one interface lie together near the region edge. The idle clamp takes the
-combined enable ``iso_enable``.
-
-Every path from the pin, to the region's registers as well as to always-on
-registers and the ``m_axi_`` outputs, is bounded to one core_clk period.
+the synchronized power good and that copy, the copy's term held open by test
+mode. Both reach every clamp through a short tree, and the clamps of one
+interface lie together near the region edge. The idle clamp takes the
+combined enable ``iso_enable``. Every path through the clamps is an ordinary
+core_clk path.
 
 While the region is isolated or in reset, the registered ``evt_off`` is high
 at the four slices. Each slice registers it again at its boundary, because it
@@ -751,10 +762,16 @@ timed against cfg_clk.
 
 ``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
 through a two-stage synchronizer in their own domain. Registers use
-synchronous resets from those synchronizers, because the ASAP7 scan
-flip-flops have no asynchronous clear. The cfg_clk divider is cleared only
-while both resets are asserted, so cfg_clk runs through either reset alone.
-No port accepts a transfer while the logic behind it is in reset.
+synchronous resets from those synchronizers, because the ASAP7 scan flip-flops
+have no asynchronous clear. The cfg_clk divider runs through both resets, so
+the cfg_clk registers take their reset whenever core_clk runs. Its phase is
+set in the cycle after the two resets stop being asserted together, and the
+cfg_clk reset synchronizer is held until then. That can shorten one cfg_clk
+period to a single core_clk cycle, while the cfg_clk side is still in reset.
+The core_clk side of the slice register bus is held in reset by either reset,
+so it never starts a slice access that the AXI4-Lite slave has not requested,
+and it waits for the acknowledge of the slice that it asked. No port accepts a
+transfer while the logic behind it is in reset.
 
 The effect of each reset alone is given below.
 
@@ -764,8 +781,10 @@ Reset           Resets                                        Keeps
 core_rst_n      core_clk registers of the slices (queues      CTRL and EVT_BASE, the AXI4-Lite slave
                 emptied, slice registers and counters to
                 their reset values), the selector, the
-                egress stage and the region
-cfg_rst_n       AXI4-Lite slave, CTRL and EVT_BASE            core_clk registers, queues and traffic
+                egress stage, the slice register bus and
+                the region
+cfg_rst_n       AXI4-Lite slave, CTRL and EVT_BASE, the       core_clk registers, queues and traffic
+                slice register bus
 region reset    ``u_evt`` with its engine, buffers, free      slices and top logic, on-chip traffic
                 list and counters
 ==============  ============================================  ===================================================
@@ -1150,7 +1169,7 @@ The top's own budgets are 470 ps for ``enqN_`` at the west edge, 640 ps for
 ``deqN_`` at the north edge, 530 ps for ``egrN_`` outputs at the east edge,
 420 ps for ``m_axi_`` at the notch edges and 1,175 ps for ``s_axil_`` against
 cfg_clk. Scan ports have 2.0 ns in shift. Asynchronous inputs are bounded to
-one core_clk period, except the paths into the region named in section 6.
+one core_clk period.
 
 9.5 Cells and Threshold Voltage
 -------------------------------

@@ -148,6 +148,7 @@ module medora_pbm #(
   logic core_rst_sync_n;
   logic cfg_rst_sync_n;
   logic cfg_clk;
+  logic cfg_clk_rst_n;
 
   reset_sync u_core_reset (
     .clk       (core_clk),
@@ -157,16 +158,17 @@ module medora_pbm #(
   );
 
   pbm_cfg_div u_cfg_div (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_sync_n),
-    .cfg_rst_n  (cfg_rst_n),
-    .test_mode  (test_mode),
-    .cfg_clk    (cfg_clk)
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_sync_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .test_mode     (test_mode),
+    .cfg_clk       (cfg_clk),
+    .cfg_clk_rst_n (cfg_clk_rst_n)
   );
 
   reset_sync u_cfg_reset (
     .clk       (cfg_clk),
-    .rst_n_in  (cfg_rst_n),
+    .rst_n_in  (cfg_clk_rst_n),
     .test_mode (test_mode),
     .rst_n_out (cfg_rst_sync_n)
   );
@@ -326,7 +328,10 @@ module medora_pbm #(
   // Slices
   // ==========================================================================
 
-  pbm_slice u_slice0 (
+  pbm_slice #(
+    .QUEUES (QUEUES),
+    .QW     (QW)
+  ) u_slice0 (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_sync_n),
     .test_mode              (test_mode),
@@ -397,7 +402,10 @@ module medora_pbm #(
     .evt_off                (evt_off)
   );
 
-  pbm_slice u_slice1 (
+  pbm_slice #(
+    .QUEUES (QUEUES),
+    .QW     (QW)
+  ) u_slice1 (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_sync_n),
     .test_mode              (test_mode),
@@ -468,7 +476,10 @@ module medora_pbm #(
     .evt_off                (evt_off)
   );
 
-  pbm_slice u_slice2 (
+  pbm_slice #(
+    .QUEUES (QUEUES),
+    .QW     (QW)
+  ) u_slice2 (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_sync_n),
     .test_mode              (test_mode),
@@ -539,7 +550,10 @@ module medora_pbm #(
     .evt_off                (evt_off)
   );
 
-  pbm_slice u_slice3 (
+  pbm_slice #(
+    .QUEUES (QUEUES),
+    .QW     (QW)
+  ) u_slice3 (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_sync_n),
     .test_mode              (test_mode),
@@ -991,7 +1005,7 @@ module medora_pbm #(
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_sync_n),
     .test_mode    (test_mode),
-    .pwr_good     (evt_pwr_good),
+    .pwr_good     (pwr_good_sync),
     .release_next (release_next),
     .iso_enable   (iso_enable),
     .evict_in     ({evt_in_ready, evt_prep_ready, evt_resp_valid, evt_resp_ok, evt_resp_block, evt_resp_slot,

@@ -65,9 +65,13 @@ module pbm_pwr_ctrl (
     end
   end
 
-  // The raw pin closes the clamps before the synchronizer sees the drop.
-  // iso_enable is the combined enable, used by the idle clamp.
-  assign iso_enable = ~evt_pwr_good | (iso_hold & ~test_mode);
+  // clamp enable
+  // The clamps close from the synchronized power good and the isolation
+  // register, never from the pin, so no always-on flop behind them sees an
+  // asynchronous edge. In test mode the synchronized power good alone holds
+  // them, from two flops outside the scan chains. iso_enable drives the idle
+  // clamp, and the AND clamp groups form the same enable from their copies.
+  assign iso_enable = ~pwr_good_sync | (iso_hold & ~test_mode);
 
   // region reset and slice indication
   // The egress stage keeps its own copy of evt_off, loaded from evt_off_next.
