@@ -7,6 +7,9 @@
 // Without an external descriptor the segment must start a packet unless the
 // queue has no request waiting, because a restore carries whole packets and
 // a packet split between the head segments and a block would leave a gap.
+// A queue that still holds a stale descriptor is not evicted until the
+// dequeue has passed it. A dropped packet can continue behind a stale block,
+// and its rest must stay where the dequeue discards it.
 module pbm_eligible (
   input  logic [4:0] count,
   input  logic [3:0] head,
@@ -16,6 +19,7 @@ module pbm_eligible (
   input  logic [3:0] external_last,
   input  logic       front_ends,
   input  logic       quiet,
+  input  logic       stale,
   input  logic       blocked,
   output logic       evictable,
   output logic [3:0] victim_slot,
@@ -26,7 +30,7 @@ module pbm_eligible (
 
   assign offset      = has_externals ? external_last + 4'd1 - head : 4'd2;
   assign victim_slot = head + offset;
-  assign evictable   = (offset >= 4'd2) && ({1'b0, offset} + 5'd2 <= count) && (has_externals || front_ends || quiet);
+  assign evictable   = (offset >= 4'd2) && ({1'b0, offset} + 5'd2 <= count) && (has_externals || front_ends || quiet) && !stale;
   assign droppable   = has_packets && (count != 5'd0) && !tail_external && !blocked;
 
 endmodule

@@ -28,6 +28,7 @@ module pbm_evict_src #(
   input  logic [QUEUES*32-1:0] queue_second,
   input  logic [QUEUES-1:0]    queue_front_ends,
   input  logic [QUEUES-1:0]    queue_quiet,
+  input  logic [QUEUES-1:0]    queue_stale,
   input  logic [QUEUES*12-1:0] queue_packets,
   input  logic [QUEUES*5-1:0]  queue_externals,
   input  logic [QUEUES*4-1:0]  queue_external_last,
@@ -162,6 +163,7 @@ module pbm_evict_src #(
   logic          had_externals;
   logic          front_ends;
   logic          quiet;
+  logic          stale;
   logic          blocked;
   logic          queue_advance;
   logic          queue_enqueue;
@@ -315,6 +317,7 @@ module pbm_evict_src #(
     has_externals = 1'b0;
     front_ends    = 1'b0;
     quiet         = 1'b0;
+    stale         = 1'b0;
     blocked       = 1'b0;
     for (int q = 0; q < QUEUES; q++) begin
       count         |= queue_count[5*q +: 5] & {5{selected[q]}};
@@ -329,6 +332,7 @@ module pbm_evict_src #(
       has_externals |= queue_has_externals[q] & selected[q];
       front_ends    |= queue_front_ends[q] & selected[q];
       quiet         |= queue_quiet[q] & selected[q];
+      stale         |= queue_stale[q] & selected[q];
       blocked       |= drop_blocked[q] & selected[q];
     end
   end
@@ -342,6 +346,7 @@ module pbm_evict_src #(
     .external_last (external_last),
     .front_ends    (front_ends),
     .quiet         (quiet),
+    .stale         (stale),
     .blocked       (blocked || (open_valid && (open_queue == queue))),
     .evictable     (evictable),
     .victim_slot   (victim_slot),

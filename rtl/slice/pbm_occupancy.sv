@@ -23,6 +23,7 @@ module pbm_occupancy #(
   input  logic [QUEUES*4-1:0]  queue_external_last,
   input  logic [QUEUES-1:0]    queue_front_ends,
   input  logic [QUEUES-1:0]    queue_quiet,
+  input  logic [QUEUES-1:0]    queue_stale,
   input  logic                 open_valid,
   input  logic [QW-1:0]        open_queue,
   input  logic [QUEUES-1:0]    drop_blocked,
@@ -94,6 +95,7 @@ module pbm_occupancy #(
   logic [MEMBERS-1:0] member_has_externals;
   logic [MEMBERS-1:0] member_front_ends;
   logic [MEMBERS-1:0] member_quiet;
+  logic [MEMBERS-1:0] member_stale;
   logic [MEMBERS-1:0] member_tail_external;
   logic [4:0]         member_count         [MEMBERS];
   logic [3:0]         member_head          [MEMBERS];
@@ -110,6 +112,7 @@ module pbm_occupancy #(
     member_has_externals = '0;
     member_front_ends    = '0;
     member_quiet         = '0;
+    member_stale         = '0;
     member_tail_external = '0;
     for (int member = 0; member < MEMBERS; member++) begin
       member_count[member]         = '0;
@@ -125,6 +128,7 @@ module pbm_occupancy #(
           member_blocked[member]       |= group_select[g] && drop_blocked[q];
           member_front_ends[member]    |= group_select[g] && queue_front_ends[q];
           member_quiet[member]         |= group_select[g] && queue_quiet[q];
+          member_stale[member]         |= group_select[g] && queue_stale[q];
           member_tail_external[member] |= group_select[g] && queue_tail[32*q + 31];
           member_count[member]         |= queue_count[5*q +: 5] & {5{group_select[g]}};
           member_head[member]          |= queue_head[4*q +: 4] & {4{group_select[g]}};
@@ -152,6 +156,7 @@ module pbm_occupancy #(
       .external_last (member_external_last[member]),
       .front_ends    (member_front_ends[member]),
       .quiet         (member_quiet[member]),
+      .stale         (member_stale[member]),
       .blocked       (member_blocked[member] || (open_group && (open_queue[MW-1:0] == MW'(member)))),
       .evictable     (evictable),
       .victim_slot   (),
