@@ -408,7 +408,7 @@ module pbm_deq #(
   assign beat_eop   = last && fields[4];
   assign onchip_now = issue && !external;
   assign read_now   = onchip_now && !discard;
-  assign ask_now    = issue && external && !hole && !stale;
+  assign ask_now    = issue && external && !hole && !stale && !discard;
 
   // ---------------------------------------------------------------------------
   // Stale blocks after the rail-off
@@ -421,10 +421,14 @@ module pbm_deq #(
   // The drop takes two cycles. The first issue only registers the compares,
   // and the second acts on them. Nothing changes the head in between because
   // the first issue decides no event and pops nothing.
+  // A packet cut, aborted or withdrawn by the rail is skipped at once, like
+  // the rest of a dropped packet. The engine stays on the queue with discard
+  // set, removes the block if no later packet starts in it, and walks the
+  // packet's on-chip cells without reading them, so their segments and ring
+  // places are freed without waiting for another request.
   logic stale_armed;
   logic stale_more;
   logic stale_last;
-  logic stale_empty;
 
   assign block_starts = descriptor[13:7] + 7'(!descriptor[5]) - 7'(descriptor[6]);
   assign stale_seen   = issue && external && !hole && stale;
@@ -440,14 +444,12 @@ module pbm_deq #(
   always_ff @(posedge clk) begin
     stale_more  <= block_done < block_starts;
     stale_last  <= (block_done + 7'd1) >= block_starts;
-    stale_empty <= block_starts == 7'd0;
   end
 
   assign stale_now = stale_seen && stale_armed;
   assign cut_now   = stale_now && active && !discard;
   assign drop_now  = stale_now && !active && stale_more;
-  assign purge_now = (stale_now && active && discard && stale_empty)
-                  || (stale_now && !active && (!stale_more || stale_last));
+  assign purge_now = stale_now && (!stale_more || (stale_last && !active));
   assign fifo_pop  = (read_now || ask_now || drop_now) && !active;
 
   // packet ends in the restored block unless the block ends mid-packet
@@ -480,25 +482,22 @@ module pbm_deq #(
       // wait one cycle in RESTORE_DRAIN.
       active_next        = 1'b1;
       restore_state_next = read_valid ? RESTORE_DRAIN : RESTORE_ASK;
-    end else if (cut_now) begin
-      active_next = 1'b0;
-    end else if (purge_now) begin
-      // the rest of a dropped packet after the block is skipped
-      active_next  = !descriptor[5];
-      discard_next = !descriptor[5];
-    end else if (stale_now && active && discard) begin
-      active_next  = 1'b0;
-      discard_next = 1'b0;
+    end else if (stale_now) begin
+      // the rest of the packet after a removed block is skipped
+      active_next  = purge_now && !descriptor[5];
+      discard_next = purge_now && !descriptor[5];
     end else if (withdraw_now) begin
       restore_state_next = RESTORE_IDLE;
-      active_next        = 1'b0;
+      active_next        = 1'b1;
+      discard_next       = 1'b1;
     end else if (restore_state == RESTORE_DRAIN) begin
       restore_state_next = RESTORE_ASK;
     end else if ((restore_state == RESTORE_ASK) && restore_ready) begin
       restore_state_next = RESTORE_WAIT;
     end else if ((restore_state == RESTORE_WAIT) && restore_done) begin
       restore_state_next = RESTORE_IDLE;
-      active_next        = !restore_done_abort && !done_ends;
+      active_next        = restore_done_abort || !done_ends;
+      discard_next       = restore_done_abort;
     end
   end
 
@@ -710,6 +709,7 @@ module pbm_deq #(
     if (rst_n && reset_seen) begin
       assert (!(read_now && (count == 5'd0))) else $error("read issued on an empty ring");
       assert (credits <= 4'd8) else $error("more than eight credits pending");
+      assert (!(issue && discard && external && !hole && !stale)) else $error("rest of a dropped packet in a block that is not stale");
     end
   end
 `endif
