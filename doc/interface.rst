@@ -707,6 +707,12 @@ descriptors of its queues stale and handles them at dequeue time:
 * A restore request not yet taken is withdrawn, and its packet dropped and
   counted the same way.
 
+The rest of a packet dropped or ended this way is removed without waiting for
+another request. A stale block in which no later packet starts leaves the
+ring, and the packet's later segments on chip are freed without being sent.
+FREE_SEGS and the ring places that admission needs are back to what the slice
+holds within 100 cycles of the drop or of the extra beat.
+
 ``deqN_nonempty`` stays high for a queue with packets behind a stale block
 until they have been requested. Nothing held on chip alone is lost, and the
 egress never shows an unknown value. An eviction in flight at an unannounced

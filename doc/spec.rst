@@ -476,6 +476,11 @@ ahead of the first restored beat. The slice's own dequeue of the next request
 waits until the top answers. A slice with an eviction in flight is given a
 new block context only once its commit answer is taken.
 
+A restore is asked only for a block that is not stale (section 6). No restore
+is asked while the dequeue skips the rest of a packet that was dropped or cut
+at a stale block. Rule M5 (section 4.8) keeps that rest on chip or in further
+stale blocks, so it is discarded there and none of its beats is sent.
+
 The restore buffer is split into four partitions of 64 rows, one per slice.
 Rows 0 to 55 of a partition hold data beats as a ring, and rows 56 to 63 the
 header of the block being restored. A read is issued only for the beats the
@@ -600,8 +605,10 @@ M4    segment under eviction marked, a       No mark is kept. A tail drop cannot
       drop or free forces abandon            segment because the same sequencer performs both,
                                              and a free by the dequeue is caught by the victim
                                              offset.
-M5    no eviction behind stale external      No. Eligibility does not look at the stale count.
-      descriptors
+M5    no eviction behind stale external      Yes. A queue that holds a stale descriptor has
+      descriptors                            no eligible segment, in the order sequencer and
+                                             in the occupancy sweep, until its dequeue has
+                                             passed its stale blocks.
 M6    restore reads only into reserved       Yes.
       space
 P1    two-place test on the head after the   For merges, which wait for a cycle without a head
@@ -699,6 +706,10 @@ counts it in RAIL_DROPS and returns its credit, and a packet that runs into a
 stale block ends with one extra beat carrying end of packet, error and zero
 data. The egress stage ends a restored packet cut by the rail in the same
 way, after any beats of the slice's own still in flight for that packet.
+The rest of a packet that is dropped, cut or withdrawn is skipped at once,
+without waiting for a request. The block leaves the ring when no later packet
+starts in it, and the packet's later on-chip cells are passed unread at one
+beat per cycle, which frees their segments and ring places.
 While the region is off, victims are tail-dropped.
 
 When ``evt_off`` rises, a slice abandons its eviction in flight at once
