@@ -292,11 +292,13 @@ in the specification, section 4.8.
 |     | eviction.                       |          | slice, and the victim offset        |                         |
 |     |                                 |          | catches a free by the dequeue.      |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
-| W3  | Rule M5 is not carried.         | moderate | None yet. No failing case has been  | none                    |
-|     | Eligibility does not look at    |          | run on the RTL.                     |                         |
-|     | stale external descriptors, so  |          |                                     |                         |
-|     | a queue can be evicted behind   |          |                                     |                         |
-|     | blocks lost with the rail.      |          |                                     |                         |
+| W3  | Rule M5 was not carried. A      | serious  | Fixed. A queue that holds a stale   | ``+test=rail``          |
+|     | queue was evicted behind blocks |          | descriptor has no eligible segment, |                         |
+|     | lost with the rail. The rest of |          | and no restore is asked while the   |                         |
+|     | a 64-beat packet dropped at a   |          | rest of a dropped packet is         |                         |
+|     | stale block was then written to |          | skipped.                            |                         |
+|     | a new block and restored as a   |          |                                     |                         |
+|     | packet of its own from beat 40. |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 | W4  | Rule P1 is carried for merges   | moderate | None yet. The queue-state copies    | none                    |
 |     | only. A commit that opens a     |          | are placed by the advanced head and |                         |
