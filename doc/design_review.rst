@@ -305,11 +305,16 @@ in the specification, section 4.8.
 |     | and can land one place behind   |          |                                     |                         |
 |     | the head.                       |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
-| W5  | Rule P5 does not apply. A merge | moderate | Accepted. The hole counts against   | ``+test=paused_port``   |
-|     | four or more places behind the  |          | the 8 free places that admission    |                         |
-|     | head leaves a hole that costs a |          | needs.                              |                         |
-|     | ring place until the head       |          |                                     |                         |
-|     | passes it.                      |          |                                     |                         |
+| W5  | A merge four or more places     | serious  | Holes lie together behind the       | ``+test=paused_port``   |
+|     | behind the head left a hole     |          | newest block. A commit whose victim |                         |
+|     | that cost a ring place until    |          | is the last closed segment brings   |                         |
+|     | the head passed it. A queue     |          | the tail down to the place after    |                         |
+|     | whose head stood still took an  |          | the block and gives every hole back |                         |
+|     | 8-beat packet every 78 cycles.  |          | (specification, section 4.4). Holes |                         |
+|     | After one block, each merge     |          | remain only while segments behind   |                         |
+|     | into the next block cost a      |          | them wait for eviction.             |                         |
+|     | place, and admission refused    |          |                                     |                         |
+|     | every packet from the 69th on.  |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 | W6  | The read engine applies its     | moderate | Accepted on the argument that a     | ``+test=evict_race``,   |
 |     | head events one cycle late and  |          | commit is applied in its own cycle  | workload seed sweep     |

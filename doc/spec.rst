@@ -312,8 +312,9 @@ Bits     Field
 4:0      0
 =======  ==========================================================
 
-An external descriptor with a segment count of 0 is a hole. It marks a ring
-place left behind by a merge (section 4.4), and the dequeue skips it.
+An external descriptor with a segment count of 0 is a hole. It marks the
+place of an evicted segment that was merged into a block or whose block was
+written further forward (section 4.4), and the dequeue skips it.
 
 Each queue also keeps the number of its external descriptors that were in
 the ring when ``evt_off`` last rose. These stale descriptors name blocks that
@@ -383,8 +384,11 @@ victim, to avoid orders that can do nothing.
 ------------
 
 The eligible segment is the oldest on-chip segment behind the queue's last
-external descriptor or, with none, the segment two ring places behind the
-head. The open tail segment is not eligible. Without an external descriptor,
+external descriptor and the holes that follow it or, with none, the segment
+two ring places behind the head. The open tail segment is not eligible. A
+queue whose dequeue has passed its last block is not evicted while holes
+that followed the block are still in the ring, because they lie in front of
+its on-chip data. Without an external descriptor,
 the segment must also start a packet unless the queue has no request
 waiting. A request answered with no beat is not waiting. Such a request can
 be made on a stale ``deqN_nonempty`` just after a tail drop has taken the
@@ -435,16 +439,30 @@ The victim must still be at least two places behind the head. The victim
 offset is counted down on each head advance and stops at zero, so a victim
 that the dequeue has reached is never committed, even after the ring wraps.
 
-A commit is written as follows:
+The holes of a queue always lie together behind its newest block, and the
+queue state keeps their count. A commit is written as follows:
 
-* A new block replaces the victim's descriptor with a new external one.
-* A merge two or three places behind the head moves the descriptors in front
-  of the block up one place, so the ring shrinks by one. It waits for a
-  cycle without a head advance on the queue, and is abandoned if the victim
-  comes within one place of the head first.
-* A merge four or more places behind the head adds the segment to the
-  block's descriptor and leaves the victim's old place as a hole. The hole
-  costs one ring place until the head passes it.
+* A new block with no hole before the victim replaces the victim's
+  descriptor with a new external one.
+* A merge two or three places behind the head, with no hole before the
+  victim, moves the descriptors in front of the block up one place, so the
+  ring shrinks by one. It waits for a cycle without a head advance on the
+  queue, and is abandoned if the victim comes within one place of the head
+  first.
+* A merge further back adds the segment to the block's descriptor in its
+  own place, and the victim's place becomes a hole.
+* A new block behind holes is written into the first hole, and the victim's
+  place becomes a hole in turn.
+* When the victim of either of the last two is the last closed segment, in
+  front of the open tail, no hole is made. The tail comes down to the place
+  after the block instead, and the ring gives back the victim's place and
+  every hole. A tail that closes in that cycle moves down with it.
+
+The places that the last three forms write must be at least three places
+behind the head, or the eviction is abandoned. Holes thus cost ring places
+only while the segments behind them wait for eviction, and a queue whose
+head stands still keeps growing through further blocks as long as eviction
+keeps up with it.
 
 The slice then frees the segment and answers commit. Otherwise it answers
 abandon and the segment stays on chip. The top rewinds the block's append
@@ -616,9 +634,11 @@ P3    merge also updates the queue-state     Yes.
       copy
 P4    map read beside a write to the same    Yes, by forwarding in ``pbm_map``.
       word returns the written data
-P5    compaction hole closes on the state    Not applicable. The RTL moves no hole. A merge
-      after the cycle's enqueue              near the head shifts the front descriptors, and
-                                             one further back leaves a fixed hole.
+P5    compaction hole closes on the state    In the form of section 4.4. No descriptor is
+      after the cycle's enqueue              moved across a hole. Holes close when a commit's
+                                             victim is the last closed segment, with a tail
+                                             that closes in that cycle moved down too, or when
+                                             the head passes them.
 ====  =====================================  ==================================================
 
 5. Error Correction

@@ -31,6 +31,7 @@ module pbm_evict_src #(
   input  logic [QUEUES*12-1:0] queue_packets,
   input  logic [QUEUES*5-1:0]  queue_externals,
   input  logic [QUEUES*4-1:0]  queue_external_last,
+  input  logic [QUEUES*4-1:0]  queue_holes,
 
   // activity on the queues
   input  logic                 enq_event_valid,
@@ -103,6 +104,9 @@ module pbm_evict_src #(
   output logic                 commit_hole,
   output logic [3:0]           commit_hole_slot,
   output logic                 commit_shift,
+  output logic                 commit_tail_down,
+  output logic                 commit_new_block,
+  output logic [3:0]           commit_holes,
   output logic                 free_valid,
   output logic [6:0]           free_segment,
 
@@ -126,7 +130,6 @@ module pbm_evict_src #(
     EVICT_COPY,
     EVICT_RESPONSE,
     EVICT_COMMIT,
-    EVICT_COMMIT_MERGE,
     DROP_STEP,
     DROP_DATA,
     DROP_PREVIOUS_READ,
@@ -152,6 +155,7 @@ module pbm_evict_src #(
   logic [31:0]   first;
   logic [31:0]   second;
   logic [3:0]    external_last;
+  logic [3:0]    holes;
   logic          has_packets;
   logic          many_packets;
   logic          had_packets;
@@ -168,6 +172,7 @@ module pbm_evict_src #(
   logic          choose_evict;
   logic          choose_drop;
   logic          refilling;
+  logic          holes_ahead;
   logic          evictable;
   logic          droppable;
   logic [3:0]    victim_slot;
@@ -181,6 +186,11 @@ module pbm_evict_src #(
   // eviction
   logic [3:0]    victim;
   logic [3:0]    victim_offset;
+  logic [3:0]    block;
+  logic [3:0]    block_holes;
+  logic          victim_last;
+  logic          queue_close;
+  logic [31:0]   closed_tail;
   logic [31:0]   victim_descriptor;
   logic [31:0]   victim_partner;
   logic [31:0]   prior;
@@ -202,6 +212,18 @@ module pbm_evict_src #(
   logic          rail_abandon;
   logic          shift;
   logic          shift_near;
+  logic          merge_behind;
+  logic          fresh_in_place;
+  logic          fresh_behind;
+  logic          tail_down;
+  logic [3:0]    place;
+  logic [31:0]   place_descriptor;
+  logic [31:0]   place_other;
+  logic [3:0]    after;
+  logic [31:0]   after_descriptor;
+  logic [31:0]   after_other;
+  logic [63:0]   place_word;
+  logic [63:0]   after_word;
   logic [3:0]    shift_head;
   logic [3:0]    shift_base;
   logic [1:0]    shift_moved;
@@ -276,10 +298,15 @@ module pbm_evict_src #(
   // evicting the middle of a requested packet on that stale bit.
   assign refilling         = refill_pending && (refill_pending_queue == queue);
   assign evict_order_ready = state == IDLE;
-  assign choose_evict      = order_evict_ok && evictable && !evt_off && !refilling;
+  assign choose_evict      = order_evict_ok && evictable && !evt_off && !refilling && !holes_ahead;
   assign choose_drop       = !choose_evict && order_drop_ok && droppable && !refilling;
   assign queue_advance     = head_valid && (head_queue == queue) && head_advance;
   assign queue_enqueue     = enq_event_valid && (enq_event_queue == queue);
+
+  // Holes that followed a block the head has already passed lie in front of
+  // the on-chip data, where the eligible segment would be sought. The queue
+  // is not evicted until the dequeue has skipped them.
+  assign holes_ahead       = (holes != 4'd0) && !has_externals;
 
   always_ff @(posedge clk) begin
     if (evict_order_valid && evict_order_ready) begin
@@ -310,6 +337,7 @@ module pbm_evict_src #(
     first         = '0;
     second        = '0;
     external_last = '0;
+    holes         = '0;
     has_packets   = 1'b0;
     many_packets  = 1'b0;
     has_externals = 1'b0;
@@ -324,6 +352,7 @@ module pbm_evict_src #(
       first[31:5]   |= queue_first[32*q+5 +: 27] & {27{selected[q]}};
       second[31:5]  |= queue_second[32*q+5 +: 27] & {27{selected[q]}};
       external_last |= queue_external_last[4*q +: 4] & {4{selected[q]}};
+      holes         |= queue_holes[4*q +: 4] & {4{selected[q]}};
       has_packets   |= queue_has_packets[q] & selected[q];
       many_packets  |= queue_many_packets[q] & selected[q];
       has_externals |= queue_has_externals[q] & selected[q];
@@ -376,8 +405,8 @@ module pbm_evict_src #(
     case (state)
       EVICT_READ:         read_slot = victim;
       EVICT_VICTIM:       read_slot = victim;
-      EVICT_PRIOR_READ:   read_slot = victim - 4'd1;
-      EVICT_PRIOR:        read_slot = victim - 4'd1;
+      EVICT_PRIOR_READ:   read_slot = block;
+      EVICT_PRIOR:        read_slot = block;
       DROP_PREVIOUS_READ: read_slot = new_tail_slot - 4'd1;
       default:            read_slot = scan_slot - 4'd1;
     endcase
@@ -435,6 +464,8 @@ module pbm_evict_src #(
     if ((state == DECIDE) && choose_evict) begin
       victim        <= victim_slot;
       victim_offset <= victim_slot - head - 4'(queue_advance);
+      block         <= victim_slot - holes - 4'd1;
+      block_holes   <= holes;
     end else if (queue_advance && (victim_offset != 4'd0)) begin
       victim_offset <= victim_offset - 4'd1;
     end
@@ -447,9 +478,9 @@ module pbm_evict_src #(
       if (victim[0]) begin
         prior <= map_read_data[31:0];
       end
-    end else if ((state == EVICT_PRIOR) && read_taken && !victim[0]) begin
-      prior         <= map_read_data[63:32];
-      prior_partner <= map_read_data[31:0];
+    end else if ((state == EVICT_PRIOR) && read_taken) begin
+      prior         <= block[0] ? map_read_data[63:32] : map_read_data[31:0];
+      prior_partner <= block[0] ? map_read_data[31:0] : map_read_data[63:32];
     end
     // a tail that closes next to an even victim is newer than the read
     if (close_write && (close_queue == queue) && (close_word == victim[3:1]) && !victim[0]) begin
@@ -772,8 +803,56 @@ module pbm_evict_src #(
   assign moved_first  = first;
   assign moved_second = second;
   assign shift_base   = {shift_head[3:1], 1'b0};
-  assign shift_near   = merge && ((victim_offset == 4'd2) || (victim_offset == 4'd3));
+  assign shift_near   = merge && (block_holes == 4'd0) && ((victim_offset == 4'd2) || (victim_offset == 4'd3));
   assign shift        = shift_near && !queue_advance;
+
+  // Further back, the block keeps its place and the victim's place becomes a
+  // hole behind it, so the holes of a queue always follow its newest block.
+  // A new block is written into the first of those holes, and the victim's
+  // place takes its turn as a hole. When the victim is the last closed
+  // segment, the tail comes down to the place after the block instead, and
+  // every hole is given back. The written places lie three or more behind the
+  // head, to keep them off the descriptor copies.
+  assign merge_behind   = merge && ({1'b0, victim_offset} >= {1'b0, block_holes} + 5'd4);
+  assign fresh_behind   = !merge && (block_holes != 4'd0) && ({1'b0, victim_offset} >= {1'b0, block_holes} + 5'd3);
+  assign fresh_in_place = !merge && (block_holes == 4'd0) && (victim_offset >= 4'd2);
+  assign tail_down      = victim_last && (merge_behind || fresh_behind);
+
+  // victim in front of the tail
+  // Judged on the cycle before, so a close in that cycle clears it. A close in
+  // the commit cycle itself is taken into the move.
+  assign queue_close = close_write && (close_queue == queue);
+  assign closed_tail = victim[0] ? close_data[31:0] : close_data[63:32];
+
+  always_ff @(posedge clk) begin
+    victim_last <= (victim + 4'd2 == head + count[3:0]) && !queue_close;
+  end
+
+  // A tail that closes in the commit cycle is written by the enqueue one
+  // place too far, so its copy is written here at the place after the block.
+  // Places that the written words cover beyond the new tail are free.
+  assign place            = merge ? block : block + 4'd1;
+  assign place_descriptor = merge ? merged_descriptor : new_descriptor;
+  assign after            = tail_down ? place + 4'd1 : victim;
+  assign after_descriptor = (tail_down && queue_close) ? closed_tail : HOLE;
+
+  always_comb begin
+    if (place[0]) begin
+      place_other = merge ? prior_partner : prior;
+    end else if (after == place + 4'd1) begin
+      place_other = after_descriptor;
+    end else begin
+      place_other = HOLE;
+    end
+    if (after[0] || tail_down) begin
+      after_other = HOLE;
+    end else begin
+      after_other = victim_partner;
+    end
+  end
+
+  assign place_word = place[0] ? {place_descriptor, place_other} : {place_other, place_descriptor};
+  assign after_word = after[0] ? {after_descriptor, after_other} : {after_other, after_descriptor};
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
@@ -803,11 +882,14 @@ module pbm_evict_src #(
     map_write_data    = '0;
     commit_valid      = 1'b0;
     commit_queue      = queue;
-    commit_slot       = victim;
-    commit_descriptor = merge ? merged_descriptor : new_descriptor;
-    commit_hole       = merge && !shift;
-    commit_hole_slot  = victim - 4'd1;
+    commit_slot       = (shift || fresh_in_place) ? victim : place;
+    commit_descriptor = place_descriptor;
+    commit_hole       = (merge_behind || fresh_behind) && !tail_down;
+    commit_hole_slot  = victim;
     commit_shift      = shift;
+    commit_tail_down  = tail_down;
+    commit_new_block  = !merge;
+    commit_holes      = '0;
     free_valid        = 1'b0;
     free_segment      = victim_descriptor[30:24];
     if ((state == EVICT_COMMIT) && commit_allowed && map_post_empty) begin
@@ -817,35 +899,27 @@ module pbm_evict_src #(
         map_write_data = {window[3], window[2], window[1], window[0]};
         commit_valid   = 1'b1;
         free_valid     = 1'b1;
-      end else if (merge && !victim[0] && (victim_offset >= 4'd4)) begin
-        // hole first: no tail can close into its word
-        map_write      = 2'b01;
-        map_write_word = {3'd0, commit_hole_slot[3:1]};
-        map_write_data = {64'd0, HOLE, prior_partner};
-      end else if (merge && victim[0] && (victim_offset >= 4'd4)) begin
-        map_write      = 2'b01;
-        map_write_data = {64'd0, merged_descriptor, HOLE};
+      end else if (merge_behind || fresh_behind) begin
+        map_write      = (after[3:1] == place[3:1]) ? 2'b01 : 2'b11;
+        map_write_word = {after[3:1], place[3:1]};
+        map_write_data = {after_word, place_word};
         commit_valid   = 1'b1;
+        commit_holes   = tail_down ? 4'd0 : block_holes + 4'(merge);
         free_valid     = 1'b1;
-      end else if (!merge && (victim_offset >= 4'd2)) begin
+      end else if (fresh_in_place) begin
         map_write      = 2'b01;
         map_write_data = victim[0] ? {64'd0, new_descriptor, prior} : {64'd0, victim_partner, new_descriptor};
         commit_valid   = 1'b1;
         free_valid     = 1'b1;
       end
-    end else if (state == EVICT_COMMIT_MERGE) begin
-      map_write      = 2'b01;
-      map_write_data = {64'd0, victim_partner, merged_descriptor};
-      commit_valid   = 1'b1;
-      free_valid     = 1'b1;
     end else if (free_pending) begin
       free_valid     = check_clear;
       free_segment   = free_candidate;
     end
   end
 
-  assign abandon = (state == EVICT_COMMIT) && !commit_valid && (map_write == 2'b00)
-                && (!commit_allowed || (victim_offset < 4'd2) || (merge && !shift_near && (victim_offset < 4'd4)));
+  assign abandon = (state == EVICT_COMMIT)
+                && (!commit_allowed || !(shift_near || merge_behind || fresh_behind || fresh_in_place));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -902,7 +976,7 @@ module pbm_evict_src #(
         end
         EVICT_VICTIM: begin
           if (read_taken) begin
-            state <= victim[0] ? EVICT_COPY : EVICT_PRIOR_READ;
+            state <= (victim[0] && (block_holes == 4'd0)) ? EVICT_COPY : EVICT_PRIOR_READ;
           end
         end
         EVICT_PRIOR_READ: begin
@@ -926,12 +1000,7 @@ module pbm_evict_src #(
         EVICT_COMMIT: begin
           if (abandon || commit_valid) begin
             state <= IDLE;
-          end else if (map_write != 2'b00) begin
-            state <= EVICT_COMMIT_MERGE;
           end
-        end
-        EVICT_COMMIT_MERGE: begin
-          state <= IDLE;
         end
         DROP_STEP: begin
           if (drop_abort) begin

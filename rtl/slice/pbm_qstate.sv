@@ -64,6 +64,9 @@ module pbm_qstate #(
   input  logic                 commit_hole,
   input  logic [3:0]           commit_hole_slot,
   input  logic                 commit_shift,
+  input  logic                 commit_tail_down,
+  input  logic                 commit_new_block,
+  input  logic [3:0]           commit_holes,
 
   // map write of a closed tail, and refill reads
   output logic                 map_write_enable,
@@ -93,6 +96,7 @@ module pbm_qstate #(
   output logic [QUEUES*5-1:0]  queue_segments,
   output logic [QUEUES*5-1:0]  queue_externals,
   output logic [QUEUES*4-1:0]  queue_external_last,
+  output logic [QUEUES*4-1:0]  queue_holes,
   output logic [QUEUES*7-1:0]  queue_restore,
   output logic [QUEUES*7-1:0]  queue_block_packets,
   output logic [QUEUES-1:0]    queue_stale,
@@ -125,6 +129,7 @@ module pbm_qstate #(
   logic [4:0]    segments  [QUEUES];
   logic [4:0]    externals [QUEUES];
   logic [3:0]    ext_last  [QUEUES];
+  logic [3:0]    holes     [QUEUES];
   logic [6:0]    restore   [QUEUES];
   logic [6:0]    block_packets [QUEUES];
   logic [4:0]    stale     [QUEUES];
@@ -352,6 +357,9 @@ module pbm_qstate #(
     end
     commit_head_next = commit_queue_head + 4'(commit_queue_advance) + 4'(commit_valid && commit_shift);
     commit_tail_next = commit_queue_tail + 4'(commit_queue_enqueue && new_segment);
+    if (commit_valid && commit_tail_down) begin
+      commit_tail_next = commit_slot + 4'd1 + 4'(commit_queue_enqueue && new_segment);
+    end
     if (commit_queue_drop) begin
       commit_tail_next = drop_empty ? commit_head_next - 4'd1 : drop_tail_slot;
     end
@@ -387,7 +395,7 @@ module pbm_qstate #(
   assign commit_previous    = commit_slot == commit_tail_before;
   assign hole_previous      = commit_hole && (commit_hole_slot == commit_tail_before);
 
-  assign commit_previous_value = commit_previous ? commit_descriptor : HOLE;
+  assign commit_previous_value = (commit_previous || commit_tail_down) ? commit_descriptor : HOLE;
 
   // A drop and a commit both come from the order sequencer, which performs
   // one at a time, so they share one value for the descriptor before the
@@ -401,6 +409,13 @@ module pbm_qstate #(
   // meets a drop, because one order sequencer performs both.
   assign drop_count[0]      = {1'b0, drop_tail_slot - drop_ring_head} + 5'd1;
   assign drop_count[1]      = {1'b0, drop_tail_slot - drop_ring_head};
+  // A commit that brings the tail down leaves the block's place and the tail
+  // as the last two ring places.
+  logic [4:0] down_count [2];
+
+  assign down_count[0] = {1'b0, commit_slot - commit_ring_head} + 5'd2;
+  assign down_count[1] = {1'b0, commit_slot - commit_ring_head} + 5'd1;
+
   assign drop_packets_left  = drop_queue_packets - drop_packets
                             + 12'(enq_valid && enq_eop && (enq_queue == drop_queue))
                             + 12'(cut_valid && (cut_queue == drop_queue))
@@ -436,6 +451,9 @@ module pbm_qstate #(
     logic [4:0]    segments_r;
     logic [4:0]    externals_r;
     logic [3:0]    ext_last_r;
+    logic [3:0]    holes_r;
+    logic          hole_skip;
+    logic          down_here;
     logic [6:0]    restore_r;
     logic [6:0]    block_packets_r;
     logic [4:0]    stale_r;
@@ -462,6 +480,8 @@ module pbm_qstate #(
     logic          tail_clk;
 
     assign shift_here = commit_hit[q] && commit_shift;
+    assign down_here  = commit_hit[q] && commit_tail_down;
+    assign hole_skip  = advance[q] && !head_onchip && !head_external;
 
     // Commit and drop valids arrive late from the eviction source, and the
     // request take late from the dequeue, so they select last. The keep
@@ -489,6 +509,9 @@ module pbm_qstate #(
       packets_less  = packets[q] + 12'(enq_hit[q] && enq_eop) + 12'(cut_hit[q]) - 12'd1;
 
       count_next = shift_here ? count_less : count_base;
+      if (down_here) begin
+        count_next = down_count[advance[q]] + 5'(enq_hit[q] && new_segment);
+      end
       if (drop_hit[q]) begin
         count_next = drop_empty ? 5'd0 : drop_count[advance[q]];
       end
@@ -496,7 +519,7 @@ module pbm_qstate #(
       if (drop_hit[q]) begin
         segments_next = drop_segments_left - 5'(advance[q] && head_onchip);
       end
-      externals_next = (commit_hit[q] && !commit_hole && !commit_shift) ? externals_base + 5'd1 : externals_base;
+      externals_next = (commit_hit[q] && commit_new_block) ? externals_base + 5'd1 : externals_base;
       head_next      = shift_here ? head_base + 4'd1 : head_base;
     end
 
@@ -509,6 +532,8 @@ module pbm_qstate #(
       tail_slot_next = tail_slot_r;
       if (drop_hit[q]) begin
         tail_slot_next = drop_empty ? head_next - 4'd1 : drop_tail_slot;
+      end else if (down_here) begin
+        tail_slot_next = commit_slot + 4'd1 + 4'(enq_hit[q] && new_segment);
       end else if (enq_hit[q] && new_segment) begin
         tail_slot_next = tail_slot_r + 4'd1;
       end
@@ -536,6 +561,7 @@ module pbm_qstate #(
         segments_r      <= '0;
         externals_r     <= '0;
         ext_last_r      <= '0;
+        holes_r         <= '0;
         restore_r       <= '0;
         block_packets_r <= '0;
         stale_r         <= '0;
@@ -569,8 +595,17 @@ module pbm_qstate #(
           packets_r <= packets_base;
         end
 
+        // A hole ends the external run while it follows the newest block.
         if (commit_hit[q]) begin
-          ext_last_r <= commit_slot;
+          ext_last_r <= commit_hole ? commit_hole_slot : commit_slot;
+        end
+
+        // Every hole of a queue follows its newest block, so the dequeue
+        // reaches them only once it has passed every block.
+        if (commit_hit[q]) begin
+          holes_r <= commit_holes;
+        end else if (hole_skip && (holes_r != 4'd0)) begin
+          holes_r <= holes_r - 4'd1;
         end
 
         if (advance[q]) begin
@@ -637,7 +672,8 @@ module pbm_qstate #(
     assign second_close    = enq_hit[q] && close_second && !second_commit;
     assign second_refill   = refill_hit[q] && !second_commit && !second_close;
     assign previous_close  = enq_hit[q] && close_here;
-    assign previous_evict  = (drop_hit[q] || (commit_hit[q] && (commit_previous || hole_previous))) && !previous_close;
+    assign previous_evict  = (drop_hit[q] || (commit_hit[q] && (commit_previous || hole_previous || commit_tail_down)))
+                          && !previous_close;
     assign tail_drop       = drop_hit[q] && rst_n;
     assign tail_enq        = enq_hit[q] && !drop_hit[q] && rst_n;
 
@@ -767,6 +803,7 @@ module pbm_qstate #(
     assign segments[q]      = segments_r;
     assign externals[q]     = externals_r;
     assign ext_last[q]      = ext_last_r;
+    assign holes[q]         = holes_r;
     assign restore[q]       = restore_r;
     assign block_packets[q] = block_packets_r;
     assign stale[q]         = stale_r;
@@ -793,13 +830,14 @@ module pbm_qstate #(
 
   // An eviction commit in the same cycle may rewrite the partner slot, which
   // is the slot before the tail. On the commit queue that slot is compared
-  // through the registered tail copy. The commit valid arrives late, so it
-  // selects last.
+  // through the registered tail copy. A commit that brings the tail down
+  // leaves the closing tail in that slot. The commit valid arrives late, so
+  // it selects last.
   logic        partner_commit;
   logic [31:0] partner_rewrite;
 
-  assign partner_commit  = (commit_queue == enq_queue) && (hole_previous || commit_previous);
-  assign partner_rewrite = hole_previous ? HOLE : commit_descriptor;
+  assign partner_commit  = (commit_queue == enq_queue) && (hole_previous || commit_previous || commit_tail_down);
+  assign partner_rewrite = commit_tail_down ? enq_tail_cut : (hole_previous ? HOLE : commit_descriptor);
   assign close_partner   = (commit_valid && partner_commit) ? partner_rewrite : enq_previous;
 
   // Refill of offset 1 after the head advances, from ring slot head + 2. A
@@ -857,6 +895,7 @@ module pbm_qstate #(
       queue_segments[5*q +: 5]       = segments[q];
       queue_externals[5*q +: 5]      = externals[q];
       queue_external_last[4*q +: 4]  = ext_last[q];
+      queue_holes[4*q +: 4]          = holes[q];
       queue_restore[7*q +: 7]        = restore[q];
       queue_block_packets[7*q +: 7]  = block_packets[q];
       queue_stale[q]                 = stale[q] != 5'd0;
@@ -885,13 +924,14 @@ module pbm_qstate #(
           else $error("queue %0d: drop and enqueue in one cycle", q);
         assert (!(drop_valid && commit_valid && (drop_queue == QW'(q)) && (commit_queue == QW'(q))))
           else $error("queue %0d: drop and commit in one cycle", q);
-        assert (!(commit_valid && !commit_hole && !commit_shift && evt_off && (commit_queue == QW'(q))))
+        assert (!(commit_valid && commit_new_block && evt_off && (commit_queue == QW'(q))))
           else $error("queue %0d: new external descriptor while evt_off is high", q);
         assert (count[q] <= 5'd16) else $error("queue %0d: ring count above 16", q);
         assert (tail_slot[q] == head[q] + count[q][3:0] - 4'd1) else $error("queue %0d: tail slot out of step", q);
         assert (!(commit_valid && (commit_queue == QW'(q))) || ((commit_ring_head == head[q]) && (commit_ring_tail == tail_slot[q])))
           else $error("queue %0d: commit queue copy out of step", q);
         assert (!(advance[q] && (count[q] == 5'd0))) else $error("queue %0d: head advanced on an empty ring", q);
+        assert ({1'b0, holes[q]} < count[q] || (holes[q] == 4'd0)) else $error("queue %0d: more holes than ring places", q);
         assert (!(enq_valid && enq_new_cell && enq_new_segment && (enq_queue == QW'(q)) && (count[q] == 5'd16) && !advance[q]))
           else $error("queue %0d: ring overflow", q);
         assert (!(take_valid && (take_queue == QW'(q)) && (packets[q] == 12'd0))) else $error("queue %0d: request taken with no packet", q);

@@ -111,6 +111,7 @@ module pbm_slice #(
   logic [QUEUES*5-1:0]  queue_segments;
   logic [QUEUES*5-1:0]  queue_externals;
   logic [QUEUES*4-1:0]  queue_external_last;
+  logic [QUEUES*4-1:0]  queue_holes;
   logic [QUEUES*7-1:0]  queue_restore;
   logic [QUEUES*7-1:0]  queue_block_packets;
   logic [QUEUES-1:0]    queue_stale;
@@ -165,6 +166,9 @@ module pbm_slice #(
   logic          commit_hole;
   logic [3:0]    commit_hole_slot;
   logic          commit_shift;
+  logic          commit_tail_down;
+  logic          commit_new_block;
+  logic [3:0]    commit_holes;
 
   // segments
   logic          alloc_valid;
@@ -378,6 +382,9 @@ module pbm_slice #(
     .commit_hole         (commit_hole),
     .commit_hole_slot    (commit_hole_slot),
     .commit_shift        (commit_shift),
+    .commit_tail_down    (commit_tail_down),
+    .commit_new_block    (commit_new_block),
+    .commit_holes        (commit_holes),
     .map_write_enable    (close_write),
     .map_write_queue     (close_queue),
     .map_write_word      (close_word),
@@ -402,6 +409,7 @@ module pbm_slice #(
     .queue_segments      (queue_segments),
     .queue_externals     (queue_externals),
     .queue_external_last (queue_external_last),
+    .queue_holes         (queue_holes),
     .queue_restore       (queue_restore),
     .queue_block_packets (queue_block_packets),
     .queue_stale         (queue_stale),
@@ -646,6 +654,7 @@ module pbm_slice #(
     .queue_packets        (queue_packets),
     .queue_externals      (queue_externals),
     .queue_external_last  (queue_external_last),
+    .queue_holes          (queue_holes),
     .enq_event_valid      (enq_event_valid),
     .enq_event_queue      (enq_event_queue),
     .open_valid           (open_valid),
@@ -708,6 +717,9 @@ module pbm_slice #(
     .commit_hole          (commit_hole),
     .commit_hole_slot     (commit_hole_slot),
     .commit_shift         (commit_shift),
+    .commit_tail_down     (commit_tail_down),
+    .commit_new_block     (commit_new_block),
+    .commit_holes         (commit_holes),
     .free_valid           (evict_free_valid),
     .free_segment         (evict_free_segment),
     .count_tail_drop      (count_tail_drop),
