@@ -330,8 +330,8 @@ Reads are issued only into reserved space of the requesting slice's restore
 partition, with at most 8 read bursts outstanding per slice and 8 in all.
 ``m_axi_rready`` falls only while both R input registers are full. R beats
 with no read outstanding are ignored. The header of a block is read only
-after every write of that block's header has been answered. A segment that finds no open and
-no free block causes no AXI4 traffic. A write response other than OKAY makes
+after every write of that block's header has been answered. A segment that
+finds no open and no free block causes no AXI4 traffic. A write response other than OKAY makes
 its eviction abandoned. Each B response and each R beat whose response is
 not OKAY counts once in EVT_AXI_ERR.
 

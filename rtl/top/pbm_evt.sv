@@ -2237,7 +2237,19 @@ module pbm_evt #(
   // Counters and idle
   // ==========================================================================
 
-  logic idle_state;
+  logic       idle_state;
+  logic [1:0] axi_errors;
+
+  // A B and an R error response can arrive at one edge, so the two are
+  // summed in a register ahead of the counter, which also keeps the B and R
+  // input pins off the counter's carry chain.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      axi_errors <= 2'd0;
+    end else begin
+      axi_errors <= {1'b0, b_pop && !b_okay} + {1'b0, r_take && !r_okay};
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -2256,7 +2268,7 @@ module pbm_evt #(
       if (done_valid != 4'b0) begin
         count_restored <= count_restored + 32'd1;
       end
-      count_axi_error <= count_axi_error + {31'b0, (b_pop && !b_okay) || (r_take && !r_okay)};
+      count_axi_error <= count_axi_error + {30'b0, axi_errors};
       idle_state <= inflight == 4'b0 && commit_pending == 4'b0 && local_resp == 4'b0 && !in_mid &&
                     task_count == 3'd0 && header_state == HEADER_IDLE && stage_count == 5'd0 && !read_pending &&
                     w_claimed == 2'd0 && aw_count == 2'd0 && b_count == 4'd0 && prep_pending == 4'b0 &&
