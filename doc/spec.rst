@@ -577,7 +577,8 @@ Only the current header beat of each open block is kept on chip. It is
 written to the block when its 8 slots are filled or when the block closes,
 which happens when it is full or its restore is issued. On CTRL.EVT_ISO,
 once the evictions in flight have finished, every partly filled header beat
-is written out before the engine reports idle. A block open when the rail
+is written out, and the engine reports idle only once the last of these
+writes is answered. A block open when the rail
 drops unannounced is lost with the rest of the external data.
 
 The staging buffer rows are used as shown below.

@@ -1291,6 +1291,20 @@ module pbm_evt #(
     end
   end
 
+  // The sweep is done in the edge that pushes its last flush, while the
+  // registered idle state still shows the cycle before that push. Idle
+  // therefore waits one more cycle, so that the state it reads already
+  // holds the last flush.
+  logic sweep_settled;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || !stop_seen) begin
+      sweep_settled <= 1'b0;
+    end else begin
+      sweep_settled <= sweep_done;
+    end
+  end
+
   // ==========================================================================
   // Restore
   // ==========================================================================
@@ -2279,7 +2293,8 @@ module pbm_evt #(
   end
 
   // Idle falls in the first cycle of an isolation request, before the
-  // registered state could report it, and stays low until the sweep is done.
-  assign idle = idle_state && (!stop_seen || sweep_done);
+  // registered state could report it, and stays low until the sweep is done
+  // and its flushes are answered.
+  assign idle = idle_state && (!stop_seen || sweep_settled);
 
 endmodule
