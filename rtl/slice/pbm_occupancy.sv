@@ -3,8 +3,9 @@
 // ----------------------------------------------------------------------------
 
 // Four queues are examined each cycle, so the victim outputs are refreshed
-// once per sweep of all queues. The selector only needs a recent answer,
-// and every order is checked again against the live queue state.
+// once per sweep of all queues. Apart from the slice's own orders the
+// selector only needs a recent answer, and every order is checked again
+// against the live queue state.
 module pbm_occupancy #(
   parameter int QUEUES = 32,
   parameter int QW     = $clog2(QUEUES)
@@ -12,6 +13,7 @@ module pbm_occupancy #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 evt_off,
+  input  logic                 order_idle,
 
   input  logic [QUEUES*5-1:0]  queue_count,
   input  logic [QUEUES*4-1:0]  queue_head,
@@ -46,6 +48,31 @@ module pbm_occupancy #(
   localparam int LEVELS  = MW + 1;
 
   // ---------------------------------------------------------------------------
+  // Sweep restart
+  // ---------------------------------------------------------------------------
+
+  // An order changes its queue and frees segments over several cycles, and
+  // a sweep that read the queues before that shows the old fullest queue.
+  // The victim and mark outputs are therefore withdrawn while the sequencer
+  // works on an order, the sweep starts over in its first idle cycle, and
+  // only a sweep read and merged wholly while idle loads the outputs again.
+  logic idle_before;
+  logic restart;
+  logic read_clean;
+
+  assign restart = order_idle && !idle_before;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_before <= 1'b0;
+      read_clean  <= 1'b0;
+    end else begin
+      idle_before <= order_idle;
+      read_clean  <= order_idle && (read_clean || restart);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Group of queues
   // ---------------------------------------------------------------------------
 
@@ -58,7 +85,7 @@ module pbm_occupancy #(
   assign last_group = group_select[GROUPS-1];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || last_group) begin
+    if (!rst_n || last_group || restart) begin
       group_select <= GROUPS'(1);
       group        <= '0;
     end else begin
@@ -176,6 +203,7 @@ module pbm_occupancy #(
   logic [4:0]         held_segments [MEMBERS];
   logic [GW-1:0]      held_group;
   logic               held_last;
+  logic               held_clean;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,6 +213,7 @@ module pbm_occupancy #(
       held_mark  <= '0;
       held_group <= '0;
       held_last  <= 1'b0;
+      held_clean <= 1'b0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         for (int member = 0; member < MEMBERS; member++) begin
@@ -193,7 +222,8 @@ module pbm_occupancy #(
       end
       held_mark  <= member_mark;
       held_group <= group;
-      held_last  <= last_group;
+      held_last  <= last_group || restart;
+      held_clean <= read_clean && order_idle;
     end
   end
 
@@ -243,6 +273,7 @@ module pbm_occupancy #(
   logic [MEMBERS-1:0] winner_mark;
   logic [GW-1:0]      winner_group;
   logic               winner_last;
+  logic               winner_clean;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -252,11 +283,13 @@ module pbm_occupancy #(
       winner_mark  <= '0;
       winner_group <= '0;
       winner_last  <= 1'b0;
+      winner_clean <= 1'b0;
     end else begin
       winner_key   <= group_key;
       winner_mark  <= held_mark;
       winner_group <= held_group;
       winner_last  <= held_last;
+      winner_clean <= held_clean && order_idle;
     end
   end
 
@@ -329,7 +362,10 @@ module pbm_occupancy #(
     end else begin
       occ_low       <= free_count < low_water;
       occ_free_segs <= free_count;
-      if (winner_last) begin
+      if (!order_idle) begin
+        occ_victim_valid <= '0;
+        occ_mark_valid   <= 1'b0;
+      end else if (winner_last && winner_clean) begin
         occ_mark_valid <= merged_mark_found;
         occ_mark_queue <= merged_mark_queue;
         for (int c = 0; c < 4; c++) begin

@@ -724,6 +724,7 @@ module pbm_slice #(
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
     .evt_off             (rail_off),
+    .order_idle          (evict_order_ready),
     .queue_count         (queue_count),
     .queue_head          (queue_head),
     .queue_tail          (queue_tail),
