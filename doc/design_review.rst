@@ -324,13 +324,17 @@ in the specification, section 4.8.
 |     | the one-cycle update without    |          |                                     |                         |
 |     | this register.                  |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
-| W7  | A tail drop that frees exactly  | moderate | None yet. Not reproduced as a       | none                    |
-|     | the segments that end a slice's |          | failing test; the victim rounds of  |                         |
-|     | low state was followed by a     |          | tail_drop avoid the case.           |                         |
-|     | second drop in the same slice   |          |                                     |                         |
-|     | (seen in slices 2 and 3 during  |          |                                     |                         |
-|     | testbench work), which suggests |          |                                     |                         |
-|     | the next order reaches the      |          |                                     |                         |
-|     | slice before occ_low updates.   |          |                                     |                         |
+| W7  | Tail drop acted on occupancy    | serious  | Fixed. The sweep starts over after  | ``+test=tail_drop``     |
+|     | from before the slice's         |          | each order's drop or commit, and    | (drops in a row)        |
+|     | previous order. With class 0    |          | the slice shows its victim and mark |                         |
+|     | queues 1 (12 segments, last     |          | valids only from a sweep begun      |                         |
+|     | packet of 4) and 2 (9 segments, |          | since then and after two idle       |                         |
+|     | last packet of 5) and LOW_WATER |          | cycles, so the next order sees the  |                         |
+|     | five above the free count,      |          | last one's effect and the low state |                         |
+|     | queue 1 lost two packets and    |          | after its frees (specification,     |                         |
+|     | queue 2 none. A drop whose four |          | section 4.2).                       |                         |
+|     | segments ended the low state    |          |                                     |                         |
+|     | was followed by a second drop   |          |                                     |                         |
+|     | in the same slice.              |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 

@@ -379,6 +379,20 @@ A queue is a valid victim when it has an eligible segment or a droppable
 packet. While the region is off, only a droppable packet makes a valid
 victim, to avoid orders that can do nothing.
 
+Every order must rest on the queue state that the slice's previous order
+left, including the segments that a drop frees over several cycles and the
+low state after them. The slice's occupancy sweep therefore starts over in
+the cycle after a drop or commit is applied, or when an order ends with
+neither. The victim and mark valids stay low until a sweep begun since then
+has ended and the slice has been idle for two cycles, by which ``occ_low``
+has taken the last segment freed. A sweep takes G + 3 cycles from its
+restart, where G is QUEUES/4 rounded up (6 at 24 queues), and the next order
+reaches the slice 3 cycles after the valids return. A slice is thus idle for
+G + 6 cycles (12 at 24 queues) between an eviction and its next order. After
+a tail drop the sweep runs while the drop's segments are freed, and the
+slice is idle for 9, 7 and 5 cycles after drops of one, two and three or
+more segments.
+
 4.3 Eviction
 ------------
 
@@ -963,8 +977,8 @@ queue can take the whole 217.6 Gb/s of its slice.
 With one eviction in flight per slice, the write channel stays busy only
 while the four slices evict together and each turns a segment round within
 32 cycles. That is 8 beats, the write response, the commit, the next order
-and the eviction read, which leaves about 15 cycles for the memory
-controller's write response after the last W beat. A slower response lowers
+(12 cycles, section 4.2) and the eviction read, which leaves about 6 cycles
+for the memory controller's write response after the last W beat. A slower response lowers
 the eviction rate in proportion. This figure is an estimate.
 
 Restored data does not reach one beat per cycle. Each restored packet is
