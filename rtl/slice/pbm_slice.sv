@@ -737,6 +737,8 @@ module pbm_slice #(
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
     .evt_off             (rail_off),
+    .order_idle          (evict_order_ready),
+    .order_effect        (count_tail_drop || count_evicted),
     .queue_count         (queue_count),
     .queue_head          (queue_head),
     .queue_tail          (queue_tail),
