@@ -1185,15 +1185,15 @@ Run                       Checks
 ========================  =================================================================================================================
 ``+test=workload``        all slices at full rate while eviction and restore stream
 ``+test=latency``         request-to-beat delay of on-chip heads found idle
-``+test=resets``          each reset alone in mid-traffic, an access in the first cycle after
+``+test=resets``          power-up with both resets held, each reset alone in mid-traffic, an access in the first cycle after
 ``+test=rail``            rail dropped announced and unannounced with external data held, isolation asked during a restore
-``+test=ecc``             single and double errors, on chip and after a restore
+``+test=ecc``             single and double errors, on chip and after a restore, ERR_INJECT cleared by the inversion
 ``+test=banks``           round-robin one-beat dequeues against enqueue on one bank
 ``+test=evict_race``      the dequeue reaching the segment under eviction, a request waiting at the ring mark
-``+test=paused_port``     a paused port taking 64-beat packets at full rate, a ring mark behind a block head, a victim round after eviction
+``+test=paused_port``     a paused port taking 64-beat packets at full rate, a ring mark behind a block head, a victim round after eviction, a queue growing with its head still
 ``+test=short_packets``   five one-beat packets on each queue, a segment closed as the head moves
 ``+test=limits``          a full ring, an empty free list, a 70-beat packet
-``+test=tail_drop``       requested packets kept by tail drop, region-off rule, victim rounds, two-descriptor victims
+``+test=tail_drop``       requested packets kept by tail drop, region-off rule, victim rounds, two-descriptor victims, drops in a row
 ``+test=credits``         empty answers 0 to 15 cycles behind served requests, behind 64-beat packets and back to back
 ========================  =================================================================================================================
 
@@ -1210,7 +1210,7 @@ consecutive cycles, and that check fails on the first restore fault of
 section 4.6 in the runs that restore such packets. The failure is left
 visible until the fault is fixed.
 
-The tail_drop run ends with 24 victim rounds. In each round every slice
+The tail_drop run continues with 24 victim rounds. In each round every slice
 holds a few queues of known class and segment count, with the region off.
 Every packet is a whole number of segments, so the count of each queue is
 known without reading the design. The victim's class steps through 0 to 3
@@ -1222,12 +1222,11 @@ must match the model, and LOW_WATER is then set one above the free count. The
 slice must make exactly one tail drop, of the last packet of the fullest
 queue of the lowest class, ties going to the lowest queue, and FREE_SEGS must
 rise by that packet's segments. ``model/check_trace.py`` recomputes each
-round's victim from the transcript with ``tail_victim`` of the model and
-compares it with the drop that the testbench saw. Every victim holds at least
-two segments and its last packet at least two. A drop that frees a single
-segment, and so ends the low state exactly, was followed by a second tail
-drop in the same slice. That case is left out of the rounds and is not yet
-judged against the specification.
+round's drops from the transcript with ``tail_drops`` of the model and
+compares them with the drops that the testbench saw. The model repeats the
+choice of ``tail_victim`` on the occupancy left by each drop while the slice
+is low, under the first LOW_WATER written in the round. Every victim holds at
+least two segments and its last packet at least two.
 
 Four pair rounds follow, one for each member place of a group of four
 queues. In pair round m, slice s holds a class 0 queue of exactly two
@@ -1237,6 +1236,43 @@ drop must take the class 0 packet. The occupancy sweep reads the counts of
 a group's four queues through one shared field per place, and a count of two
 is the smallest that a single wrong bit turns to zero, which would leave the
 queue no droppable packet (section 4.2).
+
+The run ends with drops in a row, with CTRL.EVICT_EN clear. Slice 0 holds 12
+segments on class 0 queue 1 (packets of 32, 32 and 30 beats), 9 on class 0
+queue 2 (32 and 40 beats) and 8 on class 3 queue 3, so FREE_SEGS reads 99,
+and LOW_WATER is set to 104. The first drop takes queue 1 down to 8 segments
+and leaves the slice low, so the second must take the 40-beat packet of
+queue 2. Slice 1 holds 5 segments on class 0 queue 1 (4, 4 and 32 beats) and
+4 on class 3 queue 2, and a mark of 123 allows exactly one drop, of the
+32-beat packet. ``tests/cases/bad_tail_drops_in_a_row.trace`` holds the
+drops of slice 0 judged on the occupancy from before its first drop, and the
+model must refuse it.
+
+The resets run starts from power-up as the integration notes bring the block
+up. Both resets are held for 300 cycles, ``core_rst_n`` is released first and
+``cfg_rst_n`` at least 60 cycles later, and slice 0 LOW_WATER is then written. From 16
+cycles after power-up until ``cfg_rst_n`` rises, the AXI4-Lite outputs must
+hold the values given for ``cfg_rst_n`` in section 7.1 of the interface
+specification. The write must be answered OKAY, and LOW_WATER and ERR_INJECT
+of every slice must then read as written or as reset. ``make bench`` builds
+the testbench with ``--x-initial unique`` and starts each run from random
+flip-flop and memory contents drawn from the run's seed
+(``+verilator+rand+reset+2``), as the gate-level runs do, because a start of
+all zeros hides a register that no reset reaches.
+
+The paused_port run ends with 100 packets of 8 beats to queue 7 of slice 0,
+one every 78 cycles, with no request for the queue. Eviction keeps up with
+that rate, so the queue must grow through its blocks and every packet must
+be admitted.
+
+The ecc run reads ERR_INJECT of every slice once the on-chip injected packets
+are stored, and it must read 0.
+
+``make bench-queues32`` builds the testbench on a copy of the RTL whose top
+has QUEUES = 32, with the testbench's own QUEUES set to match, because the
+testbench may not override a parameter of the design. Its one run
+(``+test=all_queues``) stores a 4-beat packet on each queue of slice 0 and
+requests each once, and all 32 must be sent.
 
 Every segment write on AXI4 is checked against the eligibility rule of
 section 4.3. A segment that does not start a packet may be evicted from a

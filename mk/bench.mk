@@ -7,6 +7,11 @@ BENCH_BIN     := $(BENCH_DIR)/obj/medora_pbm_tb
 BENCH_THREADS ?= 2
 BENCH_PERIOD  := 1.176
 BENCH_PYTHON  ?= python3
+BENCH_VFLAGS  ?=
+
+# Flip-flops and memories start at random values, as on silicon and in the
+# gate-level runs, drawn from the run's seed.
+BENCH_START   := +verilator+rand+reset+2
 
 BENCH_RTL_DIR ?= rtl
 BENCH_RTL     := $(sort $(wildcard $(BENCH_RTL_DIR)/common/*.sv)) $(sort $(wildcard $(BENCH_RTL_DIR)/slice/*.sv)) \
@@ -41,6 +46,7 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_INC) $(BENCH_MACRO_FILES)
 	@mkdir -p $(BENCH_DIR)
 	@echo "verilator build of medora_pbm_tb, log in $(BENCH_DIR)/build.log"
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	  --x-initial unique $(BENCH_VFLAGS) \
 	  --top-module medora_pbm_tb -Itb --Mdir $(BENCH_DIR)/obj -o medora_pbm_tb \
 	  $(BENCH_CELLS) $(BENCH_MACRO_FILES) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
@@ -52,8 +58,9 @@ bench: $(BENCH_BIN)
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); \
+	  seed=$$(echo $$run | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
 	  log=$(BENCH_DIR)/run.$$(echo $$run | sed 's/^+//; s/,+/,/g').log; \
-	  timeout 120 $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+	  timeout 120 $(BENCH_BIN) $$args $(BENCH_START) +verilator+seed+$${seed:-1} +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
 	     ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
 	    echo "PASS $$args"; \
@@ -226,3 +233,36 @@ bench-mutant-fails: $(foreach name,$(BENCH_MUTANT_NAMES),$(BENCH_DIR)/mutant_$(n
 	done; \
 	if [ $$status -eq 0 ]; then echo "bench-mutant-fails: every case fails as it must"; fi; \
 	exit $$status; }
+
+# ----------------------------------------------------------------------------
+# Top built with 32 queues per slice
+# ----------------------------------------------------------------------------
+
+# The bench may not override a parameter of dut, so the top's default is
+# raised in a copy of the RTL and the bench's own QUEUES follows it. Every
+# queue of slice 0 takes one packet and is requested once.
+BENCH_Q32_DIR := $(BENCH_DIR)/queues32
+BENCH_Q32_TOP := $(BENCH_Q32_DIR)/rtl/top/medora_pbm.sv
+
+$(BENCH_Q32_DIR)/rtl.stamp: $(BENCH_RTL)
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)
+	cp -rp rtl $(@D)/rtl
+	sed -i 's/^\(\s*parameter int QUEUES\s*=\s*\)24\b/\132/' $(BENCH_Q32_TOP)
+	grep -qE '^\s*parameter int QUEUES\s*=\s*32\b' $(BENCH_Q32_TOP)
+	touch $@
+
+.PHONY: bench-queues32
+
+bench-queues32: $(BENCH_Q32_DIR)/rtl.stamp
+	@$(MAKE) --no-print-directory bench-build BENCH_DIR=$(BENCH_Q32_DIR) BENCH_RTL_DIR=$(BENCH_Q32_DIR)/rtl \
+	  BENCH_VFLAGS=-GQUEUES=32
+	@log=$(BENCH_Q32_DIR)/run.test=all_queues,seed=1.log; \
+	timeout 60 $(BENCH_Q32_DIR)/obj/medora_pbm_tb +test=all_queues +seed=1 $(BENCH_START) +verilator+seed+1 \
+	  +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	  echo "PASS +test=all_queues with QUEUES=32"; \
+	else \
+	  grep -m 5 'CHECK FAIL' $$log || true; \
+	  echo "FAIL +test=all_queues with QUEUES=32 ($$log)"; exit 1; \
+	fi

@@ -76,7 +76,7 @@ def check(path):
                     note(f"line {number}: slice {s} queue {q} packet numbers go backwards")
                 if s in epoch.victim_rounds:
                     epoch.victim_rounds[s]["queues"].setdefault(q, (traffic_class, []))[1].append(length)
-                    epoch.victim_rounds[s]["last"][q] = ident
+                    epoch.victim_rounds[s]["idents"].setdefault(q, []).append(ident)
                 packet = model.Packet(s, q, ident, length, traffic_class, inject, cycle - length + 1, cycle)
                 epoch.packets[(s, q, ident)] = packet
                 epoch.order[(s, q)].append(ident)
@@ -138,7 +138,13 @@ def check(path):
                     s, q = int(args[1]), int(args[2])
                     if s in epoch.victim_rounds:
                         epoch.finished_rounds.append((s, epoch.victim_rounds[s]))
-                    epoch.victim_rounds[s] = {"line": number, "bench": q, "queues": {}, "last": {}, "drops": []}
+                    epoch.victim_rounds[s] = {"line": number, "bench": q, "queues": {}, "idents": {}, "drops": [],
+                                              "low_water": None}
+                elif args[0] == "low_water":
+                    # the first mark set in a round is the one that orders its drops
+                    s, value = int(args[1]), int(args[2])
+                    if s in epoch.victim_rounds and epoch.victim_rounds[s]["low_water"] is None:
+                        epoch.victim_rounds[s]["low_water"] = value
                 elif args[0] in ("rail_off", "iso_on"):
                     epoch.rail_off = True
                     epoch.appended = {}
@@ -190,21 +196,26 @@ def check(path):
                      f"expected {sorted(expected)}")
 
     # ========================================================================
-    # Victim rounds: one tail drop, of the model's victim
+    # Victim rounds: the model's tail drops under the round's mark
     # ========================================================================
 
+    # A round without a mark of its own is judged as one drop.
     rounds = epoch.finished_rounds + sorted(epoch.victim_rounds.items())
     for s, victim_round in rounds:
         where = f"slice {s} victim round at line {victim_round['line']}"
-        victim = model.tail_victim(victim_round["queues"])
-        if victim is None:
+        queues = victim_round["queues"]
+        if model.tail_victim(queues) is None:
             note(f"{where}: no packet enqueued")
             continue
-        if victim != victim_round["bench"]:
-            note(f"{where}: bench expects queue {victim_round['bench']}, model queue {victim}")
-        expected = [(victim, victim_round["last"][victim])]
-        if victim_round["drops"] != expected:
-            note(f"{where}: dropped {victim_round['drops']}, model expects the last packet of queue {victim}")
+        low_water = victim_round["low_water"]
+        if low_water is None:
+            low_water = model.SEGMENTS - sum(model.onchip_segments(lengths) for _, lengths in queues.values()) + 1
+        drops = model.tail_drops(queues, low_water)
+        if drops[0][0] != victim_round["bench"]:
+            note(f"{where}: bench expects queue {victim_round['bench']}, model queue {drops[0][0]}")
+        expected = sorted((q, victim_round["idents"][q][position]) for q, position in drops)
+        if sorted(victim_round["drops"]) != expected:
+            note(f"{where}: dropped {victim_round['drops']} under a mark of {low_water}, model expects {expected}")
 
     # ========================================================================
     # Admission, replayed with on-chip storage only

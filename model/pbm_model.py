@@ -149,6 +149,27 @@ def tail_victim(queues):
     return min(candidates)[2]
 
 
+def tail_drops(queues, low_water):
+    """Packets that tail drop takes from a slice that holds only these
+    queues, one at a time while its free segments are fewer than low_water.
+    Each drop takes the last packet of the tail victim on the occupancy that
+    the drops before it left. The argument maps each queue to its class and
+    packet lengths, and the result lists each drop as (queue, position)."""
+    remaining = {queue: (traffic_class, list(lengths)) for queue, (traffic_class, lengths) in queues.items()}
+    free = SEGMENTS - sum(onchip_segments(lengths) for _, lengths in remaining.values())
+    drops = []
+    while free < low_water:
+        victim = tail_victim(remaining)
+        if victim is None:
+            break
+        lengths = remaining[victim][1]
+        before = onchip_segments(lengths)
+        lengths.pop()
+        free += before - onchip_segments(lengths)
+        drops.append((victim, len(lengths)))
+    return drops
+
+
 def empty_answers(requests, answers):
     """Requests are served in order per slice. Each packet sent answers the
     oldest outstanding request of its queue, and every request passed over

@@ -6,7 +6,7 @@
 
 module medora_pbm_tb;
 
-  localparam int QUEUES   = 24;
+  parameter  int QUEUES   = 24;
   localparam int QW       = 5;
   localparam int SLICES   = 4;
   localparam int CREDITS  = 8;
@@ -1421,6 +1421,7 @@ module medora_pbm_tb;
   // ==========================================================================
 
   `include "pbm_tb_tests.svh"
+  `include "pbm_tb_directed.svh"
 
   int watchdog_cycles;
 

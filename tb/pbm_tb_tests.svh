@@ -335,7 +335,7 @@
     drop_queues[0]   = 1'b1;
     exp_admit_drops  = -1;
     check_evict_count = 1'b0;
-    start_up(1'b1);
+    power_up_held_resets(1'b1);
 
     // cfg_rst_n alone: traffic and eviction go on, cfg registers reset
     reg_write(REG_CTRL, 32'h2);
@@ -547,6 +547,7 @@
       send(s, 6, 1, 16);
       wait_enqueue_idle(200);
     end
+    inject_cleared_check();
 
     // queue 0 paused past its ring mark, with the errors in evicted segments
     for (int s = 0; s < SLICES; s++) begin
@@ -750,6 +751,7 @@
     restore_switch(5, 6);
     external_head(1, 14);
     evicted_while_filling(4);
+    still_head_growth(7);
   endtask
 
   // ==========================================================================
@@ -1158,6 +1160,7 @@
     victim_order();
     victim_rounds(24);
     pair_rounds();
+    tail_drops_in_a_row();
   endtask
 
   // Class 1 queues 4 and 5 hold one and two 64-beat packets, class 2 queue 2
@@ -1461,6 +1464,7 @@
       "limits":        test_limits();
       "tail_drop":     test_tail_drop();
       "credits":       test_credits();
+      "all_queues":    test_all_queues();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -1,0 +1,241 @@
+// ----------------------------------------------------------------------------
+// pbm_tb_directed.svh  Directed cases on reset, drops and registers
+// ----------------------------------------------------------------------------
+
+  // ==========================================================================
+  // Power-up with both resets held
+  // ==========================================================================
+
+  // Grace for the reset synchronizers and the divider after power-up
+  localparam int POWER_UP_GRACE = 16;
+
+  task automatic axil_reset_outputs_check(string when, inout int reported);
+    if (reported > 0)
+      return;
+    if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
+        s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0 || s_axil_phase !== 1'b0) begin
+      fail($sformatf("AXI4-Lite outputs %0s: awready %b wready %b arready %b bvalid %b rvalid %b phase %b",
+                     when, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid,
+                     s_axil_phase));
+      reported++;
+    end
+  endtask
+
+  // The bring-up of the integration notes. Core reset is released first and
+  // the configuration reset some cycles later, then slice 0 LOW_WATER is
+  // written. Every slice's read-write registers must still hold their reset
+  // values afterwards, because no other slice access was made.
+  task automatic power_up_held_resets(bit region_on);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    int          reported;
+
+    evt_pwr_good = region_on;
+    reported     = 0;
+
+    // both resets held
+    for (int t = 0; t < 300; t++) begin
+      tick(1);
+      if (t >= POWER_UP_GRACE)
+        axil_reset_outputs_check($sformatf("%0d cycles into power-up with both resets held", t), reported);
+    end
+
+    // core reset released alone
+    trace("P core_release");
+    core_rst_n <= 1'b1;
+    wait_credits(24);
+    for (int t = 0; t < 60; t++) begin
+      tick(1);
+      axil_reset_outputs_check("with cfg_rst_n held after the core reset", reported);
+    end
+
+    // configuration reset released
+    cfg_rst_n <= 1'b1;
+    tick(8);
+    reg_access(1'b1, slice_reg(0, SREG_LOW_WATER), 32'h0, 4'hF, data, resp);
+    if (resp != 2'b00)
+      fail($sformatf("first write after power-up, slice 0 LOW_WATER, answered %0d", resp));
+    for (int s = 0; s < SLICES; s++) begin
+      expect_reg(slice_reg(s, SREG_LOW_WATER), s == 0 ? 32'd0 : 32'd16,
+                 $sformatf("slice %0d LOW_WATER after power-up", s));
+      expect_reg(slice_reg(s, SREG_ERR_INJECT), 32'h0, $sformatf("slice %0d ERR_INJECT after power-up", s));
+    end
+    reg_write(slice_reg(0, SREG_LOW_WATER), 32'd16);
+    tick(16);
+    if (region_on)
+      wait_free_list();
+    else
+      trace("P rail_off");
+  endtask
+
+  // ==========================================================================
+  // Tail drops in a row
+  // ==========================================================================
+
+  // With eviction off and no request, slice 0 holds 29 segments (12 on
+  // queue 1, 9 on queue 2, 8 on class 3 queue 3) and slice 1 holds 9 (5 on
+  // queue 1, 4 on class 3 queue 2). Slice 0 stays low after its first drop,
+  // which takes queue 1 down to 8 segments, so the second drop must take
+  // queue 2. One drop ends the low state of slice 1.
+  task automatic tail_drops_in_a_row();
+    logic [31:0] free_segs;
+    logic [31:0] tail_before [2];
+    logic [31:0] tail_after;
+    int          low_water   [2] = '{104, 123};
+    int          free_before [2] = '{99, 119};
+    int          free_after  [2] = '{108, 123};
+    int          drops       [2] = '{2, 1};
+    int          drop_queue  [2][2];
+    int          drop_id     [2][2];
+    bit          found;
+
+    reg_write(REG_CTRL, 32'h0);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int q = 0; q < QUEUES; q++)
+        while (pend[s][q].size() > 0)
+          judge_drop(s, q, pend[s][q].pop_front());
+      drop_queue_log[s].delete();
+      drop_id_log[s].delete();
+      deq_mode[s] = DEQ_OFF;
+    end
+
+    trace("P victim 0 1");
+    drop_queue[0] = '{1, 2};
+    drop_id[0]    = '{next_id[0][1] + 2, next_id[0][2] + 1};
+    send(0, 1, 0, 32);
+    send(0, 1, 0, 32);
+    send(0, 1, 0, 30);
+    send(0, 2, 0, 32);
+    send(0, 2, 0, 40);
+    send(0, 3, 3, 32);
+    send(0, 3, 3, 32);
+
+    trace("P victim 1 1");
+    drop_queue[1] = '{1, -1};
+    drop_id[1]    = '{next_id[1][1] + 2, -1};
+    send(1, 1, 0, 4);
+    send(1, 1, 0, 4);
+    send(1, 1, 0, 32);
+    send(1, 2, 3, 32);
+    wait_enqueue_idle(1000);
+    tick(50);
+
+    for (int s = 0; s < 2; s++) begin
+      reg_read(slice_reg(s, SREG_FREE_SEGS), free_segs);
+      if (free_segs != 32'(free_before[s]))
+        fail($sformatf("slice %0d FREE_SEGS %0d before the drops, expected %0d", s, free_segs, free_before[s]));
+      reg_read(slice_reg(s, SREG_TAIL_DROPS), tail_before[s]);
+    end
+    for (int s = 0; s < 2; s++)
+      set_low_water(s, low_water[s]);
+    tick(400);
+    for (int s = 0; s < 2; s++) begin
+      reg_read(slice_reg(s, SREG_TAIL_DROPS), tail_after);
+      if (tail_after != tail_before[s] + 32'(drops[s]))
+        fail($sformatf("slice %0d made %0d tail drops from %0d free segments under a mark of %0d, expected %0d",
+                       s, tail_after - tail_before[s], free_before[s], low_water[s], drops[s]));
+      reg_read(slice_reg(s, SREG_FREE_SEGS), free_segs);
+      if (free_segs != 32'(free_after[s]))
+        fail($sformatf("slice %0d FREE_SEGS %0d after the drops, expected %0d", s, free_segs, free_after[s]));
+    end
+    for (int s = 0; s < 2; s++)
+      set_low_water(s, 16);
+    drain(4000);
+
+    // only the expected packets are left booked
+    for (int s = 0; s < SLICES; s++)
+      for (int q = 0; q < QUEUES; q++)
+        while (pend[s][q].size() > 0)
+          judge_drop(s, q, pend[s][q].pop_front());
+    for (int s = 0; s < 2; s++) begin
+      foreach (drop_queue_log[s][i]) begin
+        found = 1'b0;
+        for (int k = 0; k < drops[s]; k++)
+          if (drop_queue_log[s][i] == drop_queue[s][k] && drop_id_log[s][i] == drop_id[s][k])
+            found = 1'b1;
+        if (!found)
+          fail($sformatf("slice %0d dropped packet %0d of queue %0d, expected only %0s", s, drop_id_log[s][i],
+                         drop_queue_log[s][i], s == 0 ? "the last packets of queues 1 and 2" :
+                         "the last packet of queue 1"));
+      end
+      if (drop_queue_log[s].size() != drops[s])
+        fail($sformatf("slice %0d dropped %0d packets, expected %0d", s, drop_queue_log[s].size(), drops[s]));
+    end
+    reg_write(REG_CTRL, 32'h2);
+  endtask
+
+  // ==========================================================================
+  // Queue whose head stands still
+  // ==========================================================================
+
+  // One segment every 78 cycles is within the eviction rate, so the queue
+  // must go on growing through further blocks while it is not requested.
+  localparam int STILL_HEAD_PACKETS = 100;
+
+  task automatic still_head_growth(int q);
+    logic [31:0] admit_before;
+    logic [31:0] admit_after;
+    logic [31:0] enq_before;
+    logic [31:0] enq_after;
+    logic [31:0] free_blocks;
+    int          writes_before;
+
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mode[s] = DEQ_OFF;
+      deq_list[s].delete();
+    end
+    reg_read(slice_reg(0, SREG_ADMIT_DROPS), admit_before);
+    reg_read(slice_reg(0, SREG_ENQ_PKTS), enq_before);
+    writes_before = seg_writes[0];
+    for (int k = 0; k < STILL_HEAD_PACKETS; k++)
+      send(0, q, 0, 8, 70);
+    wait_enqueue_idle(78 * STILL_HEAD_PACKETS + 200);
+    wait_writes_settled(300, 4000);
+
+    reg_read(slice_reg(0, SREG_ADMIT_DROPS), admit_after);
+    reg_read(slice_reg(0, SREG_ENQ_PKTS), enq_after);
+    reg_read(REG_EVT_FREE, free_blocks);
+    $display("INFO slice 0 queue %0d with its head still: %0d of %0d packets admitted, %0d segments written out",
+             q, enq_after - enq_before, STILL_HEAD_PACKETS, seg_writes[0] - writes_before);
+    if (admit_after != admit_before || enq_after - enq_before != 32'(STILL_HEAD_PACKETS))
+      fail($sformatf("slice 0 queue %0d with its head still refused %0d of %0d one-segment packets, %0d segments written out, EVT_FREE %0d",
+                     q, admit_after - admit_before, STILL_HEAD_PACKETS, seg_writes[0] - writes_before,
+                     free_blocks));
+    drain(20000);
+  endtask
+
+  // ==========================================================================
+  // ERR_INJECT after the inversion
+  // ==========================================================================
+
+  task automatic inject_cleared_check();
+    for (int s = 0; s < SLICES; s++)
+      expect_reg(slice_reg(s, SREG_ERR_INJECT), 32'h0,
+                 $sformatf("slice %0d ERR_INJECT after the injected beat was stored", s));
+  endtask
+
+  // ==========================================================================
+  // all_queues: one packet on every queue of slice 0
+  // ==========================================================================
+
+  task automatic test_all_queues();
+    logic [31:0] enq;
+    watchdog_cycles = 10000;
+    start_up(1'b1);
+    for (int q = 0; q < QUEUES; q++)
+      send(0, q, q % 4, 4);
+    wait_enqueue_idle(1000);
+    tick(20);
+    reg_read(slice_reg(0, SREG_ENQ_PKTS), enq);
+    if (enq != 32'(QUEUES))
+      fail($sformatf("slice 0 ENQ_PKTS %0d with one packet on each of %0d queues", enq, QUEUES));
+    if (deq_nonempty[0] !== '1)
+      fail($sformatf("slice 0 nonempty %h with one packet on each of %0d queues", deq_nonempty[0], QUEUES));
+    deq_mode[0] = DEQ_DIRECTED;
+    for (int q = 0; q < QUEUES; q++)
+      deq_list[0].push_back(q);
+    tick(20 * QUEUES);
+    if (delivered[0] != QUEUES)
+      fail($sformatf("slice 0 sent %0d of %0d packets, one requested on each queue", delivered[0], QUEUES));
+    drain(1000);
+  endtask
