@@ -21,6 +21,17 @@
     end
   endtask
 
+  // both resets held from power-up
+  task automatic hold_resets(int cycles);
+    int reported;
+    reported = 0;
+    for (int t = 0; t < cycles; t++) begin
+      tick(1);
+      if (t >= POWER_UP_GRACE)
+        axil_reset_outputs_check($sformatf("%0d cycles into power-up with both resets held", t), reported);
+    end
+  endtask
+
   // The bring-up of the integration notes. Core reset is released first and
   // the configuration reset some cycles later, then slice 0 LOW_WATER is
   // written. Every slice's read-write registers must still hold their reset
@@ -31,14 +42,8 @@
     int          reported;
 
     evt_pwr_good = region_on;
+    hold_resets(300);
     reported     = 0;
-
-    // both resets held
-    for (int t = 0; t < 300; t++) begin
-      tick(1);
-      if (t >= POWER_UP_GRACE)
-        axil_reset_outputs_check($sformatf("%0d cycles into power-up with both resets held", t), reported);
-    end
 
     // core reset released alone
     trace("P core_release");
@@ -76,8 +81,19 @@
   // queue 1, 9 on queue 2, 8 on class 3 queue 3) and slice 1 holds 9 (5 on
   // queue 1, 4 on class 3 queue 2). Slice 0 stays low after its first drop,
   // which takes queue 1 down to 8 segments, so the second drop must take
-  // queue 2. One drop ends the low state of slice 1.
+  // queue 2. One drop ends the low state of slice 1. The slices are made low
+  // one after the other, because a second low slice takes turns with the
+  // first at the selector and so hides an order made on stale occupancy.
+  // The case is repeated with the mark written at each even phase of the
+  // six-cycle occupancy sweep.
   task automatic tail_drops_in_a_row();
+    reg_write(REG_CTRL, 32'h0);
+    for (int phase = 0; phase < 6; phase += 2)
+      drops_in_a_row_round(phase);
+    reg_write(REG_CTRL, 32'h2);
+  endtask
+
+  task automatic drops_in_a_row_round(int phase);
     logic [31:0] free_segs;
     logic [31:0] tail_before [2];
     logic [31:0] tail_after;
@@ -89,7 +105,6 @@
     int          drop_id     [2][2];
     bit          found;
 
-    reg_write(REG_CTRL, 32'h0);
     for (int s = 0; s < SLICES; s++) begin
       for (int q = 0; q < QUEUES; q++)
         while (pend[s][q].size() > 0)
@@ -126,20 +141,19 @@
         fail($sformatf("slice %0d FREE_SEGS %0d before the drops, expected %0d", s, free_segs, free_before[s]));
       reg_read(slice_reg(s, SREG_TAIL_DROPS), tail_before[s]);
     end
-    for (int s = 0; s < 2; s++)
-      set_low_water(s, low_water[s]);
-    tick(400);
     for (int s = 0; s < 2; s++) begin
+      tick(phase);
+      set_low_water(s, low_water[s]);
+      tick(400);
       reg_read(slice_reg(s, SREG_TAIL_DROPS), tail_after);
       if (tail_after != tail_before[s] + 32'(drops[s]))
-        fail($sformatf("slice %0d made %0d tail drops from %0d free segments under a mark of %0d, expected %0d",
-                       s, tail_after - tail_before[s], free_before[s], low_water[s], drops[s]));
+        fail($sformatf("slice %0d made %0d tail drops from %0d free segments under a mark of %0d written at phase %0d, expected %0d",
+                       s, tail_after - tail_before[s], free_before[s], low_water[s], phase, drops[s]));
       reg_read(slice_reg(s, SREG_FREE_SEGS), free_segs);
       if (free_segs != 32'(free_after[s]))
         fail($sformatf("slice %0d FREE_SEGS %0d after the drops, expected %0d", s, free_segs, free_after[s]));
-    end
-    for (int s = 0; s < 2; s++)
       set_low_water(s, 16);
+    end
     drain(4000);
 
     // only the expected packets are left booked
@@ -161,7 +175,6 @@
       if (drop_queue_log[s].size() != drops[s])
         fail($sformatf("slice %0d dropped %0d packets, expected %0d", s, drop_queue_log[s].size(), drops[s]));
     end
-    reg_write(REG_CTRL, 32'h2);
   endtask
 
   // ==========================================================================

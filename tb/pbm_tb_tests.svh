@@ -28,7 +28,7 @@
 
   task automatic start_up(bit region_on);
     evt_pwr_good = region_on;
-    tick(12);
+    hold_resets(24);
     core_rst_n <= 1'b1;
     cfg_rst_n  <= 1'b1;
     wait_credits(24);
