@@ -1244,7 +1244,10 @@ and LOW_WATER is set to 104. The first drop takes queue 1 down to 8 segments
 and leaves the slice low, so the second must take the 40-beat packet of
 queue 2. Slice 1 holds 5 segments on class 0 queue 1 (4, 4 and 32 beats) and
 4 on class 3 queue 2, and a mark of 123 allows exactly one drop, of the
-32-beat packet. ``tests/cases/bad_tail_drops_in_a_row.trace`` holds the
+32-beat packet. Slice 0 is made low before slice 1, and the case is repeated
+with the mark written at each even phase of the six-cycle occupancy sweep.
+A round ends with a ``victim_end`` line in the transcript.
+``tests/cases/bad_tail_drops_in_a_row.trace`` holds the
 drops of slice 0 judged on the occupancy from before its first drop, and the
 model must refuse it.
 
@@ -1254,7 +1257,9 @@ up. Both resets are held for 300 cycles, ``core_rst_n`` is released first and
 cycles after power-up until ``cfg_rst_n`` rises, the AXI4-Lite outputs must
 hold the values given for ``cfg_rst_n`` in section 7.1 of the interface
 specification. The write must be answered OKAY, and LOW_WATER and ERR_INJECT
-of every slice must then read as written or as reset. ``make bench`` builds
+of every slice must then read as written or as reset. Every other run holds
+both resets for 24 cycles from power-up and checks the same outputs from
+cycle 16. ``make bench`` builds
 the testbench with ``--x-initial unique`` and starts each run from random
 flip-flop and memory contents drawn from the run's seed
 (``+verilator+rand+reset+2``), as the gate-level runs do, because a start of

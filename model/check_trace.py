@@ -140,6 +140,10 @@ def check(path):
                         epoch.finished_rounds.append((s, epoch.victim_rounds[s]))
                     epoch.victim_rounds[s] = {"line": number, "bench": q, "queues": {}, "idents": {}, "drops": [],
                                               "low_water": None}
+                elif args[0] == "victim_end":
+                    s = int(args[1])
+                    if s in epoch.victim_rounds:
+                        epoch.finished_rounds.append((s, epoch.victim_rounds.pop(s)))
                 elif args[0] == "low_water":
                     # the first mark set in a round is the one that orders its drops
                     s, value = int(args[1]), int(args[2])

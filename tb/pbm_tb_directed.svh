@@ -174,6 +174,7 @@
       end
       if (drop_queue_log[s].size() != drops[s])
         fail($sformatf("slice %0d dropped %0d packets, expected %0d", s, drop_queue_log[s].size(), drops[s]));
+      trace($sformatf("P victim_end %0d", s));
     end
   endtask
 

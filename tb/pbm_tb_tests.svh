@@ -1372,6 +1372,7 @@
                        name, s, drop_queue_log[s].size(),
                        drop_queue_log[s].size() > 0 ? drop_queue_log[s][0] : -1, victim[s],
                        round_class[s][victim[s]], round_segments[s][victim[s]]));
+      trace($sformatf("P victim_end %0d", s));
     end
   endtask
 
