@@ -14,7 +14,6 @@ module pbm_occupancy #(
   input  logic                 rst_n,
   input  logic                 evt_off,
   input  logic                 order_idle,
-  input  logic                 order_effect,
 
   input  logic [QUEUES*5-1:0]  queue_count,
   input  logic [QUEUES*4-1:0]  queue_head,
@@ -52,28 +51,24 @@ module pbm_occupancy #(
   // Sweep restart
   // ---------------------------------------------------------------------------
 
-  // A sweep that read a queue before an order's drop or commit shows the
-  // old fullest queue. The sweep therefore starts over in the cycle after a
-  // drop or commit, or when an order ends with neither, and only a sweep
-  // begun since then may load the victim and mark valids. A drop's segments
-  // are freed after its commit, so the sweep runs while they are freed, and
-  // the valids also wait for two idle cycles, by which occ_low has taken
-  // the last segment freed.
+  // An order changes its queue and frees segments over several cycles, and
+  // a sweep that read the queues before that shows the old fullest queue.
+  // The victim and mark outputs are therefore withdrawn while the sequencer
+  // works on an order, the sweep starts over in its first idle cycle, and
+  // only a sweep read and merged wholly while idle loads the outputs again.
   logic idle_before;
-  logic effect_seen;
   logic restart;
-  logic release_outputs;
+  logic read_clean;
 
-  assign restart         = order_effect || (order_idle && !idle_before && !effect_seen);
-  assign release_outputs = order_idle && idle_before;
+  assign restart = order_idle && !idle_before;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_before <= 1'b0;
-      effect_seen <= 1'b0;
+      read_clean  <= 1'b0;
     end else begin
       idle_before <= order_idle;
-      effect_seen <= !order_idle && (effect_seen || order_effect);
+      read_clean  <= order_idle && (read_clean || restart);
     end
   end
 
@@ -228,7 +223,7 @@ module pbm_occupancy #(
       held_mark  <= member_mark;
       held_group <= group;
       held_last  <= last_group || restart;
-      held_clean <= !restart;
+      held_clean <= read_clean && order_idle;
     end
   end
 
@@ -294,7 +289,7 @@ module pbm_occupancy #(
       winner_mark  <= held_mark;
       winner_group <= held_group;
       winner_last  <= held_last;
-      winner_clean <= held_clean && !restart;
+      winner_clean <= held_clean && order_idle;
     end
   end
 
@@ -355,52 +350,26 @@ module pbm_occupancy #(
   // Outputs
   // ---------------------------------------------------------------------------
 
-  // The sweep's valids are kept, and the outputs show them only while they
-  // are fresh and released.
-  logic [3:0] swept_victim_valid;
-  logic       swept_mark_valid;
-  logic       fresh;
-  logic [3:0] victim_valid_next;
-  logic       mark_valid_next;
-  logic       fresh_next;
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      victim_valid_next[c] = winner_last ? merged_key[c][5] : swept_victim_valid[c];
-    end
-    mark_valid_next = winner_last ? merged_mark_found : swept_mark_valid;
-    if (restart) begin
-      fresh_next = 1'b0;
-    end else if (winner_last) begin
-      fresh_next = winner_clean;
-    end else begin
-      fresh_next = fresh;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      swept_victim_valid <= '0;
-      swept_mark_valid   <= 1'b0;
-      fresh              <= 1'b0;
-      occ_low            <= 1'b0;
-      occ_free_segs      <= '0;
-      occ_victim_valid   <= '0;
-      occ_victim_queue   <= '0;
-      occ_victim_segs    <= '0;
-      occ_mark_valid     <= 1'b0;
-      occ_mark_queue     <= '0;
+      occ_low          <= 1'b0;
+      occ_free_segs    <= '0;
+      occ_victim_valid <= '0;
+      occ_victim_queue <= '0;
+      occ_victim_segs  <= '0;
+      occ_mark_valid   <= 1'b0;
+      occ_mark_queue   <= '0;
     end else begin
-      swept_victim_valid <= victim_valid_next;
-      swept_mark_valid   <= mark_valid_next;
-      fresh              <= fresh_next;
-      occ_low            <= free_count < low_water;
-      occ_free_segs      <= free_count;
-      occ_victim_valid   <= victim_valid_next & {4{fresh_next && release_outputs}};
-      occ_mark_valid     <= mark_valid_next && fresh_next && release_outputs;
-      if (winner_last) begin
+      occ_low       <= free_count < low_water;
+      occ_free_segs <= free_count;
+      if (!order_idle) begin
+        occ_victim_valid <= '0;
+        occ_mark_valid   <= 1'b0;
+      end else if (winner_last && winner_clean) begin
+        occ_mark_valid <= merged_mark_found;
         occ_mark_queue <= merged_mark_queue;
         for (int c = 0; c < 4; c++) begin
+          occ_victim_valid[c]          <= merged_key[c][5];
           occ_victim_queue[QW*c +: QW] <= merged_queue[c];
           occ_victim_segs[8*c +: 8]    <= {3'd0, merged_key[c][4:0]};
         end

@@ -725,7 +725,6 @@ module pbm_slice #(
     .rst_n               (core_rst_n),
     .evt_off             (rail_off),
     .order_idle          (evict_order_ready),
-    .order_effect        (count_tail_drop || count_evicted),
     .queue_count         (queue_count),
     .queue_head          (queue_head),
     .queue_tail          (queue_tail),
