@@ -324,15 +324,15 @@ in the specification, section 4.8.
 |     | the one-cycle update without    |          |                                     |                         |
 |     | this register.                  |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
-| W7  | Tail drop acted on occupancy    | serious  | Fixed. The sweep starts over after  | ``+test=tail_drop``     |
-|     | from before the slice's         |          | each order's drop or commit, and    | (drops in a row)        |
-|     | previous order. With class 0    |          | the slice shows its victim and mark |                         |
-|     | queues 1 (12 segments, last     |          | valids only from a sweep begun      |                         |
-|     | packet of 4) and 2 (9 segments, |          | since then and after two idle       |                         |
-|     | last packet of 5) and LOW_WATER |          | cycles, so the next order sees the  |                         |
-|     | five above the free count,      |          | last one's effect and the low state |                         |
-|     | queue 1 lost two packets and    |          | after its frees (specification,     |                         |
-|     | queue 2 none. A drop whose four |          | section 4.2).                       |                         |
+| W7  | Tail drop acted on occupancy    | serious  | Fixed. The slice withdraws its      | ``+test=tail_drop``     |
+|     | from before the slice's         |          | victim and mark valids while it     | (drops in a row)        |
+|     | previous order. With class 0    |          | works on an order and restarts its  |                         |
+|     | queues 1 (12 segments, last     |          | sweep when it is idle again, so the |                         |
+|     | packet of 4) and 2 (9 segments, |          | next order sees the last one's      |                         |
+|     | last packet of 5) and LOW_WATER |          | effect and the low state after its  |                         |
+|     | five above the free count,      |          | frees (specification, section 4.2). |                         |
+|     | queue 1 lost two packets and    |          |                                     |                         |
+|     | queue 2 none. A drop whose four |          |                                     |                         |
 |     | segments ended the low state    |          |                                     |                         |
 |     | was followed by a second drop   |          |                                     |                         |
 |     | in the same slice.              |          |                                     |                         |

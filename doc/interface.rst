@@ -499,12 +499,12 @@ The buses behave as follows.
   The victim and mark outputs are refreshed once per sweep of the queues,
   four a cycle, which is 6 cycles at 24 queues. They show queue state 3 to
   8 cycles old, and every order is checked again against the live queue
-  state. ``occ_victim_valid`` and ``occ_mark_valid`` are low from the second
-  cycle after an order is taken until a sweep begun after the order's drop or
-  commit, or with neither after ``evict_order_ready`` rises, has ended and
-  ``evict_order_ready`` has been high for two cycles (specification, section
-  4.2). A valid victim has an eligible segment or a droppable packet, and
-  while ``evt_off`` is high only a droppable packet counts.
+  state. ``occ_victim_valid`` and ``occ_mark_valid`` are low from the
+  second cycle after an order is taken until a sweep that starts when
+  ``evict_order_ready`` rises again has ended, 9 cycles after the rise at
+  24 queues (specification, section 4.2). A valid victim has an eligible
+  segment or a droppable packet, and while ``evt_off`` is high only a
+  droppable packet counts.
 * Orders. The slice takes one order at a time and completes it, by a commit,
   an abandon, a tail drop or nothing, before it raises ``evict_order_ready``
   again.

@@ -381,17 +381,12 @@ victim, to avoid orders that can do nothing.
 
 Every order must rest on the queue state that the slice's previous order
 left, including the segments that a drop frees over several cycles and the
-low state after them. The slice's occupancy sweep therefore starts over in
-the cycle after a drop or commit is applied, or when an order ends with
-neither. The victim and mark valids stay low until a sweep begun since then
-has ended and the slice has been idle for two cycles, by which ``occ_low``
-has taken the last segment freed. A sweep takes G + 3 cycles from its
-restart, where G is QUEUES/4 rounded up (6 at 24 queues), and the next order
-reaches the slice 3 cycles after the valids return. A slice is thus idle for
-G + 6 cycles (12 at 24 queues) between an eviction and its next order. After
-a tail drop the sweep runs while the drop's segments are freed, and the
-slice is idle for 9, 7 and 5 cycles after drops of one, two and three or
-more segments.
+low state after them. The slice therefore withdraws its victim and mark
+outputs while it works on an order and starts its occupancy sweep again in
+its first idle cycle. The outputs return when that sweep ends, G + 3 cycles
+later, where G is QUEUES/4 rounded up (6 at 24 queues). The next order
+reaches the slice 3 cycles after that, so a slice is idle for G + 6 cycles
+(12 at 24 queues) between two orders.
 
 4.3 Eviction
 ------------
