@@ -24,6 +24,8 @@ class Epoch:
         self.written = set()
         self.appended = {}
         self.rail_off = False
+        self.header_failed = False
+        self.axi_errors = 0
         self.victim_rounds = {}
         self.finished_rounds = []
         self.region_resets = 0
@@ -105,10 +107,18 @@ def check(path):
                 if packet is None:
                     note(f"line {number}: cut packet {ident} unknown")
                     continue
-                if not epoch.rail_off:
+                if not epoch.rail_off and not epoch.header_failed:
                     note(f"line {number}: slice {s} queue {q} packet {ident} cut with the rail on")
                 packet.cut = True
+                packet.cut_at = cycle
                 epoch.answers[s].append(q)
+            elif kind == "F":
+                s, q, ident, beat = map(int, args[:4])
+                packet = epoch.packets.get((s, q, ident))
+                if packet is None:
+                    note(f"line {number}: failed read of unknown packet {ident}")
+                    continue
+                packet.failed_reads.add(beat)
             elif kind == "W":
                 s, q, ident = map(int, args[:3])
                 epoch.written.add((s, q, ident))
@@ -133,6 +143,11 @@ def check(path):
                 elif args[0] == "region_reset":
                     epoch.region_resets += 1
                     epoch.region_writes = 0
+                    epoch.axi_errors = 0
+                elif args[0] == "axi_error":
+                    epoch.axi_errors += int(args[1])
+                elif args[0] == "header_slverr":
+                    epoch.header_failed = True
                 elif args[0] == "victim":
                     # a victim round of one slice runs to the next one
                     s, q = int(args[1]), int(args[2])
@@ -184,7 +199,7 @@ def check(path):
             last = packet.delivered
             if packet.sent_beats != model.stored_beats(packet.length):
                 note(f"slice {s} queue {q} packet {ident} sent {packet.sent_beats} beats of {packet.length}")
-            expected = model.error_beats(packet.length, packet.inject)
+            expected = model.error_beats(packet.length, packet.inject, packet.failed_reads)
             if packet.error_beats != expected:
                 note(f"slice {s} queue {q} packet {ident} error beats {sorted(packet.error_beats)}, "
                      f"expected {sorted(expected)}")
@@ -226,6 +241,10 @@ def check(path):
                 if packet.delivered >= 0:
                     shift = SLACK if bound == "upper" else -SLACK - model.stored_beats(packet.length)
                     events.append((packet.delivered + shift, 0, packet))
+                # A packet cut at a stale block frees all it held.
+                if packet.cut:
+                    shift = SLACK if bound == "upper" else -SLACK - model.stored_beats(packet.length)
+                    events.append((packet.cut_at + shift, 0, packet))
             events.sort(key=lambda event: (event[0], event[1]))
             for _, what, packet in events:
                 if what == 0:
@@ -285,7 +304,8 @@ def check(path):
             note(f"slice {s}: {drops} drops counted against {dropped} lost and {cut} cut")
         if counter.rail > dropped_external + cut:
             note(f"slice {s}: RAIL_DROPS {counter.rail}, only {dropped_external} lost packets touched external data")
-        if counter.rail and not epoch.rail_off:
+        # A block whose header write failed loses its packets as a stale one.
+        if counter.rail and not epoch.rail_off and not epoch.header_failed:
             note(f"slice {s}: RAIL_DROPS {counter.rail} with the rail on")
         if dropped - dropped_external > counter.admit + counter.tail:
             note(f"slice {s}: {dropped - dropped_external} on-chip packets lost, "
@@ -322,8 +342,9 @@ def check(path):
         if evicted > total_evicted or abandoned > total_abandoned:
             note(f"EVT_EVICTED {evicted} or EVT_ABANDONED {abandoned} above the slices' "
                  f"{total_evicted} and {total_abandoned}")
-        if global_counters.get("axi_err") != 0:
-            note("EVT_AXI_ERR not zero")
+        if global_counters.get("axi_err") != epoch.axi_errors:
+            note(f"EVT_AXI_ERR {global_counters.get('axi_err')} against {epoch.axi_errors} "
+                 f"responses other than OKAY since the region reset")
     else:
         note("transcript has no global counter record")
 

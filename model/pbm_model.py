@@ -25,10 +25,11 @@ def cells_of(length):
     return (stored_beats(length) + BEATS_PER_CELL - 1) // BEATS_PER_CELL
 
 
-def error_beats(length, inject):
+def error_beats(length, inject, failed_reads=()):
     """Beats that leave with the error flag: a double error on the first
-    beat, and the last stored beat of a truncated packet."""
-    beats = set()
+    beat, the last stored beat of a truncated packet, and restored beats
+    whose read response was not OKAY."""
+    beats = set(failed_reads)
     if inject == DOUBLE:
         beats.add(0)
     if length > MAX_BEATS:
@@ -48,7 +49,9 @@ class Packet:
     eop: int
     delivered: int = -1
     cut: bool = False
+    cut_at: int = -1
     external: bool = False
+    failed_reads: set = field(default_factory=set)
     error_beats: set = field(default_factory=set)
     sent_beats: int = 0
     admitted: str = "unknown"

@@ -599,6 +599,7 @@ module medora_pbm_tb;
   bit      eg_sop_restored [SLICES];
   string   eg_errors  [SLICES];
   bit      r_seen     [longint];
+  bit      r_failed   [longint];
   int      restored_beats;
   int      latency_max;
   int      latency_count;
@@ -779,9 +780,11 @@ module medora_pbm_tb;
       fail($sformatf("slice %0d queue %0d expected packet %0d beat %0d, saw packet %0d beat %0d",
                      s, q, eg_pkt[s].id, eg_beat[s], id, beat));
 
+    key          = longint'(egr_data[s][247:216]);
     len          = eg_pkt[s].len > MAXBEATS ? MAXBEATS : eg_pkt[s].len;
     last         = (eg_beat[s] == len - 1);
-    expect_error = (last && eg_pkt[s].len > MAXBEATS) || (eg_beat[s] == 0 && eg_pkt[s].inject == 2);
+    expect_error = (last && eg_pkt[s].len > MAXBEATS) || (eg_beat[s] == 0 && eg_pkt[s].inject == 2) ||
+                   (r_seen.exists(key) && r_failed.exists(key));
     expect_data  = beat_data(s, q, eg_pkt[s].id, eg_beat[s]);
     mask         = '1;
     if (eg_beat[s] == 0 && eg_pkt[s].inject == 2)
@@ -794,15 +797,17 @@ module medora_pbm_tb;
     if (egr_error[s] !== expect_error)
       fail($sformatf("slice %0d queue %0d packet %0d beat %0d error %0b, expected %0b", s, q, id, beat,
                      egr_error[s], expect_error));
+    if (r_seen.exists(key) && r_failed.exists(key))
+      trace($sformatf("F %0d %0d %0d %0d", s, q, id, beat));
     if (egr_error[s] === 1'b1)
       eg_errors[s] = {eg_errors[s], $sformatf("%0s%0d", eg_errors[s] == "" ? "" : ",", beat)};
 
     if (trace_beats)
       trace($sformatf("G %0d %0d %0d %0d %0b", s, q, id, beat, r_seen.exists(longint'(egr_data[s][247:216]))));
 
-    key = longint'(egr_data[s][247:216]);
     if (r_seen.exists(key)) begin
       r_seen.delete(key);
+      r_failed.delete(key);
       restored_beats++;
       eg_restored[s] = 1'b1;
       if (eg_beat[s] == 0)
@@ -1385,8 +1390,9 @@ module medora_pbm_tb;
     if (g[8] < region_restored_sop || g[8] > region_restored)
       fail($sformatf("EVT_RESTORED %0d, bench saw %0d to %0d restored packets since the region reset", g[8],
                      region_restored_sop, region_restored));
-    if (g[9] != 0)
-      fail($sformatf("EVT_AXI_ERR %0d", g[9]));
+    if (g[9] != 32'(axi_errors))
+      fail($sformatf("EVT_AXI_ERR %0d, bench answered %0d responses other than OKAY since the region reset",
+                     g[9], axi_errors));
     if (check_free_blocks && g[2][3] && g[5] != BLOCKS)
       fail($sformatf("EVT_FREE %0d after draining", g[5]));
     if (check_free_blocks && g[2][2] !== 1'b1)
@@ -1420,6 +1426,7 @@ module medora_pbm_tb;
   // Tests
   // ==========================================================================
 
+  `include "pbm_tb_region.svh"
   `include "pbm_tb_tests.svh"
 
   int watchdog_cycles;

@@ -3,9 +3,10 @@
 // ----------------------------------------------------------------------------
 
   typedef struct {
-    longint addr;
-    int     len;
-    longint due;
+    longint     addr;
+    int         len;
+    longint     due;
+    logic [1:0] resp;
   } axi_burst_t;
 
   logic [255:0] axi_mem     [longint];
@@ -26,6 +27,16 @@
   int           max_slot;
   bit           region_in_reset;
   bit           iso_requested;
+
+  // chosen responses other than OKAY, and those taken since the region reset
+  localparam logic [1:0] AXI_SLVERR = 2'b10;
+
+  bit           header_slverr;
+  int           write_slverr_queue;
+  int           read_slverr_queue;
+  int           header_slverr_count;
+  int           axi_errors;
+  int           axi_errors_together;
 
   // block layout, in bytes and slots
   localparam longint BLOCK_BYTES  = 16384;
@@ -60,6 +71,12 @@
     max_slot            = -1;
     region_in_reset     = 1'b0;
     iso_requested       = 1'b0;
+    header_slverr       = 1'b0;
+    write_slverr_queue  = -1;
+    read_slverr_queue   = -1;
+    header_slverr_count = 0;
+    axi_errors          = 0;
+    axi_errors_together = 0;
     block_history_clear();
     for (int s = 0; s < SLICES; s++)
       restore_held_max[s] = 0;
@@ -267,6 +284,8 @@
     bit           last;
     int           block;
     int           slot;
+    bit           b_error;
+    bit           r_error;
 
     if (m_axi_aresetn !== 1'b1) begin
       // An isolation asked for by software must wait for the engine to
@@ -296,6 +315,7 @@
       end
       region_in_reset     = 1'b1;
       region_writes       = 0;
+      axi_errors          = 0;
       region_restored     = 0;
       region_restored_sop = 0;
       m_axi_awready <= 1'b0;
@@ -316,6 +336,7 @@
       b.addr = longint'(m_axi_awaddr);
       b.len  = int'(m_axi_awlen);
       b.due  = 0;
+      b.resp = 2'b00;
       aw_queue.push_back(b);
     end
     if (m_axi_wvalid === 1'b1 && m_axi_wready === 1'b1) begin
@@ -329,7 +350,19 @@
       addr = aw_queue[0].addr + 32 * longint'(w_beat);
       data = w_data.pop_front();
       last = w_last.pop_front();
-      axi_mem[addr >> 5] = data;
+      region_w_note(aw_queue[0].addr, aw_queue[0].len, w_beat, data);
+
+      // A header beat answered SLVERR is not stored, so the block keeps what
+      // it held before.
+      if (header_slverr && aw_queue[0].len == 0 && block_offset(addr) < HEADER_BYTES) begin
+        aw_queue[0].resp = AXI_SLVERR;
+        header_slverr_count++;
+        trace("P header_slverr");
+      end else begin
+        axi_mem[addr >> 5] = data;
+      end
+      if (aw_queue[0].len == 7 && w_beat == 0 && has_tag(data) && int'(data[245:240]) == write_slverr_queue)
+        aw_queue[0].resp = AXI_SLVERR;
       if (last != (w_beat == aw_queue[0].len))
         fail($sformatf("W last %0b on beat %0d of a %0d-beat burst", last, w_beat, aw_queue[0].len + 1));
       if (aw_queue[0].len == 7 && block_offset(addr) >= 256) begin
@@ -380,8 +413,10 @@
     end
 
     // write response
+    b_error = 1'b0;
     if (m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1) begin
       axi_burst_t b;
+      b_error = m_axi_bresp != 2'b00;
       void'(b_due.pop_front());
       b = b_burst.pop_front();
       if (b.len == 0)
@@ -409,9 +444,22 @@
       end
       b.len  = int'(m_axi_arlen);
       b.due  = cycle + longint'(axi_latency);
+      b.resp = 2'b00;
+      if (block_offset(b.addr) >= HEADER_BYTES && axi_mem.exists(b.addr >> 5) && has_tag(axi_mem[b.addr >> 5]) &&
+          int'(axi_mem[b.addr >> 5][245:240]) == read_slverr_queue)
+        b.resp = AXI_SLVERR;
       ar_queue.push_back(b);
     end
+    r_error = 1'b0;
     if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1) begin
+      r_error = m_axi_rresp != 2'b00;
+
+      // The egress must flag a beat whose last read was not OKAY.
+      if (has_tag(m_axi_rdata) && r_error)
+        r_failed[longint'(m_axi_rdata[247:216])] = 1'b1;
+      else if (has_tag(m_axi_rdata))
+        r_failed.delete(longint'(m_axi_rdata[247:216]));
+
       // Header beats are written as their slots fill, so a header read may
       // cover beats never written. A segment slot must have been written.
       if (block_offset(ar_queue[0].addr) >= 256 &&
@@ -426,12 +474,19 @@
       end
     end
 
+    // EVT_AXI_ERR counts each response, also two at one edge
+    axi_errors += int'(b_error) + int'(r_error);
+    if (b_error || r_error)
+      trace($sformatf("P axi_error %0d", int'(b_error) + int'(r_error)));
+    if (b_error && r_error)
+      axi_errors_together++;
+
     // next cycle's outputs
     m_axi_awready <= (aw_queue.size() < 8) && (rnd(100) >= axi_stall_pct);
     m_axi_wready  <= (w_data.size() < 16) && (rnd(100) >= axi_stall_pct);
     m_axi_arready <= (ar_queue.size() < 8) && (rnd(100) >= axi_stall_pct);
     m_axi_bvalid  <= (b_due.size() > 0) && (b_due[0] <= cycle);
-    m_axi_bresp   <= 2'b00;
+    m_axi_bresp   <= b_burst.size() > 0 ? b_burst[0].resp : 2'b00;
     if (ar_queue.size() > 0 && ar_queue[0].due <= cycle) begin
       addr = ar_queue[0].addr + 32 * longint'(r_beat);
       if (axi_mem.exists(addr >> 5))
@@ -440,7 +495,7 @@
         m_axi_rdata <= '0;
       m_axi_rvalid <= 1'b1;
       m_axi_rlast  <= (r_beat == ar_queue[0].len);
-      m_axi_rresp  <= 2'b00;
+      m_axi_rresp  <= ar_queue[0].resp;
     end else begin
       m_axi_rvalid <= 1'b0;
       m_axi_rlast  <= 1'b0;

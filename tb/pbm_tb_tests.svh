@@ -437,13 +437,15 @@
     logic [31:0] status;
     int          tries;
     logic [31:0] data;
-    watchdog_cycles  = 40000;
+    watchdog_cycles  = 70000;
     drop_policy      = DROP_EXTERNAL;
     rail_run         = 1'b1;
     exp_admit_drops  = 0;
     exp_tail_drops   = 0;
     check_evict_count = 1'b0;
     start_up(1'b1);
+    stale_block_cases();
+    failed_header_case(4);
 
     // announced: isolate, see the engine idle, then drop the rail
     fill_external(0, 6);
@@ -502,7 +504,7 @@
     for (int s = 0; s < SLICES; s++)
       deq_mask[s][1] = 1'b1;
     light_traffic(40 + rnd(60));
-    rail_down("unannounced");
+    rail_down_between_edges();
     light_traffic(800);
     for (int s = 0; s < SLICES; s++)
       deq_mode[s] = DEQ_OFF;
@@ -578,6 +580,7 @@
       if (restored_pkts[s] < 2)
         fail($sformatf("slice %0d restored %0d packets, the errors after a restore were not reached",
                        s, restored_pkts[s]));
+    axi_error_case();
   endtask
 
   // ==========================================================================

@@ -1,0 +1,300 @@
+// ----------------------------------------------------------------------------
+// pbm_tb_region.svh  Region, rail and AXI4 response cases
+// ----------------------------------------------------------------------------
+
+  // ==========================================================================
+  // Segment writes and header beats owed
+  // ==========================================================================
+
+  // Segment writes per slice and queue since the run started. A header beat
+  // is owed from a segment write of flush_queue until that beat is written.
+  int flush_queue = -1;
+  bit flush_owed   [longint];
+  int queue_writes [SLICES][QUEUE_SLOTS];
+
+  task automatic region_w_note(longint burst, int len, int beat, logic [255:0] data);
+    longint block;
+    longint offset;
+    int     s;
+    int     q;
+    block  = (burst - evt_base) / BLOCK_BYTES;
+    offset = block_offset(burst);
+    if (len == 7 && beat == 0 && offset >= HEADER_BYTES && has_tag(data)) begin
+      s = int'(data[247:246]);
+      q = int'(data[245:240]);
+      queue_writes[s][q]++;
+      if (q == flush_queue)
+        flush_owed[8 * block + (offset - HEADER_BYTES) / SLOT_BYTES / 8] = 1'b1;
+    end
+    if (len == 0 && offset < HEADER_BYTES)
+      flush_owed.delete(8 * block + offset / 32);
+  endtask
+
+  task automatic wait_queue_writes(int s, int q, int count, int limit);
+    int waited;
+    waited = 0;
+    while (queue_writes[s][q] < count && waited < limit) begin
+      tick(1);
+      waited++;
+    end
+    if (queue_writes[s][q] < count)
+      fail($sformatf("slice %0d queue %0d wrote %0d segments in %0d cycles, %0d needed", s, q,
+                     queue_writes[s][q], limit, count));
+  endtask
+
+  // ==========================================================================
+  // Clamp timing
+  // ==========================================================================
+
+  // The clamps close from the isolation register and the synchronized power
+  // good, so the region's AXI4 outputs can change only at a rising edge of
+  // core_clk, even when evt_pwr_good falls between edges.
+  bit clamp_fault_seen;
+
+  function automatic bit at_rising_edge();
+    real since;
+    since = $realtime - period_ns / 2.0;
+    since = since - period_ns * $floor(since / period_ns);
+    return since < 0.001 || period_ns - since < 0.001;
+  endfunction
+
+  always @(m_axi_awvalid or m_axi_wvalid or m_axi_wlast or m_axi_bready or m_axi_arvalid or m_axi_rready) begin
+    if (cycle > 4 && !finished && !clamp_fault_seen && !at_rising_edge()) begin
+      clamp_fault_seen = 1'b1;
+      fail($sformatf("AXI4 outputs of the region changed between core_clk edges (awvalid %b wvalid %b bready %b arvalid %b rready %b, evt_pwr_good %b)",
+                     m_axi_awvalid, m_axi_wvalid, m_axi_bready, m_axi_arvalid, m_axi_rready, evt_pwr_good));
+    end
+  end
+
+  // An unannounced drop a quarter period after an edge.
+  task automatic rail_down_between_edges();
+    if (m_axi_bready !== 1'b1)
+      fail("m_axi_bready low before the drop between edges, so the clamp timing is not exercised");
+    trace("P rail_off unannounced");
+    #(period_ns / 4.0);
+    evt_pwr_good = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Announced drop and return
+  // ==========================================================================
+
+  task automatic wait_status(int mask, string what);
+    logic [31:0] status;
+    int          tries;
+    tries  = 0;
+    status = '0;
+    while ((status & 32'(mask)) != 32'(mask) && tries < 100) begin
+      reg_read(REG_STATUS, status);
+      tick(10);
+      tries++;
+    end
+    if ((status & 32'(mask)) != 32'(mask))
+      fail($sformatf("STATUS %h, never %0s", status, what));
+  endtask
+
+  task automatic isolate_and_drop();
+    trace("P iso_on");
+    iso_requested = 1'b1;
+    reg_write(REG_CTRL, 32'h3);
+    wait_status(32'h6, "isolated and idle after EVT_ISO");
+    rail_down("announced");
+  endtask
+
+  task automatic rail_back();
+    rail_up();
+    wait_status(32'h1, "power good after the rail returned");
+    reg_write(REG_CTRL, 32'h2);
+    iso_requested = 1'b0;
+    trace("P iso_off");
+    wait_free_list();
+  endtask
+
+  task automatic slice_count(int s, logic [7:0] offset, output int value);
+    logic [31:0] data;
+    reg_read(slice_reg(s, offset), data);
+    value = int'(data);
+  endtask
+
+  // ==========================================================================
+  // Stale blocks: flush at isolation, split packet, cut packet
+  // ==========================================================================
+
+  // Slice 0 queue 16 holds a 16-beat and a 64-beat packet, and its ring
+  // mark evicts the start of the 64-beat packet. Slice 1 queue 6 holds one
+  // 64-beat packet with middle segments evicted. Queue QUEUES-1 of slices 2
+  // and 3 holds nine one-segment packets with three of them in a block, and
+  // slice 3's is the last header row that the isolation sweep visits.
+  task automatic stale_block_cases();
+    int rail_before;
+    int rail_after;
+    int enq_before;
+    int enq_after;
+    int admit_before;
+    int admit_after;
+    int free_segs;
+    int writes_before;
+    int waited;
+
+    for (int s = 0; s < SLICES; s++)
+      deq_mode[s] = DEQ_DIRECTED;
+    flush_owed.delete();
+    flush_queue = QUEUES - 1;
+    send(0, 16, 0, 16);
+    send(0, 16, 0, 64);
+    send(1, 6, 0, 64);
+    for (int s = 2; s < SLICES; s++)
+      for (int k = 0; k < 9; k++)
+        send(s, QUEUES - 1, 3, 8);
+    wait_enqueue_idle(1000);
+    wait_queue_writes(0, 16, 1, 2000);
+    wait_queue_writes(1, 6, 1, 2000);
+    wait_queue_writes(2, QUEUES - 1, 1, 2000);
+    wait_queue_writes(3, QUEUES - 1, 1, 2000);
+    wait_writes_settled(100, 2000);
+    if (flush_owed.size() == 0)
+      fail("no header beat of queue QUEUES-1 open at the isolation request");
+
+    // Every header beat owed must be written before STATUS shows idle.
+    isolate_and_drop();
+    foreach (flush_owed[key])
+      fail($sformatf("STATUS isolated and idle with header beat %0d of block %0d not written after its segments",
+                     key % 8, key / 8));
+    flush_queue = -1;
+    tick(20);
+
+    // The request meets the stale block after two on-chip segments and is
+    // cut. The cut packet's block and its on-chip rest must be freed.
+    slice_count(1, SREG_RAIL_DROPS, rail_before);
+    deq_list[1].push_back(6);
+    tick(300);
+    rail_back();
+    slice_count(1, SREG_RAIL_DROPS, rail_after);
+    if (rail_after != rail_before + 1)
+      fail($sformatf("slice 1 RAIL_DROPS rose by %0d for one packet cut at a stale block", rail_after - rail_before));
+    slice_count(1, SREG_FREE_SEGS, free_segs);
+    if (free_segs != SEGMENTS)
+      fail($sformatf("slice 1 FREE_SEGS %0d after the only packet was cut at a stale block, expected %0d",
+                     free_segs, SEGMENTS));
+    slice_count(1, SREG_ENQ_PKTS, enq_before);
+    slice_count(1, SREG_ADMIT_DROPS, admit_before);
+    for (int k = 0; k < 8; k++)
+      send(1, 6, 0, 8);
+    wait_enqueue_idle(400);
+    tick(20);
+    slice_count(1, SREG_ENQ_PKTS, enq_after);
+    slice_count(1, SREG_ADMIT_DROPS, admit_after);
+    if (enq_after != enq_before + 8 || admit_after != admit_before)
+      fail($sformatf("slice 1 admitted %0d and refused %0d of eight packets to the queue emptied by the cut",
+                     enq_after - enq_before, admit_after - admit_before));
+
+    // The rest of the 64-beat packet may be evicted behind the stale block
+    // only into a new block. The packet is then dropped whole at the stale
+    // block, and none of its beats may leave.
+    writes_before = queue_writes[0][16];
+    set_low_water(0, 127);
+    waited = 0;
+    while (queue_writes[0][16] == writes_before && waited < 600) begin
+      tick(1);
+      waited++;
+    end
+    tick(100);
+    set_low_water(0, 16);
+    slice_count(0, SREG_RAIL_DROPS, rail_before);
+    deq_list[0].push_back(16);
+    deq_list[0].push_back(16);
+    tick(600);
+    slice_count(0, SREG_RAIL_DROPS, rail_after);
+    if (rail_after != rail_before + 1)
+      fail($sformatf("slice 0 RAIL_DROPS rose by %0d for the packet that starts in a stale block",
+                     rail_after - rail_before));
+    if (deq_nonempty[0][16] !== 1'b0)
+      fail("slice 0 queue 16 still nonempty after its packet in a stale block was dropped");
+    drain(6000);
+  endtask
+
+  // ==========================================================================
+  // Header beat writes answered SLVERR
+  // ==========================================================================
+
+  // Queue q of every slice is evicted while every header beat write is
+  // answered SLVERR and left unwritten, and the queue is then requested
+  // until empty. Each packet must leave whole and right, or be dropped and
+  // counted in RAIL_DROPS.
+  task automatic failed_header_case(int q);
+    int dropped_before [SLICES];
+    int rail_before    [SLICES];
+    int rail_after;
+
+    for (int s = 0; s < SLICES; s++) begin
+      dropped_before[s] = dropped[s];
+      slice_count(s, SREG_RAIL_DROPS, rail_before[s]);
+      deq_mode[s] = DEQ_DIRECTED;
+    end
+    header_slverr = 1'b1;
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 6; k++)
+        send(s, q, 0, 32, k == 0 ? 0 : 100);
+    wait_enqueue_idle(2000);
+    for (int s = 0; s < SLICES; s++)
+      wait_queue_writes(s, q, 8, 2000);
+    wait_writes_settled(100, 2000);
+    drain(6000);
+    header_slverr = 1'b0;
+    if (header_slverr_count == 0)
+      fail("no header beat write was answered SLVERR");
+
+    for (int s = 0; s < SLICES; s++) begin
+      while (pend[s][q].size() > 0)
+        judge_drop(s, q, pend[s][q].pop_front());
+      slice_count(s, SREG_RAIL_DROPS, rail_after);
+      if (rail_after - rail_before[s] != dropped[s] - dropped_before[s])
+        fail($sformatf("slice %0d RAIL_DROPS rose by %0d, bench saw %0d packets dropped after failed header writes",
+                       s, rail_after - rail_before[s], dropped[s] - dropped_before[s]));
+    end
+  endtask
+
+  // ==========================================================================
+  // B and R responses other than OKAY
+  // ==========================================================================
+
+  // Queue 2 of every slice is evicted, and is then restored with every
+  // segment read answered SLVERR while the segment writes of queue 3 are
+  // answered SLVERR. Two 32-beat packets hold queue 3 at its ring mark, so
+  // its abandoned eviction is ordered again and again without a packet
+  // being refused. EVT_AXI_ERR counts every such response once, also a B
+  // and an R taken at one edge.
+  task automatic axi_error_case();
+    logic [31:0] count;
+
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mode[s] = DEQ_DIRECTED;
+      for (int k = 0; k < 6; k++)
+        send(s, 2, 0, 32, k == 0 ? 0 : 100);
+    end
+    wait_enqueue_idle(2000);
+    for (int s = 0; s < SLICES; s++)
+      wait_queue_writes(s, 2, 6, 2000);
+    wait_writes_settled(100, 2000);
+
+    read_slverr_queue  = 2;
+    write_slverr_queue = 3;
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 2; k++)
+        send(s, 3, 0, 32);
+    wait_enqueue_idle(2000);
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 6; k++)
+        deq_list[s].push_back(2);
+    tick(1500);
+    read_slverr_queue  = -1;
+    write_slverr_queue = -1;
+    drain(6000);
+
+    if (axi_errors_together == 0)
+      fail("no edge took a B and an R response other than OKAY together");
+    reg_read(REG_EVT_AXI_ERR, count);
+    if (count != 32'(axi_errors))
+      fail($sformatf("EVT_AXI_ERR %0d after %0d B and R responses other than OKAY, %0d edges with both",
+                     count, axi_errors, axi_errors_together));
+  endtask
