@@ -1,6 +1,12 @@
 include = "signoff/pbm_slice.limits.toml"
 design  = "designs/pbm_slice.json"
 
+# Power and IR are judged on the peak window of the top's workload, in which
+# every slice runs at full rate while eviction and restore stream.
+power.workload = "test=workload,seed=1"
+power.from_ns  = "peak_from_ns"
+power.to_ns    = "peak_to_ns"
+
 # flow folder of the slice; signoff run ... -D flow=build/... judges another run
 [vars]
 flow = "build/flow/pbm_slice"

@@ -1420,6 +1420,7 @@ module medora_pbm_tb;
   // Tests
   // ==========================================================================
 
+  `include "pbm_tb_peak.svh"
   `include "pbm_tb_tests.svh"
 
   int watchdog_cycles;

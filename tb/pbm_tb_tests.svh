@@ -149,6 +149,9 @@
       fail("eviction did not stream in the measured window");
     if (window_restored == 0)
       fail("restore did not stream in the measured window");
+
+    // The peak window follows the figures above, so it leaves them as they are.
+    peak_phase();
   endtask
 
   // ==========================================================================

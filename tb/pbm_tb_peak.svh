@@ -1,0 +1,175 @@
+// ----------------------------------------------------------------------------
+// pbm_tb_peak.svh  Peak-power window at the end of the workload
+// ----------------------------------------------------------------------------
+
+  // queue roles in every slice
+  localparam int PEAK_RESTORE_QUEUE = 0;
+  localparam int PEAK_EVICT_QUEUES  = 2;
+  localparam int PEAK_ONCHIP_QUEUES = 3;
+
+  localparam int PEAK_BEATS         = 64;
+  localparam int PEAK_SEGMENTS      = PEAK_BEATS / 8;
+
+  // The restore queue keeps its first two segments on chip and its ring
+  // holds seven descriptors at most between packets, so with one block open
+  // the next packet is admitted once no more than six segments are left
+  // unwritten.
+  localparam int PEAK_ONCHIP_LEFT   = 6;
+
+  int peak_restore_packets;
+  int peak_warm_cycles;
+  int peak_cycles;
+  int peak_turn [SLICES];
+
+  function automatic int peak_evict_queue(int k);
+    return 4 * (k + 1);
+  endfunction
+
+  function automatic int peak_onchip_queue(int k);
+    return 1 + k;
+  endfunction
+
+  // Fill the restore queue of every slice while it is paused, one packet
+  // at a time, so that its ring-mark orders write all but its head and tail
+  // to one block. Each evict queue then takes one packet, which puts it at
+  // its ring mark when the window traffic starts.
+  task automatic peak_fill(int limit);
+    int base [SLICES];
+    int sent [SLICES];
+    int waited;
+    bit busy;
+
+    for (int s = 0; s < SLICES; s++) begin
+      base[s]     = seg_writes[s];
+      sent[s]     = 0;
+      deq_mask[s] = '0;
+      deq_mode[s] = DEQ_AUTO;
+    end
+
+    waited = 0;
+    busy   = 1'b1;
+    while (busy && waited < limit) begin
+      busy = 1'b0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (sent[s] < peak_restore_packets) begin
+          busy = 1'b1;
+          if (!gen_busy[s] && enq_jobs[s].size() == 0 &&
+              PEAK_SEGMENTS * sent[s] - (seg_writes[s] - base[s]) <= PEAK_ONCHIP_LEFT) begin
+            send(s, PEAK_RESTORE_QUEUE, 0, PEAK_BEATS);
+            sent[s]++;
+          end
+        end
+      end
+      tick(1);
+      waited++;
+    end
+    if (busy)
+      fail($sformatf("peak: restore queues not filled in %0d cycles", limit));
+
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < PEAK_EVICT_QUEUES; k++)
+        send(s, peak_evict_queue(k), 0, PEAK_BEATS);
+    wait_enqueue_idle(1000);
+  endtask
+
+  // Every slice takes a 64-beat packet per 64 cycles, in the order of the
+  // on-chip queues and one evict queue, and its dequeue requests the
+  // on-chip queues and the restore queue in turn.
+  task automatic peak_keep_enqueue(int s);
+    int slots;
+    slots = PEAK_ONCHIP_QUEUES + 1;
+    while (enq_jobs[s].size() < 4) begin
+      int slot;
+      slot = peak_turn[s] % slots;
+      if (slot < PEAK_ONCHIP_QUEUES)
+        send(s, peak_onchip_queue(slot), 1 + slot % 3, PEAK_BEATS);
+      else
+        send(s, peak_evict_queue((peak_turn[s] / slots) % PEAK_EVICT_QUEUES), 0, PEAK_BEATS);
+      peak_turn[s]++;
+    end
+  endtask
+
+  task automatic peak_phase();
+    real    enq_rate;
+    real    deq_rate;
+    real    enq_min;
+    real    deq_min;
+    real    from_ns;
+    real    to_ns;
+    longint start;
+
+    peak_restore_packets = 8;
+    peak_warm_cycles     = 300;
+    peak_cycles          = 1500;
+    void'($value$plusargs("peak_restore_packets=%d", peak_restore_packets));
+    void'($value$plusargs("peak_warm_cycles=%d", peak_warm_cycles));
+    void'($value$plusargs("peak_cycles=%d", peak_cycles));
+    start           = cycle;
+    watchdog_cycles = int'(cycle) + 20000;
+    trace("P peak_fill");
+    peak_fill(6000);
+    $display("INFO peak fill %0d cycles", cycle - start);
+
+    // window traffic
+    for (int s = 0; s < SLICES; s++) begin
+      peak_turn[s] = 0;
+      deq_mask[s]  = '0;
+      deq_mask[s][PEAK_RESTORE_QUEUE] = 1'b1;
+      for (int k = 0; k < PEAK_ONCHIP_QUEUES; k++)
+        deq_mask[s][peak_onchip_queue(k)] = 1'b1;
+      deq_mode[s] = DEQ_AUTO;
+    end
+    for (int s = 0; s < SLICES; s++)
+      peak_keep_enqueue(s);
+    for (int t = 0; t < peak_warm_cycles + peak_cycles; t += 16) begin
+      if (t >= peak_warm_cycles && !window_on) begin
+        window_cycles   = 0;
+        window_w        = 0;
+        window_w_ready  = 0;
+        window_restored = 0;
+        for (int s = 0; s < SLICES; s++) begin
+          window_enq[s] = 0;
+          window_egr[s] = 0;
+        end
+        from_ns   = $realtime;
+        window_on = 1'b1;
+        trace("P peak_on");
+      end
+      for (int s = 0; s < SLICES; s++)
+        peak_keep_enqueue(s);
+      tick(16);
+    end
+    window_on = 1'b0;
+    to_ns     = $realtime;
+    trace("P peak_off");
+
+    for (int s = 0; s < SLICES; s++)
+      enq_jobs[s].delete();
+    wait_enqueue_idle(200);
+    drain(12000);
+
+    // figures of the window alone
+    enq_min = 100.0;
+    deq_min = 100.0;
+    for (int s = 0; s < SLICES; s++) begin
+      enq_rate = 100.0 * real'(window_enq[s]) / real'(window_cycles);
+      deq_rate = 100.0 * real'(window_egr[s]) / real'(window_cycles);
+      $display("INFO peak slice %0d enqueue %0.1f%% dequeue %0.1f%%", s, enq_rate, deq_rate);
+      if (enq_rate < enq_min)
+        enq_min = enq_rate;
+      if (deq_rate < deq_min)
+        deq_min = deq_rate;
+    end
+    $display("FIGURE peak_from_ns %0.3f", from_ns);
+    $display("FIGURE peak_to_ns %0.3f", to_ns);
+    $display("FIGURE peak_enq_rate_pct %0.1f", enq_min);
+    $display("FIGURE peak_deq_rate_pct %0.1f", deq_min);
+    $display("FIGURE peak_evict_rate_pct %0.1f", window_w_ready == 0 ? 0.0 : 100.0 * real'(window_w) / real'(window_w_ready));
+    $display("FIGURE peak_restore_rate_pct %0.1f", 100.0 * real'(window_restored) / real'(window_cycles));
+    $display("INFO peak window %0d cycles, %0d W beats, %0d restored beats, phase %0d cycles", window_cycles,
+             window_w, window_restored, cycle - start);
+    if (window_w == 0)
+      fail("peak: eviction did not stream in the window");
+    if (window_restored == 0)
+      fail("peak: restore did not stream in the window");
+  endtask
