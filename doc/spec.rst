@@ -996,8 +996,8 @@ Slice      0.4%       2.8 mV           M1 to M6 from the slice's M6 supply pins
 Top        2.0%       14.0 mV          M8 and M9 meshes from the bumps to the slice pins
 =========  =========  ===============  ==============================================
 
-Peak power is the workload with all slices at full rate while eviction and
-restore both stream. SRAM power is taken as 3 mW for each 256x64, 256x32 and
+Peak power is taken from the peak window of the workload run (section 10),
+with all slices at full rate while eviction and restore both stream. SRAM power is taken as 3 mW for each 256x64, 256x32 and
 128x64 macro and 5 mW for the 2048x39, which gives 66 mW of macro power per
 slice, about 2 W/mm2 over its core, and 29 mW on VDD_EVT. With one bump per
 5,000 um2 per rail, the top needs M8 and M9 meshes at least twice as dense as
@@ -1197,7 +1197,7 @@ Run                       Checks
 ``+test=credits``         empty answers 0 to 15 cycles behind served requests, behind 64-beat packets and back to back
 ========================  =================================================================================================================
 
-The workload run also gives the activity for power. It prints the figures
+The workload run prints the figures
 ``beat_rate_pct``, the lowest of the eight enqueue and dequeue rates in beats
 per cycle times 100, ``evict_rate_pct``, AXI4 W beats per cycle times 100
 while eviction streams (header beats included), and ``restore_rate_pct``,
@@ -1209,6 +1209,45 @@ north pins to the first beat at the east pins. The targets are 100 for
 consecutive cycles, and that check fails on the first restore fault of
 section 4.6 in the runs that restore such packets. The failure is left
 visible until the fault is fixed.
+
+The workload run ends with a peak window, which gives the activity for power
+and IR drop at both levels. It starts after the figures above are printed and
+the queues drained, so those figures do not depend on it. Every slice first
+fills queue 0 with three 64-beat packets while the queue is paused, sending
+each packet only when at most six of its segments are still on chip, so that
+ring-mark orders write all but its first two and last few segments to one
+block. Queues 4 and 8 then take one packet each, which puts them at their
+ring mark. In the window traffic every slice takes one 64-beat packet per 64
+cycles, in turn on queues 1, 2 and 3 and on queue 4 or 8. Queues 4 and 8 stay
+paused and are evicted, and the dequeue requests queues 0 to 3 in turn, so
+queue 0 is restored from its block. The window opens 300 cycles after this
+traffic starts and lasts 1,500 cycles. Its edges are printed as ``peak_from_ns`` and ``peak_to_ns``, and
+its rates as ``peak_enq_rate_pct`` and ``peak_deq_rate_pct`` (the lowest of
+the four slices), ``peak_evict_rate_pct`` and ``peak_restore_rate_pct``,
+defined as the workload's figures. The sign-off configurations of both
+levels name this window as their power workload.
+
+The window cannot hold every rate of the peak at once. A quarter of every
+slice's enqueue goes to the evicted queues, so on-chip packets alone fill at
+most 75% of its egress, and restored packets must fill the rest. A restored
+packet holds its slice's dequeue until its last beat, however, and R is
+shared by the four slices, so a slice sends a restored packet at about a
+quarter of a beat per cycle and its on-chip packets wait. With eight packets
+in queue 0, R streams at 100% and W at 92.9%, but dequeue falls to 24.7%.
+Three packets give the highest dequeue rate with restore still running, and
+the window reads the rates below (seed 1).
+
+=========================  ======
+Figure                     Value
+=========================  ======
+``peak_enq_rate_pct``      100.0
+``peak_deq_rate_pct``      82.4
+``peak_evict_rate_pct``    79.9
+``peak_restore_rate_pct``  20.1
+=========================  ======
+
+Eviction is held below 100% by the one segment in flight per slice
+(section 9.1).
 
 The tail_drop run ends with 24 victim rounds. In each round every slice
 holds a few queues of known class and segment count, with the region off.

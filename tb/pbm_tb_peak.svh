@@ -16,6 +16,9 @@
   // unwritten.
   localparam int PEAK_ONCHIP_LEFT   = 6;
 
+  // A restored packet holds its slice's dequeue until its last beat, and R is
+  // shared by the four slices, so each restore packet costs on-chip dequeue
+  // time. Three keep every slice above 80% while R still streams.
   int peak_restore_packets;
   int peak_warm_cycles;
   int peak_cycles;
@@ -98,7 +101,7 @@
     real    to_ns;
     longint start;
 
-    peak_restore_packets = 8;
+    peak_restore_packets = 3;
     peak_warm_cycles     = 300;
     peak_cycles          = 1500;
     void'($value$plusargs("peak_restore_packets=%d", peak_restore_packets));

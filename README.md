@@ -40,7 +40,7 @@ so every slack is an estimate.
 | Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.050 ns (TNS -1.8 ns) at detailed placement of the fourth build, with one site of padding per cell side (e884bbb; global placement on six threads), -0.097 ns without padding on the same synthesis; top -0.137 ns (TNS -61.3 ns) at detailed placement on the padded slice's global-route views (e884bbb) | runs/slice_route.rst section 9, runs/top_route.rst section 7.1 | slice met in the flow's report; top open |
 | Setup and hold, all modes, routed | slack at least 0 | slice, sixth build (settings of cc85180, router to no violation) after the threshold-voltage ECO on its routed database: setup -0.289 ns at SS on 4,477 of 13,808 endpoints (TNS -573.7 ns; u_enq.current_select into the queue-state counts) and -0.006 ns at TT, hold -0.017 ns (FF) in func, -0.086 ns in shift (runs/slice_route.rst, section 13); top, ninth build (no router violation left, threshold-voltage ECO): func setup -0.516 ns at SS (the slice-to-slice eviction path that 97e5563 registers), hold -0.023 ns at SS and -0.065 ns at FF (runs/top_route.rst, section 9.4; -0.833 ns on the fifth build's views) | sign-off | open |
 | SLVT share | at most 25% of cells | slice 13.08% routed after the threshold-voltage ECO (sixth build); top 11.15% placed (14804cd) | flow reports, `make levels-check` | met |
-| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the sixth build: VDD 0.403%, VSS 0.411%; top, sign-off of the ninth build (grid of ab99457): VDD 6.06%, VSS 6.27%, VDD_EVT within 2% (runs/top_route.rst, section 9.4); the first routed pass (grid before ab99457) read VDD 11.71%, VSS 6.96% | sign-off, runs/power_grid.rst | open |
+| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the sixth build: VDD 0.403%, VSS 0.411%; top, sign-off of the ninth build (grid of ab99457): VDD 6.06%, VSS 6.27%, VDD_EVT within 2% (runs/top_route.rst, section 9.4); the first routed pass (grid before ab99457) read VDD 11.71%, VSS 6.96%. All of these rest on the whole workload's average power; both sign-off configurations now take power from the workload's peak window (doc/spec.rst, section 10), which no sign-off run has judged yet | sign-off, runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels, on the slice's final netlist of the second pass, and on the top's final netlist of the first pass with the slice's first pass linked (scan outputs judged only while shifting) | `make xcheck`, CI | met on the netlists named |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | none on the final netlists of the top's first pass and the slice's first pass, in all three runs (doc/checks.rst, section 8) | `make clamp-sim` | met on the first pass |
 | Scan flush through every chain | every chain shifts | slice: its chain of 12,175 flops on the final database of the second pass; top: all six chains on the placed databases (runs/top_scan_flush.rst) | `make scan-flush`, `make scan-flush-top` | met |
