@@ -1235,7 +1235,9 @@ shared by the four slices, so a slice sends a restored packet at about a
 quarter of a beat per cycle and its on-chip packets wait. With eight packets
 in queue 0, R streams at 100% and W at 92.9%, but dequeue falls to 24.7%.
 Three packets give the highest dequeue rate with restore still running, and
-the window reads the rates below (seed 1).
+the window reads the rates below (seed 1). Queue 0 is then empty about 360
+cycles into the window, so restore streams in its first quarter only, and
+the restore rate is that quarter averaged over the window.
 
 =========================  ======
 Figure                     Value

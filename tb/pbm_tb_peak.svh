@@ -18,7 +18,8 @@
 
   // A restored packet holds its slice's dequeue until its last beat, and R is
   // shared by the four slices, so each restore packet costs on-chip dequeue
-  // time. Three keep every slice above 80% while R still streams.
+  // time. Three keep every slice above 80%, and R streams in about the first
+  // quarter of the window.
   int peak_restore_packets;
   int peak_warm_cycles;
   int peak_cycles;
