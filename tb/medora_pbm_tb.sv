@@ -1427,6 +1427,7 @@ module medora_pbm_tb;
   // ==========================================================================
 
   `include "pbm_tb_region.svh"
+  `include "pbm_tb_peak.svh"
   `include "pbm_tb_tests.svh"
   `include "pbm_tb_directed.svh"
 
