@@ -84,7 +84,8 @@ set_input_delay {*}$core -min 0   $top_in
 set top_out [get_ports {deq_credit deq_nonempty[*] egr_* cfg_ack cfg_rdata[*] occ_*
                         evict_order_ready evict_valid evict_data[*] evict_first evict_last evict_error
                         evict_queue[*] evict_cells[*] evict_commit_valid evict_commit_ok restore_valid
-                        restore_queue[*] restore_block[*] restore_segs[*] restore_slot[*] restore_cell}]
+                        restore_queue[*] restore_block[*] restore_segs[*] restore_slot[*] restore_cell
+                        restore_discard}]
 set_output_delay {*}$core -max 530 $top_out
 set_output_delay {*}$core -min 0   $top_out
 

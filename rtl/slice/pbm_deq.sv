@@ -38,6 +38,7 @@ module pbm_deq #(
   output logic                 head_external,
   output logic [6:0]           head_segment,
   output logic                 head_count,
+  output logic                 head_stale,
   output logic                 restore_set,
   output logic [6:0]           restore_position,
 
@@ -62,6 +63,7 @@ module pbm_deq #(
   output logic [5:0]           restore_segs,
   output logic [5:0]           restore_slot,
   output logic                 restore_cell,
+  output logic                 restore_discard,
   input  logic                 restore_done,
   input  logic                 restore_done_abort,
   input  logic                 restore_done_block_end,
@@ -365,9 +367,10 @@ module pbm_deq #(
   assign pending_moves = event_advance
                       || ((event_next_cell || event_cell_last) && !(head_is_tail ? head_descriptor[13] : event_next_cell));
 
-  // The end of an external block, or an advance whose next descriptor is
-  // still being refilled from the map, holds the issue for one cycle.
-  assign hold  = serve_pending && (head_external || (pending_moves && next_is_long && serve_refill));
+  // The end of an external block, a head block made stale, or an advance
+  // whose next descriptor is still being refilled from the map, holds the
+  // issue for one cycle.
+  assign hold  = serve_pending && (head_external || head_stale || (pending_moves && next_is_long && serve_refill));
   assign issue = (active || (fifo_count != 4'd0)) && (restore_state == RESTORE_IDLE) && !hold;
 
   always_comb begin
@@ -408,7 +411,7 @@ module pbm_deq #(
   assign beat_eop   = last && fields[4];
   assign onchip_now = issue && !external;
   assign read_now   = onchip_now && !discard;
-  assign ask_now    = issue && external && !hole && !stale && !discard;
+  assign ask_now    = issue && external && !hole && !stale;
 
   // ---------------------------------------------------------------------------
   // Stale blocks after the rail-off
@@ -426,6 +429,10 @@ module pbm_deq #(
   // set, removes the block if no later packet starts in it, and walks the
   // packet's on-chip cells without reading them, so their segments and ring
   // places are freed without waiting for another request.
+  // A block whose header write failed is answered abort and made stale in
+  // the same way, but blocks behind it are not stale. The rest of a packet
+  // dropped there is restored with restore_discard, and the top does not
+  // send it.
   logic stale_armed;
   logic stale_more;
   logic stale_last;
@@ -497,7 +504,7 @@ module pbm_deq #(
     end else if ((restore_state == RESTORE_WAIT) && restore_done) begin
       restore_state_next = RESTORE_IDLE;
       active_next        = restore_done_abort || !done_ends;
-      discard_next       = restore_done_abort;
+      discard_next       = restore_done_abort || (restore_discard && !done_ends);
     end
   end
 
@@ -517,12 +524,13 @@ module pbm_deq #(
 
   always_ff @(posedge clk) begin
     if (ask_now) begin
-      restore_first <= !active;
-      restore_queue <= serve_queue;
-      restore_block <= descriptor[30:20];
-      restore_segs  <= descriptor[19:14];
-      restore_slot  <= restore_from[6:1];
-      restore_cell  <= restore_from[0];
+      restore_first   <= !active;
+      restore_discard <= discard;
+      restore_queue   <= serve_queue;
+      restore_block   <= descriptor[30:20];
+      restore_segs    <= descriptor[19:14];
+      restore_slot    <= restore_from[6:1];
+      restore_cell    <= restore_from[0];
     end
   end
 
@@ -538,6 +546,7 @@ module pbm_deq #(
   logic       decided_onchip;
   logic       decided_external;
   logic       decided_count;
+  logic       decided_stale;
   logic       decided_restore_set;
 
   always_comb begin
@@ -548,6 +557,7 @@ module pbm_deq #(
     decided_onchip      = 1'b0;
     decided_external    = 1'b0;
     decided_count       = 1'b0;
+    decided_stale       = 1'b0;
     decided_restore_set = 1'b0;
     if (onchip_now) begin
       decided_valid       = last;
@@ -571,6 +581,7 @@ module pbm_deq #(
       decided_advance     = !restore_done_abort && restore_done_block_end;
       decided_external    = !restore_done_abort && restore_done_block_end;
       decided_count       = restore_first && (restore_done_abort || done_ends);
+      decided_stale       = restore_done_abort && !evt_off;
       decided_restore_set = !restore_done_abort;
     end
   end
@@ -594,6 +605,7 @@ module pbm_deq #(
     head_external    <= decided_external;
     head_segment     <= descriptor[30:24];
     head_count       <= decided_count;
+    head_stale       <= decided_stale;
     restore_set      <= decided_restore_set;
     restore_position <= {restore_done_slot, restore_done_cell};
   end
@@ -605,8 +617,10 @@ module pbm_deq #(
   assign head_advance   = event_advance;
   assign head_onchip    = event_onchip;
 
-  assign count_restored  = (restore_state == RESTORE_WAIT) && restore_done && !restore_done_abort && done_ends;
-  assign count_rail_drop = drop_now || cut_now || abort_now || withdraw_now;
+  // The rest of a dropped packet was counted when the packet was dropped.
+  assign count_restored  = (restore_state == RESTORE_WAIT) && restore_done && !restore_done_abort && done_ends &&
+                           !restore_discard;
+  assign count_rail_drop = drop_now || cut_now || ((abort_now || withdraw_now) && !restore_discard);
 
   // read request register
   always_ff @(posedge clk) begin
@@ -614,8 +628,8 @@ module pbm_deq #(
       read_valid <= 1'b0;
       read_dummy <= 1'b0;
     end else begin
-      read_valid <= read_now || cut_now || (withdraw_now && !restore_first);
-      read_dummy <= cut_now || (withdraw_now && !restore_first);
+      read_valid <= read_now || cut_now || (withdraw_now && !restore_first && !restore_discard);
+      read_dummy <= cut_now || (withdraw_now && !restore_first && !restore_discard);
     end
   end
 
@@ -709,7 +723,6 @@ module pbm_deq #(
     if (rst_n && reset_seen) begin
       assert (!(read_now && (count == 5'd0))) else $error("read issued on an empty ring");
       assert (credits <= 4'd8) else $error("more than eight credits pending");
-      assert (!(issue && discard && external && !hole && !stale)) else $error("rest of a dropped packet in a block that is not stale");
     end
   end
 `endif

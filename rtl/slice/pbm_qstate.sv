@@ -41,6 +41,7 @@ module pbm_qstate #(
   input  logic                 head_external,
   input  logic [6:0]           head_segment,
   input  logic                 head_count,
+  input  logic                 head_stale,
   input  logic                 restore_set,
   input  logic [6:0]           restore_position,
   input  logic                 evt_off,
@@ -626,9 +627,12 @@ module pbm_qstate #(
         // stale block purged in the same cycle is not counted twice. A commit
         // adds an external descriptor only while evt_off is low, so the count
         // before commits is taken, which keeps the late commit valid off this
-        // path.
+        // path. A restore answered abort with the rail on makes the head
+        // block stale, because its header write failed.
         if (evt_off_edge) begin
           stale_r <= externals_base;
+        end else if (head_hit[q] && head_stale) begin
+          stale_r <= 5'd1;
         end else if (advance[q] && head_external && (stale[q] != 5'd0)) begin
           stale_r <= stale_r - 5'd1;
         end

@@ -84,6 +84,7 @@ module pbm_slice #(
   output logic [5:0]        restore_segs,
   output logic [5:0]        restore_slot,
   output logic              restore_cell,
+  output logic              restore_discard,
   input  logic              restore_done,
   input  logic              restore_done_abort,
   input  logic              restore_done_block_end,
@@ -146,6 +147,7 @@ module pbm_slice #(
   logic          head_external;
   logic [6:0]    head_segment;
   logic          head_count;
+  logic          head_stale;
   logic          restore_set;
   logic [6:0]    restore_position;
 
@@ -363,6 +365,7 @@ module pbm_slice #(
     .head_external       (head_external),
     .head_segment        (head_segment),
     .head_count          (head_count),
+    .head_stale          (head_stale),
     .restore_set         (restore_set),
     .restore_position    (restore_position),
     .evt_off             (rail_off),
@@ -566,6 +569,7 @@ module pbm_slice #(
     .head_external          (head_external),
     .head_segment           (head_segment),
     .head_count             (head_count),
+    .head_stale             (head_stale),
     .restore_set            (restore_set),
     .restore_position       (restore_position),
     .read_valid             (read_valid),
@@ -584,6 +588,7 @@ module pbm_slice #(
     .restore_segs           (restore_segs),
     .restore_slot           (restore_slot),
     .restore_cell           (restore_cell),
+    .restore_discard        (restore_discard),
     .restore_done           (restore_done),
     .restore_done_abort     (restore_done_abort),
     .restore_done_block_end (restore_done_block_end),

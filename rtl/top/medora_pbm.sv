@@ -245,7 +245,9 @@ module medora_pbm #(
   logic [23:0]         restore_segs;
   logic [23:0]         restore_slot;
   logic [3:0]          restore_cell;
+  logic [3:0]          restore_discard;
   logic [3:0]          restore_done;
+  logic [3:0]          restore_done_abort;
   logic [3:0]          done_abort;
 
   logic                evt_off;
@@ -260,6 +262,7 @@ module medora_pbm #(
   logic [5:0]    iso_resp_slot;
   logic [3:0]    iso_restore_ready;
   logic [3:0]    iso_done_valid;
+  logic          iso_done_abort;
   logic          iso_done_block_end;
   logic [5:0]    iso_done_slot;
   logic          iso_done_cell;
@@ -394,8 +397,9 @@ module medora_pbm #(
     .restore_segs           (restore_segs[6*0 +: 6]),
     .restore_slot           (restore_slot[6*0 +: 6]),
     .restore_cell           (restore_cell[0]),
+    .restore_discard        (restore_discard[0]),
     .restore_done           (restore_done[0]),
-    .restore_done_abort     (done_abort[0]),
+    .restore_done_abort     (restore_done_abort[0]),
     .restore_done_block_end (iso_done_block_end),
     .restore_done_slot      (iso_done_slot),
     .restore_done_cell      (iso_done_cell),
@@ -468,8 +472,9 @@ module medora_pbm #(
     .restore_segs           (restore_segs[6*1 +: 6]),
     .restore_slot           (restore_slot[6*1 +: 6]),
     .restore_cell           (restore_cell[1]),
+    .restore_discard        (restore_discard[1]),
     .restore_done           (restore_done[1]),
-    .restore_done_abort     (done_abort[1]),
+    .restore_done_abort     (restore_done_abort[1]),
     .restore_done_block_end (iso_done_block_end),
     .restore_done_slot      (iso_done_slot),
     .restore_done_cell      (iso_done_cell),
@@ -542,8 +547,9 @@ module medora_pbm #(
     .restore_segs           (restore_segs[6*2 +: 6]),
     .restore_slot           (restore_slot[6*2 +: 6]),
     .restore_cell           (restore_cell[2]),
+    .restore_discard        (restore_discard[2]),
     .restore_done           (restore_done[2]),
-    .restore_done_abort     (done_abort[2]),
+    .restore_done_abort     (restore_done_abort[2]),
     .restore_done_block_end (iso_done_block_end),
     .restore_done_slot      (iso_done_slot),
     .restore_done_cell      (iso_done_cell),
@@ -616,15 +622,19 @@ module medora_pbm #(
     .restore_segs           (restore_segs[6*3 +: 6]),
     .restore_slot           (restore_slot[6*3 +: 6]),
     .restore_cell           (restore_cell[3]),
+    .restore_discard        (restore_discard[3]),
     .restore_done           (restore_done[3]),
-    .restore_done_abort     (done_abort[3]),
+    .restore_done_abort     (restore_done_abort[3]),
     .restore_done_block_end (iso_done_block_end),
     .restore_done_slot      (iso_done_slot),
     .restore_done_cell      (iso_done_cell),
     .evt_off                (evt_off)
   );
 
-  assign restore_done = iso_done_valid | done_abort;
+  // The slices read the abort flag only with restore_done. The region's flag
+  // is loaded with its done answer and the egress stage's only for the rail.
+  assign restore_done       = iso_done_valid | done_abort;
+  assign restore_done_abort = done_abort | {4{iso_done_abort}};
 
   // ==========================================================================
   // Egress, east edge
@@ -653,7 +663,9 @@ module medora_pbm #(
     .restore_valid      (restore_valid),
     .restore_queue      (restore_queue),
     .restore_ready      (iso_restore_ready),
+    .restore_discard    (restore_discard),
     .region_done        (iso_done_valid),
+    .region_abort       (iso_done_abort),
     .done_abort         (done_abort),
     .egr_valid          (egr_valid),
     .egr_data           (egr_data),
@@ -873,6 +885,7 @@ module medora_pbm #(
   logic [5:0]    evt_resp_slot;
   logic [3:0]    evt_restore_ready;
   logic [3:0]    evt_done_valid;
+  logic          evt_done_abort;
   logic          evt_done_block_end;
   logic [5:0]    evt_done_slot;
   logic          evt_done_cell;
@@ -944,6 +957,7 @@ module medora_pbm #(
     .restore_slot    (restore_slot),
     .restore_cell    (restore_cell),
     .done_valid      (evt_done_valid),
+    .done_abort      (evt_done_abort),
     .done_block_end  (evt_done_block_end),
     .done_slot       (evt_done_slot),
     .done_cell       (evt_done_cell),
@@ -996,7 +1010,7 @@ module medora_pbm #(
   // Every region output reads as an idle, absent engine while isolated: valids,
   // readies and counters 0, and idle 1.
   pbm_evt_iso #(
-    .EVICT_BITS   (43),
+    .EVICT_BITS   (44),
     .RESTORE_BITS (262 + QW),
     .WRITE_BITS   (345),
     .READ_BITS    (55),
@@ -1009,9 +1023,11 @@ module medora_pbm #(
     .release_next (release_next),
     .iso_enable   (iso_enable),
     .evict_in     ({evt_in_ready, evt_prep_ready, evt_resp_valid, evt_resp_ok, evt_resp_block, evt_resp_slot,
-                    evt_restore_ready, evt_done_valid, evt_done_block_end, evt_done_slot, evt_done_cell}),
+                    evt_restore_ready, evt_done_valid, evt_done_abort, evt_done_block_end, evt_done_slot,
+                    evt_done_cell}),
     .evict_out    ({iso_in_ready, iso_prep_ready, iso_resp_valid, iso_resp_ok, iso_resp_block, iso_resp_slot,
-                    iso_restore_ready, iso_done_valid, iso_done_block_end, iso_done_slot, iso_done_cell}),
+                    iso_restore_ready, iso_done_valid, iso_done_abort, iso_done_block_end, iso_done_slot,
+                    iso_done_cell}),
     .restore_in   ({evt_out_valid, evt_out_slice, evt_out_queue, evt_out_sop, evt_out_eop, evt_out_error,
                     evt_out_data}),
     .restore_out  ({iso_out_valid, iso_out_slice, iso_out_queue, iso_out_sop, iso_out_eop, iso_out_error,

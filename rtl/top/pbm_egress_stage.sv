@@ -31,7 +31,9 @@ module pbm_egress_stage #(
   input  logic [3:0]      restore_valid,
   input  logic [4*QW-1:0] restore_queue,
   input  logic [3:0]      restore_ready,
+  input  logic [3:0]      restore_discard,
   input  logic [3:0]      region_done,
+  input  logic            region_abort,
   output logic [3:0]      done_abort,
 
   // east edge
@@ -65,6 +67,8 @@ module pbm_egress_stage #(
     logic [QW-1:0] active_queue;
     logic          restore_hit;
     logic          abort;
+    logic          cut;
+    logic          skip;
     logic          egr_valid_next;
     logic [1:0]    age;
 
@@ -79,9 +83,13 @@ module pbm_egress_stage #(
       end
     end
 
-    assign restore_hit    = restore_beat_valid && restore_beat_slice == n[1:0];
+    // The region answers abort for a block whose header write failed. A
+    // packet already begun is then closed here with the same extra beat as
+    // for the rail, which comes no earlier than the rail's would.
+    assign restore_hit    = restore_beat_valid && restore_beat_slice == n[1:0] && !skip;
     assign abort          = evt_off && active && age == 2'd3;
-    assign egr_valid_next = restore_hit || (abort && packet_open) || slice_valid[n];
+    assign cut            = abort || (region_done[n] && region_abort);
+    assign egr_valid_next = restore_hit || (cut && packet_open) || slice_valid[n];
 
     // restore in progress
     // A restore cut by the rail is answered here, because the region's own
@@ -104,7 +112,7 @@ module pbm_egress_stage #(
     // A restore can continue a packet whose first beats came from the slice or
     // from an earlier block, so its first beat carries sop only when no packet
     // is open.
-    assign next_eop = restore_hit ? restore_beat_eop : (abort && packet_open) || slice_eop[n];
+    assign next_eop = restore_hit ? restore_beat_eop : (cut && packet_open) || slice_eop[n];
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
@@ -114,9 +122,13 @@ module pbm_egress_stage #(
       end
     end
 
+    // The rest of a packet dropped at a failed block can lie in a later
+    // block. The slice restores it with restore_discard, and its beats are
+    // not sent.
     always_ff @(posedge core_clk) begin
       if (restore_valid[n] && restore_ready[n]) begin
         active_queue <= restore_queue[QW*n +: QW];
+        skip         <= restore_discard[n];
       end
     end
 
@@ -138,6 +150,8 @@ module pbm_egress_stage #(
       if (core_rst_n && reset_seen) begin
         assert (!(restore_hit && slice_valid[n]))
           else $error("restored beat and slice beat meet on egress %0d", n);
+        assert (!(region_done[n] && region_abort && age != 2'd3))
+          else $error("region abort on egress %0d ahead of the slice's last beats", n);
       end
     end
 `endif
@@ -158,7 +172,7 @@ module pbm_egress_stage #(
         egr_sop[n]             <= restore_beat_sop && !packet_open;
         egr_eop[n]             <= restore_beat_eop;
         egr_error[n]           <= restore_beat_error;
-      end else if (abort && packet_open) begin
+      end else if (cut && packet_open) begin
         egr_data[256*n +: 256] <= '0;
         egr_queue[QW*n +: QW]  <= active_queue;
         egr_sop[n]             <= 1'b0;

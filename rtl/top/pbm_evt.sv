@@ -44,6 +44,7 @@ module pbm_evt #(
   input  logic [23:0]     restore_slot,
   input  logic [3:0]      restore_cell,
   output logic [3:0]      done_valid,
+  output logic            done_abort,
   output logic            done_block_end,
   output logic [5:0]      done_slot,
   output logic            done_cell,
@@ -134,6 +135,10 @@ module pbm_evt #(
   localparam logic [7:0] TABLE_ROW  = 8'd128;
   localparam int         TABLE_ROWS = ENTRIES / 4;
 
+  // The region reset clears the table and the failed header marks above it.
+  localparam logic [7:0] MARK_ROW   = 8'd160;
+  localparam int         CLEAR_ROWS = int'(MARK_ROW - TABLE_ROW) + 8;
+
   logic [3:0]    prep_pending;
   logic [3:0]    prep_open;
   logic [QW-1:0] prep_queue [4];
@@ -164,11 +169,12 @@ module pbm_evt #(
   logic [17:0]   sweep_entry;
 
   // restore hand-off, declared early for the commit logic
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     ACCEPT_IDLE,
     ACCEPT_CLOSE,
     ACCEPT_CLOSE_FLUSH,
-    ACCEPT_WAIT
+    ACCEPT_WAIT,
+    ACCEPT_MARK
   } accept_state_t;
 
   accept_state_t accept_state;
@@ -177,6 +183,22 @@ module pbm_evt #(
   logic [10:0]   request_block;
   logic [IW-1:0] request_index;
   logic          accept_start;
+  logic          accept_abort;
+
+  // failed header marks, declared early for the staging port
+  typedef enum logic [1:0] {
+    MARK_IDLE,
+    MARK_READ,
+    MARK_MODIFY,
+    MARK_WRITE
+  } mark_state_t;
+
+  mark_state_t   mark_state;
+  mark_state_t   mark_state_next;
+  logic          mark_read;
+  logic          mark_write;
+  logic [10:0]   mark_block;
+  logic [63:0]   mark_word;
 
   // ==========================================================================
   // Memories
@@ -481,7 +503,8 @@ module pbm_evt #(
   assign flush_issue  = !stage_write && !drain_issue && flush_wanted && !in_ready && !in_mid &&
                         stage_count == 5'd0 && !read_pending && w_room && aw_count != 2'(AW_DEPTH) &&
                         b_count != 4'(B_DEPTH);
-  assign port_busy    = stage_write || drain_issue || flush_issue || table_clearing || table_write || table_read;
+  assign port_busy    = stage_write || drain_issue || flush_issue || table_clearing || table_write || table_read ||
+                        mark_read || mark_write;
   assign header_read  = header_state == HEADER_READ && !port_busy;
   assign header_write = header_state == HEADER_WRITE && !port_busy;
 
@@ -513,6 +536,10 @@ module pbm_evt #(
     end else if (table_read) begin
       stage_ce[table_index[1:0]] = 1'b1;
       stage_addr                 = TABLE_ROW + 8'(table_index[IW-1:2]);
+    end else if (mark_read || mark_write) begin
+      stage_ce[mark_block[7:6]] = 1'b1;
+      stage_we                  = mark_write;
+      stage_addr                = MARK_ROW + {5'b0, mark_block[10:8]};
     end else if (header_read) begin
       stage_ce[merge_macro] = 1'b1;
     end else if (header_write) begin
@@ -529,8 +556,8 @@ module pbm_evt #(
   // The arriving beat is chosen at the last level, because stage_write
   // settles late behind the intake checks. The other writes' data follow
   // from registered state alone: with no arriving beat to write, a table
-  // clear goes first, then a pending table write, then a header write, which
-  // is the order of the port above.
+  // clear goes first, then a pending table write, then a mark write, then a
+  // header write, which is the order of the port above.
   logic [17:0]  table_write_data;
   logic [255:0] other_wdata;
 
@@ -553,6 +580,8 @@ module pbm_evt #(
       other_wdata = '0;
     end else if (table_write_pending != 4'b0 || close_write_pending) begin
       other_wdata = {4{46'b0, table_write_data}};
+    end else if (mark_state == MARK_WRITE) begin
+      other_wdata = {4{mark_word}};
     end else if (task_clear[task_head]) begin
       other_wdata = 256'({6'b0, task_value[task_head], 7'b0}) << (32 * task_lane[task_head]);
     end else begin
@@ -822,8 +851,9 @@ module pbm_evt #(
   // B channel, responses and commits
   // ==========================================================================
 
-  logic       b_header_fifo [B_DEPTH];
-  logic [1:0] b_slice_fifo  [B_DEPTH];
+  logic        b_header_fifo [B_DEPTH];
+  logic [1:0]  b_slice_fifo  [B_DEPTH];
+  logic [10:0] b_block_fifo  [B_DEPTH];
   logic [2:0] b_head;
   logic [2:0] b_tail;
   logic       b_okay;
@@ -852,7 +882,7 @@ module pbm_evt #(
       end
       b_count       <= b_count + {3'b0, b_push} - {3'b0, b_pop};
       header_writes <= header_writes + {3'b0, flush_issue} - {3'b0, b_pop && b_header};
-      m_axi_bready  <= 1'b1;
+      m_axi_bready  <= mark_state_next == MARK_IDLE;
     end
   end
 
@@ -860,6 +890,87 @@ module pbm_evt #(
     if (b_push) begin
       b_header_fifo[b_tail] <= b_push_header;
       b_slice_fifo[b_tail]  <= b_push_slice;
+      b_block_fifo[b_tail]  <= task_block[task_head];
+    end
+  end
+
+  // ==========================================================================
+  // Failed header marks
+  // ==========================================================================
+
+  // A block whose header beat write is answered other than OKAY is marked in
+  // staging rows 160 to 167, one bit per block, and a restore of it is
+  // answered abort. The macros have no bit enables, so a mark is set, or
+  // tested and cleared, by a read and a write of its word. m_axi_bready is
+  // held low while one is under way, which keeps a second failed response
+  // from arriving before the first is marked.
+  logic        mark_set;
+  logic        mark_set_start;
+  logic        mark_test_start;
+  logic        mark_found;
+  logic        mark_result;
+  logic        table_port;
+  logic [63:0] mark_read_word;
+  logic [63:0] mark_bit;
+
+  assign table_port      = stage_write || drain_issue || flush_issue || table_clearing || table_write || table_read;
+  assign mark_read       = mark_state == MARK_READ && !table_port;
+  assign mark_write      = mark_state == MARK_WRITE && !table_port;
+  assign mark_set_start  = b_pop && b_header && !b_okay;
+  assign mark_test_start = accept_state == ACCEPT_WAIT && task_count == 3'd0 && header_state == HEADER_IDLE &&
+                           header_writes == 4'd0 && mark_state == MARK_IDLE;
+  assign mark_read_word  = stage_rdata[64*mark_block[7:6] +: 64];
+  assign mark_bit        = 64'd1 << mark_block[5:0];
+
+  always_comb begin
+    mark_state_next = mark_state;
+    case (mark_state)
+      MARK_IDLE: begin
+        if (mark_set_start || mark_test_start) begin
+          mark_state_next = MARK_READ;
+        end
+      end
+      MARK_READ: begin
+        if (mark_read) begin
+          mark_state_next = MARK_MODIFY;
+        end
+      end
+      MARK_MODIFY: begin
+        if (|(mark_read_word & mark_bit) != mark_set) begin
+          mark_state_next = MARK_WRITE;
+        end else begin
+          mark_state_next = MARK_IDLE;
+        end
+      end
+      default: begin
+        if (mark_write) begin
+          mark_state_next = MARK_IDLE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      mark_state  <= MARK_IDLE;
+      mark_result <= 1'b0;
+    end else begin
+      mark_state  <= mark_state_next;
+      mark_result <= mark_state == MARK_MODIFY && !mark_set;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (mark_set_start) begin
+      mark_block <= b_block_fifo[b_head];
+      mark_set   <= 1'b1;
+    end else if (mark_test_start) begin
+      mark_block <= request_block;
+      mark_set   <= 1'b0;
+    end
+    if (mark_state == MARK_MODIFY) begin
+      mark_found <= |(mark_read_word & mark_bit);
+      mark_word  <= mark_set ? mark_read_word | mark_bit : mark_read_word & ~mark_bit;
     end
   end
 
@@ -1055,7 +1166,7 @@ module pbm_evt #(
     end else begin
       if (table_clearing) begin
         clear_row <= clear_row + 8'd1;
-        if (clear_row == 8'(TABLE_ROWS - 1)) begin
+        if (clear_row == 8'(CLEAR_ROWS - 1)) begin
           table_clearing <= 1'b0;
         end
       end
@@ -1322,6 +1433,7 @@ module pbm_evt #(
   typedef struct packed {
     logic [6:0] beats;
     logic       eop;
+    logic       abort;
     logic       block_end;
     logic [5:0] next_slot;
     logic       next_cell;
@@ -1455,8 +1567,13 @@ module pbm_evt #(
             accept_state <= ACCEPT_WAIT;
           end
         end
+        ACCEPT_WAIT: begin
+          if (mark_test_start) begin
+            accept_state <= ACCEPT_MARK;
+          end
+        end
         default: begin
-          if (accept_start) begin
+          if (mark_result) begin
             accept_state <= ACCEPT_IDLE;
           end
         end
@@ -1465,9 +1582,11 @@ module pbm_evt #(
   end
 
   // The header is read only once every header write has been answered,
-  // because AXI4 gives no order between a write and a later read.
-  assign accept_start = accept_state == ACCEPT_WAIT && task_count == 3'd0 && header_state == HEADER_IDLE &&
-                        header_writes == 4'd0;
+  // because AXI4 gives no order between a write and a later read. The
+  // block's mark is tested after that, so a failed write is already marked,
+  // and a marked block is answered abort without being read.
+  assign accept_start = accept_state == ACCEPT_MARK && mark_result && !mark_found;
+  assign accept_abort = accept_state == ACCEPT_MARK && mark_result && mark_found;
 
   always_ff @(posedge core_clk) begin
     if (take && take_miss) begin
@@ -1733,6 +1852,7 @@ module pbm_evt #(
       out_valid       <= 1'b0;
       done_valid      <= 4'b0;
       release_a_valid <= 1'b0;
+      done_abort      <= 1'b0;
       done_block_end  <= 1'b0;
       done_slot       <= 6'd0;
       done_cell       <= 1'b0;
@@ -1742,6 +1862,7 @@ module pbm_evt #(
       release_a_valid <= finish && finish_record.block_end;
       if (finish) begin
         done_valid[finish_slice] <= 1'b1;
+        done_abort               <= finish_record.abort;
         done_block_end           <= finish_record.block_end;
         done_slot                <= finish_record.next_slot;
         done_cell                <= finish_record.next_cell;
@@ -1907,6 +2028,7 @@ module pbm_evt #(
     logic [6:0] ends1_beats;
     logic       push_a;
     logic       push_b;
+    logic       push_x;
     logic       push_z;
     record_t    record_a;
     record_t    record_b;
@@ -1934,13 +2056,14 @@ module pbm_evt #(
 
     assign push_a = walk_state[s] == WALK_ISSUE && take0 && (end0 || (!take1 && last_slot));
     assign push_b = walk_state[s] == WALK_ISSUE && ((take1 && (end1 || last_slot)) || (!take0 && !take1 && last_slot));
-    assign push_z = walk_state[s] == WALK_READ && walk_slot[s] >= context_segs[s];
+    assign push_x = walk_state[s] == WALK_HOLD && accept_abort && restore_slice == 2'(s);
+    assign push_z = (walk_state[s] == WALK_READ && walk_slot[s] >= context_segs[s]) || push_x;
 
-    assign record_a = '{beats: ends0_beats, eop: end0, block_end: !take1 && last_slot,
+    assign record_a = '{beats: ends0_beats, eop: end0, abort: 1'b0, block_end: !take1 && last_slot,
                         next_slot: take1 ? walk_slot[s] : walk_slot[s] + 6'd1, next_cell: take1};
-    assign record_b = '{beats: ends1_beats, eop: end1, block_end: last_slot,
+    assign record_b = '{beats: ends1_beats, eop: end1, abort: 1'b0, block_end: last_slot,
                         next_slot: walk_slot[s] + 6'd1, next_cell: 1'b0};
-    assign record_z = '{beats: walk_beats, eop: 1'b0, block_end: 1'b1,
+    assign record_z = '{beats: walk_beats, eop: 1'b0, abort: push_x, block_end: 1'b1,
                         next_slot: walk_slot[s], next_cell: walk_cell};
 
     // Under an isolation request only the packet being sent is still read.
@@ -1998,6 +2121,8 @@ module pbm_evt #(
           WALK_HOLD: begin
             if (accept_start && restore_slice == 2'(s)) begin
               walk_state[s] <= WALK_HEADER;
+            end else if (push_x) begin
+              walk_state[s] <= WALK_IDLE;
             end
           end
           WALK_HEADER: begin
@@ -2224,6 +2349,12 @@ module pbm_evt #(
     end
   end
 
+  // The table must end below the mark rows, which holds up to 32 queues.
+  initial begin
+    assert (int'(TABLE_ROW) + TABLE_ROWS <= int'(MARK_ROW))
+      else $fatal(1, "open-block table of %0d rows reaches the mark rows", TABLE_ROWS);
+  end
+
   always_ff @(posedge core_clk) begin
     if (rst_n && reset_seen) begin
       assert (!(stage_write && stage_count == 5'd16))
@@ -2279,7 +2410,7 @@ module pbm_evt #(
       if (commit_take && !commit_keep) begin
         count_abandoned <= count_abandoned + 32'd1;
       end
-      if (done_valid != 4'b0) begin
+      if (done_valid != 4'b0 && !done_abort) begin
         count_restored <= count_restored + 32'd1;
       end
       count_axi_error <= count_axi_error + {30'b0, axi_errors};
@@ -2287,7 +2418,7 @@ module pbm_evt #(
                     task_count == 3'd0 && header_state == HEADER_IDLE && stage_count == 5'd0 && !read_pending &&
                     w_claimed == 2'd0 && aw_count == 2'd0 && b_count == 4'd0 && prep_pending == 4'b0 &&
                     table_write_pending == 4'b0 && !close_read_pending && !close_write_pending &&
-                    !table_read_pending && accept_state == ACCEPT_IDLE && active == 4'b0 &&
+                    !table_read_pending && accept_state == ACCEPT_IDLE && mark_state == MARK_IDLE && active == 4'b0 &&
                     !m_axi_arvalid && tag_count == 4'd0 && !out_valid && done_valid == 4'b0 && !release_a_valid;
     end
   end
