@@ -250,7 +250,7 @@ in the specification, section 4.8.
 |     | by 4 idle cycles on its egress. |          | below one beat per cycle.           | (restore_rate_pct)      |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 | F3  | Crossing into a new block costs | moderate | None yet. Prefetch runs only within | ``+test=workload``      |
-|     | a cold header read of 58 to 89  |          | the block being sent.               | (restore_rate_pct)      |
+|     | a cold header read of 61 to 92  |          | the block being sent.               | (restore_rate_pct)      |
 |     | cycles.                         |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 | F4  | The restore buffer is split     | moderate | Accepted. The split keeps one       | ``+test=workload``      |

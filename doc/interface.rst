@@ -225,9 +225,9 @@ served, first beat restored                 last beat restored from the packet's
 served, first beat restored, first block    extra beat that ends the packet                 3
 cut by the rail
 answered empty                              request at the north pins                       5
-dropped at a stale block (section 7.2),     the request's turn in service                   not fixed
-or restore withdrawn or cut before its
-first beat
+dropped at a stale or failed block         the request's turn in service                   not fixed
+(sections 3.4 and 7.2), or restore
+withdrawn or cut before its first beat
 ==========================================  ==============================================  =========
 
 The last row has no return point at the pins. Such a credit returns no
@@ -335,6 +335,19 @@ finds no open and no free block causes no AXI4 traffic. A write response other t
 its eviction abandoned. Each B response and each R beat whose response is
 not OKAY counts once in EVT_AXI_ERR.
 
+A header beat write answered other than OKAY marks its block as failed, and
+the block is never read. The slice treats it like a stale block (section
+7.2). The request that reaches it drops one packet, counts it in RAIL_DROPS
+and returns its credit, with no beat sent, and so does every later request
+for a packet that starts in the block. A packet that began on chip or in an
+earlier block and runs into the block ends with one extra beat carrying
+``egrN_eop``, ``egrN_error`` and zero data, and counts in RAIL_DROPS. The
+rest of a dropped packet is never sent, also where it continues in a later
+block that did not fail, and the packets after it in that block are served
+as usual. A failed block returns to the free list when its first restore is
+refused, and no restore counts in EVT_RESTORED for it. While the mark is
+written, ``m_axi_bready`` is low for up to a few cycles.
+
 The engine follows EVT_BASE whenever all 2048 blocks are free and holds its
 copy while any block is in use, so a write to EVT_BASE or a configuration
 reset never moves blocks in use.
@@ -423,7 +436,7 @@ Offset  Name          Access  Reset  Contents
 0x20    TRUNCATED     RO      0      packets cut at 64 beats
 0x24    ECC_CORR      RO      0      beats with a corrected single error
 0x28    ECC_UNCORR    RO      0      beats with an uncorrectable error
-0x2C    RAIL_DROPS    RO      0      packets dropped because the rail went off
+0x2C    RAIL_DROPS    RO      0      packets dropped because the rail went off or their block failed
 0x30    EVICTED       RO      0      segments of this slice committed
 0x34    ABANDONED     RO      0      evictions of this slice abandoned
 ======  ============  ======  =====  ======================================================
@@ -491,8 +504,9 @@ restore_block              out    11     block
 restore_segs               out    6      segments of the queue in the block
 restore_slot               out    6      slot of the packet's first cell
 restore_cell               out    1      cell of the packet's first cell
+restore_discard            out    1      rest of a dropped packet, not to be sent
 restore_done               in     1      one-cycle answer for the packet
-restore_done_abort         in     1      the rail went off first
+restore_done_abort         in     1      the rail went off first, or the block failed
 restore_done_block_end     in     1      the block has no more packets
 restore_done_slot          in     6      slot after the packet
 restore_done_cell          in     1      cell after the packet
@@ -530,6 +544,12 @@ The buses behave as follows.
   With ``restore_done_block_end`` the slice removes the external descriptor
   and the top frees the block. A request not yet taken is withdrawn when
   ``evt_off`` rises.
+* Failed block. The top answers a request for a block whose header write
+  failed with ``restore_done`` and ``restore_done_abort`` while ``evt_off``
+  is low, no earlier than the sixth cycle after the request is taken and
+  with no beat sent, and frees the block. The slice then marks that head
+  block stale. A request with ``restore_discard`` is restored as usual, but
+  the egress stage sends none of its beats.
 * Region state. ``evt_off`` is a register output, high while the region is
   isolated or in reset. The slice registers it once more and acts on it one
   cycle later. Its rising edge marks the slice's external descriptors stale.
@@ -584,8 +604,8 @@ ports is as follows.
 +--------------------------------+----------------------------------------------------------------+
 | Restore request and the        | A request that continues the block where the last packet ended |
 | slice's partition              | is served from the partition. Any other request discards the   |
-|                                | partition, closes the block and reads its header again (58 to  |
-|                                | 89 cycles).                                                    |
+|                                | partition, closes the block and reads its header again (61 to  |
+|                                | 92 cycles).                                                    |
 +--------------------------------+----------------------------------------------------------------+
 | Restore and append on one      | Once a restore of the block is accepted (``restore_valid`` and |
 | block                          | ``restore_ready``), its later write responses report not       |
@@ -596,6 +616,10 @@ ports is as follows.
 | Header write and read of the   | The header is read only after every write of that block's      |
 | same block                     | header has been answered. The restored packet always carries   |
 |                                | the flags that were written.                                   |
++--------------------------------+----------------------------------------------------------------+
+| Header write answered other    | The block's mark is tested after every header write has been   |
+| than OKAY and a restore of the | answered, so a restore always sees the failure. The restore is |
+| same block                     | answered abort and the block dropped as section 3.4 describes. |
 +--------------------------------+----------------------------------------------------------------+
 | Request to an empty queue      | A request to a queue with no complete packet that is not       |
 |                                | already requested gets no beat. Its credit returns 5 cycles    |

@@ -513,10 +513,18 @@ ahead of the first restored beat. The slice's own dequeue of the next request
 waits until the top answers. A slice with an eviction in flight is given a
 new block context only once its commit answer is taken.
 
-A restore is asked only for a block that is not stale (section 6). No restore
-is asked while the dequeue skips the rest of a packet that was dropped or cut
-at a stale block. Rule M5 (section 4.8) keeps that rest on chip or in further
-stale blocks, so it is discarded there and none of its beats is sent.
+A restore is asked only for a block that is not stale (section 6). Rule M5
+(section 4.8) keeps the rest of a packet dropped or cut at a stale block on
+chip or in further stale blocks, so it is discarded there and none of its
+beats is sent.
+
+A block whose header write failed (section 4.7) is known to the top only.
+Its restore is answered abort with no beat sent, and the block is freed at
+once, because the slice then marks it stale and never asks for it again.
+The slice drops its packets as for a stale block. Blocks behind it were
+evicted before the failure was known, so the rest of a packet dropped there
+can lie in a block that did not fail. The slice asks that rest with
+``restore_discard``, and the top restores it without sending its beats.
 
 The restore buffer is split into four partitions of 64 rows, one per slice.
 Rows 0 to 55 of a partition hold data beats as a ring, and rows 56 to 63 the
@@ -540,14 +548,14 @@ a walk takes the same number of cycles per slot.
 
 A request that continues the block where the last packet ended is served
 from the partition at once. Any other request discards the partition, closes
-the block and reads its header again. Reads for the packet being sent go
+the block, tests its failed header mark and reads its header again. Reads for the packet being sent go
 ahead of prefetch, which runs up to 4 packets or 56 beats ahead in the same
 block. Sending begins in the second cycle after the request is taken, and
 the done answer leaves with the packet's last beat at the region boundary.
 A restore ends on an end-of-packet cell or at the end of the block, where no
 end of packet is sent. The top answers done with the position after the
 packet, with block end when the block has no more packets, or with abort
-when the rail went off first. A block returns to the free list after its
+when the rail went off first or the block's mark was set. A block returns to the free list after its
 last packet has been sent. A restored beat whose stored uncorrectable flag
 is set, or whose R response was not OKAY, is sent with ``egrN_error``.
 
@@ -561,7 +569,7 @@ one beat per cycle:
   egress contract allows that pause, since it is a wait for external data,
   and the loss shows in the workload's beat rate.
 * A restored packet is followed by at least 4 idle cycles on its egress.
-* Crossing into a new block costs a cold header read of 58 to 89 cycles.
+* Crossing into a new block costs a cold header read of 61 to 92 cycles.
 
 4.7 Block Layout and Header
 ---------------------------
@@ -602,13 +610,21 @@ Rows                        At 24 queues            Contents
 ==========================  ======================  ==========================================
 0 to 4 x QUEUES - 1         0 to 95                 current header beat, row QUEUES x N + q
 128 to 128 + QUEUES - 1     128 to 151              open-block entries, four to a row
+160 to 167                  160 to 167              failed header marks, one bit per block
 240 to 255                  240 to 255              eviction beats that meet a full W stage
 ==========================  ======================  ==========================================
 
 Eviction beats otherwise pass from the eviction bus to the W output stage
 directly, and the intake is held while parked beats drain. The header rows
-reach row 128 above 32 queues, so this layout must change before QUEUES is
-raised beyond 32.
+reach row 128 and the open-block entries row 160 above 32 queues, so this
+layout must change before QUEUES is raised beyond 32.
+
+A header beat write answered other than OKAY sets the mark of its block,
+bit b[5:0] of macro b[7:6] in row 160 + b[10:8]. The macros have no bit
+enables, so the mark is set by a read and a write of its word on the staging
+port, below the table accesses and above the header tasks, and
+``m_axi_bready`` is held low until the write is done. The region reset
+clears rows 128 to 167.
 
 Every W beat leaves from a three-entry output stage, whose head entry drives
 ``m_axi_wdata`` and ``m_axi_wlast``. A beat is sent to the stage, from the
@@ -730,7 +746,7 @@ The AND clamps are grouped by interface. The groups are listed below.
 ================  ====  ==================================================
 Group             Bits  Outputs
 ================  ====  ==================================================
-evict             43    intake ready, prep ready, responses, restore ready,
+evict             44    intake ready, prep ready, responses, restore ready,
                         done
 restore           267   restored beats to the egress stage
 write             345   AXI4 AW, W and B ready
@@ -1042,7 +1058,7 @@ the eviction rate in proportion. This figure is an estimate.
 
 Restored data does not reach one beat per cycle. Each restored packet is
 followed by at least 4 idle cycles on its egress, each new block costs a
-cold header read of 58 to 89 cycles, and a packet that continues from
+cold header read of 61 to 92 cycles, and a packet that continues from
 on-chip segments into a block pauses for the read latency (section 4.6).
 Prefetch within a block is bounded by the 56-beat data ring of the slice's
 partition. The restore rate is measured as ``restore_rate_pct`` by the
