@@ -345,8 +345,9 @@ earlier block and runs into the block ends with one extra beat carrying
 rest of a dropped packet is never sent, also where it continues in a later
 block that did not fail, and the packets after it in that block are served
 as usual. A failed block returns to the free list when its first restore is
-refused, and no restore counts in EVT_RESTORED for it. While the mark is
-written, ``m_axi_bready`` is low for up to a few cycles.
+refused, and no restore counts in EVT_RESTORED for it. ``m_axi_bready`` is
+low for a few cycles while a mark is set, and while it is tested at the start
+of every restore that reads a new block.
 
 The engine follows EVT_BASE whenever all 2048 blocks are free and holds its
 copy while any block is in use, so a write to EVT_BASE or a configuration
