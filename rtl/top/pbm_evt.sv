@@ -854,12 +854,12 @@ module pbm_evt #(
   logic        b_header_fifo [B_DEPTH];
   logic [1:0]  b_slice_fifo  [B_DEPTH];
   logic [10:0] b_block_fifo  [B_DEPTH];
-  logic [2:0] b_head;
-  logic [2:0] b_tail;
-  logic       b_okay;
-  logic       b_header;
-  logic [1:0] b_slice;
-  logic [3:0] header_writes;
+  logic [2:0]  b_head;
+  logic [2:0]  b_tail;
+  logic        b_okay;
+  logic        b_header;
+  logic [1:0]  b_slice;
+  logic [3:0]  header_writes;
 
   assign b_pop    = m_axi_bvalid && m_axi_bready;
   assign b_okay   = m_axi_bresp == 2'b00;
@@ -882,7 +882,7 @@ module pbm_evt #(
       end
       b_count       <= b_count + {3'b0, b_push} - {3'b0, b_pop};
       header_writes <= header_writes + {3'b0, flush_issue} - {3'b0, b_pop && b_header};
-      m_axi_bready  <= mark_state_next == MARK_IDLE;
+      m_axi_bready  <= mark_state == MARK_IDLE && !mark_set_start && !mark_test_start;
     end
   end
 
@@ -902,8 +902,8 @@ module pbm_evt #(
   // staging rows 160 to 167, one bit per block, and a restore of it is
   // answered abort. The macros have no bit enables, so a mark is set, or
   // tested and cleared, by a read and a write of its word. m_axi_bready is
-  // held low while one is under way, which keeps a second failed response
-  // from arriving before the first is marked.
+  // held low while one is under way and for a cycle after, which keeps a
+  // second failed response from arriving before the first is marked.
   logic        mark_set;
   logic        mark_set_start;
   logic        mark_test_start;
