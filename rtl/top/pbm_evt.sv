@@ -1581,8 +1581,8 @@ module pbm_evt #(
     end
   end
 
-  // The header is read only once every header write has been answered,
-  // because AXI4 gives no order between a write and a later read. The
+  // The header is read only once every write of that block's header has been
+  // answered, because AXI4 gives no order between a write and a later read. The
   // block's mark is tested after that, so a failed write is already marked,
   // and a marked block is answered abort without being read.
   assign accept_start = accept_state == ACCEPT_MARK && mark_result && !mark_found;
