@@ -334,6 +334,7 @@ module medora_pbm_tb;
     bit     complete;
     bit     requested;
     bit     external;
+    bit     answered;
   } packet_t;
 
   typedef struct {
@@ -606,9 +607,23 @@ module medora_pbm_tb;
   bit      latency_on;
 
   // A request answered with no beat frees the packet the bench had booked.
+  // Once the rail has gone off, a request that finds a requested packet of
+  // its queue in external memory has dropped it at a stale block instead,
+  // and that packet is marked. Packets on chip ahead of it were refused at
+  // admission or dropped from the tail, or the request would have been
+  // served.
   task automatic answered_empty(int s, request_t r);
-    empties[s]++;
+    int next;
     credit_no_beat(s, r.t);
+    next = -1;
+    for (int i = 0; i < pend[s][r.q].size() && next < 0; i++)
+      if (stale_drop(pend[s][r.q][i]))
+        next = i;
+    if (next >= 0 && pend[s][r.q][next].complete && r.t >= pend[s][r.q][next].t_end) begin
+      pend[s][r.q][next].answered = 1'b1;
+      return;
+    end
+    empties[s]++;
     for (int i = pend[s][r.q].size() - 1; i >= 0; i--)
       if (pend[s][r.q][i].requested) begin
         pend[s][r.q][i].requested = 1'b0;
@@ -616,25 +631,53 @@ module medora_pbm_tb;
       end
   endtask
 
+  // A requested packet in external memory that the slice skips after the
+  // rail has gone off was dropped at a stale block by a request of its own.
+  // A tail drop never takes a requested packet.
+  function automatic bit stale_drop(packet_t p);
+    return credit_rail_dropped && p.requested && p.external && !p.answered;
+  endfunction
+
+  // Packets set against a request already are not counted again.
+  function automatic int stale_drops(int s, int q, int id);
+    int drops;
+    drops = 0;
+    for (int i = 0; i < pend[s][q].size() && pend[s][q][i].id != id; i++)
+      if (stale_drop(pend[s][q][i]))
+        drops++;
+    return drops;
+  endfunction
+
   // Requests are served in order, so every request ahead of the one that a
   // packet answers got no beat. A request sampled before the packet's end
   // beat was taken cannot be answered with it, which tells an empty answer
-  // from a served one when two requests of the queue are open.
+  // from a served one when two requests of the queue are open. The first
+  // requests of the queue are set against its packets dropped at a stale
+  // block, and their credits fall due at their turn in service.
   task automatic match_request(int s, int q, int id);
-    int     found;
-    int     first;
-    longint end_cycle;
+    int       found;
+    int       first;
+    int       drops;
+    int       skipped;
+    longint   end_cycle;
+    request_t r;
     end_cycle = -1;
     foreach (pend[s][q][i])
       if (pend[s][q][i].id == id)
         end_cycle = pend[s][q][i].t_end;
-    found = -1;
-    first = -1;
+    drops   = stale_drops(s, q, id);
+    skipped = 0;
+    found   = -1;
+    first   = -1;
     for (int i = 0; i < req_fifo[s].size(); i++) begin
-      if (first < 0 && req_fifo[s][i].q == q)
-        first = i;
-      if (found < 0 && req_fifo[s][i].q == q && req_fifo[s][i].t >= end_cycle)
-        found = i;
+      if (req_fifo[s][i].q == q && skipped < drops) begin
+        skipped++;
+      end else begin
+        if (first < 0 && req_fifo[s][i].q == q)
+          first = i;
+        if (found < 0 && req_fifo[s][i].q == q && req_fifo[s][i].t >= end_cycle)
+          found = i;
+      end
     end
     if (found < 0)
       found = first;
@@ -642,8 +685,20 @@ module medora_pbm_tb;
       fail($sformatf("slice %0d queue %0d sent a packet that was not requested", s, q));
       return;
     end
-    for (int i = 0; i < found; i++)
-      answered_empty(s, req_fifo[s].pop_front());
+    for (int i = 0; i < found; i++) begin
+      r = req_fifo[s].pop_front();
+      if (r.q == q && drops > 0) begin
+        drops--;
+        credit_no_beat(s, r.t);
+        for (int k = 0; k < pend[s][q].size(); k++)
+          if (stale_drop(pend[s][q][k])) begin
+            pend[s][q][k].answered = 1'b1;
+            break;
+          end
+      end else begin
+        answered_empty(s, r);
+      end
+    end
 
     if (req_fifo[s][0].split)
       fail($sformatf("slice %0d queue %0d evicted a segment starting at packet %0d beat %0d at cycle %0d while a request waited (sampled at cycle %0d, served with packet %0d)",
@@ -678,7 +733,7 @@ module medora_pbm_tb;
     flags = 0;
     for (int i = 0; i <= found; i++) begin
       p = pend[s][q].pop_front();
-      if (p.requested)
+      if (p.requested && !(i < found && p.answered))
         flags++;
       if (i < found)
         judge_drop(s, q, p);
