@@ -334,8 +334,9 @@
     rail_run         = 1'b1;
     exp_tail_drops   = -1;
 
-    // Queue 0 takes 64-beat packets while paused, so its ring may refuse one.
-    drop_queues[0]   = 1'b1;
+    // The paused queues take 64-beat packets, so their rings may refuse one.
+    drop_queues[0]          = 1'b1;
+    drop_queues[QUEUES - 1] = 1'b1;
     exp_admit_drops  = -1;
     check_evict_count = 1'b0;
     power_up_held_resets(1'b1);
@@ -369,7 +370,10 @@
     wait_free_list();
     for (int s = 0; s < SLICES; s++)
       writes_at[s] = seg_writes[s];
-    traffic(1500, 0);
+
+    // Queue 0 holds stale blocks and is not evicted until its dequeue has
+    // passed them, so the last queue is paused and filled instead.
+    traffic(1500, QUEUES - 1);
     for (int s = 0; s < SLICES; s++)
       if (seg_writes[s] == writes_at[s])
         fail($sformatf("slice %0d wrote no segment in 1500 cycles after power good returned", s));
