@@ -1366,7 +1366,11 @@ up. Both resets are held for 300 cycles, ``core_rst_n`` is released first and
 cycles after power-up until ``cfg_rst_n`` rises, the AXI4-Lite outputs must
 hold the values given for ``cfg_rst_n`` in section 7.1 of the interface
 specification. The write must be answered OKAY, and LOW_WATER and ERR_INJECT
-of every slice must then read as written or as reset. Every other run holds
+of every slice must then read as written or as reset. After the unannounced
+drop, queue 0 holds stale blocks and rule M5 keeps it from eviction until its
+dequeue has passed them. The last queue is therefore the one paused and
+filled once power good returns, and every slice must write a segment within
+1500 cycles. Every other run holds
 both resets for 24 cycles from power-up and checks the same outputs from
 cycle 16. ``make bench`` builds
 the testbench with ``--x-initial unique`` and starts each run from random
@@ -1425,6 +1429,10 @@ rail has gone off, a request that got no beat may have been dropped at a
 stale block, so it is given a window from 5 cycles after the request to the
 first beat of the next served request. Until the next core reset such
 requests are judged by window only, which concerns the rail and resets runs.
+A requested packet in external memory that a queue skips in that time was
+dropped by a request of its own, so the queue's earliest open requests are
+set against those packets and the served packet against the request after
+them.
 Two credits that fall due in one cycle give the same pulses in either order,
 so their order is not checked. The credits run makes an empty answer fall due
 in the same cycle as a served request's credit and must see two credits
