@@ -315,11 +315,14 @@ in the specification, section 4.8.
 |     | that cost a ring place until    |          | is the last closed segment brings   |                         |
 |     | the head passed it. A queue     |          | the tail down to the place after    |                         |
 |     | whose head stood still took an  |          | the block and gives every hole back |                         |
-|     | 8-beat packet every 78 cycles.  |          | (specification, section 4.4). Holes |                         |
-|     | After one block, each merge     |          | remain only while segments behind   |                         |
-|     | into the next block cost a      |          | them wait for eviction.             |                         |
-|     | place, and admission refused    |          |                                     |                         |
-|     | every packet from the 69th on.  |          |                                     |                         |
+|     | 8-beat packet every 78 cycles.  |          | (specification, section 4.4). A     |                         |
+|     | After one block, each merge     |          | queue that holds a block is at its  |                         |
+|     | into the next block cost a      |          | ring mark whenever it has an        |                         |
+|     | place, and admission refused    |          | eligible segment (section 4.2), so  |                         |
+|     | every packet from the 69th on.  |          | segments behind the block leave as  |                         |
+|     |                                 |          | they close. Holes remain only while |                         |
+|     |                                 |          | segments behind them wait for       |                         |
+|     |                                 |          | eviction.                           |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 | W6  | The read engine applies its     | moderate | Accepted on the argument that a     | ``+test=evict_race``,   |
 |     | head events one cycle late and  |          | commit is applied in its own cycle  | workload seed sweep     |

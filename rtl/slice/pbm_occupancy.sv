@@ -192,7 +192,13 @@ module pbm_occupancy #(
 
     // with the region off only a tail drop can serve an order
     assign member_victim[member] = member_present[member] && ((evictable && !evt_off) || droppable);
-    assign member_mark[member]   = member_present[member] && evictable && member_count[member][4:3] != 2'd0;
+
+    // A segment behind a block gives its place back only by a shift or a
+    // tail-down commit. A queue that holds a block is therefore at its mark
+    // whenever a segment is eligible, because waiting for 8 descriptors
+    // would turn all but the last waiting segment into holes.
+    assign member_mark[member]   = member_present[member] && evictable
+                                && ((member_count[member][4:3] != 2'd0) || member_has_externals[member]);
   end
 
   // ---------------------------------------------------------------------------
