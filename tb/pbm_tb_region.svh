@@ -260,9 +260,12 @@
 
   // Queue 2 of every slice is evicted, and is then restored with every
   // segment read answered SLVERR while the segment writes of queue 3 are
-  // answered SLVERR. Two 32-beat packets hold queue 3 at its ring mark, so
-  // its abandoned eviction is ordered again and again without a packet
-  // being refused. EVT_AXI_ERR counts every such response once, also a B
+  // answered SLVERR. Queue 2 takes a segment every 58 cycles, within the
+  // eviction rate of one slice against this memory's 12-cycle write
+  // response, so none of its packets is refused while its head stands
+  // still. Two 32-beat packets hold queue 3 at its ring mark, so its
+  // abandoned eviction is ordered again and again without a packet being
+  // refused. EVT_AXI_ERR counts every such response once, also a B
   // and an R taken at one edge.
   task automatic axi_error_case();
     logic [31:0] count;
@@ -270,7 +273,7 @@
     for (int s = 0; s < SLICES; s++) begin
       deq_mode[s] = DEQ_DIRECTED;
       for (int k = 0; k < 6; k++)
-        send(s, 2, 0, 32, k == 0 ? 0 : 100);
+        send(s, 2, 0, 32, k == 0 ? 0 : 200);
     end
     wait_enqueue_idle(2000);
     for (int s = 0; s < SLICES; s++)
