@@ -316,13 +316,13 @@ in the specification, section 4.8.
 |     | the head passed it. A queue     |          | the tail down to the place after    |                         |
 |     | whose head stood still took an  |          | the block and gives every hole back |                         |
 |     | 8-beat packet every 78 cycles.  |          | (specification, section 4.4). A     |                         |
-|     | After one block, each merge     |          | queue that holds a block is at its  |                         |
-|     | into the next block cost a      |          | ring mark whenever it has an        |                         |
-|     | place, and admission refused    |          | eligible segment (section 4.2), so  |                         |
-|     | every packet from the 69th on.  |          | segments behind the block leave as  |                         |
-|     |                                 |          | they close. Holes remain only while |                         |
-|     |                                 |          | segments behind them wait for       |                         |
-|     |                                 |          | eviction.                           |                         |
+|     | After one block, each merge     |          | queue that holds a block and has no |                         |
+|     | into the next block cost a      |          | request waiting is at its ring mark |                         |
+|     | place, and admission refused    |          | whenever it has an eligible segment |                         |
+|     | every packet from the 69th on.  |          | (section 4.2), so segments behind   |                         |
+|     |                                 |          | the block leave as they close.      |                         |
+|     |                                 |          | Holes remain only while segments    |                         |
+|     |                                 |          | behind them wait for eviction.      |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 | W6  | The read engine applies its     | moderate | Accepted on the argument that a     | ``+test=evict_race``,   |
 |     | head events one cycle late and  |          | commit is applied in its own cycle  | workload seed sweep     |

@@ -364,9 +364,10 @@ Unit                                     Supply     Function
 A slice is low while its free segments are fewer than LOW_WATER (16 by
 default). A queue is at its ring mark while its ring holds 8 or more
 descriptors and has an eligible segment (section 4.3). A queue that holds a
-block is at its mark whenever it has an eligible segment, so the segments
-behind its newest block are written out as they close (section 4.4). The
-ring mark orders eviction only. Tail drop is ordered only in a low slice.
+block and has no request waiting is at its mark whenever it has an eligible
+segment, so the segments behind its newest block are written out as they
+close (section 4.4). The ring mark orders eviction only. Tail drop is
+ordered only in a low slice.
 
 Among the low slices, the selector picks the fullest valid victim (most
 on-chip segments) of the lowest class. Ties go to the lowest slice, and
@@ -477,14 +478,16 @@ queue state keeps their count. A commit is written as follows:
 The places that the last three forms write must be at least three places
 behind the head, or the eviction is abandoned. Holes thus cost ring places
 only while the segments behind them wait for eviction. A queue that holds a
-block is at its ring mark whenever it has an eligible segment (section
-4.2), so the victim is normally the only closed segment behind the block,
-and its commit gives a place back by a shift or by bringing the tail down.
-A queue whose head stands still therefore keeps growing through further
-blocks as long as eviction turns a segment round faster than the queue
-closes one. Waiting for 8 descriptors instead would leave up to four
-segments behind the newest block, and all but the last would become holes
-while the ring stayed at 8.
+block and has no request waiting is at its ring mark whenever it has an
+eligible segment (section 4.2), so the victim is normally the only closed
+segment behind the block, and its commit gives a place back by a shift or
+by bringing the tail down. A queue whose head stands still therefore keeps
+growing through further blocks as long as eviction turns a segment round
+faster than the queue closes one. Waiting for 8 descriptors instead would
+leave up to four segments behind the newest block, and all but the last
+would become holes while the ring stayed at 8. A queue with a request
+waiting keeps the 8-descriptor mark, because holes made ahead of its moving
+head keep their places until the head reaches them.
 
 The slice then frees the segment and answers commit. Otherwise it answers
 abandon and the segment stays on chip. The top rewinds the block's append

@@ -193,12 +193,15 @@ module pbm_occupancy #(
     // with the region off only a tail drop can serve an order
     assign member_victim[member] = member_present[member] && ((evictable && !evt_off) || droppable);
 
-    // A segment behind a block gives its place back only by a shift or a
-    // tail-down commit. A queue that holds a block is therefore at its mark
-    // whenever a segment is eligible, because waiting for 8 descriptors
-    // would turn all but the last waiting segment into holes.
+    // A segment behind a block of a queue with no request waiting gives its
+    // place back only by a shift or a tail-down commit. Such a queue is at
+    // its mark whenever a segment is eligible, because waiting for 8
+    // descriptors would turn all but the last waiting segment into holes.
+    // A queue being dequeued is left to the 8-descriptor mark, since holes
+    // made ahead of its moving head keep their places until it reaches them.
     assign member_mark[member]   = member_present[member] && evictable
-                                && ((member_count[member][4:3] != 2'd0) || member_has_externals[member]);
+                                && ((member_count[member][4:3] != 2'd0)
+                                 || (member_has_externals[member] && member_quiet[member]));
   end
 
   // ---------------------------------------------------------------------------
