@@ -237,7 +237,7 @@
     header_slverr = 1'b1;
     for (int s = 0; s < SLICES; s++)
       for (int k = 0; k < 6; k++)
-        send(s, q, 0, 32, k == 0 ? 0 : 100);
+        send(s, q, 0, 32, k == 0 ? 0 : 250);
     wait_enqueue_idle(2000);
     for (int s = 0; s < SLICES; s++)
       wait_queue_writes(s, q, 8, 2000);
