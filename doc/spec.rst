@@ -1456,9 +1456,11 @@ rail has gone off, a request that got no beat may have been dropped at a
 stale block, so it is given a window from 5 cycles after the request to the
 first beat of the next served request. Until the next core reset such
 requests are judged by window only, which concerns the rail and resets runs.
-A requested packet in external memory that a queue skips in that time was
-dropped by a request of its own, so the queue's earliest open requests are
-set against those packets and the served packet against the request after
+A packet in external memory that a queue skips in that time was dropped by
+a request of its own, whether or not the testbench had booked a request
+against it, because bookings fall behind the slice's order once the slice
+refuses a packet at admission. The queue's earliest open requests are set
+against those packets and the served packet against the request after
 them.
 Two credits that fall due in one cycle give the same pulses in either order,
 so their order is not checked. The credits run makes an empty answer fall due

@@ -607,11 +607,10 @@ module medora_pbm_tb;
   bit      latency_on;
 
   // A request answered with no beat frees the packet the bench had booked.
-  // Once the rail has gone off, a request that finds a requested packet of
-  // its queue in external memory has dropped it at a stale block instead,
-  // and that packet is marked. Packets on chip ahead of it were refused at
-  // admission or dropped from the tail, or the request would have been
-  // served.
+  // Once the rail has gone off, a request that finds a packet of its queue
+  // in external memory has dropped it at a stale block instead, and that
+  // packet is marked. Packets on chip ahead of it were refused at admission
+  // or dropped from the tail, or the request would have been served.
   task automatic answered_empty(int s, request_t r);
     int next;
     credit_no_beat(s, r.t);
@@ -631,11 +630,13 @@ module medora_pbm_tb;
       end
   endtask
 
-  // A requested packet in external memory that the slice skips after the
-  // rail has gone off was dropped at a stale block by a request of its own.
-  // A tail drop never takes a requested packet.
+  // A packet in external memory that the slice skips after the rail has
+  // gone off was dropped at a stale block by a request of its own. A tail
+  // drop never takes external data. Whether the bench had booked a request
+  // against the packet does not matter, because the bookings fall behind
+  // the slice's own order when the slice refuses a packet at admission.
   function automatic bit stale_drop(packet_t p);
-    return credit_rail_dropped && p.requested && p.external && !p.answered;
+    return credit_rail_dropped && p.external && !p.answered;
   endfunction
 
   // Packets set against a request already are not counted again.
@@ -730,11 +731,15 @@ module medora_pbm_tb;
       eg_pkt[s].len = MAXBEATS;
       return;
     end
+
+    // bookings left over, less a request for each stale-block drop
     flags = 0;
     for (int i = 0; i <= found; i++) begin
       p = pend[s][q].pop_front();
-      if (p.requested && !(i < found && p.answered))
+      if (p.requested)
         flags++;
+      if (i < found && p.answered)
+        flags--;
       if (i < found)
         judge_drop(s, q, p);
       else
