@@ -432,6 +432,15 @@ A dash means the stage did not produce the figure.
      - \-
      - 17 pin clashes and 4 rail ends found on the old floorplan, 0 after
      - \-
+   * - slice_route 14, seventh build on the repaired RTL (4d06b06), preview
+     - global route
+     - pbm_slice
+     - -0.784 global route (flow)
+     - -770.9 global route (flow)
+     - +0.020 tree (flow), 2,326 hold buffers
+     - none (18 extra iterations)
+     - \-
+     - \-
 
 2. Records
 ==========
@@ -448,7 +457,7 @@ The records below give cause, fix and figures for each run.
 - `power_grid.rst`: the slice's M5 pitch, the top's VSS straps and feeders, and the top grid on the 64 um band against the IR shares.
 - `top_timing.rst`: the top's power-good and region fan-out cut into clamp groups and registers inside the region.
 - `slice_timing.rst`: the second slice RTL rework (read side, eviction side) and setup repair at placement.
-- `slice_route.rst`: the slice's first global route, stopped unconverged, the second, converged, the first detailed route, the second pass on the frozen RTL routed and signed off, the fourth build with padded placement, routed and judged, the fifth build's ECOs, and the sixth build routed to no router violation (section 13).
+- `slice_route.rst`: the slice's first global route, stopped unconverged, the second, converged, the first detailed route, the second pass on the frozen RTL routed and signed off, the fourth build with padded placement, routed and judged, the fifth build's ECOs, the sixth build routed to no router violation (section 13), and the seventh build on the repaired RTL at global route (section 14).
 - `clock_tree.rst`: the clock-tree hooks of both levels and the views for the top's tree.
 - `slice_map_corner.rst`: the slice's map macros moved out of the middle of the north edge, against routing overflow.
 - `clock_gate_enables.rst`: the queue-state and holding-buffer gates opened on early supersets of their writes.

@@ -858,3 +858,50 @@ shift hold, SS      -0.086 ns on 2,489          -0.099 ns on 2,513
 Setup gains 13 ps and 73 ns of TNS, and the faster cells cost shift hold
 13 ps at SS. The default stays at 1% and one pass until hold repair on the
 routed database can follow it.
+
+14. Seventh Build: the Repaired RTL at Global Route
+===================================================
+
+14.1 Build
+----------
+
+The slice was built with the settings of the sixth build on the RTL that
+carries the design repairs (stale-block dequeue, ring holes given back,
+occupancy withdrawn while an order is worked, ERR_INJECT cleared, rule M5),
+at its integration before the failed-header-write abort and the later
+occupancy and bench changes (4d06b06), ten threads. It was built to judge
+the repairs' cost in the queue-state strip, not as a slice of record.
+
+==============================  ==========================  ==========================
+Figure                          Sixth build (cc85180)       Seventh build (4d06b06)
+==============================  ==========================  ==========================
+Cells after synthesis           66,725                      69,356
+Cells placed (SLVT share)       \-                          76,160 (11.24%)
+Hold buffers in the tree        2,620                       2,326
+Global route extra iterations   12                          18 (32 minutes)
+Global route overflow           none                        none
+Setup at global route (flow)    -231.8 ps                   -784.1 ps (TNS -770.9 ns)
+==============================  ==========================  ==========================
+
+14.2 Worst Path
+---------------
+
+The flow's report at global route names the queue-state loop, from one
+queue's head pointer through the victim and hole compares into another
+queue's count::
+
+    Startpoint: u_qstate.g_queue[9].head_r[2]$_SDFF_PN0_
+    Endpoint:   u_qstate.g_queue[15].count_r[1]$_SDFF_PN0_
+      place21658/Y (BUFx5_ASAP7_75t_L)     fanout 12, 64.1 fF    1756.3
+      _104343_/Y (OA211x2_ASAP7_75t_R)     1.4 fF, +693.9 ps     2450.2
+    slack (VIOLATED)                                           -784.1
+
+About 694 ps of the path is one wire from a buffer of fanout 12 to a single
+gate, a detour of the global route through the congested strip; the logic
+alone reads about -90 ps. The fifteen worst endpoints are all queue-state
+registers of queues 9, 15 and 21. The detour and the six extra congestion
+iterations may come from the added compares of the ring-hole repair, which
+take their operands from every queue's head and tail. This was not traced
+further. The router was stopped in its second iteration (69,625 violations
+after the first, against 69,339 for the fifth build) to free memory for the
+CI run, so this build has no routed figures.
