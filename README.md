@@ -19,9 +19,10 @@ level figures) in `doc/checks.rst`.
 ## Targets and results
 
 The targets of the specification are listed below with the best figure measured so far. Bench, mutant and
-coverage figures come from `signoff run` on the RTL frozen at 405c4c1 and again on 9a7331f, after the two top-level
-timing changes listed under RTL freeze (workload seed 1, the run that sign-off reads). The routed layouts below are
-built from the RTL before those changes. Flow figures come from the runs recorded in `runs/`, each with its commit. The slice's routed layout is
+coverage figures come from `signoff run` on the RTL with the design repairs listed under RTL freeze (workload seed 1,
+the run that sign-off reads; CI_FIGURES). No layout has been built from the repaired RTL: the routed layouts below
+are built from the RTL before 97e5563, and their figures describe that RTL. A preview of the slice on the repaired
+RTL reached global route only (runs/slice_route.rst, section 14). Flow figures come from the runs recorded in `runs/`, each with its commit. The slice's routed layout is
 its sixth build on the frozen RTL (settings of cc85180, rebuilt from a clean checkout: padded placement, tree of 9d093c7 with its
 rule on the trunk only), routed to no router violation, with the threshold-voltage ECO on its routed database, judged by
 `signoff run` on its layout checks (equiv, slack, electrical, clocks, routing, drc, lvs, ir, power; runs/slice_route.rst, section 13); its function
@@ -34,9 +35,9 @@ so every slack is an estimate.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Dequeue latency, on-chip head | at most 10 cycles | 9 cycles | bench `+test=latency` | met in RTL |
-| Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 34.5% on seed 1 (9a7331f; 31.0% at 405c4c1) | bench `+test=workload` | open |
-| Eviction rate on AXI4 W | 100% (218 Gb/s) | 62.5% on seed 1 (9a7331f; 60.3% at 405c4c1) | bench `+test=workload` | open |
-| Restore rate | one beat per cycle (plan) | 47.7% on seed 1 (9a7331f; 45.7% at 405c4c1) | bench `+test=workload` | open |
+| Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 54.3% on seed 1 with the repairs (34.5% at 9a7331f); peak window: enqueue 100%, dequeue 84.2% on the slowest slice | bench `+test=workload` | open |
+| Eviction rate on AXI4 W | 100% (218 Gb/s) | 33.1% on seed 1 with the repairs (62.5% at 9a7331f); 68.9% in the peak window | bench `+test=workload` | open |
+| Restore rate | one beat per cycle (plan) | 29.2% on seed 1 with the repairs (47.7% at 9a7331f); 19.4% in the peak window | bench `+test=workload` | open |
 | Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.050 ns (TNS -1.8 ns) at detailed placement of the fourth build, with one site of padding per cell side (e884bbb; global placement on six threads), -0.097 ns without padding on the same synthesis; top -0.137 ns (TNS -61.3 ns) at detailed placement on the padded slice's global-route views (e884bbb) | runs/slice_route.rst section 9, runs/top_route.rst section 7.1 | slice met in the flow's report; top open |
 | Setup and hold, all modes, routed | slack at least 0 | slice, sixth build (settings of cc85180, router to no violation) after the threshold-voltage ECO on its routed database: setup -0.289 ns at SS on 4,477 of 13,808 endpoints (TNS -573.7 ns; u_enq.current_select into the queue-state counts) and -0.006 ns at TT, hold -0.017 ns (FF) in func, -0.086 ns in shift (runs/slice_route.rst, section 13); top, ninth build (no router violation left, threshold-voltage ECO): func setup -0.516 ns at SS (the slice-to-slice eviction path that 97e5563 registers), hold -0.023 ns at SS and -0.065 ns at FF (runs/top_route.rst, section 9.4; -0.833 ns on the fifth build's views) | sign-off | open |
 | SLVT share | at most 25% of cells | slice 13.08% routed after the threshold-voltage ECO (sixth build); top 11.15% placed (14804cd) | flow reports, `make levels-check` | met |
@@ -68,6 +69,32 @@ After both, the workload (seed 1) reads a beat rate of 34.5%, an eviction rate o
 (31.0%, 60.3% and 45.7% before), mutants catch 26 of 30 and 17 of 20 in control, and coverage reads 97.7% of lines and
 96.8% of branches at the top (`signoff run --only bench,mutants,coverage`).
 
+## Design repairs after the freeze
+
+Simulation of the top through its ports against the interface specification found the faults below. Each is mended
+at its cause, with a bench case that passes after it. Every case was seen to fail on the RTL before the repairs
+except the clamp-timing one, whose failure there was hidden behind earlier failures of the same run; the cases of
+the ecc and rail runs and the resets run's matching were corrected afterwards where they contradicted the
+specification (commits b449065, 37dcfd8, de42f4e, c727f90, 2dc7915, e864074). They are to be laid out together in one new build of both levels, which has not run yet.
+
+| Commit | Repair | Bench case |
+|---|---|---|
+| 48b7b00, 524403e | cfg_clk runs through both resets, so the AXI4-Lite slave and the cfg_clk registers are reset while both are held, and the core side of the slice register bus is reset by either reset and waits on the slice it asked | every run checks the AXI4-Lite outputs with both resets held from a random start; the resets run's bring-up writes slice 0 and reads every slice's registers |
+| fbb2e6f, 73e23d2 | the occupancy valids are withdrawn while the slice works on an order and return only after a sweep begun once it is idle, so each tail drop rests on the effect of the last one | tail_drop run, drops in a row at three sweep phases |
+| 6903b65, 47ccb0d | a block whose header beat write is answered other than OKAY is marked in the staging buffer; its restore is answered abort and it is treated as a stale block | rail run, header writes answered SLVERR |
+| 0367268, 3a183fc | rule M5 (no eviction behind a stale block); the rest of a packet dropped or cut at a stale block is released at once and never restored | rail run, stale-block cases |
+| b1bf976, 6d15bb9, 1cc4ccc | ring holes stay behind the newest block and are given back when the victim is the last closed segment; a quiet queue holding a block is at its ring mark whenever it has an eligible segment | paused_port run, 100 packets to a queue whose head stands still |
+| ac445cf | the slices take QUEUES from the top | `make bench-queues32` |
+| 3efc754, 40a9f67, 670effb | ERR_INJECT clears its queue field; engine idle waits for the last header flush; EVT_AXI_ERR counts a B and an R error at one edge as two | ecc run, rail run |
+| f1b30ac | the region's clamps close from the synchronized power good and the isolation register; the board gives 4 core_clk cycles of notice (integration notes, section 5) | rail run, an unannounced drop between clock edges |
+| 6d4d543 | the slice's timing views are written from its routed wires' extracted parasitics | used by the next top build |
+
+The workload's figures moved with the repairs (beat rate 54.3%, eviction 33.1%, restore 29.2%, against
+34.5%, 62.5% and 47.7% before): the selector now waits for a fresh sweep after each order, which lowers the rate of
+eviction orders, and quiet queues holding a block are evicted as soon as a segment closes. The workload run ends with
+a peak window, named as the power workload of both levels (doc/spec.rst, section 10), in which every slice enqueues at
+100%, dequeues at 84.2% at least, W is busy 68.9% and R 19.4% of the time.
+
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the review table with its fourteen findings and six later
@@ -82,6 +109,23 @@ scan flush of both levels, gate-level simulation of both levels from all ones an
 clamp simulation, the flat-timing and level-figure scripts, and coverage in CI.
 
 Open; every item that a sign-off check judges also stands in `signoff/pending`:
+
+- The repaired RTL has not been laid out, so no figure of a layout below describes it, and the slice views from
+  extracted parasitics are untried. The slice's preview build on the repaired RTL (before the header-write abort)
+  read -0.784 ns at global route, 694 ps of it one detoured wire in the queue-state strip, with 18 extra congestion
+  iterations against 12 (runs/slice_route.rst, section 14); the cause is not traced.
+- Weaknesses of the repairs, found while building them and not yet mended: the reference model's replay fails on the
+  resets transcript (a block slot written past its append point) and on the rail transcript (RAIL_DROPS 18 against
+  14 lost packets with external data); the header-write mark costs three cycles and a short drop of
+  `m_axi_bready` at every cold restore, and a marked block stays allocated until its first restore; the rest of a
+  dropped packet in a valid block (`restore_discard`) was not seen taken in simulation; a queue with a request
+  waiting but a stalled head keeps the old ring-mark rule and can still be refused; the occupancy module does not
+  know about ring holes; the victim offset counts down only on head advances, not when a one-cell segment ends; the
+  pipeline model checked the earlier hole rule, not the tail-down commit; the clamp enable now fans out from one
+  synchronizer flop and has not been timed; the bench takes about 44 s in all against the 40 s aim.
+- Top hold in shift mode and in func_evt_off. The ninth build's sign-off report of those modes was not recorded
+  (its record gives the functional figures only, and the earlier routed top's worst hold over all modes was
+  -0.380 ns), and its database did not survive the machine's replacement. The next top build records every mode.
 
 - Throughput. A packet whose first segments stay on chip while a later segment lies in an external block waits at
   that boundary for the external read, and nearly every restore reads a new block header first. Prefetch ahead of
