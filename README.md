@@ -121,7 +121,8 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   dropped packet in a valid block (`restore_discard`) was not seen taken in simulation; a queue with a request
   waiting but a stalled head keeps the old ring-mark rule and can still be refused; the occupancy module does not
   know about ring holes; the victim offset counts down only on head advances, not when a one-cell segment ends; the
-  pipeline model checked the earlier hole rule, not the tail-down commit; the clamp enable now fans out from one
+  pipeline model checked the earlier hole rule, not the tail-down commit, and neither model has the header-write
+  abort, whose new slice port and protocol step have had no design review of their own; the clamp enable now fans out from one
   synchronizer flop and has not been timed; the bench takes about 44 s in all against the 40 s aim.
 - Top hold in shift mode and in func_evt_off. The ninth build's sign-off report of those modes was not recorded
   (its record gives the functional figures only, and the earlier routed top's worst hold over all modes was
