@@ -73,6 +73,47 @@
       trace("P rail_off");
   endtask
 
+  // cfg_clk keeps its phase through a configuration reset alone: the phase
+  // is set again only after both resets were asserted together (interface
+  // 3.5). The reset is released once on each parity of the core_clk edges,
+  // so a phase reloaded at its release shows in one of the two.
+  task automatic wait_phase_toggle(output longint at);
+    logic last;
+    int   waited;
+    last   = s_axil_phase;
+    waited = 0;
+    at     = -1;
+    while (waited < 40) begin
+      tick(1);
+      waited++;
+      if (s_axil_phase !== last) begin
+        at = cycle;
+        return;
+      end
+    end
+  endtask
+
+  task automatic phase_through_cfg_reset();
+    longint edge_first;
+    longint edge_next;
+
+    for (int offset = 0; offset < 2; offset++) begin
+      wait_phase_toggle(edge_first);
+      tick(offset);
+      trace("P cfg_reset");
+      cfg_rst_n <= 1'b0;
+      tick(8);
+      cfg_rst_n <= 1'b1;
+      tick(8);
+      wait_phase_toggle(edge_next);
+      if (edge_first < 0 || edge_next < 0)
+        fail("s_axil_phase did not toggle around a configuration reset");
+      else if ((edge_next - edge_first) % 2 != 0)
+        fail($sformatf("cfg_clk phase moved by a configuration reset released %0d cycles after a cfg_clk edge",
+                       offset));
+    end
+  endtask
+
   // ==========================================================================
   // Tail drops in a row
   // ==========================================================================

@@ -340,6 +340,7 @@
     exp_admit_drops  = -1;
     check_evict_count = 1'b0;
     power_up_held_resets(1'b1);
+    phase_through_cfg_reset();
 
     // cfg_rst_n alone: traffic and eviction go on, cfg registers reset
     reg_write(REG_CTRL, 32'h2);
