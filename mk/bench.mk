@@ -238,18 +238,18 @@ bench-mutant-fails: $(foreach name,$(BENCH_MUTANT_NAMES),$(BENCH_DIR)/mutant_$(n
 # Top built with 32 queues per slice
 # ----------------------------------------------------------------------------
 
-# The bench may not override a parameter of dut, so the top's default is
-# raised in a copy of the RTL and the bench's own QUEUES follows it. Every
+# The bench may not override a parameter of dut, so the shared queue count
+# is raised in a copy of the RTL and the bench's own QUEUES follows it. Every
 # queue of slice 0 takes one packet and is requested once.
 BENCH_Q32_DIR := $(BENCH_DIR)/queues32
-BENCH_Q32_TOP := $(BENCH_Q32_DIR)/rtl/top/medora_pbm.sv
+BENCH_Q32_TOP := $(BENCH_Q32_DIR)/rtl/common/pbm_pkg.sv
 
 $(BENCH_Q32_DIR)/rtl.stamp: $(BENCH_RTL)
 	rm -rf $(@D)/rtl
 	mkdir -p $(@D)
 	cp -rp rtl $(@D)/rtl
-	sed -i 's/^\(\s*parameter int QUEUES\s*=\s*\)24\b/\132/' $(BENCH_Q32_TOP)
-	grep -qE '^\s*parameter int QUEUES\s*=\s*32\b' $(BENCH_Q32_TOP)
+	sed -i 's/^\(\s*localparam int QUEUES\s*=\s*\)24\b/\132/' $(BENCH_Q32_TOP)
+	grep -qE '^\s*localparam int QUEUES\s*=\s*32\b' $(BENCH_Q32_TOP)
 	touch $@
 
 .PHONY: bench-queues32

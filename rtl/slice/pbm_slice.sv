@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module pbm_slice #(
-  parameter int QUEUES = 24,
+  parameter int QUEUES = pbm_pkg::QUEUES,
   parameter int QW     = $clog2(QUEUES)
 ) (
   input  logic              core_clk,

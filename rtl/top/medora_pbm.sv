@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module medora_pbm #(
-  parameter int QUEUES = 24,
+  parameter int QUEUES = pbm_pkg::QUEUES,
   parameter int QW     = $clog2(QUEUES)
 ) (
   // clocks, resets, power good
@@ -331,10 +331,7 @@ module medora_pbm #(
   // Slices
   // ==========================================================================
 
-  pbm_slice #(
-    .QUEUES (QUEUES),
-    .QW     (QW)
-  ) u_slice0 (
+  pbm_slice u_slice0 (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_sync_n),
     .test_mode              (test_mode),
@@ -406,10 +403,7 @@ module medora_pbm #(
     .evt_off                (evt_off)
   );
 
-  pbm_slice #(
-    .QUEUES (QUEUES),
-    .QW     (QW)
-  ) u_slice1 (
+  pbm_slice u_slice1 (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_sync_n),
     .test_mode              (test_mode),
@@ -481,10 +475,7 @@ module medora_pbm #(
     .evt_off                (evt_off)
   );
 
-  pbm_slice #(
-    .QUEUES (QUEUES),
-    .QW     (QW)
-  ) u_slice2 (
+  pbm_slice u_slice2 (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_sync_n),
     .test_mode              (test_mode),
@@ -556,10 +547,7 @@ module medora_pbm #(
     .evt_off                (evt_off)
   );
 
-  pbm_slice #(
-    .QUEUES (QUEUES),
-    .QW     (QW)
-  ) u_slice3 (
+  pbm_slice u_slice3 (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_sync_n),
     .test_mode              (test_mode),
