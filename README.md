@@ -84,7 +84,7 @@ specification (commits b449065, 37dcfd8, de42f4e, c727f90, 2dc7915, e864074). Th
 | 6903b65, 47ccb0d | a block whose header beat write is answered other than OKAY is marked in the staging buffer; its restore is answered abort and it is treated as a stale block | rail run, header writes answered SLVERR |
 | 0367268, 3a183fc | rule M5 (no eviction behind a stale block); the rest of a packet dropped or cut at a stale block is released at once and never restored | rail run, stale-block cases |
 | b1bf976, 6d15bb9, 1cc4ccc | ring holes stay behind the newest block and are given back when the victim is the last closed segment; a quiet queue holding a block is at its ring mark whenever it has an eligible segment | paused_port run, 100 packets to a queue whose head stands still |
-| ac445cf, PKG_COMMIT | the top and the slices take QUEUES from one package (`pbm_pkg`), so a hardened slice and its top cannot differ; the top no longer overrides the slice's parameter, which sign-off's slice bench rule forbids | `make bench-queues32` |
+| ac445cf, 08d248c | the top and the slices take QUEUES from one package (`pbm_pkg`), so a hardened slice and its top cannot differ; the top no longer overrides the slice's parameter, which sign-off's slice bench rule forbids | `make bench-queues32` |
 | 3efc754, 40a9f67, 670effb | ERR_INJECT clears its queue field; engine idle waits for the last header flush; EVT_AXI_ERR counts a B and an R error at one edge as two | ecc run, rail run |
 | f1b30ac | the region's clamps close from the synchronized power good and the isolation register; the board gives 4 core_clk cycles of notice (integration notes, section 5) | rail run, an unannounced drop between clock edges |
 | 6d4d543 | the slice's timing views are written from its routed wires' extracted parasitics | used by the next top build |
