@@ -20,7 +20,7 @@ level figures) in `doc/checks.rst`.
 
 The targets of the specification are listed below with the best figure measured so far. Bench, mutant and
 coverage figures come from `signoff run` on the RTL with the design repairs listed under RTL freeze (workload seed 1,
-the run that sign-off reads; CI_FIGURES). No layout has been built from the repaired RTL: the routed layouts below
+the run that sign-off reads; `signoff run` in the CI run on a clean clone of 5766e68). No layout has been built from the repaired RTL: the routed layouts below
 are built from the RTL before 97e5563, and their figures describe that RTL. A preview of the slice on the repaired
 RTL reached global route only (runs/slice_route.rst, section 14). Flow figures come from the runs recorded in `runs/`, each with its commit. The slice's routed layout is
 its sixth build on the frozen RTL (settings of cc85180, rebuilt from a clean checkout: padded placement, tree of 9d093c7 with its
@@ -48,8 +48,8 @@ so every slack is an estimate.
 | Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 66,725 at synthesis, 73,061 placed (second pass) | sign-off, flow reports | within the size check at synthesis; over 48,000 placed |
 | Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 32,235 at synthesis (first pass), 46,721 placed (6d4eb7c); the second pass's tree added 12,133 hold buffers | sign-off, flow logs | within the size check; over 32,000 placed |
 | SRAM macros | 97 | 97 in the RTL (22 per slice, 9 in the region) | RTL | met |
-| Coverage | 90% of lines and branches | 97.7% of lines and 96.8% of branches at the top (9a7331f; 97.1% of branches at 405c4c1); slice run of the second pass 98.3% and 97.5% | `signoff --only coverage`, CI | met |
-| Testbench mutants | 85% of 30, 70% of 20 in control | top: 26 of 30 (86.7%) and 17 of 20 in control (85%) on 405c4c1 and again on 9a7331f; slice: 28 of 30 (93.3%) and 14 of 20 in control (70%) with the bench of 0d95421 (runs/slice_mutants.rst), 25 of 30 in the full run of the second pass before those tests | `signoff --only mutants`, CI (top) | met |
+| Coverage | 90% of lines and branches | 98.0% of lines and 97.3% of branches at the top with the repairs (5766e68; 97.7% and 96.8% at 9a7331f); slice run of the second pass 98.3% and 97.5% | `signoff --only coverage`, CI | met |
+| Testbench mutants | 85% of 30, 70% of 20 in control | top: 26 of 30 (86.7%) and 17 of 20 in control (85%) on 405c4c1, 9a7331f and, with the repairs, 5766e68 (its one new survivor, the divider's reload term, caught by a case added in 1d43dd3); slice: 28 of 30 (93.3%) and 14 of 20 in control (70%) with the bench of 0d95421 (runs/slice_mutants.rst), 25 of 30 in the full run of the second pass before those tests | `signoff --only mutants`, CI (top) | met |
 
 ## RTL freeze
 
