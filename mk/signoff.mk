@@ -24,13 +24,28 @@ slice-gds:
 	elif [ "$(SLICE_ECO_VT)" = 1 ]; then $(MAKE) --no-print-directory slice-eco-vt; fi
 	$(MAKE) --no-print-directory slice-route-finish
 
-# The top reads the slice's abstract and timing views from its final
-# database, one corner per session. Its routed database takes the same
-# threshold-voltage ECO as the slice's (TOP_ECO_VT = 1).
-TOP_ECO_VT ?= 1
-top-gds: slice-gds
-	$(MAKE) --no-print-directory slice-views SLICE_VIEW_ODB=$(SLICE_BUILD)/results/6_final.odb
-	$(TOP_FLOW) $(TOP_BUILD)/results/5_2_route.odb
+# The top is placed, its tree built and globally routed on views of the
+# slice's clock-tree database (views_cts), so that it can run beside the
+# slice's router: make -j2 slice-gds top-grt-early. The router, the
+# threshold-voltage ECO (TOP_ECO_VT = 1), the final report and sign-off read
+# the views of the slice's final database. Each view is written in a session
+# of its own.
+TOP_ECO_VT     ?= 1
+TOP_EARLY_VIEWS = $(SLICE_BUILD)/views_cts
+
+.PHONY: top-grt-early
+top-grt-early:
+	$(SLICE_FLOW) $(SLICE_BUILD)/results/4_cts.odb
+	if [ ! -s $(TOP_EARLY_VIEWS)/pbm_slice_fast.lib ] || \
+	   [ $(SLICE_BUILD)/results/4_cts.odb -nt $(TOP_EARLY_VIEWS)/pbm_slice_fast.lib ]; then \
+	  $(MAKE) --no-print-directory -j4 slice-views SLICE_VIEW_ODB=$(SLICE_BUILD)/results/4_cts.odb \
+	    SLICE_VIEW_DIR=$(TOP_EARLY_VIEWS); \
+	fi
+	$(TOP_FLOW) SLICE_VIEWS=$(TOP_EARLY_VIEWS) $(TOP_BUILD)/results/5_1_grt.odb
+
+top-gds: slice-gds top-grt-early
+	$(MAKE) --no-print-directory -j4 slice-views SLICE_VIEW_ODB=$(SLICE_BUILD)/results/6_final.odb
+	$(TOP_FLOW) SLICE_VIEWS=$(TOP_EARLY_VIEWS) $(TOP_BUILD)/results/5_2_route.odb
 	if [ "$(TOP_ECO_VT)" = 1 ]; then $(MAKE) --no-print-directory top-eco-vt; fi
 	$(MAKE) --no-print-directory top-route-finish
 	$(MAKE) --no-print-directory bumps

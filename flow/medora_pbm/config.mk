@@ -9,14 +9,6 @@ include flow/common/asap7.mk
 # Sources and constraints
 # ----------------------------------------------------------------------------
 
-# The slices enter as hardened blocks. Their RTL is read only for the port
-# list of the parameterized instances, which the frontend refuses on a
-# Liberty cell, and synthesis keeps them black boxes without parameters.
-export VERILOG_FILES ?= $(sort $(wildcard rtl/common/*.sv)) \
-                        $(sort $(wildcard rtl/top/*.sv)) \
-                        $(sort $(wildcard rtl/slice/*.sv))
-export SYNTH_BLACKBOXES      = pbm_slice
-export SYNTH_BLACKBOX_PARAMS = QUEUES QW HOLD_SLOTS HOLD_WIDTH
 export SDC_FILE       = constraints/medora_pbm_func.sdc
 export FLOW_TEST_FREE = 1
 
@@ -29,13 +21,28 @@ export SLICE_FAST   = $(SLICE_VIEWS)/pbm_slice_fast.lib
 export MACRO_NAMES     = fakeram_256x64 fakeram7_2048x39
 export MACRO_LIBS      = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef) $(SLICE_LEF)
-# Without the slice's views the black box has its RTL ports alone, which is
-# enough for early sign-off of the netlist.
+# The slice's SRAM wrappers are read with the rest of rtl/common, and the
+# SystemVerilog frontend stops on their macros unless those have a Liberty
+# cell, even though no top module instantiates them. Without the slice's
+# views the black box has its RTL ports alone, which is enough for early
+# sign-off of the netlist.
+SLICE_MACRO_LIBS = $(foreach m,fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SLICE_MACRO_LIBS) $(wildcard $(SLICE_SLOW))
+# The slices enter as hardened blocks, as the Liberty cell of their views.
+# Before the views exist, their RTL is read for the port list alone and
+# synthesis keeps them black boxes without parameters. The frontend refuses
+# the RTL's parameters on the Liberty cell, so the two are never read together.
 ifeq ($(wildcard $(SLICE_SLOW)),)
-export ADDITIONAL_LIBS  = $(MACRO_LIBS) $(foreach m,fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export VERILOG_FILES ?= $(sort $(wildcard rtl/common/*.sv)) \
+                        $(sort $(wildcard rtl/top/*.sv)) \
+                        $(sort $(wildcard rtl/slice/*.sv))
+export SYNTH_BLACKBOXES      = pbm_slice
+export SYNTH_BLACKBOX_PARAMS = QUEUES QW HOLD_SLOTS HOLD_WIDTH
 else
-export ADDITIONAL_LIBS  = $(MACRO_LIBS) $(SLICE_SLOW)
+export VERILOG_FILES ?= $(sort $(wildcard rtl/common/*.sv)) \
+                        $(sort $(wildcard rtl/top/*.sv))
 endif
+
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_SLOW)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_FAST)
 export GDS_ALLOW_EMPTY = fake.*
