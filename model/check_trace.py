@@ -22,7 +22,6 @@ class Epoch:
         self.answers = defaultdict(list)
         self.injects = {}
         self.written = set()
-        self.appended = {}
         self.rail_off = False
         self.header_failed = False
         self.axi_errors = 0
@@ -47,6 +46,12 @@ def check(path):
     counters = {}
     global_counters = {}
     ended = False
+
+    # Blocks belong to the region, whose life does not follow the epochs.
+    # The region goes on writing for a few cycles after a core reset, a rail
+    # drop or an isolation request is marked, so the append points are
+    # forgotten only once the region is seen in reset.
+    appended = {}
 
     def note(message):
         problems.append(message)
@@ -80,6 +85,9 @@ def check(path):
                     epoch.victim_rounds[s]["queues"].setdefault(q, (traffic_class, []))[1].append(length)
                     epoch.victim_rounds[s]["idents"].setdefault(q, []).append(ident)
                 packet = model.Packet(s, q, ident, length, traffic_class, inject, cycle - length + 1, cycle)
+                # A closed segment of a packet still arriving can be written
+                # out ahead of its end, so its W record may come first.
+                packet.external = (s, q, ident) in epoch.written
                 epoch.packets[(s, q, ident)] = packet
                 epoch.order[(s, q)].append(ident)
             elif kind == "I":
@@ -127,9 +135,9 @@ def check(path):
             elif kind == "S":
                 # blocks are only appended to, with rewinds after an abandoned eviction
                 s, q, block, slot = map(int, args[:4])
-                if slot > epoch.appended.get(block, -1) + 1:
+                if slot > appended.get(block, -1) + 1:
                     note(f"line {number}: block {block} slot {slot} written past its append point")
-                epoch.appended[block] = slot
+                appended[block] = slot
                 epoch.region_writes += 1
             elif kind == "X":
                 s, q, ident = map(int, args[:3])
@@ -141,6 +149,7 @@ def check(path):
                 if args[0] == "core_reset":
                     epochs.append(Epoch())
                 elif args[0] == "region_reset":
+                    appended = {}
                     epoch.region_resets += 1
                     epoch.region_writes = 0
                     epoch.axi_errors = 0
@@ -166,7 +175,6 @@ def check(path):
                         epoch.victim_rounds[s]["low_water"] = value
                 elif args[0] in ("rail_off", "iso_on"):
                     epoch.rail_off = True
-                    epoch.appended = {}
             elif kind == "K":
                 if args[0] == "g":
                     global_counters = {args[i]: int(args[i + 1], 16 if args[i] in ("id", "ctrl", "status") else 10)
