@@ -278,6 +278,9 @@ def check(path):
                 if bound == "upper":
                     if ok:
                         packet.admitted = "must"
+                    # A kept packet is held whatever the slack let this bound
+                    # free before it, so it always counts here.
+                    if ok or kept:
                         state.admit(packet)
                     if ok and not kept and exact:
                         note(f"slice {s} queue {packet.queue} packet {packet.ident} refused with room for it")
