@@ -114,16 +114,15 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   extracted parasitics are untried. The slice's preview build on the repaired RTL (before the header-write abort)
   read -0.784 ns at global route, 694 ps of it one detoured wire in the queue-state strip, with 18 extra congestion
   iterations against 12 (runs/slice_route.rst, section 14); the cause is not traced.
-- Weaknesses of the repairs, found while building them and not yet mended: the reference model's replay fails on the
-  resets transcript (a block slot written past its append point) and on the rail transcript (RAIL_DROPS 18 against
-  14 lost packets with external data); the header-write mark costs three cycles and a short drop of
-  `m_axi_bready` at every cold restore, and a marked block stays allocated until its first restore; the rest of a
-  dropped packet in a valid block (`restore_discard`) was not seen taken in simulation; a queue with a request
-  waiting but a stalled head keeps the old ring-mark rule and can still be refused; the occupancy module does not
-  know about ring holes; the victim offset counts down only on head advances, not when a one-cell segment ends; the
-  pipeline model checked the earlier hole rule, not the tail-down commit, and neither model has the header-write
-  abort, whose new slice port and protocol step have had no design review of their own; the clamp enable now fans out from one
-  synchronizer flop and has not been timed; the bench takes about 44 s in all against the 40 s aim.
+- Weaknesses of the repairs, found while building them and not yet mended: the header-write mark costs three cycles
+  and a short drop of `m_axi_bready` at every cold restore, and a marked block stays allocated until its first
+  restore; the rest of a dropped packet in a valid block (`restore_discard`) was not seen taken in simulation; a queue
+  with a request waiting but a stalled head keeps the old ring-mark rule and can still be refused; the occupancy
+  module does not know about ring holes; the victim offset counts down only on head advances, not when a one-cell
+  segment ends; the pipeline model checked the earlier hole rule, not the tail-down commit, and neither model has the
+  header-write abort, whose new slice port and protocol step have had no design review of their own; the clamp enable
+  now fans out from one synchronizer flop and has not been timed; the bench takes about 44 s in all against the 40 s
+  aim.
 - Top hold in shift mode and in func_evt_off. The ninth build's sign-off report of those modes was not recorded
   (its record gives the functional figures only, and the earlier routed top's worst hold over all modes was
   -0.380 ns), and its database did not survive the machine's replacement. The next top build records every mode.
