@@ -41,7 +41,7 @@ top-grt-early:
 	  $(MAKE) --no-print-directory -j4 slice-views SLICE_VIEW_ODB=$(SLICE_BUILD)/results/4_cts.odb \
 	    SLICE_VIEW_DIR=$(TOP_EARLY_VIEWS); \
 	fi
-	$(TOP_FLOW) SLICE_VIEWS=$(TOP_EARLY_VIEWS) $(TOP_BUILD)/results/5_1_grt.odb
+	$(TOP_FLOW) SLICE_VIEWS=$(TOP_EARLY_VIEWS) SLICE_OBS_OUTLINE=1 $(TOP_BUILD)/results/5_1_grt.odb
 
 top-gds: slice-gds top-grt-early
 	$(MAKE) --no-print-directory -j4 slice-views SLICE_VIEW_ODB=$(SLICE_BUILD)/results/6_final.odb

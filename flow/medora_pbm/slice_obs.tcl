@@ -58,6 +58,16 @@ foreach line [split $obs "\n"] {
   }
 }
 
+# A top routed before the slice (SLICE_OBS_OUTLINE = 1) takes the slice's
+# whole outline on each layer that its abstract blocks. The routed slice has
+# wires in the ring strips along its north and south edges, which hold no
+# pin and lie outside the early abstract's rectangles.
+if {[info exists ::env(SLICE_OBS_OUTLINE)] && $::env(SLICE_OBS_OUTLINE) eq "1"} {
+  dict for {name rects} $known {
+    dict lappend final $name [list 0 0 [$master getWidth] [$master getHeight]]
+  }
+}
+
 # rectangle a less rectangle b, as up to four rectangles
 proc rect_less {a b} {
   lassign $a ax0 ay0 ax1 ay1

@@ -74,12 +74,14 @@ set row_width [expr {$row_width + 4 * $channel}]
 set row_x0 [snap [expr {($core_x0 + $core_x1 - $row_width) / 2}] $site_x]
 
 # The south row is flush with the core edge. The north row leaves a strip
-# along the north edge for the map macros and the queue-state logic.
+# along the north edge for the map macros and the queue-state logic, and a
+# corridor of two rows under the map macros through which the west map's
+# wires leave their channel.
 set map_height [macro_height [dict get $map_macros 0]]
 set bank_height [macro_height [dict get $first data0]]
 set map_y [expr {floor(($core_y1 - $map_height) / $grid_y) * $grid_y}]
 set south_y [expr {ceil($core_y0 / $grid_y) * $grid_y}]
-set north_y [expr {floor(($map_y - 2.0 - $bank_height) / $grid_y) * $grid_y}]
+set north_y [expr {floor(($map_y - 5.0 - $bank_height) / $grid_y) * $grid_y}]
 
 set placed {}
 set channels {}
@@ -134,6 +136,23 @@ place_macro -macro_name [$map_west getName] -location [list $x $map_y] -orientat
 set x [snap_up [expr {$x + [macro_width $map_west] + $channel}] $site_x]
 place_macro -macro_name [$map_east getName] -location [list $x $map_y] -orientation MY
 lappend placed $map_west $map_east
+
+# The west map's pins face the back of the east map, so its wires leave by
+# the channel between them and the corridor below. Both are kept free of
+# logic, as is the strip between the east map's pins and the north row's
+# first pin edge: with logic there, global route overflowed where the two
+# pin fields meet.
+set west_box [$map_west getBBox]
+set east_box [$map_east getBBox]
+set map_x0 [expr {[$west_box xMin] / double($dbu)}]
+set map_x1 [expr {[$west_box xMax] / double($dbu)}]
+set pins_x [expr {[$east_box xMax] / double($dbu)}]
+set map_top [expr {[$east_box yMax] / double($dbu)}]
+set east_x0 [expr {[$east_box xMin] / double($dbu)}]
+set north_top [expr {$north_y + $bank_height}]
+lappend channels [list $map_x1 $map_y $east_x0 $map_top]
+lappend channels [list $map_x0 $north_top $row_x0 $map_y]
+lappend channels [list $pins_x $map_y $row_x0 $map_top]
 
 foreach inst $placed {
   $inst setPlacementStatus FIRM
