@@ -905,6 +905,11 @@ channel. The queue-state logic lies along the north edge, and the two map
 macros stand in its northwest corner with their pins facing east. Placed
 back to back in the middle of the north edge, they cut that strip in two and
 the traffic across them overflowed global routing (runs/slice_map_corner.rst).
+The west map's pins face the back of the east map, so its wires leave
+through the 9 um channel between the two and a corridor of 5.5 um under
+both. The channel, the corridor and the 4 um strip between the east map's
+pins and the first pin edge of the north bank row are kept free of logic by
+soft blockages (runs/slice_route.rst, section 15).
 ``enq_`` pins are on the west edge and the other signal pins on the east
 edge.
 
