@@ -23,11 +23,13 @@ queue_messages|data_before_answer|eviction data while a write is in flight|s/!aw
 queue_messages|restore_before_answer|commit into a closed block|s/rail & restore_msg.valid & !answer_msg.valid/rail \& restore_msg.valid/
 queue_messages|read_without_space|cell out of order|s/partition = PART_FREE & !ar_msg.valid/partition != PART_RESERVED \& !ar_msg.valid/
 queue_messages|order_taken_while_isolated|liveness property "queue drains" violated|s/order.evict_ok & rail & /order.evict_ok \& /
-qstate_pipeline|commit_without_head_check|head, next and prefetched descriptors match the map|s/!evict.spoiled & place >= 2 & /!evict.spoiled \& /
-qstate_pipeline|head_check_on_registered_head|head, next and prefetched descriptors match the map|s/place := PlaceOf(qstate\[evict.queue\]/place := PlaceOf(old[evict.queue]/
-qstate_pipeline|commit_on_place_only|segment and block owned by exactly one place|s/commit := evict.ok & !evict.spoiled & /commit := evict.ok \& /
-qstate_pipeline|merge_without_copy_update|head, next and prefetched descriptors match the map|s/qstate\[evict.queue\].next_descriptor.segments := evict.block_slot + 1;/merge_at := merge_at;/
-qstate_pipeline|hole_closed_on_registered_state|read of undefined value in map|s/after := qstate\[evict.queue\];/after := old[evict.queue];/
+qstate_pipeline|commit_without_head_check|segment and block owned by exactly one place|s/in_place := !merge & evict.block_holes = 0 & evict.victim_offset >= 2;/in_place := !merge \& evict.block_holes = 0;/
+qstate_pipeline|shift_beside_head_advance|segment and block owned by exactly one place|s/shift := shift_near & !advanced\[q\];/shift := shift_near;/
+qstate_pipeline|shift_without_copy_update|every queue holds its cells in order|s/if evict.victim = (h + 2) % RING then qstate\[q\].second := written; end;//
+qstate_pipeline|offset_not_following_head|segment and block owned by exactly one place|s/if advanced\[q\] & evict.victim_offset != 0 & !ordered then/if false then/
+qstate_pipeline|tail_down_past_live_segment|segment and block owned by exactly one place|s/evict.victim_last := (evict.victim + 2) % RING/evict.victim_last := (evict.victim + 3) % RING/
+qstate_pipeline|tail_down_without_closing_tail|segment and block owned by exactly one place|s/if e = q & closing then/if false then/
+qstate_pipeline|victim_last_without_close_clear|segment and block owned by exactly one place|s/ & !(closing & e = q);/;/
 endef
 export MODEL_MUTANTS
 

@@ -7,10 +7,10 @@
 -- ============================================================================
 
 const
-  QUEUES   : 2;
-  RING     : 4;
-  SEGMENTS : 4;
-  BLOCKS   : 2;
+  QUEUES   : 1;
+  RING     : 8;
+  SEGMENTS : 5;
+  BLOCKS   : 3;
   SLOTS    : 2;
   CELLS    : 16;
   NONE     : QUEUES;
@@ -34,7 +34,8 @@ type
 
   SegmentCells : array [CellIndex] of Cell;
 
-  DescKind : enum { ONCHIP, EXTERNAL };
+  -- a hole is the external descriptor with a segment count of 0
+  DescKind : enum { ONCHIP, EXTERNAL, HOLE };
 
   Descriptor : record
     kind     : DescKind;
@@ -48,15 +49,13 @@ type
     head         : Slot;
     count        : SlotCount;
     head_cell    : Position;
-    head_descriptor    : Descriptor;
-    next_descriptor    : Descriptor;
-    next_valid   : boolean;
-    tail_open    : boolean;
+    first        : Descriptor;
+    second       : Descriptor;
     tail_segment : SegmentId;
-    hole_valid   : boolean;
-    hole         : Slot;
-    ext_valid    : boolean;
-    ext_slot     : Slot;
+    tail_cells   : 1..2;
+    externals    : SlotCount;
+    ext_last     : Slot;
+    holes        : SlotCount;
   end;
 
   OpenBlock : record
@@ -65,7 +64,7 @@ type
     count : 0..SLOTS;
   end;
 
-  Purpose : enum { PREFETCH, SELECT, COMPACT };
+  Purpose : enum { REFILL, VICTIM, PRIOR };
 
   ReadPort : record
     valid   : boolean;
@@ -75,22 +74,25 @@ type
     data    : Descriptor;
   end;
 
-  EvictState : enum { EV_IDLE, EV_SELECT, EV_COPY, EV_COMMIT, EV_COMPACT };
+  EvictState : enum { EV_IDLE, EV_VICTIM, EV_PRIOR, EV_COPY, EV_COMMIT };
 
   Eviction : record
-    state      : EvictState;
-    queue      : QueueId;
-    slot       : Slot;
-    read_sent  : boolean;
-    read_want  : boolean;
-    segment    : SegmentId;
-    copy       : SegmentCells;
-    block      : BlockId;
-    block_slot : BlockSlot;
-    ok         : boolean;
-    spoiled    : boolean;
-    move_valid : boolean;
-    move       : Descriptor;
+    state         : EvictState;
+    queue         : QueueId;
+    victim        : Slot;
+    block_place   : Slot;
+    block_holes   : SlotCount;
+    victim_offset : SlotCount;
+    victim_last   : boolean;
+    had_externals : boolean;
+    read_sent     : boolean;
+    segment       : SegmentId;
+    copy          : SegmentCells;
+    prior         : Descriptor;
+    block         : BlockId;
+    block_slot    : BlockSlot;
+    ok            : boolean;
+    follows       : boolean;
   end;
 
 -- ============================================================================
@@ -114,30 +116,35 @@ var
 -- Ring addressing
 -- ============================================================================
 
--- Logical place i of a queue, skipping the hole left by a merge
 function SlotOf(var s : QueueState; i : 0..RING) : Slot;
-var offset : 0..RING;
 begin
-  offset := i;
-  if s.hole_valid then
-    if i >= (s.hole + RING - s.head) % RING then offset := i + 1; end;
-  end;
-  return (s.head + offset) % RING;
+  return (s.head + i) % RING;
 end;
 
 function PlaceOf(var s : QueueState; slot : Slot) : 0..RING-1;
-var place : 0..RING-1;
 begin
-  place := (slot + RING - s.head) % RING;
-  if s.hole_valid then
-    if place > (s.hole + RING - s.head) % RING then place := place - 1; end;
-  end;
-  return place;
+  return (slot + RING - s.head) % RING;
 end;
 
-function TailIsOpenAt(var s : QueueState; i : 0..RING) : boolean;
+function RefillPending(q : QueueId) : boolean;
 begin
-  return s.tail_open & i = s.count - 1;
+  if read.valid then
+    if read.purpose = REFILL & read.queue = q then return true; end;
+  end;
+  return false;
+end;
+
+-- Offsets 0 and 1 are read from the first and second registers, or from the
+-- refill in flight, and never from the map. The map word at offset 1 can
+-- lag the register after a shift, so the properties walk these views.
+function RingDescriptor(q : QueueId; i : 0..RING-1) : Descriptor;
+begin
+  if i = 0 then return qstate[q].first; end;
+  if i = 1 then
+    if RefillPending(q) then return read.data; end;
+    return qstate[q].second;
+  end;
+  return map[q][SlotOf(qstate[q], i)];
 end;
 
 -- ============================================================================
@@ -176,6 +183,7 @@ begin
       end;
     end;
   end;
+
   -- a copy that still holds a delivered cell is dead
   for k : CellIndex do
     if !isundefined(evict.copy[k].queue) then
@@ -193,11 +201,6 @@ end;
 
 procedure FreeSegment(s : SegmentId);
 begin
-  if evict.state != EV_IDLE & evict.state != EV_COMPACT & !evict.spoiled then
-    if !isundefined(evict.segment) then
-      if evict.segment = s then evict.spoiled := true; end;
-    end;
-  end;
   segment_free[s] := true;
   undefine segment_data[s];
 end;
@@ -214,14 +217,9 @@ end;
 -- ============================================================================
 
 function VictimPlace(var s : QueueState) : 0..RING;
-var place : 0..RING;
 begin
-  if s.ext_valid then
-    place := PlaceOf(s, s.ext_slot) + 1;
-  else
-    place := 2;
-  end;
-  return place;
+  if s.externals > 0 then return PlaceOf(s, s.ext_last) + 1; end;
+  return 2;
 end;
 
 function BlockReady(q : QueueId) : boolean;
@@ -230,13 +228,15 @@ begin
   return exists b : BlockId do block_free[b] end;
 end;
 
+-- Holes left behind a block that the head has passed lie in front of the
+-- on-chip data, so such a queue waits until the dequeue has skipped them.
 function Eligible(q : QueueId) : boolean;
 var place : 0..RING;
 begin
-  if qstate[q].hole_valid then return false; end;
+  if qstate[q].holes != 0 & qstate[q].externals = 0 then return false; end;
+  if RefillPending(q) then return false; end;
   place := VictimPlace(qstate[q]);
-  if place < 2 | place >= qstate[q].count then return false; end;
-  if TailIsOpenAt(qstate[q], place) then return false; end;
+  if place < 2 | place + 2 > qstate[q].count then return false; end;
   return BlockReady(q);
 end;
 
@@ -256,14 +256,30 @@ begin
     for i : Slot do turned[i] := map[q][(i + k) % RING]; end;
     map[q] := turned;
     qstate[q].head := 0;
-    if qstate[q].hole_valid then qstate[q].hole := (qstate[q].hole + RING - k) % RING; end;
-    if qstate[q].ext_valid then qstate[q].ext_slot := (qstate[q].ext_slot + RING - k) % RING; end;
+    if !isundefined(qstate[q].ext_last) then qstate[q].ext_last := (qstate[q].ext_last + RING - k) % RING; end;
     if read.valid then
       if read.queue = q then read.slot := (read.slot + RING - k) % RING; end;
     end;
     if evict.state != EV_IDLE then
-      if evict.queue = q then evict.slot := (evict.slot + RING - k) % RING; end;
+      if evict.queue = q then
+        evict.victim := (evict.victim + RING - k) % RING;
+        evict.block_place := (evict.block_place + RING - k) % RING;
+      end;
     end;
+  end;
+end;
+
+procedure RenameSegmentIn(var d : Descriptor; var name : array [SegmentId] of 0..SEGMENTS);
+begin
+  if !isundefined(d.kind) then
+    if d.kind = ONCHIP then d.segment := name[d.segment]; end;
+  end;
+end;
+
+procedure RenameBlockIn(var d : Descriptor; var name : array [BlockId] of 0..BLOCKS);
+begin
+  if !isundefined(d.kind) then
+    if d.kind = EXTERNAL then d.block := name[d.block]; end;
   end;
 end;
 
@@ -274,6 +290,7 @@ procedure RenameSegments();
 var name : array [SegmentId] of 0..SEGMENTS;
 var next : 0..SEGMENTS;
 var s : SegmentId;
+var d : Descriptor;
 var free : array [SegmentId] of boolean;
 var data : array [SegmentId] of SegmentCells;
 begin
@@ -281,19 +298,20 @@ begin
   next := 0;
   for q : QueueId do
     for i : 0..RING-1 do
-      if i < qstate[q].count then
-        if TailIsOpenAt(qstate[q], i) then
-          s := qstate[q].tail_segment;
+      if i + 1 < qstate[q].count then
+        d := RingDescriptor(q, i);
+        if d.kind = ONCHIP then
+          s := d.segment;
           if name[s] = SEGMENTS then
             name[s] := next;
             next := next + 1;
           end;
-        elsif map[q][SlotOf(qstate[q], i)].kind = ONCHIP then
-          s := map[q][SlotOf(qstate[q], i)].segment;
-          if name[s] = SEGMENTS then
-            name[s] := next;
-            next := next + 1;
-          end;
+        end;
+      elsif i + 1 = qstate[q].count then
+        s := qstate[q].tail_segment;
+        if name[s] = SEGMENTS then
+          name[s] := next;
+          next := next + 1;
         end;
       end;
     end;
@@ -318,34 +336,14 @@ begin
   segment_free := free;
   segment_data := data;
   for q : QueueId do
-    for i : Slot do
-      if !isundefined(map[q][i].kind) then
-        if map[q][i].kind = ONCHIP then map[q][i].segment := name[map[q][i].segment]; end;
-      end;
-    end;
-    if !isundefined(qstate[q].head_descriptor.kind) then
-      if qstate[q].head_descriptor.kind = ONCHIP then
-        qstate[q].head_descriptor.segment := name[qstate[q].head_descriptor.segment];
-      end;
-    end;
-    if qstate[q].next_valid then
-      if qstate[q].next_descriptor.kind = ONCHIP then
-        qstate[q].next_descriptor.segment := name[qstate[q].next_descriptor.segment];
-      end;
-    end;
-    if qstate[q].tail_open then qstate[q].tail_segment := name[qstate[q].tail_segment]; end;
+    for i : Slot do RenameSegmentIn(map[q][i], name); end;
+    RenameSegmentIn(qstate[q].first, name);
+    RenameSegmentIn(qstate[q].second, name);
+    if qstate[q].count > 0 then qstate[q].tail_segment := name[qstate[q].tail_segment]; end;
   end;
   if !isundefined(evict.segment) then evict.segment := name[evict.segment]; end;
-  if evict.state = EV_COMPACT then
-    if evict.move_valid then
-      if evict.move.kind = ONCHIP then evict.move.segment := name[evict.move.segment]; end;
-    end;
-  end;
-  if read.valid then
-    if !isundefined(read.data.kind) then
-      if read.data.kind = ONCHIP then read.data.segment := name[read.data.segment]; end;
-    end;
-  end;
+  RenameSegmentIn(evict.prior, name);
+  if read.valid then RenameSegmentIn(read.data, name); end;
 end;
 
 -- Blocks are renamed the same way
@@ -353,6 +351,7 @@ procedure RenameBlocks();
 var name : array [BlockId] of 0..BLOCKS;
 var next : 0..BLOCKS;
 var b : BlockId;
+var d : Descriptor;
 var free : array [BlockId] of boolean;
 var restore : array [BlockId] of boolean;
 var data : array [BlockId] of array [BlockSlot] of SegmentCells;
@@ -361,9 +360,10 @@ begin
   next := 0;
   for q : QueueId do
     for i : 0..RING-1 do
-      if i < qstate[q].count & !TailIsOpenAt(qstate[q], i) then
-        if map[q][SlotOf(qstate[q], i)].kind = EXTERNAL then
-          b := map[q][SlotOf(qstate[q], i)].block;
+      if i + 1 < qstate[q].count then
+        d := RingDescriptor(q, i);
+        if d.kind = EXTERNAL then
+          b := d.block;
           if name[b] = BLOCKS then
             name[b] := next;
             next := next + 1;
@@ -394,88 +394,14 @@ begin
   block_restore := restore;
   block_data := data;
   for q : QueueId do
-    for i : Slot do
-      if !isundefined(map[q][i].kind) then
-        if map[q][i].kind = EXTERNAL then map[q][i].block := name[map[q][i].block]; end;
-      end;
-    end;
-    if !isundefined(qstate[q].head_descriptor.kind) then
-      if qstate[q].head_descriptor.kind = EXTERNAL then
-        qstate[q].head_descriptor.block := name[qstate[q].head_descriptor.block];
-      end;
-    end;
-    if qstate[q].next_valid then
-      if qstate[q].next_descriptor.kind = EXTERNAL then
-        qstate[q].next_descriptor.block := name[qstate[q].next_descriptor.block];
-      end;
-    end;
+    for i : Slot do RenameBlockIn(map[q][i], name); end;
+    RenameBlockIn(qstate[q].first, name);
+    RenameBlockIn(qstate[q].second, name);
     if open[q].valid then open[q].block := name[open[q].block]; end;
   end;
   if !isundefined(evict.block) then evict.block := name[evict.block]; end;
-  if evict.state = EV_COMPACT then
-    if evict.move_valid then
-      if evict.move.kind = EXTERNAL then evict.move.block := name[evict.move.block]; end;
-    end;
-  end;
-  if read.valid then
-    if !isundefined(read.data.kind) then
-      if read.data.kind = EXTERNAL then read.data.block := name[read.data.block]; end;
-    end;
-  end;
-end;
-
--- The two queues are alike, so the one holding more is kept as queue 0
-function Weight(q : QueueId) : 0..255;
-begin
-  return qstate[q].count * 32 +
-         (qstate[q].tail_open ? 16 : 0) +
-         (qstate[q].ext_valid ? 8 : 0) +
-         (qstate[q].hole_valid ? 4 : 0) +
-         (open[q].valid ? 2 : 0) +
-         (qstate[q].next_valid ? 1 : 0);
-end;
-
-procedure SwapQueues();
-var keep_state : QueueState;
-var keep_map : array [Slot] of Descriptor;
-var keep_open : OpenBlock;
-var keep_next : 0..CELLS;
-begin
-  keep_state := qstate[0];
-  qstate[0] := qstate[1];
-  qstate[1] := keep_state;
-  keep_map := map[0];
-  map[0] := map[1];
-  map[1] := keep_map;
-  keep_open := open[0];
-  open[0] := open[1];
-  open[1] := keep_open;
-  keep_next := enq_next[0];
-  enq_next[0] := enq_next[1];
-  enq_next[1] := keep_next;
-  for s : SegmentId do
-    for k : CellIndex do
-      if !isundefined(segment_data[s][k].queue) then
-        segment_data[s][k].queue := 1 - segment_data[s][k].queue;
-      end;
-    end;
-  end;
-  for b : BlockId do
-    for j : BlockSlot do
-      for k : CellIndex do
-        if !isundefined(block_data[b][j][k].queue) then
-          block_data[b][j][k].queue := 1 - block_data[b][j][k].queue;
-        end;
-      end;
-    end;
-  end;
-  for k : CellIndex do
-    if !isundefined(evict.copy[k].queue) then
-      evict.copy[k].queue := 1 - evict.copy[k].queue;
-    end;
-  end;
-  if evict.state != EV_IDLE then evict.queue := 1 - evict.queue; end;
-  if read.valid then read.queue := 1 - read.queue; end;
+  RenameBlockIn(evict.prior, name);
+  if read.valid then RenameBlockIn(read.data, name); end;
 end;
 
 -- ============================================================================
@@ -488,18 +414,26 @@ const
   RESP_OKAY  : 1;
   RESP_ERROR : 2;
 
-function Legal(e : QueueInput; d : QueueInput; o : QueueInput; r : 0..2) : boolean;
+function NeedsSegment(q : QueueId) : boolean;
+begin
+  return qstate[q].count = 0 | qstate[q].tail_cells = 2;
+end;
+
+-- The busy input stands for another queue's refill, which holds the read
+-- port in a cycle with no head event on this queue.
+function Legal(e : QueueInput; d : QueueInput; o : QueueInput; r : 0..2; busy : boolean) : boolean;
 begin
   if e != NONE then
-    if !qstate[e].tail_open then
+    if NeedsSegment(e) then
       if !(exists s : SegmentId do segment_free[s] end) then return false; end;
-      if qstate[e].count + (qstate[e].hole_valid ? 1 : 0) >= RING then return false; end;
+      if qstate[e].count >= RING then return false; end;
     end;
     if enq_next[e] >= CELLS then return false; end;
   end;
   if d != NONE then
     if qstate[d].count = 0 then return false; end;
   end;
+  if busy & d != NONE then return false; end;
   if o != NONE then
     if evict.state != EV_IDLE | !Eligible(o) then return false; end;
   end;
@@ -509,73 +443,74 @@ begin
   return true;
 end;
 
-ruleset e : QueueInput; d : QueueInput; o : QueueInput; r : 0..2 do
+ruleset e : QueueInput; d : QueueInput; o : QueueInput; r : 0..2; busy : boolean do
   rule "cycle"
-    Legal(e, d, o, r)
+    Legal(e, d, o, r, busy)
   ==>
-  var old            : array [QueueId] of QueueState;
-  var arriving       : ReadPort;
-  var write_used     : boolean;
-  var prefetch       : boolean;
-  var prefetch_queue : QueueId;
-  var prefetch_slot  : Slot;
-  var target         : SegmentId;
-  var target_cell    : CellIndex;
-  var closing        : boolean;
-  var c              : Cell;
-  var entry          : Descriptor;
-  var place          : 0..RING;
-  var new_head       : Slot;
-  var found          : boolean;
-  var commit         : boolean;
-  var merge_at       : Slot;
-  var used           : array [Slot] of boolean;
-  var after          : QueueState;
+  var old           : array [QueueId] of QueueState;
+  var arriving      : ReadPort;
+  var refill        : boolean;
+  var refill_queue  : QueueId;
+  var refill_slot   : Slot;
+  var advanced      : array [QueueId] of boolean;
+  var target        : SegmentId;
+  var into_cell1    : boolean;
+  var closing       : boolean;
+  var c             : Cell;
+  var entry         : Descriptor;
+  var found         : boolean;
+  var q             : QueueId;
+  var h             : Slot;
+  var merge         : boolean;
+  var fresh         : boolean;
+  var allowed       : boolean;
+  var shift_near    : boolean;
+  var shift         : boolean;
+  var merge_behind  : boolean;
+  var fresh_behind  : boolean;
+  var in_place      : boolean;
+  var tail_down     : boolean;
+  var place         : Slot;
+  var after         : Slot;
+  var written       : Descriptor;
+  var used          : array [Slot] of boolean;
+  var ordered       : boolean;
   begin
     old := qstate;
     arriving := read;
     undefine read;
     read.valid := false;
-    write_used := false;
-    prefetch := false;
+    refill := false;
+    into_cell1 := false;
     closing := false;
+    ordered := false;
+    for k : QueueId do advanced[k] := false; end;
 
     -- ------------------------------------------------------------------------
     -- Map read data, one cycle after the read
     -- ------------------------------------------------------------------------
     if arriving.valid then
       switch arriving.purpose
-      case PREFETCH:
-        qstate[arriving.queue].next_descriptor := arriving.data;
-        qstate[arriving.queue].next_valid := true;
-      case SELECT:
-        assert arriving.data.kind = ONCHIP "victim place holds no on-chip descriptor";
+      case REFILL:
+        qstate[arriving.queue].second := arriving.data;
+      case VICTIM:
+        assert arriving.data.kind = ONCHIP "eviction of a descriptor that is not on chip";
         evict.segment := arriving.data.segment;
-        if segment_free[evict.segment] then
-          evict.spoiled := true;
-        else
-          evict.copy := segment_data[evict.segment];
-        end;
-        evict.state := EV_COPY;
+        evict.copy := segment_data[evict.segment];
         evict.read_sent := false;
-      case COMPACT:
-        if evict.state = EV_COMPACT then
-          evict.move := arriving.data;
-          evict.move_valid := true;
-          evict.read_sent := false;
-        end;
+        evict.state := EV_PRIOR;
+      case PRIOR:
+        evict.prior := arriving.data;
+        evict.read_sent := false;
+        evict.state := EV_COPY;
       end;
     end;
 
     -- ------------------------------------------------------------------------
-    -- Enqueue: the cell address comes from the registered state
+    -- Enqueue: the cell goes to the tail segment or opens a new one
     -- ------------------------------------------------------------------------
     if e != NONE then
-      if old[e].tail_open then
-        target := old[e].tail_segment;
-        target_cell := 1;
-        closing := true;
-      else
+      if NeedsSegment(e) then
         found := false;
         for s : SegmentId do
           if !found & segment_free[s] then
@@ -584,41 +519,53 @@ ruleset e : QueueInput; d : QueueInput; o : QueueInput; r : 0..2 do
           end;
         end;
         segment_free[target] := false;
-        target_cell := 0;
+        segment_data[target][0].queue := e;
+        segment_data[target][0].sequence := enq_next[e];
+        closing := old[e].count != 0;
+      else
+        into_cell1 := true;
+        segment_data[old[e].tail_segment][1].queue := e;
+        segment_data[old[e].tail_segment][1].sequence := enq_next[e];
       end;
-      segment_data[target][target_cell].queue := e;
-      segment_data[target][target_cell].sequence := enq_next[e];
       enq_next[e] := enq_next[e] + 1;
     end;
 
     -- ------------------------------------------------------------------------
-    -- Dequeue one cell and advance the head
+    -- Dequeue one cell, or skip a hole, and advance the head
     -- ------------------------------------------------------------------------
     if d != NONE then
-      if old[d].count = 1 & old[d].tail_open then
-        -- the head is the open tail
-        c := segment_data[old[d].tail_segment][0];
-        undefine segment_data[old[d].tail_segment][0];
+      if old[d].count = 1 then
+        -- the head is the tail register
+        c := segment_data[old[d].tail_segment][old[d].head_cell];
+        undefine segment_data[old[d].tail_segment][old[d].head_cell];
         CheckCell(d, c);
         Renumber(d);
-        if closing & e = d then
-          cover "open tail read and closed in one cycle" true;
+        if old[d].head_cell = 0 & (old[d].tail_cells = 2 | (into_cell1 & e = d)) then
+          cover "tail cell read as its second cell is written" into_cell1 & e = d;
           qstate[d].head_cell := 1;
         else
           FreeSegment(old[d].tail_segment);
-          qstate[d].count := 0;
-          qstate[d].tail_open := false;
-          undefine qstate[d].tail_segment;
-          undefine qstate[d].head_cell;
+          advanced[d] := true;
         end;
       else
-        entry := old[d].head_descriptor;
-        if entry.kind = ONCHIP then
+        entry := old[d].first;
+        switch entry.kind
+        case ONCHIP:
           c := segment_data[entry.segment][old[d].head_cell];
           undefine segment_data[entry.segment][old[d].head_cell];
-        else
+          CheckCell(d, c);
+          Renumber(d);
+          if old[d].head_cell = 1 then
+            FreeSegment(entry.segment);
+            advanced[d] := true;
+          else
+            qstate[d].head_cell := 1;
+          end;
+        case EXTERNAL:
           c := block_data[entry.block][old[d].head_cell / 2][old[d].head_cell % 2];
           undefine block_data[entry.block][old[d].head_cell / 2][old[d].head_cell % 2];
+          CheckCell(d, c);
+          Renumber(d);
 
           -- the first restored cell closes the block to appends
           if old[d].head_cell = 0 then
@@ -628,93 +575,184 @@ ruleset e : QueueInput; d : QueueInput; o : QueueInput; r : 0..2 do
               open[d].valid := false;
             end;
           end;
-        end;
-        CheckCell(d, c);
-        Renumber(d);
-
-        if (entry.kind = ONCHIP & old[d].head_cell = 1) |
-           (entry.kind = EXTERNAL & old[d].head_cell = 2 * entry.segments - 1) then
-          if entry.kind = ONCHIP then
-            FreeSegment(entry.segment);
-          else
+          if old[d].head_cell = 2 * entry.segments - 1 then
             FreeBlock(entry.block);
+            qstate[d].externals := qstate[d].externals - 1;
+            advanced[d] := true;
+          else
+            qstate[d].head_cell := old[d].head_cell + 1;
           end;
-          if qstate[d].ext_valid & qstate[d].ext_slot = old[d].head then
-            qstate[d].ext_valid := false;
-          end;
-          if evict.state != EV_IDLE & evict.state != EV_COMPACT then
-            if evict.queue = d & evict.slot = old[d].head then evict.spoiled := true; end;
-          end;
+        case HOLE:
+          cover "dequeue skips a hole" true;
+          qstate[d].holes := qstate[d].holes - 1;
+          advanced[d] := true;
+        end;
+      end;
 
-          new_head := SlotOf(qstate[d], 1);
-          if qstate[d].hole_valid & qstate[d].hole = (old[d].head + 1) % RING then
-            cover "head passes the hole" true;
-            qstate[d].hole_valid := false;
-            undefine qstate[d].hole;
+      if advanced[d] then
+        qstate[d].head := (old[d].head + 1) % RING;
+        qstate[d].count := old[d].count - 1;
+        qstate[d].head_cell := 0;
+        if old[d].count >= 3 then
+          qstate[d].first := qstate[d].second;
+        end;
+        if old[d].count >= 4 then
+          refill := true;
+          refill_queue := d;
+          refill_slot := (old[d].head + 2) % RING;
+        end;
+      end;
+    end;
+
+    -- ------------------------------------------------------------------------
+    -- Eviction commit, after the dequeue and ahead of the enqueue
+    -- ------------------------------------------------------------------------
+    if evict.state = EV_COMMIT then
+      q := evict.queue;
+      h := qstate[q].head;
+      merge := evict.had_externals & evict.follows;
+      fresh := evict.block_slot = 0;
+      allowed := evict.ok & (merge | fresh);
+      shift_near := merge & evict.block_holes = 0 & (evict.victim_offset = 2 | evict.victim_offset = 3);
+      shift := shift_near & !advanced[q];
+      merge_behind := merge & evict.victim_offset >= evict.block_holes + 4;
+      fresh_behind := !merge & evict.block_holes != 0 & evict.victim_offset >= evict.block_holes + 3;
+      in_place := !merge & evict.block_holes = 0 & evict.victim_offset >= 2;
+      tail_down := evict.victim_last & (merge_behind | fresh_behind);
+
+      if merge then
+        written := evict.prior;
+        written.segments := evict.prior.segments + 1;
+      else
+        undefine written;
+        written.kind := EXTERNAL;
+        written.block := evict.block;
+        written.segments := 1;
+      end;
+
+      if allowed & (shift | merge_behind | fresh_behind | in_place) then
+        if shift then
+          -- The entries in front of the block move up one place and the
+          -- ring loses the victim's place.
+          cover "shift commit" true;
+          cover "shift in the cycle a refill lands" arriving.valid & arriving.purpose = REFILL & arriving.queue = q;
+          map[q][(h + 1) % RING] := old[q].first;
+          if evict.victim != (h + 2) % RING then
+            map[q][(h + 2) % RING] := old[q].second;
           end;
-          qstate[d].head := new_head;
-          qstate[d].count := qstate[d].count - 1;
-          qstate[d].head_cell := 0;
-          undefine qstate[d].head_descriptor;
-          if qstate[d].count = 0 then
-            undefine qstate[d].head_cell;
-          elsif !TailIsOpenAt(qstate[d], 0) then
-            assert qstate[d].next_valid "next descriptor not loaded when the head advances";
-            qstate[d].head_descriptor := qstate[d].next_descriptor;
+          map[q][evict.victim] := written;
+          if evict.victim = (h + 2) % RING then qstate[q].second := written; end;
+          qstate[q].head := (h + 1) % RING;
+          qstate[q].count := qstate[q].count - 1;
+          qstate[q].ext_last := evict.victim;
+          qstate[q].holes := 0;
+        elsif merge_behind | fresh_behind then
+          if merge then
+            place := evict.block_place;
+          else
+            place := (evict.block_place + 1) % RING;
           end;
-          qstate[d].next_valid := false;
-          undefine qstate[d].next_descriptor;
-          if qstate[d].count >= 2 & !TailIsOpenAt(qstate[d], 1) then
-            prefetch := true;
-            prefetch_queue := d;
-            prefetch_slot := SlotOf(qstate[d], 1);
+          map[q][place] := written;
+          if tail_down then
+            cover "tail-down commit of a merge" merge;
+            cover "tail-down commit of a new block" !merge;
+            cover "tail-down commit beside a closing tail" closing & e = q;
+            after := (place + 1) % RING;
+            if e = q & closing then
+              undefine entry;
+              entry.kind := ONCHIP;
+              entry.segment := old[q].tail_segment;
+              map[q][after] := entry;
+            end;
+            qstate[q].count := PlaceOf(qstate[q], place) + 2;
+            qstate[q].ext_last := place;
+            qstate[q].holes := 0;
+          else
+            cover "merge behind leaves a hole" merge;
+            cover "new block written into a hole" !merge;
+            undefine entry;
+            entry.kind := HOLE;
+            map[q][evict.victim] := entry;
+            qstate[q].ext_last := evict.victim;
+            qstate[q].holes := evict.block_holes + (merge ? 1 : 0);
           end;
         else
-          qstate[d].head_cell := old[d].head_cell + 1;
+          cover "new block lands one place behind the advanced head"
+            PlaceOf(qstate[q], evict.victim) = 1;
+          map[q][evict.victim] := written;
+          if PlaceOf(qstate[q], evict.victim) = 1 then
+            qstate[q].second := written;
+          end;
+          qstate[q].ext_last := evict.victim;
+          qstate[q].holes := 0;
         end;
+        if !merge then qstate[q].externals := qstate[q].externals + 1; end;
+
+        -- segment out, block in, open block of the engine
+        block_data[evict.block][evict.block_slot] := evict.copy;
+        FreeSegment(evict.segment);
+        if fresh then
+          open[q].valid := true;
+          open[q].block := evict.block;
+          open[q].count := 1;
+        else
+          open[q].count := open[q].count + 1;
+        end;
+        if open[q].count = SLOTS then
+          undefine open[q];
+          open[q].valid := false;
+        end;
+        evict.state := EV_IDLE;
+      elsif allowed & shift_near then
+        cover "shift waits for a cycle without a head advance" true;
+      else
+        cover "abandon on a good write" evict.ok;
+        if fresh then FreeBlock(evict.block); end;
+        evict.state := EV_IDLE;
       end;
     end;
 
     -- ------------------------------------------------------------------------
-    -- Enqueue: close or open the tail segment
+    -- Enqueue: a new segment closes the tail into the map
     -- ------------------------------------------------------------------------
     if e != NONE then
-      if closing then
-        entry.kind := ONCHIP;
-        undefine entry.block;
-        undefine entry.segments;
-        entry.segment := target;
-        map[e][SlotOf(old[e], old[e].count - 1)] := entry;
-        write_used := true;
-        qstate[e].tail_open := false;
-        undefine qstate[e].tail_segment;
-        if qstate[e].count = 1 then
-          qstate[e].head_descriptor := entry;
-        elsif qstate[e].count = 2 then
-          qstate[e].next_descriptor := entry;
-          qstate[e].next_valid := true;
-        end;
+      if into_cell1 then
+        qstate[e].tail_cells := 2;
       else
-        qstate[e].tail_open := true;
-        qstate[e].tail_segment := target;
+        if closing then
+          undefine entry;
+          entry.kind := ONCHIP;
+          entry.segment := old[e].tail_segment;
+          map[e][(old[e].head + old[e].count - 1) % RING] := entry;
+          if old[e].count = (advanced[e] ? 2 : 1) then
+            qstate[e].first := entry;
+          elsif old[e].count = (advanced[e] ? 3 : 2) then
+            qstate[e].second := entry;
+          end;
+        end;
         if qstate[e].count = 0 then qstate[e].head_cell := 0; end;
         qstate[e].count := qstate[e].count + 1;
+        qstate[e].tail_segment := target;
+        qstate[e].tail_cells := 1;
       end;
     end;
 
     -- ------------------------------------------------------------------------
-    -- Eviction engine
+    -- Eviction engine: order, map reads and write response
     -- ------------------------------------------------------------------------
     switch evict.state
     case EV_IDLE:
       if o != NONE then
-        evict.state := EV_SELECT;
+        ordered := true;
+        evict.state := EV_VICTIM;
         evict.queue := o;
-        evict.slot := SlotOf(old[o], VictimPlace(old[o]));
+        evict.victim := SlotOf(old[o], VictimPlace(old[o]));
+        evict.victim_offset := VictimPlace(old[o]) - (advanced[o] ? 1 : 0);
+        evict.block_place := (evict.victim + RING - old[o].holes - 1) % RING;
+        evict.block_holes := old[o].holes;
         evict.read_sent := false;
-        evict.read_want := false;
-        evict.spoiled := false;
-        evict.move_valid := false;
+
+        -- the engine appends to the open block or hands a free one
         if open[o].valid & open[o].count < SLOTS then
           evict.block := open[o].block;
           evict.block_slot := open[o].count;
@@ -734,100 +772,26 @@ ruleset e : QueueInput; d : QueueInput; o : QueueInput; r : 0..2 do
     case EV_COPY:
       if r != RESP_NONE then
         evict.ok := r = RESP_OKAY & !block_restore[evict.block];
+        -- a prior place that the head has passed reads as undefined
+        evict.follows := false;
+        if !isundefined(evict.prior.kind) then
+          evict.follows := evict.prior.kind = EXTERNAL & evict.prior.block = evict.block &
+                           evict.prior.segments = evict.block_slot;
+        end;
         evict.state := EV_COMMIT;
       end;
 
-    case EV_COMMIT:
-      cover "commit waits for the map write port" write_used;
-      if !write_used then
-        -- The head check sees this cycle's head advance. A place count alone
-        -- passes again once the ring wraps, so a victim that the head has
-        -- reached or whose segment was freed stays refused.
-        place := PlaceOf(qstate[evict.queue], evict.slot);
-        commit := evict.ok & !evict.spoiled & place >= 2 & place < qstate[evict.queue].count;
-        cover "commit refused by this cycle's head advance"
-          evict.ok & !evict.spoiled & PlaceOf(old[evict.queue], evict.slot) >= 2 & place < 2;
-        cover "wrapped victim refused only by its spoiled mark"
-          evict.ok & evict.spoiled & place >= 2 & place < qstate[evict.queue].count;
-        if commit then
-          if evict.block_slot = 0 then
-            undefine entry;
-            entry.kind := EXTERNAL;
-            entry.block := evict.block;
-            entry.segments := 1;
-            map[evict.queue][evict.slot] := entry;
-            qstate[evict.queue].ext_valid := true;
-            qstate[evict.queue].ext_slot := evict.slot;
-            open[evict.queue].valid := true;
-            open[evict.queue].block := evict.block;
-            open[evict.queue].count := 1;
-            evict.state := EV_IDLE;
-          else
-            merge_at := qstate[evict.queue].ext_slot;
-            assert qstate[evict.queue].ext_valid &
-                   PlaceOf(qstate[evict.queue], evict.slot) = PlaceOf(qstate[evict.queue], merge_at) + 1
-                   "merge not behind the last external descriptor";
-            assert map[evict.queue][merge_at].block = evict.block &
-                   map[evict.queue][merge_at].segments = evict.block_slot "merge at the wrong slot";
-            map[evict.queue][merge_at].segments := evict.block_slot + 1;
-            cover "merge into the next descriptor"
-              qstate[evict.queue].next_valid & SlotOf(qstate[evict.queue], 1) = merge_at;
-            cover "merge beside a prefetch of its descriptor"
-              prefetch & prefetch_slot = merge_at;
-
-            -- the merge write also updates the queue state's copy
-            if qstate[evict.queue].next_valid & SlotOf(qstate[evict.queue], 1) = merge_at then
-              qstate[evict.queue].next_descriptor.segments := evict.block_slot + 1;
-            end;
-            qstate[evict.queue].count := qstate[evict.queue].count - 1;
-            qstate[evict.queue].hole_valid := true;
-            qstate[evict.queue].hole := evict.slot;
-            open[evict.queue].count := open[evict.queue].count + 1;
-            if open[evict.queue].count = SLOTS then
-              undefine open[evict.queue];
-              open[evict.queue].valid := false;
-            end;
-            evict.state := EV_COMPACT;
-          end;
-          write_used := true;
-          block_data[evict.block][evict.block_slot] := evict.copy;
-          FreeSegment(evict.segment);
-        else
-          if evict.block_slot = 0 then FreeBlock(evict.block); end;
-          evict.state := EV_IDLE;
-        end;
-      end;
-
-    case EV_COMPACT:
-      -- the hole closes when the dequeue has passed it
-      if !qstate[evict.queue].hole_valid then
-        evict.state := EV_IDLE;
-      elsif evict.move_valid then
-        if !write_used then
-          cover "compaction moves a descriptor" true;
-          map[evict.queue][qstate[evict.queue].hole] := evict.move;
-          write_used := true;
-          qstate[evict.queue].hole := (qstate[evict.queue].hole + 1) % RING;
-          evict.move_valid := false;
-          undefine evict.move;
-        end;
-      elsif !evict.read_sent then
-        -- A tail that closes in this cycle has just been written behind the
-        -- hole, so the hole may close only on the state after the enqueue.
-        after := qstate[evict.queue];
-        place := (after.hole + RING - after.head) % RING;
-        if place >= after.count | TailIsOpenAt(after, place) then
-          qstate[evict.queue].hole_valid := false;
-          undefine qstate[evict.queue].hole;
-          evict.state := EV_IDLE;
-        else
-          cover "tail behind the hole closes as the hole would close"
-            TailIsOpenAt(old[evict.queue], (old[evict.queue].hole + RING - old[evict.queue].head) % RING);
-          evict.read_want := true;
-        end;
-      end;
-
     else
+    end;
+
+    -- registered views of the queue under eviction
+    if evict.state != EV_IDLE then
+      q := evict.queue;
+      if advanced[q] & evict.victim_offset != 0 & !ordered then
+        evict.victim_offset := evict.victim_offset - 1;
+      end;
+      evict.victim_last := (evict.victim + 2) % RING = (old[q].head + old[q].count) % RING & !(closing & e = q);
+      evict.had_externals := old[q].externals > 0;
     end;
 
     if evict.state = EV_IDLE then
@@ -836,28 +800,27 @@ ruleset e : QueueInput; d : QueueInput; o : QueueInput; r : 0..2 do
     end;
 
     -- ------------------------------------------------------------------------
-    -- Map read port: head prefetch first, then the eviction engine
+    -- Map read port: head refill first, then the eviction source
     -- ------------------------------------------------------------------------
-    if prefetch then
+    if refill then
       read.valid := true;
-      read.purpose := PREFETCH;
-      read.queue := prefetch_queue;
-      read.slot := prefetch_slot;
-    elsif evict.state = EV_SELECT & !evict.read_sent then
+      read.purpose := REFILL;
+      read.queue := refill_queue;
+      read.slot := refill_slot;
+    elsif !busy & (evict.state = EV_VICTIM | evict.state = EV_PRIOR) & !evict.read_sent then
       read.valid := true;
-      read.purpose := SELECT;
       read.queue := evict.queue;
-      read.slot := evict.slot;
-      evict.read_sent := true;
-    elsif evict.state = EV_COMPACT & evict.read_want then
-      evict.read_want := false;
-      read.valid := true;
-      read.purpose := COMPACT;
-      read.queue := evict.queue;
-      read.slot := (qstate[evict.queue].hole + 1) % RING;
+      if evict.state = EV_VICTIM then
+        read.purpose := VICTIM;
+        read.slot := evict.victim;
+      else
+        read.purpose := PRIOR;
+        read.slot := evict.block_place;
+      end;
       evict.read_sent := true;
     end;
-    -- a read beside a write to the same word returns the written value
+
+    -- posted commit writes are seen by a read in the same cycle
     if read.valid then
       read.data := map[read.queue][read.slot];
     end;
@@ -865,26 +828,32 @@ ruleset e : QueueInput; d : QueueInput; o : QueueInput; r : 0..2 do
     -- ------------------------------------------------------------------------
     -- Idle fields
     -- ------------------------------------------------------------------------
-    for q : QueueId do
+    for k : QueueId do
       for i : Slot do used[i] := false; end;
       for j : 0..RING-1 do
-        if j < qstate[q].count & !TailIsOpenAt(qstate[q], j) then
-          used[SlotOf(qstate[q], j)] := true;
+        if j + 1 < qstate[k].count then
+          used[SlotOf(qstate[k], j)] := true;
         end;
       end;
       for i : Slot do
-        if !used[i] then undefine map[q][i]; end;
+        if !used[i] then undefine map[k][i]; end;
       end;
-      if qstate[q].count = 0 then
-        undefine qstate[q].head_descriptor;
-        undefine qstate[q].next_descriptor;
-        qstate[q].next_valid := false;
-        qstate[q].ext_valid := false;
+      if qstate[k].count < 2 then undefine qstate[k].first; end;
+      if qstate[k].count < 3 then undefine qstate[k].second; end;
+      if qstate[k].count = 0 then
+        undefine qstate[k].head_cell;
+        undefine qstate[k].tail_segment;
+        undefine qstate[k].tail_cells;
       end;
-      if !qstate[q].ext_valid then undefine qstate[q].ext_slot; end;
-      TurnToHead(q);
+      if qstate[k].externals = 0 then undefine qstate[k].ext_last; end;
+      TurnToHead(k);
     end;
-    if Weight(1) > Weight(0) then SwapQueues(); end;
+    if read.valid then
+      if read.purpose = REFILL & qstate[read.queue].count < 3 then
+        undefine read;
+        read.valid := false;
+      end;
+    end;
     RenameSegments();
     RenameBlocks();
   end;
@@ -900,10 +869,8 @@ begin
     undefine qstate[q];
     qstate[q].head := 0;
     qstate[q].count := 0;
-    qstate[q].next_valid := false;
-    qstate[q].tail_open := false;
-    qstate[q].hole_valid := false;
-    qstate[q].ext_valid := false;
+    qstate[q].externals := 0;
+    qstate[q].holes := 0;
     undefine map[q];
     undefine open[q];
     open[q].valid := false;
@@ -928,14 +895,8 @@ end;
 -- Properties
 -- ============================================================================
 
--- Descriptor at logical place i as the map holds it
-function MapDescriptor(q : QueueId; i : 0..RING-1) : Descriptor;
-begin
-  return map[q][SlotOf(qstate[q], i)];
-end;
-
--- Every segment and block is free, in exactly one ring, or a new block held
--- by the eviction in flight
+-- Every segment and block is free, in exactly one ring place, or a new block
+-- held by the eviction in flight
 function OwnedOnce() : boolean;
 var segment_owners : array [SegmentId] of 0..QUEUES*RING;
 var block_owners : array [BlockId] of 0..QUEUES*RING+1;
@@ -945,22 +906,21 @@ begin
   for b : BlockId do block_owners[b] := 0; end;
   for q : QueueId do
     for i : 0..RING-1 do
-      if i < qstate[q].count then
-        if TailIsOpenAt(qstate[q], i) then
-          d.segment := qstate[q].tail_segment;
+      if i + 1 < qstate[q].count then
+        d := RingDescriptor(q, i);
+        switch d.kind
+        case ONCHIP:
           segment_owners[d.segment] := segment_owners[d.segment] + 1;
+        case EXTERNAL:
+          block_owners[d.block] := block_owners[d.block] + 1;
         else
-          d := map[q][SlotOf(qstate[q], i)];
-          if d.kind = ONCHIP then
-            segment_owners[d.segment] := segment_owners[d.segment] + 1;
-          else
-            block_owners[d.block] := block_owners[d.block] + 1;
-          end;
         end;
+      elsif i + 1 = qstate[q].count then
+        segment_owners[qstate[q].tail_segment] := segment_owners[qstate[q].tail_segment] + 1;
       end;
     end;
   end;
-  if evict.state = EV_SELECT | evict.state = EV_COPY | evict.state = EV_COMMIT then
+  if evict.state != EV_IDLE then
     if evict.block_slot = 0 then
       block_owners[evict.block] := block_owners[evict.block] + 1;
     end;
@@ -977,30 +937,15 @@ end;
 invariant "segment and block owned by exactly one place"
   OwnedOnce();
 
-function CopiesMatch() : boolean;
-var d : Descriptor;
+-- The map at offset 1 may lag the second register only after a shift, and
+-- only until the head passes it.
+function MapBehind(q : QueueId) : boolean;
 begin
-  for q : QueueId do
-    if qstate[q].count > 0 & !TailIsOpenAt(qstate[q], 0) then
-      d := MapDescriptor(q, 0);
-      if qstate[q].head_descriptor != d then return false; end;
-    end;
-    if qstate[q].next_valid then
-      if qstate[q].count < 2 | TailIsOpenAt(qstate[q], 1) then return false; end;
-      d := MapDescriptor(q, 1);
-      if qstate[q].next_descriptor != d then return false; end;
-    end;
+  if qstate[q].count >= 3 & !RefillPending(q) then
+    return map[q][SlotOf(qstate[q], 1)] != qstate[q].second;
   end;
-  if read.valid & read.purpose = PREFETCH then
-    if qstate[read.queue].count < 2 then return false; end;
-    d := MapDescriptor(read.queue, 1);
-    if read.data != d then return false; end;
-  end;
-  return true;
+  return false;
 end;
-
-invariant "head, next and prefetched descriptors match the map"
-  CopiesMatch();
 
 -- Walk the ring from the head: cells must run 0, 1, 2 ... in enqueue order
 function InOrder(q : QueueId) : boolean;
@@ -1016,14 +961,18 @@ begin
       else
         first := 0;
       end;
-      if TailIsOpenAt(qstate[q], i) then
-        if first = 0 then
-          if segment_data[qstate[q].tail_segment][0].sequence != expect then return false; end;
-          expect := expect + 1;
+      if i + 1 = qstate[q].count then
+        for k : CellIndex do
+          if k >= first & k < qstate[q].tail_cells then
+            if segment_data[qstate[q].tail_segment][k].queue != q then return false; end;
+            if segment_data[qstate[q].tail_segment][k].sequence != expect then return false; end;
+            expect := expect + 1;
+          end;
         end;
       else
-        d := MapDescriptor(q, i);
-        if d.kind = ONCHIP then
+        d := RingDescriptor(q, i);
+        switch d.kind
+        case ONCHIP:
           for k : CellIndex do
             if k >= first then
               if segment_data[d.segment][k].queue != q then return false; end;
@@ -1031,7 +980,7 @@ begin
               expect := expect + 1;
             end;
           end;
-        else
+        case EXTERNAL:
           for p : Position do
             if p >= first & p < 2 * d.segments then
               if block_data[d.block][p / 2][p % 2].queue != q then return false; end;
@@ -1039,6 +988,8 @@ begin
               expect := expect + 1;
             end;
           end;
+        case HOLE:
+          if first != 0 then return false; end;
         end;
       end;
     end;
@@ -1049,38 +1000,55 @@ end;
 invariant "every queue holds its cells in order"
   forall q : QueueId do InOrder(q) end;
 
--- External descriptors form one run that ends at the one the queue state
--- records as the last
-function ExternalRun(q : QueueId) : boolean;
+-- From the head: on-chip segments, the blocks, the holes behind the newest
+-- block, on-chip segments and the tail. Once the head has passed every block,
+-- only holes may lead. The counts and the last external place must agree.
+function RingShape(q : QueueId) : boolean;
+var phase : 0..4;
+var externals : SlotCount;
+var holes : SlotCount;
+var last : 0..RING;
 var d : Descriptor;
-var seen : boolean;
-var ended : boolean;
 begin
-  seen := false;
-  ended := false;
+  phase := 0;
+  externals := 0;
+  holes := 0;
+  last := RING;
   for i : 0..RING-1 do
-    if i < qstate[q].count & !TailIsOpenAt(qstate[q], i) then
-      d := MapDescriptor(q, i);
-      if d.kind = EXTERNAL then
-        if ended then return false; end;
-        seen := true;
-        if !qstate[q].ext_valid then return false; end;
-        if PlaceOf(qstate[q], qstate[q].ext_slot) < i then return false; end;
-      elsif seen then
-        ended := true;
+    if i + 1 < qstate[q].count then
+      d := RingDescriptor(q, i);
+      switch d.kind
+      case ONCHIP:
+        if phase = 0 | phase = 1 then
+          phase := 1;
+        else
+          phase := 4;
+        end;
+      case EXTERNAL:
+        if phase >= 3 then return false; end;
+        phase := 2;
+        externals := externals + 1;
+        last := i;
+      case HOLE:
+        if phase = 1 | phase = 4 then return false; end;
+        phase := 3;
+        holes := holes + 1;
+        if externals > 0 then last := i; end;
       end;
     end;
   end;
-  if qstate[q].ext_valid then
-    if PlaceOf(qstate[q], qstate[q].ext_slot) >= qstate[q].count then return false; end;
-    d := MapDescriptor(q, PlaceOf(qstate[q], qstate[q].ext_slot));
-    if d.kind != EXTERNAL then return false; end;
+  if externals != qstate[q].externals | holes != qstate[q].holes then return false; end;
+  if externals > 0 then
+    if PlaceOf(qstate[q], qstate[q].ext_last) != last then return false; end;
   end;
   return true;
 end;
 
-invariant "external descriptors form one run"
-  forall q : QueueId do ExternalRun(q) end;
+invariant "blocks and holes keep their order in the ring"
+  forall q : QueueId do RingShape(q) end;
 
-liveness "both queues drain"
-  qstate[0].count = 0 & qstate[1].count = 0 & evict.state = EV_IDLE;
+cover "map word at offset 1 behind the second register"
+  exists q : QueueId do MapBehind(q) end;
+
+liveness "queue drains"
+  forall q : QueueId do qstate[q].count = 0 end & evict.state = EV_IDLE;
