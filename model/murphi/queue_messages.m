@@ -53,16 +53,16 @@ type
     last_end : boolean;
   end;
 
-  PacketState : enum { NOT_YET, QUEUED, SENT, DROPPED, RAIL_DROP };
+  PacketState : enum { NOT_YET, QUEUED, SENT, DROPPED, RAIL_DROP, HEADER_DROP };
   WriteState  : enum { WRITE_IDLE, WRITE_BUSY, WRITE_REPORTED };
   Partition   : enum { PART_FREE, PART_RESERVED, PART_FULL };
-  DoneKind    : enum { DONE_PACKET, DONE_BLOCK_END, DONE_ABORTED };
+  DoneKind    : enum { DONE_PACKET, DONE_BLOCK_END, DONE_ABORTED, DONE_FAILED };
 
   OrderMsg   : record valid : boolean; drop_ok : boolean; evict_ok : boolean; end;
   EvictMsg   : record valid : boolean; data : Segment; end;
   ReportMsg  : record valid : boolean; ok : boolean; block : BlockId; slot : SlotIndex; end;
   AnswerMsg  : record valid : boolean; commit : boolean; end;
-  RestoreMsg : record valid : boolean; block : BlockId; segments : 1..SLOTS; position : EopCount; end;
+  RestoreMsg : record valid : boolean; block : BlockId; segments : 1..SLOTS; position : EopCount; discard : boolean; end;
   DoneMsg    : record valid : boolean; kind : DoneKind; end;
   WriteMsg   : record valid : boolean; block : BlockId; slot : SlotIndex; data : Segment; end;
   BrespMsg   : record valid : boolean; ok : boolean; end;
@@ -83,6 +83,7 @@ var
   head_cell    : CellIndex;
   block_done   : EopCount;
   external_dead: boolean;
+  head_failed  : boolean;
 
   -- slice dequeue
   request      : boolean;
@@ -111,6 +112,8 @@ var
   block_free   : array [BlockId] of boolean;
   block_data   : array [BlockId] of array [SlotIndex] of Segment;
   block_restore: array [BlockId] of boolean;
+  header_due   : array [BlockId] of boolean;
+  block_failed : array [BlockId] of boolean;
   open_valid   : boolean;
   open_block   : BlockId;
   open_count   : SlotCount;
@@ -120,6 +123,8 @@ var
   write_new    : boolean;
   restore_busy : boolean;
   restore_serve: boolean;
+  restore_tested : boolean;
+  restore_discard: boolean;
   restore_block: BlockId;
   restore_segments : 1..SLOTS;
   restore_read : SlotCount;
@@ -152,6 +157,12 @@ var
 -- Scoreboard
 -- ============================================================================
 
+-- packet whose rest the rail or a failed header took
+function Lost(p : PacketId) : boolean;
+begin
+  return packet_state[p] = RAIL_DROP | packet_state[p] = HEADER_DROP;
+end;
+
 procedure OutputCell(c : Cell);
 begin
   if out_busy then
@@ -161,10 +172,10 @@ begin
     assert c.packet >= out_next "packet sent out of order";
     for p : PacketId do
       if p >= out_next & p < c.packet then
-        assert packet_state[p] = DROPPED | packet_state[p] = RAIL_DROP "queued packet skipped";
+        assert packet_state[p] = DROPPED | Lost(p) "queued packet skipped";
       end;
     end;
-    assert packet_state[c.packet] = QUEUED | packet_state[c.packet] = RAIL_DROP "packet sent twice";
+    assert packet_state[c.packet] = QUEUED | Lost(c.packet) "packet sent twice";
     out_next := c.packet + 1;
   end;
   if c.eop then
@@ -180,11 +191,11 @@ begin
   end;
 end;
 
--- Error beat that closes a packet cut by the rail going off
+-- Error beat that closes a packet cut by the rail going off or a failed block
 procedure OutputCut();
 begin
   assert out_busy "error end outside a packet";
-  assert packet_state[out_packet] = RAIL_DROP "packet cut that the rail did not touch";
+  assert Lost(out_packet) "packet cut that was not lost";
   out_busy := false;
   undefine out_packet;
   undefine out_index;
@@ -192,12 +203,22 @@ end;
 
 procedure DiscardCell(c : Cell);
 begin
-  assert packet_state[c.packet] = RAIL_DROP "cell of a live packet discarded";
+  assert Lost(c.packet) "cell of a live packet discarded";
 end;
 
 -- ============================================================================
 -- Ring functions
 -- ============================================================================
+
+-- head block already freed by the engine
+function HeadBlockGone() : boolean;
+begin
+  if head_failed then return true; end;
+  if done_msg.valid then
+    return done_msg.kind = DONE_BLOCK_END | done_msg.kind = DONE_FAILED;
+  end;
+  return false;
+end;
 
 function FreeSegments() : 0..SEGMENTS;
 var n : 0..SEGMENTS;
@@ -410,21 +431,26 @@ begin
   end;
 end;
 
+-- The rest of a packet dropped at a failed block can lie in a later block
+-- that did not fail. It is restored with the discard flag and not sent.
 rule "dequeue external head"
-  count > 0 & ring[0].kind = EXTERNAL & !external_dead & !waiting & !discarding &
-  (sending | (request & packets > 0)) & !restore_msg.valid
+  count > 0 & ring[0].kind = EXTERNAL & !external_dead & !head_failed & !waiting &
+  (discarding | sending | (request & packets > 0)) & !restore_msg.valid
 ==>
 begin
   restore_msg.valid := true;
   restore_msg.block := ring[0].block;
   restore_msg.segments := ring[0].segments;
   restore_msg.position := block_done;
+  restore_msg.discard := discarding;
   cover "restore continues a packet begun on chip" sending;
   waiting := true;
 end;
 
+-- Blocks held when the rail went off, and a head block whose header write
+-- failed, are dropped with their packets.
 rule "dequeue dropped block"
-  count > 0 & ring[0].kind = EXTERNAL & external_dead & !waiting
+  count > 0 & ring[0].kind = EXTERNAL & (external_dead | head_failed) & !waiting
 ==>
 begin
   if sending then
@@ -435,6 +461,7 @@ begin
   end;
   packets := packets - (ring[0].eops - block_done);
   discarding := !ring[0].last_end;
+  head_failed := false;
   PopHead();
 end;
 
@@ -447,20 +474,41 @@ begin
   case DONE_PACKET:
     packets := packets - 1;
     block_done := block_done + 1;
-    sending := false;
-    request := false;
+    if discarding then
+      discarding := false;
+    else
+      sending := false;
+      request := false;
+    end;
   case DONE_BLOCK_END:
     if ring[0].last_end then
       packets := packets - 1;
-      sending := false;
-      request := false;
-    else
+      if discarding then
+        discarding := false;
+      else
+        sending := false;
+        request := false;
+      end;
+    elsif !discarding then
       sending := true;
     end;
     PopHead();
   case DONE_ABORTED:
-    sending := false;
-    request := false;
+    if !discarding then
+      sending := false;
+      request := false;
+    end;
+  case DONE_FAILED:
+    -- the egress closes a packet already begun
+    if sending then
+      cover "egress cuts a packet at a failed block" true;
+      OutputCut();
+    end;
+    if !discarding then
+      sending := false;
+      request := false;
+    end;
+    head_failed := true;
   end;
   waiting := false;
   undefine done_msg;
@@ -705,6 +753,7 @@ begin
       open_count := open_count + 1;
     end;
     if open_count = SLOTS then
+      header_due[write_block] := true;
       open_valid := false;
       undefine open_block;
       undefine open_count;
@@ -732,6 +781,7 @@ begin
   if !restore_busy then
     assert restore_msg.position = 0 "restore request in mid-block with no restore open";
     restore_busy := true;
+    restore_tested := false;
     restore_block := restore_msg.block;
     restore_segments := restore_msg.segments;
     restore_read := 0;
@@ -741,6 +791,7 @@ begin
     partition := PART_FREE;
     block_restore[restore_block] := true;
     if open_valid & open_block = restore_block then
+      header_due[restore_block] := true;
       open_valid := false;
       undefine open_block;
       undefine open_count;
@@ -752,13 +803,52 @@ begin
            restore_msg.position = restore_done "restore request does not follow the last";
   end;
   restore_serve := true;
+  restore_discard := restore_msg.discard;
   undefine restore_msg;
   restore_msg.valid := false;
 end;
 
+procedure EndRestore();
+begin
+  restore_busy := false;
+  restore_serve := false;
+  restore_tested := false;
+  restore_discard := false;
+  undefine restore_block;
+  undefine restore_segments;
+  undefine restore_read;
+  undefine restore_slot;
+  undefine restore_cell;
+  undefine restore_done;
+  undefine partition;
+end;
+
+-- The mark of a new block context is tested, and cleared, only once every
+-- header write has been answered, because AXI4 does not order that write
+-- against the header read. A marked block is answered abort and freed.
+rule "engine header mark test"
+  rail & restore_busy & !restore_tested & !done_msg.valid &
+  !(exists b : BlockId do header_due[b] end)
+==>
+begin
+  if block_failed[restore_block] then
+    cover "restore of a failed block" true;
+    block_failed[restore_block] := false;
+    done_msg.valid := true;
+    done_msg.kind := DONE_FAILED;
+    block_free[restore_block] := true;
+    block_restore[restore_block] := false;
+    undefine block_data[restore_block];
+    EndRestore();
+  else
+    restore_tested := true;
+  end;
+end;
+
 -- AR is issued only into reserved partition space, so R never waits
 rule "engine read address"
-  rail & restore_busy & restore_read < restore_segments & partition = PART_FREE & !ar_msg.valid
+  rail & restore_busy & restore_tested & restore_read < restore_segments & partition = PART_FREE &
+  !ar_msg.valid
 ==>
 begin
   ar_msg.valid := true;
@@ -786,7 +876,11 @@ var c : Cell;
 var block_end : boolean;
 begin
   c := partition_data.cell[restore_cell];
-  OutputCell(c);
+  if restore_discard then
+    DiscardCell(c);
+  else
+    OutputCell(c);
+  end;
   block_end := restore_cell = 1 & restore_slot = restore_segments - 1;
   if restore_cell = 1 then
     partition := PART_FREE;
@@ -803,15 +897,7 @@ begin
     block_free[restore_block] := true;
     block_restore[restore_block] := false;
     undefine block_data[restore_block];
-    restore_busy := false;
-    restore_serve := false;
-    undefine restore_block;
-    undefine restore_segments;
-    undefine restore_read;
-    undefine restore_slot;
-    undefine restore_cell;
-    undefine restore_done;
-    undefine partition;
+    EndRestore();
   elsif c.eop then
     done_msg.valid := true;
     done_msg.kind := DONE_PACKET;
@@ -837,6 +923,42 @@ ruleset okay : boolean do
   end;
 end;
 
+-- A failed header write loses every packet with a cell in the block's
+-- committed slots.
+ruleset b : BlockId; okay : boolean do
+  rule "memory header write"
+    rail & header_due[b]
+  ==>
+  var c : Cell;
+  var held : SlotCount;
+  begin
+    header_due[b] := false;
+    if !okay then
+      cover "header write fails while the block is restored" restore_busy & restore_block = b;
+      block_failed[b] := true;
+      held := 0;
+      for i : RingIndex do
+        if i < count then
+          if ring[i].kind = EXTERNAL then
+            if ring[i].block = b then held := ring[i].segments; end;
+          end;
+        end;
+      end;
+      assert held > 0 "header write of a block outside the ring";
+      for j : SlotIndex do
+        if j < held then
+          for k : CellIndex do
+            if k < block_data[b][j].used then
+              c := block_data[b][j].cell[k];
+              if packet_state[c.packet] = QUEUED then packet_state[c.packet] := HEADER_DROP; end;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
 rule "memory read"
   rail & ar_msg.valid & !r_msg.valid
 ==>
@@ -856,6 +978,10 @@ begin
   undefine block_free;
   undefine block_data;
   undefine block_restore;
+  for b : BlockId do
+    header_due[b] := false;
+    block_failed[b] := false;
+  end;
   open_valid := false;
   undefine open_block;
   undefine open_count;
@@ -863,15 +989,7 @@ begin
   undefine write_block;
   undefine write_slot;
   undefine write_new;
-  restore_busy := false;
-  restore_serve := false;
-  undefine restore_block;
-  undefine restore_segments;
-  undefine restore_read;
-  undefine restore_slot;
-  undefine restore_cell;
-  undefine restore_done;
-  undefine partition;
+  EndRestore();
   undefine partition_data;
   undefine evict_msg;
   evict_msg.valid := false;
@@ -901,7 +1019,7 @@ begin
     if i < count then
       if ring[i].kind = EXTERNAL then
         for j : SlotIndex do
-          if j < ring[i].segments & !(i = 0 & done_msg.valid & done_msg.kind = DONE_BLOCK_END) then
+          if j < ring[i].segments & !(i = 0 & HeadBlockGone()) then
             for k : CellIndex do
               c := block_data[ring[i].block][j].cell[k];
               if packet_state[c.packet] = QUEUED &
@@ -962,7 +1080,8 @@ end;
 
 function Quiet() : boolean;
 begin
-  return count = 0 & !enq_busy & !request & !sending & !waiting & !discarding &
+  return count = 0 & !enq_busy & !request & !sending & !waiting & !discarding & !head_failed &
+         !(exists b : BlockId do header_due[b] end) &
          !evict_busy & !order.valid & !restore_busy & write_state = WRITE_IDLE &
          !evict_msg.valid & !report_msg.valid & !answer_msg.valid &
          !restore_msg.valid & !done_msg.valid & !aw_msg.valid & !b_msg.valid &
@@ -992,6 +1111,7 @@ begin
   undefine head_cell;
   undefine block_done;
   external_dead := false;
+  head_failed := false;
   request := false;
   sending := false;
   waiting := false;
@@ -1049,7 +1169,7 @@ begin
   end;
   for i : RingIndex do
     if i < count & ring[i].kind = EXTERNAL & !external_dead then
-      if ring[i].block = b & !(i = 0 & done_msg.valid & done_msg.kind = DONE_BLOCK_END) then
+      if ring[i].block = b & !(i = 0 & HeadBlockGone()) then
         n := n + 1;
       end;
     end;
@@ -1069,6 +1189,9 @@ invariant "external descriptors form one run"
       end
     end
   end;
+
+invariant "failed mark only on a block in use"
+  rail -> forall b : BlockId do block_failed[b] -> !block_free[b] end;
 
 invariant "restore reads a block that is held"
   (rail & restore_busy) -> !block_free[restore_block];
