@@ -351,3 +351,93 @@ in the specification, section 4.8.
 |     | in the same slice.              |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
 
+
+6. Review of the Tail-Down Commit and the Header-Write Abort
+============================================================
+
+Two protocol steps were added after the first review: the tail-down commit
+with the holes kept behind the newest block (``pbm_evict_src``,
+``pbm_qstate``, specification, section 4.4), and the abort of a block whose
+header write failed (``pbm_evt``, ``pbm_deq``, ``pbm_egress_stage``,
+specification, sections 4.6 and 4.7). They were reviewed by reading the RTL
+against the specification and by bringing each step into its Murphi model as
+the RTL does it. The pipeline model now takes every commit form of section
+4.4 and the hole skip of the dequeue. The message model now writes block
+headers, answers them OKAY or SLVERR, tests and clears the failed mark and
+restores the rest of a dropped packet without sending it.
+
+Both models pass with every cover point reached, the tail-down commit of a
+merge and of a new block, beside a closing tail, included (``make model``,
+Queue Protocol Model Check, section 4). No counterexample was found against
+the RTL's rules. The findings below are faults of the steps that the review
+can show, or parts that it did not check.
+
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| ID  | Failing case                    | Severity | Fix, or reason for none             | Covered by              |
++=====+=================================+==========+=====================================+=========================+
+| R1  | A shift in the cycle that a     | moderate | None, the RTL is frozen. The word   | Murphi pipeline model,  |
+|     | refill lands writes the stale   |          | is never read while it lies at      | cover point ``map word  |
+|     | second register to the map word |          | offset 0 or 1: the refill reads     | at offset 1 behind the  |
+|     | at the new offset 1             |          | offset 2, the eviction source reads | second register``; the  |
+|     | (``pbm_evict_src``,             |          | at or behind the newest block, and  | ring invariants walk    |
+|     | ``moved_second``), while the    |          | a tail drop stops at external data. | the registers there     |
+|     | second register takes the       |          | A new reader of the map at those    |                         |
+|     | refilled descriptor. The map    |          | offsets would take a freed          |                         |
+|     | then names a freed segment      |          | descriptor. Taking the moved second |                         |
+|     | there until the head passes.    |          | from the refill data, as the first  |                         |
+|     |                                 |          | register's advance does, would      |                         |
+|     |                                 |          | remove the case.                    |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| R2  | The victim-last register is     | serious  | None needed. The register is judged | Murphi pipeline model,  |
+|     | judged on the cycle before the  |          | on the cycle before and cleared by  | wrong rules             |
+|     | commit. Without its clear on a  |          | a close in that cycle, and a close  | ``victim_last_without_  |
+|     | close in that cycle, the tail   |          | in the commit cycle is moved down   | close_clear`` and       |
+|     | came down past the segment just |          | with the tail (``after_descriptor`` | ``tail_down_without_    |
+|     | closed, and without the moved   |          | and ``close_partner``).             | closing_tail``; bench   |
+|     | close the closed tail was lost. |          |                                     | ``+test=paused_port``   |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| R3  | The mark test waits until no    | moderate | None yet. Not checked, since the    | none                    |
+|     | header write of any block is    |          | message model has one queue. The    |                         |
+|     | outstanding (``header_writes``  |          | workload run measures the restore   |                         |
+|     | in ``pbm_evt``). While other    |          | rate, which would show the wait.    |                         |
+|     | queues' header beats are        |          |                                     |                         |
+|     | written back to back, a cold    |          |                                     |                         |
+|     | restore can wait for a gap.     |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| R4  | A failed mark left set on a     | serious  | None needed. The test clears the    | Murphi message model,   |
+|     | freed block would abort the     |          | mark in its read and write of the   | wrong rule              |
+|     | next restore of the block when  |          | staging word, and the region reset  | ``abort_keeps_mark``    |
+|     | it is reused, and drop good     |          | clears every mark.                  |                         |
+|     | packets.                        |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| R5  | A mark tested before the        | serious  | None needed. The test waits for     | Murphi message model,   |
+|     | block's header write is         |          | every header write to be answered.  | wrong rule ``mark_      |
+|     | answered would let the block be |          |                                     | tested_before_header_   |
+|     | restored and its packets sent   |          |                                     | answer``; bench rail    |
+|     | although they are counted as    |          |                                     | run with header writes  |
+|     | dropped.                        |          |                                     | answered SLVERR         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| R6  | The rest of a packet dropped at | moderate | None. The model needs 6 packets per | Murphi message model at |
+|     | a failed block that lies in a   |          | run for the case, which passed once | 6 packets, run once     |
+|     | later, good block is asked with |          | (4,779,021 states, 241 s) but is    |                         |
+|     | ``restore_discard``. It has not |          | too slow for the wrong rules, so    |                         |
+|     | been seen taken in simulation,  |          | ``make model`` runs 5.              |                         |
+|     | and ``make model`` does not     |          |                                     |                         |
+|     | reach it.                       |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
+
+The review did not check the following, and the models leave them out
+(Queue Protocol Model Check, section 7):
+
+* Two descriptors per map word, so the partner writes of a close beside a
+  commit, the victim partner updated by a close and the posted write buffer.
+* Closed segments of one cell. The victim offset is not counted down when
+  such a segment ends, a weakness that the README lists, and the model
+  cannot show it.
+* The read engine's event register (W6), tail drop beside holes, and the
+  rail with holes in the ring.
+* A header beat that fails while its block still takes appends, a mark test
+  that waits for other queues' header writes (R3), and the one-request-per-
+  packet drop of a stale block.
+* Timing. Neither model is cycle-accurate for the top, and no bench run was
+  made for this review.

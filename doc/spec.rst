@@ -645,7 +645,7 @@ cycle. A beat that finds the stage full is parked in staging.
 -----------------------------
 
 The Murphi models of the queue protocol (section 10) found the rules M1 to
-M6 and P1 to P5. The RTL carries them as shown below. The rules it does not
+M8 and P1 to P6. The RTL carries them as shown below. The rules it does not
 carry are open weaknesses.
 
 ====  =====================================  ==================================================
@@ -671,6 +671,10 @@ M5    no eviction behind stale external      Yes. A queue that holds a stale des
                                              passed its stale blocks.
 M6    restore reads only into reserved       Yes.
       space
+M7    failed mark tested only after every    Yes. The test waits until no header write is
+      header write is answered               outstanding.
+M8    mark cleared by its test               Yes. The test writes the word back without the
+                                             bit, and the region reset clears every mark.
 P1    two-place test on the head after the   For merges, which wait for a cycle without a head
       cycle's advance                        advance. A commit that opens a block is judged on
                                              the registered offset and can land one place
@@ -683,11 +687,13 @@ P3    merge also updates the queue-state     Yes.
       copy
 P4    map read beside a write to the same    Yes, by forwarding in ``pbm_map``.
       word returns the written data
-P5    compaction hole closes on the state    In the form of section 4.4. No descriptor is
-      after the cycle's enqueue              moved across a hole. Holes close when a commit's
-                                             victim is the last closed segment, with a tail
-                                             that closes in that cycle moved down too, or when
-                                             the head passes them.
+P5    holes behind the newest block, none    Yes. No descriptor is moved across a hole. Holes
+      moved across                           leave the ring when the head passes them or a
+                                             tail-down commit gives them back.
+P6    tail down only from the segment in     Yes. The victim-last register is judged on the
+      front of the tail, a closing tail      cycle before and cleared by a close in it, and a
+      moved down with it                     tail that closes in the commit cycle is written at
+                                             the place after the block.
 ====  =====================================  ==================================================
 
 5. Error Correction
@@ -1546,10 +1552,11 @@ lane and a double error in another cannot be made from the ports. The rule
 that such a beat counts only in ECC_UNCORR is therefore not checked by the
 testbench.
 
-Queue order through eviction, compaction and restore, and the one-cycle
-queue-state update beside the map rewrite, are model-checked in Murphi at two
-queues and the smallest ring at which requests collide. The models, their
-limits and their findings are described in ``doc/model_check.rst``.
+Queue order through eviction, restore and the header-write abort, and the
+one-cycle queue-state update beside the map rewrite with every commit form of
+section 4.4, are model-checked in Murphi at the smallest sizes that reach
+each step. The models, their limits and their findings are described in the
+Queue Protocol Model Check.
 
 The project's own scripts cover a scan flush through each chain, the
 four-state clamp simulation with the region's outputs unknown while off,
