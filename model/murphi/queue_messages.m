@@ -847,8 +847,8 @@ end;
 
 -- AR is issued only into reserved partition space, so R never waits
 rule "engine read address"
-  rail & restore_busy & restore_tested & restore_read < restore_segments & partition = PART_FREE &
-  !ar_msg.valid
+  rail & restore_busy & restore_tested & restore_read < restore_segments &
+  partition = PART_FREE & !ar_msg.valid
 ==>
 begin
   ar_msg.valid := true;
