@@ -119,8 +119,9 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   restore; the rest of a dropped packet in a valid block (`restore_discard`) was not seen taken in simulation; a queue
   with a request waiting but a stalled head keeps the old ring-mark rule and can still be refused; the occupancy
   module does not know about ring holes; the victim offset counts down only on head advances, not when a one-cell
-  segment ends; the pipeline model checked the earlier hole rule, not the tail-down commit, and neither model has the
-  header-write abort, whose new slice port and protocol step have had no design review of their own; the clamp enable
+  segment ends; the Murphi models now carry the tail-down commit and the header-write abort and pass, but the discard
+  restore into a later block is reached only at 6 packets per run, which was run once, and a shift in the cycle a
+  refill lands leaves a stale map word at offset 1 that nothing reads (design review, R1 to R6); the clamp enable
   now fans out from one synchronizer flop and has not been timed; the bench takes about 44 s in all against the 40 s
   aim.
 - Top hold in shift mode and in func_evt_off. The ninth build's sign-off report of those modes was not recorded
