@@ -32,11 +32,21 @@
   localparam logic [1:0] AXI_SLVERR = 2'b10;
 
   bit           header_slverr;
+  bit           header_slverr_blocks [int];
+  int           header_slverr_delay;
   int           write_slverr_queue;
   int           read_slverr_queue;
   int           header_slverr_count;
   int           axi_errors;
   int           axi_errors_together;
+
+  // B responses left waiting while m_axi_bready is low after a failed
+  // header beat write, and the longest run of low m_axi_bready
+  bit           mark_watch;
+  bit           mark_held;
+  int           b_held_at_mark;
+  int           bready_low_run;
+  int           bready_low_max;
 
   // block layout, in bytes and slots
   localparam longint BLOCK_BYTES  = 16384;
@@ -72,6 +82,13 @@
     region_in_reset     = 1'b0;
     iso_requested       = 1'b0;
     header_slverr       = 1'b0;
+    header_slverr_blocks.delete();
+    header_slverr_delay = 0;
+    mark_watch          = 1'b0;
+    mark_held           = 1'b0;
+    b_held_at_mark      = 0;
+    bready_low_run      = 0;
+    bready_low_max      = 0;
     write_slverr_queue  = -1;
     read_slverr_queue   = -1;
     header_slverr_count = 0;
@@ -285,6 +302,7 @@
     int           block;
     int           slot;
     bit           b_error;
+    bit           b_header;
     bit           r_error;
 
     if (m_axi_aresetn !== 1'b1) begin
@@ -304,9 +322,12 @@
       b_burst.delete();
       ar_queue.delete();
       block_history_clear();
-      w_beat       = 0;
-      r_beat       = 0;
-      aresetn_high = 0;
+      w_beat         = 0;
+      r_beat         = 0;
+      aresetn_high   = 0;
+      bready_low_run = 0;
+      mark_watch     = 1'b0;
+      mark_held      = 1'b0;
 
       // The region's counters restart with every region reset.
       if (!region_in_reset) begin
@@ -354,7 +375,8 @@
 
       // A header beat answered SLVERR is not stored, so the block keeps what
       // it held before.
-      if (header_slverr && aw_queue[0].len == 0 && block_offset(addr) < HEADER_BYTES) begin
+      if ((header_slverr || header_slverr_blocks.exists(int'((addr - evt_base) / BLOCK_BYTES))) &&
+          aw_queue[0].len == 0 && block_offset(addr) < HEADER_BYTES) begin
         aw_queue[0].resp = AXI_SLVERR;
         header_slverr_count++;
         trace("P header_slverr");
@@ -408,20 +430,40 @@
       if (w_beat > aw_queue[0].len) begin
         w_beat = 0;
         b_burst.push_back(aw_queue.pop_front());
-        b_due.push_back(cycle + longint'(axi_latency));
+        b_due.push_back(cycle + longint'(axi_latency) +
+                        (aw_queue[0].len == 0 && aw_queue[0].resp != 2'b00 ? longint'(header_slverr_delay) : 0));
       end
     end
 
     // write response
-    b_error = 1'b0;
+    b_error  = 1'b0;
+    b_header = 1'b0;
     if (m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1) begin
       axi_burst_t b;
       b_error = m_axi_bresp != 2'b00;
       void'(b_due.pop_front());
       b = b_burst.pop_front();
+      b_header = b.len == 0;
       if (b.len == 0)
         header_answered[8 * ((b.addr - evt_base) / BLOCK_BYTES) + block_offset(b.addr) / 32] = cycle;
     end
+
+    // m_axi_bready around the failed header mark
+    if (m_axi_bready === 1'b0) begin
+      bready_low_run++;
+      if (bready_low_run > bready_low_max)
+        bready_low_max = bready_low_run;
+      if (mark_watch && m_axi_bvalid === 1'b1)
+        mark_held = 1'b1;
+    end else begin
+      bready_low_run = 0;
+      if (mark_held)
+        b_held_at_mark++;
+      mark_watch = 1'b0;
+      mark_held  = 1'b0;
+    end
+    if (b_error && b_header)
+      mark_watch = 1'b1;
 
     // read address and data
     if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1) begin

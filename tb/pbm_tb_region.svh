@@ -12,6 +12,12 @@
   bit flush_owed   [longint];
   int queue_writes [SLICES][QUEUE_SLOTS];
 
+  // Blocks that took the first and a later segment of each packet of
+  // watch_queue, keyed by packet.
+  int watch_queue = -1;
+  int watch_first_block [SLICES][int];
+  int watch_later_block [SLICES][int];
+
   task automatic region_w_note(longint burst, int len, int beat, logic [255:0] data);
     longint block;
     longint offset;
@@ -23,6 +29,10 @@
       s = int'(data[247:246]);
       q = int'(data[245:240]);
       queue_writes[s][q]++;
+      if (q == watch_queue && !watch_first_block[s].exists(int'(data[239:224])))
+        watch_first_block[s][int'(data[239:224])] = int'(block);
+      else if (q == watch_queue && watch_first_block[s][int'(data[239:224])] != int'(block))
+        watch_later_block[s][int'(data[239:224])] = int'(block);
       if (q == flush_queue)
         flush_owed[8 * block + (offset - HEADER_BYTES) / SLOT_BYTES / 8] = 1'b1;
     end
@@ -258,6 +268,171 @@
         fail($sformatf("slice %0d RAIL_DROPS rose by %0d, bench saw %0d packets dropped and %0d cut after failed header writes",
                        s, rail_rise, dropped[s] - dropped_before[s], cut_pkts[s] - cut_before[s]));
     end
+  endtask
+
+  // ==========================================================================
+  // Rest of a packet behind a failed block
+  // ==========================================================================
+
+  // Queue q of every slice takes a 16-beat packet, which stays on chip at
+  // the head, then eight 64-beat packets and an 8-beat one. The 64-beat
+  // packets are paced so that eviction keeps up, and block A takes the
+  // first seven and half of the eighth, which goes on in the next block.
+  // Every header write of A is answered SLVERR, 16 cycles late, so that the
+  // B responses of the other slices queue behind it while its mark is set.
+  // The requests then drop the eight packets at A, the rest of the eighth
+  // in the next block and on chip must not be sent, and the head and the
+  // 8-beat packet leave whole.
+  task automatic discard_rest_case(int q);
+    int          first_id       [SLICES];
+    int          failed_block   [SLICES];
+    int          rail_before    [SLICES];
+    int          dropped_before [SLICES];
+    int          cut_before     [SLICES];
+    int          sent_before    [SLICES];
+    int          writes_before  [SLICES];
+    int          answers_before [SLICES];
+    int          queue_before   [SLICES];
+    int          split_id;
+    int          evicted;
+    int          abandoned;
+    int          value;
+    int          waited;
+    int          held_before;
+    int          errors_before;
+    int          region_before;
+    logic [31:0] global_before  [3];
+    logic [31:0] global_after   [3];
+    bit          waiting;
+
+    // counts before the case
+    watch_queue = q;
+    for (int s = 0; s < SLICES; s++) begin
+      watch_first_block[s].delete();
+      watch_later_block[s].delete();
+      deq_mode[s]       = DEQ_DIRECTED;
+      first_id[s]       = next_id[s][q];
+      failed_block[s]   = -1;
+      dropped_before[s] = dropped[s];
+      cut_before[s]     = cut_pkts[s];
+      sent_before[s]    = delivered[s];
+      writes_before[s]  = seg_writes[s];
+      queue_before[s]   = queue_writes[s][q];
+      slice_count(s, SREG_RAIL_DROPS, rail_before[s]);
+      slice_count(s, SREG_EVICTED, evicted);
+      slice_count(s, SREG_ABANDONED, abandoned);
+      answers_before[s] = evicted + abandoned;
+    end
+    reg_read(REG_EVT_EVICTED, global_before[0]);
+    reg_read(REG_EVT_ABANDONED, global_before[1]);
+    reg_read(REG_EVT_AXI_ERR, global_before[2]);
+    header_slverr_delay = 16;
+    held_before   = b_held_at_mark;
+    errors_before = axi_errors;
+    region_before = region_writes;
+
+    // Each 64-beat packet starts once at most three segments of the one
+    // before are left on chip, so the ring stays under the admission limit.
+    for (int k = 0; k < 9; k++) begin
+      waited = 0;
+      do begin
+        waiting = 1'b0;
+        for (int s = 0; s < SLICES; s++) begin
+          if (queue_writes[s][q] - queue_before[s] < 8 * k - 3)
+            waiting = 1'b1;
+          if (failed_block[s] < 0 && watch_first_block[s].exists(first_id[s] + 1)) begin
+            failed_block[s] = watch_first_block[s][first_id[s] + 1];
+            header_slverr_blocks[failed_block[s]] = 1'b1;
+          end
+        end
+        if (waiting) begin
+          tick(1);
+          waited++;
+        end
+      end while (waiting && waited < 1000);
+      if (waiting)
+        fail($sformatf("queue %0d evicted too slowly to fill a block, stopped before packet %0d", q, k));
+      for (int s = 0; s < SLICES; s++) begin
+        if (k == 0)
+          send(s, q, 0, 16);
+        send(s, q, 0, k == 8 ? 8 : 64);
+      end
+    end
+    wait_enqueue_idle(200);
+
+    // The eighth 64-beat packet must start in A and go on in a later block.
+    split_id = 8;
+    waited   = 0;
+    do begin
+      tick(1);
+      waited++;
+      waiting = 1'b0;
+      for (int s = 0; s < SLICES; s++)
+        if (!watch_later_block[s].exists(first_id[s] + split_id))
+          waiting = 1'b1;
+    end while (waiting && waited < 600);
+    for (int s = 0; s < SLICES; s++)
+      if (failed_block[s] < 0 || watch_first_block[s].exists(first_id[s]) ||
+          !watch_first_block[s].exists(first_id[s] + split_id) ||
+          watch_first_block[s][first_id[s] + split_id] != failed_block[s] ||
+          !watch_later_block[s].exists(first_id[s] + split_id))
+        fail($sformatf("slice %0d queue %0d packet %0d does not start in block %0d and go on in a later block",
+                       s, q, first_id[s] + split_id, failed_block[s]));
+    if (b_held_at_mark == held_before)
+      fail("no B response waited on m_axi_bready after a failed header write");
+
+    // every packet requested once
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 10; k++)
+        deq_list[s].push_back(q);
+    waited = 0;
+    do begin
+      tick(1);
+      waited++;
+      waiting = 1'b0;
+      for (int s = 0; s < SLICES; s++)
+        if (delivered[s] < sent_before[s] + 2 || deq_list[s].size() > 0 || credits[s] != CREDITS || eg_in[s])
+          waiting = 1'b1;
+    end while (waiting && waited < 3000);
+    tick(100);
+
+    for (int s = 0; s < SLICES; s++) begin
+      if (delivered[s] != sent_before[s] + 2 || dropped[s] != dropped_before[s] + 8 ||
+          cut_pkts[s] != cut_before[s])
+        fail($sformatf("slice %0d queue %0d sent %0d, dropped %0d and cut %0d packets, expected 2, 8 and 0", s, q,
+                       delivered[s] - sent_before[s], dropped[s] - dropped_before[s], cut_pkts[s] - cut_before[s]));
+      slice_count(s, SREG_RAIL_DROPS, value);
+      if (value != rail_before[s] + 8)
+        fail($sformatf("slice %0d RAIL_DROPS rose by %0d for eight packets dropped at a failed block", s,
+                       value - rail_before[s]));
+      slice_count(s, SREG_FREE_SEGS, value);
+      if (value != SEGMENTS)
+        fail($sformatf("slice %0d FREE_SEGS %0d with queue %0d empty, expected %0d", s, value, q, SEGMENTS));
+      if (deq_nonempty[s][q] !== 1'b0)
+        fail($sformatf("slice %0d queue %0d still nonempty after its packets were dropped and sent", s, q));
+      slice_count(s, SREG_EVICTED, evicted);
+      slice_count(s, SREG_ABANDONED, abandoned);
+      if (evicted + abandoned - answers_before[s] != seg_writes[s] - writes_before[s])
+        fail($sformatf("slice %0d answered %0d evictions for %0d segment writes", s,
+                       evicted + abandoned - answers_before[s], seg_writes[s] - writes_before[s]));
+    end
+
+    // B responses taken while marks were set, each counted once
+    reg_read(REG_EVT_EVICTED, global_after[0]);
+    reg_read(REG_EVT_ABANDONED, global_after[1]);
+    reg_read(REG_EVT_AXI_ERR, global_after[2]);
+    if (int'(global_after[0] + global_after[1] - global_before[0] - global_before[1]) != region_writes - region_before)
+      fail($sformatf("EVT_EVICTED and EVT_ABANDONED rose by %0d for %0d segment writes",
+                     global_after[0] + global_after[1] - global_before[0] - global_before[1],
+                     region_writes - region_before));
+    if (int'(global_after[2] - global_before[2]) != axi_errors - errors_before)
+      fail($sformatf("EVT_AXI_ERR rose by %0d for %0d responses other than OKAY", global_after[2] - global_before[2],
+                     axi_errors - errors_before));
+    $display("INFO m_axi_bready low for at most %0d cycles in a row, %0d B responses held at a failed header mark",
+             bready_low_max, b_held_at_mark);
+    watch_queue         = -1;
+    header_slverr_delay = 0;
+    header_slverr_blocks.delete();
   endtask
 
   // ==========================================================================

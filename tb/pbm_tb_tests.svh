@@ -454,6 +454,7 @@
     start_up(1'b1);
     stale_block_cases();
     failed_header_case(4);
+    discard_rest_case(5);
 
     // announced: isolate, see the engine idle, then drop the rail
     fill_external(0, 6);
