@@ -33,7 +33,7 @@
 
   bit           header_slverr;
   bit           header_slverr_blocks [int];
-  int           header_slverr_delay;
+  int           header_slverr_wait;
   int           write_slverr_queue;
   int           read_slverr_queue;
   int           header_slverr_count;
@@ -83,7 +83,7 @@
     iso_requested       = 1'b0;
     header_slverr       = 1'b0;
     header_slverr_blocks.delete();
-    header_slverr_delay = 0;
+    header_slverr_wait  = 0;
     mark_watch          = 1'b0;
     mark_held           = 1'b0;
     b_held_at_mark      = 0;
@@ -295,6 +295,13 @@
       fail($sformatf("block %0d header read before the write of header beat %0d was answered", block, slot / 8));
   endtask
 
+  // A failed header beat's answer can be held until the answer of a later
+  // burst is due behind it, for at most header_slverr_wait cycles.
+  function automatic bit header_b_waits();
+    return header_slverr_wait > 0 && b_burst[0].len == 0 && b_burst[0].resp != 2'b00 &&
+           !(b_due.size() > 1 && b_due[1] <= cycle) && cycle < b_due[0] + longint'(header_slverr_wait);
+  endfunction
+
   task automatic axi_step();
     logic [255:0] data;
     longint       addr;
@@ -430,8 +437,7 @@
       if (w_beat > aw_queue[0].len) begin
         w_beat = 0;
         b_burst.push_back(aw_queue.pop_front());
-        b_due.push_back(cycle + longint'(axi_latency) +
-                        (aw_queue[0].len == 0 && aw_queue[0].resp != 2'b00 ? longint'(header_slverr_delay) : 0));
+        b_due.push_back(cycle + longint'(axi_latency));
       end
     end
 
@@ -527,7 +533,7 @@
     m_axi_awready <= (aw_queue.size() < 8) && (rnd(100) >= axi_stall_pct);
     m_axi_wready  <= (w_data.size() < 16) && (rnd(100) >= axi_stall_pct);
     m_axi_arready <= (ar_queue.size() < 8) && (rnd(100) >= axi_stall_pct);
-    m_axi_bvalid  <= (b_due.size() > 0) && (b_due[0] <= cycle);
+    m_axi_bvalid  <= (b_due.size() > 0) && (b_due[0] <= cycle) && !header_b_waits();
     m_axi_bresp   <= b_burst.size() > 0 ? b_burst[0].resp : 2'b00;
     if (ar_queue.size() > 0 && ar_queue[0].due <= cycle) begin
       addr = ar_queue[0].addr + 32 * longint'(r_beat);

@@ -278,8 +278,8 @@
   // the head, then eight 64-beat packets and an 8-beat one. The 64-beat
   // packets are paced so that eviction keeps up, and block A takes the
   // first seven and half of the eighth, which goes on in the next block.
-  // Every header write of A is answered SLVERR, 16 cycles late, so that the
-  // B responses of the other slices queue behind it while its mark is set.
+  // Every header write of A is answered SLVERR, and the answer waits until
+  // the next B response is due, so that one B waits while the mark is set.
   // The requests then drop the eight packets at A, the rest of the eighth
   // in the next block and on chip must not be sent, and the head and the
   // 8-beat packet leave whole.
@@ -326,10 +326,10 @@
     reg_read(REG_EVT_EVICTED, global_before[0]);
     reg_read(REG_EVT_ABANDONED, global_before[1]);
     reg_read(REG_EVT_AXI_ERR, global_before[2]);
-    header_slverr_delay = 16;
-    held_before   = b_held_at_mark;
-    errors_before = axi_errors;
-    region_before = region_writes;
+    header_slverr_wait = 40;
+    held_before        = b_held_at_mark;
+    errors_before      = axi_errors;
+    region_before      = region_writes;
 
     // Each 64-beat packet starts once at most three segments of the one
     // before are left on chip, so the ring stays under the admission limit.
@@ -430,8 +430,8 @@
                      axi_errors - errors_before));
     $display("INFO m_axi_bready low for at most %0d cycles in a row, %0d B responses held at a failed header mark",
              bready_low_max, b_held_at_mark);
-    watch_queue         = -1;
-    header_slverr_delay = 0;
+    watch_queue        = -1;
+    header_slverr_wait = 0;
     header_slverr_blocks.delete();
   endtask
 
