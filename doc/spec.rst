@@ -1281,7 +1281,7 @@ Run                       Checks
 ``+test=workload``        all slices at full rate while eviction and restore stream
 ``+test=latency``         request-to-beat delay of on-chip heads found idle
 ``+test=resets``          power-up with both resets held, each reset alone in mid-traffic, an access in the first cycle after
-``+test=rail``            rail dropped announced and unannounced with external data held, isolation asked during a restore
+``+test=rail``            rail dropped announced and unannounced with external data held, isolation asked during a restore, a packet split between a failed block and a good one
 ``+test=ecc``             single and double errors, on chip and after a restore, ERR_INJECT cleared by the inversion
 ``+test=banks``           round-robin one-beat dequeues against enqueue on one bank
 ``+test=evict_race``      the dequeue reaching the segment under eviction, a request waiting at the ring mark
@@ -1474,15 +1474,17 @@ when its first read issues and an empty answer's credit one cycle late.
 requires the latency run and the credits run, in that order, to stop on the
 credit check.
 
-Three more patches break the slice where the directed checks above look.
+Four more patches break the slice where the directed checks above look.
 ``tests/cases/bad_member_count_bit.patch`` inverts bit 1 of queue 5's count
 as the occupancy sweep reads it, ``tests/cases/bad_commit_segments.patch``
 keeps the segment count of queue 4 when a commit meets a beat that opens no
-segment, and ``tests/cases/bad_second_gate_clock.patch`` inverts the clock
-of queue 6's second-descriptor gate. ``make bench-mutant-fails`` builds the
-bench on each patched copy and requires the tail_drop, paused_port and
-short_packets runs, in that order, to fail with the line listed for the
-case in ``tests/cases/bench_mutants.txt``.
+segment, ``tests/cases/bad_second_gate_clock.patch`` inverts the clock of
+queue 6's second-descriptor gate, and
+``tests/cases/bad_restore_discard_low.patch`` ties ``restore_discard`` low.
+``make bench-mutant-fails`` builds the bench on each patched copy and
+requires the tail_drop, paused_port, short_packets and rail runs, in that
+order, to fail with the line listed for the case in
+``tests/cases/bench_mutants.txt``.
 
 Two mutants of the slice's sign-off draw on the frozen RTL cannot be seen at
 the ports, and no test is written for them. One keeps the read engine from
@@ -1502,6 +1504,22 @@ when ``m_axi_aresetn`` falls with power good high: an accepted address with
 W beats or a write response still owed, or a read with R beats still owed.
 An isolation that took effect before the engine went idle would cut such a
 burst.
+
+The rail run also fills a block of queue 5 on every slice to its 60 slots
+behind a 16-beat packet held on chip. Eight 64-beat packets are sent, each
+once no more than three segments of the one before are left on chip, so
+that admission never refuses one, and the eighth starts in slot 56 and goes
+on in the next block. Every header beat write of the full block is answered
+SLVERR, and the model holds that answer until the answer of a later burst is
+due behind it, so a B response waits on ``m_axi_bready`` while the mark is
+set. The run fails unless such a wait is seen. The queue is then requested
+ten times. The head and a later 8-beat packet must leave whole, and the
+eight packets that start in the failed block must be dropped with no beat
+sent, which for the eighth takes the restore of its rest with
+``restore_discard`` (section 4.6). RAIL_DROPS must rise by 8, FREE_SEGS must
+read 128 with the queue empty, each slice's EVICTED and ABANDONED must
+together rise by its segment writes, and EVT_EVICTED with EVT_ABANDONED and
+EVT_AXI_ERR must count every B response once.
 
 The paused_port run ends by filling every slice with ten 56-beat packets on
 queues 4 to 13. They hold segments 0 to 69 below the ring mark, so the rings

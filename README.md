@@ -116,13 +116,12 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   iterations against 12 (runs/slice_route.rst, section 14); the cause is not traced.
 - Weaknesses of the repairs, found while building them and not yet mended: the header-write mark costs three cycles
   and a short drop of `m_axi_bready` at every cold restore, and a marked block stays allocated until its first
-  restore; the rest of a dropped packet in a valid block (`restore_discard`) was not seen taken in simulation; a queue
-  with a request waiting but a stalled head keeps the old ring-mark rule and can still be refused; the occupancy
-  module does not know about ring holes; the victim offset counts down only on head advances, not when a one-cell
-  segment ends; the pipeline model checked the earlier hole rule, not the tail-down commit, and neither model has the
-  header-write abort, whose new slice port and protocol step have had no design review of their own; the clamp enable
-  now fans out from one synchronizer flop and has not been timed; the bench takes about 44 s in all against the 40 s
-  aim.
+  restore; a queue with a request waiting but a stalled head keeps the old ring-mark rule and can still be refused;
+  the occupancy module does not know about ring holes; the victim offset counts down only on head advances, not when
+  a one-cell segment ends; the pipeline model checked the earlier hole rule, not the tail-down commit, and neither
+  model has the header-write abort, whose new slice port and protocol step have had no design review of their own;
+  the clamp enable now fans out from one synchronizer flop and has not been timed; the bench takes about 44 s in all
+  against the 40 s aim.
 - Top hold in shift mode and in func_evt_off. The ninth build's sign-off report of those modes was not recorded
   (its record gives the functional figures only, and the earlier routed top's worst hold over all modes was
   -0.380 ns), and its database did not survive the machine's replacement. The next top build records every mode.
@@ -277,7 +276,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3. `rumur` 
 |---|---|
 | `make ci` | The test command: lock, design, testbench, mutant and coverage checks of both levels, the slice through detailed placement, early sign-off of both levels, the floorplan check, the reset check and the scan flush. CI runs it through `.ci/run`. |
 | `make sim` | The testbench runs on the RTL through `signoff`. |
-| `make bench` | The testbench runs built directly with Verilator, for quick iteration, each from random flip-flop and memory contents drawn from its seed. `make bench-queues32` builds the bench on a copy of the RTL whose top has 32 queues per slice, and requires one packet on each queue of slice 0 to be stored and sent. `make bench-fails` builds the bench on a patched copy of the RTL that breaks the eviction eligibility rule, and requires the workload to fail. `make bench-credit-fails` does the same with two copies that break the credit return, and requires the credit check to stop each. `make bench-mutant-fails` builds three copies patched as surviving mutants of the slice and requires the directed check of each to fail. |
+| `make bench` | The testbench runs built directly with Verilator, for quick iteration, each from random flip-flop and memory contents drawn from its seed. `make bench-queues32` builds the bench on a copy of the RTL whose top has 32 queues per slice, and requires one packet on each queue of slice 0 to be stored and sent. `make bench-fails` builds the bench on a patched copy of the RTL that breaks the eviction eligibility rule, and requires the workload to fail. `make bench-credit-fails` does the same with two copies that break the credit return, and requires the credit check to stop each. `make bench-mutant-fails` builds four copies patched with faults of the slice (three surviving mutants and `restore_discard` tied low) and requires the directed check of each to fail. |
 | `make check-model` | The testbench transcripts replayed through the Python reference model. |
 | `make model` | The two Murphi models and their wrong-rule copies (outside CI). |
 | `make slice-place`, `make top-place` | Synthesis through placement of each level; databases under `build/flow/`. |
