@@ -110,10 +110,12 @@ clamp simulation, the flat-timing and level-figure scripts, and coverage in CI.
 
 Open; every item that a sign-off check judges also stands in `signoff/pending`:
 
-- The repaired RTL has not been laid out, so no figure of a layout below describes it, and the slice views from
-  extracted parasitics are untried. The slice's preview build on the repaired RTL (before the header-write abort)
-  read -0.784 ns at global route, 694 ps of it one detoured wire in the queue-state strip, with 18 extra congestion
-  iterations against 12 (runs/slice_route.rst, section 14); the cause is not traced.
+- The top has not been laid out from the repaired RTL, so no top figure below describes it, and the slice views from
+  extracted parasitics are untried. The slice's eighth build on the repaired RTL first overflowed global route at the
+  map corner (149 overflows); with the corridor and keep-outs of 6bdceca it converged with none, at -0.221 ns
+  (TNS -254.3 ns) with global-route parasitics, of which about 163 ps is clock skew between the launching
+  `u_deq.head_queue` and the capturing `u_map.forward_data` registers (runs/slice_route.rst, section 15). The
+  preview build before the header-write abort read -0.784 ns at global route (section 14).
 - Weaknesses of the repairs, found while building them and not yet mended: the header-write mark costs three cycles
   and a short drop of `m_axi_bready` at every cold restore, and a marked block stays allocated until its first
   restore; a queue with a request waiting but a stalled head keeps the old ring-mark rule and can still be refused;
