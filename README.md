@@ -264,10 +264,11 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
 - Cross-level figures. Flat timing and the level figures ran on development inputs only (the top's tree database
   with estimated parasitics): func SS setup -0.789 ns, hold -0.692 ns, and arrivals across the levels spread over
   0.47 ns against the specification's 120 ps (doc/checks.rst, sections 4 and 5).
-- `make signoff` has not been run end to end. On the rebuilt machine the slice went from a clean checkout to GDS in
-  about two hours and the top in about three (routers of 69 minutes and 1 hour 43 minutes, each near 38 GB, so they run
-  one after the other), and the two sign-off runs take about two hours more, so the chain fits a working session only
-  with little to spare; this session ran its steps by hand with the same targets.
+- `make signoff` has not been run end to end. The slice's eighth build took 5 hours 28 minutes from synthesis to its
+  views, 51 minutes of it waiting for memory while an early top router ran, with a global route of 41 minutes that
+  overflowed and was redone, and a router of 2 hours 1 minute; the top
+  takes about three hours more (routers near 38 GB each, so they run one after the other), and the two sign-off runs
+  about two, so the chain does not fit a working session. Its steps were run by hand with the same targets.
 
 ## Building and testing
 
@@ -285,7 +286,8 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3. `rumur` 
 | `make model` | The two Murphi models and their wrong-rule copies (outside CI). |
 | `make slice-place`, `make top-place` | Synthesis through placement of each level; databases under `build/flow/`. |
 | `make ir-floorplan` | The floorplan-stage IR run of both levels with the bumps as sources. |
-| `make slice-views` | The slice's abstract LEF and a Liberty view per corner, for the top. |
+| `make slice-views` | The slice's abstract LEF and a Liberty view per corner, for the top, each written in a session of its own (`-j4` writes them side by side); from a routed database the timing views take its extracted parasitics. |
+| `make slice-gds`, `make top-gds` | Each level to GDS. The top is placed, its tree built and globally routed on views of the slice's tree database (`make top-grt-early`, which can run beside the slice's router: `make -j2 slice-gds top-grt-early`), with the slice's whole outline blocked until the routed abstract exists; its router, ECO and final report read the final views. |
 | `make signoff` | Both levels to GDS from a clean checkout, `signoff run` on each, and the own checks on the final netlists (outside CI; not yet run end to end). |
 | `make xcheck`, `make scan-flush`, `make scan-flush-top` | The gate-level reset check of both levels and the scan flush of the placed slice and of the top's six chains, with their bad cases (`make xcheck-fails`, `make scan-flush-fails`). |
 | `make flat-timing`, `make levels-check` | Flat timing across the levels in sta, one session per mode and corner, and the level figures (SLVT share, slice utilization, skew across the levels, IR per rail), with their bad cases (`make flat-timing-fails`, `make levels-check-fails`). |
