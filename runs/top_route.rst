@@ -794,3 +794,49 @@ budget of 530 ps (route and a top register's setup) does not allow. The
 second change's placement reads worse than the first's alone on the same
 paths; the two syntheses and placements differ, and it was not traced. The
 top has not been routed on the new RTL.
+
+10. Tenth Build on the Repaired RTL, Stopped in Routing
+=======================================================
+
+10.1 Synthesis with the Slice's Views
+-------------------------------------
+
+With the slice's views present, the top's synthesis stopped in the
+SystemVerilog frontend: the slice RTL, read for its ports since ac445cf,
+gave the instances parameters that the slice's Liberty cell does not have,
+and the slice's SRAM wrappers in ``rtl/common`` named macros whose Liberty
+files were left out. CI never met either, because it synthesizes the top
+without views. The top now reads the slice RTL only when no views exist,
+and always reads the Liberty files of the slice's macros (424c3cc).
+
+10.2 Early Flow on the Slice's Tree Views
+-----------------------------------------
+
+The top was built on views of the tree database of the slice's eighth build,
+first route (section 15.1 of the slice's record), so that it could run
+beside the slice, with the flow of 424c3cc and the grid of ab99457. Since
+the routed slice has wires in the ring strips along its north and south
+edges, where the early abstract has no obstruction, the slice's whole
+outline was blocked on M1 to M6 for global route and the router (48
+obstructions, ``SLICE_OBS_OUTLINE``).
+
+==========================  =============================
+Figure                      Tenth build (flow)
+==========================  =============================
+Area after synthesis        112,092.6 um2 (slices included)
+Cells placed (SLVT share)   47,463 (9.39%)
+Setup at placement          -222.3 ps (TNS -97.4 ns), u_evt partition records
+Hold buffers in the tree    7,659
+Setup, hold after the tree  -334.8 ps, +14.6 ps
+Global route                no overflow, 19 extra iterations (18 minutes), 1,854,609 um
+Router iteration 0          22,839 violations (64 minutes, ten threads)
+==========================  =============================
+
+The router was stopped after its first iteration, because the slice's
+router could not run beside it and the slice was the longer path to a
+signed-off level. A second start on eight threads was killed by the kernel
+at 32.2 GB, 21 minutes in, beside the slice's sign-off and a CI run. The top
+has therefore no routed figure on the repaired RTL, and its sign-off, with
+the shift and func_evt_off figures that the pending row asks for, is still
+to run. The database of the slice's first route, whose views the top took,
+was not kept, so the next top build starts again from the final views.
