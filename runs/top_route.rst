@@ -838,5 +838,7 @@ signed-off level. A second start on eight threads was killed by the kernel
 at 32.2 GB, 21 minutes in, beside the slice's sign-off and a CI run. The top
 has therefore no routed figure on the repaired RTL, and its sign-off, with
 the shift and func_evt_off figures that the pending row asks for, is still
-to run. The database of the slice's first route, whose views the top took,
-was not kept, so the next top build starts again from the final views.
+to run. The top's placement and tree were repaired against views of a
+slice database that the final slice does not match (its floorplan moved
+the north bank row), so the next top build starts again from the final
+views.
