@@ -442,6 +442,34 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
 
+   * - slice_route 15.1, eighth build on the repaired RTL, first route (1c14d97)
+     - global route (stopped, EST-0005)
+     - pbm_slice
+     - -0.195 tree (flow)
+     - \-
+     - +0.020 tree (flow), 1,939 hold buffers
+     - 149 (30 extra iterations)
+     - \-
+     - \-
+   * - slice_route 15, eighth build routed (map corner of 6bdceca)
+     - GDS, signoff run on the layout checks
+     - pbm_slice
+     - -0.221 global route (flow), -0.272 routed (sign-off)
+     - -447.8 routed (sign-off)
+     - -0.029 func FF, -0.157 shift (sign-off)
+     - none (15 extra iterations)
+     - router 0 at iteration 8 (2 h 1 min); routing, lvs and judged DRC pass
+     - \-
+   * - top_route 10, tenth build on the repaired RTL (424c3cc), early views
+     - global route, router stopped
+     - medora_pbm
+     - -0.222 placed, -0.335 tree (flow)
+     - -97.4 placed (flow)
+     - +0.015 tree (flow)
+     - none (19 extra iterations)
+     - 22,839 router violations after iteration 0
+     - \-
+
 2. Records
 ==========
 
@@ -457,13 +485,13 @@ The records below give cause, fix and figures for each run.
 - `power_grid.rst`: the slice's M5 pitch, the top's VSS straps and feeders, and the top grid on the 64 um band against the IR shares.
 - `top_timing.rst`: the top's power-good and region fan-out cut into clamp groups and registers inside the region.
 - `slice_timing.rst`: the second slice RTL rework (read side, eviction side) and setup repair at placement.
-- `slice_route.rst`: the slice's first global route, stopped unconverged, the second, converged, the first detailed route, the second pass on the frozen RTL routed and signed off, the fourth build with padded placement, routed and judged, the fifth build's ECOs, the sixth build routed to no router violation (section 13), and the seventh build on the repaired RTL at global route (section 14).
+- `slice_route.rst`: the slice's first global route, stopped unconverged, the second, converged, the first detailed route, the second pass on the frozen RTL routed and signed off, the fourth build with padded placement, routed and judged, the fifth build's ECOs, the sixth build routed to no router violation (section 13), the seventh build on the repaired RTL at global route (section 14), and the eighth build, its map corner at global route, routed and judged (section 15).
 - `clock_tree.rst`: the clock-tree hooks of both levels and the views for the top's tree.
 - `slice_map_corner.rst`: the slice's map macros moved out of the middle of the north edge, against routing overflow.
 - `clock_gate_enables.rst`: the queue-state and holding-buffer gates opened on early supersets of their writes.
 - `gatesim_reset.rst`: region and slice assertions that checked before the first reset, and the gate-level runs from all ones.
 - `top_scan_flush.rst`: the top's scan ports driven through assignments that the flush's shift cone did not follow.
-- `top_route.rst`: the top's first full pass (region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off) and its second pass (register names kept in synthesis, repair after global route, the slice abstract's obstructions, the router stopped), the slices' rings at global route (section 7.2), the top on the fifth build's views routed (section 8), and the floorplan's port-pin and rail shorts traced and removed (section 9).
+- `top_route.rst`: the top's first full pass (region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off) and its second pass (register names kept in synthesis, repair after global route, the slice abstract's obstructions, the router stopped), the slices' rings at global route (section 7.2), the top on the fifth build's views routed (section 8), the floorplan's port-pin and rail shorts traced and removed (section 9), and the tenth build on the repaired RTL, synthesized with the slice's views and stopped in routing (section 10).
 - `slice_mutants.rst`: the slice's mutant survivors on the frozen RTL, three directed checks that catch them, and two that no port-level test can see.
 
 The pictures ``slice_placed.png`` (the reworked slice at 54% with the map

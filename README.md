@@ -10,8 +10,8 @@ them for dequeue. The design holds 97 SRAM macros: 22 in each slice and 9 in the
 
 ![The top routed on the slice's fifth build's views (top flow of e5ffcf1, no router violation left), the flow's routing picture (runs/top_route.rst, section 8)](runs/top_routed.png)
 
-The top's placed picture is `runs/top_placed.png`, the slice's `runs/slice_placed.png`, and its routed sixth build is
-`runs/slice_routed.png`. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
+The top's placed picture is `runs/top_placed.png`, the slice's `runs/slice_placed.png`, and its routed picture is
+`runs/slice_routed.png` (its eighth build, on the repaired RTL). The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
 are in `doc/integration.rst`. The review table is `doc/design_review.rst`, the protocol models are described in
 `doc/model_check.rst`, and the project's own checks (gate-level simulations, flat timing across the levels and the
 level figures) in `doc/checks.rst`.
@@ -20,13 +20,13 @@ level figures) in `doc/checks.rst`.
 
 The targets of the specification are listed below with the best figure measured so far. Bench, mutant and
 coverage figures come from `signoff run` on the RTL with the design repairs listed under RTL freeze (workload seed 1,
-the run that sign-off reads; `signoff run` in the CI run on a clean clone of 5766e68). No layout has been built from the repaired RTL: the routed layouts below
-are built from the RTL before 97e5563, and their figures describe that RTL. A preview of the slice on the repaired
-RTL reached global route only (runs/slice_route.rst, section 14). Flow figures come from the runs recorded in `runs/`, each with its commit. The slice's routed layout is
-its sixth build on the frozen RTL (settings of cc85180, rebuilt from a clean checkout: padded placement, tree of 9d093c7 with its
-rule on the trunk only), routed to no router violation, with the threshold-voltage ECO on its routed database, judged by
-`signoff run` on its layout checks (equiv, slack, electrical, clocks, routing, drc, lvs, ir, power; runs/slice_route.rst, section 13); its function
-checks stand from the full run of the second pass (flow of abfc16b) and CI. The top's
+the run that sign-off reads; `signoff run` on a clean clone of f29b798, the same figures as CI on 5766e68). Flow
+figures come from the runs recorded in `runs/`, each with its commit. The slice's routed layout is its eighth build, the
+first on the repaired RTL (RTL of 1c14d97, floorplan of 6bdceca), routed to no router violation, with the
+threshold-voltage ECO on its routed database, judged by `signoff run` on its layout checks (equiv, slack, electrical,
+clocks, routing, drc, lvs, ir, power) with power from the workload's peak window (runs/slice_route.rst, section 15);
+its function checks stand from CI. The top has not been laid out from the repaired RTL (its tenth build was stopped
+in routing, runs/top_route.rst, section 10), so the top's figures below describe the RTL before 97e5563. The top's
 routed layout is its ninth build (top flow of 14804cd on the slice's sixth build, grid of ab99457), whose router left no
 violation after iteration 21, with the threshold-voltage ECO; it was judged by `signoff run` on equiv, slack,
 electrical, clocks, routing, lvs, ir and power (runs/top_route.rst, section 9). No level is signed off. SRAM timing rests on typical-only views,
@@ -39,13 +39,13 @@ so every slack is an estimate.
 | Eviction rate on AXI4 W | 100% (218 Gb/s) | 33.1% on seed 1 with the repairs (62.5% at 9a7331f); 68.9% in the peak window | bench `+test=workload` | open |
 | Restore rate | one beat per cycle (plan) | 29.2% on seed 1 with the repairs (47.7% at 9a7331f); 19.4% in the peak window | bench `+test=workload` | open |
 | Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.050 ns (TNS -1.8 ns) at detailed placement of the fourth build, with one site of padding per cell side (e884bbb; global placement on six threads), -0.097 ns without padding on the same synthesis; top -0.137 ns (TNS -61.3 ns) at detailed placement on the padded slice's global-route views (e884bbb) | runs/slice_route.rst section 9, runs/top_route.rst section 7.1 | slice met in the flow's report; top open |
-| Setup and hold, all modes, routed | slack at least 0 | slice, sixth build (settings of cc85180, router to no violation) after the threshold-voltage ECO on its routed database: setup -0.289 ns at SS on 4,477 of 13,808 endpoints (TNS -573.7 ns; u_enq.current_select into the queue-state counts) and -0.006 ns at TT, hold -0.017 ns (FF) in func, -0.086 ns in shift (runs/slice_route.rst, section 13); top, ninth build (no router violation left, threshold-voltage ECO): func setup -0.516 ns at SS (the slice-to-slice eviction path that 97e5563 registers), hold -0.023 ns at SS and -0.065 ns at FF (runs/top_route.rst, section 9.4; -0.833 ns on the fifth build's views) | sign-off | open |
-| SLVT share | at most 25% of cells | slice 13.08% routed after the threshold-voltage ECO (sixth build); top 11.15% placed (14804cd) | flow reports, `make levels-check` | met |
-| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the sixth build: VDD 0.403%, VSS 0.411%; top, sign-off of the ninth build (grid of ab99457): VDD 6.06%, VSS 6.27%, VDD_EVT within 2% (runs/top_route.rst, section 9.4); the first routed pass (grid before ab99457) read VDD 11.71%, VSS 6.96%. All of these rest on the whole workload's average power; both sign-off configurations now take power from the workload's peak window (doc/spec.rst, section 10), which no sign-off run has judged yet | sign-off, runs/power_grid.rst | open |
+| Setup and hold, all modes, routed | slack at least 0 | slice, eighth build on the repaired RTL (router to no violation) after the threshold-voltage ECO on its routed database: setup -0.272 ns at SS on 4,881 of 13,917 endpoints (TNS -447.8 ns; u_deq.head_queue into u_map.forward_data, 168 ps of it clock skew), output setup -0.076 ns, -0.041 ns at TT, hold -0.029 ns (FF) in func, -0.157 ns in shift (runs/slice_route.rst, section 15; -0.289 ns on the sixth build); top, ninth build (no router violation left, threshold-voltage ECO): func setup -0.516 ns at SS (the slice-to-slice eviction path that 97e5563 registers), hold -0.023 ns at SS and -0.065 ns at FF (runs/top_route.rst, section 9.4; -0.833 ns on the fifth build's views) | sign-off | open |
+| SLVT share | at most 25% of cells | slice 15.66% routed after the threshold-voltage ECO (eighth build); top 11.15% placed (14804cd) | flow reports, `make levels-check` | met |
+| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the eighth build, judged at the workload's peak window (149.9 mW): VDD 0.403%, VSS 0.411%, the same as the sixth build's on the whole workload; top, sign-off of the ninth build (grid of ab99457): VDD 6.06%, VSS 6.27%, VDD_EVT within 2% (runs/top_route.rst, section 9.4); the first routed pass (grid before ab99457) read VDD 11.71%, VSS 6.96%. The top's figures rest on the whole workload's average power; the top has not been judged at the peak window | sign-off, runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels, on the slice's final netlist of the second pass, and on the top's final netlist of the first pass with the slice's first pass linked (scan outputs judged only while shifting) | `make xcheck`, CI | met on the netlists named |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | none on the final netlists of the top's first pass and the slice's first pass, in all three runs (doc/checks.rst, section 8) | `make clamp-sim` | met on the first pass |
 | Scan flush through every chain | every chain shifts | slice: its chain of 12,175 flops on the final database of the second pass; top: all six chains on the placed databases (runs/top_scan_flush.rst) | `make scan-flush`, `make scan-flush-top` | met |
-| Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 66,725 at synthesis, 73,061 placed (second pass) | sign-off, flow reports | within the size check at synthesis; over 48,000 placed |
+| Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 68,713 at synthesis, 72,903 placed, 79,749 routed (eighth build) | sign-off, flow reports | within the size check at synthesis; over 48,000 placed |
 | Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 32,235 at synthesis (first pass), 46,721 placed (6d4eb7c); the second pass's tree added 12,133 hold buffers | sign-off, flow logs | within the size check; over 32,000 placed |
 | SRAM macros | 97 | 97 in the RTL (22 per slice, 9 in the region) | RTL | met |
 | Coverage | 90% of lines and branches | 98.0% of lines and 97.3% of branches at the top with the repairs (5766e68; 97.7% and 96.8% at 9a7331f); slice run of the second pass 98.3% and 97.5% | `signoff --only coverage`, CI | met |
@@ -142,6 +142,13 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   1023 use; in control, an enqueue advance term, a tail end bit and the occupancy winner's reset term. In the
   slice's own draw, a read-engine note that no reachable state reads and a map refill on short rings that changes
   only timing, both equivalent at the ports; its six control survivors were not studied.
+- Slice, eighth build, the first on the repaired RTL (runs/slice_route.rst, section 15). Its router reached no violation
+  at iteration 8 in 2 hours 1 minute (38.5 GB). After the threshold-voltage ECO (1,628 swaps to SLVT), `signoff run`
+  passes its equiv, routing, drc, lvs and power checks. Open: setup -0.272 ns at SS on 4,881 endpoints (TNS -447.8 ns),
+  of which 168 ps is skew between the ungated register tree, which starts with six delay buffers, and a clock gate's
+  shorter branch; output setup -0.076 ns; -0.041 ns at TT; func hold -0.029 ns at FF on 124 endpoints; shift hold
+  -0.157 ns on up to 4,439 Q-to-SI paths; 848 pins over the slew limit at SS; port-register skew 0.099 ns on 366
+  registers; clock-pin slew 238 ps at TT on 625 pins; and IR 0.403% and 0.411% against 0.4% at the peak window.
 - Slice, sixth build (runs/slice_route.rst, section 13). Rebuilt from a clean checkout with the settings of cc85180, its
   router reached no violation at iteration 7 in 69 minutes (36.9 GB, twelve threads), against 4 hours 20 minutes and
   12 violations left in the fifth build. After the threshold-voltage ECO (1,222 swaps to SLVT), `signoff run` passes
