@@ -842,3 +842,18 @@ to run. The top's placement and tree were repaired against views of a
 slice database that the final slice does not match (its floorplan moved
 the north bank row), so the next top build starts again from the final
 views.
+
+10.3 Eleventh Build on the Final Views, Stopped in the Tree
+-----------------------------------------------------------
+
+Once the slice's eighth build had its final views (extracted parasitics),
+the top was started again on them with the same flow, synthesis included,
+which also ran the top's synthesis in its form with views (424c3cc).
+Placement ended at -44.4 ps (SLVT 9.30% of 47,510 cells), against -222.3
+ps on the tree views of 10.2. The tree step then stopped: its hold repair
+found 3,064 endpoints, reached the buffer limit at 16,513 hold buffers
+(RSZ-0060) and left -57.8 ps at the region's staging macro
+(``u_evt/u_stage1.u_mem/wd_in``); on the tree views it had needed 7,659.
+The cause was not traced. A first suspect is the slices' clock latency in
+the final views against the latency to which the top's tree is balanced
+(``cts_post.tcl``). The next top build starts there.

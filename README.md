@@ -110,8 +110,9 @@ clamp simulation, the flat-timing and level-figure scripts, and coverage in CI.
 
 Open; every item that a sign-off check judges also stands in `signoff/pending`:
 
-- The top has not been laid out from the repaired RTL, so no top figure below describes it, and the slice views from
-  extracted parasitics are untried. The slice's eighth build on the repaired RTL first overflowed global route at the
+- The top has not been laid out from the repaired RTL, so no top figure below describes it. On the slice's final views
+  (written from its extracted parasitics) the top's placement read -44.4 ps, and its tree step stopped at the
+  hold-buffer limit (16,513 buffers, RSZ-0060; runs/top_route.rst, section 10.3), whose cause is not traced yet. The slice's eighth build on the repaired RTL first overflowed global route at the
   map corner (149 overflows); with the corridor and keep-outs of 6bdceca it converged with none, at -0.221 ns
   (TNS -254.3 ns) with global-route parasitics, of which about 163 ps is clock skew between the launching
   `u_deq.head_queue` and the capturing `u_map.forward_data` registers (runs/slice_route.rst, section 15). The
