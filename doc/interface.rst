@@ -29,6 +29,10 @@ QW          5      queue number width, $clog2(QUEUES)
 
 A queue number of QUEUES or more (24 to 31) is invalid.
 
+QUEUES is set in the package ``pbm_pkg``, which the top and the hardened slices
+both read. The top's parameter must equal it, and a build with any other value
+stops at elaboration.
+
 2. Top-Level Ports
 ==================
 

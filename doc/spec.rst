@@ -40,7 +40,10 @@ A slice accepts packets on its enqueue port and returns them on its egress
 port against credited dequeue requests from a scheduler, for 24 queues (six
 ports by four classes). Packets of one queue leave in the order they arrived.
 The queue count was set to 24 from trial synthesis, as the accepted value
-nearest the planned 24,000 cells per slice.
+nearest the planned 24,000 cells per slice. It is set in the package
+``pbm_pkg`` only, since the slices are hardened with the package's value, and
+the top and the slice refuse at elaboration a ``QUEUES`` parameter that differs
+from it.
 
 2. Data Units and Memories
 ==========================

@@ -45,7 +45,7 @@ $(BENCH_DIR)/models/%.v: $(BENCH_KIT)/%.v
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_INC) $(BENCH_MACRO_FILES)
 	@mkdir -p $(BENCH_DIR)
 	@echo "verilator build of medora_pbm_tb, log in $(BENCH_DIR)/build.log"
-	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	@verilator --binary --timing -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style -j $(BENCH_THREADS) \
 	  --x-initial unique $(BENCH_VFLAGS) \
 	  --top-module medora_pbm_tb -Itb --Mdir $(BENCH_DIR)/obj -o medora_pbm_tb \
 	  $(BENCH_CELLS) $(BENCH_MACRO_FILES) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
@@ -149,7 +149,7 @@ bench-gate-fails: $(BENCH_MACRO_FILES)
 	  cp -r rtl $$dir/src/; \
 	  sed -e "$$expression" $$file > $$dir/src/$$file; \
 	  if cmp -s $$file $$dir/src/$$file; then echo "FAIL case $$name: no line of $$file matches"; exit 1; fi; \
-	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	  verilator --binary --timing -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style -j $(BENCH_THREADS) \
 	    --top-module medora_pbm_tb -Itb --Mdir $$dir/obj -o medora_pbm_tb \
 	    $(BENCH_CELLS) $(BENCH_MACRO_FILES) $(subst rtl/,$$dir/src/rtl/,$(BENCH_RTL)) $(BENCH_TB) \
 	    > $$dir/build.log 2>&1 || { echo "FAIL case $$name: build failed, see $$dir/build.log"; exit 1; }; \

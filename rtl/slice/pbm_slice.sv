@@ -95,6 +95,12 @@ module pbm_slice #(
   input  logic              evt_off
 );
 
+  // The top sizes its buses from the package, so a slice hardened with
+  // QUEUES set apart from it is refused at elaboration.
+  if (QUEUES != pbm_pkg::QUEUES) begin : g_queues_check
+    $fatal(1, "QUEUES is %0d but pbm_pkg::QUEUES is %0d; set it in pbm_pkg", QUEUES, pbm_pkg::QUEUES);
+  end
+
   // ---------------------------------------------------------------------------
   // Interconnect
   // ---------------------------------------------------------------------------

@@ -141,6 +141,12 @@ module medora_pbm #(
   output logic              s_axil_phase
 );
 
+  // The hardened slices and the top's buses are sized from the package, so a
+  // QUEUES set apart from it is refused at elaboration.
+  if (QUEUES != pbm_pkg::QUEUES) begin : g_queues_check
+    $fatal(1, "QUEUES is %0d but pbm_pkg::QUEUES is %0d; set it in pbm_pkg", QUEUES, pbm_pkg::QUEUES);
+  end
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
