@@ -174,6 +174,16 @@ puts "cts_post: $merged gate clones merged, $unchained delay buffers taken from 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock gates' branches to the free registers' mean arrival (CTS_GATE_BALANCE),
+# before the SRAMs and slices are joined by the arrival of the registers
+# around them and before repair, so that both see the final tree.
+if {[info exists ::env(CTS_GATE_BALANCE)] && $::env(CTS_GATE_BALANCE) eq "1"} {
+  source flow/common/gate_balance.tcl
+  estimate_parasitics -placement
+  gate_balance 24.0
+  if {$::gate_balance_added} { estimate_parasitics -placement }
+}
+
 # ----------------------------------------------------------------------------
 # Hardened blocks' (CTS_BLOCK_BALANCE) and SRAMs' (CTS_SRAM_BY_ARRIVAL)
 # clock pins onto the register tree by arrival
@@ -427,14 +437,6 @@ if {$has_blocks || $has_srams} {
     puts [format "cts_post: %s arrives at %.1f ps (slow) and %.1f ps (fast), target %.1f ps (slow)" [get_full_name $pin] \
       [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $target]
   }
-}
-# Clock gates' branches to the free registers' mean arrival (CTS_GATE_BALANCE,
-# the slice), before repair so that hold repair sees the final tree.
-if {[info exists ::env(CTS_GATE_BALANCE)] && $::env(CTS_GATE_BALANCE) eq "1"} {
-  source flow/common/gate_balance.tcl
-  estimate_parasitics -placement
-  gate_balance 24.0
-  if {$::gate_balance_added} { estimate_parasitics -placement }
 }
 
 # Slew and load first: a net that placement saw under case analysis, such

@@ -183,6 +183,12 @@ export CTS_BLOCK_BALANCE      = 1
 # joined where its pin arrives 50 ps (its input hold time) before the median
 # of the registers in its fan-in (cts_post.tcl).
 export CTS_SRAM_BY_ARRIVAL    = 1
+# The tree builder hangs the clock gates' branches near the root: on the
+# slice's final views the region's gated registers were clocked about 240 ps
+# before the free ones at the fast corner, and hold repair stopped at its
+# buffer limit. Each gate's branch is delayed to the free registers' mean
+# arrival, as in the slice.
+export CTS_GATE_BALANCE       = 1
 export HOLD_SLACK_MARGIN      = 20
 
 # ----------------------------------------------------------------------------
