@@ -2030,6 +2030,8 @@ module pbm_evt #(
     logic       push_b;
     logic       push_x;
     logic       push_z;
+    logic       header_end;
+    logic       header_bad;
     record_t    record_a;
     record_t    record_b;
     record_t    record_z;
@@ -2056,7 +2058,8 @@ module pbm_evt #(
 
     assign push_a = walk_state[s] == WALK_ISSUE && take0 && (end0 || (!take1 && last_slot));
     assign push_b = walk_state[s] == WALK_ISSUE && ((take1 && (end1 || last_slot)) || (!take0 && !take1 && last_slot));
-    assign push_x = walk_state[s] == WALK_HOLD && accept_abort && restore_slice == 2'(s);
+    assign push_x = (walk_state[s] == WALK_HOLD && accept_abort && restore_slice == 2'(s)) ||
+                    (header_end && header_bad);
     assign push_z = (walk_state[s] == WALK_READ && walk_slot[s] >= context_segs[s]) || push_x;
 
     assign record_a = '{beats: ends0_beats, eop: end0, abort: 1'b0, block_end: !take1 && last_slot,
@@ -2105,10 +2108,27 @@ module pbm_evt #(
     // only the entry from the header needs the slot count compared.
     assign walk_slot_next[s]    = step_advance ? walk_slot[s] + 6'd1 : walk_slot[s];
     assign read_request_next[s] = !discard &&
-                                  ((walk_state[s] == WALK_HEADER_DATA && burst_end && r_header && !r_stale &&
-                                    walk_slot[s] < context_segs[s]) ||
+                                  ((header_end && !header_bad && walk_slot[s] < context_segs[s]) ||
                                    (walk_state[s] == WALK_READ && !push_z && !read_grant[s]) ||
                                    (walk_state[s] == WALK_ISSUE && step_advance && !last_slot));
+
+    // header answer
+    // Header beats answered other than OKAY carry no valid entries, so the
+    // block is answered abort like a failed header write and never walked.
+    // The flag holds the burst's earlier beats, and its last beat is judged
+    // as it arrives.
+    logic header_failed;
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n || discard) begin
+        header_failed <= 1'b0;
+      end else if (r_take && r_header && !r_stale && r_slice == 2'(s) && !r_okay) begin
+        header_failed <= 1'b1;
+      end
+    end
+
+    assign header_end = walk_state[s] == WALK_HEADER_DATA && burst_end && r_header && !r_stale;
+    assign header_bad = header_failed || !r_okay;
 
     // walk
     always_ff @(posedge core_clk) begin
@@ -2131,7 +2151,9 @@ module pbm_evt #(
             end
           end
           WALK_HEADER_DATA: begin
-            if (burst_end && r_header && !r_stale) begin
+            if (push_x) begin
+              walk_state[s] <= WALK_IDLE;
+            end else if (header_end) begin
               walk_state[s] <= WALK_READ;
             end
           end
