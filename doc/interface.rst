@@ -335,19 +335,21 @@ finds no open and no free block causes no AXI4 traffic. A write response other t
 its eviction abandoned. Each B response and each R beat whose response is
 not OKAY counts once in EVT_AXI_ERR.
 
-A header beat write answered other than OKAY marks its block as failed, and
-the block is never read. The slice treats it like a stale block (section
-7.2). The request that reaches it drops one packet, counts it in RAIL_DROPS
-and returns its credit, with no beat sent, and so does every later request
-for a packet that starts in the block. A packet that began on chip or in an
-earlier block and runs into the block ends with one extra beat carrying
-``egrN_eop``, ``egrN_error`` and zero data, and counts in RAIL_DROPS. The
-rest of a dropped packet is never sent, also where it continues in a later
-block that did not fail, and the packets after it in that block are served
-as usual. A failed block returns to the free list when its first restore is
-refused, and no restore counts in EVT_RESTORED for it. ``m_axi_bready`` is
-low for a few cycles while a mark is set, and while it is tested at the start
-of every restore that reads a new block.
+A block fails when a write of one of its header beats is answered other than
+OKAY, or when any beat of a read of its header is. A failed write marks the
+block, and the block is never read. After a failed read no segment of the
+block is read and none of the header data is used. The slice treats a failed
+block like a stale block (section 7.2). The request that reaches it drops one
+packet, counts it in RAIL_DROPS and returns its credit, with no beat sent, and
+so does every later request for a packet that starts in the block. A packet
+that began on chip or in an earlier block and runs into the block ends with
+one extra beat carrying ``egrN_eop``, ``egrN_error`` and zero data, and counts
+in RAIL_DROPS. The rest of a dropped packet is never sent, also where it
+continues in a later block that did not fail, and the packets after it in that
+block are served as usual. A failed block returns to the free list when the
+restore that finds the failure is refused, and that restore does not count in
+EVT_RESTORED. ``m_axi_bready`` is low for a few cycles while a mark is set,
+and while it is tested at the start of every restore that reads a new block.
 
 The engine follows EVT_BASE whenever all 2048 blocks are free and holds its
 copy while any block is in use, so a write to EVT_BASE or a configuration
@@ -546,9 +548,10 @@ The buses behave as follows.
   and the top frees the block. A request not yet taken is withdrawn when
   ``evt_off`` rises.
 * Failed block. The top answers a request for a block whose header write
-  failed with ``restore_done`` and ``restore_done_abort`` while ``evt_off``
-  is low, no earlier than the sixth cycle after the request is taken and
-  with no beat sent, and frees the block. The slice then marks that head
+  or header read failed (section 3.4) with ``restore_done`` and
+  ``restore_done_abort`` while ``evt_off`` is low, no earlier than the sixth
+  cycle after the request is taken and with no beat sent, and frees the
+  block. The slice then marks that head
   block stale. A request with ``restore_discard`` is restored as usual, but
   the egress stage sends none of its beats.
 * Region state. ``evt_off`` is a register output, high while the region is

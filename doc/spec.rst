@@ -524,9 +524,10 @@ A restore is asked only for a block that is not stale (section 6). Rule M5
 chip or in further stale blocks, so it is discarded there and none of its
 beats is sent.
 
-A block whose header write failed (section 4.7) is known to the top only.
-Its restore is answered abort with no beat sent, and the block is freed at
-once, because the slice then marks it stale and never asks for it again.
+A block whose header write failed (section 4.7), or whose header read is
+answered other than OKAY on any beat, is known to the top only. Its restore
+is answered abort with no beat sent, and the block is freed at once, because
+the slice then marks it stale and never asks for it again.
 The slice drops its packets as for a stale block. Blocks behind it were
 evicted before the failure was known, so the rest of a packet dropped there
 can lie in a block that did not fail. The slice asks that rest with
@@ -552,18 +553,21 @@ so the buffer address does not wait for the walk logic. In every cycle the
 registered request is the one that the walks' present state would give, and
 a walk takes the same number of cycles per slot.
 
-A request that continues the block where the last packet ended is served
-from the partition at once. Any other request discards the partition, closes
-the block, tests its failed header mark and reads its header again. Reads for the packet being sent go
-ahead of prefetch, which runs up to 4 packets or 56 beats ahead in the same
-block. Sending begins in the second cycle after the request is taken, and
-the done answer leaves with the packet's last beat at the region boundary.
-A restore ends on an end-of-packet cell or at the end of the block, where no
-end of packet is sent. The top answers done with the position after the
-packet, with block end when the block has no more packets, or with abort
-when the rail went off first or the block's mark was set. A block returns to the free list after its
-last packet has been sent. A restored beat whose stored uncorrectable flag
-is set, or whose R response was not OKAY, is sent with ``egrN_error``.
+A request that continues the block where the last packet ended is served from
+the partition at once. Any other request discards the partition, closes the
+block, tests its failed header mark and reads its header again. A partition
+notes a header beat answered other than OKAY, and on the burst's last beat it
+then answers abort instead of walking the header rows. Reads for the packet
+being sent go ahead of prefetch, which runs up to 4 packets or 56 beats ahead
+in the same block. Sending begins in the second cycle after the request is
+taken, and the done answer leaves with the packet's last beat at the region
+boundary. A restore ends on an end-of-packet cell or at the end of the block,
+where no end of packet is sent. The top answers done with the position after
+the packet, with block end when the block has no more packets, or with abort
+when the rail went off first, the block's mark was set or its header read
+failed. A block returns to the free list after its last packet has been sent.
+A restored beat whose stored uncorrectable flag is set, or whose R response
+was not OKAY, is sent with ``egrN_error``.
 
 The restore path has three known faults, which lower the restore rate below
 one beat per cycle:

@@ -429,10 +429,10 @@ module pbm_deq #(
   // set, removes the block if no later packet starts in it, and walks the
   // packet's on-chip cells without reading them, so their segments and ring
   // places are freed without waiting for another request.
-  // A block whose header write failed is answered abort and made stale in
-  // the same way, but blocks behind it are not stale. The rest of a packet
-  // dropped there is restored with restore_discard, and the top does not
-  // send it.
+  // A block whose header write or read failed is answered abort and made
+  // stale in the same way, but blocks behind it are not stale. The rest of a
+  // packet dropped there is restored with restore_discard, and the top does
+  // not send it.
   logic stale_armed;
   logic stale_more;
   logic stale_last;

@@ -628,7 +628,7 @@ module pbm_qstate #(
         // adds an external descriptor only while evt_off is low, so the count
         // before commits is taken, which keeps the late commit valid off this
         // path. A restore answered abort with the rail on makes the head
-        // block stale, because its header write failed.
+        // block stale, because its header write or read failed.
         if (evt_off_edge) begin
           stale_r <= externals_base;
         end else if (head_hit[q] && head_stale) begin

@@ -83,9 +83,9 @@ module pbm_egress_stage #(
       end
     end
 
-    // The region answers abort for a block whose header write failed. A
-    // packet already begun is then closed here with the same extra beat as
-    // for the rail, which comes no earlier than the rail's would.
+    // The region answers abort for a block whose header write or read
+    // failed. A packet already begun is then closed here with the same extra
+    // beat as for the rail, which comes no earlier than the rail's would.
     assign restore_hit    = restore_beat_valid && restore_beat_slice == n[1:0] && !skip;
     assign abort          = evt_off && active && age == 2'd3;
     assign cut            = abort || (region_done[n] && region_abort);
