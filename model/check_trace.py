@@ -155,7 +155,7 @@ def check(path):
                     epoch.axi_errors = 0
                 elif args[0] == "axi_error":
                     epoch.axi_errors += int(args[1])
-                elif args[0] == "header_slverr":
+                elif args[0] in ("header_slverr", "header_read_slverr"):
                     epoch.header_failed = True
                 elif args[0] == "victim":
                     # a victim round of one slice runs to the next one
@@ -330,7 +330,8 @@ def check(path):
             note(f"slice {s}: {drops} drops counted against {dropped} lost and {cut} cut")
         if counter.rail > dropped_external + cut:
             note(f"slice {s}: RAIL_DROPS {counter.rail}, only {dropped_external} lost packets touched external data")
-        # A block whose header write failed loses its packets as a stale one.
+        # A block whose header write or header read failed loses its packets
+        # as a stale one.
         if counter.rail and not epoch.rail_off and not epoch.header_failed:
             note(f"slice {s}: RAIL_DROPS {counter.rail} with the rail on")
         if dropped - dropped_external > counter.admit + counter.tail:
