@@ -7,10 +7,10 @@ medora-pbm Queue Protocol Model Check
 
 The queue protocol of medora-pbm is checked with two Murphi models before its
 RTL is written. The message model ``model/murphi/queue_messages.m`` follows
-one queue's packets through enqueue, dequeue, eviction, restore, tail drop and
-the rail going off and the failed header write, with every message between
-the slice, the eviction engine and the memory controller as a state of its
-own. The pipeline model ``model/murphi/qstate_pipeline.m`` follows the
+one queue's packets through enqueue, dequeue, eviction, restore, tail drop,
+the rail going off and the failed header write and read, with every message
+between the slice, the eviction engine and the memory controller as a state of
+its own. The pipeline model ``model/murphi/qstate_pipeline.m`` follows the
 queue-state update, the eviction source and the map of one queue cycle by
 cycle, with the map's read port, its one-cycle read and the commit forms of
 the specification, section 4.4. Both run under rumur with ``make model``,
@@ -31,15 +31,16 @@ list, the open tail segment and the packet count. Its dequeue sends on-chip
 cells, asks the engine for a restore when the head descriptor is external and
 passes dropped external descriptors. Its eviction source answers selector
 orders and commit reports. The engine keeps the free list of blocks, the
-queue's open block with its append point, one write in flight and one
-restore with a 64-beat partition scaled to one segment. It writes a block's
-header when the block closes, full at a commit answer or by its first
-restore request, and keeps a failed mark per block. The memory controller
-answers each data and header write with OKAY or SLVERR and each read with
-the block data. The rail can go off once per run of five packets and come
-back. A scoreboard follows every packet from admission to its last cell
-out, and a failed header write marks the packets with a cell in the block
-as lost.
+queue's open block with its append point, one write in flight and one restore
+with a 64-beat partition scaled to one segment. It writes a block's header
+when the block closes, full at a commit answer or by its first restore
+request, and keeps a failed mark per block. A restore of a new block tests the
+mark and reads the header in one step. The memory controller answers each data
+and header write with OKAY or SLVERR, each header read with OKAY or SLVERR and
+each data read with the block data. The rail can go off once per run of five
+packets and come back. A scoreboard follows every packet from admission to its
+last cell out, and a failed header write or header read marks the packets with
+a cell in the block as lost.
 
 The model is scaled as shown below.
 
@@ -142,15 +143,18 @@ Both models pass. The figures below are from ``make model`` on 2 threads.
 =====================  ==========  ==============  ==========  ============
 Model                  States      Rules fired     Time        State size
 =====================  ==========  ==============  ==========  ============
-``queue_messages``     617,868     2,288,243       34 s        436 bits
-``qstate_pipeline``    43,266      394,090         20 s        359 bits
+``queue_messages``     617,868     2,298,523       33 s        436 bits
+``qstate_pipeline``    43,266      394,090         22 s        359 bits
 =====================  ==========  ==============  ==========  ============
+
+A failed header read reaches only states that a failed header write already
+reaches through the mark test, so it adds rules fired but no state.
 
 The message model was also run once with 6 packets per run, the smallest
 count at which the rest of a packet dropped at a failed block lies in a
 later block and is restored with the discard flag. It passed with 4,779,021
-states in 241 s on 2 threads, too close to the time limit for the wrong
-rules, which run on one thread, so ``make model`` keeps 5.
+states in 299 s on 2 threads on a loaded machine, too close to the time limit
+for the wrong rules, which run on one thread, so ``make model`` keeps 5.
 
 5. Findings and Rules
 =====================
@@ -188,6 +192,9 @@ M7    The failed mark of a block is tested only once every        mark_tested_be
       header write has been answered.
 M8    The mark test clears the mark, so a block freed by an       abort_keeps_mark
       abort enters the free list unmarked.
+M9    A header read answered other than OKAY fails its block as   header_read_trusted
+      a failed header write does, and no slot of the block is
+      read.
 ====  ==========================================================  ==============================
 
 The model also fixes the rules below, which no counterexample forced.
@@ -206,11 +213,12 @@ The model also fixes the rules below, which no counterexample forced.
   the block and ended the same way.
 * An abandoned eviction that opened a block returns the block to the free
   list. One that appended rewinds the append point.
-* A restore answered abort for a failed block sends no beat. The egress
-  closes a packet already begun with an error beat, the slice drops the
-  block's packets as for a dropped block, and the rest of a packet that ends
-  beyond the block is skipped on chip or restored with the discard flag and
-  not sent. Blocks behind a failed block are restored as usual.
+* A restore answered abort for a failed block, whether its header write or its
+  header read failed, sends no beat. The egress closes a packet already begun
+  with an error beat, the slice drops the block's packets as for a dropped
+  block, and the rest of a packet that ends beyond the block is skipped on
+  chip or restored with the discard flag and not sent. Blocks behind a failed
+  block are restored as usual.
 
 5.2 Pipeline Rules
 ------------------
@@ -265,7 +273,7 @@ refill reads offset 2 and the eviction source reads at or behind the newest
 block, which lies further back. The cover point ``map word at offset 1
 behind the second register`` shows that the case occurs.
 
-The specification, section 4.8, states which of the rules M1 to M8 and P1 to
+The specification, section 4.8, states which of the rules M1 to M9 and P1 to
 P6 the RTL carries. Both models confirm the commit rules of the
 specification (section 4.4, Commit and Abandon). A commit needs an OKAY
 response, no restore issued for its block and a victim two places behind the
@@ -290,6 +298,7 @@ Read without reserved space                 message     cell out of order
 Order taken while isolated                  message     liveness "queue drains" violated
 Abort keeps the failed mark                 message     failed mark on a free block
 Mark tested before the header answer        message     dropped packet sent whole
+Failed header read trusted                  message     dropped packet sent whole
 New block in place without the head check   pipeline    segment owned twice
 Shift beside a head advance                 pipeline    segment owned twice
 Shift without the copy update               pipeline    cells out of order
@@ -319,6 +328,10 @@ The message model leaves out the following.
   which needs 6 packets per run (section 4).
 * The per-request drop of a stale block's packets. The slice drops all of
   them in one step.
+* A header read that fails when a block is read again in mid-block. A new
+  block context always starts at the block's first packet, and its header
+  read is one step with the mark test, answered OKAY or SLVERR for all its
+  beats.
 * Cycle timing, the 16 cycles of ``m_axi_aresetn`` and more than one rail
   cycle per run of five packets.
 * More than one outstanding dequeue request.

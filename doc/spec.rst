@@ -649,7 +649,7 @@ cycle. A beat that finds the stage full is parked in staging.
 -----------------------------
 
 The Murphi models of the queue protocol (section 10) found the rules M1 to
-M8 and P1 to P6. The RTL carries them as shown below. The rules it does not
+M9 and P1 to P6. The RTL carries them as shown below. The rules it does not
 carry are open weaknesses.
 
 ====  =====================================  ==================================================
@@ -679,6 +679,8 @@ M7    failed mark tested only after every    Yes. The test waits until no header
       header write is answered               outstanding.
 M8    mark cleared by its test               Yes. The test writes the word back without the
                                              bit, and the region reset clears every mark.
+M9    failed header read fails its block,    Yes. The partition answers abort on the header
+      no slot read                           burst's last beat and issues no slot read.
 P1    two-place test on the head after the   For merges, which wait for a cycle without a head
       cycle's advance                        advance. A commit that opens a block is judged on
                                              the registered offset and can land one place
@@ -1579,11 +1581,11 @@ lane and a double error in another cannot be made from the ports. The rule
 that such a beat counts only in ECC_UNCORR is therefore not checked by the
 testbench.
 
-Queue order through eviction, restore and the header-write abort, and the
-one-cycle queue-state update beside the map rewrite with every commit form of
-section 4.4, are model-checked in Murphi at the smallest sizes that reach
-each step. The models, their limits and their findings are described in the
-Queue Protocol Model Check.
+Queue order through eviction, restore and the header-write and header-read
+aborts, and the one-cycle queue-state update beside the map rewrite with every
+commit form of section 4.4, are model-checked in Murphi at the smallest sizes
+that reach each step. The models, their limits and their findings are
+described in the Queue Protocol Model Check.
 
 The project's own scripts cover a scan flush through each chain, the
 four-state clamp simulation with the region's outputs unknown while off,

@@ -25,6 +25,7 @@ queue_messages|read_without_space|cell out of order|s/partition = PART_FREE & !a
 queue_messages|order_taken_while_isolated|liveness property "queue drains" violated|s/order.evict_ok & rail & /order.evict_ok \& /
 queue_messages|abort_keeps_mark|failed mark only on a block in use|s/^    block_failed\[restore_block\] := false;$$//
 queue_messages|mark_tested_before_header_answer|dropped packet sent whole|s/^  !(exists b : BlockId do header_due\[b\] end)$$/  true/
+queue_messages|header_read_trusted|dropped packet sent whole|s/^  FailRestore();$$/  restore_tested := true;/
 qstate_pipeline|commit_without_head_check|segment and block owned by exactly one place|s/in_place := !merge & evict.block_holes = 0 & evict.victim_offset >= 2;/in_place := !merge \& evict.block_holes = 0;/
 qstate_pipeline|shift_beside_head_advance|segment and block owned by exactly one place|s/shift := shift_near & !advanced\[q\];/shift := shift_near;/
 qstate_pipeline|shift_without_copy_update|every queue holds its cells in order|s/if evict.victim = (h + 2) % RING then qstate\[q\].second := written; end;//

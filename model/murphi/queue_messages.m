@@ -206,6 +206,32 @@ begin
   assert Lost(c.packet) "cell of a live packet discarded";
 end;
 
+-- A failed block loses every packet with a cell in its committed slots.
+procedure LoseBlockPackets(b : BlockId);
+var c : Cell;
+var held : SlotCount;
+begin
+  held := 0;
+  for i : RingIndex do
+    if i < count then
+      if ring[i].kind = EXTERNAL then
+        if ring[i].block = b then held := ring[i].segments; end;
+      end;
+    end;
+  end;
+  assert held > 0 "failed block outside the ring";
+  for j : SlotIndex do
+    if j < held then
+      for k : CellIndex do
+        if k < block_data[b][j].used then
+          c := block_data[b][j].cell[k];
+          if packet_state[c.packet] = QUEUED then packet_state[c.packet] := HEADER_DROP; end;
+        end;
+      end;
+    end;
+  end;
+end;
+
 -- ============================================================================
 -- Ring functions
 -- ============================================================================
@@ -823,6 +849,17 @@ begin
   undefine partition;
 end;
 
+-- abort answer for a failed block, which is freed
+procedure FailRestore();
+begin
+  done_msg.valid := true;
+  done_msg.kind := DONE_FAILED;
+  block_free[restore_block] := true;
+  block_restore[restore_block] := false;
+  undefine block_data[restore_block];
+  EndRestore();
+end;
+
 -- The mark of a new block context is tested, and cleared, only once every
 -- header write has been answered, because AXI4 does not order that write
 -- against the header read. A marked block is answered abort and freed.
@@ -834,15 +871,26 @@ begin
   if block_failed[restore_block] then
     cover "restore of a failed block" true;
     block_failed[restore_block] := false;
-    done_msg.valid := true;
-    done_msg.kind := DONE_FAILED;
-    block_free[restore_block] := true;
-    block_restore[restore_block] := false;
-    undefine block_data[restore_block];
-    EndRestore();
+    FailRestore();
   else
     restore_tested := true;
   end;
+end;
+
+-- The header read follows a mark test that finds no mark, and the two are
+-- one step here, so the test's own rule stands for a read answered OKAY. A
+-- read answered other than OKAY gives no entries to frame the block's
+-- packets from. The block fails as a marked one does, and none of its slots
+-- is read.
+rule "memory header read fails"
+  rail & restore_busy & !restore_tested & !done_msg.valid &
+  !(exists b : BlockId do header_due[b] end) & !block_failed[restore_block]
+==>
+begin
+  cover "header read fails" true;
+  cover "header read fails under a packet begun before the block" out_busy;
+  LoseBlockPackets(restore_block);
+  FailRestore();
 end;
 
 -- AR is issued only into reserved partition space, so R never waits
@@ -929,32 +977,12 @@ ruleset b : BlockId; okay : boolean do
   rule "memory header write"
     rail & header_due[b]
   ==>
-  var c : Cell;
-  var held : SlotCount;
   begin
     header_due[b] := false;
     if !okay then
       cover "header write fails while the block is restored" restore_busy & restore_block = b;
       block_failed[b] := true;
-      held := 0;
-      for i : RingIndex do
-        if i < count then
-          if ring[i].kind = EXTERNAL then
-            if ring[i].block = b then held := ring[i].segments; end;
-          end;
-        end;
-      end;
-      assert held > 0 "header write of a block outside the ring";
-      for j : SlotIndex do
-        if j < held then
-          for k : CellIndex do
-            if k < block_data[b][j].used then
-              c := block_data[b][j].cell[k];
-              if packet_state[c.packet] = QUEUED then packet_state[c.packet] := HEADER_DROP; end;
-            end;
-          end;
-        end;
-      end;
+      LoseBlockPackets(b);
     end;
   end;
 end;
