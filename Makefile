@@ -19,6 +19,7 @@ help:
 	@echo "bench-credit-fails  bench on RTL patched to break the credit return, must fail"
 	@echo "bench-mutant-fails  bench on RTL patched with faults of the directed checks, must fail"
 	@echo "bench-queues32 bench built with 32 queues per slice, one packet on every queue of slice 0"
+	@echo "bench-queues-mismatch  top linted with QUEUES=32 against the package's 24, must not elaborate"
 	@echo "model          Murphi models of the queue protocol (needs rumur)"
 	@echo "slice-place    slice synthesis through placement"
 	@echo "top-place      top synthesis through placement (needs the slice's views)"

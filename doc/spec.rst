@@ -1430,6 +1430,12 @@ testbench may not override a parameter of the design. Its one run
 (``+test=all_queues``) stores a 4-beat packet on each queue of slice 0 and
 requests each once, and all 32 must be sent.
 
+``make bench-queues-mismatch`` lints the RTL with the top's QUEUES set to 32
+while ``pbm_pkg`` keeps 24. Elaboration must stop with an error naming
+QUEUES, and the same lint without the override must pass. An elaboration
+check written as ``$error`` or ``$fatal`` is only a warning to Verilator
+under ``-Wno-fatal``, so the lint raises those two warnings to errors.
+
 Every segment write on AXI4 is checked against the eligibility rule of
 section 4.3. A segment that does not start a packet may be evicted from a
 queue without external data only while no request for that queue waits. A

@@ -266,3 +266,34 @@ bench-queues32: $(BENCH_Q32_DIR)/rtl.stamp
 	  grep -m 5 'CHECK FAIL' $$log || true; \
 	  echo "FAIL +test=all_queues with QUEUES=32 ($$log)"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Top built with QUEUES apart from the package
+# ----------------------------------------------------------------------------
+
+# The slices take QUEUES from pbm_pkg, so a top whose own QUEUES is set to
+# another value must not elaborate. The RTL is linted once as it stands,
+# which must pass, and once with the top's QUEUES at 32, which must stop with
+# an error naming QUEUES. An elaboration-time $error or $fatal is only a
+# warning under -Wno-fatal, so those two warnings are raised to errors.
+BENCH_QMIS_DIR   := $(BENCH_DIR)/queues_mismatch
+BENCH_QMIS_LINT  := verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Werror-USERERROR -Werror-USERFATAL \
+                    --top-module medora_pbm $(BENCH_CELLS) $(BENCH_MACRO_FILES) $(BENCH_RTL)
+BENCH_QMIS_ERROR := ^%Error[-A-Z]*: .*QUEUES
+
+.PHONY: bench-queues-mismatch
+
+bench-queues-mismatch: $(BENCH_MACRO_FILES)
+	@mkdir -p $(BENCH_QMIS_DIR)
+	@if ! $(BENCH_QMIS_LINT) > $(BENCH_QMIS_DIR)/lint.log 2>&1; then \
+	  grep -m 5 '^%Error' $(BENCH_QMIS_DIR)/lint.log || true; \
+	  echo "FAIL medora_pbm does not elaborate with its own QUEUES ($(BENCH_QMIS_DIR)/lint.log)"; exit 1; \
+	fi
+	@if $(BENCH_QMIS_LINT) -GQUEUES=32 > $(BENCH_QMIS_DIR)/lint32.log 2>&1; then \
+	  echo "FAIL medora_pbm elaborates with QUEUES=32 while pbm_pkg holds $$(sed -n 's/^\s*localparam int QUEUES\s*=\s*\([0-9]*\).*/\1/p' $(BENCH_RTL_DIR)/common/pbm_pkg.sv) ($(BENCH_QMIS_DIR)/lint32.log)"; exit 1; \
+	elif grep -qE '$(BENCH_QMIS_ERROR)' $(BENCH_QMIS_DIR)/lint32.log; then \
+	  echo "PASS medora_pbm refused with QUEUES=32: $$(grep -m 1 -E '$(BENCH_QMIS_ERROR)' $(BENCH_QMIS_DIR)/lint32.log)"; \
+	else \
+	  grep -m 5 '^%Error' $(BENCH_QMIS_DIR)/lint32.log || true; \
+	  echo "FAIL medora_pbm with QUEUES=32 stopped without an error naming QUEUES ($(BENCH_QMIS_DIR)/lint32.log)"; exit 1; \
+	fi
