@@ -1296,7 +1296,7 @@ Run                       Checks
 ``+test=ecc``             single and double errors, on chip and after a restore, ERR_INJECT cleared by the inversion
 ``+test=banks``           round-robin one-beat dequeues against enqueue on one bank
 ``+test=evict_race``      the dequeue reaching the segment under eviction, a request waiting at the ring mark
-``+test=paused_port``     a paused port taking 64-beat packets at full rate, a ring mark behind a block head, a victim round after eviction, a queue growing with its head still
+``+test=paused_port``     a paused port taking 64-beat packets at full rate, a ring mark behind a block head, a victim round after eviction, a queue growing with its head still, ring-mark orders while heads restore
 ``+test=short_packets``   five one-beat packets on each queue, a segment closed as the head moves
 ``+test=limits``          a full ring, an empty free list, a 70-beat packet
 ``+test=tail_drop``       requested packets kept by tail drop, region-off rule, victim rounds, two-descriptor victims, drops in a row
@@ -1416,10 +1416,24 @@ flip-flop and memory contents drawn from the run's seed
 (``+verilator+rand+reset+2``), as the gate-level runs do, because a start of
 all zeros hides a register that no reset reaches.
 
-The paused_port run ends with 100 packets of 8 beats to queue 7 of slice 0,
-one every 78 cycles, with no request for the queue. Eviction keeps up with
-that rate, so the queue must grow through its blocks and every packet must
-be admitted.
+Near its end the paused_port run sends 100 packets of 8 beats to queue 7 of
+slice 0, one every 78 cycles, with no request for the queue. Eviction keeps
+up with that rate, so the queue must grow through its blocks and every
+packet must be admitted.
+
+The paused_port run closes with ring-mark orders during restores. LOW_WATER
+is 0 in every slice, and the memory model answers writes 2 cycles after the
+last W beat and reads 4 cycles after AR, without stalls. Slice s takes 400
+one-segment packets on queue s back to back with no request. Once every
+slice has opened its second block, the queues are requested while packets
+still arrive, so the orders meet heads that stand on a block for the whole
+of its restore. An eviction of this run is abandoned only when a restore of
+its block was issued, and the segment then goes to a block that no
+descriptor names yet, or when the head has come within two places of the
+segment, which is then no longer eligible. No segment may therefore be
+written out more than twice. The packets are one segment long because a
+packet that runs from one block into the next is restored twice, and the
+end-of-run EVT_RESTORED check allows one restore per restored packet.
 
 The ecc run reads ERR_INJECT of every slice once the on-chip injected packets
 are stored, and it must read 0.

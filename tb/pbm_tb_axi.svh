@@ -20,6 +20,7 @@
   int           w_slice;
   int           r_beat;
   int           axi_latency;
+  int           axi_read_latency;
   int           axi_stall_pct;
   int           aresetn_high;
   int           axi_unwritten_reads;
@@ -73,7 +74,9 @@
   int           restore_held_max [SLICES];
 
   task automatic axi_init();
+    // reads take axi_latency too while axi_read_latency is negative
     axi_latency         = 12;
+    axi_read_latency    = -1;
     axi_stall_pct       = 5;
     aresetn_high        = 0;
     axi_unwritten_reads = 0;
@@ -491,7 +494,7 @@
         restore_space_check(block, slot, b.addr);
       end
       b.len  = int'(m_axi_arlen);
-      b.due  = cycle + longint'(axi_latency);
+      b.due  = cycle + longint'(axi_read_latency < 0 ? axi_latency : axi_read_latency);
       b.resp = 2'b00;
       if (block_offset(b.addr) >= HEADER_BYTES && axi_mem.exists(b.addr >> 5) && has_tag(axi_mem[b.addr >> 5]) &&
           int'(axi_mem[b.addr >> 5][245:240]) == read_slverr_queue)

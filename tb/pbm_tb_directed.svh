@@ -260,6 +260,103 @@
   endtask
 
   // ==========================================================================
+  // Ring-mark orders while the head restores
+  // ==========================================================================
+
+  // Slice s sends one-segment packets back to back to its queue s with no
+  // request and no slice low, so every order comes from the ring mark. The
+  // memory answers writes 2 cycles after the last W beat and reads 4 cycles
+  // after AR, without stalls. Once every slice has opened its second block,
+  // the queues are requested while packets still arrive, so orders meet
+  // heads that stand on a block for the whole of its restore. A packet that
+  // ran from one block into the next would be restored twice, which the
+  // end-of-run EVT_RESTORED bound does not allow, hence one segment each.
+  localparam int RESTORE_CASE_PACKETS = 400;
+
+  task automatic ring_mark_restore_case();
+    int     evicted_before   [SLICES];
+    int     abandoned_before [SLICES];
+    int     writes_before    [SLICES];
+    int     blocks_before    [SLICES];
+    int     evicted;
+    int     abandoned;
+    int     waited;
+    int     repeats;
+    int     stall_before;
+    bit     waiting;
+    longint worst;
+
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mode[s] = DEQ_OFF;
+      deq_list[s].delete();
+      slice_count(s, SREG_EVICTED, evicted_before[s]);
+      slice_count(s, SREG_ABANDONED, abandoned_before[s]);
+      writes_before[s] = seg_writes[s];
+      blocks_before[s] = blocks_opened[s];
+      set_low_water(s, 0);
+    end
+    segment_writes.delete();
+    stall_before     = axi_stall_pct;
+    axi_stall_pct    = 0;
+    axi_latency      = 2;
+    axi_read_latency = 4;
+
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < RESTORE_CASE_PACKETS; k++)
+        send(s, s, 0, 8);
+    waited = 0;
+    do begin
+      tick(1);
+      waited++;
+      waiting = 1'b0;
+      for (int s = 0; s < SLICES; s++)
+        if (blocks_opened[s] - blocks_before[s] < 2)
+          waiting = 1'b1;
+    end while (waiting && waited < 4000);
+    if (waiting)
+      fail("a slice did not open a second block for its queue within 4000 cycles");
+
+    // requests while packets arrive
+    tick(100);
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mask[s] = '1;
+      deq_mode[s] = DEQ_AUTO;
+    end
+    wait_enqueue_idle(8 * RESTORE_CASE_PACKETS);
+    drain(8000);
+    wait_writes_settled(100, 2000);
+
+    // A write is thrown away only when a restore of its block was issued,
+    // and the rewrite then opens a block that no descriptor names yet, or
+    // when the head comes within two places of the segment, which is then
+    // no longer eligible. No segment is therefore written more than twice.
+    repeats = 0;
+    worst   = -1;
+    foreach (segment_writes[key])
+      if (segment_writes[key] > 2) begin
+        repeats++;
+        if (worst < 0 || segment_writes[key] > segment_writes[worst])
+          worst = key;
+      end
+    if (repeats > 0)
+      fail($sformatf("%0d segments written out more than twice during restores, slice %0d queue %0d packet %0d %0d times",
+                     repeats, worst[31:30], worst[29:24], worst[23:8], segment_writes[worst]));
+
+    for (int s = 0; s < SLICES; s++) begin
+      slice_count(s, SREG_EVICTED, evicted);
+      slice_count(s, SREG_ABANDONED, abandoned);
+      $display("INFO slice %0d ring-mark orders during restores: %0d segment writes, %0d committed, %0d abandoned",
+               s, seg_writes[s] - writes_before[s], evicted - evicted_before[s], abandoned - abandoned_before[s]);
+    end
+
+    axi_stall_pct    = stall_before;
+    axi_latency      = 12;
+    axi_read_latency = -1;
+    for (int s = 0; s < SLICES; s++)
+      set_low_water(s, 16);
+  endtask
+
+  // ==========================================================================
   // ERR_INJECT after the inversion
   // ==========================================================================
 

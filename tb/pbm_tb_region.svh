@@ -12,6 +12,11 @@
   bit flush_owed   [longint];
   int queue_writes [SLICES][QUEUE_SLOTS];
 
+  // Writes of each segment, keyed by the tag of its first beat, and blocks
+  // opened by each slice.
+  int segment_writes [longint];
+  int blocks_opened  [SLICES];
+
   // Blocks that took the first and a later segment of each packet of
   // watch_queue, keyed by packet.
   int watch_queue = -1;
@@ -29,6 +34,12 @@
       s = int'(data[247:246]);
       q = int'(data[245:240]);
       queue_writes[s][q]++;
+      if (offset == HEADER_BYTES)
+        blocks_opened[s]++;
+      if (segment_writes.exists(longint'(data[247:216])))
+        segment_writes[longint'(data[247:216])]++;
+      else
+        segment_writes[longint'(data[247:216])] = 1;
       if (q == watch_queue && !watch_first_block[s].exists(int'(data[239:224])))
         watch_first_block[s][int'(data[239:224])] = int'(block);
       else if (q == watch_queue && watch_first_block[s][int'(data[239:224])] != int'(block))

@@ -764,6 +764,7 @@
     external_head(1, 14);
     evicted_while_filling(4);
     still_head_growth(7);
+    ring_mark_restore_case();
   endtask
 
   // ==========================================================================
