@@ -1292,7 +1292,7 @@ Run                       Checks
 ``+test=workload``        all slices at full rate while eviction and restore stream
 ``+test=latency``         request-to-beat delay of on-chip heads found idle
 ``+test=resets``          power-up with both resets held, each reset alone in mid-traffic, an access in the first cycle after
-``+test=rail``            rail dropped announced and unannounced with external data held, isolation asked during a restore, a packet split between a failed block and a good one
+``+test=rail``            rail dropped announced and unannounced with external data held, isolation asked during a restore, a packet split between a failed block and a good one, header reads answered SLVERR
 ``+test=ecc``             single and double errors, on chip and after a restore, ERR_INJECT cleared by the inversion
 ``+test=banks``           round-robin one-beat dequeues against enqueue on one bank
 ``+test=evict_race``      the dequeue reaching the segment under eviction, a request waiting at the ring mark
@@ -1551,6 +1551,15 @@ sent, which for the eighth takes the restore of its rest with
 read 128 with the queue empty, each slice's EVICTED and ABANDONED must
 together rise by its segment writes, and EVT_EVICTED with EVT_ABANDONED and
 EVT_AXI_ERR must count every B response once.
+
+The rail run then sends 20 packets of 1 to 20 beats to queue 3 of every
+slice with no request. Each waits until the queue holds few enough on-chip
+segments that admission refuses none, and the packets are evicted to blocks.
+The queue is then requested until empty while every second header read is
+answered SLVERR, with the header's bits inverted as its data. No packet may
+leave framed from that data, and each packet that is not sent must count in
+RAIL_DROPS, as for a block whose header write failed (interface
+specification, section 3.4).
 
 The paused_port run ends by filling every slice with ten 56-beat packets on
 queues 4 to 13. They hold segments 0 to 69 below the ring mark, so the rings

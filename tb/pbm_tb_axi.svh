@@ -7,6 +7,7 @@
     int         len;
     longint     due;
     logic [1:0] resp;
+    bit         junk;
   } axi_burst_t;
 
   logic [255:0] axi_mem     [longint];
@@ -37,6 +38,9 @@
   int           header_slverr_wait;
   int           write_slverr_queue;
   int           read_slverr_queue;
+  bit           header_read_slverr;
+  int           header_reads;
+  int           header_read_slverr_count;
   int           header_slverr_count;
   int           axi_errors;
   int           axi_errors_together;
@@ -94,6 +98,9 @@
     bready_low_max      = 0;
     write_slverr_queue  = -1;
     read_slverr_queue   = -1;
+    header_read_slverr  = 1'b0;
+    header_reads        = 0;
+    header_read_slverr_count = 0;
     header_slverr_count = 0;
     axi_errors          = 0;
     axi_errors_together = 0;
@@ -368,6 +375,7 @@
       b.len  = int'(m_axi_awlen);
       b.due  = 0;
       b.resp = 2'b00;
+      b.junk = 1'b0;
       aw_queue.push_back(b);
     end
     if (m_axi_wvalid === 1'b1 && m_axi_wready === 1'b1) begin
@@ -496,6 +504,18 @@
       b.len  = int'(m_axi_arlen);
       b.due  = cycle + longint'(axi_read_latency < 0 ? axi_latency : axi_read_latency);
       b.resp = 2'b00;
+      b.junk = 1'b0;
+
+      // every second header read fails and carries the header inverted
+      if (header_read_slverr && block_offset(b.addr) == 0) begin
+        header_reads++;
+        if (header_reads % 2 == 1) begin
+          b.resp = AXI_SLVERR;
+          b.junk = 1'b1;
+          header_read_slverr_count++;
+          trace($sformatf("P header_read_slverr %0d", block));
+        end
+      end
       if (block_offset(b.addr) >= HEADER_BYTES && axi_mem.exists(b.addr >> 5) && has_tag(axi_mem[b.addr >> 5]) &&
           int'(axi_mem[b.addr >> 5][245:240]) == read_slverr_queue)
         b.resp = AXI_SLVERR;
@@ -541,9 +561,9 @@
     if (ar_queue.size() > 0 && ar_queue[0].due <= cycle) begin
       addr = ar_queue[0].addr + 32 * longint'(r_beat);
       if (axi_mem.exists(addr >> 5))
-        m_axi_rdata <= axi_mem[addr >> 5];
+        m_axi_rdata <= ar_queue[0].junk ? ~axi_mem[addr >> 5] : axi_mem[addr >> 5];
       else
-        m_axi_rdata <= '0;
+        m_axi_rdata <= ar_queue[0].junk ? '1 : '0;
       m_axi_rvalid <= 1'b1;
       m_axi_rlast  <= (r_beat == ar_queue[0].len);
       m_axi_rresp  <= ar_queue[0].resp;

@@ -447,6 +447,117 @@
   endtask
 
   // ==========================================================================
+  // Header reads answered SLVERR
+  // ==========================================================================
+
+  // Queue q of every slice takes short packets with idle gaps and no
+  // request, so they are evicted to blocks, and is then requested until
+  // empty while every second header read is answered SLVERR with the header
+  // inverted. No packet may be framed from that data, and every packet that
+  // is not sent must count in RAIL_DROPS, as at a failed header write.
+  task automatic failed_header_read_case(int q, int packets);
+    int dropped_before [SLICES];
+    int cut_before     [SLICES];
+    int rail_before    [SLICES];
+    int writes_before  [SLICES];
+    int cells          [SLICES];
+    int on_chip        [SLICES];
+    int length;
+    int rail_after;
+    int rail_rise;
+    int lost;
+    int waited;
+    bit waiting;
+    bit evicted;
+
+    lost = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      dropped_before[s] = dropped[s];
+      cut_before[s]     = cut_pkts[s];
+      writes_before[s]  = queue_writes[s][q];
+      cells[s]          = 0;
+      slice_count(s, SREG_RAIL_DROPS, rail_before[s]);
+      deq_mode[s] = DEQ_DIRECTED;
+      deq_list[s].delete();
+    end
+
+    // A packet of up to 20 beats adds up to three descriptors, and eviction
+    // starts only at eight before the first block. Each packet therefore
+    // waits until its queue holds at most 7 on-chip segments, or 6 once a
+    // segment is written out and a block descriptor shares the ring, so that
+    // the ring keeps the 8 free places that admission asks for.
+    for (int k = 0; k < packets; k++) begin
+      waited = 0;
+      do begin
+        waiting = 1'b0;
+        for (int s = 0; s < SLICES; s++) begin
+          on_chip[s] = (cells[s] + 1) / 2 - (queue_writes[s][q] - writes_before[s]);
+          if (on_chip[s] > (queue_writes[s][q] == writes_before[s] ? 7 : 6))
+            waiting = 1'b1;
+        end
+        if (waiting) begin
+          tick(1);
+          waited++;
+        end
+      end while (waiting && waited < 1000);
+      if (waiting)
+        fail($sformatf("queue %0d not evicted within 1000 cycles, stopped before packet %0d", q, k));
+      for (int s = 0; s < SLICES; s++) begin
+        length = 1 + rnd(20);
+        cells[s] += (length + 3) / 4;
+        send(s, q, 0, length, 20 + rnd(21));
+      end
+      wait_enqueue_idle(200);
+    end
+    wait_writes_settled(100, 2000);
+    for (int s = 0; s < SLICES; s++) begin
+      evicted = 1'b0;
+      foreach (pend[s][q][i])
+        if (pend[s][q][i].external)
+          evicted = 1'b1;
+      if (!evicted)
+        fail($sformatf("slice %0d queue %0d was not evicted before its header reads", s, q));
+    end
+
+    // requests until empty
+    header_read_slverr       = 1'b1;
+    header_reads             = 0;
+    header_read_slverr_count = 0;
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < packets; k++)
+        deq_list[s].push_back(q);
+    waited = 0;
+    do begin
+      tick(1);
+      waited++;
+      waiting = 1'b0;
+      for (int s = 0; s < SLICES; s++)
+        if (deq_list[s].size() > 0 || credits[s] != CREDITS || eg_in[s])
+          waiting = 1'b1;
+    end while (waiting && waited < 200 * packets);
+    drain(4000);
+    header_read_slverr = 1'b0;
+    if (header_read_slverr_count == 0)
+      fail("no header read was answered SLVERR");
+
+    for (int s = 0; s < SLICES; s++) begin
+      while (pend[s][q].size() > 0)
+        judge_drop(s, q, pend[s][q].pop_front());
+      slice_count(s, SREG_RAIL_DROPS, rail_after);
+      rail_rise = rail_after - rail_before[s];
+      lost += dropped[s] - dropped_before[s] + cut_pkts[s] - cut_before[s];
+      if (rail_rise < dropped[s] - dropped_before[s] ||
+          rail_rise > dropped[s] - dropped_before[s] + cut_pkts[s] - cut_before[s])
+        fail($sformatf("slice %0d RAIL_DROPS rose by %0d, bench saw %0d packets dropped and %0d cut after failed header reads",
+                       s, rail_rise, dropped[s] - dropped_before[s], cut_pkts[s] - cut_before[s]));
+    end
+    $display("INFO %0d of %0d header reads answered SLVERR, %0d packets dropped or cut", header_read_slverr_count,
+             header_reads, lost);
+    if (lost == 0)
+      fail($sformatf("%0d header reads answered SLVERR, and no packet was dropped or cut", header_read_slverr_count));
+  endtask
+
+  // ==========================================================================
   // B and R responses other than OKAY
   // ==========================================================================
 

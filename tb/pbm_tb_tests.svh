@@ -455,6 +455,7 @@
     stale_block_cases();
     failed_header_case(4);
     discard_rest_case(5);
+    failed_header_read_case(3, 20);
 
     // announced: isolate, see the engine idle, then drop the rail
     fill_external(0, 6);
