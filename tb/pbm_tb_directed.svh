@@ -326,10 +326,11 @@
     drain(8000);
     wait_writes_settled(100, 2000);
 
-    // A write is thrown away only when a restore of its block was issued,
-    // and the rewrite then opens a block that no descriptor names yet, or
-    // when the head comes within two places of the segment, which is then
-    // no longer eligible. No segment is therefore written more than twice.
+    // With every response OKAY and the rail on, a write is thrown away only
+    // when a restore of its block was issued, and the rewrite then opens a
+    // block that no descriptor names yet, or when the head comes within two
+    // places of the segment, which is then no longer eligible. No segment is
+    // therefore written more than twice.
     repeats = 0;
     worst   = -1;
     foreach (segment_writes[key])
