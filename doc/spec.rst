@@ -1301,11 +1301,11 @@ Run                       Checks
 ``+test=workload``        all slices at full rate while eviction and restore stream
 ``+test=latency``         request-to-beat delay of on-chip heads found idle
 ``+test=resets``          power-up with both resets held, each reset alone in mid-traffic, an access in the first cycle after
-``+test=rail``            rail dropped announced and unannounced with external data held, isolation asked during a restore, a packet split between a failed block and a good one
+``+test=rail``            rail dropped announced and unannounced with external data held, isolation asked during a restore, a packet split between a failed block and a good one, header reads answered SLVERR
 ``+test=ecc``             single and double errors, on chip and after a restore, ERR_INJECT cleared by the inversion
 ``+test=banks``           round-robin one-beat dequeues against enqueue on one bank
 ``+test=evict_race``      the dequeue reaching the segment under eviction, a request waiting at the ring mark
-``+test=paused_port``     a paused port taking 64-beat packets at full rate, a ring mark behind a block head, a victim round after eviction, a queue growing with its head still
+``+test=paused_port``     a paused port taking 64-beat packets at full rate, a ring mark behind a block head, a victim round after eviction, a queue growing with its head still, ring-mark orders while heads restore
 ``+test=short_packets``   five one-beat packets on each queue, a segment closed as the head moves
 ``+test=limits``          a full ring, an empty free list, a 70-beat packet
 ``+test=tail_drop``       requested packets kept by tail drop, region-off rule, victim rounds, two-descriptor victims, drops in a row
@@ -1425,10 +1425,24 @@ flip-flop and memory contents drawn from the run's seed
 (``+verilator+rand+reset+2``), as the gate-level runs do, because a start of
 all zeros hides a register that no reset reaches.
 
-The paused_port run ends with 100 packets of 8 beats to queue 7 of slice 0,
-one every 78 cycles, with no request for the queue. Eviction keeps up with
-that rate, so the queue must grow through its blocks and every packet must
-be admitted.
+Near its end the paused_port run sends 100 packets of 8 beats to queue 7 of
+slice 0, one every 78 cycles, with no request for the queue. Eviction keeps
+up with that rate, so the queue must grow through its blocks and every
+packet must be admitted.
+
+The paused_port run closes with ring-mark orders during restores. LOW_WATER
+is 0 in every slice, and the memory model answers writes 2 cycles after the
+last W beat and reads 4 cycles after AR, without stalls. Slice s takes 400
+one-segment packets on queue s back to back with no request. Once every
+slice has opened its second block, the queues are requested while packets
+still arrive, so the orders meet heads that stand on a block for the whole
+of its restore. An eviction of this run is abandoned only when a restore of
+its block was issued, and the segment then goes to a block that no
+descriptor names yet, or when the head has come within two places of the
+segment, which is then no longer eligible. No segment may therefore be
+written out more than twice. The packets are one segment long because a
+packet that runs from one block into the next is restored twice, and the
+end-of-run EVT_RESTORED check allows one restore per restored packet.
 
 The ecc run reads ERR_INJECT of every slice once the on-chip injected packets
 are stored, and it must read 0.
@@ -1438,6 +1452,12 @@ has QUEUES = 32, with the testbench's own QUEUES set to match, because the
 testbench may not override a parameter of the design. Its one run
 (``+test=all_queues``) stores a 4-beat packet on each queue of slice 0 and
 requests each once, and all 32 must be sent.
+
+``make bench-queues-mismatch`` lints the RTL with the top's QUEUES set to 32
+while ``pbm_pkg`` keeps 24. Elaboration must stop with an error naming
+QUEUES, and the same lint without the override must pass. An elaboration
+check written as ``$error`` or ``$fatal`` is only a warning to Verilator
+under ``-Wno-fatal``, so the lint raises those two warnings to errors.
 
 Every segment write on AXI4 is checked against the eligibility rule of
 section 4.3. A segment that does not start a packet may be evicted from a
@@ -1540,6 +1560,15 @@ sent, which for the eighth takes the restore of its rest with
 read 128 with the queue empty, each slice's EVICTED and ABANDONED must
 together rise by its segment writes, and EVT_EVICTED with EVT_ABANDONED and
 EVT_AXI_ERR must count every B response once.
+
+The rail run then sends 20 packets of 1 to 20 beats to queue 3 of every
+slice with no request. Each waits until the queue holds few enough on-chip
+segments that admission refuses none, and the packets are evicted to blocks.
+The queue is then requested until empty while every second header read is
+answered SLVERR, with the header's bits inverted as its data. No packet may
+leave framed from that data, and each packet that is not sent must count in
+RAIL_DROPS, as for a block whose header write failed (interface
+specification, section 3.4).
 
 The paused_port run ends by filling every slice with ten 56-beat packets on
 queues 4 to 13. They hold segments 0 to 69 below the ring mark, so the rings
