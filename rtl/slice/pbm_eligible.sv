@@ -17,6 +17,7 @@ module pbm_eligible (
   input  logic       has_packets,
   input  logic       has_externals,
   input  logic [3:0] external_last,
+  input  logic [3:0] holes,
   input  logic       front_ends,
   input  logic       quiet,
   input  logic       stale,
@@ -27,10 +28,18 @@ module pbm_eligible (
 );
 
   logic [3:0] offset;
+  logic [4:0] reach;
 
+  // The slice cannot tell whether the top will append the segment to the
+  // block or open a new one, so behind holes the victim must stand where a
+  // merge can commit, holes + 4 places behind the head. A new block there
+  // needs one place less. With no hole every commit form takes two places.
+  // Holes left after the head passed the last block ask for more than the
+  // two places of the candidate, so such a queue waits until they are gone.
+  assign reach       = (holes == 4'd0) ? 5'd2 : {1'b0, holes} + 5'd4;
   assign offset      = has_externals ? external_last + 4'd1 - head : 4'd2;
   assign victim_slot = head + offset;
-  assign evictable   = (offset >= 4'd2) && ({1'b0, offset} + 5'd2 <= count) && (has_externals || front_ends || quiet) && !stale;
+  assign evictable   = ({1'b0, offset} >= reach) && ({1'b0, offset} + 5'd2 <= count) && (has_externals || front_ends || quiet) && !stale;
   assign droppable   = has_packets && (count != 5'd0) && !tail_external && !blocked;
 
 endmodule

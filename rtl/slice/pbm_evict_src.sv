@@ -174,7 +174,6 @@ module pbm_evict_src #(
   logic          choose_evict;
   logic          choose_drop;
   logic          refilling;
-  logic          holes_ahead;
   logic          evictable;
   logic          droppable;
   logic [3:0]    victim_slot;
@@ -300,15 +299,10 @@ module pbm_evict_src #(
   // evicting the middle of a requested packet on that stale bit.
   assign refilling         = refill_pending && (refill_pending_queue == queue);
   assign evict_order_ready = state == IDLE;
-  assign choose_evict      = order_evict_ok && evictable && !evt_off && !refilling && !holes_ahead;
+  assign choose_evict      = order_evict_ok && evictable && !evt_off && !refilling;
   assign choose_drop       = !choose_evict && order_drop_ok && droppable && !refilling;
   assign queue_advance     = head_valid && (head_queue == queue) && head_advance;
   assign queue_enqueue     = enq_event_valid && (enq_event_queue == queue);
-
-  // Holes that followed a block the head has already passed lie in front of
-  // the on-chip data, where the eligible segment would be sought. The queue
-  // is not evicted until the dequeue has skipped them.
-  assign holes_ahead       = (holes != 4'd0) && !has_externals;
 
   always_ff @(posedge clk) begin
     if (evict_order_valid && evict_order_ready) begin
@@ -373,6 +367,7 @@ module pbm_evict_src #(
     .has_packets   (has_packets),
     .has_externals (has_externals),
     .external_last (external_last),
+    .holes         (holes),
     .front_ends    (front_ends),
     .quiet         (quiet),
     .stale         (stale),

@@ -23,6 +23,7 @@ module pbm_occupancy #(
   input  logic [QUEUES*5-1:0]  queue_segments,
   input  logic [QUEUES*5-1:0]  queue_externals,
   input  logic [QUEUES*4-1:0]  queue_external_last,
+  input  logic [QUEUES*4-1:0]  queue_holes,
   input  logic [QUEUES-1:0]    queue_front_ends,
   input  logic [QUEUES-1:0]    queue_quiet,
   input  logic [QUEUES-1:0]    queue_stale,
@@ -127,6 +128,7 @@ module pbm_occupancy #(
   logic [4:0]         member_count         [MEMBERS];
   logic [3:0]         member_head          [MEMBERS];
   logic [3:0]         member_external_last [MEMBERS];
+  logic [3:0]         member_holes         [MEMBERS];
   logic [4:0]         member_segments      [MEMBERS];
   logic [1:0]         member_class         [MEMBERS];
   logic [MEMBERS-1:0] member_victim;
@@ -145,6 +147,7 @@ module pbm_occupancy #(
       member_count[member]         = '0;
       member_head[member]          = '0;
       member_external_last[member] = '0;
+      member_holes[member]         = '0;
       member_segments[member]      = '0;
       member_class[member]         = '0;
     end
@@ -162,6 +165,7 @@ module pbm_occupancy #(
           member_external_last[member] |= queue_external_last[4*q +: 4] & {4{group_select[g]}};
           member_segments[member]      |= queue_segments[5*q +: 5] & {5{group_select[g]}};
           member_class[member]         |= queue_class[2*q +: 2] & {2{group_select[g]}};
+          member_holes[member]         |= queue_holes[4*q +: 4] & {4{group_select[g]}};
         end
         member_present[member]       |= group_select[g] && slot_present[q];
         member_has_packets[member]   |= group_select[g] && slot_has_packets[q];
@@ -181,6 +185,7 @@ module pbm_occupancy #(
       .has_packets   (member_has_packets[member]),
       .has_externals (member_has_externals[member]),
       .external_last (member_external_last[member]),
+      .holes         (member_holes[member]),
       .front_ends    (member_front_ends[member]),
       .quiet         (member_quiet[member]),
       .stale         (member_stale[member]),

@@ -751,6 +751,7 @@ module pbm_slice #(
     .queue_segments      (queue_segments),
     .queue_externals     (queue_externals),
     .queue_external_last (queue_external_last),
+    .queue_holes         (queue_holes),
     .queue_front_ends    (queue_front_ends),
     .queue_quiet         (queue_quiet),
     .queue_stale         (queue_stale),
