@@ -92,7 +92,9 @@ one step. A commit is judged on the registered victim offset, block holes,
 victim-last register and prior-externals register, with the advance of its
 own cycle, and takes one of the five forms of the specification, section
 4.4: a new block in place, a shift, a merge behind the newest block, a new
-block in the first hole and a tail-down commit.
+block in the first hole and a tail-down commit. An order is taken only for a
+queue with an eligible segment (specification, section 4.3), at h + 4 or more
+places behind the head when the queue has h holes.
 
 The model has 1 queue, a ring of 8, 5 segments, 3 blocks of 2 slots and up
 to 16 cells. A tail-down commit of a new block needs a hole behind two full
@@ -124,6 +126,9 @@ Failed mark only on a block in use    message     invariant
 Packets leave whole and in order      message     scoreboard on every cell out, cut or
                                                   discarded
 Cells leave in order per queue        pipeline    check on every dequeued cell
+Eligible victim never abandoned       pipeline    assertion on each abandon of an OKAY
+while the head stands                             write that a commit form could take, when
+                                                  the head has not advanced since the order
 Ring holds its cells in order         pipeline    invariant over registers, map, blocks and
                                                   head cell
 External descriptors form one run     both        invariant (pipeline: on-chip, blocks,
@@ -143,7 +148,7 @@ Both models pass. The figures below are from ``make model`` on 2 threads.
 Model                  States      Rules fired     Time        State size
 =====================  ==========  ==============  ==========  ============
 ``queue_messages``     617,868     2,288,243       34 s        436 bits
-``qstate_pipeline``    43,266      394,090         20 s        359 bits
+``qstate_pipeline``    30,768      277,202         15 s        361 bits
 =====================  ==========  ==============  ==========  ============
 
 The message model was also run once with 6 packets per run, the smallest
@@ -257,6 +262,20 @@ P6    A tail-down commit is made only when the victim is the      tail_down_past
       the block, and the new tail follows it.
 ====  ==========================================================  ==============================
 
+The present model also checks the rule below, which ties eligibility to the
+commit forms.
+
+====  ==========================================================  ================================
+Rule  Statement                                                   Case
+====  ==========================================================  ================================
+P7    A queue with h holes has an eligible segment only h + 4 or  eligible_two_places_behind_holes
+      more places behind the head, because the order cannot
+      know whether the engine will append to the newest block
+      or open one, and a merge needs its block three places
+      behind the head. An eviction so ordered is abandoned on
+      its place only after the head advances.
+====  ==========================================================  ================================
+
 The model also shows one behaviour that no rule forbids. A shift in the
 cycle that a refill lands writes the stale second register to the map word
 at the new offset 1, while the second register takes the refilled
@@ -266,7 +285,7 @@ block, which lies further back. The cover point ``map word at offset 1
 behind the second register`` shows that the case occurs.
 
 The specification, section 4.8, states which of the rules M1 to M8 and P1 to
-P6 the RTL carries. Both models confirm the commit rules of the
+P7 the RTL carries. Both models confirm the commit rules of the
 specification (section 4.4, Commit and Abandon). A commit needs an OKAY
 response, no restore issued for its block and a victim two places behind the
 head (case ``commit_without_head_check``), and one eviction at a time per
@@ -297,6 +316,8 @@ Victim offset not counted down              pipeline    segment owned twice
 Tail down past a live segment               pipeline    segment owned twice
 Tail down without the closing tail          pipeline    segment owned twice
 Victim-last register without the close      pipeline    segment owned twice
+Two places behind holes eligible            pipeline    eligible victim abandoned with the head
+                                                        standing
 ==========================================  ==========  ==========================================
 
 The read bypass of rule P4 was found while the earlier model was built and

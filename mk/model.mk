@@ -32,6 +32,7 @@ qstate_pipeline|offset_not_following_head|segment and block owned by exactly one
 qstate_pipeline|tail_down_past_live_segment|segment and block owned by exactly one place|s/evict.victim_last := (evict.victim + 2) % RING/evict.victim_last := (evict.victim + 3) % RING/
 qstate_pipeline|tail_down_without_closing_tail|segment and block owned by exactly one place|s/if e = q & closing then/if false then/
 qstate_pipeline|victim_last_without_close_clear|segment and block owned by exactly one place|s/ & !(closing & e = q);/;/
+qstate_pipeline|eligible_two_places_behind_holes|eligible victim abandoned with the head standing|s/return s.holes + 4;/return (s.externals = 0 ? RING + 4 : 2);/
 endef
 export MODEL_MUTANTS
 

@@ -83,6 +83,7 @@ type
     block_place   : Slot;
     block_holes   : SlotCount;
     victim_offset : SlotCount;
+    head_moved    : boolean;
     victim_last   : boolean;
     had_externals : boolean;
     read_sent     : boolean;
@@ -228,15 +229,22 @@ begin
   return exists b : BlockId do block_free[b] end;
 end;
 
--- Holes left behind a block that the head has passed lie in front of the
--- on-chip data, so such a queue waits until the dequeue has skipped them.
+-- The order cannot know whether the engine will append or open a block, so
+-- behind holes the victim must lie where a merge commits, holes + 4 places
+-- behind the head. Holes left after the head passed the last block fall
+-- short of that as well, so such a queue waits until they are skipped.
+function Reach(var s : QueueState) : 0..RING+4;
+begin
+  if s.holes = 0 then return 2; end;
+  return s.holes + 4;
+end;
+
 function Eligible(q : QueueId) : boolean;
 var place : 0..RING;
 begin
-  if qstate[q].holes != 0 & qstate[q].externals = 0 then return false; end;
   if RefillPending(q) then return false; end;
   place := VictimPlace(qstate[q]);
-  if place < 2 | place + 2 > qstate[q].count then return false; end;
+  if place < Reach(qstate[q]) | place + 2 > qstate[q].count then return false; end;
   return BlockReady(q);
 end;
 
@@ -707,6 +715,7 @@ ruleset e : QueueInput; d : QueueInput; o : QueueInput; r : 0..2; busy : boolean
         cover "shift waits for a cycle without a head advance" true;
       else
         cover "abandon on a good write" evict.ok;
+        assert !allowed | evict.head_moved "eligible victim abandoned with the head standing";
         if fresh then FreeBlock(evict.block); end;
         evict.state := EV_IDLE;
       end;
@@ -748,6 +757,7 @@ ruleset e : QueueInput; d : QueueInput; o : QueueInput; r : 0..2; busy : boolean
         evict.queue := o;
         evict.victim := SlotOf(old[o], VictimPlace(old[o]));
         evict.victim_offset := VictimPlace(old[o]) - (advanced[o] ? 1 : 0);
+        evict.head_moved := advanced[o];
         evict.block_place := (evict.victim + RING - old[o].holes - 1) % RING;
         evict.block_holes := old[o].holes;
         evict.read_sent := false;
@@ -790,6 +800,7 @@ ruleset e : QueueInput; d : QueueInput; o : QueueInput; r : 0..2; busy : boolean
       if advanced[q] & evict.victim_offset != 0 & !ordered then
         evict.victim_offset := evict.victim_offset - 1;
       end;
+      if advanced[q] then evict.head_moved := true; end;
       evict.victim_last := (evict.victim + 2) % RING = (old[q].head + old[q].count) % RING & !(closing & e = q);
       evict.had_externals := old[q].externals > 0;
     end;
