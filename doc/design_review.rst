@@ -350,6 +350,19 @@ in the specification, section 4.8.
 |     | was followed by a second drop   |          |                                     |                         |
 |     | in the same slice.              |          |                                     |                         |
 +-----+---------------------------------+----------+-------------------------------------+-------------------------+
+| W8  | Eligibility took a victim two   | serious  | Fixed. One rule in                  | Murphi pipeline model,  |
+|     | places behind the head behind   |          | ``pbm_eligible``, used by the order | wrong rule              |
+|     | holes, while a merge there      |          | sequencer and the occupancy sweep,  | ``eligible_two_places_  |
+|     | needs holes + 4 places and a    |          | asks for holes + 4 places behind    | behind_holes``          |
+|     | new block holes + 3. With the   |          | holes, the need of a merge, since   |                         |
+|     | head standing, as during the    |          | the order cannot know whether the   |                         |
+|     | restore of the head block, the  |          | top appends or opens a block        |                         |
+|     | commit abandoned every such     |          | (specification, section 4.3, rule   |                         |
+|     | eviction and the occupancy      |          | P7).                                |                         |
+|     | sweep ordered the same segment  |          |                                     |                         |
+|     | again, so W carried writes that |          |                                     |                         |
+|     | were all thrown away.           |          |                                     |                         |
++-----+---------------------------------+----------+-------------------------------------+-------------------------+
 
 
 6. Review of the Tail-Down Commit and the Header-Write Abort

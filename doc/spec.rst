@@ -402,19 +402,43 @@ reaches the slice 3 cycles after that, so a slice is idle for G + 6 cycles
 
 The eligible segment is the oldest on-chip segment behind the queue's last
 external descriptor and the holes that follow it or, with none, the segment
-two ring places behind the head. The open tail segment is not eligible. A
-queue whose dequeue has passed its last block is not evicted while holes
-that followed the block are still in the ring, because they lie in front of
-its on-chip data. Without an external descriptor,
-the segment must also start a packet unless the queue has no request
-waiting. A request answered with no beat is not waiting. Such a request can
-be made on a stale ``deqN_nonempty`` just after a tail drop has taken the
-queue's last complete packet. A restore carries whole packets, and a packet
-split between the head segments and a block would otherwise leave a gap at
-the egress. Whether the segment starts a packet is read from the end bit of
-the second descriptor copy. In the cycle after a head advance that copy
-still holds the old second descriptor while the new one is refilled from the
-map, so an order for that queue is decided one cycle later.
+two ring places behind the head. The open tail segment is not eligible.
+
+The segment must also lie as far behind the head as the commit forms of
+section 4.4 need, which the table below gives for a queue with h holes. The
+slice cannot tell at the order whether the top will append the segment to
+the queue's newest block or open a new one. Behind holes it therefore takes
+the need of a merge, which rewrites the block in its own place and needs
+that place three or more behind the head. A new block behind holes would
+need one place less.
+
+==========  ===========================================  =================
+Holes (h)   Commit forms that can follow                 Places behind
+                                                         the head
+==========  ===========================================  =================
+0           new block in place, shift, merge further     2 or more
+            back
+1 or more   merge behind the block, new block in the     h + 4 or more
+            first hole
+==========  ===========================================  =================
+
+A queue whose dequeue has passed its last block while holes that followed it
+are still in the ring has its candidate two places behind the head, short of
+h + 4, so it is not evicted until the dequeue has skipped the holes. The
+order sequencer and the occupancy sweep apply this one rule, so a queue is
+never ordered, counted as a valid victim or put at its ring mark for a
+segment that its commit would abandon while the head stands.
+
+Without an external descriptor, the segment must also start a packet unless
+the queue has no request waiting. A request answered with no beat is not
+waiting. Such a request can be made on a stale ``deqN_nonempty`` just after
+a tail drop has taken the queue's last complete packet. A restore carries
+whole packets, and a packet split between the head segments and a block
+would otherwise leave a gap at the egress. Whether the segment starts a
+packet is read from the end bit of the second descriptor copy. In the cycle
+after a head advance that copy still holds the old second descriptor while
+the new one is refilled from the map, so an order for that queue is decided
+one cycle later.
 
 Each slice has at most one eviction in flight, and its order sequencer also
 performs the tail drops, one order at a time. The slice reads the segment's
@@ -493,6 +517,9 @@ The slice then frees the segment and answers commit. Otherwise it answers
 abandon and the segment stays on chip. The top rewinds the block's append
 point to its committed count, and frees the block if the abandoned segment
 was its first.
+
+A segment that was eligible when it was ordered (section 4.3) passes every
+place test above unless the head advances during its eviction.
 
 4.5 Tail Drop
 -------------
@@ -644,9 +671,9 @@ cycle. A beat that finds the stage full is parked in staging.
 4.8 Protocol Rules in the RTL
 -----------------------------
 
-The Murphi models of the queue protocol (section 10) found the rules M1 to
-M8 and P1 to P6. The RTL carries them as shown below. The rules it does not
-carry are open weaknesses.
+The rules M1 to M8 and P1 to P7 are checked by the Murphi models of the
+queue protocol (section 10). The RTL carries them as shown below. The rules
+it does not carry are open weaknesses.
 
 ====  =====================================  ==================================================
 Rule  Subject                                In the RTL
@@ -694,6 +721,9 @@ P6    tail down only from the segment in     Yes. The victim-last register is ju
       front of the tail, a closing tail      cycle before and cleared by a close in it, and a
       moved down with it                     tail that closes in the commit cycle is written at
                                              the place after the block.
+P7    eligible only where every commit form  Yes. ``pbm_eligible`` asks for h + 4 places
+      that can follow reaches                behind h holes, and the order sequencer and the
+                                             occupancy sweep both use it.
 ====  =====================================  ==================================================
 
 5. Error Correction

@@ -120,7 +120,7 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
 - Weaknesses of the repairs, found while building them and not yet mended: the header-write mark costs three cycles
   and a short drop of `m_axi_bready` at every cold restore, and a marked block stays allocated until its first
   restore; a queue with a request waiting but a stalled head keeps the old ring-mark rule and can still be refused;
-  the occupancy module does not know about ring holes; the victim offset counts down only on head advances, not when
+  the victim offset counts down only on head advances, not when
   a one-cell segment ends; the Murphi models now carry the tail-down commit and the header-write abort and pass, but
   the discard restore into a later block is reached only at 6 packets per run, which was run once, and a shift in the
   cycle a refill lands leaves a stale map word at offset 1 that nothing reads (design review, R1 to R6); a slow SLVERR
