@@ -30,12 +30,10 @@ module pbm_eligible (
   logic [3:0] offset;
   logic [4:0] reach;
 
-  // The slice cannot tell whether the top will append the segment to the
-  // block or open a new one, so behind holes the victim must stand where a
-  // merge can commit, holes + 4 places behind the head. A new block there
-  // needs one place less. With no hole every commit form takes two places.
-  // Holes left after the head passed the last block ask for more than the
-  // two places of the candidate, so such a queue waits until they are gone.
+  // Behind holes the victim must lie where a merge commits, holes + 4 places
+  // behind the head, since the order cannot tell whether the top appends or
+  // opens a block. Holes left after the head passed the last block thus keep
+  // the queue from eviction until the dequeue has skipped them.
   assign reach       = (holes == 4'd0) ? 5'd2 : {1'b0, holes} + 5'd4;
   assign offset      = has_externals ? external_last + 4'd1 - head : 4'd2;
   assign victim_slot = head + offset;
