@@ -30,8 +30,8 @@ function_lane() {
   step slice_function signoff run signoff/pbm_slice.toml --only lock,design,bench,coverage -j 6 --out build/ci/so_slice_function
 }
 
-# Flow lane: the slice through placement with its checks, then the
-# top's synthesis, early sign-off of both levels, and the gate-level reset
+# Flow lane: the slice through placement with its checks, the refusal of a
+# top QUEUES apart from the package, then the top's synthesis, early sign-off of both levels, and the gate-level reset
 # check and scan flush with their bad cases.
 flow_lane() {
   step slice_flow        make ci-flow
@@ -39,6 +39,7 @@ flow_lane() {
   step slice_floorplan   make check-floorplan
   step slice_floorplan_bad make check-floorplan-fails
   step slice_early       signoff run signoff/pbm_slice.toml --early build/flow/pbm_slice/results/3_place.odb -j 4 --out build/ci/so_slice_early
+  step queues_mismatch   make bench-queues-mismatch
   step top_synth         make top-netlist
   step top_early         signoff run signoff/medora_pbm.toml --early build/flow/medora_pbm/results/1_2_yosys.v -j 4 --out build/ci/so_top_early
   step xcheck            make xcheck
