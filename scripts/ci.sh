@@ -31,8 +31,9 @@ function_lane() {
 }
 
 # Flow lane: the slice through placement with its checks, the refusal of a
-# top QUEUES apart from the package, then the top's synthesis, early sign-off of both levels, and the gate-level reset
-# check and scan flush with their bad cases.
+# top QUEUES apart from the package, then the top's synthesis, early
+# sign-off of both levels, and the gate-level reset check and scan flush
+# with their bad cases.
 flow_lane() {
   step slice_flow        make ci-flow
   step slice_flow_bad    make ci-flow-fails
