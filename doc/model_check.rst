@@ -148,8 +148,8 @@ Both models pass. The figures below are from ``make model`` on 2 threads.
 =====================  ==========  ==============  ==========  ============
 Model                  States      Rules fired     Time        State size
 =====================  ==========  ==============  ==========  ============
-``queue_messages``     617,868     2,298,523       33 s        436 bits
-``qstate_pipeline``    30,768      277,202         15 s        361 bits
+``queue_messages``     617,868     2,298,523       31 s        436 bits
+``qstate_pipeline``    30,768      277,202         14 s        361 bits
 =====================  ==========  ==============  ==========  ============
 
 A failed header read reaches only states that a failed header write already
