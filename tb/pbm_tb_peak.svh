@@ -5,10 +5,11 @@
   // queue roles in every slice
   localparam int PEAK_RESTORE_QUEUE = 0;
   localparam int PEAK_EVICT_QUEUES  = 2;
-  localparam int PEAK_ONCHIP_QUEUES = 3;
+  localparam int PEAK_ONCHIP_QUEUES = 18;
 
   localparam int PEAK_BEATS         = 64;
   localparam int PEAK_SEGMENTS      = PEAK_BEATS / 8;
+  localparam int PEAK_ONCHIP_BEATS  = 56;
 
   // The restore queue keeps its first two segments on chip and its ring
   // holds seven descriptors at most between packets, so with one block open
@@ -16,21 +17,26 @@
   // unwritten.
   localparam int PEAK_ONCHIP_LEFT   = 6;
 
-  // A restored packet holds its slice's dequeue until its last beat, and R is
-  // shared by the four slices, so each restore packet costs on-chip dequeue
-  // time. Three keep every slice above 80%, and R streams in about the first
-  // quarter of the window.
-  int peak_restore_packets;
-  int peak_warm_cycles;
-  int peak_cycles;
-  int peak_turn [SLICES];
+  // Requests waiting in a slice are capped, so that a slice starts its
+  // restore turn within about two packets and ends it within three. Turns
+  // are requested PEAK_LEAD cycles ahead of the window for the same reason.
+  localparam int PEAK_WAITING         = 2;
+  localparam int PEAK_RESTORE_WAITING = 3;
+  localparam int PEAK_LEAD            = 192;
+
+  int     peak_restore_packets;
+  int     peak_turn_cycles;
+  int     peak_turn     [SLICES];
+  int     peak_asked    [SLICES];
+  longint peak_asked_at [SLICES];
 
   function automatic int peak_evict_queue(int k);
     return 4 * (k + 1);
   endfunction
 
+  // queues 1 to 23 without the multiples of 4
   function automatic int peak_onchip_queue(int k);
-    return 1 + k;
+    return 1 + k + k / 3;
   endfunction
 
   // Fill the restore queue of every slice while it is paused, one packet
@@ -76,22 +82,52 @@
     wait_enqueue_idle(1000);
   endtask
 
-  // Every slice takes a 64-beat packet per 64 cycles, in the order of the
-  // on-chip queues and one evict queue, and its dequeue requests the
-  // on-chip queues and the restore queue in turn.
+  // Every slice takes one beat per cycle, three packets to the on-chip queues
+  // in turn and one to an evict queue. On-chip packets are 56 beats, seven
+  // descriptors, so that a queue holding one of them unrequested stays below
+  // its ring mark and is not evicted.
   task automatic peak_keep_enqueue(int s);
-    int slots;
-    slots = PEAK_ONCHIP_QUEUES + 1;
     while (enq_jobs[s].size() < 4) begin
       int slot;
-      slot = peak_turn[s] % slots;
-      if (slot < PEAK_ONCHIP_QUEUES)
-        send(s, peak_onchip_queue(slot), 1 + slot % 3, PEAK_BEATS);
+      int onchip;
+      slot   = peak_turn[s] % 4;
+      onchip = (3 * (peak_turn[s] / 4) + slot) % PEAK_ONCHIP_QUEUES;
+      if (slot < 3)
+        send(s, peak_onchip_queue(onchip), 1 + onchip % 3, PEAK_ONCHIP_BEATS);
       else
-        send(s, peak_evict_queue((peak_turn[s] / slots) % PEAK_EVICT_QUEUES), 0, PEAK_BEATS);
+        send(s, peak_evict_queue((peak_turn[s] / 4) % PEAK_EVICT_QUEUES), 0, PEAK_BEATS);
       peak_turn[s]++;
     end
   endtask
+
+  // The slice holding the restore turn requests only the restore queue, and
+  // the others request only their on-chip queues. With no holder (-1) every
+  // slice requests the restore queue once.
+  task automatic peak_requests(int holder);
+    for (int s = 0; s < SLICES; s++) begin
+      bit restoring;
+      if (last_req[s][PEAK_RESTORE_QUEUE] != peak_asked_at[s]) begin
+        peak_asked_at[s] = last_req[s][PEAK_RESTORE_QUEUE];
+        peak_asked[s]++;
+      end
+      restoring = holder < 0 ? peak_asked[s] == 0 : s == holder;
+      restoring = restoring && unrequested(s, PEAK_RESTORE_QUEUE) > 0;
+      deq_mask[s] = '0;
+      if (restoring && req_fifo[s].size() < PEAK_RESTORE_WAITING)
+        deq_mask[s][PEAK_RESTORE_QUEUE] = 1'b1;
+      if (!restoring && req_fifo[s].size() < PEAK_WAITING)
+        for (int k = 0; k < PEAK_ONCHIP_QUEUES; k++)
+          deq_mask[s][peak_onchip_queue(k)] = 1'b1;
+    end
+  endtask
+
+  function automatic bit peak_first_restored();
+    for (int s = 0; s < SLICES; s++)
+      if (pend[s][PEAK_RESTORE_QUEUE].size() > peak_restore_packets - 1 ||
+          (eg_in[s] && eg_q[s] == PEAK_RESTORE_QUEUE))
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   task automatic peak_phase();
     real    enq_rate;
@@ -101,32 +137,41 @@
     real    from_ns;
     real    to_ns;
     longint start;
+    int     waited;
 
-    peak_restore_packets = 3;
-    peak_warm_cycles     = 300;
-    peak_cycles          = 1500;
+    peak_restore_packets = 8;
+    peak_turn_cycles     = 384;
     void'($value$plusargs("peak_restore_packets=%d", peak_restore_packets));
-    void'($value$plusargs("peak_warm_cycles=%d", peak_warm_cycles));
-    void'($value$plusargs("peak_cycles=%d", peak_cycles));
+    void'($value$plusargs("peak_turn_cycles=%d", peak_turn_cycles));
     start           = cycle;
     watchdog_cycles = int'(cycle) + 20000;
     trace("P peak_fill");
     peak_fill(6000);
     $display("INFO peak fill %0d cycles", cycle - start);
 
-    // window traffic
+    // warm-up, every slice restoring its first packet
     for (int s = 0; s < SLICES; s++) begin
-      peak_turn[s] = 0;
-      deq_mask[s]  = '0;
-      deq_mask[s][PEAK_RESTORE_QUEUE] = 1'b1;
-      for (int k = 0; k < PEAK_ONCHIP_QUEUES; k++)
-        deq_mask[s][peak_onchip_queue(k)] = 1'b1;
-      deq_mode[s] = DEQ_AUTO;
-    end
-    for (int s = 0; s < SLICES; s++)
+      peak_turn[s]     = 0;
+      peak_asked[s]    = 0;
+      peak_asked_at[s] = last_req[s][PEAK_RESTORE_QUEUE];
+      deq_mode[s]      = DEQ_AUTO;
       peak_keep_enqueue(s);
-    for (int t = 0; t < peak_warm_cycles + peak_cycles; t += 16) begin
-      if (t >= peak_warm_cycles && !window_on) begin
+    end
+    waited = 0;
+    while (!peak_first_restored() && waited < 2000) begin
+      for (int s = 0; s < SLICES; s++)
+        peak_keep_enqueue(s);
+      peak_requests(-1);
+      tick(1);
+      waited++;
+    end
+    if (!peak_first_restored())
+      fail("peak: first restore packets not sent in 2000 cycles");
+    $display("INFO peak warm-up %0d cycles", waited);
+
+    // one restore turn per slice
+    for (int t = 0; t < PEAK_LEAD + SLICES * peak_turn_cycles; t++) begin
+      if (t == PEAK_LEAD) begin
         window_cycles   = 0;
         window_w        = 0;
         window_w_ready  = 0;
@@ -141,7 +186,8 @@
       end
       for (int s = 0; s < SLICES; s++)
         peak_keep_enqueue(s);
-      tick(16);
+      peak_requests((t / peak_turn_cycles) % SLICES);
+      tick(1);
     end
     window_on = 1'b0;
     to_ns     = $realtime;
