@@ -1103,7 +1103,8 @@ Top        2.0%       14.0 mV          M8 and M9 meshes from the bumps to the sl
 =========  =========  ===============  ==============================================
 
 Peak power is taken from the peak window of the workload run (section 10),
-with all slices at full rate while eviction and restore both stream. SRAM power is taken as 3 mW for each 256x64, 256x32 and
+which comes as near to all slices at full rate with eviction and restore both
+streaming as the design allows. SRAM power is taken as 3 mW for each 256x64, 256x32 and
 128x64 macro and 5 mW for the 2048x39, which gives 66 mW of macro power per
 slice, about 2 W/mm2 over its core, and 29 mW on VDD_EVT. With one bump per
 5,000 um2 per rail, the top needs M8 and M9 meshes at least twice as dense as
@@ -1319,39 +1320,51 @@ visible until the fault is fixed.
 The workload run ends with a peak window, which gives the activity for power
 and IR drop at both levels. It starts after the figures above are printed and
 the queues drained, so those figures do not depend on it. Every slice first
-fills queue 0 with three 64-beat packets while the queue is paused, sending
+fills queue 0 with eight 64-beat packets while the queue is paused, sending
 each packet only when at most six of its segments are still on chip, so that
 ring-mark orders write all but its first two and last few segments to one
 block. Queues 4 and 8 then take one packet each, which puts them at their
-ring mark. In the window traffic every slice takes one 64-beat packet per 64
-cycles, in turn on queues 1, 2 and 3 and on queue 4 or 8. Queues 4 and 8 stay
-paused and are evicted, and the dequeue requests queues 0 to 3 in turn, so
-queue 0 is restored from its block. The window opens 300 cycles after this
-traffic starts and lasts 1,500 cycles. Its edges are printed as ``peak_from_ns`` and ``peak_to_ns``, and
-its rates as ``peak_enq_rate_pct`` and ``peak_deq_rate_pct`` (the lowest of
-the four slices), ``peak_evict_rate_pct`` and ``peak_restore_rate_pct``,
-defined as the workload's figures. The sign-off configurations of both
-levels name this window as their power workload.
+ring mark. From then on every slice takes one beat per cycle, in turn three
+56-beat packets to its on-chip queues (the queues from 1 to 23 that are not
+a multiple of 4) and one 64-beat packet to queue 4 or 8. Queues 4 and 8 stay
+paused and are evicted.
 
-The window cannot hold every rate of the peak at once. A quarter of every
-slice's enqueue goes to the evicted queues, so on-chip packets alone fill at
-most 75% of its egress, and restored packets must fill the rest. A restored
-packet holds its slice's dequeue until its last beat, however, and R is
-shared by the four slices, so a slice sends a restored packet at about a
-quarter of a beat per cycle and its on-chip packets wait. With eight packets
-in queue 0, R streams at 100% and W at 92.9%, but dequeue falls to 24.7%.
-Three packets give the highest dequeue rate with restore still running, and
-the window reads the rates below (seed 1). Queue 0 is then empty about 360
-cycles into the window, so restore streams in its first quarter only, and
-the restore rate is that quarter averaged over the window.
+Each slice first requests queue 0 once, and these first restored packets are
+sent together. The slices then hold restore turns of 384 cycles in order,
+starting with slice 0. The slice holding the turn requests only queue 0, and
+the other three request only their on-chip queues, which hold the backlog of
+the holder's last turn. A slice keeps at most three requests of queue 0 or
+two of its on-chip queues waiting, so that its restores start and end within
+a few packets of its turn. The window opens 192 cycles after the first turn
+starts, which is about how far a turn's restored packets lag its requests,
+and lasts the four turns (1,536 cycles). Its edges are printed as
+``peak_from_ns`` and ``peak_to_ns``, and its rates as
+``peak_enq_rate_pct`` and ``peak_deq_rate_pct`` (the lowest of the four
+slices), ``peak_evict_rate_pct`` and ``peak_restore_rate_pct``, defined as
+the workload's figures. The sign-off configurations of both levels name this
+window as their power workload.
+
+On-chip packets are 56 beats, seven descriptors, because a queue with 8
+descriptors, an eligible segment and no request waiting is at its ring mark
+(section 4.2). A backlog of 64-beat packets would be evicted and restored in
+its turn.
+
+The window cannot hold every rate of the peak at once. A restored packet
+holds its slice's dequeue until its last beat, and R is shared by the slices
+that restore. A slice restoring alone takes about 0.94 beats per cycle, but
+its turn overlaps the next for a few packets, and two slices restoring at
+once each take about half. The holder's dequeue falls by that much, while
+the others dequeue at one beat per cycle. With all four slices restoring at
+once R streams at 100%, but each slice dequeues only 25%. The turns give the
+rates below (seed 1), with R streaming through the whole window.
 
 =========================  ======
 Figure                     Value
 =========================  ======
 ``peak_enq_rate_pct``      100.0
-``peak_deq_rate_pct``      82.4
-``peak_evict_rate_pct``    79.9
-``peak_restore_rate_pct``  20.1
+``peak_deq_rate_pct``      76.3
+``peak_evict_rate_pct``    63.6
+``peak_restore_rate_pct``  96.7
 =========================  ======
 
 Eviction is held below 100% by the one segment in flight per slice
