@@ -35,13 +35,13 @@ so every slack is an estimate.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Dequeue latency, on-chip head | at most 10 cycles | 9 cycles | bench `+test=latency` | met in RTL |
-| Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 54.3% on seed 1 with the repairs (34.5% at 9a7331f); peak window: enqueue 100%, dequeue 84.2% on the slowest slice | bench `+test=workload` | open |
-| Eviction rate on AXI4 W | 100% (218 Gb/s) | 33.1% on seed 1 with the repairs (62.5% at 9a7331f); 68.9% in the peak window | bench `+test=workload` | open |
-| Restore rate | one beat per cycle (plan) | 29.2% on seed 1 with the repairs (47.7% at 9a7331f); 19.4% in the peak window | bench `+test=workload` | open |
+| Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 54.3% on seed 1 with the repairs (34.5% at 9a7331f); peak window: enqueue 100%, dequeue 76.3% on the slowest slice | bench `+test=workload` | open |
+| Eviction rate on AXI4 W | 100% (218 Gb/s) | 33.1% on seed 1 with the repairs (62.5% at 9a7331f); 63.6% in the peak window | bench `+test=workload` | open |
+| Restore rate | one beat per cycle (plan) | 29.2% on seed 1 with the repairs (47.7% at 9a7331f); 96.7% in the peak window | bench `+test=workload` | open |
 | Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.050 ns (TNS -1.8 ns) at detailed placement of the fourth build, with one site of padding per cell side (e884bbb; global placement on six threads), -0.097 ns without padding on the same synthesis; top -0.137 ns (TNS -61.3 ns) at detailed placement on the padded slice's global-route views (e884bbb) | runs/slice_route.rst section 9, runs/top_route.rst section 7.1 | slice met in the flow's report; top open |
 | Setup and hold, all modes, routed | slack at least 0 | slice, eighth build on the repaired RTL (router to no violation) after the threshold-voltage ECO on its routed database: setup -0.272 ns at SS on 4,881 of 13,917 endpoints (TNS -447.8 ns; u_deq.head_queue into u_map.forward_data, 168 ps of it clock skew), output setup -0.076 ns, -0.041 ns at TT, hold -0.029 ns (FF) in func, -0.157 ns in shift (runs/slice_route.rst, section 15; -0.289 ns on the sixth build); top, ninth build (no router violation left, threshold-voltage ECO): func setup -0.516 ns at SS (the slice-to-slice eviction path that 97e5563 registers), hold -0.023 ns at SS and -0.065 ns at FF (runs/top_route.rst, section 9.4; -0.833 ns on the fifth build's views) | sign-off | open |
 | SLVT share | at most 25% of cells | slice 15.66% routed after the threshold-voltage ECO (eighth build); top 11.15% placed (14804cd) | flow reports, `make levels-check` | met |
-| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the eighth build, judged at the workload's peak window (149.9 mW): VDD 0.403%, VSS 0.411%, the same as the sixth build's on the whole workload; top, sign-off of the ninth build (grid of ab99457): VDD 6.06%, VSS 6.27%, VDD_EVT within 2% (runs/top_route.rst, section 9.4); the first routed pass (grid before ab99457) read VDD 11.71%, VSS 6.96%. The top's figures rest on the whole workload's average power; the top has not been judged at the peak window | sign-off, runs/power_grid.rst | open |
+| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the eighth build, judged at the workload's peak window as it stood before the restore turns (149.9 mW): VDD 0.403%, VSS 0.411%, the same as the sixth build's on the whole workload; top, sign-off of the ninth build (grid of ab99457): VDD 6.06%, VSS 6.27%, VDD_EVT within 2% (runs/top_route.rst, section 9.4); the first routed pass (grid before ab99457) read VDD 11.71%, VSS 6.96%. The top's figures rest on the whole workload's average power; the top has not been judged at the peak window | sign-off, runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels, on the slice's final netlist of the second pass, and on the top's final netlist of the first pass with the slice's first pass linked (scan outputs judged only while shifting) | `make xcheck`, CI | met on the netlists named |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | none on the final netlists of the top's first pass and the slice's first pass, in all three runs (doc/checks.rst, section 8) | `make clamp-sim` | met on the first pass |
 | Scan flush through every chain | every chain shifts | slice: its chain of 12,175 flops on the final database of the second pass; top: all six chains on the placed databases (runs/top_scan_flush.rst) | `make scan-flush`, `make scan-flush-top` | met |
@@ -93,7 +93,7 @@ The workload's figures moved with the repairs (beat rate 54.3%, eviction 33.1%, 
 34.5%, 62.5% and 47.7% before): the selector now waits for a fresh sweep after each order, which lowers the rate of
 eviction orders, and quiet queues holding a block are evicted as soon as a segment closes. The workload run ends with
 a peak window, named as the power workload of both levels (doc/spec.rst, section 10), in which every slice enqueues at
-100%, dequeues at 84.2% at least, W is busy 68.9% and R 19.4% of the time.
+100% and dequeues at 76.3% at least, W is busy 63.6% and R 96.7% of the time, the slices restoring in turns.
 
 ## What is closed and what is open
 
