@@ -17,15 +17,17 @@
   // unwritten.
   localparam int PEAK_ONCHIP_LEFT   = 6;
 
-  // Requests waiting in a slice are capped, so that a slice starts its
-  // restore turn within about two packets and ends it within three. Turns
-  // are requested PEAK_LEAD cycles ahead of the window for the same reason.
+  // Requests waiting in a slice are capped, so that the next holder of the
+  // restore turn starts its restores within about two on-chip packets.
   localparam int PEAK_WAITING         = 2;
   localparam int PEAK_RESTORE_WAITING = 3;
-  localparam int PEAK_LEAD            = 192;
+
+  // Restores started within a few hundred cycles of the fill run at about
+  // half rate, so the first turn waits this long.
+  localparam int PEAK_WARM_CYCLES     = 600;
 
   int     peak_restore_packets;
-  int     peak_turn_cycles;
+  int     peak_turn_packets;
   int     peak_turn     [SLICES];
   int     peak_asked    [SLICES];
   longint peak_asked_at [SLICES];
@@ -100,17 +102,18 @@
     end
   endtask
 
-  // The slice holding the restore turn requests only the restore queue, and
-  // the others request only their on-chip queues. With no holder (-1) every
-  // slice requests the restore queue once.
-  task automatic peak_requests(int holder);
+  // The slice holding the restore turn requests only the restore queue, up to
+  // its turn's packets from base on, and the others request only their
+  // on-chip queues. With no holder (-1) every slice requests the restore
+  // queue once.
+  task automatic peak_requests(int holder, int base);
     for (int s = 0; s < SLICES; s++) begin
       bit restoring;
       if (last_req[s][PEAK_RESTORE_QUEUE] != peak_asked_at[s]) begin
         peak_asked_at[s] = last_req[s][PEAK_RESTORE_QUEUE];
         peak_asked[s]++;
       end
-      restoring = holder < 0 ? peak_asked[s] == 0 : s == holder;
+      restoring = holder < 0 ? peak_asked[s] == 0 : s == holder && peak_asked[s] - base < peak_turn_packets;
       restoring = restoring && unrequested(s, PEAK_RESTORE_QUEUE) > 0;
       deq_mask[s] = '0;
       if (restoring && req_fifo[s].size() < PEAK_RESTORE_WAITING)
@@ -120,6 +123,15 @@
           deq_mask[s][peak_onchip_queue(k)] = 1'b1;
     end
   endtask
+
+  function automatic int peak_restores_waiting(int s);
+    int n;
+    n = 0;
+    foreach (req_fifo[s][i])
+      if (req_fifo[s][i].q == PEAK_RESTORE_QUEUE)
+        n++;
+    return n;
+  endfunction
 
   function automatic bit peak_first_restored();
     for (int s = 0; s < SLICES; s++)
@@ -138,18 +150,20 @@
     real    to_ns;
     longint start;
     int     waited;
+    int     holder;
+    int     base;
 
     peak_restore_packets = 8;
-    peak_turn_cycles     = 384;
+    peak_turn_packets    = 6;
     void'($value$plusargs("peak_restore_packets=%d", peak_restore_packets));
-    void'($value$plusargs("peak_turn_cycles=%d", peak_turn_cycles));
+    void'($value$plusargs("peak_turn_packets=%d", peak_turn_packets));
     start           = cycle;
     watchdog_cycles = int'(cycle) + 20000;
     trace("P peak_fill");
     peak_fill(6000);
     $display("INFO peak fill %0d cycles", cycle - start);
 
-    // warm-up, every slice restoring its first packet
+    // warm-up, every slice restoring its first packet together
     for (int s = 0; s < SLICES; s++) begin
       peak_turn[s]     = 0;
       peak_asked[s]    = 0;
@@ -158,10 +172,10 @@
       peak_keep_enqueue(s);
     end
     waited = 0;
-    while (!peak_first_restored() && waited < 2000) begin
+    while ((!peak_first_restored() || waited < PEAK_WARM_CYCLES) && waited < 2000) begin
       for (int s = 0; s < SLICES; s++)
         peak_keep_enqueue(s);
-      peak_requests(-1);
+      peak_requests(-1, 0);
       tick(1);
       waited++;
     end
@@ -169,9 +183,28 @@
       fail("peak: first restore packets not sent in 2000 cycles");
     $display("INFO peak warm-up %0d cycles", waited);
 
-    // one restore turn per slice
-    for (int t = 0; t < PEAK_LEAD + SLICES * peak_turn_cycles; t++) begin
-      if (t == PEAK_LEAD) begin
+    // One restore turn per slice. The window opens with the first beat of
+    // slice 0's turn and closes with the last beat of slice 3's.
+    holder = 0;
+    base   = peak_asked[0];
+    waited = 0;
+    while (!(window_on && holder == SLICES && !(eg_in[SLICES - 1] && eg_q[SLICES - 1] == PEAK_RESTORE_QUEUE)) &&
+           waited < 4000) begin
+      for (int s = 0; s < SLICES; s++)
+        peak_keep_enqueue(s);
+      peak_requests(holder, base);
+
+      // The turn passes once the holder has asked its packets and none of
+      // them is still waiting, so that two turns overlap by one packet.
+      if (holder < SLICES &&
+          (peak_asked[holder] - base >= peak_turn_packets || unrequested(holder, PEAK_RESTORE_QUEUE) == 0) &&
+          peak_restores_waiting(holder) == 0) begin
+        holder++;
+        if (holder < SLICES)
+          base = peak_asked[holder];
+      end
+
+      if (!window_on && eg_in[0] && eg_q[0] == PEAK_RESTORE_QUEUE) begin
         window_cycles   = 0;
         window_w        = 0;
         window_w_ready  = 0;
@@ -184,11 +217,11 @@
         window_on = 1'b1;
         trace("P peak_on");
       end
-      for (int s = 0; s < SLICES; s++)
-        peak_keep_enqueue(s);
-      peak_requests((t / peak_turn_cycles) % SLICES);
       tick(1);
+      waited++;
     end
+    if (waited >= 4000)
+      fail("peak: restore turns not done in 4000 cycles");
     window_on = 1'b0;
     to_ns     = $realtime;
     trace("P peak_off");
