@@ -1330,18 +1330,20 @@ a multiple of 4) and one 64-beat packet to queue 4 or 8. Queues 4 and 8 stay
 paused and are evicted.
 
 Each slice first requests queue 0 once, and these first restored packets are
-sent together. The slices then hold restore turns of 384 cycles in order,
-starting with slice 0. The slice holding the turn requests only queue 0, and
-the other three request only their on-chip queues, which hold the backlog of
-the holder's last turn. A slice keeps at most three requests of queue 0 or
-two of its on-chip queues waiting, so that its restores start and end within
-a few packets of its turn. The window opens 192 cycles after the first turn
-starts, which is about how far a turn's restored packets lag its requests,
-and lasts the four turns (1,536 cycles). Its edges are printed as
-``peak_from_ns`` and ``peak_to_ns``, and its rates as
-``peak_enq_rate_pct`` and ``peak_deq_rate_pct`` (the lowest of the four
-slices), ``peak_evict_rate_pct`` and ``peak_restore_rate_pct``, defined as
-the workload's figures. The sign-off configurations of both levels name this
+sent together. The slices then hold restore turns in order, starting with
+slice 0 at least 600 cycles after the fill, because restores started sooner
+run at about half rate. The slice holding the turn requests six packets of
+queue 0 and nothing else, and the other three request only their on-chip
+queues, which hold the backlog of the warm-up and of their own turn. A slice
+keeps at most three requests of queue 0 or two of its on-chip queues
+waiting. The turn passes once none of the holder's six requests is still
+waiting, so two turns overlap by about one packet. The window opens with the
+first beat of slice 0's turn and closes with the last beat of slice 3's
+(1,632 cycles on seed 1). Its edges are printed as ``peak_from_ns`` and
+``peak_to_ns``, and its rates as ``peak_enq_rate_pct`` and
+``peak_deq_rate_pct`` (the lowest of the four slices),
+``peak_evict_rate_pct`` and ``peak_restore_rate_pct``, defined as the
+workload's figures. The sign-off configurations of both levels name this
 window as their power workload.
 
 On-chip packets are 56 beats, seven descriptors, because a queue with 8
@@ -1351,20 +1353,22 @@ its turn.
 
 The window cannot hold every rate of the peak at once. A restored packet
 holds its slice's dequeue until its last beat, and R is shared by the slices
-that restore. A slice restoring alone takes about 0.94 beats per cycle, but
-its turn overlaps the next for a few packets, and two slices restoring at
-once each take about half. The holder's dequeue falls by that much, while
-the others dequeue at one beat per cycle. With all four slices restoring at
-once R streams at 100%, but each slice dequeues only 25%. The turns give the
-rates below (seed 1), with R streaming through the whole window.
+that restore. A slice restoring alone takes about 0.94 beats per cycle, so the
+holder's dequeue falls by that much and more where two turns overlap. The
+other slices dequeue on chip at one beat per cycle most of the time, but
+lose up to about 60 cycles at once, often two or three slices together. The
+cause of these gaps was not traced. With all four slices restoring at once R
+streams at 100%, but each slice dequeues only 25%. The turns give the rates
+below (seed 1), and slices 0 to 3 dequeue 94.7%, 87.3%, 85.7% and 78.6%.
+Restored beats are sent in every 64-cycle step of the window, 54 at least.
 
 =========================  ======
 Figure                     Value
 =========================  ======
 ``peak_enq_rate_pct``      100.0
-``peak_deq_rate_pct``      76.3
-``peak_evict_rate_pct``    63.6
-``peak_restore_rate_pct``  96.7
+``peak_deq_rate_pct``      78.6
+``peak_evict_rate_pct``    66.2
+``peak_restore_rate_pct``  94.1
 =========================  ======
 
 Eviction is held below 100% by the one segment in flight per slice

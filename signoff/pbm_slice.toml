@@ -2,11 +2,11 @@ include = "signoff/pbm_slice.limits.toml"
 design  = "designs/pbm_slice.json"
 
 # Power and IR are judged on the peak window of the top's workload run
-# (1,536 cycles, seed 1). Every slice enqueues one beat per cycle, W evicts
-# two paused queues of every slice at 63.6% and R streams at 96.7% through
+# (1,632 cycles, seed 1). Every slice enqueues one beat per cycle, W evicts
+# two paused queues of every slice at 66.2% and R streams at 94.1% through
 # the whole window. The slices restore in turns. The holder of the turn takes
-# its packets from R while the other three dequeue on chip at one beat per
-# cycle, so each slice dequeues between 76.3% and 88.8% over the window.
+# its packets from R while the other three dequeue on chip, so each slice
+# dequeues between 78.6% and 94.7% over the window.
 power.workload = "test=workload,seed=1"
 power.from_ns  = "peak_from_ns"
 power.to_ns    = "peak_to_ns"

@@ -35,9 +35,9 @@ so every slack is an estimate.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Dequeue latency, on-chip head | at most 10 cycles | 9 cycles | bench `+test=latency` | met in RTL |
-| Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 54.3% on seed 1 with the repairs (34.5% at 9a7331f); peak window: enqueue 100%, dequeue 76.3% on the slowest slice | bench `+test=workload` | open |
-| Eviction rate on AXI4 W | 100% (218 Gb/s) | 33.1% on seed 1 with the repairs (62.5% at 9a7331f); 63.6% in the peak window | bench `+test=workload` | open |
-| Restore rate | one beat per cycle (plan) | 29.2% on seed 1 with the repairs (47.7% at 9a7331f); 96.7% in the peak window | bench `+test=workload` | open |
+| Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 54.3% on seed 1 with the repairs (34.5% at 9a7331f); peak window: enqueue 100%, dequeue 78.6% on the slowest slice | bench `+test=workload` | open |
+| Eviction rate on AXI4 W | 100% (218 Gb/s) | 33.1% on seed 1 with the repairs (62.5% at 9a7331f); 66.2% in the peak window | bench `+test=workload` | open |
+| Restore rate | one beat per cycle (plan) | 29.2% on seed 1 with the repairs (47.7% at 9a7331f); 94.1% in the peak window | bench `+test=workload` | open |
 | Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.050 ns (TNS -1.8 ns) at detailed placement of the fourth build, with one site of padding per cell side (e884bbb; global placement on six threads), -0.097 ns without padding on the same synthesis; top -0.137 ns (TNS -61.3 ns) at detailed placement on the padded slice's global-route views (e884bbb) | runs/slice_route.rst section 9, runs/top_route.rst section 7.1 | slice met in the flow's report; top open |
 | Setup and hold, all modes, routed | slack at least 0 | slice, eighth build on the repaired RTL (router to no violation) after the threshold-voltage ECO on its routed database: setup -0.272 ns at SS on 4,881 of 13,917 endpoints (TNS -447.8 ns; u_deq.head_queue into u_map.forward_data, 168 ps of it clock skew), output setup -0.076 ns, -0.041 ns at TT, hold -0.029 ns (FF) in func, -0.157 ns in shift (runs/slice_route.rst, section 15; -0.289 ns on the sixth build); top, ninth build (no router violation left, threshold-voltage ECO): func setup -0.516 ns at SS (the slice-to-slice eviction path that 97e5563 registers), hold -0.023 ns at SS and -0.065 ns at FF (runs/top_route.rst, section 9.4; -0.833 ns on the fifth build's views) | sign-off | open |
 | SLVT share | at most 25% of cells | slice 15.66% routed after the threshold-voltage ECO (eighth build); top 11.15% placed (14804cd) | flow reports, `make levels-check` | met |
@@ -93,7 +93,7 @@ The workload's figures moved with the repairs (beat rate 54.3%, eviction 33.1%, 
 34.5%, 62.5% and 47.7% before): the selector now waits for a fresh sweep after each order, which lowers the rate of
 eviction orders, and quiet queues holding a block are evicted as soon as a segment closes. The workload run ends with
 a peak window, named as the power workload of both levels (doc/spec.rst, section 10), in which every slice enqueues at
-100% and dequeues at 76.3% at least, W is busy 63.6% and R 96.7% of the time, the slices restoring in turns.
+100% and dequeues at 78.6% at least, W is busy 66.2% and R 94.1% of the time, the slices restoring in turns.
 
 ## What is closed and what is open
 
