@@ -360,14 +360,25 @@ if {$has_blocks || $has_srams} {
         set best $tap
       }
     }
-    # A pin far from the root cannot reach the target: it takes the
-    # earliest tap, and the figure below shows how late it stays.
+    # A pin that no tap within reach can clock early enough is fed from
+    # the earliest net of the whole tree, near the root. Slice 0 of the
+    # top lies about 710 um from the clock port, and its best tap within
+    # reach left it 90 ps late (runs/top_route.rst, section 11.2).
+    # repair_clock_nets buffers the long wire, and the trim below delays
+    # the pin if it then arrives early.
     if {$best eq ""} {
-      if {$earliest eq ""} {
-        error "cts_post: no tree net within $reach um of [[$iterm getInst] getName]"
+      set root_arrival 1e30
+      foreach tap [dict get $taps $root] {
+        if {[lindex $tap 1] < $root_arrival} {
+          set root_arrival [lindex $tap 1]
+          set best $tap
+        }
       }
-      puts [format "cts_post: %s cannot reach %.1f ps; earliest tap estimated at %.1f ps" [[$iterm getInst] getName] $target $earliest_estimate]
-      set best $earliest
+      if {$best eq ""} {
+        error "cts_post: no tree net on $root for [[$iterm getInst] getName]"
+      }
+      puts [format "cts_post: %s cannot reach %.1f ps within %.0f um (earliest estimate %.1f ps); fed from %s at %.1f ps" \
+        [[$iterm getInst] getName] $target $reach $earliest_estimate [[lindex $best 0] getName] $root_arrival]
       set best_error 0
     }
     lassign $best net arrival
