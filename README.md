@@ -72,13 +72,17 @@ clamp simulation, the flat-timing and level-figure scripts, and coverage in CI.
 
 Open; every item that a sign-off check judges also stands in `signoff/pending`:
 
-- The top has not been laid out from the repaired RTL, so no top figure below describes it. On the slice's final views
-  (written from its extracted parasitics) the top's placement read -44.4 ps, and its tree step stopped at the
-  hold-buffer limit (16,513 buffers, RSZ-0060; runs/top_route.rst, section 10.3), whose cause is not traced yet. The slice's eighth build on the repaired RTL first overflowed global route at the
-  map corner (149 overflows); with the corridor and keep-outs of 6bdceca it converged with none, at -0.221 ns
-  (TNS -254.3 ns) with global-route parasitics, of which about 163 ps is clock skew between the launching
-  `u_deq.head_queue` and the capturing `u_map.forward_data` registers (runs/slice_route.rst, section 15). The
-  preview build before the header-write abort read -0.784 ns at global route (section 14).
+- Layout of the repaired RTL. Three repairs followed the slice's eighth build: the order sequencer and the occupancy
+  sweep take a victim behind ring holes only where every commit form can take it (holes + 4 places behind the head,
+  specification 4.3), a header read answered other than OKAY fails its block as a failed header write does (interface
+  3.4), and the top and the slice stop at elaboration when QUEUES differs from `pbm_pkg` (`make bench-queues-mismatch`).
+  Each has a bench case that fails on the RTL before it (paused_port and rail runs). The slice's ninth build carries
+  them (SLICE_NINTH). The top has not been laid out on the repaired RTL, so no top figure below describes it. Its
+  twelfth build on the slice's eighth build's final views took the tree with 10,031 hold buffers, after the hook
+  learned to delay the clock gates' branches (the eleventh build had stopped at the buffer limit), and read -247.3 ps
+  of setup after the tree, led by slice 0, whose clock pin the hook could not reach early enough 710 um from the clock
+  port. The hook now feeds such a pin from the earliest net of the tree, which brings slice 0 to its target; that
+  change has not run through a full tree step (runs/top_route.rst, section 11). TOP_GRT
 - Weaknesses of the repairs, found while building them and not yet mended: the header-write mark costs three cycles
   and a short drop of `m_axi_bready` at every cold restore, and a marked block stays allocated until its first
   restore; a queue with a request waiting but a stalled head keeps the old ring-mark rule and can still be refused;
@@ -87,8 +91,17 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   the discard restore into a later block is reached only at 6 packets per run, which was run once, and a shift in the
   cycle a refill lands leaves a stale map word at offset 1 that nothing reads (design review, R1 to R6); a slow SLVERR
   answer to a header write holds every slice's evictions behind it, since B responses return in order; the clamp
-  enable now fans out from one synchronizer flop and has not been timed; the bench takes about 44 s in all against
-  the 40 s aim, and the rail run's discard case adds about 3,800 cycles.
+  enable now fans out from one synchronizer flop and has not been timed; the bench takes 43 s in sign-off's run against
+  the 40 s aim. Of the later repairs: a failed header read, even a passing one, drops every packet that starts in its
+  block, with no retry, as a failed write does; the eligibility rule gives up a new-block eviction at exactly holes + 3
+  places (when the block two places ahead is full), so such a queue waits instead, which was not measured; the
+  paused_port case for repeated evictions reproduces the loop only with no ready stalls and its requests timed as
+  written, so a change of bench timing could let a bad RTL pass it; the bench's end-of-run EVT_RESTORED check allows
+  one restore per restored packet, while a packet that runs into a second block counts two (seen only in trial
+  traffic). In the peak window dequeue and restore cannot both run at full rate, because a restored packet holds its
+  slice's dequeue until its last beat; slices that are not restoring lose up to about 60 dequeue cycles at a time,
+  which was not traced; and an on-chip backlog of full-size packets with no request waiting reaches its ring mark
+  and is evicted.
 - Top hold in shift mode and in func_evt_off. The ninth build's sign-off report of those modes was not recorded
   (its record gives the functional figures only, and the earlier routed top's worst hold over all modes was
   -0.380 ns), and its database did not survive the machine's replacement. The next top build records every mode.
