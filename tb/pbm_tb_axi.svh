@@ -7,7 +7,7 @@
     int         len;
     longint     due;
     logic [1:0] resp;
-    bit         junk;
+    logic [7:0] failed;
   } axi_burst_t;
 
   logic [255:0] axi_mem     [longint];
@@ -39,8 +39,10 @@
   int           write_slverr_queue;
   int           read_slverr_queue;
   bit           header_read_slverr;
+  bit           header_read_slverr_early;
   int           header_reads;
   int           header_read_slverr_count;
+  bit [3:0]     header_read_slverr_slices;
   int           header_slverr_count;
   int           axi_errors;
   int           axi_errors_together;
@@ -70,6 +72,7 @@
   longint       header_written   [longint];
   longint       header_answered  [longint];
   longint       header_read      [int];
+  int           header_read_bad  [int];
   int           block_slice      [int];
 
   // Restored beats read and not yet sent, since their slice's last header
@@ -99,8 +102,10 @@
     write_slverr_queue  = -1;
     read_slverr_queue   = -1;
     header_read_slverr  = 1'b0;
+    header_read_slverr_early = 1'b0;
     header_reads        = 0;
     header_read_slverr_count = 0;
+    header_read_slverr_slices = '0;
     header_slverr_count = 0;
     axi_errors          = 0;
     axi_errors_together = 0;
@@ -134,6 +139,7 @@
     header_written.delete();
     header_answered.delete();
     header_read.delete();
+    header_read_bad.delete();
     block_slice.delete();
     restore_held.delete();
   endtask
@@ -296,6 +302,9 @@
       fail($sformatf("AR of block %0d slot %0d, not written since the block was opened", block, slot));
       return;
     end
+    if (header_read_bad.exists(block))
+      fail($sformatf("AR of block %0d slot %0d after a read of its header was answered SLVERR on beat %0d",
+                     block, slot, header_read_bad[block]));
     if (!header_read.exists(block) || header_read[block] < slot_written[slot_key])
       fail($sformatf("AR of block %0d slot %0d before the block's header was read", block, slot));
     if (!header_written.exists(beat_key) || header_written[beat_key] < slot_written[slot_key])
@@ -371,11 +380,11 @@
     if (m_axi_awvalid === 1'b1 && m_axi_awready === 1'b1) begin
       axi_burst_t b;
       axi_address_check("AW", m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst);
-      b.addr = longint'(m_axi_awaddr);
-      b.len  = int'(m_axi_awlen);
-      b.due  = 0;
-      b.resp = 2'b00;
-      b.junk = 1'b0;
+      b.addr   = longint'(m_axi_awaddr);
+      b.len    = int'(m_axi_awlen);
+      b.due    = 0;
+      b.resp   = 2'b00;
+      b.failed = '0;
       aw_queue.push_back(b);
     end
     if (m_axi_wvalid === 1'b1 && m_axi_wready === 1'b1) begin
@@ -422,6 +431,7 @@
               header_answered.delete(8 * longint'(block) + longint'(h));
             end
             header_read.delete(block);
+            header_read_bad.delete(block);
           end
           if (w_slice >= 0)
             block_slice[block] = w_slice;
@@ -501,18 +511,27 @@
         header_order_check(block, slot);
         restore_space_check(block, slot, b.addr);
       end
-      b.len  = int'(m_axi_arlen);
-      b.due  = cycle + longint'(axi_read_latency < 0 ? axi_latency : axi_read_latency);
-      b.resp = 2'b00;
-      b.junk = 1'b0;
+      b.len    = int'(m_axi_arlen);
+      b.due    = cycle + longint'(axi_read_latency < 0 ? axi_latency : axi_read_latency);
+      b.resp   = 2'b00;
+      b.failed = '0;
 
-      // every second header read fails and carries the header inverted
+      // Every second header read fails on every beat, or with the early
+      // variant every header read fails on one beat ahead of the last, whose
+      // answer is then OKAY. A failed beat carries the header inverted.
       if (header_read_slverr && block_offset(b.addr) == 0) begin
         header_reads++;
-        if (header_reads % 2 == 1) begin
-          b.resp = AXI_SLVERR;
-          b.junk = 1'b1;
+        if (header_read_slverr_early) begin
+          header_read_bad[block] = rnd(HEADER_BEATS - 1);
+          b.failed[header_read_bad[block]] = 1'b1;
+        end else if (header_reads % 2 == 1) begin
+          header_read_bad[block] = 0;
+          b.failed = '1;
+        end
+        if (b.failed != '0) begin
           header_read_slverr_count++;
+          if (block_slice.exists(block))
+            header_read_slverr_slices[block_slice[block]] = 1'b1;
           trace($sformatf("P header_read_slverr %0d", block));
         end
       end
@@ -561,12 +580,12 @@
     if (ar_queue.size() > 0 && ar_queue[0].due <= cycle) begin
       addr = ar_queue[0].addr + 32 * longint'(r_beat);
       if (axi_mem.exists(addr >> 5))
-        m_axi_rdata <= ar_queue[0].junk ? ~axi_mem[addr >> 5] : axi_mem[addr >> 5];
+        m_axi_rdata <= ar_queue[0].failed[r_beat] ? ~axi_mem[addr >> 5] : axi_mem[addr >> 5];
       else
-        m_axi_rdata <= ar_queue[0].junk ? '1 : '0;
+        m_axi_rdata <= ar_queue[0].failed[r_beat] ? '1 : '0;
       m_axi_rvalid <= 1'b1;
       m_axi_rlast  <= (r_beat == ar_queue[0].len);
-      m_axi_rresp  <= ar_queue[0].resp;
+      m_axi_rresp  <= ar_queue[0].failed[r_beat] ? AXI_SLVERR : ar_queue[0].resp;
     end else begin
       m_axi_rvalid <= 1'b0;
       m_axi_rlast  <= 1'b0;

@@ -453,9 +453,11 @@
   // Queue q of every slice takes short packets with idle gaps and no
   // request, so they are evicted to blocks, and is then requested until
   // empty while every second header read is answered SLVERR with the header
-  // inverted. No packet may be framed from that data, and every packet that
-  // is not sent must count in RAIL_DROPS, as at a failed header write.
-  task automatic failed_header_read_case(int q, int packets);
+  // inverted. With early set every header read fails instead, on one beat
+  // ahead of an OKAY last beat. No packet may be framed from that data, no
+  // segment of a failed block may be read, and every packet that is not
+  // sent must count in RAIL_DROPS, as at a failed header write.
+  task automatic failed_header_read_case(int q, int packets, bit early);
     int dropped_before [SLICES];
     int cut_before     [SLICES];
     int rail_before    [SLICES];
@@ -521,8 +523,10 @@
 
     // requests until empty
     header_read_slverr       = 1'b1;
+    header_read_slverr_early = early;
     header_reads             = 0;
     header_read_slverr_count = 0;
+    header_read_slverr_slices = '0;
     for (int s = 0; s < SLICES; s++)
       for (int k = 0; k < packets; k++)
         deq_list[s].push_back(q);
@@ -536,9 +540,12 @@
           waiting = 1'b1;
     end while (waiting && waited < 200 * packets);
     drain(4000);
-    header_read_slverr = 1'b0;
+    header_read_slverr       = 1'b0;
+    header_read_slverr_early = 1'b0;
     if (header_read_slverr_count == 0)
       fail("no header read was answered SLVERR");
+    if (early && header_read_slverr_slices != '1)
+      fail($sformatf("header reads failed ahead of the last beat only in slices %b", header_read_slverr_slices));
 
     for (int s = 0; s < SLICES; s++) begin
       while (pend[s][q].size() > 0)

@@ -455,7 +455,8 @@
     stale_block_cases();
     failed_header_case(4);
     discard_rest_case(5);
-    failed_header_read_case(3, 20);
+    failed_header_read_case(3, 20, 1'b0);
+    failed_header_read_case(2, 12, 1'b1);
 
     // announced: isolate, see the engine idle, then drop the rail
     fill_external(0, 6);
