@@ -199,7 +199,7 @@ bench-credit-fails: $(foreach case,$(BENCH_CREDIT_CASES),$(BENCH_DIR)/credit_$(w
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Slice faults for the directed checks
+# RTL faults for the directed checks
 # ----------------------------------------------------------------------------
 
 # Each case applies its patch to a copy of the RTL, and its run must fail

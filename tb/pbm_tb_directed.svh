@@ -260,6 +260,91 @@
   endtask
 
   // ==========================================================================
+  // Closed segments behind the newest block
+  // ==========================================================================
+
+  // Each slice fills two queues of every member of a sweep group with nine
+  // one-segment packets, none of them requested. A queue must then keep
+  // exactly its first two segments, which lie in front of the eligible
+  // place, and its tail on chip, and write out every other segment behind
+  // its block. The two queues of a member share their history, and one
+  // segment more passes through the second before it fills, so their heads
+  // and blocks stand one ring place apart and the blocks are seen at both
+  // parities of their ring place.
+  localparam int CLOSED_QUEUES [8] = '{8, 9, 10, 11, 16, 17, 18, 19};
+  localparam int CLOSED_PACKETS    = 9;
+
+  task automatic closed_segments_case();
+    int  q;
+    bit  kept;
+    int  stall_before;
+    int  waited;
+    bit  waiting;
+
+    // heads one place apart
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mode[s] = DEQ_OFF;
+      deq_list[s].delete();
+      for (int i = 0; i < 8; i++)
+        send(s, CLOSED_QUEUES[i], 0, i < 4 ? 8 : 16);
+    end
+    wait_enqueue_idle(1000);
+    drain(2000);
+
+    stall_before     = axi_stall_pct;
+    axi_stall_pct    = 0;
+    axi_latency      = 2;
+    axi_read_latency = 4;
+    for (int k = 0; k < CLOSED_PACKETS; k++)
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 8; i++)
+          send(s, CLOSED_QUEUES[i], 0, 8);
+    wait_enqueue_idle(8 * 8 * CLOSED_PACKETS + 200);
+    wait_writes_settled(300, 6000);
+
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 8; i++) begin
+        q = CLOSED_QUEUES[i];
+        if (pend[s][q].size() != CLOSED_PACKETS) begin
+          fail($sformatf("slice %0d queue %0d with its head still holds %0d of %0d one-segment packets",
+                         s, q, pend[s][q].size(), CLOSED_PACKETS));
+          continue;
+        end
+        for (int k = 0; k < CLOSED_PACKETS; k++) begin
+          kept = k < 2 || k == CLOSED_PACKETS - 1;
+          if (pend[s][q][k].external == kept) begin
+            fail($sformatf("slice %0d queue %0d with its head still %0s segment %0d of %0d (packet %0d)",
+                           s, q, kept ? "wrote out" : "kept on chip the closed", k, CLOSED_PACKETS,
+                           pend[s][q][k].id));
+            break;
+          end
+        end
+      end
+
+    // Requests that take turns between the queues would discard the
+    // restore partition at every turn, so each queue is emptied in turn.
+    axi_stall_pct    = stall_before;
+    axi_latency      = 12;
+    axi_read_latency = -1;
+    for (int s = 0; s < SLICES; s++) begin
+      deq_mode[s] = DEQ_DIRECTED;
+      for (int i = 0; i < 8; i++)
+        for (int k = 0; k < CLOSED_PACKETS; k++)
+          deq_list[s].push_back(CLOSED_QUEUES[i]);
+    end
+    waited = 0;
+    do begin
+      tick(1);
+      waited++;
+      waiting = 1'b0;
+      for (int s = 0; s < SLICES; s++)
+        if (deq_list[s].size() > 0 || credits[s] != CREDITS || eg_in[s])
+          waiting = 1'b1;
+    end while (waiting && waited < 8000);
+    drain(2000);
+  endtask
+
+  // ==========================================================================
   // Ring-mark orders while the head restores
   // ==========================================================================
 

@@ -1009,7 +1009,7 @@
   // ==========================================================================
 
   task automatic test_short_packets();
-    watchdog_cycles = 20000;
+    watchdog_cycles = 30000;
     start_up(1'b1);
     for (int round = 0; round < 5; round++)
       for (int q = 0; q < QUEUES; q++)
@@ -1023,6 +1023,7 @@
     drain(4000);
     close_at_advance(6, 20);
     drain(2000);
+    closed_segments_case();
   endtask
 
   // A 24-beat packet fills three segments of queue q, and a one-beat packet
