@@ -1332,12 +1332,12 @@ Run                       Checks
 ``+test=workload``        all slices at full rate while eviction and restore stream
 ``+test=latency``         request-to-beat delay of on-chip heads found idle
 ``+test=resets``          power-up with both resets held, each reset alone in mid-traffic, an access in the first cycle after
-``+test=rail``            rail dropped announced and unannounced with external data held, isolation asked during a restore, a packet split between a failed block and a good one, header reads answered SLVERR
+``+test=rail``            rail dropped announced and unannounced with external data held, isolation asked during a restore, a packet split between a failed block and a good one, header reads answered SLVERR on every beat or on one beat ahead of the last
 ``+test=ecc``             single and double errors, on chip and after a restore, ERR_INJECT cleared by the inversion
 ``+test=banks``           round-robin one-beat dequeues against enqueue on one bank
 ``+test=evict_race``      the dequeue reaching the segment under eviction, a request waiting at the ring mark
 ``+test=paused_port``     a paused port taking 64-beat packets at full rate, a ring mark behind a block head, a victim round after eviction, a queue growing with its head still, ring-mark orders while heads restore
-``+test=short_packets``   five one-beat packets on each queue, a segment closed as the head moves
+``+test=short_packets``   five one-beat packets on each queue, a segment closed as the head moves, every closed segment behind a still queue's block written out in each sweep member
 ``+test=limits``          a full ring, an empty free list, a 70-beat packet
 ``+test=tail_drop``       requested packets kept by tail drop, region-off rule, victim rounds, two-descriptor victims, drops in a row
 ``+test=credits``         empty answers 0 to 15 cycles behind served requests, behind 64-beat packets and back to back
