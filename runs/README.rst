@@ -469,6 +469,24 @@ A dash means the stage did not produce the figure.
      - none (19 extra iterations)
      - 22,839 router violations after iteration 0
      - \-
+   * - top_route 10.3, eleventh build on the slice's final views (c0d80fb)
+     - tree (stopped, RSZ-0060)
+     - medora_pbm
+     - -0.044 placed (flow)
+     - \-
+     - -0.058 tree (flow), 16,513 hold buffers at the limit
+     - \-
+     - \-
+     - \-
+   * - top_route 11, twelfth build, gates balanced in the tree (e1ea9b5)
+     - global route (stopped unconverged)
+     - medora_pbm
+     - -0.247 tree (flow)
+     - -185.3 tree (flow)
+     - -0.036 tree (flow), 10,031 hold buffers
+     - 4,188 gcells (second round of iterations)
+     - \-
+     - \-
 
 2. Records
 ==========
@@ -491,7 +509,7 @@ The records below give cause, fix and figures for each run.
 - `clock_gate_enables.rst`: the queue-state and holding-buffer gates opened on early supersets of their writes.
 - `gatesim_reset.rst`: region and slice assertions that checked before the first reset, and the gate-level runs from all ones.
 - `top_scan_flush.rst`: the top's scan ports driven through assignments that the flush's shift cone did not follow.
-- `top_route.rst`: the top's first full pass (region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off) and its second pass (register names kept in synthesis, repair after global route, the slice abstract's obstructions, the router stopped), the slices' rings at global route (section 7.2), the top on the fifth build's views routed (section 8), the floorplan's port-pin and rail shorts traced and removed (section 9), and the tenth build on the repaired RTL, synthesized with the slice's views and stopped in routing (section 10).
+- `top_route.rst`: the top's first full pass (region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off) and its second pass (register names kept in synthesis, repair after global route, the slice abstract's obstructions, the router stopped), the slices' rings at global route (section 7.2), the top on the fifth build's views routed (section 8), the floorplan's port-pin and rail shorts traced and removed (section 9), the tenth build on the repaired RTL, synthesized with the slice's views and stopped in routing (section 10), and the twelfth build's tree with the clock gates' branches balanced, slice 0's late clock pin and its unconverged global route (section 11).
 - `slice_mutants.rst`: the slice's mutant survivors on the frozen RTL, three directed checks that catch them, and two that no port-level test can see.
 
 The pictures ``slice_placed.png`` (the reworked slice at 54% with the map

@@ -160,7 +160,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3. `rumur` 
 |---|---|
 | `make ci` | The test command: lock, design, testbench, mutant and coverage checks of both levels, the slice through detailed placement, early sign-off of both levels, the floorplan check, the reset check and the scan flush. CI runs it through `.ci/run`. |
 | `make sim` | The testbench runs on the RTL through `signoff`. |
-| `make bench` | The testbench runs built directly with Verilator, for quick iteration, each from random flip-flop and memory contents drawn from its seed. `make bench-queues32` builds the bench on a copy of the RTL whose top has 32 queues per slice, and requires one packet on each queue of slice 0 to be stored and sent. `make bench-queues-mismatch` lints the RTL with the top's QUEUES at 32 against the package's 24 and requires elaboration to stop with an error naming QUEUES. `make bench-fails` builds the bench on a patched copy of the RTL that breaks the eviction eligibility rule, and requires the workload to fail. `make bench-credit-fails` does the same with two copies that break the credit return, and requires the credit check to stop each. `make bench-mutant-fails` builds four copies patched with faults of the slice (three surviving mutants and `restore_discard` tied low) and requires the directed check of each to fail. |
+| `make bench` | The testbench runs built directly with Verilator, for quick iteration, each from random flip-flop and memory contents drawn from its seed. `make bench-queues32` builds the bench on a copy of the RTL whose top has 32 queues per slice, and requires one packet on each queue of slice 0 to be stored and sent. `make bench-queues-mismatch` lints the RTL with the top's QUEUES at 32 against the package's 24 and requires elaboration to stop with an error naming QUEUES. `make bench-fails` builds the bench on a patched copy of the RTL that breaks the eviction eligibility rule, and requires the workload to fail. `make bench-credit-fails` does the same with two copies that break the credit return, and requires the credit check to stop each. `make bench-mutant-fails` builds six copies patched with faults (five mutants that once survived, in the slice and the region, and `restore_discard` tied low) and requires the directed check of each to fail. `make bench-queues-mismatch` lints the top with QUEUES set apart from `pbm_pkg` and requires the elaboration stop. |
 | `make check-model` | The testbench transcripts replayed through the Python reference model. |
 | `make model` | The two Murphi models and their wrong-rule copies (outside CI). |
 | `make slice-place`, `make top-place` | Synthesis through placement of each level; databases under `build/flow/`. |
