@@ -77,12 +77,13 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   specification 4.3), a header read answered other than OKAY fails its block as a failed header write does (interface
   3.4), and the top and the slice stop at elaboration when QUEUES differs from `pbm_pkg` (`make bench-queues-mismatch`).
   Each has a bench case that fails on the RTL before it (paused_port and rail runs). The slice's ninth build carries
-  them (SLICE_NINTH). The top has not been laid out on the repaired RTL, so no top figure below describes it. Its
+  them (runs/slice_route.rst, section 16); it read -0.395 ns at global route, and its routed figures are not yet judged. The top has not been laid out on the repaired RTL, so no top figure below describes it. Its
   twelfth build on the slice's eighth build's final views took the tree with 10,031 hold buffers, after the hook
   learned to delay the clock gates' branches (the eleventh build had stopped at the buffer limit), and read -247.3 ps
   of setup after the tree, led by slice 0, whose clock pin the hook could not reach early enough 710 um from the clock
   port. The hook now feeds such a pin from the earliest net of the tree, which brings slice 0 to its target; that
-  change has not run through a full tree step (runs/top_route.rst, section 11). TOP_GRT
+  change has not run through a full tree step (runs/top_route.rst, section 11). Its global route did not converge, because
+  status and repeater nets were placed to cross slice 3's blocked outline (section 11.3).
 - Weaknesses of the repairs, found while building them and not yet mended: the header-write mark costs three cycles
   and a short drop of `m_axi_bready` at every cold restore, and a marked block stays allocated until its first
   restore; a queue with a request waiting but a stalled head keeps the old ring-mark rule and can still be refused;
