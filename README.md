@@ -20,7 +20,7 @@ level figures) in `doc/checks.rst`.
 
 The targets of the specification are listed below with the best figure measured so far. Bench, mutant and
 coverage figures come from `signoff run --only lock,design,bench,mutants,coverage` (workload seed 1, the run that
-sign-off reads): coverage on d552127, mutants in the CI dry run on a clean clone of fe8fbfc (RTL of f80f297 in both). Flow
+sign-off reads), in the CI dry run on a clean clone of fe8fbfc (RTL of f80f297). Flow
 figures come from the runs recorded in `runs/`, each with its commit. The slice's routed layout is its eighth build, the
 first on the repaired RTL (RTL of 1c14d97, floorplan of 6bdceca), routed to no router violation, with the
 threshold-voltage ECO on its routed database, judged by `signoff run` on its layout checks (equiv, slack, electrical,
@@ -48,7 +48,7 @@ so every slack is an estimate.
 | Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 68,713 at synthesis, 72,903 placed, 79,749 routed (eighth build) | sign-off, flow reports | within the size check at synthesis; over 48,000 placed |
 | Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 32,235 at synthesis (first pass), 46,721 placed (6d4eb7c); the second pass's tree added 12,133 hold buffers | sign-off, flow logs | within the size check; over 32,000 placed |
 | SRAM macros | 97 | 97 in the RTL (22 per slice, 9 in the region) | RTL | met |
-| Coverage | 90% of lines and branches | 98.2% of lines and 97.8% of branches at the top, 98.7% and 98.0% in the slice's own run (d552127) | `signoff --only coverage`, CI | met |
+| Coverage | 90% of lines and branches | 98.2% of lines and 97.8% of branches at the top, 98.7% and 98.0% in the slice's own run (fe8fbfc) | `signoff --only coverage`, CI | met |
 | Testbench mutants | 85% of 30, 70% of 20 in control | top: 26 of 30 (86.7%) and 17 of 20 in control on fe8fbfc (CI dry run), after checks for the sweep's victim offset and a header read failed on an early beat; slice: 28 of 30 (93.3%) and 14 of 20 in control (70%) with the bench of 0d95421, on the RTL before the later repairs (runs/slice_mutants.rst) | `signoff --only mutants`, CI (top) | met |
 
 ## RTL freeze
