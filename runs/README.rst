@@ -460,6 +460,15 @@ A dash means the stage did not produce the figure.
      - none (15 extra iterations)
      - router 0 at iteration 8 (2 h 1 min); routing, lvs and judged DRC pass
      - \-
+   * - slice_route 16, ninth build on the later repairs (f80f297)
+     - detailed route, stopped in iteration 8
+     - pbm_slice
+     - -0.130 tree, -0.395 global route (flow)
+     - -357.0 global route (flow)
+     - +0.020 tree (flow), 2,884 hold buffers
+     - none (13 extra iterations)
+     - 46 router violations after iteration 7
+     - \-
    * - top_route 10, tenth build on the repaired RTL (424c3cc), early views
      - global route, router stopped
      - medora_pbm
@@ -503,7 +512,7 @@ The records below give cause, fix and figures for each run.
 - `power_grid.rst`: the slice's M5 pitch, the top's VSS straps and feeders, and the top grid on the 64 um band against the IR shares.
 - `top_timing.rst`: the top's power-good and region fan-out cut into clamp groups and registers inside the region.
 - `slice_timing.rst`: the second slice RTL rework (read side, eviction side) and setup repair at placement.
-- `slice_route.rst`: the slice's first global route, stopped unconverged, the second, converged, the first detailed route, the second pass on the frozen RTL routed and signed off, the fourth build with padded placement, routed and judged, the fifth build's ECOs, the sixth build routed to no router violation (section 13), the seventh build on the repaired RTL at global route (section 14), and the eighth build, its map corner at global route, routed and judged (section 15).
+- `slice_route.rst`: the slice's first global route, stopped unconverged, the second, converged, the first detailed route, the second pass on the frozen RTL routed and signed off, the fourth build with padded placement, routed and judged, the fifth build's ECOs, the sixth build routed to no router violation (section 13), the seventh build on the repaired RTL at global route (section 14), the eighth build, its map corner at global route, routed and judged (section 15), and the ninth build on the later repairs, its global route and its router stopped (section 16).
 - `clock_tree.rst`: the clock-tree hooks of both levels and the views for the top's tree.
 - `slice_map_corner.rst`: the slice's map macros moved out of the middle of the north edge, against routing overflow.
 - `clock_gate_enables.rst`: the queue-state and holding-buffer gates opened on early supersets of their writes.

@@ -77,7 +77,9 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   specification 4.3), a header read answered other than OKAY fails its block as a failed header write does (interface
   3.4), and the top and the slice stop at elaboration when QUEUES differs from `pbm_pkg` (`make bench-queues-mismatch`).
   Each has a bench case that fails on the RTL before it (paused_port and rail runs). The slice's ninth build carries
-  them (runs/slice_route.rst, section 16); it read -0.395 ns at global route, and its routed figures are not yet judged. The top has not been laid out on the repaired RTL, so no top figure below describes it. Its
+  them (runs/slice_route.rst, section 16). It read -0.395 ns at global route (-0.221 ns in the eighth build, the loss
+  put down to placement, not proven), and its router was stopped with 46 violations after iteration 7, 3 hours 4
+  minutes in, so it has no routed database, and the slice of record is still the eighth build on the RTL before them. The top has not been laid out on the repaired RTL, so no top figure below describes it. Its
   twelfth build on the slice's eighth build's final views took the tree with 10,031 hold buffers, after the hook
   learned to delay the clock gates' branches (the eleventh build had stopped at the buffer limit), and read -247.3 ps
   of setup after the tree, led by slice 0, whose clock pin the hook could not reach early enough 710 um from the clock
