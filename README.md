@@ -25,8 +25,8 @@ figures come from the runs recorded in `runs/`, each with its commit. The slice'
 first on the repaired RTL (RTL of 1c14d97, floorplan of 6bdceca), routed to no router violation, with the
 threshold-voltage ECO on its routed database, judged by `signoff run` on its layout checks (equiv, slack, electrical,
 clocks, routing, drc, lvs, ir, power) with power from the workload's peak window (runs/slice_route.rst, section 15);
-its function checks stand from CI. The top has not been laid out from the repaired RTL (its tenth build was stopped
-in routing, runs/top_route.rst, section 10), so the top's figures below describe the RTL before 97e5563. The top's
+its function checks stand from CI. The top has not been laid out from the repaired RTL (its twelfth build was stopped
+at global route, runs/top_route.rst, section 11), so the top's figures below describe the RTL before 97e5563. The top's
 routed layout is its ninth build (top flow of 14804cd on the slice's sixth build, grid of ab99457), whose router left no
 violation after iteration 21, with the threshold-voltage ECO; it was judged by `signoff run` on equiv, slack,
 electrical, clocks, routing, lvs, ir and power (runs/top_route.rst, section 9). No level is signed off. SRAM timing rests on typical-only views,
@@ -79,13 +79,13 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   Each has a bench case that fails on the RTL before it (paused_port and rail runs). The slice's ninth build carries
   them (runs/slice_route.rst, section 16). It read -0.395 ns at global route (-0.221 ns in the eighth build, the loss
   put down to placement, not proven), and its router was stopped with 46 violations after iteration 7, 3 hours 4
-  minutes in, so it has no routed database, and the slice of record is still the eighth build on the RTL before them. The top has not been laid out on the repaired RTL, so no top figure below describes it. Its
-  twelfth build on the slice's eighth build's final views took the tree with 10,031 hold buffers, after the hook
+  minutes in, so it has no routed database, and the slice of record is still the eighth build on the RTL before them.
+  The top has not been laid out on the repaired RTL, so no top figure below describes it. Its twelfth build on the slice's eighth build's final views took the tree with 10,031 hold buffers, after the hook
   learned to delay the clock gates' branches (the eleventh build had stopped at the buffer limit), and read -247.3 ps
   of setup after the tree, led by slice 0, whose clock pin the hook could not reach early enough 710 um from the clock
   port. The hook now feeds such a pin from the earliest net of the tree, which brings slice 0 to its target; that
-  change has not run through a full tree step (runs/top_route.rst, section 11). Its global route did not converge, because
-  status and repeater nets were placed to cross slice 3's blocked outline (section 11.3).
+  change has not run through a full tree step (runs/top_route.rst, section 11). Its global route did not converge,
+  because status and repeater nets were placed to cross slice 3's blocked outline (section 11.3).
 - Weaknesses of the repairs, found while building them and not yet mended: the header-write mark costs three cycles
   and a short drop of `m_axi_bready` at every cold restore, and a marked block stays allocated until its first
   restore; a queue with a request waiting but a stalled head keeps the old ring-mark rule and can still be refused;
@@ -94,7 +94,7 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   the discard restore into a later block is reached only at 6 packets per run, which was run once, and a shift in the
   cycle a refill lands leaves a stale map word at offset 1 that nothing reads (design review, R1 to R6); a slow SLVERR
   answer to a header write holds every slice's evictions behind it, since B responses return in order; the clamp
-  enable now fans out from one synchronizer flop and has not been timed; the bench takes 43 s in sign-off's run against
+  enable now fans out from one synchronizer flop and has not been timed; the bench takes 45 s in sign-off's run against
   the 40 s aim. Of the later repairs: a failed header read, even a passing one, drops every packet that starts in its
   block, with no retry, as a failed write does; the eligibility rule gives up a new-block eviction at exactly holes + 3
   places (when the block two places ahead is full), so such a queue waits instead, which was not measured; the
