@@ -69,6 +69,12 @@ export PLACE_DENSITY        = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export SCAN_CHAINS          = scan_in scan_out .*
+# Setup repair at placement aims 60 ps above zero slack. On the ninth build
+# global route read a queue-state count into the restore registers 265 ps
+# slower than the tree step's placed wires; the tenth build, with the
+# margin and otherwise the same inputs, read -230.1 ps at global route
+# against the ninth build's -394.7 ps (runs/slice_route.rst, section 17).
+export PLACE_SETUP_MARGIN   = 60
 
 # ----------------------------------------------------------------------------
 # Clock tree
