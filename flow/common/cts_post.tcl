@@ -461,6 +461,13 @@ if {[llength $test_ports]} { unset_case_analysis $test_ports }
 repair_design_helper
 if {[llength $test_ports]} { set_case_analysis 0 $test_ports }
 
+# Repair buffers across hardened blocks
+if {[info exists ::env(CTS_CROSS_TCL)] && $::env(CTS_CROSS_TCL) ne ""} {
+  source $::env(CTS_CROSS_TCL)
+  slice_cross_move
+  estimate_parasitics -placement
+}
+
 # Setup repair on a netlist that misses by a quarter of a nanosecond gains
 # about 1 ps in ten moves and ran for over half an hour without converging,
 # so CTS_HOLD_ONLY = 1 leaves setup to the RTL and repairs hold alone, after

@@ -173,6 +173,7 @@ export PRE_CTS_TCL            = flow/common/cts_pre.tcl
 export POST_CTS_TCL           = flow/common/cts_post.tcl
 # The region's joins and supply names again after the tree and its repair
 export CTS_REGION_TCL         = flow/medora_pbm/pre_detail.tcl
+export CTS_CROSS_TCL          = flow/medora_pbm/slice_cross.tcl
 export FLOW_SDC               = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # The slices' clock pins are parked too and joined to the register tree at

@@ -122,6 +122,12 @@ foreach inst [$group getInsts] {
 utl::info FLW 972 "Region buffers joined to the fence: $joined, moved inside it: $pulled"
 
 # ----------------------------------------------------------------------------
+# Cells whose wires would cross a slice
+# ----------------------------------------------------------------------------
+
+source flow/medora_pbm/slice_cross.tcl
+
+# ----------------------------------------------------------------------------
 # Dequeue port registers
 # ----------------------------------------------------------------------------
 
