@@ -435,3 +435,159 @@ against 57 nm), read from the via parameters.
 * Activity is 25% on every net, spread by cell area.
 * The 2.7 um M5 pairs were measured but not routed.
 * Current density was not judged.
+
+7. Top Drop at the Slices in the Sign-Off Model
+===============================================
+
+7.1 Runs
+--------
+
+The sign-off run of the ninth build read VDD 6.06% (42.4 mV at
+``u_slice1``) and VSS 6.27% (43.9 mV at ``u_slice3``) on the grid of
+ab99457, with each slice at 140.8 mW. The grid of the twelfth build is the
+same, with the pin and rail changes of 14804cd. Its placed database
+(``3_place.odb``, runs/top_route.rst section 11) was copied and solved in
+scratch sessions without rebuilding the grid, in two models.
+
+* The floorplan model is that of ``ir_floorplan.tcl``. Each bump is a 16 um
+  pad, each slice draws its current evenly through the M6 to M7 vias above
+  it, and M8 and M9 take the kit's extraction values.
+* The sign-off model is built as ``signoff run`` builds it. Each feed point
+  of the configuration is a 2 um square on its M9 strap, each slice draws
+  its power through its own supply pins, and every layer takes the
+  resistance that sign-off uses (0.401 ohm a square on M7 to M9).
+
+Each slice draws 149.9 mW, its sign-off power on the workload's peak window
+as it stood before the restore turns (eighth build, runs/slice_route.rst
+section 15.4). The power of the present window was not measured. The top's
+cells draw 32.1 mW (25% activity spread by cell area, as in
+``ir_floorplan.tcl``) and the region's SRAMs the specification's figures.
+The comparisons of sections 7.3 and 7.4 use quick runs that keep only M6 to
+M9 and the slices. Their VDD figure is within 0.03 mV of the full run.
+
+7.2 Results
+-----------
+
+The worst node of each rail is listed below, in mV with the share of 0.7 V.
+VSS in the sign-off model is the quick run, because the full run was killed
+by the kernel for memory beside a router.
+
+=========  ===============================  ===============================  ======================
+Rail       Floorplan model                  Sign-off model                   Sign-off, ninth build
+=========  ===============================  ===============================  ======================
+VDD        7.94 (1.13%), slice 3 via at     45.14 (6.45%), ``u_slice1``      42.4 (6.06%),
+           (170.5, 718.2)                   (135.3, 280.8)                   ``u_slice1``
+VSS        7.69 (1.10%), slice 3 via at     46.76 (6.68%), ``u_slice3``      43.9 (6.27%),
+           (111.1, 723.2)                   (135.3, 650.3)                   ``u_slice3``
+VDD_EVT    8.02 (1.15%), ``u_evt/_31159_``  8.74 (1.25%), ``u_evt/_31159_``  within 2.0%
+           (383.0, 391.8)                   (383.0, 391.8)
+=========  ===============================  ===============================  ======================
+
+Scaled from 140.8 to 149.9 mW, the ninth build's figures become 45.14 and
+46.74 mV, so the sign-off model here reproduces the sign-off run to within
+0.02 mV, although the database and the top's cell power differ. Both models
+put the worst VDD and VSS nodes at the slices, but the floorplan model reads
+about a sixth of the sign-off figure (7.9 against 45.1 mV on VDD). Every rail
+is within the 2.0% share in the floorplan model, and VDD_EVT in both.
+
+7.3 Cause
+---------
+
+The solver reduces each M6 rectangle of a slice pin to one node at its
+centre and ties those nodes to the slice's supply terminal. Every rectangle
+of the abstract spans 2.16 to 248.4 um, so all centres lie on the line
+x = 135.29 um of the top. Each via from the top's M7 onto a rectangle is
+joined to that centre through M6 of the pin's width (0.288 um, 1.32 ohm per
+um), as the current file of the VDD run shows::
+
+  M6,135.2860,213.2730,M6,138.0800,213.2730,5.413e-03
+
+The vias beside the centre line therefore carry the slice. Of the 218.7 mA
+through the 736 VDD vias over slice 1, the column at x = 138.08 um, 2.8 um
+from the centre, takes 116.0 mA and the column at 127.28 um 54.8 mA, while
+the other 21 columns take 0.1 to 13 mA each. In the floorplan model the
+current is spread over all vias, which is nearer to a slice whose own grid
+loads its M6 straps along their length.
+
+Each resistance was set in turn to 1e-5 ohm in the quick VDD run, with the
+worst drop below. The removed shares overlap and do not add up.
+
+========================  ============  ============
+Layer made ideal          VDD (mV)      Removed (mV)
+========================  ============  ============
+None                      45.17         \-
+M9                        33.28         11.9
+M8                        23.61         21.6
+V8                        43.41         1.8
+M7 and V7                 35.15         10.0
+V6                        44.42         0.8
+M6 (the pins' model)      2.90          42.3
+========================  ============  ============
+
+With the pins' M6 ideal the whole path from the bumps to the slice pins
+drops 2.9 mV. The largest single piece is the M6 from the via column at
+138.08 um to the centre, 3.7 ohm carrying 5.4 mA, about 20 mV. Most of the
+rest lies in the M8 and M9 that bring about 170 mA from the bumps at
+x = 115 and 165 um into that 11 um column. The VDD strap of M8 at
+y = 323.4 um carries 12.5 mA from its M9 crossing at x = 123 um and drops
+about 22 mV over the 15 um to the centre.
+
+7.4 Changes Tried
+-----------------
+
+Each change was judged by the quick sign-off model. Tracks are those of M7
+on which a 32 nm wire would come within 72 nm of a strap, against 3,915
+tracks across a slice.
+
+==============================================  ================  ================  ==============
+Change                                          VDD               VSS               M7 tracks per
+                                                                                    slice
+==============================================  ================  ================  ==============
+Present grid                                    45.17 (6.45%)     46.76 (6.68%)     0
+M7 pair of 0.544 um on each slice's centre      30.76 (4.39%)     32.89 (4.70%)     22.5 (0.57%)
+line, V6 onto every pin row, V7 at each M8
+crossing
+The same pair 2.0 um wide, V6 at its inner      29.29 (4.18%)     \-                68 (1.7%)
+edge
+The 0.544 um pair, with M8 and M9 at 0.241      22.06 (3.15%)     \-                22.5 (0.57%)
+ohm a square, the densest mesh that the
+spacing allows
+Present grid, pin rectangles of the abstract    3.17 (0.45%)      3.08 (0.44%)      0
+cut into 23 abutting pieces a row at the
+midpoints between the top's M7 straps
+Present grid, pin rectangles cut every 5.4 um   4.15 (0.59%)      4.22 (0.60%)      0
+from their west ends
+==============================================  ================  ================  ==============
+
+A pair of straps on the centre line removes the M6 piece, but leaves the
+whole slice current to enter at one line 20 to 30 um from the nearest bumps
+of its rail. M8 is the only layer above a slice that runs east and west,
+and at 2 um, the layer's widest, with 1 um spacing it could carry at most
+1.67 times its present current for the same drop. With M8 and M9 at that
+density the centre pair still reads 3.15%, so no grid of the top meets the
+2.0% share in this model. Over the core's 379,000 um2, the 0.544 um pairs
+would take 0.27 points of the M7 track length and the 2.0 um pairs 0.8
+points. No change was adopted, and the grid and its M7 share (13.2% over the
+slices, 13.3% over the core) stay those of section 6.5.
+
+With the abstract's pin rectangles cut at the top's strap pitch, the
+sign-off model spreads each slice over its vias and reads 0.45% and 0.44%
+on the present grid. Cut every 5.4 um from their west ends, with no regard
+to the top's straps, they read 0.59% and 0.60%. The cuts were made on the session's
+copy of the slice master. They belong in the slice's views, and the top
+would then be floorplanned on those, since the layout's abstract and the
+slice's LEF must agree.
+
+7.5 Not Checked
+---------------
+
+* No sign-off run was made. The sign-off figures of section 7.2 are the
+  scratch model's, at 149.9 mW a slice.
+* The slice's power in the peak window with the restore turns is not known,
+  and the top's cells draw the 25% estimate, not the workload's power.
+* The cut abstract was not written by the slice's views step, and the top
+  was not rebuilt or judged on it. Why the solver reduces a pin rectangle
+  to its centre was not traced in its source.
+* No grid was rebuilt, routed or checked by DRC. The centre straps were
+  measured only in scratch sessions.
+* Current density was not judged.
