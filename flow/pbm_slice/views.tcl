@@ -37,6 +37,58 @@ if {$view eq "abstract"} {
     error "views: the database has no supply pins for the abstract"
   }
   puts "views: abstract with $supply_pins supply pin shapes"
+
+  # Supply pins in segments
+  # The sign-off IR check joins each pin rectangle of a block at one node in
+  # its centre, so each M6 strap of 246 um drew its share of the slice's
+  # current from the top's vias through up to 123 um of M6. The top's ninth
+  # build read 6.06% on VDD, and a model of the check put all but 2.9 mV of
+  # it in that M6 (runs/power_grid.rst, section 7). Each supply rectangle is
+  # written as abutting segments of at most one strap pitch (5.4 um), so that
+  # the slice draws its current where the top's vias land, as its own grid
+  # below the straps does.
+  set segment 5.4
+  set lef [open $out/pbm_slice.lef]
+  set lines [split [read $lef] "\n"]
+  close $lef
+  set written {}
+  set pin ""
+  set layer ""
+  set segments 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(VDD|VSS)\s*$} $line -> name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp "^\\s*END\\s+$pin\\s*$" $line]} {
+      set pin ""
+    }
+    regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+    if {$pin eq "" || $layer ne "M6" ||
+        ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      lappend written $line
+      continue
+    }
+    set along_x [expr {$x1 - $x0 >= $y1 - $y0}]
+    set start [expr {$along_x ? $x0 : $y0}]
+    set end   [expr {$along_x ? $x1 : $y1}]
+    set count [expr {int(ceil(($end - $start) / $segment - 1e-9))}]
+    for {set i 0} {$i < $count} {incr i} {
+      set a [expr {$start + $i * $segment}]
+      set b [expr {min($start + ($i + 1) * $segment, $end)}]
+      if {$along_x} {
+        lappend written [format "%sRECT  %.3f %s %.3f %s ;" $indent $a $y0 $b $y1]
+      } else {
+        lappend written [format "%sRECT  %s %.3f %s %.3f ;" $indent $x0 $a $x1 $b]
+      }
+      incr segments
+    }
+  }
+  if {$segments == 0} {
+    error "views: no M6 supply rectangle found in the abstract"
+  }
+  set lef [open $out/pbm_slice.lef w]
+  puts -nonewline $lef [join $written "\n"]
+  close $lef
+  puts "views: supply pins written as $segments segments of at most $segment um"
   exit
 }
 
