@@ -456,17 +456,26 @@ if {$has_blocks || $has_srams} {
 # constant, and the slice's fourth build reached sign-off with 0.758 ns of
 # slew on its clock gates' test enables, so the test controls are free
 # while it runs.
+#
+# With CTS_CROSS_TCL, cells whose wires would cross a hardened block are
+# moved round it before each of two slew repairs and after the second. The
+# moved chains' longer hops need the repair, and the repair's own long-wire
+# buffers stand on the straight line again.
 set test_ports [get_ports -quiet {test_mode scan_en}]
 if {[llength $test_ports]} { unset_case_analysis $test_ports }
-repair_design_helper
-if {[llength $test_ports]} { set_case_analysis 0 $test_ports }
-
-# Repair buffers across hardened blocks
 if {[info exists ::env(CTS_CROSS_TCL)] && $::env(CTS_CROSS_TCL) ne ""} {
   source $::env(CTS_CROSS_TCL)
+  foreach round {1 2} {
+    slice_cross_move
+    estimate_parasitics -placement
+    repair_design_helper
+  }
   slice_cross_move
   estimate_parasitics -placement
+} else {
+  repair_design_helper
 }
+if {[llength $test_ports]} { set_case_analysis 0 $test_ports }
 
 # Setup repair on a netlist that misses by a quarter of a nanosecond gains
 # about 1 ps in ten moves and ran for over half an hour without converging,

@@ -15,10 +15,13 @@
 # own y, spread over a band of 24 um so that the legalizer finds sites near
 # it. Passes repeat until no cell moves, since a moved cell can clear its
 # neighbours. Multi-pin nets that join the slices themselves, such as the
-# configuration write data, cross by their pins and stay as they are. The
-# move runs before the first legalization only: once the clock tree stands
-# (the tree and route stages source this file's caller again), its buffers
-# and the hold buffers keep their places.
+# configuration write data, cross by their pins and stay as they are.
+#
+# This file runs the move before the first legalization. Once the clock
+# tree stands (the tree and route stages source this file's caller again),
+# only the tree step's hook calls it (CTS_CROSS_TCL), around its slew
+# repairs and ahead of timing repair, since slew repair's long-wire buffers
+# also stood across the slices.
 proc slice_cross_move {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -36,8 +39,38 @@ proc slice_cross_move {} {
   set band0 [expr {$east + round(2.0 * $dbu)}]
   set step  [expr {round(1.2 * $dbu)}]
 
+  # Cells over a slice
+  # Repair puts buffers along the straight wire, some over a slice's outline,
+  # and the legalizer then takes each to the channel above or below it. Each
+  # is first set just outside the nearer edge, so that the crossing test
+  # sees the channel that it will stand in.
+  set clear [expr {round(0.5 * $dbu)}]
+  set snapped 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    set box [$inst getBBox]
+    set ix [expr {([$box xMin] + [$box xMax]) / 2}]
+    set iy [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach s $slices {
+      lassign $s x0 y0 x1 y1
+      if {$ix <= $x0 || $ix >= $x1 || $iy <= $y0 || $iy >= $y1} continue
+      if {$y1 - $iy < $iy - $y0} {
+        $inst setLocation [$box xMin] [expr {$y1 + $clear}]
+      } else {
+        $inst setLocation [$box xMin] [expr {$y0 - $clear - [$box getDY]}]
+      }
+      incr snapped
+      break
+    }
+  }
+
+  # Repeaters follow
+  # A repeater on a two-pin net to a cell in the band follows it there, so
+  # that a chain runs along the channel instead of back and forth.
+  set band_end [expr {$band0 + round(40.0 * $dbu)}]
   set moved_total 0
-  for {set pass 1} {$pass <= 10} {incr pass} {
+  for {set pass 1} {$pass <= 40} {incr pass} {
     set moved 0
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -49,6 +82,7 @@ proc slice_cross_move {} {
       set iy [expr {([$box yMin] + [$box yMax]) / 2}]
       if {$ix >= $east} continue
       set cross 0
+      set repeater [regexp {^(BUF|INV|HB)} [$master getName]]
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
         set net [$iterm getNet]
@@ -58,6 +92,13 @@ proc slice_cross_move {} {
         foreach other [$net getITerms] {
           if {$other eq $iterm} continue
           set oinst [$other getInst]
+          if {$repeater && [llength [$net getITerms]] == 2 && ![[$oinst getMaster] isBlock]} {
+            set ox [lindex [$oinst getLocation] 0]
+            if {$ox >= $east && $ox < $band_end} {
+              set cross 1
+              break
+            }
+          }
           if {[[$oinst getMaster] isBlock]} {
             set ob [$other getBBox]
           } else {
@@ -85,7 +126,7 @@ proc slice_cross_move {} {
     }
     if {$moved == 0} break
   }
-  utl::info FLW 982 "Cells moved off the slices' crossings: $moved_total"
+  utl::info FLW 982 "Cells set off the slices' outlines: $snapped, moved off their crossings: $moved_total"
 }
 proc slice_cross_tree_built {} {
   foreach net [[ord::get_db_block] getNets] {
