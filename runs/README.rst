@@ -469,6 +469,15 @@ A dash means the stage did not produce the figure.
      - none (13 extra iterations)
      - 46 router violations after iteration 7
      - \-
+   * - slice_route 17, tenth build, setup margin at placement (f91612b on RTL f80f297)
+     - GDS, signoff run on the layout checks
+     - pbm_slice
+     - +0.020 placed, -0.136 tree, -0.230 global route (flow), -0.243 routed (sign-off)
+     - -363.2 routed (sign-off)
+     - -0.032 func FF, -0.082 shift (sign-off)
+     - none (12 extra iterations)
+     - router 0 at iteration 9 (2 h 11 min); equiv, lvs and routing pass
+     - \-
    * - top_route 10, tenth build on the repaired RTL (424c3cc), early views
      - global route, router stopped
      - medora_pbm
@@ -496,6 +505,15 @@ A dash means the stage did not produce the figure.
      - 4,188 gcells (second round of iterations)
      - \-
      - \-
+   * - top_route 12, thirteenth build, cells moved off the slices (d382f3b), slice's eighth views
+     - global route
+     - medora_pbm
+     - -0.257 tree (flow), -0.527 global route (timer session)
+     - -380.9 global route (timer session)
+     - -0.024 tree (flow), 7,955 hold buffers
+     - none (18 extra iterations)
+     - \-
+     - \-
 
 2. Records
 ==========
@@ -509,16 +527,16 @@ The records below give cause, fix and figures for each run.
 - `mutants_first.rst`: the first mutant run and what its survivors showed.
 - `top_real_views.rst`: the top on views written from the slice database, its outline, placement and IR runs.
 - `slice_rework.rst`: the queue-state, eviction-source and bank-scheduler rework, and the slice placed again at 54%.
-- `power_grid.rst`: the slice's M5 pitch, the top's VSS straps and feeders, and the top grid on the 64 um band against the IR shares.
+- `power_grid.rst`: the slice's M5 pitch, the top's VSS straps and feeders, the top grid on the 64 um band against the IR shares, and the top's drop at the slices in the sign-off model (section 7).
 - `top_timing.rst`: the top's power-good and region fan-out cut into clamp groups and registers inside the region.
 - `slice_timing.rst`: the second slice RTL rework (read side, eviction side) and setup repair at placement.
-- `slice_route.rst`: the slice's first global route, stopped unconverged, the second, converged, the first detailed route, the second pass on the frozen RTL routed and signed off, the fourth build with padded placement, routed and judged, the fifth build's ECOs, the sixth build routed to no router violation (section 13), the seventh build on the repaired RTL at global route (section 14), the eighth build, its map corner at global route, routed and judged (section 15), and the ninth build on the later repairs, its global route and its router stopped (section 16).
+- `slice_route.rst`: the slice's first global route, stopped unconverged, the second, converged, the first detailed route, the second pass on the frozen RTL routed and signed off, the fourth build with padded placement, routed and judged, the fifth build's ECOs, the sixth build routed to no router violation (section 13), the seventh build on the repaired RTL at global route (section 14), the eighth build, its map corner at global route, routed and judged (section 15), the ninth build on the later repairs, its global route and its router stopped (section 16), and the tenth build with a setup margin at placement, routed and judged (section 17).
 - `clock_tree.rst`: the clock-tree hooks of both levels and the views for the top's tree.
 - `slice_map_corner.rst`: the slice's map macros moved out of the middle of the north edge, against routing overflow.
 - `clock_gate_enables.rst`: the queue-state and holding-buffer gates opened on early supersets of their writes.
 - `gatesim_reset.rst`: region and slice assertions that checked before the first reset, and the gate-level runs from all ones.
 - `top_scan_flush.rst`: the top's scan ports driven through assignments that the flush's shift cone did not follow.
-- `top_route.rst`: the top's first full pass (region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off) and its second pass (register names kept in synthesis, repair after global route, the slice abstract's obstructions, the router stopped), the slices' rings at global route (section 7.2), the top on the fifth build's views routed (section 8), the floorplan's port-pin and rail shorts traced and removed (section 9), the tenth build on the repaired RTL, synthesized with the slice's views and stopped in routing (section 10), and the twelfth build's tree with the clock gates' branches balanced, slice 0's late clock pin and its unconverged global route (section 11).
+- `top_route.rst`: the top's first full pass (region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off) and its second pass (register names kept in synthesis, repair after global route, the slice abstract's obstructions, the router stopped), the slices' rings at global route (section 7.2), the top on the fifth build's views routed (section 8), the floorplan's port-pin and rail shorts traced and removed (section 9), the tenth build on the repaired RTL, synthesized with the slice's views and stopped in routing (section 10), the twelfth build's tree with the clock gates' branches balanced, slice 0's late clock pin and its unconverged global route (section 11), and the thirteenth build, whose cells were moved off the slices' crossings until global route converged (section 12).
 - `slice_mutants.rst`: the slice's mutant survivors on the frozen RTL, three directed checks that catch them, and two that no port-level test can see.
 
 The pictures ``slice_placed.png`` (the reworked slice at 54% with the map

@@ -573,10 +573,12 @@ slices, 13.3% over the core) stay those of section 6.5.
 With the abstract's pin rectangles cut at the top's strap pitch, the
 sign-off model spreads each slice over its vias and reads 0.45% and 0.44%
 on the present grid. Cut every 5.4 um from their west ends, with no regard
-to the top's straps, they read 0.59% and 0.60%. The cuts were made on the session's
-copy of the slice master. They belong in the slice's views, and the top
-would then be floorplanned on those, since the layout's abstract and the
-slice's LEF must agree.
+to the top's straps, they read 0.59% and 0.60%. The cuts were made on the
+session's copy of the slice master. The slice's views step now writes the
+abstract's supply rectangles cut every 5.4 um from their west ends
+(620c18a), which keeps the abstract independent of the top's strap pitch;
+the top is floorplanned on those views, since the layout's abstract and
+the slice's LEF must agree.
 
 7.5 Not Checked
 ---------------
@@ -585,9 +587,8 @@ slice's LEF must agree.
   scratch model's, at 149.9 mW a slice.
 * The slice's power in the peak window with the restore turns is not known,
   and the top's cells draw the 25% estimate, not the workload's power.
-* The cut abstract was not written by the slice's views step, and the top
-  was not rebuilt or judged on it. Why the solver reduces a pin rectangle
-  to its centre was not traced in its source.
+* No top has been routed and judged on the cut abstract. Why the solver
+  reduces a pin rectangle to its centre was not traced in its source.
 * No grid was rebuilt, routed or checked by DRC. The centre straps were
   measured only in scratch sessions.
 * Current density was not judged.

@@ -11,7 +11,7 @@ them for dequeue. The design holds 97 SRAM macros: 22 in each slice and 9 in the
 ![The top routed on the slice's fifth build's views (top flow of e5ffcf1, no router violation left), the flow's routing picture (runs/top_route.rst, section 8)](runs/top_routed.png)
 
 The top's placed picture is `runs/top_placed.png`, the slice's `runs/slice_placed.png`, and its routed picture is
-`runs/slice_routed.png` (its eighth build, on the repaired RTL). The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
+`runs/slice_routed.png` (its tenth build, on the present RTL). The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
 are in `doc/integration.rst`. The review table is `doc/design_review.rst`, the protocol models are described in
 `doc/model_check.rst`, and the project's own checks (gate-level simulations, flat timing across the levels and the
 level figures) in `doc/checks.rst`.
@@ -20,13 +20,14 @@ level figures) in `doc/checks.rst`.
 
 The targets of the specification are listed below with the best figure measured so far. Bench, mutant and
 coverage figures come from `signoff run --only lock,design,bench,mutants,coverage` (workload seed 1, the run that
-sign-off reads), in the CI dry run on a clean clone of fe8fbfc (RTL of f80f297). Flow
-figures come from the runs recorded in `runs/`, each with its commit. The slice's routed layout is its eighth build, the
-first on the repaired RTL (RTL of 1c14d97, floorplan of 6bdceca), routed to no router violation, with the
+sign-off reads), in the CI dry run on a clean clone of 21bc404 (RTL of f80f297). Flow
+figures come from the runs recorded in `runs/`, each with its commit. The slice's routed layout is its tenth build, on
+the present RTL (RTL of f80f297, slice flow of f91612b, views of 620c18a), routed to no router violation, with the
 threshold-voltage ECO on its routed database, judged by `signoff run` on its layout checks (equiv, slack, electrical,
-clocks, routing, drc, lvs, ir, power) with power from the workload's peak window (runs/slice_route.rst, section 15);
-its function checks stand from CI. The top has not been laid out from the repaired RTL (its twelfth build was stopped
-at global route, runs/top_route.rst, section 11), so the top's figures below describe the RTL before 97e5563. The top's
+clocks, routing, drc, lvs, ir, power) with power from the workload's peak window (runs/slice_route.rst, section 17);
+its function checks stand from CI. The top has not been routed on the present RTL (its thirteenth build, on the
+slice's eighth build's views, reached global route without overflow, runs/top_route.rst, section 12), so the top's
+figures below describe the RTL before 97e5563. The top's
 routed layout is its ninth build (top flow of 14804cd on the slice's sixth build, grid of ab99457), whose router left no
 violation after iteration 21, with the threshold-voltage ECO; it was judged by `signoff run` on equiv, slack,
 electrical, clocks, routing, lvs, ir and power (runs/top_route.rst, section 9). No level is signed off. SRAM timing rests on typical-only views,
@@ -38,18 +39,18 @@ so every slack is an estimate.
 | Enqueue and dequeue rate per slice | 100% (one beat per cycle) | 54.3% on seed 1; peak window: enqueue 100%, dequeue 78.6% on the slowest slice | bench `+test=workload` | open |
 | Eviction rate on AXI4 W | 100% (218 Gb/s) | 33.1% on seed 1; 66.2% in the peak window | bench `+test=workload` | open |
 | Restore rate | one beat per cycle (plan) | 29.2% on seed 1; 94.1% in the peak window | bench `+test=workload` | open |
-| Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice -0.050 ns (TNS -1.8 ns) at detailed placement of the fourth build, with one site of padding per cell side (e884bbb; global placement on six threads), -0.097 ns without padding on the same synthesis; top -0.137 ns (TNS -61.3 ns) at detailed placement on the padded slice's global-route views (e884bbb) | runs/slice_route.rst section 9, runs/top_route.rst section 7.1 | slice met in the flow's report; top open |
-| Setup and hold, all modes, routed | slack at least 0 | slice, eighth build on the repaired RTL (router to no violation) after the threshold-voltage ECO on its routed database: setup -0.272 ns at SS on 4,881 of 13,917 endpoints (TNS -447.8 ns; u_deq.head_queue into u_map.forward_data, 168 ps of it clock skew), output setup -0.076 ns, -0.041 ns at TT, hold -0.029 ns (FF) in func, -0.157 ns in shift (runs/slice_route.rst, section 15); top, ninth build (no router violation left, threshold-voltage ECO): func setup -0.516 ns at SS (the slice-to-slice eviction path that 97e5563 registers), hold -0.023 ns at SS and -0.065 ns at FF (runs/top_route.rst, section 9.4) | sign-off | open |
-| SLVT share | at most 25% of cells | slice 15.66% routed after the threshold-voltage ECO (eighth build); top 11.15% placed (14804cd) | flow reports, `make levels-check` | met |
-| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the eighth build, judged at the workload's earlier peak window, in which restore streamed in the first quarter only (149.9 mW): VDD 0.403%, VSS 0.411%, the same as the sixth build's on the whole workload; top, sign-off of the ninth build (grid of ab99457): VDD 6.06%, VSS 6.27%, VDD_EVT within 2% (runs/top_route.rst, section 9.4). The top's figures rest on the whole workload's average power; the top has not been judged at the peak window | sign-off, runs/power_grid.rst | open |
+| Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice +0.020 ns at placement of the tenth build, whose setup repair aims 60 ps above zero (f91612b), in the flow's report (runs/slice_route.rst, section 17); top -0.137 ns (TNS -61.3 ns) at detailed placement on the padded slice's global-route views (e884bbb) | runs/slice_route.rst section 17, runs/top_route.rst section 7.1 | slice met in the flow's report; top open |
+| Setup and hold, all modes, routed | slack at least 0 | slice, tenth build on the present RTL (router to no violation) after the threshold-voltage ECO on its routed database: setup -0.243 ns at SS on 4,279 of 13,917 endpoints (TNS -363.2 ns; u_evict_src.commit_queue into the queue state), output setup -0.132 ns, -0.092 ns at TT and -0.054 ns at FF (core_rst_n into the queue state), hold -0.032 ns (FF) in func, -0.082 ns in shift (runs/slice_route.rst, section 17); top, ninth build (no router violation left, threshold-voltage ECO): func setup -0.516 ns at SS (the slice-to-slice eviction path that 97e5563 registers), hold -0.023 ns at SS and -0.065 ns at FF (runs/top_route.rst, section 9.4) | sign-off | open |
+| SLVT share | at most 25% of cells | slice 12.38% routed after the threshold-voltage ECO (tenth build); top 11.15% placed (14804cd) | flow reports, `make levels-check` | met |
+| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the tenth build, judged at the workload's peak window with the restore turns (150.2 mW): VDD 0.403%, VSS 0.433%; top, sign-off of the ninth build (grid of ab99457): VDD 6.06%, VSS 6.27%, VDD_EVT within 2% (runs/top_route.rst, section 9.4), on the whole workload's average power. Nearly all of the top's VDD drop lay in the slice abstract's M6 pins, which the check joins at their centres; the views now write them in 5.4 um segments (0.59% and 0.60% in a model of the check, runs/power_grid.rst, section 7), not yet judged on a routed top | sign-off, runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels, on the slice's final netlist of the second pass, and on the top's final netlist of the first pass with the slice's first pass linked (scan outputs judged only while shifting) | `make xcheck`, CI | met on the netlists named |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | none on the final netlists of the top's first pass and the slice's first pass, in all three runs (doc/checks.rst, section 8) | `make clamp-sim` | met on the first pass |
 | Scan flush through every chain | every chain shifts | slice: its chain of 12,175 flops on the final database of the second pass; top: all six chains on the placed databases (runs/top_scan_flush.rst) | `make scan-flush`, `make scan-flush-top` | met |
-| Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 68,713 at synthesis, 72,903 placed, 79,749 routed (eighth build) | sign-off, flow reports | within the size check at synthesis; over 48,000 placed |
+| Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 69,414 at synthesis, 74,804 placed, 80,681 routed (tenth build) | sign-off, flow reports | within the size check at synthesis; over 48,000 placed |
 | Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 32,235 at synthesis (first pass), 46,721 placed (6d4eb7c); the second pass's tree added 12,133 hold buffers | sign-off, flow logs | within the size check; over 32,000 placed |
 | SRAM macros | 97 | 97 in the RTL (22 per slice, 9 in the region) | RTL | met |
-| Coverage | 90% of lines and branches | 98.2% of lines and 97.8% of branches at the top, 98.7% and 98.0% in the slice's own run (fe8fbfc) | `signoff --only coverage`, CI | met |
-| Testbench mutants | 85% of 30, 70% of 20 in control | top: 26 of 30 (86.7%) and 17 of 20 in control on fe8fbfc (CI dry run), after checks for the sweep's victim offset and a header read failed on an early beat; slice: 28 of 30 (93.3%) and 14 of 20 in control (70%) with the bench of 0d95421, on the RTL before the later repairs (runs/slice_mutants.rst) | `signoff --only mutants`, CI (top) | met |
+| Coverage | 90% of lines and branches | 98.2% of lines and 97.8% of branches at the top, 98.7% and 98.0% in the slice's own run (21bc404) | `signoff --only coverage`, CI | met |
+| Testbench mutants | 85% of 30, 70% of 20 in control | top: 26 of 30 (86.7%) and 17 of 20 in control on 21bc404 (CI dry run), after checks for the sweep's victim offset and a header read failed on an early beat; slice: 28 of 30 (93.3%) and 14 of 20 in control (70%) with the bench of 0d95421, on the RTL before the later repairs (runs/slice_mutants.rst) | `signoff --only mutants`, CI (top) | met |
 
 ## RTL freeze
 
@@ -72,20 +73,19 @@ clamp simulation, the flat-timing and level-figure scripts, and coverage in CI.
 
 Open; every item that a sign-off check judges also stands in `signoff/pending`:
 
-- Layout of the repaired RTL. Three repairs followed the slice's eighth build: the order sequencer and the occupancy
-  sweep take a victim behind ring holes only where every commit form can take it (holes + 4 places behind the head,
-  specification 4.3), a header read answered other than OKAY fails its block as a failed header write does (interface
-  3.4), and the top and the slice stop at elaboration when QUEUES differs from `pbm_pkg` (`make bench-queues-mismatch`).
-  Each has a bench case that fails on the RTL before it (paused_port and rail runs). The slice's ninth build carries
-  them (runs/slice_route.rst, section 16). It read -0.395 ns at global route (-0.221 ns in the eighth build, the loss
-  put down to placement, not proven), and its router was stopped with 46 violations after iteration 7, 3 hours 4
-  minutes in, so it has no routed database, and the slice of record is still the eighth build on the RTL before them.
-  The top has not been laid out on the repaired RTL, so no top figure below describes it. Its twelfth build on the slice's eighth build's final views took the tree with 10,031 hold buffers, after the hook
-  learned to delay the clock gates' branches (the eleventh build had stopped at the buffer limit), and read -247.3 ps
-  of setup after the tree, led by slice 0, whose clock pin the hook could not reach early enough 710 um from the clock
-  port. The hook now feeds such a pin from the earliest net of the tree, which brings slice 0 to its target; that
-  change has not run through a full tree step (runs/top_route.rst, section 11). Its global route did not converge,
-  because status and repeater nets were placed to cross slice 3's blocked outline (section 11.3).
+- Layout of the repaired RTL at the top. Three repairs followed the slice's eighth build: the order sequencer and the
+  occupancy sweep take a victim behind ring holes only where every commit form can take it (holes + 4 places behind the
+  head, specification 4.3), a header read answered other than OKAY fails its block as a failed header write does
+  (interface 3.4), and the top and the slice stop at elaboration when QUEUES differs from `pbm_pkg` (`make
+  bench-queues-mismatch`). Each has a bench case that fails on the RTL before it (paused_port and rail runs). The
+  slice's tenth build carries them, routed and judged (runs/slice_route.rst, section 17). The top has not been routed on
+  them, so no top figure below describes them. Its twelfth build's global route did not converge, because repeater
+  chains and status registers were placed to cross the slices' blocked outlines. The flow now moves every cell with
+  such a connection into the channel east of the slice column, at placement and around the tree step's slew repairs
+  (d382f3b). The thirteenth build, on the slice's eighth build's views, then converged at global route without
+  overflow and read -0.527 ns of setup there (TNS -380.9 ns), led by slice 0 into the egress stage and the eviction
+  path into the region (runs/top_route.rst, section 12). The dequeue paths between the north pins and slice 0, which
+  now run round the column, read up to -0.262 ns. No repair runs after global route at the top.
 - Weaknesses of the repairs, found while building them and not yet mended: the header-write mark costs three cycles
   and a short drop of `m_axi_bready` at every cold restore, and a marked block stays allocated until its first
   restore; a queue with a request waiting but a stalled head keeps the old ring-mark rule and can still be refused;
@@ -95,7 +95,7 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   cycle a refill lands leaves a stale map word at offset 1 that nothing reads (design review, R1 to R6); a slow SLVERR
   answer to a header write holds every slice's evictions behind it, since B responses return in order; the clamp
   enable now fans out from one synchronizer flop and has not been timed; the bench takes 45 s in sign-off's run against
-  the 40 s aim. Of the later repairs: a failed header read, even a passing one, drops every packet that starts in its
+  the 40 s aim (42 s in the CI dry run of 21bc404). Of the later repairs: a failed header read, even a passing one, drops every packet that starts in its
   block, with no retry, as a failed write does; the eligibility rule gives up a new-block eviction at exactly holes + 3
   places (when the block two places ahead is full), so such a queue waits instead, which was not measured; the
   paused_port case for repeated evictions reproduces the loop only with no ready stalls and its requests timed as
@@ -121,13 +121,14 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   1023 use; in control, an enqueue advance term, a tail end bit and the occupancy winner's reset term. In the
   slice's own draw, a read-engine note that no reachable state reads and a map refill on short rings that changes
   only timing, both equivalent at the ports; its six control survivors were not studied.
-- Slice, eighth build, the first on the repaired RTL (runs/slice_route.rst, section 15). Its router reached no violation
-  at iteration 8 in 2 hours 1 minute (38.5 GB). After the threshold-voltage ECO (1,628 swaps to SLVT), `signoff run`
-  passes its equiv, routing, drc, lvs and power checks. Open: setup -0.272 ns at SS on 4,881 endpoints (TNS -447.8 ns),
-  of which 168 ps is skew between the ungated register tree, which starts with six delay buffers, and a clock gate's
-  shorter branch; output setup -0.076 ns; -0.041 ns at TT; func hold -0.029 ns at FF on 124 endpoints; shift hold
-  -0.157 ns on up to 4,439 Q-to-SI paths; 848 pins over the slew limit at SS; port-register skew 0.099 ns on 366
-  registers; clock-pin slew 238 ps at TT on 625 pins; and IR 0.403% and 0.411% against 0.4% at the peak window.
+- Slice, tenth build, on the present RTL (runs/slice_route.rst, section 17). Setup repair at placement aims 60 ps above
+  zero, which took global route from -0.395 ns (ninth build) to -0.230 ns. Its router reached no violation at iteration
+  9 in 2 hours 11 minutes (38.2 GB). After the threshold-voltage ECO (1,068 swaps to SLVT), `signoff run` passes its
+  equiv, routing, drc, lvs and power checks. Open: setup -0.243 ns at SS on 4,279 endpoints (TNS -363.2 ns); output
+  setup -0.132 ns on 19; -0.092 ns at TT and -0.054 ns at FF on the reset paths into the queue state; func hold -0.032
+  ns at FF on 9 endpoints; shift hold -0.082 ns on up to 4,409 Q-to-SI paths; 519 pins over the slew limit at SS;
+  port-register skew 0.080 ns on 19 registers; clock-pin slew 171 ps at TT on 285 pins; and IR 0.403% and 0.433%
+  against 0.4% at the peak window.
 - Top of record, ninth build (runs/top_route.rst, section 9), on the slice's sixth build and the RTL before 97e5563.
   Its tree took 4,591 hold buffers, the router reached no violation after iteration 21 (1 hour 43 minutes, 37.9 GB),
   and the threshold-voltage ECO (`make top-eco-vt`, 766 swaps) followed. `signoff run` on equiv, slack, electrical,
@@ -140,15 +141,19 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   registers that feed it. Shift-mode hold is left to sign-off's shift mode. The top's tree hook joins the slices to
   the register tree by arrival against their views' insertion delay, trims the pins that the wire repair left early,
   and joins the region's SRAMs at the arrival of the registers that write them (runs/top_route.rst, sections 6 and 7).
-- Power grid. The top's grid of ab99457 reads VDD 3.57%, VDD_EVT 8.08% and VSS 4.76% at placement against the
-  2.0% share, with the drop where the cell power density is 11 to 19 W/mm2, and the routed ninth build carries
-  that grid. The slice reads 0.403% and 0.411% against its 0.4% share.
+- Power grid. The routed ninth build carries the top's grid of ab99457 and read VDD 6.06% and VSS 6.27% at sign-off.
+  The sign-off check joins each pin rectangle of the slice abstract at one node in its centre, so each slice drew its
+  current through up to 123 um of its M6 straps. A model of the check put all but 2.9 mV of the VDD drop there; no
+  change of the top's grid alone reached the 2.0% share in it (3.15% at the densest M8 and M9), while the abstract's
+  rectangles cut every 5.4 um read 0.59% and 0.60% (runs/power_grid.rst, section 7). The slice's views now write them
+  that way (620c18a); no top has been routed and judged on such views yet. The project's own floorplan-stage IR runs
+  spread each slice's current over its vias and read about a sixth of the sign-off figure, so they do not stand in
+  for it. The slice reads 0.403% and 0.433% against its 0.4% share.
 - Cross-level figures. Flat timing and the level figures ran on development inputs only (the top's tree database
   with estimated parasitics): func SS setup -0.789 ns, hold -0.692 ns, and arrivals across the levels spread over
   0.47 ns against the specification's 120 ps (doc/checks.rst, sections 4 and 5).
-- `make signoff` has not been run end to end. The slice's eighth build took 5 hours 28 minutes from synthesis to its
-  views, 51 minutes of it waiting for memory while an early top router ran, with a global route of 41 minutes that
-  overflowed and was redone, and a router of 2 hours 1 minute; the top
+- `make signoff` has not been run end to end. The slice's tenth build took 3 hours 14 minutes from global placement to
+  its views (synthesis and floorplan came from the ninth build), with a router of 2 hours 11 minutes; the top
   takes about three hours more (routers near 38 GB each, so they run one after the other), and the two sign-off runs
   about two, so the chain does not fit a working session. Its steps were run by hand with the same targets.
 
