@@ -540,5 +540,6 @@ The records below give cause, fix and figures for each run.
 - `slice_mutants.rst`: the slice's mutant survivors on the frozen RTL, three directed checks that catch them, and two that no port-level test can see.
 
 The pictures ``slice_placed.png`` (the reworked slice at 54% with the map
-macros in the northwest corner, detailed placement) and ``top_placed.png`` (the top on the reworked slice's views, detailed
-placement, region cells in red) are drawn by ``scripts/layout_png.py``.
+macros in the northwest corner, detailed placement) and ``top_placed.png`` (the top's fourteenth build on the slice's tenth
+build's views, detailed placement, region cells in red, the cells moved off
+the slices' crossings in the band east of the slice column) are drawn by ``scripts/layout_png.py``.
