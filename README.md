@@ -85,7 +85,10 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   (d382f3b). The thirteenth build, on the slice's eighth build's views, then converged at global route without
   overflow and read -0.527 ns of setup there (TNS -380.9 ns), led by slice 0 into the egress stage and the eviction
   path into the region (runs/top_route.rst, section 12). The dequeue paths between the north pins and slice 0, which
-  now run round the column, read up to -0.262 ns. No repair runs after global route at the top.
+  now run round the column, read up to -0.262 ns. The fourteenth build, on the slice's tenth build's views, converged
+  as well and read -0.594 ns (TNS -647.0 ns), led by paths inside the region, where a slow register-tree leaf and long
+  wires were read off the worst path (section 12.3); it has no routed figure. No repair runs after global route at the
+  top.
 - Weaknesses of the repairs, found while building them and not yet mended: the header-write mark costs three cycles
   and a short drop of `m_axi_bready` at every cold restore, and a marked block stays allocated until its first
   restore; a queue with a request waiting but a stalled head keeps the old ring-mark rule and can still be refused;
