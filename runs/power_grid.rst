@@ -580,13 +580,25 @@ abstract's supply rectangles cut every 5.4 um from their west ends
 the top is floorplanned on those views, since the layout's abstract and
 the slice's LEF must agree.
 
-7.5 Not Checked
+7.5 On the Slice's Segmented Views
+----------------------------------
+
+The top's fourteenth build was floorplanned and placed on the slice's tenth
+build's views, whose abstract carries the segmented supply pins
+(runs/top_route.rst, section 12.3). Its placed database, solved in the quick
+sign-off model of section 7.1 with 150.2 mW a slice (the tenth build's
+sign-off power at the peak window with the restore turns) and the top's
+cells at 32.1 mW, read VDD 4.16 mV (0.59%) and VSS 4.23 mV (0.60%), as the
+cut copy of section 7.4 did. These are the scratch model's figures, not a
+sign-off run.
+
+7.6 Not Checked
 ---------------
 
 * No sign-off run was made. The sign-off figures of section 7.2 are the
   scratch model's, at 149.9 mW a slice.
-* The slice's power in the peak window with the restore turns is not known,
-  and the top's cells draw the 25% estimate, not the workload's power.
+* The top's cells draw the 25% estimate, not the workload's power, and
+  VDD_EVT was not solved on the fourteenth build.
 * No top has been routed and judged on the cut abstract. Why the solver
   reduces a pin rectangle to its centre was not traced in its source.
 * No grid was rebuilt, routed or checked by DRC. The centre straps were
