@@ -151,7 +151,9 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   rectangles cut every 5.4 um read 0.59% and 0.60% (runs/power_grid.rst, section 7). The slice's views now write them
   that way (620c18a); no top has been routed and judged on such views yet. The project's own floorplan-stage IR runs
   spread each slice's current over its vias and read about a sixth of the sign-off figure, so they do not stand in
-  for it. The slice reads 0.403% and 0.433% against its 0.4% share.
+  for it. The slice reads 0.403% and 0.433% against its 0.4% share. Its worst VDD node is a map macro's own load
+  node, where the check joins the macro's M4 supply rectangles at their centres, about 1 um from the grid's nearest
+  M5 vias; the cells' worst node reads 0.23% (runs/slice_route.rst, section 17.3).
 - Cross-level figures. Flat timing and the level figures ran on development inputs only (the top's tree database
   with estimated parasitics): func SS setup -0.789 ns, hold -0.692 ns, and arrivals across the levels spread over
   0.47 ns against the specification's 120 ps (doc/checks.rst, sections 4 and 5).
