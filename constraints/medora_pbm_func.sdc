@@ -99,6 +99,13 @@ set_input_delay  {*}$cfg -max 1175 $axil_in
 set_input_delay  {*}$cfg -min 0    $axil_in
 set_output_delay {*}$cfg -max 1175 $axil_out
 set_output_delay {*}$cfg -min 0    $axil_out
+# Shift mode samples these outputs against core_clk's reference register,
+# which the divider gate's branch leads by about 0.3 ns, so the flow
+# (FLOW_SHIFT_HOLD) holds them to that reference as well (fourteenth build:
+# s_axil_arready missed output hold by 0.039 ns at SS in shift mode).
+if {[info exists ::env(FLOW_SHIFT_HOLD)] && $::env(FLOW_SHIFT_HOLD) eq "1"} {
+  set_output_delay {*}$core -min 0 -add_delay $axil_out
+}
 
 # ----------------------------------------------------------------------------
 # Scan data, north edge
@@ -141,7 +148,14 @@ set_false_path -hold -from $async_in
 # holds scan_en low, so no SI pin is selected. The scan flop's Liberty checks
 # SI whatever SE holds, so those checks are removed here. Shift mode times
 # the chains. The synthesized netlist has no scan flops yet.
+# The implementation flow (FLOW_SHIFT_HOLD) keeps these checks, so that
+# hold repair sees each chain's links: in shift the configuration registers
+# are clocked on core_clk through the open divider gate, 0.42 ns before the
+# core registers at SS, and with the checks removed the flow added no hold
+# buffer on a link (fourteenth build: shift hold -0.330 ns at SS on 678 SI
+# pins, runs/top_route.rst, section 13).
 set scan_data_pins [get_pins -quiet */SI]
-if {[llength $scan_data_pins] > 0} {
+if {[llength $scan_data_pins] > 0 &&
+    (![info exists ::env(FLOW_SHIFT_HOLD)] || $::env(FLOW_SHIFT_HOLD) ne "1")} {
   set_false_path -to $scan_data_pins
 }

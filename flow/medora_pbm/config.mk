@@ -192,6 +192,14 @@ export CTS_SRAM_BY_ARRIVAL    = 1
 export CTS_GATE_BALANCE       = 1
 export HOLD_SLACK_MARGIN      = 20
 
+# Hold repair also sees shift mode's hold checks that the functional view
+# can state without freeing the test controls: the chains' SI pins and the
+# AXI4-Lite outputs against core_clk's reference
+# (constraints/medora_pbm_func.sdc).
+# The fourteenth build, repaired on the functional view alone, missed shift
+# hold by 0.330 ns at SS on 678 SI pins (runs/top_route.rst, section 13).
+export FLOW_SHIFT_HOLD        = 1
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -19,7 +19,14 @@ source flow/medora_pbm/region_legalize.tcl
 # stage (final_rc.tcl).
 set ::region_supply_keep_names 1
 
+# Repair's buffers on long nets stand on the straight line between their
+# pins, across a slice where the net runs round it; they are moved round it
+# first (slice_cross.tcl), as the tree step does around its slew repairs.
 proc ::detailed_placement {args} {
+  if {[info exists ::env(CTS_CROSS_TCL)] && $::env(CTS_CROSS_TCL) ne ""} {
+    source $::env(CTS_CROSS_TCL)
+    slice_cross_move
+  }
   source $::env(CTS_REGION_TCL)
   region_detailed_placement {*}$args
 }
