@@ -514,6 +514,33 @@ A dash means the stage did not produce the figure.
      - none (18 extra iterations)
      - \-
      - \-
+   * - top_route 12.3, fourteenth build (21bc404), slice's tenth views
+     - global route
+     - medora_pbm
+     - -0.461 tree (flow), -0.594 global route (timer session)
+     - -647.0 global route (timer session)
+     - -0.065 tree (flow), 8,533 hold buffers
+     - none (17 extra iterations)
+     - \-
+     - \-
+   * - top_route 13, fourteenth build routed, threshold-voltage ECO, sign-off
+     - sign-off (drc left out)
+     - medora_pbm
+     - -0.588 (sign-off)
+     - -535.4 (sign-off)
+     - func -0.154 FF, shift -0.330 SS (sign-off)
+     - \-
+     - 0 router violations
+     - \-
+   * - top_route 13.3, fifteenth build, SI checks kept in the flow (FLOW_SHIFT_HOLD)
+     - global route
+     - medora_pbm
+     - -0.461 tree (flow), -0.745 global route (timer session)
+     - -631.7 global route (timer session)
+     - -0.065 tree (flow), 15,667 hold buffers; -0.174 global route (timer session)
+     - none (21 extra iterations)
+     - \-
+     - \-
 
 2. Records
 ==========
@@ -536,7 +563,7 @@ The records below give cause, fix and figures for each run.
 - `clock_gate_enables.rst`: the queue-state and holding-buffer gates opened on early supersets of their writes.
 - `gatesim_reset.rst`: region and slice assertions that checked before the first reset, and the gate-level runs from all ones.
 - `top_scan_flush.rst`: the top's scan ports driven through assignments that the flush's shift cone did not follow.
-- `top_route.rst`: the top's first full pass (region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off) and its second pass (register names kept in synthesis, repair after global route, the slice abstract's obstructions, the router stopped), the slices' rings at global route (section 7.2), the top on the fifth build's views routed (section 8), the floorplan's port-pin and rail shorts traced and removed (section 9), the tenth build on the repaired RTL, synthesized with the slice's views and stopped in routing (section 10), the twelfth build's tree with the clock gates' branches balanced, slice 0's late clock pin and its unconverged global route (section 11), and the thirteenth build, whose cells were moved off the slices' crossings until global route converged (section 12).
+- `top_route.rst`: the top's first full pass (region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off) and its second pass (register names kept in synthesis, repair after global route, the slice abstract's obstructions, the router stopped), the slices' rings at global route (section 7.2), the top on the fifth build's views routed (section 8), the floorplan's port-pin and rail shorts traced and removed (section 9), the tenth build on the repaired RTL, synthesized with the slice's views and stopped in routing (section 10), the twelfth build's tree with the clock gates' branches balanced, slice 0's late clock pin and its unconverged global route (section 11), the thirteenth build, whose cells were moved off the slices' crossings until global route converged (section 12), the fourteenth build routed and judged in every mode (section 13), and the fifteenth build with the chains' SI checks kept in the flow (section 13.3).
 - `slice_mutants.rst`: the slice's mutant survivors on the frozen RTL, three directed checks that catch them, and two that no port-level test can see.
 
 The pictures ``slice_placed.png`` (the reworked slice at 54% with the map

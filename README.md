@@ -8,7 +8,7 @@ stage, the AXI4-Lite configuration slave and an eviction engine (`u_evt`) on its
 moves the segments of the fullest low-priority queues to external memory through a 256-bit AXI4 master and restores
 them for dequeue. The design holds 97 SRAM macros: 22 in each slice and 9 in the region.
 
-![The top routed on the slice's fifth build's views (top flow of e5ffcf1, no router violation left), the flow's routing picture (runs/top_route.rst, section 8)](runs/top_routed.png)
+![The top's fourteenth build, on the present RTL and the slice's tenth build's views (top flow of 21bc404, no router violation left), the flow's routing picture (runs/top_route.rst, section 13)](runs/top_routed.png)
 
 The top's placed picture is `runs/top_placed.png`, the slice's `runs/slice_placed.png`, and its routed picture is
 `runs/slice_routed.png` (its tenth build, on the present RTL). The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
@@ -25,12 +25,10 @@ figures come from the runs recorded in `runs/`, each with its commit. The slice'
 the present RTL (RTL of f80f297, slice flow of f91612b, views of 620c18a), routed to no router violation, with the
 threshold-voltage ECO on its routed database, judged by `signoff run` on its layout checks (equiv, slack, electrical,
 clocks, routing, drc, lvs, ir, power) with power from the workload's peak window (runs/slice_route.rst, section 17);
-its function checks stand from CI. The top has not been routed on the present RTL (its thirteenth build, on the
-slice's eighth build's views, reached global route without overflow, runs/top_route.rst, section 12), so the top's
-figures below describe the RTL before 97e5563. The top's
-routed layout is its ninth build (top flow of 14804cd on the slice's sixth build, grid of ab99457), whose router left no
-violation after iteration 21, with the threshold-voltage ECO; it was judged by `signoff run` on equiv, slack,
-electrical, clocks, routing, lvs, ir and power (runs/top_route.rst, section 9). No level is signed off. SRAM timing rests on typical-only views,
+its function checks stand from CI. The top's routed layout is its fourteenth build, on the present RTL (top flow of
+21bc404 on the slice's tenth build's views, grid of ab99457), whose router left no violation after iteration 25, with
+the threshold-voltage ECO; it was judged by `signoff run` on equiv, slack, electrical, clocks, routing, lvs, ir and
+power with power from the same peak window (runs/top_route.rst, section 13). No level is signed off. SRAM timing rests on typical-only views,
 so every slack is an estimate.
 
 | Target | Limit | Measured | Source | State |
@@ -40,14 +38,14 @@ so every slack is an estimate.
 | Eviction rate on AXI4 W | 100% (218 Gb/s) | 33.1% on seed 1; 66.2% in the peak window | bench `+test=workload` | open |
 | Restore rate | one beat per cycle (plan) | 29.2% on seed 1; 94.1% in the peak window | bench `+test=workload` | open |
 | Setup, SS 0.63 V 100 C with OCV, placed | WNS no worse than -0.059 ns at placement (5% of the period) | slice +0.020 ns at placement of the tenth build, whose setup repair aims 60 ps above zero (f91612b), in the flow's report (runs/slice_route.rst, section 17); top -0.137 ns (TNS -61.3 ns) at detailed placement on the padded slice's global-route views (e884bbb) | runs/slice_route.rst section 17, runs/top_route.rst section 7.1 | slice met in the flow's report; top open |
-| Setup and hold, all modes, routed | slack at least 0 | slice, tenth build on the present RTL (router to no violation) after the threshold-voltage ECO on its routed database: setup -0.243 ns at SS on 4,279 of 13,917 endpoints (TNS -363.2 ns; u_evict_src.commit_queue into the queue state), output setup -0.132 ns, -0.092 ns at TT and -0.054 ns at FF (core_rst_n into the queue state), hold -0.032 ns (FF) in func, -0.082 ns in shift (runs/slice_route.rst, section 17); top, ninth build (no router violation left, threshold-voltage ECO): func setup -0.516 ns at SS (the slice-to-slice eviction path that 97e5563 registers), hold -0.023 ns at SS and -0.065 ns at FF (runs/top_route.rst, section 9.4) | sign-off | open |
-| SLVT share | at most 25% of cells | slice 12.38% routed after the threshold-voltage ECO (tenth build); top 11.15% placed (14804cd) | flow reports, `make levels-check` | met |
-| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the tenth build, judged at the workload's peak window with the restore turns (150.2 mW): VDD 0.403%, VSS 0.433%; top, sign-off of the ninth build (grid of ab99457): VDD 6.06%, VSS 6.27%, VDD_EVT within 2% (runs/top_route.rst, section 9.4), on the whole workload's average power. Nearly all of the top's VDD drop lay in the slice abstract's M6 pins, which the check joins at their centres; the views now write them in 5.4 um segments (0.59% and 0.60% in a model of the check, runs/power_grid.rst, section 7), not yet judged on a routed top | sign-off, runs/power_grid.rst | open |
+| Setup and hold, all modes, routed | slack at least 0 | slice, tenth build on the present RTL (router to no violation) after the threshold-voltage ECO on its routed database: setup -0.243 ns at SS on 4,279 of 13,917 endpoints (TNS -363.2 ns; u_evict_src.commit_queue into the queue state), output setup -0.132 ns, -0.092 ns at TT and -0.054 ns at FF (core_rst_n into the queue state), hold -0.032 ns (FF) in func, -0.082 ns in shift (runs/slice_route.rst, section 17); top, fourteenth build (no router violation left, threshold-voltage ECO): func setup -0.588 ns at SS on 3,150 of 8,520 endpoints (TNS -535.4 ns; inside the region, launched from a late register-tree leaf), -0.206 ns at TT, -0.098 ns at FF, output setup -0.241 ns (`m_axi_wdata`); func hold -0.124 ns at SS, -0.154 ns at FF; func_evt_off as func; shift hold -0.330 ns at SS, -0.245 ns at FF, shift removal -0.107 ns, shift output hold -0.042 ns (runs/top_route.rst, section 13.2) | sign-off | open |
+| SLVT share | at most 25% of cells | slice 12.38% routed after the threshold-voltage ECO (tenth build); top 9.67% routed after the threshold-voltage ECO (fourteenth build) | flow reports, `make levels-check` | met |
+| Static IR drop at 1.25 x peak | 3% (0.4% slice, 2.0% top at peak) | slice at sign-off of the tenth build, judged at the workload's peak window with the restore turns (150.2 mW): VDD 0.403%, VSS 0.433%; top, sign-off of the fourteenth build on the slice's segmented supply pins (grid of ab99457), at the same window: VDD 2.99% (a strip 7 um wide beside the region's column), VSS 1.72%, VDD_EVT 1.37% (runs/top_route.rst, section 13.2) | sign-off, runs/power_grid.rst | open |
 | No control output unknown after reset (Icarus, four-state) | none | none on the synthesized netlists of both levels, on the slice's final netlist of the second pass, and on the top's final netlist of the first pass with the slice's first pass linked (scan outputs judged only while shifting) | `make xcheck`, CI | met on the netlists named |
 | Four-state clamp simulation of the final netlist | no always-on flop captures X | none on the final netlists of the top's first pass and the slice's first pass, in all three runs (doc/checks.rst, section 8) | `make clamp-sim` | met on the first pass |
 | Scan flush through every chain | every chain shifts | slice: its chain of 12,175 flops on the final database of the second pass; top: all six chains on the placed databases (runs/top_scan_flush.rst) | `make scan-flush`, `make scan-flush-top` | met |
 | Slice size | 48,000 cells (planned 24,000); sign-off allows 1.5 times at synthesis | 69,414 at synthesis, 74,804 placed, 80,681 routed (tenth build) | sign-off, flow reports | within the size check at synthesis; over 48,000 placed |
-| Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 32,235 at synthesis (first pass), 46,721 placed (6d4eb7c); the second pass's tree added 12,133 hold buffers | sign-off, flow logs | within the size check; over 32,000 placed |
+| Top size | 32,000 cells (planned 16,000); sign-off allows 1.5 times at synthesis | 32,235 at synthesis (first pass), 46,721 placed (6d4eb7c); 58,051 routed (fourteenth build, whose tree added 8,533 hold buffers) | sign-off, flow logs | within the size check; over 32,000 placed |
 | SRAM macros | 97 | 97 in the RTL (22 per slice, 9 in the region) | RTL | met |
 | Coverage | 90% of lines and branches | 98.2% of lines and 97.8% of branches at the top, 98.7% and 98.0% in the slice's own run (21bc404) | `signoff --only coverage`, CI | met |
 | Testbench mutants | 85% of 30, 70% of 20 in control | top: 26 of 30 (86.7%) and 17 of 20 in control on 21bc404 (CI dry run), after checks for the sweep's victim offset and a header read failed on an early beat; slice: 28 of 30 (93.3%) and 14 of 20 in control (70%) with the bench of 0d95421, on the RTL before the later repairs (runs/slice_mutants.rst) | `signoff --only mutants`, CI (top) | met |
@@ -73,22 +71,17 @@ clamp simulation, the flat-timing and level-figure scripts, and coverage in CI.
 
 Open; every item that a sign-off check judges also stands in `signoff/pending`:
 
-- Layout of the repaired RTL at the top. Three repairs followed the slice's eighth build: the order sequencer and the
-  occupancy sweep take a victim behind ring holes only where every commit form can take it (holes + 4 places behind the
-  head, specification 4.3), a header read answered other than OKAY fails its block as a failed header write does
-  (interface 3.4), and the top and the slice stop at elaboration when QUEUES differs from `pbm_pkg` (`make
-  bench-queues-mismatch`). Each has a bench case that fails on the RTL before it (paused_port and rail runs). The
-  slice's tenth build carries them, routed and judged (runs/slice_route.rst, section 17). The top has not been routed on
-  them, so no top figure below describes them. Its twelfth build's global route did not converge, because repeater
-  chains and status registers were placed to cross the slices' blocked outlines. The flow now moves every cell with
-  such a connection into the channel east of the slice column, at placement and around the tree step's slew repairs
-  (d382f3b). The thirteenth build, on the slice's eighth build's views, then converged at global route without
-  overflow and read -0.527 ns of setup there (TNS -380.9 ns), led by slice 0 into the egress stage and the eviction
-  path into the region (runs/top_route.rst, section 12). The dequeue paths between the north pins and slice 0, which
-  now run round the column, read up to -0.262 ns. The fourteenth build, on the slice's tenth build's views, converged
-  as well and read -0.594 ns (TNS -647.0 ns), led by paths inside the region, where a slow register-tree leaf and long
-  wires were read off the worst path (section 12.3); it has no routed figure. No repair runs after global route at the
-  top.
+- Top timing on the present RTL. The fourteenth build (runs/top_route.rst, section 13) carries the repairs that
+  followed the slice's eighth build: the order sequencer and the occupancy sweep take a victim behind ring holes only
+  where every commit form can take it (holes + 4 places behind the head, specification 4.3), a header read answered
+  other than OKAY fails its block as a failed header write does (interface 3.4), and the top and the slice stop at
+  elaboration when QUEUES differs from `pbm_pkg` (`make bench-queues-mismatch`); each has a bench case that fails on
+  the RTL before it. Its global route converged once the flow moved every cell with a connection across a slice into
+  the channel east of the slice column (d382f3b, section 12). Its setup misses are led by the region: one register-tree
+  net there (`clkbuf_5_7_0_core_clk_regs`) reaches fourteen leaves over about 300 um of M4 and M5, up to 120 um from
+  its driver, so its far leaves clock their flops about 0.3 ns late, which costs setup where they launch and hold where
+  they capture; and flops and gates in the region drive long wires at slews up to 0.63 ns. No repair runs after global
+  route at the top.
 - Weaknesses of the repairs, found while building them and not yet mended: the header-write mark costs three cycles
   and a short drop of `m_axi_bready` at every cold restore, and a marked block stays allocated until its first
   restore; a queue with a request waiting but a stalled head keeps the old ring-mark rule and can still be refused;
@@ -108,9 +101,13 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   slice's dequeue until its last beat; slices that are not restoring lose up to about 60 dequeue cycles at a time,
   which was not traced; and an on-chip backlog of full-size packets with no request waiting reaches its ring mark
   and is evicted.
-- Top hold in shift mode and in func_evt_off. The ninth build's sign-off report of those modes was not recorded
-  (its record gives the functional figures only, and the earlier routed top's worst hold over all modes was
-  -0.380 ns), and its database did not survive the machine's replacement. The next top build records every mode.
+- Top hold in shift mode. The fourteenth build misses shift hold by 0.330 ns at SS (0.245 ns at FF on 1,512 SI pins),
+  shift removal by 0.107 ns (core_rst_n into the core reset synchronizer) and shift output hold by 0.042 ns: the
+  configuration registers shift on core_clk through the open divider gate about 0.42 ns before the core registers, and
+  the functional SDC that the flow repairs with removed every SI check. The flow now keeps the SI checks and holds the
+  AXI4-Lite outputs to core_clk's reference as well (`FLOW_SHIFT_HOLD`, section 13.3); a build with it took 15,667
+  hold buffers at the tree and has not been routed. The reset ports keep their hold exception in the flow, so the
+  removal miss stays. func_evt_off reads as func at every corner.
 
 - Throughput. A packet whose first segments stay on chip while a later segment lies in an external block waits at
   that boundary for the external read, and nearly every restore reads a new block header first. Prefetch ahead of
@@ -132,28 +129,28 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   ns at FF on 9 endpoints; shift hold -0.082 ns on up to 4,409 Q-to-SI paths; 519 pins over the slew limit at SS;
   port-register skew 0.080 ns on 19 registers; clock-pin slew 171 ps at TT on 285 pins; and IR 0.403% and 0.433%
   against 0.4% at the peak window.
-- Top of record, ninth build (runs/top_route.rst, section 9), on the slice's sixth build and the RTL before 97e5563.
-  Its tree took 4,591 hold buffers, the router reached no violation after iteration 21 (1 hour 43 minutes, 37.9 GB),
-  and the threshold-voltage ECO (`make top-eco-vt`, 766 swaps) followed. `signoff run` on equiv, slack, electrical,
-  clocks, routing, lvs, ir and power: equiv, power, lvs and routing pass; func setup -0.516 ns at SS on 3,363
-  endpoints, led by the slice-to-slice path through the eviction mux that 97e5563 registers, hold -0.065 ns at FF on
-  764; output setup -0.118 ns on `m_axi_wdata`; 1,461 slew pins and 11 capacitance pins at SS; port-register skew
-  0.172 ns and clock-pin slew 207 ps at TT; IR VDD 6.06% and VSS 6.27%. drc was left out (about 13 hours). No repair
-  runs after global route at the top.
+- Top of record, fourteenth build (runs/top_route.rst, section 13), top flow of 21bc404 on the slice's tenth build's
+  views. Its tree took 8,533 hold buffers, the router reached no violation after iteration 25 (2 hours 15 minutes,
+  38.2 GB), and the threshold-voltage ECO (`make top-eco-vt`, 584 swaps) followed. `signoff run` on equiv, slack,
+  electrical, clocks, routing, lvs, ir and power: equiv, power and lvs pass; func setup -0.588 ns at SS on 3,150
+  endpoints; func hold -0.154 ns at FF on 420; output setup -0.241 ns on `m_axi_wdata`; 1,954 slew pins and 10
+  capacitance pins at SS; port-register skew 0.211 ns and clock-pin slew 214 ps at TT; IR VDD 2.99% (VSS and VDD_EVT
+  within 2%). drc was left out (about 13 hours).
 - Clock trees. The configuration clock's gate hangs on a core leaf and arrives about 250 ps after the core
-  registers that feed it. Shift-mode hold is left to sign-off's shift mode. The top's tree hook joins the slices to
+  registers that feed it, and the configuration registers about 0.42 ns before the core registers in shift. The top's
+  tree has a net in the region whose far leaves are up to 120 um from its driver (above). The top's tree hook joins the slices to
   the register tree by arrival against their views' insertion delay, trims the pins that the wire repair left early,
   and joins the region's SRAMs at the arrival of the registers that write them (runs/top_route.rst, sections 6 and 7).
-- Power grid. The routed ninth build carries the top's grid of ab99457 and read VDD 6.06% and VSS 6.27% at sign-off.
-  The sign-off check joins each pin rectangle of the slice abstract at one node in its centre, so each slice drew its
-  current through up to 123 um of its M6 straps. A model of the check put all but 2.9 mV of the VDD drop there; no
-  change of the top's grid alone reached the 2.0% share in it (3.15% at the densest M8 and M9), while the abstract's
-  rectangles cut every 5.4 um read 0.59% and 0.60% (runs/power_grid.rst, section 7). The slice's views now write them
-  that way (620c18a); no top has been routed and judged on such views yet. The project's own floorplan-stage IR runs
-  spread each slice's current over its vias and read about a sixth of the sign-off figure, so they do not stand in
-  for it. The slice reads 0.403% and 0.433% against its 0.4% share. Its worst VDD node is a map macro's own load
-  node, where the check joins the macro's M4 supply rectangles at their centres, about 1 um from the grid's nearest
-  M5 vias; the cells' worst node reads 0.23% (runs/slice_route.rst, section 17.3).
+- Power grid. The routed fourteenth build, on the slice's views with their M6 supply rectangles cut every 5.4 um
+  (620c18a), reads VDD 2.99%, VSS 1.72% and VDD_EVT 1.37% at sign-off against the top's 2.0% share; the ninth build, on
+  whole rectangles, read 6.06% and 6.27%, because the check joins each rectangle at one node in its centre
+  (runs/power_grid.rst, section 7). The 2,319 VDD nodes over 2% lie in a strip 7 um wide beside the region's column
+  (x 333 to 340 um, y 284 to 375 um), the column's east margin, fed by one M5 strap, where the M9 VDD straps stop at
+  the notch's top edge. The project's own floorplan-stage IR runs spread each
+  slice's current over its vias and read about a sixth of the sign-off figure, so they do not stand in for it. The
+  slice reads 0.403% and 0.433% against its 0.4% share. Its worst VDD node is a map macro's own load node, where the
+  check joins the macro's M4 supply rectangles at their centres, about 1 um from the grid's nearest M5 vias; the
+  cells' worst node reads 0.23% (runs/slice_route.rst, section 17.3).
 - Cross-level figures. Flat timing and the level figures ran on development inputs only (the top's tree database
   with estimated parasitics): func SS setup -0.789 ns, hold -0.692 ns, and arrivals across the levels spread over
   0.47 ns against the specification's 120 ps (doc/checks.rst, sections 4 and 5).
