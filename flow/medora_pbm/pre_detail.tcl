@@ -92,6 +92,88 @@ while {1} {
   set pending $left
 }
 
+# Clock buffers of the region's registers. The tree builder places a leaf
+# buffer at its registers' centre, inside the band, but a tree buffer joins
+# no group, so the legalizer moved it out of the fence to the band's edge:
+# on the fourteenth build, 224 clock buffers whose every load lay in the
+# region stood outside it, and one level-5 net ran about 300 um to leaves
+# pushed to both edges of the band, so that its far leaves clocked their
+# registers about 0.3 ns late (runs/top_route.rst, section 13.2). A buffer or
+# inverter on a clock net whose every load is a member of the group, a
+# macro inside the fence or a dummy load of the tree (a cell whose output
+# drives nothing) joins the group, with those dummy loads, in passes from
+# the leaves up. Such a buffer drives nothing outside the region, so it is
+# powered with it, and its input is an always-on net, which needs no clamp.
+proc in_fence {inst arms} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach arm $arms {
+    if {$x >= [$arm xMin] && $x <= [$arm xMax] && $y >= [$arm yMin] && $y <= [$arm yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+        && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+set clock_candidates {}
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+  if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+  set net [output_net $inst]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  lappend clock_candidates $inst
+}
+set clock_joined 0
+while {1} {
+  set added 0
+  set left {}
+  foreach inst $clock_candidates {
+    set net [output_net $inst]
+    set loads 0
+    set all_in 1
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      incr loads
+      if {[$load getGroup] ne "NULL" && [[$load getGroup] getName] eq [$group getName]} continue
+      if {[[$load getMaster] isBlock] && [in_fence $load $arms]} continue
+      if {[$load getGroup] eq "NULL" && ![[$load getMaster] isBlock] && [dummy_load $load]} {
+        lappend dummies $load
+        continue
+      }
+      set all_in 0
+      break
+    }
+    if {$all_in && $loads > 0 && [llength [$net getBTerms]] == 0} {
+      $group addInst $inst
+      foreach dummy $dummies { $group addInst $dummy }
+      incr clock_joined
+      incr added
+    } else {
+      lappend left $inst
+    }
+  }
+  if {$added == 0} break
+  set clock_candidates $left
+}
+utl::info FLW 989 "Clock buffers of the region's registers joined to the fence: $clock_joined"
+
 set margin [expr {round(1.0 * $dbu)}]
 set pulled 0
 foreach inst [$group getInsts] {
