@@ -81,7 +81,11 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   net there (`clkbuf_5_7_0_core_clk_regs`) reaches fourteen leaves over about 300 um of M4 and M5, up to 120 um from
   its driver, so its far leaves clock their flops about 0.3 ns late, which costs setup where they launch and hold where
   they capture; and flops and gates in the region drive long wires at slews up to 0.63 ns. No repair runs after global
-  route at the top.
+  route at the top. The tree's leaves for the region were also pushed out of its fence by the legalizer; the flow now
+  lets clock buffers whose every load lies in the region join the fence (164e47d). A sixteenth build with that and the
+  SI checks of the next item, from the fourteenth build's placement, read -0.590 ns (TNS -614.4 ns) at global route,
+  against -0.594 ns for the fourteenth build, led by slice 0 and the eviction mux into the region and by the level-5
+  tree net above, whose driver stays outside the fence (runs/top_route.rst, section 13.4); it has no routed figure.
 - Weaknesses of the repairs, found while building them and not yet mended: the header-write mark costs three cycles
   and a short drop of `m_axi_bready` at every cold restore, and a marked block stays allocated until its first
   restore; a queue with a request waiting but a stalled head keeps the old ring-mark rule and can still be refused;
@@ -106,7 +110,7 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   configuration registers shift on core_clk through the open divider gate about 0.42 ns before the core registers, and
   the functional SDC that the flow repairs with removed every SI check. The flow now keeps the SI checks and holds the
   AXI4-Lite outputs to core_clk's reference as well (`FLOW_SHIFT_HOLD`, section 13.3); a build with it took 15,667
-  hold buffers at the tree and has not been routed. The reset ports keep their hold exception in the flow, so the
+  hold buffers at the tree and read -0.174 ns of hold at global route, with the region's SI links at -0.156 ns. The reset ports keep their hold exception in the flow, so the
   removal miss stays. func_evt_off reads as func at every corner.
 
 - Throughput. A packet whose first segments stay on chip while a later segment lies in an external block waits at
