@@ -136,7 +136,7 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
 - Top of record, fourteenth build (runs/top_route.rst, section 13), top flow of 21bc404 on the slice's tenth build's
   views. Its tree took 8,533 hold buffers, the router reached no violation after iteration 25 (2 hours 15 minutes,
   38.2 GB), and the threshold-voltage ECO (`make top-eco-vt`, 584 swaps) followed. `signoff run` on equiv, slack,
-  electrical, clocks, routing, lvs, ir and power: equiv, power and lvs pass; func setup -0.588 ns at SS on 3,150
+  electrical, clocks, routing, lvs, ir and power: equiv, power, lvs and routing pass; func setup -0.588 ns at SS on 3,150
   endpoints; func hold -0.154 ns at FF on 420; output setup -0.241 ns on `m_axi_wdata`; 1,954 slew pins and 10
   capacitance pins at SS; port-register skew 0.211 ns and clock-pin slew 214 ps at TT; IR VDD 2.99% (VSS and VDD_EVT
   within 2%). drc was left out (about 13 hours).
@@ -150,7 +150,9 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   whole rectangles, read 6.06% and 6.27%, because the check joins each rectangle at one node in its centre
   (runs/power_grid.rst, section 7). The 2,319 VDD nodes over 2% lie in a strip 7 um wide beside the region's column
   (x 333 to 340 um, y 284 to 375 um), the column's east margin, fed by one M5 strap, where the M9 VDD straps stop at
-  the notch's top edge. The project's own floorplan-stage IR runs spread each
+  the notch's top edge. The column's VDD straps of M8 widened from 1 to 3 and 5 um in copies of the check's session read
+  2.45% and 2.39%, so most of the strip's drop lies in its local feed (runs/top_route.rst, section 13.2). The project's
+  own floorplan-stage IR runs spread each
   slice's current over its vias and read about a sixth of the sign-off figure, so they do not stand in for it. The
   slice reads 0.403% and 0.433% against its 0.4% share. Its worst VDD node is a map macro's own load node, where the
   check joins the macro's M4 supply rectangles at their centres, about 1 um from the grid's nearest M5 vias; the
