@@ -81,7 +81,9 @@ Open; every item that a sign-off check judges also stands in `signoff/pending`:
   net there (`clkbuf_5_7_0_core_clk_regs`) reaches fourteen leaves over about 300 um of M4 and M5, up to 120 um from
   its driver, so its far leaves clock their flops about 0.3 ns late, which costs setup where they launch and hold where
   they capture; and flops and gates in the region drive long wires at slews up to 0.63 ns. No repair runs after global
-  route at the top. The tree's leaves for the region were also pushed out of its fence by the legalizer; the flow now
+  route at the top: a trial of it at global route took setup from -0.621 to -0.446 ns and hold from -0.197 to
+  -0.169 ns, and then its legalizer found no room in the region's fence for 167 of its buffers (section 13.3). The
+  tree's leaves for the region were also pushed out of its fence by the legalizer; the flow now
   lets clock buffers whose every load lies in the region join the fence (164e47d). A sixteenth build with that and the
   SI checks of the next item, from the fourteenth build's placement, read -0.590 ns (TNS -614.4 ns) at global route,
   against -0.594 ns for the fourteenth build, led by slice 0 and the eviction mux into the region and by the level-5
