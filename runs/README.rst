@@ -541,6 +541,15 @@ A dash means the stage did not produce the figure.
      - none (21 extra iterations)
      - \-
      - \-
+   * - top_route 13.3, fifteenth build with repair after global route
+     - global route (stopped in legalization, DPL-0036)
+     - medora_pbm
+     - -0.621 before repair, -0.446 after setup repair (flow)
+     - -488.5 before, -375.3 after (flow)
+     - -0.169 after hold repair (flow)
+     - \-
+     - \-
+     - \-
    * - top_route 13.4, sixteenth build, the region's clock buffers inside its fence (164e47d)
      - global route
      - medora_pbm
