@@ -220,19 +220,27 @@ the north pins are listed below. A delay is counted in core_clk edges, from
 the edge that samples the return point at the pins to the edge that samples
 ``deqN_credit``, and holds while no other credit is waiting.
 
-==========================================  ==============================================  =========
-Outcome of the request                      Return point                                    Delay
-==========================================  ==============================================  =========
-served, first beat read on chip             first beat at the east pins                     2
-served, first beat restored                 last beat restored from the packet's first      2
-                                            block, which the top sends with restore done
-served, first beat restored, first block    extra beat that ends the packet                 3
-cut by the rail
-answered empty                              request at the north pins                       5
-dropped at a stale or failed block         the request's turn in service                   not fixed
-(sections 3.4 and 7.2), or restore
-withdrawn or cut before its first beat
-==========================================  ==============================================  =========
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome of the request
+     - Return point
+     - Delay
+   * - served, first beat read on chip
+     - first beat at the east pins
+     - 2
+   * - served, first beat restored
+     - last beat restored from the packet's first block, which the top sends with restore done
+     - 2
+   * - served, first beat restored, first block cut by the rail
+     - extra beat that ends the packet
+     - 3
+   * - answered empty
+     - request at the north pins
+     - 5
+   * - dropped at a stale or failed block (sections 3.4 and 7.2), or restore withdrawn or cut before its first beat
+     - the request's turn in service
+     - not fixed
 
 The last row has no return point at the pins. Such a credit returns no
 earlier than 5 cycles after the request, and ahead of the credit of the next

@@ -16,7 +16,7 @@ pbm_qstate        25,642    3,848
 pbm_bank_sched    14,409    5,691
 pbm_evict_src     12,073    1,735
 pbm_deq            3,263      242
-slice             70,263   13,571
+slice             70,263    13,571
 ================  ========  =======
 
 The queue state repeated its whole next-state logic for each of the 24
