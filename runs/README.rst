@@ -559,6 +559,15 @@ A dash means the stage did not produce the figure.
      - none (20 extra iterations)
      - \-
      - \-
+   * - top_route 13.5, trial: leaf-driving tree buffers at their leaves' centre (CTS_RECENTER)
+     - global route
+     - medora_pbm
+     - -0.444 tree (flow), -0.632 global route (timer session)
+     - -578.9 global route (timer session)
+     - -0.063 tree (flow), 13,889 hold buffers; -0.129 global route (timer session)
+     - none (19 extra iterations)
+     - \-
+     - \-
 
 2. Records
 ==========
@@ -581,7 +590,7 @@ The records below give cause, fix and figures for each run.
 - `clock_gate_enables.rst`: the queue-state and holding-buffer gates opened on early supersets of their writes.
 - `gatesim_reset.rst`: region and slice assertions that checked before the first reset, and the gate-level runs from all ones.
 - `top_scan_flush.rst`: the top's scan ports driven through assignments that the flush's shift cone did not follow.
-- `top_route.rst`: the top's first full pass (region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off) and its second pass (register names kept in synthesis, repair after global route, the slice abstract's obstructions, the router stopped), the slices' rings at global route (section 7.2), the top on the fifth build's views routed (section 8), the floorplan's port-pin and rail shorts traced and removed (section 9), the tenth build on the repaired RTL, synthesized with the slice's views and stopped in routing (section 10), the twelfth build's tree with the clock gates' branches balanced, slice 0's late clock pin and its unconverged global route (section 11), the thirteenth build, whose cells were moved off the slices' crossings until global route converged (section 12), the fourteenth build routed and judged in every mode (section 13), the fifteenth build with the chains' SI checks kept in the flow (section 13.3), and the sixteenth build with the region's clock buffers inside its fence (section 13.4).
+- `top_route.rst`: the top's first full pass (region legalization in two passes, macros on the track grid, the tree builder's gate clones and delay chains, routing and sign-off) and its second pass (register names kept in synthesis, repair after global route, the slice abstract's obstructions, the router stopped), the slices' rings at global route (section 7.2), the top on the fifth build's views routed (section 8), the floorplan's port-pin and rail shorts traced and removed (section 9), the tenth build on the repaired RTL, synthesized with the slice's views and stopped in routing (section 10), the twelfth build's tree with the clock gates' branches balanced, slice 0's late clock pin and its unconverged global route (section 11), the thirteenth build, whose cells were moved off the slices' crossings until global route converged (section 12), the fourteenth build routed and judged in every mode (section 13), the fifteenth build with the chains' SI checks kept in the flow (section 13.3), the sixteenth build with the region's clock buffers inside its fence (section 13.4), and a trial with the leaf-driving tree buffers at their leaves' centre (section 13.5).
 - `slice_mutants.rst`: the slice's mutant survivors on the frozen RTL, three directed checks that catch them, and two that no port-level test can see.
 
 The pictures ``slice_placed.png`` (the reworked slice at 54% with the map

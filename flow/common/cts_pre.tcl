@@ -55,6 +55,68 @@ foreach inst [$block getInsts] {
 }
 puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins parked, [llength $::block_clock_pins] block clock pins parked"
 
+# With CTS_RECENTER, each tree buffer that drives only leaf buffers (and
+# the tree's dummy loads) is moved to its leaves' centre before the first
+# legalization. The tree builder puts such a buffer on its H-tree branch
+# point, and where that point falls in a blocked area (the notch, the
+# slices, the region's fence) the legalizer set it at the nearest free site:
+# on the fourteenth build the top's level-5 buffers stood up to 123 um from
+# their leaves' centre, several on one spot at the region's corner, and the
+# far leaves of one net were clocked about 0.3 ns late (runs/top_route.rst,
+# sections 13.2 and 13.4). A single wire from the level above replaces the
+# long multi-leaf net. Off in both levels' configurations: on the
+# sixteenth build's flow it moved 42 buffers (at most 84 um) and took global
+# route's TNS from -614.4 to -578.9 ns and hold from -156.4 to -128.8 ps, but
+# the worst setup from -590.0 to -631.5 ps (runs/top_route.rst, section 13.5).
+proc cts_recenter_leaf_drivers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  set farthest 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} continue
+    set out ""
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set out $iterm } }
+    if {$out eq "" || [$out getNet] eq "NULL"} continue
+    set sx 0.0
+    set sy 0.0
+    set leaves 0
+    set only_leaves 1
+    foreach iterm [[$out getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match clkbuf_leaf_* [$load getName]]} {
+        set box [$load getBBox]
+        set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr leaves
+        continue
+      }
+      # a dummy load of the tree drives nothing
+      set drives 0
+      foreach other [$load getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"
+            && [llength [[$other getNet] getITerms]] > 1} { set drives 1 }
+      }
+      if {$drives || [[$load getMaster] isBlock]} { set only_leaves 0; break }
+    }
+    if {!$only_leaves || $leaves == 0} continue
+    set box [$inst getBBox]
+    set cx [expr {round($sx / $leaves - [$box getDX] / 2.0)}]
+    set cy [expr {round($sy / $leaves - [$box getDY] / 2.0)}]
+    set distance [expr {abs($cx - [$box xMin]) + abs($cy - [$box yMin])}]
+    set farthest [expr {max($farthest, $distance)}]
+    $inst setLocation $cx $cy
+    # the tree's dummy loads on this net go with it
+    foreach iterm [[$out getNet] getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst || [string match clkbuf_leaf_* [$load getName]]} continue
+      $load setLocation $cx $cy
+    }
+    incr moved
+  }
+  utl::info FLW 992 "cts_pre: $moved leaf-driving tree buffers moved to their leaves' centre, the farthest by [expr {$farthest / double([[ord::get_db_tech] getDbUnitsPerMicron])}] um"
+}
+
 # The stock stage legalizes the tree right after building it, before any
 # hook. A fenced region's tree buffers join no group, and inside a band wider
 # than twice the legalizer's reach they had no legal site (DPL-0036 on 22
@@ -63,6 +125,9 @@ if {[info exists ::env(CTS_REGION_TCL)] && $::env(CTS_REGION_TCL) ne "" && [info
   rename ::clock_tree_synthesis ::cts_build_tree
   proc ::clock_tree_synthesis {args} {
     ::cts_build_tree {*}$args
+    if {[info exists ::env(CTS_RECENTER)] && $::env(CTS_RECENTER) eq "1"} {
+      cts_recenter_leaf_drivers
+    }
     source $::env(CTS_REGION_TCL)
   }
 }
